@@ -1,0 +1,138 @@
+FLOW_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
+ifndef TOOLS_DIR
+include $(FLOW_DIR)/../tools/tools.mk
+endif
+
+LEVEL ?= stream_group
+include $(FLOW_DIR)/settings/$(LEVEL).mk
+
+export DESIGN := $(LEVEL)
+export THREADS := 6
+export FLOW_DIR := $(abspath $(FLOW_DIR))
+export SDC ?= constraints/$(LEVEL).func.sdc
+BUILD_DIR := build/flow/$(LEVEL)
+GROUP_DIR := build/flow/stream_group
+
+# platform
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+export PLACE_SITE := asap7sc7p5t
+export TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export TAP_CELL_NAME := TAPCELL_ASAP7_75t_R
+export IO_PLACER_H := M4
+export IO_PLACER_V := M5
+VT_TAGS := $(patsubst %VT,%,$(ASAP7_USE_VT))
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+lib_files = $(foreach vt,$(VT_TAGS),\
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_$(1)_nldm_220123.lib)
+MACROS := fakeram_256x128 fakeram_256x64 fakeram7_256x256
+MACRO_LIBS := $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
+export SC_LEFS := $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+export MACRO_LEFS := $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export LIBS_SS := $(call lib_files,SS) $(MACRO_LIBS)
+export LIBS_FF := $(call lib_files,FF) $(MACRO_LIBS)
+export CORNERS := ss
+
+# DFFHQx4 and DFFLQx4 have no scan twin, and the platform bars the
+# fractional-drive cells and the scan flops.
+export DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4*
+
+# hierarchy
+ifeq ($(LEVEL),iquitos_cri)
+export BLACKBOXES := stream_group
+export SYNTH_LIBS := $(LIBS_SS) $(GROUP_DIR)/views/stream_group_SS.lib
+export SYNTH_LEFS := $(MACRO_LEFS) $(GROUP_DIR)/views/stream_group.lef
+export MACRO_LEFS += $(abspath $(GROUP_DIR)/views/stream_group.lef)
+export LIBS_SS += $(abspath $(GROUP_DIR)/views/stream_group_SS.lib)
+GROUP_VIEWS := $(GROUP_DIR)/views/stream_group.lef $(GROUP_DIR)/views/stream_group_SS.lib
+else
+export SYNTH_LIBS := $(LIBS_SS)
+export SYNTH_LEFS := $(MACRO_LEFS)
+GROUP_VIEWS :=
+endif
+
+# stage keys
+# A key holds the hashes of a stage's inputs and settings, and is rewritten
+# only when they change, so a stage reruns only on a change of content.
+define write_key
+@mkdir -p $(@D)
+@{ sha256sum $(1); printf '%s\n' $(foreach var,$(2),'$(var)=$($(var))'); } > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+SYNTH_VARS := DESIGN ASAP7_USE_VT SYNTH_EFFORT DONT_USE CLOCK_GATE_CELL BLACKBOXES TOOL_VERSIONS
+FLOORPLAN_VARS := DIE_AREA CORE_AREA SRAM_ROW_BOTTOM SRAM_PIN_CHANNEL MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y \
+  NORTH_PINS PIN_MIN_DISTANCE TAP_DISTANCE DONT_USE CORNERS TOOL_VERSIONS GROUP_COLUMNS TOP_REGION AXI_PINS
+PDN_VARS := PDN_M5_PITCH PDN_M6_PITCH PDN_SRAM_M5_PITCH TOOL_VERSIONS
+PLACE_VARS := MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY SCAN_CHAIN_CLOCKS SCAN_PORT_OFFSET TOOL_VERSIONS
+
+.PHONY: synth floorplan pdn place views picture flow FORCE
+synth: $(BUILD_DIR)/synth.v
+floorplan: $(BUILD_DIR)/2_floorplan.odb
+pdn: $(BUILD_DIR)/3_pdn.odb
+place: $(BUILD_DIR)/4_place.odb
+picture: $(BUILD_DIR)/4_place.png
+flow: place picture
+FORCE:
+
+ifneq ($(GROUP_VIEWS),)
+$(GROUP_VIEWS): FORCE
+	$(MAKE) -f $(FLOW_DIR)/flow.mk LEVEL=stream_group views
+endif
+
+# synthesis
+$(BUILD_DIR)/1_synth.key: $(GROUP_VIEWS) FORCE
+	$(call write_key,$(RTL_FILES) $(SDC) $(SYNTH_SCRIPT) $(GROUP_VIEWS),$(SYNTH_VARS))
+
+$(BUILD_DIR)/synth.v: $(BUILD_DIR)/1_synth.key
+	@mkdir -p $(BUILD_DIR)/1_synth
+	SYNTH_DIR=$(BUILD_DIR)/1_synth SYNTH_NETLIST=$@ $(call run_synth,$(BUILD_DIR)/1_synth.log) || { tail -20 $(BUILD_DIR)/1_synth.log; exit 1; }
+	@grep -A12 -i "^cells\|results" $(BUILD_DIR)/1_synth.log | head -20 || true
+
+# floorplan, pins and scan flops
+$(BUILD_DIR)/2_floorplan.key: $(BUILD_DIR)/synth.v $(GROUP_VIEWS) FORCE
+	$(call write_key,$(BUILD_DIR)/synth.v $(SDC) $(FLOW_DIR)/load.tcl $(FLOW_DIR)/floorplan_$(LEVEL).tcl $(FLOW_DIR)/scan_swap.tcl $(GROUP_VIEWS),$(FLOORPLAN_VARS))
+
+$(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/2_floorplan.key
+	INPUT_NETLIST=$(BUILD_DIR)/synth.v OUTPUT_DB=$@ \
+	  $(call run_pnr,$(FLOW_DIR)/floorplan_$(LEVEL).tcl,$(BUILD_DIR)/2_floorplan.log) || { tail -20 $(BUILD_DIR)/2_floorplan.log; exit 1; }
+
+# power grid
+$(BUILD_DIR)/3_pdn.key: $(BUILD_DIR)/2_floorplan.odb FORCE
+	$(call write_key,$(BUILD_DIR)/2_floorplan.odb $(FLOW_DIR)/load.tcl $(FLOW_DIR)/pdn_$(LEVEL).tcl,$(PDN_VARS))
+
+$(BUILD_DIR)/3_pdn.odb: $(BUILD_DIR)/3_pdn.key
+	INPUT_DB=$(BUILD_DIR)/2_floorplan.odb OUTPUT_DB=$@ \
+	  $(call run_pnr,$(FLOW_DIR)/pdn_$(LEVEL).tcl,$(BUILD_DIR)/3_pdn.log) || { tail -20 $(BUILD_DIR)/3_pdn.log; exit 1; }
+
+# placement with scan stitching
+$(BUILD_DIR)/4_place.key: $(BUILD_DIR)/3_pdn.odb FORCE
+	$(call write_key,$(BUILD_DIR)/3_pdn.odb $(SDC) $(FLOW_DIR)/load.tcl $(FLOW_DIR)/place.tcl $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/place_reports.tcl $(FLOW_DIR)/regions_$(LEVEL).tcl,$(PLACE_VARS))
+
+$(BUILD_DIR)/4_place.odb: $(BUILD_DIR)/4_place.key
+	@mkdir -p $(BUILD_DIR)/reports
+	INPUT_DB=$(BUILD_DIR)/3_pdn.odb OUTPUT_DB=$@ OUTPUT_DEF=$(BUILD_DIR)/4_place.def REPORTS_DIR=$(BUILD_DIR)/reports \
+	  $(call run_pnr,$(FLOW_DIR)/place.tcl,$(BUILD_DIR)/4_place.log) || { tail -20 $(BUILD_DIR)/4_place.log; exit 1; }
+	@cat $(BUILD_DIR)/reports/4_place_summary.rpt
+
+# layout picture
+$(BUILD_DIR)/4_place.png: $(BUILD_DIR)/4_place.odb $(FLOW_DIR)/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) INPUT_DEF=$(abspath $(BUILD_DIR)/4_place.def) OUTPUT_PNG=$(abspath $@) \
+	  openroad -no_init -no_splash -exit $(FLOW_DIR)/picture.tcl > $(BUILD_DIR)/4_place_picture.log 2>&1
+
+# abstract views of the partition
+# The views are timed without the input driving cell, which the timing
+# model would otherwise count into every arc.
+$(BUILD_DIR)/views.key: $(BUILD_DIR)/4_place.odb FORCE
+	$(call write_key,$(BUILD_DIR)/4_place.odb $(FLOW_DIR)/views.tcl $(SDC),TOOL_VERSIONS)
+
+views: $(BUILD_DIR)/views/stream_group.lef $(BUILD_DIR)/views/stream_group_SS.lib
+
+$(BUILD_DIR)/views/stream_group.lef $(BUILD_DIR)/views/stream_group_SS.lib &: $(BUILD_DIR)/views.key
+	@mkdir -p $(@D)
+	grep -v set_driving_cell $(SDC) > $(@D)/views.sdc
+	INPUT_DB=$(BUILD_DIR)/4_place.odb VIEWS_DIR=$(@D) SDC=$(@D)/views.sdc \
+	  $(call run_pnr,$(FLOW_DIR)/views.tcl,$(BUILD_DIR)/views.log) || { tail -20 $(BUILD_DIR)/views.log; exit 1; }
