@@ -32,4 +32,4 @@ report_cell_usage -flat > $out_dir/cells.rpt
 report_checks -path_count 20 -group_path_count 20 > $out_dir/checks.rpt
 write_register_record $out_dir/registers.tsv
 
-write_netlist -noattr $out_dir/netlist.v
+write_netlist -noattr $::env(SYNTH_NETLIST)
