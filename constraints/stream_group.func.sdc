@@ -1,0 +1,18 @@
+# clocks
+create_clock -name clk -period 1000 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# test controls
+# scan_en is low in functional operation, so every scan flop takes its functional input.
+set_case_analysis 0 [get_ports scan_en]
+# test_mode is low in functional operation, so the clock gates follow their enables.
+set_case_analysis 0 [get_ports test_mode]
+
+source [file join [file dirname [info script]] stream_group.common.sdc]
+
+# scan data
+# The chains carry nothing while scan_en is low. Their ports keep a delay so that no path is left
+# unconstrained, and the whole cycle is given to the inside of the group.
+set_input_delay {*}$core 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$core 0 [get_ports {scan_out[*]}]
