@@ -595,8 +595,8 @@ byte selected by ``cfg_addr[1:0]``. Reset values are 0.
 
 CTRL.byte_swap, FILL, TRIM and ERRTIME are shadowed. A write goes to a pending copy, reads
 return the pending copy, and the working copy takes the pending value at the stream's next
-frame start. CTRL.enable and CTRL.restart act at once. FILL bits [31:28] are stored and read
-back but have no effect.
+frame start. CTRL.enable and CTRL.restart act at once. FILL bits [31:28] are ignored and read 0,
+at the group and at the top.
 
 STATUS.running is 1 while a strobe has started the stream's present frame and more lines of
 that frame may still be released. STATUS.waiting is 1 while the stream is enabled and will

@@ -1,0 +1,404 @@
+=============
+Specification
+=============
+
+iquitos-cri is a sixteen-stream, time-accurate camera replay injector for a
+hardware-in-the-loop serializer chip. It fetches recorded line records from host memory over
+a 256-bit AXI4 read port, puts them back in request order, and hands them to four identical
+stream groups. Each group buffers the lines of four streams and releases every line at its
+recorded time, rescaled to the ECU's frame clock, on a 16-bit video port. A drift servo per
+ECU trims the frame start and the fractional line period against the ECU's frame sync.
+
+The design is built in ASAP7 for 1.0 GHz at the SS corner (0.63 V, 100 C) with 5% OCV. What
+is seen at the ports and registers is given in the Interface document, and the sizes of the
+floorplan are derived in the Floorplan document.
+
+Levels and units
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 26 14 28
+
+   * - Level
+     - Module
+     - Instances
+     - Planned cells
+     - SRAMs
+   * - partition
+     - ``stream_group``
+     - ``u_group0`` to ``u_group3``
+     - 26,000 each
+     - 8 x 256x128, 2 x 256x64
+   * - top
+     - ``iquitos_cri``
+     - one
+     - 17,000 of its own
+     - 2 x 256x256
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 34 14 40
+
+   * - Level
+     - Unit
+     - Planned cells
+     - Function
+   * - group
+     - ``ingress_assembler``
+     - 1,500
+     - Packs line-record words pairwise into 128-bit words, passes start-time pairs on
+   * - group
+     - ``buffer_manager``
+     - 5,000
+     - Segment free list, per-stream segment chains, bank arbitration, record parsing,
+       credits
+   * - group
+     - ``start_time_store``
+     - 800
+     - Two 256x64 banks, 128 pair words a stream
+   * - group
+     - ``read_crossbar``
+     - 3,000
+     - Eight bank outputs to four FIFO inputs, registered
+   * - group
+     - ``staging_fifo`` x 4
+     - 8,000
+     - ``STAGING_DEPTH`` x 128 bits a stream (depth 4)
+   * - group
+     - ``pixel_formatter`` x 4
+     - 1,500
+     - Word formation, fill, line marks, the 4-cycle release pipeline
+   * - group
+     - ``release_timer`` x 4
+     - 3,200
+     - Frame counter, trim accumulator, release, drop and error timing
+   * - group
+     - ``group_csr``
+     - 1,500
+     - Settings bus slave, shadow registers, counters
+   * - group
+     - clock gates, scan, tree and repair
+     - 1,500
+     -
+   * - group
+     - hold delay cells
+     - 1,300
+     - One on each of the 1,252 SRAM inputs
+   * - top
+     - ``axi_read_master``, ``fetch_scheduler``
+     - 4,000
+     - Burst issue, slot and credit accounting, outstanding bursts per stream
+   * - top
+     - ``reorder_buffer``
+     - 2,000
+     - 32 slots in two 256x256 banks, per-group order
+   * - top
+     - ``timestamp_rescaler``
+     - 2,500
+     - Frame base, 32 x 32 multiply
+   * - top
+     - ``distributor``
+     - 3,000
+     - Two-beat buffer per group, distribution bus pipeline
+   * - top
+     - ``drift_servo``
+     - 2,500
+     - Four loops, strobes, trim writes
+   * - top
+     - ``reg_bridge``, ``csr``
+     - 3,000
+     - Register port crossing, register map, settings bus master
+   * - top
+     - hold cells, tree and repair
+     - 1,000
+     - One hold cell on each of the 532 SRAM inputs
+
+The budgets add up to about 27,000 cells a group and 18,000 at the top, so the first
+synthesis is expected to set ``STAGING_DEPTH`` below 4. Two budgets are likely to be low. The
+register map holds about 4,100 bits of settings at the top and about 1,100 bits of settings,
+shadow copies and counters in each group, so ``csr`` and ``group_csr`` are estimated at
+about three times and one and a half times their budgets. These are estimates from the
+register maps, and the first synthesis gives the figures.
+
+``STAGING_DEPTH`` (2 to 6) is the sizing parameter. It stands in the package
+``iquitos_pkg``, because a hardened block is instantiated without parameter overrides.
+Throughput does not depend on it.
+
+Data flow
+=========
+
+Fetch
+-----
+
+Each stream has a timestamp ring and a line ring in host memory. The fetch scheduler keeps,
+for every stream, a count of free start-time words and of free line-buffer segments in its
+group, and issues a burst only when the destination space is already reserved. Read data can
+therefore always leave the reorder buffer. Among the streams that can issue, the one with the
+most free segment credits goes first (the emptiest buffer has the closest deadline), and a
+stream's timestamp burst goes before its line burst.
+
+The AXI master issues INCR bursts of 16 beats of 32 bytes at 512-byte aligned addresses.
+ARID is the reorder slot. A slot is reserved at issue and freed when its 16 beats have been
+read out of the reorder buffer. The master counts the outstanding bursts of every stream, so
+that a restart can be held until they have all returned.
+
+Reorder buffer
+--------------
+
+The reorder buffer holds 32 slots of 16 beats in two single-port 256x256 banks, interleaved by
+beat parity (beat b of slot n is at bank b[0], row 8n + b/2), so the beats of a burst
+alternate banks. Each beat keeps its error bit.
+
+Issue order is kept within each group only. Each group has a two-beat buffer in the
+distributor, and every cycle the read port takes the oldest complete beat (the next beat in
+issue order for that group, already written) of a group whose buffer has room. When more than
+one group is ready, the read port picks by bank so that reads alternate banks. A write that
+meets a read in its bank waits in that bank's holding register and is written first in the
+bank's next free cycle. ``axi_rready`` stays high while the holding registers have room.
+
+Rescaler and distributor
+------------------------
+
+Timestamp beats pass through the rescaler, which keeps each stream's frame base and turns
+each recorded timestamp into a 32-bit start time with a pipelined 32 x 32 multiply by the
+stream's 16.16 rate. It takes one entry a cycle, so a timestamp beat takes 4 cycles, and the
+read port does not pick a timestamp beat while the rescaler is busy. Timestamp beats are a
+small share of the traffic (8 bytes a line). Two consecutive start times of one stream form
+one pair word.
+
+The distributor splits every beat into 64-bit words and sends them on the group's
+distribution bus, one word a cycle, tagged with kind, stream and error. A line burst is 64
+words and fills exactly one segment.
+
+Stream group
+------------
+
+The ingress assembler writes start-time pairs to the start-time store and packs line-record
+words pairwise into 128-bit line-buffer words. The buffer manager allocates one segment
+(32 words of 128 bits) at the first word of every line burst from a free list of 64 and
+appends it to the stream's chain (16 deep). Segment n is in bank n / 8 at rows
+32 (n mod 8) to 32 (n mod 8) + 31. Start-time bank b holds streams 2b and 2b + 1, 128 pair
+words each, so every write is a whole word.
+
+For each stream, a reader in the buffer manager parses record headers (length, format, line
+number), skips late records and padding, and reads words ahead through the read crossbar into
+the staging FIFO, so that the first words of the next line wait at the FIFO head before its
+release. Each segment is freed, and its credit returned, when its last word has been read or
+discarded. Bank arbitration gives each bank one access a cycle, the write first, because the
+distribution bus cannot stall.
+
+The release timer keeps a frame counter, started 256 cycles after the group's frame strobe,
+and a 16.16 accumulator that adds the stream's line-period trim once a line. A line is
+released when the counter reaches its start time plus the accumulated trim. On release the
+pixel formatter takes words from the FIFO head and drives one 16-bit word a cycle until the
+line ends. The first word leaves 4 cycles after release on every line, within the required 7,
+because the FIFO already holds it and bank conflicts and the crossbar stay outside the
+release path.
+
+Drift servo
+-----------
+
+The servo runs one loop per ECU. Loop g measures the period of ``ecu_fsync[g]`` in core
+cycles, compares it with the programmed frame length, filters the error with a gain shift,
+and writes a line-period trim to each of group g's four streams, scaled by each stream's own
+reciprocal line count. It also makes the group's frame strobe, a programmed number of cycles
+after the synchronized frame sync. The trims reach the group as settings writes, so only the
+strobe needs a wire of its own.
+
+Exceptions
+----------
+
+Video never stalls. A line without its record, or one that runs out of data, is sent on time
+with fill. A record that comes after its line has been released is discarded. An error
+response stops the stream's fetching, and the group flushes the stream and sends timed fill
+lines until the host restarts it. Each frame starts only at its strobe, and lines not released
+by the next strobe are dropped. Per-stream settings are shadowed and take effect at the next
+frame start. The Interface document gives each of these rules exactly.
+
+Throughput and latency
+======================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 36 44
+
+   * - Path
+     - Need
+     - Provision
+   * - AXI read data
+     - Up to 256 bits a cycle (sixteen RAW16 streams with short blanking)
+     - One beat a cycle, 32 bursts outstanding
+   * - Reorder buffer
+     - One write and one read a cycle
+     - Two banks by beat parity, reads chosen by bank, a holding register per bank, a
+       two-beat buffer per group
+   * - Distribution bus
+     - 64 bits a cycle a group
+     - One word a cycle, credits cover the round trip
+   * - Line buffer
+     - 0.5 writes and 0.5 reads of 128 bits a cycle a group
+     - Eight single-port banks
+   * - Video port
+     - 16 bits every cycle inside a line
+     - Staging FIFO filled ahead of release
+
+Sixteen RAW16 streams with lines of 1,920 words need 121 beats of line record and a quarter
+beat of timestamp a line each, 1,940 beats for all sixteen. At one beat a cycle the line
+period must then be at least 1,940 cycles, a horizontal blanking of 20 cycles (1%). At the
+guaranteed 95% acceptance it is 122 cycles (6%). Each group's bus carries exactly the peak
+rate of four RAW16 streams, so the same blanking also covers the header and padding words on
+the bus.
+
+Thirty-two outstanding bursts are 512 beats in flight, so one beat a cycle is sustained with a
+host memory latency of up to about 500 cycles. Sixteen segments a stream hold 8 KiB, which is
+4,096 RAW16 words, or about 4,000 cycles of play, so the fetch lead covers that latency
+several times over.
+
+Release to first word is 4 cycles on every line, against the required 7 and with a spread of
+0. The testbench measures the four figures of the sustained workload.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Figure
+     - Definition and limit
+   * - ``line_rate_pct``
+     - For the worst stream, words taken from line records (fill not counted) over the cycles
+       from each line's first word to its last, in percent. At least 100.
+   * - ``underrun_lines``
+     - Lines with any fill word. Exactly 0.
+   * - ``release_latency_cycles``
+     - Largest time from release to the first record word. At most 7.
+   * - ``release_latency_spread_cycles``
+     - Largest minus smallest of that time over all lines. Exactly 0.
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 24 8 18 24
+
+   * - Instances
+     - Macro
+     - Count
+     - Size (um)
+     - Use
+   * - ``u_group*/u_line_bank*``
+     - ``fakeram_256x128``
+     - 32
+     - 16.72 x 84.0
+     - Line buffer
+   * - ``u_group*/u_start_bank*``
+     - ``fakeram_256x64``
+     - 8
+     - 16.72 x 42.0
+     - Start times
+   * - ``u_reorder_buffer/u_rob_bank*``
+     - ``fakeram7_256x256``
+     - 2
+     - 33.25 x 84.0
+     - Reorder buffer
+
+Every macro stands behind a wrapper (``sram_256x128``, ``sram_256x64``, ``sram_256x256``).
+All pins are on the west edge on M4, and the macros block M1 to M4. Read data is valid in the
+cycle after an access.
+
+Only a typical Liberty view exists for the macros, so sign-off derates them by 10%. Clock to
+output is 218 ps before derating (240 ps after) with 50 ps of setup and 50 ps of hold (55 ps
+after). All timing and power figures that involve a macro rest on this typical-only model and
+are estimates. The read path from a line bank through the crossbar to its register has about
+700 ps left after the derated clock to output, setup and uncertainty, which covers the mux
+and up to 200 um of wire across the row.
+
+Hold delay
+----------
+
+At the fast corner a bank register's clock to output is about 40 ps (DFFHQNx1), against
+55 ps of derated hold plus 8 ps of hold uncertainty at the macro, so every SRAM input is
+about 23 ps short before clock skew. One HB1xp67 gives only 15 to 20 ps at that corner, and
+one HB4xp67 gives about 40 ps. One HB4xp67 per input is budgeted, which leaves about 17 ps for
+skew between the bank register and the macro.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - SRAM inputs
+     - Per macro
+     - Macros
+     - Inputs
+   * - 256x128 (address 8, data 128, enable, write)
+     - 138
+     - 8 a group
+     - 1,104
+   * - 256x64
+     - 74
+     - 2 a group
+     - 148
+   * - Group total
+     -
+     -
+     - 1,252
+   * - 256x256
+     - 266
+     - 2 at the top
+     - 532
+
+That is about 128 um² a group and 54 um² at the top, placed in the pin channels. The
+platform's settings bar the HB cells, and the flow frees them.
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 18 50
+
+   * - Clock
+     - Functional
+     - Scan shift
+     - Reaches
+   * - ``clk``
+     - 1.0 GHz
+     - 100 MHz
+     - All core logic of both levels
+   * - ``reg_clk``
+     - 100 MHz
+     - 100 MHz
+     - The front half of the register bridge only
+
+The two clocks are asynchronous. Setup uncertainty is 30 ps and hold uncertainty 8 ps. The
+crossings are the register bridge (request level through ``sync_2ff``, address and data held
+stable, acknowledge level back through ``sync_2ff``), the core reset status into ``reg_clk``,
+and the four ``ecu_fsync`` inputs, whose first stages sit at the east edge.
+
+The tree targets are 100 ps of skew and 595 ps of insertion delay, measured flat across both
+levels, with the registers of port paths near the mean arrival. Their budget is derived in
+the Floorplan document. Every clock gate is an instance of the ``clock_gate`` wrapper
+(ICGx1 cells) and takes its level's test enable.
+
+Resets
+======
+
+Both resets are active low and asserted asynchronously. Only the ``reset_sync`` stages take
+the raw resets, and every other register has a synchronous reset or none, because ASAP7 has no
+scan flop with an asynchronous reset. The synchronized core reset passes two more register
+stages and is then the reset of the top's core logic and, through the group port ``rst_n``,
+of every group. All core logic therefore leaves reset in the same cycle.
+
+``rst_n`` is also the reset of the AXI port, so the host fabric is reset with the core and no
+burst is outstanding after a core reset. The minimum lengths, and what each reset does alone
+and together, are given in the Interface document.
+
+Test
+====
+
+Full scan uses four chains in each group and four at the top (three on ``clk``, one on
+``reg_clk``), twenty in all, stitched by location after the first placement. No chain ends on
+the first stage of a synchronizer. In functional mode ``scan_en`` and ``test_mode`` are 0,
+and in scan shift both are 1 with both clocks at 100 MHz. ``test_mode`` makes each reset
+synchronizer pass its pin straight through, and ``scan_en`` or ``test_mode`` enables every
+clock gate. Each level computes this test enable once and feeds all its gates.
