@@ -1,0 +1,154 @@
+=============
+Design review
+=============
+
+The plan was reviewed before design work by working concrete cases through it and
+recomputing its budgets. Each row gives the case that failed, its severity, the fix that the
+design now carries, and the test or run that covers it. A run marked planned does not exist
+yet.
+
+Plan review
+===========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 29 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With one global release order, a 16-beat burst for one group holds the reorder
+       buffer's head for 64 cycles on that group's 64-bit bus. The other three buses idle and
+       delivery falls to about a quarter of the 256 bits a cycle that sixteen RAW16 streams
+       need.
+     - serious
+     - Order is kept per group. Each cycle the read port takes the oldest complete beat of
+       any group with room in its distributor buffer.
+     - Bench run workload (planned), protocol models
+   * - R2
+     - With banks chosen by slot parity, a whole burst sits in one single-port bank. With
+       in-order returns and cut-through reads, the write and the read meet in that bank every
+       cycle and the rate halves.
+     - serious
+     - Banks interleave by beat parity. A write that meets a read waits in a holding register
+       and goes first in the bank's next free cycle.
+     - Bench run workload with in-order and interleaved returns (planned), pipeline model
+   * - R3
+     - The throughput and latency figures counted fill words, so a design that underran on
+       most lines still reported 100%, 4 cycles and a spread of 0.
+     - serious
+     - The line rate counts record words only, underrun lines must be 0, and latency is
+       measured to the first record word.
+     - Bench runs workload and underrun (planned). The underrun run must report underrun
+       lines above 0.
+   * - R4
+     - The rescaler could not tell where a frame starts, so start times were not relative to
+       the frame and every frame after the first left at the wrong time.
+     - serious
+     - Each timestamp entry carries a frame-start flag, and the rescaler keeps a frame base
+       per stream.
+     - Bench run formats with frames of different lengths (planned)
+   * - R5
+     - With the SRAM row centred in the group, the south strip (205 x 15 um) had to hold about
+       60% of the cells at about 112% utilization.
+     - serious
+     - The row moves north, the buffer manager sits beside the start banks, the settings
+       registers in the north strip, and every region is held to 53%.
+     - Floorplan check of utilization per region (planned), first placement run
+   * - R6
+     - Every SRAM input is about 23 ps short of hold at the fast corner, and the 1,252 inputs
+       of a group and 532 of the top had no hold-cell budget.
+     - serious
+     - One HB delay cell per input is budgeted (1,300 a group, 1,000 at the top with tree and
+       repair), and the flow frees the HB cells.
+     - Hold at the fast corner after clock tree synthesis (planned), cell count at first
+       synthesis
+   * - R7
+     - A core reset in mid-traffic dropped the AXI address and forgot 32 outstanding bursts.
+       After reset, a new ID 0 received the old ID 0 data and sent it to the wrong stream.
+     - serious
+     - ``rst_n`` also resets the AXI port, so the host fabric is reset with the core, and the
+       bench's memory model drops its queue on ``rst_n``.
+     - Bench run resets, core reset in mid-traffic and an access in the first cycle after it
+       (planned)
+   * - R8
+     - A line whose header had not arrived at release could not be filled to the right
+       length, and its record was later played at the next line's time, so the stream stayed
+       one line late.
+     - serious
+     - The line is filled to the programmed default length. A late record is recognized by
+       its line number and discarded, and its segments and credits are returned.
+     - Bench run underrun with a header that arrives after its release (planned)
+   * - R9
+     - An AXI error response was dropped at the reorder buffer, so a corrupt header length or
+       start time stopped or desynchronized the stream until reset.
+     - serious
+     - Each beat carries its error bit to the group, and the stream stops fetching. The group
+       flushes the stream, returns its credits, sends timed fill and flags the error until
+       the host restarts it.
+     - Bench run errors on a header, a payload and a timestamp beat (planned), message model
+   * - R10
+     - A frame sync arriving before the last line of a frame was released left the stream one
+       frame late for good.
+     - serious
+     - Each frame starts only at its strobe. Lines not released by the next strobe are
+       dropped and counted, and a stream that has released its last line waits.
+     - Bench run fsync with an early, a late and a missing frame sync (planned)
+   * - R11
+     - With the AXI registers beside the base pins, the ECO would have lengthened about 320
+       AXI nets by 265 um in the fullest part of the band, since frozen flops cannot follow the
+       pins.
+     - serious
+     - The AXI registers sit in the top region under the ECO's pins. The band height comes
+       from a track count, and the four groups share one settings write bus.
+     - Base placement and global route of the band with overflow 0, ECO timing at 500 ps
+       (planned)
+
+Second review
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 29 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The reorder buffer cannot read one beat and write one beat every cycle. When each
+       group's one-beat register needs a refill every 4 cycles, reads fall on the bank being
+       written, and only 8 reads are made in 9 cycles.
+     - serious
+     - Each group's distributor buffer holds two beats, the read port chooses between ready
+       groups by bank, and each bank has its own holding register.
+     - Bench run workload (planned), pipeline model
+   * - S2
+     - One line-period trim per group is wrong when the group's streams have different line
+       counts, because the trim per line depends on the lines per frame.
+     - serious
+     - The trim is computed per stream from each stream's own reciprocal line count.
+     - Bench run servo with two line counts in one group (planned)
+   * - S3
+     - After an error restart, read data of a burst issued before the restart can enter the
+       stream as new data.
+     - serious
+     - The top counts outstanding bursts per stream and holds the restart until they have
+       returned and been discarded.
+     - Bench run errors with a restart while bursts are outstanding (planned), message model
+   * - S4
+     - An early frame strobe has no defined result while a line is being sent.
+     - moderate
+     - The frame counter starts 256 cycles after the strobe. The running line is cut with
+       ``vid_eol`` in the cycle after the strobe, its remaining data is discarded, and line 0
+       of the new frame is loaded in the meantime.
+     - Bench run fsync with a strobe during a line (planned)
+   * - S5
+     - Fill lines sent after a read error have no start times, so their timing is undefined.
+     - moderate
+     - In error, fill lines are timed from a programmed line period and line count.
+     - Bench run errors across a frame boundary (planned)
