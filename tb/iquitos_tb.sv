@@ -1,0 +1,600 @@
+`timescale 1ns/1ps
+
+module iquitos_tb;
+
+  import iquitos_tb_pkg::*;
+
+  localparam int GROUPS = 4;
+  localparam real REG_PERIOD_NS = 10.0;
+  localparam real REG_PHASE_NS = 3.3;
+  localparam real CORE_RESET_NS = 40.0;
+  localparam real REG_RESET_NS = 30.0;
+  localparam int PARAM_DEPTH = 16;
+
+  // outputs may keep old values for three edges after rst_n falls, and the core runs from cycle 4
+  localparam int CORE_RESET_EDGES = 3;
+  localparam int CORE_FIRST_RUN_CYCLE = 4;
+  localparam int REG_RESET_EDGES = 1;
+  localparam int CORE_RESET_ACK_EDGES = 3;
+
+  localparam logic [11:0] ID_ADDR = 12'h000;
+  localparam logic [11:0] STATUS_ADDR = 12'h004;
+  localparam logic [11:0] SWEEP_ADDR = 12'h01c;
+  localparam logic [31:0] ID_VALUE = 32'h1c0c_0100;
+
+  real period_ns;
+
+  logic         clk;
+  logic         rst_n;
+  logic         axi_arvalid;
+  logic         axi_arready;
+  logic [39:0]  axi_araddr;
+  logic [4:0]   axi_arid;
+  logic [7:0]   axi_arlen;
+  logic [2:0]   axi_arsize;
+  logic [1:0]   axi_arburst;
+  logic         axi_rvalid;
+  logic         axi_rready;
+  logic [255:0] axi_rdata;
+  logic [4:0]   axi_rid;
+  logic [1:0]   axi_rresp;
+  logic         axi_rlast;
+  logic [15:0]  vid_valid;
+  logic [255:0] vid_data;
+  logic [15:0]  vid_sol;
+  logic [15:0]  vid_eol;
+  logic [15:0]  vid_sof;
+  logic         reg_clk;
+  logic         reg_rst_n;
+  logic         reg_req;
+  logic         reg_write;
+  logic [11:0]  reg_addr;
+  logic [31:0]  reg_wdata;
+  logic         reg_ack;
+  logic [31:0]  reg_rdata;
+  logic [3:0]   ecu_fsync;
+  logic         test_mode;
+  logic         scan_en;
+  logic [19:0]  scan_in;
+  logic [19:0]  scan_out;
+
+  // cycle counting
+  int  cycle;
+  bit  running;
+  int  next_cycle;
+
+  // case parameters
+  logic [31:0] params [PARAM_DEPTH];
+  int run_cycles;
+  int traffic_cycle;
+
+  // bench parts
+  logic playback_enable;
+  logic playback_done;
+  logic driver_busy;
+  int   bench_errors;
+  int   memory_errors;
+  int   driver_errors;
+  int   transfers;
+  int   bursts_accepted;
+  int   beats_returned;
+  int   beats_offered;
+  int   fsync_errors [GROUPS];
+  int   monitor_errors [STREAMS];
+  int   monitor_lines [STREAMS];
+  int   monitor_record_words [STREAMS];
+  int   monitor_line_cycles [STREAMS];
+  int   monitor_underrun_lines [STREAMS];
+  int   monitor_measured_lines [STREAMS];
+  int   monitor_latency_min [STREAMS];
+  int   monitor_latency_max [STREAMS];
+
+  iquitos_cri dut (.*);
+
+  axi_read_memory u_memory (
+    .clk,
+    .cycle(next_cycle),
+    .latency_min(int'(params[1])),
+    .latency_max(int'(params[2])),
+    .flags(params[3]),
+    .seed(params[4]),
+    .axi_arvalid,
+    .axi_arready,
+    .axi_araddr,
+    .axi_arid,
+    .axi_arlen,
+    .axi_arsize,
+    .axi_arburst,
+    .axi_rvalid,
+    .axi_rready,
+    .axi_rdata,
+    .axi_rid,
+    .axi_rresp,
+    .axi_rlast,
+    .errors(memory_errors),
+    .bursts_accepted,
+    .beats_returned,
+    .beats_offered
+  );
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_loop
+    fsync_generator #(.LOOP(g)) u_fsync (
+      .clk,
+      .cycle(next_cycle),
+      .fsync(ecu_fsync[g]),
+      .errors(fsync_errors[g])
+    );
+  end
+
+  register_driver u_register_driver (
+    .reg_clk,
+    .reg_rst_n,
+    .rst_n,
+    .cycle(next_cycle),
+    .playback_enable,
+    .playback_done,
+    .busy(driver_busy),
+    .reg_req,
+    .reg_write,
+    .reg_addr,
+    .reg_wdata,
+    .reg_ack,
+    .reg_rdata,
+    .errors(driver_errors),
+    .transfers
+  );
+
+  for (genvar s = 0; s < STREAMS; s++) begin : g_stream
+    video_monitor #(.STREAM(s)) u_monitor (
+      .clk,
+      .cycle(next_cycle),
+      .window_end(run_cycles),
+      .vid_valid(vid_valid[s]),
+      .vid_data(vid_data[16 * s +: 16]),
+      .vid_sol(vid_sol[s]),
+      .vid_eol(vid_eol[s]),
+      .vid_sof(vid_sof[s]),
+      .errors(monitor_errors[s]),
+      .lines(monitor_lines[s]),
+      .record_words(monitor_record_words[s]),
+      .line_cycles(monitor_line_cycles[s]),
+      .underrun_lines(monitor_underrun_lines[s]),
+      .measured_lines(monitor_measured_lines[s]),
+      .latency_min(monitor_latency_min[s]),
+      .latency_max(monitor_latency_max[s])
+    );
+  end
+
+  // clocks
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.0;
+    clk = 0;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    reg_clk = 0;
+    #(REG_PHASE_NS);
+    forever #(REG_PERIOD_NS / 2.0) reg_clk = ~reg_clk;
+  end
+
+  // Cycle X is the rising edge that the bench parts prepare at the falling edge before it,
+  // so next_cycle is what they read. It is -1 while rst_n is low.
+  initial begin
+    cycle = -1;
+    running = 0;
+  end
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      cycle <= running ? cycle + 1 : 0;
+      running <= 1;
+    end else begin
+      cycle <= -1;
+      running <= 0;
+    end
+  end
+
+  assign next_cycle = !rst_n ? -1 : running ? cycle + 1 : 0;
+
+  localparam int SHOWN_ERRORS = 8;
+
+  function automatic void fault(string text);
+    if (bench_errors < SHOWN_ERRORS)
+      $error("%s", text);
+    else if (bench_errors == SHOWN_ERRORS)
+      $error("further bench faults are counted, not shown");
+    bench_errors++;
+  endfunction
+
+  // ports held idle in reset
+  int core_low_edges;
+  int register_low_edges;
+  int core_low_register_edges;
+  logic ack_before;
+  realtime ack_time;
+
+  always @(posedge reg_ack)
+    ack_time = $realtime;
+
+  always @(negedge clk) begin
+    if (!rst_n) begin
+      core_low_edges++;
+      if (core_low_edges > CORE_RESET_EDGES && (axi_arvalid || axi_rready || vid_valid != 0)) begin
+        fault($sformatf("core reset: arvalid %b rready %b vid_valid %h after the third edge",
+               axi_arvalid, axi_rready, vid_valid));
+      end
+    end else begin
+      core_low_edges = 0;
+      if (next_cycle <= CORE_FIRST_RUN_CYCLE && (axi_arvalid || axi_rready)) begin
+        fault($sformatf("cycle %0d: arvalid %b rready %b before the core runs", next_cycle, axi_arvalid, axi_rready));
+      end
+    end
+  end
+
+  always @(negedge reg_clk) begin
+    if (!reg_rst_n) begin
+      register_low_edges++;
+      if (register_low_edges > REG_RESET_EDGES && reg_ack) begin
+        fault("reg_ack high in register reset");
+      end
+    end else begin
+      register_low_edges = 0;
+    end
+    if (!rst_n) begin
+      core_low_register_edges++;
+      if (core_low_register_edges > CORE_RESET_ACK_EDGES && reg_ack && !ack_before) begin
+        fault("reg_ack rose while the core is in reset");
+      end
+    end else begin
+      core_low_register_edges = 0;
+    end
+    ack_before = reg_ack;
+  end
+
+  // resets
+  task automatic core_reset();
+    @(posedge clk);
+    #(period_ns / 4.0);
+    rst_n = 0;
+    #(CORE_RESET_NS);
+    rst_n = 1;
+  endtask
+
+  task automatic register_reset();
+    reg_rst_n = 0;
+    #(REG_RESET_NS);
+    reg_rst_n = 1;
+  endtask
+
+  // both resets together, each released on its own clock after at least its minimum time
+  task automatic start_reset();
+    rst_n = 0;
+    reg_rst_n = 0;
+    fork
+      begin
+        #(REG_RESET_NS);
+        @(posedge reg_clk);
+        #(REG_PERIOD_NS / 4.0);
+        reg_rst_n = 1;
+      end
+      begin
+        #(CORE_RESET_NS);
+        @(posedge clk);
+        #(period_ns / 4.0);
+        rst_n = 1;
+      end
+    join
+  endtask
+
+  task automatic wait_cycle(int target);
+    do
+      @(negedge clk);
+    while (next_cycle < target);
+  endtask
+
+  task automatic expect_register(logic [11:0] address, logic [31:0] value, string context_text);
+    logic [31:0] data;
+    bit completed;
+
+    @(negedge reg_clk);
+    u_register_driver.read(address, data, completed);
+    if (!completed || data !== value) begin
+      fault($sformatf("%s: register %h reads %h, expected %h", context_text, address, data, value));
+    end
+  endtask
+
+  task automatic write_register(logic [11:0] address, logic [31:0] value);
+    logic [31:0] data;
+    bit completed;
+
+    @(negedge reg_clk);
+    u_register_driver.access(1, address, value, data, completed);
+    if (!completed) begin
+      fault($sformatf("write of %h to register %h did not complete", value, address));
+    end
+  endtask
+
+  // A write to FRAME_LEN[3] is cut by a reset in each reg_clk cycle of the transfer, for a core
+  // reset, a register reset and both. The loop of ECU 3 is off, so the value has no effect.
+  task automatic transfer_reset_sweep();
+    logic [31:0] data;
+    logic [31:0] value;
+    logic [31:0] previous;
+    bit completed;
+    realtime start;
+    realtime reset_time;
+    realtime write_ack_time;
+    int length;
+    string kind_name;
+
+    previous = 32'h0000_5a5a;
+    write_register(SWEEP_ADDR, previous);
+    @(negedge reg_clk);
+    start = $realtime;
+    u_register_driver.access(1, SWEEP_ADDR, previous, data, completed);
+    length = int'(($realtime - start) / REG_PERIOD_NS);
+    $display("register write takes %0d reg_clk cycles", length);
+
+    for (int kind = 0; kind < 3; kind++) begin
+      kind_name = kind == 0 ? "core reset" : kind == 1 ? "register reset" : "both resets";
+      for (int offset = 1; offset <= length + 1; offset++) begin
+        value = {8'h5a, 8'(kind), 16'(offset)};
+        ack_time = 0;
+        @(negedge reg_clk);
+        fork
+          u_register_driver.access(1, SWEEP_ADDR, value, data, completed);
+          begin
+            repeat (offset)
+              @(posedge reg_clk);
+            #(REG_PERIOD_NS / 4.0);
+            reset_time = $realtime;
+            case (kind)
+              0: begin
+                rst_n = 0;
+                #(CORE_RESET_NS);
+                rst_n = 1;
+              end
+              1: register_reset();
+              default: begin
+                rst_n = 0;
+                register_reset();
+                #(CORE_RESET_NS - REG_RESET_NS);
+                rst_n = 1;
+              end
+            endcase
+          end
+        join
+        write_ack_time = ack_time;
+
+        // access in the first reg_clk cycle after the reset ends
+        @(negedge reg_clk);
+        u_register_driver.read(SWEEP_ADDR, data, completed);
+        if (!completed) begin
+          fault($sformatf("%s in transfer cycle %0d: read after the reset did not complete", kind_name, offset));
+        end else if (kind == 0 && write_ack_time > 0 && write_ack_time < reset_time && data !== 0) begin
+          fault($sformatf("%s in transfer cycle %0d: reads %h, expected 0 after a write acknowledged before the reset",
+                 kind_name, offset, data));
+        end else if (kind == 0 && write_ack_time > reset_time + CORE_RESET_NS && data !== value) begin
+          fault($sformatf("%s in transfer cycle %0d: reads %h, expected %h from the write completed after the reset",
+                 kind_name, offset, data, value));
+        end else if (kind == 0 && data !== 0 && data !== value) begin
+          fault($sformatf("%s in transfer cycle %0d: reads %h, expected 0 or %h", kind_name, offset, data, value));
+        end else if (kind == 1 && data !== previous && data !== value) begin
+          fault($sformatf("%s in transfer cycle %0d: reads %h, expected %h or %h", kind_name, offset, data, previous, value));
+        end else if (kind == 2 && data !== 0) begin
+          fault($sformatf("%s in transfer cycle %0d: reads %h, expected the reset value 0", kind_name, offset, data));
+        end
+
+        // the host repeats the write
+        write_register(SWEEP_ADDR, value);
+        expect_register(SWEEP_ADDR, value, $sformatf("%s in transfer cycle %0d, repeated write", kind_name, offset));
+        previous = value;
+      end
+    end
+    expect_register(ID_ADDR, ID_VALUE, "after the reset sweep");
+  endtask
+
+  // A read of ID is cut by a register reset in its second reg_clk cycle while video plays.
+  task automatic register_reset_in_traffic();
+    logic [31:0] data;
+    bit completed;
+
+    playback_enable = 0;
+    @(negedge reg_clk);
+    while (driver_busy)
+      @(negedge reg_clk);
+    fork
+      u_register_driver.read(ID_ADDR, data, completed);
+      begin
+        repeat (2)
+          @(posedge reg_clk);
+        #(REG_PERIOD_NS / 4.0);
+        register_reset();
+      end
+    join
+    if (completed && data !== ID_VALUE) begin
+      fault($sformatf("ID read cut by the register reset returns %h", data));
+    end
+    expect_register(ID_ADDR, ID_VALUE, "first access after the register reset");
+    playback_enable = 1;
+  endtask
+
+  // The core is reset while video plays, and the case then runs again from cycle 0.
+  task automatic core_reset_in_traffic();
+    playback_enable = 0;
+    @(negedge reg_clk);
+    while (driver_busy)
+      @(negedge reg_clk);
+    core_reset();
+    expect_register(STATUS_ADDR, 32'h1, "first access after the core reset");
+    expect_register(SWEEP_ADDR, 32'h0, "after the core reset");
+    playback_enable = 1;
+  endtask
+
+  task automatic check_counters();
+    logic [95:0] expected [STREAMS];
+    logic [31:0] data;
+    bit completed;
+    string names [3] = '{"UNDERRUNS", "DROPS", "LATES"};
+
+    for (int s = 0; s < STREAMS; s++)
+      expected[s] = '0;
+    if (!case_file_exists("counters.hex")) begin
+      fault($sformatf("case file %s is missing", case_file("counters.hex")));
+      return;
+    end
+    $readmemh(case_file("counters.hex"), expected);
+    for (int s = 0; s < STREAMS; s++)
+      for (int k = 0; k < 3; k++) begin
+        @(negedge reg_clk);
+        u_register_driver.read(12'h500 + 12'(16 * s + 4 * k), data, completed);
+        if (!completed || data !== expected[s][95 - 32 * k -: 32]) begin
+          fault($sformatf("stream %0d %s reads %0d, expected %0d", s, names[k], data, expected[s][95 - 32 * k -: 32]));
+        end
+      end
+  endtask
+
+  // figures and verdict
+  task automatic finish_run(string test_name);
+    int errors;
+    int lines;
+    int underruns;
+    int measured;
+    int latency_min;
+    int latency_max;
+    int worst_stream;
+    longint worst_rate;
+    longint rate;
+
+    errors = bench_errors + memory_errors + driver_errors;
+    for (int g = 0; g < GROUPS; g++)
+      errors += fsync_errors[g];
+    lines = 0;
+    underruns = 0;
+    measured = 0;
+    latency_min = 0;
+    latency_max = 0;
+    worst_stream = -1;
+    worst_rate = 0;
+    for (int s = 0; s < STREAMS; s++) begin
+      errors += monitor_errors[s];
+      lines += monitor_lines[s];
+      underruns += monitor_underrun_lines[s];
+      if (monitor_line_cycles[s] > 0) begin
+        rate = longint'(monitor_record_words[s]) * 100 / longint'(monitor_line_cycles[s]);
+        if (worst_stream < 0 || rate < worst_rate) begin
+          worst_stream = s;
+          worst_rate = rate;
+        end
+      end
+      if (monitor_measured_lines[s] > 0) begin
+        if (measured == 0 || monitor_latency_min[s] < latency_min)
+          latency_min = monitor_latency_min[s];
+        if (measured == 0 || monitor_latency_max[s] > latency_max)
+          latency_max = monitor_latency_max[s];
+        measured += monitor_measured_lines[s];
+      end
+      if (monitor_errors[s] > 0)
+        $display("stream %0d: %0d mismatches", s, monitor_errors[s]);
+    end
+
+    $display("video: %0d lines, %0d with fill or wrong words; memory: %0d bursts, %0d beats; register port: %0d transfers",
+             lines, underruns, bursts_accepted, beats_returned, transfers);
+    if (beats_offered > 0)
+      $display("FIGURE axi_beat_acceptance_pct %0d", longint'(beats_returned) * 100 / longint'(beats_offered));
+    if (worst_stream >= 0) begin
+      $display("FIGURE line_rate_pct %0d", worst_rate);
+      $display("FIGURE underrun_lines %0d", underruns);
+    end
+    if (measured > 0) begin
+      $display("FIGURE release_latency_cycles %0d", latency_max);
+      $display("FIGURE release_latency_spread_cycles %0d", latency_max - latency_min);
+    end
+    if (test_name == "workload" && measured == 0) begin
+      $error("workload: no line carried a record word, so no figure was measured");
+      errors++;
+    end
+
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  function automatic int middle_of_traffic();
+    for (int s = 0; s < STREAMS; s++)
+      if (stream_end[s] > stream_first[s])
+        return expected_cycle(expected_words[(stream_first[s] + stream_end[s]) / 2]);
+    return run_cycles / 2;
+  endfunction
+
+  string test;
+
+  initial begin
+    rst_n = 0;
+    reg_rst_n = 0;
+    test_mode = 0;
+    scan_en = 0;
+    scan_in = '0;
+    reg_req = 0;
+    playback_enable = 0;
+    bench_errors = 0;
+    core_low_edges = 0;
+    register_low_edges = 0;
+    core_low_register_edges = 0;
+    if (!$value$plusargs("test=%s", test))
+      test = "workload";
+
+    for (int index = 0; index < PARAM_DEPTH; index++)
+      params[index] = '1;
+    if (case_file_exists("params.hex")) begin
+      $readmemh(case_file("params.hex"), params);
+    end else begin
+      fault($sformatf("case file %s is missing", case_file("params.hex")));
+    end
+    for (int index = 0; index < PARAM_DEPTH; index++)
+      if (params[index] == '1)
+        params[index] = 0;
+    run_cycles = int'(params[0]);
+    bench_errors += load_expected();
+    traffic_cycle = params[5] != 0 ? int'(params[5]) : middle_of_traffic();
+    $display("test %s, case %s: %0d cycles", test, case_name(), run_cycles);
+
+    start_reset();
+    if (test == "reset_both") begin
+      transfer_reset_sweep();
+      start_reset();
+    end
+    playback_enable = 1;
+
+    if (test == "reset_core") begin
+      wait_cycle(traffic_cycle);
+      $display("core reset in cycle %0d", traffic_cycle);
+      core_reset_in_traffic();
+    end else if (test == "reset_reg") begin
+      wait_cycle(traffic_cycle);
+      $display("register reset in cycle %0d", traffic_cycle);
+      register_reset_in_traffic();
+    end
+
+    wait_cycle(run_cycles);
+    if (!playback_done) begin
+      fault($sformatf("the case register writes were not all made by cycle %0d", run_cycles));
+    end
+    check_counters();
+    finish_run(test);
+  end
+
+  // watchdog
+  initial begin
+    #1;
+    #((2.0 * real'(run_cycles) + 200000.0) * period_ns);
+    $error("watchdog: the run did not end");
+    bench_errors++;
+    finish_run(test);
+  end
+
+endmodule
