@@ -236,9 +236,223 @@ def formats():
     return b.case()
 
 
+def strobe(rise, blank):
+    return rise + model.SYNC_DELAY + max(blank, model.MIN_BLANK) + model.FRAME_LEAD
+
+
+def underrun():
+    """A header and a payload half held back by the producer index past their release."""
+    b = Builder("underrun", seed=303, latency=(20, 80), flags=2)
+    blank = 100
+    fill = 100 << 16 | 0xF00D
+
+    late_header = b.rings([regular_frame(4, 1500, 248) for _ in range(2)])
+    b.setup_stream(0, 0, late_header, fill=fill, ln_prod=2)
+
+    halves = [[Line(200 + 1500 * k, (248, 120)[k % 2]) for k in range(4)] for _ in range(2)]
+    truncated = b.rings(halves)
+    b.setup_stream(0, 1, truncated, fill=fill | 0x0F0, ln_prod=2)
+
+    b.setup_stream(0, 2, b.rings([regular_frame(4, 1500, 248) for _ in range(2)]))
+
+    ahead_frames = [regular_frame(4, 1500, 128) for _ in range(2)]
+    ahead_frames[1][1].present = False
+    b.setup_stream(0, 3, b.rings(ahead_frames), fill=64 << 16 | 0xA5A5)
+    b.write(0, blank_register(0), blank)
+
+    first = b.latest_effect() + 1500
+    b.rise(0, first)
+    b.rise(0, first + 6500)
+
+    # the header of line 2 comes after its release, the rest of line 2 of stream 1 after its end
+    frame_zero = first + model.SYNC_DELAY + blank + model.FRAME_LEAD
+    b.write_stream(frame_zero + 3000 + 40, 0, "LN_PROD", late_header.ln_bursts)
+    b.write_stream(frame_zero + 3200 + 4 + 248 + 60, 1, "LN_PROD", truncated.ln_bursts)
+    return b.case()
+
+
+def errors():
+    """Error responses on a header, a payload and a timestamp beat, then restarts."""
+    b = Builder("errors", seed=404, latency=(20, 80), flags=2)
+    blank = 50
+    period = 3400
+    frames = 5
+
+    def error_settings(s):
+        return {"fill": 80 << 16 | (0xE000 + s), "errtime": 3 << 16 | 600}
+
+    header_rings = b.rings([regular_frame(4, 500, 128) for _ in range(2)])
+    b.error_at(header_rings.ln_address, beat=0)
+    b.setup_stream(0, 0, header_rings, **error_settings(0))
+
+    payload_rings = b.rings([regular_frame(4, 500, 248) for _ in range(2)])
+    b.error_at(payload_rings.ln_address + 5 * model.BURST_BYTES, beat=6)
+    b.setup_stream(0, 1, payload_rings, ln_prod=4, **error_settings(1))
+
+    stamp_rings = b.rings([regular_frame(4, 500, 128) for _ in range(1)])
+    b.error_at(stamp_rings.ts_address, beat=2)
+    b.setup_stream(0, 2, stamp_rings, **error_settings(2))
+
+    b.setup_stream(0, 3, b.rings([regular_frame(4, 500, 128) for _ in range(frames)]))
+    b.write(0, blank_register(0), blank)
+
+    first = b.latest_effect() + 1500
+    rises = [first + period * f for f in range(frames)]
+    for rise in rises:
+        b.rise(0, rise)
+    strobes = [strobe(rise, blank) - model.FRAME_LEAD for rise in rises]
+
+    def reprogram(cycle, s, frame_count):
+        rings = b.rings([regular_frame(4, 500, 128) for _ in range(frame_count)],
+                        first_tick=9000 + s)
+        b.write_stream(cycle, s, "TS_BASE_LO", rings.ts_address)
+        b.write_stream(cycle, s, "LN_BASE_LO", rings.ln_address)
+        b.write_stream(cycle, s, "TS_PROD", rings.ts_bursts)
+        b.write_stream(cycle, s, "LN_PROD", rings.ln_bursts)
+
+    # streams 0 and 2 are in error before the first frame
+    reprogram(rises[0] + 100, 0, frames - 2)
+    reprogram(rises[0] + 100, 2, frames - 1)
+    error_frame_end = model.FRAME_LEAD + 1200 + 4 + 80 + 100
+    b.write_stream(strobes[0] + error_frame_end, 2, "CTRL", ENABLE | RESTART)
+
+    # stream 1 plays frame 0, then its error burst is made available
+    b.write_stream(strobes[0] + model.FRAME_LEAD + 1500 + 4 + 248 + 50, 1, "LN_PROD",
+                   payload_rings.ln_bursts)
+    b.write_stream(strobes[1] + error_frame_end, 0, "CTRL", ENABLE | RESTART)
+    reprogram(strobes[1] + error_frame_end + 400, 1, frames - 3)
+    b.write_stream(strobes[2] + error_frame_end, 1, "CTRL", ENABLE | RESTART)
+    return b.case()
+
+
+def fsync():
+    """An early, a late and a missing frame sync, with cut, empty and dropped lines."""
+    b = Builder("fsync", seed=505, latency=(20, 80), flags=2)
+    blank = 200
+    frames = 6
+    t_strobe = 1500 - model.FRAME_LEAD
+    special = {
+        0: [Line(1200, 128)],
+        1: [Line(t_strobe - 2, 128)],
+        2: [Line(t_strobe, 128)],
+        3: [Line(t_strobe - 3, 128)],
+        4: [Line(t_strobe + 1 - model.RELEASE_LATENCY - 63, 64)],
+        5: [Line(t_strobe - 3, 1)],
+        6: [Line(1200, 128, present=False)],
+        7: [],
+    }
+    for s, extra in special.items():
+        stream_frames = []
+        for f in range(frames):
+            frame = regular_frame(4, 300, 128)
+            if f == 1:
+                frame += extra + ([Line(1500, 128)] if s != 7 else [])
+            else:
+                frame += [Line(1200, 128), Line(1500, 128)]
+            stream_frames.append(frame)
+        fill = 100 << 16 | (0xF100 + s)
+        b.setup_stream(0, s, b.rings(stream_frames), fill=fill)
+    b.write(0, blank_register(0), blank)
+    b.write(0, blank_register(1), blank)
+
+    first = b.latest_effect() + 1500
+    gaps = [2400, 1500, 3400, 4800, 2400]
+    for loop, offset in ((0, 0), (1, 37)):
+        rise = first + offset
+        b.rise(loop, rise)
+        for gap in gaps:
+            rise += gap
+            b.rise(loop, rise)
+    return b.case()
+
+
+def settings():
+    """Byte order, fill and trim changed in mid-frame take effect at the next frame."""
+    b = Builder("settings", seed=606, latency=(20, 80), flags=2)
+    blank = 1200
+    periods = [3040, 3100, 3020]
+    frames = len(periods) + 1
+
+    def frame_lines(missing=False):
+        frame = regular_frame(6, 400, 200)
+        frame[4].present = not missing
+        return frame
+
+    b.setup_stream(0, 0, b.rings([frame_lines() for _ in range(frames)]))
+    b.setup_stream(0, 1, b.rings([frame_lines(True) for _ in range(frames)]),
+                   fill=50 << 16 | 0x1111)
+    b.setup_stream(0, 2, b.rings([frame_lines() for _ in range(frames)]), inv_lines=10923)
+    b.setup_stream(0, 3, b.rings([frame_lines() for _ in range(frames)]), inv_lines=8000)
+    b.write(0, blank_register(0), blank)
+    b.write(0, frame_len_register(0), 3000)
+    b.write(0, servo_register(0), 0 << 4 | 1)
+
+    first = b.latest_effect() + 1500
+    rises = [first]
+    for period in periods:
+        rises.append(rises[-1] + period)
+    for rise in rises:
+        b.rise(0, rise)
+    starts = [strobe(rise, blank) for rise in rises]
+
+    b.write_stream(starts[0] + 600, 0, "CTRL", ENABLE | BYTE_SWAP)
+    b.write_stream(starts[0] + 600, 1, "FILL", 90 << 16 | 0x2222)
+    b.write_stream(starts[1] + 200, 0, "CTRL", ENABLE)
+    b.write_stream(starts[1] + 200, 3, "INV_LINES", 20000)
+    b.write_stream(rises[2] + 100, 3, "INV_LINES", 4000)
+    b.write_stream(starts[2] + 300, 1, "FILL", 30 << 16 | 0x3333)
+    return b.case()
+
+
+def servo():
+    """Drifting frame-sync periods with per-stream trim from each stream's lines per frame."""
+    b = Builder("servo", seed=707, latency=(20, 80), flags=2)
+    plans = {4: (4, 600, 200), 5: (8, 300, 100), 6: (5, 450, 150), 12: (6, 380, 120)}
+    periods = {1: [3000, 3161, 2900, 2799, 3240], 3: [2550, 2600, 2650, 2700, 2750]}
+    for s, (count, spacing, length) in plans.items():
+        stream_frames = [regular_frame(count, spacing, length) for _ in range(6)]
+        b.setup_stream(0, s, b.rings(stream_frames), inv_lines=-(-ONE // count))
+    b.write(0, blank_register(1), 100)
+    b.write(0, frame_len_register(1), 3000)
+    b.write(0, servo_register(1), 1 << 4 | 1)
+    b.write(0, blank_register(3), 64)
+    b.write(0, frame_len_register(3), 2500)
+    b.write(0, servo_register(3), 3 << 4 | 1)
+
+    first = b.latest_effect() + 1500
+    for loop, loop_periods in periods.items():
+        rise = first + 50 * loop
+        b.rise(loop, rise)
+        for period in loop_periods:
+            rise += period
+            b.rise(loop, rise)
+    return b.case()
+
+
+def reset():
+    """Plain traffic on two groups for runs that reset the core or the register port."""
+    b = Builder("reset", seed=808, latency=(20, 80), flags=2)
+    for s in (0, 1, 8):
+        stream_frames = [regular_frame(5, 350, 160 + 16 * s) for _ in range(3)]
+        b.setup_stream(0, s, b.rings(stream_frames), fill=64 << 16 | 0xBEEF)
+    b.write(0, blank_register(2), 300)
+    first = b.latest_effect() + 1500
+    for f in range(3):
+        b.rise(0, first + 2500 * f)
+        b.rise(2, first + 90 + 2500 * f)
+    b.extra_params = [first + 2500 + 1000]
+    return b.case()
+
+
 CASES = {
     "workload": workload,
     "formats": formats,
+    "underrun": underrun,
+    "errors": errors,
+    "fsync": fsync,
+    "settings": settings,
+    "servo": servo,
+    "reset": reset,
 }
 
 
