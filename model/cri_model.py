@@ -11,7 +11,6 @@ MEMORY_BYTES = 512 * 1024
 RECORD_MARGIN = 64
 ENTRIES_PER_BURST = 64
 LINE_MODULUS = 65536
-SEGMENT_CREDITS = 16
 
 # A register write takes effect at its earliest cycle at the soonest, and at the latest
 # WRITE_BOUND cycles after the previous write's latest effect or its own earliest cycle.
@@ -87,11 +86,6 @@ def decode(address):
     return None
 
 
-def signed32(value):
-    value &= 0xFFFFFFFF
-    return value - (1 << 32) if value >> 31 else value
-
-
 def clamp(value, low, high):
     return max(low, min(high, value))
 
@@ -101,7 +95,6 @@ def serial_distance(line, expected):
 
 
 class Timing:
-
     def __init__(self, case, mode, seed=0):
         self.mode = mode
         rng = random.Random(seed)
@@ -335,7 +328,7 @@ class Model:
             elif serial_distance(record.line, epoch.expected) != 0:
                 record = None
         if record is None:
-            return [(settings["fill"], 1)] * settings["default_length"], None
+            return [(settings["fill"], 1)] * settings["default_length"]
 
         epoch.record_index += 1
         words = []
@@ -354,14 +347,15 @@ class Model:
                 low, high = epoch.ring[offset], epoch.ring[offset + 1]
                 data = (low << 8 | high) if settings["swap"] else (high << 8 | low)
                 words.append((data, 0))
-        return words, record
+        return words
 
+    # returns the cycle of the line's last word on the port
     def send(self, s, release, words, first_of_frame, next_strobe, counts_underrun):
         sol = release + RELEASE_LATENCY
         cut = next_strobe + 1
         if sol > cut:
             self.counters[s][1] += 1
-            return sol + len(words)
+            return sol
         if sol + len(words) - 1 > cut:
             words = words[:cut - sol + 1]
             self.counters[s][1] += 1
@@ -370,7 +364,7 @@ class Model:
                                j == len(words) - 1, fill, data))
         if counts_underrun and any(fill for _, fill in words):
             self.counters[s][0] += 1
-        return sol + len(words)
+        return sol + len(words) - 1
 
     def play_frame(self, s, epoch, strobe, next_strobe, settings):
         entries = epoch.entries
@@ -399,9 +393,9 @@ class Model:
             if release >= epoch.error:
                 raise CaseError(f"stream {s}: error at {epoch.error} falls inside a frame")
 
-            words, record = self.record_words(s, epoch, release, settings)
-            free = self.send(s, release, words, position == 0, next_strobe, True)
-            last_word = free
+            words = self.record_words(s, epoch, release, settings)
+            last_word = self.send(s, release, words, position == 0, next_strobe, True)
+            free = release + len(words)
             epoch.expected += 1
             epoch.entry_index += 1
             accumulator = clamp(accumulator + settings["trim"], 0, (1 << 47) - 1)
@@ -420,8 +414,8 @@ class Model:
                 last_word = next_strobe
                 break
             words = [(settings["fill"], 1)] * settings["default_length"]
-            free = self.send(s, release, words, k == 0, next_strobe, False)
-            last_word = free
+            last_word = self.send(s, release, words, k == 0, next_strobe, False)
+            free = release + len(words)
         return last_word
 
     def play_stream(self, s):

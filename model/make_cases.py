@@ -211,6 +211,7 @@ def formats():
         3: ([77, 1, 100, 1, 64, 256], [RAW16, RAW8, YUV422, 7, 15, 3], ENABLE, ONE),
         4: ([128, 1, 250, 64, 99, 180], [RAW16] * 6, ENABLE | BYTE_SWAP, 0x1_4CCD),
         5: ([1, 200, 1, 255, 17, 64], [RAW8] * 6, ENABLE, 0x0_2000),
+        6: ([64, 1, 200, 33, 1, 130], [RAW16, RAW8, YUV422, RAW16, RAW8, RAW16], ENABLE, 0),
     }
     for s, (lengths, fmts, ctrl, rate) in plans.items():
         frames = []
@@ -218,13 +219,16 @@ def formats():
             rotation = f % len(lengths)
             order = lengths[rotation:] + lengths[:rotation]
             line_frame = frame(order, fmts)
-            if rate != ONE:
+            if rate not in (0, ONE):
                 for line in line_frame:
                     line.ticks = line.ticks * ONE // rate + 1
             frames.append(line_frame)
         if s == 3:
             frames[1][2].length_field = 0x1000 | frames[1][2].length
             frames[2][3] = Line(frames[2][3].ticks, 1, RAW16, length_field=0)
+        if s == 4:
+            for line in frames[1][3:]:
+                line.ticks -= 220
         first = (1 << 48) - 900 if s == 4 else 3000 + s
         rings = b.rings(frames, first_tick=first, frame_ticks=50_000)
         b.setup_stream(0, s, rings, rate=rate, ctrl=ctrl)
