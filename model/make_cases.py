@@ -448,6 +448,26 @@ def reset():
     return b.case()
 
 
+def rings():
+    """Ring sizes smaller than the producer index, so that both rings wrap."""
+    b = Builder("rings", seed=909, latency=(20, 80), flags=1)
+
+    # the timestamp ring of stream 0 is one burst, so frame 2 reuses the entries of frame 0
+    short_lines = b.rings([regular_frame(32, 40, 32) for _ in range(3)])
+    b.write_stream(0, 0, "TS_SIZE", 1)
+    b.setup_stream(0, 0, short_lines)
+
+    # the two bursts read after the end of stream 1's line ring hold lines 0 and 1 again
+    long_lines = b.rings([regular_frame(4, 300, 248)] + [regular_frame(2, 300, 248)] * 2)
+    b.write_stream(0, 1, "LN_SIZE", long_lines.ln_bursts)
+    b.setup_stream(0, 1, long_lines, ln_prod=long_lines.ln_bursts + 2)
+
+    first = b.latest_effect() + 1500
+    for f in range(3):
+        b.rise(0, first + 1700 * f)
+    return b.case()
+
+
 CASES = {
     "workload": workload,
     "formats": formats,
@@ -457,6 +477,7 @@ CASES = {
     "settings": settings,
     "servo": servo,
     "reset": reset,
+    "rings": rings,
 }
 
 
