@@ -13,8 +13,10 @@ ENTRIES_PER_BURST = 64
 LINE_MODULUS = 65536
 
 # A register write takes effect at its earliest cycle at the soonest, and at the latest
-# WRITE_BOUND cycles after the previous write's latest effect or its own earliest cycle.
-WRITE_BOUND = 200
+# WRITE_BOUND cycles after the previous write's latest effect or its own earliest cycle,
+# plus WRITE_SLIP once for a pause of the register list (a register reset in traffic).
+WRITE_BOUND = 150
+WRITE_SLIP = 300
 
 # Data made available by a write reaches its group between the memory latency and the
 # latency plus ARRIVAL_SLACK cycles later (issue, reorder buffer, distribution bus).
@@ -94,21 +96,31 @@ def serial_distance(line, expected):
     return (line - expected) % LINE_MODULUS
 
 
+def latest_effects(writes):
+    latest = 0
+    result = []
+    for earliest, _, _ in writes:
+        latest = max(earliest, latest) + WRITE_BOUND
+        result.append(latest + WRITE_SLIP)
+    return result
+
+
 class Timing:
     def __init__(self, case, mode, seed=0):
         self.mode = mode
         rng = random.Random(seed)
-        latest = 0
+        pause = rng.randrange(len(case.writes) + 1)
         previous = 0
         self.effect = []
-        for earliest, _, _ in case.writes:
-            latest = max(earliest, latest) + WRITE_BOUND
+        for index, ((earliest, _, _), latest) in enumerate(zip(case.writes,
+                                                                 latest_effects(case.writes))):
             if mode == "early":
                 previous = max(previous, earliest)
             elif mode == "late":
                 previous = latest
             else:
-                previous = rng.randint(max(previous, earliest), latest)
+                slip = 0 if index < pause else WRITE_SLIP
+                previous = rng.randint(max(previous, earliest), latest - WRITE_SLIP + slip)
             self.effect.append(previous)
         low = case.latency_min
         high = case.latency_max + ARRIVAL_SLACK

@@ -93,10 +93,7 @@ class Builder:
         self.write(cycle, stream_register(s, name), data)
 
     def latest_effect(self):
-        latest = 0
-        for earliest, _, _ in self.writes:
-            latest = max(earliest, latest) + model.WRITE_BOUND
-        return latest
+        return model.latest_effects(self.writes)[-1]
 
     def rise(self, loop, cycle):
         self.rises.append((loop, cycle))
@@ -178,7 +175,7 @@ def regular_frame(count, period, length, fmt=RAW16, jitter=0, rng=None):
 
 def workload():
     """Sixteen RAW16 streams of 252-word lines with about 5% blanking."""
-    b = Builder("workload", seed=101, latency=(20, 80), flags=2)
+    b = Builder("workload", seed=101, latency=(24, 24), flags=1)
     timing = [(ONE, 265), (0x28000, 106), (0x8000, 530), (86835, 200)]
     blanks = [0, 40, 200, 700]
     for s in range(16):
@@ -212,6 +209,7 @@ def formats():
         4: ([128, 1, 250, 64, 99, 180], [RAW16] * 6, ENABLE | BYTE_SWAP, 0x1_4CCD),
         5: ([1, 200, 1, 255, 17, 64], [RAW8] * 6, ENABLE, 0x0_2000),
         6: ([64, 1, 200, 33, 1, 130], [RAW16, RAW8, YUV422, RAW16, RAW8, RAW16], ENABLE, 0),
+        7: ([90, 1, 150, 2, 256, 40], [3, 7, 15, 3, 7, 15], ENABLE | BYTE_SWAP, ONE),
     }
     for s, (lengths, fmts, ctrl, rate) in plans.items():
         frames = []
@@ -248,30 +246,31 @@ def underrun():
     """A header and a payload half held back by the producer index past their release."""
     b = Builder("underrun", seed=303, latency=(20, 80), flags=2)
     blank = 100
+    period = 1800
     fill = 100 << 16 | 0xF00D
 
-    late_header = b.rings([regular_frame(4, 1500, 248) for _ in range(2)])
+    late_header = b.rings([regular_frame(4, period, 248) for _ in range(2)])
     b.setup_stream(0, 0, late_header, fill=fill, ln_prod=2)
 
-    halves = [[Line(200 + 1500 * k, (248, 120)[k % 2]) for k in range(4)] for _ in range(2)]
+    halves = [[Line(200 + period * k, (248, 120)[k % 2]) for k in range(4)] for _ in range(2)]
     truncated = b.rings(halves)
     b.setup_stream(0, 1, truncated, fill=fill | 0x0F0, ln_prod=2)
 
-    b.setup_stream(0, 2, b.rings([regular_frame(4, 1500, 248) for _ in range(2)]))
+    b.setup_stream(0, 2, b.rings([regular_frame(4, period, 248) for _ in range(2)]))
 
-    ahead_frames = [regular_frame(4, 1500, 128) for _ in range(2)]
+    ahead_frames = [regular_frame(4, period, 128) for _ in range(2)]
     ahead_frames[1][1].present = False
     b.setup_stream(0, 3, b.rings(ahead_frames), fill=64 << 16 | 0xA5A5)
     b.write(0, blank_register(0), blank)
 
     first = b.latest_effect() + 1500
     b.rise(0, first)
-    b.rise(0, first + 6500)
+    b.rise(0, first + 4 * period + 500)
 
     # the header of line 2 comes after its release, the rest of line 2 of stream 1 after its end
     frame_zero = first + model.SYNC_DELAY + blank + model.FRAME_LEAD
-    b.write_stream(frame_zero + 3000 + 40, 0, "LN_PROD", late_header.ln_bursts)
-    b.write_stream(frame_zero + 3200 + 4 + 248 + 60, 1, "LN_PROD", truncated.ln_bursts)
+    b.write_stream(frame_zero + 2 * period + 40, 0, "LN_PROD", late_header.ln_bursts)
+    b.write_stream(frame_zero + 2 * period + 4 + 248 + 60, 1, "LN_PROD", truncated.ln_bursts)
     return b.case()
 
 
@@ -371,23 +370,27 @@ def fsync():
 
 
 def settings():
-    """Byte order, fill and trim changed in mid-frame take effect at the next frame."""
+    """Byte order, fill, error timing and trim changed in mid-frame take effect at the next frame."""
     b = Builder("settings", seed=606, latency=(20, 80), flags=2)
     blank = 1200
     periods = [3040, 3100, 3020]
-    frames = len(periods) + 1
+    counts = [6, 5, 7, 6]
 
-    def frame_lines(missing=False):
-        frame = regular_frame(6, 400, 200)
+    def frame_lines(count, missing=False):
+        frame = regular_frame(count, 380, 200)
         frame[4].present = not missing
         return frame
 
-    b.setup_stream(0, 0, b.rings([frame_lines() for _ in range(frames)]))
-    b.setup_stream(0, 1, b.rings([frame_lines(True) for _ in range(frames)]),
+    b.setup_stream(0, 0, b.rings([frame_lines(n) for n in counts]))
+    b.setup_stream(0, 1, b.rings([frame_lines(n, True) for n in counts]),
                    fill=50 << 16 | 0x1111)
-    b.setup_stream(0, 2, b.rings([frame_lines() for _ in range(frames)]), inv_lines=10923)
-    b.setup_stream(0, 3, b.rings([frame_lines() for _ in range(frames)]), inv_lines=8000)
-    b.write(0, blank_register(0), blank)
+    b.setup_stream(0, 2, b.rings([frame_lines(n) for n in counts]), inv_lines=10923)
+    b.setup_stream(0, 3, b.rings([frame_lines(n) for n in counts]), inv_lines=8000)
+    error_rings = b.rings([frame_lines(n) for n in counts])
+    b.error_at(error_rings.ln_address)
+    b.setup_stream(0, 4, error_rings, fill=80 << 16 | 0xE004, errtime=3 << 16 | 500)
+    for g in range(2):
+        b.write(0, blank_register(g), blank)
     b.write(0, frame_len_register(0), 3000)
     b.write(0, servo_register(0), 0 << 4 | 1)
 
@@ -397,14 +400,20 @@ def settings():
         rises.append(rises[-1] + period)
     for rise in rises:
         b.rise(0, rise)
+        b.rise(1, rise + 50)
     starts = [strobe(rise, blank) for rise in rises]
 
     b.write_stream(starts[0] + 600, 0, "CTRL", ENABLE | BYTE_SWAP)
     b.write_stream(starts[0] + 600, 1, "FILL", 90 << 16 | 0x2222)
+    b.write_stream(starts[0] + 700, 4, "ERRTIME", 4 << 16 | 450)
     b.write_stream(starts[1] + 200, 0, "CTRL", ENABLE)
     b.write_stream(starts[1] + 200, 3, "INV_LINES", 20000)
     b.write_stream(rises[2] + 100, 3, "INV_LINES", 4000)
     b.write_stream(starts[2] + 300, 1, "FILL", 30 << 16 | 0x3333)
+    b.write_stream(starts[2] + 400, 4, "ERRTIME", 2 << 16 | 700)
+
+    # a register reset here finds no write due for over 1,000 cycles
+    b.extra_params = [rises[1] + 300]
     return b.case()
 
 
