@@ -175,28 +175,28 @@ def regular_frame(count, period, length, fmt=RAW16, jitter=0, rng=None):
 
 def workload():
     """Sixteen RAW16 streams of 252-word lines with about 5% blanking."""
-    b = Builder("workload", seed=101, latency=(24, 24), flags=1)
+    builder = Builder("workload", seed=101, latency=(24, 24), flags=1)
     timing = [(ONE, 265), (0x28000, 106), (0x8000, 530), (86835, 200)]
     blanks = [0, 40, 200, 700]
     for s in range(16):
         rate, ticks = timing[s % 4]
-        frames = [regular_frame(16, ticks, 252, jitter=1, rng=b.rng) for _ in range(3)]
+        frames = [regular_frame(16, ticks, 252, jitter=1, rng=builder.rng) for _ in range(3)]
         first = (1 << 48) - 2 * ticks * 16 if s == 5 else 7000 + 13 * s
-        rings = b.rings(frames, first_tick=first, frame_ticks=ticks * 16 + 37)
-        b.setup_stream(0, s, rings, rate=rate)
+        rings = builder.rings(frames, first_tick=first, frame_ticks=ticks * 16 + 37)
+        builder.setup_stream(0, s, rings, rate=rate)
     for g in range(1, 4):
-        b.write(0, blank_register(g), blanks[g])
+        builder.write(0, blank_register(g), blanks[g])
 
-    start = b.latest_effect() + 1500
+    start = builder.latest_effect() + 1500
     for g in range(4):
         for f in range(3):
-            b.rise(g, start + 97 * g + 4600 * f)
-    return b.case()
+            builder.rise(g, start + 97 * g + 4600 * f)
+    return builder.case()
 
 
 def formats():
     """RAW8, RAW16 and YUV422 with and without byte swap, one-word and odd lines."""
-    b = Builder("formats", seed=202, latency=(10, 60), flags=2)
+    builder = Builder("formats", seed=202, latency=(10, 60), flags=2)
 
     def frame(lengths, fmts, period=330):
         return [Line(k * period, length, fmt) for k, (length, fmt) in enumerate(zip(lengths, fmts))]
@@ -228,14 +228,14 @@ def formats():
             for line in frames[1][3:]:
                 line.ticks -= 220
         first = (1 << 48) - 900 if s == 4 else 3000 + s
-        rings = b.rings(frames, first_tick=first, frame_ticks=50_000)
-        b.setup_stream(0, s, rings, rate=rate, ctrl=ctrl)
+        rings = builder.rings(frames, first_tick=first, frame_ticks=50_000)
+        builder.setup_stream(0, s, rings, rate=rate, ctrl=ctrl)
 
-    start = b.latest_effect() + 1500
+    start = builder.latest_effect() + 1500
     for f in range(3):
-        b.rise(0, start + 2400 * f)
-        b.rise(1, start + 500 + 2400 * f)
-    return b.case()
+        builder.rise(0, start + 2400 * f)
+        builder.rise(1, start + 500 + 2400 * f)
+    return builder.case()
 
 
 def strobe(rise, blank):
@@ -244,39 +244,39 @@ def strobe(rise, blank):
 
 def underrun():
     """A header and a payload half held back by the producer index past their release."""
-    b = Builder("underrun", seed=303, latency=(20, 80), flags=2)
+    builder = Builder("underrun", seed=303, latency=(20, 80), flags=2)
     blank = 100
     period = 1800
     fill = 100 << 16 | 0xF00D
 
-    late_header = b.rings([regular_frame(4, period, 248) for _ in range(2)])
-    b.setup_stream(0, 0, late_header, fill=fill, ln_prod=2)
+    late_header = builder.rings([regular_frame(4, period, 248) for _ in range(2)])
+    builder.setup_stream(0, 0, late_header, fill=fill, ln_prod=2)
 
     halves = [[Line(200 + period * k, (248, 120)[k % 2]) for k in range(4)] for _ in range(2)]
-    truncated = b.rings(halves)
-    b.setup_stream(0, 1, truncated, fill=fill | 0x0F0, ln_prod=2)
+    truncated = builder.rings(halves)
+    builder.setup_stream(0, 1, truncated, fill=fill | 0x0F0, ln_prod=2)
 
-    b.setup_stream(0, 2, b.rings([regular_frame(4, period, 248) for _ in range(2)]))
+    builder.setup_stream(0, 2, builder.rings([regular_frame(4, period, 248) for _ in range(2)]))
 
     ahead_frames = [regular_frame(4, period, 128) for _ in range(2)]
     ahead_frames[1][1].present = False
-    b.setup_stream(0, 3, b.rings(ahead_frames), fill=64 << 16 | 0xA5A5)
-    b.write(0, blank_register(0), blank)
+    builder.setup_stream(0, 3, builder.rings(ahead_frames), fill=64 << 16 | 0xA5A5)
+    builder.write(0, blank_register(0), blank)
 
-    first = b.latest_effect() + 1500
-    b.rise(0, first)
-    b.rise(0, first + 4 * period + 500)
+    first = builder.latest_effect() + 1500
+    builder.rise(0, first)
+    builder.rise(0, first + 4 * period + 500)
 
     # the header of line 2 comes after its release, the rest of line 2 of stream 1 after its end
     frame_zero = first + model.SYNC_DELAY + blank + model.FRAME_LEAD
-    b.write_stream(frame_zero + 2 * period + 40, 0, "LN_PROD", late_header.ln_bursts)
-    b.write_stream(frame_zero + 2 * period + 4 + 248 + 60, 1, "LN_PROD", truncated.ln_bursts)
-    return b.case()
+    builder.write_stream(frame_zero + 2 * period + 40, 0, "LN_PROD", late_header.ln_bursts)
+    builder.write_stream(frame_zero + 2 * period + 4 + 248 + 60, 1, "LN_PROD", truncated.ln_bursts)
+    return builder.case()
 
 
 def errors():
     """Error responses on a header, a payload and a timestamp beat, then restarts."""
-    b = Builder("errors", seed=404, latency=(20, 80), flags=2)
+    builder = Builder("errors", seed=404, latency=(20, 80), flags=2)
     blank = 50
     period = 3400
     frames = 5
@@ -284,63 +284,65 @@ def errors():
     def error_settings(s):
         return {"fill": 80 << 16 | (0xE000 + s), "errtime": 3 << 16 | 600}
 
-    header_rings = b.rings([regular_frame(4, 500, 128) for _ in range(2)])
-    b.error_at(header_rings.ln_address, beat=0)
-    b.setup_stream(0, 0, header_rings, **error_settings(0))
+    header_rings = builder.rings([regular_frame(4, 500, 128) for _ in range(2)])
+    builder.error_at(header_rings.ln_address, beat=0)
+    builder.setup_stream(0, 0, header_rings, **error_settings(0))
 
-    payload_rings = b.rings([regular_frame(4, 500, 248) for _ in range(2)])
-    b.error_at(payload_rings.ln_address + 5 * model.BURST_BYTES, beat=6)
-    b.setup_stream(0, 1, payload_rings, ln_prod=4, **error_settings(1))
+    payload_rings = builder.rings([regular_frame(4, 500, 248) for _ in range(2)])
+    builder.error_at(payload_rings.ln_address + 5 * model.BURST_BYTES, beat=6)
+    builder.setup_stream(0, 1, payload_rings, ln_prod=4, **error_settings(1))
 
-    stamp_rings = b.rings([regular_frame(4, 500, 128) for _ in range(1)])
-    b.error_at(stamp_rings.ts_address, beat=2)
-    b.setup_stream(0, 2, stamp_rings, **error_settings(2))
+    stamp_rings = builder.rings([regular_frame(4, 500, 128) for _ in range(1)])
+    builder.error_at(stamp_rings.ts_address, beat=2)
+    builder.setup_stream(0, 2, stamp_rings, **error_settings(2))
 
-    b.setup_stream(0, 3, b.rings([regular_frame(4, 500, 128) for _ in range(frames)]))
-    b.write(0, blank_register(0), blank)
+    builder.setup_stream(0, 3, builder.rings([regular_frame(4, 500, 128) for _ in range(frames)]))
+    builder.write(0, blank_register(0), blank)
 
-    first = b.latest_effect() + 1500
+    first = builder.latest_effect() + 1500
     rises = [first + period * f for f in range(frames)]
     for rise in rises:
-        b.rise(0, rise)
+        builder.rise(0, rise)
     strobes = [strobe(rise, blank) - model.FRAME_LEAD for rise in rises]
 
     def reprogram(cycle, s, frame_count):
-        rings = b.rings([regular_frame(4, 500, 128) for _ in range(frame_count)],
+        rings = builder.rings([regular_frame(4, 500, 128) for _ in range(frame_count)],
                         first_tick=9000 + s)
-        b.write_stream(cycle, s, "TS_BASE_LO", rings.ts_address)
-        b.write_stream(cycle, s, "LN_BASE_LO", rings.ln_address)
-        b.write_stream(cycle, s, "TS_PROD", rings.ts_bursts)
-        b.write_stream(cycle, s, "LN_PROD", rings.ln_bursts)
+        builder.write_stream(cycle, s, "TS_BASE_LO", rings.ts_address)
+        builder.write_stream(cycle, s, "LN_BASE_LO", rings.ln_address)
+        builder.write_stream(cycle, s, "TS_PROD", rings.ts_bursts)
+        builder.write_stream(cycle, s, "LN_PROD", rings.ln_bursts)
 
     # streams 0 and 2 are in error before the first frame
     reprogram(rises[0] + 100, 0, frames - 2)
     reprogram(rises[0] + 100, 2, frames - 1)
     error_frame_end = model.FRAME_LEAD + 1200 + 4 + 80 + 100
-    b.write_stream(strobes[0] + error_frame_end, 2, "CTRL", ENABLE | RESTART)
+    builder.write_stream(strobes[0] + error_frame_end, 2, "CTRL", ENABLE | RESTART)
 
     # stream 1 plays frame 0, then its error burst is made available
-    b.write_stream(strobes[0] + model.FRAME_LEAD + 1500 + 4 + 248 + 50, 1, "LN_PROD",
+    builder.write_stream(strobes[0] + model.FRAME_LEAD + 1500 + 4 + 248 + 50, 1, "LN_PROD",
                    payload_rings.ln_bursts)
-    b.write_stream(strobes[1] + error_frame_end, 0, "CTRL", ENABLE | RESTART)
+    builder.write_stream(strobes[1] + error_frame_end, 0, "CTRL", ENABLE | RESTART)
     reprogram(strobes[1] + error_frame_end + 400, 1, frames - 3)
-    b.write_stream(strobes[2] + error_frame_end, 1, "CTRL", ENABLE | RESTART)
-    return b.case()
+    builder.write_stream(strobes[2] + error_frame_end, 1, "CTRL", ENABLE | RESTART)
+    return builder.case()
 
 
 def fsync():
     """An early, a late and a missing frame sync, with cut, empty and dropped lines."""
-    b = Builder("fsync", seed=505, latency=(20, 80), flags=2)
+    builder = Builder("fsync", seed=505, latency=(20, 80), flags=2)
     blank = 200
     frames = 6
-    t_strobe = 1500 - model.FRAME_LEAD
+    # the early strobe comes 1,500 cycles after the one that starts frame 1, which is
+    # start time strobe_offset in that frame; each stream places a line of frame 1 around it
+    strobe_offset = 1500 - model.FRAME_LEAD
     special = {
         0: [Line(1200, 128)],
-        1: [Line(t_strobe - 2, 128)],
-        2: [Line(t_strobe, 128)],
-        3: [Line(t_strobe - 3, 128)],
-        4: [Line(t_strobe + 1 - model.RELEASE_LATENCY - 63, 64)],
-        5: [Line(t_strobe - 3, 1)],
+        1: [Line(strobe_offset - 2, 128)],
+        2: [Line(strobe_offset, 128)],
+        3: [Line(strobe_offset - 3, 128)],
+        4: [Line(strobe_offset + 1 - model.RELEASE_LATENCY - 63, 64)],
+        5: [Line(strobe_offset - 3, 1)],
         6: [Line(1200, 128, present=False)],
         7: [],
     }
@@ -354,24 +356,24 @@ def fsync():
                 frame += [Line(1200, 128), Line(1500, 128)]
             stream_frames.append(frame)
         fill = 100 << 16 | (0xF100 + s)
-        b.setup_stream(0, s, b.rings(stream_frames), fill=fill)
-    b.write(0, blank_register(0), blank)
-    b.write(0, blank_register(1), blank)
+        builder.setup_stream(0, s, builder.rings(stream_frames), fill=fill)
+    builder.write(0, blank_register(0), blank)
+    builder.write(0, blank_register(1), blank)
 
-    first = b.latest_effect() + 1500
+    first = builder.latest_effect() + 1500
     gaps = [2400, 1500, 3400, 4800, 2400]
     for loop, offset in ((0, 0), (1, 37)):
         rise = first + offset
-        b.rise(loop, rise)
+        builder.rise(loop, rise)
         for gap in gaps:
             rise += gap
-            b.rise(loop, rise)
-    return b.case()
+            builder.rise(loop, rise)
+    return builder.case()
 
 
 def settings():
     """Byte order, fill, error timing and trim changed in mid-frame take effect at the next frame."""
-    b = Builder("settings", seed=606, latency=(20, 80), flags=2)
+    builder = Builder("settings", seed=606, latency=(20, 80), flags=2)
     blank = 1200
     periods = [3040, 3100, 3020]
     counts = [6, 5, 7, 6]
@@ -381,100 +383,100 @@ def settings():
         frame[4].present = not missing
         return frame
 
-    b.setup_stream(0, 0, b.rings([frame_lines(n) for n in counts]))
-    b.setup_stream(0, 1, b.rings([frame_lines(n, True) for n in counts]),
+    builder.setup_stream(0, 0, builder.rings([frame_lines(n) for n in counts]))
+    builder.setup_stream(0, 1, builder.rings([frame_lines(n, True) for n in counts]),
                    fill=50 << 16 | 0x1111)
-    b.setup_stream(0, 2, b.rings([frame_lines(n) for n in counts]), inv_lines=10923)
-    b.setup_stream(0, 3, b.rings([frame_lines(n) for n in counts]), inv_lines=8000)
-    error_rings = b.rings([frame_lines(n) for n in counts])
-    b.error_at(error_rings.ln_address)
-    b.setup_stream(0, 4, error_rings, fill=80 << 16 | 0xE004, errtime=3 << 16 | 500)
+    builder.setup_stream(0, 2, builder.rings([frame_lines(n) for n in counts]), inv_lines=10923)
+    builder.setup_stream(0, 3, builder.rings([frame_lines(n) for n in counts]), inv_lines=8000)
+    error_rings = builder.rings([frame_lines(n) for n in counts])
+    builder.error_at(error_rings.ln_address)
+    builder.setup_stream(0, 4, error_rings, fill=80 << 16 | 0xE004, errtime=3 << 16 | 500)
     for g in range(2):
-        b.write(0, blank_register(g), blank)
-    b.write(0, frame_len_register(0), 3000)
-    b.write(0, servo_register(0), 0 << 4 | 1)
+        builder.write(0, blank_register(g), blank)
+    builder.write(0, frame_len_register(0), 3000)
+    builder.write(0, servo_register(0), 0 << 4 | 1)
 
-    first = b.latest_effect() + 1500
+    first = builder.latest_effect() + 1500
     rises = [first]
     for period in periods:
         rises.append(rises[-1] + period)
     for rise in rises:
-        b.rise(0, rise)
-        b.rise(1, rise + 50)
+        builder.rise(0, rise)
+        builder.rise(1, rise + 50)
     starts = [strobe(rise, blank) for rise in rises]
 
-    b.write_stream(starts[0] + 600, 0, "CTRL", ENABLE | BYTE_SWAP)
-    b.write_stream(starts[0] + 600, 1, "FILL", 90 << 16 | 0x2222)
-    b.write_stream(starts[0] + 700, 4, "ERRTIME", 4 << 16 | 450)
-    b.write_stream(starts[1] + 200, 0, "CTRL", ENABLE)
-    b.write_stream(starts[1] + 200, 3, "INV_LINES", 20000)
-    b.write_stream(rises[2] + 100, 3, "INV_LINES", 4000)
-    b.write_stream(starts[2] + 300, 1, "FILL", 30 << 16 | 0x3333)
-    b.write_stream(starts[2] + 400, 4, "ERRTIME", 2 << 16 | 700)
+    builder.write_stream(starts[0] + 600, 0, "CTRL", ENABLE | BYTE_SWAP)
+    builder.write_stream(starts[0] + 600, 1, "FILL", 90 << 16 | 0x2222)
+    builder.write_stream(starts[0] + 700, 4, "ERRTIME", 4 << 16 | 450)
+    builder.write_stream(starts[1] + 200, 0, "CTRL", ENABLE)
+    builder.write_stream(starts[1] + 200, 3, "INV_LINES", 20000)
+    builder.write_stream(rises[2] + 100, 3, "INV_LINES", 4000)
+    builder.write_stream(starts[2] + 300, 1, "FILL", 30 << 16 | 0x3333)
+    builder.write_stream(starts[2] + 400, 4, "ERRTIME", 2 << 16 | 700)
 
     # a register reset here finds no write due for over 1,000 cycles
-    b.extra_params = [rises[1] + 300]
-    return b.case()
+    builder.extra_params = [rises[1] + 300]
+    return builder.case()
 
 
 def servo():
     """Drifting frame-sync periods with per-stream trim from each stream's lines per frame."""
-    b = Builder("servo", seed=707, latency=(20, 80), flags=2)
+    builder = Builder("servo", seed=707, latency=(20, 80), flags=2)
     plans = {4: (4, 600, 200), 5: (8, 300, 100), 6: (5, 450, 150), 12: (6, 380, 120)}
     periods = {1: [3000, 3161, 2900, 2799, 3240], 3: [2550, 2600, 2650, 2700, 2750]}
     for s, (count, spacing, length) in plans.items():
         stream_frames = [regular_frame(count, spacing, length) for _ in range(6)]
-        b.setup_stream(0, s, b.rings(stream_frames), inv_lines=-(-ONE // count))
-    b.write(0, blank_register(1), 100)
-    b.write(0, frame_len_register(1), 3000)
-    b.write(0, servo_register(1), 1 << 4 | 1)
-    b.write(0, blank_register(3), 64)
-    b.write(0, frame_len_register(3), 2500)
-    b.write(0, servo_register(3), 3 << 4 | 1)
+        builder.setup_stream(0, s, builder.rings(stream_frames), inv_lines=-(-ONE // count))
+    builder.write(0, blank_register(1), 100)
+    builder.write(0, frame_len_register(1), 3000)
+    builder.write(0, servo_register(1), 1 << 4 | 1)
+    builder.write(0, blank_register(3), 64)
+    builder.write(0, frame_len_register(3), 2500)
+    builder.write(0, servo_register(3), 3 << 4 | 1)
 
-    first = b.latest_effect() + 1500
+    first = builder.latest_effect() + 1500
     for loop, loop_periods in periods.items():
         rise = first + 50 * loop
-        b.rise(loop, rise)
+        builder.rise(loop, rise)
         for period in loop_periods:
             rise += period
-            b.rise(loop, rise)
-    return b.case()
+            builder.rise(loop, rise)
+    return builder.case()
 
 
 def reset():
     """Plain traffic on two groups for runs that reset the core or the register port."""
-    b = Builder("reset", seed=808, latency=(20, 80), flags=2)
+    builder = Builder("reset", seed=808, latency=(20, 80), flags=2)
     for s in (0, 1, 8):
         stream_frames = [regular_frame(5, 350, 160 + 16 * s) for _ in range(3)]
-        b.setup_stream(0, s, b.rings(stream_frames), fill=64 << 16 | 0xBEEF)
-    b.write(0, blank_register(2), 300)
-    first = b.latest_effect() + 1500
+        builder.setup_stream(0, s, builder.rings(stream_frames), fill=64 << 16 | 0xBEEF)
+    builder.write(0, blank_register(2), 300)
+    first = builder.latest_effect() + 1500
     for f in range(3):
-        b.rise(0, first + 2500 * f)
-        b.rise(2, first + 90 + 2500 * f)
-    b.extra_params = [first + 2500 + 1000]
-    return b.case()
+        builder.rise(0, first + 2500 * f)
+        builder.rise(2, first + 90 + 2500 * f)
+    builder.extra_params = [first + 2500 + 1000]
+    return builder.case()
 
 
 def rings():
     """Ring sizes smaller than the producer index, so that both rings wrap."""
-    b = Builder("rings", seed=909, latency=(20, 80), flags=1)
+    builder = Builder("rings", seed=909, latency=(20, 80), flags=1)
 
     # the timestamp ring of stream 0 is one burst, so frame 2 reuses the entries of frame 0
-    short_lines = b.rings([regular_frame(32, 40, 32) for _ in range(3)])
-    b.write_stream(0, 0, "TS_SIZE", 1)
-    b.setup_stream(0, 0, short_lines)
+    short_lines = builder.rings([regular_frame(32, 40, 32) for _ in range(3)])
+    builder.write_stream(0, 0, "TS_SIZE", 1)
+    builder.setup_stream(0, 0, short_lines)
 
     # the two bursts read after the end of stream 1's line ring hold lines 0 and 1 again
-    long_lines = b.rings([regular_frame(4, 300, 248)] + [regular_frame(2, 300, 248)] * 2)
-    b.write_stream(0, 1, "LN_SIZE", long_lines.ln_bursts)
-    b.setup_stream(0, 1, long_lines, ln_prod=long_lines.ln_bursts + 2)
+    long_lines = builder.rings([regular_frame(4, 300, 248)] + [regular_frame(2, 300, 248)] * 2)
+    builder.write_stream(0, 1, "LN_SIZE", long_lines.ln_bursts)
+    builder.setup_stream(0, 1, long_lines, ln_prod=long_lines.ln_bursts + 2)
 
-    first = b.latest_effect() + 1500
+    first = builder.latest_effect() + 1500
     for f in range(3):
-        b.rise(0, first + 1700 * f)
-    return b.case()
+        builder.rise(0, first + 1700 * f)
+    return builder.case()
 
 
 CASES = {
