@@ -1,0 +1,338 @@
+module fetch_scheduler (
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic              test_enable,
+
+  input  logic [15:0]       stream_enable,
+  input  logic [15:0][30:0] ts_base,
+  input  logic [15:0][15:0] ts_size,
+  input  logic [15:0][15:0] ts_produced,
+  input  logic [15:0][30:0] line_base,
+  input  logic [15:0][15:0] line_size,
+  input  logic [15:0][15:0] line_produced,
+
+  output logic [15:0][15:0] ts_index,
+  output logic [15:0][15:0] line_index,
+  output logic [15:0]       fetch_error,
+  output logic [15:0]       restart_pending,
+  output logic [15:0]       restart_ready,
+
+  input  logic              restart_request_valid,
+  input  logic [3:0]        restart_request_stream,
+  input  logic              restart_clear_valid,
+  input  logic [3:0]        restart_clear_stream,
+
+  input  logic [3:0]        cred_valid,
+  input  logic [3:0]        cred_kind,
+  input  logic [3:0][1:0]   cred_stream,
+
+  input  logic              error_valid,
+  input  logic [3:0]        error_stream,
+
+  input  logic [3:0]        burst_done,
+  input  logic [3:0][1:0]   burst_done_stream,
+
+  input  logic              slot_available,
+  input  logic [4:0]        slot_free_id,
+  output logic              alloc_valid,
+  output logic [4:0]        alloc_slot,
+  output logic [1:0]        alloc_group,
+  output logic [1:0]        alloc_stream,
+  output logic              alloc_kind,
+
+  input  logic              issue_ready,
+  output logic              issue_valid,
+  output logic [30:0]       issue_burst,
+  output logic [4:0]        issue_id
+);
+
+  // credit returns, two stages back along the strip
+  logic [3:0]      credit_stage1_valid;
+  logic [3:0]      credit_stage1_kind;
+  logic [3:0][1:0] credit_stage1_stream;
+  logic [3:0]      credit_valid;
+  logic [3:0]      credit_kind;
+  logic [3:0][1:0] credit_stream;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credit_stage1_valid <= 4'd0;
+      credit_valid <= 4'd0;
+    end else begin
+      credit_stage1_valid <= cred_valid;
+      credit_valid <= credit_stage1_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    credit_stage1_kind <= cred_kind;
+    credit_stage1_stream <= cred_stream;
+    credit_kind <= credit_stage1_kind;
+    credit_stream <= credit_stage1_stream;
+  end
+
+  // per-stream state
+  logic [15:0][4:0] segment_credit;
+  logic [15:0][7:0] start_credit;
+  logic [15:0][5:0] outstanding;
+  logic [15:0][15:0] ts_position;
+  logic [15:0][15:0] line_position;
+  logic [15:0]      ts_ok;
+  logic [15:0]      line_ok;
+  logic [15:0]      eligible;
+
+  logic        commit;
+  logic [3:0]  chosen;
+  logic        chosen_ts;
+  logic        clearing;
+  logic [15:0] next_index;
+  logic [15:0] next_position;
+
+  assign clearing = restart_clear_valid;
+
+  for (genvar stream = 0; stream < 16; stream++) begin : g_stream
+    logic segment_return;
+    logic start_return;
+    logic done;
+    logic committed;
+    logic ts_clk;
+    logic line_clk;
+    logic ts_load;
+    logic line_load;
+    logic cleared;
+    logic [15:0] ts_index_value;
+    logic [15:0] ts_position_value;
+    logic [15:0] line_index_value;
+    logic [15:0] line_position_value;
+
+    assign segment_return = credit_valid[stream / 4] && !credit_kind[stream / 4] && (credit_stream[stream / 4] == 2'(stream % 4));
+    assign start_return = credit_valid[stream / 4] && credit_kind[stream / 4] && (credit_stream[stream / 4] == 2'(stream % 4));
+    assign done = burst_done[stream / 4] && (burst_done_stream[stream / 4] == 2'(stream % 4));
+    assign committed = commit && (chosen == stream);
+    assign cleared = clearing && (restart_clear_stream == stream);
+
+    assign ts_ok[stream] = (ts_produced[stream] != ts_index[stream]) && (start_credit[stream] >= 8'd32);
+    assign line_ok[stream] = (line_produced[stream] != line_index[stream]) && (segment_credit[stream] != 5'd0);
+    assign eligible[stream] = stream_enable[stream] && !fetch_error[stream] && !restart_pending[stream] && (ts_ok[stream] || line_ok[stream]);
+    assign restart_ready[stream] = restart_pending[stream] && (outstanding[stream] == 6'd0);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        segment_credit[stream] <= 5'd16;
+        start_credit[stream] <= 8'd128;
+        outstanding[stream] <= 6'd0;
+        fetch_error[stream] <= 1'b0;
+        restart_pending[stream] <= 1'b0;
+      end else begin
+        segment_credit[stream] <= segment_credit[stream] + {4'd0, segment_return} - {4'd0, committed && !chosen_ts};
+        start_credit[stream] <= start_credit[stream] + {7'd0, start_return} - (committed && chosen_ts ? 8'd32 : 8'd0);
+        outstanding[stream] <= outstanding[stream] + {5'd0, committed} - {5'd0, done};
+
+        if (cleared)
+          fetch_error[stream] <= 1'b0;
+        else if (error_valid && (error_stream == stream))
+          fetch_error[stream] <= 1'b1;
+
+        if (cleared)
+          restart_pending[stream] <= 1'b0;
+        else if (restart_request_valid && (restart_request_stream == stream))
+          restart_pending[stream] <= 1'b1;
+      end
+    end
+
+    // ring positions load only on an issue or a restart
+    assign ts_load = (committed && chosen_ts) || cleared || !rst_n;
+    assign line_load = (committed && !chosen_ts) || cleared || !rst_n;
+
+    clock_gate u_ts_gate (
+      .clk(clk),
+      .enable(ts_load),
+      .test_enable(test_enable),
+      .gated_clk(ts_clk)
+    );
+
+    clock_gate u_line_gate (
+      .clk(clk),
+      .enable(line_load),
+      .test_enable(test_enable),
+      .gated_clk(line_clk)
+    );
+
+    always_ff @(posedge ts_clk) begin
+      ts_index_value <= next_index;
+      ts_position_value <= next_position;
+    end
+
+    always_ff @(posedge line_clk) begin
+      line_index_value <= next_index;
+      line_position_value <= next_position;
+    end
+
+    assign ts_index[stream] = ts_index_value;
+    assign ts_position[stream] = ts_position_value;
+    assign line_index[stream] = line_index_value;
+    assign line_position[stream] = line_position_value;
+  end
+
+  // choice, one decision at a time over five cycles
+  logic [15:0]      choice_eligible;
+  logic [15:0][8:0] choice_key;
+  logic [3:0]       round_robin;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      choice_eligible <= 16'd0;
+    else
+      choice_eligible <= eligible & {16{slot_available}};
+  end
+
+  for (genvar stream = 0; stream < 16; stream++) begin : g_key
+    always_ff @(posedge clk) begin
+      choice_key[stream] <= {segment_credit[stream], ~(4'(stream) - round_robin)};
+    end
+  end
+
+  logic [3:0]      group_valid;
+  logic [3:0][8:0] group_key;
+  logic [3:0][1:0] group_member;
+
+  for (genvar group = 0; group < 4; group++) begin : g_group_best
+    logic [1:0] lower_member;
+    logic [1:0] upper_member;
+    logic [8:0] lower_key;
+    logic [8:0] upper_key;
+    logic       lower_valid;
+    logic       upper_valid;
+    logic       take_upper;
+
+    always_comb begin
+      lower_valid = choice_eligible[4*group] || choice_eligible[4*group+1];
+      if (choice_eligible[4*group] && (!choice_eligible[4*group+1] || (choice_key[4*group] > choice_key[4*group+1]))) begin
+        lower_member = 2'd0;
+        lower_key = choice_key[4*group];
+      end else begin
+        lower_member = 2'd1;
+        lower_key = choice_key[4*group+1];
+      end
+
+      upper_valid = choice_eligible[4*group+2] || choice_eligible[4*group+3];
+      if (choice_eligible[4*group+2] && (!choice_eligible[4*group+3] || (choice_key[4*group+2] > choice_key[4*group+3]))) begin
+        upper_member = 2'd2;
+        upper_key = choice_key[4*group+2];
+      end else begin
+        upper_member = 2'd3;
+        upper_key = choice_key[4*group+3];
+      end
+
+      take_upper = upper_valid && (!lower_valid || (upper_key > lower_key));
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        group_valid[group] <= 1'b0;
+      else
+        group_valid[group] <= lower_valid || upper_valid;
+    end
+
+    always_ff @(posedge clk) begin
+      group_key[group] <= take_upper ? upper_key : lower_key;
+      group_member[group] <= take_upper ? upper_member : lower_member;
+    end
+  end
+
+  logic       best_valid;
+  logic [3:0] best_stream;
+  logic [1:0] lower_group;
+  logic [1:0] upper_group;
+  logic [1:0] best_group;
+
+  always_comb begin
+    if (group_valid[0] && (!group_valid[1] || (group_key[0] > group_key[1])))
+      lower_group = 2'd0;
+    else
+      lower_group = 2'd1;
+
+    if (group_valid[2] && (!group_valid[3] || (group_key[2] > group_key[3])))
+      upper_group = 2'd2;
+    else
+      upper_group = 2'd3;
+
+    if ((group_valid[2] || group_valid[3]) && (!(group_valid[0] || group_valid[1]) || (group_key[upper_group] > group_key[lower_group])))
+      best_group = upper_group;
+    else
+      best_group = lower_group;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      best_valid <= 1'b0;
+    else
+      best_valid <= |group_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    best_stream <= {best_group, group_member[best_group]};
+  end
+
+  // ring of the chosen stream
+  logic        ring_valid;
+  logic [30:0] ring_base;
+  logic [15:0] ring_size;
+  logic [15:0] ring_position;
+  logic [15:0] ring_index;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      ring_valid <= 1'b0;
+    else
+      ring_valid <= best_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    chosen <= best_stream;
+    chosen_ts <= ts_ok[best_stream];
+    ring_base <= ts_ok[best_stream] ? ts_base[best_stream] : line_base[best_stream];
+    ring_size <= ts_ok[best_stream] ? ts_size[best_stream] : line_size[best_stream];
+    ring_position <= ts_ok[best_stream] ? ts_position[best_stream] : line_position[best_stream];
+    ring_index <= ts_ok[best_stream] ? ts_index[best_stream] : line_index[best_stream];
+  end
+
+  // issue
+  // A restart clears its ring positions through the same registers, so it takes the cycle and no
+  // burst is issued in it. After an issue the next one waits four cycles, until the choice pipeline has seen the
+  // counts that this issue changed.
+  logic [2:0]  settle;
+  logic        still_eligible;
+  logic [15:0] position_step;
+
+  assign still_eligible = eligible[chosen] && (chosen_ts ? ts_ok[chosen] : line_ok[chosen]);
+  assign commit = ring_valid && (settle == 3'd0) && still_eligible && slot_available && issue_ready && !clearing;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      settle <= 3'd0;
+      round_robin <= 4'd0;
+    end else if (commit) begin
+      settle <= 3'd4;
+      round_robin <= chosen + 4'd1;
+    end else if (settle != 3'd0) begin
+      settle <= settle - 3'd1;
+    end
+  end
+
+  // SIZE 0 stands for 65,536, which the 16-bit wrap gives by itself
+  assign position_step = ring_position + 16'd1;
+  assign next_index = clearing || !rst_n ? 16'd0 : ring_index + 16'd1;
+  assign next_position = clearing || !rst_n || (position_step == ring_size) ? 16'd0 : position_step;
+
+  assign issue_valid = commit;
+  assign issue_burst = ring_base + {15'd0, ring_position};
+  assign issue_id = slot_free_id;
+
+  assign alloc_valid = commit;
+  assign alloc_slot = slot_free_id;
+  assign alloc_group = chosen[3:2];
+  assign alloc_stream = chosen[1:0];
+  assign alloc_kind = chosen_ts;
+
+endmodule
