@@ -827,11 +827,12 @@ Release
 
 A strobe in cycle S starts a frame. The stream's frame counter C is -256 in cycle S and 0 in
 cycle S + 256. Line k of the frame has the start time start_k from its start-time word and an
-accumulated trim acc_k, with acc_0 = 0 and acc_(k+1) = acc_k + TRIM, held at 0 from below.
-The accumulator has 32 integer and 16 fraction bits, which cannot overflow in a frame of up
-to 65,536 lines. Line k is released in cycle
+accumulated trim acc_k, with acc_0 = 0 and acc_(k+1) = acc_k + TRIM. The accumulator is
+signed, with 32 integer and 16 fraction bits, which cannot overflow in a frame of up to
+65,536 lines. A negative trim shortens the line period, and a line's offset
+start_k + floor(acc_k) is held at 0 from below. Line k is released in cycle
 
-   r_k = max(S + 256 + start_k + floor(acc_k), r_(k-1) + L_(k-1))
+   r_k = max(S + 256 + max(0, start_k + floor(acc_k)), r_(k-1) + L_(k-1))
 
 where L is the number of words that a line sends. ``vid_sol`` of the line is in cycle
 r_k + 4, whether its first word is a record word or fill, and word j of the line is in cycle

@@ -395,7 +395,7 @@ class Model:
             flag, start, arrival = entries[epoch.entry_index]
             if flag and position > 0:
                 break
-            nominal = strobe + FRAME_LEAD + start + (accumulator >> 16)
+            nominal = strobe + FRAME_LEAD + max(0, start + (accumulator >> 16))
             if arrival > nominal - RECORD_MARGIN:
                 raise CaseError(f"stream {s}: start time arrives at {arrival}, release at {nominal}")
             release = max(nominal, free)
@@ -410,7 +410,7 @@ class Model:
             free = release + len(words)
             epoch.expected += 1
             epoch.entry_index += 1
-            accumulator = clamp(accumulator + settings["trim"], 0, (1 << 47) - 1)
+            accumulator = clamp(accumulator + settings["trim"], -(1 << 47), (1 << 47) - 1)
             position += 1
 
         return last_word
