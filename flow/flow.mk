@@ -4,12 +4,14 @@ include $(FLOW_DIR)/../tools/tools.mk
 endif
 
 LEVEL ?= stream_group
-include $(FLOW_DIR)/settings/$(LEVEL).mk
+SETTINGS_DIR := $(FLOW_DIR)/settings/$(LEVEL)
+include $(SETTINGS_DIR)/synth.mk $(SETTINGS_DIR)/floorplan.mk $(SETTINGS_DIR)/pdn.mk $(SETTINGS_DIR)/place.mk
 
 export DESIGN := $(LEVEL)
 export THREADS := 6
 export FLOW_DIR := $(abspath $(FLOW_DIR))
-export SDC ?= constraints/$(LEVEL).func.sdc
+export SDC = constraints/$(LEVEL).func.sdc
+SDC_FILES = $(sort $(SDC) $(wildcard $(dir $(SDC))$(LEVEL).*.sdc))
 BUILD_DIR := build/flow/$(LEVEL)
 GROUP_DIR := build/flow/stream_group
 
@@ -49,6 +51,7 @@ export MACRO_LEFS += $(abspath $(GROUP_DIR)/views/stream_group.lef)
 export LIBS_SS += $(abspath $(GROUP_DIR)/views/stream_group_SS.lib)
 GROUP_VIEWS := $(GROUP_DIR)/views/stream_group.lef $(GROUP_DIR)/views/stream_group_SS.lib
 else
+export BLACKBOXES :=
 export SYNTH_LIBS := $(LIBS_SS)
 export SYNTH_LEFS := $(MACRO_LEFS)
 GROUP_VIEWS :=
@@ -63,11 +66,8 @@ define write_key
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-SYNTH_VARS := DESIGN ASAP7_USE_VT SYNTH_EFFORT DONT_USE CLOCK_GATE_CELL BLACKBOXES TOOL_VERSIONS
-FLOORPLAN_VARS := DIE_AREA CORE_AREA SRAM_ROW_BOTTOM SRAM_PIN_CHANNEL MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y \
-  NORTH_PINS PIN_MIN_DISTANCE TAP_DISTANCE DONT_USE CORNERS TOOL_VERSIONS GROUP_COLUMNS TOP_REGION AXI_PINS
-PDN_VARS := PDN_M5_PITCH PDN_M6_PITCH PDN_SRAM_M5_PITCH TOOL_VERSIONS
-PLACE_VARS := MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY SCAN_CHAIN_CLOCKS SCAN_PORT_OFFSET TOOL_VERSIONS
+SYNTH_VARS := DESIGN DONT_USE CLOCK_GATE_CELL BLACKBOXES TOOL_VERSIONS
+STAGE_VARS := DONT_USE CORNERS TOOL_VERSIONS
 
 .PHONY: synth floorplan pdn place views picture flow FORCE
 synth: $(BUILD_DIR)/synth.v
@@ -80,12 +80,12 @@ FORCE:
 
 ifneq ($(GROUP_VIEWS),)
 $(GROUP_VIEWS): FORCE
-	$(MAKE) -f $(FLOW_DIR)/flow.mk LEVEL=stream_group views
+	$(MAKE) MAKEOVERRIDES= -f $(FLOW_DIR)/flow.mk LEVEL=stream_group $(GROUP_OVERRIDES) views
 endif
 
 # synthesis
 $(BUILD_DIR)/1_synth.key: $(GROUP_VIEWS) FORCE
-	$(call write_key,$(RTL_FILES) $(SDC) $(SYNTH_SCRIPT) $(GROUP_VIEWS),$(SYNTH_VARS))
+	$(call write_key,$(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT) $(SETTINGS_DIR)/synth.mk $(GROUP_VIEWS),$(SYNTH_VARS))
 
 $(BUILD_DIR)/synth.v: $(BUILD_DIR)/1_synth.key
 	@mkdir -p $(BUILD_DIR)/1_synth
@@ -94,7 +94,7 @@ $(BUILD_DIR)/synth.v: $(BUILD_DIR)/1_synth.key
 
 # floorplan, pins and scan flops
 $(BUILD_DIR)/2_floorplan.key: $(BUILD_DIR)/synth.v $(GROUP_VIEWS) FORCE
-	$(call write_key,$(BUILD_DIR)/synth.v $(SDC) $(FLOW_DIR)/load.tcl $(FLOW_DIR)/floorplan_$(LEVEL).tcl $(FLOW_DIR)/scan_swap.tcl $(GROUP_VIEWS),$(FLOORPLAN_VARS))
+	$(call write_key,$(BUILD_DIR)/synth.v $(SDC_FILES) $(FLOW_DIR)/load.tcl $(FLOW_DIR)/floorplan_$(LEVEL).tcl $(FLOW_DIR)/scan_swap.tcl $(SETTINGS_DIR)/floorplan.mk $(GROUP_VIEWS),$(STAGE_VARS))
 
 $(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/2_floorplan.key
 	INPUT_NETLIST=$(BUILD_DIR)/synth.v OUTPUT_DB=$@ \
@@ -102,7 +102,7 @@ $(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/2_floorplan.key
 
 # power grid
 $(BUILD_DIR)/3_pdn.key: $(BUILD_DIR)/2_floorplan.odb FORCE
-	$(call write_key,$(BUILD_DIR)/2_floorplan.odb $(FLOW_DIR)/load.tcl $(FLOW_DIR)/pdn_$(LEVEL).tcl,$(PDN_VARS))
+	$(call write_key,$(BUILD_DIR)/2_floorplan.odb $(FLOW_DIR)/load.tcl $(FLOW_DIR)/pdn_$(LEVEL).tcl $(SETTINGS_DIR)/pdn.mk,$(STAGE_VARS))
 
 $(BUILD_DIR)/3_pdn.odb: $(BUILD_DIR)/3_pdn.key
 	INPUT_DB=$(BUILD_DIR)/2_floorplan.odb OUTPUT_DB=$@ \
@@ -110,7 +110,7 @@ $(BUILD_DIR)/3_pdn.odb: $(BUILD_DIR)/3_pdn.key
 
 # placement with scan stitching
 $(BUILD_DIR)/4_place.key: $(BUILD_DIR)/3_pdn.odb FORCE
-	$(call write_key,$(BUILD_DIR)/3_pdn.odb $(SDC) $(FLOW_DIR)/load.tcl $(FLOW_DIR)/place.tcl $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/place_reports.tcl $(FLOW_DIR)/regions_$(LEVEL).tcl,$(PLACE_VARS))
+	$(call write_key,$(BUILD_DIR)/3_pdn.odb $(SDC_FILES) $(FLOW_DIR)/load.tcl $(FLOW_DIR)/place.tcl $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/place_reports.tcl $(FLOW_DIR)/regions_$(LEVEL).tcl $(SETTINGS_DIR)/place.mk,$(STAGE_VARS))
 
 $(BUILD_DIR)/4_place.odb: $(BUILD_DIR)/4_place.key
 	@mkdir -p $(BUILD_DIR)/reports
@@ -119,7 +119,7 @@ $(BUILD_DIR)/4_place.odb: $(BUILD_DIR)/4_place.key
 	@cat $(BUILD_DIR)/reports/4_place_summary.rpt
 
 # layout picture
-$(BUILD_DIR)/4_place.png: $(BUILD_DIR)/4_place.odb $(FLOW_DIR)/picture.tcl
+$(BUILD_DIR)/4_place.png: $(BUILD_DIR)/4_place.odb $(FLOW_DIR)/picture.tcl $(SETTINGS_DIR)/place.mk
 	QT_QPA_PLATFORM=offscreen PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) INPUT_DEF=$(abspath $(BUILD_DIR)/4_place.def) OUTPUT_PNG=$(abspath $@) \
 	  openroad -no_init -no_splash -exit $(FLOW_DIR)/picture.tcl > $(BUILD_DIR)/4_place_picture.log 2>&1
 
@@ -127,12 +127,12 @@ $(BUILD_DIR)/4_place.png: $(BUILD_DIR)/4_place.odb $(FLOW_DIR)/picture.tcl
 # The views are timed without the input driving cell, which the timing
 # model would otherwise count into every arc.
 $(BUILD_DIR)/views.key: $(BUILD_DIR)/4_place.odb FORCE
-	$(call write_key,$(BUILD_DIR)/4_place.odb $(FLOW_DIR)/views.tcl $(SDC),TOOL_VERSIONS)
+	$(call write_key,$(BUILD_DIR)/4_place.odb $(FLOW_DIR)/views.tcl $(SDC_FILES),$(STAGE_VARS))
 
 views: $(BUILD_DIR)/views/stream_group.lef $(BUILD_DIR)/views/stream_group_SS.lib
 
 $(BUILD_DIR)/views/stream_group.lef $(BUILD_DIR)/views/stream_group_SS.lib &: $(BUILD_DIR)/views.key
 	@mkdir -p $(@D)
-	grep -v set_driving_cell $(SDC) > $(@D)/views.sdc
-	INPUT_DB=$(BUILD_DIR)/4_place.odb VIEWS_DIR=$(@D) SDC=$(@D)/views.sdc \
+	for sdc in $(dir $(SDC))$(LEVEL).*.sdc; do grep -v set_driving_cell $$sdc > $(@D)/$$(basename $$sdc); done
+	INPUT_DB=$(BUILD_DIR)/4_place.odb VIEWS_DIR=$(@D) SDC=$(@D)/$(notdir $(SDC)) \
 	  $(call run_pnr,$(FLOW_DIR)/views.tcl,$(BUILD_DIR)/views.log) || { tail -20 $(BUILD_DIR)/views.log; exit 1; }

@@ -1,0 +1,6 @@
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export PLACE_DENSITY = 0.62
+export SCAN_CHAIN_CLOCKS = clk clk clk reg_clk
+export SCAN_PORT_OFFSET = 16
+export PICTURE_RESOLUTION = 0.2
