@@ -1,40 +1,13 @@
 package iquitos_pkg;
 
-  // streams and levels
-  parameter int GROUPS = 4;
-  parameter int STREAMS_PER_GROUP = 4;
-  parameter int STREAMS = GROUPS * STREAMS_PER_GROUP;
-
-  // group line buffer
+  // staging FIFO depth of every stream, planned 4, accepted 2 to 6
   parameter int STAGING_DEPTH = 4;
-  parameter int LINE_BANKS = 8;
-  parameter int SEGMENTS = 64;
-  parameter int SEGMENT_WORDS = 32;
-  parameter int SEGMENTS_PER_BANK = SEGMENTS / LINE_BANKS;
-  parameter int CHAIN_DEPTH = 16;
 
-  // distribution bursts
-  parameter int LINE_BURST_WORDS = 64;
-  parameter int START_BURST_WORDS = 32;
-
-  // credits per stream at reset
-  parameter int SEGMENT_CREDITS = 16;
-  parameter int START_CREDITS = 128;
-
-  // start-time store
-  parameter int START_BANKS = 2;
-  parameter int START_WORDS_PER_STREAM = 128;
-
-  // video timing
+  // cycles from the frame strobe to frame counter 0
   parameter int FRAME_LEAD = 256;
-  parameter int RELEASE_LATENCY = 4;
 
-  // line record formats
-  parameter logic [3:0] FORMAT_RAW16 = 4'd0;
+  // line record format and distribution kinds
   parameter logic [3:0] FORMAT_RAW8 = 4'd1;
-  parameter logic [3:0] FORMAT_YUV422 = 4'd2;
-
-  // distribution and credit kinds
   parameter logic KIND_LINE = 1'b0;
   parameter logic KIND_START = 1'b1;
 
