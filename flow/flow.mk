@@ -136,3 +136,18 @@ $(BUILD_DIR)/views/stream_group.lef $(BUILD_DIR)/views/stream_group_SS.lib &: $(
 	for sdc in $(dir $(SDC))$(LEVEL).*.sdc; do grep -v set_driving_cell $$sdc > $(@D)/$$(basename $$sdc); done
 	INPUT_DB=$(BUILD_DIR)/4_place.odb VIEWS_DIR=$(@D) SDC=$(@D)/$(notdir $(SDC)) \
 	  $(call run_pnr,$(FLOW_DIR)/views.tcl,$(BUILD_DIR)/views.log) || { tail -20 $(BUILD_DIR)/views.log; exit 1; }
+
+# a script of one's own on a saved stage, e.g. STAGE=4_place SCRIPT=check.tcl
+.PHONY: run
+run:
+	INPUT_DB=$(BUILD_DIR)/$(STAGE).odb REPORTS_DIR=$(BUILD_DIR)/reports \
+	  $(call run_pnr,$(SCRIPT),$(BUILD_DIR)/run.log); status=$$?; cat $(BUILD_DIR)/run.log; exit $$status
+
+# global-route congestion of the placement, by region
+.PHONY: congestion
+congestion: $(BUILD_DIR)/reports/4_place_congestion_summary.rpt
+
+$(BUILD_DIR)/reports/4_place_congestion_summary.rpt: $(BUILD_DIR)/4_place.odb $(FLOW_DIR)/congestion.tcl $(FLOW_DIR)/regions_$(LEVEL).tcl
+	INPUT_DB=$(BUILD_DIR)/4_place.odb REPORTS_DIR=$(BUILD_DIR)/reports \
+	  $(call run_pnr,$(FLOW_DIR)/congestion.tcl,$(BUILD_DIR)/4_place_congestion.log) || { tail -20 $(BUILD_DIR)/4_place_congestion.log; exit 1; }
+	@cat $@

@@ -4,3 +4,4 @@ export PLACE_DENSITY = 0.62
 export SCAN_CHAIN_CLOCKS = clk clk clk reg_clk
 export SCAN_PORT_OFFSET = 16
 export PICTURE_RESOLUTION = 0.2
+export ROUTING_ADJUSTMENT = 0.25
