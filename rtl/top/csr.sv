@@ -16,18 +16,28 @@ module csr
   output logic [3:0][31:0]   blank,
   output logic [3:0]         loop_enable,
   output logic [3:0][2:0]    gain_shift,
-  output logic [15:0][15:0]  inverse_lines,
-  output logic [15:0][31:0]  rate,
+  output logic               rate_write_valid,
+  output logic               inverse_write_valid,
+  input  logic               rate_read_granted,
+  input  logic [31:0]        rate_read_value,
+  input  logic               inverse_read_granted,
+  input  logic [15:0]        inverse_read_value,
   output logic [15:0]        stream_enable,
-  output logic [15:0][30:0]  ts_base,
-  output logic [15:0][15:0]  ts_size,
-  output logic [15:0][15:0]  ts_produced,
-  output logic [15:0][30:0]  line_base,
-  output logic [15:0][15:0]  line_size,
-  output logic [15:0][15:0]  line_produced,
 
-  input  logic [15:0][15:0]  ts_index,
-  input  logic [15:0][15:0]  line_index,
+  output logic [3:0]         register_stream,
+  output logic [31:0]        register_value,
+  output logic               ring_write_valid,
+  output logic [2:0]         ring_write_field,
+  output logic               ring_read_valid,
+  input  logic [30:0]        read_ts_base,
+  input  logic [15:0]        read_ts_size,
+  input  logic [15:0]        read_ts_produced,
+  input  logic [15:0]        read_ts_index,
+  input  logic [30:0]        read_line_base,
+  input  logic [15:0]        read_line_size,
+  input  logic [15:0]        read_line_produced,
+  input  logic [15:0]        read_line_index,
+
   input  logic [15:0]        fetch_error,
   input  logic [15:0]        restart_pending,
   input  logic [15:0]        restart_ready,
@@ -128,7 +138,7 @@ module csr
   // register writes
   // Every register loads the same masked write data, so the reset costs one gate per bit of
   // the bus and not one per register bit.
-  typedef enum logic [1:0] {HOST_IDLE, HOST_ISSUE, HOST_WAIT, HOST_DONE} host_state_t;
+  typedef enum logic [2:0] {HOST_IDLE, HOST_REQUEST, HOST_READ, HOST_ISSUE, HOST_WAIT, HOST_DONE} host_state_t;
 
   host_state_t host_state;
   logic        host_start;
@@ -185,69 +195,25 @@ module csr
     end
   end
 
-  logic [15:0]       byte_swap;
-  logic [15:0][22:0] ts_base_low;
-  logic [15:0][7:0]  ts_base_high;
-  logic [15:0][22:0] line_base_low;
-  logic [15:0][7:0]  line_base_high;
+  logic [15:0] byte_swap;
+
+  // Ring settings live in the fetch scheduler, RATE in the rescaler and INV_LINES in the servo,
+  // beside their users. A read of them borrows the user's own selection.
+  logic read_granted;
+
+  assign ring_write_valid = local_write && stream_space && (stream_register >= REG_TS_BASE_LO) && (stream_register <= REG_LN_PROD);
+  assign ring_write_field = 3'(stream_register - REG_TS_BASE_LO);
+  assign rate_write_valid = local_write && stream_space && (stream_register == REG_RATE);
+  assign inverse_write_valid = local_write && stream_space && (stream_register == REG_INV_LINES);
+  assign ring_read_valid = host_state == HOST_REQUEST;
+  assign register_stream = stream;
+  assign register_value = write_value;
+  assign read_granted = (stream_register == REG_RATE) ? rate_read_granted : ((stream_register == REG_INV_LINES) ? inverse_read_granted : 1'b1);
 
   for (genvar index = 0; index < 16; index++) begin : g_stream
-    logic        selected;
-    logic [9:0]  load;
-    logic [9:0]  register_clk;
-    logic [22:0] ts_base_low_value;
-    logic [7:0]  ts_base_high_value;
-    logic [15:0] ts_size_value;
-    logic [15:0] ts_produced_value;
-    logic [22:0] line_base_low_value;
-    logic [7:0]  line_base_high_value;
-    logic [15:0] line_size_value;
-    logic [15:0] line_produced_value;
-    logic [31:0] rate_value;
-    logic [15:0] inverse_lines_value;
+    logic selected;
 
     assign selected = local_write && stream_space && (stream == index);
-    assign load[0] = !rst_n || (selected && (stream_register == REG_TS_BASE_LO));
-    assign load[1] = !rst_n || (selected && (stream_register == REG_TS_BASE_HI));
-    assign load[2] = !rst_n || (selected && (stream_register == REG_TS_SIZE));
-    assign load[3] = !rst_n || (selected && (stream_register == REG_TS_PROD));
-    assign load[4] = !rst_n || (selected && (stream_register == REG_LN_BASE_LO));
-    assign load[5] = !rst_n || (selected && (stream_register == REG_LN_BASE_HI));
-    assign load[6] = !rst_n || (selected && (stream_register == REG_LN_SIZE));
-    assign load[7] = !rst_n || (selected && (stream_register == REG_LN_PROD));
-    assign load[8] = !rst_n || (selected && (stream_register == REG_RATE));
-    assign load[9] = !rst_n || (selected && (stream_register == REG_INV_LINES));
-
-    for (genvar field = 0; field < 10; field++) begin : g_gate
-      clock_gate u_register_gate (
-        .clk(clk),
-        .enable(load[field]),
-        .test_enable(test_enable),
-        .gated_clk(register_clk[field])
-      );
-    end
-
-    always_ff @(posedge register_clk[0]) ts_base_low_value <= write_value[31:9];
-    always_ff @(posedge register_clk[1]) ts_base_high_value <= write_value[7:0];
-    always_ff @(posedge register_clk[2]) ts_size_value <= write_value[15:0];
-    always_ff @(posedge register_clk[3]) ts_produced_value <= write_value[15:0];
-    always_ff @(posedge register_clk[4]) line_base_low_value <= write_value[31:9];
-    always_ff @(posedge register_clk[5]) line_base_high_value <= write_value[7:0];
-    always_ff @(posedge register_clk[6]) line_size_value <= write_value[15:0];
-    always_ff @(posedge register_clk[7]) line_produced_value <= write_value[15:0];
-    always_ff @(posedge register_clk[8]) rate_value <= write_value;
-    always_ff @(posedge register_clk[9]) inverse_lines_value <= write_value[15:0];
-
-    assign ts_base_low[index] = ts_base_low_value;
-    assign ts_base_high[index] = ts_base_high_value;
-    assign ts_size[index] = ts_size_value;
-    assign ts_produced[index] = ts_produced_value;
-    assign line_base_low[index] = line_base_low_value;
-    assign line_base_high[index] = line_base_high_value;
-    assign line_size[index] = line_size_value;
-    assign line_produced[index] = line_produced_value;
-    assign rate[index] = rate_value;
-    assign inverse_lines[index] = inverse_lines_value;
 
     always_ff @(posedge clk) begin
       if (!rst_n || (selected && (stream_register == REG_CTRL))) begin
@@ -256,8 +222,6 @@ module csr
       end
     end
 
-    assign ts_base[index] = {ts_base_high[index], ts_base_low[index]};
-    assign line_base[index] = {line_base_high[index], line_base_low[index]};
   end
 
   assign restart_request_valid = local_write && stream_space && (stream_register == REG_CTRL) && host_wdata[2];
@@ -285,17 +249,17 @@ module csr
     stream_value = 32'd0;
     case (stream_register)
       REG_CTRL: stream_value = {29'd0, restart_pending[stream], byte_swap[stream], stream_enable[stream]};
-      REG_TS_BASE_LO: stream_value = {ts_base_low[stream], 9'd0};
-      REG_TS_BASE_HI: stream_value = {24'd0, ts_base_high[stream]};
-      REG_TS_SIZE: stream_value = {16'd0, ts_size[stream]};
-      REG_TS_PROD: stream_value = {16'd0, ts_produced[stream]};
-      REG_LN_BASE_LO: stream_value = {line_base_low[stream], 9'd0};
-      REG_LN_BASE_HI: stream_value = {24'd0, line_base_high[stream]};
-      REG_LN_SIZE: stream_value = {16'd0, line_size[stream]};
-      REG_LN_PROD: stream_value = {16'd0, line_produced[stream]};
-      REG_CONS: stream_value = {line_index[stream], ts_index[stream]};
-      REG_RATE: stream_value = rate[stream];
-      REG_INV_LINES: stream_value = {16'd0, inverse_lines[stream]};
+      REG_TS_BASE_LO: stream_value = {read_ts_base[22:0], 9'd0};
+      REG_TS_BASE_HI: stream_value = {24'd0, read_ts_base[30:23]};
+      REG_TS_SIZE: stream_value = {16'd0, read_ts_size};
+      REG_TS_PROD: stream_value = {16'd0, read_ts_produced};
+      REG_LN_BASE_LO: stream_value = {read_line_base[22:0], 9'd0};
+      REG_LN_BASE_HI: stream_value = {24'd0, read_line_base[30:23]};
+      REG_LN_SIZE: stream_value = {16'd0, read_line_size};
+      REG_LN_PROD: stream_value = {16'd0, read_line_produced};
+      REG_CONS: stream_value = {read_line_index, read_ts_index};
+      REG_RATE: stream_value = rate_read_value;
+      REG_INV_LINES: stream_value = {16'd0, inverse_read_value};
       default: ;
     endcase
   end
@@ -303,7 +267,8 @@ module csr
   assign read_value = global_space ? global_value : (stream_space ? stream_value : 32'd0);
 
   // settings bus
-  // Each group owns every fourth cycle of the bus. Its next access therefore comes four cycles
+  // The bus crosses the strip like the distribution buses, source register here and port
+  // register beside the group, and its answers come back through two stages. Each group owns every fourth cycle of the bus. Its next access therefore comes four cycles
   // after the last, past the group's two-cycle answer, whoever makes it.
   logic       slot_trim;
   logic [3:0] slot_ready;
@@ -339,22 +304,16 @@ module csr
   logic        source_write;
   logic [7:0]  source_addr;
   logic [31:0] source_wdata;
-  logic [3:0]  stage1_select;
-  logic        stage1_write;
-  logic [7:0]  stage1_addr;
-  logic [31:0] stage1_wdata;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       bus_slot <= 2'd0;
       source_select <= 4'd0;
-      stage1_select <= 4'd0;
       cfg_select <= 4'd0;
     end else begin
       bus_slot <= bus_slot + 2'd1;
       source_select <= issue ? 4'(1 << bus_slot) : 4'd0;
-      stage1_select <= source_select;
-      cfg_select <= stage1_select;
+      cfg_select <= source_select;
     end
   end
 
@@ -372,12 +331,9 @@ module csr
       source_addr <= {stream[1:0], forward_offset | {4'd0, host_byte}};
       source_wdata <= stream_register == REG_CTRL ? {30'd0, host_wdata[1:0]} : host_wdata;
     end
-    stage1_write <= source_write;
-    stage1_addr <= source_addr;
-    stage1_wdata <= source_wdata;
-    cfg_write <= stage1_write;
-    cfg_addr <= stage1_addr;
-    cfg_wdata <= stage1_wdata;
+    cfg_write <= source_write;
+    cfg_addr <= source_addr;
+    cfg_wdata <= source_wdata;
   end
 
   // answers, two stages back
@@ -402,8 +358,8 @@ module csr
   end
 
   // host access sequence
-  // A forwarded access is answered a fixed seven cycles after its slot: two stages out, the
-  // group's two cycles, two stages back and the source register.
+  // A forwarded access is answered a fixed six cycles after its slot: the source and port
+  // registers, the group's two cycles and two stages back.
   logic [7:0] answer_byte;
 
   assign answer_byte = return_rdata[stream[3:2]];
@@ -417,11 +373,22 @@ module csr
       case (host_state)
         HOST_IDLE: begin
           host_byte <= 2'd0;
-          if (host_request)
-            host_state <= forward ? HOST_ISSUE : HOST_DONE;
+          if (host_request) begin
+            if (forward)
+              host_state <= HOST_ISSUE;
+            else
+              host_state <= host_write ? HOST_DONE : HOST_REQUEST;
+          end
+        end
+        HOST_REQUEST: begin
+          if (read_granted)
+            host_state <= HOST_READ;
+        end
+        HOST_READ: begin
+          host_state <= HOST_DONE;
         end
         HOST_ISSUE: begin
-          host_wait <= 3'd7;
+          host_wait <= 3'd6;
           if (slot_host)
             host_state <= HOST_WAIT;
         end
@@ -442,7 +409,7 @@ module csr
   end
 
   always_ff @(posedge clk) begin
-    if (host_start) begin
+    if (host_state == HOST_READ) begin
       host_rdata <= read_value;
     end else if ((host_state == HOST_WAIT) && (host_wait == 3'd1)) begin
       if (stream_register == REG_GSTATUS)

@@ -30,6 +30,28 @@ module distributor (
   output logic [3:0][63:0] dist_data
 );
 
+  // fill bus, shared by the reorder buffer and the rescaler, which never fill in one cycle
+  logic         fill_valid;
+  logic         fill_kind;
+  logic [255:0] fill_data;
+  logic [1:0]   fill_group;
+  logic [1:0]   fill_stream;
+  logic         fill_error;
+  logic         fill_last;
+  logic         fill_entry;
+
+  assign fill_valid = line_valid || start_valid;
+  assign fill_kind = start_valid;
+  assign fill_data[255:128] = line_data[255:128];
+  assign fill_data[127:0] = start_valid ? start_data : line_data[127:0];
+  assign fill_group = start_valid ? start_group : line_group;
+  assign fill_stream = start_valid ? start_stream : line_stream;
+  assign fill_error = start_valid ? start_error : line_error;
+  assign fill_last = start_valid ? start_last : line_last;
+  assign fill_entry = start_valid ? start_entry : line_entry;
+
+  fill_apart : assert property (@(posedge clk) disable iff (!rst_n) !(line_valid && start_valid));
+
   logic [3:0]       source_valid;
   logic [3:0]       source_kind;
   logic [3:0][1:0]  source_stream;
@@ -37,10 +59,8 @@ module distributor (
   logic [3:0][63:0] source_data;
 
   for (genvar group = 0; group < 4; group++) begin : g_group
-    logic             line_fill;
-    logic             start_fill;
-    logic [255:0]     fill_data;
-    logic [1:0]       fill_entry;
+    logic             group_fill;
+    logic [1:0]       fill_entry_select;
     logic [1:0]       entry_clk;
     logic [1:0][255:0] entry_data;
     logic [1:0]       entry_valid;
@@ -55,12 +75,9 @@ module distributor (
     logic [255:0]     head_data;
 
     // entry fill, from the reorder buffer or the rescaler
-    assign line_fill = line_valid && (line_group == group);
-    assign start_fill = start_valid && (start_group == group);
-    assign fill_data[255:128] = line_data[255:128];
-    assign fill_data[127:0] = start_fill ? start_data : line_data[127:0];
-    assign fill_entry[0] = (line_fill && !line_entry) || (start_fill && !start_entry);
-    assign fill_entry[1] = (line_fill && line_entry) || (start_fill && start_entry);
+    assign group_fill = fill_valid && (fill_group == group);
+    assign fill_entry_select[0] = group_fill && !fill_entry;
+    assign fill_entry_select[1] = group_fill && fill_entry;
 
     for (genvar entry = 0; entry < 2; entry++) begin : g_entry
       logic [255:0] data_value;
@@ -71,17 +88,17 @@ module distributor (
 
       clock_gate u_entry_gate (
         .clk(clk),
-        .enable(fill_entry[entry]),
+        .enable(fill_entry_select[entry]),
         .test_enable(test_enable),
         .gated_clk(entry_clk[entry])
       );
 
       always_ff @(posedge entry_clk[entry]) begin
         data_value <= fill_data;
-        kind_value <= start_fill;
-        stream_value <= start_fill ? start_stream : line_stream;
-        error_value <= start_fill ? start_error : line_error;
-        last_value <= start_fill ? start_last : line_last;
+        kind_value <= fill_kind;
+        stream_value <= fill_stream;
+        error_value <= fill_error;
+        last_value <= fill_last;
       end
 
       assign entry_data[entry] = data_value;
@@ -94,7 +111,7 @@ module distributor (
       always_ff @(posedge clk) begin
         if (!rst_n)
           entry_valid[entry] <= 1'b0;
-        else if (fill_entry[entry])
+        else if (fill_entry_select[entry])
           entry_valid[entry] <= 1'b1;
         else if (send && last_word && (head == entry[0]))
           entry_valid[entry] <= 1'b0;
@@ -141,33 +158,20 @@ module distributor (
     end
   end
 
-  // Two pipeline stages carry every bus along the strip, the same count to every group, so
-  // all groups see their words at the same distance from the serializer.
-  logic [3:0]       stage1_valid;
-  logic [3:0]       stage1_kind;
-  logic [3:0][1:0]  stage1_stream;
-  logic [3:0]       stage1_error;
-  logic [3:0][63:0] stage1_data;
-
+  // The source registers sit beside the reorder buffer and the port registers beside each
+  // group, so every bus crosses the strip in one cycle, the same for all four groups.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      stage1_valid <= 4'd0;
+    if (!rst_n)
       dist_valid <= 4'd0;
-    end else begin
-      stage1_valid <= source_valid;
-      dist_valid <= stage1_valid;
-    end
+    else
+      dist_valid <= source_valid;
   end
 
   always_ff @(posedge clk) begin
-    stage1_kind <= source_kind;
-    stage1_stream <= source_stream;
-    stage1_error <= source_error;
-    stage1_data <= source_data;
-    dist_kind <= stage1_kind;
-    dist_stream <= stage1_stream;
-    dist_error <= stage1_error;
-    dist_data <= stage1_data;
+    dist_kind <= source_kind;
+    dist_stream <= source_stream;
+    dist_error <= source_error;
+    dist_data <= source_data;
   end
 
 endmodule

@@ -4,15 +4,22 @@ module fetch_scheduler (
   input  logic              test_enable,
 
   input  logic [15:0]       stream_enable,
-  input  logic [15:0][30:0] ts_base,
-  input  logic [15:0][15:0] ts_size,
-  input  logic [15:0][15:0] ts_produced,
-  input  logic [15:0][30:0] line_base,
-  input  logic [15:0][15:0] line_size,
-  input  logic [15:0][15:0] line_produced,
 
-  output logic [15:0][15:0] ts_index,
-  output logic [15:0][15:0] line_index,
+  input  logic              ring_write_valid,
+  input  logic [3:0]        ring_write_stream,
+  input  logic [2:0]        ring_write_field,
+  input  logic [31:0]       ring_write_value,
+  input  logic              ring_read_valid,
+  input  logic [3:0]        ring_read_stream,
+  output logic [30:0]       read_ts_base,
+  output logic [15:0]       read_ts_size,
+  output logic [15:0]       read_ts_produced,
+  output logic [15:0]       read_ts_index,
+  output logic [30:0]       read_line_base,
+  output logic [15:0]       read_line_size,
+  output logic [15:0]       read_line_produced,
+  output logic [15:0]       read_line_index,
+
   output logic [15:0]       fetch_error,
   output logic [15:0]       restart_pending,
   output logic [15:0]       restart_ready,
@@ -71,7 +78,66 @@ module fetch_scheduler (
     credit_stream <= credit_stage1_stream;
   end
 
+  // ring settings, written from the register port
+  localparam logic [2:0] FIELD_TS_BASE_LO = 3'd0;
+  localparam logic [2:0] FIELD_TS_BASE_HI = 3'd1;
+  localparam logic [2:0] FIELD_TS_SIZE = 3'd2;
+  localparam logic [2:0] FIELD_TS_PROD = 3'd3;
+  localparam logic [2:0] FIELD_LN_BASE_LO = 3'd4;
+  localparam logic [2:0] FIELD_LN_BASE_HI = 3'd5;
+  localparam logic [2:0] FIELD_LN_SIZE = 3'd6;
+  localparam logic [2:0] FIELD_LN_PROD = 3'd7;
+
+  logic [15:0][30:0] ts_base;
+  logic [15:0][15:0] ts_size;
+  logic [15:0][15:0] ts_produced;
+  logic [15:0][30:0] line_base;
+  logic [15:0][15:0] line_size;
+  logic [15:0][15:0] line_produced;
+
+  for (genvar stream = 0; stream < 16; stream++) begin : g_ring
+    logic [7:0]  load;
+    logic [7:0]  field_clk;
+    logic [22:0] ts_base_low;
+    logic [7:0]  ts_base_high;
+    logic [15:0] ts_size_value;
+    logic [15:0] ts_produced_value;
+    logic [22:0] line_base_low;
+    logic [7:0]  line_base_high;
+    logic [15:0] line_size_value;
+    logic [15:0] line_produced_value;
+
+    for (genvar field = 0; field < 8; field++) begin : g_field
+      assign load[field] = !rst_n || (ring_write_valid && (ring_write_stream == stream) && (ring_write_field == field));
+
+      clock_gate u_field_gate (
+        .clk(clk),
+        .enable(load[field]),
+        .test_enable(test_enable),
+        .gated_clk(field_clk[field])
+      );
+    end
+
+    always_ff @(posedge field_clk[FIELD_TS_BASE_LO]) ts_base_low <= ring_write_value[31:9];
+    always_ff @(posedge field_clk[FIELD_TS_BASE_HI]) ts_base_high <= ring_write_value[7:0];
+    always_ff @(posedge field_clk[FIELD_TS_SIZE]) ts_size_value <= ring_write_value[15:0];
+    always_ff @(posedge field_clk[FIELD_TS_PROD]) ts_produced_value <= ring_write_value[15:0];
+    always_ff @(posedge field_clk[FIELD_LN_BASE_LO]) line_base_low <= ring_write_value[31:9];
+    always_ff @(posedge field_clk[FIELD_LN_BASE_HI]) line_base_high <= ring_write_value[7:0];
+    always_ff @(posedge field_clk[FIELD_LN_SIZE]) line_size_value <= ring_write_value[15:0];
+    always_ff @(posedge field_clk[FIELD_LN_PROD]) line_produced_value <= ring_write_value[15:0];
+
+    assign ts_base[stream] = {ts_base_high, ts_base_low};
+    assign ts_size[stream] = ts_size_value;
+    assign ts_produced[stream] = ts_produced_value;
+    assign line_base[stream] = {line_base_high, line_base_low};
+    assign line_size[stream] = line_size_value;
+    assign line_produced[stream] = line_produced_value;
+  end
+
   // per-stream state
+  logic [15:0][15:0] ts_index;
+  logic [15:0][15:0] line_index;
   logic [15:0][4:0] segment_credit;
   logic [15:0][7:0] start_credit;
   logic [15:0][5:0] outstanding;
@@ -274,28 +340,46 @@ module fetch_scheduler (
     best_stream <= {best_group, group_member[best_group]};
   end
 
-  // ring of the chosen stream
+  // rings of the chosen stream
+  // The register port reads ring settings through the same selection and takes the cycle from
+  // the choice, which then simply makes no issue.
   logic        ring_valid;
+  logic [3:0]  ring_stream;
+  logic [15:0] read_ts_position;
+  logic [15:0] read_line_position;
   logic [30:0] ring_base;
   logic [15:0] ring_size;
   logic [15:0] ring_position;
   logic [15:0] ring_index;
 
+  assign ring_stream = ring_read_valid ? ring_read_stream : best_stream;
+
   always_ff @(posedge clk) begin
     if (!rst_n)
       ring_valid <= 1'b0;
     else
-      ring_valid <= best_valid;
+      ring_valid <= best_valid && !ring_read_valid;
   end
 
   always_ff @(posedge clk) begin
     chosen <= best_stream;
     chosen_ts <= ts_ok[best_stream];
-    ring_base <= ts_ok[best_stream] ? ts_base[best_stream] : line_base[best_stream];
-    ring_size <= ts_ok[best_stream] ? ts_size[best_stream] : line_size[best_stream];
-    ring_position <= ts_ok[best_stream] ? ts_position[best_stream] : line_position[best_stream];
-    ring_index <= ts_ok[best_stream] ? ts_index[best_stream] : line_index[best_stream];
+    read_ts_base <= ts_base[ring_stream];
+    read_ts_size <= ts_size[ring_stream];
+    read_ts_produced <= ts_produced[ring_stream];
+    read_ts_index <= ts_index[ring_stream];
+    read_ts_position <= ts_position[ring_stream];
+    read_line_base <= line_base[ring_stream];
+    read_line_size <= line_size[ring_stream];
+    read_line_produced <= line_produced[ring_stream];
+    read_line_index <= line_index[ring_stream];
+    read_line_position <= line_position[ring_stream];
   end
+
+  assign ring_base = chosen_ts ? read_ts_base : read_line_base;
+  assign ring_size = chosen_ts ? read_ts_size : read_line_size;
+  assign ring_position = chosen_ts ? read_ts_position : read_line_position;
+  assign ring_index = chosen_ts ? read_ts_index : read_line_index;
 
   // issue
   // A restart clears its ring positions through the same registers, so it takes the cycle and no

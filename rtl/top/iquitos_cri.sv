@@ -122,17 +122,26 @@ module iquitos_cri (
   logic [3:0][31:0]   blank;
   logic [3:0]         loop_enable;
   logic [3:0][2:0]    gain_shift;
-  logic [15:0][15:0]  inverse_lines;
-  logic [15:0][31:0]  rate;
+  logic [3:0]         register_stream;
+  logic [31:0]        register_value;
+  logic               rate_write_valid;
+  logic               inverse_write_valid;
+  logic               rate_read_granted;
+  logic [31:0]        rate_read_value;
+  logic               inverse_read_granted;
+  logic [15:0]        inverse_read_value;
   logic [15:0]        stream_enable;
-  logic [15:0][30:0]  ts_base;
-  logic [15:0][15:0]  ts_size;
-  logic [15:0][15:0]  ts_produced;
-  logic [15:0][30:0]  line_base;
-  logic [15:0][15:0]  line_size;
-  logic [15:0][15:0]  line_produced;
-  logic [15:0][15:0]  ts_index;
-  logic [15:0][15:0]  line_index;
+  logic               ring_write_valid;
+  logic [2:0]         ring_write_field;
+  logic               ring_read_valid;
+  logic [30:0]        read_ts_base;
+  logic [15:0]        read_ts_size;
+  logic [15:0]        read_ts_produced;
+  logic [15:0]        read_ts_index;
+  logic [30:0]        read_line_base;
+  logic [15:0]        read_line_size;
+  logic [15:0]        read_line_produced;
+  logic [15:0]        read_line_index;
   logic [15:0]        fetch_error;
   logic [15:0]        restart_pending;
   logic [15:0]        restart_ready;
@@ -188,17 +197,26 @@ module iquitos_cri (
     .blank(blank),
     .loop_enable(loop_enable),
     .gain_shift(gain_shift),
-    .inverse_lines(inverse_lines),
-    .rate(rate),
+    .rate_write_valid(rate_write_valid),
+    .inverse_write_valid(inverse_write_valid),
+    .rate_read_granted(rate_read_granted),
+    .rate_read_value(rate_read_value),
+    .inverse_read_granted(inverse_read_granted),
+    .inverse_read_value(inverse_read_value),
     .stream_enable(stream_enable),
-    .ts_base(ts_base),
-    .ts_size(ts_size),
-    .ts_produced(ts_produced),
-    .line_base(line_base),
-    .line_size(line_size),
-    .line_produced(line_produced),
-    .ts_index(ts_index),
-    .line_index(line_index),
+    .register_stream(register_stream),
+    .register_value(register_value),
+    .ring_write_valid(ring_write_valid),
+    .ring_write_field(ring_write_field),
+    .ring_read_valid(ring_read_valid),
+    .read_ts_base(read_ts_base),
+    .read_ts_size(read_ts_size),
+    .read_ts_produced(read_ts_produced),
+    .read_ts_index(read_ts_index),
+    .read_line_base(read_line_base),
+    .read_line_size(read_line_size),
+    .read_line_produced(read_line_produced),
+    .read_line_index(read_line_index),
     .fetch_error(fetch_error),
     .restart_pending(restart_pending),
     .restart_ready(restart_ready),
@@ -248,14 +266,20 @@ module iquitos_cri (
     .rst_n(core_rst_n),
     .test_enable(test_enable),
     .stream_enable(stream_enable),
-    .ts_base(ts_base),
-    .ts_size(ts_size),
-    .ts_produced(ts_produced),
-    .line_base(line_base),
-    .line_size(line_size),
-    .line_produced(line_produced),
-    .ts_index(ts_index),
-    .line_index(line_index),
+    .ring_write_valid(ring_write_valid),
+    .ring_write_stream(register_stream),
+    .ring_write_field(ring_write_field),
+    .ring_write_value(register_value),
+    .ring_read_valid(ring_read_valid),
+    .ring_read_stream(register_stream),
+    .read_ts_base(read_ts_base),
+    .read_ts_size(read_ts_size),
+    .read_ts_produced(read_ts_produced),
+    .read_ts_index(read_ts_index),
+    .read_line_base(read_line_base),
+    .read_line_size(read_line_size),
+    .read_line_produced(read_line_produced),
+    .read_line_index(read_line_index),
     .fetch_error(fetch_error),
     .restart_pending(restart_pending),
     .restart_ready(restart_ready),
@@ -298,7 +322,6 @@ module iquitos_cri (
   reorder_buffer u_reorder_buffer (
     .clk(clk),
     .rst_n(core_rst_n),
-    .test_enable(test_enable),
     .beat_valid(beat_valid),
     .beat_data(beat_data),
     .beat_id(beat_id),
@@ -337,7 +360,12 @@ module iquitos_cri (
     .in_error(read_error),
     .in_last(read_last),
     .in_entry(read_entry),
-    .rate(rate),
+    .rate_write_valid(rate_write_valid),
+    .rate_write_stream(register_stream),
+    .rate_write_value(register_value),
+    .rate_read_stream(register_stream),
+    .rate_read_granted(rate_read_granted),
+    .rate_read_value(rate_read_value),
     .clear_valid(restart_clear_valid),
     .clear_stream(restart_clear_stream),
     .out_valid(start_valid),
@@ -390,12 +418,18 @@ module iquitos_cri (
   drift_servo u_drift_servo (
     .clk(clk),
     .rst_n(core_rst_n),
+    .test_enable(test_enable),
     .ecu_fsync(ecu_fsync),
     .frame_length(frame_length),
     .blank(blank),
     .loop_enable(loop_enable),
     .gain_shift(gain_shift),
-    .inverse_lines(inverse_lines),
+    .inverse_write_valid(inverse_write_valid),
+    .inverse_write_stream(register_stream),
+    .inverse_write_value(register_value[15:0]),
+    .inverse_read_stream(register_stream),
+    .inverse_read_granted(inverse_read_granted),
+    .inverse_read_value(inverse_read_value),
     .bus_slot(bus_slot),
     .trim_valid(trim_valid),
     .trim_group(trim_group),

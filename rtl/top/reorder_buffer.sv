@@ -1,7 +1,6 @@
 module reorder_buffer (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic         test_enable,
 
   input  logic         beat_valid,
   input  logic [255:0] beat_data,
@@ -31,6 +30,7 @@ module reorder_buffer (
   output logic         out_entry
 );
 
+  // slot state
   logic [31:0]      slot_free;
   logic [31:0][4:0] beat_count;
   logic [31:0]      error_seen;
@@ -39,75 +39,48 @@ module reorder_buffer (
   logic [31:0]      slot_kind;
   logic [31:0][4:0] slot_next;
 
-  logic [3:0]      list_valid;
-  logic [3:0][4:0] list_head;
-  logic [3:0][4:0] list_tail;
-  logic [3:0][3:0] read_beat;
-  logic [3:0][1:0] room;
-  logic [3:0]      entry_next;
-  logic [1:0]      pick_pointer;
+  // incoming beat
+  logic [3:0] arrival_beat;
+  logic       arrival_bad;
 
-  // write side
-  logic [3:0] write_beat;
-  logic       write_bank;
-  logic [7:0] write_row;
-  logic       write_bad;
+  assign arrival_beat = beat_count[beat_id][3:0];
+  assign arrival_bad = beat_error || (beat_last != (arrival_beat == 4'd15));
 
-  assign write_beat = beat_count[beat_id][3:0];
-  assign write_bank = write_beat[0];
-  assign write_row = {beat_id, write_beat[3:1]};
-  assign write_bad = beat_error || (beat_last != (write_beat == 4'd15));
+  // Every beat passes the write register, so the pick knows one cycle ahead which bank the
+  // write takes and keeps the read in the other. A write and a read never meet in a bank.
+  logic         write_valid;
+  logic         write_bank;
+  logic [7:0]   write_row;
+  logic [255:0] write_data;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      write_valid <= 1'b0;
+    else
+      write_valid <= beat_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    write_bank <= arrival_beat[0];
+    write_row <= {beat_id, arrival_beat[3:1]};
+    write_data <= beat_data;
+  end
 
   // bank access
-  logic               read_valid;
-  logic               read_bank;
-  logic [7:0]         read_row;
-  logic [1:0]         hold_valid;
-  logic [1:0][7:0]    hold_row;
-  logic [1:0][255:0]  hold_data;
-  logic [1:0]         hold_load;
-  logic [1:0]         hold_clk;
-  logic [1:0]         bank_read;
-  logic [1:0]         bank_incoming;
-  logic [1:0]         bank_direct;
-  logic [1:0]         bank_ce;
-  logic [1:0]         bank_we;
-  logic [1:0][7:0]    bank_addr;
-  logic [1:0][255:0]  bank_wdata;
-  logic [1:0][255:0]  bank_rdata;
+  logic              read_valid;
+  logic              read_bank;
+  logic [7:0]        read_row;
+  logic [1:0]        bank_ce;
+  logic [1:0]        bank_we;
+  logic [1:0][7:0]   bank_addr;
+  logic [1:0][255:0] bank_rdata;
 
   for (genvar bank = 0; bank < 2; bank++) begin : g_bank
-    assign bank_read[bank] = read_valid && (read_bank == bank[0]);
-    assign bank_incoming[bank] = beat_valid && (write_bank == bank[0]);
-    assign bank_direct[bank] = bank_incoming[bank] && !hold_valid[bank] && !bank_read[bank];
-    assign hold_load[bank] = bank_incoming[bank] && (hold_valid[bank] || bank_read[bank]);
+    assign bank_we[bank] = write_valid && (write_bank == bank[0]);
+    assign bank_ce[bank] = bank_we[bank] || (read_valid && (read_bank == bank[0]));
+    assign bank_addr[bank] = bank_we[bank] ? write_row : read_row;
 
-    assign bank_ce[bank] = hold_valid[bank] || bank_direct[bank] || bank_read[bank];
-    assign bank_we[bank] = hold_valid[bank] || bank_direct[bank];
-    assign bank_addr[bank] = hold_valid[bank] ? hold_row[bank] : (bank_direct[bank] ? write_row : read_row);
-    assign bank_wdata[bank] = hold_valid[bank] ? hold_data[bank] : beat_data;
-
-    always_ff @(posedge clk) begin
-      if (!rst_n)
-        hold_valid[bank] <= 1'b0;
-      else
-        hold_valid[bank] <= hold_load[bank];
-    end
-
-    clock_gate u_hold_gate (
-      .clk(clk),
-      .enable(hold_load[bank]),
-      .test_enable(test_enable),
-      .gated_clk(hold_clk[bank])
-    );
-
-    always_ff @(posedge hold_clk[bank]) begin
-      hold_row[bank] <= write_row;
-      hold_data[bank] <= beat_data;
-    end
-
-    // the holding register drains in the next cycle, because the pick keeps reads off its bank
-    hold_drains : assert property (@(posedge clk) disable iff (!rst_n) !(hold_valid[bank] && bank_read[bank]));
+    write_read_apart : assert property (@(posedge clk) disable iff (!rst_n) !(bank_we[bank] && read_valid && (read_bank == bank[0])));
   end
 
   sram_256x256 u_rob_bank0 (
@@ -115,7 +88,7 @@ module reorder_buffer (
     .ce(bank_ce[0]),
     .we(bank_we[0]),
     .addr(bank_addr[0]),
-    .wdata(bank_wdata[0]),
+    .wdata(write_data),
     .rdata(bank_rdata[0])
   );
 
@@ -124,26 +97,47 @@ module reorder_buffer (
     .ce(bank_ce[1]),
     .we(bank_we[1]),
     .addr(bank_addr[1]),
-    .wdata(bank_wdata[1]),
+    .wdata(write_data),
     .rdata(bank_rdata[1])
   );
 
-  // head of each group list
+  // group lists
+  // The head of each list keeps a copy of its slot state, so the pick needs no lookup. A new
+  // head gets its copy through one shared lookup in the cycle after the pop, and its group
+  // waits that cycle.
+  logic [3:0]      list_valid;
+  logic [3:0][4:0] list_head;
+  logic [3:0][4:0] list_tail;
+  logic [3:0]      head_known;
   logic [3:0][4:0] head_count;
   logic [3:0]      head_kind;
   logic [3:0][1:0] head_stream;
-  logic [3:0]      head_error;
-  logic [3:0]      ready;
-  logic [3:0]      candidate;
-  logic [3:0]      urgent;
+  logic [3:0]      head_error_seen;
+  logic [3:0][3:0] head_error_beat;
+  logic [3:0][3:0] read_beat;
+  logic [3:0][1:0] room;
+  logic [3:0]      entry_next;
+  logic [1:0]      pick_pointer;
 
-  for (genvar group = 0; group < 4; group++) begin : g_head
-    assign head_count[group] = beat_count[list_head[group]];
-    assign head_kind[group] = slot_kind[list_head[group]];
-    assign head_stream[group] = slot_stream[list_head[group]];
-    assign head_error[group] = error_seen[list_head[group]] && (read_beat[group] >= error_beat[list_head[group]]);
-    assign ready[group] = list_valid[group] && (head_count[group] > {1'b0, read_beat[group]}) && (room[group] != 2'd0) && (!head_kind[group] || rescaler_ready);
-    assign candidate[group] = ready[group] && !hold_load[read_beat[group][0]];
+  logic [3:0] ready;
+  logic [3:0] candidate;
+  logic [3:0] urgent;
+  logic [6:0] start_history;
+
+  // The rescaler fills a distributor entry nine cycles after the pick of its beat, and a line
+  // beat fills one two cycles after its pick over the same bus, so no line beat is picked
+  // seven cycles after a timestamp beat.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      start_history <= 7'd0;
+    else
+      start_history <= {start_history[5:0], start_pick};
+  end
+
+
+  for (genvar group = 0; group < 4; group++) begin : g_ready
+    assign ready[group] = list_valid[group] && head_known[group] && (head_count[group] > {1'b0, read_beat[group]}) && (room[group] != 2'd0) && (!head_kind[group] || rescaler_ready);
+    assign candidate[group] = ready[group] && !(beat_valid && (arrival_beat[0] == read_beat[group][0])) && !(start_history[6] && !head_kind[group]);
     assign urgent[group] = room[group] == 2'd2;
   end
 
@@ -154,7 +148,9 @@ module reorder_buffer (
   logic       pick_valid;
   logic [1:0] pick_group;
   logic [4:0] pick_slot;
+  logic [3:0] pick_beat;
   logic       pick_last;
+  logic       pick_error;
 
   assign pick_mask = (|(candidate & urgent)) ? (candidate & urgent) : candidate;
   assign pick_rotated = (pick_mask >> pick_pointer) | (pick_mask << (3'd4 - {1'b0, pick_pointer}));
@@ -174,7 +170,9 @@ module reorder_buffer (
   assign pick_valid = |pick_mask;
   assign pick_group = pick_pointer + pick_offset;
   assign pick_slot = list_head[pick_group];
-  assign pick_last = read_beat[pick_group] == 4'd15;
+  assign pick_beat = read_beat[pick_group];
+  assign pick_last = pick_beat == 4'd15;
+  assign pick_error = head_error_seen[pick_group] && (pick_beat >= head_error_beat[pick_group]);
   assign start_pick = pick_valid && head_kind[pick_group];
 
   // read pipeline
@@ -204,12 +202,12 @@ module reorder_buffer (
   end
 
   always_ff @(posedge clk) begin
-    read_bank <= read_beat[pick_group][0];
-    read_row <= {pick_slot, read_beat[pick_group][3:1]};
+    read_bank <= pick_beat[0];
+    read_row <= {pick_slot, pick_beat[3:1]};
     tag_group <= pick_group;
     tag_stream <= head_stream[pick_group];
     tag_kind <= head_kind[pick_group];
-    tag_error <= head_error[pick_group];
+    tag_error <= pick_error;
     tag_last <= pick_last;
     tag_entry <= entry_next[pick_group];
     tag_bank <= read_bank;
@@ -224,26 +222,69 @@ module reorder_buffer (
 
   assign out_data = out_bank ? bank_rdata[1] : bank_rdata[0];
 
-  // group lists and read positions
+  // shared lookup of a new head
+  logic       pop_valid;
+  logic [4:0] pop_next;
+  logic       lookup_valid;
+  logic [1:0] lookup_group;
+  logic [4:0] lookup_slot;
+  logic       lookup_arrival;
+  logic [4:0] lookup_count;
+  logic       lookup_error_seen;
+  logic [3:0] lookup_error_beat;
+
+  assign pop_valid = pick_valid && pick_last;
+  assign pop_next = slot_next[pick_slot];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      lookup_valid <= 1'b0;
+    else
+      lookup_valid <= pop_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    lookup_group <= pick_group;
+  end
+
+  assign lookup_slot = list_head[lookup_group];
+  assign lookup_arrival = beat_valid && (beat_id == lookup_slot);
+  assign lookup_count = beat_count[lookup_slot] + {4'd0, lookup_arrival};
+  assign lookup_error_seen = error_seen[lookup_slot] || (lookup_arrival && arrival_bad);
+  assign lookup_error_beat = error_seen[lookup_slot] ? error_beat[lookup_slot] : arrival_beat;
+
   for (genvar group = 0; group < 4; group++) begin : g_list
     logic append;
     logic picked;
     logic pop;
+    logic only;
+    logic arrival;
+    logic lookup;
 
     assign append = alloc_valid && (alloc_group == group);
     assign picked = pick_valid && (pick_group == group);
     assign pop = picked && pick_last;
+    assign only = list_head[group] == list_tail[group];
+    assign arrival = beat_valid && (beat_id == list_head[group]);
+    assign lookup = lookup_valid && (lookup_group == group);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         list_valid[group] <= 1'b0;
+        head_known[group] <= 1'b0;
         read_beat[group] <= 4'd0;
         room[group] <= 2'd2;
         entry_next[group] <= 1'b0;
       end else begin
-        if (!list_valid[group] || (pop && (list_head[group] == list_tail[group]))) begin
+        if (!list_valid[group] || (pop && only))
           list_valid[group] <= append;
-        end
+
+        if (!list_valid[group] || (pop && only))
+          head_known[group] <= append;
+        else if (pop)
+          head_known[group] <= 1'b0;
+        else if (lookup)
+          head_known[group] <= 1'b1;
 
         if (picked) begin
           read_beat[group] <= read_beat[group] + 4'd1;
@@ -255,28 +296,44 @@ module reorder_buffer (
     end
 
     always_ff @(posedge clk) begin
-      if (!list_valid[group] || (pop && (list_head[group] == list_tail[group]))) begin
+      if (!list_valid[group] || (pop && only)) begin
         if (append) begin
           list_head[group] <= alloc_slot;
           list_tail[group] <= alloc_slot;
         end
       end else begin
         if (pop)
-          list_head[group] <= slot_next[list_head[group]];
+          list_head[group] <= pop_next;
         if (append)
           list_tail[group] <= alloc_slot;
+      end
+
+      // a slot that becomes head at its issue has no beat yet
+      if (!list_valid[group] || (pop && only)) begin
+        head_count[group] <= 5'd0;
+        head_kind[group] <= alloc_kind;
+        head_stream[group] <= alloc_stream;
+        head_error_seen[group] <= 1'b0;
+      end else if (lookup) begin
+        head_count[group] <= lookup_count;
+        head_kind[group] <= slot_kind[lookup_slot];
+        head_stream[group] <= slot_stream[lookup_slot];
+        head_error_seen[group] <= lookup_error_seen;
+        head_error_beat[group] <= lookup_error_beat;
+      end else if (arrival) begin
+        head_count[group] <= head_count[group] + 5'd1;
+        if (arrival_bad && !head_error_seen[group]) begin
+          head_error_seen[group] <= 1'b1;
+          head_error_beat[group] <= arrival_beat;
+        end
       end
     end
   end
 
-  // slot state
-  logic [4:0] pop_slot;
-  logic       pop_valid;
+  // slot state updates
   logic       link_valid;
   logic [4:0] link_slot;
 
-  assign pop_valid = pick_valid && pick_last;
-  assign pop_slot = pick_slot;
   assign link_valid = alloc_valid && list_valid[alloc_group];
   assign link_slot = list_tail[alloc_group];
 
@@ -286,7 +343,7 @@ module reorder_buffer (
     logic allocated;
 
     assign written = beat_valid && (beat_id == slot);
-    assign released = pop_valid && (pop_slot == slot);
+    assign released = pop_valid && (pick_slot == slot);
     assign allocated = alloc_valid && (alloc_slot == slot);
 
     always_ff @(posedge clk) begin
@@ -307,14 +364,14 @@ module reorder_buffer (
 
         if (released)
           error_seen[slot] <= 1'b0;
-        else if (written && write_bad && !error_seen[slot])
+        else if (written && arrival_bad)
           error_seen[slot] <= 1'b1;
       end
     end
 
     always_ff @(posedge clk) begin
-      if (written && write_bad && !error_seen[slot])
-        error_beat[slot] <= write_beat;
+      if (written && arrival_bad && !error_seen[slot])
+        error_beat[slot] <= arrival_beat;
       if (allocated) begin
         slot_stream[slot] <= alloc_stream;
         slot_kind[slot] <= alloc_kind;

@@ -14,7 +14,12 @@ module timestamp_rescaler (
   input  logic             in_last,
   input  logic             in_entry,
 
-  input  logic [15:0][31:0] rate,
+  input  logic             rate_write_valid,
+  input  logic [3:0]       rate_write_stream,
+  input  logic [31:0]      rate_write_value,
+  input  logic [3:0]       rate_read_stream,
+  output logic             rate_read_granted,
+  output logic [31:0]      rate_read_value,
   input  logic             clear_valid,
   input  logic [3:0]       clear_stream,
 
@@ -91,7 +96,15 @@ module timestamp_rescaler (
   logic        step_entry_index;
 
   assign step_valid = in_valid || sequence_active;
-  assign step_entry = in_valid ? in_data[63:0] : beat_entry[sequence_index - 2'd1];
+  always_comb begin
+    case (sequence_index)
+      2'd1: step_entry = beat_entry[0];
+      2'd2: step_entry = beat_entry[1];
+      default: step_entry = beat_entry[2];
+    endcase
+    if (in_valid)
+      step_entry = in_data[63:0];
+  end
   assign unused_entry_bits = step_entry[62:48];
   assign step_stream = in_valid ? {in_group, in_stream} : {beat_group, beat_stream};
   assign step_index = in_valid ? 2'd0 : sequence_index;
@@ -186,6 +199,32 @@ module timestamp_rescaler (
     end
   end
 
+  // RATE registers
+  // A register read borrows the selection of the delta stage in a cycle without an entry.
+  logic [15:0][31:0] rate;
+  logic [3:0]        rate_select;
+
+  for (genvar stream = 0; stream < 16; stream++) begin : g_rate
+    logic        rate_clk;
+    logic [31:0] rate_value;
+
+    clock_gate u_rate_gate (
+      .clk(clk),
+      .enable(!rst_n || (rate_write_valid && (rate_write_stream == stream))),
+      .test_enable(test_enable),
+      .gated_clk(rate_clk)
+    );
+
+    always_ff @(posedge rate_clk) begin
+      rate_value <= rate_write_value;
+    end
+
+    assign rate[stream] = rate_value;
+  end
+
+  assign rate_read_granted = !entry_valid;
+  assign rate_select = entry_valid ? entry_stream : rate_read_stream;
+
   // delta stage
   logic [47:0] delta_full;
   logic        delta_valid;
@@ -210,7 +249,7 @@ module timestamp_rescaler (
 
   always_ff @(posedge clk) begin
     delta <= (|delta_full[47:32]) ? 32'hFFFF_FFFF : delta_full[31:0];
-    delta_rate <= rate[entry_stream];
+    delta_rate <= rate[rate_select];
     delta_flag <= entry_flag;
     delta_index <= entry_index;
     delta_group <= entry_stream[3:2];
@@ -298,6 +337,8 @@ module timestamp_rescaler (
     if (scaled_valid && (scaled_index != 2'd3))
       gathered[scaled_index] <= start_word;
   end
+
+  assign rate_read_value = delta_rate;
 
   assign out_valid = scaled_valid && (scaled_index == 2'd3);
   assign out_data = {start_word, gathered[2], gathered[1], gathered[0]};
