@@ -70,6 +70,7 @@ module buffer_manager
   logic [3:0][9:0]       record_index;
   logic [3:0]            pad;
   logic [3:0]            inflight;
+  logic [3:0]            inflight_header;
   logic [3:0]            drop_inflight;
   logic [3:0]            pending;
   logic [3:0][4:0]       flush_left;
@@ -305,9 +306,10 @@ module buffer_manager
   always_comb begin
     for (int s = 0; s < 4; s++) begin
       returned[s] = word_valid & (word_stream == 2'(s));
-      abandon_now[s] = ((abandon[s] & !pending[s]) | discard[s]) & (mode[s] != READ_HEADER);
-      header_return[s] = returned[s] & !drop_inflight[s] & (mode[s] == READ_HEADER);
-      stale_return[s] = !pending[s] & (mode[s] != READ_HEADER) & (record_index[s] - 10'd1 < play_index[s]);
+      abandon_now[s] = ((abandon[s] & !pending[s]) | discard[s])
+                     & ((mode[s] != READ_HEADER) | (inflight[s] & !inflight_header[s]));
+      header_return[s] = returned[s] & !drop_inflight[s] & inflight_header[s];
+      stale_return[s] = !pending[s] & !inflight_header[s] & (record_index[s] - 10'd1 < play_index[s]);
       fifo_push[s] = returned[s] & !drop_inflight[s] & !abandon_now[s] & !stale_return[s] & !flush[s];
     end
   end
@@ -339,6 +341,7 @@ module buffer_manager
       record_index <= '0;
       pad <= '0;
       inflight <= '0;
+      inflight_header <= '0;
       drop_inflight <= '0;
       pending <= '0;
       flush_left <= '0;
@@ -374,6 +377,7 @@ module buffer_manager
             offset[s] <= offset[s] + 6'd1;
             record_index[s] <= (mode[s] == READ_HEADER) ? 10'd1 : record_index[s] + 10'd1;
             inflight[s] <= 1'b1;
+            inflight_header[s] <= mode[s] == READ_HEADER;
           end
 
           if (abandon_now[s]) begin

@@ -45,7 +45,7 @@ module release_timer
   logic [31:0]  target;
   logic         target_valid;
   logic         target_sof;
-  logic [46:0]  accumulator;
+  logic signed [47:0] accumulator;
   logic         first_line;
   logic         dropping;
   logic         error_frame;
@@ -64,7 +64,9 @@ module release_timer
   logic         enable_rise;
   logic         enable_fall;
   logic signed [48:0] accumulator_sum;
-  logic [46:0]  accumulator_next;
+  logic signed [47:0] accumulator_next;
+  logic signed [32:0] offset_sum;
+  logic [31:0]  line_offset;
 
   assign in_frame = (state == TIMER_LEAD) | (state == TIMER_RUN);
   assign frame_strobe = servo_strobe & (state != TIMER_IDLE);
@@ -112,18 +114,20 @@ module release_timer
                     & (error_frame ? (!frame_init & (error_left == 16'd0))
                                    : (!dropping & start_valid & start_flag & !first_line));
 
-  // trim accumulator, 31.16, held to its range
-  assign accumulator_sum = $signed({2'b00, accumulator}) + $signed({{17{trim[31]}}, trim});
+  // signed 32.16 trim accumulator, held to its range
+  assign accumulator_sum = 49'(accumulator) + 49'($signed(trim));
 
   always_comb begin
-    if (accumulator_sum < 0) begin
-      accumulator_next = 47'd0;
-    end else if (accumulator_sum[47]) begin
-      accumulator_next = '1;
+    if (accumulator_sum[48] != accumulator_sum[47]) begin
+      accumulator_next = accumulator_sum[48] ? {1'b1, 47'd0} : {1'b0, {47{1'b1}}};
     end else begin
-      accumulator_next = accumulator_sum[46:0];
+      accumulator_next = accumulator_sum[47:0];
     end
   end
+
+  // a line's offset is held at 0 from below
+  assign offset_sum = 33'($signed({1'b0, start_time[30:0]})) + 33'($signed(accumulator[47:16]));
+  assign line_offset = offset_sum[32] ? 32'd0 : offset_sum[31:0];
 
   // frame state
   always_ff @(posedge clk) begin
@@ -213,7 +217,7 @@ module release_timer
     end
 
     if (frame_strobe) begin
-      accumulator <= 47'd0;
+      accumulator <= 48'd0;
       first_line <= 1'b1;
     end else if (load_line || load_error_line) begin
       first_line <= 1'b0;
@@ -231,7 +235,7 @@ module release_timer
     end
 
     if (load_line) begin
-      target <= 32'(start_time[30:0]) + 32'(accumulator[46:16]);
+      target <= line_offset;
       target_sof <= first_line;
     end else if (load_error_line) begin
       target <= error_target;
