@@ -175,27 +175,23 @@ module reorder_buffer (
   assign pick_error = head_error_seen[pick_group] && (pick_beat >= head_error_beat[pick_group]);
   assign start_pick = pick_valid && head_kind[pick_group];
 
-  // read pipeline
-  logic       tag_valid;
+  // read pipeline, tags in step with the bank output
   logic [1:0] tag_group;
   logic [1:0] tag_stream;
   logic       tag_kind;
   logic       tag_error;
   logic       tag_last;
   logic       tag_entry;
-  logic       tag_bank;
   logic       out_bank;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_valid <= 1'b0;
-      tag_valid <= 1'b0;
       out_valid <= 1'b0;
       pick_pointer <= 2'd0;
     end else begin
       read_valid <= pick_valid;
-      tag_valid <= read_valid;
-      out_valid <= tag_valid;
+      out_valid <= read_valid;
       if (pick_valid)
         pick_pointer <= pick_group + 2'd1;
     end
@@ -210,14 +206,13 @@ module reorder_buffer (
     tag_error <= pick_error;
     tag_last <= pick_last;
     tag_entry <= entry_next[pick_group];
-    tag_bank <= read_bank;
     out_group <= tag_group;
     out_stream <= tag_stream;
     out_kind <= tag_kind;
     out_error <= tag_error;
     out_last <= tag_last;
     out_entry <= tag_entry;
-    out_bank <= tag_bank;
+    out_bank <= read_bank;
   end
 
   assign out_data = out_bank ? bank_rdata[1] : bank_rdata[0];
