@@ -49,6 +49,8 @@ module pixel_formatter
   logic [15:0] number;
   logic        sof;
   logic        forced_fill;
+  logic        head_taken;
+  logic        head_record;
 
   // slot stage
   logic        slot_valid;
@@ -86,7 +88,10 @@ module pixel_formatter
   assign head_number = head_data[47:32];
   assign head_raw8 = head_data[19:16] == FORMAT_RAW8;
 
-  assign play_first = !forced_fill & !flush & head_valid & head_first & (head_number == number);
+  // the first word of a played line stays at the head until its last slot, so it is no longer
+  // a record start for the checks below once taken
+  assign head_record = head_first & !head_taken;
+  assign play_first = !forced_fill & !flush & head_valid & head_record & (head_number == number);
   assign first_length = play_first ? head_length : ((default_length == 12'd0) ? 12'd1 : default_length);
   assign first_raw8 = play_first & head_raw8;
 
@@ -105,14 +110,24 @@ module pixel_formatter
 
   // stale words and late records leave the head while nothing consumes it
   assign behind = head_number - line_number >= 16'h8000;
-  assign purge = !consuming & !flush & head_valid & (!head_first | behind);
+  assign purge = !consuming & !flush & head_valid & (!head_record | behind);
 
   assign pop = (active & !frame_strobe & use_head & word_end) | purge;
-  assign take_first = (active & first_slot & !frame_strobe & play_first) | (purge & head_first);
-  assign discard = purge & head_first;
+  assign take_first = (active & first_slot & !frame_strobe & play_first) | (purge & head_record);
+  assign discard = purge & head_record;
   assign abandon = active & (first_slot ? (play_first & current_last & !frame_strobe)
                                         : (playing & (current_last | frame_strobe)));
   assign drop = frame_strobe & active;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n || flush) begin
+      head_taken <= 1'b0;
+    end else if (pop) begin
+      head_taken <= 1'b0;
+    end else if (take_first) begin
+      head_taken <= 1'b1;
+    end
+  end
 
   // line state
   always_ff @(posedge clk) begin
