@@ -66,6 +66,16 @@ module axi_read_memory (
     error_beats[ERROR_DEPTH] = '1;
   end
 
+  localparam int SHOWN_ERRORS = 8;
+
+  function automatic void fault(string text);
+    if (errors < SHOWN_ERRORS)
+      $error("%s", text);
+    else if (errors == SHOWN_ERRORS)
+      $error("further memory model faults are counted, not shown");
+    errors++;
+  endfunction
+
   function automatic logic [31:0] next_random();
     random_state ^= random_state << 13;
     random_state ^= random_state >> 17;
@@ -135,18 +145,15 @@ module axi_read_memory (
 
     slot = int'(axi_arid);
     if (axi_arlen != 8'd15 || axi_arsize != 3'd5 || axi_arburst != 2'd1 || axi_araddr[8:0] != 0) begin
-      $error("cycle %0d: burst id %0d addr %h len %0d size %0d burst %0d is not a 16-beat aligned INCR burst",
-             now, slot, axi_araddr, axi_arlen, axi_arsize, axi_arburst);
-      errors++;
+      fault($sformatf("cycle %0d: burst id %0d addr %h len %0d size %0d burst %0d is not a 16-beat aligned INCR burst",
+             now, slot, axi_araddr, axi_arlen, axi_arsize, axi_arburst));
     end
     if (outstanding[slot]) begin
-      $error("cycle %0d: id %0d issued while its burst is outstanding", now, slot);
-      errors++;
+      fault($sformatf("cycle %0d: id %0d issued while its burst is outstanding", now, slot));
       return;
     end
     if (axi_araddr >= 40'(MEMORY_BEATS * 32)) begin
-      $error("cycle %0d: burst address %h outside the case memory", now, axi_araddr);
-      errors++;
+      fault($sformatf("cycle %0d: burst address %h outside the case memory", now, axi_araddr));
     end
     outstanding[slot] = 1;
     first_beat[slot] = 32'(axi_araddr >> 5);
@@ -188,12 +195,10 @@ module axi_read_memory (
 
       // address channel
       if (address_waiting && !axi_arvalid) begin
-        $error("cycle %0d: axi_arvalid fell before axi_arready", cycle);
-        errors++;
+        fault($sformatf("cycle %0d: axi_arvalid fell before axi_arready", cycle));
       end
       if (address_waiting && axi_arvalid && waiting_address != {axi_arid, axi_araddr, axi_arlen}) begin
-        $error("cycle %0d: address fields changed while axi_arvalid waited", cycle);
-        errors++;
+        fault($sformatf("cycle %0d: address fields changed while axi_arvalid waited", cycle));
       end
       axi_arready = flags[0] || next_random() % 8 != 0;
       if (axi_arvalid && axi_arready)

@@ -21,6 +21,7 @@ module iquitos_tb;
   localparam logic [11:0] STATUS_ADDR = 12'h004;
   localparam logic [11:0] SWEEP_ADDR = 12'h01c;
   localparam logic [31:0] ID_VALUE = 32'h1c0c_0100;
+  localparam int MIN_ACCEPTANCE_PCT = 95;
 
   real period_ns;
 
@@ -467,6 +468,7 @@ module iquitos_tb;
     int worst_stream;
     longint worst_rate;
     longint rate;
+    longint acceptance;
 
     errors = bench_errors + memory_errors + driver_errors;
     for (int g = 0; g < GROUPS; g++)
@@ -478,6 +480,7 @@ module iquitos_tb;
     latency_max = 0;
     worst_stream = -1;
     worst_rate = 0;
+    acceptance = 0;
     for (int s = 0; s < STREAMS; s++) begin
       errors += monitor_errors[s];
       lines += monitor_lines[s];
@@ -502,8 +505,10 @@ module iquitos_tb;
 
     $display("video: %0d lines, %0d with fill or wrong words; memory: %0d bursts, %0d beats; register port: %0d transfers",
              lines, underruns, bursts_accepted, beats_returned, transfers);
-    if (beats_offered > 0)
-      $display("FIGURE axi_beat_acceptance_pct %0d", longint'(beats_returned) * 100 / longint'(beats_offered));
+    if (beats_offered > 0) begin
+      acceptance = longint'(beats_returned) * 100 / longint'(beats_offered);
+      $display("FIGURE axi_beat_acceptance_pct %0d", acceptance);
+    end
     if (worst_stream >= 0) begin
       $display("FIGURE line_rate_pct %0d", worst_rate);
       $display("FIGURE underrun_lines %0d", underruns);
@@ -514,6 +519,10 @@ module iquitos_tb;
     end
     if (test_name == "workload" && measured == 0) begin
       $error("workload: no line carried a record word, so no figure was measured");
+      errors++;
+    end
+    if (test_name == "workload" && (beats_offered == 0 || acceptance < MIN_ACCEPTANCE_PCT)) begin
+      $error("workload: axi_rready took %0d%% of the offered beats, below %0d%%", acceptance, MIN_ACCEPTANCE_PCT);
       errors++;
     end
 
