@@ -62,12 +62,14 @@ module drift_servo (
   for (genvar group = 0; group < 4; group++) begin : g_loop
     // period count, also the strobe delay
     logic [31:0] count;
+    logic [31:0] count_next;
     logic        measuring;
     logic        armed;
     logic [31:0] blank_effective;
     logic [24:0] drift_value;
 
     assign blank_effective = (blank[group] < BLANK_MINIMUM) ? BLANK_MINIMUM : blank[group];
+    assign count_next = count + 32'd1;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -83,18 +85,19 @@ module drift_servo (
         if (rise[group])
           count <= 32'd1;
         else if (count != 32'hFFFF_FFFF)
-          count <= count + 32'd1;
+          count <= count_next;
 
         if (!loop_enable[group])
           measuring <= 1'b0;
         else if (rise[group])
           measuring <= 1'b1;
 
-        // the strobe leaves one cycle before the group's port register
-        strobe_source[group] <= armed && !rise[group] && (count == blank_effective);
+        // The rise is seen two cycles after its edge and the strobe passes two registers, so
+        // the strobe leaves when the count is one short of BLANK.
+        strobe_source[group] <= armed && !rise[group] && (count_next == blank_effective);
         if (rise[group])
           armed <= 1'b1;
-        else if (count == blank_effective)
+        else if (count_next == blank_effective)
           armed <= 1'b0;
 
         if (rise[group] && measuring && loop_enable[group])

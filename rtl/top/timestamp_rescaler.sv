@@ -155,7 +155,8 @@ module timestamp_rescaler (
   assign keep_current = current_valid && (current_stream == step_stream);
 
   for (genvar stream = 0; stream < 16; stream++) begin : g_base
-    logic base_write;
+    logic        base_write;
+    logic [47:0] base_value;
 
     assign base_write = base_update && (entry_stream == stream);
 
@@ -167,8 +168,10 @@ module timestamp_rescaler (
     );
 
     always_ff @(posedge base_clk[stream]) begin
-      base[stream] <= entry_time;
+      base_value <= entry_time;
     end
+
+    assign base[stream] = base_value;
 
     always_ff @(posedge clk) begin
       if (!rst_n)
