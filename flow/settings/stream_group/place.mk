@@ -1,6 +1,6 @@
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
-export PLACE_DENSITY = 0.62
+export PLACE_DENSITY = 0.55
 export SCAN_CHAIN_CLOCKS = clk clk clk clk
 export SCAN_PORT_OFFSET = 0
 export PICTURE_RESOLUTION = 0.1
