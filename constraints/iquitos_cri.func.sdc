@@ -14,11 +14,15 @@ set_case_analysis 0 [get_ports test_mode]
 source [file join [file dirname [info script]] iquitos_cri.common.sdc]
 
 # scan data
-# The chains carry nothing while scan_en is low. Their ports keep a delay so that no path is left
-# unconstrained, and the whole cycle is given to the inside. Chain 19 is the one on reg_clk.
+# The chains carry nothing while scan_en is low. Their ports keep a tenth of the cycle outside, so
+# that they stay timed without pulling the chain ends toward the pins. Chain 19 is on reg_clk.
 for {set chain 0} {$chain < 19} {incr chain} {
-  set_input_delay {*}$core 0 [get_ports scan_in\[$chain\]]
-  set_output_delay {*}$core 0 [get_ports scan_out\[$chain\]]
+  set_input_delay {*}$core -max 100 [get_ports scan_in\[$chain\]]
+  set_input_delay {*}$core -min 0 [get_ports scan_in\[$chain\]]
+  set_output_delay {*}$core -max 100 [get_ports scan_out\[$chain\]]
+  set_output_delay {*}$core -min 0 [get_ports scan_out\[$chain\]]
 }
-set_input_delay {*}$register_port 0 [get_ports {scan_in[19]}]
-set_output_delay {*}$register_port 0 [get_ports {scan_out[19]}]
+set_input_delay {*}$register_port -max 1000 [get_ports {scan_in[19]}]
+set_input_delay {*}$register_port -min 0 [get_ports {scan_in[19]}]
+set_output_delay {*}$register_port -max 1000 [get_ports {scan_out[19]}]
+set_output_delay {*}$register_port -min 0 [get_ports {scan_out[19]}]

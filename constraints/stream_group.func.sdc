@@ -12,7 +12,9 @@ set_case_analysis 0 [get_ports test_mode]
 source [file join [file dirname [info script]] stream_group.common.sdc]
 
 # scan data
-# The chains carry nothing while scan_en is low. Their ports keep a delay so that no path is left
-# unconstrained, and the whole cycle is given to the inside of the group.
-set_input_delay {*}$core 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core 0 [get_ports {scan_out[*]}]
+# The chains carry nothing while scan_en is low. Their ports keep a tenth of the cycle outside, so
+# that they stay timed without pulling the chain ends toward the pins.
+set_input_delay {*}$core -max 100 [get_ports {scan_in[*]}]
+set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$core -max 100 [get_ports {scan_out[*]}]
+set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
