@@ -10,6 +10,7 @@ module iquitos_tb;
   localparam real CORE_RESET_NS = 40.0;
   localparam real REG_RESET_NS = 30.0;
   localparam int PARAM_DEPTH = 16;
+  localparam int READ_DEPTH = 256;
 
   // outputs may keep old values for three edges after rst_n falls, and the core runs from cycle 4
   localparam int CORE_RESET_EDGES = 3;
@@ -457,6 +458,27 @@ module iquitos_tb;
       end
   endtask
 
+  // optional end-of-run register reads: address, mask and value
+  task automatic check_reads();
+    logic [95:0] reads [READ_DEPTH + 1];
+    logic [31:0] data;
+    bit completed;
+
+    if (!case_file_exists("reads.hex"))
+      return;
+    for (int index = 0; index <= READ_DEPTH; index++)
+      reads[index] = '1;
+    $readmemh(case_file("reads.hex"), reads);
+    reads[READ_DEPTH] = '1;
+    for (int index = 0; reads[index] != '1; index++) begin
+      @(negedge reg_clk);
+      u_register_driver.read(reads[index][75:64], data, completed);
+      if (!completed || (data & reads[index][63:32]) !== (reads[index][31:0] & reads[index][63:32]))
+        fault($sformatf("register %h reads %h, expected %h under mask %h", reads[index][75:64], data,
+                        reads[index][31:0], reads[index][63:32]));
+    end
+  endtask
+
   // figures and verdict
   task automatic finish_run(string test_name);
     int errors;
@@ -594,6 +616,7 @@ module iquitos_tb;
       fault($sformatf("the case register writes were not all made by cycle %0d", run_cycles));
     end
     check_counters();
+    check_reads();
     finish_run(test);
   end
 
