@@ -19,11 +19,11 @@ set core [at_mean_arrival clk]
 
 # distribution bus, settings bus and frame strobe
 set band_inputs [get_ports {dist_* cfg_select cfg_write cfg_addr[*] cfg_wdata[*] servo_frame}]
-set_input_delay {*}$core -max 600 $band_inputs
+set_input_delay {*}$core -max 650 $band_inputs
 set_input_delay {*}$core -min 0 $band_inputs
 
 # synchronous reset from the top
-set_input_delay {*}$core -max 400 [get_ports rst_n]
+set_input_delay {*}$core -max 350 [get_ports rst_n]
 set_input_delay {*}$core -min 0 [get_ports rst_n]
 
 # credit return and settings answers
