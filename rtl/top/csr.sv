@@ -412,7 +412,7 @@ module csr
     if (host_state == HOST_READ) begin
       host_rdata <= read_value;
     end else if ((host_state == HOST_WAIT) && (host_wait == 3'd1)) begin
-      if (stream_register == REG_GSTATUS)
+      if (stream_space && (stream_register == REG_GSTATUS))
         host_rdata <= {22'd0, restart_pending[stream], fetch_error[stream], 4'd0, answer_byte[3:0]};
       else
         host_rdata[host_byte*8 +: 8] <= answer_byte;
