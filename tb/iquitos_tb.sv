@@ -302,9 +302,10 @@ module iquitos_tb;
 
     @(negedge reg_clk);
     u_register_driver.read(address, data, completed);
-    if (!completed || data !== value) begin
+    if (!completed)
+      fault($sformatf("%s: the read of register %h did not complete", context_text, address));
+    else if (data !== value)
       fault($sformatf("%s: register %h reads %h, expected %h", context_text, address, data, value));
-    end
   endtask
 
   task automatic write_register(logic [11:0] address, logic [31:0] value);
@@ -452,9 +453,10 @@ module iquitos_tb;
       for (int k = 0; k < 3; k++) begin
         @(negedge reg_clk);
         u_register_driver.read(12'h500 + 12'(16 * s + 4 * k), data, completed);
-        if (!completed || data !== expected[s][95 - 32 * k -: 32]) begin
+        if (!completed)
+          fault($sformatf("stream %0d %s: the read did not complete", s, names[k]));
+        else if (data !== expected[s][95 - 32 * k -: 32])
           fault($sformatf("stream %0d %s reads %0d, expected %0d", s, names[k], data, expected[s][95 - 32 * k -: 32]));
-        end
       end
   endtask
 
@@ -473,7 +475,9 @@ module iquitos_tb;
     for (int index = 0; reads[index] != '1; index++) begin
       @(negedge reg_clk);
       u_register_driver.read(reads[index][75:64], data, completed);
-      if (!completed || (data & reads[index][63:32]) !== (reads[index][31:0] & reads[index][63:32]))
+      if (!completed)
+        fault($sformatf("the read of register %h did not complete", reads[index][75:64]));
+      else if ((data & reads[index][63:32]) !== (reads[index][31:0] & reads[index][63:32]))
         fault($sformatf("register %h reads %h, expected %h under mask %h", reads[index][75:64], data,
                         reads[index][31:0], reads[index][63:32]));
     end

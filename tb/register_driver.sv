@@ -26,11 +26,13 @@ module register_driver (
   logic [95:0] writes [WRITE_DEPTH + 1];
   int write_count;
   bit core_reset_seen;
+  bit port_failed;
   logic ack_before;
   logic req_sampled;
 
   initial begin
     errors = 0;
+    port_failed = 0;
     transfers = 0;
     busy = 0;
     playback_done = 0;
@@ -60,6 +62,8 @@ module register_driver (
 
     completed = 0;
     read_data = '0;
+    if (port_failed)
+      return;
     busy = 1;
     while (!reg_rst_n)
       @(negedge reg_clk);
@@ -79,9 +83,10 @@ module register_driver (
         return;
       end
       if (waited > ACK_TIMEOUT) begin
-        $error("register %s of %h: no acknowledge after %0d reg_clk cycles",
+        $error("register %s of %h: no acknowledge after %0d reg_clk cycles, no further access is made",
                write ? "write" : "read", address, ACK_TIMEOUT);
         errors++;
+        port_failed = 1;
         reg_req = 0;
         busy = 0;
         return;
@@ -97,8 +102,10 @@ module register_driver (
       if (!reg_rst_n)
         break;
       if (waited > ACK_TIMEOUT) begin
-        $error("register %s of %h: acknowledge stays high", write ? "write" : "read", address);
+        $error("register %s of %h: acknowledge stays high, no further access is made",
+               write ? "write" : "read", address);
         errors++;
+        port_failed = 1;
         break;
       end
     end while (reg_ack);
