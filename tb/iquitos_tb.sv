@@ -296,6 +296,14 @@ module iquitos_tb;
     while (next_cycle < target);
   endtask
 
+  // stops the case's register list after the transfer in progress
+  task automatic take_port();
+    playback_enable = 0;
+    @(negedge reg_clk);
+    while (driver_busy)
+      @(negedge reg_clk);
+  endtask
+
   task automatic expect_register(logic [11:0] address, logic [31:0] value, string context_text);
     logic [31:0] data;
     bit completed;
@@ -404,10 +412,7 @@ module iquitos_tb;
     logic [31:0] data;
     bit completed;
 
-    playback_enable = 0;
-    @(negedge reg_clk);
-    while (driver_busy)
-      @(negedge reg_clk);
+    take_port();
     fork
       u_register_driver.read(ID_ADDR, data, completed);
       begin
@@ -426,10 +431,7 @@ module iquitos_tb;
 
   // The core is reset while video plays, and the case then runs again from cycle 0.
   task automatic core_reset_in_traffic();
-    playback_enable = 0;
-    @(negedge reg_clk);
-    while (driver_busy)
-      @(negedge reg_clk);
+    take_port();
     core_reset();
     expect_register(STATUS_ADDR, 32'h1, "first access after the core reset");
     expect_register(SWEEP_ADDR, 32'h0, "after the core reset");
@@ -619,6 +621,7 @@ module iquitos_tb;
     if (!playback_done) begin
       fault($sformatf("the case register writes were not all made by cycle %0d", run_cycles));
     end
+    take_port();
     check_counters();
     check_reads();
     finish_run(test);

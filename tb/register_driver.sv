@@ -59,9 +59,11 @@ module register_driver (
   task automatic access(input logic write, input logic [11:0] address, input logic [31:0] data,
                         output logic [31:0] read_data, output bit completed);
     int waited;
+    string kind;
 
     completed = 0;
     read_data = '0;
+    kind = write ? "write" : "read";
     if (port_failed)
       return;
     busy = 1;
@@ -84,7 +86,7 @@ module register_driver (
       end
       if (waited > ACK_TIMEOUT) begin
         $error("register %s of %h: no acknowledge after %0d reg_clk cycles, no further access is made",
-               write ? "write" : "read", address, ACK_TIMEOUT);
+               kind, address, ACK_TIMEOUT);
         errors++;
         port_failed = 1;
         reg_req = 0;
@@ -102,8 +104,7 @@ module register_driver (
       if (!reg_rst_n)
         break;
       if (waited > ACK_TIMEOUT) begin
-        $error("register %s of %h: acknowledge stays high, no further access is made",
-               write ? "write" : "read", address);
+        $error("register %s of %h: acknowledge stays high, no further access is made", kind, address);
         errors++;
         port_failed = 1;
         break;
