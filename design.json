@@ -1,0 +1,110 @@
+{
+  "top": "iquitos_cri",
+  "files": [
+    "rtl/common/iquitos_pkg.sv",
+    "rtl/common/clock_gate.sv",
+    "rtl/common/reset_sync.sv",
+    "rtl/common/sram_256x128.sv",
+    "rtl/common/sram_256x256.sv",
+    "rtl/common/sram_256x64.sv",
+    "rtl/common/sync_2ff.sv",
+    "rtl/group/buffer_manager.sv",
+    "rtl/group/group_csr.sv",
+    "rtl/group/ingress_assembler.sv",
+    "rtl/group/pixel_formatter.sv",
+    "rtl/group/read_crossbar.sv",
+    "rtl/group/release_timer.sv",
+    "rtl/group/staging_fifo.sv",
+    "rtl/group/start_time_store.sv",
+    "rtl/group/stream_group.sv",
+    "rtl/top/axi_read_master.sv",
+    "rtl/top/csr.sv",
+    "rtl/top/distributor.sv",
+    "rtl/top/drift_servo.sv",
+    "rtl/top/fetch_scheduler.sv",
+    "rtl/top/iquitos_cri.sv",
+    "rtl/top/reg_bridge.sv",
+    "rtl/top/reorder_buffer.sv",
+    "rtl/top/timestamp_rescaler.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "iquitos_tb",
+    "files": [
+      "tb/models/fakeram_256x128.v",
+      "tb/models/fakeram_256x64.v",
+      "tb/models/fakeram7_256x256.v",
+      "tb/models/ICGx1_ASAP7_75t_R.v",
+      "tb/iquitos_tb_pkg.sv",
+      "tb/axi_read_memory.sv",
+      "tb/fsync_generator.sv",
+      "tb/register_driver.sv",
+      "tb/video_monitor.sv",
+      "tb/iquitos_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=formats",
+      "+test=underrun",
+      "+test=errors",
+      "+test=fsync",
+      "+test=settings",
+      "+test=servo",
+      "+test=reset_core +case=reset",
+      "+test=reset_reg +case=reset",
+      "+test=reset_both +case=reset +verilator+rand+reset+2"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/cri_model.py",
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64",
+    "fakeram7_256x256",
+    "stream_group"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/iquitos_cri.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_line_rate_pct",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
