@@ -5,7 +5,7 @@ endif
 
 LEVEL ?= stream_group
 SETTINGS_DIR := $(FLOW_DIR)/settings/$(LEVEL)
-include $(SETTINGS_DIR)/synth.mk $(SETTINGS_DIR)/floorplan.mk $(SETTINGS_DIR)/pdn.mk $(SETTINGS_DIR)/place.mk
+include $(SETTINGS_DIR)/synth.mk $(SETTINGS_DIR)/floorplan.mk $(SETTINGS_DIR)/pdn.mk $(SETTINGS_DIR)/place.mk $(SETTINGS_DIR)/cts.mk
 
 export DESIGN := $(LEVEL)
 export THREADS := 6
@@ -36,6 +36,7 @@ export SC_LEFS := $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(v
 export MACRO_LEFS := $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 export LIBS_SS := $(call lib_files,SS) $(MACRO_LIBS)
 export LIBS_FF := $(call lib_files,FF) $(MACRO_LIBS)
+export LIBS_TT := $(call lib_files,TT) $(MACRO_LIBS)
 export CORNERS := ss
 
 # DFFHQx4 and DFFLQx4 have no scan twin, and the platform bars the
@@ -49,7 +50,9 @@ export SYNTH_LIBS := $(LIBS_SS) $(GROUP_DIR)/views/stream_group_SS.lib
 export SYNTH_LEFS := $(MACRO_LEFS) $(GROUP_DIR)/views/stream_group.lef
 export MACRO_LEFS += $(abspath $(GROUP_DIR)/views/stream_group.lef)
 export LIBS_SS += $(abspath $(GROUP_DIR)/views/stream_group_SS.lib)
-GROUP_VIEWS := $(GROUP_DIR)/views/stream_group.lef $(GROUP_DIR)/views/stream_group_SS.lib
+export LIBS_FF += $(abspath $(GROUP_DIR)/views/stream_group_FF.lib)
+export LIBS_TT += $(abspath $(GROUP_DIR)/views/stream_group_TT.lib)
+GROUP_VIEWS := $(addprefix $(GROUP_DIR)/views/stream_group,.lef _SS.lib _FF.lib _TT.lib)
 else
 export BLACKBOXES :=
 export SYNTH_LIBS := $(LIBS_SS)
@@ -69,11 +72,12 @@ endef
 SYNTH_VARS := DESIGN DONT_USE CLOCK_GATE_CELL BLACKBOXES TOOL_VERSIONS
 STAGE_VARS := DONT_USE CORNERS TOOL_VERSIONS
 
-.PHONY: synth floorplan pdn place views picture flow FORCE
+.PHONY: synth floorplan pdn place cts views picture flow FORCE
 synth: $(BUILD_DIR)/synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
 pdn: $(BUILD_DIR)/3_pdn.odb
 place: $(BUILD_DIR)/4_place.odb
+cts: $(BUILD_DIR)/5_cts.odb
 picture: $(BUILD_DIR)/4_place.png
 flow: place picture
 FORCE:
@@ -118,24 +122,38 @@ $(BUILD_DIR)/4_place.odb: $(BUILD_DIR)/4_place.key
 	  $(call run_pnr,$(FLOW_DIR)/place.tcl,$(BUILD_DIR)/4_place.log) || { tail -20 $(BUILD_DIR)/4_place.log; exit 1; }
 	@cat $(BUILD_DIR)/reports/4_place_summary.rpt
 
+# clock tree and timing repair at both corners
+$(BUILD_DIR)/5_cts.key: $(BUILD_DIR)/4_place.odb FORCE
+	$(call write_key,$(BUILD_DIR)/4_place.odb $(SDC_FILES) $(FLOW_DIR)/load.tcl $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/cts_reports.tcl $(SETTINGS_DIR)/cts.mk,$(STAGE_VARS))
+
+$(BUILD_DIR)/5_cts.odb: $(BUILD_DIR)/5_cts.key
+	INPUT_DB=$(BUILD_DIR)/4_place.odb OUTPUT_DB=$@ OUTPUT_DEF=$(BUILD_DIR)/5_cts.def REPORTS_DIR=$(BUILD_DIR)/reports CORNERS="ss ff" \
+	  $(call run_pnr,$(FLOW_DIR)/cts.tcl,$(BUILD_DIR)/5_cts.log) || { tail -20 $(BUILD_DIR)/5_cts.log; exit 1; }
+	@cat $(BUILD_DIR)/reports/5_cts_summary.rpt
+
 # layout picture
 $(BUILD_DIR)/4_place.png: $(BUILD_DIR)/4_place.odb $(FLOW_DIR)/picture.tcl $(SETTINGS_DIR)/place.mk
 	QT_QPA_PLATFORM=offscreen PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) INPUT_DEF=$(abspath $(BUILD_DIR)/4_place.def) OUTPUT_PNG=$(abspath $@) \
 	  openroad -no_init -no_splash -exit $(FLOW_DIR)/picture.tcl > $(BUILD_DIR)/4_place_picture.log 2>&1
 
 # abstract views of the partition
-# The views are timed without the input driving cell, which the timing
-# model would otherwise count into every arc.
-$(BUILD_DIR)/views.key: $(BUILD_DIR)/4_place.odb FORCE
-	$(call write_key,$(BUILD_DIR)/4_place.odb $(FLOW_DIR)/views.tcl $(SDC_FILES),$(STAGE_VARS))
+# Each corner is written in a session of its own, since with several corners
+# loaded every view takes the slow clock-to-output. The views are timed
+# without the input driving cell, which the timing model would otherwise
+# count into every arc.
+VIEWS := $(addprefix $(BUILD_DIR)/views/$(LEVEL),.lef _SS.lib _FF.lib _TT.lib)
+views: $(VIEWS)
 
-views: $(BUILD_DIR)/views/stream_group.lef $(BUILD_DIR)/views/stream_group_SS.lib
+$(BUILD_DIR)/views.key: $(BUILD_DIR)/5_cts.odb FORCE
+	$(call write_key,$(BUILD_DIR)/5_cts.odb $(FLOW_DIR)/load.tcl $(FLOW_DIR)/views.tcl $(SDC_FILES),$(STAGE_VARS))
 
-$(BUILD_DIR)/views/stream_group.lef $(BUILD_DIR)/views/stream_group_SS.lib &: $(BUILD_DIR)/views.key
-	@mkdir -p $(@D)
-	for sdc in $(dir $(SDC))$(LEVEL).*.sdc; do grep -v set_driving_cell $$sdc > $(@D)/$$(basename $$sdc); done
-	INPUT_DB=$(BUILD_DIR)/4_place.odb VIEWS_DIR=$(@D) SDC=$(@D)/$(notdir $(SDC)) \
-	  $(call run_pnr,$(FLOW_DIR)/views.tcl,$(BUILD_DIR)/views.log) || { tail -20 $(BUILD_DIR)/views.log; exit 1; }
+$(VIEWS) &: $(BUILD_DIR)/views.key
+	@mkdir -p $(BUILD_DIR)/views/sdc
+	for sdc in $(dir $(SDC))$(LEVEL).*.sdc; do grep -v set_driving_cell $$sdc > $(BUILD_DIR)/views/sdc/$$(basename $$sdc); done
+	for corner in ss ff tt; do \
+	  INPUT_DB=$(BUILD_DIR)/5_cts.odb VIEWS_DIR=$(BUILD_DIR)/views SDC=$(BUILD_DIR)/views/sdc/$(notdir $(SDC)) CORNERS=$$corner \
+	    $(call run_pnr,$(FLOW_DIR)/views.tcl,$(BUILD_DIR)/views_$$corner.log) || { tail -20 $(BUILD_DIR)/views_$$corner.log; exit 1; }; \
+	done
 
 # a script of one's own on a saved stage, e.g. STAGE=4_place SCRIPT=check.tcl
 .PHONY: run

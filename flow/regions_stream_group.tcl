@@ -26,3 +26,4 @@ foreach {west east} $macros {
   }
   incr pair
 }
+dict set regions sram_row [list $core_left $row_bottom $core_right $row_top]

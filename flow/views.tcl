@@ -1,6 +1,11 @@
+set ::clock_tree_built 1
 source $::env(FLOW_DIR)/load.tcl
 
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-write_abstract_lef -bloat_occupied_layers $::env(VIEWS_DIR)/$::env(DESIGN).lef
-write_timing_model -library_name $::env(DESIGN)_SS $::env(VIEWS_DIR)/$::env(DESIGN)_SS.lib
+set corner [string toupper $::env(CORNERS)]
+write_timing_model -library_name $::env(DESIGN)_$corner $::env(VIEWS_DIR)/$::env(DESIGN)_$corner.lib
+if {$corner eq "SS"} {
+  write_abstract_lef -bloat_occupied_layers $::env(VIEWS_DIR)/$::env(DESIGN).lef
+}
