@@ -223,32 +223,28 @@ module iquitos_tb;
   always @(negedge clk) begin
     if (!rst_n) begin
       core_low_edges++;
-      if (core_low_edges > CORE_RESET_EDGES && (axi_arvalid || axi_rready || vid_valid != 0)) begin
+      if (core_low_edges > CORE_RESET_EDGES && {axi_arvalid, axi_rready, vid_valid} !== '0)
         fault($sformatf("core reset: arvalid %b rready %b vid_valid %h after the third edge",
-               axi_arvalid, axi_rready, vid_valid));
-      end
+                        axi_arvalid, axi_rready, vid_valid));
     end else begin
       core_low_edges = 0;
-      if (next_cycle <= CORE_FIRST_RUN_CYCLE && (axi_arvalid || axi_rready)) begin
+      if (next_cycle <= CORE_FIRST_RUN_CYCLE && {axi_arvalid, axi_rready} !== 2'b00)
         fault($sformatf("cycle %0d: arvalid %b rready %b before the core runs", next_cycle, axi_arvalid, axi_rready));
-      end
     end
   end
 
   always @(negedge reg_clk) begin
     if (!reg_rst_n) begin
       register_low_edges++;
-      if (register_low_edges > REG_RESET_EDGES && reg_ack) begin
+      if (register_low_edges > REG_RESET_EDGES && reg_ack !== 1'b0)
         fault("reg_ack high in register reset");
-      end
     end else begin
       register_low_edges = 0;
     end
     if (!rst_n) begin
       core_low_register_edges++;
-      if (core_low_register_edges > CORE_RESET_ACK_EDGES && reg_ack && !ack_before) begin
+      if (core_low_register_edges > CORE_RESET_ACK_EDGES && reg_ack !== 1'b0 && ack_before === 1'b0)
         fault("reg_ack rose while the core is in reset");
-      end
     end else begin
       core_low_register_edges = 0;
     end
@@ -322,9 +318,8 @@ module iquitos_tb;
 
     @(negedge reg_clk);
     u_register_driver.access(1, address, value, data, completed);
-    if (!completed) begin
+    if (!completed)
       fault($sformatf("write of %h to register %h did not complete", value, address));
-    end
   endtask
 
   // A write to FRAME_LEN[3] is cut by a reset in each reg_clk cycle of the transfer, for a core
@@ -386,10 +381,10 @@ module iquitos_tb;
           fault($sformatf("%s in transfer cycle %0d: read after the reset did not complete", kind_name, offset));
         end else if (kind == 0 && write_ack_time > 0 && write_ack_time < reset_time && data !== 0) begin
           fault($sformatf("%s in transfer cycle %0d: reads %h, expected 0 after a write acknowledged before the reset",
-                 kind_name, offset, data));
+                          kind_name, offset, data));
         end else if (kind == 0 && write_ack_time > reset_time + CORE_RESET_NS && data !== value) begin
           fault($sformatf("%s in transfer cycle %0d: reads %h, expected %h from the write completed after the reset",
-                 kind_name, offset, data, value));
+                          kind_name, offset, data, value));
         end else if (kind == 0 && data !== 0 && data !== value) begin
           fault($sformatf("%s in transfer cycle %0d: reads %h, expected 0 or %h", kind_name, offset, data, value));
         end else if (kind == 1 && data !== previous && data !== value) begin
@@ -422,9 +417,8 @@ module iquitos_tb;
         register_reset();
       end
     join
-    if (completed && data !== ID_VALUE) begin
+    if (completed && data !== ID_VALUE)
       fault($sformatf("ID read cut by the register reset returns %h", data));
-    end
     expect_register(ID_ADDR, ID_VALUE, "first access after the register reset");
     playback_enable = 1;
   endtask
@@ -618,9 +612,8 @@ module iquitos_tb;
     end
 
     wait_cycle(run_cycles);
-    if (!playback_done) begin
+    if (!playback_done)
       fault($sformatf("the case register writes were not all made by cycle %0d", run_cycles));
-    end
     take_port();
     check_counters();
     check_reads();

@@ -80,15 +80,15 @@ module video_monitor #(
     word = exact_index < stream_end[STREAM] ? expected_words[exact_index] : EXPECT_END;
 
     if (exact_index < stream_end[STREAM] && expected_cycle(word) == cycle) begin
-      if (!vid_valid)
+      if (vid_valid !== 1'b1)
         mismatch($sformatf("no word, expected %h%s", word[15:0], flags(word[55], word[54], word[53])));
-      else if (vid_data != word[15:0] || {vid_sof, vid_sol, vid_eol} != word[55:53])
+      else if (vid_data !== word[15:0] || {vid_sof, vid_sol, vid_eol} !== word[55:53])
         mismatch($sformatf("word %h%s, expected %h%s", vid_data, flags(vid_sof, vid_sol, vid_eol),
                            word[15:0], flags(word[55], word[54], word[53])));
       exact_index++;
-    end else if (vid_valid) begin
+    end else if (vid_valid !== 1'b0) begin
       mismatch($sformatf("word %h%s, expected none", vid_data, flags(vid_sof, vid_sol, vid_eol)));
-    end else if (vid_sol || vid_eol || vid_sof) begin
+    end else if ({vid_sol, vid_eol, vid_sof} !== 3'b000) begin
       mismatch($sformatf("%s without vid_valid", flags(vid_sof, vid_sol, vid_eol)));
     end
   endfunction
@@ -106,10 +106,10 @@ module video_monitor #(
     logic [63:0] word;
     bit record_word;
 
-    if (!vid_valid)
+    if (vid_valid !== 1'b1)
       return;
 
-    if (vid_sol || !in_line) begin
+    if (vid_sol === 1'b1 || !in_line) begin
       in_line = 1;
       line_start = cycle;
       line_word = next_line;
@@ -126,7 +126,7 @@ module video_monitor #(
     end
 
     word = line_word < line_end ? expected_words[line_word] : EXPECT_END;
-    record_word = line_word < line_end && !word[52] && vid_data == word[15:0];
+    record_word = line_word < line_end && !word[52] && vid_data === word[15:0];
     if (record_word) begin
       line_records++;
       if (!line_measured) begin
@@ -142,7 +142,7 @@ module video_monitor #(
     end
     line_word++;
 
-    if (vid_eol)
+    if (vid_eol === 1'b1)
       close_line();
   endfunction
 
