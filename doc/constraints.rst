@@ -1,0 +1,365 @@
+==================
+Timing constraints
+==================
+
+iquitos-cri is timed in two modes, functional (``func``) and scan shift (``shift``), at both
+levels. Each level and mode has one constraint file. It sets the clocks and the case analysis of
+the mode, reads the level's common file for port drive and load, derates, port budgets and
+exceptions, and ends with the scan port budgets of the mode. Times are in ps and capacitances
+in fF, the units of the ASAP7 libraries.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 66
+
+   * - Level
+     - Mode
+     - Files
+   * - ``iquitos_cri``
+     - ``func``
+     - ``constraints/iquitos_cri.func.sdc``, reading ``constraints/iquitos_cri.common.sdc``
+   * - ``iquitos_cri``
+     - ``shift``
+     - ``constraints/iquitos_cri.shift.sdc``, reading ``constraints/iquitos_cri.common.sdc``
+   * - ``stream_group``
+     - ``func``
+     - ``constraints/stream_group.func.sdc``, reading ``constraints/stream_group.common.sdc``
+   * - ``stream_group``
+     - ``shift``
+     - ``constraints/stream_group.shift.sdc``, reading ``constraints/stream_group.common.sdc``
+
+A mode file finds its common file in its own folder, so a copy of the folder can be read from
+anywhere. Port budgets need the sign-off helper ``/opt/signoff/sdc.tcl``, which every tool that
+reads the constraints must be allowed to source.
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 14 14 14 30
+
+   * - Clock
+     - Source
+     - ``func`` period
+     - ``shift`` period
+     - Uncertainty (setup, hold)
+     - Registers
+   * - ``clk``
+     - port ``clk``
+     - 1000
+     - 10000
+     - 30, 8
+     - All core logic of both levels
+   * - ``reg_clk``
+     - port ``reg_clk``
+     - 10000
+     - 10000
+     - 30, 8
+     - Register port half of the register bridge and its reset synchronizer (top only)
+
+``reg_clk`` is asynchronous to ``clk`` in both modes. Every path between them is bounded as
+described under Crossings. The partition has ``clk`` only. Clocks are ideal until the tree is
+built and propagated after it.
+
+Modes
+=====
+
+Case analysis holds the two test controls at the value of the mode. The same values apply at
+both levels, since the top wires its ``scan_en`` and ``test_mode`` pins straight to the groups.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 10 64
+
+   * - Port
+     - ``func``
+     - ``shift``
+     - Effect
+   * - ``scan_en``
+     - 0
+     - 1
+     - Selects the functional or the scan input of every scan flop.
+   * - ``test_mode``
+     - 0
+     - 1
+     - At 1, takes the resets straight from the pins around ``reset_sync`` and enables every
+       clock gate together with ``scan_en``.
+
+The resets keep no constant value in either mode. They are bounded as asynchronous inputs at
+the top and timed as a clocked input at the partition.
+
+On-chip variation and drive
+===========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Derate
+     - Early
+     - Late
+     - Applies to
+   * - Cell and net delays
+     - 0.95
+     - 1.05
+     - Every cell and net
+   * - SRAM cell delays
+     - 0.90
+     - 1.10
+     - ``fakeram*`` library cells
+   * - SRAM timing checks
+     - 1.10
+     - 1.10
+     - ``fakeram*`` library cells
+
+The SRAM macros have only a typical view, so they take 10% instead of 5%. With the check
+derate, the 50 ps of setup and hold at every SRAM input becomes 55 ps, and the 218 ps clock to
+output becomes 240 ps late.
+
+Every input, clocks included, is driven by ``BUFx2_ASAP7_75t_R`` and every output drives
+10 fF. The specification gives no driver or load of its own.
+
+Port budgets
+============
+
+A port budget is the time spent outside the level, counted from the mean clock arrival at the
+level's registers (``at_mean_arrival``). Before the clock tree is built the delays count from
+the ideal clock edge. Every minimum is 0, so a port's hold check is kept against a source or
+sink that changes right at the clock edge. Budgets are the same in both modes unless a table
+says otherwise.
+
+Top
+---
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 16 16 14
+
+   * - Ports
+     - Clock
+     - Input max
+     - Output max
+     - Source
+   * - ``axi_*``
+     - ``clk``
+     - 400
+     - 400
+     - Specification
+   * - ``vid_*``
+     - ``clk``
+     - 
+     - 380
+     - Specification
+   * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``, ``reg_ack``, ``reg_rdata``
+     - ``reg_clk``
+     - 4500
+     - 4500
+     - Specification
+   * - ``scan_in[18:0]``, ``scan_out[18:0]`` in ``func``
+     - ``clk``
+     - 100
+     - 100
+     - Tenth of the cycle
+   * - ``scan_in[19]``, ``scan_out[19]`` in ``func``
+     - ``reg_clk``
+     - 1000
+     - 1000
+     - Tenth of the cycle
+   * - ``scan_in``, ``scan_out`` in ``shift``
+     - as above
+     - 3000
+     - 3000
+     - Test equipment
+
+The scan chains carry no data in ``func``. Their ports keep a tenth of the cycle outside, so
+they stay timed without pulling the chain ends toward the pins. Chain 19 is the top's chain on
+``reg_clk``. ``ecu_fsync``, ``rst_n`` and ``reg_rst_n`` have an input delay of 0 on their own
+clock only to anchor their bounds (see Crossings).
+
+Partition
+---------
+
+The partition's budgets are derived from the top's cycle. Every band port of a group is
+registered on both sides, so each such path in the flat design consists of a top register, the
+wiring in the routing band and the group's port register. The 1000 ps cycle is shared as
+follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Share of the cycle
+     - ps
+   * - Setup uncertainty
+     - 30
+   * - Difference between the two levels' mean clock arrivals
+     - 100
+   * - Top's part (the group's input or output delay)
+     - by port class
+   * - Group's part
+     - the rest
+
+The 100 ps held back for the arrival difference is the flat skew target. Each level times its
+ports against its own mean, and flat the two means differ by what the tree leaves between
+them.
+
+The parts are estimated with the slow-corner libraries at 5% derate and the platform's wire
+parasitics. A repeated wire with a BUFx8 every 100 um took 85 ps per 100 um on M6, 103 ps on M4
+and 115 ps on the platform's default wire estimate. The band's long nets run on M4 and M6, so
+100 ps per 100 um is used. A register's clock to output is about 150 ps into 100 um of wire, a
+scan flop's setup is about 60 ps and a port buffer about 40 ps.
+
+Distances come from the floorplan. The groups' band pins lie between 50 and 155 um along the
+group's north edge, and the top region spans 425 to 585 um of the 1010 um die. The farthest
+band pin from the top region is the west end of group 0's pins (and the east end of group 3's),
+372 um from the region's edge, and up to 28 um of band height is added. A top register in the
+top region therefore reaches the farthest group pin through about 400 um of wire.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 30 11 11 11 11
+
+   * - Group ports
+     - Top's part, estimated
+     - Group delay
+     - Group's part
+     - Group's part after placement
+     - Margin
+   * - ``dist_*``, ``cfg_select``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``,
+       ``servo_frame`` (inputs)
+     - Register in the top region, 150 + 400 = 550
+     - 650
+     - 220
+     - 123
+     - 97
+   * - ``rst_n`` (input)
+     - Register within 150 um of the pin, 150 + 150 = 300
+     - 350
+     - 520
+     - 466
+     - 54
+   * - ``cred_*``, ``cfg_ack``, ``cfg_rdata`` (outputs)
+     - 400 um of wire to a register in the top region, 400 + 60 = 460
+     - 550
+     - 320
+     - 240
+     - 80
+   * - ``vid_*`` (outputs)
+     - Top port buffer and 2 um of wire, 50, plus the top's 380
+     - 530
+     - 340
+     - 231
+     - 109
+   * - ``scan_in``, ``scan_out`` in ``func``
+     - Tenth of the cycle
+     - 100
+     - 
+     - 
+     - 
+   * - ``scan_in``, ``scan_out`` in ``shift``
+     - The top's 3000, plus about 520 um between the top's scan pins and the group's north
+       edge, rounded up
+     - 4000
+     - 
+     - 
+     - 
+
+The group's part is what remains of the cycle after the group delay, the uncertainty and the
+100 ps for the arrival difference. The figures after placement were read on the first placed
+partition, with ideal clocks and before port buffering. ``rst_n`` is the tightest, because the
+synchronous reset enters the data logic of several thousand registers. Its budget asks the top
+to place the group's reset register (``group_rst_n`` of that group) within about 150 um of wire
+of the group's pin, which a register in the top region could not meet for groups 0 and 3. The
+other band ports leave the top room for a register anywhere in the top region. The split
+leaves about 50 to 100 ps of margin on each side of every band port.
+
+All partition minimums are 0. Hold across the boundary is judged at the top on the partition's
+views, and by the flat timing of both levels.
+
+Crossings and asynchronous inputs
+=================================
+
+Every crossing and asynchronous input keeps a maximum delay, without clock latency, in place
+of its setup check, and its hold check is removed. No path is cut outright and no clock groups
+are declared, so every such path stays bounded.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - Paths
+     - Bound
+     - Reason
+   * - From ``ecu_fsync[3:0]``
+     - 300
+     - Each input is synchronized by ``sync_2ff``. The bound keeps the first stage beside the
+       east-edge pins and under half a cycle from them, so an edge that changes at a falling
+       ``clk`` edge is sampled at the next rising edge.
+   * - From ``rst_n`` and ``reg_rst_n``
+     - 1000
+     - The resets are asserted asynchronously and released through ``reset_sync``. The bound
+       keeps each synchronizer, and in ``shift`` the bypass behind it, within one core cycle of
+       its pin.
+   * - ``reg_clk`` to ``clk``
+     - 1000
+     - Request level, address, write data and write flag of the register bridge. The fields are
+       held while the request passes ``sync_2ff``, and within one core cycle they settle before
+       the synchronized request is seen.
+   * - ``clk`` to ``reg_clk``
+     - 1000
+     - Acknowledge level, read data and core reset status. The read data is held while the
+       acknowledge passes ``sync_2ff``, and the same bound keeps it ahead of the synchronized
+       acknowledge.
+
+The register port registers sit at the east edge and the core half of the bridge in the top
+region, about 430 um apart. With clock to output and setup, such a path takes about 640 ps of
+the 1000 ps bound.
+
+Exceptions
+==========
+
+Every exception in the constraint files is listed here. Each has its reason in a comment
+directly above it. The partition has no exception besides its case analysis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 46 42
+
+   * - Level
+     - Exception
+     - Reason
+   * - both
+     - ``set_case_analysis`` on ``scan_en`` and ``test_mode``, per mode
+     - See Modes.
+   * - top
+     - ``set_max_delay -ignore_clock_latency -from ecu_fsync[*] 300``
+     - Asynchronous input, see Crossings.
+   * - top
+     - ``set_false_path -hold -from ecu_fsync[*]``
+     - No hold relation to an asynchronous input.
+   * - top
+     - ``set_max_delay -ignore_clock_latency -from {rst_n reg_rst_n} 1000``
+     - Asynchronous resets, see Crossings.
+   * - top
+     - ``set_false_path -hold -from {rst_n reg_rst_n}``
+     - No hold relation to an asynchronous reset.
+   * - top
+     - ``set_max_delay -ignore_clock_latency`` between ``reg_clk`` and ``clk``, each way, 1000
+     - Register bridge crossings, see Crossings.
+   * - top
+     - ``set_false_path -hold`` between ``reg_clk`` and ``clk``, each way
+     - The clocks have no phase relation.
+
+There is no multicycle path and no false path inside one clock.
+
+Known limitations
+=================
+
+With ``scan_en`` or ``test_mode`` held at 1, the timer passes no rising edge through the
+ICG cells, so the registers behind clock gates go untimed in ``shift`` reports of the flow.
+Sign-off times them. Shift paths through gated registers must therefore be judged from the
+sign-off run, not from the flow's reports.
+
+The partition's budgets rest on estimated wire delays and on the first placement of the
+partition. The top's part is not yet measured on a placed top.
