@@ -72,7 +72,7 @@ module buffer_manager
   logic [3:0]            inflight;
   logic [3:0]            inflight_header;
   logic [3:0]            drop_inflight;
-  logic [3:0]            pending;
+  logic [3:0][2:0]       queued;
   logic [3:0][4:0]       flush_left;
 
   // arbitration
@@ -241,7 +241,7 @@ module buffer_manager
                       & (chain_count[s] != 5'd0)
                       & !offset[s][5]
                       & !fifo_full[s]
-                      & (((mode[s] == READ_HEADER) & !pending[s]) | ((mode[s] == READ_BODY) & !stale_skip[s]))
+                      & ((mode[s] == READ_HEADER) | ((mode[s] == READ_BODY) & !stale_skip[s]))
                       & !(line_write & (head_segment[s][5:3] == write_bank));
     end
   end
@@ -306,10 +306,10 @@ module buffer_manager
   always_comb begin
     for (int s = 0; s < 4; s++) begin
       returned[s] = word_valid & (word_stream == 2'(s));
-      abandon_now[s] = ((abandon[s] & !pending[s]) | discard[s])
+      abandon_now[s] = ((abandon[s] & (queued[s] == 3'd0)) | (discard[s] & (queued[s] == 3'd1)))
                      & ((mode[s] != READ_HEADER) | (inflight[s] & !inflight_header[s]));
       header_return[s] = returned[s] & !drop_inflight[s] & inflight_header[s];
-      stale_return[s] = !pending[s] & !inflight_header[s] & (record_index[s] - 10'd1 < play_index[s]);
+      stale_return[s] = (queued[s] == 3'd0) & !inflight_header[s] & (record_index[s] - 10'd1 < play_index[s]);
       fifo_push[s] = returned[s] & !drop_inflight[s] & !abandon_now[s] & !stale_return[s] & !flush[s];
     end
   end
@@ -320,7 +320,7 @@ module buffer_manager
     for (int s = 0; s < 4; s++) begin
       segment_room[s] = 6'd32 - offset[s];
       stale_skip[s] = (mode[s] == READ_BODY)
-                    & !pending[s]
+                    & (queued[s] == 3'd0)
                     & !inflight[s]
                     & (record_index[s] < play_index[s])
                     & (chain_count[s] != 5'd0)
@@ -343,7 +343,7 @@ module buffer_manager
       inflight <= '0;
       inflight_header <= '0;
       drop_inflight <= '0;
-      pending <= '0;
+      queued <= '0;
       flush_left <= '0;
     end else begin
       for (int s = 0; s < 4; s++) begin
@@ -352,7 +352,7 @@ module buffer_manager
           offset[s] <= 6'd0;
           body_left[s] <= 10'd0;
           record_index[s] <= 10'd0;
-          pending[s] <= 1'b0;
+          queued[s] <= 3'd0;
           flush_left[s] <= chain_count_next[s];
           inflight[s] <= inflight[s] & !returned[s];
           drop_inflight[s] <= inflight[s] & !returned[s];
@@ -369,9 +369,8 @@ module buffer_manager
             drop_inflight[s] <= 1'b0;
           end
 
-          if (take_first[s]) begin
-            pending[s] <= 1'b0;
-          end
+          // records whose first word is in the FIFO and not yet taken
+          queued[s] <= queued[s] + 3'(header_return[s] & fifo_push[s]) - 3'(take_first[s]);
 
           if (read_grant[s]) begin
             offset[s] <= offset[s] + 6'd1;
@@ -387,7 +386,6 @@ module buffer_manager
               body_left[s] <= body_left[s] - 10'(read_grant[s]) + 10'(pad[s]);
             end
           end else if (header_return[s]) begin
-            pending[s] <= 1'b1;
             pad[s] <= record_words[0];
             if (record_words == 10'd1) begin
               mode[s] <= READ_SKIP;
