@@ -616,6 +616,7 @@ module iquitos_tb;
       fault($sformatf("the case register writes were not all made by cycle %0d", run_cycles));
     take_port();
     check_counters();
+    u_register_driver.check_readback();
     check_reads();
     finish_run(test);
   end

@@ -118,6 +118,54 @@ module register_driver (
     access(0, address, '0, read_data, completed);
   endtask
 
+  // bits that read back as written, 0 for a register that does not read back what was written
+  function automatic logic [31:0] readback_mask(logic [11:0] address);
+    if (address >= 12'h010 && address < 12'h030)
+      return 32'hffff_ffff;
+    if (address >= 12'h030 && address < 12'h040)
+      return 32'h0000_0071;
+    if (address < 12'h100 || address >= 12'h500)
+      return '0;
+    case (address[5:0])
+      6'h00: return 32'h0000_0003;
+      6'h04, 6'h14: return 32'hffff_fe00;
+      6'h08, 6'h18: return 32'h0000_00ff;
+      6'h0c, 6'h10, 6'h1c, 6'h20, 6'h2c: return 32'h0000_ffff;
+      6'h28, 6'h30, 6'h34: return 32'hffff_ffff;
+      default: return '0;
+    endcase
+  endfunction
+
+  // Every register that the case wrote is read once and must hold its last written value in
+  // the bits that it stores and 0 elsewhere. CTRL.restart is left out, as it reads 1 while held.
+  task automatic check_readback();
+    logic [31:0] data;
+    logic [31:0] mask;
+    bit completed;
+    bit later;
+
+    for (int index = 0; index < write_count; index++) begin
+      mask = readback_mask(writes[index][43:32]);
+      later = 0;
+      for (int other = index + 1; other < write_count; other++)
+        if (writes[other][43:34] == writes[index][43:34])
+          later = 1;
+      if (mask == 0 || later)
+        continue;
+      @(negedge reg_clk);
+      read(writes[index][43:32], data, completed);
+      if (!completed)
+        continue;
+      if (writes[index][43:32] >= 12'h100 && writes[index][37:32] == 6'h00)
+        data[2] = 1'b0;
+      if (data !== (writes[index][31:0] & mask)) begin
+        $error("register %h reads %h, expected %h as last written", writes[index][43:32], data,
+               writes[index][31:0] & mask);
+        errors++;
+      end
+    end
+  endtask
+
   // playback of the case writes, restarted from the top after a core reset
   always @(negedge rst_n)
     core_reset_seen = 1;
