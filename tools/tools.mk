@@ -16,5 +16,9 @@ export CLOCK_GATE_CELL := ICGx1_ASAP7_75t_R
 run_synth = EDA_NO_STAMP=1 $(SYNTH_TOOL) $(SYNTH_SCRIPT) > $(1) 2>&1
 
 # run_pnr script,log
-run_pnr = $(PNR_TOOL) -no_init -no_splash -exit -threads $(THREADS) -log $(2) $(1) > /dev/null 2>&1
+# A constraint that names nothing is only a warning of the tool, so the log
+# is searched for one and the step fails on it.
+UNMATCHED := \[WARNING STA-[0-9]+\] .*( not found\.| does nothing: )
+run_pnr = $(PNR_TOOL) -no_init -no_splash -exit -threads $(THREADS) -log $(2) $(1) > /dev/null 2>&1 \
+  && ! grep -E '$(UNMATCHED)' $(2)
 export PNR_REPORT_HOOK := $(abspath $(TOOLS_DIR)/pnr_reports.tcl)
