@@ -86,6 +86,7 @@ detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 
+source $::env(FLOW_DIR)/stage_checks.tcl
 source $::env(FLOW_DIR)/cts_reports.tcl
 
 write_db $::env(OUTPUT_DB)

@@ -15,6 +15,7 @@ detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 
+source $::env(FLOW_DIR)/stage_checks.tcl
 source $::env(FLOW_DIR)/place_reports.tcl
 
 write_db $::env(OUTPUT_DB)
