@@ -200,6 +200,12 @@ module iquitos_tb;
 
   assign next_cycle = !rst_n ? -1 : running ? cycle + 1 : 0;
 
+  realtime cycle_zero_time;
+
+  always @(posedge clk)
+    if (rst_n && !running)
+      cycle_zero_time = $realtime;
+
   localparam int SHOWN_ERRORS = 8;
 
   function automatic void fault(string text);
@@ -491,6 +497,8 @@ module iquitos_tb;
     longint worst_rate;
     longint rate;
     longint acceptance;
+    int first_word;
+    int last_word;
 
     errors = bench_errors + memory_errors + driver_errors;
     for (int g = 0; g < GROUPS; g++)
@@ -503,7 +511,17 @@ module iquitos_tb;
     worst_stream = -1;
     worst_rate = 0;
     acceptance = 0;
+    first_word = -1;
+    last_word = -1;
     for (int s = 0; s < STREAMS; s++) begin
+      for (int index = stream_first[s]; index < stream_end[s]; index++) begin
+        if (expected_cycle(expected_words[index]) >= run_cycles)
+          break;
+        if (first_word < 0 || expected_cycle(expected_words[index]) < first_word)
+          first_word = expected_cycle(expected_words[index]);
+        if (expected_cycle(expected_words[index]) > last_word)
+          last_word = expected_cycle(expected_words[index]);
+      end
       errors += monitor_errors[s];
       lines += monitor_lines[s];
       underruns += monitor_underrun_lines[s];
@@ -534,6 +552,10 @@ module iquitos_tb;
     if (worst_stream >= 0) begin
       $display("FIGURE line_rate_pct %0d", worst_rate);
       $display("FIGURE underrun_lines %0d", underruns);
+    end
+    if (first_word >= 0) begin
+      $display("FIGURE video_start_ns %0d", longint'(cycle_zero_time + real'(first_word) * period_ns));
+      $display("FIGURE video_end_ns %0d", longint'(cycle_zero_time + real'(last_word) * period_ns));
     end
     if (measured > 0) begin
       $display("FIGURE release_latency_cycles %0d", latency_max);
