@@ -1,6 +1,6 @@
 package iquitos_pkg;
 
-  // staging FIFO depth of every stream, planned 4, accepted 2 to 6
+  // staging FIFO depth of every stream, 3 to 6
   parameter int STAGING_DEPTH = 4;
 
   // cycles from the frame strobe to frame counter 0

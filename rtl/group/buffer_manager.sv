@@ -96,14 +96,14 @@ module buffer_manager
   logic [3:0] segment_freed;
 
   // word returns
-  logic [3:0] returned;
-  logic [3:0] abandon_now;
-  logic [3:0] header_return;
-  logic [3:0] stale_return;
-  logic [3:0] stale_skip;
+  logic [3:0]      returned;
+  logic [3:0]      abandon_now;
+  logic [3:0]      header_return;
+  logic [3:0]      stale_return;
+  logic [3:0]      stale_skip;
   logic [3:0]      stale_far;
   logic [3:0][5:0] segment_room;
-  logic [9:0] record_words;
+  logic [9:0]      record_words;
 
   // credits
   logic [3:0][4:0] segment_pending;
@@ -136,7 +136,7 @@ module buffer_manager
     end
   end
 
-  // free port: a discarded ingress burst goes first, then the readers in turn
+  // a discarded ingress burst frees first, then the readers in turn
   assign ingress_free = line_burst_end & line_discard;
 
   always_comb begin
@@ -229,7 +229,7 @@ module buffer_manager
     end
   end
 
-  // read port: the write owns its bank, one read goes to another bank
+  // the write owns its bank, and one read goes to another bank
   assign write_bank = write_segment[5:3];
   assign write_addr = {write_segment[2:0], line_word_index};
 

@@ -205,7 +205,7 @@ module group_csr
     end
   end
 
-  // read: one byte of the addressed register
+  // read byte
   always_comb begin
     case (addr_q[5:2])
       CFG_CTRL[5:2]:      read_word = {30'd0, swap_pending[addr_q[7:6]], enable[addr_q[7:6]]};

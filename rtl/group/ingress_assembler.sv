@@ -61,7 +61,7 @@ module ingress_assembler
   assign word_bad = error_q | stream_error[stream_q];
   assign word_stream = stream_q;
 
-  // line bursts: 64 words, packed in pairs into one segment
+  // a line burst of 64 words fills one segment in pairs
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       line_count <= 6'd0;

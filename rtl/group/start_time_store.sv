@@ -53,7 +53,7 @@ module start_time_store (
     end
   end
 
-  // per bank: the write goes first, the two readers alternate
+  // the write goes first, and the two readers of a bank alternate
   always_comb begin
     for (int b = 0; b < 2; b++) begin
       bank_write[b] = start_write & (word_stream[1] == 1'(b));
