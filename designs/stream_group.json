@@ -61,16 +61,16 @@
     "seconds": 40,
     "instance": "dut.u_group0",
     "plusargs": [
-      "+test=workload",
-      "+test=formats",
-      "+test=underrun",
-      "+test=errors",
-      "+test=fsync",
-      "+test=settings",
-      "+test=servo",
-      "+test=reset_core +case=reset",
-      "+test=reset_reg +case=reset",
-      "+test=reset_both +case=reset +verilator+rand+reset+2"
+      "+test=workload +verilator+error+limit+10000",
+      "+test=formats +verilator+error+limit+10000",
+      "+test=underrun +verilator+error+limit+10000",
+      "+test=errors +verilator+error+limit+10000",
+      "+test=fsync +verilator+error+limit+10000",
+      "+test=settings +verilator+error+limit+10000",
+      "+test=servo +verilator+error+limit+10000",
+      "+test=reset_core +case=reset +verilator+error+limit+10000",
+      "+test=reset_reg +case=reset +verilator+error+limit+10000",
+      "+test=reset_both +case=reset +verilator+rand+reset+2 +verilator+error+limit+10000"
     ]
   },
   "spec": "doc/interface.rst",

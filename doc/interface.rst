@@ -421,7 +421,8 @@ Global registers
      - BLANK[g]
      - RW
      - [31:0] delay in cycles from the synchronized frame sync of ECU g to the strobe of
-       group g. Values below 16 act as 16.
+       group g. Values below 32 act as 32, which leaves time for the servo's four trim writes
+       to reach the group before the strobe.
    * - 0x030 + 4g
      - SERVO_CTRL[g]
      - RW
@@ -772,7 +773,7 @@ Frame sync
 
 Edge E of a rise of ``ecu_fsync[g]`` is the first rising edge of ``clk`` that samples it
 high. The input must be high and low for at least 3 ``clk`` cycles each to be seen. The strobe
-``servo_frame`` of group g is high at the group port in cycle E + 3 + max(BLANK[g], 16). A
+``servo_frame`` of group g is high at the group port in cycle E + 3 + max(BLANK[g], 32). A
 rise during the delay restarts it, so only the last of two close rises makes a strobe. The
 strobe is made whether or not the servo loop is enabled.
 
@@ -838,7 +839,7 @@ where L is the number of words that a line sends. ``vid_sol`` of the line is in 
 r_k + 4, whether its first word is a record word or fill, and word j of the line is in cycle
 r_k + 4 + j. Lines of one stream never overlap, and a line whose release time has passed
 follows the previous line with no idle cycle. A frame's first line with start time 0 and no
-earlier line therefore has ``vid_sof`` in cycle E + BLANK + 263 (BLANK of at least 16).
+earlier line therefore has ``vid_sof`` in cycle E + BLANK + 263 (BLANK of at least 32).
 
 A stream releases a line only when it has the line's start time. A stream that has released
 every line it holds a start time for waits, and a line whose start time reaches the group
@@ -887,11 +888,13 @@ A strobe that comes while the old frame still has lines to release ends that fra
 unreleased lines are dropped as described under Release, and the line being sent is cut. For
 a strobe in cycle S:
 
-* A line whose last word is in cycle S + 1 or earlier ends normally.
-* A line whose first word is in cycle S + 1 or earlier and which has words after S + 1 is
-  cut. The word in cycle S + 1 carries ``vid_eol`` and is the line's last, the rest is
-  discarded, and the line counts once in DROPS.
-* A line released but with its first word after S + 1 sends nothing and counts once in
+* A line whose last word is in cycle S + 2 or earlier ends normally.
+* A line whose first word is in cycle S + 2 or earlier and which has words after S + 2 is
+  cut. The word in cycle S + 2 carries ``vid_eol`` and is the line's last, the rest is
+  discarded, and the line counts once in DROPS. The group registers ``servo_frame`` at its
+  port, and the word of cycle S + 1 is already loaded at the edge that first sees the strobe,
+  so S + 2 is the first word that the strobe can mark.
+* A line released but with its first word after S + 2 sends nothing and counts once in
   DROPS.
 * The old frame releases no line in cycle S or later.
 

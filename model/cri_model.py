@@ -3,7 +3,7 @@ from dataclasses import dataclass, field
 
 FRAME_LEAD = 256
 RELEASE_LATENCY = 4
-MIN_BLANK = 16
+MIN_BLANK = 32
 SYNC_DELAY = 3
 BURST_BYTES = 512
 BEAT_BYTES = 32
@@ -364,7 +364,7 @@ class Model:
     # returns the cycle of the line's last word on the port
     def send(self, s, release, words, first_of_frame, next_strobe, counts_underrun):
         sol = release + RELEASE_LATENCY
-        cut = next_strobe + 1
+        cut = next_strobe + 2
         if sol > cut:
             self.counters[s][1] += 1
             return sol
