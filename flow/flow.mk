@@ -5,7 +5,7 @@ endif
 
 LEVEL ?= stream_group
 SETTINGS_DIR := $(FLOW_DIR)/settings/$(LEVEL)
-include $(SETTINGS_DIR)/synth.mk $(SETTINGS_DIR)/floorplan.mk $(SETTINGS_DIR)/pdn.mk $(SETTINGS_DIR)/place.mk $(SETTINGS_DIR)/cts.mk
+include $(SETTINGS_DIR)/synth.mk $(SETTINGS_DIR)/floorplan.mk $(SETTINGS_DIR)/pdn.mk $(SETTINGS_DIR)/place.mk $(SETTINGS_DIR)/cts.mk $(SETTINGS_DIR)/route.mk
 
 export DESIGN := $(LEVEL)
 export THREADS := 6
@@ -72,12 +72,14 @@ endef
 SYNTH_VARS := DESIGN DONT_USE CLOCK_GATE_CELL BLACKBOXES TOOL_VERSIONS
 STAGE_VARS := DONT_USE CORNERS TOOL_VERSIONS
 
-.PHONY: synth floorplan pdn place cts views picture flow FORCE
+.PHONY: synth floorplan pdn place cts route gds views picture flow FORCE
 synth: $(BUILD_DIR)/synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
 pdn: $(BUILD_DIR)/3_pdn.odb
 place: $(BUILD_DIR)/4_place.odb
 cts: $(BUILD_DIR)/5_cts.odb
+route: $(BUILD_DIR)/6_route.odb
+gds: $(BUILD_DIR)/final.gds
 picture: $(BUILD_DIR)/4_place.png
 flow: place picture
 FORCE:
@@ -130,6 +132,30 @@ $(BUILD_DIR)/5_cts.odb: $(BUILD_DIR)/5_cts.key
 	INPUT_DB=$(BUILD_DIR)/4_place.odb OUTPUT_DB=$@ OUTPUT_DEF=$(BUILD_DIR)/5_cts.def REPORTS_DIR=$(BUILD_DIR)/reports CORNERS="ss ff" \
 	  $(call run_pnr,$(FLOW_DIR)/cts.tcl,$(BUILD_DIR)/5_cts.log) || { tail -20 $(BUILD_DIR)/5_cts.log; exit 1; }
 	@cat $(BUILD_DIR)/reports/5_cts_summary.rpt
+
+# routing and fill
+$(BUILD_DIR)/6_route.key: $(BUILD_DIR)/5_cts.odb FORCE
+	$(call write_key,$(BUILD_DIR)/5_cts.odb $(SDC_FILES) $(FLOW_DIR)/load.tcl $(FLOW_DIR)/route.tcl $(FLOW_DIR)/route_reports.tcl $(FLOW_DIR)/stage_checks.tcl $(SETTINGS_DIR)/route.mk,$(STAGE_VARS))
+
+$(BUILD_DIR)/6_route.odb: $(BUILD_DIR)/6_route.key
+	INPUT_DB=$(BUILD_DIR)/5_cts.odb OUTPUT_DB=$@ OUTPUT_DEF=$(BUILD_DIR)/final.def OUTPUT_NETLIST=$(BUILD_DIR)/final.v \
+	  REPORTS_DIR=$(BUILD_DIR)/reports CORNERS="ss ff" \
+	  $(call run_pnr,$(FLOW_DIR)/route.tcl,$(BUILD_DIR)/6_route.log) || { tail -20 $(BUILD_DIR)/6_route.log; exit 1; }
+	@cat $(BUILD_DIR)/reports/6_route_summary.rpt
+
+# stream out with the cells' own layouts
+# The SRAM models have no layout, so their cells stay empty.
+export GDS_ALLOW_EMPTY := fakeram.*
+GDS_FILES := $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+ifeq ($(LEVEL),iquitos_cri)
+GDS_FILES += $(GROUP_DIR)/final.gds
+$(GROUP_DIR)/final.gds: FORCE
+	$(MAKE) MAKEOVERRIDES= -f $(FLOW_DIR)/flow.mk LEVEL=stream_group $(GROUP_OVERRIDES) gds
+endif
+
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/6_route.odb $(FLOW_DIR)/gds.py $(filter $(GROUP_DIR)/%,$(GDS_FILES))
+	INPUT_DEF=$(BUILD_DIR)/final.def OUTPUT_GDS=$@ GDS_FILES="$(GDS_FILES)" \
+	  $(PYTHON_EXE) $(FLOW_DIR)/gds.py > $(BUILD_DIR)/gds.log 2>&1 || { tail -20 $(BUILD_DIR)/gds.log; exit 1; }
 
 # layout picture
 $(BUILD_DIR)/4_place.png: $(BUILD_DIR)/4_place.odb $(FLOW_DIR)/picture.tcl $(SETTINGS_DIR)/place.mk

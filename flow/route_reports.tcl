@@ -1,0 +1,20 @@
+set reports $::env(REPORTS_DIR)
+
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 1 > $reports/6_route_setup.rpt
+report_checks -path_delay min -group_path_count 20 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 1 > $reports/6_route_hold.rpt
+report_clock_skew > $reports/6_route_skew.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_route_electrical.rpt
+
+set summary [open $reports/6_route_summary.rpt w]
+foreach scene [sta::scenes] {
+  set figures {}
+  foreach kind {max min} {
+    lappend figures [expr {1e12 * [sta::worst_slack_scene $scene $kind]}] \
+      [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene $kind]}]
+  }
+  puts $summary [format "%-3s setup wns %7.1f ps, tns %9.1f ps, hold wns %7.1f ps, tns %9.1f ps" \
+    [$scene name] {*}$figures]
+}
+close $summary
