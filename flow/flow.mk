@@ -146,6 +146,7 @@ $(BUILD_DIR)/6_route.odb: $(BUILD_DIR)/6_route.key
 # stream out with the cells' own layouts
 # The SRAM models have no layout, so their cells stay empty.
 export GDS_ALLOW_EMPTY := fakeram.*
+PYTHON_EXE ?= python3
 GDS_FILES := $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 ifeq ($(LEVEL),iquitos_cri)
 GDS_FILES += $(GROUP_DIR)/final.gds
