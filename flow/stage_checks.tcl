@@ -37,9 +37,25 @@ foreach inst [$block getInsts] {
 }
 
 # every endpoint constrained
-if {![check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks]} {
-  lappend faults "constraints leave endpoints or clock pins untimed"
+# An input bit that the logic never reads shows as an unconstrained endpoint
+# once the delays refer to the built tree. It is listed, but times nothing.
+if {![check_setup -no_clock -generated_clocks]} {
+  lappend faults "clock pins unclocked or generated clocks unconnected"
 }
+set listing [file join $::env(REPORTS_DIR) unconstrained.txt]
+check_setup -verbose -unconstrained_endpoints > $listing
+set file [open $listing]
+while {[gets $file line] >= 0} {
+  if {![regexp {^  (\S+)$} $line -> name]} continue
+  set bterm [$block findBTerm $name]
+  if {$bterm ne "NULL" && [$bterm getIoType] eq "INPUT"
+      && [llength [[$bterm getNet] getITerms]] == 0} {
+    puts "check: input $name drives nothing"
+  } else {
+    lappend faults "unconstrained endpoint $name"
+  }
+}
+close $file
 
 if {[llength $faults] > 0} {
   error "stage checks failed:\n[join $faults \n]"
