@@ -31,3 +31,36 @@ reason = "scan flops are swapped in after the floorplan and the chains are stitc
 
 [power]
 mode = "func"
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = ["dist_*", "cfg_select", "cfg_write", "cfg_addr*", "cfg_wdata*", "servo_frame"]
+input_ns = [0.0, 0.65]
+
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 0.35]
+
+[[timing.port]]
+name = ["cred_*", "cfg_ack", "cfg_rdata*"]
+output_ns = [0.0, 0.55]
+
+[[timing.port]]
+name = "vid_*"
+output_ns = [0.0, 0.53]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
