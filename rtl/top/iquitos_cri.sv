@@ -46,6 +46,7 @@ module iquitos_cri (
   // resets
   logic core_reset_synced;
   logic port_reset_n;
+  logic port_core_ready;
   logic core_reset_stage1;
   logic core_rst_n;
   logic [3:0] group_rst_n;
@@ -62,6 +63,14 @@ module iquitos_cri (
     .rst_n_in(reg_rst_n),
     .test_mode(test_mode),
     .rst_n_out(port_reset_n)
+  );
+
+  // core reset status for the register port
+  reset_sync u_port_core_status (
+    .clk(reg_clk),
+    .rst_n_in(rst_n),
+    .test_mode(test_mode),
+    .rst_n_out(port_core_ready)
   );
 
   // The last stage is repeated for the top and for each group, so that every copy can sit
@@ -172,6 +181,7 @@ module iquitos_cri (
     .reg_wdata(reg_wdata),
     .reg_ack(reg_ack),
     .reg_rdata(reg_rdata),
+    .core_ready(port_core_ready),
     .clk(clk),
     .rst_n(core_rst_n),
     .test_enable(test_enable),

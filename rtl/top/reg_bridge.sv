@@ -7,6 +7,7 @@ module reg_bridge (
   input  logic [31:0] reg_wdata,
   output logic        reg_ack,
   output logic [31:0] reg_rdata,
+  input  logic        core_ready,
 
   input  logic        clk,
   input  logic        rst_n,
@@ -33,9 +34,7 @@ module reg_bridge (
   logic        held_clk;
   logic        request_level;
   logic        acknowledge_seen;
-  logic        core_ready_seen;
   logic        acknowledge_level;
-  logic        core_ready;
   logic [31:0] answer;
   logic        answer_clk;
   logic        hold_load;
@@ -51,15 +50,19 @@ module reg_bridge (
     port_wdata <= reg_wdata;
   end
 
-  sync_2ff #(.WIDTH(2)) u_core_to_port (
+  sync_2ff #(.WIDTH(1)) u_core_to_port (
     .clk(reg_clk),
-    .d({acknowledge_level, core_ready}),
-    .q({acknowledge_seen, core_ready_seen})
+    .d(acknowledge_level),
+    .q(acknowledge_seen)
   );
+
+  // core_ready comes from a reset synchronizer in this clock, which clears at once with the
+  // core reset. An acknowledge that meets it is dropped and the request made again, so a
+  // transfer in progress when the core reset falls is performed after the reset.
 
   // The request fields are copied one cycle before the request level rises, and stay until the
   // core has dropped its acknowledge, so the core never samples them while they move.
-  assign hold_load = (port_state == PORT_IDLE) && port_req && core_ready_seen && !acknowledge_seen;
+  assign hold_load = (port_state == PORT_IDLE) && port_req && core_ready && !acknowledge_seen;
   assign answer_load = (port_state == PORT_REQUEST) && acknowledge_seen;
 
   always_ff @(posedge reg_clk) begin
@@ -80,8 +83,8 @@ module reg_bridge (
         PORT_REQUEST: begin
           if (acknowledge_seen) begin
             request_level <= 1'b0;
-            reg_ack <= core_ready_seen;
-            port_state <= core_ready_seen ? PORT_ACK : PORT_IDLE;
+            reg_ack <= core_ready;
+            port_state <= core_ready ? PORT_ACK : PORT_IDLE;
           end
         end
         default: begin
@@ -134,12 +137,10 @@ module reg_bridge (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      core_ready <= 1'b0;
       core_busy <= 1'b0;
       host_request <= 1'b0;
       acknowledge_level <= 1'b0;
     end else begin
-      core_ready <= 1'b1;
       host_request <= capture_load;
 
       if (capture_load)
