@@ -101,6 +101,9 @@ module axi_read_master (
 
   assign axi_rready = read_ready;
 
+  // read data never waits, because every slot has its room in the reorder buffer from issue
+  rready_held : assert property (@(posedge clk) disable iff (!rst_n) read_ready_previous |-> read_ready);
+
   assign beat_valid = read_valid && read_ready_previous;
   assign beat_data = read_data;
   assign beat_id = read_id;
