@@ -270,48 +270,42 @@ module drift_servo (
     operand_stream <= job_stream;
   end
 
-  logic        part_valid;
-  logic [32:0] part_low;
-  logic [32:0] part_high;
-  logic [1:0]  part_group;
-  logic [1:0]  part_stream;
+  logic        product_valid;
+  logic [40:0] product;
+  logic [1:0]  product_group;
+  logic [1:0]  product_stream;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
-      part_valid <= 1'b0;
+      product_valid <= 1'b0;
     else
-      part_valid <= operand_valid;
+      product_valid <= operand_valid;
   end
 
   always_ff @(posedge clk) begin
-    part_low <= 33'($signed(operand_drift) * $signed({1'b0, operand_inverse[7:0]}));
-    part_high <= 33'($signed(operand_drift) * $signed({1'b0, operand_inverse[15:8]}));
-    part_group <= operand_group;
-    part_stream <= operand_stream;
+    product <= 41'($signed(operand_drift) * $signed({1'b0, operand_inverse}));
+    product_group <= operand_group;
+    product_stream <= operand_stream;
   end
 
-  logic [40:0] trim_full;
-
   assign inverse_read_value = operand_inverse;
-
-  assign trim_full = {{8{part_low[32]}}, part_low} + {part_high, 8'd0};
 
   always_ff @(posedge clk) begin
     if (!rst_n)
       trim_valid <= 1'b0;
     else
-      trim_valid <= part_valid;
+      trim_valid <= product_valid;
   end
 
   always_ff @(posedge clk) begin
-    if (!trim_full[40] && (trim_full[39:31] != 9'd0))
+    if (!product[40] && (product[39:31] != 9'd0))
       trim_value <= 32'h7FFF_FFFF;
-    else if (trim_full[40] && (trim_full[39:31] != 9'h1FF))
+    else if (product[40] && (product[39:31] != 9'h1FF))
       trim_value <= 32'h8000_0000;
     else
-      trim_value <= trim_full[31:0];
-    trim_group <= part_group;
-    trim_stream <= part_stream;
+      trim_value <= product[31:0];
+    trim_group <= product_group;
+    trim_stream <= product_stream;
   end
 
   // strobe register beside the group's port

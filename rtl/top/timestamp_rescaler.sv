@@ -262,9 +262,9 @@ module timestamp_rescaler (
     delta_entry_index <= entry_entry_index;
   end
 
-  // multiply, four partial products of 32 x 8
+  // multiply, two partial products of 32 x 16
   logic             product_valid;
-  logic [3:0][39:0] product_part;
+  logic [1:0][47:0] product_part;
   logic             product_flag;
   logic [1:0]       product_index;
   logic [1:0]       product_group;
@@ -281,8 +281,8 @@ module timestamp_rescaler (
   end
 
   always_ff @(posedge clk) begin
-    for (int part = 0; part < 4; part++)
-      product_part[part] <= {8'd0, delta} * {32'd0, delta_rate[part*8 +: 8]};
+    for (int part = 0; part < 2; part++)
+      product_part[part] <= {16'd0, delta} * {32'd0, delta_rate[part*16 +: 16]};
     product_flag <= delta_flag;
     product_index <= delta_index;
     product_group <= delta_group;
@@ -295,10 +295,7 @@ module timestamp_rescaler (
   logic [63:0] product_sum;
   logic [15:0] unused_fraction;
 
-  assign product_sum = {24'd0, product_part[0]}
-                     + {16'd0, product_part[1], 8'd0}
-                     + {8'd0, product_part[2], 16'd0}
-                     + {product_part[3], 24'd0};
+  assign product_sum = {16'd0, product_part[0]} + {product_part[1], 16'd0};
 
   assign unused_fraction = product_sum[15:0];
 
