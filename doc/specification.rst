@@ -152,10 +152,16 @@ alternate banks. Each beat keeps its error bit.
 
 Issue order is kept within each group only. Each group has a two-beat buffer in the
 distributor, and every cycle the read port takes the oldest complete beat (the next beat in
-issue order for that group, already written) of a group whose buffer has room. When more than
-one group is ready, the read port picks by bank so that reads alternate banks. A write that
-meets a read in its bank waits in that bank's holding register and is written first in the
-bank's next free cycle. ``axi_rready`` stays high while the holding registers have room.
+issue order for that group, already written) of a group whose buffer has room. Groups with an
+empty buffer go first, then the others in round-robin order. A returning beat is written in
+the cycle after it is accepted, and the read port never picks a beat in the bank that is being
+written in that cycle. A write therefore never waits, no holding register is needed, and
+``axi_rready`` stays high out of reset.
+
+The read port has three stalls of its own. A group whose head burst has just been read out
+waits one cycle while the next head is looked up. A timestamp beat is not picked while the
+rescaler is busy. A line beat is not picked seven cycles after a timestamp beat, because the
+rescaler's output and that line beat would reach the distributor in the same cycle.
 
 Rescaler and distributor
 ------------------------
@@ -231,8 +237,8 @@ Throughput and latency
      - One beat a cycle, 32 bursts outstanding
    * - Reorder buffer
      - One write and one read a cycle
-     - Two banks by beat parity, reads chosen by bank, a holding register per bank, a
-       two-beat buffer per group
+     - Two banks by beat parity, reads kept out of the bank being written, a two-beat
+       buffer per group
    * - Distribution bus
      - 64 bits a cycle a group
      - One word a cycle, credits cover the round trip
@@ -245,10 +251,13 @@ Throughput and latency
 
 Sixteen RAW16 streams with lines of 1,920 words need 121 beats of line record and a quarter
 beat of timestamp a line each, 1,940 beats for all sixteen. At one beat a cycle the line
-period must then be at least 1,940 cycles, a horizontal blanking of 20 cycles (1%). At the
-guaranteed 95% acceptance it is 122 cycles (6%). Each group's bus carries exactly the peak
-rate of four RAW16 streams, so the same blanking also covers the header and padding words on
-the bus.
+period must then be at least 1,940 cycles, a horizontal blanking of 20 cycles (1%). The
+read port loses a cycle only when no ready group has its next beat outside the bank being
+written, or to one of its stalls, and at 95% of one beat a cycle the blanking rises to 122
+cycles (6%). The workload run measures the rate that is reached.
+
+Each group's bus carries exactly the peak rate of four RAW16 streams, so the same blanking
+also covers the header and padding words on the bus.
 
 Thirty-two outstanding bursts are 512 beats in flight, so one beat a cycle is sustained with a
 host memory latency of up to about 500 cycles. Sixteen segments a stream hold 8 KiB, which is
@@ -402,3 +411,136 @@ the first stage of a synchronizer. In functional mode ``scan_en`` and ``test_mod
 and in scan shift both are 1 with both clocks at 100 MHz. ``test_mode`` makes each reset
 synchronizer pass its pin straight through, and ``scan_en`` or ``test_mode`` enables every
 clock gate. Each level computes this test enable once and feeds all its gates.
+
+Protocol models
+===============
+
+The fetch, reorder and credit protocol is model-checked in Murphi at the smallest size at
+which its requests collide: two groups, two streams, two IDs (reorder slots) and two line
+segments. ``model/murphi/run.sh`` generates, compiles and runs every configuration and exits
+non-zero on any violation, on a time-out or when a tool is missing.
+
+Message model
+-------------
+
+The message model (``fetch_messages.m``) has the scheduler with its credits and outstanding
+burst counts, the AXI return path with any interleaving of IDs and beats of one ID in order,
+an error response on any beat, the reorder buffer's per-group read-out, the distribution bus,
+and in the group the segment free list, the per-stream chains, the start-time store, a reader
+that plays or discards segments at any time, the credit return and the restart. A beat that
+arrives where a state does not expect it is an error. It is run in two configurations:
+one stream and one segment in each of two groups, and two streams sharing two segments in one
+group.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Property
+     - Check
+   * - Ownership
+     - Every used segment is in exactly its owner's chain, a chain holds only its own
+       segments, the free list is never empty when a line burst needs a segment, and every
+       issued slot is in exactly one group's issue queue.
+   * - Data
+     - Every beat reaches its own group and stream. The bursts of a stream arrive in ring
+       order with none lost or repeated, and no word issued before a restart enters the
+       stream after it.
+   * - Order
+     - Bursts reach a group in issue order, whole and never interleaved with another burst of
+       that group.
+   * - Credits
+     - No credit count exceeds its start value, and for every stream the credits at the top,
+       the bursts in flight, the segments and start times held and the credits on their way
+       back always add up to the start value.
+   * - Progress
+     - No state is stuck, and from every state the credits of every stream can return to full
+       with fetching resumed.
+
+Pipeline model
+--------------
+
+The pipeline model (``reorder_pipeline.m``) takes one step per clock cycle. It holds two
+slots of four beats in two banks by beat parity, the group issue queues, a two-beat
+distributor buffer per group drained one beat every two cycles (the scaled rate of four
+groups at four cycles a beat), the rescaler's busy cycle after a timestamp beat and the
+one-cycle head lookup after a burst is read out. Each cycle a beat may return for any slot
+and a burst may be issued to any free slot. The read port picks any ready group whose next
+beat is not in the bank being written. A second configuration adds the per-bank holding
+register that the second review proposed and lets a read take the written bank when no other
+read is possible. The model checks that no bank is accessed twice in a cycle, that no reorder
+position is written twice before it is read, that every read returns the beat of its own slot,
+group and burst, that each bus sends its beats in issue order, that a holding register is
+never overwritten, and that the pipeline can always drain.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 14 26
+
+   * - Configuration
+     - States
+     - Seconds
+     - Result
+   * - Messages, two groups
+     - 2,476,752
+     - 103
+     - No violation
+   * - Messages, one group
+     - 2,427,936
+     - 82
+     - No violation
+   * - Pipeline
+     - 63,584
+     - 4
+     - No violation
+   * - Pipeline with holding registers
+     - 70,104
+     - 4
+     - No violation
+
+The times are for two threads. Altered copies of the models were seen to fail. A restart hold
+released when the last beat leaves the reorder buffer fails the message model, as does a
+restart that resumes fetching before the group has taken it, and a read port that may take a
+bank whose holding register is full fails the pipeline model.
+
+Findings and decisions
+----------------------
+
+The models led to these rules.
+
+* A burst stays outstanding for the restart hold until its last word has left on the
+  distribution bus. Released when its last beat leaves the reorder buffer, the error beat of
+  a timestamp burst can still be in the distributor when the restart is sent, and it then
+  puts the restarted stream back into error.
+* The group must take the restart before the first word of a burst issued after it. The top
+  resumes fetching in the cycle in which it issues the restart write, which reaches the group
+  within three cycles, while a new burst needs at least ten cycles to come back through the
+  AXI port, the reorder buffer and the distributor. The untimed message model makes the top
+  wait for the group's acknowledge instead, which gives the same order.
+* Every burst returns its credits exactly once, whether it is played or discarded. In the
+  model a discarded burst returns them at its first word, and a burst that is being received
+  when its stream is flushed returns them with the flush, after which the rest of it is
+  discarded without another credit. When the credit is returned does not change the outcome,
+  only that it is returned once.
+* Sixteen segment credits per stream never run the free list of 64 empty, and in the model
+  the two streams of one group with one credit each never met an empty free list.
+* The holding registers are not needed. With reads kept out of the bank being written, no
+  write ever waits, and the model with holding registers shows no case that the simpler rule
+  misses.
+
+Limits of the models
+--------------------
+
+The models leave out these parts, which the testbench covers instead:
+
+* bursts of 2 beats (messages) and 4 beats (pipeline) instead of 16, and credits counted in
+  bursts instead of start-time words,
+* ring contents and producer indices, since the rings always hold data in the model,
+* the scheduler's priority order, since any order is allowed, which includes it,
+* timing in the message model, and the sustained rate in the pipeline model, which the
+  workload run measures,
+* the rule that keeps a line beat seven cycles away from a timestamp beat,
+* more than one error response in a run, a restart without an error, and resets.
