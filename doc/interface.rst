@@ -703,9 +703,8 @@ order. A beat with ``axi_rresp[1]`` = 1 (SLVERR or DECERR) is an error response,
 EXOKAY are treated alike. ``axi_rlast`` must be high on the 16th beat of a burst and low on
 the others, and a beat on which it disagrees is treated as an error response.
 
-``axi_rready`` is low in reset. Out of reset it falls only while a beat waits in a reorder
-bank's holding register and that bank is still taken by reads. Sustained acceptance is at
-least 95% of one beat per cycle with any return order.
+``axi_rready`` is low in reset and high at all other times, because a slot is reserved at
+issue and a returning beat is always written in the cycle after it is accepted.
 
 A stream fetches while it is enabled, has no error and no held restart, and its ring holds
 data (PROD differs from the read index). A timestamp burst is issued only with 32 free
@@ -923,10 +922,12 @@ An error response on any beat of stream s, in either ring, puts the stream into 
 
 To restart, the host reprograms the rings and writes CTRL with restart set (GSTATUS[9] and
 CTRL[2] read 1). The top holds the restart until every burst of the stream that was
-outstanding has returned and its words have been sent to the group. It then writes the
-group's CTRL.restart, sets both ring read indices to 0, clears GSTATUS[8] and GSTATUS[9], and
-resumes fetching. At the group, every distribution word of the stream from before the restart
-therefore arrives before the restart write. A restart write while a restart is held has no
+outstanding has returned and its last word has left on the distribution bus. It then writes
+the group's CTRL.restart, sets both ring read indices to 0, clears GSTATUS[8] and GSTATUS[9],
+and resumes fetching. At the group, every distribution word of the stream from before the
+restart therefore arrives before the restart write, and the restart write arrives before the
+first word of a burst issued after it, because that burst needs more cycles to come back
+through the AXI port and the reorder buffer than the write needs to reach the group. A restart write while a restart is held has no
 further effect.
 
 On CTRL.restart the group flushes the stream's line data and start times and returns their
@@ -980,11 +981,10 @@ Requests that meet
      - The strobe wins, and the line is dropped.
    * - Two rises of one frame sync within BLANK
      - The delay restarts at the second rise, and one strobe results.
-   * - Write and read in one reorder bank in one cycle
-     - The read goes first. The write waits in the bank's holding register and is written
-       first in the bank's next free cycle. No beat is lost or reordered within its group,
-       and ``axi_rready`` falls only while that holding register is full and its bank is
-       taken.
+   * - Returning beat and a read in one reorder bank
+     - Cannot occur. The read port never takes the bank that a returning beat writes in the
+       same cycle, and picks another group or waits. No beat is lost or reordered within its
+       group, and ``axi_rready`` stays high.
    * - Two stream reads, or a write and a read, in one line-buffer bank
      - The write goes first, because the distribution bus cannot stall. The order between
        the reads is free. Video timing is unaffected, because the staging FIFO is filled
