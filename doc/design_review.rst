@@ -33,8 +33,8 @@ Plan review
        in-order returns and cut-through reads, the write and the read meet in that bank every
        cycle and the rate halves.
      - serious
-     - Banks interleave by beat parity. A write that meets a read waits in a holding register
-       and goes first in the bank's next free cycle.
+     - Banks interleave by beat parity, and the read port never reads the bank that a
+       returning beat writes in the same cycle.
      - Bench run workload with in-order and interleaved returns (planned), pipeline model
    * - R3
      - The throughput and latency figures counted fill words, so a design that underran on
@@ -124,8 +124,10 @@ Second review
        group's one-beat register needs a refill every 4 cycles, reads fall on the bank being
        written, and only 8 reads are made in 9 cycles.
      - serious
-     - Each group's distributor buffer holds two beats, the read port chooses between ready
-       groups by bank, and each bank has its own holding register.
+     - Each group's distributor buffer holds two beats, so a refill can come at any time in
+       the four cycles of the beat being sent, and the read port chooses between ready groups
+       by bank. The holding register per bank that this review proposed was not needed,
+       because a read never takes the bank being written.
      - Bench run workload (planned), pipeline model
    * - S2
      - One line-period trim per group is wrong when the group's streams have different line
@@ -144,8 +146,9 @@ Second review
      - An early frame strobe has no defined result while a line is being sent.
      - moderate
      - The frame counter starts 256 cycles after the strobe. The running line is cut with
-       ``vid_eol`` in the cycle after the strobe, its remaining data is discarded, and line 0
-       of the new frame is loaded in the meantime.
+       ``vid_eol`` in the second cycle after the strobe (the first that the registered strobe
+       can mark), its remaining data is discarded, and line 0 of the new frame is loaded in
+       the meantime.
      - Bench run fsync with a strobe during a line (planned)
    * - S5
      - Fill lines sent after a read error have no start times, so their timing is undefined.
