@@ -159,10 +159,13 @@ layers M2, M4 and M6, with their pipeline registers and repeaters placed in it.
    * - M6
      - 0.064
      - 15.6
-     - Long nets
+     - Long nets, less the top's supply straps
 
-With the router's 25% layer adjustment and the rail vias, M4 and M6 give 24.6 usable tracks
-per micron of band height. The fullest section is over group 1 in the base revision.
+The top's M6 supply straps (a VDD and VSS pair of 0.288 um every 5.4 um, with their spacing)
+take about 14% of the M6 tracks, and the via stacks from the rails to the M5 straps take one
+M4 track per cell row (18%). With the router's 25% layer adjustment on top, M4 and M6 give
+22.9 usable tracks per micron of band height. The fullest section is over group 1 in the base
+revision.
 
 .. list-table::
    :header-rows: 1
@@ -180,8 +183,8 @@ per micron of band height. The fullest section is over group 1 in the base revis
    * - Total
      - 557
 
-The section needs 557 / 24.6 = 22.7 um. The band is 28 um, which gives 688 tracks, so the
-fullest section uses 81% of M4 and M6 and leaves M2 (about 470 tracks) for the band's own
+The section needs 557 / 22.9 = 24.3 um. The band is 28 um, which gives 641 tracks, so the
+fullest section uses 87% of M4 and M6 and leaves M2 (about 470 tracks) for the band's own
 cells. In the ECO revision the AXI nets leave this section, and it carries 231 nets. The
 section over group 2 carries the buses of groups 2 and 3, the settings bus, the register port
 (81 nets) and the four frame-sync lines, 316 nets in all.
