@@ -1,5 +1,3 @@
--- fetch, reorder, distribution, credit and restart messages at the smallest colliding size
-
 const
   GROUPS : 2;
   STREAMS : 2;

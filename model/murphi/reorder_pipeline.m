@@ -1,5 +1,3 @@
--- reorder buffer, holding registers and distributor buffers, one rule firing a clock cycle
-
 const
   GROUPS : 2;
   SLOTS : 2;
@@ -105,8 +103,8 @@ begin
   return bank_of(slots[r].returned);
 end;
 
--- Reads are chosen by bank. Without holding registers a read never takes the bank that a
--- returning beat writes. With them, a read that avoids that bank goes first, and otherwise the
+-- reads are chosen by bank. without holding registers a read never takes the bank that a
+-- returning beat writes, and with them a read that avoids that bank goes first while the
 -- write waits in the bank's holding register.
 function candidate(r : slot_choice_t; g : group_t) : boolean;
 begin

@@ -1,6 +1,5 @@
 #!/bin/sh
-# Usage: model/murphi/run.sh [OUTPUT_DIR]
-# Exits 0 only when every model configuration finishes with no error.
+# usage: model/murphi/run.sh [output folder]
 set -u
 
 here=$(cd "$(dirname "$0")" && pwd)
