@@ -382,9 +382,9 @@ only after it has seen ``reg_ack`` low.
 
 A write of a top register takes effect before ``reg_ack`` rises. Writes of CTRL, FILL and
 ERRTIME are forwarded to the group, and ``reg_ack`` rises only after the group has
-acknowledged the forwarded write. A read of a group register (GSTATUS and the counters) takes
-four settings-bus reads, one a byte, so its acknowledge comes later than that of a top
-register. Writes to unmapped addresses and to read-only registers are ignored, and reads of
+acknowledged the forwarded write. Reads of FILL, ERRTIME and the counters are answered from
+the group with four settings-bus reads of one byte each, and a read of GSTATUS with one, so
+their acknowledge comes later than that of a top register. Writes to unmapped addresses and to read-only registers are ignored, and reads of
 unmapped addresses return 0.
 
 Register map
@@ -514,7 +514,8 @@ The registers of stream s (0 to 15) start at 0x100 + 0x40 s.
        held
 
 CTRL.enable and CTRL.byte_swap are forwarded to the group's CTRL on every write of CTRL.
-Reads of FILL and ERRTIME return the value last written.
+Reads of FILL and ERRTIME return the group's pending copy, which holds the value last
+written, with FILL bits [31:28] reading 0.
 
 Counters
 --------
