@@ -82,17 +82,17 @@ module axi_read_master (
   // read data channel
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      read_valid <= 1'b0;
       read_ready <= 1'b0;
       read_ready_previous <= 1'b0;
     end else begin
-      read_valid <= axi_rvalid;
       read_ready <= 1'b1;
       read_ready_previous <= read_ready;
     end
   end
 
+  // the input registers take no reset, and a beat counts only when rready was high for it
   always_ff @(posedge clk) begin
+    read_valid <= axi_rvalid;
     read_data <= axi_rdata;
     read_id <= axi_rid;
     read_error <= axi_rresp[1];

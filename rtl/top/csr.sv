@@ -267,9 +267,9 @@ module csr
   assign read_value = global_space ? global_value : (stream_space ? stream_value : 32'd0);
 
   // settings bus
-  // The bus crosses the strip like the distribution buses, source register here and port
-  // register beside the group, and its answers come back through two stages. Each group owns every fourth cycle of the bus. Its next access therefore comes four cycles
-  // after the last, past the group's two-cycle answer, whoever makes it.
+  // The bus crosses the strip like the distribution buses, and its answers come back through
+  // two stages. Each group owns every fourth cycle of the bus, so its accesses are four cycles
+  // apart, past its two-cycle answer, whoever makes them.
   logic       slot_trim;
   logic [3:0] slot_ready;
   logic       slot_restart;

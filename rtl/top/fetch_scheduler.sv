@@ -382,9 +382,9 @@ module fetch_scheduler (
   assign ring_index = chosen_ts ? read_ts_index : read_line_index;
 
   // issue
-  // A restart clears its ring positions through the same registers, so it takes the cycle and no
-  // burst is issued in it. After an issue the next one waits four cycles, until the choice pipeline has seen the
-  // counts that this issue changed.
+  // A restart clears its ring positions through the same registers, so no burst is issued in
+  // its cycle. After an issue the next waits four cycles, until the choice has seen the counts
+  // that the issue changed.
   logic [2:0]  settle;
   logic        still_eligible;
   logic [15:0] position_step;
