@@ -108,6 +108,7 @@ module reorder_buffer (
   logic [3:0]      list_valid;
   logic [3:0][4:0] list_head;
   logic [3:0][4:0] list_tail;
+  logic [3:0][4:0] list_second;
   logic [3:0]      head_known;
   logic [3:0][4:0] head_count;
   logic [3:0]      head_kind;
@@ -219,7 +220,6 @@ module reorder_buffer (
 
   // shared lookup of a new head
   logic       pop_valid;
-  logic [4:0] pop_next;
   logic       lookup_valid;
   logic [1:0] lookup_group;
   logic [4:0] lookup_slot;
@@ -229,7 +229,6 @@ module reorder_buffer (
   logic [3:0] lookup_error_beat;
 
   assign pop_valid = pick_valid && pick_last;
-  assign pop_next = slot_next[pick_slot];
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -290,6 +289,8 @@ module reorder_buffer (
       end
     end
 
+    // The second slot of each list is kept ready, so a pop moves the head without a lookup
+    // behind the pick.
     always_ff @(posedge clk) begin
       if (!list_valid[group] || (pop && only)) begin
         if (append) begin
@@ -298,10 +299,17 @@ module reorder_buffer (
         end
       end else begin
         if (pop)
-          list_head[group] <= pop_next;
+          list_head[group] <= list_second[group];
         if (append)
           list_tail[group] <= alloc_slot;
       end
+
+      if (pop && (list_second[group] == list_tail[group]))
+        list_second[group] <= alloc_slot;
+      else if (pop)
+        list_second[group] <= slot_next[list_second[group]];
+      else if (append && list_valid[group] && only)
+        list_second[group] <= alloc_slot;
 
       // a slot that becomes head at its issue has no beat yet
       if (!list_valid[group] || (pop && only)) begin
@@ -326,8 +334,22 @@ module reorder_buffer (
   end
 
   // slot state updates
+  // A slot is released one cycle after its last pick, to keep the release off the pick's path.
+  logic       release_valid;
+  logic [4:0] release_slot;
   logic       link_valid;
   logic [4:0] link_slot;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      release_valid <= 1'b0;
+    else
+      release_valid <= pop_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    release_slot <= pick_slot;
+  end
 
   assign link_valid = alloc_valid && list_valid[alloc_group];
   assign link_slot = list_tail[alloc_group];
@@ -338,7 +360,7 @@ module reorder_buffer (
     logic allocated;
 
     assign written = beat_valid && (beat_id == slot);
-    assign released = pop_valid && (pick_slot == slot);
+    assign released = release_valid && (release_slot == slot);
     assign allocated = alloc_valid && (alloc_slot == slot);
 
     always_ff @(posedge clk) begin
