@@ -20,6 +20,7 @@ foreach module $blackboxes {
 read_rtl -top $top -arrays words {*}$rtl_options {*}$::env(RTL_FILES)
 
 set_clock_gating -cells $::env(CLOCK_GATE_CELL)
+# placement keeps the buffers that synthesis builds, so none are left to it
 set_layout_estimate -figures {hand_over 0}
 
 read_sdc -read_dir $::env(SDC_HELPER_DIR) $::env(SDC)
