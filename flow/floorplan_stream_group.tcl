@@ -33,9 +33,13 @@ if {[llength $line_banks] != 8 || [llength $start_banks] != 2} {
 # Each pair puts its west bank mirrored and its east bank upright, so both
 # pin edges face the pair's own channel. The start-time pair sits in the
 # middle at the top of the row, with the buffer manager under it.
-set macro_width 16.72
-set line_height 84.0
-set start_height 42.0
+proc size_of {block name} {
+  set master [[$block findInst $name] getMaster]
+  set dbu [[$block getTech] getDbUnitsPerMicron]
+  return [list [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]]
+}
+lassign [size_of $block [lindex $line_banks 0]] macro_width line_height
+set start_height [lindex [size_of $block [lindex $start_banks 0]] 1]
 set channel $::env(SRAM_PIN_CHANNEL)
 set pair_width [expr {2 * $macro_width + $channel}]
 set row_bottom [expr {$core_bottom + round(($::env(SRAM_ROW_BOTTOM) - $core_bottom) / $row_height) * $row_height}]

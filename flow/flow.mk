@@ -120,7 +120,7 @@ $(BUILD_DIR)/4_place.key: $(BUILD_DIR)/3_pdn.odb FORCE
 
 $(BUILD_DIR)/4_place.odb: $(BUILD_DIR)/4_place.key
 	@mkdir -p $(BUILD_DIR)/reports
-	INPUT_DB=$(BUILD_DIR)/3_pdn.odb OUTPUT_DB=$@ OUTPUT_DEF=$(BUILD_DIR)/4_place.def REPORTS_DIR=$(BUILD_DIR)/reports \
+	INPUT_DB=$(BUILD_DIR)/3_pdn.odb OUTPUT_DB=$@ OUTPUT_DEF=$(BUILD_DIR)/4_place.def OUTPUT_NETLIST=$(BUILD_DIR)/4_place.v REPORTS_DIR=$(BUILD_DIR)/reports \
 	  $(call run_pnr,$(FLOW_DIR)/place.tcl,$(BUILD_DIR)/4_place.log) || { tail -20 $(BUILD_DIR)/4_place.log; exit 1; }
 	@cat $(BUILD_DIR)/reports/4_place_summary.rpt
 

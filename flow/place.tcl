@@ -20,3 +20,4 @@ source $::env(FLOW_DIR)/place_reports.tcl
 
 write_db $::env(OUTPUT_DB)
 write_def $::env(OUTPUT_DEF)
+write_verilog $::env(OUTPUT_NETLIST)
