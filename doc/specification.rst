@@ -140,8 +140,9 @@ stream's timestamp burst goes before its line burst.
 
 The AXI master issues INCR bursts of 16 beats of 32 bytes at 512-byte aligned addresses.
 ARID is the reorder slot. A slot is reserved at issue and freed when its 16 beats have been
-read out of the reorder buffer. The master counts the outstanding bursts of every stream, so
-that a restart can be held until they have all returned.
+read out of the reorder buffer. The scheduler counts the outstanding bursts of every stream
+until their last word has left the distributor, so that a restart can be held until they
+have all gone to the group.
 
 Reorder buffer
 --------------
@@ -168,9 +169,8 @@ Rescaler and distributor
 
 Timestamp beats pass through the rescaler, which keeps each stream's frame base and turns
 each recorded timestamp into a 32-bit start time with a pipelined 32 x 32 multiply by the
-stream's 16.16 rate. It takes one entry a cycle, so a timestamp beat takes 4 cycles, and the
-read port does not pick a timestamp beat while the rescaler is busy. Timestamp beats are a
-small share of the traffic (8 bytes a line). Two consecutive start times of one stream form
+stream's 16.16 rate. It takes one entry a cycle, so a timestamp beat takes 4 cycles.
+Timestamp beats are a small share of the traffic (8 bytes a line). Two consecutive start times of one stream form
 one pair word.
 
 The distributor splits every beat into 64-bit words and sends them on the group's
@@ -528,8 +528,8 @@ The models led to these rules.
 * Sixteen segment credits per stream never run the free list of 64 empty, and in the model
   the two streams of one group with one credit each never met an empty free list.
 * The holding registers are not needed. With reads kept out of the bank being written, no
-  write ever waits, and the model with holding registers shows no case that the simpler rule
-  misses.
+  write ever waits and both configurations pass. The cost is a lost read cycle when every
+  ready group waits on the bank being written, which the workload run measures.
 
 Limits of the models
 --------------------
