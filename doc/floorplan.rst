@@ -98,7 +98,7 @@ A placement of the group at ``STAGING_DEPTH`` = 4 (28,954 cells and 4,443 um² o
 17% above the estimate) measured 52.8% over all rows and 50.1% to 54.7% in each region. The
 placer spreads cells across region borders and into the pin channels, so the measured regions
 are more even than the estimate, which assigns each unit to one region. The region beside the
-start banks (54.2%) and two pin channels (53.4% and 54.7%) were above the 53% start.
+start banks (54.2%) and three pin channels (53.1% to 54.7%) were above the 53% start.
 
 The north strip is set by routing, not by cells. It carries the line-buffer write bus
 (128 data bits and the address and enables of ten banks, about 300 nets) along the row on
