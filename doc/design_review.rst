@@ -27,7 +27,7 @@ Plan review
      - serious
      - Order is kept per group. Each cycle the read port takes the oldest complete beat of
        any group with room in its distributor buffer.
-     - Bench run workload (planned), protocol models
+     - Bench run workload, message model
    * - R2
      - With banks chosen by slot parity, a whole burst sits in one single-port bank. With
        in-order returns and cut-through reads, the write and the read meet in that bank every
@@ -35,45 +35,45 @@ Plan review
      - serious
      - Banks interleave by beat parity, and the read port never reads the bank that a
        returning beat writes in the same cycle.
-     - Bench run workload with in-order and interleaved returns (planned), pipeline model
+     - Bench runs workload (in-order returns) and formats (interleaved returns), pipeline
+       model
    * - R3
      - The throughput and latency figures counted fill words, so a design that underran on
        most lines still reported 100%, 4 cycles and a spread of 0.
      - serious
      - The line rate counts record words only, underrun lines must be 0, and latency is
        measured to the first record word.
-     - Bench runs workload and underrun (planned). The underrun run must report underrun
-       lines above 0.
+     - Bench runs workload and underrun. The underrun run must report underrun lines above
+       0.
    * - R4
      - The rescaler could not tell where a frame starts, so start times were not relative to
        the frame and every frame after the first left at the wrong time.
      - serious
      - Each timestamp entry carries a frame-start flag, and the rescaler keeps a frame base
        per stream.
-     - Bench run formats with frames of different lengths (planned)
+     - Bench runs formats and workload, several frames a stream
    * - R5
      - With the SRAM row centred in the group, the south strip (205 x 15 um) had to hold about
        60% of the cells at about 112% utilization.
      - serious
      - The row moves north, the buffer manager sits beside the start banks, the settings
        registers in the north strip, and every region is held to 53%.
-     - Floorplan check of utilization per region (planned), first placement run
+     - Utilization per region in the placement reports, CI check of the floorplan (planned)
    * - R6
      - Every SRAM input is about 23 ps short of hold at the fast corner, and the 1,252 inputs
        of a group and 532 of the top had no hold-cell budget.
      - serious
      - One HB delay cell per input is budgeted (1,300 a group, 1,000 at the top with tree and
        repair), and the flow frees the HB cells.
-     - Hold at the fast corner after clock tree synthesis (planned), cell count at first
-       synthesis
+     - Hold at the fast corner in the group's routed run, the top's run (planned)
    * - R7
      - A core reset in mid-traffic dropped the AXI address and forgot 32 outstanding bursts.
        After reset, a new ID 0 received the old ID 0 data and sent it to the wrong stream.
      - serious
      - ``rst_n`` also resets the AXI port, so the host fabric is reset with the core, and the
        bench's memory model drops its queue on ``rst_n``.
-     - Bench run resets, core reset in mid-traffic and an access in the first cycle after it
-       (planned)
+     - Bench runs reset_core and reset_both, core reset in mid-traffic and an access in the
+       first cycle after it. reset_both is a listed miss.
    * - R8
      - A line whose header had not arrived at release could not be filled to the right
        length, and its record was later played at the next line's time, so the stream stayed
@@ -81,7 +81,7 @@ Plan review
      - serious
      - The line is filled to the programmed default length. A late record is recognized by
        its line number and discarded, and its segments and credits are returned.
-     - Bench run underrun with a header that arrives after its release (planned)
+     - Bench run underrun, a header that arrives after its release
    * - R9
      - An AXI error response was dropped at the reorder buffer, so a corrupt header length or
        start time stopped or desynchronized the stream until reset.
@@ -89,14 +89,14 @@ Plan review
      - Each beat carries its error bit to the group, and the stream stops fetching. The group
        flushes the stream, returns its credits, sends timed fill and flags the error until
        the host restarts it.
-     - Bench run errors on a header, a payload and a timestamp beat (planned), message model
+     - Bench run errors on a header, a payload and a timestamp beat, message model
    * - R10
      - A frame sync arriving before the last line of a frame was released left the stream one
        frame late for good.
      - serious
      - Each frame starts only at its strobe. Lines not released by the next strobe are
        dropped and counted, and a stream that has released its last line waits.
-     - Bench run fsync with an early, a late and a missing frame sync (planned)
+     - Bench run fsync with an early, a late and a missing frame sync
    * - R11
      - With the AXI registers beside the base pins, the ECO would have lengthened about 320
        AXI nets by 265 um in the fullest part of the band, since frozen flops cannot follow the
@@ -128,20 +128,20 @@ Second review
        the four cycles of the beat being sent, and the read port chooses between ready groups
        by bank. The holding register per bank that this review proposed was not needed,
        because a read never takes the bank being written.
-     - Bench run workload (planned), pipeline model
+     - Bench run workload, pipeline model
    * - S2
      - One line-period trim per group is wrong when the group's streams have different line
        counts, because the trim per line depends on the lines per frame.
      - serious
      - The trim is computed per stream from each stream's own reciprocal line count.
-     - Bench run servo with two line counts in one group (planned)
+     - Bench run servo, three line counts in one group
    * - S3
      - After an error restart, read data of a burst issued before the restart can enter the
        stream as new data.
      - serious
      - The top counts outstanding bursts per stream and holds the restart until they have
        returned and been discarded.
-     - Bench run errors with a restart while bursts are outstanding (planned), message model
+     - Message model, bench run errors, a restart while bursts are outstanding (planned)
    * - S4
      - An early frame strobe has no defined result while a line is being sent.
      - moderate
@@ -149,9 +149,9 @@ Second review
        ``vid_eol`` in the second cycle after the strobe (the first that the registered strobe
        can mark), its remaining data is discarded, and line 0 of the new frame is loaded in
        the meantime.
-     - Bench run fsync with a strobe during a line (planned)
+     - Bench run fsync, strobes during lines
    * - S5
      - Fill lines sent after a read error have no start times, so their timing is undefined.
      - moderate
      - In error, fill lines are timed from a programmed line period and line count.
-     - Bench run errors across a frame boundary (planned)
+     - Bench runs errors and settings, fill frames in error
