@@ -56,8 +56,8 @@ Plan review
      - With the SRAM row centred in the group, the south strip (205 x 15 um) had to hold about
        60% of the cells at about 112% utilization.
      - serious
-     - The row moves north, the buffer manager sits beside the start banks, the settings
-       registers in the north strip, and every region is held to 53%.
+     - The row moves north, the buffer manager sits beside the start banks, and every region
+       is checked against 53%.
      - Utilization per region in the placement reports, CI check of the floorplan (planned)
    * - R6
      - Every SRAM input is about 23 ps short of hold at the fast corner, and the 1,252 inputs

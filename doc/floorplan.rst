@@ -106,8 +106,8 @@ M2, M4 and M6. These have about 44 usable horizontal tracks per micron, so the b
 about 7 um, and the remaining micron keeps the group's north pins and their input
 registers clear of it.
 
-``group_csr`` is placed in the north strip beside the settings pins, not beside the start
-banks. With it, the region beside the start banks would reach about 70%.
+``group_csr`` belongs in the north strip beside the settings pins, not beside the start
+banks, where it would take that region to about 70%. The placer is left to put it there.
 
 At ``STAGING_DEPTH`` = 4 the south strip is estimated at 57% in 20 um, above the 53% start.
 At depth 3 the estimate falls to 50%, because each depth step is 512 flops and about 1,500
