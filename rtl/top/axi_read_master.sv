@@ -1,6 +1,8 @@
 module axi_read_master (
   input  logic         clk,
   input  logic         rst_n,
+  // for assertions alone, because the pipelined reset starts from a random state
+  input  logic         reset_pin_n,
   input  logic         test_enable,
 
   input  logic         issue_valid,
@@ -102,7 +104,7 @@ module axi_read_master (
   assign axi_rready = read_ready;
 
   // read data never waits, because every slot has its room in the reorder buffer from issue
-  rready_held : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) read_ready_previous |-> read_ready);
+  rready_held : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_pin_n !== 1'b1) read_ready_previous |-> read_ready);
 
   assign beat_valid = read_valid && read_ready_previous;
   assign beat_data = read_data;

@@ -3,6 +3,8 @@ module csr
 (
   input  logic               clk,
   input  logic               rst_n,
+  // for assertions alone, because the pipelined reset starts from a random state
+  input  logic               reset_pin_n,
   input  logic               test_enable,
 
   input  logic               host_request,
@@ -422,9 +424,9 @@ module csr
   assign host_done = host_state == HOST_DONE;
 
   // the servo times its TRIM writes to the slot of their group
-  trim_in_slot : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) trim_valid |-> (trim_group == bus_slot));
+  trim_in_slot : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_pin_n !== 1'b1) trim_valid |-> (trim_group == bus_slot));
 
   // a forwarded access gets its answer in the cycle the sequence reads it
-  answer_on_time : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) ((host_state == HOST_WAIT) && (host_wait == 3'd1)) |-> return_ack[stream[3:2]]);
+  answer_on_time : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_pin_n !== 1'b1) ((host_state == HOST_WAIT) && (host_wait == 3'd1)) |-> return_ack[stream[3:2]]);
 
 endmodule

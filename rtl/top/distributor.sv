@@ -1,6 +1,8 @@
 module distributor (
   input  logic            clk,
   input  logic            rst_n,
+  // for assertions alone, because the pipelined reset starts from a random state
+  input  logic            reset_pin_n,
   input  logic            test_enable,
 
   input  logic            line_valid,
@@ -50,7 +52,7 @@ module distributor (
   assign fill_last = start_valid ? start_last : line_last;
   assign fill_entry = start_valid ? start_entry : line_entry;
 
-  fill_apart : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(line_valid && start_valid));
+  fill_apart : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_pin_n !== 1'b1) !(line_valid && start_valid));
 
   logic [3:0]       source_valid;
   logic [3:0]       source_kind;

@@ -95,6 +95,7 @@ module iquitos_cri (
   axi_read_master u_axi_read_master (
     .clk(clk),
     .rst_n(core_rst_n),
+    .reset_pin_n(rst_n),
     .test_enable(test_enable),
     .issue_valid(issue_valid),
     .issue_burst(issue_burst),
@@ -196,6 +197,7 @@ module iquitos_cri (
   csr u_csr (
     .clk(clk),
     .rst_n(core_rst_n),
+    .reset_pin_n(rst_n),
     .test_enable(test_enable),
     .host_request(host_request),
     .host_write(host_write),
@@ -332,6 +334,7 @@ module iquitos_cri (
   reorder_buffer u_reorder_buffer (
     .clk(clk),
     .rst_n(core_rst_n),
+    .reset_pin_n(rst_n),
     .beat_valid(beat_valid),
     .beat_data(beat_data),
     .beat_id(beat_id),
@@ -397,6 +400,7 @@ module iquitos_cri (
   distributor u_distributor (
     .clk(clk),
     .rst_n(core_rst_n),
+    .reset_pin_n(rst_n),
     .test_enable(test_enable),
     .line_valid(read_valid && !read_kind),
     .line_data(read_data),

@@ -1,6 +1,8 @@
 module reorder_buffer (
   input  logic         clk,
   input  logic         rst_n,
+  // for assertions alone, because the pipelined reset starts from a random state
+  input  logic         reset_pin_n,
 
   input  logic         beat_valid,
   input  logic [255:0] beat_data,
@@ -80,7 +82,7 @@ module reorder_buffer (
     assign bank_ce[bank] = bank_we[bank] || (read_valid && (read_bank == bank[0]));
     assign bank_addr[bank] = bank_we[bank] ? write_row : read_row;
 
-    write_read_apart : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(bank_we[bank] && read_valid && (read_bank == bank[0])));
+    write_read_apart : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_pin_n !== 1'b1) !(bank_we[bank] && read_valid && (read_bank == bank[0])));
   end
 
   sram_256x256 u_rob_bank0 (
