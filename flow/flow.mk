@@ -196,4 +196,3 @@ $(BUILD_DIR)/reports/4_place_congestion_summary.rpt: $(BUILD_DIR)/4_place.odb $(
 	INPUT_DB=$(BUILD_DIR)/4_place.odb REPORTS_DIR=$(BUILD_DIR)/reports \
 	  $(call run_pnr,$(FLOW_DIR)/congestion.tcl,$(BUILD_DIR)/4_place_congestion.log) || { tail -20 $(BUILD_DIR)/4_place_congestion.log; exit 1; }
 	@cat $@
-include $(TOOLS_DIR)/equiv.mk
