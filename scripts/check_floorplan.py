@@ -16,7 +16,7 @@ one pin channel, and MAX_ROUTING_LAYER raised to M7.
 """
 
 import argparse
-import math
+import json
 import re
 import sys
 from pathlib import Path
@@ -572,7 +572,7 @@ def trace_chain(layout, start_net, end_name, flops_seen):
         return order, f"ends after {len(order)} flops without reaching {end_name}"
 
 
-def check_scan(layout, settings, level, sync_names):
+def check_scan(layout, settings, level, sync_names, lengths):
     clocks = setting(settings, "SCAN_CHAIN_CLOCKS").split()
     offset = int(setting(settings, "SCAN_PORT_OFFSET"))
     flops = [inst for inst in layout.cells if is_scan_flop(inst)]
@@ -612,6 +612,7 @@ def check_scan(layout, settings, level, sync_names):
             report(False, f"scan/chain_{chain}", f"broken: {problem}")
             stitched = False
             continue
+        lengths[chain] = len(order)
         wrong = [inst.getName() for inst in order if domain.get(inst.getName()) != clock]
         last = order[-1]
         first_stage = sync_first_stage(last, domain, sync_names)
@@ -723,14 +724,16 @@ def main():
     parser.add_argument("--floorplan", default="doc/floorplan.rst")
     parser.add_argument("--rtl", default="rtl")
     parser.add_argument("--only", default="outline,utilization,macros,pins,scan,layers")
+    parser.add_argument("--chains-json", default=None, help="write the traced chain lengths here")
     args = parser.parse_args()
+    chain_lengths = {}
 
     steps = {
         "outline": lambda: check_outline(layout, doc, settings, args.level),
         "utilization": lambda: check_utilization(layout, doc, settings, args.level),
         "macros": lambda: check_macros(layout, doc, settings, args.level),
         "pins": lambda: check_pins(layout, doc, settings, args.level),
-        "scan": lambda: check_scan(layout, settings, args.level, synchronizers(args.rtl)),
+        "scan": lambda: check_scan(layout, settings, args.level, synchronizers(args.rtl), chain_lengths),
         "layers": lambda: check_layers(layout, settings, args.level),
     }
     try:
@@ -748,6 +751,8 @@ def main():
             report(False, name, str(error))
         except Exception as error:
             report(False, name, f"check crashed: {type(error).__name__}: {error}")
+    if args.chains_json:
+        Path(args.chains_json).write_text(json.dumps(chain_lengths, indent=1) + "\n")
     print(f"{'FAIL' if failures else 'PASS'}  floorplan {args.level}: {failures} misses", flush=True)
     return 1 if failures else 0
 
