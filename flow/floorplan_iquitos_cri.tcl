@@ -20,7 +20,14 @@ proc instances_of {block master} {
   }
   return [lmap entry [lsort -integer -index 0 $found] {lindex $entry 1}]
 }
+# blocks go on the common grid of sites (0.054 um) and M5 tracks (0.048 um)
 proc on_grid {value} {
+  return [expr {round($value / 0.432) * 0.432}]
+}
+proc below_on_grid {value} {
+  return [expr {floor($value / 0.432 + 1e-6) * 0.432}]
+}
+proc on_sites {value} {
   return [expr {round($value / 0.054) * 0.054}]
 }
 
@@ -36,16 +43,18 @@ set channel $::env(GROUP_CHANNEL)
 set region_width $::env(TOP_REGION_WIDTH)
 set strip [expr {4 * $group_width + 2 * $channel + $region_width}]
 set x0 [expr {$core_left + ($core_right - $core_left - $strip) / 2.0}]
-set group_x [list $x0 \
-  [expr {$x0 + $group_width + $channel}] \
-  [expr {$x0 + 2 * $group_width + $channel + $region_width}] \
-  [expr {$x0 + 3 * $group_width + 2 * $channel + $region_width}]]
+# The groups are no whole number of grid steps wide, so the second of each
+# pair is snapped down, to keep its channel within the limit.
+set west [on_grid $x0]
+set east [on_grid [expr {$x0 + 2 * $group_width + $channel + $region_width}]]
+set group_x [list $west [below_on_grid [expr {$west + $group_width + $channel}]] \
+  $east [below_on_grid [expr {$east + $group_width + $channel}]]]
 set group_y $::env(GROUP_BOTTOM)
 foreach group $groups x $group_x {
-  place_macro -macro_name [$group getName] -location [list [on_grid $x] $group_y] -orientation R0
+  place_macro -macro_name [$group getName] -location [list $x $group_y] -orientation R0
 }
-set region_left [expr {$x0 + 2 * $group_width + $channel}]
-set region_right [expr {$region_left + $region_width}]
+set region_left [expr {[lindex $group_x 1] + $group_width}]
+set region_right [lindex $group_x 2]
 
 # reorder buffer pair, pins facing a shared channel
 set bank_width [expr {[[[lindex $rob_banks 0] getMaster] getWidth] / double($dbu)}]
@@ -54,9 +63,9 @@ set pair_width [expr {2 * $bank_width + $::env(SRAM_PIN_CHANNEL)}]
 set pair_left [expr {($region_left + $region_right - $pair_width) / 2.0}]
 set bank_y [expr {$group_y + $group_height - $::env(SRAM_TOP_MARGIN) - $bank_height}]
 place_macro -macro_name [[lindex $rob_banks 0] getName] \
-  -location [list [on_grid $pair_left] $bank_y] -orientation MY
+  -location [list [on_sites $pair_left] $bank_y] -orientation MY
 place_macro -macro_name [[lindex $rob_banks 1] getName] \
-  -location [list [on_grid [expr {$pair_left + $bank_width + $::env(SRAM_PIN_CHANNEL)}]] $bank_y] -orientation R0
+  -location [list [on_sites [expr {$pair_left + $bank_width + $::env(SRAM_PIN_CHANNEL)}]] $bank_y] -orientation R0
 
 foreach inst [concat $groups $rob_banks] {
   $inst setPlacementStatus FIRM

@@ -2,8 +2,9 @@ set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
 # first stages of synchronizers
-# A flop whose data comes straight from an input port, or from a flop on
-# another clock, is the first stage of a synchronizer and never ends a chain.
+# A flop named stage1, or whose data comes through buffers alone from an
+# input port or from a register on another clock, is the first stage of a
+# synchronizer and never ends a chain.
 set clock_domain {}
 foreach clock $::env(SCAN_CHAIN_CLOCKS) {
   if {[dict exists $clock_domain $clock]} continue
@@ -13,19 +14,34 @@ foreach clock $::env(SCAN_CHAIN_CLOCKS) {
 }
 proc first_stage {inst} {
   global clock_domain
-  set net [[$inst findITerm D] getNet]
-  if {[llength [$net getBTerms]] > 0} {
+  if {[regexp {(^|[./])stage1(\[|\$|$)} [$inst getName]]} {
     return 1
   }
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} continue
-    set driver [$iterm getInst]
-    if {[string match SDF* [[$driver getMaster] getName]]
-        && [dict get $clock_domain [$driver getName]] ne [dict get $clock_domain [$inst getName]]} {
+  set net [[$inst findITerm D] getNet]
+  while {1} {
+    if {[llength [$net getBTerms]] > 0} {
       return 1
     }
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq {}} {
+      return 0
+    }
+    set master [$driver getMaster]
+    if {[$master isSequential]} {
+      set name [$driver getName]
+      return [expr {[dict exists $clock_domain $name]
+        && [dict get $clock_domain $name] ne [dict get $clock_domain [$inst getName]]}]
+    }
+    if {![regexp {^(BUF|INV|HB)} [$master getName]]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
   }
-  return 0
 }
 
 # flops by clock domain
