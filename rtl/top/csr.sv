@@ -416,8 +416,14 @@ module csr
     end else if ((host_state == HOST_WAIT) && (host_wait == 3'd1)) begin
       if (stream_space && (stream_register == REG_GSTATUS))
         host_rdata <= {22'd0, restart_pending[stream], fetch_error[stream], 4'd0, answer_byte[3:0]};
-      else
-        host_rdata[host_byte*8 +: 8] <= answer_byte;
+      else begin
+        case (host_byte)
+          2'd0: host_rdata[7:0] <= answer_byte;
+          2'd1: host_rdata[15:8] <= answer_byte;
+          2'd2: host_rdata[23:16] <= answer_byte;
+          default: host_rdata[31:24] <= answer_byte;
+        endcase
+      end
     end
   end
 
