@@ -1,0 +1,63 @@
+include tools/tools.mk
+
+PYTHON ?= python3
+SIGNOFF ?= signoff
+GROUP_DIR := build/flow/stream_group
+TOP_DIR := build/flow/iquitos_cri
+GROUP_RTL := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('designs/stream_group.json'))['files']))")
+TOP_RTL := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+FLOW := $(MAKE) -f flow/flow.mk
+
+.PHONY: all cases model bench function group top layout views handoff equiv-place early ci signoff clean
+
+all: layout
+
+# test cases from the reference model
+cases:
+	$(PYTHON) model/make_cases.py --out tests/cases
+
+# protocol models, outside CI
+model:
+	model/murphi/run.sh build/murphi
+
+# bench, mutants and coverage as sign-off runs them
+bench:
+	$(SIGNOFF) run signoff/iquitos_cri.toml --only lock,design,bench --out build/signoff/bench
+
+function:
+	$(SIGNOFF) run signoff/iquitos_cri.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/function
+
+# layout of both levels to GDS
+group:
+	$(FLOW) LEVEL=stream_group gds views
+
+top: group
+	$(FLOW) LEVEL=iquitos_cri gds
+
+layout: top
+
+# equivalence of the placed partition with its RTL
+equiv-place:
+	$(FLOW) LEVEL=stream_group place
+	tools/equiv.sh stream_group $(GROUP_DIR)/4_place.v $(GROUP_DIR)/1_synth/stages build/equiv/stream_group $(GROUP_RTL)
+
+# constraints and taps before routing
+early:
+	$(FLOW) LEVEL=stream_group place
+	$(SIGNOFF) run signoff/stream_group.toml --early $(GROUP_DIR)/4_place.def --out build/signoff/early_stream_group
+	$(FLOW) LEVEL=iquitos_cri synth
+	$(SIGNOFF) run signoff/iquitos_cri.toml --early $(TOP_DIR)/synth.v --out build/signoff/early_iquitos_cri
+
+ci: function equiv-place early
+	$(MAKE) check-floorplan LEVEL=stream_group STAGE=4_place
+
+# whole sign-off of both levels, then the project's own checks
+signoff: layout
+	$(SIGNOFF) run signoff/stream_group.toml
+	$(SIGNOFF) run signoff/iquitos_cri.toml
+	$(MAKE) own-checks
+
+clean:
+	rm -rf build/flow build/signoff build/equiv build/murphi
+
+-include scripts/checks.mk
