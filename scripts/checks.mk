@@ -1,38 +1,151 @@
 SCRIPTS_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
+include $(SCRIPTS_DIR)/../tools/checks.mk
+
 CHECKS_BUILD := build/checks
-CHECK_TIMEOUT ?= 900
+CHECK_TIMEOUT ?= 1800
+PYTHON ?= python3
 LEVEL ?= stream_group
 
-PLATFORM_LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
-CHECK_LEFS := $(PLATFORM_LEF_DIR)/asap7_tech_1x_201209.lef \
-  $(foreach vt,R L SL,$(PLATFORM_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-  $(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_256x256,$(PLATFORM_LEF_DIR)/$(macro).lef)
+# kit views
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+CHECK_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_256x256,$(PLATFORM)/lef/$(macro).lef)
 GROUP_LEF := build/flow/stream_group/views/stream_group.lef
 check_lefs = $(CHECK_LEFS) $(if $(filter iquitos_cri,$(1)),$(GROUP_LEF))
+check_libs = $(foreach vt,RVT LVT SLVT,\
+  $(PLATFORM)/lib/NLDM/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(PLATFORM)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(PLATFORM)/lib/NLDM/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(PLATFORM)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(PLATFORM)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib) \
+  $(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_256x256,$(PLATFORM)/lib/NLDM/$(macro).lib)
+
+# layouts as sign-off exported them
+SIGNOFF_OUT ?= build/signoff
+signoff_layout = $(SIGNOFF_OUT)/$(1)/layout/final.$(2)
+signoff_spef = $(SIGNOFF_OUT)/$(1)/parasitics/$(2).spef
+
+# targets of the specification
+SLVT_LIMIT_PCT := 28
+SKEW_LIMIT_PS := 100
+INSERTION_LIMIT_PS := 595
 
 # run_check name,command
-# The full output goes to a log; only the result lines are printed, and the
-# command's own exit status decides.
+# The full output goes to a log and only the result lines are printed. The
+# command's exit status decides, and a time-out fails.
 run_check = mkdir -p $(CHECKS_BUILD); \
   timeout $(CHECK_TIMEOUT) $(2) > $(CHECKS_BUILD)/$(1).log 2>&1; status=$$?; \
-  grep -E '^(PASS|FAIL|INFO)' $(CHECKS_BUILD)/$(1).log; \
+  grep -E '^(PASS|FAIL|INFO)  ' $(CHECKS_BUILD)/$(1).log; \
   if [ $$status -eq 124 ]; then echo "FAIL  $(1): timed out after $(CHECK_TIMEOUT) s"; fi; \
   if [ $$status -ne 0 ]; then echo "FAIL  $(1): exit status $$status, log $(CHECKS_BUILD)/$(1).log"; fi; \
   exit $$status
 
 floorplan_check = openroad -python -exit $(SCRIPTS_DIR)/check_floorplan.py --level $(1) --def $(2) \
-  $(addprefix --lef ,$(call check_lefs,$(1)))
+  $(addprefix --lef ,$(call check_lefs,$(1))) $(3)
 
-.PHONY: check-floorplan check-final-floorplan own-checks
+.PHONY: check-floorplan check-final-floorplan check-flat-timing check-clocks check-vt check-xprop check-scan own-checks
 
-# placed layout of one level, in CI
+# placed layout of one level
 FLOORPLAN_DEF ?= build/flow/$(LEVEL)/4_place.def
 check-floorplan:
 	@$(call run_check,floorplan_$(LEVEL),$(call floorplan_check,$(LEVEL),$(FLOORPLAN_DEF)))
 
 # final layouts of both levels
 check-final-floorplan:
-	@$(call run_check,final_floorplan_stream_group,$(call floorplan_check,stream_group,build/flow/stream_group/final.def))
-	@$(call run_check,final_floorplan_iquitos_cri,$(call floorplan_check,iquitos_cri,build/flow/iquitos_cri/final.def))
+	@status=0; \
+	( $(call run_check,final_floorplan_stream_group,$(call floorplan_check,stream_group,$(call signoff_layout,stream_group,def))) ) || status=1; \
+	( $(call run_check,final_floorplan_iquitos_cri,$(call floorplan_check,iquitos_cri,$(call signoff_layout,iquitos_cri,def))) ) || status=1; \
+	exit $$status
 
-own-checks: check-final-floorplan
+# flat timing and clock tree of both levels
+# One session for each mode and corner, as sign-off times them.
+flat_env = CHECK_LEFS="$(CHECK_LEFS)" CHECK_LIBS="$(call check_libs,$(2))" CHECK_THREADS=$(CHECK_THREADS) \
+  TOP_NETLIST=$(call signoff_layout,iquitos_cri,v) GROUP_NETLIST=$(call signoff_layout,stream_group,v) \
+  TOP_SPEF=$(call signoff_spef,iquitos_cri,$(2)) GROUP_SPEF=$(call signoff_spef,stream_group,$(2)) \
+  SDC=constraints/iquitos_cri.$(1).sdc MODE=$(1) CORNER=$(2)
+
+# flat_session script,mode,corner,more-environment
+flat_session = { result=$(CHECKS_BUILD)/$(1)/$(2)_$(3).txt; log=$(CHECKS_BUILD)/$(1)/$(2)_$(3).log; rm -f $$result; \
+  if $(call flat_env,$(2),$(3)) RESULT=$$result $(4) timeout $(CHECK_TIMEOUT) $(call run_timer,$(SCRIPTS_DIR)/$(1).tcl,$$log); \
+  then done=1; else done=0; echo "FAIL  $(1)/$(2)/$(3): the timer failed, log $$log"; fi; \
+  [ -f $$result ] && cat $$result; [ $$done = 1 ] && [ -f $$result ] && ! grep -q '^FAIL' $$result; }
+
+check-flat-timing:
+	@mkdir -p $(CHECKS_BUILD)/flat_timing; status=0; \
+	$(foreach mode,func shift,$(foreach corner,SS FF,$(call flat_session,flat_timing,$(mode),$(corner)) || status=1;)) \
+	exit $$status
+
+check-clocks:
+	@mkdir -p $(CHECKS_BUILD)/flat_clocks; status=0; \
+	$(foreach corner,SS FF,$(call flat_session,flat_clocks,func,$(corner),SKEW_LIMIT=$(SKEW_LIMIT_PS) INSERTION_LIMIT=$(INSERTION_LIMIT_PS)) || status=1;) \
+	exit $$status
+
+# threshold voltage mix
+check-vt:
+	@$(call run_check,vt,$(PYTHON) $(SCRIPTS_DIR)/check_vt.py --limit $(SLVT_LIMIT_PCT) \
+	  --group $(call signoff_layout,stream_group,v) --top $(call signoff_layout,iquitos_cri,v))
+
+# control outputs after reset, four-state, on the RTL
+XPROP_FILES := tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v tb/models/fakeram7_256x256.v \
+  tb/models/ICGx1_ASAP7_75t_R.v rtl/common/iquitos_pkg.sv \
+  $(filter-out rtl/common/iquitos_pkg.sv,$(wildcard rtl/common/*.sv)) $(wildcard rtl/group/*.sv) $(wildcard rtl/top/*.sv) \
+  $(SCRIPTS_DIR)/xprop_tb.sv
+
+check-xprop:
+	@mkdir -p $(CHECKS_BUILD)/xprop
+	@printf '%s\n' $(XPROP_FILES) > $(CHECKS_BUILD)/xprop/files.f
+	@timeout $(CHECK_TIMEOUT) $(call run_rtl_sim,$(CHECKS_BUILD)/xprop/files.f,xprop_tb,$(CHECKS_BUILD)/xprop/sim.log); status=$$?; \
+	if [ $$status -eq 0 ] && grep -q '^XPROP PASS' $(CHECKS_BUILD)/xprop/sim.log; then \
+	  echo "PASS  xprop/control_outputs                $$(sed -n 's/^XPROP PASS: //p' $(CHECKS_BUILD)/xprop/sim.log)"; \
+	else \
+	  echo "FAIL  xprop/control_outputs                exit status $$status, log $(CHECKS_BUILD)/xprop/sim.log"; \
+	  grep -m5 -A1 '^ERROR' $(CHECKS_BUILD)/xprop/sim.log; exit 1; \
+	fi
+
+# scan shift through every chain of the final netlists
+# The kit's RVT cell models are copied with their names changed for the LVT
+# and SLVT cells, which have no models of their own.
+SCAN_BUILD := $(CHECKS_BUILD)/scan
+CELL_MODELS := $(foreach vt,R L SL,$(SCAN_BUILD)/cells_$(vt).v)
+SCAN_CYCLES_MARGIN := 400
+
+$(SCAN_BUILD)/cells_%.v: $(wildcard $(PLATFORM)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)
+	@mkdir -p $(@D)
+	cat $^ | sed -E 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' > $@
+
+scan_files = $(CELL_MODELS) tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v tb/models/fakeram7_256x256.v \
+  $(call signoff_layout,stream_group,v) $(if $(filter iquitos_cri,$(1)),$(call signoff_layout,iquitos_cri,v)) \
+  $(SCRIPTS_DIR)/scan_flush_tb.sv
+
+scan_length = $$($(PYTHON) -c 'import json,sys; print(max(max(json.load(open(name)).values()) for name in sys.argv[1:]))' $(1))
+
+# The chain rules themselves are judged by the floorplan check, so here the
+# trace only gives the lengths, and a chain that it cannot follow fails below.
+scan_lengths = rm -f $(SCAN_BUILD)/$(1)_chains.json; \
+  timeout $(CHECK_TIMEOUT) $(call floorplan_check,$(1),$(call signoff_layout,$(1),def),--only scan --chains-json $(SCAN_BUILD)/$(1)_chains.json) \
+    > $(SCAN_BUILD)/$(1)_chains.log 2>&1; \
+  [ -s $(SCAN_BUILD)/$(1)_chains.json ] || { echo "FAIL  scan_flush/$(1): no chain lengths, log $(SCAN_BUILD)/$(1)_chains.log"; exit 1; }
+
+check-scan: $(CELL_MODELS)
+	@$(call scan_lengths,stream_group)
+	@$(call scan_lengths,iquitos_cri)
+	@printf '%s\n' $(call scan_files,stream_group) > $(SCAN_BUILD)/stream_group.f
+	@printf '+define+TOP\n%s\n' $(call scan_files,iquitos_cri) > $(SCAN_BUILD)/iquitos_cri.f
+	@cycles=$$(( $(call scan_length,$(SCAN_BUILD)/stream_group_chains.json) + $(SCAN_CYCLES_MARGIN) )); \
+	timeout $(CHECK_TIMEOUT) $(call run_netlist_sim,$(SCAN_BUILD)/stream_group.f,scan_flush_tb,$(SCAN_BUILD)/stream_group_sim.log,+cycles=$$cycles +trace=$(SCAN_BUILD)/stream_group.trace) \
+	  || { echo "FAIL  scan_flush/stream_group: simulation failed, log $(SCAN_BUILD)/stream_group_sim.log"; exit 1; }
+	@$(PYTHON) $(SCRIPTS_DIR)/scan_flush.py --level stream_group --trace $(SCAN_BUILD)/stream_group.trace --chains $(SCAN_BUILD)/stream_group_chains.json
+	@cycles=$$(( $(call scan_length,$(SCAN_BUILD)/iquitos_cri_chains.json $(SCAN_BUILD)/stream_group_chains.json) + $(SCAN_CYCLES_MARGIN) )); \
+	timeout $(CHECK_TIMEOUT) $(call run_netlist_sim,$(SCAN_BUILD)/iquitos_cri.f,scan_flush_tb,$(SCAN_BUILD)/iquitos_cri_sim.log,+cycles=$$cycles +trace=$(SCAN_BUILD)/iquitos_cri.trace) \
+	  || { echo "FAIL  scan_flush/iquitos_cri: simulation failed, log $(SCAN_BUILD)/iquitos_cri_sim.log"; exit 1; }
+	@$(PYTHON) $(SCRIPTS_DIR)/scan_flush.py --level iquitos_cri --trace $(SCAN_BUILD)/iquitos_cri.trace --chains $(SCAN_BUILD)/iquitos_cri_chains.json \
+	  --group-chains $(SCAN_BUILD)/stream_group_chains.json
+
+# every own check of the sign-off pass, going on past a failing one
+OWN_CHECKS := check-final-floorplan check-flat-timing check-clocks check-vt check-xprop check-scan
+own-checks:
+	@failed=""; for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "FAIL  own checks:$$failed"; exit 1; fi; echo "PASS  own checks"

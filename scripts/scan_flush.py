@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Judge a scan flush simulation of a final netlist.
 
-    scripts/scan_flush.py --trace LEVEL.trace --chains LEVEL_chains.json \
+    scripts/scan_flush.py --level LEVEL --trace LEVEL.trace --chains LEVEL_chains.json \
         [--group-chains stream_group_chains.json] [--pattern 256]
 
 The trace holds, for each shift cycle, the bits driven into scan_in and those
@@ -54,6 +54,7 @@ def shifted_match(driven, seen, delay):
 
 def main():
     parser = argparse.ArgumentParser()
+    parser.add_argument("--level", required=True)
     parser.add_argument("--trace", required=True)
     parser.add_argument("--chains", required=True)
     parser.add_argument("--group-chains", default=None)
@@ -69,13 +70,13 @@ def main():
                 for lane in range(4):
                     lengths[4 * number + lane] = group[str(lane)]
     except (OSError, ValueError, KeyError) as error:
-        report(False, "scan_flush/inputs", str(error))
+        report(False, f"scan_flush/{args.level}/inputs", str(error))
         return 1
 
     width = len(cycles[0][0])
     passed = True
     if sorted(lengths) != list(range(width)):
-        passed = report(False, "scan_flush/chains",
+        passed = report(False, f"scan_flush/{args.level}/chains",
                         f"the trace has {width} chains, the layout lists {sorted(lengths)}")
     for chain in range(width):
         if chain not in lengths:
@@ -86,13 +87,13 @@ def main():
         length = lengths[chain]
         checked = len(cycles) - length
         if checked < args.pattern:
-            passed = report(False, f"scan_flush/chain_{chain}",
+            passed = report(False, f"scan_flush/{args.level}/chain_{chain}",
                             f"trace of {len(cycles)} cycles leaves {checked} bits after {length} flops, "
                             f"{args.pattern} needed") and passed
             continue
         polarity = shifted_match(driven, seen, length)
         if polarity:
-            report(True, f"scan_flush/chain_{chain}",
+            report(True, f"scan_flush/{args.level}/chain_{chain}",
                    f"{length} flops, {checked} bits came out {polarity} after {length} shifts")
             continue
         found = [delay for delay in range(1, len(cycles) - args.pattern) if shifted_match(driven, seen, delay)]
@@ -102,7 +103,7 @@ def main():
             detail += f"; the stream comes out after {found[0]} shifts"
         if unknown:
             detail += f"; {unknown} unknown bits on scan_out after {length} shifts"
-        passed = report(False, f"scan_flush/chain_{chain}", detail) and passed
+        passed = report(False, f"scan_flush/{args.level}/chain_{chain}", detail) and passed
     return 0 if passed else 1
 
 
