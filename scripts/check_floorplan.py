@@ -113,6 +113,21 @@ def read_floorplan_doc(path):
     }
 
 
+NUMBERS = {"one": 1, "two": 2, "three": 3, "four": 4, "five": 5, "six": 6}
+
+
+def read_chain_plan(path):
+    text = " ".join(Path(path).read_text().split())
+    match = re.search(r"uses (\w+) chains in each group and (\w+) at the top \((\w+) on ``clk``, (\w+) on ``reg_clk``\)",
+                      text)
+    if not match or any(word not in NUMBERS for word in match.groups()):
+        raise CheckError(f"{path}: no sentence giving the scan chains of each level")
+    group, top, core, port = (NUMBERS[word] for word in match.groups())
+    if core + port != top:
+        raise CheckError(f"{path}: the top's chains do not add up")
+    return {"stream_group": ["clk"] * group, "iquitos_cri": ["clk"] * core + ["reg_clk"] * port}
+
+
 # database helpers
 
 class Layout:
@@ -572,8 +587,10 @@ def trace_chain(layout, start_net, end_name, flops_seen):
         return order, f"ends after {len(order)} flops without reaching {end_name}"
 
 
-def check_scan(layout, settings, level, sync_names, lengths):
+def check_scan(layout, settings, level, sync_names, lengths, plan):
     clocks = setting(settings, "SCAN_CHAIN_CLOCKS").split()
+    report(sorted(clocks) == sorted(plan[level]), "scan/plan",
+           f"SCAN_CHAIN_CLOCKS {' '.join(clocks)}, specification {' '.join(plan[level])}")
     offset = int(setting(settings, "SCAN_PORT_OFFSET"))
     flops = [inst for inst in layout.cells if is_scan_flop(inst)]
     domain = {inst.getName(): clock_source(inst) for inst in flops}
@@ -722,6 +739,7 @@ def main():
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--settings", default=None)
     parser.add_argument("--floorplan", default="doc/floorplan.rst")
+    parser.add_argument("--specification", default="doc/specification.rst")
     parser.add_argument("--rtl", default="rtl")
     parser.add_argument("--only", default="outline,utilization,macros,pins,scan,layers")
     parser.add_argument("--chains-json", default=None, help="write the traced chain lengths here")
@@ -733,7 +751,8 @@ def main():
         "utilization": lambda: check_utilization(layout, doc, settings, args.level),
         "macros": lambda: check_macros(layout, doc, settings, args.level),
         "pins": lambda: check_pins(layout, doc, settings, args.level),
-        "scan": lambda: check_scan(layout, settings, args.level, synchronizers(args.rtl), chain_lengths),
+        "scan": lambda: check_scan(layout, settings, args.level, synchronizers(args.rtl), chain_lengths,
+                                   read_chain_plan(args.specification)),
         "layers": lambda: check_layers(layout, settings, args.level),
     }
     try:
