@@ -1,18 +1,8 @@
 """Hold a placed or routed level to its floorplan and scan targets.
 
-Run inside OpenROAD, which reads the flow's DEF with the kit's LEFs:
-
-    openroad -python -exit scripts/check_floorplan.py --level stream_group \
-        --def build/flow/stream_group/4_place.def --lef A.lef --lef B.lef ...
-
-Sizes and the utilization start are read from doc/floorplan.rst and the
-flow's settings from flow/settings/LEVEL/. Every item prints one line, and
-any miss, or anything that cannot be read, ends with exit status 1.
-
-Seen to fail on altered copies of the placed group and top (build/checks/
-floorplan_bad/): a line bank turned to R0, a video pin moved to the north
-edge, a cell moved into a macro halo, a chain cut open, cells crowded into
-one pin channel, and MAX_ROUTING_LAYER raised to M7.
+Runs in OpenROAD's Python (openroad -python -exit), which reads the flow's DEF
+with the kit's LEFs. Sizes come from the Floorplan document, the chains from the
+Specification and the rest from the flow settings of the level.
 """
 
 import argparse
@@ -23,9 +13,10 @@ from pathlib import Path
 
 import odb
 
+# A region may reach the group's placer target, 2 points above the 53% start.
 REGION_TOLERANCE_PCT = 2.0
 GRID = 0.054
-SLACK_UM = 0.06
+EDGE_TOLERANCE_UM = 0.06
 
 failures = 0
 
@@ -180,13 +171,13 @@ def port_edge(layout, bterm):
     box = layout.box(bterm.getBBox())
     die = layout.die
     edges = []
-    if abs(box[3] - die[3]) < SLACK_UM:
+    if abs(box[3] - die[3]) < EDGE_TOLERANCE_UM:
         edges.append("north")
-    if abs(box[1] - die[1]) < SLACK_UM:
+    if abs(box[1] - die[1]) < EDGE_TOLERANCE_UM:
         edges.append("south")
-    if abs(box[2] - die[2]) < SLACK_UM:
+    if abs(box[2] - die[2]) < EDGE_TOLERANCE_UM:
         edges.append("east")
-    if abs(box[0] - die[0]) < SLACK_UM:
+    if abs(box[0] - die[0]) < EDGE_TOLERANCE_UM:
         edges.append("west")
     return edges, (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
 
@@ -205,10 +196,10 @@ def check_outline(layout, doc, settings, level):
         want = (doc["group_width"], doc["group_height"])
     else:
         want = (doc["die_width"], doc["die_height"])
-    report(abs(width - want[0]) < SLACK_UM and abs(height - want[1]) < SLACK_UM,
+    report(abs(width - want[0]) < EDGE_TOLERANCE_UM and abs(height - want[1]) < EDGE_TOLERANCE_UM,
            "outline", f"die {width:.2f} x {height:.2f} um, floorplan {want[0]:g} x {want[1]:g} um")
     die_setting = [float(value) for value in setting(settings, "DIE_AREA").split()]
-    report(all(abs(a - b) < SLACK_UM for a, b in zip(die_setting, die)),
+    report(all(abs(a - b) < EDGE_TOLERANCE_UM for a, b in zip(die_setting, die)),
            "outline/settings", f"DIE_AREA {' '.join(f'{v:g}' for v in die_setting)} against the layout")
 
 
@@ -331,7 +322,7 @@ def check_macros(layout, doc, settings, level):
                        if inst.getMaster().getName() == "fakeram_256x128")
         masters = {inst.getMaster().getName() for inst in middle}
         tops = [layout.inst_box(inst)[3] for inst in middle]
-        report(masters == {"fakeram_256x64"} and all(abs(top - line_top) < SLACK_UM for top in tops),
+        report(masters == {"fakeram_256x64"} and all(abs(top - line_top) < EDGE_TOLERANCE_UM for top in tops),
                "macros/start_pair", f"middle pair {sorted(masters)}, top edges {tops} against row top {line_top:.2f}")
         report(abs(float(setting(settings, "SRAM_PIN_CHANNEL")) - doc["sram_channel"]) < 1e-6,
                "macros/channel_setting", f"SRAM_PIN_CHANNEL {setting(settings, 'SRAM_PIN_CHANNEL')} um, "

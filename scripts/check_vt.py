@@ -1,15 +1,5 @@
 #!/usr/bin/env python3
-"""Share of SLVT cells in each level's final netlist and over the whole chip.
-
-    scripts/check_vt.py --group GROUP.v --top TOP.v [--limit 28]
-
-Every standard cell counts once, and tap, fill and decap cells, which only the
-layout needs, are left out. The chip total counts the group netlist once for
-each stream_group instance of the top netlist.
-
-Seen to fail on a copy of the group netlist (build/checks/vt_bad/) in which
-every RVT cell was renamed to its SLVT twin, and on a netlist with no cells.
-"""
+"""Share of SLVT cells in each level's final netlist and over the whole chip."""
 
 import argparse
 import re

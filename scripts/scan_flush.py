@@ -1,21 +1,8 @@
 #!/usr/bin/env python3
-"""Judge a scan flush simulation of a final netlist.
+"""Judge a scan flush simulation of a final netlist against the traced chain lengths.
 
-    scripts/scan_flush.py --level LEVEL --trace LEVEL.trace --chains LEVEL_chains.json \
-        [--group-chains stream_group_chains.json] [--pattern 256]
-
-The trace holds, for each shift cycle, the bits driven into scan_in and those
-read from scan_out (scripts/scan_flush_tb.sv). The chain lengths come from
-tracing the chains in the same layout (check_floorplan.py --chains-json). A
-chain passes when its scan_out repeats the random stream driven into its
-scan_in exactly that many cycles later, bit for bit over at least the pattern
-length, with no unknown bit. ASAP7 scan flops have only an inverted output, so
-a chain with an odd number of flops returns the stream inverted. At the top,
-chains 0 to 15 run through the groups and take the group chains' lengths.
-
-Seen to fail on a group netlist with one scan flop's SI and D swapped
-(build/checks/scan_bad/), where chain 1 no longer repeated its stream, on a trace
-cut short, and on a missing chain list.
+A chain with an odd number of flops returns its stream inverted, because ASAP7's
+scan flops have only an inverted output.
 """
 
 import argparse

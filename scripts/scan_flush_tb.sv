@@ -1,10 +1,8 @@
 `timescale 1ns / 10ps
 
-// Shifts a random stream into every chain of a final netlist and writes, for
-// each shift cycle, the bits driven into scan_in and those seen on scan_out.
-// Define TOP for iquitos_cri; the default is stream_group.
 module scan_flush_tb;
 
+  // TOP selects iquitos_cri, stream_group otherwise
 `ifdef TOP
   localparam int CHAINS = 20;
 `else
