@@ -17,6 +17,7 @@ module iquitos_tb;
   localparam int CORE_FIRST_RUN_CYCLE = 4;
   localparam int REG_RESET_EDGES = 1;
   localparam int CORE_RESET_ACK_EDGES = 3;
+  localparam int SYNC_STAGES = 2;
 
   localparam logic [11:0] ID_ADDR = 12'h000;
   localparam logic [11:0] STATUS_ADDR = 12'h004;
@@ -216,6 +217,12 @@ module iquitos_tb;
     bench_errors++;
   endfunction
 
+  // test_mode passes the reset pin straight through the synchronizer, so the core runs two
+  // cycles earlier
+  function automatic int first_run_cycle();
+    return test_mode ? CORE_FIRST_RUN_CYCLE - SYNC_STAGES : CORE_FIRST_RUN_CYCLE;
+  endfunction
+
   // ports held idle in reset
   int core_low_edges;
   int register_low_edges;
@@ -234,7 +241,7 @@ module iquitos_tb;
                         axi_arvalid, axi_rready, vid_valid));
     end else begin
       core_low_edges = 0;
-      if (next_cycle <= CORE_FIRST_RUN_CYCLE && {axi_arvalid, axi_rready} !== 2'b00)
+      if (next_cycle <= first_run_cycle() && {axi_arvalid, axi_rready} !== 2'b00)
         fault($sformatf("cycle %0d: arvalid %b rready %b before the core runs", next_cycle, axi_arvalid, axi_rready));
     end
   end
@@ -438,6 +445,32 @@ module iquitos_tb;
     playback_enable = 1;
   endtask
 
+  // In test mode the core must leave reset straight from the pin, which shows as axi_rready
+  // high in a cycle where the synchronized reset still holds it low. The clock gates are all
+  // open in test mode, so the case itself is played after a functional reset.
+  task automatic check_bypass_release(string reset_name);
+    wait_cycle(CORE_FIRST_RUN_CYCLE);
+    if (axi_rready !== 1'b1)
+      fault($sformatf("test mode, %s: axi_rready %b in cycle %0d, the reset is not taken from the pin",
+                      reset_name, axi_rready, CORE_FIRST_RUN_CYCLE));
+    repeat (20)
+      @(negedge clk);
+    if (axi_rready !== 1'b1)
+      fault($sformatf("test mode, %s: axi_rready low after the reset ended", reset_name));
+  endtask
+
+  task automatic reset_bypass();
+    test_mode = 1;
+    scan_en = 0;
+    start_reset();
+    check_bypass_release("both resets");
+    core_reset();
+    check_bypass_release("core reset");
+    rst_n = 0;
+    reg_rst_n = 0;
+    test_mode = 0;
+  endtask
+
   task automatic check_counters();
     logic [95:0] expected [STREAMS];
     logic [31:0] data;
@@ -616,6 +649,8 @@ module iquitos_tb;
     traffic_cycle = params[5] != 0 ? int'(params[5]) : middle_of_traffic();
     $display("test %s, case %s: %0d cycles", test, case_name(), run_cycles);
 
+    if (test == "bypass")
+      reset_bypass();
     start_reset();
     if (test == "reset_both") begin
       transfer_reset_sweep();
