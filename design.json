@@ -81,7 +81,8 @@
       "+test=servo +verilator+error+limit+10000",
       "+test=reset_core +case=reset +verilator+error+limit+10000",
       "+test=reset_reg +case=reset +verilator+error+limit+10000",
-      "+test=reset_both +case=reset +verilator+rand+reset+2 +verilator+error+limit+10000"
+      "+test=reset_both +case=reset +verilator+rand+reset+2 +verilator+error+limit+10000",
+      "+test=bypass +case=rings +verilator+error+limit+10000"
     ]
   },
   "spec": "doc/interface.rst",
