@@ -63,9 +63,11 @@ endif
 # stage keys
 # A key holds the hashes of a stage's inputs and settings, and is rewritten
 # only when they change, so a stage reruns only on a change of content.
+# Paths are made absolute, so that a call from the top level and a direct
+# call write the same key.
 define write_key
 @mkdir -p $(@D)
-@{ sha256sum $(1); printf '%s\n' $(foreach var,$(2),'$(var)=$($(var))'); } > $@.new
+@{ sha256sum $(abspath $(1)); printf '%s\n' $(foreach var,$(2),'$(var)=$($(var))'); } > $@.new
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
