@@ -2,6 +2,7 @@ include tools/tools.mk
 
 PYTHON ?= python3
 SIGNOFF ?= signoff
+SIGNOFF_JOBS ?= 8
 GROUP_DIR := build/flow/stream_group
 TOP_DIR := build/flow/iquitos_cri
 GROUP_RTL := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('designs/stream_group.json'))['files']))")
@@ -25,7 +26,7 @@ bench:
 	$(SIGNOFF) run signoff/iquitos_cri.toml --only lock,design,bench --out build/signoff/bench
 
 function:
-	$(SIGNOFF) run signoff/iquitos_cri.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/function
+	$(SIGNOFF) run signoff/iquitos_cri.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
 
 # layout of both levels to GDS
 group:
