@@ -140,7 +140,7 @@ $(BUILD_DIR)/6_route.key: $(BUILD_DIR)/5_cts.odb FORCE
 	$(call write_key,$(BUILD_DIR)/5_cts.odb $(SDC_FILES) $(FLOW_DIR)/load.tcl $(FLOW_DIR)/route.tcl $(FLOW_DIR)/route_reports.tcl $(FLOW_DIR)/stage_checks.tcl $(SETTINGS_DIR)/route.mk,$(STAGE_VARS))
 
 $(BUILD_DIR)/6_route.odb: $(BUILD_DIR)/6_route.key
-	INPUT_DB=$(BUILD_DIR)/5_cts.odb OUTPUT_DB=$@ OUTPUT_DEF=$(BUILD_DIR)/final.def OUTPUT_NETLIST=$(BUILD_DIR)/final.v \
+	INPUT_DB=$(BUILD_DIR)/5_cts.odb OUTPUT_DB=$@ OUTPUT_DEF=$(BUILD_DIR)/final.def OUTPUT_NETLIST=$(BUILD_DIR)/final.v OUTPUT_SPEF=$(BUILD_DIR)/final.spef \
 	  REPORTS_DIR=$(BUILD_DIR)/reports CORNERS="ss ff" \
 	  $(call run_pnr,$(FLOW_DIR)/route.tcl,$(BUILD_DIR)/6_route.log) || { tail -20 $(BUILD_DIR)/6_route.log; exit 1; }
 	@cat $(BUILD_DIR)/reports/6_route_summary.rpt
@@ -173,14 +173,14 @@ $(BUILD_DIR)/4_place.png: $(BUILD_DIR)/4_place.odb $(FLOW_DIR)/picture.tcl $(SET
 VIEWS := $(addprefix $(BUILD_DIR)/views/$(LEVEL),.lef _SS.lib _FF.lib _TT.lib)
 views: $(VIEWS)
 
-$(BUILD_DIR)/views.key: $(BUILD_DIR)/5_cts.odb FORCE
-	$(call write_key,$(BUILD_DIR)/5_cts.odb $(FLOW_DIR)/load.tcl $(FLOW_DIR)/views.tcl $(SDC_FILES),$(STAGE_VARS))
+$(BUILD_DIR)/views.key: $(BUILD_DIR)/6_route.odb FORCE
+	$(call write_key,$(BUILD_DIR)/6_route.odb $(FLOW_DIR)/load.tcl $(FLOW_DIR)/views.tcl $(SDC_FILES),$(STAGE_VARS))
 
 $(VIEWS) &: $(BUILD_DIR)/views.key
 	@mkdir -p $(BUILD_DIR)/views/sdc
 	for sdc in $(dir $(SDC))$(LEVEL).*.sdc; do grep -v set_driving_cell $$sdc > $(BUILD_DIR)/views/sdc/$$(basename $$sdc); done
 	for corner in ss ff tt; do \
-	  INPUT_DB=$(BUILD_DIR)/5_cts.odb VIEWS_DIR=$(BUILD_DIR)/views SDC=$(BUILD_DIR)/views/sdc/$(notdir $(SDC)) CORNERS=$$corner \
+	  INPUT_DB=$(BUILD_DIR)/6_route.odb VIEWS_DIR=$(BUILD_DIR)/views SDC=$(BUILD_DIR)/views/sdc/$(notdir $(SDC)) CORNERS=$$corner \
 	    $(call run_pnr,$(FLOW_DIR)/views.tcl,$(BUILD_DIR)/views_$$corner.log) || { tail -20 $(BUILD_DIR)/views_$$corner.log; exit 1; }; \
 	done
 

@@ -50,4 +50,5 @@ if {[sta::worst_slack -min] < 0} {
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 }
 
+write_spef $::env(OUTPUT_SPEF)
 source $::env(FLOW_DIR)/route_reports.tcl
