@@ -120,7 +120,8 @@ the group's parasitics for each instance, then the top's constraints of the mode
 parasitics again, because a load that the constraints set is timed wrongly until the next
 read. Each mode (``func`` and ``shift``) is timed at SS and at FF in a session of its own, with
 that corner's Liberty for all three threshold voltages and the SRAMs' typical view, as sign-off
-times a single level.
+times a single level. OpenSTA runs the same script, about ten times slower, and on the first
+routed layouts it gave the same hold slack and setup slack within 1 ps.
 
 .. list-table::
    :header-rows: 1

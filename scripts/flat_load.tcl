@@ -1,22 +1,33 @@
 # flat design of one mode and corner, linked from the level netlists
 
-foreach name {CHECK_LEFS CHECK_LIBS TOP_NETLIST GROUP_NETLIST TOP_SPEF GROUP_SPEF SDC} {
+# The place and route tool builds its netlist on the LEF views and keeps the
+# hierarchy only when told to, which read_spef -path needs. OpenSTA links from
+# Liberty alone and keeps the hierarchy anyway.
+set with_views [expr {[info commands read_lef] ne ""}]
+set inputs {CHECK_LIBS TOP_NETLIST GROUP_NETLIST TOP_SPEF GROUP_SPEF SDC}
+if {$with_views} {
+  lappend inputs CHECK_LEFS
+}
+set files {}
+foreach name $inputs {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     error "flat timing: $name is not set"
   }
+  lappend files {*}$::env($name)
 }
-foreach file [concat $::env(CHECK_LEFS) $::env(CHECK_LIBS) $::env(TOP_NETLIST) $::env(GROUP_NETLIST) \
-    $::env(TOP_SPEF) $::env(GROUP_SPEF) $::env(SDC)] {
+foreach file $files {
   if {![file readable $file]} {
     error "flat timing: cannot read $file"
   }
 }
 if {[info exists ::env(CHECK_THREADS)]} {
-  set_thread_count $::env(CHECK_THREADS)
+  sta::set_thread_count $::env(CHECK_THREADS)
 }
 
-foreach lef $::env(CHECK_LEFS) {
-  read_lef $lef
+if {$with_views} {
+  foreach lef $::env(CHECK_LEFS) {
+    read_lef $lef
+  }
 }
 foreach lib $::env(CHECK_LIBS) {
   read_liberty $lib
@@ -35,7 +46,11 @@ if {[llength $group_instances] != 4} {
 
 read_verilog $::env(GROUP_NETLIST)
 read_verilog $::env(TOP_NETLIST)
-link_design -hier iquitos_cri
+if {$with_views} {
+  link_design -hier iquitos_cri
+} else {
+  link_design iquitos_cri
+}
 
 # parasitics are read again after the constraints, because a load that the
 # constraints set is timed wrongly until the next read
@@ -62,10 +77,13 @@ set unannotated {}
 set unloaded 0
 foreach name [split [string trim $names] \n] {
   set name [string trim $name]
-  set object [expr {[string first / $name] >= 0 ? [get_pins $name] : [get_ports $name]}]
-  set net [get_nets -quiet -of_objects $object]
+  if {[string first / $name] >= 0} {
+    set net [get_nets -quiet -of_objects [get_pins $name]]
+  } else {
+    set net [get_nets -quiet $name]
+  }
   set loads 0
-  if {$net ne ""} {
+  if {$net ne "" && $net ne "NULL"} {
     set loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
     incr loads [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]
   }
