@@ -97,9 +97,9 @@ check-xprop:
 	@printf '%s\n' $(XPROP_FILES) > $(CHECKS_BUILD)/xprop/files.f
 	@timeout $(CHECK_TIMEOUT) $(call run_rtl_sim,$(CHECKS_BUILD)/xprop/files.f,xprop_tb,$(CHECKS_BUILD)/xprop/sim.log); status=$$?; \
 	if [ $$status -eq 0 ] && grep -q '^XPROP PASS' $(CHECKS_BUILD)/xprop/sim.log; then \
-	  echo "PASS  xprop/control_outputs                $$(sed -n 's/^XPROP PASS: //p' $(CHECKS_BUILD)/xprop/sim.log)"; \
+	  printf 'PASS  %-34s %s\n' xprop/control_outputs "$$(sed -n 's/^XPROP PASS: //p' $(CHECKS_BUILD)/xprop/sim.log)"; \
 	else \
-	  echo "FAIL  xprop/control_outputs                exit status $$status, log $(CHECKS_BUILD)/xprop/sim.log"; \
+	  printf 'FAIL  %-34s %s\n' xprop/control_outputs "exit status $$status, log $(CHECKS_BUILD)/xprop/sim.log"; \
 	  grep -m5 -A1 '^ERROR' $(CHECKS_BUILD)/xprop/sim.log; exit 1; \
 	fi
 
