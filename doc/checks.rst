@@ -16,7 +16,8 @@ The make fragment ``scripts/checks.mk`` provides one target for each check. The 
 sessions run in the place and route tool and the simulations in the simulator, whose commands
 stand in ``tools/checks.mk``. The sign-off targets read what the sign-off command
 exported under ``build/signoff/NAME/``: the final netlist and DEF in ``layout/`` and the
-parasitics of each corner in ``parasitics/``.
+parasitics of each corner in ``parasitics/``. A sign-off run with ``--only parasitics`` writes
+all of them.
 
 .. list-table::
    :header-rows: 1
