@@ -215,7 +215,10 @@ def formats():
         6: ([64, 1, 200, 33, 1, 130], [RAW16, RAW8, YUV422, RAW16, RAW8, RAW16], ENABLE, 0),
         7: ([90, 1, 150, 2, 256, 40], [3, 7, 15, 3, 7, 15], ENABLE | BYTE_SWAP, ONE),
     }
-    for s, (lengths, fmts, ctrl, rate) in plans.items():
+    # groups 2 and 3 repeat the plans of groups 0 and 1
+    for s in range(16):
+        kind = s % 8
+        lengths, fmts, ctrl, rate = plans[kind]
         frames = []
         for f in range(3):
             rotation = f % len(lengths)
@@ -225,20 +228,20 @@ def formats():
                 for line in line_frame:
                     line.ticks = line.ticks * ONE // rate + 1
             frames.append(line_frame)
-        if s == 3:
+        if kind == 3:
             frames[1][2].length_field = 0x1000 | frames[1][2].length
             frames[2][3] = Line(frames[2][3].ticks, 1, RAW16, length_field=0)
-        if s == 4:
+        if kind == 4:
             for line in frames[1][3:]:
                 line.ticks -= 220
-        first = (1 << 48) - 900 if s == 4 else 3000 + s
+        first = (1 << 48) - 900 if kind == 4 else 3000 + s
         rings = builder.rings(frames, first_tick=first, frame_ticks=50_000)
         builder.setup_stream(0, s, rings, rate=rate, ctrl=ctrl)
 
     start = builder.latest_effect() + 1500
     for f in range(3):
-        builder.rise(0, start + 2400 * f)
-        builder.rise(1, start + 500 + 2400 * f)
+        for loop, offset in ((0, 0), (1, 500), (2, 250), (3, 750)):
+            builder.rise(loop, start + offset + 2400 * f)
     return builder.case()
 
 
