@@ -112,7 +112,7 @@ SCAN_CYCLES_MARGIN := 400
 
 $(SCAN_BUILD)/cells_%.v: $(wildcard $(PLATFORM)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)
 	@mkdir -p $(@D)
-	cat $^ | sed -E 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' > $@
+	@cat $^ | sed -E 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' > $@
 
 scan_files = $(CELL_MODELS) tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v tb/models/fakeram7_256x256.v \
   $(call signoff_layout,stream_group,v) $(if $(filter iquitos_cri,$(1)),$(call signoff_layout,iquitos_cri,v)) \
