@@ -26,29 +26,13 @@ check_placement -verbose
 
 write_db $::env(OUTPUT_DB)
 write_def $::env(OUTPUT_DEF)
-write_verilog $::env(OUTPUT_NETLIST)
 
+# The timer takes extracted wires only through a SPEF, so the extraction is
+# written and read back at every corner.
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-
-# hold on extracted wires
-# Estimates put short port paths some 20 ps later than extraction does, so
-# ends that miss hold after routing are mended once more on the routed wires.
-if {[sta::worst_slack -min] < 0} {
-  remove_fillers
-  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
-  detailed_placement
-  global_route -start_incremental
-  global_route -end_incremental
-  detailed_route -output_drc $::env(REPORTS_DIR)/6_route_drc.rpt \
-    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
-  filler_placement $::env(FILL_CELLS)
-  source $::env(FLOW_DIR)/stage_checks.tcl
-  check_placement -verbose
-  write_db $::env(OUTPUT_DB)
-  write_def $::env(OUTPUT_DEF)
-  write_verilog $::env(OUTPUT_NETLIST)
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(OUTPUT_SPEF)
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(OUTPUT_SPEF)
 }
 
-write_spef $::env(OUTPUT_SPEF)
 source $::env(FLOW_DIR)/route_reports.tcl

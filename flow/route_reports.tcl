@@ -1,13 +1,14 @@
 set reports $::env(REPORTS_DIR)
+set stage $::env(REPORT_STAGE)
 
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
-  -fields {slew cap fanout} -digits 1 > $reports/6_route_setup.rpt
+  -fields {slew cap fanout} -digits 1 > $reports/${stage}_setup.rpt
 report_checks -path_delay min -group_path_count 20 -format full_clock_expanded \
-  -fields {slew cap fanout} -digits 1 > $reports/6_route_hold.rpt
-report_clock_skew > $reports/6_route_skew.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_route_electrical.rpt
+  -fields {slew cap fanout} -digits 1 > $reports/${stage}_hold.rpt
+report_clock_skew > $reports/${stage}_skew.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${stage}_electrical.rpt
 
-set summary [open $reports/6_route_summary.rpt w]
+set summary [open $reports/${stage}_summary.rpt w]
 foreach scene [sta::scenes] {
   set figures {}
   foreach kind {max min} {

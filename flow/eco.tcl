@@ -1,0 +1,81 @@
+set ::clock_tree_built 1
+source $::env(FLOW_DIR)/load.tcl
+set_propagated_clock [all_clocks]
+unset_dont_use [get_lib_cells */HB*]
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(INPUT_SPEF)
+}
+set spef $::env(INPUT_SPEF)
+
+# repair on the routed wires
+# Estimates and extraction part most on the clock nets and on short port
+# paths, so ends that still miss after routing are mended here and only the
+# changed nets are routed again.
+set setup_misses [expr {[sta::worst_slack -max] < 0}]
+set hold_misses [expr {[sta::worst_slack -min] < 0}]
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+if {$setup_misses || $hold_misses} {
+  set block [ord::get_db_block]
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  }
+
+  remove_fillers
+  global_route -start_incremental
+  if {$setup_misses} {
+    repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+  }
+  if {$hold_misses} {
+    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+  }
+  detailed_placement
+
+  # nets of new, moved or resized cells lose their wires and are routed again
+  set touched [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name]
+        && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "eco: [dict size $touched] nets routed again"
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt \
+    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
+  filler_placement $::env(FILL_CELLS)
+  source $::env(FLOW_DIR)/stage_checks.tcl
+  check_placement -verbose
+
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  set spef $::env(OUTPUT_SPEF)
+  write_spef $spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+}
+if {$spef ne $::env(OUTPUT_SPEF)} {
+  file copy -force $spef $::env(OUTPUT_SPEF)
+}
+
+source $::env(FLOW_DIR)/route_reports.tcl
+
+write_db $::env(OUTPUT_DB)
+write_def $::env(OUTPUT_DEF)
+write_verilog $::env(OUTPUT_NETLIST)
