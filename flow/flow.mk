@@ -73,16 +73,19 @@ endef
 
 SYNTH_VARS := DESIGN DONT_USE CLOCK_GATE_CELL BLACKBOXES TOOL_VERSIONS
 STAGE_VARS := DONT_USE CORNERS TOOL_VERSIONS
+LOAD_FILES := $(FLOW_DIR)/load.tcl $(PNR_HOOK)
 
-.PHONY: synth floorplan pdn place cts route gds views picture flow FORCE
+.PHONY: synth floorplan pdn place cts route eco gds views picture final-picture flow FORCE
 synth: $(BUILD_DIR)/synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
 pdn: $(BUILD_DIR)/3_pdn.odb
 place: $(BUILD_DIR)/4_place.odb
 cts: $(BUILD_DIR)/5_cts.odb
 route: $(BUILD_DIR)/6_route.odb
+eco: $(BUILD_DIR)/7_eco.odb
 gds: $(BUILD_DIR)/final.gds
 picture: $(BUILD_DIR)/4_place.png
+final-picture: $(BUILD_DIR)/final.png
 flow: place picture
 FORCE:
 
@@ -102,7 +105,7 @@ $(BUILD_DIR)/synth.v: $(BUILD_DIR)/1_synth.key
 
 # floorplan, pins and scan flops
 $(BUILD_DIR)/2_floorplan.key: $(BUILD_DIR)/synth.v $(GROUP_VIEWS) FORCE
-	$(call write_key,$(BUILD_DIR)/synth.v $(SDC_FILES) $(FLOW_DIR)/load.tcl $(FLOW_DIR)/floorplan_$(LEVEL).tcl $(FLOW_DIR)/scan_swap.tcl $(SETTINGS_DIR)/floorplan.mk $(GROUP_VIEWS),$(STAGE_VARS))
+	$(call write_key,$(BUILD_DIR)/synth.v $(SDC_FILES) $(LOAD_FILES) $(FLOW_DIR)/floorplan_$(LEVEL).tcl $(FLOW_DIR)/scan_swap.tcl $(SETTINGS_DIR)/floorplan.mk $(GROUP_VIEWS),$(STAGE_VARS))
 
 $(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/2_floorplan.key
 	INPUT_NETLIST=$(BUILD_DIR)/synth.v OUTPUT_DB=$@ \
@@ -110,7 +113,7 @@ $(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/2_floorplan.key
 
 # power grid
 $(BUILD_DIR)/3_pdn.key: $(BUILD_DIR)/2_floorplan.odb FORCE
-	$(call write_key,$(BUILD_DIR)/2_floorplan.odb $(FLOW_DIR)/load.tcl $(FLOW_DIR)/pdn_$(LEVEL).tcl $(SETTINGS_DIR)/pdn.mk,$(STAGE_VARS))
+	$(call write_key,$(BUILD_DIR)/2_floorplan.odb $(LOAD_FILES) $(FLOW_DIR)/pdn_$(LEVEL).tcl $(SETTINGS_DIR)/pdn.mk,$(STAGE_VARS))
 
 $(BUILD_DIR)/3_pdn.odb: $(BUILD_DIR)/3_pdn.key
 	INPUT_DB=$(BUILD_DIR)/2_floorplan.odb OUTPUT_DB=$@ \
@@ -118,7 +121,7 @@ $(BUILD_DIR)/3_pdn.odb: $(BUILD_DIR)/3_pdn.key
 
 # placement with scan stitching
 $(BUILD_DIR)/4_place.key: $(BUILD_DIR)/3_pdn.odb FORCE
-	$(call write_key,$(BUILD_DIR)/3_pdn.odb $(SDC_FILES) $(FLOW_DIR)/load.tcl $(FLOW_DIR)/place.tcl $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/place_reports.tcl $(FLOW_DIR)/regions_$(LEVEL).tcl $(SETTINGS_DIR)/place.mk,$(STAGE_VARS))
+	$(call write_key,$(BUILD_DIR)/3_pdn.odb $(SDC_FILES) $(LOAD_FILES) $(FLOW_DIR)/place.tcl $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/place_reports.tcl $(FLOW_DIR)/regions_$(LEVEL).tcl $(SETTINGS_DIR)/place.mk,$(STAGE_VARS))
 
 $(BUILD_DIR)/4_place.odb: $(BUILD_DIR)/4_place.key
 	@mkdir -p $(BUILD_DIR)/reports
@@ -128,7 +131,7 @@ $(BUILD_DIR)/4_place.odb: $(BUILD_DIR)/4_place.key
 
 # clock tree and timing repair at both corners
 $(BUILD_DIR)/5_cts.key: $(BUILD_DIR)/4_place.odb FORCE
-	$(call write_key,$(BUILD_DIR)/4_place.odb $(SDC_FILES) $(FLOW_DIR)/load.tcl $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/cts_reports.tcl $(SETTINGS_DIR)/cts.mk,$(STAGE_VARS))
+	$(call write_key,$(BUILD_DIR)/4_place.odb $(SDC_FILES) $(LOAD_FILES) $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/cts_reports.tcl $(SETTINGS_DIR)/cts.mk,$(STAGE_VARS))
 
 $(BUILD_DIR)/5_cts.odb: $(BUILD_DIR)/5_cts.key
 	INPUT_DB=$(BUILD_DIR)/4_place.odb OUTPUT_DB=$@ OUTPUT_DEF=$(BUILD_DIR)/5_cts.def REPORTS_DIR=$(BUILD_DIR)/reports CORNERS="ss ff" \
@@ -137,13 +140,24 @@ $(BUILD_DIR)/5_cts.odb: $(BUILD_DIR)/5_cts.key
 
 # routing and fill
 $(BUILD_DIR)/6_route.key: $(BUILD_DIR)/5_cts.odb FORCE
-	$(call write_key,$(BUILD_DIR)/5_cts.odb $(SDC_FILES) $(FLOW_DIR)/load.tcl $(FLOW_DIR)/route.tcl $(FLOW_DIR)/route_reports.tcl $(FLOW_DIR)/stage_checks.tcl $(SETTINGS_DIR)/route.mk,$(STAGE_VARS))
+	$(call write_key,$(BUILD_DIR)/5_cts.odb $(SDC_FILES) $(LOAD_FILES) $(FLOW_DIR)/route.tcl $(FLOW_DIR)/route_reports.tcl $(FLOW_DIR)/stage_checks.tcl $(SETTINGS_DIR)/route.mk,$(STAGE_VARS))
 
 $(BUILD_DIR)/6_route.odb: $(BUILD_DIR)/6_route.key
-	INPUT_DB=$(BUILD_DIR)/5_cts.odb OUTPUT_DB=$@ OUTPUT_DEF=$(BUILD_DIR)/final.def OUTPUT_NETLIST=$(BUILD_DIR)/final.v OUTPUT_SPEF=$(BUILD_DIR)/final.spef \
-	  REPORTS_DIR=$(BUILD_DIR)/reports CORNERS="ss ff" \
+	INPUT_DB=$(BUILD_DIR)/5_cts.odb OUTPUT_DB=$@ OUTPUT_DEF=$(BUILD_DIR)/6_route.def OUTPUT_SPEF=$(BUILD_DIR)/6_route.spef \
+	  REPORTS_DIR=$(BUILD_DIR)/reports REPORT_STAGE=6_route CORNERS="ss ff" \
 	  $(call run_pnr,$(FLOW_DIR)/route.tcl,$(BUILD_DIR)/6_route.log) || { tail -20 $(BUILD_DIR)/6_route.log; exit 1; }
 	@cat $(BUILD_DIR)/reports/6_route_summary.rpt
+
+# repair on the extracted wires of the routed layout
+$(BUILD_DIR)/7_eco.key: $(BUILD_DIR)/6_route.odb FORCE
+	$(call write_key,$(BUILD_DIR)/6_route.odb $(BUILD_DIR)/6_route.spef $(SDC_FILES) $(LOAD_FILES) $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/route_reports.tcl $(FLOW_DIR)/stage_checks.tcl $(SETTINGS_DIR)/route.mk,$(STAGE_VARS))
+
+$(BUILD_DIR)/7_eco.odb: $(BUILD_DIR)/7_eco.key
+	INPUT_DB=$(BUILD_DIR)/6_route.odb INPUT_SPEF=$(BUILD_DIR)/6_route.spef OUTPUT_DB=$@ \
+	  OUTPUT_DEF=$(BUILD_DIR)/final.def OUTPUT_NETLIST=$(BUILD_DIR)/final.v OUTPUT_SPEF=$(BUILD_DIR)/final.spef \
+	  REPORTS_DIR=$(BUILD_DIR)/reports REPORT_STAGE=7_eco CORNERS="ss ff" \
+	  $(call run_pnr,$(FLOW_DIR)/eco.tcl,$(BUILD_DIR)/7_eco.log) || { tail -20 $(BUILD_DIR)/7_eco.log; exit 1; }
+	@cat $(BUILD_DIR)/reports/7_eco_summary.rpt
 
 # stream out with the cells' own layouts
 # The SRAM models have no layout, so their cells stay empty.
@@ -156,14 +170,16 @@ $(GROUP_DIR)/final.gds: FORCE
 	$(MAKE) MAKEOVERRIDES= -f $(FLOW_DIR)/flow.mk LEVEL=stream_group $(GROUP_OVERRIDES) gds
 endif
 
-$(BUILD_DIR)/final.gds: $(BUILD_DIR)/6_route.odb $(FLOW_DIR)/gds.py $(filter $(GROUP_DIR)/%,$(GDS_FILES))
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/7_eco.odb $(FLOW_DIR)/gds.py $(filter $(GROUP_DIR)/%,$(GDS_FILES))
 	INPUT_DEF=$(BUILD_DIR)/final.def OUTPUT_GDS=$@ GDS_FILES="$(GDS_FILES)" \
 	  $(PYTHON_EXE) $(FLOW_DIR)/gds.py > $(BUILD_DIR)/gds.log 2>&1 || { tail -20 $(BUILD_DIR)/gds.log; exit 1; }
 
-# layout picture
-$(BUILD_DIR)/4_place.png: $(BUILD_DIR)/4_place.odb $(FLOW_DIR)/picture.tcl $(SETTINGS_DIR)/place.mk
-	QT_QPA_PLATFORM=offscreen PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) INPUT_DEF=$(abspath $(BUILD_DIR)/4_place.def) OUTPUT_PNG=$(abspath $@) \
-	  openroad -no_init -no_splash -exit $(FLOW_DIR)/picture.tcl > $(BUILD_DIR)/4_place_picture.log 2>&1
+# layout pictures
+$(BUILD_DIR)/4_place.png: $(BUILD_DIR)/4_place.odb
+$(BUILD_DIR)/final.png: $(BUILD_DIR)/7_eco.odb
+$(BUILD_DIR)/%.png: $(BUILD_DIR)/%.def $(FLOW_DIR)/picture.tcl $(SETTINGS_DIR)/place.mk
+	QT_QPA_PLATFORM=offscreen PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) INPUT_DEF=$(abspath $<) OUTPUT_PNG=$(abspath $@) \
+	  openroad -no_init -no_splash -exit $(FLOW_DIR)/picture.tcl > $(BUILD_DIR)/$*_picture.log 2>&1
 
 # abstract views of the partition
 # Each corner is written in a session of its own, since with several corners
@@ -173,14 +189,14 @@ $(BUILD_DIR)/4_place.png: $(BUILD_DIR)/4_place.odb $(FLOW_DIR)/picture.tcl $(SET
 VIEWS := $(addprefix $(BUILD_DIR)/views/$(LEVEL),.lef _SS.lib _FF.lib _TT.lib)
 views: $(VIEWS)
 
-$(BUILD_DIR)/views.key: $(BUILD_DIR)/6_route.odb FORCE
-	$(call write_key,$(BUILD_DIR)/6_route.odb $(FLOW_DIR)/load.tcl $(FLOW_DIR)/views.tcl $(SDC_FILES),$(STAGE_VARS))
+$(BUILD_DIR)/views.key: $(BUILD_DIR)/7_eco.odb FORCE
+	$(call write_key,$(BUILD_DIR)/7_eco.odb $(BUILD_DIR)/final.spef $(LOAD_FILES) $(FLOW_DIR)/views.tcl $(SDC_FILES),$(STAGE_VARS))
 
 $(VIEWS) &: $(BUILD_DIR)/views.key
 	@mkdir -p $(BUILD_DIR)/views/sdc
 	for sdc in $(dir $(SDC))$(LEVEL).*.sdc; do grep -v set_driving_cell $$sdc > $(BUILD_DIR)/views/sdc/$$(basename $$sdc); done
 	for corner in ss ff tt; do \
-	  INPUT_DB=$(BUILD_DIR)/6_route.odb VIEWS_DIR=$(BUILD_DIR)/views SDC=$(BUILD_DIR)/views/sdc/$(notdir $(SDC)) CORNERS=$$corner \
+	  INPUT_DB=$(BUILD_DIR)/7_eco.odb INPUT_SPEF=$(BUILD_DIR)/final.spef VIEWS_DIR=$(BUILD_DIR)/views SDC=$(BUILD_DIR)/views/sdc/$(notdir $(SDC)) CORNERS=$$corner \
 	    $(call run_pnr,$(FLOW_DIR)/views.tcl,$(BUILD_DIR)/views_$$corner.log) || { tail -20 $(BUILD_DIR)/views_$$corner.log; exit 1; }; \
 	done
 
@@ -198,3 +214,23 @@ $(BUILD_DIR)/reports/4_place_congestion_summary.rpt: $(BUILD_DIR)/4_place.odb $(
 	INPUT_DB=$(BUILD_DIR)/4_place.odb REPORTS_DIR=$(BUILD_DIR)/reports \
 	  $(call run_pnr,$(FLOW_DIR)/congestion.tcl,$(BUILD_DIR)/4_place_congestion.log) || { tail -20 $(BUILD_DIR)/4_place_congestion.log; exit 1; }
 	@cat $@
+
+# hand-off views of both levels
+# Each level gets its GDS, abstract LEF, Liberty at every corner, final
+# netlist, extracted SPEF and its constraint files.
+HANDOFF_DIR := build/handoff
+.PHONY: handoff handoff-level
+handoff:
+	$(MAKE) MAKEOVERRIDES= -f $(FLOW_DIR)/flow.mk LEVEL=stream_group $(GROUP_OVERRIDES) handoff-level
+	$(MAKE) MAKEOVERRIDES= -f $(FLOW_DIR)/flow.mk LEVEL=iquitos_cri handoff-level
+
+handoff-level: gds views
+	rm -rf $(HANDOFF_DIR)/$(LEVEL)
+	mkdir -p $(HANDOFF_DIR)/$(LEVEL)/lib $(HANDOFF_DIR)/$(LEVEL)/sdc
+	cp $(BUILD_DIR)/final.gds $(HANDOFF_DIR)/$(LEVEL)/$(LEVEL).gds
+	cp $(BUILD_DIR)/views/$(LEVEL).lef $(HANDOFF_DIR)/$(LEVEL)/$(LEVEL).lef
+	cp $(BUILD_DIR)/views/$(LEVEL)_SS.lib $(BUILD_DIR)/views/$(LEVEL)_FF.lib $(BUILD_DIR)/views/$(LEVEL)_TT.lib $(HANDOFF_DIR)/$(LEVEL)/lib/
+	cp $(BUILD_DIR)/final.v $(HANDOFF_DIR)/$(LEVEL)/$(LEVEL).v
+	cp $(BUILD_DIR)/final.spef $(HANDOFF_DIR)/$(LEVEL)/$(LEVEL).spef
+	cp $(SDC_FILES) $(HANDOFF_DIR)/$(LEVEL)/sdc/
+	cd $(HANDOFF_DIR)/$(LEVEL) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
