@@ -1,8 +1,10 @@
 #!/bin/bash
 # usage: tools/equiv.sh LEVEL NETLIST STAGES_DIR OUT_DIR RTL_FILES...
-# Proves a level's netlist equal to its RTL in functional mode. Scan is held
-# off, and the scan outputs leave both designs, since the RTL only passes
-# scan_in through where the netlist has its chains.
+# Proves a level's netlist equal to its RTL in functional mode, from the reset.
+# Scan is held off, and the scan outputs leave both designs, since the RTL only
+# passes scan_in through where the netlist has its chains. An x of the RTL may
+# take any value: the staging FIFO's read index of a three-entry FIFO has a
+# fourth code that it never reaches, which reads x in the reference.
 set -euo pipefail
 level=$1
 netlist=$2
@@ -14,10 +16,12 @@ lib_dir=$FLOW_HOME/platforms/asap7/lib/NLDM
 cell_libs=$(ls $lib_dir/asap7sc7p5t_*_{L,R,SL}VT_SS_nldm_2*.lib*)
 macro_libs="$lib_dir/fakeram_256x128.lib $lib_dir/fakeram_256x64.lib"
 clocks="'clk'"
+resets="rst_n: 0"
 blackbox=""
 if [ "$level" = iquitos_cri ]; then
   macro_libs="$macro_libs $lib_dir/fakeram7_256x256.lib"
   clocks="'clk', 'reg_clk'"
+  resets="rst_n: 0, reg_rst_n: 0"
   blackbox="--blackbox stream_group"
 fi
 
@@ -66,9 +70,11 @@ verilog_design1_top: '$level'
 verilog_design2_top: '$level'
 liberty_files: [${libs%, }]
 mode: replace
-golden_x: free
+golden_x: dont_care
 coarse_cells: true
 clock: [$clocks]
+reset: {$resets}
+reset_cycles: 4
 constants: {scan_en: 0, test_mode: 0}
 hints: ['in/stages']
 threads: 4
