@@ -306,10 +306,18 @@ def errors():
     builder.setup_stream(0, 3, builder.rings([regular_frame(4, 500, 128) for _ in range(frames)]))
     builder.write(0, blank_register(0), blank)
 
+    # two streams of group 3 hold three frames of one-burst records at first
+    for s in (13, 14):
+        restart_rings = builder.rings([regular_frame(4, 300, 252) for _ in range(frames)],
+                                      first_tick=7000 + s)
+        builder.setup_stream(0, s, restart_rings, ln_prod=12, fill=80 << 16 | FILL_WORDS[s])
+    builder.write(0, blank_register(3), blank)
+
     first = builder.latest_effect() + 1500
     rises = [first + period * f for f in range(frames)]
     for rise in rises:
         builder.rise(0, rise)
+        builder.rise(3, rise + 29)
     strobes = [strobe(rise, blank) - model.FRAME_LEAD for rise in rises]
 
     def reprogram(cycle, s, frame_count):
@@ -331,6 +339,14 @@ def errors():
                    payload_rings.ln_bursts)
     builder.write_stream(strobes[1] + error_frame_end, 0, "CTRL", ENABLE | RESTART)
     reprogram(strobes[1] + error_frame_end + 400, 1, frames - 3)
+
+    # After its third frame each of them gets one more burst and is restarted at once, so
+    # that the restart meets the reads of that burst. It then plays from ring index 0.
+    restart_at = strobe(rises[2] + 29, blank) + 1200
+    for s in (13, 14):
+        builder.write_stream(restart_at, s, "LN_PROD", 13)
+        builder.write_stream(restart_at, s, "CTRL", ENABLE | RESTART)
+
     builder.write_stream(strobes[2] + error_frame_end, 1, "CTRL", ENABLE | RESTART)
     return builder.case()
 
