@@ -96,6 +96,50 @@ place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V) \
 
 source $::env(FLOW_DIR)/scan_swap.tcl
 
+# AXI registers under the centered pins
+# The registers that take and drive the AXI port are held in the band over
+# the top region, under the pin span that the ECO revision moves to, so that
+# the ECO shortens their nets and needs no register to move.
+lassign [split $::env(AXI_PINS) -] pins_from pins_to
+set middle [expr {($core_left + $core_right) / 2.0}]
+set half_span [expr {($pins_to - $pins_from) / 2.0 + $::env(AXI_REGISTER_MARGIN)}]
+set band_bottom [expr {$group_y + $group_height}]
+set core_top [expr {[$core yMax] / double($dbu)}]
+proc port_registers {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match SDF* [[$inst getMaster] getName]]} {
+      lappend found $inst
+    } elseif {[$iterm isInputSignal] || [[$inst getMaster] getName] eq ""} {
+      continue
+    } else {
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          lappend found {*}[port_registers [$input getNet]]
+        }
+      }
+    }
+  }
+  return $found
+}
+set axi_registers {}
+foreach bterm [$block getBTerms] {
+  if {[string match axi_* [$bterm getName]] && [$bterm getNet] ne "NULL"} {
+    lappend axi_registers {*}[port_registers [$bterm getNet]]
+  }
+}
+set axi_registers [lsort -unique $axi_registers]
+set region [odb::dbRegion_create $block axi_registers]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [expr {round(($middle - $half_span) * $dbu)}] [expr {round($band_bottom * $dbu)}] \
+  [expr {round(($middle + $half_span) * $dbu)}] [expr {round($core_top * $dbu)}]
+set group [odb::dbGroup_create $region axi_registers]
+foreach inst $axi_registers {
+  $group addInst $inst
+}
+puts "floorplan: [llength $axi_registers] AXI registers held at x [format %.1f [expr {$middle - $half_span}]] to [format %.1f [expr {$middle + $half_span}]] um"
+
 tapcell -distance $::env(TAP_DISTANCE) \
   -tapcell_master $::env(TAP_CELL_NAME) -endcap_master $::env(TAP_CELL_NAME) \
   -halo_width_x $::env(MACRO_ROWS_HALO_X) -halo_width_y $::env(MACRO_ROWS_HALO_Y)

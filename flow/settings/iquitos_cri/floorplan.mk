@@ -8,5 +8,6 @@ export SRAM_TOP_MARGIN = 3
 export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
 export AXI_PINS = 120-250
+export AXI_REGISTER_MARGIN = 10
 export PIN_MIN_DISTANCE = 0.192
 export TAP_DISTANCE = 25
