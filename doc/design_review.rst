@@ -58,14 +58,15 @@ Plan review
      - serious
      - The row moves north, the buffer manager sits beside the start banks, and every region
        is checked against 53%.
-     - Utilization per region in the placement reports, CI check of the floorplan (planned)
+     - Utilization per region in the placement reports and the CI check of the floorplan,
+       runs P3 and R7
    * - R6
      - Every SRAM input is about 23 ps short of hold at the fast corner, and the 1,252 inputs
        of a group and 532 of the top had no hold-cell budget.
      - serious
      - One HB delay cell per input is budgeted (1,300 a group, 1,000 at the top with tree and
        repair), and the flow frees the HB cells.
-     - Hold at the fast corner in the group's routed run, the top's run (planned)
+     - Hold at the fast corner on extracted wires after routing, runs R5 and R7
    * - R7
      - A core reset in mid-traffic dropped the AXI address and forgot 32 outstanding bursts.
        After reset, a new ID 0 received the old ID 0 data and sent it to the wrong stream.
@@ -104,8 +105,8 @@ Plan review
      - serious
      - The AXI registers sit in the top region under the ECO's pins. The band height comes
        from a track count, and the four groups share one settings write bus.
-     - Base placement and global route of the band with overflow 0, ECO timing at 500 ps
-       (planned)
+     - Global route of the band and placement of the AXI registers, runs P3, R6 and R7; ECO
+       timing at 500 ps (planned)
 
 Second review
 =============
@@ -155,3 +156,39 @@ Second review
      - moderate
      - In error, fill lines are timed from a programmed line period and line count.
      - Bench runs errors and settings, fill frames in error
+
+Results of the covering runs
+============================
+
+The runs are recorded in ``runs/``, each with its commit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 14 80
+
+   * - Id
+     - Runs
+     - Result
+   * - R5
+     - P3, R7
+     - At depth 3 every region of the placed group lay between 37.9% and 53.9% (run P3), and
+       the south strip held 50.4%. A later placement with port buffers put pin channel 3 at
+       56.0%, and the group's target density was lowered to 0.52. The regions then lie
+       between 44.3% and 53.3% (run R7), and the floorplan check passes.
+   * - R6
+     - R5, R7
+     - On extracted wires every SRAM input meets hold at FF: the group's 1,252 inputs by at
+       least +13.2 ps and the top's 532 by at least +20.5 ps (run R7). Only 167 delay cells in
+       a group and 206 at the top serve SRAM inputs, because the bank registers' paths are
+       long enough. The delay cells do exceed their budget, 2,225 in a group and 3,164 at the
+       top, since the scan chains' direct links between flops need 1,476 and 2,326 of them
+       for hold in shift mode, which the budget did not count.
+   * - R11
+     - P3, R6, R7
+     - The placed band exceeded the router's adjusted capacity by 58 tracks (run P3), and
+       the routed top by 40, all on gcell edges that still had free tracks. The router left
+       no violation. The placer had drawn the AXI registers toward the base pins (median
+       331 um, run R5), so the floorplan stage now holds them in the band between 430 and
+       580 um, under the ECO's pin span (run R6), where the base revision still meets setup
+       by +57.9 ps (run R7).
+

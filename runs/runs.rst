@@ -1,0 +1,223 @@
+====
+Runs
+====
+
+Each run that decided something has a record in this folder. Setup figures are at SS and hold
+figures at FF, in ps, as the flow reported them, except where a record says otherwise. Routed
+figures of runs R1 to R4 rest on estimated wires, because the timer had not yet read the
+extraction (run R4). Overflow counts tracks over the global router's capacity less its 25%
+layer adjustment. Area is standard-cell area in um², and cells leave out taps, fill and decap
+from run R7 on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 12 12 9 9 12 9 7 8 9
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Area
+     - Cells
+   * - P1
+     - ``9df06b2``
+     - group
+     - placement
+     -
+     -
+     -
+     -
+     -
+     - 4,443
+     - 28,954
+   * - P1
+     -
+     - top
+     - placement
+     -
+     -
+     -
+     -
+     -
+     -
+     - 44,438
+   * - P2
+     - ``cab936f``
+     - group
+     - placement
+     - +6 to -34
+     -
+     -
+     -
+     -
+     -
+     -
+   * - P3
+     - ``232388d``
+     - group
+     - placement
+     - -17.7
+     - -62.8
+     -
+     - 609
+     -
+     - 4,186
+     - 27,876
+   * - P3
+     - ``232388d``
+     - top
+     - placement
+     - -20.3
+     - -110.1
+     -
+     - 61
+     -
+     - 7,063
+     - 44,949
+   * - R1
+     - ``232388d``
+     - group
+     - GDS
+     - +40.6
+     - 0
+     - +11.4
+     -
+     - 0
+     -
+     -
+   * - R1
+     - ``232388d``
+     - top
+     - GDS
+     - +30.0
+     - 0
+     - -35.3 (TNS -1,508)
+     -
+     - 0
+     -
+     -
+   * - R2
+     - ``99fda5f``
+     - group
+     - GDS
+     - +32.9
+     - 0
+     - +11.0
+     -
+     - 0
+     -
+     -
+   * - R2
+     - ``99fda5f``
+     - top
+     - GDS
+     - +21.1
+     - 0
+     - +10.5
+     -
+     - 0
+     -
+     -
+   * - R3
+     - ``47a9a7e``
+     - top
+     - routing
+     - -38.6
+     - -142.7
+     - -10.2 (TNS -62.3)
+     -
+     - 0
+     -
+     -
+   * - R4
+     - ``2528851``
+     - top
+     - routing
+     - +50.2
+     - 0
+     - +10.4
+     -
+     - 0
+     -
+     -
+   * - R5
+     - ``5543af3``
+     - group
+     - GDS
+     - +27.3
+     - 0
+     - +10.3
+     - 764
+     - 0
+     - 4,168
+     - 27,562
+   * - R5
+     - ``5543af3``
+     - top
+     - GDS
+     - +92.2
+     - 0
+     - +9.3
+     -
+     - 0
+     -
+     - 43,895
+   * - R6
+     - ``0ddebf0``
+     - top
+     - GDS
+     - +76.5
+     - 0
+     - +9.9
+     -
+     - 0
+     -
+     - 43,952
+   * - R7
+     - ``5d5f638``
+     - group
+     - GDS
+     - +42.2
+     - 0
+     - +10.3
+     - 122
+     - 0
+     - 4,300
+     - 26,312
+   * - R7
+     - ``5a8eca2``
+     - top
+     - GDS
+     - +57.9
+     - 0
+     - +9.3
+     - 40
+     - 0
+     - 7,219
+     - 39,407
+
+The cell counts of runs P3 to R6 are those of the placement reports, taps included, and the
+area of P3 and R5 is the cell area over the rows at placement.
+
+Sign-off runs
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 12 14 18 48
+
+   * - Run
+     - Commit
+     - Level
+     - Layout
+     - Verdict
+   * - S1
+     - ``99fda5f``
+     - group
+     - R2
+     - Stopped after 29 checks: electrical and gatesim failed, the rest passed
