@@ -628,7 +628,9 @@ module iquitos_tb;
     reg_req = 0;
     playback_enable = 0;
     bench_errors = 0;
-    core_low_edges = 0;
+    // a reset pin that is low from time 0 has no falling edge, so the synchronizer clears at
+    // the first rising edge instead, one edge later than after a falling edge
+    core_low_edges = -1;
     register_low_edges = 0;
     core_low_register_edges = 0;
     if (!$value$plusargs("test=%s", test))
