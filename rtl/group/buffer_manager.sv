@@ -25,8 +25,11 @@ module buffer_manager
   input  logic [1:0]      word_stream,
   input  logic [11:0]     word_length,
   input  logic [3:0]      word_format,
+  input  logic [15:0]     word_number,
+  input  logic [3:0][15:0] expected,
 
   input  logic [3:0]      fifo_full,
+  input  logic [3:0]      fifo_many,
   output logic [3:0]      fifo_push,
   output logic            push_first,
 
@@ -34,6 +37,7 @@ module buffer_manager
   input  logic [3:0]      abandon,
   input  logic [3:0]      discard,
   input  logic [3:0][9:0] play_index,
+  output logic [3:0]      late_skip,
 
   input  logic [3:0]      start_credit_ready,
   output logic [3:0]      start_credit_taken,
@@ -99,6 +103,8 @@ module buffer_manager
   logic [3:0]      returned;
   logic [3:0]      abandon_now;
   logic [3:0]      header_return;
+  logic [3:0]      header_pushed;
+  logic [15:0]     header_number;
   logic [3:0]      stale_return;
   logic [3:0]      stale_skip;
   logic [3:0]      stale_far;
@@ -332,6 +338,31 @@ module buffer_manager
 
   assign push_first = |header_return;
 
+  // a header that entered the FIFO behind the expected line is taken back out of the tail in
+  // the next cycle, because at the head it would stall a line that follows back to back. The
+  // compare runs from registers to keep it off the crossbar paths. A header that is alone in
+  // the FIFO is left to the formatter.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      header_pushed <= '0;
+    end else begin
+      header_pushed <= header_return & fifo_push;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    header_number <= word_number;
+  end
+
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      late_skip[s] = header_pushed[s]
+                   & (header_number - expected[s] >= 16'h8000)
+                   & fifo_many[s]
+                   & !flush[s];
+    end
+  end
+
   // reader state
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -370,7 +401,7 @@ module buffer_manager
           end
 
           // records whose first word is in the FIFO and not yet taken
-          queued[s] <= queued[s] + 3'(header_return[s] & fifo_push[s]) - 3'(take_first[s]);
+          queued[s] <= queued[s] + 3'(header_return[s] & fifo_push[s]) - 3'(take_first[s]) - 3'(late_skip[s]);
 
           if (read_grant[s]) begin
             offset[s] <= offset[s] + 6'd1;
@@ -379,7 +410,7 @@ module buffer_manager
             inflight_header[s] <= mode[s] == READ_HEADER;
           end
 
-          if (abandon_now[s]) begin
+          if (abandon_now[s] || late_skip[s]) begin
             mode[s] <= READ_SKIP;
             drop_inflight[s] <= (inflight[s] & !returned[s]) | read_grant[s];
             if (mode[s] == READ_BODY) begin

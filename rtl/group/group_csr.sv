@@ -21,6 +21,7 @@ module group_csr
   input  logic [3:0]       line_drop,
   input  logic [3:0][16:0] start_drop,
   input  logic [3:0]       late,
+  input  logic [3:0]       late_skip,
 
   output logic [3:0]       enable,
   output logic [3:0]       byte_swap,
@@ -57,6 +58,7 @@ module group_csr
   logic [3:0]       line_drop_q;
   logic [3:0][16:0] start_drop_q;
   logic [3:0]       late_q;
+  logic [3:0]       late_skip_q;
   logic [3:0][31:0] underruns;
   logic [3:0][31:0] drops;
   logic [3:0][31:0] lates;
@@ -181,6 +183,7 @@ module group_csr
       line_drop_q <= '0;
       start_drop_q <= '0;
       late_q <= '0;
+      late_skip_q <= '0;
       underruns <= '0;
       drops <= '0;
       lates <= '0;
@@ -189,6 +192,7 @@ module group_csr
       line_drop_q <= line_drop;
       start_drop_q <= start_drop;
       late_q <= late;
+      late_skip_q <= late_skip;
       for (int s = 0; s < 4; s++) begin
         if (underrun_q[s] && underruns[s] != '1) begin
           underruns[s] <= underruns[s] + 32'd1;
@@ -198,8 +202,10 @@ module group_csr
         end else begin
           drops[s] <= drops[s] + 32'(line_drop_q[s]) + 32'(start_drop_q[s]);
         end
-        if (late_q[s] && lates[s] != '1) begin
-          lates[s] <= lates[s] + 32'd1;
+        if (33'(lates[s]) + 33'(late_q[s]) + 33'(late_skip_q[s]) > 33'hFFFF_FFFF) begin
+          lates[s] <= '1;
+        end else begin
+          lates[s] <= lates[s] + 32'(late_q[s]) + 32'(late_skip_q[s]);
         end
       end
     end

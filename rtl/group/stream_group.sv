@@ -82,6 +82,7 @@ module stream_group
 
   // per stream
   logic [3:0]         fifo_full;
+  logic [3:0]         fifo_many;
   logic [3:0]         head_valid;
   logic [3:0]         head_first;
   logic [3:0][127:0]  head_data;
@@ -89,6 +90,7 @@ module stream_group
   logic [3:0]         take_first;
   logic [3:0]         abandon;
   logic [3:0]         discard;
+  logic [3:0]         late_skip;
   logic [3:0][9:0]    play_index;
   logic [3:0]         release_line;
   logic [3:0][15:0]   release_number;
@@ -173,13 +175,17 @@ module stream_group
     .word_stream(word_source),
     .word_length(word[11:0]),
     .word_format(word[19:16]),
+    .word_number(word[47:32]),
+    .expected(line_number),
     .fifo_full(fifo_full),
+    .fifo_many(fifo_many),
     .fifo_push(fifo_push),
     .push_first(push_first),
     .take_first(take_first),
     .abandon(abandon),
     .discard(discard),
     .play_index(play_index),
+    .late_skip(late_skip),
     .start_credit_ready(start_credit_ready),
     .start_credit_taken(start_credit_taken),
     .cred_valid(cred_valid),
@@ -318,7 +324,9 @@ module stream_group
       .push(fifo_push[i]),
       .push_first(push_first),
       .push_data(word),
+      .retract(late_skip[i]),
       .full(fifo_full[i]),
+      .many(fifo_many[i]),
       .pop(pop[i]),
       .head_valid(head_valid[i]),
       .head_first(head_first[i]),
@@ -403,6 +411,7 @@ module stream_group
     .line_drop(line_drop),
     .start_drop(start_drop),
     .late(discard),
+    .late_skip(late_skip),
     .enable(enable),
     .byte_swap(byte_swap),
     .restart(restart),
