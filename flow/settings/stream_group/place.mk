@@ -1,6 +1,7 @@
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 export PORT_BUFFER = BUFx4_ASAP7_75t_R
+export SLEW_MARGIN = 25
 export PLACE_DENSITY = 0.52
 export SCAN_CHAIN_CLOCKS = clk clk clk clk
 export SCAN_PORT_OFFSET = 0
