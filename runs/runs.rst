@@ -221,3 +221,9 @@ Sign-off runs
      - group
      - R2
      - Stopped after 29 checks: electrical and gatesim failed, the rest passed
+   * - S2
+     - ``5d5f638``
+     - group
+     - R7
+     - Stopped after 20 checks when the RTL changed: electrical failed (test-enable slew,
+       reset port buffer), the rest passed
