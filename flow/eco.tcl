@@ -15,8 +15,10 @@ set spef $::env(INPUT_SPEF)
 # Estimates and extraction part most on the clock nets and on short port
 # paths, so ends that still miss after routing are mended here and only the
 # changed nets are routed again.
+# Hold within half its margin is mended too, because sign-off extracts the
+# wires again and reads them a few ps apart.
 set setup_misses [expr {[sta::worst_slack -max] < 0}]
-set hold_misses [expr {[sta::worst_slack -min] < 0}]
+set hold_misses [expr {[sta::worst_slack -min] < $::env(HOLD_SLACK_MARGIN) / 2.0}]
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 if {$setup_misses || $hold_misses} {
