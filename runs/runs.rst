@@ -200,6 +200,28 @@ from run R7 on.
      - 0
      - 7,219
      - 39,407
+   * - R8
+     - ``fb2812b``
+     - group
+     - GDS
+     - +33.5
+     - 0
+     - +9.4
+     - 87
+     - 0
+     - 4,343
+     - 26,308
+   * - R8
+     - ``2ad6332``
+     - top
+     - GDS
+     - +28.4
+     - 0
+     - +12.9
+     - 274
+     - 0
+     - 7,333
+     - 41,675
 
 The cell counts of runs P3 to R6 are those of the placement reports, taps included, and the
 area of P3 and R5 is the cell area over the rows at placement.
