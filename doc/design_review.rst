@@ -59,14 +59,14 @@ Plan review
      - The row moves north, the buffer manager sits beside the start banks, and every region
        is checked against 53%.
      - Utilization per region in the placement reports and the CI check of the floorplan,
-       runs P3 and R7
+       runs P3, R7 and R8
    * - R6
      - Every SRAM input is about 23 ps short of hold at the fast corner, and the 1,252 inputs
        of a group and 532 of the top had no hold-cell budget.
      - serious
      - One HB delay cell per input is budgeted (1,300 a group, 1,000 at the top with tree and
        repair), and the flow frees the HB cells.
-     - Hold at the fast corner on extracted wires after routing, runs R5 and R7
+     - Hold at the fast corner on extracted wires after routing, runs R5, R7 and R8
    * - R7
      - A core reset in mid-traffic dropped the AXI address and forgot 32 outstanding bursts.
        After reset, a new ID 0 received the old ID 0 data and sent it to the wrong stream.
@@ -105,7 +105,7 @@ Plan review
      - serious
      - The AXI registers sit in the top region under the ECO's pins. The band height comes
        from a track count, and the four groups share one settings write bus.
-     - Global route of the band and placement of the AXI registers, runs P3, R6 and R7; ECO
+     - Global route of the band and placement of the AXI registers, runs P3, R6 and R8; ECO
        timing at 500 ps (planned)
 
 Second review
@@ -170,25 +170,25 @@ The runs are recorded in ``runs/``, each with its commit.
      - Runs
      - Result
    * - R5
-     - P3, R7
+     - P3, R7, R8
      - At depth 3 every region of the placed group lay between 37.9% and 53.9% (run P3), and
        the south strip held 50.4%. A later placement with port buffers put pin channel 3 at
-       56.0%, and the group's target density was lowered to 0.52. The regions then lie
-       between 44.3% and 53.3% (run R7), and the floorplan check passes.
+       56.0%, and the group's target density was lowered to 0.52 (run R7). On the final RTL
+       the regions lie between 44.8% and 53.5% (run R8), and the floorplan check passes.
    * - R6
-     - R5, R7
+     - R5, R8
      - On extracted wires every SRAM input meets hold at FF: the group's 1,252 inputs by at
-       least +13.2 ps and the top's 532 by at least +20.5 ps (run R7). Only 167 delay cells in
-       a group and 206 at the top serve SRAM inputs, because the bank registers' paths are
-       long enough. The delay cells do exceed their budget, 2,225 in a group and 3,164 at the
-       top, since the scan chains' direct links between flops need 1,476 and 2,326 of them
-       for hold in shift mode, which the budget did not count.
+       least +14.1 ps and the top's 532 by at least +24.1 ps (run R8). Only about 170 delay
+       cells in a group and 210 at the top serve SRAM inputs, because the bank registers'
+       paths are long enough (run R7). The delay cells exceed their budget, 2,277 in a group
+       and 5,693 at the top (run R8), because the scan chains' direct links between flops
+       need most of them for hold in shift mode, which the budget did not count, and because
+       the top's last repair mends every end within 10 ps of hold.
    * - R11
-     - P3, R6, R7
+     - P3, R6, R8
      - The placed band exceeded the router's adjusted capacity by 58 tracks (run P3), and
-       the routed top by 40, all on gcell edges that still had free tracks. The router left
-       no violation. The placer had drawn the AXI registers toward the base pins (median
-       331 um, run R5), so the floorplan stage now holds them in the band between 430 and
-       580 um, under the ECO's pin span (run R6), where the base revision still meets setup
-       by +57.9 ps (run R7).
-
+       the routed top by 274 (run R8), all on gcell edges that still had free tracks. The
+       router left no violation. The placer had drawn the AXI registers toward the base pins
+       (median 331 um, run R5), so the floorplan stage now holds them in the band between 430
+       and 580 um, under the ECO's pin span (run R6), where the base revision still meets
+       setup by +28.4 ps (run R8).
