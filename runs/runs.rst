@@ -249,3 +249,16 @@ Sign-off runs
      - R7
      - Stopped after 20 checks when the RTL changed: electrical failed (test-enable slew,
        reset port buffer), the rest passed
+   * - S3
+     - ``fb2812b``
+     - group
+     - R8
+     - FAIL: only a stale open-item row for gatesim, whose runs all passed; 26 checks passed
+   * - S4
+     - ``e4b9d0d``
+     - top
+     - R8
+     - Running at the time of writing
+
+A whole run of the group on the layout of run R5 was also started and stopped after seven
+minutes, when the group was placed again at a density of 0.52.
