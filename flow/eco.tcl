@@ -21,7 +21,15 @@ set setup_misses [expr {[sta::worst_slack -max] < 0}]
 set hold_misses [expr {[sta::worst_slack -min] < $::env(HOLD_SLACK_MARGIN) / 2.0}]
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-if {$setup_misses || $hold_misses} {
+
+# Nets that switch only in test are constant under both modes' case
+# analysis, so their slew is judged with the analysis lifted.
+unset_case_analysis [get_ports {scan_en test_mode}]
+set slew_misses [expr {[sta::max_slew_violation_count] > 0}]
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+puts "eco: setup $setup_misses, hold $hold_misses, slew $slew_misses"
+
+if {$setup_misses || $hold_misses || $slew_misses} {
   set block [ord::get_db_block]
   set before [dict create]
   foreach inst [$block getInsts] {
@@ -30,6 +38,9 @@ if {$setup_misses || $hold_misses} {
 
   remove_fillers
   global_route -start_incremental
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  repair_design
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
   if {$setup_misses} {
     repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
   }
