@@ -59,9 +59,8 @@ The crossings of the register bridge and the two resets have no entry in the con
 They are the design's own, drafted by the check in its ``crossings/unlisted.toml``, and are left
 to the configuration's owner.
 
-The slew misses lie on nets that switch only in test: the inverse of a test control, which
-fans out to three gates of the reset bypass across the top region, and ``scan_en`` into the
-groups. Both modes hold these inputs constant, so no repair step saw them. Hold cells in front
+The slew misses lie on nets that switch only in test: the inverse of ``test_mode``, driven by
+an ``INVx1`` into three gates, and ``scan_en`` into the groups. Both modes hold these inputs constant, so no repair step saw them. Hold cells in front
 of the AXI read-data registers, which now sit 200 um from their pins, also drive long wires at
 up to 0.477 ns. The repair stage now lifts the test controls' case analysis, counts slew
 violations and repairs them on the extracted wires (commit ``bb735d3``).
