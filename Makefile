@@ -9,7 +9,7 @@ GROUP_RTL := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('d
 TOP_RTL := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 FLOW := $(MAKE) -f flow/flow.mk
 
-.PHONY: all cases model bench function group top layout views handoff equiv-place early ci signoff clean
+.PHONY: all cases model bench function group top layout handoff equiv-place early ci signoff clean
 
 all: layout
 
@@ -36,6 +36,10 @@ top: group
 	$(FLOW) LEVEL=iquitos_cri gds
 
 layout: top
+
+# GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in build/handoff
+handoff: layout
+	$(FLOW) LEVEL=iquitos_cri handoff
 
 # equivalence of the placed partition with its RTL
 equiv-place:

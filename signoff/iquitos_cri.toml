@@ -45,6 +45,33 @@ scheme = "synchroniser"
 from = ["ecu_fsync"]
 reason = "frame-sync inputs from the ECUs, asynchronous to clk"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_bridge.request_level", "u_reg_bridge.acknowledge_level"]
+reason = "request and acknowledge levels of the register bridge's four-phase handshake, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_bridge.held_addr", "u_reg_bridge.held_wdata", "u_reg_bridge.held_write"]
+reason = "address, data and write flag are held in reg_clk while the request level is high, and clk captures them only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_bridge.answer"]
+reason = "the read answer is held in clk while the acknowledge level is high, and reg_clk captures it only after the synchronized acknowledge"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["core_reset_stage1"]
+reason = "test_mode passes the reset pin around the core reset synchronizer for scan test; in func test_mode is 0 and the synchronizer's output drives the pipeline stage"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n", "reg_rst_n"]
+reason = "asynchronous resets, asserted at once and released through their reset synchronizers"
+
 [power]
 mode = "func"
 # Bumps stand in two rows, 38 and 108 um from the south edge. Each rail has a bump
