@@ -544,3 +544,17 @@ The models leave out these parts, which the testbench covers instead:
   workload run measures,
 * the rule that keeps a line beat seven cycles away from a timestamp beat,
 * more than one error response in a run, a restart without an error, and resets.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit ``ad8a958``, the last change that a failing test called for (a
+late record right behind a playing record, run ``late_record``). ``STAGING_DEPTH`` is 3. From
+here on an RTL change needs a reason from a sign-off report, a review or a failing test, and
+the change and its reason are recorded in ``runs/``.
+
+The outline is fixed with the RTL. The partition is 205 x 114 um (23,370 um²), sized so that
+its standard cells start at 53% of the core left after the SRAMs and their halos, and the die
+is 1,010 x 146 um (147,460 um², an aspect ratio of 6.9:1), built up from four partitions, two
+12 um channels, the 160 um top region and the 28 um routing band as the Floorplan document
+derives.
