@@ -74,7 +74,7 @@ Plan review
      - ``rst_n`` also resets the AXI port, so the host fabric is reset with the core, and the
        bench's memory model drops its queue on ``rst_n``.
      - Bench runs reset_core and reset_both, core reset in mid-traffic and an access in the
-       first cycle after it. reset_both is a listed miss.
+       first cycle after it.
    * - R8
      - A line whose header had not arrived at release could not be filled to the right
        length, and its record was later played at the next line's time, so the stream stayed
@@ -142,7 +142,8 @@ Second review
      - serious
      - The top counts outstanding bursts per stream and holds the restart until they have
        returned and been discarded.
-     - Message model, bench run errors, a restart while bursts are outstanding (planned)
+     - Message model, bench run errors with two group-3 streams restarted while a line
+       burst is outstanding
    * - S4
      - An early frame strobe has no defined result while a line is being sent.
      - moderate
