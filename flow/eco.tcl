@@ -17,19 +17,65 @@ set spef $::env(INPUT_SPEF)
 # changed nets are routed again.
 # Hold within half its margin is mended too, because sign-off extracts the
 # wires again and reads them a few ps apart.
-set setup_misses [expr {[sta::worst_slack -max] < 0}]
-set hold_misses [expr {[sta::worst_slack -min] < $::env(HOLD_SLACK_MARGIN) / 2.0}]
+# Nets that switch only in test are constant under both modes' case
+# analysis, so slew and capacitance are judged with the analysis lifted.
+# The slew repair reaches only the nets that miss: a repair of every net
+# would rebuffer long wires that meet their limits, and did so on the video
+# outputs at the cost of 270 ps of setup.
+set test_ports [get_ports {scan_en test_mode}]
+
+proc setup_misses {} {
+  expr {[sta::worst_slack -max] < 0}
+}
+proc hold_misses {} {
+  expr {[sta::worst_slack -min] < $::env(HOLD_SLACK_MARGIN) / 2.0}
+}
+
+# nets with a slew or capacitance miss, by the pins that the timer names
+proc electrical_miss_nets {} {
+  unset_case_analysis $::test_ports
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  set_case_analysis 0 $::test_ports
+  set nets [dict create]
+  foreach line [split $text "\n"] {
+    if {![string match "*(VIOLATED)*" $line]} continue
+    if {![regexp {^\s*(\S+)\s} $line -> name]} {
+      error "eco: unparsed violator line: $line"
+    }
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL"} {
+      error "eco: violator $name is no pin"
+    }
+    set net [sta::sta_to_db_net [$pin net]]
+    dict set nets [$net getName] $net
+  }
+  return [dict values $nets]
+}
+
+proc repair_electrical {nets} {
+  set block [ord::get_db_block]
+  set held {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net isDoNotTouch] || $net in $nets} continue
+    $net setDoNotTouch 1
+    lappend held $net
+  }
+  unset_case_analysis $::test_ports
+  repair_design
+  set_case_analysis 0 $::test_ports
+  foreach net $held {
+    $net setDoNotTouch 0
+  }
+}
+
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+set electrical [electrical_miss_nets]
+puts "eco: setup [setup_misses], hold [hold_misses], slew or capacitance on [llength $electrical] nets"
 
-# Nets that switch only in test are constant under both modes' case
-# analysis, so their slew is judged with the analysis lifted.
-unset_case_analysis [get_ports {scan_en test_mode}]
-set slew_misses [expr {[sta::max_slew_violation_count] > 0}]
-set_case_analysis 0 [get_ports {scan_en test_mode}]
-puts "eco: setup $setup_misses, hold $hold_misses, slew $slew_misses"
-
-if {$setup_misses || $hold_misses || $slew_misses} {
+if {[setup_misses] || [hold_misses] || [llength $electrical]} {
   set block [ord::get_db_block]
   set before [dict create]
   foreach inst [$block getInsts] {
@@ -38,14 +84,21 @@ if {$setup_misses || $hold_misses || $slew_misses} {
 
   remove_fillers
   global_route -start_incremental
-  unset_case_analysis [get_ports {scan_en test_mode}]
-  repair_design
-  set_case_analysis 0 [get_ports {scan_en test_mode}]
-  if {$setup_misses} {
-    repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
-  }
-  if {$hold_misses} {
-    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+  # Hold cells can drive long wires and miss slew, and slew buffers take
+  # delay from hold paths, so the repairs take turns until none is needed.
+  for {set round 1} {$round <= 3} {incr round} {
+    if {[setup_misses]} {
+      repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+    }
+    if {[hold_misses]} {
+      repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+    }
+    set electrical [electrical_miss_nets]
+    if {[llength $electrical]} {
+      repair_electrical $electrical
+    }
+    puts "eco: round $round: setup [setup_misses], hold [hold_misses], slew or capacitance on [llength [electrical_miss_nets]] nets"
+    if {![setup_misses] && ![hold_misses] && ![llength [electrical_miss_nets]]} break
   }
   detailed_placement
 
