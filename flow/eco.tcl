@@ -32,11 +32,19 @@ proc hold_misses {} {
 }
 
 # nets with a slew or capacitance miss, by the pins that the timer names
-proc electrical_miss_nets {} {
+# With a margin, slew is judged and repaired against the limit less the
+# margin, since the repair estimates the wires that it changes.
+proc electrical_miss_nets {{margin 0}} {
   unset_case_analysis $::test_ports
+  if {$margin > 0} {
+    set_max_transition [expr {$::slew_limit * (1.0 - $margin / 100.0)}] [current_design]
+  }
   sta::redirect_string_begin
   report_check_types -max_slew -max_capacitance -violators
   set text [sta::redirect_string_end]
+  if {$margin > 0} {
+    set_max_transition $::no_slew_limit [current_design]
+  }
   set_case_analysis 0 $::test_ports
   set nets [dict create]
   foreach line [split $text "\n"] {
@@ -54,7 +62,7 @@ proc electrical_miss_nets {} {
   return [dict values $nets]
 }
 
-proc repair_electrical {nets} {
+proc repair_electrical {nets margin} {
   set block [ord::get_db_block]
   set held {}
   foreach net [$block getNets] {
@@ -63,16 +71,28 @@ proc repair_electrical {nets} {
     lappend held $net
   }
   unset_case_analysis $::test_ports
+  if {$margin > 0} {
+    set_max_transition [expr {$::slew_limit * (1.0 - $margin / 100.0)}] [current_design]
+  }
   repair_design
+  if {$margin > 0} {
+    set_max_transition $::no_slew_limit [current_design]
+  }
   set_case_analysis 0 $::test_ports
   foreach net $held {
     $net setDoNotTouch 0
   }
 }
 
+# The limit is the libraries' (the constraints set none), and a design
+# limit far above it lets theirs rule again after a margined judgement.
+set slew_limit [sta::max_slew_check_limit]
+set no_slew_limit [expr {100.0 * $slew_limit}]
+set slew_margin [expr {[info exists ::env(REPAIR_SLEW_MARGIN)] ? $::env(REPAIR_SLEW_MARGIN) : 0}]
+
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-set electrical [electrical_miss_nets]
+set electrical [electrical_miss_nets $slew_margin]
 puts "eco: setup [setup_misses], hold [hold_misses], slew or capacitance on [llength $electrical] nets"
 
 if {[setup_misses] || [hold_misses] || [llength $electrical]} {
@@ -93,12 +113,13 @@ if {[setup_misses] || [hold_misses] || [llength $electrical]} {
     if {[hold_misses]} {
       repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
     }
-    set electrical [electrical_miss_nets]
+    set electrical [electrical_miss_nets $slew_margin]
     if {[llength $electrical]} {
-      repair_electrical $electrical
+      repair_electrical $electrical $slew_margin
     }
-    puts "eco: round $round: setup [setup_misses], hold [hold_misses], slew or capacitance on [llength [electrical_miss_nets]] nets"
-    if {![setup_misses] && ![hold_misses] && ![llength [electrical_miss_nets]]} break
+    set left [llength [electrical_miss_nets $slew_margin]]
+    puts "eco: round $round: setup [setup_misses], hold [hold_misses], slew or capacitance on $left nets"
+    if {![setup_misses] && ![hold_misses] && !$left} break
   }
   detailed_placement
 
@@ -135,6 +156,7 @@ if {[setup_misses] || [hold_misses] || [llength $electrical]} {
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
   }
+  puts "eco: extracted: slew or capacitance on [llength [electrical_miss_nets]] nets at the limit, [llength [electrical_miss_nets $slew_margin]] within the margin"
 }
 if {$spef ne $::env(OUTPUT_SPEF)} {
   file copy -force $spef $::env(OUTPUT_SPEF)
