@@ -222,6 +222,28 @@ from run R7 on.
      - 0
      - 7,333
      - 41,675
+   * - R9
+     - ``b2babd2``
+     - group
+     - GDS
+     - +33.5
+     - 0
+     - +9.4
+     - 87
+     - 0
+     - 4,343
+     - 26,308
+   * - R9
+     - ``016a95c``
+     - top
+     - GDS
+     - +28.4
+     - 0
+     - +12.9
+     - 274
+     - 0
+     - 7,336
+     - 41,727
 
 The cell counts of runs P3 to R6 are those of the placement reports, taps included, and the
 area of P3 and R5 is the cell area over the rows at placement.
@@ -258,7 +280,14 @@ Sign-off runs
      - ``e4b9d0d``
      - top
      - R8
-     - Running at the time of writing
+     - Stopped after 18 of 33 checks: crossings (entries then missing) and electrical (slew on
+       test-only nets and AXI hold cells) failed, slack and the rest passed. A whole run
+       started after it was lost when the machine shut down.
+   * - S5
+     - ``b2babd2``
+     - group
+     - R9
+     - PASS: all 27 applicable checks passed
 
 A whole run of the group on the layout of run R5 was also started and stopped after seven
 minutes, when the group was placed again at a density of 0.52.
