@@ -40,5 +40,9 @@ missing = [cell.name for cell in result.each_cell()
 if missing:
     sys.exit("gds: no layout for " + ", ".join(sorted(missing)))
 
-result.write(os.environ["OUTPUT_GDS"])
+# Without dates in the library header the same layout gives the same file,
+# so a rebuilt GDS matches the one that sign-off judged.
+save = db.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+result.write(os.environ["OUTPUT_GDS"], save)
 print(f"gds: {os.environ['OUTPUT_GDS']} with {result.cells()} cells")
