@@ -297,7 +297,11 @@ Power grid
 
 Groups use followpin rails on M1 and M2, M5 straps over the SRAMs (whose supply pins are M4
 stripes) and M6 straps that are the block's supply pins. The top adds M7 straps that join the
-groups' M6 to an M8 and M9 mesh fed from bump points.
+groups' M6 to an M8 and M9 mesh fed from bump points. M8 carries no signals at the top, so its
+straps stand 3.5 um apart, VSS and VDD in turn, with VSS straps under both bump rows and VDD
+straps 3.5 um to either side. With M8 straps 20 um apart, a bump fed its M9 strap up to 10 um
+from the first M8 strap of its rail, and the top's VSS drop reached 2.84% beside the reorder
+SRAMs (sign-off run S6).
 
 The static drop limit of 3% per rail is shared as 1% inside a group and 2% at the top,
 because the top's mesh carries the current of all four groups and its own over the length of

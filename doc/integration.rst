@@ -102,8 +102,10 @@ Power
 =====
 
 Each partition's supply pins are its horizontal M6 straps, a VDD and VSS pair every 5.4 um.
-The top joins them with M7 straps every 10.24 um to an M8 and M9 mesh (20 um and 40 um
-pitch), which is fed from bump points above the die. The static drop budget of 3% per rail is
+The top joins them with M7 straps every 10.24 um to an M8 and M9 mesh (M8 straps 3.5 um
+apart with the rails in turn, a VDD and VSS pair of M9 straps every 40 um), which is fed from
+bump points above the die. The VSS M8 straps run under the two bump rows, 38 and 108 um from
+the south edge, and the VDD M8 straps 3.5 um to either side of them. The static drop budget of 3% per rail is
 shared as 2% for the top's mesh and 1% inside a partition, and both levels are analyzed with
 1.5 mW per 256x128, 0.8 mW per 256x64 and 3 mW per 256x256 SRAM. A chip grid that feeds the
 M9 mesh from fewer bumps than the analysis assumes takes part of the top's share.

@@ -15,8 +15,14 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 \
   -pitch $::env(PDN_M6_PITCH) -offset 1.0
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48 \
   -pitch $::env(PDN_M7_PITCH) -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 \
-  -pitch $::env(PDN_M8_PITCH) -offset 4.0
+# M8 carries no signals at the top, so its straps stand 3.5 um apart, VSS
+# and VDD in turn, with VSS straps under both bump rows (38 and 108 um, which
+# are ten pitches apart) and VDD straps 3.5 um to either side of them. At a
+# 20 um pitch a bump sat up to 10 um along its thin M9 strap from the first
+# M8 strap of its rail, and the VSS drop reached 2.84% beside the reorder
+# SRAMs.
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.9 \
+  -pitch $::env(PDN_M8_PITCH) -offset 1.92
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 \
   -pitch $::env(PDN_M9_PITCH) -offset 8.0
 add_pdn_connect -grid core -layers {M1 M2}
