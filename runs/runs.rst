@@ -244,6 +244,17 @@ from run R7 on.
      - 0
      - 7,336
      - 41,727
+   * - R10
+     - ``d75d687``
+     - top
+     - GDS
+     - +91.2
+     - 0
+     - +12.5
+     - 108
+     - 0
+     - 7,457
+     - 42,639
 
 The cell counts of runs P3 to R6 are those of the placement reports, taps included, and the
 area of P3 and R5 is the cell area over the rows at placement.
@@ -288,6 +299,17 @@ Sign-off runs
      - group
      - R9
      - PASS: all 27 applicable checks passed
+   * - S6
+     - ``5a441d9``
+     - top
+     - R9
+     - FAIL: VSS drop 2.84% against 2%, and levels, because the group's GDS had been
+       written again with a new date; 27 checks passed
+   * - S7
+     - ``9d5090c``
+     - group
+     - R9
+     - PASS: all 27 applicable checks passed, on the GDS written without dates
 
 A whole run of the group on the layout of run R5 was also started and stopped after seven
 minutes, when the group was placed again at a density of 0.52.
