@@ -509,40 +509,53 @@ def rings():
 def late_record():
     """A stale copy of an earlier record right behind a record whose next line follows back to back."""
     builder = Builder("late_record", seed=991, latency=(20, 80), flags=2)
-    frame = [Line(0, 100), Line(400, 100), Line(800, 200), Line(810, 100), Line(1400, 100)]
-    entries = []
-    records = bytearray()
-    number = 0
-    for f in range(2):
-        base = 5000 + f * 100_000
-        for i, line in enumerate(frame):
-            entries.append((base + line.ticks) | (i == 0) << 63)
-            records += builder.record(number, line, i == 0)
-            if f == 0 and i == 2:
-                records += builder.record(1, Line(0, 60), 0)
-            number += 1
 
-    # closing entries and record, as in Builder.rings
-    lines = len(entries)
-    while len(entries) % model.ENTRIES_PER_BURST:
-        entries.append(1 << 63)
-    remainder = -len(records) % model.BURST_BYTES
-    if remainder:
-        records += builder.record(lines, Line(0, (remainder - 8) // 2), 0)
+    def stale_rings(frame, stale_after):
+        entries = []
+        records = bytearray()
+        number = 0
+        for f in range(2):
+            base = 5000 + f * 100_000
+            for i, line in enumerate(frame):
+                entries.append((base + line.ticks) | (i == 0) << 63)
+                records += builder.record(number, line, i == 0)
+                if f == 0 and i == stale_after:
+                    records += builder.record(1, Line(0, 60), 0)
+                number += 1
 
-    ts_address = builder.allocate(8 * len(entries))
-    for i, entry in enumerate(entries):
-        builder.memory[ts_address + 8 * i:ts_address + 8 * i + 8] = entry.to_bytes(8, "little")
-    ln_address = builder.allocate(len(records))
-    builder.memory[ln_address:ln_address + len(records)] = records
-    rings = Rings(ts_address, len(entries) // model.ENTRIES_PER_BURST, ln_address,
-                  len(records) // model.BURST_BYTES, None, lines)
-    builder.setup_stream(0, 0, rings, fill=40 << 16 | 0x1234)
+        # closing entries and record, as in Builder.rings
+        lines = len(entries)
+        while len(entries) % model.ENTRIES_PER_BURST:
+            entries.append(1 << 63)
+        remainder = -len(records) % model.BURST_BYTES
+        if remainder:
+            records += builder.record(lines, Line(0, (remainder - 8) // 2), 0)
+
+        ts_address = builder.allocate(8 * len(entries))
+        for i, entry in enumerate(entries):
+            builder.memory[ts_address + 8 * i:ts_address + 8 * i + 8] = entry.to_bytes(8, "little")
+        ln_address = builder.allocate(len(records))
+        builder.memory[ln_address:ln_address + len(records)] = records
+        return Rings(ts_address, len(entries) // model.ENTRIES_PER_BURST, ln_address,
+                     len(records) // model.BURST_BYTES, None, lines)
+
+    # On stream 14 lines 0 and 1 fill the first line burst, and the burst with line 2 and
+    # the stale record is made available after line 1 ends, so that the stale record is read
+    # with only line 2 waiting ahead of it. Line 3 follows line 2 back to back.
+    long_frame = [Line(0, 100), Line(400, 100), Line(800, 200), Line(810, 100), Line(1400, 100)]
+    short_frame = [Line(0, 100), Line(400, 140), Line(2000, 4), Line(2001, 100), Line(2400, 100)]
+    builder.setup_stream(0, 0, stale_rings(long_frame, 2), fill=40 << 16 | 0x1234)
+    held = stale_rings(short_frame, 2)
+    builder.setup_stream(0, 14, held, fill=40 << 16 | FILL_WORDS[14], ln_prod=1)
     builder.write(0, blank_register(0), 100)
+    builder.write(0, blank_register(3), 100)
 
     first = builder.latest_effect() + 1500
-    builder.rise(0, first)
-    builder.rise(0, first + 3000)
+    for loop, offset in ((0, 0), (3, 41)):
+        builder.rise(loop, first + offset)
+        builder.rise(loop, first + offset + 3000)
+    line_one_end = strobe(first + 41, 100) + 400 + model.RELEASE_LATENCY + 140
+    builder.write_stream(line_one_end + 20, 14, "LN_PROD", held.ln_bursts)
     return builder.case()
 
 
