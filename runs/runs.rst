@@ -310,6 +310,12 @@ Sign-off runs
      - group
      - R9
      - PASS: all 27 applicable checks passed, on the GDS written without dates
+   * - M1
+     - ``4ff73e5``
+     - both
+     - RTL
+     - Mutant check only: top 90.0% (80.0%), partition 86.7% (90.0%), all (control). One
+       survivor caught, a design fault found with a case that is not committed
 
 A whole run of the group on the layout of run R5 was also started and stopped after seven
 minutes, when the group was placed again at a density of 0.52.
