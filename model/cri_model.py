@@ -340,7 +340,7 @@ class Model:
             elif serial_distance(record.line, epoch.expected) != 0:
                 record = None
         if record is None:
-            return [(settings["fill"], 1)] * settings["default_length"]
+            return [(settings["fill"], 1, None)] * settings["default_length"]
 
         epoch.record_index += 1
         words = []
@@ -348,17 +348,16 @@ class Model:
             offset = record.offset + 8 + (j if record.fmt == 1 else 2 * j)
             arrival = self.byte_arrival(epoch, offset)
             cycle = release + RELEASE_LATENCY + j
-            if cycle - RECORD_MARGIN < arrival <= cycle:
-                raise CaseError(f"stream {s}: word {j} of line {record.line} arrives at "
-                                f"{arrival}, too close to its cycle {cycle}")
+            # a word that arrives inside the margin may be sent or replaced by fill
+            alternate = settings["fill"] if cycle - RECORD_MARGIN < arrival <= cycle else None
             if arrival > cycle:
-                words.append((settings["fill"], 1))
+                words.append((settings["fill"], 1, None))
             elif record.fmt == 1:
-                words.append((epoch.ring[offset] << 8, 0))
+                words.append((epoch.ring[offset] << 8, 0, alternate))
             else:
                 low, high = epoch.ring[offset], epoch.ring[offset + 1]
                 data = (low << 8 | high) if settings["swap"] else (high << 8 | low)
-                words.append((data, 0))
+                words.append((data, 0, alternate))
         return words
 
     # returns the cycle of the line's last word on the port
@@ -371,11 +370,14 @@ class Model:
         if sol + len(words) - 1 > cut:
             words = words[:cut - sol + 1]
             self.counters[s][1] += 1
-        for j, (data, fill) in enumerate(words):
+        for j, (data, fill, alternate) in enumerate(words):
             self.words.append((s, sol + j, first_of_frame and j == 0, j == 0,
-                               j == len(words) - 1, fill, data))
-        if counts_underrun and any(fill for _, fill in words):
+                               j == len(words) - 1, fill, data, alternate))
+        if counts_underrun and any(fill for _, fill, _ in words):
             self.counters[s][0] += 1
+        elif counts_underrun and any(alternate is not None for _, _, alternate in words):
+            raise CaseError(f"stream {s}: whether the line at {release} underruns depends on "
+                            f"when its words arrive")
         return sol + len(words) - 1
 
     def play_frame(self, s, epoch, strobe, next_strobe, settings):
@@ -425,7 +427,7 @@ class Model:
                     self.counters[s][1] += settings["error_lines"] - k
                 last_word = next_strobe
                 break
-            words = [(settings["fill"], 1)] * settings["default_length"]
+            words = [(settings["fill"], 1, None)] * settings["default_length"]
             last_word = self.send(s, release, words, k == 0, next_strobe, False)
             free = release + len(words)
         return last_word
@@ -479,9 +481,31 @@ def evaluate(case, random_runs=2):
     for timing, (other_words, other_counters) in zip(timings[1:], results[1:]):
         if other_counters != counters:
             raise CaseError(f"{case.name}: counters differ with {timing.mode} timing")
-        if other_words != words:
+        merged = merge_words(words, other_words)
+        if merged is None:
             index = next((i for i, (a, b) in enumerate(zip(words, other_words)) if a != b),
                          min(len(words), len(other_words)))
             raise CaseError(f"{case.name}: video differs with {timing.mode} timing "
                             f"from word {index}")
+        words = merged
     return words, counters
+
+
+# Two runs may differ only in record words that one of them replaces by fill. Such a word
+# is kept as the record word with the fill word as its alternate.
+def merge_words(words, other_words):
+    if len(words) != len(other_words):
+        return None
+    merged = []
+    for word, other in zip(words, other_words):
+        if word == other:
+            merged.append(word)
+            continue
+        if word[:5] != other[:5]:
+            return None
+        records = {w[6] for w in (word, other) if not w[5]}
+        fills = {w[6] for w in (word, other) if w[5]} | {w[7] for w in (word, other) if w[7] is not None}
+        if len(records) != 1 or len(fills) != 1:
+            return None
+        merged.append(word[:5] + (0, records.pop(), fills.pop()))
+    return merged

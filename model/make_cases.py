@@ -265,17 +265,32 @@ def underrun():
 
     builder.setup_stream(0, 2, builder.rings([regular_frame(4, period, 248) for _ in range(2)]))
 
+    # Line 0 of streams 3 and 5 is 1,400 words long, and only its first line burst is
+    # available at release. The rest comes while the line plays, so the words whose
+    # cycles have passed are skipped and the line goes on with its own words.
     ahead_frames = [regular_frame(4, period, 128) for _ in range(2)]
+    ahead_frames[0][0].length = 1400
     ahead_frames[1][1].present = False
-    builder.setup_stream(0, 3, builder.rings(ahead_frames), fill=64 << 16 | 0xA5A5)
+    ahead = builder.rings(ahead_frames)
+    builder.setup_stream(0, 3, ahead, fill=64 << 16 | 0xA5A5, ln_prod=1)
+    arriving_frames = [regular_frame(4, period, 128) for _ in range(2)]
+    arriving_frames[0][0].length = 1400
+    arriving = builder.rings(arriving_frames)
+    builder.setup_stream(0, 5, arriving, fill=64 << 16 | FILL_WORDS[5], ln_prod=1)
     builder.write(0, blank_register(0), blank)
+    builder.write(0, blank_register(1), blank)
 
     first = builder.latest_effect() + 1500
     builder.rise(0, first)
     builder.rise(0, first + 4 * period + 500)
+    builder.rise(1, first + 70)
+    builder.rise(1, first + 70 + 4 * period + 500)
+
+    frame_zero = first + model.SYNC_DELAY + blank + model.FRAME_LEAD
+    builder.write_stream(frame_zero + 300, 3, "LN_PROD", ahead.ln_bursts)
+    builder.write_stream(frame_zero + 70 + 300, 5, "LN_PROD", arriving.ln_bursts)
 
     # the header of line 2 comes after its release, the rest of line 2 of stream 1 after its end
-    frame_zero = first + model.SYNC_DELAY + blank + model.FRAME_LEAD
     builder.write_stream(frame_zero + 2 * period + 40, 0, "LN_PROD", late_header.ln_bursts)
     builder.write_stream(frame_zero + 2 * period + 4 + 248 + 60, 1, "LN_PROD", truncated.ln_bursts)
     return builder.case()
@@ -607,10 +622,12 @@ def write_case(case, words, counters, folder):
     write_lines(os.path.join(folder, "fsync.hex"),
                 [f"{loop:02x}{cycle:014x}" for loop, cycle in case.rises] + ["f" * 16])
     expect = []
-    for s, cycle, sof, sol, eol, fill, data in words:
-        value = s << 56 | sof << 55 | sol << 54 | eol << 53 | fill << 52 | cycle << 16 | data
-        expect.append(f"{value:016x}")
-    write_lines(os.path.join(folder, "expect.hex"), expect + ["f" * 16])
+    for s, cycle, sof, sol, eol, fill, data, alternate in words:
+        either = alternate is not None
+        value = (alternate or 0) << 64 | s << 56 | sof << 55 | sol << 54 | eol << 53 | fill << 52 \
+            | either << 51 | cycle << 16 | data
+        expect.append(f"{value:020x}")
+    write_lines(os.path.join(folder, "expect.hex"), expect + ["f" * 20])
     write_lines(os.path.join(folder, "counters.hex"),
                 [f"{u:08x}{d:08x}{l:08x}" for u, d, l in (counters[s] for s in range(16))])
     params = [case.cycles, case.latency_min, case.latency_max, case.flags, case.seed]

@@ -4,10 +4,10 @@ package iquitos_tb_pkg;
 
   localparam int STREAMS = 16;
   localparam int EXPECT_DEPTH = 1048576;
-  localparam logic [63:0] EXPECT_END = '1;
+  localparam logic [79:0] EXPECT_END = '1;
 
   // expected video words of the case, shared by the sixteen monitors
-  logic [63:0] expected_words [EXPECT_DEPTH];
+  logic [79:0] expected_words [EXPECT_DEPTH];
   int stream_first [STREAMS];
   int stream_end [STREAMS];
 
@@ -35,8 +35,13 @@ package iquitos_tb_pkg;
     return 1;
   endfunction
 
-  function automatic int expected_cycle(logic [63:0] word);
-    return int'(word[51:16]);
+  function automatic int expected_cycle(logic [79:0] word);
+    return int'(word[50:16]);
+  endfunction
+
+  // a record word that may arrive too late for its cycle can also be sent as fill
+  function automatic bit expected_data(logic [79:0] word, logic [15:0] data);
+    return data === word[15:0] || (word[51] && data === word[79:64]);
   endfunction
 
   // returns the number of format faults found in expect.hex

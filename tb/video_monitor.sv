@@ -73,7 +73,7 @@ module video_monitor #(
   endfunction
 
   function automatic void check_exact();
-    logic [63:0] word;
+    logic [79:0] word;
 
     while (exact_index < stream_end[STREAM] && expected_cycle(expected_words[exact_index]) < cycle)
       exact_index++;
@@ -82,9 +82,10 @@ module video_monitor #(
     if (exact_index < stream_end[STREAM] && expected_cycle(word) == cycle) begin
       if (vid_valid !== 1'b1)
         mismatch($sformatf("no word, expected %h%s", word[15:0], flags(word[55], word[54], word[53])));
-      else if (vid_data !== word[15:0] || {vid_sof, vid_sol, vid_eol} !== word[55:53])
-        mismatch($sformatf("word %h%s, expected %h%s", vid_data, flags(vid_sof, vid_sol, vid_eol),
-                           word[15:0], flags(word[55], word[54], word[53])));
+      else if (!expected_data(word, vid_data) || {vid_sof, vid_sol, vid_eol} !== word[55:53])
+        mismatch($sformatf("word %h%s, expected %h%s%s", vid_data, flags(vid_sof, vid_sol, vid_eol),
+                           word[15:0], word[51] ? $sformatf(" or fill %h", word[79:64]) : "",
+                           flags(word[55], word[54], word[53])));
       exact_index++;
     end else if (vid_valid !== 1'b0) begin
       mismatch($sformatf("word %h%s, expected none", vid_data, flags(vid_sof, vid_sol, vid_eol)));
@@ -103,7 +104,7 @@ module video_monitor #(
   endfunction
 
   function automatic void follow_line();
-    logic [63:0] word;
+    logic [79:0] word;
     bit record_word;
 
     if (vid_valid !== 1'b1)
