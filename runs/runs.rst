@@ -310,6 +310,12 @@ Sign-off runs
      - group
      - R9
      - PASS: all 27 applicable checks passed, on the GDS written without dates
+   * - S8
+     - ``2a57b58``
+     - top
+     - R10
+     - FAIL: static drop of VDD 5.54% and VSS 3.91% against 2%, with each group at its own
+       run's 47.4 mW; 28 checks passed, levels among them
    * - M1
      - ``4ff73e5``
      - both

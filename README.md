@@ -8,39 +8,61 @@ test. A drift servo for each ECU trims blanking and the line period against the 
 sync. The design is built in ASAP7 for 1.0 GHz at the SS corner (0.63 V, 100 C) as a top level
 `iquitos_cri` with four hardened `stream_group` partitions and 42 SRAMs.
 
-![Placed top level with its four stream groups](doc/images/iquitos_cri_placed.png)
+![Routed top level with its four stream groups](runs/images/r10_iquitos_cri_final.png)
 
-The picture shows the placed top level (die 1,010 x 146 um): groups 0 and 1 west, the top region
-with the two reorder-buffer SRAMs in the middle, groups 2 and 3 east, and the routing band along
-the north edge.
+The picture shows the routed top level of run R10 (die 1,010 x 146 um): groups 0 and 1 west,
+the top region with the two reorder-buffer SRAMs in the middle, groups 2 and 3 east, and the
+routing band along the north edge.
 
 ## Status
 
-The design is not signed off. Both levels are synthesized, placed, routed and streamed to GDS,
-and every bench run passes on the RTL. The whole `signoff run` of each level and the project's
-own sign-off scripts have not yet passed. Open items stand in `signoff/pending` with their
-figures, and the runs that produced each figure are recorded in `runs/`.
+The RTL is frozen at commit `ad8a958` with `STAGING_DEPTH` 3, and the outlines are fixed with
+it: a partition of 205 x 114 um (23,370 um²) and a die of 1,010 x 146 um (147,460 um²). Later
+RTL changes need a reason from a sign-off report, a review or a failing test.
+
+Both levels are built to GDS from committed files by `make layout`. The partition is signed
+off (run S7, SIGNOFF PASS). The top's whole sign-off (run S8) passed every check but the
+static drop, and is not signed off. The open items stand in `signoff/pending`:
+
+- The top's static drop is 5.54% for VDD and 3.91% for VSS against 2% (run S8). Each group
+  counts with its own run's 47.4 mW, of which 41.8 mW is SRAM power, because the limits add
+  the statement of work's SRAM powers to the SRAM models' own. With those powers alone a hand
+  run of the same analysis gave 2.34% and 1.61%, so VDD still misses.
+- The `underrun` bench run fails at both levels: a record word that arrives while its line
+  plays is sent one 128-bit word late (stream 3 from cycle 8047, run M1). This is a fault of
+  the frozen RTL, found after the freeze and not yet fixed.
+
+The project's own sign-off checks (`make own-checks`) pass except the final floorplan check
+of the partition, whose pin channels 1 and 2 hold 55.1% and 58.7% of their rows after the
+clock tree and hold repair, against the limit of 55% (run S8). Seven mutants survive at the
+top and six in the partition, each listed with its reason in the record of run M1. Every run
+that decided something is recorded in `runs/`.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, 5% OCV | 1.0 GHz | placed WNS: group -17.7 ps, top -20.3 ps; routed and extracted setup: group +40.6 ps, top +30.0 ps | flow, RTL at depth 3, `runs/` |
-| hold, FF | 0 ps or more | routed: group +11.4 ps, top -35.3 ps (video outputs) | flow, same run |
-| release to first pixel | at most 7 cycles, equal on every line | 4 cycles, spread 0 | bench `test=workload` |
-| sustained line rate, sixteen RAW16 streams | 100%, no underrun | 100%, 0 underrun lines | bench `test=workload` |
-| SLVT share | at most 28% | group 9.5%, top 3.6% | flow placement, depth 3 |
-| clock skew and insertion, flat | 100 ps and 595 ps | top registers: median 542 ps, max 554 ps at SS (flat not yet measured) | flow, clock tree |
-| static IR drop | 1% group, 2% top | not yet run | |
-| channels between partitions | at most 12 um | 12.0 um | floorplan check |
-| partition utilization | start at 53% | 49.8% over all rows, regions 37.9% to 54% | flow placement, depth 3 |
-| cells | about 121,000 placed, 42 SRAMs | 156,453 placed (4 x 27,876 + 44,949), 42 SRAMs | flow placement, depth 3 |
-| routing | no violations | 0 router DRC markers on both levels | flow routing |
+| core clock, SS 0.63 V 100 C, 5% OCV | 1.0 GHz | setup +46.0 ps (group), +102.2 ps (top, group by its views), +37.4 ps flat | S7, S8, own checks on S8 |
+| hold, all corners | 0 ps or more | +10.0 ps (group, FF), +12.4 ps (top, FF), +10.0 ps flat at FF | S7, S8, own checks on S8 |
+| release to first pixel | at most 7 cycles, equal on every line | 4 cycles, spread 0 | bench `test=workload`, S7 and S8 |
+| testbench | every run passes | 11 of 12 runs pass; `underrun` fails on an RTL fault, open | bench at `dd3cf70` |
+| sustained line rate, sixteen RAW16 streams | 100%, no underrun | 100%, 0 underrun lines | bench `test=workload`, S7 and S8 |
+| SLVT share | at most 28% | group 8.2%, top 12.3%, both levels 9.4% | own checks on S8 |
+| clock skew and insertion, flat | 100 ps and 595 ps | `clk` 54.4 ps and 496.8 ps at SS, 38.1 ps and 326.0 ps at FF | own checks on S8 |
+| static IR drop | 1% group, 2% top | group 0.36%, top 5.54% (VDD) and 3.91% (VSS), open | S7, S8 |
+| channels between partitions | at most 12 um | 11.9 um | own checks on S8 |
+| partition utilization | start at 53%, every region | 53.0% over all rows; regions 46.3% to 58.7%, two pin channels over 55% | own checks on S8 |
+| cells | about 121,000 placed, 42 SRAMs | 147,871 placed (4 x 26,308 + 42,639), 42 SRAMs | R9, R10 |
+| routing | no violations | 0 router and 0 DRC violations on both levels | S7, S8 |
+| line and branch coverage | 90% | 98.2% and 97.6% | S8 |
+| mutants caught, all and control | 85% and 70% | 90.0% and 80.0% (top), 86.7% and 90.0% (group) | M1 |
 
-The placed cell count lies above the estimate of the statement of work because the top's own
-logic holds about 11,300 registers (ring settings, start-time rescaling, the two-beat distributor
-buffers), about 1.8 times its planned size. `STAGING_DEPTH` is 3, the smallest depth that keeps
-back-to-back lines fed, which brings the count nearest the estimate.
+Cells leave out taps, fill and decap. The placed cell count lies above the estimate of the
+statement of work because the top's own logic holds about 11,300 registers (ring settings,
+start-time rescaling, the two-beat distributor buffers), about 1.8 times its planned size.
+`STAGING_DEPTH` 3 is the smallest depth that keeps back-to-back lines fed, which brings the
+count nearest the estimate. The layouts are those of commit `9d5090c` for the group (run R9)
+and `d75d687` for the top (run R10).
 
 ## Layout of the repository
 
@@ -75,3 +97,4 @@ sign-off, Python 3 runs the model, and `rumur` (Debian package) runs the protoco
 | `make model` | the Murphi protocol models (outside CI) |
 | `make layout` | both levels to GDS |
 | `make signoff` | both levels to GDS, a whole `signoff run` of each, then the own checks |
+| `make own-checks` | the project's own sign-off checks on the layouts that sign-off exported: final floorplan, flat timing, flat clock tree, threshold-voltage mix, four-state reset simulation and scan flush |
