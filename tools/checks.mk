@@ -13,6 +13,9 @@ run_timer = $(PNR_TOOL) -no_init -no_splash -exit -threads $(CHECK_THREADS) -log
 # run_rtl_sim file-list,top,log
 run_rtl_sim = $(SIM_TOOL) sim -f $(1) --top $(2) --seed 1 > $(3) 2>&1
 
+# run_bench_sim file-list,top,log,plusargs
+run_bench_sim = $(SIM_TOOL) sim -f $(1) --top $(2) --seed 1 $(4) > $(3) 2>&1
+
 # run_netlist_sim file-list,top,log,plusargs
 # The cells' timing paths and checks are turned off, because the scan shift
 # check needs their function only.
