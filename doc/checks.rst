@@ -47,6 +47,10 @@ all of them.
    * - ``check-xprop``
      - Control outputs after reset, in four states
      - Nothing beyond the RTL
+   * - ``check-midline``
+     - The ``midline`` case on the RTL, a line whose later bursts arrive while it plays. It
+       fails on the frozen RTL, and ``MIDLINE_CASE=underrun`` shows it passing on a good case
+     - Nothing beyond the RTL
    * - ``own-checks``
      - Every sign-off target above, going on past a failing one
      - A sign-off run of both levels

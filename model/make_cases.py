@@ -249,9 +249,9 @@ def strobe(rise, blank):
     return rise + model.SYNC_DELAY + max(blank, model.MIN_BLANK) + model.FRAME_LEAD
 
 
-def underrun():
+def underrun(midline=False):
     """A header and a payload half held back by the producer index past their release."""
-    builder = Builder("underrun", seed=303, latency=(20, 80), flags=2)
+    builder = Builder("midline" if midline else "underrun", seed=303, latency=(20, 80), flags=2)
     blank = 100
     period = 1800
     fill = 100 << 16 | 0xF00D
@@ -265,35 +265,46 @@ def underrun():
 
     builder.setup_stream(0, 2, builder.rings([regular_frame(4, period, 248) for _ in range(2)]))
 
-    # Line 0 of streams 3 and 5 is 1,400 words long, and only its first line burst is
-    # available at release. The rest comes while the line plays, so the words whose
-    # cycles have passed are skipped and the line goes on with its own words.
     ahead_frames = [regular_frame(4, period, 128) for _ in range(2)]
-    ahead_frames[0][0].length = 1400
     ahead_frames[1][1].present = False
-    ahead = builder.rings(ahead_frames)
-    builder.setup_stream(0, 3, ahead, fill=64 << 16 | 0xA5A5, ln_prod=1)
-    arriving_frames = [regular_frame(4, period, 128) for _ in range(2)]
-    arriving_frames[0][0].length = 1400
-    arriving = builder.rings(arriving_frames)
-    builder.setup_stream(0, 5, arriving, fill=64 << 16 | FILL_WORDS[5], ln_prod=1)
+    if midline:
+        # Line 0 of streams 3 and 5 is 1,400 words long, and only its first line burst is
+        # available at release. The rest comes while the line plays, so the words whose
+        # cycles have passed are skipped and the line goes on with its own words.
+        ahead_frames[0][0].length = 1400
+        ahead = builder.rings(ahead_frames)
+        builder.setup_stream(0, 3, ahead, fill=64 << 16 | 0xA5A5, ln_prod=1)
+        arriving_frames = [regular_frame(4, period, 128) for _ in range(2)]
+        arriving_frames[0][0].length = 1400
+        arriving = builder.rings(arriving_frames)
+        builder.setup_stream(0, 5, arriving, fill=64 << 16 | FILL_WORDS[5], ln_prod=1)
+    else:
+        builder.setup_stream(0, 3, builder.rings(ahead_frames), fill=64 << 16 | 0xA5A5)
     builder.write(0, blank_register(0), blank)
-    builder.write(0, blank_register(1), blank)
+    if midline:
+        builder.write(0, blank_register(1), blank)
 
     first = builder.latest_effect() + 1500
     builder.rise(0, first)
     builder.rise(0, first + 4 * period + 500)
-    builder.rise(1, first + 70)
-    builder.rise(1, first + 70 + 4 * period + 500)
+    if midline:
+        builder.rise(1, first + 70)
+        builder.rise(1, first + 70 + 4 * period + 500)
 
     frame_zero = first + model.SYNC_DELAY + blank + model.FRAME_LEAD
-    builder.write_stream(frame_zero + 300, 3, "LN_PROD", ahead.ln_bursts)
-    builder.write_stream(frame_zero + 70 + 300, 5, "LN_PROD", arriving.ln_bursts)
+    if midline:
+        builder.write_stream(frame_zero + 300, 3, "LN_PROD", ahead.ln_bursts)
+        builder.write_stream(frame_zero + 70 + 300, 5, "LN_PROD", arriving.ln_bursts)
 
     # the header of line 2 comes after its release, the rest of line 2 of stream 1 after its end
     builder.write_stream(frame_zero + 2 * period + 40, 0, "LN_PROD", late_header.ln_bursts)
     builder.write_stream(frame_zero + 2 * period + 4 + 248 + 60, 1, "LN_PROD", truncated.ln_bursts)
     return builder.case()
+
+
+def midline():
+    """The underrun case with lines whose later bursts arrive while they play."""
+    return underrun(midline=True)
 
 
 def errors():
@@ -585,6 +596,7 @@ CASES = {
     "reset": reset,
     "rings": rings,
     "late_record": late_record,
+    "midline": midline,
 }
 
 

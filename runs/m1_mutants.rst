@@ -140,3 +140,7 @@ Not checked
 No partition-level testbench exists, so partition mutants that only a gap inside a beat or a
 one-cycle group reset can show are judged against the top alone. The mid-line arrival
 pattern above is the only route found to the stale-skip logic, and it is not in the bench.
+
+The case was later committed as ``midline``, with the testbench's record-or-fill words, and
+runs outside the sign-off bench in ``make check-midline``, where it fails on the frozen RTL as
+above. The bench's ``underrun`` run keeps its earlier case.

@@ -5,6 +5,7 @@ CHECKS_BUILD := build/checks
 CHECK_TIMEOUT ?= 1800
 PYTHON ?= python3
 LEVEL ?= stream_group
+MIDLINE_CASE ?= midline
 
 # kit views
 PLATFORM := $(FLOW_HOME)/platforms/asap7
@@ -44,7 +45,7 @@ run_check = mkdir -p $(CHECKS_BUILD); \
 floorplan_check = openroad -python -exit $(SCRIPTS_DIR)/check_floorplan.py --level $(1) --def $(2) \
   $(addprefix --lef ,$(call check_lefs,$(1))) $(3)
 
-.PHONY: check-floorplan check-final-floorplan check-flat-timing check-clocks check-vt check-xprop check-scan own-checks
+.PHONY: check-floorplan check-final-floorplan check-flat-timing check-clocks check-vt check-xprop check-midline check-scan own-checks
 
 # placed layout of one level
 FLOORPLAN_DEF ?= build/flow/$(LEVEL)/4_place.def
@@ -103,6 +104,24 @@ check-xprop:
 	  grep -m5 -A1 '^ERROR' $(CHECKS_BUILD)/xprop/sim.log; exit 1; \
 	fi
 
+# the mid-line arrival case on the RTL
+# The frozen RTL fails it (a caught-up record word leaves one 128-bit word
+# late), so it stands outside the sign-off bench, whose mutant and coverage
+# checks need every run to pass, and fails here until the RTL is mended.
+BENCH_FILES = $(shell $(PYTHON) -c "import json; d = json.load(open('design.json')); print(' '.join(d['files'] + d['bench']['files']))")
+
+check-midline:
+	@mkdir -p $(CHECKS_BUILD)/midline
+	@printf '%s\n' $(BENCH_FILES) > $(CHECKS_BUILD)/midline/files.f
+	@log=$(CHECKS_BUILD)/midline/sim.log; \
+	timeout $(CHECK_TIMEOUT) $(call run_bench_sim,$(CHECKS_BUILD)/midline/files.f,iquitos_tb,$$log,+test=underrun +case=$(MIDLINE_CASE) +period_ns=1.0); status=$$?; \
+	if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $$log && ! grep -q -e 'BENCH FAIL' -e '^ERROR' $$log; then \
+	  printf 'PASS  %-34s %s\n' bench/$(MIDLINE_CASE) "BENCH PASS on the RTL"; \
+	else \
+	  printf 'FAIL  %-34s %s\n' bench/$(MIDLINE_CASE) "exit status $$status, $$(grep -c '^ERROR' $$log) errors, log $$log"; \
+	  grep -m2 '^ERROR' $$log; exit 1; \
+	fi
+
 # scan shift through every chain of the final netlists
 # The kit's RVT cell models are copied with their names changed for the LVT
 # and SLVT cells, which have no models of their own.
@@ -143,7 +162,7 @@ check-scan: $(CELL_MODELS)
 	  --group-chains $(SCAN_BUILD)/stream_group_chains.json
 
 # every own check of the sign-off pass, going on past a failing one
-OWN_CHECKS := check-final-floorplan check-flat-timing check-clocks check-vt check-xprop check-scan
+OWN_CHECKS := check-final-floorplan check-flat-timing check-clocks check-vt check-xprop check-midline check-scan
 own-checks:
 	@failed=""; for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; \
