@@ -1,5 +1,8 @@
 include tools/tools.mk
 
+# where the environment does not name the flow scripts' home
+export FLOW_HOME ?= /opt/orfs/flow
+
 PYTHON ?= python3
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 8

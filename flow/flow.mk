@@ -16,6 +16,7 @@ BUILD_DIR := build/flow/$(LEVEL)
 GROUP_DIR := build/flow/stream_group
 
 # platform
+export FLOW_HOME ?= /opt/orfs/flow
 export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 export PLACE_SITE := asap7sc7p5t
 export TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
