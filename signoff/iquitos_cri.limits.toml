@@ -4,12 +4,17 @@ kit = "asap7"
 cells = 34000
 
 [limits]
-ir_drop_pct = 2.0
+# The specification bounds the static drop at 3% of the supply per rail: 2.5% at the top, from
+# the bumps to the partitions' pins and the top's own cells, and 0.5% inside a partition.
+ir_drop_pct = 2.5
 
 [routing]
 top_layer = "M7"
 top_supply_layer = "M9"
 
+# The specification analyzes the drop with 3 mW per 256x256. power.macro_mw is added to the
+# SRAM model's own power on the workload, which is not sure to reach 3 mW, so the whole 3 mW is
+# added. Each partition counts with its own run's power.
 [power.macro_mw]
 fakeram7_256x256 = 3.0
 
@@ -63,3 +68,8 @@ max = 7
 [[goal]]
 figure = "bench_release_latency_spread_cycles"
 max = 0
+
+# outline fixed at the RTL freeze: a 1,010 x 146 um strip
+[[goal]]
+figure = "die_area_um2"
+max = 147460
