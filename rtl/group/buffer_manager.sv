@@ -37,6 +37,7 @@ module buffer_manager
   input  logic [3:0]      abandon,
   input  logic [3:0]      discard,
   input  logic [3:0][9:0] play_index,
+  input  logic [3:0]      play_step,
   output logic [3:0]      late_skip,
 
   input  logic [3:0]      start_credit_ready,
@@ -309,13 +310,18 @@ module buffer_manager
   assign record_words = (word_format == FORMAT_RAW8) ? 10'((13'(word_length) + 13'd23) >> 4)
                                                      : 10'((13'(word_length) + 13'd11) >> 3);
 
+  // a pushed word reaches the FIFO head in the next cycle, so a word whose last slot is
+  // playing now is stale as well and is dropped rather than played one word late
   always_comb begin
     for (int s = 0; s < 4; s++) begin
       returned[s] = word_valid & (word_stream == 2'(s));
       abandon_now[s] = ((abandon[s] & (queued[s] == 3'd0)) | (discard[s] & (queued[s] == 3'd1)))
                      & ((mode[s] != READ_HEADER) | (inflight[s] & !inflight_header[s]));
       header_return[s] = returned[s] & !drop_inflight[s] & inflight_header[s];
-      stale_return[s] = (queued[s] == 3'd0) & !inflight_header[s] & (record_index[s] - 10'd1 < play_index[s]);
+      stale_return[s] = (queued[s] == 3'd0)
+                      & !inflight_header[s]
+                      & ((record_index[s] - 10'd1 < play_index[s])
+                        | (play_step[s] & (record_index[s] - 10'd1 == play_index[s])));
       fifo_push[s] = returned[s] & !drop_inflight[s] & !abandon_now[s] & !stale_return[s] & !flush[s];
     end
   end

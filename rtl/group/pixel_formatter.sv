@@ -27,6 +27,7 @@ module pixel_formatter
   output logic         abandon,
   output logic         discard,
   output logic [9:0]   word_index,
+  output logic         word_step,
 
   output logic         underrun,
   output logic         drop,
@@ -107,6 +108,9 @@ module pixel_formatter
   assign use_head = first_slot ? play_first : (playing & head_valid);
   assign word_end = (pos_next == 4'd0) | current_last;
   assign consuming = active & (first_slot | playing);
+
+  // word_end outside the first slot, taken from registers only to keep it off the FIFO push
+  assign word_step = active & !first_slot & (last | (byte_pos == (raw8 ? 4'd15 : 4'd14)));
 
   // stale words and late records leave the head while nothing consumes it
   assign behind = head_number - line_number >= 16'h8000;

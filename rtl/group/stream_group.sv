@@ -92,6 +92,7 @@ module stream_group
   logic [3:0]         discard;
   logic [3:0]         late_skip;
   logic [3:0][9:0]    play_index;
+  logic [3:0]         play_step;
   logic [3:0]         release_line;
   logic [3:0][15:0]   release_number;
   logic [3:0]         release_sof;
@@ -185,6 +186,7 @@ module stream_group
     .abandon(abandon),
     .discard(discard),
     .play_index(play_index),
+    .play_step(play_step),
     .late_skip(late_skip),
     .start_credit_ready(start_credit_ready),
     .start_credit_taken(start_credit_taken),
@@ -356,6 +358,7 @@ module stream_group
       .abandon(abandon[i]),
       .discard(discard[i]),
       .word_index(play_index[i]),
+      .word_step(play_step[i]),
       .underrun(underrun[i]),
       .drop(line_drop[i]),
       .vid_valid(vid_valid[i]),
