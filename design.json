@@ -74,7 +74,7 @@
     "plusargs": [
       "+test=workload +verilator+error+limit+10000",
       "+test=formats +verilator+error+limit+10000",
-      "+test=underrun +verilator+error+limit+10000",
+      "+test=underrun +case=midline +verilator+error+limit+10000",
       "+test=late_record +verilator+error+limit+10000",
       "+test=errors +verilator+error+limit+10000",
       "+test=fsync +verilator+error+limit+10000",
