@@ -48,8 +48,8 @@ all of them.
      - Control outputs after reset, in four states
      - Nothing beyond the RTL
    * - ``check-midline``
-     - The ``midline`` case on the RTL, a line whose later bursts arrive while it plays. It
-       fails on the frozen RTL, and ``MIDLINE_CASE=underrun`` shows it passing on a good case
+     - The ``midline`` case on the RTL, a line whose later bursts arrive while it plays, as
+       the bench's underrun run plays it. The RTL of ``ad8a958`` fails it
      - Nothing beyond the RTL
    * - ``own-checks``
      - Every sign-off target above, going on past a failing one

@@ -104,10 +104,9 @@ check-xprop:
 	  grep -m5 -A1 '^ERROR' $(CHECKS_BUILD)/xprop/sim.log; exit 1; \
 	fi
 
-# the mid-line arrival case on the RTL
-# The frozen RTL fails it (a caught-up record word leaves one 128-bit word
-# late), so it stands outside the sign-off bench, whose mutant and coverage
-# checks need every run to pass, and fails here until the RTL is mended.
+# the mid-line arrival case alone on the RTL
+# The bench's underrun run plays the same case. The RTL of ad8a958 fails it,
+# with a caught-up record word one 128-bit word late.
 BENCH_FILES = $(shell $(PYTHON) -c "import json; d = json.load(open('design.json')); print(' '.join(d['files'] + d['bench']['files']))")
 
 check-midline:
