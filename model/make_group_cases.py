@@ -392,9 +392,45 @@ def group_reset():
     return st, end
 
 
+# lines of 4,093 to 4,095 words on stream 3 take 17 segments, one more than the stream's
+# credits, so the last burst enters while the line plays, at a set distance from the
+# cycle of word 4,092
+def long_line():
+    st = Stimulus("long_line", seed=13)
+    rng = st.rng
+    # (length, last burst, burst before it) in cycles from word 4,092's slot
+    plans = [(4094, -3000, None), (4093, 1, None), (4095, -105, None),
+             (4092, -200, None)]
+    plans += [(4095, 20, end - 63) for end in range(-46, -24)]
+    cycle = st.write(0, 3, FILL, fill_setting(0xE11E, 5))
+    cycle = st.write(cycle, 3, CTRL, ENABLE)
+    st.burst(cycle, 3, START, start_words([entry(0, 1)] * len(plans)))
+    cycle += 40
+    for number, (length, distance, before) in enumerate(plans):
+        # the rest of the 17th burst is one stale record of the same line
+        data = record(number, length, RAW16, rng)
+        data += record(number, (17 * model.BURST_BYTES - len(data) - 8) // 2, RAW16, rng)
+        words = ring_words([data])
+        early = 16 if before is None else 15
+        for k in range(early):
+            cycle = st.burst(cycle, 3, LINE, words[64 * k:64 * k + 64], burst_gaps(rng, LINE, 64))
+        strobe = cycle + 100
+        st.strobe(strobe)
+        slot = strobe + 256 + 4 + 4092
+        if before is not None:
+            st.burst(slot + before, 3, LINE, words[64 * 15:64 * 16])
+        st.burst(max(slot + distance, strobe + 256 + 600), 3, LINE, words[64 * 16:])
+        cycle = st.read_counters(slot + length - 4092 + 150, streams=(3,)) + 20
+    cycle = st.write(cycle, 3, CTRL, ENABLE | RESTART)
+    st.credits(cycle + 200)
+    end = st.read_counters(cycle + 210, streams=(3,))
+    return st, end
+
+
 CASES = {
     "traffic": traffic,
     "group_reset": group_reset,
+    "long_line": long_line,
 }
 
 
