@@ -44,8 +44,9 @@ class GroupRegisters:
 # The reference model's playback on the stimulus of one group, with every event at its
 # exact cycle: words enter at their dist cycle, settings at their cfg_select cycle.
 class GroupModel(model.Model):
-    def __init__(self, events, cycles):
+    def __init__(self, events, cycles, word_arrival=False):
         self.case = SimpleNamespace(cycles=cycles)
+        self.word_arrival = word_arrival
         self.registers = GroupRegisters()
         self.words = []
         self.counters = {s: [0, 0, 0] for s in range(4)}
@@ -90,6 +91,13 @@ class GroupModel(model.Model):
                 else:
                     epoch.ring += e["data"].to_bytes(8, "little")
                     epoch.word_arrival.append(e["cycle"])
+            # a line word counts as entered when the last word of its burst has entered,
+            # unless the case reads the margin from the word's own cycle
+            if not self.word_arrival:
+                arrival = epoch.word_arrival
+                for first in range(0, len(arrival), 64):
+                    last = max(arrival[first:first + 64])
+                    arrival[first:first + 64] = [last] * len(arrival[first:first + 64])
             offset = 0
             while offset + 8 <= len(epoch.ring):
                 header = int.from_bytes(epoch.ring[offset:offset + 8], "little")
@@ -135,8 +143,9 @@ def ring_words(records):
 
 
 class Stimulus:
-    def __init__(self, name, seed=1):
+    def __init__(self, name, seed=1, word_arrival=False):
         self.name = name
+        self.word_arrival = word_arrival
         self.rng = random.Random(seed)
         self.events = []
         self.busy = set()
@@ -216,7 +225,7 @@ class Stimulus:
         for base, end, reads, unmodelled in self.segments:
             events = [dict(e, cycle=e["cycle"] - base) for e in self.events
                       if base <= e["cycle"] < end]
-            group = GroupModel(events, end - base)
+            group = GroupModel(events, end - base, self.word_arrival)
             try:
                 segment_words, counters = group.run([s for s in range(4) if s not in unmodelled])
             except CaseError as error:
@@ -227,7 +236,7 @@ class Stimulus:
                 words.append((word[0], word[1] + base) + word[2:])
             for cycle_read, streams in reads:
                 before = [e for e in events if e["cycle"] < cycle_read - base]
-                _, counters = GroupModel(before, cycle_read - base).run(
+                _, counters = GroupModel(before, cycle_read - base, self.word_arrival).run(
                     [s for s in range(4) if s not in unmodelled])
                 self.cfg_last = cycle_read - CFG_SPACING
                 for s in streams:
@@ -395,13 +404,13 @@ def group_reset():
 # lines of 4,093 to 4,095 words on stream 3 take 17 segments, one more than the stream's
 # credits, so the last burst enters while the line plays, at a set distance from the
 # cycle of word 4,092
-def long_line():
-    st = Stimulus("long_line", seed=13)
+def long_line(name="long_line", plans=None, word_arrival=False):
+    st = Stimulus(name, seed=13, word_arrival=word_arrival)
     rng = st.rng
     # (length, last burst, burst before it) in cycles from word 4,092's slot
-    plans = [(4094, -3000, None), (4093, 1, None), (4095, -105, None),
-             (4092, -200, None)]
-    plans += [(4095, 20, end - 63) for end in range(-46, -24)]
+    if plans is None:
+        plans = [(4094, -3000, None), (4093, 1, None), (4095, -140, None), (4092, -200, None)]
+        plans += [(4095, 20, end - 63) for end in range(-46, -24)]
     cycle = st.write(0, 3, FILL, fill_setting(0xE11E, 5))
     cycle = st.write(cycle, 3, CTRL, ENABLE)
     st.burst(cycle, 3, START, start_words([entry(0, 1)] * len(plans)))
@@ -427,10 +436,153 @@ def long_line():
     return st, end
 
 
+# a restart or an error on stream 1 in every cycle of a start-time pair read, with fill
+# lines 12 cycles apart, after which every credit must come back
+def flush_credits():
+    st = Stimulus("flush_credits", seed=14)
+    base = 0
+    for index in range(48):
+        st.unmodelled.add(1)
+        st.write(base, 1, FILL, fill_setting(0x7887, 4))
+        st.write(base + 3, 1, CTRL, ENABLE)
+        st.burst(base, 1, START, start_words([entry(0, 1)] + [entry(12 * k) for k in range(1, 40)]))
+        strobe = base + 60
+        st.strobe(strobe)
+        flush = strobe + 256 + 40 + index % 24
+        if index < 24:
+            st.write(flush, 1, CTRL, ENABLE | RESTART)
+        else:
+            st.burst(flush, 1, LINE, [0] * 64, error_at=0)
+        st.credits(flush + 100)
+        st.reset(flush + 110)
+        base = flush + 111
+    st.write(base, 1, CTRL, ENABLE)
+    st.credits(base + 10)
+    return st, base + 20
+
+
+# a restart of stream 2 written in each of the six cycles before a strobe, followed by start
+# times that begin inside a frame, which the strobe must discard up to the flagged one
+def restart_strobe():
+    st = Stimulus("restart_strobe", seed=15)
+    base = 0
+    for distance in range(6, 0, -1):
+        st.write(base, 2, FILL, fill_setting(0x0FF0 + distance, 5))
+        st.write(base + 3, 2, CTRL, ENABLE)
+        st.burst(base, 2, START, start_words([entry(0, 1), entry(30)]))
+        st.strobe(base + 60)
+        second = base + 700
+        restart = st.write(second - distance, 2, CTRL, ENABLE | RESTART)
+        st.burst(restart + 4, 2, START, start_words([entry(10), entry(20), entry(0, 1), entry(40)]))
+        st.strobe(second)
+        last = st.write(second + 500, 2, CTRL, ENABLE | RESTART)
+        st.credits(last + 100)
+        end = st.read_counters(last + 110, streams=(2,))
+        st.reset(end)
+        base = end + 1
+    return st, base + 20
+
+
+# short lines each followed by a stale record and the next line, released back to back or
+# a few cycles apart, so that a late header meets a release or a line end
+def late_header(name="late_header", stale_lag=0):
+    st = Stimulus(name, seed=16)
+    rng = st.rng
+    cycle = 0
+    for s in range(4):
+        cycle = st.write(cycle, s, FILL, fill_setting(0x33CC ^ s, 3))
+        cycle = st.write(cycle, s, CTRL, ENABLE)
+    bursts = []
+    for s in range(4):
+        entries = []
+        records = []
+        start = 0
+        number = 0
+        for index in range(30):
+            first = 1 + (index + s) % 8
+            stale = 1 + (index // 8 + s) % 6
+            gap = (index * 3 + s) % 7 - 1
+            fmt = RAW8 if (index + s) % 5 == 0 else RAW16
+            entries.append(entry(start, int(index == 0)))
+            entries.append(entry(start + first + max(gap, 0) if gap >= 0 else 0))
+            records.append(record(number, first, fmt, rng))
+            records.append(record(number - stale_lag, stale, RAW16, rng))
+            records.append(record(number + 1, rng.randrange(1, 9), fmt, rng))
+            number += 2
+            start += 60
+        bursts.append((s, START, start_words(entries)))
+        words = ring_words(records)
+        bursts += [(s, LINE, words[i:i + 64]) for i in range(0, len(words), 64)]
+    # start times first, then the line bursts of the four streams in turn
+    order = [b for b in bursts if b[1] == START]
+    lines = [[b for b in bursts if b[1] == LINE and b[0] == s] for s in range(4)]
+    while any(lines):
+        for queue in lines:
+            if queue:
+                order.append(queue.pop(0))
+    for s, kind, words in order:
+        cycle = st.burst(cycle, s, kind, words, burst_gaps(rng, kind, len(words)))
+    strobe = cycle + 80
+    st.strobe(strobe)
+    cycle = strobe + 256 + 60 * 30 + 200
+    for s in range(4):
+        cycle = st.write(cycle, s, CTRL, ENABLE | RESTART)
+    st.credits(cycle + 200)
+    end = st.read_counters(cycle + 210)
+    return st, end
+
+
+# the third segment of a 560-word line ends within a few cycles of the line's last slot, so
+# that its last words are read as the line ends, and the next line follows 130 cycles later.
+# The second segment comes after its first slot, so the line underruns whatever the third does.
+def line_end_read():
+    st = Stimulus("line_end_read", seed=17)
+    rng = st.rng
+    cycle = 0
+    for s in range(4):
+        cycle = st.write(cycle, s, FILL, fill_setting(0x55AA ^ s, 2))
+        cycle = st.write(cycle, s, CTRL, ENABLE)
+    distances = list(range(-14, 8))
+    length = 560
+    spacing = 900
+    entries = {s: [] for s in range(4)}
+    pairs = []
+    for index, distance in enumerate(distances):
+        s = index % 4
+        start = 600 + spacing * index
+        number = len(entries[s])
+        entries[s].append(entry(start, int(number == 0)))
+        entries[s].append(entry(start + length + 130))
+        data = record(number, length, RAW16, rng) + record(number + 1, 20, YUV422, rng)
+        data += record(number + 1, (3 * model.BURST_BYTES - len(data) - 8) // 2, RAW16, rng)
+        pairs.append((s, start, distance, ring_words([data])))
+    for s in range(4):
+        cycle = st.burst(cycle, s, START, start_words(entries[s]))
+    strobe = cycle + 20
+    st.strobe(strobe)
+    for s, start, distance, words in pairs:
+        release = strobe + 256 + start
+        st.burst(release - 250, s, LINE, words[:64])
+        st.burst(release + 4 + 260, s, LINE, words[64:128])
+        st.burst(release + 4 + length - 1 + distance - 63, s, LINE, words[128:])
+    cycle = strobe + 256 + 600 + spacing * len(distances) + 300
+    for s in range(4):
+        cycle = st.write(cycle, s, CTRL, ENABLE | RESTART)
+    st.credits(cycle + 200)
+    end = st.read_counters(cycle + 210)
+    return st, end
+
+
 CASES = {
     "traffic": traffic,
     "group_reset": group_reset,
     "long_line": long_line,
+    "burst_margin": lambda: long_line("burst_margin", [(4095, -66, None), (4095, -105, None)], True),
+    "flush_credits": flush_credits,
+    "restart_strobe": restart_strobe,
+    "late_header": late_header,
+    "stale_header": lambda: late_header("stale_header", 1),
+    "line_end_read": line_end_read,
 }
 
 

@@ -64,3 +64,20 @@ name = "scan_*"
 modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
+
+[[extra_bench]]
+top = "stream_group_tb"
+files = [
+  "tb/models/fakeram_256x128.v",
+  "tb/models/fakeram_256x64.v",
+  "tb/models/ICGx1_ASAP7_75t_R.v",
+  "tb/iquitos_tb_pkg.sv",
+  "tb/stream_group_tb.sv"
+]
+plusargs = [
+  "+test=traffic +case_dir=tests/cases/group +verilator+error+limit+10000",
+  "+test=group_reset +case_dir=tests/cases/group +verilator+error+limit+10000",
+  "+test=long_line +case_dir=tests/cases/group +verilator+error+limit+10000",
+  "+test=flush_credits +case_dir=tests/cases/group +verilator+error+limit+10000",
+  "+test=line_end_read +case_dir=tests/cases/group +verilator+error+limit+10000"
+]

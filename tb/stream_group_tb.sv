@@ -9,7 +9,6 @@ module stream_group_tb;
   localparam int GROUP_STREAMS = 4;
   localparam int SEGMENT_CREDITS = 16;
   localparam int START_CREDITS = 128;
-  localparam int SHOWN_ERRORS = 8;
   localparam int RESET_CYCLES = 4;
 
   localparam logic [7:0] OP_DIST = 8'd1;
@@ -57,6 +56,7 @@ module stream_group_tb;
   // the next rising clk edge, counted from the first one that samples rst_n high
   int cycle;
   int errors;
+  int shown_errors;
   int reset_until;
   int reset_start;
   bit finished;
@@ -90,9 +90,9 @@ module stream_group_tb;
   end
 
   function automatic void fail(string text);
-    if (errors < SHOWN_ERRORS)
+    if (errors < shown_errors)
       $error("cycle %0d: %s", cycle, text);
-    else if (errors == SHOWN_ERRORS)
+    else if (errors == shown_errors)
       $error("further faults are counted, not shown");
     errors++;
   endfunction
@@ -295,6 +295,8 @@ module stream_group_tb;
     cfg_select = 1'b0;
     servo_frame = 1'b0;
     errors = 0;
+    if (!$value$plusargs("shown_errors=%d", shown_errors))
+      shown_errors = 8;
     finished = 0;
     cycle = -RESET_CYCLES - 1;
     stim_index = 0;
