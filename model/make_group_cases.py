@@ -121,9 +121,8 @@ class GroupModel(model.Model):
         return self.words, self.counters
 
 
-def record(number, length, fmt, rng, length_field=None):
-    field = length if length_field is None else length_field
-    header = field | fmt << 16 | (number & 0xFFFF) << 32
+def record(number, length, fmt, rng):
+    header = length | fmt << 16 | (number & 0xFFFF) << 32
     payload = length if fmt == RAW8 else 2 * length
     body = header.to_bytes(8, "little") + rng.randbytes(payload)
     return body + bytes(-len(body) % model.BEAT_BYTES)
@@ -193,9 +192,6 @@ class Stimulus:
 
     def strobe(self, cycle):
         self.add(cycle, OP_STROBE)
-
-    def mask(self, s, start, end):
-        self.masks.append((s, start, end))
 
     # counters of the segment so far, read after its last event
     def read_counters(self, cycle, streams=range(4)):
