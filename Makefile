@@ -19,6 +19,7 @@ all: layout
 # test cases from the reference model
 cases:
 	$(PYTHON) model/make_cases.py --out tests/cases
+	$(PYTHON) model/make_group_cases.py --out tests/cases/group
 
 # protocol models, outside CI
 model:

@@ -159,7 +159,7 @@ module stream_group_tb;
 
     // settings bus answers exactly two cycles after the select
     if (cfg_ack !== (ack_due.exists(cycle) ? 1'b1 : 1'b0))
-      fail($sformatf("cfg_ack %b, expected %b", cfg_ack, ack_due.exists(cycle)));
+      fail($sformatf("cfg_ack %b, expected %0d", cfg_ack, ack_due.exists(cycle)));
     if (read_due.exists(cycle)) begin
       if (cfg_rdata !== read_value[cycle])
         fail($sformatf("cfg_rdata %h, expected %h", cfg_rdata, read_value[cycle]));
