@@ -41,8 +41,8 @@ class GroupRegisters:
         return self.line("stream", s, name).at(time)
 
 
-# The reference model's playback on the stimulus of one group, with every event at its
-# exact cycle: words enter at their dist cycle, settings at their cfg_select cycle.
+# the reference model's playback on one group's stimulus, with words entering in their
+# dist cycle and settings in their cfg_select cycle
 class GroupModel(model.Model):
     def __init__(self, events, cycles, word_arrival=False):
         self.case = SimpleNamespace(cycles=cycles)
@@ -397,8 +397,8 @@ def group_reset():
     return st, end
 
 
-# lines of 4,093 to 4,095 words on stream 3 take 17 segments, one more than the stream's
-# credits, so the last burst enters while the line plays, at a set distance from the
+# lines of 4,092 to 4,095 words on stream 3 and their filler take 17 segments, one more
+# than the stream's credits, so the last burst enters while the line plays, at a set distance from the
 # cycle of word 4,092
 def long_line(name="long_line", plans=None, word_arrival=False):
     st = Stimulus(name, seed=13, word_arrival=word_arrival)
@@ -530,7 +530,7 @@ def late_header(name="late_header", stale_lag=0):
 
 # the third segment of a 560-word line ends within a few cycles of the line's last slot, so
 # that its last words are read as the line ends, and the next line follows 130 cycles later.
-# The second segment comes after its first slot, so the line underruns whatever the third does.
+# the second segment comes after its first slot, so the line underruns whatever the third does
 def line_end_read():
     st = Stimulus("line_end_read", seed=17)
     rng = st.rng
