@@ -177,9 +177,10 @@ module release_timer
         end
       end
 
+      // a restart's flush comes one cycle after it and may meet the strobe that ends the
+      // restart's wait, so the flush leaves dropping to the strobe and the restart
       if (flush) begin
         target_valid <= 1'b0;
-        dropping <= 1'b0;
         if (in_frame) begin
           state <= TIMER_WAIT;
         end
