@@ -106,6 +106,11 @@ module buffer_manager
   logic [3:0]      header_return;
   logic [3:0]      header_pushed;
   logic [15:0]     header_number;
+  logic [3:0][15:0] last_number;
+  logic [3:0]      last_valid;
+  logic [15:0]     previous_number;
+  logic            previous_valid;
+  logic            not_ahead;
   logic [3:0]      stale_return;
   logic [3:0]      stale_skip;
   logic [3:0]      stale_far;
@@ -358,12 +363,44 @@ module buffer_manager
 
   always_ff @(posedge clk) begin
     header_number <= word_number;
+    previous_number <= last_number[word_stream];
   end
+
+  // a header that is not ahead of the stream's previous header is late by the time it reaches
+  // the head, so it is taken back like a late one and cannot stall a line released back to
+  // back. A returning header is always pushed unless flushed, so its number is kept without
+  // the push term, which is on the FIFO's long paths.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      last_valid <= '0;
+      previous_valid <= 1'b0;
+    end else begin
+      previous_valid <= last_valid[word_stream];
+      for (int s = 0; s < 4; s++) begin
+        if (flush[s]) begin
+          last_valid[s] <= 1'b0;
+        end else if (header_return[s]) begin
+          last_valid[s] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 4; s++) begin
+      if (header_return[s]) begin
+        last_number[s] <= word_number;
+      end
+    end
+  end
+
+  // header_number + ~previous_number is their difference less one
+  assign not_ahead = previous_valid & ((header_number + ~previous_number) >= 16'h8000);
 
   always_comb begin
     for (int s = 0; s < 4; s++) begin
       late_skip[s] = header_pushed[s]
-                   & (header_number - expected[s] >= 16'h8000)
+                   & ((header_number - expected[s] >= 16'h8000) | not_ahead)
                    & fifo_many[s]
                    & !flush[s];
     end
