@@ -79,5 +79,8 @@ plusargs = [
   "+test=group_reset +case_dir=tests/cases/group +verilator+error+limit+10000",
   "+test=long_line +case_dir=tests/cases/group +verilator+error+limit+10000",
   "+test=flush_credits +case_dir=tests/cases/group +verilator+error+limit+10000",
-  "+test=line_end_read +case_dir=tests/cases/group +verilator+error+limit+10000"
+  "+test=line_end_read +case_dir=tests/cases/group +verilator+error+limit+10000",
+  "+test=restart_strobe +case_dir=tests/cases/group +verilator+error+limit+10000",
+  "+test=late_header +case_dir=tests/cases/group +verilator+error+limit+10000",
+  "+test=stale_header +case_dir=tests/cases/group +verilator+error+limit+10000"
 ]
