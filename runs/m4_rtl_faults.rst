@@ -74,7 +74,8 @@ Results
 =======
 
 Each case was run with the partition testbench as the testbench notes describe, with
-``+test=NAME +case_dir=tests/cases/group``.
+``+test=NAME +case_dir=tests/cases/group``. On ``0da0ba6`` the simulator's command line of
+the make include's ``run_bench_sim`` gave the same results for the last four cases.
 
 .. list-table::
    :header-rows: 1
