@@ -268,16 +268,18 @@ def underrun(midline=False):
     ahead_frames = [regular_frame(4, period, 128) for _ in range(2)]
     ahead_frames[1][1].present = False
     if midline:
-        # Line 0 of streams 3 and 5 is 1,400 words long, and only its first line burst is
-        # available at release. The rest comes while the line plays, so the words whose
-        # cycles have passed are skipped and the line goes on with its own words.
+        # Line 0 of stream 3 in both frames and of stream 6 in the first frame is 1,400 words
+        # long, and only the line burst with its header is available at release. The rest
+        # comes while the line plays, so the words whose cycles have passed are skipped and
+        # the line goes on with its own words.
         ahead_frames[0][0].length = 1400
+        ahead_frames[1][0].length = 1400
         ahead = builder.rings(ahead_frames)
         builder.setup_stream(0, 3, ahead, fill=64 << 16 | 0xA5A5, ln_prod=1)
         arriving_frames = [regular_frame(4, period, 128) for _ in range(2)]
         arriving_frames[0][0].length = 1400
         arriving = builder.rings(arriving_frames)
-        builder.setup_stream(0, 5, arriving, fill=64 << 16 | FILL_WORDS[5], ln_prod=1)
+        builder.setup_stream(0, 6, arriving, fill=64 << 16 | FILL_WORDS[6], ln_prod=1)
     else:
         builder.setup_stream(0, 3, builder.rings(ahead_frames), fill=64 << 16 | 0xA5A5)
     builder.write(0, blank_register(0), blank)
@@ -291,14 +293,22 @@ def underrun(midline=False):
         builder.rise(1, first + 70)
         builder.rise(1, first + 70 + 4 * period + 500)
 
+    # The later bursts of the first frame's long lines reach the group when the reader is
+    # more than a segment behind, so whole segments are skipped. Those of the second frame's
+    # line are caught up word by word. Its write cycle was found by simulation: with the
+    # bench's memory latencies the caught-up word returns in the last slot of its own 128-bit
+    # word, where an earlier RTL played it one word late.
     frame_zero = first + model.SYNC_DELAY + blank + model.FRAME_LEAD
     if midline:
-        builder.write_stream(frame_zero + 300, 3, "LN_PROD", ahead.ln_bursts)
-        builder.write_stream(frame_zero + 70 + 300, 5, "LN_PROD", arriving.ln_bursts)
+        second_line = ahead.record_offsets[4] // model.BURST_BYTES + 1
+        builder.write_stream(frame_zero + 340, 3, "LN_PROD", second_line)
+        builder.write_stream(frame_zero + 70 + 570, 6, "LN_PROD", arriving.ln_bursts)
 
     # the header of line 2 comes after its release, the rest of line 2 of stream 1 after its end
     builder.write_stream(frame_zero + 2 * period + 40, 0, "LN_PROD", late_header.ln_bursts)
     builder.write_stream(frame_zero + 2 * period + 4 + 248 + 60, 1, "LN_PROD", truncated.ln_bursts)
+    if midline:
+        builder.write_stream(frame_zero + 4 * period + 500 + 300, 3, "LN_PROD", ahead.ln_bursts)
     return builder.case()
 
 
