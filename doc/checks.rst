@@ -41,6 +41,9 @@ all of them.
    * - ``check-vt``
      - Share of SLVT cells
      - A sign-off run of both levels
+   * - ``check-sram-power``
+     - Power of every SRAM in the static drop analysis
+     - A sign-off run of both levels
    * - ``check-scan``
      - Scan shift through every chain
      - A sign-off run of both levels
@@ -177,6 +180,36 @@ chip's as the top's own cells plus the group's for each of the four instances. S
 be at most 28% of the cells of each level and of the chip. Tap, fill and decap cells are left
 out.
 
+SRAM power
+==========
+
+The static drop is analyzed with at least 1.5 mW per 256x128, 0.8 mW per 256x64 and 3 mW per
+256x256 SRAM, as the Integration document gives them in its Power section.
+``check_sram_power.py`` reads those figures from that section and the power of every instance
+from the table that the sign-off command's power check writes
+(``build/signoff/NAME/power/instances.tsv``). An SRAM counts with its model's power on the
+workload plus the ``power.macro_mw`` of its type in the level's configuration and the files that
+it includes, which is the sum that the drop analysis takes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Rule
+   * - ``sram_power/LEVEL/MACRO``
+     - Every instance of the macro counts with at least the figure of its organization, and the
+       level has the Specification's number of them (eight ``fakeram_256x128`` and two
+       ``fakeram_256x64`` in a group, two ``fakeram7_256x256`` at the top).
+   * - ``sram_power/LEVEL/inputs``
+     - The table, the configuration and the document section can be read. A line of the table
+       that is not a header or an instance row with four numbers fails, as does an SRAM type
+       that has no figure or no instance.
+
+On runs S7 and S8 every group SRAM counts with 2.82 to 2.83 mW from its model alone, and each
+reorder-buffer SRAM with 2.83 mW from its model and 3 mW added, 5.83 mW in all. Without the
+added 3 mW the reorder-buffer SRAMs would fall short of their figure.
+
 Four-state simulation after reset
 =================================
 
@@ -269,6 +302,21 @@ Each check was run on altered inputs made under ``build/checks/``.
    * -
      - An empty netlist, and a missing one
      - Both fail
+   * - SRAM power
+     - The power of ``u_line_bank5`` in the group's table of run S7 set to 1.2 mW
+     - ``fakeram_256x128`` fails, 1.200 mW against 1.5 mW
+   * -
+     - Both reorder-buffer rows taken out of the top's table of run S8
+     - ``fakeram7_256x256`` fails with no instance
+   * -
+     - A missing table, and a table cut inside a row
+     - ``inputs`` fails for each
+   * -
+     - The top's table of run S8 against a configuration without ``power.macro_mw``
+     - ``fakeram7_256x256`` fails, 2.834 mW against 3 mW
+   * -
+     - A document without a Power section
+     - ``inputs`` fails
    * - Four-state simulation
      - The reset of ``vid_sol`` removed in a copy of ``pixel_formatter``
      - ``vid_sol`` unknown after reset

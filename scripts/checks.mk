@@ -45,7 +45,7 @@ run_check = mkdir -p $(CHECKS_BUILD); \
 floorplan_check = openroad -python -exit $(SCRIPTS_DIR)/check_floorplan.py --level $(1) --def $(2) \
   $(addprefix --lef ,$(call check_lefs,$(1))) $(3)
 
-.PHONY: check-floorplan check-final-floorplan check-flat-timing check-clocks check-vt check-xprop check-midline check-scan own-checks
+.PHONY: check-floorplan check-final-floorplan check-flat-timing check-clocks check-vt check-sram-power check-xprop check-midline check-scan own-checks
 
 # placed layout of one level
 FLOORPLAN_DEF ?= build/flow/$(LEVEL)/4_place.def
@@ -86,6 +86,25 @@ check-clocks:
 check-vt:
 	@$(call run_check,vt,$(PYTHON) $(SCRIPTS_DIR)/check_vt.py --limit $(SLVT_LIMIT_PCT) \
 	  --group $(call signoff_layout,stream_group,v) --top $(call signoff_layout,iquitos_cri,v))
+
+# SRAM power of the drop analysis
+# Each SRAM counts with its model's power on the workload plus what the
+# configuration adds, and both levels are analyzed with at least the figures
+# of the Integration document's Power section. The counts are those of the
+# Specification's Memories table.
+SRAM_POWER_DOC := doc/integration.rst
+SRAM_POWER_SECTION := Power
+SRAM_POWER_LEVELS ?= stream_group iquitos_cri
+SRAMS_stream_group := fakeram_256x128=8 fakeram_256x64=2
+SRAMS_iquitos_cri := fakeram7_256x256=2
+sram_power_check = $(PYTHON) $(SCRIPTS_DIR)/check_sram_power.py --level $(1) \
+  --instances $(SIGNOFF_OUT)/$(1)/power/instances.tsv --config signoff/$(1).toml \
+  --doc $(SRAM_POWER_DOC) --section $(SRAM_POWER_SECTION) $(addprefix --expect ,$(SRAMS_$(1)))
+
+check-sram-power:
+	@status=0; \
+	$(foreach level,$(SRAM_POWER_LEVELS),( $(call run_check,sram_power_$(level),$(call sram_power_check,$(level))) ) || status=1;) \
+	exit $$status
 
 # control outputs after reset, four-state, on the RTL
 XPROP_FILES := tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v tb/models/fakeram7_256x256.v \
@@ -162,7 +181,7 @@ check-scan: $(CELL_MODELS)
 	  --group-chains $(SCAN_BUILD)/stream_group_chains.json
 
 # every own check of the sign-off pass, going on past a failing one
-OWN_CHECKS := check-final-floorplan check-flat-timing check-clocks check-vt check-xprop check-midline check-scan
+OWN_CHECKS := check-final-floorplan check-flat-timing check-clocks check-vt check-sram-power check-xprop check-midline check-scan
 own-checks:
 	@failed=""; for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; \
