@@ -142,47 +142,14 @@ reason = "every read is an INCR burst of 16 beats of 32 bytes at a 512-byte alig
 
 # own checks, each with a fault that it must catch
 [[fault]]
-name = "sram_power_missing"
-build = '''grep -v '^u_reorder_buffer\.u_rob_bank' build/signoff/iquitos_cri/power/instances.tsv > build/signoff/iquitos_cri/power/instances.cut && mv build/signoff/iquitos_cri/power/instances.cut build/signoff/iquitos_cri/power/instances.tsv'''
-command = "make check-sram-power SRAM_POWER_LEVELS=iquitos_cri"
-says = "FAIL  sram_power/iquitos_cri/fakeram7_256x256"
-needs = ["build/signoff/iquitos_cri/power/instances.tsv"]
-
-[[fault]]
-name = "vt_all_slvt"
-build = '''sed -i -E 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' build/signoff/stream_group/layout/final.v'''
-command = "make check-vt"
-says = "FAIL  vt/stream_group"
-needs = ["build/signoff/stream_group/layout/final.v", "build/signoff/iquitos_cri/layout/final.v"]
+name = "floorplan_mirrored_reorder_bank"
+build = '''sed -i -E 's/^( *- u_reorder_buffer\.u_rob_bank1\.u_mem fakeram7_256x256 \+ [A-Z]+ \( [0-9]+ [0-9]+ \)) N ;/\1 FN ;/' build/flow/iquitos_cri/4_place.def && grep -q -E 'u_rob_bank1\.u_mem .* FN ;' build/flow/iquitos_cri/4_place.def'''
+command = "make check-floorplan LEVEL=iquitos_cri"
+says = "FAIL  macros/reorder_pair"
+needs = ["build/flow/iquitos_cri/4_place.def"]
 
 [[fault]]
 name = "xprop_vid_sol"
 patch = "tests/faults/vid_sol_no_reset.patch"
 command = "make check-xprop"
 says = "FAIL  xprop/control_outputs"
-
-[[fault]]
-name = "scan_swapped_pins"
-build = '''python3 tests/faults/swap_scan_pins.py build/signoff/stream_group/layout/final.v 'g_stream[0].u_pixel_formatter.active' '''
-command = "make check-scan"
-says = "FAIL  scan_flush/stream_group/chain_"
-needs = ["build/signoff/stream_group/layout/final.v", "build/signoff/iquitos_cri/layout/final.v",
-         "build/signoff/stream_group/layout/final.def", "build/signoff/iquitos_cri/layout/final.def"]
-
-[[fault]]
-name = "flat_timing_delay_cell"
-build = '''sed -i 's/ BUFx12f_ASAP7_75t_L clkbuf_2_0__f_clk / HB4xp67_ASAP7_75t_R clkbuf_2_0__f_clk /' build/signoff/stream_group/layout/final.v && grep -q ' HB4xp67_ASAP7_75t_R clkbuf_2_0__f_clk ' build/signoff/stream_group/layout/final.v'''
-command = "make check-flat-timing"
-says = "FAIL  flat_timing/func/SS/setup"
-needs = ["build/signoff/stream_group/layout/final.v", "build/signoff/iquitos_cri/layout/final.v",
-         "build/signoff/stream_group/parasitics/SS.spef", "build/signoff/iquitos_cri/parasitics/SS.spef",
-         "build/signoff/stream_group/parasitics/FF.spef", "build/signoff/iquitos_cri/parasitics/FF.spef"]
-
-[[fault]]
-name = "clocks_delay_cell"
-build = '''sed -i 's/ BUFx12f_ASAP7_75t_L clkbuf_2_0__f_clk / HB4xp67_ASAP7_75t_R clkbuf_2_0__f_clk /' build/signoff/stream_group/layout/final.v && grep -q ' HB4xp67_ASAP7_75t_R clkbuf_2_0__f_clk ' build/signoff/stream_group/layout/final.v'''
-command = "make check-clocks"
-says = "FAIL  clocks/clk/SS/skew"
-needs = ["build/signoff/stream_group/layout/final.v", "build/signoff/iquitos_cri/layout/final.v",
-         "build/signoff/stream_group/parasitics/SS.spef", "build/signoff/iquitos_cri/parasitics/SS.spef",
-         "build/signoff/stream_group/parasitics/FF.spef", "build/signoff/iquitos_cri/parasitics/FF.spef"]

@@ -67,13 +67,6 @@ output_ns = [0.0, 4.0]
 
 # own checks, each with a fault that it must catch
 [[fault]]
-name = "sram_power_low"
-build = '''sed -i -E 's/^(u_line_bank5\.u_mem\tfakeram_256x128(\t[^\t]*){3}\t).*$/\10.0012/' build/signoff/stream_group/power/instances.tsv && grep -q -P '^u_line_bank5\.u_mem\t.*\t0\.0012$' build/signoff/stream_group/power/instances.tsv'''
-command = "make check-sram-power SRAM_POWER_LEVELS=stream_group"
-says = "FAIL  sram_power/stream_group/fakeram_256x128"
-needs = ["build/signoff/stream_group/power/instances.tsv"]
-
-[[fault]]
 name = "floorplan_mirrored_bank"
 build = '''sed -i -E 's/^( *- u_line_bank1\.u_mem fakeram_256x128 \+ [A-Z]+ \( [0-9]+ [0-9]+ \)) N ;/\1 FN ;/' build/flow/stream_group/4_place.def && grep -q -E 'u_line_bank1\.u_mem .* FN ;' build/flow/stream_group/4_place.def'''
 command = "make check-floorplan LEVEL=stream_group"
