@@ -12,7 +12,7 @@ GROUP_RTL := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('d
 TOP_RTL := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 FLOW := $(MAKE) -f flow/flow.mk
 
-.PHONY: all cases model bench function group top layout handoff equiv-place early ci signoff clean
+.PHONY: all cases model bench function group top layout handoff handoff-base handoff-eco equiv-place early ci signoff clean
 
 all: layout
 
@@ -40,9 +40,18 @@ top: group
 
 layout: top
 
-# GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in build/handoff
-handoff: layout
-	$(FLOW) LEVEL=iquitos_cri handoff
+# GDS, DEF, LEF, Liberty, netlist, SPEF and SDC of both revisions in build/handoff
+# The ECO revision is taken from what the eco target builds, and its
+# partition from the base where the ECO leaves it as it is.
+handoff: handoff-base handoff-eco
+
+handoff-base: layout
+	$(FLOW) LEVEL=stream_group REVISION=base handoff
+	$(FLOW) LEVEL=iquitos_cri REVISION=base handoff
+
+handoff-eco: eco
+	$(FLOW) LEVEL=stream_group REVISION=eco handoff
+	$(FLOW) LEVEL=iquitos_cri REVISION=eco $(if $(wildcard build/flow/stream_group_eco/final.def),GROUP_DIR=build/flow/stream_group_eco) handoff
 
 # equivalence of the placed partition with its RTL
 equiv-place:

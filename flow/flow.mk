@@ -216,22 +216,36 @@ $(BUILD_DIR)/reports/4_place_congestion_summary.rpt: $(BUILD_DIR)/4_place.odb $(
 	  $(call run_pnr,$(FLOW_DIR)/congestion.tcl,$(BUILD_DIR)/4_place_congestion.log) || { tail -20 $(BUILD_DIR)/4_place_congestion.log; exit 1; }
 	@cat $@
 
-# hand-off views of both levels
-# Each level gets its GDS, abstract LEF, Liberty at every corner, final
-# netlist, extracted SPEF and its constraint files.
-HANDOFF_DIR := build/handoff
-.PHONY: handoff handoff-level
-handoff:
-	$(MAKE) MAKEOVERRIDES= -f $(FLOW_DIR)/flow.mk LEVEL=stream_group $(GROUP_OVERRIDES) handoff-level
-	$(MAKE) MAKEOVERRIDES= -f $(FLOW_DIR)/flow.mk LEVEL=iquitos_cri handoff-level
+# hand-off views of one level and revision
+# The base revision is taken from build/flow/LEVEL and its sign-off run
+# build/signoff/LEVEL, the ECO revision from LEVEL_eco. A partition that the
+# ECO leaves as it is has no LEVEL_eco folder and keeps its base layout.
+REVISION ?= base
+HANDOFF_NAME := $(if $(filter base,$(REVISION)),$(LEVEL),$(if $(or $(filter iquitos_cri,$(LEVEL)),$(wildcard build/flow/$(LEVEL)_eco/final.def)),$(LEVEL)_eco,$(LEVEL)))
+HANDOFF_FLOW := build/flow/$(HANDOFF_NAME)
+HANDOFF_RUN ?= build/signoff/$(HANDOFF_NAME)
+HANDOFF_CONFIG ?= signoff/$(HANDOFF_NAME).toml
+HANDOFF_OUT := build/handoff/$(REVISION)/$(LEVEL)
 
-handoff-level: gds views
-	rm -rf $(HANDOFF_DIR)/$(LEVEL)
-	mkdir -p $(HANDOFF_DIR)/$(LEVEL)/lib $(HANDOFF_DIR)/$(LEVEL)/sdc
-	cp $(BUILD_DIR)/final.gds $(HANDOFF_DIR)/$(LEVEL)/$(LEVEL).gds
-	cp $(BUILD_DIR)/views/$(LEVEL).lef $(HANDOFF_DIR)/$(LEVEL)/$(LEVEL).lef
-	cp $(BUILD_DIR)/views/$(LEVEL)_SS.lib $(BUILD_DIR)/views/$(LEVEL)_FF.lib $(BUILD_DIR)/views/$(LEVEL)_TT.lib $(HANDOFF_DIR)/$(LEVEL)/lib/
-	cp $(BUILD_DIR)/final.v $(HANDOFF_DIR)/$(LEVEL)/$(LEVEL).v
-	cp $(BUILD_DIR)/final.spef $(HANDOFF_DIR)/$(LEVEL)/$(LEVEL).spef
-	cp $(SDC_FILES) $(HANDOFF_DIR)/$(LEVEL)/sdc/
-	cd $(HANDOFF_DIR)/$(LEVEL) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
+# abstract and timing views of the top
+# Each corner is written in a session of its own, as for the partition, from
+# the final DEF and the flow's extracted wires.
+ifeq ($(LEVEL),iquitos_cri)
+HANDOFF_VIEWS := $(HANDOFF_FLOW)/handoff_views
+HANDOFF_SDC := $(firstword $(shell $(PYTHON_EXE) -c "import tomllib, sys; print(*[m['sdc'][0] for m in tomllib.load(open(sys.argv[1], 'rb'))['mode'] if m['name'] == 'func'])" $(HANDOFF_CONFIG) 2>/dev/null))
+$(HANDOFF_VIEWS)/$(LEVEL).lef: $(HANDOFF_FLOW)/final.def $(HANDOFF_FLOW)/final.spef $(FLOW_DIR)/handoff_views.tcl $(HANDOFF_CONFIG)
+	@test -n "$(HANDOFF_SDC)" || { echo "FAIL  handoff/$(REVISION)/$(LEVEL): $(HANDOFF_CONFIG) names no func SDC"; exit 1; }
+	@mkdir -p $(HANDOFF_VIEWS)/sdc
+	for sdc in $(dir $(HANDOFF_SDC))*.sdc; do grep -v set_driving_cell $$sdc > $(HANDOFF_VIEWS)/sdc/$$(basename $$sdc); done
+	for corner in ss ff tt; do \
+	  INPUT_DEF=$(HANDOFF_FLOW)/final.def INPUT_SPEF=$(HANDOFF_FLOW)/final.spef VIEWS_DIR=$(HANDOFF_VIEWS) SDC=$(HANDOFF_VIEWS)/sdc/$(notdir $(HANDOFF_SDC)) CORNERS=$$corner \
+	    $(call run_pnr,$(FLOW_DIR)/handoff_views.tcl,$(HANDOFF_VIEWS)/views_$$corner.log) || { tail -20 $(HANDOFF_VIEWS)/views_$$corner.log; exit 1; }; \
+	done
+else
+HANDOFF_VIEWS := $(HANDOFF_FLOW)/views
+endif
+
+.PHONY: handoff
+handoff: $(HANDOFF_VIEWS)/$(LEVEL).lef
+	$(PYTHON_EXE) $(FLOW_DIR)/handoff.py --revision $(REVISION) --level $(LEVEL) --flow $(HANDOFF_FLOW) --views $(HANDOFF_VIEWS) \
+	  --run $(HANDOFF_RUN) --config $(HANDOFF_CONFIG) --out $(HANDOFF_OUT)

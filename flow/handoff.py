@@ -1,0 +1,133 @@
+#!/usr/bin/env python3
+import argparse
+import hashlib
+import json
+import re
+import shutil
+import subprocess
+import sys
+import tomllib
+from pathlib import Path
+
+CORNERS = ("SS", "TT", "FF")
+SOURCED = re.compile(r"source\s+\[file join \[file dirname \[info script\]\]\s+(\S+?)\]")
+
+
+class Refused(Exception):
+    pass
+
+
+def digest(path):
+    sha = hashlib.sha256()
+    with open(path, "rb") as handle:
+        for block in iter(lambda: handle.read(1 << 20), b""):
+            sha.update(block)
+    return sha.hexdigest()
+
+
+def git(*words):
+    done = subprocess.run(["git", *words], capture_output=True, text=True)
+    if done.returncode:
+        raise Refused(f"git {' '.join(words)}: {done.stderr.strip()}")
+    return done.stdout.strip()
+
+
+# constraint files of each mode
+# A mode's SDC may source its siblings by their folder, so those go with it.
+def mode_constraints(config):
+    try:
+        modes = tomllib.loads(Path(config).read_text()).get("mode", [])
+    except (OSError, tomllib.TOMLDecodeError) as error:
+        raise Refused(f"{config}: {error}")
+    if not modes:
+        raise Refused(f"{config} names no mode")
+    files = {}
+    for mode in modes:
+        waiting = [Path(name) for name in mode.get("sdc", [])]
+        if not waiting:
+            raise Refused(f"mode {mode.get('name')} of {config} names no SDC")
+        while waiting:
+            path = waiting.pop()
+            if path in files:
+                continue
+            if not path.is_file():
+                raise Refused(f"{path}, a constraint file of {config}, is missing")
+            files[path] = mode["name"]
+            waiting += [path.parent / name for name in SOURCED.findall(path.read_text())]
+    return files
+
+
+# The sign-off run must have judged exactly these files: every input that
+# its report lists still has the hash that it had then.
+def judged(run):
+    try:
+        report = json.loads((Path(run) / "report.json").read_text())
+    except (OSError, ValueError) as error:
+        raise Refused(f"no readable sign-off report in {run}: {error}")
+    stale = [name for name, sha in report.get("inputs", {}).items() if not Path(name).is_file() or digest(name) != sha]
+    if stale:
+        raise Refused(f"the sign-off run in {run} judged other versions of {', '.join(stale[:5])}"
+                      + (f" and {len(stale) - 5} more" if len(stale) > 5 else ""))
+    if not report.get("inputs"):
+        raise Refused(f"the sign-off report in {run} lists no inputs")
+    return report
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--revision", required=True)
+    parser.add_argument("--level", required=True)
+    parser.add_argument("--flow", required=True, help="the level's flow folder")
+    parser.add_argument("--views", required=True, help="folder of LEVEL.lef and LEVEL_CORNER.lib")
+    parser.add_argument("--run", required=True, help="the level's sign-off run folder")
+    parser.add_argument("--config", required=True)
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+    flow, views, run, out, level = Path(args.flow), Path(args.views), Path(args.run), Path(args.out), args.level
+
+    try:
+        if git("status", "--porcelain", "--untracked-files=no"):
+            raise Refused("the checkout has uncommitted changes, and a hand-off comes from one commit")
+        commit = git("rev-parse", "HEAD")
+        report = judged(run)
+        views_of = [
+            ("layout", flow / "final.gds", f"{level}.gds"),
+            ("layout", flow / "final.def", f"{level}.def"),
+            ("netlist", flow / "final.v", f"{level}.v"),
+            ("abstract", views / f"{level}.lef", f"{level}.lef"),
+            *[("timing", views / f"{level}_{corner}.lib", f"lib/{level}_{corner}.lib") for corner in CORNERS],
+            *[("parasitics", run / "parasitics" / f"{corner}.spef", f"spef/{level}_{corner}.spef") for corner in CORNERS],
+            *[("constraints", path, f"sdc/{path.name}") for path in mode_constraints(args.config)],
+        ]
+        missing = [str(source) for _, source, _ in views_of if not source.is_file()]
+        if missing:
+            raise Refused(f"missing: {', '.join(missing)}")
+    except Refused as error:
+        print(f"FAIL  handoff/{args.revision}/{level}: {error}")
+        return 1
+
+    if out.exists():
+        shutil.rmtree(out)
+    for _, source, name in views_of:
+        (out / name).parent.mkdir(parents=True, exist_ok=True)
+        shutil.copyfile(source, out / name)
+
+    rows = [f"{kind:12s} {name:36s} {source}" for kind, source, name in views_of]
+    manifest = [
+        f"revision     {args.revision}",
+        f"level        {level}",
+        f"commit       {commit}",
+        f"sign-off     {run} ({report.get('name')}): {report.get('verdict')}",
+        "",
+        *rows,
+    ]
+    (out / "MANIFEST").write_text("\n".join(manifest) + "\n")
+    sums = [f"{digest(path)}  {path.relative_to(out)}" for path in sorted(out.rglob("*")) if path.is_file()]
+    (out / "SHA256SUMS").write_text("\n".join(sums) + "\n")
+    print(f"PASS  handoff/{args.revision}/{level}: {len(views_of)} files from commit {commit[:12]}, "
+          f"sign-off run {run} {report.get('verdict')}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
