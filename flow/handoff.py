@@ -57,20 +57,26 @@ def mode_constraints(config):
     return files
 
 
-# The sign-off run must have judged exactly these files: every input that
-# its report lists still has the hash that it had then.
+# The sign-off run must have judged exactly the files that make the views:
+# every input that its report lists still has the hash that it had then. A
+# testbench or test case changed since the run does not change a view, so it
+# is listed in the manifest and does not stop the hand-off.
+BENCH = ("tb/", "tests/")
+
+
 def judged(run):
     try:
         report = json.loads((Path(run) / "report.json").read_text())
     except (OSError, ValueError) as error:
         raise Refused(f"no readable sign-off report in {run}: {error}")
-    stale = [name for name, sha in report.get("inputs", {}).items() if not Path(name).is_file() or digest(name) != sha]
-    if stale:
-        raise Refused(f"the sign-off run in {run} judged other versions of {', '.join(stale[:5])}"
-                      + (f" and {len(stale) - 5} more" if len(stale) > 5 else ""))
     if not report.get("inputs"):
         raise Refused(f"the sign-off report in {run} lists no inputs")
-    return report
+    stale = [name for name, sha in report["inputs"].items() if not Path(name).is_file() or digest(name) != sha]
+    views = [name for name in stale if not name.startswith(BENCH)]
+    if views:
+        raise Refused(f"the sign-off run in {run} judged other versions of {', '.join(views[:5])}"
+                      + (f" and {len(views) - 5} more" if len(views) > 5 else ""))
+    return report, stale
 
 
 def main():
@@ -89,7 +95,7 @@ def main():
         if git("status", "--porcelain", "--untracked-files=no"):
             raise Refused("the checkout has uncommitted changes, and a hand-off comes from one commit")
         commit = git("rev-parse", "HEAD")
-        report = judged(run)
+        report, stale = judged(run)
         views_of = [
             ("layout", flow / "final.gds", f"{level}.gds"),
             ("layout", flow / "final.def", f"{level}.def"),
@@ -118,12 +124,15 @@ def main():
         f"level        {level}",
         f"commit       {commit}",
         f"sign-off     {run} ({report.get('name')}): {report.get('verdict')}",
+        *[f"changed      {name} differs from the version that the sign-off run judged" for name in stale],
         "",
         *rows,
     ]
     (out / "MANIFEST").write_text("\n".join(manifest) + "\n")
     sums = [f"{digest(path)}  {path.relative_to(out)}" for path in sorted(out.rglob("*")) if path.is_file()]
     (out / "SHA256SUMS").write_text("\n".join(sums) + "\n")
+    for name in stale:
+        print(f"INFO  handoff/{args.revision}/{level}: {name} differs from the version that the sign-off run judged")
     print(f"PASS  handoff/{args.revision}/{level}: {len(views_of)} files from commit {commit[:12]}, "
           f"sign-off run {run} {report.get('verdict')}")
     return 0
