@@ -330,3 +330,40 @@ Each check was run on altered inputs made under ``build/checks/``.
 The first placement of the top also failed the floorplan check on its own. Its group channels
 were 12.008 um wide, and chain 19 ended on the first stage of the register bridge's
 synchronizer. The floorplan and the chain order were corrected.
+
+Faults planted by sign-off
+==========================
+
+The sign-off command's faults check plants each ``[[fault]]`` of a configuration in a copy of
+the project and its build, and requires the named own check to pass on a clean copy and to
+fail, printing the given line, on the planted one. Each entry damages a built file or applies a
+patch from ``tests/faults/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 32 26 24
+
+   * - Configuration
+     - Fault
+     - Check
+     - Caught by
+   * - ``stream_group``
+     - Line bank 1 turned to ``MY`` in the placed DEF
+     - ``check-floorplan LEVEL=stream_group``
+     - ``macros/pair_0``
+   * - ``iquitos_cri``
+     - Reorder bank 1 turned to ``MY`` in the placed DEF
+     - ``check-floorplan LEVEL=iquitos_cri``
+     - ``macros/reorder_pair``
+   * - ``iquitos_cri``
+     - The reset of ``vid_sol`` removed (``vid_sol_no_reset.patch``)
+     - ``check-xprop``
+     - ``xprop/control_outputs``
+
+All three were caught in ``signoff run ... --only faults`` of each configuration. The copy holds
+only the report of a sign-off run's folder, not the layouts, parasitics and power table that the
+run exported, so the checks that read them (``check-final-floorplan``, ``check-flat-timing``,
+``check-clocks``, ``check-vt``, ``check-sram-power`` and ``check-scan``) find no input there
+and cannot be planted. They stay covered by the altered inputs listed above. ``check-midline``
+fails on the frozen RTL, and ``check-final-floorplan`` fails on the partition's pin channels,
+so neither can be planted until it passes.

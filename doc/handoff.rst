@@ -1,0 +1,339 @@
+========
+Hand-off
+========
+
+iquitos-cri is handed to chip integration as one hardened top, ``iquitos_cri``, that contains
+four instances of the hardened partition ``stream_group``. Two revisions are delivered. The
+base revision keeps the AXI pins in the west quarter of the north edge, and the ECO revision
+moves them to the middle of the edge with wider AXI and video budgets, as the Integration
+document describes under ECO revision. This note gives what the integrator needs beyond the
+Integration document: the files, the pins and budgets of each revision, clocks, resets, test
+and power, and what is known to fall short.
+
+Files
+=====
+
+``make handoff`` writes every view of both revisions from one commit into
+``build/handoff/REVISION/LEVEL/``, where REVISION is ``base`` or ``eco``. ``make handoff-base``
+and ``make handoff-eco`` write one revision. The ECO revision is taken from the outputs of
+``make eco`` (``build/flow/iquitos_cri_eco/`` and its sign-off run
+``build/signoff/iquitos_cri_eco/``). A partition that the ECO leaves as it is has no
+``stream_group_eco`` folder and is handed off from its base layout and run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - File
+     - View
+     - Source
+   * - ``LEVEL.gds``
+     - Layout, with the cells' layouts merged
+     - The flow's GDS of the final layout
+   * - ``LEVEL.def``
+     - Placed and routed database
+     - The flow's final DEF
+   * - ``LEVEL.v``
+     - Final netlist
+     - The flow's netlist of the final layout
+   * - ``LEVEL.lef``
+     - Abstract with pins and blockages
+     - The flow's views for the partition, the hand-off step for the top
+   * - ``lib/LEVEL_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - Timing model at each corner
+     - As for the abstract
+   * - ``spef/LEVEL_SS.spef``, ``_TT.spef``, ``_FF.spef``
+     - Parasitics of each corner
+     - The sign-off run's extraction
+   * - ``sdc/LEVEL.func.sdc``, ``LEVEL.shift.sdc``, ``LEVEL.common.sdc``
+     - Constraints of each mode, with the file that both modes source
+     - The modes of the level's sign-off configuration
+   * - ``MANIFEST``, ``SHA256SUMS``
+     - Commit, sign-off run and verdict, the source of every file, and checksums
+     -
+
+The step refuses a checkout with uncommitted changes, and a sign-off run whose report lists an
+input (RTL, constraints, layout, views or configuration) that has changed since. Testbench files
+changed since the run do not change a view, so they are listed in the manifest as changed and
+the step goes on.
+
+The flow extracts one SPEF (``final.spef``), which the repair stage and the partition's timing
+views use. The per-corner SPEF of the hand-off is the sign-off run's own extraction of the final
+layout (``parasitics/CORNER.spef``), which is what the layout was signed off with. The kit has
+one set of RC rules, so the three corners' files are identical.
+
+The flow writes an abstract and timing views for the partition only, because the top uses them.
+An integration team places and times the block as a black box, so it expects the same views of
+the top. ``flow/handoff_views.tcl`` writes them from the top's final DEF and the flow's SPEF in
+the same way as the partition's, one corner per session.
+
+Pin plan
+========
+
+The top's pins lie on three edges, on M5 on the north and south edges and on M4 on the east
+edge. Within each region the order of the pins is the pin placer's, and the DEF of each revision
+gives every position. The base revision's positions below were read from the final DEF of run
+R10. The ECO revision moves only the AXI pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 8 26 26
+
+   * - Pins
+     - Edge
+     - Layer
+     - Base revision (um from the west or south corner)
+     - ECO revision
+   * - ``axi_*`` (326)
+     - north
+     - M5
+     - x 120.2 to 249.9
+     - Centered on the north edge, span from the ECO's DEF: *open*
+   * - ``vid_*`` of group 0 to 3 (80 each)
+     - south
+     - M5
+     - x 42.6 to 168.5, 259.4 to 385.3, 624.3 to 750.5, 841.3 to 967.3
+     - As base
+   * - ``clk``, ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - south
+     - M5
+     - x 428.9 to 580.8, under the top region (``clk`` at 489.0)
+     - As base
+   * - ``reg_*``, ``reg_clk``, ``reg_rst_n``, ``ecu_fsync``
+     - east
+     - M4
+     - y 0.7 to 134.9 (``ecu_fsync`` at the north end, 128.4 to 134.9)
+     - As base
+
+Each stream's 20 video pins lie under that stream's quarter of its group, stream 4g at the west
+end. The partition's pins are all on M5: ``vid_*`` on the south edge (x 40.1 to 164.9, each
+stream under its quarter) and every other port on the north edge (x 60.3 to 119.0, within the
+50 to 155 um that the Floorplan document gives under Pins).
+
+Port budgets
+============
+
+Budgets count from the mean clock arrival at the level's registers, as the Timing constraints
+document defines under Port budgets. Every minimum is 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 24 24
+
+   * - Top ports
+     - Clock
+     - Base revision (ps, input and output)
+     - ECO revision (ps)
+   * - ``axi_*``
+     - ``clk``
+     - 400 and 400
+     - 500 and 500
+   * - ``vid_*``
+     - ``clk``
+     - output 380
+     - output 480
+   * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``, ``reg_ack``, ``reg_rdata``
+     - ``reg_clk``
+     - 4500 and 4500
+     - As base
+   * - ``scan_in[18:0]``, ``scan_out[18:0]`` in ``func``
+     - ``clk``
+     - 100 and 100
+     - As base
+   * - ``scan_in[19]``, ``scan_out[19]`` in ``func``
+     - ``reg_clk``
+     - 1000 and 1000
+     - As base
+   * - ``scan_in``, ``scan_out`` in ``shift``
+     - both
+     - 3000 and 3000
+     - As base
+
+The partition's budgets (650 ps on the band inputs, 350 ps on ``rst_n``, 550 ps on the band
+outputs and 530 ps on ``vid_*``) are derived in the same section. They hold for the base
+revision. The partition's video budget of the ECO revision is set by the ECO's configuration:
+*open*.
+
+Clocks and resets
+=================
+
+``clk`` runs at 1.0 GHz and ``reg_clk`` at 100 MHz, asynchronous to each other, and both at
+100 MHz in scan shift. The clock tree is rooted in the top and built through each group's
+``clk`` pin. The insertion delay is bounded by 595 ps and the skew by 100 ps over every sink of
+both levels. The project's flat clock check on the layouts of runs S7 and S8 measured a skew of
+54.4 ps and an insertion delay of 496.8 ps at SS, and 38.1 ps and 326.0 ps at FF, for ``clk``.
+
+``rst_n`` and ``reg_rst_n`` are active low, asserted asynchronously and released through
+synchronizers, with minimum low times of 40 ns and 30 ns (Interface document, Resets).
+``rst_n`` is also the reset of the AXI port, so the host fabric must be reset with it. Each
+``ecu_fsync`` input is asynchronous and must stay high and low for at least 3 ``clk`` cycles
+(Integration document, Clocks and resets).
+
+Scan chains and test controls
+=============================
+
+In ``func`` both ``scan_en`` and ``test_mode`` must be tied to 0. In ``shift`` both are 1 and
+both clocks run at 100 MHz. ``test_mode`` passes each reset straight from its pin and enables
+every clock gate (Specification, Test). The twenty chains are independent. Their lengths were
+traced by the project's scan check on the layouts of runs S7 and S8.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Chains
+     - Clock
+     - Flops
+     - Path
+   * - ``scan_in[4g+c]`` to ``scan_out[4g+c]``, c = 0 to 3
+     - ``clk``
+     - 1617, 1617, 1617, 1616
+     - Chain c of group g
+   * - 16, 17, 18
+     - ``clk``
+     - 3728, 3728, 3726
+     - The top's own
+   * - 19
+     - ``reg_clk``
+     - 125
+     - The register bridge's front half
+
+ASAP7's scan flops have only an inverted output, so a chain of an odd number of flops returns
+its stream inverted (chains 4g, 4g+1 and 4g+2, and chain 19). The lengths are those of the base
+revision. The ECO adds no flops, and its chain lengths stand in its scan report.
+
+Power
+=====
+
+Each partition's supply pins are its horizontal M6 straps, a VDD and VSS pair every 5.4 um.
+The top joins them through M7 straps to an M8 and M9 mesh (Integration document, Power). The
+layout has no bump pads of its own. The drop analysis holds each rail at the points below on
+its M9 straps, so the chip's bumps must land there, or the drop must be analyzed again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 56
+
+   * - Rail
+     - Rows (um from the south edge)
+     - Points
+   * - VDD
+     - 38 and 108
+     - 25, at x = 12.226 + 40 k (k = 0 to 24), on the row at 38 um for even k and at 108 um
+       for odd k
+   * - VSS
+     - 38 and 108
+     - 25, at x = 9.026 + 40 k (k = 0 to 24), on the row at 108 um for even k and at 38 um
+       for odd k
+
+In each row a rail has a point every 80 um, and VDD and VSS alternate along the strip.
+
+The specification bounds the static drop at 3% per rail, shared as 0.5% inside a partition and
+2.5% at the top, and analyzes it with at least 1.5 mW per 256x128, 0.8 mW per 256x64 and
+3 mW per 256x256 SRAM. Runs S7 and S8 were judged against the earlier split of 1% and 2%, and
+in run S7 each group SRAM counted with 1.5 or 0.8 mW added to its model's power, which the
+present limits no longer add.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 14 14 28
+
+   * - Revision
+     - Level
+     - VDD drop
+     - VSS drop
+     - Power
+     - Run
+   * - base
+     - partition
+     - 0.36%
+     - 0.34%
+     - 47.4 mW
+     - S7, limit then 1%
+   * - base
+     - top
+     - 5.54%
+     - 3.91%
+     - 212.2 mW
+     - S8, limit then 2%
+   * - base
+     - partition
+     - *open*
+     - *open*
+     - *open*
+     - *open*
+   * - base
+     - top
+     - *open*
+     - *open*
+     - *open*
+     - *open*
+   * - ECO
+     - top
+     - *open*
+     - *open*
+     - *open*
+     - *open*
+
+The rows marked *open* take the figures of the sign-off runs made with the present limits.
+
+Sign-off of each view
+=====================
+
+Every view of a level comes from the final layout of one flow run and is judged by one sign-off
+run of that level, whose report the manifest names. The top's abstract and timing views are
+made for the hand-off and are judged by no sign-off run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 22 22 28
+
+   * - Revision
+     - Level
+     - Layout
+     - Sign-off
+     - Verdict
+   * - base
+     - partition
+     - Run R9, commit ``9d5090c``
+     - S7
+     - SIGNOFF PASS
+   * - base
+     - top
+     - Run R10, commit ``d75d687``
+     - S8
+     - SIGNOFF FAIL on the static drop alone
+   * - ECO
+     - partition
+     - *open*
+     - *open*
+     - *open*
+   * - ECO
+     - top
+     - *open*
+     - *open*
+     - *open*
+
+Runs S7 and S8 ran the testbench as it stood before the mid-line arrival case was added, so
+their bench, coverage and mutant results are for that version. Every layout input of both runs
+is unchanged at the commit of the hand-off.
+
+Known limits and misses
+=======================
+
+* The top is not signed off. Its static drop misses the limit (run S8), which stands in the
+  open items of sign-off.
+* A record word that arrives while its line plays is sent one 128-bit word late (case
+  ``midline``). This fault of the frozen RTL is open in both revisions, whose RTL is the same.
+* The partition's pin channels 1 and 2 hold 55.1% and 58.7% of their rows in the final layout,
+  against 55% (project's floorplan check on run S7's layout).
+* The SRAM macros have only a typical timing view and no layout. Timing and power through them
+  are estimates derated by 10%, and their cells are empty in the GDS, so the integrator merges
+  the SRAM layouts.
+* Sign-off's DRC ran on 303 of the top's 1,515 windows, and its LVS traced metal and vias to the
+  cells' pins without device extraction, because the kit has no LVS deck.
+* The constraint files source ``/opt/signoff/sdc.tcl``, the sign-off command's helper that
+  anchors each port budget to the mean clock arrival. An integrator without it must replace
+  ``at_mean_arrival`` by the clock and a reference pin of their own.
+* The top's timing models leave out path exceptions with ``-through`` or ``-to``, as the tool
+  that writes them warns, so they can be tighter than the layout.
