@@ -48,6 +48,9 @@ and ``make handoff-eco`` write one revision. The ECO revision is taken from the 
    * - ``sdc/LEVEL.func.sdc``, ``LEVEL.shift.sdc``, ``LEVEL.common.sdc``
      - Constraints of each mode, with the file that both modes source
      - The modes of the level's sign-off configuration
+   * - ``pins.tsv``
+     - Signal pins in order along each edge, with layer and position
+     - The final DEF
    * - ``MANIFEST``, ``SHA256SUMS``
      - Commit, sign-off run and verdict, the source of every file, and checksums
      -
@@ -71,8 +74,9 @@ Pin plan
 ========
 
 The top's pins lie on three edges, on M5 on the north and south edges and on M4 on the east
-edge. Within each region the order of the pins is the pin placer's, and the DEF of each revision
-gives every position. The base revision's positions below were read from the final DEF of run
+edge. Within each region the order of the pins is the pin placer's. ``pins.tsv`` of each
+revision lists every signal pin in that order, west to east on the north and south edges and
+south to north on the east edge. The base revision's positions below were read from the final DEF of run
 R10. The ECO revision moves only the AXI pins.
 
 .. list-table::

@@ -17,6 +17,30 @@ class Refused(Exception):
     pass
 
 
+# signal pins of a DEF in order along each edge
+# North and south pins run west to east, east and west pins south to north.
+def pin_table(path):
+    text = Path(path).read_text()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text)[1])
+    die = [int(value) / units for value in re.search(r"DIEAREA \( (\d+) (\d+) \) \( (\d+) (\d+) \)", text).groups()]
+    section = text[text.index("\nPINS "):text.index("END PINS")]
+    rows = []
+    for match in re.finditer(r"- (\S+) \+ NET .*?;", section, re.S):
+        block = match[0]
+        if re.search(r"USE (POWER|GROUND)", block):
+            continue
+        layer = re.search(r"LAYER (\S+)", block)[1]
+        x, y = (int(value) / units for value in re.search(r"(?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", block).groups())
+        edge = ("north" if y >= die[3] - 0.5 else "south" if y <= die[1] + 0.5
+                else "east" if x >= die[2] - 0.5 else "west" if x <= die[0] + 0.5 else "inside")
+        rows.append((edge, x if edge in ("north", "south") else y, match[1].replace("\\", ""), layer, x, y))
+    if not rows:
+        raise Refused(f"{path} has no signal pins")
+    lines = ["edge\tname\tlayer\tx_um\ty_um"]
+    lines += [f"{edge}\t{name}\t{layer}\t{x:.3f}\t{y:.3f}" for edge, _, name, layer, x, y in sorted(rows)]
+    return "\n".join(lines) + "\n"
+
+
 def digest(path):
     sha = hashlib.sha256()
     with open(path, "rb") as handle:
@@ -108,6 +132,7 @@ def main():
         missing = [str(source) for _, source, _ in views_of if not source.is_file()]
         if missing:
             raise Refused(f"missing: {', '.join(missing)}")
+        pins = pin_table(flow / "final.def")
     except Refused as error:
         print(f"FAIL  handoff/{args.revision}/{level}: {error}")
         return 1
@@ -118,7 +143,9 @@ def main():
         (out / name).parent.mkdir(parents=True, exist_ok=True)
         shutil.copyfile(source, out / name)
 
+    (out / "pins.tsv").write_text(pins)
     rows = [f"{kind:12s} {name:36s} {source}" for kind, source, name in views_of]
+    rows.append(f"{'pins':12s} {'pins.tsv':36s} signal pins of {level}.def in order along each edge")
     manifest = [
         f"revision     {args.revision}",
         f"level        {level}",
