@@ -48,6 +48,10 @@ and ``make handoff-eco`` write one revision. The ECO revision is taken from the 
    * - ``sdc/LEVEL.func.sdc``, ``LEVEL.shift.sdc``, ``LEVEL.common.sdc``
      - Constraints of each mode, with the file that both modes source
      - The modes of the level's sign-off configuration
+   * - ``sdc/layout/LEVEL.MODE.sdc``
+     - Constraints of each mode as the timer holds them on the final layout at SS, with every
+       port budget tied to a named reference pin
+     - ``flow/handoff_sdc.tcl``
    * - ``pins.tsv``
      - Signal pins in order along each edge, with layer and position
      - The final DEF
@@ -336,8 +340,9 @@ Known limits and misses
   the SRAM layouts.
 * Sign-off's DRC ran on 303 of the top's 1,515 windows, and its LVS traced metal and vias to the
   cells' pins without device extraction, because the kit has no LVS deck.
-* The constraint files source ``/opt/signoff/sdc.tcl``, the sign-off command's helper that
-  anchors each port budget to the mean clock arrival. An integrator without it must replace
-  ``at_mean_arrival`` by the clock and a reference pin of their own.
+* The constraint files in ``sdc/`` source ``/opt/signoff/sdc.tcl``, the sign-off command's
+  helper that anchors each port budget to the mean clock arrival. The files in ``sdc/layout/``
+  stand without it, and name as reference pin the register clock pin nearest the mean
+  arrival at SS. At another corner that pin may lie a few picoseconds off the mean.
 * The top's timing models leave out path exceptions with ``-through`` or ``-to``, as the tool
   that writes them warns, so they can be tighter than the layout.

@@ -227,13 +227,27 @@ HANDOFF_RUN ?= build/signoff/$(HANDOFF_NAME)
 HANDOFF_CONFIG ?= signoff/$(HANDOFF_NAME).toml
 HANDOFF_OUT := build/handoff/$(REVISION)/$(LEVEL)
 
+# modes of the level's sign-off configuration, as MODE=SDC
+HANDOFF_MODES := $(shell $(PYTHON_EXE) -c "import tomllib, sys; print(*[m['name'] + '=' + m['sdc'][0] for m in tomllib.load(open(sys.argv[1], 'rb'))['mode']])" $(HANDOFF_CONFIG) 2>/dev/null)
+mode_sdc = $(patsubst $(1)=%,%,$(filter $(1)=%,$(HANDOFF_MODES)))
+HANDOFF_SDC := $(call mode_sdc,func)
+
+# constraints of each mode written back from the final layout
+HANDOFF_RESOLVED := $(HANDOFF_FLOW)/handoff_sdc
+RESOLVED_SDCS := $(foreach pair,$(HANDOFF_MODES),$(HANDOFF_RESOLVED)/$(LEVEL).$(firstword $(subst =, ,$(pair))).sdc)
+HANDOFF_INPUTS := $(HANDOFF_FLOW)/final.def $(HANDOFF_FLOW)/final.spef $(FLOW_DIR)/handoff_load.tcl $(HANDOFF_CONFIG)
+
+$(HANDOFF_RESOLVED)/$(LEVEL).%.sdc: $(HANDOFF_INPUTS) $(FLOW_DIR)/handoff_sdc.tcl
+	@mkdir -p $(@D)
+	INPUT_DEF=$(HANDOFF_FLOW)/final.def INPUT_SPEF=$(HANDOFF_FLOW)/final.spef SDC=$(call mode_sdc,$*) OUTPUT_SDC=$@ CORNERS=ss \
+	  $(call run_pnr,$(FLOW_DIR)/handoff_sdc.tcl,$(HANDOFF_RESOLVED)/$*.log) || { tail -20 $(HANDOFF_RESOLVED)/$*.log; exit 1; }
+
 # abstract and timing views of the top
 # Each corner is written in a session of its own, as for the partition, from
 # the final DEF and the flow's extracted wires.
 ifeq ($(LEVEL),iquitos_cri)
 HANDOFF_VIEWS := $(HANDOFF_FLOW)/handoff_views
-HANDOFF_SDC := $(firstword $(shell $(PYTHON_EXE) -c "import tomllib, sys; print(*[m['sdc'][0] for m in tomllib.load(open(sys.argv[1], 'rb'))['mode'] if m['name'] == 'func'])" $(HANDOFF_CONFIG) 2>/dev/null))
-$(HANDOFF_VIEWS)/$(LEVEL).lef: $(HANDOFF_FLOW)/final.def $(HANDOFF_FLOW)/final.spef $(FLOW_DIR)/handoff_views.tcl $(HANDOFF_CONFIG)
+$(HANDOFF_VIEWS)/$(LEVEL).lef: $(HANDOFF_INPUTS) $(FLOW_DIR)/handoff_views.tcl
 	@test -n "$(HANDOFF_SDC)" || { echo "FAIL  handoff/$(REVISION)/$(LEVEL): $(HANDOFF_CONFIG) names no func SDC"; exit 1; }
 	@mkdir -p $(HANDOFF_VIEWS)/sdc
 	for sdc in $(dir $(HANDOFF_SDC))*.sdc; do grep -v set_driving_cell $$sdc > $(HANDOFF_VIEWS)/sdc/$$(basename $$sdc); done
@@ -246,6 +260,6 @@ HANDOFF_VIEWS := $(HANDOFF_FLOW)/views
 endif
 
 .PHONY: handoff
-handoff: $(HANDOFF_VIEWS)/$(LEVEL).lef
+handoff: $(HANDOFF_VIEWS)/$(LEVEL).lef $(RESOLVED_SDCS)
 	$(PYTHON_EXE) $(FLOW_DIR)/handoff.py --revision $(REVISION) --level $(LEVEL) --flow $(HANDOFF_FLOW) --views $(HANDOFF_VIEWS) \
-	  --run $(HANDOFF_RUN) --config $(HANDOFF_CONFIG) --out $(HANDOFF_OUT)
+	  --resolved $(HANDOFF_RESOLVED) --run $(HANDOFF_RUN) --config $(HANDOFF_CONFIG) --out $(HANDOFF_OUT)

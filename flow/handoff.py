@@ -78,7 +78,7 @@ def mode_constraints(config):
                 raise Refused(f"{path}, a constraint file of {config}, is missing")
             files[path] = mode["name"]
             waiting += [path.parent / name for name in SOURCED.findall(path.read_text())]
-    return files
+    return files, [mode["name"] for mode in modes]
 
 
 # The sign-off run must have judged exactly the files that make the views:
@@ -109,6 +109,7 @@ def main():
     parser.add_argument("--level", required=True)
     parser.add_argument("--flow", required=True, help="the level's flow folder")
     parser.add_argument("--views", required=True, help="folder of LEVEL.lef and LEVEL_CORNER.lib")
+    parser.add_argument("--resolved", required=True, help="folder of LEVEL.MODE.sdc written back from the layout")
     parser.add_argument("--run", required=True, help="the level's sign-off run folder")
     parser.add_argument("--config", required=True)
     parser.add_argument("--out", required=True)
@@ -120,6 +121,7 @@ def main():
             raise Refused("the checkout has uncommitted changes, and a hand-off comes from one commit")
         commit = git("rev-parse", "HEAD")
         report, stale = judged(run)
+        constraints, modes = mode_constraints(args.config)
         views_of = [
             ("layout", flow / "final.gds", f"{level}.gds"),
             ("layout", flow / "final.def", f"{level}.def"),
@@ -127,7 +129,9 @@ def main():
             ("abstract", views / f"{level}.lef", f"{level}.lef"),
             *[("timing", views / f"{level}_{corner}.lib", f"lib/{level}_{corner}.lib") for corner in CORNERS],
             *[("parasitics", run / "parasitics" / f"{corner}.spef", f"spef/{level}_{corner}.spef") for corner in CORNERS],
-            *[("constraints", path, f"sdc/{path.name}") for path in mode_constraints(args.config)],
+            *[("constraints", path, f"sdc/{path.name}") for path in constraints],
+            *[("constraints", Path(args.resolved) / f"{level}.{mode}.sdc", f"sdc/layout/{level}.{mode}.sdc")
+              for mode in modes],
         ]
         missing = [str(source) for _, source, _ in views_of if not source.is_file()]
         if missing:
