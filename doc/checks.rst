@@ -206,9 +206,12 @@ it includes, which is the sum that the drop analysis takes.
        that is not a header or an instance row with four numbers fails, as does an SRAM type
        that has no figure or no instance.
 
-On runs S7 and S8 every group SRAM counts with 2.82 to 2.83 mW from its model alone, and each
-reorder-buffer SRAM with 2.83 mW from its model and 3 mW added, 5.83 mW in all. Without the
-added 3 mW the reorder-buffer SRAMs would fall short of their figure.
+The added power is read from the configuration as it stands when the check runs, so after a
+change of the configuration the check must follow a new sign-off run. The power tables of runs
+S7 and S8 give every group SRAM 2.82 to 2.83 mW and each reorder-buffer SRAM 2.83 mW from its
+model. With the present configurations, which add 3 mW to each 256x256 SRAM and nothing in the
+partition, they count with 2.82 and 5.83 mW. Without the added 3 mW the reorder-buffer SRAMs
+would fall short of their figure.
 
 Four-state simulation after reset
 =================================
