@@ -6,9 +6,7 @@ iquitos-cri is handed to chip integration as one hardened top, ``iquitos_cri``, 
 four instances of the hardened partition ``stream_group``. Two revisions are delivered. The
 base revision keeps the AXI pins in the west quarter of the north edge, and the ECO revision
 moves them to the middle of the edge with wider AXI and video budgets, as the Integration
-document describes under ECO revision. This note gives what the integrator needs beyond the
-Integration document: the files, the pins and budgets of each revision, clocks, resets, test
-and power, and what is known to fall short.
+document describes under ECO revision.
 
 Files
 =====
@@ -80,8 +78,8 @@ Pin plan
 The top's pins lie on three edges, on M5 on the north and south edges and on M4 on the east
 edge. Within each region the order of the pins is the pin placer's. ``pins.tsv`` of each
 revision lists every signal pin in that order, west to east on the north and south edges and
-south to north on the east edge. The base revision's positions below were read from the final DEF of run
-R10. The ECO revision moves only the AXI pins.
+south to north on the east edge. The base revision's positions below were read from the final
+DEF of run R10. The ECO revision moves only the AXI pins.
 
 .. list-table::
    :header-rows: 1
