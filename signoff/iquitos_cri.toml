@@ -139,3 +139,17 @@ reason = "the read master takes RRESP bit 1 as the error, since it issues no exc
 what = "constant_output"
 names = ["axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]", "axi_araddr[4]", "axi_araddr[5]", "axi_araddr[6]", "axi_araddr[7]", "axi_araddr[8]", "axi_arlen", "axi_arsize", "axi_arburst"]
 reason = "every read is an INCR burst of 16 beats of 32 bytes at a 512-byte aligned address, so the low address bits, ARLEN, ARSIZE and ARBURST are constant by the protocol's use"
+
+# own checks, each with a fault that it must catch
+[[fault]]
+name = "floorplan_mirrored_reorder_bank"
+build = '''sed -i -E 's/^( *- u_reorder_buffer\.u_rob_bank1\.u_mem fakeram7_256x256 \+ [A-Z]+ \( [0-9]+ [0-9]+ \)) N ;/\1 FN ;/' build/flow/iquitos_cri/4_place.def && grep -q -E 'u_rob_bank1\.u_mem .* FN ;' build/flow/iquitos_cri/4_place.def'''
+command = "make check-floorplan LEVEL=iquitos_cri"
+says = "FAIL  macros/reorder_pair"
+needs = ["build/flow/iquitos_cri/4_place.def"]
+
+[[fault]]
+name = "xprop_vid_sol"
+patch = "tests/faults/vid_sol_no_reset.patch"
+command = "make check-xprop"
+says = "FAIL  xprop/control_outputs"

@@ -84,3 +84,11 @@ plusargs = [
   "+test=late_header +case_dir=tests/cases/group +verilator+error+limit+10000",
   "+test=stale_header +case_dir=tests/cases/group +verilator+error+limit+10000"
 ]
+
+# own checks, each with a fault that it must catch
+[[fault]]
+name = "floorplan_mirrored_bank"
+build = '''sed -i -E 's/^( *- u_line_bank1\.u_mem fakeram_256x128 \+ [A-Z]+ \( [0-9]+ [0-9]+ \)) N ;/\1 FN ;/' build/flow/stream_group/4_place.def && grep -q -E 'u_line_bank1\.u_mem .* FN ;' build/flow/stream_group/4_place.def'''
+command = "make check-floorplan LEVEL=stream_group"
+says = "FAIL  macros/pair_0"
+needs = ["build/flow/stream_group/4_place.def"]

@@ -1,0 +1,173 @@
+#!/usr/bin/env python3
+import argparse
+import hashlib
+import json
+import re
+import shutil
+import subprocess
+import sys
+import tomllib
+from pathlib import Path
+
+CORNERS = ("SS", "TT", "FF")
+SOURCED = re.compile(r"source\s+\[file join \[file dirname \[info script\]\]\s+(\S+?)\]")
+
+
+class Refused(Exception):
+    pass
+
+
+# signal pins of a DEF in order along each edge
+# North and south pins run west to east, east and west pins south to north.
+def pin_table(path):
+    text = Path(path).read_text()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text)[1])
+    die = [int(value) / units for value in re.search(r"DIEAREA \( (\d+) (\d+) \) \( (\d+) (\d+) \)", text).groups()]
+    section = text[text.index("\nPINS "):text.index("END PINS")]
+    rows = []
+    for match in re.finditer(r"- (\S+) \+ NET .*?;", section, re.S):
+        block = match[0]
+        if re.search(r"USE (POWER|GROUND)", block):
+            continue
+        layer = re.search(r"LAYER (\S+)", block)[1]
+        x, y = (int(value) / units for value in re.search(r"(?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", block).groups())
+        edge = ("north" if y >= die[3] - 0.5 else "south" if y <= die[1] + 0.5
+                else "east" if x >= die[2] - 0.5 else "west" if x <= die[0] + 0.5 else "inside")
+        rows.append((edge, x if edge in ("north", "south") else y, match[1].replace("\\", ""), layer, x, y))
+    if not rows:
+        raise Refused(f"{path} has no signal pins")
+    lines = ["edge\tname\tlayer\tx_um\ty_um"]
+    lines += [f"{edge}\t{name}\t{layer}\t{x:.3f}\t{y:.3f}" for edge, _, name, layer, x, y in sorted(rows)]
+    return "\n".join(lines) + "\n"
+
+
+def digest(path):
+    sha = hashlib.sha256()
+    with open(path, "rb") as handle:
+        for block in iter(lambda: handle.read(1 << 20), b""):
+            sha.update(block)
+    return sha.hexdigest()
+
+
+def git(*words):
+    done = subprocess.run(["git", *words], capture_output=True, text=True)
+    if done.returncode:
+        raise Refused(f"git {' '.join(words)}: {done.stderr.strip()}")
+    return done.stdout.strip()
+
+
+# constraint files of each mode
+# A mode's SDC may source its siblings by their folder, so those go with it.
+def mode_constraints(config):
+    try:
+        modes = tomllib.loads(Path(config).read_text()).get("mode", [])
+    except (OSError, tomllib.TOMLDecodeError) as error:
+        raise Refused(f"{config}: {error}")
+    if not modes:
+        raise Refused(f"{config} names no mode")
+    files = {}
+    for mode in modes:
+        waiting = [Path(name) for name in mode.get("sdc", [])]
+        if not waiting:
+            raise Refused(f"mode {mode.get('name')} of {config} names no SDC")
+        while waiting:
+            path = waiting.pop()
+            if path in files:
+                continue
+            if not path.is_file():
+                raise Refused(f"{path}, a constraint file of {config}, is missing")
+            files[path] = mode["name"]
+            waiting += [path.parent / name for name in SOURCED.findall(path.read_text())]
+    return files, [mode["name"] for mode in modes]
+
+
+# The sign-off run must have judged exactly the files that make the views:
+# every input that its report lists still has the hash that it had then. A
+# testbench or test case changed since the run does not change a view, so it
+# is listed in the manifest and does not stop the hand-off.
+BENCH = ("tb/", "tests/")
+
+
+def judged(run):
+    try:
+        report = json.loads((Path(run) / "report.json").read_text())
+    except (OSError, ValueError) as error:
+        raise Refused(f"no readable sign-off report in {run}: {error}")
+    if not report.get("inputs"):
+        raise Refused(f"the sign-off report in {run} lists no inputs")
+    stale = [name for name, sha in report["inputs"].items() if not Path(name).is_file() or digest(name) != sha]
+    views = [name for name in stale if not name.startswith(BENCH)]
+    if views:
+        raise Refused(f"the sign-off run in {run} judged other versions of {', '.join(views[:5])}"
+                      + (f" and {len(views) - 5} more" if len(views) > 5 else ""))
+    return report, stale
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--revision", required=True)
+    parser.add_argument("--level", required=True)
+    parser.add_argument("--flow", required=True, help="the level's flow folder")
+    parser.add_argument("--views", required=True, help="folder of LEVEL.lef and LEVEL_CORNER.lib")
+    parser.add_argument("--resolved", required=True, help="folder of LEVEL.MODE.sdc written back from the layout")
+    parser.add_argument("--run", required=True, help="the level's sign-off run folder")
+    parser.add_argument("--config", required=True)
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+    flow, views, run, out, level = Path(args.flow), Path(args.views), Path(args.run), Path(args.out), args.level
+
+    try:
+        if git("status", "--porcelain", "--untracked-files=no"):
+            raise Refused("the checkout has uncommitted changes, and a hand-off comes from one commit")
+        commit = git("rev-parse", "HEAD")
+        report, stale = judged(run)
+        constraints, modes = mode_constraints(args.config)
+        views_of = [
+            ("layout", flow / "final.gds", f"{level}.gds"),
+            ("layout", flow / "final.def", f"{level}.def"),
+            ("netlist", flow / "final.v", f"{level}.v"),
+            ("abstract", views / f"{level}.lef", f"{level}.lef"),
+            *[("timing", views / f"{level}_{corner}.lib", f"lib/{level}_{corner}.lib") for corner in CORNERS],
+            *[("parasitics", run / "parasitics" / f"{corner}.spef", f"spef/{level}_{corner}.spef") for corner in CORNERS],
+            *[("constraints", path, f"sdc/{path.name}") for path in constraints],
+            *[("constraints", Path(args.resolved) / f"{level}.{mode}.sdc", f"sdc/layout/{level}.{mode}.sdc")
+              for mode in modes],
+        ]
+        missing = [str(source) for _, source, _ in views_of if not source.is_file()]
+        if missing:
+            raise Refused(f"missing: {', '.join(missing)}")
+        pins = pin_table(flow / "final.def")
+    except Refused as error:
+        print(f"FAIL  handoff/{args.revision}/{level}: {error}")
+        return 1
+
+    if out.exists():
+        shutil.rmtree(out)
+    for _, source, name in views_of:
+        (out / name).parent.mkdir(parents=True, exist_ok=True)
+        shutil.copyfile(source, out / name)
+
+    (out / "pins.tsv").write_text(pins)
+    rows = [f"{kind:12s} {name:36s} {source}" for kind, source, name in views_of]
+    rows.append(f"{'pins':12s} {'pins.tsv':36s} signal pins of {level}.def in order along each edge")
+    manifest = [
+        f"revision     {args.revision}",
+        f"level        {level}",
+        f"commit       {commit}",
+        f"sign-off     {run} ({report.get('name')}): {report.get('verdict')}",
+        *[f"changed      {name} differs from the version that the sign-off run judged" for name in stale],
+        "",
+        *rows,
+    ]
+    (out / "MANIFEST").write_text("\n".join(manifest) + "\n")
+    sums = [f"{digest(path)}  {path.relative_to(out)}" for path in sorted(out.rglob("*")) if path.is_file()]
+    (out / "SHA256SUMS").write_text("\n".join(sums) + "\n")
+    for name in stale:
+        print(f"INFO  handoff/{args.revision}/{level}: {name} differs from the version that the sign-off run judged")
+    print(f"PASS  handoff/{args.revision}/{level}: {len(views_of)} files from commit {commit[:12]}, "
+          f"sign-off run {run} {report.get('verdict')}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
