@@ -44,7 +44,46 @@ block, ``segment_pending``), which shows how far synthesis varies from one run t
 into the staging FIFO's entry clock gates at +266.5 ps (+272.4 ps before), into the queued
 counters at +131.2 ps (+173.7 ps) and into the FIFO pointers at +156.7 ps (+205.7 ps), all
 well above the worst path of either netlist (+74.5 ps and +89.2 ps, both in logic that the
-change does not touch). The layouts were not rebuilt in this run.
+change does not touch).
+
+The group was then placed, routed and repaired from the mended RTL with the flow
+(``make -f flow/flow.mk LEVEL=stream_group THREADS=4 eco``), without GDS, views or sign-off.
+The flow's reports compare with run R9, which built the frozen RTL with the same scripts:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Figure (``stream_group``, after the repair stage)
+     - R9 (``ad8a958``)
+     - M2 (``c5d691c``)
+   * - Setup at SS, worst
+     - +33.5 ps (``queued``)
+     - +30.7 ps (``drops``)
+   * - Hold at FF, worst
+     - +9.4 ps
+     - +8.3 ps
+   * - Setup into the FIFO entry clock gates
+     - +50.1 ps
+     - +56.8 ps
+   * - Setup into the ``queued`` counters
+     - +33.5 ps
+     - +56.8 ps
+   * - Setup into the FIFO pointers
+     - +73.8 ps
+     - +77.1 ps
+   * - Setup into the formatter's word index
+     - +77.9 ps
+     - +66.9 ps
+   * - Router violations
+     - 0
+     - 0
+
+The endpoint rows come from a timing session on both routed databases with their extracted
+wires at SS. The paths that the change reaches kept or gained slack, and the worst path moved
+to the DROPS counters of the settings block, whose logic the change does not touch. The
+difference of 2.8 ps in the worst setup slack is within what placement varies from one netlist
+to the next.
 
 Case
 ====
@@ -195,8 +234,8 @@ Not run
 =======
 
 The layouts of runs R9 and R10 and the sign-off runs S7 and S8 belong to the RTL of
-``ad8a958``. Neither level was rebuilt from ``c5d691c`` here, so timing at 1 GHz after
-routing, equivalence of the new netlists with the RTL, gate-level simulation and the whole
-sign-off of the mended RTL were not run. The timing figures above are estimates from
-synthesis. No partition-level testbench exists, so partition mutants are judged with the top
-testbench, as in run M1.
+``ad8a958``. Only the group was routed from ``c5d691c`` here, through the repair stage. Its
+GDS and timing views, the top's layout, equivalence of the new netlists with the RTL,
+gate-level simulation and the whole sign-off of both levels were not run, so the sign-off
+figures of the README still rest on the frozen RTL. No partition-level testbench exists, so
+partition mutants are judged with the top testbench, as in run M1.
