@@ -15,10 +15,16 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 estimate_parasitics -placement
 
-# timing repair, with the delay cells free for hold
-unset_dont_use [get_lib_cells */HB*]
+# scan chains by clock leaf
+source $::env(FLOW_DIR)/scan_leaf.tcl
+estimate_parasitics -placement
+
+# timing repair
+# The delay cells are freed for hold only: setup repair took them as small
+# buffers when it sized cells down.
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+unset_dont_use [get_lib_cells */HB*]
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -hold_missed_only
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
