@@ -15,8 +15,8 @@ set spef $::env(INPUT_SPEF)
 # Estimates and extraction part most on the clock nets and on short port
 # paths, so ends that still miss after routing are mended here and only the
 # changed nets are routed again.
-# Hold within half its margin is mended too, because sign-off extracts the
-# wires again and reads them a few ps apart.
+# Hold is mended at every end under its margin, and only there, because
+# sign-off extracts the wires again and reads them a few ps apart.
 # Nets that switch only in test are constant under both modes' case
 # analysis, so slew and capacitance are judged with the analysis lifted.
 # The slew repair reaches only the nets that miss: a repair of every net
@@ -28,7 +28,7 @@ proc setup_misses {} {
   expr {[sta::worst_slack -max] < 0}
 }
 proc hold_misses {} {
-  expr {[sta::worst_slack -min] < $::env(HOLD_SLACK_MARGIN) / 2.0}
+  expr {[sta::worst_slack -min] < $::env(HOLD_SLACK_MARGIN)}
 }
 
 # nets with a slew or capacitance miss, by the pins that the timer names

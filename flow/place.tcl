@@ -2,12 +2,32 @@ source $::env(FLOW_DIR)/load.tcl
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
+# pin channels
+# The tree, the clock gates and the hold cells of the SRAM inputs come into
+# the channels after placement, so the placer fills them only to a lower
+# density. The blockages hold for global placement only, since the
+# legalizer takes the fixed end and tap cells under them for faults.
+set channel_blockages {}
+if {[info exists ::env(CHANNEL_DENSITY)]} {
+  set block [ord::get_db_block]
+  set dbu [expr {double([$block getDefUnits])}]
+  source $::env(FLOW_DIR)/regions_$::env(DESIGN).tcl
+  dict for {name region} $regions {
+    if {[string match channel_* $name]} {
+      lappend channel_blockages [create_blockage -region $region -max_density $::env(CHANNEL_DENSITY)]
+    }
+  }
+}
+
 # first placement, for the scan order
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 source $::env(FLOW_DIR)/scan_stitch.tcl
 
 global_placement -timing_driven -routability_driven -incremental \
   -density $::env(PLACE_DENSITY)
+foreach blockage $channel_blockages {
+  odb::dbBlockage_destroy $blockage
+}
 
 # port buffers
 # A group's output registers drive through the scan flops' inverters, which

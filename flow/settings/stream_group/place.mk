@@ -7,3 +7,4 @@ export SCAN_CHAIN_CLOCKS = clk clk clk clk
 export SCAN_PORT_OFFSET = 0
 export PICTURE_RESOLUTION = 0.1
 export ROUTING_ADJUSTMENT = 0.25
+export CHANNEL_DENSITY = 80
