@@ -132,7 +132,7 @@ $(BUILD_DIR)/4_place.odb: $(BUILD_DIR)/4_place.key
 
 # clock tree and timing repair at both corners
 $(BUILD_DIR)/5_cts.key: $(BUILD_DIR)/4_place.odb FORCE
-	$(call write_key,$(BUILD_DIR)/4_place.odb $(SDC_FILES) $(LOAD_FILES) $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/scan_domains.tcl $(FLOW_DIR)/scan_leaf.tcl $(FLOW_DIR)/cts_reports.tcl $(SETTINGS_DIR)/cts.mk,$(STAGE_VARS))
+	$(call write_key,$(BUILD_DIR)/4_place.odb $(SDC_FILES) $(LOAD_FILES) $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/scan_leaf.tcl $(FLOW_DIR)/cts_reports.tcl $(SETTINGS_DIR)/cts.mk,$(STAGE_VARS))
 
 $(BUILD_DIR)/5_cts.odb: $(BUILD_DIR)/5_cts.key
 	INPUT_DB=$(BUILD_DIR)/4_place.odb OUTPUT_DB=$@ OUTPUT_DEF=$(BUILD_DIR)/5_cts.def REPORTS_DIR=$(BUILD_DIR)/reports CORNERS="ss ff" \

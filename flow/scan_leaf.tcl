@@ -1,7 +1,6 @@
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
-source $::env(FLOW_DIR)/scan_domains.tcl
 
 proc is_scan_flop {inst} {
   string match SDF* [[$inst getMaster] getName]
@@ -29,73 +28,43 @@ proc next_scan_input {net} {
   return {}
 }
 
-# the load of a net that leads to a port, itself or through buffers
-proc port_load {net port} {
-  foreach bterm [$net getBTerms] {
-    if {[$bterm getName] eq [$port getName]} {
-      return $bterm
-    }
-  }
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    set inst [$iterm getInst]
-    if {[[$iterm getMTerm] getName] eq "A" && [is_buffer $inst]
-        && [port_load [[$inst findITerm Y] getNet] $port] ne {}} {
-      return $iterm
-    }
-  }
-  return {}
-}
-
 # chains as placement stitched them
-# A chain keeps its head, the net that feeds its first scan input behind the
-# port buffer, and its tail, the load that leads to its scan output.
+# Placement pulled each chain's first and last flop toward its ports and
+# buffered their port nets, so these two keep their places in the chain and
+# only the flops between them are ordered again.
 set chains {}
 set index $::env(SCAN_PORT_OFFSET)
 foreach clock $::env(SCAN_CHAIN_CLOCKS) {
-  set scan_in [$block findBTerm "scan_in\[$index\]"]
-  set scan_out [$block findBTerm "scan_out\[$index\]"]
-  set si [next_scan_input [$scan_in getNet]]
+  set si [next_scan_input [[$block findBTerm "scan_in\[$index\]"] getNet]]
   if {$si eq {}} {
     error "scan: chain $index reaches no scan input"
   }
-  set head [$si getNet]
   set flops {}
   while {$si ne {}} {
     set inst [$si getInst]
     lappend flops $inst
-    set output [[$inst findITerm QN] getNet]
-    set si [next_scan_input $output]
+    set si [next_scan_input [[$inst findITerm QN] getNet]]
   }
-  set tail [port_load $output $scan_out]
-  if {$tail eq {}} {
-    error "scan: chain $index does not reach scan_out\[$index\]"
+  if {[llength $flops] < 3} {
+    error "scan: chain $index holds [llength $flops] flops"
   }
-  dict set chains $index [list $clock $head $tail $flops]
+  dict set chains $index $flops
   incr index
 }
 
-# take the chains apart
-foreach {index chain} $chains {
-  lassign $chain - - tail flops
-  foreach inst $flops {
-    [$inst findITerm SI] disconnect
-  }
-  $tail disconnect
-}
-
 # order by clock leaf
-# The flops of a domain are grouped by the net at their clock pin, so that a
-# link within one leaf has no skew to cover. Leaves are cut into columns by
-# x, one per chain, and every column is walked in rows of about 10 um,
-# alternating direction. Within a leaf each flop is followed by its nearest.
-proc leaf_order {flops count} {
+# The flops between the ends are grouped by the net at their clock pin, so
+# that a link within one leaf has no skew to cover. Leaves are walked in rows
+# of about 10 um from the first flop's row, alternating direction, and within
+# a leaf each flop is followed by the nearest one.
+proc leaf_order {first flops} {
   global dbu
   set leaves {}
   foreach inst $flops {
     dict lappend leaves [[$inst findITerm CLK] getNet] $inst
   }
-  set entries {}
+  set band [expr {10 * $dbu}]
+  set rows {}
   dict for {net members} $leaves {
     set x 0
     set y 0
@@ -105,102 +74,72 @@ proc leaf_order {flops count} {
       incr y $fy
     }
     set size [llength $members]
-    lappend entries [list [expr {$x / $size}] [expr {$y / $size}] $members]
+    dict lappend rows [expr {$y / $size / $band}] [list [expr {$x / $size}] $members]
   }
-  set entries [lsort -integer -index 0 $entries]
-  set per_column [expr {[llength $flops] / double($count)}]
-  set band [expr {10 * $dbu}]
-  set columns {}
-  set column {}
-  set taken 0
-  foreach entry $entries {
-    lappend column $entry
-    incr taken [llength [lindex $entry 2]]
-    if {$taken >= $per_column * ([llength $columns] + 1) - [llength [lindex $entry 2]] / 2.0} {
-      lappend columns $column
-      set column {}
-    }
+  set rows_in_order [lsort -integer [dict keys $rows]]
+  lassign [$first getLocation] first_x first_y
+  if {abs($first_y / $band - [lindex $rows_in_order end]) < abs($first_y / $band - [lindex $rows_in_order 0])} {
+    set rows_in_order [lreverse $rows_in_order]
   }
-  if {[llength $column]} {
-    lappend columns $column
-  }
+  set position [list $first_x $first_y]
   set order {}
-  set position {}
-  foreach column $columns {
-    set rows {}
-    foreach entry $column {
-      dict lappend rows [expr {[lindex $entry 1] / $band}] $entry
+  foreach row $rows_in_order {
+    set entries [lsort -integer -index 0 [dict get $rows $row]]
+    set west [lindex $entries 0 0]
+    set east [lindex $entries end 0]
+    if {abs([lindex $position 0] - $east) < abs([lindex $position 0] - $west)} {
+      set entries [lreverse $entries]
     }
-    set direction -increasing
-    foreach row [lsort -integer [dict keys $rows]] {
-      foreach entry [lsort -integer $direction -index 0 [dict get $rows $row]] {
-        set left [lindex $entry 2]
-        if {$position eq {}} {
-          set position [[lindex $left 0] getLocation]
-        }
-        while {[llength $left]} {
-          set best 0
-          set best_distance {}
-          for {set i 0} {$i < [llength $left]} {incr i} {
-            lassign [[lindex $left $i] getLocation] fx fy
-            set distance [expr {abs($fx - [lindex $position 0]) + abs($fy - [lindex $position 1])}]
-            if {$best_distance eq {} || $distance < $best_distance} {
-              set best $i
-              set best_distance $distance
-            }
+    foreach entry $entries {
+      set left [lindex $entry 1]
+      while {[llength $left]} {
+        set best 0
+        set best_distance {}
+        for {set i 0} {$i < [llength $left]} {incr i} {
+          lassign [[lindex $left $i] getLocation] fx fy
+          set distance [expr {abs($fx - [lindex $position 0]) + abs($fy - [lindex $position 1])}]
+          if {$best_distance eq {} || $distance < $best_distance} {
+            set best $i
+            set best_distance $distance
           }
-          set inst [lindex $left $best]
-          lappend order $inst
-          set position [$inst getLocation]
-          set left [lreplace $left $best $best]
         }
+        set inst [lindex $left $best]
+        lappend order $inst
+        set position [$inst getLocation]
+        set left [lreplace $left $best $best]
       }
-      set direction [expr {$direction eq "-increasing" ? "-decreasing" : "-increasing"}]
     }
   }
   return $order
 }
 
-# stitch again, each chain keeping its length
-set domains {}
-foreach {index chain} $chains {
-  dict lappend domains [lindex $chain 0] $index
-}
+# stitch the flops between the ends again
 set links 0
 set leaf_links 0
-dict for {clock indices} $domains {
-  set flops {}
-  foreach index $indices {
-    lappend flops {*}[lindex [dict get $chains $index] 3]
+set removed 0
+dict for {index flops} $chains {
+  set first [lindex $flops 0]
+  set last [lindex $flops end]
+  set order [concat [list $first] [leaf_order $first [lrange $flops 1 end-1]] [list $last]]
+  foreach inst [lrange $flops 1 end] {
+    [$inst findITerm SI] disconnect
   }
-  set order [leaf_order $flops [llength $indices]]
-  foreach index $indices {
-    lassign [dict get $chains $index] - head tail flops
-    set length [llength $flops]
-    set chain_order [end_on_safe_flop [lrange $order 0 [expr {$length - 1}]]]
-    set order [lrange $order $length end]
-    set previous $head
-    set previous_leaf {}
-    foreach inst $chain_order {
-      [$inst findITerm SI] connect $previous
-      set leaf [[$inst findITerm CLK] getNet]
-      if {$previous_leaf ne {}} {
-        incr links
-        if {$leaf eq $previous_leaf} {
-          incr leaf_links
-        }
+  set previous {}
+  foreach inst $order {
+    if {$previous ne {}} {
+      [$inst findITerm SI] connect [[$previous findITerm QN] getNet]
+      incr links
+      if {[[$inst findITerm CLK] getNet] eq [[$previous findITerm CLK] getNet]} {
+        incr leaf_links
       }
-      set previous_leaf $leaf
-      set previous [[$inst findITerm QN] getNet]
     }
-    $tail connect $previous
-    puts "scan: chain $index on $clock, $length flops by clock leaf"
+    set previous $inst
   }
+  puts "scan: chain $index, [llength $order] flops by clock leaf"
 }
 puts "scan: $leaf_links of $links links within one clock leaf"
 
 # buffers left without loads
-set removed 0
 set again 1
 while {$again} {
   set again 0
