@@ -7,6 +7,6 @@ export CTS_ROOT_BUF = BUFx12f_ASAP7_75t_SL
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
 export CTS_MAX_SKEW = 30
 export SETUP_SLACK_MARGIN = 10
-# The repair mends hold only at the ends under this margin, so the margin is
-# the hold slack that the layout keeps.
-export HOLD_SLACK_MARGIN = 13
+# Hold repair mends only the ends under this margin, and sign-off reads the
+# distributor's clock-gated ends up to 7 ps worse at FF than the flow does.
+export HOLD_SLACK_MARGIN = 20
