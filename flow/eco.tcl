@@ -111,7 +111,7 @@ if {[setup_misses] || [hold_misses] || [llength $electrical]} {
       repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
     }
     if {[hold_misses]} {
-      repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -hold_missed_only
+      repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
     }
     set electrical [electrical_miss_nets $slew_margin]
     if {[llength $electrical]} {

@@ -14,7 +14,9 @@ if {[info exists ::env(CHANNEL_DENSITY)]} {
   source $::env(FLOW_DIR)/regions_$::env(DESIGN).tcl
   dict for {name region} $regions {
     if {[string match channel_* $name]} {
-      lappend channel_blockages [create_blockage -region $region -max_density $::env(CHANNEL_DENSITY)]
+      set blockage [odb::dbBlockage_create $block {*}[lmap value $region {expr {round($value * $dbu)}}]]
+      $blockage setMaxDensity $::env(CHANNEL_DENSITY)
+      lappend channel_blockages $blockage
     }
   }
 }
