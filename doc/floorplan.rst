@@ -116,6 +116,15 @@ taller strip (21.5 um at depth 4). Every region is checked against 53% after pla
 only the group average. The average over the group is lower (about 35%) because the pin
 channels are routing space.
 
+The clock tree, the clock gates and the hold cells of the SRAM inputs come after the first
+placement, and many of them stand in the pin channels, next to the flops and macro pins that
+they serve. Global placement therefore sees each channel under a placement blockage of 80%
+density (``CHANNEL_DENSITY``), so the channels leave placement at 41% to 44% and the other
+regions at 51% to 52%. The blockages are removed before legalization, because the legalizer
+takes the fixed end and tap cells under them for faults. On the final layout of run R11 the
+channels hold 42% to 48% of their rows and the other regions at most 53.7%. The layout of run
+R9 had filled the channel between the start banks to 58.7%.
+
 Group height
 ------------
 

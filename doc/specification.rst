@@ -28,12 +28,12 @@ Levels and units
    * - partition
      - ``stream_group``
      - ``u_group0`` to ``u_group3``
-     - 26,000 each
+     - 24,900 each
      - 8 x 256x128, 2 x 256x64
    * - top
      - ``iquitos_cri``
      - one
-     - 17,000 of its own
+     - 37,400 of its own
      - 2 x 256x256
 
 .. list-table::
@@ -120,6 +120,14 @@ register map holds about 4,100 bits of settings at the top and about 1,100 bits 
 shadow copies and counters in each group, so ``csr`` and ``group_csr`` are estimated at
 about three times and one and a half times their budgets. These are estimates from the
 register maps, and the first synthesis gives the figures.
+
+The planned cells of each level in the first table are the counts of the final layouts of run
+R11, without taps, fill and decap: 24,917 cells a group and 37,397 at the top, 137,065 for the
+whole chip against the first estimate of about 121,000 (26,000 a group and 17,000 at the top).
+After placement, before the clock tree and the repairs, the counts are 23,901 and 35,573
+(131,177 in all). The top's own logic is about twice its budget because it holds 11,307 registers
+(ring settings, start-time rescaling and the distributor's two-beat buffers), while a group
+lies about 4% under its budget. The unit budgets are those of the first plan.
 
 ``STAGING_DEPTH`` (2 to 6) is the sizing parameter. It stands in the package
 ``iquitos_pkg``, because a hardened block is instantiated without parameter overrides.
@@ -406,11 +414,13 @@ Test
 ====
 
 Full scan uses four chains in each group and four at the top (three on ``clk``, one on
-``reg_clk``), twenty in all, stitched by location after the first placement. No chain ends on
-the first stage of a synchronizer. In functional mode ``scan_en`` and ``test_mode`` are 0,
-and in scan shift both are 1 with both clocks at 100 MHz. ``test_mode`` makes each reset
-synchronizer pass its pin straight through, and ``scan_en`` or ``test_mode`` enables every
-clock gate. Each level computes this test enable once and feeds all its gates.
+``reg_clk``), twenty in all. The chains are stitched by location after the first placement, and
+once the clock tree is built the flops between each chain's first and last flop are ordered
+again by clock leaf, so that nearly every link joins two flops of one leaf and needs no hold
+cell. No chain ends on the first stage of a synchronizer. In functional mode ``scan_en`` and
+``test_mode`` are 0, and in scan shift both are 1 with both clocks at 100 MHz. ``test_mode``
+makes each reset synchronizer pass its pin straight through, and ``scan_en`` or ``test_mode``
+enables every clock gate. Each level computes this test enable once and feeds all its gates.
 
 Protocol models
 ===============
