@@ -122,7 +122,7 @@ $(BUILD_DIR)/3_pdn.odb: $(BUILD_DIR)/3_pdn.key
 
 # placement with scan stitching
 $(BUILD_DIR)/4_place.key: $(BUILD_DIR)/3_pdn.odb FORCE
-	$(call write_key,$(BUILD_DIR)/3_pdn.odb $(SDC_FILES) $(LOAD_FILES) $(FLOW_DIR)/place.tcl $(FLOW_DIR)/scan_domains.tcl $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/place_reports.tcl $(FLOW_DIR)/regions_$(LEVEL).tcl $(SETTINGS_DIR)/place.mk,$(STAGE_VARS))
+	$(call write_key,$(BUILD_DIR)/3_pdn.odb $(SDC_FILES) $(LOAD_FILES) $(FLOW_DIR)/place.tcl $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/place_reports.tcl $(FLOW_DIR)/regions_$(LEVEL).tcl $(SETTINGS_DIR)/place.mk,$(STAGE_VARS))
 
 $(BUILD_DIR)/4_place.odb: $(BUILD_DIR)/4_place.key
 	@mkdir -p $(BUILD_DIR)/reports
