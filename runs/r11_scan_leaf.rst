@@ -143,8 +143,8 @@ Cells leave out taps, fill and decap.
      - 7,036
 
 The whole chip now holds 137,065 cells (four groups and the top), against 147,871 before and
-the statement of work's estimate of about 121,000, and 131,177 (130,969 before) after placement. The
-Specification's planned sizes are set to these counts.
+the statement of work's estimate of about 121,000, and 131,177 after placement (130,969
+before). The Specification's planned sizes are set to these counts.
 
 The own floorplan check (``scripts/check_floorplan.py``, as ``make check-final-floorplan``
 calls it) on the layouts that sign-off exported:
