@@ -112,10 +112,10 @@ document, the scan chains of each level from the Specification, and the flow's s
 The Specification starts each partition at 53% utilization, counted as cell area over the rows
 that the macros and their halos leave, and the Floorplan document checks every region against
 it. A region may exceed the start by 2 points. The flow places a group at a target density of
-0.55, the highest local density that it asks of the placer, so a region above 55% holds cells
-that the placer could not spread, which is the fault that the region check exists for (R5 of
-the Design review). The placer's target is held to the same limit, so that it cannot be raised
-to let a crowded region pass. Tap cells count as cells, while fill and decap cells do not.
+0.52, and the pin channels at a lower density under placement blockages, so a region above 55%
+holds cells that the placer could not spread, which is the fault that the region check exists
+for (R5 of the Design review). The placer's target may never exceed 0.55, so that it cannot be
+raised to let a crowded region pass. Tap cells count as cells, while fill and decap cells do not.
 The limit applies to the final layout as well, because the planned cell counts already include
 the tree, scan, repair and hold cells.
 

@@ -27,7 +27,7 @@ model = ["tb/models/fakeram_256x64.v"]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and the chains are stitched by location after the first global placement"
+reason = "scan flops are swapped in after the floorplan, the chains are stitched by location after the first global placement and reordered by clock leaf once the tree is built"
 
 [power]
 mode = "func"
