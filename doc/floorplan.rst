@@ -297,17 +297,23 @@ Power grid
 
 Groups use followpin rails on M1 and M2, M5 straps over the SRAMs (whose supply pins are M4
 stripes) and M6 straps that are the block's supply pins. The top adds M7 straps that join the
-groups' M6 to an M8 and M9 mesh fed from bump points. M8 carries no signals at the top, so its
-straps stand 3.5 um apart, VSS and VDD in turn, with VSS straps under both bump rows and VDD
-straps 3.5 um to either side. With M8 straps 20 um apart, a bump fed its M9 strap up to 10 um
-from the first M8 strap of its rail, and the top's VSS drop reached 2.84% beside the reorder
-SRAMs (sign-off run S6).
+groups' M6 to an M8 and M9 mesh, which is fed from the bump pads that the Integration notes
+list. M8 and M9 carry no signals at the top. M8 straps run along the strip, 2 um wide and 1 um
+apart with the rails in turn. M9 is a set of five 2 um fingers under each bump column, which
+also form the column's slotted pads. Over each group the M7 straps are placed from the group's
+origin, with a VDD and VSS pair on its centre line, and elsewhere from the die's.
 
-The static drop limit of 3% per rail is shared as 1% inside a group and 2% at the top,
+The static drop limit of 3% per rail is shared as 0.5% inside a group and 2.5% at the top,
 because the top's mesh carries the current of all four groups and its own over the length of
 the strip, while inside a group the current path from an M6 pin to a cell spans at most half
 a strap pitch. Within a group the rails themselves drop almost nothing. A rail fed from M5
 straps 2.16 um apart, at 2 uA/um² of cell current (an estimate for the south strip), drops
-about 20 uV, so the 1% is spent in the straps and vias, mostly under the SRAM row, where the
-macro current (13.6 mW a group with 1.5 mW per 256x128 and 0.8 mW per 256x64) enters through
-the M4 supply pins.
+about 20 uV, so the group's share is spent in the straps and vias.
+
+At the top the drop was made where the current enters and where it reaches each group. With
+one bump feeding a point of a 1.6 um M9 strap, the strap's own resistance took most of the
+top's share (run S8). The drop left after the pads sits between the bump columns and the
+groups' M6 pins. Sign-off draws each group's current from its M6 pins along the group's centre
+line, so the M6 between that line and the nearest M7 joins counted for up to 7 mV on the
+groups whose centre fell between two joins. The group-aligned M7 straps remove that difference
+between the copies (run R11).

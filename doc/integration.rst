@@ -101,14 +101,51 @@ frame. Between lines ``vid_valid`` is low. The PHY adapter samples every port on
 Power
 =====
 
-Each partition's supply pins are its horizontal M6 straps, a VDD and VSS pair every 5.4 um.
-The top joins them with M7 straps every 10.24 um to an M8 and M9 mesh (M8 straps 3.5 um
-apart with the rails in turn, a VDD and VSS pair of M9 straps every 40 um), which is fed from
-bump points above the die. The VSS M8 straps run under the two bump rows, 38 and 108 um from
-the south edge, and the VDD M8 straps 3.5 um to either side of them. The static drop budget of 3% per rail is
-shared as 2% for the top's mesh and 1% inside a partition, and both levels are analyzed with
-1.5 mW per 256x128, 0.8 mW per 256x64 and 3 mW per 256x256 SRAM. A chip grid that feeds the
-M9 mesh from fewer bumps than the analysis assumes takes part of the top's share.
+The block is fed from micro-bumps above the die, in an array of 40 um pitch with 25 columns
+and 3 rows. Each column is of one rail, VDD and VSS in turn, so the same rail repeats every
+80 um along the strip. The bump pads are the top's supply pins in its LEF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Value
+   * - Bump pitch
+     - 40 um in both directions
+   * - Columns (bump centres from the die's west edge)
+     - 25 to 985 um: VDD at 25 + 80k um (13 columns), VSS at 65 + 80k um (12 columns)
+   * - Rows (bump centres from the die's south edge)
+     - 33, 73 and 113 um
+   * - Bumps
+     - 39 VDD, 36 VSS
+   * - Landing pad
+     - 20 x 20 um on M9, five 2 um fingers with 2.5 um slots, joined by a 2 um bar along the
+       north and south edges
+   * - Current per bump in the sign-off analysis (run R11)
+     - 5.8 mA (VDD) and 6.3 mA (VSS) on average, 19.0 mA (VDD) and 17.2 mA (VSS) at most
+
+The pad is half the pitch wide, which leaves 20 um between the pads of neighbouring columns.
+It is slotted because the DRC deck allows no M9 shape wider than 2 um. The fingers continue as
+the column's M9 straps over the whole height of the die, and V8 arrays join them to every M8
+strap of their rail. The M8 straps run along the strip, 2 um wide and 1 um apart with the
+rails in turn. The top's M7 straps join them to each partition's M6 supply pins (a VDD and
+VSS pair every 5.4 um). Over a partition the M7 straps are placed from the partition's own
+origin, a VDD and VSS pair every 10.24 um with one pair on its centre line, so every copy of
+the partition is joined in the same places.
+
+The current per bump follows from the top's power in the drop analysis, 157.5 mW with each
+partition at its own run's 33.8 mW and 3 mW added to each 256x256 SRAM, which draws 225 mA on
+each rail at 0.7 V. Spread over 36 to 39 bumps this is about 6 mA a bump. The analysis takes
+each partition's current at its centre line, so the bump column nearest that line carries the
+most. The package must allow at least 20 mA per bump.
+
+The static drop limit of 3% per rail is shared as 0.5% inside a partition, from its M6 pins
+to its cells, and 2.5% at the top, from the bumps to the partitions' pins and the top's own
+cells. Both levels are analyzed with the partitions' SRAMs at their models' own power on the
+workload (2.7 to 2.8 mW, above the 1.5 mW per 256x128 and 0.8 mW per 256x64 of the
+specification) and 3 mW added to each 256x256. A chip grid that feeds fewer bumps than
+listed here, or feeds them through a smaller pad, takes part of the top's share.
 
 ECO revision
 ============
