@@ -125,7 +125,10 @@ and 3 rows. Each column is of one rail, VDD and VSS in turn, so the same rail re
    * - Current per bump in the sign-off analysis (run R11)
      - 5.8 mA (VDD) and 6.3 mA (VSS) on average, 19.0 mA (VDD) and 17.2 mA (VSS) at most
 
-The pad is half the pitch wide, which leaves 20 um between the pads of neighbouring columns.
+At 40 um the strip holds three rows, whose outer pads lie 23 um inside the north and south
+edges, and away from the die's ends no cell lies more than 40 um along M8 from a column of
+either rail. The pad is half the pitch
+wide, which leaves 20 um between the pads of neighbouring columns.
 It is slotted because the DRC deck allows no M9 shape wider than 2 um. The fingers continue as
 the column's M9 straps over the whole height of the die, and V8 arrays join them to every M8
 strap of their rail. The M8 straps run along the strip, 2 um wide and 1 um apart with the
