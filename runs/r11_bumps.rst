@@ -118,7 +118,8 @@ and those of the columns between groups less than 1 mA. The largest current in a
 wire piece is 2.1 mA, against 21 mA in run S8.
 
 ``signoff run signoff/iquitos_cri.toml --only grid -j 4 --out build/signoff/grid_1`` passed
-(7 of 7 items), with each rail fed over its pads.
+(7 of 7 items), with each rail fed over its pads, and ``--only routing`` (``route_1``) passed
+6 of 6 items, with 0 rule violations and 0 shorts.
 
 Timing was checked with ``signoff run signoff/iquitos_cri.toml --only slack,electrical -j 4
 --out build/signoff/se_1``, which passed (42 of 42 slack items, 13 of 13 electrical items).
@@ -173,6 +174,6 @@ The whole DRC and LVS of the top were not run. The deck was run on clips of the 
 M7 to M9 layers (and M6 and V6 over group 2), taken from the DEF with KLayout: at the west end
 (0 to 110 um), over the top region (405 to 595 um) and over group 2 (560 to 720 um). Apart from
 ``V7.M8.AUX.2`` and ``V6.M7.AUX.2``, which flag every V7 and V6 cut and appear in the same
-way on clips of run R10 (the west end, and M6 and V6 over group 2), the only markers lie on the clips' cut edges. The routing and antenna checks
-of sign-off, the top's views (whose LEF now has the pads as pins) and the own checks were not
+way on clips of run R10 (the west end, and M6 and V6 over group 2), the only markers lie on the clips' cut edges. The antenna check of sign-off,
+the top's views (whose LEF now has the pads as pins) and the own checks were not
 run on this layout.
