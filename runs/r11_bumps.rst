@@ -173,7 +173,7 @@ Not checked
 The whole DRC and LVS of the top were not run. The deck was run on clips of the final layout's
 M7 to M9 layers (and M6 and V6 over group 2), taken from the DEF with KLayout: at the west end
 (0 to 110 um), over the top region (405 to 595 um) and over group 2 (560 to 720 um). Apart from
-``V7.M8.AUX.2`` and ``V6.M7.AUX.2``, which flag every V7 and V6 cut and appear in the same
-way on clips of run R10 (the west end, and M6 and V6 over group 2), the only markers lie on the clips' cut edges. The antenna check of sign-off,
-the top's views (whose LEF now has the pads as pins) and the own checks were not
-run on this layout.
+``V7.M8.AUX.2`` and ``V6.M7.AUX.2``, which flag every V7 and V6 cut and appear in the same way
+on clips of run R10 (the west end, and M6 and V6 over group 2), the only markers lie on the
+clips' cut edges. The antenna check of sign-off, the top's views (whose LEF now has the pads as
+pins) and the own checks were not run on this layout.
