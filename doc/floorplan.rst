@@ -325,4 +325,4 @@ top's share (run S8). The drop left after the pads sits between the bump columns
 groups' M6 pins. Sign-off draws each group's current from its M6 pins along the group's centre
 line, so the M6 between that line and the nearest M7 joins counted for up to 7 mV on the
 groups whose centre fell between two joins. The group-aligned M7 straps remove that difference
-between the copies (run R11).
+between the copies (run R12).

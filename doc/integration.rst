@@ -122,7 +122,7 @@ and 3 rows. Each column is of one rail, VDD and VSS in turn, so the same rail re
    * - Landing pad
      - 20 x 20 um on M9, five 2 um fingers with 2.5 um slots, joined by a 2 um bar along the
        north and south edges
-   * - Current per bump in the sign-off analysis (run R11)
+   * - Current per bump in the sign-off analysis (run R12)
      - 5.8 mA (VDD) and 6.3 mA (VSS) on average, 19.0 mA (VDD) and 17.2 mA (VSS) at most
 
 At 40 um the strip holds three rows, whose outer pads lie 23 um inside the north and south

@@ -1,5 +1,5 @@
 ==========================================
-R11: bump pads and the top's supply grid
+R12: bump pads and the top's supply grid
 ==========================================
 
 The top was built again at commit ``c4d2fce`` with ``make top THREADS=4``, on the group of run
@@ -97,7 +97,7 @@ build/signoff/ir_2``, with each group at the 33.8 mW of its run above:
      - 3.96%
      - 2.80%
      -
-   * - R11 grid
+   * - R12 grid
      - 1.05%
      - 1.31%
      - ``ir_2``
@@ -130,7 +130,7 @@ Timing was checked with ``signoff run signoff/iquitos_cri.toml --only slack,elec
 
    * - Figure (``iquitos_cri``)
      - R10 (run S8)
-     - R11
+     - R12
    * - Setup at SS, sign-off (``func``)
      - +102.2 ps
      - +106.2 ps
