@@ -51,9 +51,10 @@ foreach entry $pins {
 puts "eco: $count AXI pins placed from [format %.3f [expr {$first / double($dbu)}]] um, [format %.3f [expr {$step / double($dbu)}]] um apart"
 
 # repeaters between the pins and their logic
-# The buffers that carried the port nets to the old pins are taken out, and
-# inverters and tie cells left on those paths move under the new pins. Repair
-# on the extracted wires adds what the short nets still need.
+# The buffers that carried the port nets to the old pins are taken out. Each
+# port keeps the buffer next to its pin, which moves under the new pin with
+# the inverters and tie cells left on those paths. Repair on the extracted
+# wires adds what the short nets still need.
 proc is_repeater {inst} {
   regexp {^(BUF|HB)} [[$inst getMaster] getName]
 }
@@ -86,8 +87,9 @@ foreach entry $pins {
   set net [$bterm getNet]
   if {$net eq "NULL"} continue
   set direction [expr {[$bterm getIoType] eq "INPUT" ? "in" : "out"}]
+  set port_cells [lmap iterm [$net getITerms] { $iterm getInst }]
   foreach inst [path_cells $net $direction] {
-    if {[is_repeater $inst]} {
+    if {[is_repeater $inst] && $inst ni $port_cells} {
       dict set repeaters [$inst getName] $bterm
     } else {
       lappend movers [list $inst $bterm]
@@ -101,8 +103,7 @@ if {[dict size $repeaters]} {
   remove_buffers {*}[dict keys $repeaters]
 }
 
-# The buffer next to each input pin stays as the port's buffer, so it moves
-# with the pin.
+# The repair may keep a buffer that it needs, which then moves with its pin.
 set kept 0
 dict for {name bterm} $repeaters {
   set inst [$block findInst $name]
@@ -111,7 +112,7 @@ dict for {name bterm} $repeaters {
     incr kept
   }
 }
-puts "eco: [expr {[dict size $repeaters] - $kept}] repeaters on AXI port paths taken out, $kept port buffers kept"
+puts "eco: [expr {[dict size $repeaters] - $kept}] repeaters on AXI port paths taken out, $kept kept"
 
 set core [$block getCoreArea]
 set moved 0
