@@ -12,7 +12,7 @@ GROUP_RTL := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('d
 TOP_RTL := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 FLOW := $(MAKE) -f flow/flow.mk
 
-.PHONY: all cases model bench function group top layout handoff equiv-place early ci signoff clean
+.PHONY: all cases model bench function group top layout eco handoff equiv-place early ci signoff clean
 
 all: layout
 
@@ -40,6 +40,10 @@ top: group
 
 layout: top
 
+# I/O ECO revision, scripted on the routed top of the base
+eco: top
+	$(MAKE) -f flow/eco.mk eco
+
 # GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in build/handoff
 handoff: layout
 	$(FLOW) LEVEL=iquitos_cri handoff
@@ -59,13 +63,14 @@ early:
 ci: function equiv-place early
 	$(MAKE) check-floorplan LEVEL=stream_group STAGE=4_place
 
-# whole sign-off of both levels, then the project's own checks
-signoff: layout
+# whole sign-off of both levels and of the ECO revision, then the project's own checks
+signoff: layout eco
 	$(SIGNOFF) run signoff/stream_group.toml
 	$(SIGNOFF) run signoff/iquitos_cri.toml
-	$(MAKE) own-checks
+	$(SIGNOFF) run signoff/iquitos_cri_eco.toml
+	status=0; $(MAKE) own-checks || status=1; $(MAKE) own-checks-eco || status=1; exit $$status
 
 clean:
-	rm -rf build/flow build/signoff build/equiv build/murphi
+	rm -rf build/flow build/signoff build/equiv build/murphi build/eco
 
 -include scripts/checks.mk

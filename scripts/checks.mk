@@ -23,7 +23,11 @@ check_libs = $(foreach vt,RVT LVT SLVT,\
   $(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_256x256,$(PLATFORM)/lib/NLDM/$(macro).lib)
 
 # layouts as sign-off exported them
+# TOP_SIGNOFF names the top's sign-off folder and TOP_SDC_DIR its constraints,
+# so that the checks can run on a revision other than the base.
 SIGNOFF_OUT ?= build/signoff
+TOP_SIGNOFF ?= iquitos_cri
+TOP_SDC_DIR ?= constraints
 signoff_layout = $(SIGNOFF_OUT)/$(1)/layout/final.$(2)
 signoff_spef = $(SIGNOFF_OUT)/$(1)/parasitics/$(2).spef
 
@@ -45,7 +49,7 @@ run_check = mkdir -p $(CHECKS_BUILD); \
 floorplan_check = openroad -python -exit $(SCRIPTS_DIR)/check_floorplan.py --level $(1) --def $(2) \
   $(addprefix --lef ,$(call check_lefs,$(1))) $(3)
 
-.PHONY: check-floorplan check-final-floorplan check-flat-timing check-clocks check-vt check-xprop check-midline check-scan own-checks
+.PHONY: check-floorplan check-final-floorplan check-flat-timing check-clocks check-vt check-xprop check-midline check-scan own-checks own-checks-eco
 
 # placed layout of one level
 FLOORPLAN_DEF ?= build/flow/$(LEVEL)/4_place.def
@@ -62,9 +66,9 @@ check-final-floorplan:
 # flat timing and clock tree of both levels
 # One session for each mode and corner, as sign-off times them.
 flat_env = CHECK_LEFS="$(CHECK_LEFS)" CHECK_LIBS="$(call check_libs,$(2))" CHECK_THREADS=$(CHECK_THREADS) \
-  TOP_NETLIST=$(call signoff_layout,iquitos_cri,v) GROUP_NETLIST=$(call signoff_layout,stream_group,v) \
-  TOP_SPEF=$(call signoff_spef,iquitos_cri,$(2)) GROUP_SPEF=$(call signoff_spef,stream_group,$(2)) \
-  SDC=constraints/iquitos_cri.$(1).sdc MODE=$(1) CORNER=$(2)
+  TOP_NETLIST=$(call signoff_layout,$(TOP_SIGNOFF),v) GROUP_NETLIST=$(call signoff_layout,stream_group,v) \
+  TOP_SPEF=$(call signoff_spef,$(TOP_SIGNOFF),$(2)) GROUP_SPEF=$(call signoff_spef,stream_group,$(2)) \
+  SDC=$(TOP_SDC_DIR)/iquitos_cri.$(1).sdc MODE=$(1) CORNER=$(2)
 
 # flat_session script,mode,corner,more-environment
 flat_session = { result=$(CHECKS_BUILD)/$(1)/$(2)_$(3).txt; log=$(CHECKS_BUILD)/$(1)/$(2)_$(3).log; rm -f $$result; \
@@ -85,7 +89,7 @@ check-clocks:
 # threshold voltage mix
 check-vt:
 	@$(call run_check,vt,$(PYTHON) $(SCRIPTS_DIR)/check_vt.py --limit $(SLVT_LIMIT_PCT) \
-	  --group $(call signoff_layout,stream_group,v) --top $(call signoff_layout,iquitos_cri,v))
+	  --group $(call signoff_layout,stream_group,v) --top $(call signoff_layout,$(TOP_SIGNOFF),v))
 
 # control outputs after reset, four-state, on the RTL
 XPROP_FILES := tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v tb/models/fakeram7_256x256.v \
@@ -134,15 +138,16 @@ $(SCAN_BUILD)/cells_%.v: $(wildcard $(PLATFORM)/verilog/stdcell/asap7sc7p5t_*_RV
 	@cat $^ | sed -E 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' > $@
 
 scan_files = $(CELL_MODELS) tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v tb/models/fakeram7_256x256.v \
-  $(call signoff_layout,stream_group,v) $(if $(filter iquitos_cri,$(1)),$(call signoff_layout,iquitos_cri,v)) \
+  $(call signoff_layout,stream_group,v) $(if $(filter iquitos_cri,$(1)),$(call signoff_layout,$(TOP_SIGNOFF),v)) \
   $(SCRIPTS_DIR)/scan_flush_tb.sv
 
 scan_length = $$($(PYTHON) -c 'import json,sys; print(max(max(json.load(open(name)).values()) for name in sys.argv[1:]))' $(1))
 
 # The chain rules themselves are judged by the floorplan check, so here the
 # trace only gives the lengths, and a chain that it cannot follow fails below.
+scan_folder = $(if $(filter iquitos_cri,$(1)),$(TOP_SIGNOFF),$(1))
 scan_lengths = rm -f $(SCAN_BUILD)/$(1)_chains.json; \
-  timeout $(CHECK_TIMEOUT) $(call floorplan_check,$(1),$(call signoff_layout,$(1),def),--only scan --chains-json $(SCAN_BUILD)/$(1)_chains.json) \
+  timeout $(CHECK_TIMEOUT) $(call floorplan_check,$(1),$(call signoff_layout,$(call scan_folder,$(1)),def),--only scan --chains-json $(SCAN_BUILD)/$(1)_chains.json) \
     > $(SCAN_BUILD)/$(1)_chains.log 2>&1; \
   [ -s $(SCAN_BUILD)/$(1)_chains.json ] || { echo "FAIL  scan_flush/$(1): no chain lengths, log $(SCAN_BUILD)/$(1)_chains.log"; exit 1; }
 
@@ -168,3 +173,14 @@ own-checks:
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "FAIL  own checks:$$failed"; exit 1; fi; echo "PASS  own checks"
+
+# own checks of the I/O ECO revision, on its sign-off's layouts
+# The final floorplan check holds the AXI pins to the base's west span, and
+# the RTL checks do not depend on the revision, so they are not repeated.
+ECO_CHECK_VARS := TOP_SIGNOFF=iquitos_cri_eco TOP_SDC_DIR=build/eco/constraints CHECKS_BUILD=build/checks_eco
+ECO_OWN_CHECKS := check-flat-timing check-clocks check-vt check-scan
+own-checks-eco:
+	@failed=""; for check in $(ECO_OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(ECO_CHECK_VARS) $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "FAIL  own checks of the ECO revision:$$failed"; exit 1; fi; echo "PASS  own checks of the ECO revision"
