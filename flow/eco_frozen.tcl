@@ -92,3 +92,27 @@ proc extract_and_read {spef} {
     read_spef -corner $corner $spef
   }
 }
+
+# worst slack of the ECO's port paths at each corner
+proc report_port_slack {file} {
+  set out [open $file w]
+  foreach corner $::env(CORNERS) {
+    foreach {name direction ports} [list \
+        axi_inputs -from [get_ports -filter "direction == input" axi_*] \
+        axi_outputs -to [get_ports -filter "direction == output" axi_*] \
+        vid_outputs -to [get_ports vid_*]] {
+      foreach delay {max min} {
+        set worst ""
+        foreach path [find_timing_paths $direction $ports -path_delay $delay -corner $corner \
+            -group_path_count 1 -endpoint_path_count 1] {
+          set slack [expr {1e12 * [$path slack]}]
+          if {$worst eq "" || $slack < $worst} {
+            set worst $slack
+          }
+        }
+        puts $out [format "%-3s %-12s %-5s %8.1f ps" $corner $name [expr {$delay eq "max" ? "setup" : "hold"}] $worst]
+      }
+    }
+  }
+  close $out
+}

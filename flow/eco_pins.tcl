@@ -15,6 +15,7 @@ set dbu [$block getDefUnits]
 puts "eco: [hold_clock_tree $block] clock cells and registers held"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+report_port_slack $::env(REPORTS_DIR)/0_base_ports.rpt
 set before [snapshot $block]
 
 # AXI pins, west to east
@@ -143,6 +144,7 @@ check_placement -verbose
 extract_and_read $::env(OUTPUT_SPEF)
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+report_port_slack $::env(REPORTS_DIR)/1_pins_ports.rpt
 
 write_db $::env(OUTPUT_DB)
 write_def $::env(OUTPUT_DEF)

@@ -29,11 +29,15 @@ proc hold_misses {} {
 }
 
 # nets with a slew or capacitance miss, judged with the test controls free
-proc electrical_miss_nets {} {
+# With a margin, slew is judged against the limit less the margin, because
+# sign-off's extraction reads hold cells on long wires a little slower.
+proc electrical_miss_nets {{margin 0}} {
   unset_case_analysis $::test_ports
+  set_max_transition [expr {$::slew_limit * (1.0 - $margin / 100.0)}] [current_design]
   sta::redirect_string_begin
   report_check_types -max_slew -max_capacitance -violators
   set text [sta::redirect_string_end]
+  set_max_transition $::no_slew_limit [current_design]
   set_case_analysis 0 $::test_ports
   set nets [dict create]
   foreach line [split $text "\n"] {
@@ -55,7 +59,7 @@ proc electrical_miss_nets {} {
   return [dict values $nets]
 }
 
-proc repair_electrical {block nets} {
+proc repair_electrical {block nets margin} {
   set held {}
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net isDoNotTouch] || $net in $nets} continue
@@ -63,16 +67,24 @@ proc repair_electrical {block nets} {
     lappend held $net
   }
   unset_case_analysis $::test_ports
+  set_max_transition [expr {$::slew_limit * (1.0 - $margin / 100.0)}] [current_design]
   repair_design
+  set_max_transition $::no_slew_limit [current_design]
   set_case_analysis 0 $::test_ports
   foreach net $held {
     $net setDoNotTouch 0
   }
 }
 
+# The limit is the libraries', and a design limit far above it lets theirs
+# rule again after a judgement with the margin.
+set slew_limit [sta::max_slew_check_limit]
+set no_slew_limit [expr {100.0 * $slew_limit}]
+set slew_margin $::env(REPAIR_SLEW_MARGIN)
+
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-set electrical [electrical_miss_nets]
+set electrical [electrical_miss_nets $slew_margin]
 puts "eco: setup [setup_misses], hold [hold_misses], slew or capacitance on [llength $electrical] nets"
 
 if {[setup_misses] || [hold_misses] || [llength $electrical]} {
@@ -88,11 +100,11 @@ if {[setup_misses] || [hold_misses] || [llength $electrical]} {
       repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) \
         -skip_last_gasp -skip_cell_moves -copy_registers off
     }
-    set electrical [electrical_miss_nets]
+    set electrical [electrical_miss_nets $slew_margin]
     if {[llength $electrical]} {
-      repair_electrical $block $electrical
+      repair_electrical $block $electrical $slew_margin
     }
-    set left [llength [electrical_miss_nets]]
+    set left [llength [electrical_miss_nets $slew_margin]]
     puts "eco: round $round: setup [setup_misses], hold [hold_misses], slew or capacitance on $left nets"
     if {![setup_misses] && ![hold_misses] && !$left} break
   }
@@ -103,13 +115,14 @@ if {[setup_misses] || [hold_misses] || [llength $electrical]} {
   check_placement -verbose
   set spef $::env(OUTPUT_SPEF)
   extract_and_read $spef
-  puts "eco: extracted: slew or capacitance on [llength [electrical_miss_nets]] nets"
+  puts "eco: extracted: slew or capacitance on [llength [electrical_miss_nets]] nets at the limit, [llength [electrical_miss_nets $slew_margin]] within the margin"
 }
 if {$spef ne $::env(OUTPUT_SPEF)} {
   file copy -force $spef $::env(OUTPUT_SPEF)
 }
 
 source $::env(FLOW_DIR)/route_reports.tcl
+report_port_slack $::env(REPORTS_DIR)/2_repair_ports.rpt
 
 write_db $::env(OUTPUT_DB)
 write_def $::env(OUTPUT_DEF)
