@@ -9,6 +9,7 @@ TOOL_VERSIONS := $(shell for tool in $(SYNTH_TOOL) $(PNR_TOOL) $(SIM_TOOL) $(EQU
 
 export SYNTH_SCRIPT := $(TOOLS_DIR)/synth.tcl
 export PNR_HOOK := $(abspath $(TOOLS_DIR)/pnr_hook.tcl)
+export ECO_REPAIR_HOOK := $(abspath $(TOOLS_DIR)/eco_repair_hook.tcl)
 export SDC_HELPER_DIR := /opt/signoff
 export CLOCK_GATE_CELL := ICGx1_ASAP7_75t_R
 
