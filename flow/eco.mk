@@ -35,7 +35,7 @@ $(ECO_DIR)/1_pins.odb: $(ECO_DIR)/1_pins.key
 
 # timing repair with the clock tree frozen
 $(ECO_DIR)/2_repair.key: $(ECO_DIR)/1_pins.odb FORCE
-	$(call write_key,$(ECO_DIR)/1_pins.odb $(ECO_DIR)/1_pins.spef $(ECO_SDC_FILES) $(LOAD_FILES) $(FLOW_DIR)/eco_repair.tcl $(FLOW_DIR)/eco_frozen.tcl $(FLOW_DIR)/route_reports.tcl $(FLOW_DIR)/stage_checks.tcl $(SETTINGS_DIR)/route.mk $(SETTINGS_DIR)/eco.mk,$(ECO_VARS))
+	$(call write_key,$(ECO_DIR)/1_pins.odb $(ECO_DIR)/1_pins.spef $(ECO_SDC_FILES) $(LOAD_FILES) $(FLOW_DIR)/eco_repair.tcl $(ECO_REPAIR_HOOK) $(FLOW_DIR)/eco_frozen.tcl $(FLOW_DIR)/route_reports.tcl $(FLOW_DIR)/stage_checks.tcl $(SETTINGS_DIR)/route.mk $(SETTINGS_DIR)/eco.mk,$(ECO_VARS))
 
 $(ECO_DIR)/2_repair.odb: $(ECO_DIR)/2_repair.key
 	SDC=$(ECO_SDC) INPUT_DB=$(ECO_DIR)/1_pins.odb INPUT_SPEF=$(ECO_DIR)/1_pins.spef OUTPUT_DB=$@ \

@@ -16,8 +16,9 @@ set block [ord::get_db_block]
 puts "eco: [hold_clock_tree $block] clock cells and registers held"
 
 # repair with the tree frozen
-# Repair may size, add and remove data cells only: cell moves, register
-# copies and the repair's own changes to the clock tree are switched off.
+# Repair may size, add and remove data cells only. The tool hook gives the
+# repair options that keep it off the clock tree and the registers.
+source $::env(ECO_REPAIR_HOOK)
 # Hold within half its margin is mended, as in the base's repair stage,
 # because sign-off extracts the wires again.
 set test_ports [get_ports {scan_en test_mode}]
@@ -93,12 +94,10 @@ if {[setup_misses] || [hold_misses] || [llength $electrical]} {
   global_route -start_incremental
   for {set round 1} {$round <= 3} {incr round} {
     if {[setup_misses]} {
-      repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) \
-        -skip_last_gasp -skip_cell_moves -copy_registers off
+      repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) {*}$::frozen_repair_options
     }
     if {[hold_misses]} {
-      repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) \
-        -skip_last_gasp -skip_cell_moves -copy_registers off
+      repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$::frozen_repair_options
     }
     set electrical [electrical_miss_nets $slew_margin]
     if {[llength $electrical]} {
