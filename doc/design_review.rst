@@ -106,7 +106,7 @@ Plan review
      - The AXI registers sit in the top region under the ECO's pins. The band height comes
        from a track count, and the four groups share one settings write bus.
      - Global route of the band and placement of the AXI registers, runs P3, R6 and R8; ECO
-       timing at 500 ps (planned)
+       timing at 500 ps, runs E1 and E2
 
 Second review
 =============
@@ -158,6 +158,69 @@ Second review
      - In error, fill lines are timed from a programmed line period and line count.
      - Bench runs errors and settings, fill frames in error
 
+Findings after the freeze
+=========================
+
+Later cases and runs found these faults in the frozen design. Each fix went through the same
+review and is covered as shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 29 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - A record word that arrives while its line plays is sent one 128-bit word late, and the
+       rest of the line with it, because a word returned in the last slot of the word being
+       played reaches the FIFO head one cycle later.
+     - serious
+     - Such a word is dropped as stale and replaced by fill in its own position, as the
+       Interface specification allows for a word that arrives after its cycle.
+     - Case ``midline`` in the bench's underrun run of both levels and in
+       ``make check-midline`` (run M2)
+   * - L2
+     - A restart selected one cycle before a frame strobe flushes in the strobe's cycle and
+       clears the strobe's start-time discard, so the new frame plays the start times ahead of
+       the flagged one.
+     - serious
+     - The flush no longer clears the discard flag, which the restart already clears.
+     - Partition case ``restart_strobe`` (run M4)
+   * - L3
+     - A copy of a line's record that is pushed before its line is released stays in the
+       stream's FIFO, and the next line goes out as fill.
+     - moderate
+     - A header that is not ahead of the stream's previous header is taken back as a late
+       record and counted in LATES.
+     - Partition cases ``late_header`` and ``stale_header`` (run M4)
+   * - L4
+     - A record word that enters at least 64 cycles before its slot as the first word of its
+       line burst is sent as fill, because a segment is chained only when the burst's last
+       word has entered, 63 cycles later.
+     - moderate
+     - None yet. The RTL would need word-level chaining, or the Interface specification a
+       margin counted from the burst's last word. At the top each burst enters in consecutive
+       cycles, so the top's bench never meets it.
+     - Partition case ``burst_margin``, failing and listed (run M4)
+   * - L5
+     - Scan links between flops on different clock leaves needed most of the delay cells,
+       and the hold repair padded every end near its margin, so the group's pin channels
+       reached 58.7% of their rows.
+     - moderate
+     - The chains are reordered by clock leaf after the tree, and hold repair mends only the
+       ends under its margin.
+     - Final floorplan check and delay cell count (run R11)
+   * - L6
+     - The top's static drop reached 5.54% because each bump fed a single point of a 1.6 um M9
+       strap.
+     - serious
+     - Bumps are 20 um slotted M9 pads on a 40 um array, M8 straps are 2 um wide, and the M7
+       joins are aligned to each group.
+     - Static drop of the top (run R12)
+
 Results of the covering runs
 ============================
 
@@ -177,14 +240,16 @@ The runs are recorded in ``runs/``, each with its commit.
        56.0%, and the group's target density was lowered to 0.52 (run R7). On the final RTL
        the regions lie between 44.8% and 53.5% (run R8), and the floorplan check passes.
    * - R6
-     - R5, R8
+     - R5, R8, R11
      - On extracted wires every SRAM input meets hold at FF: the group's 1,252 inputs by at
        least +14.1 ps and the top's 532 by at least +24.1 ps (run R8). Only about 170 delay
        cells in a group and 210 at the top serve SRAM inputs, because the bank registers'
        paths are long enough (run R7). The delay cells exceed their budget, 2,277 in a group
        and 5,693 at the top (run R8), because the scan chains' direct links between flops
        need most of them for hold in shift mode, which the budget did not count, and because
-       the top's last repair mends every end within 10 ps of hold.
+       the top's last repair mends every end within 10 ps of hold. With the chains reordered
+       by clock leaf and the hold repair held to its margin, they fell to 346 in a group and
+       773 at the top (run R11), within the budget.
    * - R11
      - P3, R6, R8
      - The placed band exceeded the router's adjusted capacity by 58 tracks (run P3), and
