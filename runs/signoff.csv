@@ -26,15 +26,15 @@ stream_group,bench_release_latency_spread_cycles,0
 stream_group,bench_underrun_lines,0
 stream_group,bench_video_end_ns,31374
 stream_group,bench_video_start_ns,16987
-stream_group,cell_area_um2,4342.67
+stream_group,cell_area_um2,4286.46
 stream_group,core_area_um2,22683.7
 stream_group,die_area_um2,23370
 stream_group,excepted_endpoints,0
 stream_group,exceptions,4
-stream_group,hold_slack_ns,0.009998
+stream_group,hold_slack_ns,0.009268
 stream_group,period_ns,1
-stream_group,power_mw,47.4267
-stream_group,setup_slack_ns,0.045954
-stream_group,synth_cells,21294
-stream_group,timed_endpoints,29088
-stream_group,wire_length_um,317905
+stream_group,power_mw,33.5555
+stream_group,setup_slack_ns,0.052724
+stream_group,synth_cells,21267
+stream_group,timed_endpoints,29452
+stream_group,wire_length_um,345482
