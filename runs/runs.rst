@@ -255,6 +255,50 @@ from run R7 on.
      - 0
      - 7,457
      - 42,639
+   * - R11
+     - ``5706670``
+     - both
+     - GDS
+     - +36.3 / +62.0
+     - 0
+     - +12.0 / +20.1
+     - 85 / 21
+     - 0
+     - 4,245 / 7,036
+     - 24,917 / 37,397
+   * - R12
+     - ``c4d2fce``
+     - top
+     - GDS
+     - +97.8
+     - 0
+     - +9.6
+     - 55
+     - 0
+     - 7,185
+     - 39,965
+   * - R13
+     - ``6553942``
+     - both
+     - GDS
+     - +43.8 / +27.3
+     - 0
+     - +12.3 / +20.1
+     - 89 / 23
+     - 0
+     - 4,287 / see S10
+     - see S9 and S10
+   * - E1
+     - ``20acdd3``
+     - top, I/O ECO
+     - ECO routed
+     - +76.1
+     - 0
+     - +4.7
+     - –
+     - 0
+     - 7,452
+     - 42,920
 
 The cell counts of runs P3 to R6 are those of the placement reports, taps included, and the
 area of P3 and R5 is the cell area over the rows at placement.
@@ -322,6 +366,39 @@ Sign-off runs
      - RTL
      - Mutant check only: top 90.0% (80.0%), partition 86.7% (90.0%), all (control). One
        survivor caught, a design fault found with a case that is not committed
+   * - M2
+     - ``4679ef4``
+     - both
+     - RTL
+     - Function checks on the mended RTL of ``c5d691c`` with the reworked midline case in the
+       underrun run: top 90.0% (85.0%), partition 86.7% (95.0%) of mutants caught, all
+       (control), every run passes
+   * - M3
+     - ``bf54951``
+     - group
+     - RTL
+     - Partition testbench as the extra bench (run FG1): 96.7% (90.0%) of mutants caught,
+       86.7% (90.0%) by the top testbench alone, coverage 99.1% of lines and 97.9% of branches;
+       four partition cases fail on the RTL
+   * - M4
+     - ``3019ea8``
+     - group
+     - RTL
+     - Restart-at-strobe and late-header faults mended (run FG2): 96.7% (95.0%) of mutants
+       caught; ``restart_strobe``, ``late_header`` and ``stale_header`` pass, ``burst_margin``
+       fails and is listed
+   * - F1
+     - ``879987a``
+     - both
+     - S7, S8
+     - Faults check only: 1 of 1 (partition) and 2 of 2 (top) planted faults caught by the
+       own checks
+   * - S9
+     - ``3d70c02``
+     - group
+     - R13
+     - PASS: 29 checks passed; setup +52.7 ps (SS), hold +9.3 ps (FF), drop 0.23% and 0.26%,
+       mutants 96.7% (100%)
 
 A whole run of the group on the layout of run R5 was also started and stopped after seven
 minutes, when the group was placed again at a density of 0.52.
