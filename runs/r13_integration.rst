@@ -33,10 +33,22 @@ combination, and sign-off runs S9 and S10 judged it.
      - 0
      - 0
      - R13
+   * - Cells (taps, fill and decap aside)
+     - 25,137
+     - 36,995
+     - R13
+   * - Delay cells
+     - 353
+     - 849
+     - R13
    * - Flow time
      - 1 min 29 s
      - 5 min 44 s
      - R13
+
+The whole chip holds 137,543 cells (four groups and the top) and 42 SRAMs, against about
+121,000 in the statement of work's first estimate and 137,065 in run R11. The planned sizes in the
+Specification's Levels and units section come from run R11 and lie within 0.9% of these counts.
 
 The top's worst path in the flow runs from ``u_drift_servo.operand_inverse[2]`` to
 ``u_drift_servo.product[32]``, a multiply inside the top region. The same logic met +62.0 ps in

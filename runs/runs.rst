@@ -287,7 +287,7 @@ from run R7 on.
      - 89 / 23
      - 0
      - 4,287 / see S10
-     - see S9 and S10
+     - 25,137 / 36,995
    * - E1
      - ``20acdd3``
      - top, I/O ECO
