@@ -46,7 +46,7 @@ report = "build/signoff/stream_group/report.json"
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and the chains are stitched by location after the first global placement"
+reason = "scan flops are swapped in after the floorplan, the chains are stitched by location after the first global placement and reordered by clock leaf once the tree is built"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -82,27 +82,9 @@ reason = "asynchronous resets, asserted at once and released through their reset
 
 [power]
 mode = "func"
-# Bumps stand in two rows, 38 and 108 um from the south edge. Each rail has a bump
-# on every other M9 strap pair, 80 um apart in a row, and the rows are staggered,
-# so VDD and VSS alternate along the strip. One feed point is taken at each bump.
-sources.VDD = [
-  ["M9", 12.226, 38.0], ["M9", 52.226, 108.0], ["M9", 92.226, 38.0], ["M9", 132.226, 108.0],
-  ["M9", 172.226, 38.0], ["M9", 212.226, 108.0], ["M9", 252.226, 38.0], ["M9", 292.226, 108.0],
-  ["M9", 332.226, 38.0], ["M9", 372.226, 108.0], ["M9", 412.226, 38.0], ["M9", 452.226, 108.0],
-  ["M9", 492.226, 38.0], ["M9", 532.226, 108.0], ["M9", 572.226, 38.0], ["M9", 612.226, 108.0],
-  ["M9", 652.226, 38.0], ["M9", 692.226, 108.0], ["M9", 732.226, 38.0], ["M9", 772.226, 108.0],
-  ["M9", 812.226, 38.0], ["M9", 852.226, 108.0], ["M9", 892.226, 38.0], ["M9", 932.226, 108.0],
-  ["M9", 972.226, 38.0],
-]
-sources.VSS = [
-  ["M9", 9.026, 108.0], ["M9", 49.026, 38.0], ["M9", 89.026, 108.0], ["M9", 129.026, 38.0],
-  ["M9", 169.026, 108.0], ["M9", 209.026, 38.0], ["M9", 249.026, 108.0], ["M9", 289.026, 38.0],
-  ["M9", 329.026, 108.0], ["M9", 369.026, 38.0], ["M9", 409.026, 108.0], ["M9", 449.026, 38.0],
-  ["M9", 489.026, 108.0], ["M9", 529.026, 38.0], ["M9", 569.026, 108.0], ["M9", 609.026, 38.0],
-  ["M9", 649.026, 108.0], ["M9", 689.026, 38.0], ["M9", 729.026, 108.0], ["M9", 769.026, 38.0],
-  ["M9", 809.026, 108.0], ["M9", 849.026, 38.0], ["M9", 889.026, 108.0], ["M9", 929.026, 38.0],
-  ["M9", 969.026, 108.0],
-]
+# No power.sources: each rail is fed over its pins, which are the bump pads on M9, so the
+# current enters over each pad's whole area. A source point would be taken as a square of the
+# width of the M9 finger under it.
 
 [[timing.port]]
 name = "*"
