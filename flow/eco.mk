@@ -7,7 +7,7 @@ ECO_DIR := build/flow/iquitos_cri_eco
 ECO_SDC_DIR := build/eco/constraints
 ECO_SDC_FILES := $(addprefix $(ECO_SDC_DIR)/iquitos_cri.,common.sdc func.sdc shift.sdc)
 ECO_SDC := $(ECO_SDC_DIR)/iquitos_cri.func.sdc
-ECO_VARS := AXI_ECO_PINS $(STAGE_VARS)
+ECO_VARS := AXI_ECO_PINS AXI_HOLD_FLOOR AXI_HOLD_CELL $(STAGE_VARS)
 
 .PHONY: eco eco-constraints eco-picture
 eco: $(ECO_DIR)/final.gds eco-picture

@@ -116,6 +116,55 @@ if {[setup_misses] || [hold_misses] || [llength $electrical]} {
   extract_and_read $spef
   puts "eco: extracted: slew or capacitance on [llength [electrical_miss_nets]] nets at the limit, [llength [electrical_miss_nets $slew_margin]] within the margin"
 }
+# thin AXI input ends
+# The flat timing check counts the AXI input budget from an earlier clock
+# arrival than the top's own timing, about 5 ps earlier at FF. Each AXI input
+# end under its own floor at FF gets one delay cell in front of its register,
+# on the extracted wires, and the pass repeats until none is left.
+proc thin_axi_ends {floor} {
+  set ends {}
+  foreach path [find_timing_paths -from [get_ports -filter "direction == input" axi_*] -path_delay min \
+      -corner ff -group_path_count 1000 -endpoint_path_count 1] {
+    if {1e12 * [$path slack] < $floor} {
+      lappend ends [$path pin]
+    }
+  }
+  return $ends
+}
+
+set hold_floor $::env(AXI_HOLD_FLOOR)
+set delay_cell $::env(AXI_HOLD_CELL)
+set padded 0
+set thin [thin_axi_ends $hold_floor]
+for {set round 1} {[llength $thin]} {incr round} {
+  if {$round > 3} {
+    error "eco: [llength $thin] AXI input ends still under $hold_floor ps of hold at FF"
+  }
+  set before [snapshot $block]
+  remove_fillers
+  global_route -start_incremental
+  foreach pin $thin {
+    set register [sta::sta_to_db_inst [$pin instance]]
+    lassign [$register getLocation] x y
+    set dbu [$block getDefUnits]
+    $register setDoNotTouch 0
+    insert_buffer -buffer_cell $delay_cell -load_pins [list $pin] -buffer_name axi_hold \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    $register setDoNotTouch 1
+  }
+  incr padded [llength $thin]
+  puts "eco: pass $round: [llength $thin] AXI input ends under $hold_floor ps at FF, one $::env(AXI_HOLD_CELL) each"
+  legalize_changes $block $before
+  route_changes $block $before {}
+  filler_placement $::env(FILL_CELLS)
+  source $::env(FLOW_DIR)/stage_checks.tcl
+  check_placement -verbose
+  set spef $::env(OUTPUT_SPEF)
+  extract_and_read $spef
+  set thin [thin_axi_ends $hold_floor]
+}
+puts "eco: $padded delay cells on thin AXI input ends, floor $hold_floor ps at FF"
+
 if {$spef ne $::env(OUTPUT_SPEF)} {
   file copy -force $spef $::env(OUTPUT_SPEF)
 }
