@@ -195,7 +195,8 @@ own-checks:
 # own checks of the I/O ECO revision, on its sign-off's layouts
 # The final floorplan check holds the AXI pins to the base's west span, and
 # the RTL checks do not depend on the revision, so they are not repeated.
-ECO_CHECK_VARS := TOP_SIGNOFF=iquitos_cri_eco TOP_SDC_DIR=build/eco/constraints CHECKS_BUILD=build/checks_eco
+ECO_SIGNOFF ?= iquitos_cri_eco
+ECO_CHECK_VARS := TOP_SIGNOFF=$(ECO_SIGNOFF) TOP_SDC_DIR=build/eco/constraints CHECKS_BUILD=build/checks_eco
 ECO_OWN_CHECKS := check-flat-timing check-clocks check-vt check-scan
 own-checks-eco:
 	@failed=""; for check in $(ECO_OWN_CHECKS); do \
