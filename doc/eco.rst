@@ -77,7 +77,9 @@ the base's file names in ``build/flow/iquitos_cri_eco``.
      - ``flow/eco_repair.tcl``
      - Repairs setup, hold, slew and capacitance on the extracted wires against the ECO
        constraints at SS and FF, legalizes the new and resized cells, routes their nets and
-       extracts the result (``final.def``, ``final.v``, ``final.spef``).
+       extracts them. Then gives each AXI input end under the hold floor at FF a delay cell
+       in front of its register, and routes and extracts again (``final.def``, ``final.v``,
+       ``final.spef``).
    * - GDS and pictures
      - ``flow/gds.py``, ``flow/eco_picture.tcl``
      - ``final.gds`` with the base's group GDS merged in, the whole die, and the north band
@@ -87,6 +89,16 @@ A buffer next to a held register cannot be taken out without changing that regis
 connection, so the repair keeps it, and it moves under its pin with the port buffers. Hold
 on the AXI inputs then needs new delay cells near the registers, because the shortened
 paths arrive early at FF.
+
+The AXI inputs are also the ends that the flat timing check reads lowest. It times them
+about 11 ps under the repair stage at FF: about 6 ps come from sign-off's extraction and
+5 ps from the flat budget's clock arrival, which includes the groups' registers and is
+earlier than the top's own. Raising the repair's hold margin for the whole top would pad
+thousands of other ends, so the stage holds only the AXI input ends to a floor of its own
+(``AXI_HOLD_FLOOR``, 25 ps at FF). The floor is the repair's 20 ps hold margin plus the
+5 ps of the flat clock arrival, and it leaves more than 10 ps in the flat check. Each end
+under it gets one delay cell (``AXI_HOLD_CELL``) on the extracted wires, and the step runs
+again until none is left, three times at most, after which the stage stops with an error.
 
 Frozen clock tree
 =================
@@ -116,8 +128,9 @@ changed, so its 2% limit is not used.
 Results
 =======
 
-Run E1 built the ECO on the base layouts of runs R9 and R10 and signed it off without the
-DRC, LVS, power, drop and simulation checks.
+Run E2 built the ECO on the base layouts of runs R11 and R12 and signed it off without the
+DRC, LVS, antenna, power and simulation checks (``eco_6``). Flat figures are from
+``make own-checks-eco`` on that run.
 
 .. list-table::
    :header-rows: 1
@@ -127,22 +140,22 @@ DRC, LVS, power, drop and simulation checks.
      - ECO revision
      - Limit
    * - Setup, worst of modes and corners (SS)
-     - +76.1 ps
+     - +41.7 ps
      - 0 ps or more
    * - Hold, worst of modes and corners (FF)
-     - +4.7 ps
+     - +17.9 ps
      - 0 ps or more
-   * - Hold in flat timing (FF)
-     - +0.2 ps
+   * - Hold in flat timing (FF), all ends and AXI inputs
+     - +9.9 ps and +13.1 ps
      - 0 ps or more
    * - Cells added, removed, resized, moved
-     - 445, 164, 306, 632
-     - 3,411 each (8%)
+     - 242, 129, 108, 631
+     - 2,959 each (8%)
    * - Cells added and moved
-     - 1,077 (2.53%)
+     - 873 (2.36%)
      - 8%
    * - Flat skew and insertion delay of ``clk`` (SS)
-     - 55.0 ps and 497.2 ps
+     - 56.7 ps and 520.5 ps
      - 100 ps and 595 ps
 
 Checks
@@ -152,6 +165,8 @@ The ECO revision has its own sign-off configuration, with the top's locked limit
 ECO's port budgets. ``make signoff`` runs it after both base levels, and then
 ``make own-checks-eco``, which runs the flat timing, flat clock tree, threshold-voltage mix
 and scan flush checks on the ECO's sign-off layouts in ``build/signoff/iquitos_cri_eco``
-with the ECO constraints. The final floorplan check is not run on the ECO revision, because
+with the ECO constraints. ``ECO_SIGNOFF`` names another sign-off folder under
+``build/signoff`` for them. The ``ir`` check counts each group with the power of a group
+sign-off run that included the ``lvs`` check, so it needs that run first. The final floorplan check is not run on the ECO revision, because
 it holds the AXI pins to the base's west span. The RTL checks (four-state reset and the
 ``midline`` case) do not depend on the revision.
