@@ -129,8 +129,8 @@ Results
 =======
 
 Run E2 built the ECO on the base layouts of runs R11 and R12 and signed it off without the
-DRC, LVS, antenna, power and simulation checks (``eco_6``). Flat figures are from
-``make own-checks-eco`` on that run.
+DRC, LVS, antenna, power and simulation checks (``eco_6``, and ``eco_6_ir`` for the drop).
+Flat figures are from ``make own-checks-eco`` on that run.
 
 .. list-table::
    :header-rows: 1
@@ -157,6 +157,9 @@ DRC, LVS, antenna, power and simulation checks (``eco_6``). Flat figures are fro
    * - Flat skew and insertion delay of ``clk`` (SS)
      - 56.7 ps and 520.5 ps
      - 100 ps and 595 ps
+   * - Static drop, VDD and VSS
+     - 1.04% and 1.30%
+     - 2.5% each
 
 Checks
 ======

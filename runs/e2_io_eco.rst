@@ -200,6 +200,19 @@ The flat worst hold at FF, +9.9 ps, is inside each group (``pack_low[4]`` of the
 assembler into line bank 3), which the ECO does not touch. The scan flush passed on all 4
 chains of the group and all 20 of the top.
 
+Static drop
+===========
+
+The ``ir`` check ran on its own, after the group's full sign-off run on the new base, whose
+power it counts (``signoff run signoff/iquitos_cri_eco.toml --only ir -j 4 --out
+build/signoff/eco_6_ir``):
+
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed, 1438 s
+     pass drop/VDD: 1.04 % (at most 2.5), 7.28 mV at u_group1 (322.38, 58.464)
+     pass drop/VSS: 1.2987 % (at most 2.5), 9.09 mV at u_group0 (105.516, 58.08)
+
 Pictures
 ========
 
@@ -214,8 +227,7 @@ the top region is gone, and the pins stand over the AXI registers.
 Not run
 =======
 
-The ``ir`` check runs on its own (``eco_6_ir``), after the group's full sign-off run on the
-new base, whose power it counts. The drc, lvs, antenna and power checks, the bench, coverage, mutant and gate-level
+The drc, lvs, antenna and power checks, the bench, coverage, mutant and gate-level
 simulation checks, and the clocks, sdc, constrained, exceptions, levels and record checks were
 not run on this layout, so neither DRC, LVS nor the bench on the ECO netlist is known. The
 record check has no rows for ``iquitos_cri_eco`` in ``runs/signoff.csv``.
