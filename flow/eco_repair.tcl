@@ -117,10 +117,10 @@ if {[setup_misses] || [hold_misses] || [llength $electrical]} {
   puts "eco: extracted: slew or capacitance on [llength [electrical_miss_nets]] nets at the limit, [llength [electrical_miss_nets $slew_margin]] within the margin"
 }
 # thin AXI input ends
-# The flat timing check counts the AXI input budget from an earlier clock
-# arrival than the top's own timing, about 5 ps earlier at FF. Each AXI input
-# end under its own floor at FF gets one delay cell in front of its register,
-# on the extracted wires, and the pass repeats until none is left.
+# Sign-off's extraction and the flat check's earlier clock arrival read the
+# AXI inputs about 11 ps lower at FF than this stage does. Each AXI input end
+# under its own floor at FF gets one delay cell in front of its register, on
+# the extracted wires, and the pass repeats until none is left.
 proc thin_axi_ends {floor} {
   set ends {}
   foreach path [find_timing_paths -from [get_ports -filter "direction == input" axi_*] -path_delay min \
@@ -134,6 +134,7 @@ proc thin_axi_ends {floor} {
 
 set hold_floor $::env(AXI_HOLD_FLOOR)
 set delay_cell $::env(AXI_HOLD_CELL)
+set dbu [$block getDefUnits]
 set padded 0
 set thin [thin_axi_ends $hold_floor]
 for {set round 1} {[llength $thin]} {incr round} {
@@ -146,14 +147,13 @@ for {set round 1} {[llength $thin]} {incr round} {
   foreach pin $thin {
     set register [sta::sta_to_db_inst [$pin instance]]
     lassign [$register getLocation] x y
-    set dbu [$block getDefUnits]
     $register setDoNotTouch 0
     insert_buffer -buffer_cell $delay_cell -load_pins [list $pin] -buffer_name axi_hold \
       -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
     $register setDoNotTouch 1
   }
   incr padded [llength $thin]
-  puts "eco: pass $round: [llength $thin] AXI input ends under $hold_floor ps at FF, one $::env(AXI_HOLD_CELL) each"
+  puts "eco: pass $round: [llength $thin] AXI input ends under $hold_floor ps at FF, one $delay_cell each"
   legalize_changes $block $before
   route_changes $block $before {}
   filler_placement $::env(FILL_CELLS)
