@@ -4,7 +4,9 @@ E2: I/O ECO revision on the rebuilt base
 
 ``make eco THREADS=4`` was run at commit ``edaf637`` on the base of runs R11 and R12 (new RTL
 freeze, scan chains reordered by clock leaf, fewer hold cells, the top's grid with M8 2 um
-straps and M9 bump pads). The base's stages were taken over as built and not run again. The
+straps and M9 bump pads). The base's stages were taken over as built and not run again. A rebuild at commit
+``9266a1f`` gave the same ``final.def``, ``final.v``, ``final.spef`` and ``final.gds``,
+byte for byte. The
 ECO moves the 326 ``axi_*`` pins on M5 from the west of the north edge to 434.8 to 575.2 um,
 0.432 um apart, in their order, and raises the AXI4 budgets to 500 ps and the video output
 budget to 480 ps in both modes. Its sign-off ran as ``signoff run
