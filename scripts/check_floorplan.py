@@ -670,14 +670,21 @@ def check_layers(layout, settings, level):
     report(layer_number(top) == allowed and layer_number(bottom) is not None and layer_number(bottom) >= 1,
            "layers/settings", f"signal routing {bottom} to {top}, limit M1 to M{allowed}")
 
+    # the top's supply pins are its bump pads on M9, a partition's are its M6 straps
     pin_layers = set()
+    supply_layers = set()
     for bterm in layout.block.getBTerms():
+        supply = bterm.getSigType() in ("POWER", "GROUND")
         for pin in bterm.getBPins():
             for box in pin.getBoxes():
-                pin_layers.add(box.getTechLayer().getName())
+                (supply_layers if supply else pin_layers).add(box.getTechLayer().getName())
     high = sorted(name for name in pin_layers if (layer_number(name) or 0) > allowed)
-    report(not high, "layers/pins", f"port pins on {', '.join(sorted(pin_layers))}"
+    report(not high, "layers/pins", f"signal port pins on {', '.join(sorted(pin_layers))}"
            + (f"; above M{allowed}: {', '.join(high)}" if high else ""))
+    supply_allowed = {"M6"} if level == "stream_group" else {"M9"}
+    report(supply_layers == supply_allowed, "layers/supply_pins",
+           f"supply pins on {', '.join(sorted(supply_layers)) or 'no layer'}, "
+           f"expected {', '.join(sorted(supply_allowed))}")
 
     used = {}
     routed = 0
