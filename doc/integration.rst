@@ -146,8 +146,9 @@ most. The package must allow at least 20 mA per bump.
 The static drop limit of 3% per rail is shared as 0.5% inside a partition, from its M6 pins
 to its cells, and 2.5% at the top, from the bumps to the partitions' pins and the top's own
 cells. Both levels are analyzed with the partitions' SRAMs at their models' own power on the
-workload (2.7 to 2.8 mW, above the 1.5 mW per 256x128 and 0.8 mW per 256x64 of the
-specification) and 3 mW added to each 256x256. A chip grid that feeds fewer bumps than
+workload (2.7 to 2.8 mW, above the specification's 1.5 mW per 256x128 and 0.8 mW per
+256x64), and with the specification's 3 mW per 256x256 added to the model's power of each
+reorder-buffer SRAM. A chip grid that feeds fewer bumps than
 listed here, or feeds them through a smaller pad, takes part of the top's share.
 
 ECO revision
