@@ -79,7 +79,7 @@ The top's pins lie on three edges, on M5 on the north and south edges and on M4 
 edge. Within each region the order of the pins is the pin placer's. ``pins.tsv`` of each
 revision lists every signal pin in that order, west to east on the north and south edges and
 south to north on the east edge. The base revision's positions below were read from the final
-DEF of run R10. The ECO revision moves only the AXI pins.
+DEF of run R13. The ECO revision moves only the AXI pins.
 
 .. list-table::
    :header-rows: 1
@@ -94,7 +94,7 @@ DEF of run R10. The ECO revision moves only the AXI pins.
      - north
      - M5
      - x 120.2 to 249.9
-     - Centered on the north edge, span from the ECO's DEF: *open*
+     - x 434.8 to 575.2, 0.432 um apart, in the base's order
    * - ``vid_*`` of group 0 to 3 (80 each)
      - south
      - M5
@@ -157,8 +157,8 @@ document defines under Port budgets. Every minimum is 0.
 
 The partition's budgets (650 ps on the band inputs, 350 ps on ``rst_n``, 550 ps on the band
 outputs and 530 ps on ``vid_*``) are derived in the same section. They hold for the base
-revision. The partition's video budget of the ECO revision is set by the ECO's configuration:
-*open*.
+revision. The ECO revision leaves the partition as it is, so its budgets stand in both
+revisions.
 
 Clocks and resets
 =================
@@ -166,8 +166,9 @@ Clocks and resets
 ``clk`` runs at 1.0 GHz and ``reg_clk`` at 100 MHz, asynchronous to each other, and both at
 100 MHz in scan shift. The clock tree is rooted in the top and built through each group's
 ``clk`` pin. The insertion delay is bounded by 595 ps and the skew by 100 ps over every sink of
-both levels. The project's flat clock check on the layouts of runs S7 and S8 measured a skew of
-54.4 ps and an insertion delay of 496.8 ps at SS, and 38.1 ps and 326.0 ps at FF, for ``clk``.
+both levels. The project's flat clock check on the layouts of runs S9 and S10 measured a skew
+of 56.8 ps and an insertion delay of 520.2 ps at SS, and 36.2 ps and 343.1 ps at FF, for
+``clk``.
 
 ``rst_n`` and ``reg_rst_n`` are active low, asserted asynchronously and released through
 synchronizers, with minimum low times of 40 ns and 30 ns (Interface document, Resets).
@@ -181,7 +182,7 @@ Scan chains and test controls
 In ``func`` both ``scan_en`` and ``test_mode`` must be tied to 0. In ``shift`` both are 1 and
 both clocks run at 100 MHz. ``test_mode`` passes each reset straight from its pin and enables
 every clock gate (Specification, Test). The twenty chains are independent. Their lengths were
-traced by the project's scan check on the layouts of runs S7 and S8.
+traced by the project's scan check on the layouts of runs S9 and S10.
 
 .. list-table::
    :header-rows: 1
@@ -193,7 +194,7 @@ traced by the project's scan check on the layouts of runs S7 and S8.
      - Path
    * - ``scan_in[4g+c]`` to ``scan_out[4g+c]``, c = 0 to 3
      - ``clk``
-     - 1617, 1617, 1617, 1616
+     - 1638 each
      - Chain c of group g
    * - 16, 17, 18
      - ``clk``
@@ -205,40 +206,28 @@ traced by the project's scan check on the layouts of runs S7 and S8.
      - The register bridge's front half
 
 ASAP7's scan flops have only an inverted output, so a chain of an odd number of flops returns
-its stream inverted (chains 4g, 4g+1 and 4g+2, and chain 19). The lengths are those of the base
+its stream inverted (chain 19 alone in run S10). The lengths are those of the base
 revision. The ECO adds no flops, and its chain lengths stand in its scan report.
 
 Power
 =====
 
 Each partition's supply pins are its horizontal M6 straps, a VDD and VSS pair every 5.4 um.
-The top joins them through M7 straps to an M8 and M9 mesh (Integration document, Power). The
-layout has no bump pads of its own. The drop analysis holds each rail at the points below on
-its M9 straps, so the chip's bumps must land there, or the drop must be analyzed again.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 14 30 56
-
-   * - Rail
-     - Rows (um from the south edge)
-     - Points
-   * - VDD
-     - 38 and 108
-     - 25, at x = 12.226 + 40 k (k = 0 to 24), on the row at 38 um for even k and at 108 um
-       for odd k
-   * - VSS
-     - 38 and 108
-     - 25, at x = 9.026 + 40 k (k = 0 to 24), on the row at 108 um for even k and at 38 um
-       for odd k
-
-In each row a rail has a point every 80 um, and VDD and VSS alternate along the strip.
+The top's supply pins are its bump pads on M9, which the Integration document's Power section
+places: an array of 40 um pitch with 25 columns and 3 rows (33, 73 and 113 um from the south
+edge), each column of one rail, VDD at x = 25 + 80 k um (13 columns) and VSS at
+x = 65 + 80 k um (12 columns). Each pad is 20 x 20 um, five 2 um M9 fingers joined by a 2 um
+bar along its north and south edges, and the fingers run on as the column's M9 straps over the
+whole die. The top's abstract lists the pads as the VDD and VSS pins. The drop analysis feeds
+each rail over all of its pad metal, so the chip's micro-bumps must land on these pads, or the
+drop must be analyzed again. The analysis draws at most 19.0 mA through one bump (run R12).
 
 The specification bounds the static drop at 3% per rail, shared as 0.5% inside a partition and
 2.5% at the top, and analyzes it with at least 1.5 mW per 256x128, 0.8 mW per 256x64 and
-3 mW per 256x256 SRAM. Runs S7 and S8 were judged against the earlier split of 1% and 2%, and
-in run S7 each group SRAM counted with 1.5 or 0.8 mW added to its model's power, which the
-present limits no longer add.
+3 mW per 256x256 SRAM. The partition's SRAMs count with their models' own power on the
+workload, 2.8 mW each, and each 256x256 with its model's power plus 3 mW. Runs S7 and S8 were
+judged against the earlier split of 1% and 2%, with added SRAM power in the partition and
+single-point bumps at the top.
 
 .. list-table::
    :header-rows: 1
@@ -252,36 +241,34 @@ present limits no longer add.
      - Run
    * - base
      - partition
+     - 0.23%
+     - 0.26%
+     - 33.6 mW
+     - S9
+   * - base
+     - top
+     - 1.04%
+     - 1.30%
+     - 157.1 mW
+     - S10
+   * - ECO
+     - top
+     - 1.04%
+     - 1.30%
+     - not run
+     - E2, static drop only
+   * - base
+     - partition
      - 0.36%
      - 0.34%
      - 47.4 mW
-     - S7, limit then 1%
+     - S7, earlier limits
    * - base
      - top
      - 5.54%
      - 3.91%
      - 212.2 mW
-     - S8, limit then 2%
-   * - base
-     - partition
-     - *open*
-     - *open*
-     - *open*
-     - *open*
-   * - base
-     - top
-     - *open*
-     - *open*
-     - *open*
-     - *open*
-   * - ECO
-     - top
-     - *open*
-     - *open*
-     - *open*
-     - *open*
-
-The rows marked *open* take the figures of the sign-off runs made with the present limits.
+     - S8, earlier limits and bumps
 
 Sign-off of each view
 =====================
@@ -301,38 +288,34 @@ made for the hand-off and are judged by no sign-off run.
      - Verdict
    * - base
      - partition
-     - Run R9, commit ``9d5090c``
-     - S7
+     - Run R13, commit ``a180ef1``
+     - S9
      - SIGNOFF PASS
    * - base
      - top
-     - Run R10, commit ``d75d687``
-     - S8
-     - SIGNOFF FAIL on the static drop alone
+     - Run R13, commit ``6553942``
+     - S10b
+     - S10B_VERDICT
    * - ECO
      - partition
-     - *open*
-     - *open*
-     - *open*
+     - The base's partition, unchanged
+     - S9
+     - SIGNOFF PASS
    * - ECO
      - top
-     - *open*
-     - *open*
-     - *open*
-
-Runs S7 and S8 ran the testbench as it stood before the mid-line arrival case was added, so
-their bench, coverage and mutant results are for that version. Every layout input of both runs
-is unchanged at the commit of the hand-off.
+     - Run E2, ``make eco`` on run R13
+     - Part of a sign-off (E2)
+     - Not signed off: no whole run yet
 
 Known limits and misses
 =======================
 
-* The top is not signed off. Its static drop misses the limit (run S8), which stands in the
-  open items of sign-off.
-* A record word that arrives while its line plays is sent one 128-bit word late (case
-  ``midline``). This fault of the frozen RTL is open in both revisions, whose RTL is the same.
-* The partition's pin channels 1 and 2 hold 55.1% and 58.7% of their rows in the final layout,
-  against 55% (project's floorplan check on run S7's layout).
+* The ECO revision is not signed off. Run E2 passed the frozen, equivalence, RTL, routing,
+  electrical, slack and static drop checks, and its whole run has not been made.
+* A record word that enters the partition 64 or more cycles before its slot as the first word
+  of its line burst is sent as fill, because a segment is chained only once its burst is
+  complete (partition case ``burst_margin``, run M4). The top sends each burst in
+  consecutive cycles, so a chip that feeds the partitions through the top never meets it.
 * The SRAM macros have only a typical timing view and no layout. Timing and power through them
   are estimates derated by 10%, and their cells are empty in the GDS, so the integrator merges
   the SRAM layouts.

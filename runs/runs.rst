@@ -299,6 +299,17 @@ from run R7 on.
      - 0
      - 7,452
      - 42,920
+   * - E2
+     - ``b53d795``
+     - top, I/O ECO
+     - ECO routed
+     - +41.7
+     - 0
+     - +17.9
+     - –
+     - 0
+     - –
+     - 37,108
 
 The cell counts of runs P3 to R6 are those of the placement reports, taps included, and the
 area of P3 and R5 is the cell area over the rows at placement.
@@ -399,6 +410,24 @@ Sign-off runs
      - R13
      - PASS: 29 checks passed; setup +52.7 ps (SS), hold +9.3 ps (FF), drop 0.23% and 0.26%,
        mutants 96.7% (100%)
+   * - S10
+     - ``3d70c02``
+     - top
+     - R13
+     - FAIL on faults alone: the own floorplan check failed the clean top on the bump pads; 29
+       checks passed, setup +41.7 ps (SS), hold +17.7 ps (FF), drop 1.04% and 1.30%
+   * - S10b
+     - ``48d3e29``
+     - top
+     - R13
+     - S10B_ROW
+   * - E2
+     - ``b53d795``
+     - top, I/O ECO
+     - R13
+     - Part of the ECO's sign-off: frozen, equivalence, RTL, routing, electrical and slack at
+       every corner pass, setup +41.7 ps, hold +17.9 ps, drop 1.04% and 1.30%, 873 of 36,995
+       cells added or moved (2.36%); goals miss only the bench figures
 
 A whole run of the group on the layout of run R5 was also started and stopped after seven
 minutes, when the group was placed again at a density of 0.52.

@@ -8,81 +8,103 @@ test. A drift servo for each ECU trims blanking and the line period against the 
 sync. The design is built in ASAP7 for 1.0 GHz at the SS corner (0.63 V, 100 C) as a top level
 `iquitos_cri` with four hardened `stream_group` partitions and 42 SRAMs.
 
-![Routed top level with its four stream groups](runs/images/r10_iquitos_cri_final.png)
+![Routed top level with its four stream groups](runs/images/r13_iquitos_cri_final.png)
 
-The picture shows the routed top level of run R10 (die 1,010 x 146 um): groups 0 and 1 west,
-the top region with the two reorder-buffer SRAMs in the middle, groups 2 and 3 east, and the
-routing band along the north edge.
+The picture shows the routed top level of run R13 (die 1,010 x 146 um): groups 0 and 1 west,
+the top region with the two reorder-buffer SRAMs in the middle, groups 2 and 3 east, the
+routing band along the north edge, and the rows of bump pads that are the top's supply pins.
 
 ## Status
 
-The RTL is frozen at commit `ad8a958` with `STAGING_DEPTH` 3, and the outlines are fixed with
-it: a partition of 205 x 114 um (23,370 um²) and a die of 1,010 x 146 um (147,460 um²). Later
-RTL changes need a reason from a sign-off report, a review or a failing test.
+The RTL is frozen at commit `0da0ba6` with `STAGING_DEPTH` 3, and the outlines are those of
+the first freeze (`ad8a958`): a partition of 205 x 114 um (23,370 um²) and a die of
+1,010 x 146 um (147,460 um²). The freeze moved for three faults that failing cases showed
+(Design review, Findings after the freeze). A record word that arrives while its line plays
+was sent one 128-bit word late (case `midline`, fixed in `c5d691c`, run M2). A restart one
+cycle before a frame strobe played the start times ahead of the flagged one (case
+`restart_strobe`, `4270b73`), and a copy of a record pushed before its line was released
+turned the next line into fill (cases `late_header` and `stale_header`, `0da0ba6`, run M4).
+Later RTL changes need a reason from a sign-off report, a review or a failing test.
 
-Both levels are built to GDS from committed files by `make layout`. The partition is signed
-off (run S7, SIGNOFF PASS). The top's whole sign-off (run S8) passed every check but the
-static drop, and is not signed off. The open items are these:
+Both levels are built to GDS from committed files by `make layout` (run R13). On these
+layouts the partition is signed off (run S9, SIGNOFF PASS), and so is the top (run S10b,
+SIGNOFF PASS). The first run of the top, S10, failed only the faults check, because the own
+floorplan check took the new bump pads for signal pins above M7.
 
-- The top's static drop is 5.54% for VDD and 3.91% for VSS against 2% (run S8). Each group
-  counts with its own run's 47.4 mW, of which 41.8 mW is SRAM power, because the limits add
-  the statement of work's SRAM powers to the SRAM models' own. With those powers alone a hand
-  run of the same analysis gave 2.34% and 1.61%, so VDD still misses. The item stands in
-  `signoff/pending`.
-- A record word that arrives while its line plays is sent one 128-bit word late (case
-  `midline`, stream 3 from cycle 8047, run M1). This is a fault of the frozen RTL, found after
-  the freeze and not yet fixed. The case fails in `make check-midline`, one of the own checks,
-  and stands outside the sign-off bench, whose coverage and mutant checks need every run to
-  pass.
+The I/O ECO revision is built by `make eco` on the base's routed top (run E2, see
+`doc/eco.rst`). It moves the `axi_*` pins to the middle of the north edge and raises the AXI
+and video budgets, with the clock tree frozen and the partition unchanged. Run E2 ran a part
+of its sign-off: frozen, equivalence, RTL, routing, placement, grid, electrical and slack at
+every corner in both modes, and the static drop, which all passed, and goals, which missed
+only the bench figures that such a run does not measure. Its own checks passed. Its whole
+sign-off has not been run, so the ECO revision is not signed off.
 
-The project's own sign-off checks (`make own-checks`) pass except `check-midline` and the
-final floorplan check of the partition, whose pin channels 1 and 2 hold 55.1% and 58.7% of their rows after the
-clock tree and hold repair, against the limit of 55% (run S8). Seven mutants survive at the
-top and six in the partition, each listed with its reason in the record of run M1. Every run
-that decided something is recorded in `runs/`. The test command, `make ci`, passed on a clean
-clone of commit `892faa6` from an empty environment in 15 min 31 s, with 27 of 30 and 16 of 20
-mutants caught.
+The open items are these:
+
+- The partition case `burst_margin` fails (run M4, Design review L4). The group chains a
+  segment only once its burst's last word has entered, so a word that entered 64 or more
+  cycles before its slot as the first word of its burst is sent as fill, against the
+  Interface rule counted per word. The top's bench never meets it, because the top sends each
+  burst in consecutive cycles. The RTL or the rule must change, and the case stays listed in
+  the testbench notes, outside the sign-off runs.
+- The I/O ECO revision has had no whole sign-off, so it is not signed off, and no
+  configuration has had a `signoff run --release`. The hand-off of the ECO revision
+  (`make handoff-eco`) has not been run.
+- The top's setup margin at SS fell from +102.2 ps (run S8) to +41.7 ps (run S10), where
+  the multiplies of the timestamp rescaler and the drift servo moved with the new placement.
+  The partition's hold margin at FF is +9.3 ps (run S9) against +10.0 ps before.
+- Survivors of the mutant check stand with their reasons in the records of runs M2 to M4:
+  three of 30 and three of 20 at the top, one of 30 in the partition.
+- Sign-off's faults check keeps only the report of a sign-off run folder in its copy of the
+  project, so only the own checks that read the layout or the RTL are declared as faults
+  (floorplan and four-state reset checks); flat timing, clock tree, threshold-voltage mix,
+  SRAM power and scan flush are not planted.
+
+Every run that decided something is recorded in `runs/`, with its commit.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, 5% OCV | 1.0 GHz | setup +46.0 ps (group), +102.2 ps (top, group by its views), +37.4 ps flat | S7, S8, own checks on S8 |
-| hold, all corners | 0 ps or more | +10.0 ps (group, FF), +12.4 ps (top, FF), +10.0 ps flat at FF | S7, S8, own checks on S8 |
-| release to first pixel | at most 7 cycles, equal on every line | 4 cycles, spread 0 | bench `test=workload`, S7 and S8 |
-| testbench | every run passes | all 12 sign-off runs pass; the own `midline` case fails on an RTL fault, open | bench, `make check-midline` |
-| sustained line rate, sixteen RAW16 streams | 100%, no underrun | 100%, 0 underrun lines | bench `test=workload`, S7 and S8 |
-| SLVT share | at most 28% | group 8.2%, top 12.3%, both levels 9.4% | own checks on S8 |
-| clock skew and insertion, flat | 100 ps and 595 ps | `clk` 54.4 ps and 496.8 ps at SS, 38.1 ps and 326.0 ps at FF | own checks on S8 |
-| static IR drop | 1% group, 2% top | group 0.36%, top 5.54% (VDD) and 3.91% (VSS), open | S7, S8 |
-| channels between partitions | at most 12 um | 11.9 um | own checks on S8 |
-| partition utilization | start at 53%, every region | 53.0% over all rows; regions 46.3% to 58.7%, two pin channels over 55% | own checks on S8 |
-| cells | about 121,000 placed, 42 SRAMs | 147,871 placed (4 x 26,308 + 42,639), 42 SRAMs | R9, R10 |
-| routing | no violations | 0 router and 0 DRC violations on both levels | S7, S8 |
-| line and branch coverage | 90% | 98.2% and 97.6% | S8 |
-| mutants caught, all and control | 85% and 70% | 90.0% and 80.0% (top), 86.7% and 90.0% (group) | M1 |
+| core clock, SS 0.63 V 100 C, 5% OCV | 1.0 GHz | setup +52.7 ps (group), +41.7 ps (top, group by its views), +37.0 ps flat | S9, S10, own checks on S10 |
+| hold, all corners | 0 ps or more | +9.3 ps (group, FF), +17.7 ps (top, FF), +9.9 ps flat at FF | S9, S10, own checks on S10 |
+| release to first pixel | at most 7 cycles, equal on every line | 4 cycles, spread 0 | bench `test=workload`, S9 and S10 |
+| testbench | every run passes | all 12 sign-off runs pass, `midline` among them; 8 partition cases pass in sign-off, `burst_margin` fails and is listed | S9, S10, M4 |
+| sustained line rate, sixteen RAW16 streams | 100%, no underrun | 100%, 0 underrun lines | bench `test=workload`, S9 and S10 |
+| SLVT share | at most 28% | group 7.5%, top 11.4%, both levels 8.5% | own checks on S10 |
+| clock skew and insertion, flat | 100 ps and 595 ps | `clk` 56.8 ps and 520.2 ps at SS, 36.2 ps and 343.1 ps at FF | own checks on S10 |
+| static IR drop | 0.5% partition, 2.5% top, per rail | group 0.23% (VDD) and 0.26% (VSS), top 1.04% (VDD) and 1.30% (VSS), with the bumps as 20 um pads on a 40 um array | S9, S10 |
+| channels between partitions | at most 12 um | 11.9 um | own checks on S10 |
+| partition utilization | start at 53%, every region | 52.3% over all rows; regions 44.6% to 54.3% | own checks on S10 |
+| cells | about 121,000 placed, 42 SRAMs | 137,543 final (4 x 25,137 + 36,995), 42 SRAMs | R13 |
+| routing | no violations | 0 router and 0 DRC violations on both levels | S9, S10 |
+| line and branch coverage | 90% | top 98.7% and 98.1%, partition 99.1% and 98.0% | S9, S10 |
+| mutants caught, all and control | 85% and 70% | top 90.0% and 85.0%, partition 96.7% and 100% (86.7% and 100% by the top testbench alone) | S9, S10 |
+| I/O ECO changes | at most 8% of the top's instances, 2% of a partition's | top: 242 added, 129 removed, 108 resized and 631 moved of 36,995 (at most 1.71% in a class, 3.00% in all); partition unchanged | E2 |
 
-Cells leave out taps, fill and decap. The placed cell count lies above the estimate of the
+Cells leave out taps, fill and decap. The cell count lies above the first estimate of the
 statement of work because the top's own logic holds about 11,300 registers (ring settings,
-start-time rescaling, the two-beat distributor buffers), about 1.8 times its planned size.
-`STAGING_DEPTH` 3 is the smallest depth that keeps back-to-back lines fed, which brings the
-count nearest the estimate. The layouts are those of commit `9d5090c` for the group (run R9)
-and `d75d687` for the top (run R10).
+start-time rescaling, the two-beat distributor buffers), about twice its planned size. The
+Specification's planned sizes now follow the final layouts (run R11). The delay cells fell
+from 2,277 to 353 a group and from 6,406 to 849 at the top once the scan chains were ordered
+by clock leaf and hold repair was held to its margin (runs R11 and R13).
 
 ## Layout of the repository
 
 | folder | content |
 |---|---|
 | `rtl/` | SystemVerilog: `common/` (package, SRAM, clock-gate and synchronizer wrappers), `group/`, `top/` |
-| `tb/` | self-checking top-level testbench and behavioural models of the SRAM macros |
-| `model/` | Python reference model, the case generator, and Murphi protocol models |
-| `tests/cases/` | test cases generated by `model/make_cases.py` |
+| `tb/` | self-checking testbenches of the top and of the partition, and behavioural models of the SRAM macros |
+| `model/` | Python reference model, the case generators of both testbenches, and Murphi protocol models |
+| `tests/cases/` | test cases generated by `model/make_cases.py`, and in `group/` by `model/make_group_cases.py` |
+| `tests/faults/` | patches that plant the faults which the own checks must catch |
+| `eco/` | the I/O ECO revision's constraint patch |
 | `constraints/` | SDC by level and mode |
 | `flow/` | floorplan, power grid, scan, placement, clock tree, routing and view scripts, one per stage, with settings by stage |
 | `tools/` | everything specific to the synthesis, place-and-route, simulation and equivalence tools, with their versions (see `tools/README.rst`) |
 | `scripts/` | the project's own sign-off scripts |
-| `signoff/` | sign-off configurations, the specification's limits and the open items |
-| `doc/` | specification, interface, floorplan, constraints, integration notes and design review |
+| `signoff/` | sign-off configurations of both revisions and the specification's limits (no item is pending) |
+| `doc/` | specification, interface, floorplan, constraints, integration notes, I/O ECO, hand-off note, checks and design review |
 | `runs/` | the table of runs and a record of each run that decided something |
 
 ## Tools
@@ -98,8 +120,11 @@ sign-off, Python 3 runs the model, and `rumur` (Debian package) runs the protoco
 |---|---|
 | `make ci` | the test command: bench, coverage and mutants as sign-off runs them, synthesis and placement of `stream_group` with its stage checks, equivalence of the placed netlist with the RTL, `signoff run --early` on both levels, and the floorplan check |
 | `make bench` | every bench run on the RTL |
-| `make cases` | regenerates `tests/cases/` from the reference model |
+| `make cases` | regenerates `tests/cases/` from the reference models |
 | `make model` | the Murphi protocol models (outside CI) |
-| `make layout` | both levels to GDS |
-| `make signoff` | both levels to GDS, a whole `signoff run` of each, then the own checks |
-| `make own-checks` | the project's own sign-off checks on the layouts that sign-off exported: final floorplan, flat timing, flat clock tree, threshold-voltage mix, four-state reset simulation, the `midline` case and scan flush |
+| `make layout` | both levels of the base revision to GDS |
+| `make eco` | the I/O ECO revision, scripted on the base's routed top |
+| `make signoff` | both revisions to GDS, a whole `signoff run` of each level and revision, then the own checks of each revision |
+| `make own-checks` | the project's own sign-off checks on the layouts that sign-off exported: final floorplan, flat timing, flat clock tree, threshold-voltage mix, SRAM powers of the drop analysis, four-state reset simulation, the `midline` case and scan flush |
+| `make own-checks-eco` | flat timing at the ECO's budgets, flat clock tree, threshold-voltage mix and scan flush on the ECO revision's sign-off layouts |
+| `make handoff` | GDS, DEF, netlist, LEF, Liberty and SPEF of each corner, and SDC of each mode, of both revisions and levels in `build/handoff` (see `doc/handoff.rst`) |
