@@ -105,9 +105,10 @@ document, the scan chains of each level from the Specification, and the flow's s
        clock. Every scan flop is in exactly one chain. At the top, chains 0 to 15 pass through
        the four groups' scan ports. A chain that is not stitched fails.
    * - ``layers``
-     - ``MAX_ROUTING_LAYER`` is M6 in a group and M7 at the top. Port pins and wires lie at or
-       below it. In a group this covers the supply nets too, while at the top only signal nets
-       are held to it, because M8 and M9 carry power.
+     - ``MAX_ROUTING_LAYER`` is M6 in a group and M7 at the top. Signal port pins and wires
+       lie at or below it. In a group this covers the supply wires too, while at the top only
+       signal nets are held to it, because M8 and M9 carry power. Supply pins lie on M6 in a
+       group and on M9 at the top, where they are the bump pads.
 
 The Specification starts each partition at 53% utilization, counted as cell area over the rows
 that the macros and their halos leave, and the Floorplan document checks every region against
@@ -285,6 +286,9 @@ Each check was run on altered inputs made under ``build/checks/``.
      - ``MAX_ROUTING_LAYER = M7`` in a copy of the group settings
      - ``layers/settings`` fails
    * -
+     - The top's placed DEF with its pad pins moved from M9 to M8
+     - ``layers/supply_pins`` fails
+   * -
      - A settings line that is not an assignment, and a missing DEF
      - ``inputs`` fails
    * -
@@ -367,6 +371,6 @@ All three were caught in ``signoff run ... --only faults`` of each configuration
 only the report of a sign-off run's folder, not the layouts, parasitics and power table that the
 run exported, so the checks that read them (``check-final-floorplan``, ``check-flat-timing``,
 ``check-clocks``, ``check-vt``, ``check-sram-power`` and ``check-scan``) find no input there
-and cannot be planted. They stay covered by the altered inputs listed above. ``check-midline``
-fails on the frozen RTL, and ``check-final-floorplan`` fails on the partition's pin channels,
-so neither can be planted until it passes.
+and cannot be planted. They stay covered by the altered inputs listed above.
+``check-midline`` runs the bench's own ``midline`` case, which the bench's underrun run
+already judges, so it is not planted apart.
