@@ -203,3 +203,12 @@ own-checks-eco:
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(ECO_CHECK_VARS) $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "FAIL  own checks of the ECO revision:$$failed"; exit 1; fi; echo "PASS  own checks of the ECO revision"
+
+# proofs of surviving mutants
+# proofs-resets holds the same proofs with resets in operation, which do not hold (run M5).
+.PHONY: proofs proofs-resets
+proofs:
+	@PROOFS_BUILD=build/proofs tests/proofs/bridge_proofs.sh
+
+proofs-resets:
+	@PROOFS_BUILD=build/proofs tests/proofs/bridge_proofs.sh resets
