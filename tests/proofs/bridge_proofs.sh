@@ -15,6 +15,8 @@ status=0
 if [ "${1:-}" = resets ]; then
   $prove 14_resets proved $bridge reg_bridge "$gate_enable" "$gate_inverted" RESETS_IN_OPERATION || status=1
   $prove 90_resets proved $bridge reg_bridge "$answer_load" "$state_stuck" RESETS_IN_OPERATION || status=1
+  $prove 14_resets_ratio proved $bridge reg_bridge "$gate_enable" "$gate_inverted" RESETS_IN_OPERATION CLOCK_RATIO || status=1
+  $prove 90_resets_ratio proved $bridge reg_bridge "$answer_load" "$state_stuck" RESETS_IN_OPERATION CLOCK_RATIO || status=1
   exit $status
 fi
 

@@ -28,7 +28,7 @@ fi
 # reg_clk and clk is covered, and the clock gates' latches are kept.
 cat > $out/model.ys <<YOSYS
 read_slang --top reg_bridge_miter $(for d in $defines; do echo -n "-D$d "; done) rtl/common/sync_2ff.sv rtl/common/reset_sync.sv rtl/common/clock_gate.sv tb/models/ICGx1_ASAP7_75t_R.v $source $out/mutant.sv tests/proofs/reg_bridge_miter.sv
-read_verilog -formal $(for d in $defines; do echo -n "-D$d "; done) tests/proofs/reset_rule.v tests/proofs/reg_bridge_proof.v
+read_verilog -formal $(for d in $defines; do echo -n "-D$d "; done) tests/proofs/reset_rule.v tests/proofs/clock_rule.v tests/proofs/reg_bridge_proof.v
 hierarchy -top reg_bridge_proof
 proc
 flatten

@@ -32,16 +32,32 @@ module reg_bridge_proof (
 `endif
 
   // minimum low times of the two reset pins
-  reset_rule #(.FAST_EDGES(4), .SLOW_EDGES(2), .ONCE(RESET_ONCE)) u_core_reset_rule (
+  // In clock edges, 40 ns and 30 ns are counted only where the clocks' ratio is kept.
+`ifdef CLOCK_RATIO
+  localparam CORE_CLK_EDGES = 40;
+  localparam PORT_CLK_EDGES = 30;
+`else
+  localparam CORE_CLK_EDGES = 4;
+  localparam PORT_CLK_EDGES = 3;
+`endif
+  reset_rule #(.FAST_EDGES(CORE_CLK_EDGES), .SLOW_EDGES(2), .ONCE(RESET_ONCE)) u_core_reset_rule (
     .fast_clk(clk),
     .slow_clk(reg_clk),
     .pin_n(reset_pin_n)
   );
 
-  reset_rule #(.FAST_EDGES(3), .SLOW_EDGES(2), .ONCE(RESET_ONCE)) u_port_reset_rule (
+  reset_rule #(.FAST_EDGES(PORT_CLK_EDGES), .SLOW_EDGES(2), .ONCE(RESET_ONCE)) u_port_reset_rule (
     .fast_clk(clk),
     .slow_clk(reg_clk),
     .pin_n(reg_reset_pin_n)
   );
+
+`ifdef CLOCK_RATIO
+  // clk at 1.0 GHz and reg_clk at 100 MHz, with a margin for drift
+  clock_rule #(.MIN_EDGES(8), .MAX_EDGES(12)) u_clock_rule (
+    .fast_clk(clk),
+    .slow_clk(reg_clk)
+  );
+`endif
 
 endmodule

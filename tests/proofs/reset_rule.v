@@ -11,8 +11,8 @@ module reset_rule #(
   reg       pin_past;
   reg       fast_past;
   reg       slow_past;
-  reg [2:0] fast_count;
-  reg [2:0] slow_count;
+  reg [5:0] fast_count;
+  reg [5:0] slow_count;
   reg       released;
   wire      fast_edge = fast_clk & !fast_past;
   wire      slow_edge = slow_clk & !slow_past;
@@ -25,12 +25,12 @@ module reset_rule #(
     slow_past <= slow_clk;
     if (pin_n)
       fast_count <= 0;
-    else if (fast_edge && fast_count != 3'd7)
-      fast_count <= fast_count + 3'd1;
+    else if (fast_edge && fast_count != 6'd63)
+      fast_count <= fast_count + 6'd1;
     if (pin_n)
       slow_count <= 0;
-    else if (slow_edge && slow_count != 3'd7)
-      slow_count <= slow_count + 3'd1;
+    else if (slow_edge && slow_count != 6'd63)
+      slow_count <= slow_count + 6'd1;
   end
 
   // an edge in the step in which the pin rises is not counted
