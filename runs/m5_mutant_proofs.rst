@@ -1,6 +1,6 @@
-=========================================
+==========================================
 M5: proofs for the top's surviving mutants
-=========================================
+==========================================
 
 The top's mutant check of run S10 left six survivors. For the two in the register bridge
 (all 14 and control 90), a miter of ``reg_bridge`` and a mutated copy of it was built with

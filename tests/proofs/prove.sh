@@ -12,6 +12,7 @@ shift 6
 defines="$*"
 out=${PROOFS_BUILD:-build/proofs}/$name
 time_limit=${PROOF_TIME_LIMIT:-600}
+rm -rf $out
 mkdir -p $out
 
 # mutated copy
