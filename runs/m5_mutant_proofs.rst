@@ -122,9 +122,15 @@ differ while ``reg_ack`` is high.
 These traces use free clocks. The ``_ratio`` runs add ``clk`` at 1.0 GHz and ``reg_clk`` at
 100 MHz as 8 to 12 ``clk`` edges between ``reg_clk`` edges (``clock_rule.v``), and the
 minimum low times of the Interface specification (Resets) as 40 and 30 ``clk`` edges.
-Neither ended within its 600 s limit, so whether such a trace exists at the specified
-clocks is open. If it does, the reference itself acknowledges a request with the answer of
-an earlier access, which the Interface specification (Register port) does not allow.
+Neither ended within its 600 s limit. A run of 14 with a limit of 1,300 s
+(``PROOF_TIME_LIMIT=1300 prove.sh 14_resets_ratio_long ... RESETS_IN_OPERATION
+CLOCK_RATIO``) found a counterexample in frame 338 after 683 s, so mutant 14 differs while
+``reg_ack`` is high at the specified clocks and reset lengths as well. In that trace both
+resets overlap (core pin low in frames 113 to 193, port pin in 184 to 244), the core then
+performs two requests (done pulses in frames 302 and 320) and ``reg_ack`` rises in frame
+338. The trace was not analysed further. Whether the reference there acknowledges a request
+with the answer of an earlier access, which the Interface specification (Register port and
+Both resets) does not allow, is open. Mutant 90 was not run with the longer limit.
 Earlier versions of the ratio runs, with the reset pins counted as 4 and 3 ``clk`` edges,
 gave counterexamples in frames 255 and 251.
 
@@ -154,5 +160,5 @@ Not done
 
 The proofs cover ``reg_bridge`` alone. The register block behind it is modelled by the
 done rule above, and the host's handshake rules are not assumed. The mutant 14 and 90
-proofs do not hold with resets in operation at free clocks, and are undecided at the
-specified clocks. Top all 6, all 27, control 99 and control 104 keep the reasons of run M2.
+proofs do not hold with resets in operation at free clocks. At the specified clocks, 14
+has a counterexample and 90 is undecided after 600 s. Top all 6, all 27, control 99 and control 104 keep the reasons of run M2.
