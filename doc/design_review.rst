@@ -220,6 +220,13 @@ review and is covered as shown.
      - Bumps are 20 um slotted M9 pads on a 40 um array, M8 straps are 2 um wide, and the M7
        joins are aligned to each group.
      - Static drop of the top (run R12)
+   * - L7
+     - With the clocks freely interleaved, a reset during a register access leaves the core's
+       acknowledge as a two-cycle pulse, which the register side takes as the acknowledge of
+       the next request, so that request could be answered with an earlier access's data.
+     - moderate
+     - None yet. Whether it occurs at the specified clocks and reset lengths is not shown.
+     - Proofs of the register bridge, ``make proofs-resets`` (run M5)
 
 Results of the covering runs
 ============================

@@ -398,6 +398,13 @@ Sign-off runs
      - Restart-at-strobe and late-header faults mended (run FG2): 96.7% (95.0%) of mutants
        caught; ``restart_strobe``, ``late_header`` and ``stale_header`` pass, ``burst_margin``
        fails and is listed
+   * - M5
+     - ``531e9fc``
+     - top
+     - RTL
+     - Proofs of top survivors in the register bridge: 14 and 90 proved equivalent with
+       start-up resets (18 s, 12 s); with resets during operation 14 has a counterexample at
+       the specified clocks and 90 is undecided; 104 differs in the formatter alone
    * - F1
      - ``879987a``
      - both

@@ -53,8 +53,18 @@ The open items are these:
 - The top's setup margin at SS fell from +102.2 ps (run S8) to +41.7 ps (run S10), where
   the multiplies of the timestamp rescaler and the drift servo moved with the new placement.
   The partition's hold margin at FF is +9.3 ps (run S9) against +10.0 ps before.
-- Survivors of the mutant check stand with their reasons in the records of runs M2 to M4:
-  three of 30 and three of 20 at the top, one of 30 in the partition.
+- Survivors of the mutant check stand with their reasons in the records of runs M2 to M5:
+  three of 30 and three of 20 at the top, one of 30 in the partition. Top all 6 is caught by
+  the partition testbench on a mutated copy (run M3). Top mutants 14 and 90 are proved
+  equivalent at the register port when both resets act only at start-up (`make proofs`,
+  run M5). With a reset during operation, 14 differs at the port at the specified clocks and
+  90 is undecided, so both stay survivors. Top 27, 99 and 104 keep the reasons of run M2,
+  unproved, and 104 differs in the formatter alone.
+- The proofs of run M5 showed, with freely interleaved clocks, a reset during a register
+  access that leaves the core's acknowledge as a two-cycle pulse, which the register side
+  takes as the acknowledge of the next request, so a request could be answered with an
+  earlier access's data. Whether this happens at the specified clocks and reset lengths has
+  not been shown, and the register bridge is unchanged.
 - Sign-off's faults check keeps only the report of a sign-off run folder in its copy of the
   project, so only the own checks that read the layout or the RTL are declared as faults
   (floorplan and four-state reset checks); flat timing, clock tree, threshold-voltage mix,
