@@ -295,7 +295,7 @@ made for the hand-off and are judged by no sign-off run.
      - top
      - Run R13, commit ``6553942``
      - S10b
-     - S10B_VERDICT
+     - SIGNOFF PASS
    * - ECO
      - partition
      - The base's partition, unchanged

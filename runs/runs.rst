@@ -424,10 +424,11 @@ Sign-off runs
      - FAIL on faults alone: the own floorplan check failed the clean top on the bump pads; 29
        checks passed, setup +41.7 ps (SS), hold +17.7 ps (FF), drop 1.04% and 1.30%
    * - S10b
-     - ``48d3e29``
+     - ``169ea78``
      - top
      - R13
-     - S10B_ROW
+     - PASS: 30 checks passed on the layout of run S10, faults 2 of 2 after the floorplan
+       check's fix; figures as run S10
    * - E2
      - ``b53d795``
      - top, I/O ECO

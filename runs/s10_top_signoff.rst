@@ -46,7 +46,25 @@ S10b.
 S10b
 ====
 
-S10B_RESULT
+``signoff run signoff/iquitos_cri.toml -j 8 --record`` was run again at commit ``169ea78``
+on the same layout, with the partition's run S9 beside it, and passed in 79 minutes. Its
+figures equal those of run S10, and ``runs/signoff.csv`` did not change.
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed
+   PASS  ir           2 of 2 items passed, 2206 s
+   PASS  mutants      2 of 2 items passed, 4281 s
+   PASS  drc          3 of 3 items passed, 4680 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  faults       2 of 2 items passed, 24 s
+   N/A   record       20 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS iquitos_cri: 30 passed; not applicable: frozen, antenna, rebuilt, record
+
+``make own-checks`` on the layouts of runs S9 and S10b then passed in full (``PASS  own
+checks``, 2 min 55 s), with the figures listed below for run S10 and the SRAM power check
+passing on the top.
 
 Figures
 =======
