@@ -29,7 +29,9 @@ Later RTL changes need a reason from a sign-off report, a review or a failing te
 Both levels are built to GDS from committed files by `make layout` (run R13). On these
 layouts the partition is signed off (run S9, SIGNOFF PASS), and so is the top (run S10b,
 SIGNOFF PASS). The first run of the top, S10, failed only the faults check, because the own
-floorplan check took the new bump pads for signal pins above M7.
+floorplan check took the new bump pads for signal pins above M7. The project's own checks
+pass in full on the layouts of runs S9 and S10b, and `make handoff-base` collected the views
+of both levels from commit `56953a4`.
 
 The I/O ECO revision is built by `make eco` on the base's routed top (run E2, see
 `doc/eco.rst`). It moves the `axi_*` pins to the middle of the north edge and raises the AXI
@@ -70,7 +72,9 @@ The open items are these:
   (floorplan and four-state reset checks); flat timing, clock tree, threshold-voltage mix,
   SRAM power and scan flush are not planted.
 
-Every run that decided something is recorded in `runs/`, with its commit.
+Every run that decided something is recorded in `runs/`, with its commit. The test command,
+`make ci`, passed on a clean clone of commit `56953a4` from an empty environment in 16 min
+25 s, with 27 of 30 and 17 of 20 mutants caught at the top.
 
 ## Targets and results
 
