@@ -19,6 +19,26 @@ iquitos_cri,setup_slack_ns,0.041726
 iquitos_cri,synth_cells,30051
 iquitos_cri,timed_endpoints,49102
 iquitos_cri,wire_length_um,645312
+iquitos_cri_eco,bench_axi_beat_acceptance_pct,100
+iquitos_cri_eco,bench_line_rate_pct,100
+iquitos_cri_eco,bench_release_latency_cycles,4
+iquitos_cri_eco,bench_release_latency_spread_cycles,0
+iquitos_cri_eco,bench_underrun_lines,0
+iquitos_cri_eco,bench_video_end_ns,31374
+iquitos_cri_eco,bench_video_start_ns,16987
+iquitos_cri_eco,cell_area_um2,7028.39
+iquitos_cri_eco,core_area_um2,145056
+iquitos_cri_eco,die_area_um2,147460
+iquitos_cri_eco,excepted_endpoints,452
+iquitos_cri_eco,exceptions,12
+iquitos_cri_eco,hold_slack_ns,0.017886
+iquitos_cri_eco,max_delays_ns,1.3
+iquitos_cri_eco,period_ns,1
+iquitos_cri_eco,power_mw,156.974
+iquitos_cri_eco,setup_slack_ns,0.041726
+iquitos_cri_eco,synth_cells,30051
+iquitos_cri_eco,timed_endpoints,49102
+iquitos_cri_eco,wire_length_um,599646
 stream_group,bench_axi_beat_acceptance_pct,100
 stream_group,bench_line_rate_pct,100
 stream_group,bench_release_latency_cycles,4
