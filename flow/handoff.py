@@ -154,7 +154,8 @@ def main():
         f"revision     {args.revision}",
         f"level        {level}",
         f"commit       {commit}",
-        f"sign-off     {run} ({report.get('name')}): {report.get('verdict')}",
+        f"sign-off     {run} ({report.get('name')}): {report.get('verdict')}"
+        + (", with the release bars" if report.get("release") else ""),
         *[f"changed      {name} differs from the version that the sign-off run judged" for name in stale],
         "",
         *rows,
@@ -165,7 +166,7 @@ def main():
     for name in stale:
         print(f"INFO  handoff/{args.revision}/{level}: {name} differs from the version that the sign-off run judged")
     print(f"PASS  handoff/{args.revision}/{level}: {len(views_of)} files from commit {commit[:12]}, "
-          f"sign-off run {run} {report.get('verdict')}")
+          f"sign-off run {run} {report.get('verdict')}" + (" (release)" if report.get("release") else ""))
     return 0
 
 
