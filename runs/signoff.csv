@@ -19,6 +19,7 @@ iquitos_cri,setup_slack_ns,0.041726
 iquitos_cri,synth_cells,30051
 iquitos_cri,timed_endpoints,49102
 iquitos_cri,wire_length_um,645312
+iquitos_cri_eco,base_cells,36995
 iquitos_cri_eco,bench_axi_beat_acceptance_pct,100
 iquitos_cri_eco,bench_line_rate_pct,100
 iquitos_cri_eco,bench_release_latency_cycles,4
@@ -29,6 +30,12 @@ iquitos_cri_eco,bench_video_start_ns,16987
 iquitos_cri_eco,cell_area_um2,7028.39
 iquitos_cri_eco,core_area_um2,145056
 iquitos_cri_eco,die_area_um2,147460
+iquitos_cri_eco,eco_added_moved_pct,2.35978
+iquitos_cri_eco,eco_added_pct,0.654142
+iquitos_cri_eco,eco_changed_pct,3.00041
+iquitos_cri_eco,eco_moved_pct,1.70564
+iquitos_cri_eco,eco_removed_pct,0.348696
+iquitos_cri_eco,eco_resized_pct,0.291931
 iquitos_cri_eco,excepted_endpoints,452
 iquitos_cri_eco,exceptions,12
 iquitos_cri_eco,hold_slack_ns,0.017886

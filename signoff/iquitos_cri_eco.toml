@@ -164,3 +164,12 @@ max = 8
 figure = "eco_changed_pct"
 value = "100 * (cells_added + cells_removed + cells_resized + cells_moved) / (placed_cells - cells_added + cells_removed)"
 max = 8
+
+# own check of the RTL that both revisions share, with a fault that it must
+# catch; the checks of the ECO's layout read sign-off's exports, which the
+# faults check does not copy
+[[fault]]
+name = "xprop_vid_sol"
+patch = "tests/faults/vid_sol_no_reset.patch"
+command = "make check-xprop"
+says = "FAIL  xprop/control_outputs"
