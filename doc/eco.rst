@@ -128,9 +128,11 @@ changed, so its 2% limit is not used.
 Results
 =======
 
-Run E2 built the ECO on the base layouts of runs R11 and R12 and signed it off without the
-DRC, LVS, antenna, power and simulation checks (``eco_6``, and ``eco_6_ir`` for the drop).
-Flat figures are from ``make own-checks-eco`` on that run.
+Run E2 built the ECO on the base layouts of runs R11 and R12, which ``make layout`` rebuilt
+as run R13, and signed it off without the DRC, LVS, antenna, power and simulation checks. The
+release run S14b then signed off the ECO revision in full on the same layout (SIGNOFF PASS,
+with the release bars). Figures are those of run S14b, and the flat figures are from
+``make own-checks-eco`` on its folder.
 
 .. list-table::
    :header-rows: 1
@@ -145,7 +147,7 @@ Flat figures are from ``make own-checks-eco`` on that run.
    * - Hold, worst of modes and corners (FF)
      - +17.9 ps
      - 0 ps or more
-   * - Hold in flat timing (FF), all ends and AXI inputs
+   * - Hold in flat timing (FF), all ends, and the AXI inputs by hand in run E2
      - +9.9 ps and +13.1 ps
      - 0 ps or more
    * - Cells added, removed, resized, moved
@@ -157,9 +159,18 @@ Flat figures are from ``make own-checks-eco`` on that run.
    * - Flat skew and insertion delay of ``clk`` (SS)
      - 56.7 ps and 520.5 ps
      - 100 ps and 595 ps
+   * - SLVT share, both levels
+     - 8.4% of 137,656 cells
+     - 28%
+   * - AXI4 outputs at the 500 ps budget, setup (SS) and hold (FF)
+     - +86.0 ps and +62.4 ps
+     - 0 ps or more
    * - Static drop, VDD and VSS
      - 1.04% and 1.30%
      - 2.5% each
+   * - Power (TT, workload, groups at their run's power)
+     - 157.0 mW
+     -
 
 Checks
 ======

@@ -255,8 +255,8 @@ single-point bumps at the top.
      - top
      - 1.04%
      - 1.30%
-     - not run
-     - E2, static drop only
+     - 157.0 mW
+     - S14b
    * - base
      - partition
      - 0.36%
@@ -289,29 +289,27 @@ made for the hand-off and are judged by no sign-off run.
    * - base
      - partition
      - Run R13, commit ``a180ef1``
-     - S9
+     - S11 (release), S9
      - SIGNOFF PASS
    * - base
      - top
      - Run R13, commit ``6553942``
-     - S10b
+     - S12 (release), S10b
      - SIGNOFF PASS
    * - ECO
      - partition
      - The base's partition, unchanged
-     - S9
+     - S11 (release), S9
      - SIGNOFF PASS
    * - ECO
      - top
      - Run E2, ``make eco`` on run R13
-     - Part of a sign-off (E2)
-     - Not signed off: no whole run yet
+     - S14b (release)
+     - SIGNOFF PASS
 
 Known limits and misses
 =======================
 
-* The ECO revision is not signed off. Run E2 passed the frozen, equivalence, RTL, routing,
-  electrical, slack and static drop checks, and its whole run has not been made.
 * A record word that enters the partition 64 or more cycles before its slot as the first word
   of its line burst is sent as fill, because a segment is chained only once its burst is
   complete (partition case ``burst_margin``, run M4). The top sends each burst in

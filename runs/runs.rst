@@ -436,6 +436,36 @@ Sign-off runs
      - Part of the ECO's sign-off: frozen, equivalence, RTL, routing, electrical and slack at
        every corner pass, setup +41.7 ps, hold +17.9 ps, drop 1.04% and 1.30%, 873 of 36,995
        cells added or moved (2.36%); goals miss only the bench figures
+   * - S11
+     - ``93815a4``
+     - group
+     - R13
+     - Release run, PASS: 30 checks passed; figures of run S9, mutants 86.7% (100%) and
+       coverage 98.4% and 97.3% by the top testbench alone
+   * - S12
+     - ``93815a4``
+     - top
+     - R13
+     - Release run, PASS: 31 checks passed, record among them; figures of run S10b
+   * - S13
+     - ``93815a4``
+     - top, I/O ECO
+     - E2
+     - Figures of the ECO revision written to ``runs/signoff.csv`` by two partial runs with
+       ``--record``: setup +41.7 ps, hold +17.9 ps, power 157.0 mW; the change counts by a
+       third at ``a95d7cf``
+   * - S14
+     - ``a95d7cf``
+     - top, I/O ECO
+     - E2
+     - Release run, FAIL on record alone: the seven change-count figures were not recorded;
+       30 checks passed, faults N/A
+   * - S14b
+     - ``dec320a``
+     - top, I/O ECO
+     - E2
+     - Release run, PASS: 32 checks passed, faults 1 of 1; setup +41.7 ps, hold +17.9 ps, 242
+       added, 129 removed, 108 resized and 631 moved of 36,995
 
 A whole run of the group on the layout of run R5 was also started and stopped after seven
 minutes, when the group was placed again at a density of 0.52.

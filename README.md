@@ -26,20 +26,35 @@ cycle before a frame strobe played the start times ahead of the flagged one (cas
 turned the next line into fill (cases `late_header` and `stale_header`, `0da0ba6`, run M4).
 Later RTL changes need a reason from a sign-off report, a review or a failing test.
 
-Both levels are built to GDS from committed files by `make layout` (run R13). On these
-layouts the partition is signed off (run S9, SIGNOFF PASS), and so is the top (run S10b,
-SIGNOFF PASS). The first run of the top, S10, failed only the faults check, because the own
-floorplan check took the new bump pads for signal pins above M7. The project's own checks
-pass in full on the layouts of runs S9 and S10b, and `make handoff-base` collected the views
-of both levels from commit `56953a4`.
+Both levels are built to GDS from committed files by `make layout` (run R13), and the I/O ECO
+revision by `make eco` on the base's routed top (run E2, see `doc/eco.rst`). The ECO moves the
+`axi_*` pins to the middle of the north edge and raises the AXI and video budgets, with the
+clock tree frozen and the partition unchanged.
 
-The I/O ECO revision is built by `make eco` on the base's routed top (run E2, see
-`doc/eco.rst`). It moves the `axi_*` pins to the middle of the north edge and raises the AXI
-and video budgets, with the clock tree frozen and the partition unchanged. Run E2 ran a part
-of its sign-off: frozen, equivalence, RTL, routing, placement, grid, electrical and slack at
-every corner in both modes, and the static drop, which all passed, and goals, which missed
-only the bench figures that such a run does not measure. Its own checks passed. Its whole
-sign-off has not been run, so the ECO revision is not signed off.
+## Release 1.0
+
+Release 1.0 is the commit tagged `v1.0`. Every level of both revisions passed
+`signoff run --release` on the layouts that this commit builds. The release runs were made at
+commits `93815a4` and `dec320a`, and the commits after them change only records and documents.
+The first release run of the ECO revision, S14, failed the record check alone, because the
+change counts had not been recorded; they were recorded and run S14b passed.
+
+| revision | level | layout | release run | verdict |
+|---|---|---|---|---|
+| base | `stream_group` | R13, `make layout` | S11 | SIGNOFF PASS |
+| base | `iquitos_cri` | R13, `make layout` | S12 | SIGNOFF PASS |
+| ECO | `stream_group` | the base's partition, unchanged | S11 | SIGNOFF PASS |
+| ECO | `iquitos_cri` | E2, `make eco` on R13 | S14b | SIGNOFF PASS |
+
+The base revision delivers the top with its AXI4 read port in the west quarter of the north
+edge, at the budgets of the constraints document. The ECO revision delivers the same RTL,
+partitions and clock tree with the 326 `axi_*` pins at 434.8 to 575.2 um in their order,
+AXI4 budgets of 500 ps and a video output budget of 480 ps. It added 242, removed 129,
+resized 108 and moved 631 of the top's 36,995 cells, against 8% (2,959) in each class, and
+left the partition unchanged (2% allowed). `make handoff` collects the GDS, DEF, netlist,
+LEF, Liberty and SPEF of each corner and the SDC of each mode of both revisions and levels
+from one commit, with the hand-off note `doc/handoff.rst`. The project's own checks pass on
+both revisions (on the folders of runs S12 and S14b).
 
 The open items are these:
 
@@ -49,9 +64,6 @@ The open items are these:
   Interface rule counted per word. The top's bench never meets it, because the top sends each
   burst in consecutive cycles. The RTL or the rule must change, and the case stays listed in
   the testbench notes, outside the sign-off runs.
-- The I/O ECO revision has had no whole sign-off, so it is not signed off, and no
-  configuration has had a `signoff run --release`. The hand-off of the ECO revision
-  (`make handoff-eco`) has not been run.
 - The top's setup margin at SS fell from +102.2 ps (run S8) to +41.7 ps (run S10), where
   the multiplies of the timestamp rescaler and the drift servo moved with the new placement.
   The partition's hold margin at FF is +9.3 ps (run S9) against +10.0 ps before.
@@ -69,8 +81,9 @@ The open items are these:
   not been shown, and the register bridge is unchanged.
 - Sign-off's faults check keeps only the report of a sign-off run folder in its copy of the
   project, so only the own checks that read the layout or the RTL are declared as faults
-  (floorplan and four-state reset checks); flat timing, clock tree, threshold-voltage mix,
-  SRAM power and scan flush are not planted.
+  (floorplan and four-state reset checks, and in the ECO configuration the four-state reset
+  check alone); flat timing, clock tree, threshold-voltage mix, SRAM power and scan flush are
+  not planted.
 
 Every run that decided something is recorded in `runs/`, with its commit. The test command,
 `make ci`, passed on a clean clone of commit `56953a4` from an empty environment in 16 min
@@ -80,21 +93,25 @@ Every run that decided something is recorded in `runs/`, with its commit. The te
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, 5% OCV | 1.0 GHz | setup +52.7 ps (group), +41.7 ps (top, group by its views), +37.0 ps flat | S9, S10, own checks on S10 |
-| hold, all corners | 0 ps or more | +9.3 ps (group, FF), +17.7 ps (top, FF), +9.9 ps flat at FF | S9, S10, own checks on S10 |
-| release to first pixel | at most 7 cycles, equal on every line | 4 cycles, spread 0 | bench `test=workload`, S9 and S10 |
-| testbench | every run passes | all 12 sign-off runs pass, `midline` among them; 8 partition cases pass in sign-off, `burst_margin` fails and is listed | S9, S10, M4 |
-| sustained line rate, sixteen RAW16 streams | 100%, no underrun | 100%, 0 underrun lines | bench `test=workload`, S9 and S10 |
-| SLVT share | at most 28% | group 7.5%, top 11.4%, both levels 8.5% | own checks on S10 |
-| clock skew and insertion, flat | 100 ps and 595 ps | `clk` 56.8 ps and 520.2 ps at SS, 36.2 ps and 343.1 ps at FF | own checks on S10 |
-| static IR drop | 0.5% partition, 2.5% top, per rail | group 0.23% (VDD) and 0.26% (VSS), top 1.04% (VDD) and 1.30% (VSS), with the bumps as 20 um pads on a 40 um array | S9, S10 |
-| channels between partitions | at most 12 um | 11.9 um | own checks on S10 |
-| partition utilization | start at 53%, every region | 52.3% over all rows; regions 44.6% to 54.3% | own checks on S10 |
+| core clock, SS 0.63 V 100 C, 5% OCV | 1.0 GHz | setup +52.7 ps (group), +41.7 ps (top in both revisions, group by its views), +37.0 ps flat | S11, S12, S14b, own checks on S12 and S14b |
+| hold, all corners | 0 ps or more | +9.3 ps (group, FF), +17.7 ps (top, FF), +17.9 ps (ECO top, FF), +9.9 ps flat at FF | S11, S12, S14b, own checks on S12 |
+| release to first pixel | at most 7 cycles, equal on every line | 4 cycles, spread 0 | bench `test=workload`, S11, S12, S14b |
+| testbench | every run passes | all 12 sign-off runs pass, `midline` among them; 8 partition cases pass in sign-off, `burst_margin` fails and is listed | S11, S12, S14b; S9 and M4 for the partition cases |
+| sustained line rate, sixteen RAW16 streams | 100%, no underrun | 100%, 0 underrun lines | bench `test=workload`, S11, S12, S14b |
+| SLVT share | at most 28% | group 7.5%, top 11.4%, both levels 8.5% | own checks on S12 |
+| clock skew and insertion, flat | 100 ps and 595 ps | `clk` 56.8 ps and 520.2 ps at SS, 36.2 ps and 343.1 ps at FF | own checks on S12 |
+| static IR drop | 0.5% partition, 2.5% top, per rail | group 0.23% (VDD) and 0.26% (VSS), top 1.04% (VDD) and 1.30% (VSS) in both revisions, with the bumps as 20 um pads on a 40 um array | S11, S12, S14b |
+| channels between partitions | at most 12 um | 11.9 um | own checks on S12 |
+| partition utilization | start at 53%, every region | 52.3% over all rows; regions 44.6% to 54.3% | own checks on S12 |
 | cells | about 121,000 placed, 42 SRAMs | 137,543 final (4 x 25,137 + 36,995), 42 SRAMs | R13 |
-| routing | no violations | 0 router and 0 DRC violations on both levels | S9, S10 |
-| line and branch coverage | 90% | top 98.7% and 98.1%, partition 99.1% and 98.0% | S9, S10 |
-| mutants caught, all and control | 85% and 70% | top 90.0% and 85.0%, partition 96.7% and 100% (86.7% and 100% by the top testbench alone) | S9, S10 |
-| I/O ECO changes | at most 8% of the top's instances, 2% of a partition's | top: 242 added, 129 removed, 108 resized and 631 moved of 36,995 (at most 1.71% in a class, 3.00% in all); partition unchanged | E2 |
+| routing | no violations | 0 router and 0 DRC violations on both levels and revisions | S11, S12, S14b |
+| line and branch coverage | 90% | top 98.7% and 98.1%, partition 99.1% and 98.0% with its own testbench (S9), 98.4% and 97.3% by the top testbench alone | S9, S11, S12, S14b |
+| mutants caught, all and control | 85% and 70% | top 90.0% and 85.0%, partition 96.7% and 100% with its own testbench (S9), 86.7% and 100% by the top testbench alone | S9, S11, S12, S14b |
+| I/O ECO changes | at most 8% of the top's instances, 2% of a partition's | top: 242 added, 129 removed, 108 resized and 631 moved of 36,995 (at most 1.71% in a class, 3.00% in all); partition unchanged | E2, S14b |
+
+Runs S11 and S12 were made at commit `93815a4`, S14b at `dec320a`, S9 at `3d70c02`, and the
+layouts of run R13 at `a180ef1` (partition) and `6553942` (top). The own checks on S12 ran at
+`a95d7cf` and on S14b at `dec320a`. `runs/runs.rst` gives the commit of every run.
 
 Cells leave out taps, fill and decap. The cell count lies above the first estimate of the
 statement of work because the top's own logic holds about 11,300 registers (ring settings,
@@ -136,6 +153,7 @@ sign-off, Python 3 runs the model, and `rumur` (Debian package) runs the protoco
 | `make bench` | every bench run on the RTL |
 | `make cases` | regenerates `tests/cases/` from the reference models |
 | `make model` | the Murphi protocol models (outside CI) |
+| `make proofs` | proofs that top mutants 14 and 90 are equivalent at the register port with start-up resets (outside CI); `make proofs-resets` keeps the variants with resets in operation |
 | `make layout` | both levels of the base revision to GDS |
 | `make eco` | the I/O ECO revision, scripted on the base's routed top |
 | `make signoff` | both revisions to GDS, a whole `signoff run` of each level and revision, then the own checks of each revision |
