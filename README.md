@@ -53,7 +53,8 @@ AXI4 budgets of 500 ps and a video output budget of 480 ps. It added 242, remove
 resized 108 and moved 631 of the top's 36,995 cells, against 8% (2,959) in each class, and
 left the partition unchanged (2% allowed). `make handoff` collects the GDS, DEF, netlist,
 LEF, Liberty and SPEF of each corner and the SDC of each mode of both revisions and levels
-from one commit, with the hand-off note `doc/handoff.rst`. The project's own checks pass on
+from one commit, with the hand-off note `doc/handoff.rst`. At commit `b9d10ec` it collected
+15 files for each level of each revision, and each manifest names its release run. The project's own checks pass on
 both revisions (on the folders of runs S12 and S14b).
 
 The open items are these:
