@@ -87,8 +87,9 @@ The open items are these:
   not planted.
 
 Every run that decided something is recorded in `runs/`, with its commit. The test command,
-`make ci`, passed on a clean clone of commit `56953a4` from an empty environment in 16 min
-25 s, with 27 of 30 and 17 of 20 mutants caught at the top.
+`make ci`, passed on a clean clone of commit `1c31bc0` (the release commit differs only in
+this paragraph) from an empty environment in 14 min 53 s, with 27 of 30 and 17 of 20 mutants
+caught at the top.
 
 ## Targets and results
 
