@@ -190,8 +190,9 @@ Stream group
 
 The ingress assembler writes start-time pairs to the start-time store and packs line-record
 words pairwise into 128-bit line-buffer words. The buffer manager allocates one segment
-(32 words of 128 bits) at the first word of every line burst from a free list of 64 and
-appends it to the stream's chain (16 deep). Segment n is in bank n / 8 at rows
+(32 words of 128 bits) at the first word of every line burst from a free list of 64. A burst
+that ends without an error is appended to the stream's chain (16 deep) with its last word,
+and a burst with an error is discarded with its segment. Segment n is in bank n / 8 at rows
 32 (n mod 8) to 32 (n mod 8) + 31. Start-time bank b holds streams 2b and 2b + 1, 128 pair
 words each, so every write is a whole word.
 
@@ -201,6 +202,23 @@ the staging FIFO, so that the first words of the next line wait at the FIFO head
 release. Each segment is freed, and its credit returned, when its last word has been read or
 discarded. Bank arbitration gives each bank one access a cycle, the write first, because the
 distribution bus cannot stall.
+
+From release 1.1 a reader does not wait for a burst to be chained. Between a burst's first
+and last word the group keeps the burst's stream and whether a burst is being written. When a
+reader's chain is empty and the burst being written belongs to its stream, and the stream is
+not in error, the segment being written is the reader's head segment. The reader may then read
+word w of it once word w has been written, that is, while w is below the number of 128-bit
+words written so far, and in no cycle in which the ingress writes, because both are in one
+bank. It may skip words of that segment (padding, the rest of an abandoned or late record, and
+words whose slots have passed) whether or not they are written yet, since skipped words are
+never read. The segment is freed only once it is chained, so a reader that reaches its end
+waits for the burst's last word. At the last word the segment is appended to the chain as
+before and the reader goes on at its offset. A word can therefore be read as soon as it
+is written, whatever its position in its burst, and the 64-cycle margin of the Interface
+document's record-word rule holds for every word. A burst that turns out to have an error puts
+the stream into error in the cycle after the bad word, which flushes the reader and the
+staging FIFO of every word read from the burst, and the segment is freed at the burst's end as
+before.
 
 The release timer keeps a frame counter, started 256 cycles after the group's frame strobe,
 and a 16.16 accumulator that adds the stream's line-period trim once a line. A line is
