@@ -859,8 +859,10 @@ A line's record is played if its header entered the group at least 64 cycles bef
 line's release. A header that enters after the release cycle is late. In between, either
 outcome may occur. Likewise a record word j is sent if it entered the group at least 64
 cycles before its cycle r_k + 4 + j and is replaced by fill if it enters after that cycle.
-Words of a record that come after their line has ended are discarded and their segments
-freed. The bench's cases keep clear of these windows.
+The group writes distribution words 2i and 2i + 1 of a line burst together, so a record word
+counts as entered when the later of the two has entered. Words of a record that come after their line
+has ended are discarded and their segments freed. The bench's cases keep clear of these
+windows.
 
 Underrun
 --------

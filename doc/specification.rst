@@ -203,22 +203,32 @@ release. Each segment is freed, and its credit returned, when its last word has 
 discarded. Bank arbitration gives each bank one access a cycle, the write first, because the
 distribution bus cannot stall.
 
-From release 1.1 a reader does not wait for a burst to be chained. Between a burst's first
-and last word the group keeps the burst's stream and whether a burst is being written. When a
-reader's chain is empty and the burst being written belongs to its stream, and the stream is
-not in error, the segment being written is the reader's head segment. The reader may then read
-word w of it once word w has been written, that is, while w is below the number of 128-bit
-words written so far, and in no cycle in which the ingress writes, because both are in one
-bank. It may skip words of that segment (padding, the rest of an abandoned or late record, and
-words whose slots have passed) whether or not they are written yet, since skipped words are
-never read. The segment is freed only once it is chained, so a reader that reaches its end
-waits for the burst's last word. At the last word the segment is appended to the chain as
-before and the reader goes on at its offset. A word can therefore be read as soon as it
-is written, whatever its position in its burst, and the 64-cycle margin of the Interface
-document's record-word rule holds for every word. A burst that turns out to have an error puts
-the stream into error in the cycle after the bad word, which flushes the reader and the
-staging FIFO of every word read from the burst, and the segment is freed at the burst's end as
-before.
+From release 1.1 a reader does not wait for a line burst to be chained. The buffer manager
+keeps, from a line burst's first word to its last, that a line burst is being written and its
+stream, both cleared by the group reset. A stream's chain holds every chained segment that has
+not been freed, the one being read included. When a stream's chain is empty, the stream is not
+in error and the line burst being written belongs to it, the segment allocated to that burst is
+the reader's head segment, and the reader starts it at word 0. The reader reads word w of it
+only while w is below the count of 128-bit words whose write has been issued, and in no cycle
+in which the ingress writes, because both are in one bank. A write is issued one cycle before a
+read can be, and both pass the same bank register, so the write reaches the bank first. The
+reader may skip words of that segment (padding, the rest of an abandoned or late record, and
+words whose slots have passed) whether they are written yet or not, because skipped words are
+never read.
+
+The segment is appended to the chain in the cycle in which its last 128-bit word is written,
+and the reader goes on at its offset. From then on every word of it is written or has its write
+issued, so the count no longer limits the reader. A segment is freed only from the cycle after
+it is appended, so a reader that reaches the end of the segment being written waits for the
+last word. A word can therefore be read in the cycle after its 128-bit pair is complete,
+whatever its position in the burst.
+
+A flush frees the stream's chained segments, the one appended in the flush's own cycle
+included, and never the segment being written. A line burst with an error puts its stream into
+error in the cycle after the bad word, so the reader stops at once. The flush in that cycle
+clears the reader and the staging FIFO, and a read issued before it is dropped when its word
+returns. The segment being written is freed, and its credit returned, once, at the burst's last
+word, as in release 1.0.
 
 The release timer keeps a frame counter, started 256 cycles after the group's frame strobe,
 and a 16.16 accumulator that adds the stream's line-period trim once a line. A line is
