@@ -20,6 +20,7 @@ all: layout
 cases:
 	$(PYTHON) model/make_cases.py --out tests/cases
 	$(PYTHON) model/make_group_cases.py --out tests/cases/group
+	$(PYTHON) model/make_group_cases.py --pair-arrival --out tests/cases/group_r11
 
 # protocol models, outside CI
 model:
@@ -57,6 +58,29 @@ handoff-base: layout
 handoff-eco: eco
 	$(FLOW) LEVEL=stream_group REVISION=eco handoff
 	$(FLOW) LEVEL=iquitos_cri REVISION=eco $(if $(wildcard build/flow/stream_group_eco/final.def),GROUP_DIR=build/flow/stream_group_eco) handoff
+
+# release 1.1: the RTL patches of eco/ applied to a copy of rtl/
+# The copy is remade when the content of rtl/ or of a patch changes, and
+# the patches apply without fuzz.
+R11_DIR := build/r11
+RTL_PATCHES := eco/stream_group_chaining.patch
+R11_RTL_INPUTS := $(sort $(shell find rtl -type f)) $(RTL_PATCHES)
+
+.PHONY: rtl-r11
+rtl-r11: $(R11_DIR)/rtl/patched
+
+$(R11_DIR)/rtl.key: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(R11_RTL_INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(R11_DIR)/rtl/patched: $(R11_DIR)/rtl.key
+	rm -rf $(R11_DIR)/rtl
+	cp -r rtl $(R11_DIR)/rtl
+	for patch in $(RTL_PATCHES); do patch --no-backup-if-mismatch -s -F0 -p1 -d $(R11_DIR) < $$patch || exit 1; done
+	touch $@
+
+FORCE:
 
 # equivalence of the placed partition with its RTL
 equiv-place:

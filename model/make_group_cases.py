@@ -28,6 +28,8 @@ START_CREDITS = 128
 EXPECT_LIMIT = 1 << 20
 
 
+PAIR_ARRIVAL = False
+
 class GroupRegisters:
     def __init__(self):
         self.table = {}
@@ -91,10 +93,15 @@ class GroupModel(model.Model):
                 else:
                     epoch.ring += e["data"].to_bytes(8, "little")
                     epoch.word_arrival.append(e["cycle"])
-            # a line word counts as entered when the last word of its burst has entered,
-            # unless the case reads the margin from the word's own cycle
-            if not self.word_arrival:
-                arrival = epoch.word_arrival
+            # Up to release 1.0 a line word counts as entered when the last word of its burst
+            # has entered, unless the case reads the margin from the word's own cycle. From
+            # release 1.1 it counts as entered with the later word of its 128-bit pair.
+            arrival = epoch.word_arrival
+            if PAIR_ARRIVAL:
+                for first in range(0, len(arrival), 2):
+                    last = max(arrival[first:first + 2])
+                    arrival[first:first + 2] = [last] * len(arrival[first:first + 2])
+            elif not self.word_arrival:
                 for first in range(0, len(arrival), 64):
                     last = max(arrival[first:first + 64])
                     arrival[first:first + 64] = [last] * len(arrival[first:first + 64])
@@ -585,8 +592,12 @@ CASES = {
 def main():
     parser = argparse.ArgumentParser(description="write the partition testbench cases from the reference model")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--pair-arrival", action="store_true",
+                        help="count a line word as entered with its 128-bit pair (release 1.1)")
     parser.add_argument("--only", nargs="*")
     arguments = parser.parse_args()
+    global PAIR_ARRIVAL
+    PAIR_ARRIVAL = arguments.pair_arrival
     failed = False
     for name in arguments.only or list(CASES):
         try:
