@@ -12,7 +12,7 @@ PLATFORM := $(FLOW_HOME)/platforms/asap7
 CHECK_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_256x256,$(PLATFORM)/lef/$(macro).lef)
-GROUP_LEF := build/flow/stream_group/views/stream_group.lef
+GROUP_LEF ?= build/flow/stream_group/views/stream_group.lef
 check_lefs = $(CHECK_LEFS) $(if $(filter iquitos_cri,$(1)),$(GROUP_LEF))
 check_libs = $(foreach vt,RVT LVT SLVT,\
   $(PLATFORM)/lib/NLDM/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
@@ -27,6 +27,7 @@ check_libs = $(foreach vt,RVT LVT SLVT,\
 # so that the checks can run on a revision other than the base.
 SIGNOFF_OUT ?= build/signoff
 TOP_SIGNOFF ?= iquitos_cri
+GROUP_SIGNOFF ?= stream_group
 TOP_SDC_DIR ?= constraints
 signoff_layout = $(SIGNOFF_OUT)/$(1)/layout/final.$(2)
 signoff_spef = $(SIGNOFF_OUT)/$(1)/parasitics/$(2).spef
@@ -59,15 +60,15 @@ check-floorplan:
 # final layouts of both levels
 check-final-floorplan:
 	@status=0; \
-	( $(call run_check,final_floorplan_stream_group,$(call floorplan_check,stream_group,$(call signoff_layout,stream_group,def))) ) || status=1; \
-	( $(call run_check,final_floorplan_iquitos_cri,$(call floorplan_check,iquitos_cri,$(call signoff_layout,iquitos_cri,def))) ) || status=1; \
+	( $(call run_check,final_floorplan_stream_group,$(call floorplan_check,stream_group,$(call signoff_layout,$(GROUP_SIGNOFF),def))) ) || status=1; \
+	( $(call run_check,final_floorplan_iquitos_cri,$(call floorplan_check,iquitos_cri,$(call signoff_layout,$(TOP_SIGNOFF),def))) ) || status=1; \
 	exit $$status
 
 # flat timing and clock tree of both levels
 # One session for each mode and corner, as sign-off times them.
 flat_env = CHECK_LEFS="$(CHECK_LEFS)" CHECK_LIBS="$(call check_libs,$(2))" CHECK_THREADS=$(CHECK_THREADS) \
-  TOP_NETLIST=$(call signoff_layout,$(TOP_SIGNOFF),v) GROUP_NETLIST=$(call signoff_layout,stream_group,v) \
-  TOP_SPEF=$(call signoff_spef,$(TOP_SIGNOFF),$(2)) GROUP_SPEF=$(call signoff_spef,stream_group,$(2)) \
+  TOP_NETLIST=$(call signoff_layout,$(TOP_SIGNOFF),v) GROUP_NETLIST=$(call signoff_layout,$(GROUP_SIGNOFF),v) \
+  TOP_SPEF=$(call signoff_spef,$(TOP_SIGNOFF),$(2)) GROUP_SPEF=$(call signoff_spef,$(GROUP_SIGNOFF),$(2)) \
   SDC=$(TOP_SDC_DIR)/iquitos_cri.$(1).sdc MODE=$(1) CORNER=$(2)
 
 # flat_session script,mode,corner,more-environment
@@ -89,7 +90,7 @@ check-clocks:
 # threshold voltage mix
 check-vt:
 	@$(call run_check,vt,$(PYTHON) $(SCRIPTS_DIR)/check_vt.py --limit $(SLVT_LIMIT_PCT) \
-	  --group $(call signoff_layout,stream_group,v) --top $(call signoff_layout,$(TOP_SIGNOFF),v))
+	  --group $(call signoff_layout,$(GROUP_SIGNOFF),v) --top $(call signoff_layout,$(TOP_SIGNOFF),v))
 
 # SRAM power of the drop analysis
 # Each SRAM counts with its model's power on the workload plus what the
@@ -101,8 +102,9 @@ SRAM_POWER_SECTION := Power
 SRAM_POWER_LEVELS ?= stream_group iquitos_cri
 SRAMS_stream_group := fakeram_256x128=8 fakeram_256x64=2
 SRAMS_iquitos_cri := fakeram7_256x256=2
+sram_folder = $(if $(filter iquitos_cri,$(1)),$(TOP_SIGNOFF),$(GROUP_SIGNOFF))
 sram_power_check = $(PYTHON) $(SCRIPTS_DIR)/check_sram_power.py --level $(1) \
-  --instances $(SIGNOFF_OUT)/$(1)/power/instances.tsv --config signoff/$(1).toml \
+  --instances $(SIGNOFF_OUT)/$(call sram_folder,$(1))/power/instances.tsv --config signoff/$(call sram_folder,$(1)).toml \
   --doc $(SRAM_POWER_DOC) --section $(SRAM_POWER_SECTION) $(addprefix --expect ,$(SRAMS_$(1)))
 
 check-sram-power:
@@ -111,9 +113,10 @@ check-sram-power:
 	exit $$status
 
 # control outputs after reset, four-state, on the RTL
+RTL_DIR ?= rtl
 XPROP_FILES := tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v tb/models/fakeram7_256x256.v \
-  tb/models/ICGx1_ASAP7_75t_R.v rtl/common/iquitos_pkg.sv \
-  $(filter-out rtl/common/iquitos_pkg.sv,$(wildcard rtl/common/*.sv)) $(wildcard rtl/group/*.sv) $(wildcard rtl/top/*.sv) \
+  tb/models/ICGx1_ASAP7_75t_R.v $(RTL_DIR)/common/iquitos_pkg.sv \
+  $(filter-out $(RTL_DIR)/common/iquitos_pkg.sv,$(wildcard $(RTL_DIR)/common/*.sv)) $(wildcard $(RTL_DIR)/group/*.sv) $(wildcard $(RTL_DIR)/top/*.sv) \
   $(SCRIPTS_DIR)/xprop_tb.sv
 
 check-xprop:
@@ -130,7 +133,8 @@ check-xprop:
 # the mid-line arrival case alone on the RTL
 # The bench's underrun run plays the same case. The RTL of ad8a958 fails it,
 # with a caught-up record word one 128-bit word late.
-BENCH_FILES = $(shell $(PYTHON) -c "import json; d = json.load(open('design.json')); print(' '.join(d['files'] + d['bench']['files']))")
+DESIGN_JSON ?= design.json
+BENCH_FILES = $(shell $(PYTHON) -c "import json; d = json.load(open('$(DESIGN_JSON)')); print(' '.join(d['files'] + d['bench']['files']))")
 
 check-midline:
 	@mkdir -p $(CHECKS_BUILD)/midline
@@ -156,14 +160,14 @@ $(SCAN_BUILD)/cells_%.v: $(wildcard $(PLATFORM)/verilog/stdcell/asap7sc7p5t_*_RV
 	@cat $^ | sed -E 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' > $@
 
 scan_files = $(CELL_MODELS) tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v tb/models/fakeram7_256x256.v \
-  $(call signoff_layout,stream_group,v) $(if $(filter iquitos_cri,$(1)),$(call signoff_layout,$(TOP_SIGNOFF),v)) \
+  $(call signoff_layout,$(GROUP_SIGNOFF),v) $(if $(filter iquitos_cri,$(1)),$(call signoff_layout,$(TOP_SIGNOFF),v)) \
   $(SCRIPTS_DIR)/scan_flush_tb.sv
 
 scan_length = $$($(PYTHON) -c 'import json,sys; print(max(max(json.load(open(name)).values()) for name in sys.argv[1:]))' $(1))
 
 # The chain rules themselves are judged by the floorplan check, so here the
 # trace only gives the lengths, and a chain that it cannot follow fails below.
-scan_folder = $(if $(filter iquitos_cri,$(1)),$(TOP_SIGNOFF),$(1))
+scan_folder = $(if $(filter iquitos_cri,$(1)),$(TOP_SIGNOFF),$(GROUP_SIGNOFF))
 scan_lengths = rm -f $(SCAN_BUILD)/$(1)_chains.json; \
   timeout $(CHECK_TIMEOUT) $(call floorplan_check,$(1),$(call signoff_layout,$(call scan_folder,$(1)),def),--only scan --chains-json $(SCAN_BUILD)/$(1)_chains.json) \
     > $(SCAN_BUILD)/$(1)_chains.log 2>&1; \
@@ -203,6 +207,22 @@ own-checks-eco:
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(ECO_CHECK_VARS) $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "FAIL  own checks of the ECO revision:$$failed"; exit 1; fi; echo "PASS  own checks of the ECO revision"
+
+# own checks of release 1.1, both revisions, on their sign-off's layouts
+# The patched RTL copy stands in for rtl/, and the fixed partition for
+# release 1.0's.
+# The I/O ECO revision has every check of the base but the final floorplan
+# check, which holds the AXI pins to the base's west span.
+R11_CHECK_VARS := GROUP_SIGNOFF=stream_group_r11 GROUP_LEF=build/flow/stream_group_r11/views/stream_group.lef \
+  RTL_DIR=build/r11/rtl DESIGN_JSON=designs/iquitos_cri_r11.json
+ECO_R11_CHECKS := $(filter-out check-final-floorplan,$(OWN_CHECKS))
+.PHONY: own-checks-r11 own-checks-eco-r11
+own-checks-r11:
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(R11_CHECK_VARS) TOP_SIGNOFF=iquitos_cri_r11 CHECKS_BUILD=build/checks_r11 own-checks
+
+own-checks-eco-r11:
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(R11_CHECK_VARS) TOP_SIGNOFF=iquitos_cri_eco_r11 \
+	  TOP_SDC_DIR=build/eco/constraints CHECKS_BUILD=build/checks_eco_r11 OWN_CHECKS="$(ECO_R11_CHECKS)" own-checks
 
 # proofs of surviving mutants
 # proofs-resets holds the same proofs with resets in operation, which do not hold (run M5).

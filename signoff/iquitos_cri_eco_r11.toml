@@ -128,8 +128,8 @@ what = "constant_output"
 names = ["axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]", "axi_araddr[4]", "axi_araddr[5]", "axi_araddr[6]", "axi_araddr[7]", "axi_araddr[8]", "axi_arlen", "axi_arsize", "axi_arburst"]
 reason = "every read is an INCR burst of 16 beats of 32 bytes at a 512-byte aligned address, so the low address bits, ARLEN, ARSIZE and ARBURST are constant by the protocol's use"
 
-# ECO change counts against 8% of the base's own instances, by class and for
-# the added and moved cells that the limit names
+# change counts against release 1.0's I/O ECO top, 8% of the top's own
+# instances in each class
 [[goal]]
 figure = "base_cells"
 value = "placed_cells - cells_added + cells_removed"

@@ -129,6 +129,41 @@ what = "constant_output"
 names = ["axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]", "axi_araddr[4]", "axi_araddr[5]", "axi_araddr[6]", "axi_araddr[7]", "axi_araddr[8]", "axi_arlen", "axi_arsize", "axi_arburst"]
 reason = "every read is an INCR burst of 16 beats of 32 bytes at a 512-byte aligned address, so the low address bits, ARLEN, ARSIZE and ARBURST are constant by the protocol's use"
 
+# change counts against release 1.0, 8% of the top's own instances in each class
+[[goal]]
+figure = "base_cells"
+value = "placed_cells - cells_added + cells_removed"
+
+[[goal]]
+figure = "eco_added_pct"
+value = "100 * cells_added / (placed_cells - cells_added + cells_removed)"
+max = 8
+
+[[goal]]
+figure = "eco_removed_pct"
+value = "100 * cells_removed / (placed_cells - cells_added + cells_removed)"
+max = 8
+
+[[goal]]
+figure = "eco_resized_pct"
+value = "100 * cells_resized / (placed_cells - cells_added + cells_removed)"
+max = 8
+
+[[goal]]
+figure = "eco_moved_pct"
+value = "100 * cells_moved / (placed_cells - cells_added + cells_removed)"
+max = 8
+
+[[goal]]
+figure = "eco_added_moved_pct"
+value = "100 * (cells_added + cells_moved) / (placed_cells - cells_added + cells_removed)"
+max = 8
+
+[[goal]]
+figure = "eco_changed_pct"
+value = "100 * (cells_added + cells_removed + cells_resized + cells_moved) / (placed_cells - cells_added + cells_removed)"
+max = 8
+
 # own checks, each with a fault that it must catch
 [[fault]]
 name = "floorplan_mirrored_reorder_bank"

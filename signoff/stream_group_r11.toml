@@ -93,6 +93,41 @@ plusargs = [
   "+test=burst_margin +case_dir=tests/cases/group_r11 +verilator+error+limit+10000"
 ]
 
+# change counts against release 1.0, 2% of the partition's own instances in each class
+[[goal]]
+figure = "base_cells"
+value = "placed_cells - cells_added + cells_removed"
+
+[[goal]]
+figure = "eco_added_pct"
+value = "100 * cells_added / (placed_cells - cells_added + cells_removed)"
+max = 2
+
+[[goal]]
+figure = "eco_removed_pct"
+value = "100 * cells_removed / (placed_cells - cells_added + cells_removed)"
+max = 2
+
+[[goal]]
+figure = "eco_resized_pct"
+value = "100 * cells_resized / (placed_cells - cells_added + cells_removed)"
+max = 2
+
+[[goal]]
+figure = "eco_moved_pct"
+value = "100 * cells_moved / (placed_cells - cells_added + cells_removed)"
+max = 2
+
+[[goal]]
+figure = "eco_added_moved_pct"
+value = "100 * (cells_added + cells_moved) / (placed_cells - cells_added + cells_removed)"
+max = 2
+
+[[goal]]
+figure = "eco_changed_pct"
+value = "100 * (cells_added + cells_removed + cells_resized + cells_moved) / (placed_cells - cells_added + cells_removed)"
+max = 2
+
 # own checks, each with a fault that it must catch
 [[fault]]
 name = "floorplan_mirrored_bank"
