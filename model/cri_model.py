@@ -22,6 +22,15 @@ WRITE_SLIP = 300
 # latency plus ARRIVAL_SLACK cycles later (issue, reorder buffer, distribution bus).
 ARRIVAL_SLACK = 600
 
+# A group that may meet a flush inside a frame (partition cases) takes a line released more
+# than FLUSH_GUARD cycles before the flush as released and one released more than FLUSH_GUARD
+# cycles after it as flushed. ERROR_SPLIT bounds the cycles after an error word in which the
+# line being sent may still send record words. The flush clears the staging FIFO one cycle
+# after the error word, and a word takes four cycles from the FIFO head to the port, so the
+# bound is 5 cycles with 3 to spare.
+FLUSH_GUARD = 8
+ERROR_SPLIT = 8
+
 INFINITY = float("inf")
 
 
@@ -171,12 +180,15 @@ class Epoch:
     ring: bytearray = field(default_factory=bytearray)
     burst_arrival: list = field(default_factory=list)
     error: float = INFINITY
+    error_in_frame: bool = False
     entry_index: int = 0
     record_index: int = 0
     expected: int = 0
 
 
 class Model:
+    flush_in_frame = False
+
     def __init__(self, case, timing):
         self.case = case
         self.timing = timing
@@ -380,6 +392,25 @@ class Model:
                             f"when its words arrive")
         return sol + len(words) - 1
 
+    # The line being sent when its stream enters error keeps its record words up to the error's
+    # cycle and sends fill after ERROR_SPLIT more cycles. In between the record words form a
+    # prefix, whose end the Interface leaves open, so they are marked with fill as alternate.
+    def split_line(self, s, release, words, error, fill_word):
+        result = []
+        for j, (data, fill, alternate) in enumerate(words):
+            cycle = release + RELEASE_LATENCY + j
+            if cycle <= error or fill:
+                result.append((data, fill, alternate))
+            elif cycle <= error + ERROR_SPLIT:
+                if alternate is not None:
+                    raise CaseError(f"stream {s}: word at {cycle} is inside both the record "
+                                    f"margin and the error split")
+                result.append((data, 0, fill_word))
+            else:
+                result.append((fill_word, 1, None))
+        self.splits.append((s, error + 1, error + ERROR_SPLIT + 1))
+        return result
+
     def play_frame(self, s, epoch, strobe, next_strobe, settings):
         entries = epoch.entries
         while epoch.entry_index < len(entries) and not entries[epoch.entry_index][0]:
@@ -401,13 +432,26 @@ class Model:
             if arrival > nominal - RECORD_MARGIN:
                 raise CaseError(f"stream {s}: start time arrives at {arrival}, release at {nominal}")
             release = max(nominal, free)
-            if release >= next_strobe or release >= epoch.end:
+            if release >= next_strobe:
+                last_word = next_strobe
+                break
+            flush = min(epoch.error, epoch.end)
+            if self.flush_in_frame and release > flush - FLUSH_GUARD:
+                if release <= flush + FLUSH_GUARD:
+                    raise CaseError(f"stream {s}: release at {release} meets the flush at {flush}")
+                break
+            if release >= epoch.end:
                 last_word = next_strobe
                 break
             if release >= epoch.error:
                 raise CaseError(f"stream {s}: error at {epoch.error} falls inside a frame")
 
             words = self.record_words(s, epoch, release, settings)
+            if self.flush_in_frame and release + RELEASE_LATENCY + len(words) - 1 > epoch.error:
+                words = self.split_line(s, release, words, epoch.error, settings["fill"])
+                epoch.error_in_frame = True
+                last_word = self.send(s, release, words, position == 0, next_strobe, True)
+                break
             last_word = self.send(s, release, words, position == 0, next_strobe, True)
             free = release + len(words)
             epoch.expected += 1
@@ -447,7 +491,8 @@ class Model:
             else:
                 end = self.play_frame(s, epoch, strobe, next_strobe, settings)
             active = (strobe - 8, end + 8)
-            if active[0] <= epoch.error <= active[1] or active[0] <= epoch.end <= active[1]:
+            error_inside = active[0] <= epoch.error <= active[1] and not epoch.error_in_frame
+            if error_inside or active[0] <= epoch.end <= active[1]:
                 raise CaseError(f"stream {s}: an error or restart falls inside the frame "
                                 f"of the strobe at {strobe}")
         for epoch in epochs:

@@ -46,11 +46,14 @@ class GroupRegisters:
 # the reference model's playback on one group's stimulus, with words entering in their
 # dist cycle and settings in their cfg_select cycle
 class GroupModel(model.Model):
+    flush_in_frame = True
+
     def __init__(self, events, cycles, word_arrival=False):
         self.case = SimpleNamespace(cycles=cycles)
         self.word_arrival = word_arrival
         self.registers = GroupRegisters()
         self.words = []
+        self.splits = []
         self.counters = {s: [0, 0, 0] for s in range(4)}
         self.strobes = {0: sorted(e["cycle"] for e in events if e["op"] == OP_STROBE)}
         self.dist = [e for e in events if e["op"] == OP_DIST]
@@ -159,6 +162,7 @@ class Stimulus:
         self.segments = []
         self.base = 0
         self.masks = []
+        self.splits = []
         self.unmodelled = set()
         self.counter_reads = []
 
@@ -237,6 +241,8 @@ class Stimulus:
                 if word[1] + base > end:
                     continue
                 words.append((word[0], word[1] + base) + word[2:])
+            self.splits += [(s, start + base, stop + base) for s, start, stop in group.splits
+                            if s not in unmodelled]
             for cycle_read, streams in reads:
                 before = [e for e in events if e["cycle"] < cycle_read - base]
                 _, counters = GroupModel(before, cycle_read - base, self.word_arrival).run(
@@ -295,6 +301,9 @@ def write_case(stimulus, words, folder):
     write_lines(os.path.join(folder, "expect.hex"), expect + ["f" * 20])
     masks = [f"{s:02x}{start:08x}{end:08x}" for s, start, end in stimulus.masks]
     write_lines(os.path.join(folder, "mask.hex"), masks + ["f" * 18])
+    if stimulus.splits:
+        splits = [f"{s:02x}{start:08x}{end:08x}" for s, start, end in stimulus.splits]
+        write_lines(os.path.join(folder, "split.hex"), splits + ["f" * 18])
 
 
 def fill_setting(word, length):

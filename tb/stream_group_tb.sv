@@ -51,6 +51,7 @@ module stream_group_tb;
   // case files
   logic [127:0] stim [STIM_DEPTH];
   logic [71:0]  masks [MASK_DEPTH];
+  logic [71:0]  splits [MASK_DEPTH];
   int stim_index;
 
   // the next rising clk edge, counted from the first one that samples rst_n high
@@ -79,6 +80,7 @@ module stream_group_tb;
   int expect_index [GROUP_STREAMS];
   int words_checked;
   int lines_seen [GROUP_STREAMS];
+  int split_fill [GROUP_STREAMS];
 
   real period_ns;
 
@@ -104,6 +106,13 @@ module stream_group_tb;
     return 0;
   endfunction
 
+  function automatic int split_window(int stream, int at);
+    for (int i = 0; i < MASK_DEPTH && splits[i] !== '1; i++)
+      if (int'(splits[i][71:64]) == stream && at >= int'(splits[i][63:32]) && at < int'(splits[i][31:0]))
+        return i;
+    return -1;
+  endfunction
+
   function automatic void restore_credits();
     for (int s = 0; s < GROUP_STREAMS; s++) begin
       segment_credits[s] = SEGMENT_CREDITS;
@@ -117,6 +126,7 @@ module stream_group_tb;
   function automatic void check_video();
     logic [79:0] word;
     bit expected;
+    int window;
 
     for (int s = 0; s < GROUP_STREAMS; s++) begin
       while (expect_index[s] < stream_end[s] && expected_cycle(expected_words[expect_index[s]]) < cycle)
@@ -140,8 +150,19 @@ module stream_group_tb;
           fail($sformatf("stream %0d: word %h flags %b, expected %h%s flags %b", s,
                          vid_data[16 * s +: 16], {vid_sof[s], vid_sol[s], vid_eol[s]}, word[15:0],
                          word[51] ? $sformatf(" or fill %h", word[79:64]) : "", word[55:53]));
-        else
+        else begin
           words_checked++;
+
+          // a flush window sends record words up to some cycle and fill after it
+          window = split_window(s, cycle);
+          if (window >= 0 && word[51] && word[15:0] !== word[79:64]) begin
+            if (vid_data[16 * s +: 16] === word[79:64])
+              split_fill[s] = window;
+            else if (split_fill[s] == window)
+              fail($sformatf("stream %0d: record word %h after fill in the flush window from cycle %0d",
+                             s, word[15:0], int'(splits[window][63:32])));
+          end
+        end
       end else if (vid_valid[s] !== 1'b0) begin
         fail($sformatf("stream %0d: word %h, expected none", s, vid_data[16 * s +: 16]));
       end
@@ -309,11 +330,14 @@ module stream_group_tb;
     for (int s = 0; s < GROUP_STREAMS; s++) begin
       expect_index[s] = 0;
       lines_seen[s] = 0;
+      split_fill[s] = -1;
     end
     for (int i = 0; i < STIM_DEPTH; i++)
       stim[i] = '1;
-    for (int i = 0; i < MASK_DEPTH; i++)
+    for (int i = 0; i < MASK_DEPTH; i++) begin
       masks[i] = '1;
+      splits[i] = '1;
+    end
 
     name = case_name();
     if (!case_file_exists("stim.hex") || !case_file_exists("mask.hex")) begin
@@ -322,6 +346,8 @@ module stream_group_tb;
     end
     $readmemh(case_file("stim.hex"), stim);
     $readmemh(case_file("mask.hex"), masks);
+    if (case_file_exists("split.hex"))
+      $readmemh(case_file("split.hex"), splits);
     errors += load_expected();
     for (int s = 0; s < GROUP_STREAMS; s++)
       expect_index[s] = stream_first[s];
