@@ -585,6 +585,345 @@ def line_end_read():
     return st, end
 
 
+# release 1.1: cases in which a reader reads the line burst that is being written
+
+# latest entry cycle of each 64-bit word of a record for the record to play in full, counted
+# with its 128-bit pair. Padding and records that are not played have no deadline.
+def record_deadlines(data, release):
+    header = int.from_bytes(data[:8], "little")
+    length = header & 0xFFF or 1
+    step = 1 if (header >> 16) & 0xF == RAW8 else 2
+    result = [INFINITY] * (len(data) // 8)
+    if release is None:
+        return result
+    result[0] = release - model.RECORD_MARGIN
+    for i in range(1, len(result)):
+        first = (8 * i - 8) // step
+        if first < length:
+            result[i] = release + model.RELEASE_LATENCY + first - model.RECORD_MARGIN
+    return result
+
+
+# places the words of a line burst pair by pair, the later word of each pair slack cycles
+# before the pair's deadline and the earlier word inner[p] cycles before that. A pair
+# without a deadline goes just before the next pair that has one, or after the last.
+def pace(st, earliest, s, words, deadlines, slack=8, inner=None, error_at=None):
+    inner = inner or {}
+    pairs = len(words) // 2
+    second = [min(deadlines[2 * p], deadlines[2 * p + 1]) - slack for p in range(pairs)]
+    first = [0] * pairs
+    following = INFINITY
+    for p in reversed(range(pairs)):
+        second[p] = min(second[p], following - 1)
+        first[p] = second[p] - 1 - inner.get(p, 0)
+        following = first[p]
+    previous = earliest - 1
+    for p in range(pairs):
+        if first[p] == INFINITY:
+            first[p] = previous + 1
+            second[p] = first[p] + 1 + inner.get(p, 0)
+        if first[p] <= previous:
+            raise CaseError(f"{st.name}: pair {p} of a burst of stream {s} cannot make its deadline")
+        previous = second[p]
+    cycles = [c for p in range(pairs) for c in (first[p], second[p])]
+    for i, (cycle, word) in enumerate(zip(cycles, words)):
+        bad = error_at is not None and error_at <= i <= error_at | 3
+        st.dist(cycle, s, LINE, word, int(bad))
+    return cycles
+
+
+# a record that fills space bytes exactly, for a line that is never played
+def filler(number, space, rng):
+    return record(number, (space - 8) // 2, RAW16, rng)
+
+
+def open_run(st, base, s, fill, entries):
+    st.write(base, s, FILL, fill_setting(fill, 4))
+    st.write(base + 3, s, CTRL, ENABLE)
+    st.burst(base, s, START, start_words(entries))
+    strobe = base + 60
+    st.strobe(strobe)
+    return strobe + model.FRAME_LEAD
+
+
+# a restart flushes what is left, every credit must be back, then the counters and a reset
+def close_run(st, streams, cycle):
+    streams = streams if isinstance(streams, tuple) else (streams,)
+    for s in streams:
+        restart = cycle = st.write(cycle, s, CTRL, ENABLE | RESTART)
+    st.credits(restart + 100)
+    end = st.read_counters(restart + 110, streams=streams)
+    st.reset(end)
+    return end + 1
+
+
+# an error on the first, second, middle and last words of the line burst that is the reader's
+# head segment. On the first two the line before plays its last words from the staging FIFO,
+# on the others the line plays from the burst while it is written. The flush of an error on
+# word 61, 62 or 63 comes one cycle before, in or one cycle after the cycle of the last word.
+def error_reading():
+    st = Stimulus("error_reading", seed=21)
+    rng = st.rng
+    base = 0
+    for index, bad in enumerate((0, 1, 32, 61, 62, 63)):
+        s = index % 4
+        frame = open_run(st, base, s, 0x0E00 + index, [entry(0, 1), entry(900)])
+        if bad < 2:
+            st.burst(base + 40, s, LINE, ring_words([record(0, 504, RAW8, rng)]))
+            error = frame + model.RELEASE_LATENCY + 504 - 32
+            st.burst(error - bad, s, LINE, ring_words([filler(1, 512, rng)]), error_at=bad)
+            last = frame + model.RELEASE_LATENCY + 504
+        else:
+            # words 61 to 63 enter in consecutive cycles
+            data = record(0, 252, RAW16, rng)
+            words = ring_words([data])
+            cycles = pace(st, base + 40, s, words[:62], record_deadlines(data, frame)[:62],
+                          error_at=bad if bad < 62 else None)
+            for offset, word in enumerate(words[62:]):
+                st.dist(cycles[-1] + 1 + offset, s, LINE, word, int(62 + offset >= bad))
+            last = frame + model.RELEASE_LATENCY + 252
+        base = close_run(st, s, last + 40)
+    return st, base + 20
+
+
+# the flush of an error on the first word of the next burst, and a restart, one to three
+# cycles after the last word of a burst that the reader is reading
+def append_flush():
+    st = Stimulus("append_flush", seed=22)
+    rng = st.rng
+    base = 0
+    for index in range(6):
+        s = index % 4
+        distance = 1 + index % 3
+        if index < 3:
+            frame = open_run(st, base, s, 0x0A00 + index, [entry(0, 1), entry(900)])
+            data = record(0, 252, RAW16, rng)
+            cycles = pace(st, base + 40, s, ring_words([data]), record_deadlines(data, frame))
+            st.burst(cycles[-1] + distance, s, LINE, ring_words([filler(1, 512, rng)]), error_at=0)
+            base = close_run(st, s, frame + model.RELEASE_LATENCY + 252 + 40)
+            continue
+
+        # the burst of the next frame's first line is chained and read when the restart comes
+        frame = open_run(st, base, s, 0x0A00 + index, [entry(0, 1), entry(0, 1)])
+        played = record(0, 60, RAW16, rng)
+        st.burst(base + 40, s, LINE, ring_words([played + filler(1000, 512 - len(played), rng)]))
+        data = record(1, 252, RAW16, rng)
+        cycles = pace(st, frame + 100, s, ring_words([data]), record_deadlines(data, frame + 300))
+        restart = st.write(cycles[-1] + distance, s, CTRL, ENABLE | RESTART)
+
+        # the stream plays again after the restart
+        st.burst(restart + 10, s, START, start_words([entry(0, 1)]))
+        again = record(0, 100, RAW16, rng)
+        st.burst(restart + 50, s, LINE, ring_words([again + filler(1000, 512 - len(again), rng)]))
+        strobe = restart + 150
+        st.strobe(strobe)
+        base = close_run(st, s, strobe + model.FRAME_LEAD + model.RELEASE_LATENCY + 100 + 40)
+
+    # the next frame's first record ends the burst and enters after line 0 has ended, so the
+    # reader frees the segment within a few cycles of the restart's flush
+    for index in range(6):
+        s = index % 4
+        distance = 1 + index % 3
+        frame = open_run(st, base, s, 0x0A10 + index, [entry(0, 1), entry(0, 1)])
+        records = [record(0, 236, RAW16, rng), record(1, 4 if index < 3 else 12, RAW16, rng)]
+        words = ring_words(records)
+        pace(st, base + 40, s, words[:60], record_deadlines(records[0], frame)[:60])
+        cycles = st.burst(frame + model.RELEASE_LATENCY + 236 + 20, s, LINE, words[60:])
+        restart = st.write(cycles - 1 + distance, s, CTRL, ENABLE | RESTART)
+        st.burst(restart + 10, s, START, start_words([entry(0, 1)]))
+        again = record(0, 100, RAW16, rng)
+        st.burst(restart + 50, s, LINE, ring_words([again + filler(1000, 512 - len(again), rng)]))
+        strobe = restart + 150
+        st.strobe(strobe)
+        base = close_run(st, s, strobe + model.FRAME_LEAD + model.RELEASE_LATENCY + 100 + 40)
+    return st, base + 20
+
+
+# a reader that finishes a chained segment while the next one of its line is written, and a
+# reader that skips a late record to the end of the segment being written and waits there
+def filling_end():
+    st = Stimulus("filling_end", seed=23)
+    rng = st.rng
+    base = 0
+    for index in range(2):
+        s = 1 + index
+        if index == 0:
+            frame = open_run(st, base, s, 0x0F00, [entry(0, 1), entry(900)])
+            data = record(0, 508, RAW16, rng)
+            words = ring_words([data])
+            st.burst(base + 40, s, LINE, words[:64])
+            pace(st, base + 120, s, words[64:], record_deadlines(data, frame)[64:])
+            last = frame + model.RELEASE_LATENCY + 508
+        else:
+            frame = open_run(st, base, s, 0x0F01, [entry(0, 1), entry(600)])
+            st.burst(base + 40, s, LINE, ring_words([record(0, 252, RAW16, rng)]))
+            late = record(0, 252, RAW16, rng)
+            pace(st, frame + 10, s, ring_words([late]), record_deadlines(late, frame + 330))
+            data = record(1, 252, RAW16, rng)
+            pace(st, frame + 300, s, ring_words([data]), record_deadlines(data, frame + 600))
+            last = frame + 600 + model.RELEASE_LATENCY + 252
+        base = close_run(st, s, last + 40)
+    return st, base + 20
+
+
+# records whose words lie in the segment being written: padding and headers read as soon as
+# written, a late record, an abandoned line and a line cut by a strobe
+def written_records():
+    st = Stimulus("written_records", seed=24)
+    rng = st.rng
+    base = 0
+
+    # padding after a RAW16 and a RAW8 record, each next header written while the reader waits
+    s = 0
+    frame = open_run(st, base, s, 0x0D00, [entry(0, 1), entry(150), entry(300)])
+    records = [record(0, 36, RAW16, rng), record(1, 40, RAW8, rng), record(2, 172, RAW16, rng)]
+    deadlines = []
+    for offset, data in zip((0, 150, 300), records):
+        deadlines += record_deadlines(data, frame + offset)
+    pace(st, base + 40, s, ring_words(records), deadlines)
+    base = close_run(st, s, frame + 300 + model.RELEASE_LATENCY + 172 + 40)
+
+    # a late copy of line 0 whose header is read once written, skipped before its words are
+    s = 1
+    frame = open_run(st, base, s, 0x0D01, [entry(0, 1), entry(500), entry(700)])
+    st.burst(base + 40, s, LINE, ring_words([record(0, 252, RAW16, rng)]))
+    records = [record(0, 20, RAW16, rng), record(1, 100, RAW16, rng), record(2, 108, RAW16, rng)]
+    deadlines = [frame + 330] + [INFINITY] * 7
+    deadlines += record_deadlines(records[1], frame + 500) + record_deadlines(records[2], frame + 700)
+    pace(st, frame + 100, s, ring_words(records), deadlines)
+    base = close_run(st, s, frame + 700 + model.RELEASE_LATENCY + 108 + 40)
+
+    # line 0 loses its last 16 words, which come after it ends, so the rest is abandoned
+    s = 2
+    frame = open_run(st, base, s, 0x0D02, [entry(0, 1), entry(300), entry(500)])
+    records = [record(0, 120, RAW16, rng), record(1, 100, RAW16, rng), record(2, 12, RAW16, rng)]
+    deadlines = record_deadlines(records[0], frame)[:16] + [INFINITY] * 16
+    deadlines += record_deadlines(records[1], frame + 300) + record_deadlines(records[2], frame + 500)
+    cycles = pace(st, base + 40, s, ring_words(records), deadlines)
+    if cycles[16] <= frame + model.RELEASE_LATENCY + 120:
+        raise CaseError(f"{st.name}: the late words of line 0 enter before it ends")
+    base = close_run(st, s, frame + 500 + model.RELEASE_LATENCY + 12 + 40)
+
+    # a strobe cuts line 0 while its burst is written, and line 1 starts the next frame
+    s = 3
+    frame = open_run(st, base, s, 0x0D03, [entry(0, 1), entry(30, 1)])
+    data = record(0, 252, RAW16, rng)
+    pace(st, base + 40, s, ring_words([data]), record_deadlines(data, frame))
+    strobe = frame + model.RELEASE_LATENCY + 120
+    st.strobe(strobe)
+    second = strobe + model.FRAME_LEAD + 30
+    data = record(1, 252, RAW16, rng)
+    pace(st, frame + 200, s, ring_words([data]), record_deadlines(data, second))
+    base = close_run(st, s, second + model.RELEASE_LATENCY + 252 + 40)
+    return st, base + 20
+
+
+# a group reset while the burst that the reader reads is written: at its word 32, in the
+# cycle of its last word and one and two cycles after, each followed by a line on the same
+# stream read while written
+def reset_filling():
+    st = Stimulus("reset_filling", seed=25)
+    rng = st.rng
+    base = 0
+    for index, offset in enumerate((None, 0, 1, 2)):
+        s = (2 * index) % 4
+        frame = open_run(st, base, s, 0x0B00 + index, [entry(0, 1), entry(900)])
+        data = record(0, 252, RAW16, rng)
+        words = ring_words([data])
+        deadlines = record_deadlines(data, frame)
+        if offset is None:
+            cycles = pace(st, base + 40, s, words[:32], deadlines[:32])
+            reset = cycles[-1] + 1
+            st.dist(reset, s, LINE, words[32])
+        else:
+            cycles = pace(st, base + 40, s, words, deadlines)
+            reset = cycles[-1] + offset
+        st.reset(reset)
+        base = reset + 1
+        frame = open_run(st, base, s, 0x0B10 + index, [entry(0, 1)])
+        data = record(0, 252, RAW16, rng)
+        pace(st, base + 40, s, ring_words([data]), record_deadlines(data, frame))
+        base = close_run(st, s, frame + model.RELEASE_LATENCY + 252 + 40)
+    return st, base + 20
+
+
+# start-time bursts of the stream right before and right after its line bursts
+def start_between():
+    st = Stimulus("start_between", seed=26)
+    rng = st.rng
+    base = 0
+    s = 2
+    frame = open_run(st, base, s, 0x0C00, [entry(0, 1), entry(400)])
+    first = record(0, 252, RAW16, rng)
+    second = record(1, 252, RAW16, rng)
+    later = start_words([entry(2000 + k) for k in range(64)])
+    cycles = pace(st, base + 40, s, ring_words([first]), record_deadlines(first, frame))
+    st.burst(cycles[-1] + 1, s, START, later)
+    deadlines = record_deadlines(second, frame + 400)
+    words = ring_words([second])
+    start = min(deadlines[:2]) - 8 - 1 - 32
+    st.burst(start, s, START, later)
+    pace(st, start + 32, s, words, deadlines)
+    base = close_run(st, s, frame + 400 + model.RELEASE_LATENCY + 252 + 40)
+    return st, base + 20
+
+
+# bursts with long gaps, also between the two words of a pair: sixteen 4-word lines 50 cycles
+# apart, a RAW8 line, and a line whose header pair is split by 120 cycles
+def paced_words():
+    st = Stimulus("paced_words", seed=27)
+    rng = st.rng
+    base = 0
+
+    # stream 1 waits with an empty chain while the burst of stream 3 is written
+    s = 3
+    frame = open_run(st, base, s, 0x0900, [entry(50 * k, int(k == 0)) for k in range(16)])
+    st.write(base, 1, FILL, fill_setting(0x0910, 4))
+    st.write(base, 1, CTRL, ENABLE)
+    st.burst(base + 32, 1, START, start_words([entry(0, 1), entry(1000)]))
+    st.burst(base + 100, 1, LINE, ring_words([record(0, 252, RAW16, rng)]))
+    records = [record(k, 4, RAW16, rng) for k in range(16)]
+    deadlines = []
+    for k, data in enumerate(records):
+        deadlines += record_deadlines(data, frame + 50 * k)
+    pace(st, base + 170, s, ring_words(records), deadlines, inner={p: 20 for p in range(32)})
+    st.burst(frame + 800, 1, LINE, ring_words([record(1, 252, RAW16, rng)]))
+    base = close_run(st, (3, 1), frame + 1000 + model.RELEASE_LATENCY + 252 + 40)
+
+    s = 0
+    frame = open_run(st, base, s, 0x0901, [entry(0, 1), entry(900)])
+    data = record(0, 504, RAW8, rng)
+    pace(st, base + 40, s, ring_words([data]), record_deadlines(data, frame),
+         inner={p: 6 for p in range(1, 32, 2)})
+    base = close_run(st, s, frame + model.RELEASE_LATENCY + 504 + 40)
+
+    s = 1
+    frame = open_run(st, base, s, 0x0902, [entry(0, 1), entry(900)])
+    data = record(0, 252, RAW16, rng)
+    pace(st, base + 40, s, ring_words([data]), record_deadlines(data, frame), inner={0: 120})
+    base = close_run(st, s, frame + model.RELEASE_LATENCY + 252 + 40)
+    return st, base + 20
+
+
+# a line of 508 words whose second burst is written after the reader has started the first,
+# with an error on word 12 of the second burst in each of eight cycles around the reader's
+# free of the first, so that one flush meets that free
+def flush_at_free():
+    st = Stimulus("flush_at_free", seed=28)
+    rng = st.rng
+    base = 0
+    for index in range(8):
+        s = index % 4
+        frame = open_run(st, base, s, 0x0600 + index, [entry(0, 1), entry(900)])
+        data = record(0, 508, RAW16, rng)
+        words = ring_words([data])
+        st.burst(base + 40, s, LINE, words[:64])
+        pace(st, base + 120, s, words[64:], record_deadlines(data, frame)[64:], slack=8 + index,
+             error_at=12)
+        base = close_run(st, s, frame + model.RELEASE_LATENCY + 508 + 40)
+    return st, base + 20
+
+
 CASES = {
     "traffic": traffic,
     "group_reset": group_reset,
@@ -595,7 +934,19 @@ CASES = {
     "late_header": late_header,
     "stale_header": lambda: late_header("stale_header", 1),
     "line_end_read": line_end_read,
+    "error_reading": error_reading,
+    "append_flush": append_flush,
+    "filling_end": filling_end,
+    "written_records": written_records,
+    "reset_filling": reset_filling,
+    "start_between": start_between,
+    "paced_words": paced_words,
+    "flush_at_free": flush_at_free,
 }
+
+# cases of the segment being written, which release 1.0 never reads
+PAIR_CASES = {"error_reading", "append_flush", "filling_end", "written_records", "reset_filling",
+              "start_between", "paced_words", "flush_at_free"}
 
 
 def main():
@@ -608,7 +959,7 @@ def main():
     global PAIR_ARRIVAL
     PAIR_ARRIVAL = arguments.pair_arrival
     failed = False
-    for name in arguments.only or list(CASES):
+    for name in arguments.only or [name for name in CASES if PAIR_ARRIVAL or name not in PAIR_CASES]:
         try:
             stimulus, end = CASES[name]()
             words = stimulus.finish(end)
