@@ -90,7 +90,15 @@ plusargs = [
   "+test=restart_strobe +case_dir=tests/cases/group_r11 +verilator+error+limit+10000",
   "+test=late_header +case_dir=tests/cases/group_r11 +verilator+error+limit+10000",
   "+test=stale_header +case_dir=tests/cases/group_r11 +verilator+error+limit+10000",
-  "+test=burst_margin +case_dir=tests/cases/group_r11 +verilator+error+limit+10000"
+  "+test=burst_margin +case_dir=tests/cases/group_r11 +verilator+error+limit+10000",
+  "+test=error_reading +case_dir=tests/cases/group_r11 +verilator+error+limit+10000",
+  "+test=append_flush +case_dir=tests/cases/group_r11 +verilator+error+limit+10000",
+  "+test=filling_end +case_dir=tests/cases/group_r11 +verilator+error+limit+10000",
+  "+test=written_records +case_dir=tests/cases/group_r11 +verilator+error+limit+10000",
+  "+test=reset_filling +case_dir=tests/cases/group_r11 +verilator+error+limit+10000",
+  "+test=start_between +case_dir=tests/cases/group_r11 +verilator+error+limit+10000",
+  "+test=paced_words +case_dir=tests/cases/group_r11 +verilator+error+limit+10000",
+  "+test=flush_at_free +case_dir=tests/cases/group_r11 +verilator+error+limit+10000"
 ]
 
 # change counts against release 1.0, 2% of the partition's own instances in each class
