@@ -201,10 +201,10 @@ review and is covered as shown.
        line burst is sent as fill, because a segment is chained only when the burst's last
        word has entered, 63 cycles later.
      - moderate
-     - None yet. The RTL would need word-level chaining, or the Interface specification a
-       margin counted from the burst's last word. At the top each burst enters in consecutive
-       cycles, so the top's bench never meets it.
-     - Partition case ``burst_margin``, failing and listed (run M4)
+     - Release 1.1: a reader takes the segment being written as its head and reads each word
+       once written (Review of release 1.1). Release 1.0 keeps the fault.
+     - Partition case ``burst_margin``, failing on release 1.0 (run M4) and passing on
+       release 1.1 (run M10)
    * - L5
      - Scan links between flops on different clock leaves needed most of the delay cells,
        and the hold repair padded every end near its margin, so the group's pin channels
@@ -227,6 +227,98 @@ review and is covered as shown.
      - moderate
      - None yet. Whether it occurs at the specified clocks and reset lengths is not shown.
      - Proofs of the register bridge, ``make proofs-resets`` (run M5)
+
+Review of release 1.1
+=====================
+
+The word-level reading of the segment being written (Design review L4) was reviewed before
+its patch was written. Two reviews with no part in the change were given the statement of
+work, the changed Specification and the Interface specification, which the Specification
+cites for the record-word rule, and worked concrete cases through them: a word at each
+position of its burst, flushes, errors, restarts and group resets around the append, and a
+segment freed while a word enters. They reported the faults below, and the Specification
+and the Interface specification were changed before the patch. Each finding is covered by
+partition cases that pass on the patched RTL (run M8), and the mutation named in the last
+column, made on a copy of the patched RTL, is caught by them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 29 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - A word of the segment being written, or word 31 just after the segment is chained,
+       is read before its write reaches the bank, so the segment's old contents are played.
+     - serious
+     - A word counts as written from the cycle after its write is issued. A write and a
+       later read pass the same bank register, so the write reaches the bank first.
+     - ``paced_words``, ``written_records``, ``long_line``; read allowed at the written
+       count itself is caught
+   * - V2
+     - The two 64-bit words of a 128-bit pair may arrive far apart, so a first word that
+       entered 64 cycles before its slot cannot be written in time.
+     - moderate
+     - The Interface specification counts a record word as entered with the later word of
+       its pair.
+     - Cases generated with the pair rule (``tests/cases/group_r11``), ``paced_words``
+       with 120 cycles inside a pair
+   * - V3
+     - A flush that walks the reader's head frees the segment being written, which is freed
+       again at the burst's end, so the free list holds it twice.
+     - serious
+     - A flush frees chained segments only. The segment being written is freed once, at the
+       burst's last word.
+     - ``error_reading``, ``flush_at_free``; the bench's credit checks
+   * - V4
+     - The segment is chained and freed in the same cycle, so the free reads a stale chain
+       entry.
+     - serious
+     - A segment is freed from the cycle after it is appended.
+     - ``filling_end`` (a reader waits 242 cycles at the end of the segment being written);
+       free without the chain count is caught
+   * - V5
+     - "The reader's chain is empty" read as excluding the segment being read lets the
+       reader leave a segment half read.
+     - moderate
+     - The chain holds every chained segment that has not been freed, the one being read
+       included.
+     - ``written_records``, ``long_line``; a head that never takes the segment being written
+       is caught
+   * - V6
+     - A flush and an append in the same cycle, in either order, leak a segment or leave a
+       flushed stream's segment chained.
+     - moderate
+     - The append takes effect first, and the flush frees the segment appended in its cycle.
+     - ``append_flush`` (error and restart flushes one to three cycles after a last word);
+       a flush count without the cycle's append is caught. The same cycle cannot be reached
+       at the partition's ports (run M8)
+   * - V7
+     - A read issued before an error returns after the flush and is played after fill.
+     - moderate
+     - A read issued before the flush is dropped when its word returns, and the flush
+       clears the staging FIFO.
+     - ``error_reading`` (errors on words 0, 1, 32 and 61 to 63); a FIFO kept through the
+       flush is caught
+   * - V8
+     - A start-time burst taken as a burst being written makes a freed segment the reader's
+       head.
+     - minor
+     - Only a line burst and the segment allocated to it count.
+     - ``start_between``; a stream compare left out is caught
+   * - V9
+     - The new state is not named as reset, so a reader could read a freed segment after a
+       group reset.
+     - minor
+     - The state is cleared by the group reset.
+     - ``reset_filling``; a copy without that reset is not caught and is argued equivalent
+       at the ports (run M8)
+
+The reviews also noted that the message model's ownership property does not describe a
+segment read before it is chained (run M9).
 
 Results of the covering runs
 ============================
