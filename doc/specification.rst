@@ -438,6 +438,18 @@ of every group. All core logic therefore leaves reset in the same cycle.
 burst is outstanding after a core reset. The minimum lengths, and what each reset does alone
 and together, are given in the Interface document.
 
+The register half of the bridge sees the core reset only through the core reset status, a
+``reset_sync`` of ``rst_n`` in ``reg_clk`` that falls at once with ``rst_n``. From release
+1.1 the register half holds its request level only while that status is high. A level that
+is high, or about to be raised, when the status falls is lowered at the next ``reg_clk`` edge,
+and the port returns to idle. The request is raised again from idle once the status is high
+and the acknowledge level is seen low, so a transfer in progress at a core reset is performed
+after it. The core half samples the request level through a synchronizer without reset, and
+the level is low more than 3 ``clk`` cycles before the core leaves reset, so the core never
+takes a level that was raised before or during a core reset. In release 1.0 the level could
+stay high through a core reset, and when a register reset fell in the last few nanoseconds of
+the core reset the core performed a write that the host had dropped.
+
 Test
 ====
 
