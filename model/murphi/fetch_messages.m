@@ -8,6 +8,9 @@ const
   DIST_DEPTH : 1;
   ERRORS : 1;
   SHARED : 0;
+  RELEASE : 10;
+  -- planted faults that run.sh expects to be caught, 0 for none
+  FAULT : 0;
 
 type
   group_t : 0..GROUPS-1;
@@ -51,6 +54,7 @@ type
     stream : stream_t;
     seq : seq_t;
     beats : beat_count_t;
+    chained : boolean;
   end;
 
   -- the burst that a group is receiving, if any
@@ -82,6 +86,7 @@ type
     chain_count : chain_count_t;
     times_held : credit_t;
     pending : array [kind_t] of credit_t;
+    offset : beat_count_t;
   end;
 
 var
@@ -188,6 +193,46 @@ begin
   return false;
 end;
 
+-- the segment that a line burst is written into, whether the burst is discarded or not
+function writing(g : group_t; i : segment_t) : boolean;
+begin
+  return receive[g].busy & receive[g].kind = LINE & receive[g].segment = i;
+end;
+
+function chain_holds(s : stream_t; i : segment_t) : 0..SEGMENTS;
+var count : 0..SEGMENTS;
+begin
+  count := 0;
+  for j : segment_t do
+    if j < streams[s].chain_count then
+      if streams[s].chain[j] = i then
+        count := count + 1;
+      endif;
+    endif;
+  endfor;
+  return count;
+end;
+
+-- from release 1.1 a reader whose chain is empty reads the segment being written
+function has_head(s : stream_t) : boolean;
+var g : group_t;
+begin
+  g := group_of(s);
+  if streams[s].chain_count > 0 then
+    return true;
+  endif;
+  return RELEASE = 11 & !streams[s].failed & receive[g].busy & receive[g].stream = s &
+         receive[g].kind = LINE & !receive[g].discard;
+end;
+
+function head(s : stream_t) : segment_t;
+begin
+  if streams[s].chain_count > 0 then
+    return streams[s].chain[0];
+  endif;
+  return receive[group_of(s)].segment;
+end;
+
 procedure clear_slot(i : slot_t);
 begin
   slots[i].state := FREE;
@@ -204,12 +249,28 @@ end;
 procedure release_segment(g : group_t; i : segment_t);
 var s : stream_t;
 begin
+  assert segments[g][i].used "segment freed twice";
   s := segments[g][i].stream;
   streams[s].pending[LINE] := streams[s].pending[LINE] + 1;
   segments[g][i].used := false;
   undefine segments[g][i].stream;
   undefine segments[g][i].seq;
   undefine segments[g][i].beats;
+  undefine segments[g][i].chained;
+end;
+
+procedure allocate_segment(g : group_t; s : stream_t; q : seq_t);
+var n : segment_t;
+begin
+  n := first_free_segment(g);
+  segments[g][n].used := true;
+  segments[g][n].stream := s;
+  segments[g][n].seq := q;
+  segments[g][n].beats := 0;
+  if RELEASE = 11 then
+    segments[g][n].chained := false;
+  endif;
+  receive[g].segment := n;
 end;
 
 procedure clear_receive(g : group_t);
@@ -227,11 +288,27 @@ procedure flush_stream(s : stream_t);
 var g : group_t;
 begin
   g := group_of(s);
-  for i : segment_t do
-    if segments[g][i].used & segments[g][i].stream = s then
-      release_segment(g, i);
+  if RELEASE = 10 then
+    for i : segment_t do
+      if segments[g][i].used & segments[g][i].stream = s then
+        release_segment(g, i);
+      endif;
+    endfor;
+  else
+    -- the segment being written is left to its burst, which frees it at its last word if
+    -- the burst failed
+    for j : segment_t do
+      if j < streams[s].chain_count then
+        release_segment(g, streams[s].chain[j]);
+      endif;
+    endfor;
+    if FAULT = 1 & receive[g].busy & receive[g].stream = s & receive[g].kind = LINE then
+      release_segment(g, receive[g].segment);
     endif;
-  endfor;
+    if FAULT != 5 then
+      streams[s].offset := 0;
+    endif;
+  endif;
   for i : segment_t do
     undefine streams[s].chain[i];
   endfor;
@@ -268,6 +345,7 @@ begin
       undefine segments[g][i].stream;
       undefine segments[g][i].seq;
       undefine segments[g][i].beats;
+      undefine segments[g][i].chained;
     endfor;
     clear_receive(g);
     expect_order[g] := 0;
@@ -292,6 +370,7 @@ begin
     undefine streams[s].chain;
     streams[s].chain_count := 0;
     streams[s].times_held := 0;
+    streams[s].offset := 0;
   endfor;
 end;
 
@@ -412,20 +491,21 @@ ruleset g : group_t do
       receive[g].discard := streams[s].failed;
       ghost_in_flight[s][m.kind] := ghost_in_flight[s][m.kind] - 1;
       if streams[s].failed then
-        streams[s].pending[m.kind] := streams[s].pending[m.kind] + 1;
+        if RELEASE = 10 | m.kind = TIME then
+          streams[s].pending[m.kind] := streams[s].pending[m.kind] + 1;
+        else
+          allocate_segment(g, s, m.seq);
+        endif;
       else
         assert m.epoch = streams[s].epoch "data from before a restart entered the stream";
         assert m.seq = streams[s].expect_seq[m.kind] "burst of a stream lost or repeated";
         streams[s].expect_seq[m.kind] := (m.seq + 1) % SEQS;
         if m.kind = LINE then
-          n := first_free_segment(g);
-          segments[g][n].used := true;
-          segments[g][n].stream := s;
-          segments[g][n].seq := m.seq;
-          segments[g][n].beats := 0;
-          receive[g].segment := n;
-          streams[s].chain[streams[s].chain_count] := n;
-          streams[s].chain_count := streams[s].chain_count + 1;
+          allocate_segment(g, s, m.seq);
+          if RELEASE = 10 then
+            streams[s].chain[streams[s].chain_count] := receive[g].segment;
+            streams[s].chain_count := streams[s].chain_count + 1;
+          endif;
         endif;
       endif;
     endif;
@@ -453,6 +533,30 @@ ruleset g : group_t do
       if !receive[g].discard & m.kind = TIME then
         streams[s].times_held := streams[s].times_held + 1;
       endif;
+
+      -- append at the last word, or free the segment of a failed burst
+      if RELEASE = 11 & m.kind = LINE then
+        n := receive[g].segment;
+        if receive[g].discard then
+          assert segments[g][n].used & segments[g][n].stream = s "segment freed twice";
+          if FAULT = 4 then
+            segments[g][n].used := false;
+            undefine segments[g][n].stream;
+            undefine segments[g][n].seq;
+            undefine segments[g][n].beats;
+            undefine segments[g][n].chained;
+          else
+            release_segment(g, n);
+          endif;
+        else
+          streams[s].chain[streams[s].chain_count] := n;
+          streams[s].chain_count := streams[s].chain_count + 1;
+          segments[g][n].chained := true;
+
+          -- a chained head is read out in one step, so its offset is not kept
+          streams[s].offset := 0;
+        endif;
+      endif;
       clear_receive(g);
       expect_order[g] := (expect_order[g] + 1) % SLOTS;
       expect_beat[g] := 0;
@@ -466,12 +570,45 @@ endruleset;
 -- reader plays or discards the oldest complete segment, timer uses start times
 ruleset s : stream_t do
   rule "play segment"
+    RELEASE = 10 &
     streams[s].chain_count > 0 &
     segments[group_of(s)][streams[s].chain[0]].beats = BEATS
   ==>
   begin
     release_segment(group_of(s), streams[s].chain[0]);
     pop_chain(s);
+  end;
+
+  -- release 1.1 reader, word by word in the segment being written. A chained segment is
+  -- read or skipped to its end and freed in one step, since every word of it is written.
+  rule "read word"
+    RELEASE = 11 & has_head(s) & streams[s].chain_count = 0 & streams[s].offset < BEATS &
+    streams[s].offset < segments[group_of(s)][head(s)].beats + (FAULT = 2 ? 1 : 0)
+  ==>
+  begin
+    assert streams[s].offset < segments[group_of(s)][head(s)].beats
+      "word read before it was written";
+    streams[s].offset := streams[s].offset + 1;
+  end;
+
+  -- padding, late records and words whose slots have passed are skipped, written or not
+  rule "skip word"
+    RELEASE = 11 & has_head(s) & streams[s].chain_count = 0 & streams[s].offset < BEATS
+  ==>
+  begin
+    streams[s].offset := streams[s].offset + 1;
+  end;
+
+  rule "free segment"
+    RELEASE = 11 &
+    (streams[s].chain_count > 0 | (FAULT = 3 & has_head(s) & streams[s].offset = BEATS))
+  ==>
+  begin
+    release_segment(group_of(s), head(s));
+    if streams[s].chain_count > 0 then
+      pop_chain(s);
+    endif;
+    streams[s].offset := 0;
   end;
 
   rule "use start times"
@@ -539,12 +676,23 @@ ruleset s : stream_t do
 endruleset;
 
 invariant "segment has one owner"
-  forall g : group_t do forall i : segment_t do
-    segments[g][i].used ->
-      (exists j : segment_t do
-         j < streams[segments[g][i].stream].chain_count &
-         streams[segments[g][i].stream].chain[j] = i endexists)
-  endforall endforall;
+  forall g : group_t do
+    (forall i : segment_t do
+       segments[g][i].used ->
+         ((RELEASE = 10 ->
+             (exists j : segment_t do
+                j < streams[segments[g][i].stream].chain_count &
+                streams[segments[g][i].stream].chain[j] = i endexists)) &
+          (RELEASE = 11 ->
+             ((writing(g, i) & receive[g].stream = segments[g][i].stream &
+               !segments[g][i].chained & chain_holds(segments[g][i].stream, i) = 0) |
+              (!writing(g, i) & segments[g][i].chained &
+               chain_holds(segments[g][i].stream, i) = 1))))
+     endforall) &
+    ((RELEASE = 11 & receive[g].busy & receive[g].kind = LINE & !receive[g].discard) ->
+       (segments[g][receive[g].segment].used &
+        segments[g][receive[g].segment].stream = receive[g].stream))
+  endforall;
 
 invariant "chain holds only its own segments"
   forall s : stream_t do forall j : segment_t do
@@ -552,6 +700,11 @@ invariant "chain holds only its own segments"
       (segments[group_of(s)][streams[s].chain[j]].used &
        segments[group_of(s)][streams[s].chain[j]].stream = s)
   endforall endforall;
+
+invariant "reader inside its head segment"
+  forall s : stream_t do
+    streams[s].offset > 0 -> has_head(s)
+  endforall;
 
 invariant "segment credits conserved"
   forall s : stream_t do
