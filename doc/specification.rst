@@ -456,7 +456,8 @@ Protocol models
 The fetch, reorder and credit protocol is model-checked in Murphi at the smallest size at
 which its requests collide: two groups, two streams, two IDs (reorder slots) and two line
 segments. ``model/murphi/run.sh`` generates, compiles and runs every configuration and exits
-non-zero on any violation, on a time-out or when a tool is missing.
+non-zero on any violation, on a time-out or when a tool is missing. It also runs copies with a
+planted fault, and fails when one of them passes or is caught by another property than its own.
 
 Message model
 -------------
@@ -470,6 +471,15 @@ arrives where a state does not expect it is an error. It is run in two configura
 one stream and one segment in each of two groups, and two streams sharing two segments in one
 group.
 
+The constant ``RELEASE`` selects the stream group of release 1.0 or 1.1, and both
+configurations are run for each. In release 1.1 every line burst allocates its segment at its
+first word. The segment is appended to the chain at the last word, or freed there if a word of
+the burst failed or its stream was already in error. A reader whose chain is empty and whose
+stream is not in error takes the segment being written as its head. It reads a word only below
+the count of words written, may skip words whether they are written or not, and waits at the
+end of the segment until it is appended. A flush frees the chained segments, clears the reader
+and leaves the segment being written to its burst.
+
 .. list-table::
    :header-rows: 1
    :widths: 18 82
@@ -477,9 +487,14 @@ group.
    * - Property
      - Check
    * - Ownership
-     - Every used segment is in exactly its owner's chain, a chain holds only its own
+     - Every used segment is in exactly its owner's chain, or from release 1.1 is the segment
+       being written for its owner and in no chain. The segment of a burst being written
+       without an error belongs to that burst's stream. A chain holds only its own
        segments, the free list is never empty when a line burst needs a segment, and every
        issued slot is in exactly one group's issue queue.
+   * - Reading
+     - No word is read before it is written, and a reader that is part of the way into a
+       segment still has it as its head (release 1.1).
    * - Data
      - Every beat reaches its own group and stream. The bursts of a stream arrive in ring
        order with none lost or repeated, and no word issued before a restart enters the
@@ -488,9 +503,10 @@ group.
      - Bursts reach a group in issue order, whole and never interleaved with another burst of
        that group.
    * - Credits
-     - No credit count exceeds its start value, and for every stream the credits at the top,
-       the bursts in flight, the segments and start times held and the credits on their way
-       back always add up to the start value.
+     - No segment is freed twice. No credit count exceeds its start value, and for every
+       stream the credits at the top, the bursts in flight, the segments (the one being
+       written included) and start times held and the credits on their way back always add up
+       to the start value.
    * - Progress
      - No state is stuck, and from every state the credits of every stream can return to full
        with fetching resumed.
@@ -524,11 +540,11 @@ Results
      - Result
    * - Messages, two groups
      - 2,476,752
-     - 103
+     - 67
      - No violation
    * - Messages, one group
      - 2,427,936
-     - 82
+     - 65
      - No violation
    * - Pipeline
      - 63,584
@@ -536,13 +552,49 @@ Results
      - No violation
    * - Pipeline with holding registers
      - 70,104
-     - 4
+     - 5
+     - No violation
+   * - Messages, two groups, release 1.1
+     - 3,954,768
+     - 143
+     - No violation
+   * - Messages, one group, release 1.1
+     - 3,466,656
+     - 130
      - No violation
 
-The times are for two threads. Altered copies of the models were seen to fail. A restart hold
-released when the last beat leaves the reorder buffer fails the message model, as does a
-restart that resumes fetching before the group has taken it, and a read port that may take a
-bank whose holding register is full fails the pipeline model.
+The times are for four threads, and about two thirds of each is the progress check. Altered
+copies of the release 1.0 models were seen to fail. A restart hold released when the last beat
+leaves the reorder buffer fails the message model, as does a restart that resumes fetching
+before the group has taken it, and a read port that may take a bank whose holding register is
+full fails the pipeline model.
+
+The release 1.1 faults are kept in the message model under the constant ``FAULT`` and run on
+two groups and one thread. ``run.sh`` expects the property below to be the first that each
+violates, and each is caught within 2,400 states.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 62 30
+
+   * - Fault
+     - Change
+     - Property violated
+   * - 1
+     - A flush also frees its stream's segment being written.
+     - No segment freed twice, at the burst's last word
+   * - 2
+     - A reader reads the word whose write is issued in the same cycle.
+     - No word read before it is written
+   * - 3
+     - A reader frees the segment being written when it reaches its end, before the append.
+     - Ownership
+   * - 4
+     - A burst with an error frees its segment at its end without returning the credit.
+     - Segment credits conserved
+   * - 5
+     - A flush leaves the reader part of the way into its segment.
+     - Reader inside its head segment
 
 Findings and decisions
 ----------------------
@@ -568,6 +620,17 @@ The models led to these rules.
 * The holding registers are not needed. With reads kept out of the bank being written, no
   write ever waits and both configurations pass. The cost is a lost read cycle when every
   ready group waits on the bank being written, which the workload run measures.
+* The model takes the group's actions one at a time, so in release 1.1 an append, a free and
+  a flush that fall in one cycle are checked in every order. A free needs a chained
+  segment and so always follows its append. A flush and an append of one stream never meet.
+  A flush follows either a failed word of the stream's own burst, which is then not
+  appended, or a restart, which comes only after an error, when every burst of the stream is
+  discarded. The rule that a flush includes the segment appended in its cycle is therefore
+  not exercised by the model. The group takes the flush count from the chain count after
+  the cycle's append, which matches the order in which the model meets them.
+* A line burst of a stream that is already in error still allocates a segment at its first
+  word and frees it with its credit at its last, as the group does. The release 1.0 model
+  returns that credit at the first word instead.
 
 Limits of the models
 --------------------
@@ -581,7 +644,9 @@ The models leave out these parts, which the testbench covers instead:
 * timing in the message model, and the sustained rate in the pipeline model, which the
   workload run measures,
 * the rule that keeps a line beat seven cycles away from a timestamp beat,
-* more than one error response in a run, a restart without an error, and resets.
+* more than one error response in a run, a restart without an error, and resets,
+* in release 1.1, word-level reading of a chained segment, which is read out and freed in
+  one step, and the cycle between a failed word and its flush.
 
 RTL freeze
 ==========
