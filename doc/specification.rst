@@ -444,11 +444,21 @@ The register half of the bridge sees the core reset only through the core reset 
 is high, or about to be raised, when the status falls is lowered at the next ``reg_clk`` edge,
 and the port returns to idle. The request is raised again from idle once the status is high
 and the acknowledge level is seen low, so a transfer in progress at a core reset is performed
-after it. The core half samples the request level through a synchronizer without reset, and
-the level is low more than 3 ``clk`` cycles before the core leaves reset, so the core never
-takes a level that was raised before or during a core reset. In release 1.0 the level could
-stay high through a core reset, and when a register reset fell in the last few nanoseconds of
-the core reset the core performed a write that the host had dropped.
+after it. A transfer whose ``reg_ack`` has already risen holds no request level and ends as
+usual, with ``reg_ack`` falling after ``reg_req``. The core half samples the request level
+through a synchronizer without reset, and the level is low more than 3 ``clk`` cycles before
+the core leaves reset, so the core never takes a level that was raised before or during a
+core reset. In release 1.0 the level could stay high through a core reset, and when a
+register reset fell in the last few nanoseconds of the core reset the core performed a write
+that the host had dropped.
+
+A register reset lowers the request level while the core may still be performing the
+access, which can take longer than the register reset when settings-bus accesses of the
+drift servo go first. From release 1.1 the core half marks an access whose request level
+falls before the access ends, and raises no acknowledge for it. A request raised after the
+register reset is captured once the marked access has ended and is acknowledged with its own
+answer. In release 1.0 the late acknowledge of the dropped access could answer the first
+request after the register reset.
 
 Test
 ====
