@@ -453,8 +453,8 @@ register reset fell in the last few nanoseconds of the core reset the core perfo
 that the host had dropped.
 
 A register reset lowers the request level while the core may still be performing the
-access, which can take longer than the register reset when settings-bus accesses of the
-drift servo go first. From release 1.1 the core half marks an access whose request level
+access. A forwarded access waits for the settings bus, so its end is not bounded by the
+register reset's minimum length. From release 1.1 the core half marks an access whose request level
 falls before the access ends, and raises no acknowledge for it. A request raised after the
 register reset is captured once the marked access has ended and is acknowledged with its own
 answer. In release 1.0 the late acknowledge of the dropped access could answer the first
