@@ -63,7 +63,7 @@ handoff-eco: eco
 # The copy is remade when the content of rtl/ or of a patch changes, and
 # the patches apply without fuzz.
 R11_DIR := build/r11
-RTL_PATCHES := eco/stream_group_chaining.patch
+RTL_PATCHES := eco/stream_group_chaining.patch eco/reg_bridge_reset.patch
 R11_RTL_INPUTS := $(sort $(shell find rtl -type f)) $(RTL_PATCHES)
 
 .PHONY: rtl-r11
