@@ -223,10 +223,15 @@ review and is covered as shown.
    * - L7
      - With the clocks freely interleaved, a reset during a register access leaves the core's
        acknowledge as a two-cycle pulse, which the register side takes as the acknowledge of
-       the next request, so that request could be answered with an earlier access's data.
-     - moderate
-     - None yet. Whether it occurs at the specified clocks and reset lengths is not shown.
-     - Proofs of the register bridge, ``make proofs-resets`` (run M5)
+       the next request, so that request could be answered with an earlier access's data. At
+       the specified clocks, a write cut by both resets is performed after them when the
+       register reset falls in the last 6 ns of the core reset (run M6).
+     - serious
+     - Release 1.1: the request level is held only while the core reset status is high, and
+       an access whose request fell gets no acknowledge (Review of the release 1.1 register
+       bridge). Release 1.0 keeps the fault.
+     - Reset-cut runs ``cut_skew`` and ``cut_replay``, failing on release 1.0 and passing on
+       release 1.1 (run M6), proofs of the register bridge (run M5)
 
 Review of release 1.1
 =====================
@@ -319,6 +324,43 @@ column, made on a copy of the patched RTL, is caught by them.
 
 The reviews also noted that the message model's ownership property does not describe a
 segment read before it is chained (run M9).
+
+Review of the release 1.1 register bridge
+=========================================
+
+The reset sweep of run M6 found a write that the host had dropped performed after both
+resets, when the register reset fell in the last 6 ns of the core reset (Design review L7).
+The fix was reviewed before its patch by a review with no part in it, given the statement of
+work, the changed Specification and the Interface specification, which worked each reset
+alone and both, in every phase of a read and a write, at the specified clocks and minimum
+lengths.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 29 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - Read as "the port returns to idle" in every state, a core reset after ``reg_ack`` has
+       risen would lower ``reg_ack`` under a high ``reg_req`` and repeat the answered
+       transfer, so a slow host's next request is acknowledged but not performed.
+     - serious
+     - A transfer whose ``reg_ack`` has risen holds no request level and ends as usual. Only
+       a level that is high or about to be raised is lowered.
+     - Reset-cut runs ``cut_core`` and ``cut_both``, which cut every ``clk`` cycle of the
+       answer-held phase (run M6 on the patched copy)
+   * - W2
+     - A forwarded access can outlast the register reset, and its late acknowledge answers
+       the first request after the reset with the dropped access's data.
+     - moderate
+     - The core half raises no acknowledge for an access whose request level fell before it
+       ended, and captures the next request after it.
+     - Argued from the Interface's settings-bus rules. No run has made an access outlast the
+       register reset (run M6)
 
 Results of the covering runs
 ============================
