@@ -24,6 +24,7 @@ module iquitos_tb;
   localparam logic [11:0] SWEEP_ADDR = 12'h01c;
   localparam logic [31:0] ID_VALUE = 32'h1c0c_0100;
   localparam int MIN_ACCEPTANCE_PCT = 95;
+  localparam real CUT_BUDGET_NS = 2000000.0;
 
   real period_ns;
 
@@ -65,6 +66,8 @@ module iquitos_tb;
   int  cycle;
   bit  running;
   int  next_cycle;
+  int  case_cycle;
+  bit  cutting;
 
   // case parameters
   logic [31:0] params [PARAM_DEPTH];
@@ -123,7 +126,7 @@ module iquitos_tb;
   for (genvar g = 0; g < GROUPS; g++) begin : g_loop
     fsync_generator #(.LOOP(g)) u_fsync (
       .clk,
-      .cycle(next_cycle),
+      .cycle(case_cycle),
       .fsync(ecu_fsync[g]),
       .errors(fsync_errors[g])
     );
@@ -150,7 +153,7 @@ module iquitos_tb;
   for (genvar s = 0; s < STREAMS; s++) begin : g_stream
     video_monitor #(.STREAM(s)) u_monitor (
       .clk,
-      .cycle(next_cycle),
+      .cycle(case_cycle),
       .window_end(run_cycles),
       .vid_valid(vid_valid[s]),
       .vid_data(vid_data[16 * s +: 16]),
@@ -176,9 +179,13 @@ module iquitos_tb;
     forever #(period_ns / 2.0) clk = ~clk;
   end
 
+  real reg_phase_ns;
+
   initial begin
+    if (!$value$plusargs("reg_phase_ns=%f", reg_phase_ns))
+      reg_phase_ns = REG_PHASE_NS;
     reg_clk = 0;
-    #(REG_PHASE_NS);
+    #(reg_phase_ns);
     forever #(REG_PERIOD_NS / 2.0) reg_clk = ~reg_clk;
   end
 
@@ -201,6 +208,10 @@ module iquitos_tb;
 
   assign next_cycle = !rst_n ? -1 : running ? cycle + 1 : 0;
 
+  // The frame syncs and the video of the case wait while transfers are cut, because the case
+  // is played only after them.
+  assign case_cycle = cutting ? -1 : next_cycle;
+
   realtime cycle_zero_time;
 
   always @(posedge clk)
@@ -209,10 +220,12 @@ module iquitos_tb;
 
   localparam int SHOWN_ERRORS = 8;
 
+  int shown_errors = SHOWN_ERRORS;
+
   function automatic void fault(string text);
-    if (bench_errors < SHOWN_ERRORS)
+    if (bench_errors < shown_errors)
       $error("%s", text);
-    else if (bench_errors == SHOWN_ERRORS)
+    else if (bench_errors == shown_errors)
       $error("further bench faults are counted, not shown");
     bench_errors++;
   endfunction
@@ -262,6 +275,17 @@ module iquitos_tb;
       core_low_register_edges = 0;
     end
     ack_before = reg_ack;
+  end
+
+  // An acknowledge rises only for a transfer that the core and the register port took out of
+  // reset. The core is in reset from the third clk edge after rst_n falls to cycle 4.
+  bit checks_armed;
+
+  always @(posedge reg_ack) begin
+    if (checks_armed && !reg_rst_n)
+      fault("reg_ack rose with reg_rst_n low");
+    if (checks_armed && (rst_n ? cycle < first_run_cycle() : core_low_edges > CORE_RESET_EDGES))
+      fault("reg_ack rose with the core in reset");
   end
 
   // resets
@@ -413,6 +437,292 @@ module iquitos_tb;
       end
     end
     expect_register(ID_ADDR, ID_VALUE, "after the reset sweep");
+  endtask
+
+  // Register transfers cut by resets
+  // A read or a write of a top register (FRAME_LEN[3]) or of a register forwarded to group 3
+  // (FILL of stream 15) is cut by a core reset, a register reset or both. The loop of ECU 3
+  // and stream 15 are off, so the values have no effect.
+  localparam logic [11:0] BLANK_ADDR = 12'h02c;
+  localparam logic [11:0] FILL_ADDR = 12'h4f0;
+  localparam int ACCESS_KINDS = 4;
+  localparam int CORE_CUT = 0;
+  localparam int REGISTER_CUT = 1;
+  localparam int BOTH_CUT = 2;
+  localparam int SKEW_OFFSETS = 3;
+  localparam int SKEW_STEP_NS = 2;
+  localparam int RANDOM_CUTS = 400;
+  localparam int REPLAY_CYCLE = 21;
+  localparam real REPLAY_SKEW_NS = 36.0;
+
+  logic [31:0] known_frame;
+  logic [31:0] known_blank;
+  logic [31:0] known_fill;
+  int value_serial;
+  realtime transfer_ns [ACCESS_KINDS];
+  realtime core_fall_time;
+  realtime core_rise_time;
+  realtime cut_end_time;
+  int cuts;
+  int cuts_before;
+  int cuts_after;
+  int cuts_dropped;
+  int skew_step_ns;
+  int skew_offsets;
+
+  // Values are never 0 and never the ID, so that a stale answer cannot pass for a right one.
+  function automatic logic [31:0] fresh_value();
+    value_serial++;
+    return 32'h0a00_0000 | 32'(value_serial);
+  endfunction
+
+  function automatic logic [11:0] access_address(int access);
+    return access < 2 ? SWEEP_ADDR : FILL_ADDR;
+  endfunction
+
+  function automatic string access_name(int access);
+    string names [ACCESS_KINDS] = '{"top read", "top write", "group read", "group write"};
+    return names[access];
+  endfunction
+
+  function automatic logic [31:0] known_value(logic [11:0] address);
+    if (address == ID_ADDR)
+      return ID_VALUE;
+    return address == SWEEP_ADDR ? known_frame : address == FILL_ADDR ? known_fill : known_blank;
+  endfunction
+
+  task automatic set_known(logic [11:0] address, logic [31:0] value);
+    if (address == SWEEP_ADDR)
+      known_frame = value;
+    else if (address == FILL_ADDR)
+      known_fill = value;
+    else
+      known_blank = value;
+  endtask
+
+  task automatic forget_on_core_reset();
+    known_frame = 0;
+    known_blank = 0;
+    known_fill = 0;
+  endtask
+
+  // skew above 0 lowers rst_n first, below 0 reg_rst_n first
+  task automatic cut_reset(int kind, realtime skew);
+    core_fall_time = 0;
+    core_rise_time = 0;
+    case (kind)
+      CORE_CUT: begin
+        rst_n = 0;
+        core_fall_time = $realtime;
+        #(CORE_RESET_NS);
+        rst_n = 1;
+        core_rise_time = $realtime;
+      end
+      REGISTER_CUT: register_reset();
+      default: begin
+        fork
+          begin
+            if (skew > 0)
+              #(skew);
+            register_reset();
+          end
+          begin
+            if (skew < 0)
+              #(-skew);
+            rst_n = 0;
+            core_fall_time = $realtime;
+            #(CORE_RESET_NS);
+            rst_n = 1;
+            core_rise_time = $realtime;
+          end
+        join
+      end
+    endcase
+    cut_end_time = $realtime;
+  endtask
+
+  task automatic access_now(logic write, logic [11:0] address, logic [31:0] value, string context_text);
+    logic [31:0] data;
+    bit completed;
+
+    u_register_driver.access(write, address, value, data, completed);
+    if (!completed && write)
+      fault($sformatf("%s: the write of register %h did not complete", context_text, address));
+    else if (!completed)
+      fault($sformatf("%s: the read of register %h did not complete", context_text, address));
+    else if (write)
+      set_known(address, value);
+    else if (data !== known_value(address))
+      fault($sformatf("%s: register %h reads %h, expected %h", context_text, address, data, known_value(address)));
+  endtask
+
+  task automatic measure_transfers();
+    for (int access = 0; access < ACCESS_KINDS; access++) begin
+      realtime start;
+      @(negedge reg_clk);
+      start = $realtime;
+      access_now(access % 2, access_address(access), fresh_value(), "uncut transfer");
+      transfer_ns[access] = $realtime - start;
+      $display("%s takes %0.1f ns from reg_req to reg_ack low", access_name(access), transfer_ns[access]);
+    end
+  endtask
+
+  // One transfer cut by a reset that falls phase_ns after the clk edge offset cycles after
+  // reg_req rises, then a read of BLANK[3] in the first reg_clk cycle after the last reset pin
+  // rises, then the outcome of the cut transfer.
+  task automatic cut_transfer(int kind, int access, int offset, realtime phase_ns, realtime skew);
+    logic [11:0] address;
+    logic write;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] answer;
+    logic [31:0] expected;
+    bit cut_completed;
+    realtime cut_ack;
+    realtime access_end;
+    bit after_reset;
+    bit either;
+    string text;
+    string when;
+
+    address = access_address(access);
+    write = access % 2;
+    text = $sformatf("%s in cycle %0d + %0.3f ns of a %s", kind == CORE_CUT ? "core reset" : kind == REGISTER_CUT ?
+                     "register reset" : $sformatf("both resets (skew %0.3f ns)", skew), offset, phase_ns, access_name(access));
+    cuts++;
+
+    // set-up, ending on a read of ID so that a stale answer shows
+    @(negedge reg_clk);
+    old_value = fresh_value();
+    access_now(1, address, old_value, {text, ", set-up"});
+    access_now(1, BLANK_ADDR, fresh_value(), {text, ", set-up"});
+    access_now(0, ID_ADDR, '0, {text, ", set-up"});
+    new_value = fresh_value();
+
+    // cut
+    ack_time = 0;
+    fork
+      begin
+        u_register_driver.access(write, address, new_value, answer, cut_completed);
+        access_end = $realtime;
+      end
+      begin
+        @(posedge clk);
+        #(real'(offset) * period_ns + phase_ns);
+        cut_reset(kind, skew);
+      end
+    join
+    cut_ack = cut_completed ? ack_time : 0;
+    if (kind == CORE_CUT && !cut_completed)
+      fault($sformatf("%s: the transfer was not acknowledged, though the register port was not reset", text));
+    if (!cut_completed)
+      cuts_dropped++;
+    else if (cut_ack > cut_end_time)
+      cuts_after++;
+    else
+      cuts_before++;
+
+    // An acknowledge after rst_n rose is of an access performed after the core reset, and any
+    // other of one performed before it.
+    after_reset = kind != REGISTER_CUT && cut_completed && cut_ack > core_rise_time;
+    if (kind != REGISTER_CUT)
+      forget_on_core_reset();
+
+    // access in the first cycle after the reset ends
+    if (access_end < cut_end_time)
+      @(negedge reg_clk);
+    access_now(0, BLANK_ADDR, '0, {text, ", first access after the reset"});
+
+    // outcome of the cut transfer
+    if (!write && cut_completed) begin
+      when = after_reset ? "after" : "before";
+      expected = after_reset ? 32'd0 : old_value;
+      if (answer !== expected)
+        fault($sformatf("%s: answered %h, expected %h from the %s performed %s the reset", text, answer, expected,
+                        access_name(access), when));
+    end
+    if (write) begin
+      either = kind == REGISTER_CUT && !cut_completed;
+      expected = kind == REGISTER_CUT || after_reset ? new_value : 32'd0;
+      @(negedge reg_clk);
+      u_register_driver.read(address, answer, cut_completed);
+      if (!cut_completed)
+        fault($sformatf("%s: the read of the written register did not complete", text));
+      else if (either && answer !== old_value && answer !== new_value)
+        fault($sformatf("%s: register %h reads %h, expected %h or %h", text, address, answer, old_value, new_value));
+      else if (!either && answer !== expected)
+        fault($sformatf("%s: register %h reads %h, expected %h", text, address, answer, expected));
+      set_known(address, answer);
+    end
+
+    // the host repeats the transfer
+    @(negedge reg_clk);
+    if (write) begin
+      access_now(1, address, new_value, {text, ", repeated write"});
+      @(negedge reg_clk);
+    end
+    access_now(0, address, '0, {text, ", repeated read"});
+  endtask
+
+  task automatic report_cuts();
+    $display("%0d transfers cut: %0d acknowledged before the reset ended, %0d after it, %0d not acknowledged",
+             cuts, cuts_before, cuts_after, cuts_dropped);
+  endtask
+
+  task automatic cut_every_cycle(int kind);
+    measure_transfers();
+    for (int access = 0; access < ACCESS_KINDS; access++)
+      for (int offset = 0; offset <= int'(transfer_ns[access] / period_ns) + 2; offset++)
+        cut_transfer(kind, access, offset, period_ns / 4.0, 0);
+    report_cuts();
+  endtask
+
+  // Both resets with every overlap from 1 ns up, in steps of 2 ns, at a quarter, a half and
+  // three quarters of each transfer
+  task automatic cut_with_skew();
+    int cycles;
+
+    measure_transfers();
+    for (int access = 0; access < ACCESS_KINDS; access++) begin
+      cycles = int'(transfer_ns[access] / period_ns);
+      for (int step = 1; step <= skew_offsets; step++)
+        for (int skew = 1 - int'(REG_RESET_NS); skew < int'(CORE_RESET_NS); skew += skew_step_ns)
+          cut_transfer(BOTH_CUT, access, step * cycles / (skew_offsets + 1), period_ns / 4.0, real'(skew));
+    end
+    report_cuts();
+  endtask
+
+  // The order of events in the counterexample of top mutant 14 (run M5), at the specified
+  // clocks. The core reset falls after the port has taken the request and before the request
+  // level rises, and the register reset falls 4 ns before the core reset ends, each at its
+  // minimum length. The port then drops the request level between the rise of rst_n and the
+  // core's first cycle. The host raises a new read once both have ended. The trace ran reg_clk
+  // at about 8.3 clk cycles, so its cycle numbers do not carry over.
+  task automatic cut_replay();
+    measure_transfers();
+    for (int access = 0; access < ACCESS_KINDS; access++)
+      for (int phase = 1; phase < 4; phase++)
+        cut_transfer(BOTH_CUT, access, REPLAY_CYCLE, period_ns * real'(phase) / 4.0, REPLAY_SKEW_NS);
+    report_cuts();
+  endtask
+
+  // random kinds, transfers, cycles, clk phases and skews
+  task automatic cut_at_random(int count);
+    int kind;
+    int access;
+    realtime skew;
+
+    measure_transfers();
+    for (int index = 0; index < count; index++) begin
+      kind = $urandom_range(BOTH_CUT, CORE_CUT);
+      access = $urandom_range(ACCESS_KINDS - 1, 0);
+      skew = 0;
+      if (kind == BOTH_CUT)
+        skew = real'($urandom_range(int'(CORE_RESET_NS + REG_RESET_NS) * 1000 - 2)) / 1000.0 - REG_RESET_NS + 1.0;
+      cut_transfer(kind, access, $urandom_range(int'(transfer_ns[access] / period_ns) + 2, 0),
+                   period_ns * real'($urandom_range(999, 1)) / 1000.0, skew);
+    end
+    report_cuts();
   endtask
 
   // A read of ID is cut by a register reset in its second reg_clk cycle while video plays.
@@ -618,6 +928,7 @@ module iquitos_tb;
   endfunction
 
   string test;
+  int seed;
 
   initial begin
     rst_n = 0;
@@ -628,6 +939,20 @@ module iquitos_tb;
     reg_req = 0;
     playback_enable = 0;
     bench_errors = 0;
+    void'($value$plusargs("shown_errors=%d", shown_errors));
+    checks_armed = 0;
+    cutting = 0;
+    cuts = 0;
+    cuts_before = 0;
+    cuts_after = 0;
+    cuts_dropped = 0;
+    if (!$value$plusargs("skew_step_ns=%d", skew_step_ns))
+      skew_step_ns = SKEW_STEP_NS;
+    if (!$value$plusargs("skew_offsets=%d", skew_offsets))
+      skew_offsets = SKEW_OFFSETS;
+    value_serial = 0;
+    if ($value$plusargs("seed=%d", seed))
+      void'($urandom(seed));
     // a reset pin that is low from time 0 has no falling edge, so the synchronizer clears at
     // the first rising edge instead, one edge later than after a falling edge
     core_low_edges = -1;
@@ -654,9 +979,28 @@ module iquitos_tb;
     if (test == "bypass")
       reset_bypass();
     start_reset();
+    checks_armed = 1;
     if (test == "reset_both") begin
       transfer_reset_sweep();
       start_reset();
+    end else if (test.substr(0, 3) == "cut_") begin
+      cutting = 1;
+      if (test == "cut_core")
+        cut_every_cycle(CORE_CUT);
+      else if (test == "cut_reg")
+        cut_every_cycle(REGISTER_CUT);
+      else if (test == "cut_both")
+        cut_every_cycle(BOTH_CUT);
+      else if (test == "cut_skew")
+        cut_with_skew();
+      else if (test == "cut_random")
+        cut_at_random(RANDOM_CUTS);
+      else if (test == "cut_replay")
+        cut_replay();
+      else
+        fault($sformatf("unknown test %s", test));
+      start_reset();
+      cutting = 0;
     end
     playback_enable = 1;
 
@@ -681,9 +1025,13 @@ module iquitos_tb;
   end
 
   // watchdog
+  real cut_budget_ns;
+
   initial begin
     #1;
-    #((2.0 * real'(run_cycles) + 200000.0) * period_ns);
+    if (!$value$plusargs("cut_budget_ns=%f", cut_budget_ns))
+      cut_budget_ns = CUT_BUDGET_NS;
+    #((2.0 * real'(run_cycles) + 200000.0) * period_ns + (test.substr(0, 3) == "cut_" ? cut_budget_ns : 0.0));
     $error("watchdog: the run did not end");
     bench_errors++;
     finish_run(test);
