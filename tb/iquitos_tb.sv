@@ -951,6 +951,7 @@ module iquitos_tb;
     if (!$value$plusargs("skew_offsets=%d", skew_offsets))
       skew_offsets = SKEW_OFFSETS;
     value_serial = 0;
+    forget_on_core_reset();
     if ($value$plusargs("seed=%d", seed))
       void'($urandom(seed));
     // a reset pin that is low from time 0 has no falling edge, so the synchronizer clears at
