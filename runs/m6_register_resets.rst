@@ -6,7 +6,7 @@ The top testbench gained six runs that cut register transfers with a core reset,
 reset and both, each at its minimum length (40 ns and 30 ns), with ``clk`` at 1.0 GHz and
 ``reg_clk`` at 100 MHz. The bench and its checks are described in the testbench notes
 (Transfers cut by resets). The runs were made on the RTL of release 1.0, which commit
-``8a63a29`` leaves unchanged, through ``signoff run`` with a copy of the configuration whose
+``0a62ab5`` leaves unchanged, through ``signoff run`` with a copy of the configuration whose
 design file lists the six runs instead of the sign-off list. Four runs pass. Two fail,
 because a write cut by both resets is performed after them when the register reset falls in
 the last 6 ns of the core reset. No request was answered with an earlier access's data, and
@@ -15,9 +15,12 @@ top mutants 14 and 90 are not caught.
 Runs
 ====
 
-Commit ``8a63a29``, ``signoff run`` with ``--only lock,design,bench -j 4``, in
+Commit ``0a62ab5``, ``signoff run`` with ``--only lock,design,bench -j 4``, in
 ``build/signoff/trial``. The sign-off list itself (``build/signoff/bench``, same commit)
-passed all twelve runs in 42 s, so the changed bench keeps the existing runs.
+passed all twelve runs in 51 s, so the changed bench keeps the existing runs. The four-state
+simulator, run by hand as the own check ``check-midline`` runs the bench, gave the same
+verdicts and the same failing cuts, in 2 to 3 s a run (its random draw for ``cut_random``
+differs).
 
 .. list-table::
    :header-rows: 1
@@ -35,47 +38,47 @@ passed all twelve runs in 42 s, so the changed bench keeps the existing runs.
      - 122
      - 260
      - 0
-     - 11.0 s
+     - 13.5 s
      - PASS
    * - ``+test=cut_reg +case=reset``
      - 382
      - 102
      - 0
      - 280
-     - 10.3 s
+     - 12.2 s
      - PASS
    * - ``+test=cut_both +case=reset``
      - 382
      - 102
      - 0
      - 280
-     - 10.1 s
+     - 11.8 s
      - PASS
    * - ``+test=cut_skew +case=reset``
      - 420
      - 89
      - 0
      - 331
-     - 12.8 s
+     - 15.7 s
      - FAIL (3)
    * - ``+test=cut_random +case=reset +reg_phase_ns=7.85``
      - 400
      - 110
      - 99
      - 191
-     - 11.3 s
+     - 11.0 s
      - PASS
    * - ``+test=cut_replay +case=reset``
      - 12
      - 0
      - 0
      - 12
-     - 1.3 s
+     - 1.6 s
      - FAIL (6)
 
 The transfers take 90 ns (top read), 80 ns (top write), 110 ns (forwarded read) and 90 ns
 (forwarded write) from ``reg_req`` to ``reg_ack`` low, so each sweep run cuts them in 93,
-83, 113 and 93 cycles. Sign-off noted that the six runs took 57 s in all, against 40 s for its
+83, 113 and 93 cycles. Sign-off noted that the six runs took 66 s in all, against 40 s for its
 whole list before gate simulation and mutants grow slow. The sign-off list already holds
 the twelve runs that sign-off allows, so these runs need a list of their own (an extra
 bench) or a merge with existing runs before they can join it.
@@ -92,7 +95,7 @@ A write cut by both resets lands after them. The lines below are from ``cut_skew
    both resets (skew 39.000 ns) in cycle 20 + 0.250 ns of a top write: register 01c reads 0a0001a8, expected 00000000
 
 ``cut_replay`` fails in the same way on all six of its writes (top and forwarded, three
-phases each), and its six reads pass. A hand run of ``cut_skew`` at the same commit with
+phases each), and its six reads pass. A hand run of ``cut_skew`` at commit ``8a63a29`` with
 ``+skew_step_ns=1 +skew_offsets=39`` (10,764 cuts in about every second cycle, 275 s) failed
 in 47 cuts, all writes. In each the register reset falls 1 to 6 ns before the core reset
 ends (skews 34 to 39 ns), and the core reset falls in cycles 16 to 30 of the top write or 18
@@ -101,7 +104,8 @@ acknowledge has reached the register half. Reads cut in the same way pass, becau
 performed after the reset changes nothing that the host sees.
 
 The sequence below is the top write of ``cut_replay`` at phase 0.25 ns, from a build of the
-same bench that also dumps the bridge's signals (the dump wrapper is not committed). Times
+bench at commit ``0a62ab5`` that also dumps the bridge's signals (the dump wrapper is not
+committed). Times
 are in ns after ``reg_req`` rises at 2253.3 ns, and cycles count from the rise of ``rst_n``
 as in the Interface specification.
 
@@ -173,7 +177,7 @@ Mutants 14 and 90
 =================
 
 Each mutant was made on a copy of the RTL in the build folder, and the six runs were run
-on it as above.
+on it with the bench of commit ``0a62ab5``, built and run as sign-off does.
 
 .. list-table::
    :header-rows: 1
