@@ -105,9 +105,8 @@ performed after the reset changes nothing that the host sees.
 
 The sequence below is the top write of ``cut_replay`` at phase 0.25 ns, from a build of the
 bench at commit ``0a62ab5`` that also dumps the bridge's signals (the dump wrapper is not
-committed). Times
-are in ns after ``reg_req`` rises at 2253.3 ns, and cycles count from the rise of ``rst_n``
-as in the Interface specification.
+committed). Times are in ns after ``reg_req`` rises at 2253.3 ns, and cycles count from the
+rise of ``rst_n`` as in the Interface specification.
 
 .. list-table::
    :header-rows: 1
@@ -149,9 +148,9 @@ synchronizer has no reset, and the core half has no view of the register half's 
 Interface specification (Resets) sizes ``reg_rst_n`` to cover the 3 ``clk`` cycles that the
 core half needs to see the request level fall, but it does not cover a core half that leaves
 its own reset inside those cycles. The core then performs a transfer that the host dropped,
-while the port in front of it is in reset. This is the path by which the proofs of run M5
-first went wrong, and it breaks the Interface specification (Both resets), under which the
-block must end in the state of a core reset with the bridge idle.
+while the port in front of it is in reset. The counterexample of run M5 starts in the same
+way. The write breaks the Interface specification (Both resets), under which the block must
+end in the state of a core reset with the bridge idle.
 
 The RTL was not changed. Either the core half must not take a level that its synchronizer
 sampled before the core left reset, for example by taking a request only once the level
@@ -163,10 +162,10 @@ Earlier answers
 
 No run answered a request with an earlier access's data. For that, the acknowledge of a
 transfer whose request level the register half has dropped, in its reset, must reach it in
-the ``reg_clk`` cycle in which it raises the next request level. That level rises at least six ``reg_clk`` edges
-after the edge that dropped the old one (the register reset's 30 ns, its two synchronizer
-stages, then ``PORT_HOLD`` and ``PORT_REQUEST``), about 60 ``clk`` cycles after the core took
-the old level. In the traced build the core's accesses take 1 to 3 cycles from
+the ``reg_clk`` cycle in which it raises the next request level. That level rises at least
+six ``reg_clk`` edges after the edge that dropped the old one (the register reset's 30 ns,
+its two synchronizer stages, then ``PORT_HOLD`` and ``PORT_REQUEST``), about 60 ``clk``
+cycles after the core took the old level. In the traced build the core's accesses take 1 to 3 cycles from
 ``host_request`` to ``host_done`` for top registers, 8 to 10 for forwarded writes and 32 to
 35 for forwarded reads. The counterexample of run M5 needed 47 cycles with ``reg_clk`` at
 about 8.3 ``clk`` cycles, from a register block that answers after any delay. This is an
