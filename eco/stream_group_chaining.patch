@@ -26,7 +26,7 @@ Stream group). Applied by make to a copy of rtl/ in build/r11.
    // readers
    read_mode_t [3:0]      mode;
    logic [3:0][5:0]       offset;
-@@ -203,10 +211,38 @@
+@@ -203,10 +211,40 @@
      end
    end
  
@@ -42,7 +42,9 @@ Stream group). Applied by make to a copy of rtl/ in build/r11.
 +  end
 +
 +  always_ff @(posedge clk) begin
-+    if (line_burst_start) begin
++    if (!reset_n) begin
++      fill_stream <= 2'd0;
++    end else if (line_burst_start) begin
 +      fill_stream <= line_stream;
 +    end
 +  end
@@ -66,7 +68,7 @@ Stream group). Applied by make to a copy of rtl/ in build/r11.
        chain_count_next[s] = chain_count[s];
        if (line_burst_end && !line_discard && line_stream == 2'(s)) begin
          chain_count_next[s] = chain_count_next[s] + 5'd1;
-@@ -250,7 +286,7 @@
+@@ -250,7 +288,7 @@
        read_request[s] = !inflight[s]
                        & !flush[s]
                        & (flush_left[s] == 5'd0)
@@ -75,7 +77,7 @@ Stream group). Applied by make to a copy of rtl/ in build/r11.
                        & !offset[s][5]
                        & !fifo_full[s]
                        & ((mode[s] == READ_HEADER) | ((mode[s] == READ_BODY) & !stale_skip[s]))
-@@ -340,7 +376,7 @@
+@@ -340,7 +378,7 @@
                      & (queued[s] == 3'd0)
                      & !inflight[s]
                      & (record_index[s] < play_index[s])
@@ -84,7 +86,7 @@ Stream group). Applied by make to a copy of rtl/ in build/r11.
                      & !offset[s][5]
                      & (flush_left[s] == 5'd0);
        stale_far[s] = play_index[s] - record_index[s] >= 10'(segment_room[s]);
-@@ -488,7 +524,7 @@
+@@ -488,7 +526,7 @@
            end else if (mode[s] == READ_SKIP) begin
              if (body_left[s] == 10'd0) begin
                mode[s] <= READ_HEADER;
