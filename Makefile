@@ -82,6 +82,29 @@ $(R11_DIR)/rtl/patched: $(R11_DIR)/rtl.key
 
 FORCE:
 
+R11_GROUP_RTL := $(patsubst rtl/%,$(R11_DIR)/rtl/%,$(GROUP_RTL))
+R11_FRESH_DIR := build/flow/stream_group_r11_fresh
+
+# bench, mutants and coverage of both levels of release 1.1
+.PHONY: function-r11 equiv-place-r11 early-r11
+function-r11: rtl-r11
+	$(SIGNOFF) run signoff/stream_group_r11.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function_stream_group_r11
+	$(SIGNOFF) run signoff/iquitos_cri_r11.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function_iquitos_cri_r11
+
+# the patched partition placed from its own synthesis, and its equivalence
+# This is a placement of the patched RTL, not release 1.1's layout, which is
+# an ECO on release 1.0's routed partition.
+equiv-place-r11: rtl-r11
+	$(FLOW) LEVEL=stream_group BUILD_DIR=$(R11_FRESH_DIR) RTL_FILES="$(R11_GROUP_RTL)" place
+	tools/equiv.sh stream_group $(R11_FRESH_DIR)/4_place.v $(R11_FRESH_DIR)/1_synth/stages build/equiv/stream_group_r11 $(R11_GROUP_RTL)
+
+R11_TOP_RTL := $(patsubst rtl/%,$(R11_DIR)/rtl/%,$(wildcard rtl/common/*.sv) rtl/group/stream_group.sv $(wildcard rtl/top/*.sv))
+R11_TOP_FRESH_DIR := build/flow/iquitos_cri_r11_fresh
+early-r11: equiv-place-r11
+	$(SIGNOFF) run signoff/stream_group_r11.toml --early $(R11_FRESH_DIR)/4_place.def --out build/signoff/early_stream_group_r11
+	$(FLOW) LEVEL=iquitos_cri BUILD_DIR=$(R11_TOP_FRESH_DIR) RTL_FILES="$(R11_TOP_RTL)" synth
+	$(SIGNOFF) run signoff/iquitos_cri_r11.toml --early $(R11_TOP_FRESH_DIR)/synth.v --out build/signoff/early_iquitos_cri_r11
+
 # equivalence of the placed partition with its RTL
 equiv-place:
 	$(FLOW) LEVEL=stream_group place
@@ -94,8 +117,9 @@ early:
 	$(FLOW) LEVEL=iquitos_cri synth
 	$(SIGNOFF) run signoff/iquitos_cri.toml --early $(TOP_DIR)/synth.v --out build/signoff/early_iquitos_cri
 
-ci: function equiv-place early
-	$(MAKE) check-floorplan LEVEL=stream_group STAGE=4_place
+# The test command works on release 1.1's RTL.
+ci: function-r11 equiv-place-r11 early-r11
+	$(MAKE) check-floorplan LEVEL=stream_group FLOORPLAN_DEF=$(R11_FRESH_DIR)/4_place.def
 
 # whole sign-off of both levels and of the ECO revision, then the project's own checks
 signoff: layout eco
