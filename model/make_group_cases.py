@@ -569,6 +569,33 @@ def line_end_read():
     return st, end
 
 
+# line segments of two streams freed from the same cycle on, by an error word on one and a
+# restart of the other that reach the buffer manager together. A single free before each pair
+# sets the round-robin position, so the two streams' credits come back in either order.
+def free_order():
+    st = Stimulus("free_order", seed=18)
+    rng = st.rng
+    cycle = 0
+    for s in range(4):
+        cycle = st.write(cycle, s, FILL, fill_setting(0x4BB4 ^ s, 4))
+        cycle = st.write(cycle, s, CTRL, ENABLE)
+    # (stream freed alone, stream with the error word, stream restarted)
+    rounds = [(3, 0, 1), (2, 1, 3), (3, 2, 0), (2, 0, 1), (0, 2, 3)]
+    for alone, error, restart in rounds:
+        for s in (alone, error, restart):
+            words = ring_words([record(0, 200, RAW16, rng), record(1, 200, RAW16, rng)])
+            for i in range(0, len(words), 64):
+                cycle = st.burst(cycle, s, LINE, words[i:i + 64]) + 2
+        cycle = st.write(cycle + 20, alone, CTRL, ENABLE | RESTART)
+        cycle = st.write(cycle + 60, restart, CTRL, ENABLE | RESTART)
+        st.burst(cycle, error, LINE, [0] * 64, error_at=0)
+        cycle = st.write(cycle + 100, error, CTRL, ENABLE | RESTART)
+        cycle += 20
+    st.credits(cycle + 100)
+    end = st.read_counters(cycle + 110)
+    return st, end
+
+
 CASES = {
     "traffic": traffic,
     "group_reset": group_reset,
@@ -579,6 +606,7 @@ CASES = {
     "late_header": late_header,
     "stale_header": lambda: late_header("stale_header", 1),
     "line_end_read": line_end_read,
+    "free_order": free_order,
 }
 
 
