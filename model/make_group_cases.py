@@ -596,6 +596,28 @@ def free_order():
     return st, end
 
 
+# a 21-word line of four 128-bit words cut by a strobe in each cycle around the read of its
+# last word, so that the cut meets that read in flight after the reader has turned to the
+# next header
+def strobe_cut():
+    st = Stimulus("strobe_cut", seed=19)
+    rng = st.rng
+    base = 0
+    for offset in range(258, 276):
+        st.write(base, 0, FILL, fill_setting(0x6EE6, 3))
+        restart = st.write(base + 3, 0, CTRL, ENABLE | RESTART)
+        st.burst(restart + 4, 0, START, start_words([entry(0, 1)]))
+        st.burst(restart + 40, 0, LINE, ring_words([record(0, 21, RAW16, rng)]))
+        strobe = restart + 120
+        st.strobe(strobe)
+        st.strobe(strobe + offset)
+        base = strobe + offset + 300
+    last = st.write(base, 0, CTRL, ENABLE | RESTART)
+    st.credits(last + 100)
+    end = st.read_counters(last + 110, streams=(0,))
+    return st, end
+
+
 CASES = {
     "traffic": traffic,
     "group_reset": group_reset,
@@ -607,6 +629,7 @@ CASES = {
     "stale_header": lambda: late_header("stale_header", 1),
     "line_end_read": line_end_read,
     "free_order": free_order,
+    "strobe_cut": strobe_cut,
 }
 
 

@@ -83,7 +83,8 @@ plusargs = [
   "+test=restart_strobe +case_dir=tests/cases/group +verilator+error+limit+10000",
   "+test=late_header +case_dir=tests/cases/group +verilator+error+limit+10000",
   "+test=stale_header +case_dir=tests/cases/group +verilator+error+limit+10000",
-  "+test=free_order +case_dir=tests/cases/group +verilator+error+limit+10000"
+  "+test=free_order +case_dir=tests/cases/group +verilator+error+limit+10000",
+  "+test=strobe_cut +case_dir=tests/cases/group +verilator+error+limit+10000"
 ]
 
 # own checks, each with a fault that it must catch
