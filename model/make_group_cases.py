@@ -618,6 +618,21 @@ def strobe_cut():
     return st, end
 
 
+# a frame of one-word fill lines whose start times have all passed, so that each line
+# must follow the one before it in the next cycle
+def short_lines():
+    st = Stimulus("short_lines", seed=20)
+    cycle = st.write(0, 0, FILL, fill_setting(0x2DD2, 1))
+    cycle = st.write(cycle, 0, CTRL, ENABLE)
+    cycle = st.burst(cycle, 0, START, start_words([entry(0, 1)] + [entry(0)] * 99))
+    strobe = cycle + 20
+    st.strobe(strobe)
+    cycle = st.write(strobe + 256 + 400, 0, CTRL, ENABLE | RESTART)
+    st.credits(cycle + 100)
+    end = st.read_counters(cycle + 110, streams=(0,))
+    return st, end
+
+
 CASES = {
     "traffic": traffic,
     "group_reset": group_reset,
@@ -630,6 +645,7 @@ CASES = {
     "line_end_read": line_end_read,
     "free_order": free_order,
     "strobe_cut": strobe_cut,
+    "short_lines": short_lines,
 }
 
 
