@@ -193,8 +193,12 @@ equals what the mutant would compute, since ``abandon_now`` is the only reader o
 
 The check that compares 104 at the formatter's output, where it differs, found no
 counterexample either, in 120 s of ``pdr`` and 45 frames of ``bmc3``, because a header
-reaches the formatter only after a whole 64-word burst. The model and its script were kept
-out of the repository, since their check that must fail never failed.
+reaches the formatter only after a whole 64-word burst. A second model took each clock gate
+as the enable of its flops and ran every flop on one clock (Yosys ``formalff -declockgate``
+and ``-clk2ff``), which leaves 1,698 flops. After 500 s ``pdr`` had reached frame 53 on 104
+and frame 37 on the formatter check, with its clause sets still growing, and both were
+stopped. The models and their script were kept out of the repository, since their check that
+must fail never failed.
 
 Partition case found failing
 ============================
