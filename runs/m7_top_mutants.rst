@@ -283,5 +283,6 @@ Not done
 
 The top testbench was not changed, and it has no check of the credit order at the AXI port.
 The partition copies mutate every instance of the mutated module in the group, not only the
-drawn stream. No case reaches 99 through the discard of a late header, and neither 99 nor
-104 has a finished proof. Top all 6, 14 and 90 keep the outcomes of run M5.
+drawn stream. The copies, the monitors and the scripts that ran them stayed in the build
+folder and are not committed. No case reaches 99 through the discard of a late header, and
+neither 99 nor 104 has a finished proof. Top all 6, 14 and 90 keep the outcomes of run M5.
