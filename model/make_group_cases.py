@@ -922,6 +922,68 @@ def flush_at_free():
              error_at=12)
         base = close_run(st, s, frame + model.RELEASE_LATENCY + 508 + 40)
     return st, base + 20
+# line segments of two streams freed from the same cycle on, by an error word on one and a
+# restart of the other that reach the buffer manager together. A single free before each pair
+# sets the round-robin position, so the two streams' credits come back in either order.
+def free_order():
+    st = Stimulus("free_order", seed=18)
+    rng = st.rng
+    cycle = 0
+    for s in range(4):
+        cycle = st.write(cycle, s, FILL, fill_setting(0x4BB4 ^ s, 4))
+        cycle = st.write(cycle, s, CTRL, ENABLE)
+    # (stream freed alone, stream with the error word, stream restarted)
+    rounds = [(3, 0, 1), (2, 1, 3), (3, 2, 0), (2, 0, 1), (0, 2, 3)]
+    for alone, error, restart in rounds:
+        for s in (alone, error, restart):
+            words = ring_words([record(0, 200, RAW16, rng), record(1, 200, RAW16, rng)])
+            for i in range(0, len(words), 64):
+                cycle = st.burst(cycle, s, LINE, words[i:i + 64]) + 2
+        cycle = st.write(cycle + 20, alone, CTRL, ENABLE | RESTART)
+        cycle = st.write(cycle + 60, restart, CTRL, ENABLE | RESTART)
+        st.burst(cycle, error, LINE, [0] * 64, error_at=0)
+        cycle = st.write(cycle + 100, error, CTRL, ENABLE | RESTART)
+        cycle += 20
+    st.credits(cycle + 100)
+    end = st.read_counters(cycle + 110)
+    return st, end
+
+
+# a 21-word line of four 128-bit words cut by a strobe in each cycle around the read of its
+# last word, so that the cut meets that read in flight after the reader has turned to the
+# next header
+def strobe_cut():
+    st = Stimulus("strobe_cut", seed=19)
+    rng = st.rng
+    base = 0
+    for offset in range(258, 276):
+        st.write(base, 0, FILL, fill_setting(0x6EE6, 3))
+        restart = st.write(base + 3, 0, CTRL, ENABLE | RESTART)
+        st.burst(restart + 4, 0, START, start_words([entry(0, 1)]))
+        st.burst(restart + 40, 0, LINE, ring_words([record(0, 21, RAW16, rng)]))
+        strobe = restart + 120
+        st.strobe(strobe)
+        st.strobe(strobe + offset)
+        base = strobe + offset + 300
+    last = st.write(base, 0, CTRL, ENABLE | RESTART)
+    st.credits(last + 100)
+    end = st.read_counters(last + 110, streams=(0,))
+    return st, end
+
+
+# a frame of one-word fill lines whose start times have all passed, so that each line
+# must follow the one before it in the next cycle
+def short_lines():
+    st = Stimulus("short_lines", seed=20)
+    cycle = st.write(0, 0, FILL, fill_setting(0x2DD2, 1))
+    cycle = st.write(cycle, 0, CTRL, ENABLE)
+    cycle = st.burst(cycle, 0, START, start_words([entry(0, 1)] + [entry(0)] * 99))
+    strobe = cycle + 20
+    st.strobe(strobe)
+    cycle = st.write(strobe + 256 + 400, 0, CTRL, ENABLE | RESTART)
+    st.credits(cycle + 100)
+    end = st.read_counters(cycle + 110, streams=(0,))
+    return st, end
 
 
 CASES = {
@@ -942,6 +1004,9 @@ CASES = {
     "start_between": start_between,
     "paced_words": paced_words,
     "flush_at_free": flush_at_free,
+    "free_order": free_order,
+    "strobe_cut": strobe_cut,
+    "short_lines": short_lines,
 }
 
 # cases of the segment being written, which release 1.0 never reads
