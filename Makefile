@@ -92,6 +92,9 @@ function-r11: rtl-r11
 	$(SIGNOFF) run signoff/iquitos_cri_r11.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function_iquitos_cri_r11
 
 # the patched partition placed from its own synthesis, and its equivalence
+# The top's early check synthesizes the patched top against release 1.0's
+# partition views, whose pins release 1.1 keeps. The views are made first,
+# so that the top's call does not pass its folder and RTL to the partition's.
 # This is a placement of the patched RTL, not release 1.1's layout, which is
 # an ECO on release 1.0's routed partition.
 equiv-place-r11: rtl-r11
@@ -102,7 +105,8 @@ R11_TOP_RTL := $(patsubst rtl/%,$(R11_DIR)/rtl/%,$(wildcard rtl/common/*.sv) rtl
 R11_TOP_FRESH_DIR := build/flow/iquitos_cri_r11_fresh
 early-r11: equiv-place-r11
 	$(SIGNOFF) run signoff/stream_group_r11.toml --early $(R11_FRESH_DIR)/4_place.def --out build/signoff/early_stream_group_r11
-	$(FLOW) LEVEL=iquitos_cri BUILD_DIR=$(R11_TOP_FRESH_DIR) RTL_FILES="$(R11_TOP_RTL)" synth
+	$(FLOW) LEVEL=stream_group views
+	$(FLOW) LEVEL=iquitos_cri BUILD_DIR=$(R11_TOP_FRESH_DIR) RTL_FILES="$(R11_TOP_RTL)" GROUP_VIEWS= synth
 	$(SIGNOFF) run signoff/iquitos_cri_r11.toml --early $(R11_TOP_FRESH_DIR)/synth.v --out build/signoff/early_iquitos_cri_r11
 
 # equivalence of the placed partition with its RTL
