@@ -232,3 +232,10 @@ proofs:
 
 proofs-resets:
 	@PROOFS_BUILD=build/proofs tests/proofs/bridge_proofs.sh resets
+
+# release 1.1's bridge: the start-up proofs and those with resets in operation at the
+# specified clock ratio
+.PHONY: proofs-r11
+proofs-r11: rtl-r11
+	@BRIDGE=build/r11/rtl/top/reg_bridge.sv PROOFS_BUILD=build/proofs_r11 tests/proofs/bridge_proofs.sh
+	@BRIDGE=build/r11/rtl/top/reg_bridge.sv PROOFS_BUILD=build/proofs_r11 PROOF_TIME_LIMIT=1200 tests/proofs/bridge_proofs.sh ratio

@@ -1,10 +1,12 @@
 #!/bin/bash
-# usage: bridge_proofs.sh [resets]
+# usage: bridge_proofs.sh [resets | ratio]
 # Without an argument, the proofs of the register bridge's mutants with both resets at start-up
 # only, and the checks that must fail. With "resets", the same proofs with resets in operation.
+# With "ratio", the proofs with resets in operation at the specified clock ratio, which hold
+# for release 1.1's bridge (BRIDGE names its patched copy).
 cd "$(dirname "$0")/../.."
 prove=tests/proofs/prove.sh
-bridge=rtl/top/reg_bridge.sv
+bridge=${BRIDGE:-rtl/top/reg_bridge.sv}
 gate_enable='\.enable(answer_load || !reg_rst_n)'
 gate_inverted='.enable(!(answer_load || !reg_rst_n))'
 answer_load='assign answer_load = (port_state == PORT_REQUEST) \&\& acknowledge_seen;'
@@ -17,6 +19,13 @@ if [ "${1:-}" = resets ]; then
   $prove 90_resets proved $bridge reg_bridge "$answer_load" "$state_stuck" RESETS_IN_OPERATION || status=1
   $prove 14_resets_ratio proved $bridge reg_bridge "$gate_enable" "$gate_inverted" RESETS_IN_OPERATION CLOCK_RATIO || status=1
   $prove 90_resets_ratio proved $bridge reg_bridge "$answer_load" "$state_stuck" RESETS_IN_OPERATION CLOCK_RATIO || status=1
+  exit $status
+fi
+
+if [ "${1:-}" = ratio ]; then
+  $prove 14_resets_ratio proved $bridge reg_bridge "$gate_enable" "$gate_inverted" RESETS_IN_OPERATION CLOCK_RATIO || status=1
+  $prove 90_resets_ratio proved $bridge reg_bridge "$answer_load" "$state_stuck" RESETS_IN_OPERATION CLOCK_RATIO || status=1
+  $prove 14_ratio_unrestricted fails $bridge reg_bridge "$gate_enable" "$gate_inverted" RESETS_IN_OPERATION CLOCK_RATIO COMPARE_ALWAYS || status=1
   exit $status
 fi
 
