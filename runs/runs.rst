@@ -405,6 +405,39 @@ Sign-off runs
      - Proofs of top survivors in the register bridge: 14 and 90 proved equivalent with
        start-up resets (18 s, 12 s); with resets during operation 14 has a counterexample at
        the specified clocks and 90 is undecided; 104 differs in the formatter alone
+   * - M6
+     - ``574ba2d``
+     - top
+     - RTL
+     - Register transfers cut by resets, six runs: on release 1.0 ``cut_skew`` and
+       ``cut_replay`` fail, a write cut by both resets lands when the register reset falls
+       1 to 6 ns before the core reset ends; no earlier answer seen
+   * - M7
+     - ``61212e5``, ``246e979``
+     - both
+     - RTL
+     - Top all 27 held by the partition testbench's credit checks (``free_order``); control
+       99 and 104 unproved; ``short_lines`` found failing and listed
+   * - M8
+     - ``93c32a5``
+     - group
+     - RTL
+     - Release 1.1 cases of the segment being written: eight pass on the patched RTL, seven
+       fail on release 1.0's; 10 of 11 mutations of the patched copy caught
+   * - M9
+     - ``9a07fcf``
+     - both
+     - model
+     - Release 1.1 message model: 3,954,768 and 3,466,656 states, no violation; five planted
+       faults each caught by its own property; release 1.0's counts unchanged
+   * - M10
+     - ``7a4e97d``
+     - both
+     - RTL
+     - Release 1.1 RTL: bench, coverage and mutants pass at both levels (partition 93.3% and
+       100%, top 93.3% and 85.0%); bridge mutants 14 and 90 of release 1.0 proved equal on the
+       patched bridge with resets in operation at the specified ratio; patched partition placed
+       and proved equal to its RTL
    * - F1
      - ``879987a``
      - both
