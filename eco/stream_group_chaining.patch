@@ -12,21 +12,22 @@ Stream group). Applied by make to a copy of rtl/ in build/r11.
  
    output logic [7:0]      bank_ce,
    output logic [7:0]      bank_we,
-@@ -68,6 +69,13 @@
+@@ -67,6 +68,14 @@
+   logic [3:0][4:0]       chain_count;
    logic [3:0][4:0]       chain_count_next;
    logic [3:0][5:0]       head_segment;
- 
++  logic [3:0][5:0]       chained_head;
++
 +  // segment being written
 +  logic                  filling;
 +  logic [1:0]            fill_stream;
 +  logic [3:0]            filling_here;
 +  logic [3:0]            present;
 +  logic [3:0]            readable;
-+
+ 
    // readers
    read_mode_t [3:0]      mode;
-   logic [3:0][5:0]       offset;
-@@ -203,10 +211,40 @@
+@@ -203,10 +212,41 @@
      end
    end
  
@@ -64,11 +65,12 @@ Stream group). Applied by make to a copy of rtl/ in build/r11.
    always_comb begin
      for (int s = 0; s < 4; s++) begin
 -      head_segment[s] = chain_mem[s][chain_head[s]];
-+      head_segment[s] = (chain_count[s] == 5'd0) ? write_segment : chain_mem[s][chain_head[s]];
++      chained_head[s] = chain_mem[s][chain_head[s]];
++      head_segment[s] = (chain_count[s] == 5'd0) ? write_segment : chained_head[s];
        chain_count_next[s] = chain_count[s];
        if (line_burst_end && !line_discard && line_stream == 2'(s)) begin
          chain_count_next[s] = chain_count_next[s] + 5'd1;
-@@ -250,7 +288,7 @@
+@@ -250,11 +290,11 @@
        read_request[s] = !inflight[s]
                        & !flush[s]
                        & (flush_left[s] == 5'd0)
@@ -77,7 +79,12 @@ Stream group). Applied by make to a copy of rtl/ in build/r11.
                        & !offset[s][5]
                        & !fifo_full[s]
                        & ((mode[s] == READ_HEADER) | ((mode[s] == READ_BODY) & !stale_skip[s]))
-@@ -340,7 +378,7 @@
+-                      & !(line_write & (head_segment[s][5:3] == write_bank));
++                      & !(line_write & ((chain_count[s] == 5'd0) | (chained_head[s][5:3] == write_bank)));
+     end
+   end
+ 
+@@ -340,7 +380,7 @@
                      & (queued[s] == 3'd0)
                      & !inflight[s]
                      & (record_index[s] < play_index[s])
@@ -86,7 +93,7 @@ Stream group). Applied by make to a copy of rtl/ in build/r11.
                      & !offset[s][5]
                      & (flush_left[s] == 5'd0);
        stale_far[s] = play_index[s] - record_index[s] >= 10'(segment_room[s]);
-@@ -488,7 +526,7 @@
+@@ -488,7 +528,7 @@
            end else if (mode[s] == READ_SKIP) begin
              if (body_left[s] == 10'd0) begin
                mode[s] <= READ_HEADER;
