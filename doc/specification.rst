@@ -209,9 +209,11 @@ stream, both cleared by the group reset. A stream's chain holds every chained se
 not been freed, the one being read included. When a stream's chain is empty, the stream is not
 in error and the line burst being written belongs to it, the segment allocated to that burst is
 the reader's head segment, and the reader starts it at word 0. The reader reads word w of it
-only while w is below the count of 128-bit words whose write has been issued, and in no cycle
-in which the ingress writes, because both are in one bank. A write is issued one cycle before a
-read can be, and both pass the same bank register, so the write reaches the bank first. The
+only while w is below the count of 128-bit words whose write had been issued one cycle
+earlier, and in no cycle in which the ingress writes, because both are in one bank. The count
+is registered so that the ingress counter stays off the reader's paths. A write is thus issued
+at least two cycles before a read of its word, and both pass the same bank register, so the
+write reaches the bank first. The
 reader may skip words of that segment (padding, the rest of an abandoned or late record, and
 words whose slots have passed) whether they are written yet or not, because skipped words are
 never read.
@@ -220,8 +222,8 @@ The segment is appended to the chain in the cycle in which its last 128-bit word
 and the reader goes on at its offset. From then on every word of it is written or has its write
 issued, so the count no longer limits the reader. A segment is freed only from the cycle after
 it is appended, so a reader that reaches the end of the segment being written waits for the
-last word. A word can therefore be read in the cycle after its 128-bit pair is complete,
-whatever its position in the burst.
+last word. A word can therefore be read from the second cycle after its 128-bit pair is
+complete, whatever its position in the burst.
 
 A flush frees the stream's chained segments, the one appended in the flush's own cycle
 included, and never the segment being written. A line burst with an error puts its stream into

@@ -12,7 +12,7 @@ Stream group). Applied by make to a copy of rtl/ in build/r11.
  
    output logic [7:0]      bank_ce,
    output logic [7:0]      bank_we,
-@@ -67,6 +68,14 @@
+@@ -67,6 +68,15 @@
    logic [3:0][4:0]       chain_count;
    logic [3:0][4:0]       chain_count_next;
    logic [3:0][5:0]       head_segment;
@@ -21,13 +21,14 @@ Stream group). Applied by make to a copy of rtl/ in build/r11.
 +  // segment being written
 +  logic                  filling;
 +  logic [1:0]            fill_stream;
++  logic [4:0]            words_written;
 +  logic [3:0]            filling_here;
 +  logic [3:0]            present;
 +  logic [3:0]            readable;
  
    // readers
    read_mode_t [3:0]      mode;
-@@ -203,10 +212,41 @@
+@@ -203,10 +213,51 @@
      end
    end
  
@@ -50,6 +51,16 @@ Stream group). Applied by make to a copy of rtl/ in build/r11.
 +    end
 +  end
 +
++  // The count of words written is taken a cycle late, off the ingress counter's long paths. A
++  // word is then readable from the second cycle after its write was issued.
++  always_ff @(posedge clk) begin
++    if (!reset_n) begin
++      words_written <= 5'd0;
++    end else begin
++      words_written <= line_word_index;
++    end
++  end
++
 +  // With its chain empty a reader takes the segment being written as its head, and reads
 +  // only words whose write was issued in an earlier cycle. A write and a later read pass the
 +  // same bank register, so the write reaches the bank first.
@@ -57,7 +68,7 @@ Stream group). Applied by make to a copy of rtl/ in build/r11.
 +    for (int s = 0; s < 4; s++) begin
 +      filling_here[s] = filling & (fill_stream == 2'(s)) & !stream_error[s];
 +      present[s] = (chain_count[s] != 5'd0) | filling_here[s];
-+      readable[s] = (chain_count[s] != 5'd0) | (filling_here[s] & (offset[s] < {1'b0, line_word_index}));
++      readable[s] = (chain_count[s] != 5'd0) | (filling_here[s] & (offset[s] < {1'b0, words_written}));
 +    end
 +  end
 +
@@ -70,7 +81,7 @@ Stream group). Applied by make to a copy of rtl/ in build/r11.
        chain_count_next[s] = chain_count[s];
        if (line_burst_end && !line_discard && line_stream == 2'(s)) begin
          chain_count_next[s] = chain_count_next[s] + 5'd1;
-@@ -250,11 +290,11 @@
+@@ -250,11 +301,11 @@
        read_request[s] = !inflight[s]
                        & !flush[s]
                        & (flush_left[s] == 5'd0)
@@ -84,7 +95,7 @@ Stream group). Applied by make to a copy of rtl/ in build/r11.
      end
    end
  
-@@ -340,7 +380,7 @@
+@@ -340,7 +391,7 @@
                      & (queued[s] == 3'd0)
                      & !inflight[s]
                      & (record_index[s] < play_index[s])
@@ -93,7 +104,7 @@ Stream group). Applied by make to a copy of rtl/ in build/r11.
                      & !offset[s][5]
                      & (flush_left[s] == 5'd0);
        stale_far[s] = play_index[s] - record_index[s] >= 10'(segment_room[s]);
-@@ -488,7 +528,7 @@
+@@ -488,7 +539,7 @@
            end else if (mode[s] == READ_SKIP) begin
              if (body_left[s] == 10'd0) begin
                mode[s] <= READ_HEADER;
