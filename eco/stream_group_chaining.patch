@@ -12,7 +12,7 @@ Stream group). Applied by make to a copy of rtl/ in build/r11.
  
    output logic [7:0]      bank_ce,
    output logic [7:0]      bank_we,
-@@ -67,6 +68,15 @@
+@@ -67,6 +68,16 @@
    logic [3:0][4:0]       chain_count;
    logic [3:0][4:0]       chain_count_next;
    logic [3:0][5:0]       head_segment;
@@ -24,11 +24,12 @@ Stream group). Applied by make to a copy of rtl/ in build/r11.
 +  logic [4:0]            words_written;
 +  logic [3:0]            filling_here;
 +  logic [3:0]            present;
-+  logic [3:0]            readable;
++  logic [3:0]            chained_ready;
++  logic [3:0]            partial_ready;
  
    // readers
    read_mode_t [3:0]      mode;
-@@ -203,10 +213,51 @@
+@@ -203,10 +214,52 @@
      end
    end
  
@@ -68,7 +69,8 @@ Stream group). Applied by make to a copy of rtl/ in build/r11.
 +    for (int s = 0; s < 4; s++) begin
 +      filling_here[s] = filling & (fill_stream == 2'(s)) & !stream_error[s];
 +      present[s] = (chain_count[s] != 5'd0) | filling_here[s];
-+      readable[s] = (chain_count[s] != 5'd0) | (filling_here[s] & (offset[s] < {1'b0, words_written}));
++      chained_ready[s] = (chain_count[s] != 5'd0) & !(line_write & (chained_head[s][5:3] == write_bank));
++      partial_ready[s] = (chain_count[s] == 5'd0) & filling_here[s] & (offset[s] < {1'b0, words_written}) & !line_write;
 +    end
 +  end
 +
@@ -81,21 +83,20 @@ Stream group). Applied by make to a copy of rtl/ in build/r11.
        chain_count_next[s] = chain_count[s];
        if (line_burst_end && !line_discard && line_stream == 2'(s)) begin
          chain_count_next[s] = chain_count_next[s] + 5'd1;
-@@ -250,11 +301,11 @@
+@@ -250,11 +303,10 @@
        read_request[s] = !inflight[s]
                        & !flush[s]
                        & (flush_left[s] == 5'd0)
 -                      & (chain_count[s] != 5'd0)
-+                      & readable[s]
                        & !offset[s][5]
                        & !fifo_full[s]
                        & ((mode[s] == READ_HEADER) | ((mode[s] == READ_BODY) & !stale_skip[s]))
 -                      & !(line_write & (head_segment[s][5:3] == write_bank));
-+                      & !(line_write & ((chain_count[s] == 5'd0) | (chained_head[s][5:3] == write_bank)));
++                      & (chained_ready[s] | partial_ready[s]);
      end
    end
  
-@@ -340,7 +391,7 @@
+@@ -340,7 +392,7 @@
                      & (queued[s] == 3'd0)
                      & !inflight[s]
                      & (record_index[s] < play_index[s])
@@ -104,7 +105,7 @@ Stream group). Applied by make to a copy of rtl/ in build/r11.
                      & !offset[s][5]
                      & (flush_left[s] == 5'd0);
        stale_far[s] = play_index[s] - record_index[s] >= 10'(segment_room[s]);
-@@ -488,7 +539,7 @@
+@@ -488,7 +540,7 @@
            end else if (mode[s] == READ_SKIP) begin
              if (body_left[s] == 10'd0) begin
                mode[s] <= READ_HEADER;
