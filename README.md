@@ -25,19 +25,25 @@ cycle before a frame strobe played the start times ahead of the flagged one (cas
 `restart_strobe`, `4270b73`), and a copy of a record pushed before its line was released
 turned the next line into fill (cases `late_header` and `stale_header`, `0da0ba6`, run M4).
 Later RTL changes need a reason from a sign-off report, a review or a failing test.
+Release 1.1's changes are patches in `eco/` on a copy of this RTL (Releases).
 
 Both levels are built to GDS from committed files by `make layout` (run R13), and the I/O ECO
 revision by `make eco` on the base's routed top (run E2, see `doc/eco.rst`). The ECO moves the
 `axi_*` pins to the middle of the north edge and raises the AXI and video budgets, with the
 clock tree frozen and the partition unchanged.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is the commit tagged `v1.0`. Every level of both revisions passed
-`signoff run --release` on the layouts that this commit builds. The release runs were made at
-commits `93815a4` and `dec320a`, and the commits after them change only records and documents.
-The first release run of the ECO revision, S14, failed the record check alone, because the
-change counts had not been recorded; they were recorded and run S14b passed.
+| version | commit | delivers | runs |
+|---|---|---|---|
+| 1.0 | `7922fe6` | both revisions signed off at both levels: the base with the AXI4 port in the west quarter of the north edge, and the I/O ECO revision with the `axi_*` pins mid-edge and raised AXI and video budgets | S11, S12, S14b (release runs); R13, E2 (layouts) |
+| 1.1 | in progress | the partition's word-level reading of the segment being written and the register bridge's reset fix, as a functional ECO on release 1.0's routed databases | M6 to M10, F1 |
+
+Release 1.0 is commit `7922fe6`. Every level of both revisions passed `signoff run
+--release` on the layouts that this commit builds. The release runs were made at commits
+`93815a4` and `dec320a`, and the commits after them change only records and documents. The
+first release run of the ECO revision, S14, failed the record check alone, because the change
+counts had not been recorded; they were recorded and run S14b passed.
 
 | revision | level | layout | release run | verdict |
 |---|---|---|---|---|
@@ -51,45 +57,65 @@ edge, at the budgets of the constraints document. The ECO revision delivers the 
 partitions and clock tree with the 326 `axi_*` pins at 434.8 to 575.2 um in their order,
 AXI4 budgets of 500 ps and a video output budget of 480 ps. It added 242, removed 129,
 resized 108 and moved 631 of the top's 36,995 cells, against 8% (2,959) in each class, and
-left the partition unchanged (2% allowed). `make handoff` collects the GDS, DEF, netlist,
-LEF, Liberty and SPEF of each corner and the SDC of each mode of both revisions and levels
-from one commit, with the hand-off note `doc/handoff.rst`. At commit `b9d10ec` it collected
-15 files for each level of each revision, and each manifest names its release run. The project's own checks pass on
-both revisions (on the folders of runs S12 and S14b).
+left the partition unchanged (2% allowed). `make handoff` collected release 1.0's views at
+commit `b9d10ec`, 15 files for each level of each revision, each manifest naming its release
+run.
 
-The open items are these:
+Release 1.1 changes the RTL by two patches in `eco/`, which `make rtl-r11` applies to a copy
+of `rtl/` in `build/r11`, so that `rtl/` and `make layout` and `make eco` stay as release 1.0
+has them. What is done and what is open is listed below, with the runs that show it.
 
-- The partition case `burst_margin` fails (run M4, Design review L4). The group chains a
-  segment only once its burst's last word has entered, so a word that entered 64 or more
-  cycles before its slot as the first word of its burst is sent as fill, against the
-  Interface rule counted per word. The top's bench never meets it, because the top sends each
-  burst in consecutive cycles. The RTL or the rule must change, and the case stays listed in
-  the testbench notes, outside the sign-off runs.
+- The partition's reader takes the segment that a line burst is writing as its head once its
+  chain is empty and reads each word from the second cycle after its write was issued
+  (Specification, Stream group). The change and the register bridge's were reviewed before
+  their patches (Design review, Review of release 1.1 and Review of the release 1.1 register
+  bridge). Partition case `burst_margin` and the eight cases of the review pass on the
+  patched RTL and run in the partition's release 1.1 configuration (runs M8, M10).
+- The register-port reset sweep (six reset-cut runs of the top testbench, run M6) found a
+  write that the host had dropped performed after both resets. The register bridge now holds
+  its request level only while the core reset status is high, and gives no acknowledge for an
+  access whose request fell before it ended (Specification, Resets). The six runs pass on the
+  patched RTL as an extra bench of the top's release 1.1 configurations (run M10), and
+  release 1.0's top mutants 14 and 90 are proved equal to the patched bridge with resets in
+  operation at the specified clock ratio (`make proofs-r11`, run M10).
+- Bench, coverage and mutants pass at both levels on the patched RTL (run M10), and the
+  message model of release 1.1 runs with no violation (run M9).
+- The functional ECO of the partition is scripted (run F1): the patched RTL is synthesized,
+  matched against the routed netlist with keep hooks (`eco/hooks/`), and the change is
+  placed, routed and repaired in release 1.0's routed database with the tree frozen. Its
+  netlist change is proved equal to the patched RTL at every register by the SAT solver. The
+  repaired partition misses setup at SS by 20.9 ps in the flow's own timing, and its 551
+  changed instances lie above the 2% (503) that the partition allows, so release 1.1 has no
+  signed-off layout yet, and no `signoff run --release` of it was made.
+
+## Open items
+
+- Release 1.1 has no signed-off layout (run F1): the partition's functional ECO misses setup
+  at SS by 20.9 ps and changes 551 instances against 503 allowed, the top's ECO of the
+  register bridge and both tops' repair against the fixed partition's views are not yet run,
+  and no release 1.1 configuration has been run in full.
+- Release 1.0 keeps the faults that release 1.1 fixes: partition case `burst_margin` fails on
+  its RTL (run M4, Design review L4), and a write cut by both resets lands when the register
+  reset falls 1 to 6 ns before the core reset ends (runs `cut_skew` and `cut_replay`, run M6,
+  Design review L7).
+- Partition case `short_lines` fails on both releases (run M7). One- and two-word lines whose
+  start times have passed leave two every five cycles, not one a cycle as the Interface's
+  release rule gives, because the start-time store holds one start-time pair per stream.
+- Mutant survivors on release 1.1's RTL (run M10): top all 6 (caught by the partition
+  testbench on a mutated copy, run M3), all 27 (held by the partition testbench's credit
+  checks in case `free_order`, where the Interface leaves the order free, run M7), control 90
+  (proved equal with resets in operation at the specified ratio, run M10), and control 99 and
+  104, which change no port in any run and whose proofs did not finish (run M7).
+- The bridge proofs hold at the specified clock ratio only. With freely interleaved clocks
+  they still have counterexamples (run M10). The review's case W2, a forwarded access that
+  outlasts a register reset, is argued and not shown by a run.
 - The top's setup margin at SS fell from +102.2 ps (run S8) to +41.7 ps (run S10), where
   the multiplies of the timestamp rescaler and the drift servo moved with the new placement.
-  The partition's hold margin at FF is +9.3 ps (run S9) against +10.0 ps before.
-- Survivors of the mutant check stand with their reasons in the records of runs M2 to M5:
-  three of 30 and three of 20 at the top, one of 30 in the partition. Top all 6 is caught by
-  the partition testbench on a mutated copy (run M3). Top mutants 14 and 90 are proved
-  equivalent at the register port when both resets act only at start-up (`make proofs`,
-  run M5). With a reset during operation, 14 differs at the port at the specified clocks and
-  90 is undecided, so both stay survivors. Top 27, 99 and 104 keep the reasons of run M2,
-  unproved, and 104 differs in the formatter alone.
-- The proofs of run M5 showed, with freely interleaved clocks, a reset during a register
-  access that leaves the core's acknowledge as a two-cycle pulse, which the register side
-  takes as the acknowledge of the next request, so a request could be answered with an
-  earlier access's data. Whether this happens at the specified clocks and reset lengths has
-  not been shown, and the register bridge is unchanged.
 - Sign-off's faults check keeps only the report of a sign-off run folder in its copy of the
-  project, so only the own checks that read the layout or the RTL are declared as faults
-  (floorplan and four-state reset checks, and in the ECO configuration the four-state reset
-  check alone); flat timing, clock tree, threshold-voltage mix, SRAM power and scan flush are
-  not planted.
+  project, so only the own checks that read the layout or the RTL are declared as faults;
+  flat timing, clock tree, threshold-voltage mix, SRAM power and scan flush are not planted.
 
-Every run that decided something is recorded in `runs/`, with its commit. The test command,
-`make ci`, passed on a clean clone of commit `1c31bc0` (the release commit differs only in
-this paragraph) from an empty environment in 14 min 53 s, with 27 of 30 and 17 of 20 mutants
-caught at the top.
+Every run that decided something is recorded in `runs/`, with its commit.
 
 ## Targets and results
 
@@ -151,14 +177,18 @@ sign-off, Python 3 runs the model, and `rumur` (Debian package) runs the protoco
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants as sign-off runs them, synthesis and placement of `stream_group` with its stage checks, equivalence of the placed netlist with the RTL, `signoff run --early` on both levels, and the floorplan check |
+| `make ci` | the test command, on release 1.1's RTL: bench, coverage and mutants of both levels as sign-off runs them, synthesis and placement of the patched `stream_group` with its stage checks, equivalence of the placed netlist with the patched RTL, `signoff run --early` on both levels, and the floorplan check |
+| `make rtl-r11` | release 1.1's RTL: the patches of `eco/` applied to a copy of `rtl/` in `build/r11` |
+| `make function-r11` | bench, coverage and mutants of both levels of release 1.1 |
+| `make proofs-r11` | the bridge proofs on release 1.1's bridge, with resets in operation at the specified clock ratio |
 | `make bench` | every bench run on the RTL |
 | `make cases` | regenerates `tests/cases/` from the reference models |
 | `make model` | the Murphi protocol models (outside CI) |
 | `make proofs` | proofs that top mutants 14 and 90 are equivalent at the register port with start-up resets (outside CI); `make proofs-resets` keeps the variants with resets in operation |
 | `make layout` | both levels of the base revision to GDS |
 | `make eco` | the I/O ECO revision, scripted on the base's routed top |
-| `make signoff` | both revisions to GDS, a whole `signoff run` of each level and revision, then the own checks of each revision |
+| `make signoff` | release 1.0: both revisions to GDS, a whole `signoff run` of each level and revision, then the own checks of each revision |
 | `make own-checks` | the project's own sign-off checks on the layouts that sign-off exported: final floorplan, flat timing, flat clock tree, threshold-voltage mix, SRAM powers of the drop analysis, four-state reset simulation, the `midline` case and scan flush |
 | `make own-checks-eco` | flat timing at the ECO's budgets, flat clock tree, threshold-voltage mix and scan flush on the ECO revision's sign-off layouts |
-| `make handoff` | GDS, DEF, netlist, LEF, Liberty and SPEF of each corner, and SDC of each mode, of both revisions and levels in `build/handoff` (see `doc/handoff.rst`) |
+| `make own-checks-r11`, `make own-checks-eco-r11` | the own checks of release 1.1's revisions on their sign-off folders, with the patched RTL |
+| `make handoff` | release 1.0: GDS, DEF, netlist, LEF, Liberty and SPEF of each corner, and SDC of each mode, of both revisions and levels in `build/handoff` (see `doc/handoff.rst`) |
