@@ -1,0 +1,126 @@
+=====================================
+F1: functional ECO of the partition
+=====================================
+
+Release 1.1's partition is to be made as a functional ECO on release 1.0's routed partition
+(run R13). This record covers the trials of the ECO's match and of its physical stages on
+the chaining patch, up to commit ``7a78191``. No trial reached a layout within the
+specification's limits, so the partition has no release 1.1 layout yet.
+
+Match
+=====
+
+The patched RTL and release 1.0's RTL are synthesized with the flow's own script, each with
+the keep hooks of ``eco/hooks/`` (named nets of the buffer manager that change no function).
+``flow/eco_hooks.py`` simulates both netlists and the routed one from shared random values
+of every register, port and macro output, with the registers of the patch's new terms drawn
+leaning to the values that make them true in half the patterns. Each hook net of the patched
+netlist then takes over the direct loads of the routed nets that carry its release 1.0
+function, downstream hooks first: the read arbiter's outputs, the stale-skip and skip
+conditions, and the head segment. The matching engine (``flow/eco_match.py``) builds each new
+function from the patched netlist's cells, reusing every routed net of equal function, adds
+the new registers as scan flops on their nearest clock leaf, and proves every register's next
+state equal to the patched netlist's with the SAT solver.
+
+Without the hooks the engine found no load pins to move and built whole cones: 947 cells
+added after four draws, with 3 endpoints still different. With hooks taken in netlist order,
+the arbiter was built from nets that earlier hooks had already changed, and the SAT solver
+found 202 endpoints different. Taken downstream first, as now:
+
+.. code-block:: text
+
+   eco_match: round 0: 0 endpoints differ, 230 cells added
+   eco_match: draw 1: 0 endpoints differ
+   eco_match: proof 1: 0 endpoints differ
+   eco_match: proof: 7915 endpoints equal by the SAT solver, proof 1
+   eco_match: registers added: 8
+   eco_match: chain lengths after: {'scan_in[0]': 1638, 'scan_in[1]': 1646, 'scan_in[2]': 1638, 'scan_in[3]': 1638}
+   eco_match: cells added: 242
+   eco_match: cells removed: 124
+
+The eight new flops (``filling``, ``fill_stream`` and ``words_written``) join chain 1 on the
+clock leaf next to them. The chain count stays at four, and chain 1 grows from 1,638 to 1,646
+flops.
+
+Physical stages
+===============
+
+The change is placed beside its fan-in and fan-out, routed incrementally and repaired with the
+clock tree and every register held. The repair first sizes the ECO's own cells and the cells
+that drive them, with every other cell held, then repairs what is left. Figures are from the
+flow's own timing on the extracted wires, setup at SS and hold at FF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 16 16 16 16
+
+   * - Trial
+     - Setup after the change
+     - Setup after repair
+     - Hold
+     - Changed instances
+   * - Hooks, whole repair
+     - -541.5 ps
+     - -43.3 ps
+     - +11.5 ps
+     - not counted
+   * - Head multiplexer off the request's path, whole repair
+     - -628.5 ps
+     - +23.8 ps
+     - +12.3 ps
+     - 1,693
+   * - Registered count of words written, whole repair
+     - -377.5 ps
+     - +6.2 ps
+     - +10.0 ps
+     - 2,169
+   * - As above, sizing step first
+     - -377.5 ps
+     - -44.8 ps
+     - +11.6 ps
+     - 520
+   * - Request split into a chained and a writing term (``7813be9``), sizing step first
+     - -334.3 ps
+     - -20.9 ps
+     - +9.3 ps
+     - 551
+
+The whole repair meets setup but resizes about a thousand of release 1.0's cells and adds
+several hundred buffers, far over the limit.
+
+The counts of the last trial, from the stage's own count against release 1.0's DEF (taps,
+fill and decap left out), are 242 added, 124 removed, 184 resized and 1 moved of 25,147,
+551 in all against 503 (2%). Each class lies under 2%, but their sum does not, and the
+setup miss stays.
+
+The worst path of the last trial runs from a ``chain_mem`` register through release 1.0's
+head multiplexer (to 542 ps), the new bank-conflict compare and read request (to 822 ps), the
+rebuilt arbiter, whose outputs drive 12 to 16 loads each (to 944 ps), and the reader's
+next-state logic of release 1.0 into ``body_left``. The repair reports that further steps
+gain less than they cost, so the miss must be taken off the path: the arbiter outputs and the
+hooks that rebuild the arbiter carry most of the new depth and most of the added cells.
+
+Two changes of the chaining patch followed from these trials, both the same function as the
+reviewed one: the bank-conflict term takes the chained head and the empty chain apart (the
+head multiplexer left the request's path), and the reader compares its offset with a
+registered count of the words written (the ingress counter's decode left the path). The
+second makes a word readable one cycle later, from the second cycle after its write was
+issued, which the Specification now says.
+
+Not run
+=======
+
+The top's ECO of the register bridge was matched and placed on release 1.0's routed top with
+release 1.0's partition views: 15 cells added and 6 removed by the match, 12,741 endpoints
+proved equal by the SAT solver, the new flop ``dropped`` in chain 18, which grows from 3,726
+to 3,727 flops. After the physical stages the top meets setup by +27.3 ps at SS and hold by
++20.1 ps at FF in the flow's timing, as release 1.0's top does, with 27 added, 6 removed and 4
+resized of its 36,995 cells (0.10%).
+
+The partition's views, GDS, the equivalence by the flow's equivalence step and sign-off were
+not run on these trials, and neither top was repaired against a fixed partition's views. The
+stages ran from a copy of the engine's scripts, and the make targets of release 1.1's layouts
+are not in the project yet.
+
+.. image:: images/f1_stream_group_function_eco.png
+   :width: 100%
