@@ -1,6 +1,6 @@
-=====================================
-F1: functional ECO of the partition
-=====================================
+=======================================
+FE2: functional ECO of the chaining fix
+=======================================
 
 Release 1.1's partition is to be made as a functional ECO on release 1.0's routed partition
 (run R13). This record covers the trials of the ECO's match and of its physical stages on
@@ -122,5 +122,5 @@ not run on these trials, and neither top was repaired against a fixed partition'
 stages ran from a copy of the engine's scripts, and the make targets of release 1.1's layouts
 are not in the project yet.
 
-.. image:: images/f1_stream_group_function_eco.png
+.. image:: images/fe2_stream_group_function_eco.png
    :width: 100%

@@ -37,7 +37,7 @@ clock tree frozen and the partition unchanged.
 | version | commit | delivers | runs |
 |---|---|---|---|
 | 1.0 | `7922fe6` | both revisions signed off at both levels: the base with the AXI4 port in the west quarter of the north edge, and the I/O ECO revision with the `axi_*` pins mid-edge and raised AXI and video budgets | S11, S12, S14b (release runs); R13, E2 (layouts) |
-| 1.1 | in progress | the partition's word-level reading of the segment being written and the register bridge's reset fix, as a functional ECO on release 1.0's routed databases | M6 to M10, F1 |
+| 1.1 | in progress | the partition's word-level reading of the segment being written and the register bridge's reset fix, as a functional ECO on release 1.0's routed databases | M6 to M10, FE1, FE2 |
 
 Release 1.0 is commit `7922fe6`. Every level of both revisions passed `signoff run
 --release` on the layouts that this commit builds. The release runs were made at commits
@@ -80,7 +80,7 @@ has them. What is done and what is open is listed below, with the runs that show
   operation at the specified clock ratio (`make proofs-r11`, run M10).
 - Bench, coverage and mutants pass at both levels on the patched RTL (run M10), and the
   message model of release 1.1 runs with no violation (run M9).
-- The functional ECO of the partition is scripted (run F1): the patched RTL is synthesized,
+- The functional ECO of the partition is scripted (run FE2): the patched RTL is synthesized,
   matched against the routed netlist with keep hooks (`eco/hooks/`), and the change is
   placed, routed and repaired in release 1.0's routed database with the tree frozen. Its
   netlist change is proved equal to the patched RTL at every register by the SAT solver. The
@@ -90,7 +90,7 @@ has them. What is done and what is open is listed below, with the runs that show
 
 ## Open items
 
-- Release 1.1 has no signed-off layout (run F1): the partition's functional ECO misses setup
+- Release 1.1 has no signed-off layout (run FE2): the partition's functional ECO misses setup
   at SS by 20.9 ps and changes 551 instances against 503 allowed, the top's ECO of the
   register bridge and both tops' repair against the fixed partition's views are not yet run,
   and no release 1.1 configuration has been run in full.
