@@ -275,7 +275,8 @@ def is_register(cell):
 
 
 def is_macro(cell):
-    return cell.name.startswith("fakeram")
+    return (not cell.sequential and not cell.clock_gate and bool(cell.outputs)
+            and all(tree is None for tree in cell.outputs.values()))
 
 
 def is_physical(cell):
@@ -298,11 +299,11 @@ ONES = np.full(WORDS, np.uint64(0xFFFFFFFFFFFFFFFF), dtype=np.uint64)
 
 
 class Simulation:
-    def __init__(self, netlist, cells, boundary, clock):
+    def __init__(self, netlist, cells, boundary, clocks):
         self.netlist = netlist
         self.cells = cells
         self.boundary = boundary
-        self.clock = clock
+        self.clocks = clocks
         self.run()
 
     def input_nets(self, instance):
@@ -312,7 +313,7 @@ class Simulation:
     def run(self):
         netlist, cells = self.netlist, self.cells
         self.values = {}
-        self.clock_nets = {self.clock}
+        self.clock_nets = set(self.clocks)
         for port in netlist.inputs:
             self.values[port] = boundary_value(self.boundary, "port:" + port)
         pending = {}
@@ -456,9 +457,10 @@ class Eco:
         self.patched = Netlist(arguments.patched, self.cells)
         self.routed = Netlist(arguments.routed, self.cells)
         self.boundary = {}
-        self.psim = Simulation(self.patched, self.cells, self.boundary, arguments.clock)
-        self.rsim = Simulation(self.routed, self.cells, self.boundary, arguments.clock)
+        self.psim = Simulation(self.patched, self.cells, self.boundary, arguments.clocks)
+        self.rsim = Simulation(self.routed, self.cells, self.boundary, arguments.clocks)
         self.report = collections.OrderedDict()
+        self.roots = {}
         self.counter = 0
         self.added = collections.OrderedDict()
         self.new_nets = []
@@ -476,7 +478,8 @@ class Eco:
         gates = []
         net = instance.pins.get("CLK")
         for _ in range(100):
-            if net == self.arguments.clock:
+            if net in self.arguments.clocks:
+                self.roots[(netlist.path, name)] = net
                 return list(reversed(gates))
             if net not in netlist.driver or netlist.driver[net][0] == "":
                 break
@@ -490,7 +493,7 @@ class Eco:
             if len(inputs) != 1:
                 break
             net = inputs[0]
-        raise SystemExit(f"eco_match: the clock of {name} does not reach {self.arguments.clock} through buffers and gates")
+        raise SystemExit(f"eco_match: the clock of {name} reaches no clock port through buffers and gates")
 
     def enable(self, netlist, values, gates):
         value = ONES.copy()
@@ -1036,13 +1039,12 @@ class Eco:
         """Each new flop takes the nearest leaf of its clock and enters the chain before a flop of that leaf."""
         routed = self.routed
         before = self.chain_lengths()
-        flops = []
-        for name, gates in self.routed_gates.items():
-            if not gates:
-                flops.append(name)
         self.new_flops = collections.OrderedDict()
         for name in self.new_registers:
             x, y = self.estimate[name]
+            root = self.roots[(self.patched.path, name)]
+            flops = [other for other, gates in self.routed_gates.items()
+                     if not gates and self.roots[(self.routed.path, other)] == root]
 
             def distance(other):
                 ox, oy = self.positions[other]
@@ -1101,7 +1103,7 @@ def main():
     parser.add_argument("--patched", required=True, help="netlist of the patched RTL")
     parser.add_argument("--routed", required=True, help="netlist of the routed base")
     parser.add_argument("--def", dest="def_file", required=True, help="DEF of the routed base")
-    parser.add_argument("--clock", default="clk")
+    parser.add_argument("--clocks", nargs="+", default=["clk"])
     parser.add_argument("--scan-out", default="scan_out", help="scan output ports, which the layout adds its chains to")
     parser.add_argument("--inverter", default="INVx1_ASAP7_75t_R")
     parser.add_argument("--and-gate", default="AND2x2_ASAP7_75t_R")

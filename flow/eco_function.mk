@@ -1,0 +1,122 @@
+# Functional ECO of one level on release 1.0's routed database
+# The RTL patch is applied to a copy of rtl/, which is synthesized with the
+# flow's own script, matched against the routed netlist, and the difference
+# is placed and routed into the base with the clock tree frozen.
+LEVEL ?= stream_group
+include $(dir $(lastword $(MAKEFILE_LIST)))flow.mk
+
+.DEFAULT_GOAL := function-eco
+
+FUNCTION_PATCH ?= eco/function.patch
+BASE_DIR ?= $(BUILD_DIR)
+R11_DIR := build/flow/$(LEVEL)_r11
+R11_RTL := $(R11_DIR)/rtl
+R11_RTL_FILES = $(patsubst rtl/%,$(R11_RTL)/%,$(RTL_FILES))
+R11_VIEWS := $(addprefix $(R11_DIR)/views/$(LEVEL),.lef _SS.lib _FF.lib _TT.lib)
+CHANGE_LIMIT := 2
+ECO_CLOCKS := $(if $(filter iquitos_cri,$(LEVEL)),clk reg_clk,clk)
+MATCH_VARS := ECO_CLOCKS MATCH_OPTIONS
+MATCH_OPTIONS ?=
+
+.PHONY: function-eco function-rtl function-synth function-match function-apply function-repair \
+  function-gds function-views function-equiv function-count
+function-eco: function-gds function-views function-equiv function-count
+function-rtl: $(R11_DIR)/rtl.stamp
+function-synth: $(R11_DIR)/synth.v
+function-match: $(R11_DIR)/2_match.tcl
+function-apply: $(R11_DIR)/3_apply.odb
+function-repair: $(R11_DIR)/4_repair.odb
+function-gds: $(R11_DIR)/final.gds
+function-views: $(R11_VIEWS)
+function-equiv: $(R11_DIR)/equiv.pass
+function-count: $(R11_DIR)/changes.rpt
+
+# patched copy of the RTL
+# The patch is applied without fuzz, so that a patch made on other lines
+# stops the build.
+$(R11_DIR)/rtl.key: FORCE
+	$(call write_key,$(FUNCTION_PATCH) $(RTL_FILES),)
+
+$(R11_DIR)/rtl.stamp: $(R11_DIR)/rtl.key
+	rm -rf $(R11_RTL)
+	mkdir -p $(R11_RTL)
+	cp -r rtl/. $(R11_RTL)/
+	patch --no-backup-if-mismatch -s -F0 -p1 -d $(R11_DIR) < $(FUNCTION_PATCH)
+	touch $@
+
+# synthesis of the patched RTL, as the base's
+$(R11_DIR)/1_synth.key: $(R11_DIR)/rtl.stamp $(GROUP_VIEWS) FORCE
+	$(call write_key,$(R11_RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT) $(SETTINGS_DIR)/synth.mk $(GROUP_VIEWS),$(SYNTH_VARS))
+
+$(R11_DIR)/synth.v: $(R11_DIR)/1_synth.key
+	@mkdir -p $(R11_DIR)/1_synth
+	RTL_FILES="$(R11_RTL_FILES)" SYNTH_DIR=$(R11_DIR)/1_synth SYNTH_NETLIST=$@ \
+	  $(call run_synth,$(R11_DIR)/1_synth.log) || { tail -20 $(R11_DIR)/1_synth.log; exit 1; }
+
+# patched netlist matched against the routed one
+$(R11_DIR)/2_match.key: $(R11_DIR)/synth.v FORCE
+	$(call write_key,$(R11_DIR)/synth.v $(BASE_DIR)/final.v $(BASE_DIR)/final.def $(FLOW_DIR)/eco_match.py $(LIBS_SS),$(MATCH_VARS))
+
+$(R11_DIR)/2_match.tcl: $(R11_DIR)/2_match.key
+	$(PYTHON_EXE) $(FLOW_DIR)/eco_match.py --libs $(LIBS_SS) --patched $(R11_DIR)/synth.v \
+	  --routed $(BASE_DIR)/final.v --def $(BASE_DIR)/final.def --clocks $(ECO_CLOCKS) $(MATCH_OPTIONS) \
+	  --tcl $@.new --report $(R11_DIR)/2_match.json > $(R11_DIR)/2_match.log 2>&1 || { tail -20 $(R11_DIR)/2_match.log; exit 1; }
+	mv $@.new $@
+	@grep -E "eco_match: (registers|cells|load pins|endpoints|chain)" $(R11_DIR)/2_match.log
+
+# change placed and routed into the base
+$(R11_DIR)/3_apply.key: $(R11_DIR)/2_match.tcl FORCE
+	$(call write_key,$(R11_DIR)/2_match.tcl $(BASE_DIR)/7_eco.odb $(SDC_FILES) $(LOAD_FILES) $(FLOW_DIR)/eco_function.tcl $(FLOW_DIR)/eco_frozen.tcl $(FLOW_DIR)/stage_checks.tcl $(FLOW_DIR)/route_reports.tcl $(SETTINGS_DIR)/route.mk,$(STAGE_VARS))
+
+$(R11_DIR)/3_apply.odb: $(R11_DIR)/3_apply.key
+	@mkdir -p $(R11_DIR)/reports
+	ECO_CHANGES=$(R11_DIR)/2_match.tcl INPUT_DB=$(BASE_DIR)/7_eco.odb OUTPUT_DB=$@ \
+	  OUTPUT_DEF=$(R11_DIR)/3_apply.def OUTPUT_SPEF=$(R11_DIR)/3_apply.spef \
+	  REPORTS_DIR=$(R11_DIR)/reports REPORT_STAGE=3_apply CORNERS="ss ff" \
+	  $(call run_pnr,$(FLOW_DIR)/eco_function.tcl,$(R11_DIR)/3_apply.log) || { tail -20 $(R11_DIR)/3_apply.log; exit 1; }
+	@cat $(R11_DIR)/reports/3_apply_summary.rpt
+
+# timing repair with the clock tree frozen
+$(R11_DIR)/4_repair.key: $(R11_DIR)/3_apply.odb FORCE
+	$(call write_key,$(R11_DIR)/3_apply.odb $(R11_DIR)/3_apply.spef $(SDC_FILES) $(LOAD_FILES) $(FLOW_DIR)/eco_function_repair.tcl $(ECO_REPAIR_HOOK) $(FLOW_DIR)/eco_frozen.tcl $(FLOW_DIR)/stage_checks.tcl $(FLOW_DIR)/route_reports.tcl $(SETTINGS_DIR)/route.mk $(SETTINGS_DIR)/cts.mk,$(STAGE_VARS))
+
+$(R11_DIR)/4_repair.odb: $(R11_DIR)/4_repair.key
+	INPUT_DB=$(R11_DIR)/3_apply.odb INPUT_SPEF=$(R11_DIR)/3_apply.spef OUTPUT_DB=$@ \
+	  OUTPUT_DEF=$(R11_DIR)/final.def OUTPUT_NETLIST=$(R11_DIR)/final.v OUTPUT_SPEF=$(R11_DIR)/final.spef \
+	  REPORTS_DIR=$(R11_DIR)/reports REPORT_STAGE=4_repair CORNERS="ss ff" \
+	  $(call run_pnr,$(FLOW_DIR)/eco_function_repair.tcl,$(R11_DIR)/4_repair.log) || { tail -20 $(R11_DIR)/4_repair.log; exit 1; }
+	@cat $(R11_DIR)/reports/4_repair_summary.rpt
+
+# stream out, as the base
+$(R11_DIR)/final.gds: $(R11_DIR)/4_repair.odb $(FLOW_DIR)/gds.py $(filter $(GROUP_DIR)/%,$(GDS_FILES))
+	INPUT_DEF=$(R11_DIR)/final.def OUTPUT_GDS=$@ GDS_FILES="$(GDS_FILES)" \
+	  $(PYTHON_EXE) $(FLOW_DIR)/gds.py > $(R11_DIR)/gds.log 2>&1 || { tail -20 $(R11_DIR)/gds.log; exit 1; }
+
+# abstract and timing views, one corner a session as for the base
+# The abstract must keep the base's outline and pins byte for byte.
+$(R11_DIR)/views.key: $(R11_DIR)/4_repair.odb FORCE
+	$(call write_key,$(R11_DIR)/4_repair.odb $(R11_DIR)/final.spef $(LOAD_FILES) $(FLOW_DIR)/views.tcl $(SDC_FILES),$(STAGE_VARS))
+
+$(R11_VIEWS) &: $(R11_DIR)/views.key
+	@mkdir -p $(R11_DIR)/views/sdc
+	for sdc in $(dir $(SDC))$(LEVEL).*.sdc; do grep -v set_driving_cell $$sdc > $(R11_DIR)/views/sdc/$$(basename $$sdc); done
+	for corner in ss ff tt; do \
+	  INPUT_DB=$(R11_DIR)/4_repair.odb INPUT_SPEF=$(R11_DIR)/final.spef VIEWS_DIR=$(R11_DIR)/views SDC=$(R11_DIR)/views/sdc/$(notdir $(SDC)) CORNERS=$$corner \
+	    $(call run_pnr,$(FLOW_DIR)/views.tcl,$(R11_DIR)/views_$$corner.log) || { tail -20 $(R11_DIR)/views_$$corner.log; exit 1; }; \
+	done
+	@if [ -f $(BASE_DIR)/views/$(LEVEL).lef ]; then \
+	  cmp -s $(BASE_DIR)/views/$(LEVEL).lef $(R11_DIR)/views/$(LEVEL).lef \
+	    || { echo "FAIL  $(R11_DIR)/views/$(LEVEL).lef differs from the base's abstract"; exit 1; }; \
+	fi
+
+# equivalence of the ECO netlist with the patched RTL
+$(R11_DIR)/equiv.pass: $(R11_DIR)/4_repair.odb $(R11_DIR)/rtl.stamp
+	rm -f $@
+	$(TOOLS_DIR)/equiv.sh $(LEVEL) $(R11_DIR)/final.v $(R11_DIR)/1_synth/stages build/equiv/$(LEVEL)_r11 $(R11_RTL_FILES)
+	touch $@
+
+# instances changed against the base
+$(R11_DIR)/changes.rpt: $(R11_DIR)/4_repair.odb $(FLOW_DIR)/eco_count.py
+	$(PYTHON_EXE) $(FLOW_DIR)/eco_count.py --start $(BASE_DIR)/final.def --final $(R11_DIR)/final.def \
+	  --limit $(CHANGE_LIMIT) --out $@.new
+	mv $@.new $@
