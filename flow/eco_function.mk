@@ -60,7 +60,7 @@ $(R11_DIR)/2_match.key: $(R11_DIR)/synth.v FORCE
 $(R11_DIR)/2_match.tcl: $(R11_DIR)/2_match.key
 	$(PYTHON_EXE) $(FLOW_DIR)/eco_match.py --libs $(LIBS_SS) --patched $(R11_DIR)/synth.v \
 	  --routed $(BASE_DIR)/final.v --def $(BASE_DIR)/final.def --clocks $(ECO_CLOCKS) $(MATCH_OPTIONS) \
-	  --tcl $@.new --report $(R11_DIR)/2_match.json > $(R11_DIR)/2_match.log 2>&1 || { tail -20 $(R11_DIR)/2_match.log; exit 1; }
+	  --work $(R11_DIR)/2_match --tcl $@.new --report $(R11_DIR)/2_match.json > $(R11_DIR)/2_match.log 2>&1 || { tail -20 $(R11_DIR)/2_match.log; exit 1; }
 	mv $@.new $@
 	@grep -E "eco_match: (registers|cells|load pins|endpoints|chain)" $(R11_DIR)/2_match.log
 

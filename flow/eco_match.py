@@ -5,13 +5,14 @@ import collections
 import gzip
 import hashlib
 import json
-import math
+import os
 import re
+import subprocess
 import sys
 
 import numpy as np
 
-WORDS = 512
+WORDS = 1024
 MIN_ONES = 16
 SEED = 20261226
 
@@ -142,9 +143,10 @@ def read_library(paths):
 # netlists
 
 def net_name(text):
+    """Name as the layout database keeps it: brackets of an escaped identifier stay escaped."""
     text = text.strip()
     if text.startswith("\\"):
-        return text[1:].strip()
+        return re.sub(r"([\[\]])", r"\\\1", text[1:].strip())
     return text
 
 
@@ -288,11 +290,28 @@ def is_physical(cell):
 # from its own name, so both netlists see the same values.
 
 def boundary_value(boundary, name):
+    """A quarter of the words are uniform. In each other eighth, every value leans to 0 or 1 by its
+    own random degree, so that conjunctions of many conditions and wide compares are met too."""
     if name not in boundary:
         digest = hashlib.sha256(f"{SEED}:{name}".encode()).digest()
         generator = np.random.Generator(np.random.PCG64(int.from_bytes(digest[:8], "little")))
-        boundary[name] = generator.integers(0, 2**64, size=WORDS, dtype=np.uint64)
+        segment = WORDS // 8
+        parts = [generator.integers(0, 2**64, size=2 * segment, dtype=np.uint64)]
+        for _ in range(6):
+            depth = int(generator.integers(1, 7))
+            words = generator.integers(0, 2**64, size=(depth, segment), dtype=np.uint64)
+            lean = np.bitwise_and if generator.integers(0, 2) else np.bitwise_or
+            parts.append(lean.reduce(words, axis=0))
+        boundary[name] = np.concatenate(parts)
     return boundary[name]
+
+
+VARIABLES = {}
+
+
+def variable_bit(name):
+    """Support bit of a boundary value, for the structural support of a net."""
+    return 1 << VARIABLES.setdefault(name, len(VARIABLES))
 
 
 ONES = np.full(WORDS, np.uint64(0xFFFFFFFFFFFFFFFF), dtype=np.uint64)
@@ -313,9 +332,11 @@ class Simulation:
     def run(self):
         netlist, cells = self.netlist, self.cells
         self.values = {}
+        self.support = {}
         self.clock_nets = set(self.clocks)
         for port in netlist.inputs:
             self.values[port] = boundary_value(self.boundary, "port:" + port)
+            self.support[port] = variable_bit("port:" + port)
         pending = {}
         for instance in netlist.instances.values():
             cell = cells[instance.master]
@@ -326,13 +347,16 @@ class Simulation:
                 state = boundary_value(self.boundary, "reg:" + instance.name)
                 for pin, net in outputs:
                     self.values[net] = ~state if pin_base(pin) == "QN" else state
+                    self.support[net] = variable_bit("reg:" + instance.name)
             elif is_macro(cell):
                 for pin, net in outputs:
                     self.values[net] = boundary_value(self.boundary, f"macro:{instance.name}/{pin}")
+                    self.support[net] = variable_bit(f"macro:{instance.name}/{pin}")
             elif cell.clock_gate:
                 for pin, net in outputs:
                     self.clock_nets.add(net)
                     self.values[net] = np.zeros(WORDS, dtype=np.uint64)
+                    self.support[net] = 0
             else:
                 pending[instance.name] = len(self.input_nets(instance))
         waiting = collections.defaultdict(list)
@@ -358,7 +382,11 @@ class Simulation:
                 for pin, net in instance.pins.items():
                     if pin_base(pin) in cells[instance.master].outputs:
                         self.clock_nets.add(net)
+            support = 0
+            for net in self.input_nets(instance):
+                support |= self.support[net]
             for net in self.evaluate(instance, self.values):
+                self.support[net] = support
                 release(net)
         left = [name for name, count in pending.items() if count > 0]
         if left:
@@ -434,9 +462,86 @@ def read_positions(path):
     end = text.index("END COMPONENTS", start)
     for match in re.finditer(r"-\s+(\S+)\s+(\S+)\s+\+\s+(PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)",
                              text[start:end]):
-        positions[match.group(1).replace("\\", "")] = (int(match.group(4)), int(match.group(5)))
+        positions[match.group(1)] = (int(match.group(4)), int(match.group(5)))
     units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
     return positions, int(units.group(1))
+
+
+class Aig:
+    """And-inverter graph of both netlists over shared boundary inputs, for a proof by the SAT solver."""
+
+    def __init__(self):
+        self.inputs = []
+        self.input_literal = {}
+        self.gates = []
+        self.hashed = {}
+
+    def input(self, name):
+        if name not in self.input_literal:
+            if self.gates:
+                raise SystemExit("eco_match: an input was added after the first gate")
+            self.inputs.append(name)
+            self.input_literal[name] = 2 * len(self.inputs)
+        return self.input_literal[name]
+
+    def conjunction(self, left, right):
+        if left > right:
+            left, right = right, left
+        if left == 0:
+            return 0
+        if left == 1:
+            return right
+        if left == right:
+            return left
+        if left ^ 1 == right:
+            return 0
+        found = self.hashed.get((left, right))
+        if found is None:
+            found = 2 * (len(self.inputs) + len(self.gates) + 1)
+            self.gates.append((found, right, left))
+            self.hashed[(left, right)] = found
+        return found
+
+    def disjunction(self, left, right):
+        return self.conjunction(left ^ 1, right ^ 1) ^ 1
+
+    def exclusive(self, left, right):
+        return self.disjunction(self.conjunction(left, right ^ 1), self.conjunction(left ^ 1, right))
+
+    def select(self, choose, when_one, when_zero):
+        return self.disjunction(self.conjunction(choose, when_one), self.conjunction(choose ^ 1, when_zero))
+
+    def function(self, tree, pins):
+        kind = tree[0]
+        if kind == "pin":
+            return pins[tree[1]]
+        if kind == "const":
+            return tree[1]
+        if kind == "not":
+            return self.function(tree[1], pins) ^ 1
+        left = self.function(tree[1], pins)
+        right = self.function(tree[2], pins)
+        if kind == "and":
+            return self.conjunction(left, right)
+        if kind == "or":
+            return self.disjunction(left, right)
+        return self.exclusive(left, right)
+
+    def write(self, path, outputs):
+        def number(value):
+            data = bytearray()
+            while value >= 0x80:
+                data.append((value & 0x7F) | 0x80)
+                value >>= 7
+            data.append(value)
+            return data
+        count = len(self.inputs) + len(self.gates)
+        with open(path, "wb") as handle:
+            handle.write(f"aig {count} {len(self.inputs)} 0 {len(outputs)} {len(self.gates)}\n".encode())
+            for literal in outputs:
+                handle.write(f"{literal}\n".encode())
+            for result, first, second in self.gates:
+                handle.write(number(result - first) + number(first - second))
 
 
 class Endpoint:
@@ -451,8 +556,9 @@ class Endpoint:
 
 
 class Eco:
-    def __init__(self, arguments):
+    def __init__(self, arguments, counterexamples=(), restart=False):
         self.arguments = arguments
+        self.restart = restart
         self.cells = read_library(arguments.libs)
         self.patched = Netlist(arguments.patched, self.cells)
         self.routed = Netlist(arguments.routed, self.cells)
@@ -464,7 +570,11 @@ class Eco:
         self.counter = 0
         self.added = collections.OrderedDict()
         self.new_nets = []
+        self.new_net_names = set()
         self.moved_pins = []
+        self.counterexamples = list(counterexamples)
+        if self.counterexamples:
+            self.redraw(self.counterexamples)
 
     def fresh(self):
         self.counter += 1
@@ -555,10 +665,8 @@ class Eco:
             if re.match(self.arguments.scan_out + r"(\[|$)", port):
                 continue
             endpoints.append(Endpoint("", port, port, ONES, "port"))
-        self.report["registers"] = len(patched_registers)
-        self.report["registers with a new next state"] = changed
-        self.report["registers added"] = len(self.new_registers)
-        self.report["clock gates with a new enable"] = len(gate_enable)
+        self.changed = changed
+        self.gates_changed = len(gate_enable)
         return endpoints
 
     def net_at(self, endpoint):
@@ -577,14 +685,20 @@ class Eco:
         for net, values in self.rsim.values.items():
             if net in self.rsim.clock_nets or not informative(values):
                 continue
-            self.routed_by_key[key(values)].append(net)
+            self.routed_by_key[(key(values), self.rsim.support[net])].append(net)
             names.append(net)
         self.candidate_names = names
         self.candidate_matrix = np.stack([self.rsim.values[net] for net in names])
 
-    def matched(self, p_net):
-        values = self.psim.values[p_net]
-        return key(values) in self.routed_by_key or key(~values) in self.routed_by_key
+    def matched(self, p_net, old_only=False):
+        """Whether the layout has the patched net's function, or its complement; with old_only,
+        only nets of the base count, so that a function that the ECO added can serve more loads."""
+        values, support = self.psim.values[p_net], self.psim.support[p_net]
+        for lookup in (key(values), key(~values)):
+            nets = self.routed_by_key.get((lookup, support), ())
+            if any(not old_only or net not in self.new_net_names for net in nets):
+                return True
+        return False
 
     def fanout(self, pins):
         """Nets downstream of the given load pins through combinational cells."""
@@ -619,15 +733,15 @@ class Eco:
         if p_net in memo:
             return memo[p_net]
         patched = self.patched
-        values = self.psim.values[p_net]
+        values, support = self.psim.values[p_net], self.psim.support[p_net]
         if informative(values):
-            net = self.best(self.routed_by_key.get(key(values), ()), banned)
+            net = self.best(self.routed_by_key.get((key(values), support), ()), banned)
             if net is not None:
                 memo[p_net] = net
                 return net
-            source = self.best(self.routed_by_key.get(key(~values), ()), banned)
+            source = self.best(self.routed_by_key.get((key(~values), support), ()), banned)
             if source is not None:
-                net = self.new_net(values)
+                net = self.new_net(values, support)
                 self.add_cell(self.arguments.inverter, {"A": source, "Y": net})
                 memo[p_net] = net
                 return net
@@ -648,14 +762,16 @@ class Eco:
                 pins[key_pin] = self.implement(net, banned, memo)
         for key_pin, net in instance.pins.items():
             if pin_base(key_pin) in cell.outputs:
-                pins[key_pin] = memo[net] = self.new_net(self.psim.values[net])
+                pins[key_pin] = memo[net] = self.new_net(self.psim.values[net], self.psim.support[net])
         self.add_cell(instance.master, pins)
         return memo[p_net]
 
-    def new_net(self, values):
+    def new_net(self, values, support):
         name = self.fresh()
         self.new_nets.append(name)
+        self.new_net_names.add(name)
         self.rsim.values[name] = values
+        self.rsim.support[name] = support
         return name
 
     def add_cell(self, master, pins):
@@ -695,7 +811,10 @@ class Eco:
             net = self.implement(p_net, banned, {})
             if operation != "same":
                 source = net
-                net = self.new_net(self.function(p_net, r_net, operation))
+                support = self.psim.support[p_net]
+                if operation in ("and", "or"):
+                    support |= self.rsim.support[r_net]
+                net = self.new_net(self.function(p_net, r_net, operation), support)
                 if operation == "invert":
                     self.add_cell(self.arguments.inverter, {"A": source, "Y": net})
                 else:
@@ -708,8 +827,7 @@ class Eco:
                   f"{gain} bits mended")
             self.rsim.run()
             self.score(endpoints)
-        self.report["load pins moved to new functions"] = sum(item[3] for item in substitutions)
-        self.substitutions = substitutions
+        self.substitutions.extend(substitutions)
 
     def score(self, endpoints):
         self.by_net = collections.defaultdict(list)
@@ -722,9 +840,9 @@ class Eco:
 
     def ordered(self, cone):
         """Unmatched patched nets, those next to new registers first, then those whose inputs all match."""
-        unmatched = [net for net in cone if not self.matched(net)]
+        unmatched = [net for net in cone if not self.matched(net, old_only=True)]
         near = {}
-        frontier = [self.patched.instances[name].pins["QN"] for name in self.new_registers]
+        frontier = [self.patched.instances[name].pins["QN"] for name in self.added_registers]
         for depth in (1, 2):
             following = []
             for net in frontier:
@@ -765,14 +883,14 @@ class Eco:
                 continue
             values = self.psim.values[net]
             for lookup in (values, ~values):
-                for r_net in self.routed_by_key.get(key(lookup), ())[:1]:
+                for r_net in self.routed_by_key.get((key(lookup), self.psim.support[net]), ())[:1]:
                     r_net = self.root(r_net)
                     nets.append(r_net)
                     level = [r_net]
                     for depth in range(self.arguments.depth):
                         following = []
-                        for net in level:
-                            for load, load_pin in self.leaf_loads(net):
+                        for level_net in level:
+                            for load, load_pin in self.leaf_loads(level_net):
                                 if not self.rsim.combinational(load):
                                     continue
                                 load_instance = self.routed.instances[load]
@@ -881,48 +999,59 @@ class Eco:
 
     def run(self):
         endpoints = self.endpoints()
+        self.report["registers"] = len(self.patched_gates)
+        self.report["registers with a new next state"] = self.changed
+        self.report["registers added"] = len(self.new_registers)
+        self.report["clock gates with a new enable"] = self.gates_changed
+        self.added_registers = list(self.new_registers)
         self.new_register_nets = {}
-        for name in self.new_registers:
+        for name in self.added_registers:
             instance = self.patched.instances[name]
             match = re.match(r"DFF([HL])QNx([123])_ASAP7_75t_(R|L|SL)$", instance.master)
             if not match or self.patched_gates[name]:
                 raise SystemExit(f"eco_match: new register {name} ({instance.master}, "
                                  f"{len(self.patched_gates[name])} clock gates) has no ungated scan twin")
-            net = self.new_net(self.psim.values[instance.pins["QN"]])
+            net = self.new_net(self.psim.values[instance.pins["QN"]], self.psim.support[instance.pins["QN"]])
             self.new_register_nets[name] = net
-            self.routed.add(name, f"SDF{match.group(1)}x{match.group(2)}_ASAP7_75t_{match.group(3)}", {"QN": net})
+            self.routed.add(name, f"SDF{match.group(1)}x{match.group(2)}_ASAP7_75t_{match.group(3)}",
+                            {"QN": net, "CLK": self.roots[(self.patched.path, name)]})
             self.added[name] = self.routed.instances[name].master
-        self.rectify(endpoints)
+        self.substitutions = []
+        self.rewired = 0
 
-        # endpoints left take cones of their own
-        self.index_routed()
-        memo = {}
-        rewired = 0
-        for endpoint in endpoints:
-            net = self.net_at(endpoint)
-            if endpoint.kind == "port" and self.miss(endpoint, self.rsim.values[net]):
-                raise SystemExit(f"eco_match: output port {endpoint.pin} differs, which needs a port path rebuilt")
-            if self.miss(endpoint, self.rsim.values[net]) == 0:
-                continue
-            new = self.implement(endpoint.target, set(), memo)
-            self.routed.connect(endpoint.instance, endpoint.pin, new)
-            self.moved_pins.append((endpoint.instance, endpoint.pin, new))
-            rewired += 1
-        for name in self.new_registers:
-            new = self.implement(self.patched.instances[name].pins["D"], set(), memo)
-            self.routed.connect(name, "D", new)
-        self.report["endpoints rewired"] = rewired
-
-        # the changed layout netlist must give the patched functions
-        self.rsim.run()
-        self.score(endpoints)
-        left = [endpoint for endpoint in endpoints if self.misses[id(endpoint)]]
-        for name in self.new_registers:
-            if not np.array_equal(self.rsim.values[self.routed.instances[name].pins["D"]],
-                                  self.psim.values[self.patched.instances[name].pins["D"]]):
-                left.append(name)
-        if left:
-            raise SystemExit(f"eco_match: {len(left)} endpoints still differ after the change")
+        # Each draw of boundary values mends what it finds, until a later,
+        # independent draw finds nothing. The SAT solver then compares every
+        # endpoint, and its counterexamples make the next draw.
+        self.mend(endpoints, first=True)
+        for draw in range(1, self.arguments.draws + 1):
+            self.redraw()
+            endpoints = self.endpoints()
+            self.score(endpoints)
+            left = [endpoint for endpoint in endpoints if self.misses[id(endpoint)]]
+            print(f"eco_match: draw {draw}: {len(left)} endpoints differ")
+            if not left:
+                break
+            self.mend(endpoints)
+        else:
+            raise SystemExit(f"eco_match: no draw of {self.arguments.draws} came out clean")
+        for proof in range(1, self.arguments.proofs + 1):
+            counterexamples, log = self.prove(endpoints, os.path.join(self.arguments.work, f"proof_{proof}"))
+            print(f"eco_match: proof {proof}: {len(counterexamples)} endpoints differ, such as "
+                  f"{[endpoint.instance + '/' + endpoint.pin for endpoint, bits in counterexamples[:4]]}")
+            if not counterexamples:
+                self.report["proof"] = f"{len(endpoints)} endpoints equal by the SAT solver, proof {proof}"
+                break
+            self.counterexamples.extend(bits for endpoint, bits in counterexamples)
+            if self.restart:
+                # the match starts again from the base, with these patterns in its first draw
+                return self.counterexamples
+            self.redraw(self.counterexamples)
+            endpoints = self.endpoints()
+            self.mend(endpoints, rectify=self.arguments.rectify_counterexamples)
+        else:
+            raise SystemExit(f"eco_match: {self.arguments.proofs} proofs still found endpoints that differ")
+        self.report["load pins moved to new functions"] = sum(item[3] for item in self.substitutions)
+        self.report["endpoints rewired"] = self.rewired
 
         removed = self.remove_dead()
         self.place()
@@ -940,6 +1069,163 @@ class Eco:
             handle.write("\n")
         for item, value in self.report.items():
             print(f"eco_match: {item}: {value}")
+
+    def mend(self, endpoints, first=False, rectify=True):
+        """Rectification on the current draw, then cones of their own for the endpoints left."""
+        if rectify:
+            self.rectify(endpoints)
+        self.index_routed()
+        memo = {}
+        for endpoint in endpoints:
+            net = self.net_at(endpoint)
+            if self.miss(endpoint, self.rsim.values[net]) == 0:
+                continue
+            if endpoint.kind == "port":
+                raise SystemExit(f"eco_match: output port {endpoint.pin} differs, which needs a port path rebuilt")
+            new = self.implement(endpoint.target, set(), memo)
+            print(f"eco_match: {endpoint.instance}/{endpoint.pin} takes its own cone as {new}")
+            self.routed.connect(endpoint.instance, endpoint.pin, new)
+            self.moved_pins.append((endpoint.instance, endpoint.pin, new))
+            self.rewired += 1
+        if first:
+            for name in self.added_registers:
+                new = self.implement(self.patched.instances[name].pins["D"], set(), memo)
+                self.routed.connect(name, "D", new)
+        self.rsim.run()
+        self.score(endpoints)
+        left = [endpoint for endpoint in endpoints if self.misses[id(endpoint)]]
+        if left:
+            raise SystemExit(f"eco_match: {len(left)} endpoints still differ after the change")
+
+    def literals(self, netlist, simulation, aig):
+        cells = self.cells
+        literal = {}
+        for port in netlist.inputs:
+            literal[port] = aig.input("port:" + port)
+        for instance in netlist.instances.values():
+            cell = cells[instance.master]
+            for pin, net in instance.pins.items():
+                if pin_base(pin) not in cell.outputs:
+                    continue
+                if is_register(cell):
+                    state = aig.input("reg:" + instance.name)
+                    literal[net] = state ^ 1 if pin_base(pin) == "QN" else state
+                elif is_macro(cell):
+                    literal[net] = aig.input(f"macro:{instance.name}/{pin}")
+                elif cell.clock_gate:
+                    literal[net] = 0
+        for name in sorted(simulation.order, key=simulation.order.get):
+            instance = netlist.instances[name]
+            cell = cells[instance.master]
+            pins = {pin: literal[net] for pin, net in instance.pins.items() if pin_base(pin) not in cell.outputs}
+            for pin, net in instance.pins.items():
+                if pin_base(pin) in cell.outputs:
+                    literal[net] = aig.function(cell.outputs[pin], pins)
+        return literal
+
+    def prove(self, endpoints, folder):
+        """Each endpoint's next state in both netlists, compared by the SAT solver; returns the counterexamples."""
+        aig = Aig()
+        names = set()
+        for netlist in (self.patched, self.routed):
+            names.update("port:" + port for port in netlist.inputs)
+            for instance in netlist.instances.values():
+                cell = self.cells[instance.master]
+                if is_register(cell):
+                    names.add("reg:" + instance.name)
+                elif is_macro(cell):
+                    names.update(f"macro:{instance.name}/{pin}" for pin in instance.pins if pin_base(pin) in cell.outputs)
+        for name in sorted(names):
+            aig.input(name)
+        patched = self.literals(self.patched, self.psim, aig)
+        routed = self.literals(self.routed, self.rsim, aig)
+        outputs = []
+        for endpoint in endpoints:
+            if endpoint.kind == "register":
+                state = aig.input("reg:" + endpoint.instance)
+                sides = []
+                for netlist, literal, gates in ((self.patched, patched, self.patched_gates),
+                                                (self.routed, routed, self.routed_gates)):
+                    enable = 1
+                    for gate in gates[endpoint.instance]:
+                        enable = aig.conjunction(enable, literal[netlist.instances[gate].pins["ENA"]])
+                    data = literal[netlist.instances[endpoint.instance].pins["D"]]
+                    sides.append(aig.select(enable, data, state))
+                outputs.append(aig.exclusive(*sides))
+            else:
+                outputs.append(aig.exclusive(patched[endpoint.target], routed[self.net_at(endpoint)]))
+        os.makedirs(folder, exist_ok=True)
+        aig.write(os.path.join(folder, "miter.aig"), outputs)
+        script = (f"&r miter.aig; &st; &fraig -x -C {self.arguments.conflicts}; &sat -a -z -C {self.arguments.conflicts}; "
+                  "&w rest.aig; &put; write_cex miter.cex")
+        for stale in ("miter.cex", "long.cex", "rest.aig", "rest_long.aig"):
+            if os.path.exists(os.path.join(folder, stale)):
+                os.remove(os.path.join(folder, stale))
+        result = subprocess.run([self.arguments.solver, "-c", script], cwd=folder, capture_output=True, text=True)
+        with open(os.path.join(folder, "solver.log"), "w") as handle:
+            handle.write(result.stdout + result.stderr)
+        if result.returncode != 0:
+            raise SystemExit(f"eco_match: the SAT solver failed, see {folder}/solver.log")
+        counterexamples = self.read_counterexamples(os.path.join(folder, "miter.cex"), endpoints, aig.inputs)
+        undecided = self.open_outputs(os.path.join(folder, "rest.aig")) - len(counterexamples)
+        if undecided:
+            # outputs left open at the conflict limit get a second, far longer try
+            script = (f"&r rest.aig; &fraig -x -C {100 * self.arguments.conflicts}; "
+                      f"&sat -a -z -C {100 * self.arguments.conflicts}; &w rest_long.aig; &put; write_cex long.cex")
+            result = subprocess.run([self.arguments.solver, "-c", script], cwd=folder, capture_output=True, text=True)
+            if result.returncode != 0:
+                raise SystemExit(f"eco_match: the SAT solver failed on the open outputs in {folder}")
+            found = self.read_counterexamples(os.path.join(folder, "long.cex"), endpoints, aig.inputs)
+            left = self.open_outputs(os.path.join(folder, "rest_long.aig")) - len(found)
+            print(f"eco_match: {undecided} endpoints open at the conflict limit, {len(found)} then differ, {left} stay open")
+            if left:
+                raise SystemExit(f"eco_match: {left} endpoints undecided by the SAT solver, see {folder}")
+            counterexamples += found
+        return counterexamples, result.stdout
+
+    def read_counterexamples(self, path, endpoints, inputs):
+        counterexamples = []
+        text = open(path).read() if os.path.exists(path) else ""
+        current = None
+        for line in text.splitlines():
+            found = re.match(r"# CEX for output (\d+)", line)
+            if found:
+                current = int(found.group(1))
+            elif current is not None and re.match(r"[01]+", line.strip()):
+                # the last line ends with the solver's closing mark
+                bits = re.match(r"[01]+", line.strip()).group(0)
+                if len(bits) != len(inputs):
+                    raise SystemExit(f"eco_match: a counterexample of {len(bits)} bits for {len(inputs)} inputs")
+                counterexamples.append((endpoints[current], dict(zip(inputs, bits))))
+                current = None
+        return counterexamples
+
+    def open_outputs(self, path):
+        """Outputs of an AIGER file that are not constant 0, as the solver leaves the unproved ones."""
+        data = open(path, "rb").read()
+        end = data.index(b"\n")
+        count = int(data[:end].split()[4])
+        outputs = data[end + 1:].split(b"\n", count)[:count]
+        return sum(1 for literal in outputs if int(literal) != 0)
+
+    def redraw(self, counterexamples=()):
+        """A new, independent draw of boundary values for both netlists. Counterexamples of the
+        SAT solver fill the first quarter of the patterns, each repeated."""
+        global SEED
+        SEED += 1
+        self.boundary = {}
+        if counterexamples:
+            names = list(counterexamples[0])
+            for name in names:
+                boundary_value(self.boundary, name)
+            examples = np.array([[example[name] == "1" for name in names] for example in counterexamples],
+                                dtype=np.uint8)
+            bits = np.ascontiguousarray(examples[np.arange(WORDS * 16) % len(counterexamples)].T)
+            packed = np.packbits(bits, axis=1, bitorder="little").view(np.uint64)
+            for index, name in enumerate(names):
+                self.boundary[name][:WORDS // 4] = packed[index]
+        self.psim = Simulation(self.patched, self.cells, self.boundary, self.arguments.clocks)
+        self.rsim = Simulation(self.routed, self.cells, self.boundary, self.arguments.clocks)
 
     def remove_dead(self):
         """Combinational cells of the layout whose outputs no longer reach an endpoint."""
@@ -970,14 +1256,20 @@ class Eco:
                 if any(net in self.rsim.clock_nets for net in outputs):
                     raise SystemExit(f"eco_match: clock cell {name} would be removed")
                 if name in self.added:
-                    raise SystemExit(f"eco_match: new cell {name} is not read")
-                removed[name] = instance.master
+                    # a cone that a later draw replaced
+                    del self.added[name]
+                else:
+                    removed[name] = instance.master
                 routed.remove(name)
         return removed
 
     def place(self):
         """New cells at the mean of the cells that they connect to, new ones found in turns."""
         positions, self.dbu = read_positions(self.arguments.def_file)
+        self.positions = positions
+        self.estimate = {}
+        if not self.added:
+            return
         routed = self.routed
         estimate = {}
         touched = []
@@ -1040,11 +1332,11 @@ class Eco:
         routed = self.routed
         before = self.chain_lengths()
         self.new_flops = collections.OrderedDict()
-        for name in self.new_registers:
+        for name in self.added_registers:
             x, y = self.estimate[name]
             root = self.roots[(self.patched.path, name)]
             flops = [other for other, gates in self.routed_gates.items()
-                     if not gates and self.roots[(self.routed.path, other)] == root]
+                     if not gates and other not in self.added and self.roots[(self.routed.path, other)] == root]
 
             def distance(other):
                 ox, oy = self.positions[other]
@@ -1110,6 +1402,14 @@ def main():
     parser.add_argument("--or-gate", default="OR2x2_ASAP7_75t_R")
     parser.add_argument("--prefix", default="eco_r11")
     parser.add_argument("--rounds", type=int, default=40)
+    parser.add_argument("--draws", type=int, default=4)
+    parser.add_argument("--solver", default="yosys-abc")
+    parser.add_argument("--proofs", type=int, default=10)
+    parser.add_argument("--attempts", type=int, default=3)
+    parser.add_argument("--rectify-counterexamples", action="store_true",
+                        help="also move load pins where the SAT solver's counterexamples show a difference")
+    parser.add_argument("--work", default=".", help="folder for the SAT solver's files")
+    parser.add_argument("--conflicts", type=int, default=10000)
     parser.add_argument("--candidates", type=int, default=60)
     parser.add_argument("--nearest", type=int, default=2)
     parser.add_argument("--max-loads", type=int, default=48)
@@ -1119,7 +1419,16 @@ def main():
     parser.add_argument("--report", required=True)
     arguments = parser.parse_args()
     arguments.gates = {"and": arguments.and_gate, "or": arguments.or_gate}
-    Eco(arguments).run()
+    # A match whose proof fails starts again with the counterexamples in its
+    # draws, so that the load pins it moves are chosen on them too; the last
+    # attempt mends what is left with cones of their own.
+    counterexamples = []
+    for attempt in range(1, arguments.attempts + 1):
+        print(f"eco_match: attempt {attempt} with {len(counterexamples)} counterexamples")
+        found = Eco(arguments, counterexamples, restart=attempt < arguments.attempts).run()
+        if found is None:
+            break
+        counterexamples = found
 
 
 if __name__ == "__main__":
