@@ -12,7 +12,7 @@ GROUP_RTL := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('d
 TOP_RTL := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 FLOW := $(MAKE) -f flow/flow.mk
 
-.PHONY: all cases model bench function group top layout eco handoff handoff-base handoff-eco equiv-place early ci signoff clean
+.PHONY: all cases model bench function group top layout eco function-eco handoff handoff-base handoff-eco equiv-place early ci signoff clean
 
 all: layout
 
@@ -44,6 +44,11 @@ layout: top
 # I/O ECO revision, scripted on the routed top of the base
 eco: top
 	$(MAKE) -f flow/eco.mk eco
+
+# functional ECO of the partition on the base's routed layout, from the RTL
+# patch named by FUNCTION_PATCH (eco/function.patch unless given)
+function-eco: group
+	$(MAKE) -f flow/eco_function.mk LEVEL=stream_group
 
 # GDS, DEF, LEF, Liberty, netlist, SPEF and SDC of both revisions in build/handoff
 # The ECO revision is taken from what the eco target builds, and its
