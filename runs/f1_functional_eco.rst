@@ -26,7 +26,7 @@ Cause and fix
 =============
 
 The patched synthesis does not keep the base's structure downstream of the change. Of its
-nets, 1,716 have no equal or complementary net in the routed netlist, because every net
+nets, 1,724 have no equal or complementary net in the routed netlist, because every net
 between ``read_request`` and the registers (the arbiter, the ``offset``, ``record_index`` and
 ``body_left`` adders) is a new function. Cutting each changed register's cone at the nets
 that match, as a first version of the matching step did, added 732 cells before any removal,
@@ -119,10 +119,13 @@ Timing is the flow's own report on the extracted wires of each stage (a session 
    * - Sign-off ``equiv``
      - 
      - PASS
-     - see below
+     - PASS
 
 Sign-off's own count of run 7 was 409 added, 246 removed, 65 resized and 9 moved, with 1,263
-nets routed again. Setup at SS fell because the new cones of the rewired registers are deeper
+nets routed again, and of the committed step's layout 382 added, 255 removed, 78 resized and
+16 moved, with 1,225 nets (``--only equiv,frozen``, ``equiv`` PASS, ``frozen`` failing only
+on the eight new clock sinks). Its moved cells count resized cells that legalisation moved,
+which the own count leaves among the resized. Setup at SS fell because the new cones of the rewired registers are deeper
 than the base's. The repair stage closed it from -211.0 ps after the change by resizing cells,
 with the tree frozen. The eight new scan flops went onto the ungated leaf
 ``clknet_leaf_113_clk`` of ``clk`` and into chain 2 before ``record_index[28]``, so chain 2
