@@ -1,6 +1,6 @@
-==============================================================
-F1: functional ECO stages on the routed partition (test patch)
-==============================================================
+===============================================================
+FE1: functional ECO stages on the routed partition (test patch)
+===============================================================
 
 The functional ECO stages of ``flow/eco_function.mk`` were run on release 1.0's routed
 ``stream_group`` with a test patch of the buffer manager,
