@@ -8,14 +8,20 @@ include $(dir $(lastword $(MAKEFILE_LIST)))flow.mk
 .DEFAULT_GOAL := function-eco
 
 FUNCTION_PATCH ?= eco/function.patch
+-include $(SETTINGS_DIR)/function_eco.mk
+FUNCTION_PATCHES ?= $(FUNCTION_PATCH)
 BASE_DIR ?= $(BUILD_DIR)
 R11_DIR := build/flow/$(LEVEL)_r11
 R11_RTL := $(R11_DIR)/rtl
 R11_RTL_FILES = $(patsubst rtl/%,$(R11_RTL)/%,$(RTL_FILES))
 R11_VIEWS := $(addprefix $(R11_DIR)/views/$(LEVEL),.lef _SS.lib _FF.lib _TT.lib)
-CHANGE_LIMIT := 2
+CHANGE_LIMIT := $(if $(filter iquitos_cri,$(LEVEL)),8,2)
 ECO_CLOCKS := $(if $(filter iquitos_cri,$(LEVEL)),clk reg_clk,clk)
-MATCH_VARS := ECO_CLOCKS MATCH_OPTIONS
+ECO_PREFIX := eco_r11
+MATCH_VARS := ECO_CLOCKS MATCH_OPTIONS ECO_PREFIX HOOKS HOOK_ALIASES HOOK_SELECTIVE HOOK_BIAS
+R11_HOOK_RTL := $(R11_DIR)/rtl_hooks
+BASE_HOOK_DIR := $(R11_DIR)/base_hooks
+SYNTH_RTL_FILES = $(if $(HOOK_PATCH),$(patsubst rtl/%,$(R11_HOOK_RTL)/%,$(RTL_FILES)),$(R11_RTL_FILES))
 MATCH_OPTIONS ?=
 
 .PHONY: function-eco function-rtl function-synth function-match function-apply function-repair \
@@ -35,30 +41,51 @@ function-count: $(R11_DIR)/changes.rpt
 # The patch is applied without fuzz, so that a patch made on other lines
 # stops the build.
 $(R11_DIR)/rtl.key: FORCE
-	$(call write_key,$(FUNCTION_PATCH) $(RTL_FILES),)
+	$(call write_key,$(FUNCTION_PATCHES) $(HOOK_PATCH) $(BASE_HOOK_PATCH) $(RTL_FILES),)
 
+# The keep hooks, where the level has them, go on copies of their own that only
+# the match's syntheses read: one of the patched RTL and one of release 1.0's.
 $(R11_DIR)/rtl.stamp: $(R11_DIR)/rtl.key
-	rm -rf $(R11_RTL)
+	rm -rf $(R11_RTL) $(R11_HOOK_RTL) $(BASE_HOOK_DIR)/rtl
 	mkdir -p $(R11_RTL)
 	cp -r rtl/. $(R11_RTL)/
-	patch --no-backup-if-mismatch -s -F0 -p1 -d $(R11_DIR) < $(FUNCTION_PATCH)
+	for patch in $(FUNCTION_PATCHES); do patch --no-backup-if-mismatch -s -F0 -p1 -d $(R11_DIR) < $$patch || exit 1; done
+	if [ -n "$(HOOK_PATCH)" ]; then \
+	  mkdir -p $(R11_HOOK_RTL)/rtl $(BASE_HOOK_DIR)/rtl && cp -r $(R11_RTL)/. $(R11_HOOK_RTL)/rtl/ && cp -r rtl/. $(BASE_HOOK_DIR)/rtl/ \
+	  && patch --no-backup-if-mismatch -s -F0 -p1 -d $(R11_HOOK_RTL) < $(HOOK_PATCH) \
+	  && patch --no-backup-if-mismatch -s -F0 -p1 -d $(BASE_HOOK_DIR) < $(BASE_HOOK_PATCH) \
+	  && mv $(R11_HOOK_RTL)/rtl $(R11_HOOK_RTL).tmp && rm -rf $(R11_HOOK_RTL) && mv $(R11_HOOK_RTL).tmp $(R11_HOOK_RTL) || exit 1; \
+	fi
 	touch $@
 
 # synthesis of the patched RTL, as the base's
 $(R11_DIR)/1_synth.key: $(R11_DIR)/rtl.stamp $(GROUP_VIEWS) FORCE
-	$(call write_key,$(R11_RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT) $(SETTINGS_DIR)/synth.mk $(GROUP_VIEWS),$(SYNTH_VARS))
+	$(call write_key,$(SYNTH_RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT) $(SETTINGS_DIR)/synth.mk $(GROUP_VIEWS),$(SYNTH_VARS))
 
 $(R11_DIR)/synth.v: $(R11_DIR)/1_synth.key
 	@mkdir -p $(R11_DIR)/1_synth
-	RTL_FILES="$(R11_RTL_FILES)" SYNTH_DIR=$(R11_DIR)/1_synth SYNTH_NETLIST=$@ \
+	RTL_FILES="$(SYNTH_RTL_FILES)" SYNTH_DIR=$(R11_DIR)/1_synth SYNTH_NETLIST=$@ \
 	  $(call run_synth,$(R11_DIR)/1_synth.log) || { tail -20 $(R11_DIR)/1_synth.log; exit 1; }
 
+# release 1.0's RTL with the base hooks, the reference of the hooked match
+BASE_HOOK_RTL_FILES = $(patsubst rtl/%,$(BASE_HOOK_DIR)/rtl/%,$(RTL_FILES))
+$(BASE_HOOK_DIR)/1_synth.key: $(R11_DIR)/rtl.stamp $(GROUP_VIEWS) FORCE
+	$(call write_key,$(BASE_HOOK_RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT) $(SETTINGS_DIR)/synth.mk $(GROUP_VIEWS),$(SYNTH_VARS))
+
+$(BASE_HOOK_DIR)/synth.v: $(BASE_HOOK_DIR)/1_synth.key
+	@mkdir -p $(BASE_HOOK_DIR)/1_synth
+	RTL_FILES="$(BASE_HOOK_RTL_FILES)" SYNTH_DIR=$(BASE_HOOK_DIR)/1_synth SYNTH_NETLIST=$@ \
+	  $(call run_synth,$(BASE_HOOK_DIR)/1_synth.log) || { tail -20 $(BASE_HOOK_DIR)/1_synth.log; exit 1; }
+
 # patched netlist matched against the routed one
-$(R11_DIR)/2_match.key: $(R11_DIR)/synth.v FORCE
-	$(call write_key,$(R11_DIR)/synth.v $(BASE_DIR)/final.v $(BASE_DIR)/final.def $(FLOW_DIR)/eco_match.py $(LIBS_SS),$(MATCH_VARS))
+MATCH_INPUTS := $(R11_DIR)/synth.v $(if $(HOOKS),$(BASE_HOOK_DIR)/synth.v)
+MATCH_SCRIPT := $(if $(HOOKS),$(FLOW_DIR)/eco_hooks.py --hook-base $(BASE_HOOK_DIR)/synth.v --hooks "$(HOOKS)" \
+  --aliases "$(HOOK_ALIASES)" --selective "$(HOOK_SELECTIVE)" --bias "$(HOOK_BIAS)",$(FLOW_DIR)/eco_match.py)
+$(R11_DIR)/2_match.key: $(MATCH_INPUTS) FORCE
+	$(call write_key,$(MATCH_INPUTS) $(BASE_DIR)/final.v $(BASE_DIR)/final.def $(FLOW_DIR)/eco_match.py $(FLOW_DIR)/eco_hooks.py $(LIBS_SS),$(MATCH_VARS))
 
 $(R11_DIR)/2_match.tcl: $(R11_DIR)/2_match.key
-	$(PYTHON_EXE) $(FLOW_DIR)/eco_match.py --libs $(LIBS_SS) --patched $(R11_DIR)/synth.v \
+	$(PYTHON_EXE) $(MATCH_SCRIPT) --prefix $(ECO_PREFIX) --libs $(LIBS_SS) --patched $(R11_DIR)/synth.v \
 	  --routed $(BASE_DIR)/final.v --def $(BASE_DIR)/final.def --clocks $(ECO_CLOCKS) $(MATCH_OPTIONS) \
 	  --work $(R11_DIR)/2_match --tcl $@.new --report $(R11_DIR)/2_match.json > $(R11_DIR)/2_match.log 2>&1 || { tail -20 $(R11_DIR)/2_match.log; exit 1; }
 	mv $@.new $@
@@ -81,7 +108,7 @@ $(R11_DIR)/4_repair.key: $(R11_DIR)/3_apply.odb FORCE
 	$(call write_key,$(R11_DIR)/3_apply.odb $(R11_DIR)/3_apply.spef $(SDC_FILES) $(LOAD_FILES) $(FLOW_DIR)/eco_function_repair.tcl $(ECO_REPAIR_HOOK) $(FLOW_DIR)/eco_frozen.tcl $(FLOW_DIR)/stage_checks.tcl $(FLOW_DIR)/route_reports.tcl $(SETTINGS_DIR)/route.mk $(SETTINGS_DIR)/cts.mk,$(STAGE_VARS))
 
 $(R11_DIR)/4_repair.odb: $(R11_DIR)/4_repair.key
-	INPUT_DB=$(R11_DIR)/3_apply.odb INPUT_SPEF=$(R11_DIR)/3_apply.spef OUTPUT_DB=$@ \
+	ECO_PREFIX=$(ECO_PREFIX) INPUT_DB=$(R11_DIR)/3_apply.odb INPUT_SPEF=$(R11_DIR)/3_apply.spef OUTPUT_DB=$@ \
 	  OUTPUT_DEF=$(R11_DIR)/final.def OUTPUT_NETLIST=$(R11_DIR)/final.v OUTPUT_SPEF=$(R11_DIR)/final.spef \
 	  REPORTS_DIR=$(R11_DIR)/reports REPORT_STAGE=4_repair CORNERS="ss ff" \
 	  $(call run_pnr,$(FLOW_DIR)/eco_function_repair.tcl,$(R11_DIR)/4_repair.log) || { tail -20 $(R11_DIR)/4_repair.log; exit 1; }

@@ -92,6 +92,37 @@ if {[setup_misses] || [hold_misses] || [llength $electrical]} {
   set before [snapshot $block]
   remove_fillers
   global_route -start_incremental
+
+  # The ECO's own cells come at their synthesis sizes and drive moved loads.
+  # They and the cells that drive them are sized first, every other cell
+  # held, so that the base's cells change only where that cannot mend a path.
+  set free [dict create]
+  foreach inst [$block getInsts] {
+    if {![string match "$::env(ECO_PREFIX)_*" [$inst getName]]} continue
+    dict set free [$inst getName] 1
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+          dict set free [[$other getInst] getName] 1
+        }
+      }
+    }
+  }
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $free [$inst getName]] || [$inst isDoNotTouch]} continue
+    $inst setDoNotTouch 1
+    lappend held $inst
+  }
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_buffering -skip_gate_cloning {*}$::frozen_repair_options
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) {*}$::frozen_repair_options
+  foreach inst $held {
+    $inst setDoNotTouch 0
+  }
+  report_worst_slack -max -digits 1
+  puts "eco: [llength [changed_insts $block $before]] cells changed after sizing the ECO's own cells"
   for {set round 1} {$round <= 3} {incr round} {
     if {[setup_misses]} {
       repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) {*}$::frozen_repair_options

@@ -25,10 +25,11 @@ def pairs(text):
 
 
 class HookedEco(em.Eco):
-    def __init__(self, arguments):
-        super().__init__(arguments)
+    def __init__(self, arguments, counterexamples=(), restart=False):
+        super().__init__(arguments, counterexamples, restart)
         self.base = em.Netlist(arguments.hook_base, self.cells)
-        self.bias()
+        if not counterexamples:
+            self.bias()
 
     # Registers whose values make the patch's new terms true are drawn leaning to those values
     # in half the patterns, so that the first draws already exercise the change.
