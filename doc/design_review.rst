@@ -259,8 +259,9 @@ column, made on a copy of the patched RTL, is caught by them.
      - A word of the segment being written, or word 31 just after the segment is chained,
        is read before its write reaches the bank, so the segment's old contents are played.
      - serious
-     - A word counts as written from the cycle after its write is issued. A write and a
-       later read pass the same bank register, so the write reaches the bank first.
+     - A word counts as written from the second cycle after its write is issued, through a
+       registered count. A write and a later read pass the same bank register, so the write
+       reaches the bank first.
      - ``paced_words``, ``written_records``, ``long_line``; read allowed at the written
        count itself is caught
    * - V2

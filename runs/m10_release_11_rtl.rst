@@ -5,7 +5,12 @@ M10: release 1.1 RTL, function checks
 Release 1.1's RTL is release 1.0's with the patches ``eco/stream_group_chaining.patch`` and
 ``eco/reg_bridge_reset.patch`` applied by ``make rtl-r11`` to a copy in ``build/r11/rtl``.
 The runs below were made at commit ``7a4e97d`` on that copy, with the configurations
-``signoff/stream_group_r11.toml`` and ``signoff/iquitos_cri_r11.toml``.
+``signoff/stream_group_r11.toml`` and ``signoff/iquitos_cri_r11.toml``. The chaining patch
+changed three times after them for the functional ECO's timing (run FE2), each time to the
+same function or, for the registered count of words written, to reads one cycle later. The
+test command on a clean clone of ``7a78191``, from an empty environment, ran the same bench,
+coverage and mutant checks on the final patch in 25 min 23 s with the same figures and the
+same survivors (partition lines 99.2%, branches 98.4%, top lines 98.8%, branches 98.1%).
 
 Bench, coverage and mutants
 ===========================

@@ -438,6 +438,20 @@ Sign-off runs
        100%, top 93.3% and 85.0%); bridge mutants 14 and 90 of release 1.0 proved equal on the
        patched bridge with resets in operation at the specified ratio; patched partition placed
        and proved equal to its RTL
+   * - FE1
+     - ``efd4df1``
+     - group
+     - functional ECO, test patch
+     - Stages of the functional ECO on release 1.0's routed partition: proved equal (SAT,
+       equivalence step, sign-off's equiv); setup +15.6 ps, hold +12.2 ps; 716 changes
+       against 503, over
+   * - FE2
+     - ``7a78191``
+     - both
+     - functional ECO, release 1.1 patches
+     - Partition: hooked match proved at 7,915 endpoints (242 added, 124 removed); best repair
+       -20.9 ps setup at SS, 551 changes against 503, over. Top bridge ECO: 27 added, 6
+       removed, 4 resized, setup +27.3 ps, hold +20.1 ps in the flow's timing
    * - F1
      - ``879987a``
      - both
