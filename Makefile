@@ -47,7 +47,7 @@ eco: top
 	$(MAKE) -f flow/eco.mk eco
 
 # functional ECO of the partition on the base's routed layout, from the RTL
-# patch named by FUNCTION_PATCH (eco/function.patch unless given)
+# patches of the level's settings (release 1.1's) or FUNCTION_PATCH
 function-eco: group
 	$(MAKE) -f flow/eco_function.mk LEVEL=stream_group
 

@@ -180,6 +180,7 @@ sign-off, Python 3 runs the model, and `rumur` (Debian package) runs the protoco
 | `make ci` | the test command, on release 1.1's RTL: bench, coverage and mutants of both levels as sign-off runs them, synthesis and placement of the patched `stream_group` with its stage checks, equivalence of the placed netlist with the patched RTL, `signoff run --early` on both levels, and the floorplan check |
 | `make rtl-r11` | release 1.1's RTL: the patches of `eco/` applied to a copy of `rtl/` in `build/r11` |
 | `make function-r11` | bench, coverage and mutants of both levels of release 1.1 |
+| `make function-eco` | release 1.1's partition as a functional ECO on release 1.0's routed partition: patched synthesis, hooked match proved by the SAT solver, change placed, routed and repaired with the tree frozen, GDS, views, equivalence and the change count (run FE2; it stops at the count, which is over the limit) |
 | `make proofs-r11` | the bridge proofs on release 1.1's bridge, with resets in operation at the specified clock ratio |
 | `make bench` | every bench run on the RTL |
 | `make cases` | regenerates `tests/cases/` from the reference models |
