@@ -107,6 +107,30 @@ registered count of the words written (the ingress counter's decode left the pat
 second makes a word readable one cycle later, from the second cycle after its write was
 issued, which the Specification now says.
 
+Make stages
+===========
+
+``make function-eco`` at commit ``4445cb5`` ran every stage of ``flow/eco_function.mk`` on
+release 1.0's partition with the settings of ``flow/settings/stream_group/function_eco.mk``
+in 3 min 39 s (``THREADS=6``): both hooked syntheses, the hooked match (proved at 7,915
+endpoints, 242 added, 124 removed), the change, the repair, GDS, views and the flow's
+equivalence step, and it stopped at the change count.
+
+.. code-block:: text
+
+   ss  setup wns   -22.4 ps, tns    -282.3 ps, hold wns    27.9 ps, tns       0.0 ps
+   ff  setup wns   192.9 ps, tns       0.0 ps, hold wns     8.6 ps, tns       0.0 ps
+   Verdict: EQUIVALENT (exit 0)
+   added       242   0.96%
+   removed     124   0.49%
+   resized     181   0.72%
+   moved         0   0.00%
+   all         547   2.18%  limit 2.0% (503)
+
+The partition's abstract is byte-identical to release 1.0's, as the views stage checks.
+Release 1.0's partition GDS, which the target's call of the base flow wrote again, is
+byte-identical to the hand-off copy of release 1.0.
+
 Not run
 =======
 
@@ -117,10 +141,9 @@ to 3,727 flops. After the physical stages the top meets setup by +27.3 ps at SS 
 +20.1 ps at FF in the flow's timing, as release 1.0's top does, with 27 added, 6 removed and 4
 resized of its 36,995 cells (0.10%).
 
-The partition's views, GDS, the equivalence by the flow's equivalence step and sign-off were
-not run on these trials, and neither top was repaired against a fixed partition's views. The
-stages ran from a copy of the engine's scripts, and the make targets of release 1.1's layouts
-are not in the project yet.
+Sign-off was not run on the partition's ECO layout, and neither top was repaired against the
+fixed partition's views. The top's trial ran from a copy of the stages' scripts; the make
+targets of the tops' functional ECO and of release 1.1's sign-off are not in the project yet.
 
 .. image:: images/fe2_stream_group_function_eco.png
    :width: 100%
