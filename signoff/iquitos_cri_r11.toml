@@ -12,7 +12,8 @@ gds = "build/flow/iquitos_cri_r11/final.gds"
 [frozen]
 start = "build/flow/iquitos_cri/final.def"
 keep = ["clock_tree", "outline", "pins", "pin_order"]
-reason = "release 1.1 swaps in the fixed partition's views and repairs timing against them"
+except = ["u_reg_bridge.dropped*"]
+reason = "release 1.1 carries the register bridge's reset fix, whose new scan flop joins the existing clock leaf next to it, swaps in the fixed partition's views and repairs timing against them"
 
 [[mode]]
 name = "func"

@@ -12,7 +12,8 @@ gds = "build/flow/stream_group_r11/final.gds"
 [frozen]
 start = "build/flow/stream_group/final.def"
 keep = ["clock_tree", "outline", "pins"]
-reason = "release 1.1 changes the buffer manager's logic so that a reader can read the segment being written"
+except = ["u_buffer_manager.filling*", "u_buffer_manager.fill_stream*", "u_buffer_manager.words_written*"]
+reason = "release 1.1 changes the buffer manager's logic so that a reader can read the segment being written; its eight new scan flops join the existing clock leaf next to them, and no clock cell is added, moved or resized"
 
 [[mode]]
 name = "func"
