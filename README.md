@@ -83,17 +83,18 @@ has them. What is done and what is open is listed below, with the runs that show
 - The functional ECO of the partition is scripted (run FE2): the patched RTL is synthesized,
   matched against the routed netlist with keep hooks (`eco/hooks/`), and the change is
   placed, routed and repaired in release 1.0's routed database with the tree frozen. Its
-  netlist change is proved equal to the patched RTL at every register by the SAT solver. The
-  repaired partition misses setup at SS by 20.9 ps in the flow's own timing, and its 551
+  netlist change is proved equal to the patched RTL at every register by the SAT solver, and
+  the flow's equivalence step proves the repaired netlist equal to the patched RTL. The
+  repaired partition misses setup at SS by 22.4 ps in the flow's own timing, and its 547
   changed instances lie above the 2% (503) that the partition allows, so release 1.1 has no
   signed-off layout yet, and no `signoff run --release` of it was made.
 
 ## Open items
 
 - Release 1.1 has no signed-off layout (run FE2): the partition's functional ECO misses setup
-  at SS by 20.9 ps and changes 551 instances against 503 allowed, the top's ECO of the
-  register bridge and both tops' repair against the fixed partition's views are not yet run,
-  and no release 1.1 configuration has been run in full.
+  at SS by 22.4 ps and changes 547 instances against 503 allowed, the top's ECO of the
+  register bridge is placed only by a trial outside make, both tops' repair against the fixed
+  partition's views is not yet run, and no release 1.1 configuration has been run in full.
 - Release 1.0 keeps the faults that release 1.1 fixes: partition case `burst_margin` fails on
   its RTL (run M4, Design review L4), and a write cut by both resets lands when the register
   reset falls 1 to 6 ns before the core reset ends (runs `cut_skew` and `cut_replay`, run M6,
