@@ -131,6 +131,27 @@ The partition's abstract is byte-identical to release 1.0's, as the views stage 
 Release 1.0's partition GDS, which the target's call of the base flow wrote again, is
 byte-identical to the hand-off copy of release 1.0.
 
+Sign-off on the partition's ECO layout
+======================================
+
+``signoff run signoff/stream_group_r11.toml --only lock,equiv,rtl,routing,slack -j 4`` and
+``--only frozen``, at ``4445cb5`` and with the frozen table's allowance of the eight new flops
+(``except``), on the layout of ``make function-eco``:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 233 s
+   PASS  routing      6 of 6 items passed, 292 s
+   PASS  rtl          6 of 6 items passed, 300 s
+   FAIL  slack        35 of 36 items passed, 353 s
+         fail setup/func/SS: -0.012892 ns (at least 0), u_buffer_manager.chain_mem[76]$_DFFE_PP_/QN
+         to u_buffer_manager.body_left[39]$_DFFE_PP_/D; 9 of 14645 endpoints miss, by 0.03604 ns in all
+   PASS  frozen       4 of 4 items passed, 116 s
+         note: clock_tree: frozen.except allows 8 changes
+
+Sign-off's extraction reads the miss as 12.9 ps on 9 endpoints, against the flow's 22.4 ps.
+Without the allowance the frozen check failed on the eight new flops as added clock sinks.
+
 Not run
 =======
 
