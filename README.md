@@ -116,9 +116,11 @@ has them. What is done and what is open is listed below, with the runs that show
   project, so only the own checks that read the layout or the RTL are declared as faults;
   flat timing, clock tree, threshold-voltage mix, SRAM power and scan flush are not planted.
 
-Every run that decided something is recorded in `runs/`, with its commit. At commit
-`4445cb5`, `make layout` and `make eco` found every stage of release 1.0 up to date and wrote
-its GDS, DEF and netlists byte-identical to the hand-off copies of release 1.0 (both
+The test command, `make ci`, now works on release 1.1's RTL. It passed on a clean clone of
+commit `530a103` (the last commit differs only in this paragraph) from an empty environment
+in 23 min 12 s. Every run that decided something is recorded in `runs/`, with its commit.
+At commit `4445cb5`, `make layout` and `make eco` found every stage of release 1.0 up to date
+and wrote its GDS, DEF and netlists byte-identical to the hand-off copies of release 1.0 (both
 revisions and levels). A rebuild of release 1.0 from an empty build folder was not run this
 time. The figures of the next table are release 1.0's.
 
