@@ -51,6 +51,22 @@ eco: top
 function-eco: group
 	$(MAKE) -f flow/eco_function.mk LEVEL=stream_group
 
+# release 1.1's tops: the same functional ECO on each routed top of release 1.0, the
+# base's and the I/O ECO revision's (with its own pins and constraints), with the fixed
+# partition's views in place of release 1.0's
+R11_TOP_FLOW = $(MAKE) -f flow/eco_function.mk LEVEL=iquitos_cri GROUP_DIR=build/flow/stream_group_r11
+.PHONY: function-eco-top function-eco-top-eco release-r11
+function-eco-top: function-eco top
+	$(R11_TOP_FLOW) BASE_DIR=build/flow/iquitos_cri R11_DIR=build/flow/iquitos_cri_r11 function-top
+
+function-eco-top-eco: function-eco eco
+	$(MAKE) -f flow/eco.mk eco-constraints
+	$(R11_TOP_FLOW) BASE_DIR=build/flow/iquitos_cri_eco BASE_DB=build/flow/iquitos_cri_eco/2_repair.odb \
+	  SDC=build/eco/constraints/iquitos_cri.func.sdc R11_DIR=build/flow/iquitos_cri_eco_r11 function-top
+
+# release 1.1's layouts of both levels and revisions
+release-r11: function-eco function-eco-top function-eco-top-eco
+
 # GDS, DEF, LEF, Liberty, netlist, SPEF and SDC of both revisions in build/handoff
 # The ECO revision is taken from what the eco target builds, and its
 # partition from the base where the ECO leaves it as it is.

@@ -11,7 +11,9 @@ FUNCTION_PATCH ?= eco/function.patch
 -include $(SETTINGS_DIR)/function_eco.mk
 FUNCTION_PATCHES ?= $(FUNCTION_PATCH)
 BASE_DIR ?= $(BUILD_DIR)
-R11_DIR := build/flow/$(LEVEL)_r11
+# the routed database that the ECO starts from, and the folder of its result
+BASE_DB ?= $(BASE_DIR)/7_eco.odb
+R11_DIR ?= build/flow/$(LEVEL)_r11
 R11_RTL := $(R11_DIR)/rtl
 R11_RTL_FILES = $(patsubst rtl/%,$(R11_RTL)/%,$(RTL_FILES))
 R11_VIEWS := $(addprefix $(R11_DIR)/views/$(LEVEL),.lef _SS.lib _FF.lib _TT.lib)
@@ -23,10 +25,22 @@ R11_HOOK_RTL := $(R11_DIR)/rtl_hooks
 BASE_HOOK_DIR := $(R11_DIR)/base_hooks
 SYNTH_RTL_FILES = $(if $(HOOK_PATCH),$(patsubst rtl/%,$(R11_HOOK_RTL)/%,$(RTL_FILES)),$(R11_RTL_FILES))
 MATCH_OPTIONS ?=
+# first repair step: the new cells alone (0) or with the base cells that drive them (1)
+export ECO_SIZE_DRIVERS ?= 0
+# setup margin that the repair aims for (empty: the level's own), and repair_timing options
+# of the rounds after the first step
+export ECO_SETUP_MARGIN ?=
+export ECO_ROUND_OPTIONS ?=
+# setup slack (ps) down to which resized base cells take their release 1.0 size again;
+# empty: none does
+export ECO_RESTORE_FLOOR ?=
+REPAIR_VARS := ECO_SIZE_DRIVERS ECO_SETUP_MARGIN ECO_ROUND_OPTIONS ECO_RESTORE_FLOOR
 
-.PHONY: function-eco function-rtl function-synth function-match function-apply function-repair \
-  function-gds function-views function-equiv function-count
+.PHONY: function-eco function-top function-rtl function-synth function-match function-apply function-repair \
+  function-gds function-views function-equiv function-count function-picture
 function-eco: function-gds function-views function-equiv function-count
+# a top needs no views of its own
+function-top: function-gds function-equiv function-count function-picture
 function-rtl: $(R11_DIR)/rtl.stamp
 function-synth: $(R11_DIR)/synth.v
 function-match: $(R11_DIR)/2_match.tcl
@@ -36,6 +50,7 @@ function-gds: $(R11_DIR)/final.gds
 function-views: $(R11_VIEWS)
 function-equiv: $(R11_DIR)/equiv.pass
 function-count: $(R11_DIR)/changes.rpt
+function-picture: $(R11_DIR)/final.png
 
 # patched copy of the RTL
 # The patch is applied without fuzz, so that a patch made on other lines
@@ -93,11 +108,11 @@ $(R11_DIR)/2_match.tcl: $(R11_DIR)/2_match.key
 
 # change placed and routed into the base
 $(R11_DIR)/3_apply.key: $(R11_DIR)/2_match.tcl FORCE
-	$(call write_key,$(R11_DIR)/2_match.tcl $(BASE_DIR)/7_eco.odb $(SDC_FILES) $(LOAD_FILES) $(FLOW_DIR)/eco_function.tcl $(FLOW_DIR)/eco_frozen.tcl $(FLOW_DIR)/stage_checks.tcl $(FLOW_DIR)/route_reports.tcl $(SETTINGS_DIR)/route.mk,$(STAGE_VARS))
+	$(call write_key,$(R11_DIR)/2_match.tcl $(BASE_DB) $(SDC_FILES) $(LOAD_FILES) $(FLOW_DIR)/eco_function.tcl $(FLOW_DIR)/eco_frozen.tcl $(FLOW_DIR)/stage_checks.tcl $(FLOW_DIR)/route_reports.tcl $(SETTINGS_DIR)/route.mk,$(STAGE_VARS))
 
 $(R11_DIR)/3_apply.odb: $(R11_DIR)/3_apply.key
 	@mkdir -p $(R11_DIR)/reports
-	ECO_CHANGES=$(R11_DIR)/2_match.tcl INPUT_DB=$(BASE_DIR)/7_eco.odb OUTPUT_DB=$@ \
+	ECO_CHANGES=$(R11_DIR)/2_match.tcl INPUT_DB=$(BASE_DB) OUTPUT_DB=$@ \
 	  OUTPUT_DEF=$(R11_DIR)/3_apply.def OUTPUT_SPEF=$(R11_DIR)/3_apply.spef \
 	  REPORTS_DIR=$(R11_DIR)/reports REPORT_STAGE=3_apply CORNERS="ss ff" \
 	  $(call run_pnr,$(FLOW_DIR)/eco_function.tcl,$(R11_DIR)/3_apply.log) || { tail -20 $(R11_DIR)/3_apply.log; exit 1; }
@@ -105,7 +120,7 @@ $(R11_DIR)/3_apply.odb: $(R11_DIR)/3_apply.key
 
 # timing repair with the clock tree frozen
 $(R11_DIR)/4_repair.key: $(R11_DIR)/3_apply.odb FORCE
-	$(call write_key,$(R11_DIR)/3_apply.odb $(R11_DIR)/3_apply.spef $(SDC_FILES) $(LOAD_FILES) $(FLOW_DIR)/eco_function_repair.tcl $(ECO_REPAIR_HOOK) $(FLOW_DIR)/eco_frozen.tcl $(FLOW_DIR)/stage_checks.tcl $(FLOW_DIR)/route_reports.tcl $(SETTINGS_DIR)/route.mk $(SETTINGS_DIR)/cts.mk,$(STAGE_VARS))
+	$(call write_key,$(R11_DIR)/3_apply.odb $(R11_DIR)/3_apply.spef $(SDC_FILES) $(LOAD_FILES) $(FLOW_DIR)/eco_function_repair.tcl $(ECO_REPAIR_HOOK) $(FLOW_DIR)/eco_frozen.tcl $(FLOW_DIR)/stage_checks.tcl $(FLOW_DIR)/route_reports.tcl $(SETTINGS_DIR)/route.mk $(SETTINGS_DIR)/cts.mk,$(STAGE_VARS) $(REPAIR_VARS))
 
 $(R11_DIR)/4_repair.odb: $(R11_DIR)/4_repair.key
 	ECO_PREFIX=$(ECO_PREFIX) INPUT_DB=$(R11_DIR)/3_apply.odb INPUT_SPEF=$(R11_DIR)/3_apply.spef OUTPUT_DB=$@ \
@@ -147,3 +162,8 @@ $(R11_DIR)/changes.rpt: $(R11_DIR)/4_repair.odb $(FLOW_DIR)/eco_count.py
 	$(PYTHON_EXE) $(FLOW_DIR)/eco_count.py --start $(BASE_DIR)/final.def --final $(R11_DIR)/final.def \
 	  --limit $(CHANGE_LIMIT) --out $@.new
 	mv $@.new $@
+
+# picture of the layout
+$(R11_DIR)/final.png: $(R11_DIR)/4_repair.odb $(FLOW_DIR)/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) INPUT_DEF=$(abspath $(R11_DIR)/final.def) OUTPUT_PNG=$(abspath $@) \
+	  openroad -no_init -no_splash -exit $(FLOW_DIR)/picture.tcl > $(R11_DIR)/final_picture.log 2>&1

@@ -5,6 +5,7 @@ import argparse
 import collections
 import importlib.util
 import os
+import re
 import sys
 
 import numpy as np
@@ -71,14 +72,29 @@ class HookedEco(em.Eco):
     def take_over(self, name, nets, pins_of):
         """Moves the chosen load pins of routed nets onto the patched net's function."""
         same, inverted = nets
-        pins_same = [pin for net in same for pin in pins_of(net, False)]
+        groups = [pins_of(net, False) for net in same]
+        pins_same = [pin for group in groups for pin in group]
         pins_inverted = [pin for net in inverted for pin in pins_of(net, True)]
         if not pins_same and not pins_inverted:
             return 0
         net = self.implement(name, self.fanout(pins_same + pins_inverted), {})
-        for instance, pin in pins_same:
-            self.routed.connect(instance, pin, net)
-            self.moved_pins.append((instance, pin, net))
+        for instance, pin in pins_same + pins_inverted:
+            self.hook_moves.append((instance, pin, self.routed.instances[instance].pins[pin]))
+        # Where the base split the loads over copies of a net, the new net's last cell is
+        # copied for each further share, so that no cell drives the loads of all of them.
+        driver, driver_pin = self.routed.driver.get(net, ("", ""))
+        copyable = driver in self.added and not em.is_register(self.cells[self.routed.instances[driver].master])
+        for index, group in enumerate(group for group in groups if group):
+            target = net
+            if index and copyable:
+                instance = self.routed.instances[driver]
+                target = self.new_net(self.rsim.values[net], self.rsim.support[net])
+                pins = {pin: value for pin, value in instance.pins.items() if not self.routed.is_output(instance, pin)}
+                pins[driver_pin] = target
+                self.add_cell(instance.master, pins)
+            for instance, pin in group:
+                self.routed.connect(instance, pin, target)
+                self.moved_pins.append((instance, pin, target))
         if pins_inverted:
             inverse = self.new_net(~self.psim.values[name], self.psim.support[name])
             self.add_cell(self.arguments.inverter, {"A": net, "Y": inverse})
@@ -91,7 +107,8 @@ class HookedEco(em.Eco):
 
     # Hooks are taken downstream first, so that a hook's cone is built while the nets that it
     # reads still carry their release 1.0 functions. A routed net is replaced at its driver:
-    # its direct loads, buffers included, move to the new function.
+    # its direct loads, buffers included, move to the new function; the cells that an earlier
+    # hook added keep the net that they were built to read.
     def apply_hooks(self):
         simulation, index = self.base_values()
         aliases = dict(pairs(self.arguments.aliases))
@@ -111,7 +128,8 @@ class HookedEco(em.Eco):
                 print(f"eco_hooks: {name}: no net {old} in the base")
                 continue
             nets = self.routed_twins(index, simulation.values[old], simulation.support[old])
-            moved = self.take_over(name, nets, lambda net, inverted: list(self.routed.loads.get(net, ())))
+            moved = self.take_over(name, nets, lambda net, inverted: [pin for pin in self.routed.loads.get(net, ())
+                                                                      if pin[0] not in self.added])
             print(f"eco_hooks: {name}: {moved} loads of {len(nets[0]) + len(nets[1])} routed nets, "
                   f"{len(self.added)} cells added")
 
@@ -139,11 +157,74 @@ class HookedEco(em.Eco):
                     self.score(endpoints)
                     print(f"eco_hooks: {name}: {moved} loads of {net} moved, {len(self.added)} cells added")
 
-    def mend(self, endpoints, first=False):
+    # A hook moves every load of a routed net, also those of base cells that an earlier hook's
+    # new cone was built on while they still had their release 1.0 functions, such as a compare
+    # whose result the new function masks. Such a load goes back to its base net where no
+    # endpoint then differs more in the draw, so that the base's paths through it stay as they
+    # were; the proof that follows checks the result.
+    def give_back(self, endpoints):
+        self.score(endpoints)
+        routed = self.routed
+        # base cells that the new cells read, through other base cells
+        feeding = set()
+        stack = [net for name in self.added if name in routed.instances
+                 for pin, net in routed.instances[name].pins.items() if not routed.is_output(routed.instances[name], pin)]
+        seen = set()
+        while stack:
+            net = stack.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            name, _ = routed.driver.get(net, ("", ""))
+            if name == "" or name in self.added or not self.rsim.combinational(name):
+                continue
+            feeding.add(name)
+            instance = routed.instances[name]
+            stack.extend(value for key_pin, value in instance.pins.items() if not routed.is_output(instance, key_pin))
+        def give(instance, pin, old, base_connection=True):
+            override = {(instance, pin): self.rsim.values[old]}
+            changed = self.rsim.propagate([(instance, pin)], override)
+            for net, values in changed.items():
+                for endpoint in self.by_net.get(net, ()):
+                    if self.miss(endpoint, values) > self.misses[id(endpoint)]:
+                        return False
+            if (instance, pin) in self.by_pin:
+                endpoint = self.by_pin[(instance, pin)]
+                if self.miss(endpoint, self.rsim.values[old]) > self.misses[id(endpoint)]:
+                    return False
+            self.routed.connect(instance, pin, old)
+            self.moved_pins = [move for move in self.moved_pins if move[:2] != (instance, pin)]
+            if not base_connection:
+                self.moved_pins.append((instance, pin, old))
+            self.rsim.values.update(changed)
+            self.score(endpoints)
+            return True
+
+        returned = 0
+        for instance, pin, old in self.hook_moves:
+            current = self.routed.instances[instance].pins.get(pin)
+            if current == old or old not in self.rsim.values:
+                continue
+            if instance in feeding and give(instance, pin, old):
+                returned += 1
+                continue
+            # A moved buffer that other loads need keeps the new function; those of its loads
+            # that a new cell reads through a base cell take the base net again.
+            master = self.routed.instances[instance].master
+            if re.match(r"(BUF|HB)", master) and self.rsim.combinational(instance):
+                for leaf, leaf_pin in self.leaf_loads(self.routed.instances[instance].pins["Y"]):
+                    if leaf in feeding and leaf not in self.added and give(leaf, leaf_pin, old, False):
+                        returned += 1
+        self.index_routed()
+        print(f"eco_hooks: {returned} of {len(self.hook_moves)} moved loads given back to their base nets")
+
+    def mend(self, endpoints, first=False, **options):
         if first:
+            self.hook_moves = []
             self.apply_hooks()
             self.apply_selective(endpoints)
-        return super().mend(endpoints, first)
+            self.give_back(endpoints)
+        return super().mend(endpoints, first, **options)
 
     # Cells that a later hook made unread are dropped before the dead logic of the base goes.
     def remove_dead(self):

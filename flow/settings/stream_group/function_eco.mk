@@ -10,3 +10,11 @@ HOOK_SELECTIVE = u_buffer_manager.present=u_buffer_manager.chained_any
 
 # registers drawn leaning to the values under which the reader takes the segment being written
 HOOK_BIAS = chain_count=0,filling=1,stream_error=0,u_buffer_manager.flush_left=0,offset\[5\]=0
+
+# repair: the new cells are sized first, alone; later rounds size and swap but add no
+# buffers; then each base cell that the repair resized takes its release 1.0 size and place
+# again where setup stays at or above 15 ps (or the slack reached, if less) and hold at or
+# above half its margin, which keeps the change count within the partition's 2%
+ECO_SIZE_DRIVERS = 0
+ECO_ROUND_OPTIONS = -skip_buffering
+ECO_RESTORE_FLOOR = 15
