@@ -51,13 +51,18 @@ open(sys.argv[2], "w").write(text)
 PYTHON
 
 cp -r "$stages" "$out/in/stages"
+# At the top each synthesis stage reads the partition as a box too.
+if [ "$level" = iquitos_cri ]; then
+  for stage in "$out"/in/stages/*.v; do
+    cat "$out/in/ref.v.boxes" >> "$stage"
+  done
+fi
 libs=""
 for lib in $cell_libs $macro_libs; do
   libs="$libs'$lib', "
 done
-if [ "$level" = iquitos_cri ]; then
-  libs="$libs'$(realpath build/flow/stream_group/views/stream_group_SS.lib)', "
-fi
+# At the top the partition is a box of the boxes file on both sides; a Liberty
+# cell of the same name would shadow it.
 control_rule=""
 if [ "$level" = iquitos_cri ]; then
   control_rule="control_rule: off"
