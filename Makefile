@@ -62,7 +62,7 @@ function-eco-top: function-eco top
 function-eco-top-eco: function-eco eco
 	$(MAKE) -f flow/eco.mk eco-constraints
 	$(R11_TOP_FLOW) BASE_DIR=build/flow/iquitos_cri_eco BASE_DB=build/flow/iquitos_cri_eco/2_repair.odb \
-	  SDC=build/eco/constraints/iquitos_cri.func.sdc R11_DIR=build/flow/iquitos_cri_eco_r11 function-top
+	  FUNCTION_SDC=build/eco/constraints/iquitos_cri.func.sdc R11_DIR=build/flow/iquitos_cri_eco_r11 function-top
 
 # release 1.1's layouts of both levels and revisions
 release-r11: function-eco function-eco-top function-eco-top-eco

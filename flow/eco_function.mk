@@ -4,6 +4,11 @@
 # is placed and routed into the base with the clock tree frozen.
 LEVEL ?= stream_group
 include $(dir $(lastword $(MAKEFILE_LIST)))flow.mk
+# Another revision's constraints come in as FUNCTION_SDC, not as SDC on the command
+# line, which would pass on to the partition's own make.
+ifneq ($(FUNCTION_SDC),)
+export SDC := $(FUNCTION_SDC)
+endif
 
 .DEFAULT_GOAL := function-eco
 
@@ -65,12 +70,10 @@ $(R11_DIR)/rtl.stamp: $(R11_DIR)/rtl.key
 	mkdir -p $(R11_RTL)
 	cp -r rtl/. $(R11_RTL)/
 	for patch in $(FUNCTION_PATCHES); do patch --no-backup-if-mismatch -s -F0 -p1 -d $(R11_DIR) < $$patch || exit 1; done
-	if [ -n "$(HOOK_PATCH)" ]; then \
-	  mkdir -p $(R11_HOOK_RTL)/rtl $(BASE_HOOK_DIR)/rtl && cp -r $(R11_RTL)/. $(R11_HOOK_RTL)/rtl/ && cp -r rtl/. $(BASE_HOOK_DIR)/rtl/ \
+	$(if $(HOOK_PATCH),mkdir -p $(R11_HOOK_RTL)/rtl $(BASE_HOOK_DIR)/rtl && cp -r $(R11_RTL)/. $(R11_HOOK_RTL)/rtl/ && cp -r rtl/. $(BASE_HOOK_DIR)/rtl/ \
 	  && patch --no-backup-if-mismatch -s -F0 -p1 -d $(R11_HOOK_RTL) < $(HOOK_PATCH) \
 	  && patch --no-backup-if-mismatch -s -F0 -p1 -d $(BASE_HOOK_DIR) < $(BASE_HOOK_PATCH) \
-	  && mv $(R11_HOOK_RTL)/rtl $(R11_HOOK_RTL).tmp && rm -rf $(R11_HOOK_RTL) && mv $(R11_HOOK_RTL).tmp $(R11_HOOK_RTL) || exit 1; \
-	fi
+	  && mv $(R11_HOOK_RTL)/rtl $(R11_HOOK_RTL).tmp && rm -rf $(R11_HOOK_RTL) && mv $(R11_HOOK_RTL).tmp $(R11_HOOK_RTL))
 	touch $@
 
 # synthesis of the patched RTL, as the base's
@@ -154,7 +157,7 @@ $(R11_VIEWS) &: $(R11_DIR)/views.key
 # equivalence of the ECO netlist with the patched RTL
 $(R11_DIR)/equiv.pass: $(R11_DIR)/4_repair.odb $(R11_DIR)/rtl.stamp
 	rm -f $@
-	$(TOOLS_DIR)/equiv.sh $(LEVEL) $(R11_DIR)/final.v $(R11_DIR)/1_synth/stages build/equiv/$(LEVEL)_r11 $(R11_RTL_FILES)
+	$(TOOLS_DIR)/equiv.sh $(LEVEL) $(R11_DIR)/final.v $(R11_DIR)/1_synth/stages build/equiv/$(notdir $(R11_DIR)) $(R11_RTL_FILES)
 	touch $@
 
 # instances changed against the base

@@ -39,8 +39,21 @@ proc eco_connect {name pin net_name} {
   set iterm [$inst findITerm $pin]
   $inst setDoNotTouch 0
   touch [$iterm getNet]
+  # A held net (the I/O ECO revision holds its clock nets) takes the new pin and
+  # is held again; the clock tree's cells stay as they are.
+  set old [$iterm getNet]
+  set held [list]
+  foreach other [list $old $net] {
+    if {$other ne "NULL" && [$other isDoNotTouch]} {
+      $other setDoNotTouch 0
+      lappend held $other
+    }
+  }
   $iterm disconnect
   $iterm connect $net
+  foreach other $held {
+    $other setDoNotTouch 1
+  }
   touch $net
 }
 proc eco_remove {name} {
