@@ -147,7 +147,16 @@ ci: function-r11 equiv-place-r11 early-r11
 	$(MAKE) check-floorplan LEVEL=stream_group FLOORPLAN_DEF=$(R11_FRESH_DIR)/4_place.def
 
 # whole sign-off of both levels and of the ECO revision, then the project's own checks
-signoff: layout eco
+# sign-off of release 1.1, both levels and revisions, ECOs included, then the own checks
+# of each revision; signoff-r10 signs off release 1.0
+.PHONY: signoff-r10
+signoff: release-r11
+	$(SIGNOFF) run signoff/stream_group_r11.toml
+	$(SIGNOFF) run signoff/iquitos_cri_r11.toml
+	$(SIGNOFF) run signoff/iquitos_cri_eco_r11.toml
+	status=0; $(MAKE) own-checks-r11 || status=1; $(MAKE) own-checks-eco-r11 || status=1; exit $$status
+
+signoff-r10: layout eco
 	$(SIGNOFF) run signoff/stream_group.toml
 	$(SIGNOFF) run signoff/iquitos_cri.toml
 	$(SIGNOFF) run signoff/iquitos_cri_eco.toml

@@ -43,7 +43,7 @@ REPAIR_VARS := ECO_SIZE_DRIVERS ECO_SETUP_MARGIN ECO_ROUND_OPTIONS ECO_RESTORE_F
 
 .PHONY: function-eco function-top function-rtl function-synth function-match function-apply function-repair \
   function-gds function-views function-equiv function-count function-picture
-function-eco: function-gds function-views function-equiv function-count
+function-eco: function-gds function-views function-equiv function-count function-picture
 # a top needs no views of its own
 function-top: function-gds function-equiv function-count function-picture
 function-rtl: $(R11_DIR)/rtl.stamp
@@ -55,7 +55,7 @@ function-gds: $(R11_DIR)/final.gds
 function-views: $(R11_VIEWS)
 function-equiv: $(R11_DIR)/equiv.pass
 function-count: $(R11_DIR)/changes.rpt
-function-picture: $(R11_DIR)/final.png
+function-picture: $(R11_DIR)/final.png $(R11_DIR)/change.png
 
 # patched copy of the RTL
 # The patch is applied without fuzz, so that a patch made on other lines
@@ -170,3 +170,12 @@ $(R11_DIR)/changes.rpt: $(R11_DIR)/4_repair.odb $(FLOW_DIR)/eco_count.py
 $(R11_DIR)/final.png: $(R11_DIR)/4_repair.odb $(FLOW_DIR)/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) INPUT_DEF=$(abspath $(R11_DIR)/final.def) OUTPUT_PNG=$(abspath $@) \
 	  openroad -no_init -no_splash -exit $(FLOW_DIR)/picture.tcl > $(R11_DIR)/final_picture.log 2>&1
+
+# pictures of the changed region: release 1.1's, and the same area of release 1.0's layout
+$(R11_DIR)/change.png: $(R11_DIR)/4_repair.odb $(FLOW_DIR)/eco_change_picture.tcl
+	ECO_FLOPS="$$(grep -o '^added [^ ]*' $(R11_DIR)/changes.rpt | cut -d' ' -f2 | grep -v '^$(ECO_PREFIX)_' | tr '\n' ' ')" \
+	QT_QPA_PLATFORM=offscreen PICTURE_RESOLUTION=0.2 PICTURE_MARGIN=10 ECO_PREFIX=$(ECO_PREFIX) INPUT_DEF=$(abspath $(R11_DIR)/final.def) OUTPUT_PNG=$(abspath $@) \
+	  openroad -no_init -no_splash -exit $(FLOW_DIR)/eco_change_picture.tcl > $(R11_DIR)/change_picture.log 2>&1 || { tail -5 $(R11_DIR)/change_picture.log; exit 1; }
+	QT_QPA_PLATFORM=offscreen PICTURE_RESOLUTION=0.2 PICTURE_AREA="$$(sed -n 's/^eco picture: area \(.*\) um$$/\1/p' $(R11_DIR)/change_picture.log)" \
+	  INPUT_DEF=$(abspath $(BASE_DIR)/final.def) OUTPUT_PNG=$(abspath $(R11_DIR)/base_change.png) \
+	  openroad -no_init -no_splash -exit $(FLOW_DIR)/eco_change_picture.tcl > $(R11_DIR)/base_change_picture.log 2>&1 || { tail -5 $(R11_DIR)/base_change_picture.log; exit 1; }

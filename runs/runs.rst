@@ -452,6 +452,13 @@ Sign-off runs
      - Partition: hooked match proved at 7,915 endpoints (242 added, 124 removed); best repair
        -20.9 ps setup at SS, 551 changes against 503, over. Top bridge ECO: 27 added, 6
        removed, 4 resized, setup +27.3 ps, hold +20.1 ps in the flow's timing
+   * - FE3
+     - ``cd5b3d6``
+     - both
+     - functional ECO, release 1.1's layouts
+     - Partition: 260 added, 118 removed, 94 resized, 0 moved (472 against 503), setup +4.1 ps
+       and hold +10.1 ps in the flow's timing, EQUIVALENT. Base top 41 and I/O ECO top 35
+       changes, setup +27.3 ps, hold +20.1 ps, EQUIVALENT
    * - F1
      - ``879987a``
      - both
@@ -513,6 +520,18 @@ Sign-off runs
      - E2
      - Release run, PASS: 32 checks passed, faults 1 of 1; setup +41.7 ps, hold +17.9 ps, 242
        added, 129 removed, 108 resized and 631 moved of 36,995
+   * - S15
+     - ``1bd3976``
+     - group, release 1.1
+     - FE3
+     - Release run, FAIL on record alone: no figures of ``stream_group_r11`` were recorded; 30
+       checks passed, setup +21.1 ps (SS), hold +10.1 ps (FF), changes 1.97% against 2%
+   * - S16
+     - ``cd5b3d6``
+     - group, release 1.1
+     - FE3
+     - PASS (a run with ``--record``, not a release run): 30 checks passed, 26 figures written
+       to ``runs/signoff.csv``; same figures as S15
 
 A whole run of the group on the layout of run R5 was also started and stopped after seven
 minutes, when the group was placed again at a density of 0.52.

@@ -65,3 +65,29 @@ stream_group,setup_slack_ns,0.052724
 stream_group,synth_cells,21267
 stream_group,timed_endpoints,29452
 stream_group,wire_length_um,345482
+stream_group_r11,base_cells,25137
+stream_group_r11,bench_axi_beat_acceptance_pct,100
+stream_group_r11,bench_line_rate_pct,100
+stream_group_r11,bench_release_latency_cycles,4
+stream_group_r11,bench_release_latency_spread_cycles,0
+stream_group_r11,bench_underrun_lines,0
+stream_group_r11,bench_video_end_ns,31374
+stream_group_r11,bench_video_start_ns,16987
+stream_group_r11,cell_area_um2,4306.73
+stream_group_r11,core_area_um2,22683.7
+stream_group_r11,die_area_um2,23370
+stream_group_r11,eco_added_moved_pct,1.12583
+stream_group_r11,eco_added_pct,1.03433
+stream_group_r11,eco_changed_pct,1.96921
+stream_group_r11,eco_moved_pct,0.0914986
+stream_group_r11,eco_removed_pct,0.469428
+stream_group_r11,eco_resized_pct,0.373951
+stream_group_r11,excepted_endpoints,0
+stream_group_r11,exceptions,4
+stream_group_r11,hold_slack_ns,0.010067
+stream_group_r11,period_ns,1
+stream_group_r11,power_mw,33.5832
+stream_group_r11,setup_slack_ns,0.021074
+stream_group_r11,synth_cells,21847
+stream_group_r11,timed_endpoints,29484
+stream_group_r11,wire_length_um,349884

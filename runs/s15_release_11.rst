@@ -1,0 +1,64 @@
+===================================
+S15 onwards: sign-off of release 1.1
+===================================
+
+Release 1.1's configurations (``signoff/*_r11.toml``) carry the locked limits, a frozen table
+whose start is release 1.0's database of the same level and revision (clock tree, outline and
+pins kept; the new flops of the fixes listed as exceptions) and the change-count goals of 2%
+(partition) and 8% (top) in each class and in all. The layouts are run FE3's.
+
+S15: partition, release run
+===========================
+
+``signoff run signoff/stream_group_r11.toml -j 8 --release`` at commit ``1bd3976`` took 26
+minutes. Every check passed but record: no figures of ``stream_group_r11`` were in
+``runs/signoff.csv``, and a release run can't record them.
+
+.. code-block:: text
+
+   PASS  frozen       4 of 4 items passed, 190 s
+     clock_tree: 0 changes; outline: 0 changes; pins: 0 changes
+   PASS  equiv        6 of 6 items passed, 210 s
+     6560 of 6560 registers' next states proved equal to the synthesised netlist
+   PASS  slack        36 of 36 items passed, 228 s
+     setup/func/SS: 0.021074 ns, u_buffer_manager.chain_mem[76] to u_buffer_manager.body_left[39]
+     hold/func/FF: 0.010067 ns, g_stream[1].u_pixel_formatter.word_index[7] to u_buffer_manager.inflight_header[1]/SI
+     setup/shift/SS: 5.7095 ns
+   PASS  bench        15 of 15 items passed, 408 s
+   PASS  coverage     3 of 3 items passed, 655 s
+   PASS  drc          3 of 3 items passed, 1228 s
+   PASS  power        3 of 3 items passed, 1499 s
+     total: 33.58 mW (TT, test=workload)
+   PASS  mutants      2 of 2 items passed, 1512 s
+     survivors 4, 15, 22, 24 (all)
+   PASS  ir           2 of 2 items passed, 1563 s
+     drop/VDD 0.22143 %, drop/VSS 0.26057 % (at most 0.5)
+   PASS  goals        7 of 7 items passed, 0 s
+     eco_added_pct 1.0343, eco_removed_pct 0.46943, eco_resized_pct 0.37395,
+     eco_moved_pct 0.091499, eco_changed_pct 1.9692 (each at most 2)
+   ERROR record       0 of 1 items passed, 0 s
+     error run: runs/signoff.csv has no row for stream_group_r11: run once with --record, and commit it
+   SIGNOFF FAIL stream_group_r11 (not signed off): 30 passed; failed: record; not applicable: antenna, rebuilt, levels
+
+Sign-off counts 1.97% of the partition's 25,137 base cells changed, a little more than the
+flow's 1.88% (its moved class counts 23 cells, where the flow's count, which leaves out taps,
+fill and decap, finds none). Against release 1.0 (run S11): setup +52.7 to +21.1 ps, hold +9.3
+to +10.1 ps, power 33.56 to 33.58 mW, drop 0.23% and 0.26% as before.
+
+S16: partition, figures recorded
+================================
+
+``signoff run signoff/stream_group_r11.toml -j 12 --record`` at commit ``cd5b3d6`` on the same
+layout took 25 minutes and wrote 26 figures to ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   N/A   record       26 figures were written to runs/signoff.csv, not compared
+   figures: synth_cells=21847 cell_area_um2=4306.7 wire_length_um=3.4988e+05 power_mw=33.583
+     setup_slack_ns=0.021074 hold_slack_ns=0.010067 timed_endpoints=29484 base_cells=25137
+     eco_added_pct=1.0343 eco_removed_pct=0.46943 eco_resized_pct=0.37395 eco_moved_pct=0.091499
+     eco_changed_pct=1.9692
+   SIGNOFF PASS stream_group_r11: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+It is the sign-off of the partition that the tops' configurations name as their block's run.
+A release run of the partition with the recorded figures is still to be made.
