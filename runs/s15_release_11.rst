@@ -62,3 +62,41 @@ layout took 25 minutes and wrote 26 figures to ``runs/signoff.csv``:
 
 It is the sign-off of the partition that the tops' configurations name as their block's run.
 A release run of the partition with the recorded figures is still to be made.
+
+S17: base top, figures recorded
+===============================
+
+``signoff run signoff/iquitos_cri_r11.toml -j 12 --record`` at commit ``7b9f110`` on FE3's
+base top, with run S16 as the partition's run, took 50 minutes and wrote 27 figures:
+
+.. code-block:: text
+
+   PASS  frozen       5 of 5 items passed, 365 s
+     clock_tree, outline, pins, pin_order: 0 changes
+   PASS  equiv        6 of 6 items passed, 382 s
+   PASS  slack        42 of 42 items passed, 387 s
+     setup/func/SS: 0.041726 ns, u_timestamp_rescaler.delta_rate[18] to u_timestamp_rescaler.product_part[92]
+     hold/func/FF: 0.017674 ns, u_reorder_buffer.write_data[78] to u_rob_bank0.u_mem/wd_in[78]
+     setup/shift/SS: 0.14731 ns, rst_n to u_reg_bridge.port_state[1]
+   PASS  bench        16 of 16 items passed, 176 s
+   PASS  power        4 of 4 items passed, 1351 s
+     total: 157.2 mW (TT, test=workload)
+   PASS  ir           2 of 2 items passed, 1847 s
+     drop/VDD 1.0409 %, drop/VSS 1.2997 % (at most 2.5)
+   PASS  mutants      2 of 2 items passed, 2649 s
+     all 93.333 % (28 of 30), control 85 % (17 of 20)
+   PASS  drc          3 of 3 items passed, 2830 s
+   PASS  levels       1 of 1 items passed, 0 s
+     stream_group: build/signoff/stream_group_r11/report.json says PASS
+   PASS  goals        11 of 11 items passed, 0 s
+     eco_added_pct 0.081092, eco_removed_pct 0.016218, eco_resized_pct 0.013515,
+     eco_moved_pct 0.0027031, eco_changed_pct 0.11353 (each at most 8)
+   N/A   record       27 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS iquitos_cri_r11: 31 passed; not applicable: antenna, rebuilt, record
+
+The worst paths are release 1.0's (run S12): setup +41.7 ps in the timestamp rescaler, hold
++17.7 ps at the reorder buffer's SRAM; the bridge's change is not on them. The picture shows the
+box around the top's new cells (x 495 to 1,010 um of the 1,010 x 146 um die; the bridge's
+cells lie by its registers and ports).
+
+.. image:: images/fe3_iquitos_cri_change.png
