@@ -100,3 +100,25 @@ box around the top's new cells (x 495 to 1,010 um of the 1,010 x 146 um die; the
 cells lie by its registers and ports).
 
 .. image:: images/fe3_iquitos_cri_change.png
+
+Own checks of the base revision on S16 and S17
+==============================================
+
+``make own-checks-r11`` at commit ``50ccc1a`` (3 minutes) passed every own check on the
+sign-off folders of S16 and S17, with the patched RTL:
+
+.. code-block:: text
+
+   PASS  flat_timing/func/SS/setup          wns 19.2 ps, tns 0.0 ps
+   PASS  flat_timing/func/FF/hold           wns 10.0 ps, tns 0.0 ps
+   PASS  flat_timing/shift/SS/setup         wns 147.4 ps, tns 0.0 ps
+   PASS  clocks/clk/SS/skew                 56.7 ps over 37467 sinks (42 SRAMs), limit 100 ps
+   PASS  clocks/clk/SS/insertion            520.3 ps at the latest sink, 463.7 ps at the earliest, limit 595 ps
+   PASS  vt/chip                            SLVT 9.0% of 138135 cells, limit 28%
+   PASS  scan/chain_1                       1646 flops on clk, ends at u_buffer_manager.chain_mem\[187\]$_DFFE_PP_
+   PASS  scan_flush/iquitos_cri/chain_5     1646 flops, 2482 bits came out true after 1646 shifts
+   PASS  xprop/control_outputs              control outputs known in 1634 core cycles after reset
+   PASS  own checks
+
+Flat setup at SS fell from +37.0 ps (release 1.0, own checks on S12) to +19.2 ps, on the
+partition's rebuilt read arbiter; flat hold at FF is +10.0 ps (release 1.0: +9.9 ps).
