@@ -91,15 +91,24 @@ has them. What is done and what is open is listed below, with the runs that show
   byte-identical to release 1.0's.
 - The partition signs off (run S16, SIGNOFF PASS with `--record`): setup +21.1 ps at SS,
   hold +10.1 ps at FF, frozen clock tree, outline and pins, sign-off's equivalence at all
-  6,560 registers, bench with `burst_margin`, power 33.58 mW. Its release run S15 passed every
-  check but the record, which had no figures yet; S16 wrote them.
+  6,560 registers, `burst_margin` passing in its coverage runs, power 33.58 mW. Its release
+  run S15 passed every check but the record, which had no figures yet; S16 wrote them.
+- The base top signs off on it (run S17, SIGNOFF PASS with `--record`): setup +41.7 ps, hold
+  +17.7 ps, 157.2 mW, 0.11% of its cells changed, levels on S16. The own checks of the base
+  revision pass on S16 and S17: flat setup +19.2 ps at SS, hold +10.0 ps at FF, skew 56.7 ps
+  and insertion 520.3 ps, SLVT 9.0%, every chain flushed.
 
 ## Open items
 
-- Release 1.1 has no signed-off layout (run FE2): the partition's functional ECO misses setup
-  at SS by 22.4 ps and changes 547 instances against 503 allowed, the top's ECO of the
-  register bridge is placed only by a trial outside make, both tops' repair against the fixed
-  partition's views is not yet run, and no release 1.1 configuration has been run in full.
+- Release 1.1 is not yet released: its configurations have passed sign-off with `--record`
+  (S16, S17), but no `signoff run --release` of them has passed on the layouts of one
+  commit (S15 failed on the record alone, before S16 wrote it). The I/O ECO revision's top
+  and its own checks are in the release 1.1 section's last line. `make handoff` still
+  collects release 1.0's views; release 1.1's hand-off and its note are not made.
+- Release 1.1's partition keeps less setup margin than release 1.0's: +21.1 ps against
+  +52.7 ps at SS (S16 against S11), and +19.2 ps flat. The fix's read arbiter is rebuilt from
+  the patched synthesis, and the repair gives back the sizes of release 1.0 down to a floor of
+  15 ps in the flow's timing, to keep the change count within 2% (run FE3).
 - Release 1.0 keeps the faults that release 1.1 fixes: partition case `burst_margin` fails on
   its RTL (run M4, Design review L4), and a write cut by both resets lands when the register
   reset falls 1 to 6 ns before the core reset ends (runs `cut_skew` and `cut_replay`, run M6,
@@ -121,9 +130,10 @@ has them. What is done and what is open is listed below, with the runs that show
   project, so only the own checks that read the layout or the RTL are declared as faults;
   flat timing, clock tree, threshold-voltage mix, SRAM power and scan flush are not planted.
 
-The test command, `make ci`, now works on release 1.1's RTL. It passed on a clean clone of
-commit `530a103` (the last commit differs only in this paragraph) from an empty environment
-in 23 min 12 s. Every run that decided something is recorded in `runs/`, with its commit.
+The test command, `make ci`, works on release 1.1's RTL. It passed on a clean clone of
+commit `2d15f0b` from an empty environment with a read-only copy of the shared documents in
+42 min 33 s, with `SIGNOFF_JOBS=4` beside a sign-off run (23 min 12 s alone at `530a103`); the
+commits after `2d15f0b` change records, documents and the README only. Every run that decided something is recorded in `runs/`, with its commit.
 At commit `4445cb5`, `make layout` and `make eco` found every stage of release 1.0 up to date
 and wrote its GDS, DEF and netlists byte-identical to the hand-off copies of release 1.0 (both
 revisions and levels). A rebuild of release 1.0 from an empty build folder was not run this
