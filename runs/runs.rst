@@ -538,6 +538,12 @@ Sign-off runs
      - FE3
      - PASS (``--record``): 31 checks passed, levels on S16; setup +41.7 ps, hold +17.7 ps,
        power 157.2 mW, 0.11% of the top's cells changed
+   * - S18
+     - ``50ccc1a``
+     - top, I/O ECO, release 1.1
+     - FE3
+     - PASS (``--record``): 31 checks passed, levels on S16; setup +41.7 ps, hold +17.9 ps,
+       power 157.1 mW, 0.10% of the top's cells changed
 
 A whole run of the group on the layout of run R5 was also started and stopped after seven
 minutes, when the group was placed again at a density of 0.52.

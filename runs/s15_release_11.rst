@@ -122,3 +122,33 @@ sign-off folders of S16 and S17, with the patched RTL:
 
 Flat setup at SS fell from +37.0 ps (release 1.0, own checks on S12) to +19.2 ps, on the
 partition's rebuilt read arbiter; flat hold at FF is +10.0 ps (release 1.0: +9.9 ps).
+
+S18: I/O ECO revision's top, figures recorded
+=============================================
+
+``signoff run signoff/iquitos_cri_eco_r11.toml -j 10 --record`` at commit ``50ccc1a`` on FE3's
+I/O ECO top (made on run E2's top), with S16 as the partition's run, took 50 minutes and wrote
+27 figures:
+
+.. code-block:: text
+
+   PASS  frozen       5 of 5 items passed, 325 s
+     clock_tree, outline, pins, pin_order: 0 changes against E2
+   PASS  slack        42 of 42 items passed
+     setup/func/SS: 0.041726 ns, u_timestamp_rescaler.delta_rate[18] to u_timestamp_rescaler.product_part[92]
+     output_setup/func/SS: 0.081459 ns, u_axi_read_master.address_id[0] to axi_arid[0]
+     hold/func/FF: 0.017883 ns, u_reorder_buffer.write_data[239] to u_rob_bank0.u_mem/wd_in[239]
+   PASS  power        total 157.1 mW;  PASS  ir  drop/VDD 1.0409 %, drop/VSS 1.2997 %
+   PASS  mutants      all 93.333 % (28 of 30), control 85 % (17 of 20)
+   PASS  drc          3 of 3 items passed, 2962 s
+   PASS  levels       stream_group: build/signoff/stream_group_r11/report.json says PASS
+   PASS  goals        eco_changed_pct 0.097014 of 37,108 base cells (each class at most 8)
+   N/A   record       27 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS iquitos_cri_eco_r11: 31 passed; not applicable: antenna, rebuilt, record
+
+Against E2's release run S14b: setup +41.7 ps and AXI output setup +81.5 ps (+86.0 ps), hold
++17.9 ps, power 157.1 mW (157.0 mW).
+
+The own checks of this revision (``make own-checks-eco-r11``) were started while run S19 was
+emptying the partition's sign-off folder, and failed on its missing files (``layout/final.v``,
+``power/instances.tsv``), not on the design; their repeat is recorded below if it was made.

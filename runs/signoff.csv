@@ -46,6 +46,33 @@ iquitos_cri_eco,setup_slack_ns,0.041726
 iquitos_cri_eco,synth_cells,30051
 iquitos_cri_eco,timed_endpoints,49102
 iquitos_cri_eco,wire_length_um,599646
+iquitos_cri_eco_r11,base_cells,37108
+iquitos_cri_eco_r11,bench_axi_beat_acceptance_pct,100
+iquitos_cri_eco_r11,bench_line_rate_pct,100
+iquitos_cri_eco_r11,bench_release_latency_cycles,4
+iquitos_cri_eco_r11,bench_release_latency_spread_cycles,0
+iquitos_cri_eco_r11,bench_underrun_lines,0
+iquitos_cri_eco_r11,bench_video_end_ns,31374
+iquitos_cri_eco_r11,bench_video_start_ns,16987
+iquitos_cri_eco_r11,cell_area_um2,7030.68
+iquitos_cri_eco_r11,core_area_um2,145056
+iquitos_cri_eco_r11,die_area_um2,147460
+iquitos_cri_eco_r11,eco_added_moved_pct,0.0727606
+iquitos_cri_eco_r11,eco_added_pct,0.0700658
+iquitos_cri_eco_r11,eco_changed_pct,0.0970141
+iquitos_cri_eco_r11,eco_moved_pct,0.00269484
+iquitos_cri_eco_r11,eco_removed_pct,0.0107793
+iquitos_cri_eco_r11,eco_resized_pct,0.0134742
+iquitos_cri_eco_r11,excepted_endpoints,454
+iquitos_cri_eco_r11,exceptions,12
+iquitos_cri_eco_r11,hold_slack_ns,0.017883
+iquitos_cri_eco_r11,max_delays_ns,1.3
+iquitos_cri_eco_r11,period_ns,1
+iquitos_cri_eco_r11,power_mw,157.088
+iquitos_cri_eco_r11,setup_slack_ns,0.041726
+iquitos_cri_eco_r11,synth_cells,30039
+iquitos_cri_eco_r11,timed_endpoints,49106
+iquitos_cri_eco_r11,wire_length_um,601060
 iquitos_cri_r11,base_cells,36995
 iquitos_cri_r11,bench_axi_beat_acceptance_pct,100
 iquitos_cri_r11,bench_line_rate_pct,100
