@@ -544,6 +544,12 @@ Sign-off runs
      - FE3
      - PASS (``--record``): 31 checks passed, levels on S16; setup +41.7 ps, hold +17.9 ps,
        power 157.1 mW, 0.10% of the top's cells changed
+   * - S19
+     - ``90b6189``
+     - group, release 1.1
+     - FE3
+     - Release run, PASS: 31 checks passed, record 28 of 28 against S16; setup +21.1 ps, hold
+       +10.1 ps
 
 A whole run of the group on the layout of run R5 was also started and stopped after seven
 minutes, when the group was placed again at a density of 0.52.

@@ -149,6 +149,46 @@ I/O ECO top (made on run E2's top), with S16 as the partition's run, took 50 min
 Against E2's release run S14b: setup +41.7 ps and AXI output setup +81.5 ps (+86.0 ps), hold
 +17.9 ps, power 157.1 mW (157.0 mW).
 
-The own checks of this revision (``make own-checks-eco-r11``) were started while run S19 was
-emptying the partition's sign-off folder, and failed on its missing files (``layout/final.v``,
-``power/instances.tsv``), not on the design; their repeat is recorded below if it was made.
+The own checks of this revision (``make own-checks-eco-r11``) were first started while run S19
+was emptying the partition's sign-off folder, and failed on its missing files
+(``layout/final.v``, ``power/instances.tsv``), not on the design. They were run again after
+S19 (below).
+
+S19: partition, release run
+===========================
+
+``signoff run signoff/stream_group_r11.toml -j 12 --release`` at commit ``90b6189`` on the same
+partition layout, with S16's figures in ``runs/signoff.csv``, took 18 minutes:
+
+.. code-block:: text
+
+   PASS  frozen       4 of 4 items passed
+   PASS  slack        36 of 36 items passed
+     setup/func/SS: 0.021074 ns;  hold/func/FF: 0.010067 ns
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  record       28 of 28 items passed, 0 s
+   SIGNOFF PASS stream_group_r11: 31 passed; not applicable: antenna, rebuilt, levels
+
+Release 1.1's partition is signed off by a release run. The tops' release runs are still to be
+made.
+
+Own checks of the I/O ECO revision on S18 and S19
+=================================================
+
+``make own-checks-eco-r11`` at commit ``90b6189`` (2 minutes), every check of the base but the
+final floorplan check, passed:
+
+.. code-block:: text
+
+   PASS  flat_timing/func/SS/setup          wns 19.2 ps, tns 0.0 ps
+   PASS  flat_timing/func/FF/hold           wns 10.0 ps, tns 0.0 ps
+   PASS  flat_timing/shift/SS/setup         wns 167.1 ps, tns 0.0 ps
+   PASS  clocks/clk/SS/skew                 56.6 ps over 37467 sinks (42 SRAMs), limit 100 ps
+   PASS  clocks/clk/SS/insertion            520.6 ps at the latest sink, 464.0 ps at the earliest, limit 595 ps
+   PASS  vt/chip                            SLVT 8.9% of 138246 cells, limit 28%
+   PASS  scan_flush/iquitos_cri/chain_5     1646 flops, 2482 bits came out true after 1646 shifts
+   PASS  own checks
+
+Release 1.0 stays buildable: at commit ``90b6189``, ``make layout`` and ``make eco`` ran no
+synthesis, layout or GDS step, and release 1.0's GDS, DEF and netlists of both revisions and
+levels are byte-identical to its hand-off copies (cmp).

@@ -37,7 +37,7 @@ clock tree frozen and the partition unchanged.
 | version | commit | delivers | runs |
 |---|---|---|---|
 | 1.0 | `7922fe6` | both revisions signed off at both levels: the base with the AXI4 port in the west quarter of the north edge, and the I/O ECO revision with the `axi_*` pins mid-edge and raised AXI and video budgets | S11, S12, S14b (release runs); R13, E2 (layouts) |
-| 1.1 | in progress | the partition's word-level reading of the segment being written and the register bridge's reset fix, as a functional ECO on release 1.0's routed databases | M6 to M10, FE1 to FE3 (layouts), S15 to S17 (sign-off) |
+| 1.1 | in progress | the partition's word-level reading of the segment being written and the register bridge's reset fix, as a functional ECO on release 1.0's routed databases | M6 to M10, FE1 to FE3 (layouts), S15 to S19 (sign-off) |
 
 Release 1.0 is commit `7922fe6`. Every level of both revisions passed `signoff run
 --release` on the layouts that this commit builds. The release runs were made at commits
@@ -97,14 +97,18 @@ has them. What is done and what is open is listed below, with the runs that show
   +17.7 ps, 157.2 mW, 0.11% of its cells changed, levels on S16. The own checks of the base
   revision pass on S16 and S17: flat setup +19.2 ps at SS, hold +10.0 ps at FF, skew 56.7 ps
   and insertion 520.3 ps, SLVT 9.0%, every chain flushed.
+- The I/O ECO revision's top signs off on it too (run S18, SIGNOFF PASS with `--record`):
+  setup +41.7 ps, hold +17.9 ps, 157.1 mW, 0.10% changed; its own checks pass (flat setup
+  +19.2 ps, hold +10.0 ps, skew 56.6 ps).
+- The partition's release run passes (run S19, `signoff run --release`, record 28 of 28).
 
 ## Open items
 
-- Release 1.1 is not yet released: its configurations have passed sign-off with `--record`
-  (S16, S17), but no `signoff run --release` of them has passed on the layouts of one
-  commit (S15 failed on the record alone, before S16 wrote it). The I/O ECO revision's top
-  and its own checks are in the release 1.1 section's last line. `make handoff` still
-  collects release 1.0's views; release 1.1's hand-off and its note are not made.
+- Release 1.1 is not yet released: every configuration has passed sign-off (S16, S17, S18,
+  with `--record`), and the partition's release run passes (S19), but the two tops have no
+  `signoff run --release` yet. `make handoff` still collects release 1.0's views; release
+  1.1's hand-off and its hand-off note are not made (the ECO note `doc/eco_release_11.rst`
+  is).
 - Release 1.1's partition keeps less setup margin than release 1.0's: +21.1 ps against
   +52.7 ps at SS (S16 against S11), and +19.2 ps flat. The fix's read arbiter is rebuilt from
   the patched synthesis, and the repair gives back the sizes of release 1.0 down to a floor of
@@ -134,9 +138,9 @@ The test command, `make ci`, works on release 1.1's RTL. It passed on a clean cl
 commit `2d15f0b` from an empty environment with a read-only copy of the shared documents in
 42 min 33 s, with `SIGNOFF_JOBS=4` beside a sign-off run (23 min 12 s alone at `530a103`); the
 commits after `2d15f0b` change records, documents and the README only. Every run that decided something is recorded in `runs/`, with its commit.
-At commit `4445cb5`, `make layout` and `make eco` found every stage of release 1.0 up to date
-and wrote its GDS, DEF and netlists byte-identical to the hand-off copies of release 1.0 (both
-revisions and levels). A rebuild of release 1.0 from an empty build folder was not run this
+At commit `90b6189`, `make layout` and `make eco` found every stage of release 1.0 up to date
+(no synthesis, layout or GDS step ran), and its GDS, DEF and netlists are byte-identical to
+the hand-off copies of release 1.0 (both revisions and levels, compared with cmp). A rebuild of release 1.0 from an empty build folder was not run this
 time. The figures of the next table are release 1.0's.
 
 ## Targets and results
