@@ -204,8 +204,8 @@ review and is covered as shown.
      - Release 1.1: a reader takes the segment being written as its head and reads each word
        once written (Review of release 1.1). Release 1.0 keeps the fault.
      - Partition case ``burst_margin``, failing on release 1.0 (run M4) and passing on
-       release 1.1 (run M10) and in the sign-off bench of release 1.1's partition layout
-       (run S16)
+       release 1.1 (run M10) and in the coverage runs of the partition's release 1.1
+       sign-off on its ECO layout (run S16)
    * - L5
      - Scan links between flops on different clock leaves needed most of the delay cells,
        and the hold repair padded every end near its margin, so the group's pin channels
