@@ -135,7 +135,7 @@ has them. What is done and what is open is listed below, with the runs that show
   flat timing, clock tree, threshold-voltage mix, SRAM power and scan flush are not planted.
 
 The test command, `make ci`, works on release 1.1's RTL. It passed on a clean clone of
-commit `2d15f0b` from an empty environment with a read-only copy of the shared documents in
+commit `2d15f0b` from an empty environment, the locked limits read-only, in
 42 min 33 s, with `SIGNOFF_JOBS=4` beside a sign-off run (23 min 12 s alone at `530a103`); the
 commits after `2d15f0b` change records, documents and the README only. Every run that decided something is recorded in `runs/`, with its commit.
 At commit `90b6189`, `make layout` and `make eco` found every stage of release 1.0 up to date
