@@ -12,7 +12,7 @@ GROUP_RTL := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('d
 TOP_RTL := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 FLOW := $(MAKE) -f flow/flow.mk
 
-.PHONY: all cases model bench function group top layout eco function-eco handoff handoff-base handoff-eco equiv-place early ci signoff clean
+.PHONY: all cases model bench function group top layout eco function-eco handoff handoff-r10 handoff-r11 handoff-base handoff-eco equiv-place early ci signoff clean
 
 all: layout
 
@@ -67,10 +67,15 @@ function-eco-top-eco: function-eco eco
 # release 1.1's layouts of both levels and revisions
 release-r11: function-eco function-eco-top function-eco-top-eco
 
-# GDS, DEF, LEF, Liberty, netlist, SPEF and SDC of both revisions in build/handoff
-# The ECO revision is taken from what the eco target builds, and its
-# partition from the base where the ECO leaves it as it is.
-handoff: handoff-base handoff-eco
+# GDS, DEF, LEF, Liberty, netlist, SPEF and SDC of both revisions of a
+# release in build/handoff/RELEASE; make handoff collects release 1.1.
+# Release 1.0's ECO revision is taken from what the eco target builds, and its
+# partition from the base where the ECO leaves it as it is. Release 1.1's
+# partition serves both revisions, and each of its files is compared with
+# release 1.0's hand-off of the same revision and level.
+handoff: handoff-r11
+
+handoff-r10: handoff-base handoff-eco
 
 handoff-base: layout
 	$(FLOW) LEVEL=stream_group REVISION=base handoff
@@ -79,6 +84,15 @@ handoff-base: layout
 handoff-eco: eco
 	$(FLOW) LEVEL=stream_group REVISION=eco handoff
 	$(FLOW) LEVEL=iquitos_cri REVISION=eco $(if $(wildcard build/flow/stream_group_eco/final.def),GROUP_DIR=build/flow/stream_group_eco) handoff
+
+R11_HANDOFF = $(FLOW) RELEASE=1.1 HANDOFF_PREVIOUS=build/handoff/1.0/$(1)/$(2) LEVEL=$(2) REVISION=$(1) HANDOFF_NAME=$(3) \
+  GROUP_DIR=build/flow/stream_group_r11 handoff
+
+handoff-r11: release-r11 handoff-r10
+	$(call R11_HANDOFF,base,stream_group,stream_group_r11)
+	$(call R11_HANDOFF,base,iquitos_cri,iquitos_cri_r11)
+	$(call R11_HANDOFF,eco,stream_group,stream_group_r11)
+	$(call R11_HANDOFF,eco,iquitos_cri,iquitos_cri_eco_r11)
 
 # release 1.1: the RTL patches of eco/ applied to a copy of rtl/
 # The copy is remade when the content of rtl/ or of a patch changes, and

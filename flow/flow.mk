@@ -216,16 +216,20 @@ $(BUILD_DIR)/reports/4_place_congestion_summary.rpt: $(BUILD_DIR)/4_place.odb $(
 	  $(call run_pnr,$(FLOW_DIR)/congestion.tcl,$(BUILD_DIR)/4_place_congestion.log) || { tail -20 $(BUILD_DIR)/4_place_congestion.log; exit 1; }
 	@cat $@
 
-# hand-off views of one level and revision
-# The base revision is taken from build/flow/LEVEL and its sign-off run
-# build/signoff/LEVEL, the ECO revision from LEVEL_eco. A partition that the
-# ECO leaves as it is has no LEVEL_eco folder and keeps its base layout.
+# hand-off views of one level, revision and release
+# Release 1.0's base revision is taken from build/flow/LEVEL and its sign-off
+# run build/signoff/LEVEL, the ECO revision from LEVEL_eco. A partition that
+# the ECO leaves as it is has no LEVEL_eco folder and keeps its base layout.
+# A later release names its folder by HANDOFF_NAME, and HANDOFF_PREVIOUS the
+# earlier release's hand-off that its files are compared with.
 REVISION ?= base
-HANDOFF_NAME := $(if $(filter base,$(REVISION)),$(LEVEL),$(if $(or $(filter iquitos_cri,$(LEVEL)),$(wildcard build/flow/$(LEVEL)_eco/final.def)),$(LEVEL)_eco,$(LEVEL)))
+RELEASE ?= 1.0
+HANDOFF_NAME ?= $(if $(filter base,$(REVISION)),$(LEVEL),$(if $(or $(filter iquitos_cri,$(LEVEL)),$(wildcard build/flow/$(LEVEL)_eco/final.def)),$(LEVEL)_eco,$(LEVEL)))
 HANDOFF_FLOW := build/flow/$(HANDOFF_NAME)
 HANDOFF_RUN ?= build/signoff/$(HANDOFF_NAME)
 HANDOFF_CONFIG ?= signoff/$(HANDOFF_NAME).toml
-HANDOFF_OUT := build/handoff/$(REVISION)/$(LEVEL)
+HANDOFF_OUT := build/handoff/$(RELEASE)/$(REVISION)/$(LEVEL)
+HANDOFF_PREVIOUS ?=
 
 # modes of the level's sign-off configuration, as MODE=SDC
 HANDOFF_MODES := $(shell $(PYTHON_EXE) -c "import tomllib, sys; print(*[m['name'] + '=' + m['sdc'][0] for m in tomllib.load(open(sys.argv[1], 'rb'))['mode']])" $(HANDOFF_CONFIG) 2>/dev/null)
@@ -262,4 +266,5 @@ endif
 .PHONY: handoff
 handoff: $(HANDOFF_VIEWS)/$(LEVEL).lef $(RESOLVED_SDCS)
 	$(PYTHON_EXE) $(FLOW_DIR)/handoff.py --revision $(REVISION) --level $(LEVEL) --flow $(HANDOFF_FLOW) --views $(HANDOFF_VIEWS) \
-	  --resolved $(HANDOFF_RESOLVED) --run $(HANDOFF_RUN) --config $(HANDOFF_CONFIG) --out $(HANDOFF_OUT)
+	  --resolved $(HANDOFF_RESOLVED) --run $(HANDOFF_RUN) --config $(HANDOFF_CONFIG) --out $(HANDOFF_OUT) \
+	  --release $(RELEASE) $(if $(HANDOFF_PREVIOUS),--previous $(HANDOFF_PREVIOUS))

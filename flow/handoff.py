@@ -103,6 +103,30 @@ def judged(run):
     return report, stale
 
 
+# files of the hand-off against an earlier release's hand-off of the same
+# revision and level, by the checksums that it lists
+def against(previous, out):
+    sums = Path(previous) / "SHA256SUMS"
+    if not sums.is_file():
+        raise Refused(f"{sums} is missing, so the views cannot be compared with the earlier release")
+    before = {}
+    for number, line in enumerate(sums.read_text().splitlines(), 1):
+        fields = line.split("  ", 1)
+        if len(fields) != 2 or len(fields[0]) != 64:
+            raise Refused(f"{sums} line {number} is not a checksum line: {line!r}")
+        before[fields[1]] = fields[0]
+    rows = []
+    for path in sorted(out.rglob("*")):
+        name = str(path.relative_to(out))
+        if not path.is_file() or name in ("MANIFEST", "SHA256SUMS"):
+            continue
+        state = ("new" if name not in before else "same" if before[name] == digest(path) else "changed")
+        rows.append((state, name))
+    rows += [("dropped", name) for name in sorted(before) if name not in ("MANIFEST",)
+             and not (out / name).is_file()]
+    return rows
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--revision", required=True)
@@ -113,6 +137,8 @@ def main():
     parser.add_argument("--run", required=True, help="the level's sign-off run folder")
     parser.add_argument("--config", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--release", required=True, help="release name, such as 1.1")
+    parser.add_argument("--previous", help="the earlier release's hand-off folder of this revision and level")
     args = parser.parse_args()
     flow, views, run, out, level = Path(args.flow), Path(args.views), Path(args.run), Path(args.out), args.level
 
@@ -138,7 +164,7 @@ def main():
             raise Refused(f"missing: {', '.join(missing)}")
         pins = pin_table(flow / "final.def")
     except Refused as error:
-        print(f"FAIL  handoff/{args.revision}/{level}: {error}")
+        print(f"FAIL  handoff/{args.release}/{args.revision}/{level}: {error}")
         return 1
 
     if out.exists():
@@ -151,6 +177,7 @@ def main():
     rows = [f"{kind:12s} {name:36s} {source}" for kind, source, name in views_of]
     rows.append(f"{'pins':12s} {'pins.tsv':36s} signal pins of {level}.def in order along each edge")
     manifest = [
+        f"release      {args.release}",
         f"revision     {args.revision}",
         f"level        {level}",
         f"commit       {commit}",
@@ -160,12 +187,25 @@ def main():
         "",
         *rows,
     ]
+    compared = []
+    if args.previous:
+        try:
+            compared = against(args.previous, out)
+        except Refused as error:
+            print(f"FAIL  handoff/{args.release}/{args.revision}/{level}: {error}")
+            return 1
+        manifest += ["", f"against      {args.previous}"]
+        manifest += [f"{state:12s} {name}" for state, name in compared]
     (out / "MANIFEST").write_text("\n".join(manifest) + "\n")
     sums = [f"{digest(path)}  {path.relative_to(out)}" for path in sorted(out.rglob("*")) if path.is_file()]
     (out / "SHA256SUMS").write_text("\n".join(sums) + "\n")
     for name in stale:
-        print(f"INFO  handoff/{args.revision}/{level}: {name} differs from the version that the sign-off run judged")
-    print(f"PASS  handoff/{args.revision}/{level}: {len(views_of)} files from commit {commit[:12]}, "
+        print(f"INFO  handoff/{args.release}/{args.revision}/{level}: {name} differs from the version that the sign-off run judged")
+    if compared:
+        counts = {state: sum(1 for kind, _ in compared if kind == state) for state in ("same", "changed", "new", "dropped")}
+        print(f"INFO  handoff/{args.release}/{args.revision}/{level} against {args.previous}: "
+              + ", ".join(f"{count} {state}" for state, count in counts.items()))
+    print(f"PASS  handoff/{args.release}/{args.revision}/{level}: {len(views_of)} files from commit {commit[:12]}, "
           f"sign-off run {run} {report.get('verdict')}" + (" (release)" if report.get("release") else ""))
     return 0
 
