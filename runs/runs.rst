@@ -550,6 +550,25 @@ Sign-off runs
      - FE3
      - Release run, PASS: 31 checks passed, record 28 of 28 against S16; setup +21.1 ps, hold
        +10.1 ps
+   * - S20
+     - ``27b5db7``
+     - group, release 1.1
+     - FE3
+     - Release run, PASS: 31 checks passed, record 28 of 28; setup +21.1 ps, hold +10.1 ps,
+       changes 1.97% against 2% (record ``s20_release_11.rst``)
+   * - S21
+     - ``a2af931``
+     - top, release 1.1
+     - FE3
+     - Release run, PASS: 32 checks passed, levels on S20, faults 2 of 2, record 29 of 29;
+       setup +41.7 ps, hold +17.7 ps, 157.2 mW, 0.11% changed
+   * - S22
+     - ``a2af931``
+     - top, I/O ECO, release 1.1
+     - FE3
+     - Release run, PASS: 32 checks passed, levels on S20, faults 1 of 1, record 29 of 29;
+       setup +41.7 ps, hold +17.9 ps, 157.1 mW, 0.10% changed; hand-off of release 1.1 (H2)
+       from S20 to S22 at the same commit
 
 A whole run of the group on the layout of run R5 was also started and stopped after seven
 minutes, when the group was placed again at a density of 0.52.
