@@ -7,8 +7,8 @@ databases, as a block owner does after hand-off: the partition's reader takes th
 a line burst is writing as its head (Specification, Stream group), and the register bridge
 holds its request level only while the core reset status is high (Specification, Resets). The
 RTL changes are patches in ``eco/`` on a copy of ``rtl/``; ``rtl/``, ``make layout`` and
-``make eco`` stay as release 1.0 has them. Run FE3 records the layouts, and runs S15 onwards
-their sign-off.
+``make eco`` stay as release 1.0 has them. Run FE3 records the layouts, runs S15 to S19 their
+first sign-off, and runs S20 to S22 the release runs, with the hand-off H2.
 
 How it is made
 ==============
@@ -63,6 +63,9 @@ For chip integration
    * - top pins, die, bumps, both revisions
      - unchanged
      - sign-off's frozen check keeps pins and outline against release 1.0's databases
+   * - top LEF, pin tables, constraints, both levels and revisions
+     - byte-identical
+     - compared file by file with release 1.0's hand-off by ``make handoff`` (run H2)
 
 The clock tree stays as release 1.0 built it: no clock cell is added, moved or resized, which
 sign-off's frozen check counts (clock_tree: 0 changes on the partition, run S15). The new flops

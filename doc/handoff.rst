@@ -6,17 +6,25 @@ iquitos-cri is handed to chip integration as one hardened top, ``iquitos_cri``, 
 four instances of the hardened partition ``stream_group``. Two revisions are delivered. The
 base revision keeps the AXI pins in the west quarter of the north edge, and the ECO revision
 moves them to the middle of the edge with wider AXI and video budgets, as the Integration
-document describes under ECO revision.
+document describes under ECO revision. Release 1.0 (commit ``7922fe6``) delivered both
+revisions. Release 1.1 replaces the partition and both tops by a functional ECO of their routed
+databases, with the same outline, pins, power grid and clock tree (Release 1.1 below).
 
 Files
 =====
 
-``make handoff`` writes every view of both revisions from one commit into
-``build/handoff/REVISION/LEVEL/``, where REVISION is ``base`` or ``eco``. ``make handoff-base``
-and ``make handoff-eco`` write one revision. The ECO revision is taken from the outputs of
-``make eco`` (``build/flow/iquitos_cri_eco/`` and its sign-off run
-``build/signoff/iquitos_cri_eco/``). A partition that the ECO leaves as it is has no
-``stream_group_eco`` folder and is handed off from its base layout and run.
+``make handoff`` writes every view of both revisions of release 1.1 from one commit into
+``build/handoff/1.1/REVISION/LEVEL/``, where REVISION is ``base`` or ``eco``, and release
+1.0's into ``build/handoff/1.0/`` first, because each file of release 1.1 is compared with
+release 1.0's file of the same revision and level. ``make handoff-r10`` writes release 1.0
+alone, and ``make handoff-base`` and ``make handoff-eco`` one of its revisions.
+
+Release 1.0's ECO revision is taken from the outputs of ``make eco``
+(``build/flow/iquitos_cri_eco/`` and its sign-off run ``build/signoff/iquitos_cri_eco/``). A
+partition that the ECO leaves as it is has no ``stream_group_eco`` folder and is handed off
+from its base layout and run. Release 1.1 is taken from the outputs of ``make release-r11``
+(``build/flow/stream_group_r11/``, ``iquitos_cri_r11/`` and ``iquitos_cri_eco_r11/``) and
+their sign-off runs of the same names. Its one partition serves both revisions.
 
 .. list-table::
    :header-rows: 1
@@ -54,11 +62,14 @@ and ``make handoff-eco`` write one revision. The ECO revision is taken from the 
      - Signal pins in order along each edge, with layer and position
      - The final DEF
    * - ``MANIFEST``, ``SHA256SUMS``
-     - Commit, sign-off run and verdict, the source of every file, and checksums
+     - Release, commit, sign-off run and verdict, the source of every file, and checksums.
+       Release 1.1's manifest also lists each file as ``same`` or ``changed`` against release
+       1.0's checksums
      -
 
-The step refuses a checkout with uncommitted changes, and a sign-off run whose report lists an
-input (RTL, constraints, layout, views or configuration) that has changed since. Testbench files
+The step refuses a checkout with uncommitted changes, a sign-off run whose report lists an
+input (RTL, constraints, layout, views or configuration) that has changed since, and, for
+release 1.1, a release 1.0 folder without its checksums. Testbench files
 changed since the run do not change a view, so they are listed in the manifest as changed and
 the step goes on.
 
@@ -71,6 +82,48 @@ The flow writes an abstract and timing views for the partition only, because the
 An integration team places and times the block as a black box, so it expects the same views of
 the top. ``flow/handoff_views.tcl`` writes them from the top's final DEF and the flow's SPEF in
 the same way as the partition's, one corner per session.
+
+Release 1.1
+===========
+
+Release 1.1 fixes the partition's segment chaining and the register bridge's reset as a
+functional ECO of release 1.0's routed partition and tops (``doc/eco_release_11.rst``). Chip
+integration swaps in the new GDS, DEF, netlists, timing models and SPEF of both levels, and
+keeps its floorplan, pin plan, power connection and constraints. The hand-off of run H2
+compared every file with release 1.0's of the same revision and level:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Files of each level and revision
+     - Against release 1.0
+     - Reason
+   * - ``LEVEL.lef``, ``pins.tsv``
+     - same, byte for byte
+     - Outline, pins, blockages and bump pads are frozen, and sign-off's frozen check finds
+       no change (runs S20 to S22)
+   * - ``sdc/`` and ``sdc/layout/``
+     - same, byte for byte
+     - The fix changes no port, clock or budget
+   * - ``LEVEL.gds``, ``LEVEL.def``, ``LEVEL.v``
+     - changed
+     - The partition's 260 added, 118 removed and 94 resized cells, the base top's 41 and the
+       I/O ECO top's 35 changes (run FE3)
+   * - ``lib/LEVEL_*.lib``
+     - changed
+     - Written again from the changed layouts, one corner a session
+   * - ``spef/LEVEL_*.spef``
+     - changed
+     - The release runs' own extraction of the changed layouts
+
+The clock tree stays as release 1.0 built it, because an ECO on a routed block that moved or
+added clock cells would change the insertion delay that the top's tree balances against, and
+sign-off's frozen check finds no clock cell added, moved or resized. The new flops hang on
+existing clock leaves and are stitched into the chain of that leaf, so the partition's chain 1
+and the top's chain 18 are longer (Scan chains). One partition serves all four instances of
+both revisions. Release 1.1 moves no pin and changes no budget, so the pin plan and budgets
+below hold for both releases.
 
 Pin plan
 ========
@@ -194,11 +247,11 @@ traced by the project's scan check on the layouts of runs S9 and S10.
      - Path
    * - ``scan_in[4g+c]`` to ``scan_out[4g+c]``, c = 0 to 3
      - ``clk``
-     - 1638 each
+     - 1638 each (release 1.1: 1646 for c = 1)
      - Chain c of group g
    * - 16, 17, 18
      - ``clk``
-     - 3728, 3728, 3726
+     - 3728, 3728, 3726 (release 1.1: 3727 for 18)
      - The top's own
    * - 19
      - ``reg_clk``
@@ -206,8 +259,11 @@ traced by the project's scan check on the layouts of runs S9 and S10.
      - The register bridge's front half
 
 ASAP7's scan flops have only an inverted output, so a chain of an odd number of flops returns
-its stream inverted (chain 19 alone in run S10). The lengths are those of the base
-revision. The ECO adds no flops, and its chain lengths stand in its scan report.
+its stream inverted (chain 19 alone in run S10, and chain 18 too in release 1.1). The lengths
+are those of the base revision. The I/O ECO adds no flops, and its chain lengths stand in its
+scan report. Release 1.1 adds eight flops to chain 1 of each group and one, the register
+bridge's ``dropped``, to chain 18 (run FE3); the own scan check of release 1.1 flushed every
+chain (run S20 record).
 
 Power
 =====
@@ -257,6 +313,24 @@ single-point bumps at the top.
      - 1.30%
      - 157.0 mW
      - S14b
+   * - base, release 1.1
+     - partition
+     - 0.22%
+     - 0.26%
+     - 33.6 mW
+     - S20
+   * - base, release 1.1
+     - top
+     - 1.04%
+     - 1.30%
+     - 157.2 mW
+     - S21
+   * - ECO, release 1.1
+     - top
+     - 1.04%
+     - 1.30%
+     - 157.1 mW
+     - S22
    * - base
      - partition
      - 0.36%
@@ -306,14 +380,32 @@ made for the hand-off and are judged by no sign-off run.
      - Run E2, ``make eco`` on run R13
      - S14b (release)
      - SIGNOFF PASS
+   * - both, release 1.1
+     - partition
+     - Run FE3, ``make function-eco`` on run R13
+     - S20 (release), S16
+     - SIGNOFF PASS
+   * - base, release 1.1
+     - top
+     - Run FE3, ``make function-eco-top`` on run R13
+     - S21 (release), S17
+     - SIGNOFF PASS
+   * - ECO, release 1.1
+     - top
+     - Run FE3, ``make function-eco-top-eco`` on run E2
+     - S22 (release), S18
+     - SIGNOFF PASS
 
 Known limits and misses
 =======================
 
-* A record word that enters the partition 64 or more cycles before its slot as the first word
-  of its line burst is sent as fill, because a segment is chained only once its burst is
-  complete (partition case ``burst_margin``, run M4). The top sends each burst in
+* In release 1.0, a record word that enters the partition 64 or more cycles before its slot as
+  the first word of its line burst is sent as fill, because a segment is chained only once its
+  burst is complete (partition case ``burst_margin``, run M4). The top sends each burst in
   consecutive cycles, so a chip that feeds the partitions through the top never meets it.
+  Release 1.1 fixes it (run M10).
+* One- and two-word lines whose start times have passed leave the partition two every five
+  cycles, not one a cycle (partition case ``short_lines``, run M7), in both releases.
 * The SRAM macros have only a typical timing view and no layout. Timing and power through them
   are estimates derated by 10%, and their cells are empty in the GDS, so the integrator merges
   the SRAM layouts.
