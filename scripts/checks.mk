@@ -239,3 +239,8 @@ proofs-resets:
 proofs-r11: rtl-r11
 	@BRIDGE=build/r11/rtl/top/reg_bridge.sv PROOFS_BUILD=build/proofs_r11 tests/proofs/bridge_proofs.sh
 	@BRIDGE=build/r11/rtl/top/reg_bridge.sv PROOFS_BUILD=build/proofs_r11 PROOF_TIME_LIMIT=1200 tests/proofs/bridge_proofs.sh ratio
+
+# release 1.1's top mutant 99: the trace in which it changes the partition's video
+.PHONY: proofs-slice-r11
+proofs-slice-r11: rtl-r11
+	@TRACE_BUILD=build/mutant_99_trace tests/proofs/mutant_99_trace.sh
