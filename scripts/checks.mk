@@ -240,7 +240,12 @@ proofs-r11: rtl-r11
 	@BRIDGE=build/r11/rtl/top/reg_bridge.sv PROOFS_BUILD=build/proofs_r11 tests/proofs/bridge_proofs.sh
 	@BRIDGE=build/r11/rtl/top/reg_bridge.sv PROOFS_BUILD=build/proofs_r11 PROOF_TIME_LIMIT=1200 tests/proofs/bridge_proofs.sh ratio
 
-# release 1.1's top mutant 99: the trace in which it changes the partition's video
+# release 1.1's top mutants 104 and 99 on stream 3 of the partition: the header count proved
+# on one stream's slice with its check that must fail, and the trace in which 99 changes the
+# video
 .PHONY: proofs-slice-r11
 proofs-slice-r11: rtl-r11
-	@TRACE_BUILD=build/mutant_99_trace tests/proofs/mutant_99_trace.sh
+	@status=0; \
+	PROOFS_BUILD=build/proofs_slice tests/proofs/slice_proofs.sh || status=1; \
+	TRACE_BUILD=build/mutant_99_trace tests/proofs/mutant_99_trace.sh || status=1; \
+	exit $$status
