@@ -81,6 +81,7 @@ module stream_group_tb;
   int words_checked;
   int lines_seen [GROUP_STREAMS];
   int split_fill [GROUP_STREAMS];
+  int video_log;
 
   real period_ns;
 
@@ -140,6 +141,9 @@ module stream_group_tb;
         fail($sformatf("stream %0d flags without vid_valid", s));
       if (vid_valid[s] === 1'b1 && vid_sol[s] === 1'b1)
         lines_seen[s]++;
+      if (video_log != 0 && vid_valid[s] !== 1'b0)
+        $fdisplay(video_log, "%0d %0d %b %b %b %h", cycle, s, vid_sof[s], vid_sol[s], vid_eol[s],
+                  vid_data[16 * s +: 16]);
       if (masked(s, cycle))
         continue;
       if (expected) begin
@@ -318,6 +322,12 @@ module stream_group_tb;
     errors = 0;
     if (!$value$plusargs("shown_errors=%d", shown_errors))
       shown_errors = 8;
+    video_log = 0;
+    if ($value$plusargs("video_log=%s", name)) begin
+      video_log = $fopen(name, "w");
+      if (video_log == 0)
+        fail($sformatf("cannot write the video log %s", name));
+    end
     finished = 0;
     cycle = -RESET_CYCLES - 1;
     stim_index = 0;
@@ -367,6 +377,8 @@ module stream_group_tb;
              name, end_cycle, words_checked, lines_seen[0] + lines_seen[1] + lines_seen[2] + lines_seen[3],
              reads_checked, credits_returned);
     $display("FIGURE cycles %0d", end_cycle);
+    if (video_log != 0)
+      $fclose(video_log);
     if (errors == 0)
       $display("BENCH PASS");
     else
