@@ -241,11 +241,21 @@ proofs-r11: rtl-r11
 	@BRIDGE=build/r11/rtl/top/reg_bridge.sv PROOFS_BUILD=build/proofs_r11 PROOF_TIME_LIMIT=1200 tests/proofs/bridge_proofs.sh ratio
 
 # release 1.1's top mutants 104 and 99 on stream 3 of the partition: the header count proved
-# on one stream's slice with its check that must fail, and the trace in which 99 changes the
-# video
-.PHONY: proofs-slice-r11
+# on one stream's slice with its check that must fail, and the header margin case on the RTL,
+# on mutant 99 and on a copy that must fail the free line check
+TRACE_BUILD := build/mutant_99_trace
+TRACE_COPIES := rtl mutant wrong_first
+.PHONY: proofs-slice-r11 mutant-99-trace
 proofs-slice-r11: rtl-r11
 	@status=0; \
 	PROOFS_BUILD=build/proofs_slice tests/proofs/slice_proofs.sh || status=1; \
-	TRACE_BUILD=build/mutant_99_trace tests/proofs/mutant_99_trace.sh || status=1; \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) mutant-99-trace || status=1; \
 	exit $$status
+
+mutant-99-trace: rtl-r11
+	@TRACE_BUILD=$(TRACE_BUILD) tests/proofs/mutant_99_prepare.sh
+	@for copy in $(TRACE_COPIES); do \
+	  timeout $(CHECK_TIMEOUT) $(call run_bench_sim,$(TRACE_BUILD)/$$copy.f,stream_group_tb,$(TRACE_BUILD)/$$copy.log,+test=header_margin +case_dir=$(TRACE_BUILD)/cases +video_log=$(TRACE_BUILD)/$$copy.video); \
+	  echo $$? > $(TRACE_BUILD)/$$copy.status; \
+	done
+	@$(PYTHON) tests/proofs/check_free_lines.py --build $(TRACE_BUILD) --case $(TRACE_BUILD)/cases/header_margin
