@@ -3,12 +3,6 @@
 # release, inside the window where the Interface specification (Record words) leaves the
 # record played or the line sent as fill. The entry of line 0's second word, and the header
 # behind it, move one cycle a run.
-#
-# The reference model refuses such a header, so it is played twice here, once with every
-# header inside its window taken as entered in time and once as late. Words on which the
-# two agree go to expect.hex as usual. Each line on which they differ is masked for the
-# bench and written to free_lines.json with both outcomes, for check_free_lines.py.
-# UNDERRUNS and LATES depend on those outcomes, so the case reads no counters.
 
 import argparse
 import copy
@@ -99,6 +93,10 @@ def main():
     cases.PAIR_ARRIVAL = True
     cases.GroupModel = WindowModel
 
+    # The reference model refuses a header inside its window, so the case is played twice,
+    # with every such header taken as entered in time and as late. Lines on which the two
+    # differ are masked for the bench and checked by check_free_lines.py. UNDERRUNS and
+    # LATES follow those outcomes, so the case reads no counters.
     stimulus, end = header_margin()
     stimulus.add(end, OP_END)
     results = {}
