@@ -5,10 +5,12 @@ M11: release 1.1's top mutants, control 99 and 104
 Sign-off's mutant check on release 1.1's top (``signoff/iquitos_cri_r11.toml``) leaves
 control 99 and control 104 without an outcome. Both sit in stream 3 of a partition. Control
 104 is now proved equivalent on release 1.1's RTL by a proof of the stream's header count.
-Control 99 stays a survivor: a trace shows that it changes the partition's video, but only
-when a header enters the group inside the window in which the Interface specification
-(Record words) allows either outcome, so no case checked against the reference model can
-catch it. The RTL, its patches and the existing cases were not changed.
+Control 99 changes the partition's video, but only when a header enters the group inside the
+window in which the Interface specification (Record words) allows either outcome. It is held
+by a testbench check where the Interface leaves the outcome free. In a partition case each
+such line must be exactly its record or the fill line, and the RTL and the mutant both pass
+with different outcomes. The RTL, its patches, the existing cases and the reference model's
+behaviour for them were not changed.
 
 Mutations
 =========
@@ -122,8 +124,8 @@ a strobe cuts the line in step 6 and leaves the taken header at the FIFO head, a
 the formatter purges it as a record start and takes it a second time, with ``queued``
 already at 0.
 
-Control 99: a survivor whose change lies in the record window
-=============================================================
+Control 99: held where the Interface leaves the outcome free
+============================================================
 
 With 99 a body word whose read is in flight when its line ends, or when its record is
 discarded, is not abandoned. The reader stays in ``READ_HEADER`` instead of passing through
@@ -132,45 +134,72 @@ slot, the reader asks for the next header one cycle earlier than the RTL does. W
 returns later, the word is pushed into the FIFO behind the line and is purged in the first
 cycle in which nothing consumes the FIFO head.
 
-``tests/proofs/margin_trace.py`` writes a stimulus for stream 3 of the partition testbench.
+``tests/proofs/margin_trace.py`` writes the partition case ``header_margin`` for stream 3.
 Line 0 is a 12-word RAW16 record whose second 128-bit word enters the group late, line 1 has
 start time 16, and its header follows line 0's words at once. Each of 38 runs moves that
-entry by one cycle. ``tests/proofs/mutant_99_trace.sh`` plays the stimulus on the patched RTL
-and on a copy with 99 on stream 3 alone, and compares the video. The bench has no expected
-video for this stimulus, so it reports every word.
+entry by one cycle, so that line 1's header counts as entered from 37 cycles to 0 cycles
+before line 1's release, always inside the window of the Interface specification (Record
+words). Each run ends with a restart, a credit check and a group reset.
+
+The reference model refuses a header inside that window. The script therefore plays the
+stimulus twice through the group playback of ``model/make_group_cases.py``, with release
+1.1's pair rule. In one playback every such header is taken as entered in time, and in the
+other as late. Words on which the two agree go to ``expect.hex``, and the bench checks them
+as in every partition case. A record word inside its own margin keeps the fill word as
+alternate, as the model marks it. The 38 lines on which the playbacks differ are masked for
+the bench and written to ``free_lines.json`` with both outcomes.
+``tests/proofs/check_free_lines.py`` reads every word sent from the bench's ``+video_log``.
+Each free line must be exactly one outcome, each word in its cycle with its flags and no
+other word in the line's cycles. The outcomes are the record, whose words may be fill only
+where the model gives the alternate, and the fill line of 4 words. UNDERRUNS and LATES
+depend on these outcomes, so the case reads no counters.
+
+``make mutant-99-trace``, which ``make proofs-slice-r11`` runs, prepares the case and three
+copies of the partition with ``tests/proofs/mutant_99_prepare.sh``. It runs the partition
+bench on each through the simulator call of the make include, then the check. The copies are
+release 1.1's RTL, the RTL with 99 on stream 3 alone, and a copy for the check that must
+fail, whose formatter inverts bit 0 of the first word of every line without ``vid_sof``. In
+this case those are the free lines alone.
 
 .. code-block:: text
 
-   PASS  mutant_99_trace: the video differs in 16 lines from cycle 19795 on
+   PASS  header_margin/rtl: bench passed, 38 free lines: 29 record, 9 fill (0 played records with fill words)
+   PASS  header_margin/mutant: bench passed, 38 free lines: 30 record, 8 fill (0 played records with fill words)
+   PASS  header_margin/wrong_first: 38 of 38 free lines match no outcome, as expected, first stream 3, line from cycle 336: as record word bab0 flags 010 in cycle 336, expected 3c00 or bab1 flags 010; as fill word bab0 flags 010 in cycle 336, expected 3c00 flags 010
+   PASS  header_margin/rtl_mutant: outcomes differ in 1 of 38 free lines, first stream 3 from cycle 18519: fill on the RTL, record on the mutant
 
-   RTL                                mutant 99
-   cycle 19795: stream 3: word 3c00   cycle 19795: stream 3: word bfa0
-   cycle 19796: stream 3: word 3c00   cycle 19796: stream 3: word 9f4c
-   cycle 19797: stream 3: word 3c00   cycle 19797: stream 3: word e663
-   cycle 19798: stream 3: word 3c00   cycle 19798: stream 3: word 0683
-                                      cycle 19799 to 19806: words of line 1's record
+The bench passed on all three copies (``case header_margin: 23846 cycles, 456 words and 76
+lines checked``). Read against the stimulus, the RTL plays line 1's record when its header
+counts as entered 9 or more cycles before the release, and sends the fill line from 8 cycles
+on. In the run of cycle
+18519 the header counts as entered 8 cycles before the release in cycle 18515. The RTL sends
+the fill line there, because the header reaches the FIFO head one cycle after the first
+slot, and the mutant plays the record.
 
-In that run line 0's second word enters in cycle 19781 and its read returns in the cycle of
-line 0's last slot. Line 1's header enters in cycle 19783 and line 1 is released in cycle
-19791. The RTL sends line 1 as a fill line of 4 words, because its header reaches the FIFO
-head one cycle after the first slot, and the mutant plays its record. The condition of 99
-occurred in three runs, and the two in which the word returned after the last slot left the
-video unchanged. The same check on an unmutated copy failed, as it must (``the mutant's
-video equals the RTL's``).
+.. code-block:: text
 
-The mutant is therefore not equivalent, and no proof of equivalence can exist. Line 1's
-header entered 8 cycles before the release, where the Interface specification (Record
-words) allows both the fill line and the record. By reading of the RTL this holds for the
-first effect in general. The next header follows the late word in the line ring. A late
-word that the reader is still reading at the line's last slot must have entered less than
-64 cycles before the line's last word, or the RTL would already break the record word rule,
-and the next line must be released right after the last slot for the earlier read to show.
-The next header then enters less than 64 cycles before that release, and the reference
-model refuses such a case. The second effect changes the outputs only if first slots
-consume the FIFO head in at least four cycles in a row, which keeps the pushed word from
-being purged, and the start-time store releases no more than two short lines in five cycles
-(case ``short_lines``, run M7). No case checked against the model can catch 99, and it
-stays a survivor.
+   RTL (cycle, stream, sof, sol, eol, data)   mutant 99
+   18519 3 0 1 0 3c00                         18519 3 0 1 0 bfa0
+   18520 3 0 0 0 3c00                         18520 3 0 0 0 9f4c
+   18521 3 0 0 0 3c00                         18521 3 0 0 0 e663
+   18522 3 0 0 1 3c00                         18522 3 0 0 0 0683
+                                              18523 to 18530: words 4 to 11 of the record
+
+A count over the two video logs, outside the check, found that line 0 sent some of its late
+words as fill in 16 runs, 79 words on each copy, as the alternates of its record margin
+allow. The mutant is therefore not equivalent, and no proof
+of equivalence can exist, but in this case its change lies where the Interface leaves the
+outcome free, and the check accepts both outcomes there and nothing else.
+
+By reading of the RTL this holds for the first effect in general. The next header follows
+the late word in the line ring. A late word that the reader is still reading at the line's
+last slot must have entered less than 64 cycles before the line's last word, or the RTL
+would already break the record word rule, and the next line must be released right after
+the last slot for the earlier read to show. The next header then enters less than 64 cycles
+before that release. The second effect changes the outputs only if first slots consume the
+FIFO head in at least four cycles in a row, which keeps the pushed word from being purged,
+and the start-time store releases no more than two short lines in five cycles (case
+``short_lines``, run M7). No case checked against the model alone can catch 99.
 
 Results
 =======
@@ -187,16 +216,20 @@ Results
      - Proved equivalent on release 1.1's RTL in 416 s
    * - Control 99
      - Survivor, ``pdr`` undecided after 900 s on release 1.0
-     - Survivor, shown to change the video only inside the record window
+     - Held by a testbench check where the Interface leaves the outcome free, differs
+       from the RTL in 1 of 38 free lines of ``header_margin``
    * - Sign-off's top mutants, control
      - 85.0%, 17 of 20
      - Unchanged, sign-off's mutant check was not run again
 
 ``make proofs-slice-r11`` ran at commit ``ca02479`` in 8 min 47 s on one thread: the proof
-(416 s), its check that must fail (11 s) and the trace of 99 with its two bench builds. The
-partition's bench still passes, since no RTL, patch or case was changed:
-``signoff run signoff/stream_group_r11.toml --only lock,design,bench -j 1`` gave ``PASS
-bench 15 of 15 items passed, 121 s``.
+(416 s), its check that must fail (11 s) and the first trace of 99, which had no expected
+video. At commit ``bd24f2d`` it ran in 6 min 41 s with the checked case of 99: the proof in
+394 s, its check that must fail in 5 s, and the case on the three copies with the lines
+quoted above. The partition's bench gained ``+video_log`` and passes as before, since no RTL,
+patch or case was changed. ``signoff run signoff/stream_group_r11.toml --only
+lock,design,bench -j 1`` gave ``PASS bench 15 of 15 items passed, 121 s`` at ``ca02479`` and
+``PASS bench 15 of 15 items passed, 109 s`` at ``bd24f2d``.
 
 Proofs that did not finish
 ==========================
@@ -216,7 +249,8 @@ Sign-off was not run again, and its mutant figure still counts 99 and 104 as sur
 because its own proofs do not reach this depth. The proof of 104 covers stream 3. The other
 streams are the same logic, and sign-off draws 104 on stream 3. The proof rests on the
 release timer's gate of ``release_line`` and on the loads of ``abandon``, both read from the
-RTL and not proved. The trace of 99 is a stimulus outside the reference model, and its
-expected video was not written. That no case checked against the model can catch 99 rests on
-the reasoning above, not on a proof. The probe copies that counted the two conditions in the
+RTL and not proved. The case of 99 reads no counters, because UNDERRUNS and LATES
+follow the free outcomes, and it is not in sign-off's bench list, which can only accept or
+fail a whole case and would pass the mutant. That no case checked against the model alone
+can catch 99 rests on the reasoning above, not on a proof. The probe copies that counted the two conditions in the
 partition cases stayed in the build folder.
