@@ -438,6 +438,14 @@ Sign-off runs
        100%, top 93.3% and 85.0%); bridge mutants 14 and 90 of release 1.0 proved equal on the
        patched bridge with resets in operation at the specified ratio; patched partition placed
        and proved equal to its RTL
+   * - M11
+     - ``f3fb385``
+     - group
+     - RTL, proofs
+     - Release 1.1's top control 104 proved equivalent on stream 3's slice of the partition
+       (k-induction, 394 to 416 s), its check that must fail caught; control 99 held by case
+       ``header_margin`` where the Interface leaves the outcome free (RTL and mutant pass and
+       differ in 1 of 38 free lines, a wrong copy fails 38 of 38)
    * - FE1
      - ``efd4df1``
      - group

@@ -37,7 +37,7 @@ clock tree frozen and the partition unchanged.
 | version | commit | delivers | runs |
 |---|---|---|---|
 | 1.0 | `7922fe6` | both revisions signed off at both levels: the base with the AXI4 port in the west quarter of the north edge, and the I/O ECO revision with the `axi_*` pins mid-edge and raised AXI and video budgets | S11, S12, S14b (release runs); R13, E2 (layouts) |
-| 1.1 | in progress | the partition's word-level reading of the segment being written and the register bridge's reset fix, as a functional ECO on release 1.0's routed databases | M6 to M10, FE1 to FE3 (layouts), S15 to S19 (sign-off) |
+| 1.1 | `a2af931` | the partition's word-level reading of the segment being written and the register bridge's reset fix, as a functional ECO on release 1.0's routed databases, for both revisions | S20, S21, S22 (release runs), H2 (hand-off); FE3 (layouts); M6 to M11 (function) |
 
 Release 1.0 is commit `7922fe6`. Every level of both revisions passed `signoff run
 --release` on the layouts that this commit builds. The release runs were made at commits
@@ -61,9 +61,24 @@ left the partition unchanged (2% allowed). `make handoff` collected release 1.0'
 commit `b9d10ec`, 15 files for each level of each revision, each manifest naming its release
 run.
 
+Release 1.1 is commit `a2af931`. Every configuration of release 1.1 passed `signoff run
+--release` on the layouts that this commit builds: the partition in run S20 (made at
+`27b5db7`, which differs from `a2af931` in the hand-off scripts alone), the base top in S21 and
+the I/O ECO revision's top in S22. The three reports list the same hashes for every input
+that they share, and `make release-r11` ran no layout step before them. `make handoff`
+collected its views at `a2af931` (run H2). The commits after it add records, documents,
+the mutant proofs of run M11 and a video log option of the partition testbench, and change no
+view.
+
+| revision | level | layout | release run | verdict |
+|---|---|---|---|---|
+| both | `stream_group` | FE3, `make function-eco` on R13 | S20 | SIGNOFF PASS |
+| base | `iquitos_cri` | FE3, `make function-eco-top` on R13 | S21 | SIGNOFF PASS |
+| ECO | `iquitos_cri` | FE3, `make function-eco-top-eco` on E2 | S22 | SIGNOFF PASS |
+
 Release 1.1 changes the RTL by two patches in `eco/`, which `make rtl-r11` applies to a copy
 of `rtl/` in `build/r11`, so that `rtl/` and `make layout` and `make eco` stay as release 1.0
-has them. What is done and what is open is listed below, with the runs that show it.
+has them. What it delivers is listed below, with the runs that show it.
 
 - The partition's reader takes the segment that a line burst is writing as its head once its
   chain is empty and reads each word from the second cycle after its write was issued
@@ -101,14 +116,22 @@ has them. What is done and what is open is listed below, with the runs that show
   setup +41.7 ps, hold +17.9 ps, 157.1 mW, 0.10% changed; its own checks pass (flat setup
   +19.2 ps, hold +10.0 ps, skew 56.6 ps).
 - The partition's release run passes (run S19, `signoff run --release`, record 28 of 28).
+- Release runs of all three configurations at one build (runs S20 to S22, SIGNOFF PASS): the
+  partition with setup +21.1 ps and hold +10.1 ps, the base top with +41.7 ps and +17.7 ps,
+  157.2 mW, and the I/O ECO top with +41.7 ps and +17.9 ps, 157.1 mW, each top at 0.11% and
+  0.10% of its cells changed. Both revisions' own checks pass on them (flat setup +19.2 ps,
+  hold +10.0 ps, skew 56.7 and 56.6 ps, every chain flushed).
+- Hand-off (run H2, `doc/handoff.rst`, Release 1.1): `make handoff` writes release 1.1's 15
+  files of each level and revision into `build/handoff/1.1` and compares each with release
+  1.0's. Abstracts, pin tables and constraints are the same byte for byte at both levels;
+  GDS, DEF, netlists, timing models and SPEF changed.
 
 ## Open items
 
-- Release 1.1 is not yet released: every configuration has passed sign-off (S16, S17, S18,
-  with `--record`), and the partition's release run passes (S19), but the two tops have no
-  `signoff run --release` yet. `make handoff` still collects release 1.0's views; release
-  1.1's hand-off and its hand-off note are not made (the ECO note `doc/eco_release_11.rst`
-  is).
+- `make signoff` of release 1.1 was not run as one command from a clean checkout. Its steps
+  were run one by one on the existing build (`make release-r11`, the three sign-off runs,
+  both own-check sets, runs S16 to S22), and release 1.0 was not rebuilt from an empty build
+  folder.
 - Release 1.1's partition keeps less setup margin than release 1.0's: +21.1 ps against
   +52.7 ps at SS (S16 against S11), and +19.2 ps flat. The fix's read arbiter is rebuilt from
   the patched synthesis, and the repair gives back the sizes of release 1.0 down to a floor of
@@ -120,11 +143,17 @@ has them. What is done and what is open is listed below, with the runs that show
 - Partition case `short_lines` fails on both releases (run M7). One- and two-word lines whose
   start times have passed leave two every five cycles, not one a cycle as the Interface's
   release rule gives, because the start-time store holds one start-time pair per stream.
-- Mutant survivors on release 1.1's RTL (run M10): top all 6 (caught by the partition
-  testbench on a mutated copy, run M3), all 27 (held by the partition testbench's credit
-  checks in case `free_order`, where the Interface leaves the order free, run M7), control 90
-  (proved equal with resets in operation at the specified ratio, run M10), and control 99 and
-  104, which change no port in any run and whose proofs did not finish (run M7).
+- Sign-off counts five survivors among release 1.1's top mutants (run M10, S21), because its
+  own proofs do not reach them. Each has an outcome of its own: all 6 is caught by the
+  partition testbench on a mutated copy (run M3); all 27 is held by the partition
+  testbench's credit checks in case `free_order`, where the Interface leaves the order free
+  (run M7); control 90 is proved equal with resets in operation at the specified ratio (run
+  M10); control 104 is proved equivalent on stream 3's slice of the partition by k-induction
+  with invariants of the header count (`make proofs-slice-r11`, run M11); control 99 changes
+  the video only for a header that enters inside the Interface's record window, and is held
+  by case `header_margin`, which requires each such line to be exactly its record or the fill
+  line (run M11). Case `header_margin` is outside sign-off's bench list, and the proof of 104
+  rests on the release timer's gate and the loads of `abandon` as read from the RTL.
 - The bridge proofs hold at the specified clock ratio only. With freely interleaved clocks
   they still have counterexamples (run M10). The review's case W2, a forwarded access that
   outlasts a register reset, is argued and not shown by a run.
@@ -162,6 +191,20 @@ time. The figures of the next table are release 1.0's.
 | line and branch coverage | 90% | top 98.7% and 98.1%, partition 99.1% and 98.0% with its own testbench (S9), 98.4% and 97.3% by the top testbench alone | S9, S11, S12, S14b |
 | mutants caught, all and control | 85% and 70% | top 90.0% and 85.0%, partition 96.7% and 100% with its own testbench (S9), 86.7% and 100% by the top testbench alone | S9, S11, S12, S14b |
 | I/O ECO changes | at most 8% of the top's instances, 2% of a partition's | top: 242 added, 129 removed, 108 resized and 631 moved of 36,995 (at most 1.71% in a class, 3.00% in all); partition unchanged | E2, S14b |
+
+Release 1.1 changes these figures; the others stand as in release 1.0.
+
+| target | specification | release 1.1 | run |
+|---|---|---|---|
+| core clock, SS | 1.0 GHz | setup +21.1 ps (group), +41.7 ps (top in both revisions), +19.2 ps flat | S20, S21, S22, own checks on S21 and S22 |
+| hold, all corners | 0 ps or more | +10.1 ps (group, FF), +17.7 ps (top), +17.9 ps (ECO top), +10.0 ps flat at FF | S20, S21, S22, own checks |
+| testbench | every run passes | all sign-off runs pass at both levels, with `burst_margin`, the review's cases and the six reset-cut runs; `short_lines` fails and is listed | S20, S21, S22, M10 |
+| SLVT share | at most 28% | 9.0% (base), 8.9% (ECO), both levels | own checks on S21 and S22 |
+| clock skew and insertion, flat | 100 ps and 595 ps | 56.7 ps and 520.3 ps at SS (base), 56.6 ps and 520.6 ps (ECO) | own checks on S21 and S22 |
+| static IR drop | 0.5% partition, 2.5% top | group 0.22% and 0.26%, top 1.04% and 1.30% in both revisions | S20, S21, S22 |
+| functional ECO changes | at most 2% of the partition's instances, 8% of the top's | partition 1.97% (260 added, 118 removed, 94 resized), top 0.11% (base) and 0.10% (ECO) | S20, S21, S22 |
+| line and branch coverage | 90% | top 98.8% and 98.1%, partition 99.2% and 98.3% with its own testbench (M10), 98.5% and 97.4% by the top testbench alone (S20) | M10, S20, S21, S22 |
+| mutants caught, all and control | 85% and 70% | top 93.3% and 85.0%, partition 93.3% and 100% with its own testbench (M10), 86.7% and 100% by the top testbench alone (S20) | M10, S20, S21, S22 |
 
 Runs S11 and S12 were made at commit `93815a4`, S14b at `dec320a`, S9 at `3d70c02`, and the
 layouts of run R13 at `a180ef1` (partition) and `6553942` (top). The own checks on S12 ran at
@@ -210,6 +253,7 @@ sign-off, Python 3 runs the model, and `rumur` (Debian package) runs the protoco
 | `make function-eco-top`, `make function-eco-top-eco` | release 1.1's base top and I/O ECO revision's top: the same stages on each routed top of release 1.0, with the fixed partition's views (run FE3) |
 | `make release-r11` | all three layouts of release 1.1 |
 | `make proofs-r11` | the bridge proofs on release 1.1's bridge, with resets in operation at the specified clock ratio |
+| `make proofs-slice-r11` | the proof of release 1.1's top mutant 104 on one stream of the partition with its check that must fail, and `make mutant-99-trace`, case `header_margin` on the RTL, on mutant 99 and on a copy that must fail |
 | `make bench` | every bench run on the RTL |
 | `make cases` | regenerates `tests/cases/` from the reference models |
 | `make model` | the Murphi protocol models (outside CI) |
@@ -221,4 +265,5 @@ sign-off, Python 3 runs the model, and `rumur` (Debian package) runs the protoco
 | `make own-checks` | the project's own sign-off checks on the layouts that sign-off exported: final floorplan, flat timing, flat clock tree, threshold-voltage mix, SRAM powers of the drop analysis, four-state reset simulation, the `midline` case and scan flush |
 | `make own-checks-eco` | flat timing at the ECO's budgets, flat clock tree, threshold-voltage mix and scan flush on the ECO revision's sign-off layouts |
 | `make own-checks-r11`, `make own-checks-eco-r11` | the own checks of release 1.1's revisions on their sign-off folders, with the patched RTL |
-| `make handoff` | release 1.0: GDS, DEF, netlist, LEF, Liberty and SPEF of each corner, and SDC of each mode, of both revisions and levels in `build/handoff` (see `doc/handoff.rst`) |
+| `make handoff` | release 1.1: GDS, DEF, netlist, LEF, Liberty and SPEF of each corner, and SDC of each mode, of both revisions and levels in `build/handoff/1.1`, each file compared with release 1.0's (see `doc/handoff.rst`) |
+| `make handoff-r10` | release 1.0's hand-off, in `build/handoff/1.0` |
