@@ -205,7 +205,7 @@ review and is covered as shown.
        once written (Review of release 1.1). Release 1.0 keeps the fault.
      - Partition case ``burst_margin``, failing on release 1.0 (run M4) and passing on
        release 1.1 (run M10) and in the coverage runs of the partition's release 1.1
-       sign-off on its ECO layout (run S16)
+       sign-off on its ECO layout (runs S16 and S20)
    * - L5
      - Scan links between flops on different clock leaves needed most of the delay cells,
        and the hold repair padded every end near its margin, so the group's pin channels
@@ -232,7 +232,8 @@ review and is covered as shown.
        an access whose request fell gets no acknowledge (Review of the release 1.1 register
        bridge). Release 1.0 keeps the fault.
      - Reset-cut runs ``cut_skew`` and ``cut_replay``, failing on release 1.0 and passing on
-       release 1.1 (run M6), proofs of the register bridge (run M5)
+       release 1.1 (run M6) and in the extra bench of both tops' release 1.1 sign-off (runs
+       M10, S21 and S22), proofs of the register bridge (runs M5 and M10)
 
 Review of release 1.1
 =====================
