@@ -254,3 +254,7 @@ follow the free outcomes, and it is not in sign-off's bench list, which can only
 fail a whole case and would pass the mutant. That no case checked against the model alone
 can catch 99 rests on the reasoning above, not on a proof. The probe copies that counted the two conditions in the
 partition cases stayed in the build folder.
+
+On ``main`` after the merge (``950b757``), ``make proofs-slice-r11`` passed again in 8 min 1 s
+beside a CI trial: ``header_count`` proved in 469 s, ``header_count_retaken`` gave its
+counterexample after 8 s, and the four ``header_margin`` results were those above.
