@@ -189,6 +189,9 @@ Release 1.0's hand-off of this run names commit ``a2af931``. Its files are made 
 layouts and runs as at ``b9d10ec``; the partition's base files were compared with the earlier
 hand-off folder before it was rewritten (16 of 16 the same), the others were not.
 
+Release 1.0 stays buildable: at ``c1413dc``, ``make layout eco`` ran no synthesis, layout or
+GDS step (33 s).
+
 Not done
 ========
 

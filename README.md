@@ -167,7 +167,8 @@ The test command, `make ci`, works on release 1.1's RTL. It passed on a clean cl
 commit `2f29c9c` from an empty environment, the locked limits read-only, in 26 min 30 s
 (42 min 33 s at `2d15f0b` with `SIGNOFF_JOBS=4` beside a sign-off run); the commits after
 `2f29c9c` change records and documents only. Every run that decided something is recorded in `runs/`, with its commit.
-At commit `90b6189`, `make layout` and `make eco` found every stage of release 1.0 up to date
+At commit `c1413dc`, `make layout` and `make eco` again ran no tool step (33 s). At commit
+`90b6189`, `make layout` and `make eco` found every stage of release 1.0 up to date
 (no synthesis, layout or GDS step ran), and its GDS, DEF and netlists are byte-identical to
 the hand-off copies of release 1.0 (both revisions and levels, compared with cmp). A rebuild of release 1.0 from an empty build folder was not run this
 time. The figures of the next table are release 1.0's.
