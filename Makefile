@@ -160,11 +160,11 @@ early:
 ci: function-r11 equiv-place-r11 early-r11
 	$(MAKE) check-floorplan LEVEL=stream_group FLOORPLAN_DEF=$(R11_FRESH_DIR)/4_place.def
 
-# whole sign-off of both levels and of the ECO revision, then the project's own checks
 # sign-off of release 1.1, both levels and revisions, ECOs included, then the own checks
 # of each revision; signoff-r10 signs off release 1.0
+# Release 1.1's configurations read the patched RTL copy, which only rtl-r11 makes.
 .PHONY: signoff-r10
-signoff: release-r11
+signoff: release-r11 rtl-r11
 	$(SIGNOFF) run signoff/stream_group_r11.toml
 	$(SIGNOFF) run signoff/iquitos_cri_r11.toml
 	$(SIGNOFF) run signoff/iquitos_cri_eco_r11.toml

@@ -217,10 +217,10 @@ R11_CHECK_VARS := GROUP_SIGNOFF=stream_group_r11 GROUP_LEF=build/flow/stream_gro
   RTL_DIR=build/r11/rtl DESIGN_JSON=designs/iquitos_cri_r11.json
 ECO_R11_CHECKS := $(filter-out check-final-floorplan,$(OWN_CHECKS))
 .PHONY: own-checks-r11 own-checks-eco-r11
-own-checks-r11:
+own-checks-r11: rtl-r11
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(R11_CHECK_VARS) TOP_SIGNOFF=iquitos_cri_r11 CHECKS_BUILD=build/checks_r11 own-checks
 
-own-checks-eco-r11:
+own-checks-eco-r11: rtl-r11
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(R11_CHECK_VARS) TOP_SIGNOFF=iquitos_cri_eco_r11 \
 	  TOP_SDC_DIR=build/eco/constraints CHECKS_BUILD=build/checks_eco_r11 OWN_CHECKS="$(ECO_R11_CHECKS)" own-checks
 
