@@ -67,6 +67,18 @@ function-eco-top-eco: function-eco eco
 # release 1.1's layouts of both levels and revisions
 release-r11: function-eco function-eco-top function-eco-top-eco
 
+# release 1.2, the 1.2 GHz grade of the base revision, laid out afresh from its
+# RTL copy with release 1.1's pins
+GRADE_FLOW = $(FLOW) GRADE=1200mhz
+.PHONY: group-1200mhz top-1200mhz layout-1200mhz
+group-1200mhz: rtl-1200mhz function-eco
+	$(GRADE_FLOW) LEVEL=stream_group gds views
+
+top-1200mhz: group-1200mhz function-eco-top
+	$(GRADE_FLOW) LEVEL=iquitos_cri gds
+
+layout-1200mhz: top-1200mhz
+
 # GDS, DEF, LEF, Liberty, netlist, SPEF and SDC of both revisions of a
 # release in build/handoff/RELEASE; make handoff collects release 1.1.
 # Release 1.0's ECO revision is taken from what the eco target builds, and its
@@ -115,6 +127,26 @@ $(R11_DIR)/rtl/patched: $(R11_DIR)/rtl.key
 	for patch in $(RTL_PATCHES); do patch --no-backup-if-mismatch -s -F0 -p1 -d $(R11_DIR) < $$patch || exit 1; done
 	touch $@
 
+# release 1.2, the 1.2 GHz speed grade: release 1.1's copy with the grade's own
+# patches, if any, applied on top
+G12_DIR := build/g12
+GRADE_PATCHES :=
+G12_RTL_INPUTS := $(R11_RTL_INPUTS) $(GRADE_PATCHES)
+
+.PHONY: rtl-1200mhz
+rtl-1200mhz: $(G12_DIR)/rtl/patched
+
+$(G12_DIR)/rtl.key: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(G12_RTL_INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(G12_DIR)/rtl/patched: $(G12_DIR)/rtl.key
+	rm -rf $(G12_DIR)/rtl
+	cp -r rtl $(G12_DIR)/rtl
+	for patch in $(RTL_PATCHES) $(GRADE_PATCHES); do patch --no-backup-if-mismatch -s -F0 -p1 -d $(G12_DIR) < $$patch || exit 1; done
+	touch $@
+
 FORCE:
 
 R11_GROUP_RTL := $(patsubst rtl/%,$(R11_DIR)/rtl/%,$(GROUP_RTL))
@@ -160,15 +192,18 @@ early:
 ci: function-r11 equiv-place-r11 early-r11
 	$(MAKE) check-floorplan LEVEL=stream_group FLOORPLAN_DEF=$(R11_FRESH_DIR)/4_place.def
 
-# sign-off of release 1.1, both levels and revisions, ECOs included, then the own checks
-# of each revision; signoff-r10 signs off release 1.0
+# sign-off of release 1.1, both levels and revisions, ECOs included, and of the 1.2 GHz
+# grade, then the own checks of each; signoff-r10 signs off release 1.0
 # Release 1.1's configurations read the patched RTL copy, which only rtl-r11 makes.
 .PHONY: signoff-r10
-signoff: release-r11 rtl-r11
+signoff: release-r11 rtl-r11 layout-1200mhz
 	$(SIGNOFF) run signoff/stream_group_r11.toml
 	$(SIGNOFF) run signoff/iquitos_cri_r11.toml
 	$(SIGNOFF) run signoff/iquitos_cri_eco_r11.toml
-	status=0; $(MAKE) own-checks-r11 || status=1; $(MAKE) own-checks-eco-r11 || status=1; exit $$status
+	$(SIGNOFF) run signoff/stream_group_1200mhz.toml
+	$(SIGNOFF) run signoff/iquitos_cri_1200mhz.toml
+	status=0; $(MAKE) own-checks-r11 || status=1; $(MAKE) own-checks-eco-r11 || status=1; \
+	  $(MAKE) own-checks-1200mhz || status=1; exit $$status
 
 signoff-r10: layout eco
 	$(SIGNOFF) run signoff/stream_group.toml

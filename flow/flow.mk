@@ -4,16 +4,20 @@ include $(FLOW_DIR)/../tools/tools.mk
 endif
 
 LEVEL ?= stream_group
-SETTINGS_DIR := $(FLOW_DIR)/settings/$(LEVEL)
+# a speed grade has its own settings, constraints and folders, named LEVEL_GRADE
+GRADE ?=
+NAME := $(LEVEL)$(if $(GRADE),_$(GRADE))
+SETTINGS_DIR := $(FLOW_DIR)/settings/$(NAME)
 include $(SETTINGS_DIR)/synth.mk $(SETTINGS_DIR)/floorplan.mk $(SETTINGS_DIR)/pdn.mk $(SETTINGS_DIR)/place.mk $(SETTINGS_DIR)/cts.mk $(SETTINGS_DIR)/route.mk
 
 export DESIGN := $(LEVEL)
 export THREADS := 6
 export FLOW_DIR := $(abspath $(FLOW_DIR))
-export SDC = constraints/$(LEVEL).func.sdc
-SDC_FILES = $(sort $(SDC) $(wildcard $(dir $(SDC))$(LEVEL).*.sdc))
-BUILD_DIR := build/flow/$(LEVEL)
-GROUP_DIR := build/flow/stream_group
+export SDC = constraints/$(NAME).func.sdc
+SDC_FILES = $(sort $(SDC) $(wildcard $(dir $(SDC))$(NAME).*.sdc))
+BUILD_DIR := build/flow/$(NAME)
+GROUP_DIR := build/flow/stream_group$(if $(GRADE),_$(GRADE))
+GROUP_OVERRIDES += $(if $(GRADE),GRADE=$(GRADE))
 
 # platform
 export FLOW_HOME ?= /opt/orfs/flow
@@ -105,12 +109,15 @@ $(BUILD_DIR)/synth.v: $(BUILD_DIR)/1_synth.key
 	@grep -A12 -i "^cells\|results" $(BUILD_DIR)/1_synth.log | head -20 || true
 
 # floorplan, pins and scan flops
+# A grade takes its pins from PIN_SOURCE_DEF, an earlier release's layout.
+FLOORPLAN_FILES := $(FLOW_DIR)/floorplan_$(LEVEL).tcl $(if $(GRADE),$(FLOW_DIR)/floorplan_grade.tcl $(PIN_SOURCE_DEF) $(FLOORPLAN_GRADE_TCL))
+
 $(BUILD_DIR)/2_floorplan.key: $(BUILD_DIR)/synth.v $(GROUP_VIEWS) FORCE
-	$(call write_key,$(BUILD_DIR)/synth.v $(SDC_FILES) $(LOAD_FILES) $(FLOW_DIR)/floorplan_$(LEVEL).tcl $(FLOW_DIR)/scan_swap.tcl $(SETTINGS_DIR)/floorplan.mk $(GROUP_VIEWS),$(STAGE_VARS))
+	$(call write_key,$(BUILD_DIR)/synth.v $(SDC_FILES) $(LOAD_FILES) $(FLOORPLAN_FILES) $(FLOW_DIR)/scan_swap.tcl $(SETTINGS_DIR)/floorplan.mk $(GROUP_VIEWS),$(STAGE_VARS))
 
 $(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/2_floorplan.key
 	INPUT_NETLIST=$(BUILD_DIR)/synth.v OUTPUT_DB=$@ \
-	  $(call run_pnr,$(FLOW_DIR)/floorplan_$(LEVEL).tcl,$(BUILD_DIR)/2_floorplan.log) || { tail -20 $(BUILD_DIR)/2_floorplan.log; exit 1; }
+	  $(call run_pnr,$(FLOW_DIR)/floorplan_$(if $(GRADE),grade,$(LEVEL)).tcl,$(BUILD_DIR)/2_floorplan.log) || { tail -20 $(BUILD_DIR)/2_floorplan.log; exit 1; }
 
 # power grid
 $(BUILD_DIR)/3_pdn.key: $(BUILD_DIR)/2_floorplan.odb FORCE
@@ -195,7 +202,7 @@ $(BUILD_DIR)/views.key: $(BUILD_DIR)/7_eco.odb FORCE
 
 $(VIEWS) &: $(BUILD_DIR)/views.key
 	@mkdir -p $(BUILD_DIR)/views/sdc
-	for sdc in $(dir $(SDC))$(LEVEL).*.sdc; do grep -v set_driving_cell $$sdc > $(BUILD_DIR)/views/sdc/$$(basename $$sdc); done
+	for sdc in $(dir $(SDC))$(NAME).*.sdc; do grep -v set_driving_cell $$sdc > $(BUILD_DIR)/views/sdc/$$(basename $$sdc); done
 	for corner in ss ff tt; do \
 	  INPUT_DB=$(BUILD_DIR)/7_eco.odb INPUT_SPEF=$(BUILD_DIR)/final.spef VIEWS_DIR=$(BUILD_DIR)/views SDC=$(BUILD_DIR)/views/sdc/$(notdir $(SDC)) CORNERS=$$corner \
 	    $(call run_pnr,$(FLOW_DIR)/views.tcl,$(BUILD_DIR)/views_$$corner.log) || { tail -20 $(BUILD_DIR)/views_$$corner.log; exit 1; }; \

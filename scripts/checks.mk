@@ -6,6 +6,7 @@ CHECK_TIMEOUT ?= 1800
 PYTHON ?= python3
 LEVEL ?= stream_group
 MIDLINE_CASE ?= midline
+MIDLINE_PERIOD_NS ?= 1.0
 
 # kit views
 PLATFORM := $(FLOW_HOME)/platforms/asap7
@@ -29,6 +30,7 @@ SIGNOFF_OUT ?= build/signoff
 TOP_SIGNOFF ?= iquitos_cri
 GROUP_SIGNOFF ?= stream_group
 TOP_SDC_DIR ?= constraints
+TOP_SDC_NAME ?= iquitos_cri
 signoff_layout = $(SIGNOFF_OUT)/$(1)/layout/final.$(2)
 signoff_spef = $(SIGNOFF_OUT)/$(1)/parasitics/$(2).spef
 
@@ -69,7 +71,7 @@ check-final-floorplan:
 flat_env = CHECK_LEFS="$(CHECK_LEFS)" CHECK_LIBS="$(call check_libs,$(2))" CHECK_THREADS=$(CHECK_THREADS) \
   TOP_NETLIST=$(call signoff_layout,$(TOP_SIGNOFF),v) GROUP_NETLIST=$(call signoff_layout,$(GROUP_SIGNOFF),v) \
   TOP_SPEF=$(call signoff_spef,$(TOP_SIGNOFF),$(2)) GROUP_SPEF=$(call signoff_spef,$(GROUP_SIGNOFF),$(2)) \
-  SDC=$(TOP_SDC_DIR)/iquitos_cri.$(1).sdc MODE=$(1) CORNER=$(2)
+  SDC=$(TOP_SDC_DIR)/$(TOP_SDC_NAME).$(1).sdc MODE=$(1) CORNER=$(2)
 
 # flat_session script,mode,corner,more-environment
 flat_session = { result=$(CHECKS_BUILD)/$(1)/$(2)_$(3).txt; log=$(CHECKS_BUILD)/$(1)/$(2)_$(3).log; rm -f $$result; \
@@ -140,7 +142,7 @@ check-midline:
 	@mkdir -p $(CHECKS_BUILD)/midline
 	@printf '%s\n' $(BENCH_FILES) > $(CHECKS_BUILD)/midline/files.f
 	@log=$(CHECKS_BUILD)/midline/sim.log; \
-	timeout $(CHECK_TIMEOUT) $(call run_bench_sim,$(CHECKS_BUILD)/midline/files.f,iquitos_tb,$$log,+test=underrun +case=$(MIDLINE_CASE) +period_ns=1.0); status=$$?; \
+	timeout $(CHECK_TIMEOUT) $(call run_bench_sim,$(CHECKS_BUILD)/midline/files.f,iquitos_tb,$$log,+test=underrun +case=$(MIDLINE_CASE) +period_ns=$(MIDLINE_PERIOD_NS)); status=$$?; \
 	if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $$log && ! grep -q -e 'BENCH FAIL' -e '^ERROR' $$log; then \
 	  printf 'PASS  %-34s %s\n' bench/$(MIDLINE_CASE) "BENCH PASS on the RTL"; \
 	else \
@@ -223,6 +225,15 @@ own-checks-r11: rtl-r11
 own-checks-eco-r11: rtl-r11
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(R11_CHECK_VARS) TOP_SIGNOFF=iquitos_cri_eco_r11 \
 	  TOP_SDC_DIR=build/eco/constraints CHECKS_BUILD=build/checks_eco_r11 OWN_CHECKS="$(ECO_R11_CHECKS)" own-checks
+
+# own checks of the 1.2 GHz grade on its sign-off's layouts, with the grade's RTL
+# copy and constraints
+G12_CHECK_VARS := GROUP_SIGNOFF=stream_group_1200mhz TOP_SIGNOFF=iquitos_cri_1200mhz \
+  GROUP_LEF=build/flow/stream_group_1200mhz/views/stream_group.lef TOP_SDC_NAME=iquitos_cri_1200mhz \
+  RTL_DIR=build/g12/rtl DESIGN_JSON=designs/iquitos_cri_1200mhz.json MIDLINE_PERIOD_NS=0.833 CHECKS_BUILD=build/checks_1200mhz
+.PHONY: own-checks-1200mhz
+own-checks-1200mhz: rtl-1200mhz
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(G12_CHECK_VARS) own-checks
 
 # proofs of surviving mutants
 # proofs-resets holds the same proofs with resets in operation, which do not hold (run M5).

@@ -1,0 +1,9 @@
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export PORT_BUFFER = BUFx4_ASAP7_75t_R
+export SLEW_MARGIN = 25
+export PLACE_DENSITY = 0.62
+export SCAN_CHAIN_CLOCKS = clk clk clk reg_clk
+export SCAN_PORT_OFFSET = 16
+export PICTURE_RESOLUTION = 0.2
+export ROUTING_ADJUSTMENT = 0.25
