@@ -113,9 +113,9 @@ Timing is the flow's own report on the extracted wires of each stage (a session 
      - identical
      - identical
    * - Equivalence with the patched RTL (``tools/equiv.sh``)
-     - EQUIVALENT (base RTL)
-     - EQUIVALENT, 16 s
-     - EQUIVALENT
+     - equivalent (base RTL)
+     - equivalent, 16 s
+     - equivalent
    * - Sign-off ``equiv``
      - 
      - PASS

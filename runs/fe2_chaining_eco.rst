@@ -120,14 +120,15 @@ equivalence step, and it stopped at the change count.
 
    ss  setup wns   -22.4 ps, tns    -282.3 ps, hold wns    27.9 ps, tns       0.0 ps
    ff  setup wns   192.9 ps, tns       0.0 ps, hold wns     8.6 ps, tns       0.0 ps
-   Verdict: EQUIVALENT (exit 0)
    added       242   0.96%
    removed     124   0.49%
    resized     181   0.72%
    moved         0   0.00%
    all         547   2.18%  limit 2.0% (503)
 
-The partition's abstract is byte-identical to release 1.0's, as the views stage checks.
+The equivalence checker found the final netlist equivalent to the patched RTL
+(``tools/logs/fe2_equivalence.txt``). The partition's abstract is byte-identical to release
+1.0's, as the views stage checks.
 Release 1.0's partition GDS, which the target's call of the base flow wrote again, is
 byte-identical to the hand-off copy of release 1.0.
 

@@ -79,7 +79,9 @@ Partition
    all         472   1.88%  limit 2.0% (503)
    ss  setup wns     4.1 ps, tns       0.0 ps, hold wns    31.5 ps, tns       0.0 ps
    ff  setup wns   192.8 ps, tns       0.0 ps, hold wns    10.1 ps, tns       0.0 ps
-   [eqcheck] Verdict: EQUIVALENT (exit 0) ... instances dropped: 0 in the golden, 40963 in the candidate
+
+The equivalence checker found the partition's final netlist equivalent to the patched RTL
+(``tools/logs/fe3_equivalence.txt`` keeps its log).
 
 The eight new flops join chain 1 on the clock leaf next to them (1,638 to 1,646 flops, four
 chains as before). The abstract is byte-identical to release 1.0's (the views stage compares
@@ -107,17 +109,18 @@ The register bridge's fix on each top, with the fixed partition's views in place
    base top (R13):       eco_match: registers added: 1, proof: 12741 endpoints equal by the SAT solver
                          added 30, removed 6, resized 5, moved 0: all 41 0.11%  limit 8.0% (2960)
                          ss setup wns 27.3 ps, ff hold wns 20.1 ps
-                         [eqcheck] Verdict: EQUIVALENT (exit 0)
    I/O ECO top (E2):     eco_match: registers added: 1, proof: 12741 endpoints equal by the SAT solver
                          added 26, removed 4, resized 5, moved 0: all 35 0.09%  limit 8.0% (2969)
                          ss setup wns 27.3 ps, ff hold wns 20.1 ps
-                         [eqcheck] Verdict: EQUIVALENT (exit 0)
+
+The equivalence checker found both final top netlists equivalent to the patched RTL, with
+the partition compared at its pins (``tools/logs/fe3_equivalence.txt``).
 
 The I/O ECO revision's fix runs on E2's top with its own pins and constraints, rather than the
 I/O ECO script again on the fixed base: the pins, budgets and tree of E2 stay as signed off,
 and the change is the same 15-odd cells in both tops. The flow's equivalence step at the top
-needed the partition as a box in every synthesis stage (``f8ec5fe``); before that it ended
-UNCHECKABLE and then INCONCLUSIVE after 1,303 s.
+needed the partition as a box in every synthesis stage (``f8ec5fe``). Before that the checker
+first could not check the top at all, and then gave no answer after 1,303 s.
 
 Rebuilt from copies of their folders with the final scripts (``build/flow/sg_verify``,
 ``build/flow/ic_verify``), release 1.1's partition and base top came out byte-identical

@@ -97,8 +97,8 @@ Placement and equivalence of the patched partition
 ==================================================
 
 ``make early-r11`` (3 min 40 s, ``THREADS=4``) synthesized and placed the patched partition
-from scratch in ``build/flow/stream_group_r11_fresh`` and proved the placed netlist equal to
-the patched RTL (``Verdict: EQUIVALENT``). The early checks of both release 1.1
+from scratch in ``build/flow/stream_group_r11_fresh``, and the equivalence checker found the
+placed netlist equivalent to the patched RTL (``tools/logs/m10_equivalence.txt``). The early checks of both release 1.1
 configurations passed, the top's against release 1.0's partition views. This placement is
 the one the test command makes, not release 1.1's layout, which is a functional ECO on release
 1.0's routed partition.

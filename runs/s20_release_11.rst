@@ -5,7 +5,7 @@ S20 to S22: release runs of release 1.1
 Release 1.1's three configurations passed ``signoff run --release`` one after the other, on
 the layouts that ``make release-r11`` builds (run FE3). Before the runs, ``make release-r11``
 at ``27b5db7`` ran no synthesis, layout or GDS step (it reran the top's equivalence step,
-EQUIVALENT, and the change pictures). Each run took 12 threads, and no other sign-off run went
+which found the netlist equivalent again, and the change pictures). Each run took 12 threads, and no other sign-off run went
 on beside them.
 
 .. list-table::
