@@ -215,3 +215,13 @@ clean:
 	rm -rf build/flow build/signoff build/equiv build/murphi build/eco
 
 -include scripts/checks.mk
+
+# floorplan picture of release 1.1's base top, from the layouts of make release-r11
+PICTURE_TOP_DIR ?= build/flow/iquitos_cri_r11
+PICTURE_GROUP_DIR ?= build/flow/stream_group_r11
+.PHONY: readme-picture
+readme-picture: function-eco-top
+	mkdir -p build/pictures
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 TOP_DEF=$(PICTURE_TOP_DIR)/final.def GROUP_DEF=$(PICTURE_GROUP_DIR)/final.def \
+	  GROUP_LEF=$(PICTURE_GROUP_DIR)/views/stream_group.lef OUTPUT_PNG=build/pictures/iquitos_cri_r11_floorplan.png \
+	  $(PYTHON_EXE) flow/floorplan_picture.py
