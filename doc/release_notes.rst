@@ -1,0 +1,444 @@
+=============
+Release notes
+=============
+
+Each release below names the commit that builds it, the layouts that it delivers and the
+sign-off runs that judged them. A level is signed off only where ``signoff run`` gave SIGNOFF
+PASS. Every run named here has a record in ``runs/``, and the table of runs gives the commit
+of each.
+
+Release 1.0
+===========
+
+Release 1.0 is commit ``7922fe6``. It delivers both revisions, signed off at both levels: the
+base revision, with the AXI4 read port in the west quarter of the north edge at the budgets of
+the Timing constraints document, and the I/O ECO revision, with the ``axi_*`` pins in the
+middle of the north edge and raised AXI and video budgets.
+
+RTL and outline
+---------------
+
+The RTL is frozen at commit ``0da0ba6`` with ``STAGING_DEPTH`` 3. The outlines are those of
+the first freeze (``ad8a958``): a partition of 205 x 114 um (23,370 um²) and a die of
+1,010 x 146 um (147,460 um²). The freeze moved for three faults that failing cases showed
+(Design review, Findings after the freeze):
+
+- A record word that arrives while its line plays was sent one 128-bit word late (case
+  ``midline``, fixed in ``c5d691c``, run M2).
+- A restart one cycle before a frame strobe played the start times ahead of the flagged one
+  (case ``restart_strobe``, fixed in ``4270b73``).
+- A copy of a record pushed before its line was released turned the next line into fill
+  (cases ``late_header`` and ``stale_header``, fixed in ``0da0ba6``, run M4).
+
+A later RTL change needs a reason from a sign-off report, a review or a failing test. Release
+1.1's changes are patches on a copy of this RTL, so ``rtl/`` stays as release 1.0 has it.
+
+Layouts
+-------
+
+``make layout`` builds both levels of the base revision to GDS from committed files (run R13).
+``make eco`` builds the I/O ECO revision as a script on the base's routed top (run E2, I/O ECO
+revision). The ECO revision has the same RTL, partitions and clock tree as the base, with the
+326 ``axi_*`` pins at 434.8 to 575.2 um in their order, AXI4 budgets of 500 ps and a video
+output budget of 480 ps. It added 242, removed 129, resized 108 and moved 631 of the top's
+36,995 cells, against 8% (2,959) in each class, and left the partition unchanged (2% allowed).
+
+Cells leave out taps, fill and decap. The cell count lies above the first estimate of the
+statement of work, because the top's own logic holds about 11,300 registers (ring settings,
+start-time rescaling and the two-beat distributor buffers), about twice its planned size. The
+planned sizes of the Specification follow the final layouts (run R11). The delay cells fell
+from 2,277 to 353 a group and from 6,406 to 849 at the top once the scan chains were ordered
+by clock leaf and hold repair was held to its margin (runs R11 and R13).
+
+At commit ``90b6189``, ``make layout`` and ``make eco`` found every stage of release 1.0 up to
+date (no synthesis, layout or GDS step ran), and its GDS, DEF and netlists are byte-identical
+to the hand-off copies of release 1.0 at both levels of both revisions (compared with
+``cmp``). At commit ``c1413dc`` the two targets again ran no tool step (33 s). Release 1.0 has
+not been rebuilt from an empty build folder.
+
+Sign-off
+--------
+
+Every level of both revisions passed ``signoff run --release`` on the layouts that commit
+``7922fe6`` builds. The release runs were made at commits ``93815a4`` (S11, S12) and
+``dec320a`` (S14b), and the commits after them change only records and documents. The first
+release run of the ECO revision, S14, failed the record check alone, because the change counts
+had not been recorded. They were recorded, and run S14b passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 34 16 20
+
+   * - Revision
+     - Level
+     - Layout
+     - Release run
+     - Verdict
+   * - base
+     - ``stream_group``
+     - R13, ``make layout``
+     - S11
+     - SIGNOFF PASS
+   * - base
+     - ``iquitos_cri``
+     - R13, ``make layout``
+     - S12
+     - SIGNOFF PASS
+   * - ECO
+     - ``stream_group``
+     - the base's partition, unchanged
+     - S11
+     - SIGNOFF PASS
+   * - ECO
+     - ``iquitos_cri``
+     - E2, ``make eco`` on R13
+     - S14b
+     - SIGNOFF PASS
+
+At commit ``b9d10ec``, ``make handoff`` (now ``make handoff-r10``) collected release 1.0's
+views: 15 files for each level of each revision, each manifest naming its release run.
+
+Results
+-------
+
+Run S9 was made at commit ``3d70c02``, and the layouts of run R13 at ``a180ef1`` (partition)
+and ``6553942`` (top). The own checks on S12 ran at ``a95d7cf``, and those on S14b at
+``dec320a``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 18 44 18
+
+   * - Target
+     - Specification
+     - Release 1.0
+     - Run
+   * - Core clock at SS (0.63 V, 100 C), 5% OCV
+     - 1.0 GHz
+     - Setup +52.7 ps (group), +41.7 ps (top in both revisions, the group by its views),
+       +37.0 ps flat
+     - S11, S12, S14b, own checks on S12 and S14b
+   * - Hold, all corners
+     - 0 ps or more
+     - +9.3 ps (group, FF), +17.7 ps (top, FF), +17.9 ps (ECO top, FF), +9.9 ps flat at FF
+     - S11, S12, S14b, own checks on S12
+   * - Release to first pixel
+     - At most 7 cycles, equal on every line
+     - 4 cycles, spread 0
+     - Bench ``test=workload`` in S11, S12, S14b
+   * - Testbench
+     - Every run passes
+     - All 12 sign-off runs pass, ``midline`` among them. 8 partition cases pass in sign-off,
+       and ``burst_margin`` fails and is listed.
+     - S11, S12, S14b, and S9 and M4 for the partition cases
+   * - Sustained line rate, sixteen RAW16 streams
+     - 100%, no underrun
+     - 100%, 0 underrun lines
+     - Bench ``test=workload`` in S11, S12, S14b
+   * - SLVT share
+     - At most 28%
+     - Group 7.5%, top 11.4%, both levels 8.5%
+     - Own checks on S12
+   * - Clock skew and insertion, flat
+     - 100 ps and 595 ps
+     - ``clk`` 56.8 ps and 520.2 ps at SS, 36.2 ps and 343.1 ps at FF
+     - Own checks on S12
+   * - Static IR drop, per rail
+     - 0.5% partition, 2.5% top
+     - Group 0.23% (VDD) and 0.26% (VSS), top 1.04% (VDD) and 1.30% (VSS) in both revisions,
+       with the bumps as 20 um pads on a 40 um array
+     - S11, S12, S14b
+   * - Channels between partitions
+     - At most 12 um
+     - 11.9 um
+     - Own checks on S12
+   * - Partition utilization
+     - Start at 53%, every region
+     - 52.3% over all rows, regions 44.6% to 54.3%
+     - Own checks on S12
+   * - Cells
+     - About 121,000 placed, 42 SRAMs
+     - 137,543 final (4 x 25,137 + 36,995), 42 SRAMs
+     - R13
+   * - Routing
+     - No violations
+     - 0 router and 0 DRC violations at both levels of both revisions
+     - S11, S12, S14b
+   * - Line and branch coverage
+     - 90%
+     - Top 98.7% and 98.1%. Partition 99.1% and 98.0% with its own testbench, 98.4% and 97.3%
+       by the top testbench alone.
+     - S9, S11, S12, S14b
+   * - Mutants caught, all and control
+     - 85% and 70%
+     - Top 90.0% and 85.0%. Partition 96.7% and 100% with its own testbench, 86.7% and 100% by
+       the top testbench alone.
+     - S9, S11, S12, S14b
+   * - I/O ECO changes
+     - At most 8% of the top's instances, 2% of a partition's
+     - Top 242 added, 129 removed, 108 resized and 631 moved of 36,995 (at most 1.71% in a
+       class, 3.00% in all), partition unchanged
+     - E2, S14b
+
+Known faults
+------------
+
+Release 1.0 keeps the two faults that release 1.1 fixes. Partition case ``burst_margin``
+fails on its RTL (run M4, Design review L4). A write cut by both resets lands when the
+register reset falls 1 to 6 ns before the core reset ends (cases ``cut_skew`` and
+``cut_replay`` of run M6, Design review L7).
+
+Release 1.1
+===========
+
+Release 1.1 is commit ``a2af931``. It delivers, for both revisions, the partition's
+word-level reading of the segment being written and the register bridge's reset fix, as a
+functional ECO on release 1.0's routed databases (Release 1.1: functional ECO).
+
+Changes
+-------
+
+The RTL changes are two patches in ``eco/``, which ``make rtl-r11`` applies to a copy of
+``rtl/`` in ``build/r11``, so that ``rtl/``, ``make layout`` and ``make eco`` stay as release
+1.0 has them. Both changes were reviewed before their patches were written (Design review,
+Review of release 1.1 and Review of the release 1.1 register bridge).
+
+The partition's reader takes the segment that a line burst is writing as its head once its
+chain is empty, and reads each word from the second cycle after its write was issued
+(Specification, Stream group). Partition case ``burst_margin`` and the eight cases of the
+review pass on the patched RTL and run in the partition's release 1.1 configuration (runs M8
+and M10).
+
+The register-port reset sweep (six reset-cut runs of the top testbench, run M6) found a write
+that the host had dropped performed after both resets. The register bridge now holds its
+request level only while the core reset status is high, and raises no acknowledge for an
+access whose request level fell before the access ended (Specification, Resets). The six runs pass
+on the patched RTL as an extra bench of the top's release 1.1 configurations (run M10).
+Release 1.0's top mutants 14 and 90 are proved equal to the patched bridge with resets in
+operation at the specified clock ratio (``make proofs-r11``, run M10).
+
+Bench, coverage and mutants pass at both levels on the patched RTL (run M10), and the message
+model of release 1.1 runs with no violation (run M9).
+
+Layouts
+-------
+
+``make release-r11`` makes the three layouts as functional ECOs on release 1.0's routed
+databases (run FE3). The patched RTL is synthesized and matched against the routed netlist,
+with the partition's keep hooks of ``eco/hooks/``, and the change is proved equal at every
+register by the SAT solver. It is then placed, routed and repaired with the clock tree and
+registers frozen.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 22 18
+
+   * - Layout
+     - Changed instances, flow's count (FE3)
+     - Sign-off's count
+     - Limit
+   * - Partition
+     - 260 added, 118 removed, 94 resized of 25,137
+     - 1.97% (S20)
+     - 2%
+   * - Base top
+     - 41 of about 37,000
+     - 0.11% (S21)
+     - 8%
+   * - I/O ECO revision's top
+     - 35 of about 37,000
+     - 0.10% (S22)
+     - 8%
+
+The equivalence checker found each final netlist equivalent to the patched RTL in the flow's
+own step, and the partition's abstract is byte-identical to release 1.0's (run FE3).
+
+Sign-off
+--------
+
+The first sign-off of release 1.1 was made configuration by configuration:
+
+- Partition, run S16 (SIGNOFF PASS with ``--record``): setup +21.1 ps at SS, hold +10.1 ps
+  at FF, frozen clock tree, outline and pins, sign-off's equivalence at all 6,560 registers,
+  ``burst_margin`` passing in its coverage runs, and power 33.58 mW. Its release run S15
+  passed every check but the record, which had no figures yet. S16 wrote them.
+- Base top, run S17 (SIGNOFF PASS with ``--record``), with its levels check on S16: setup
+  +41.7 ps, hold +17.7 ps, 157.2 mW and 0.11% of its cells changed. The own checks of the
+  base revision pass on S16 and S17: flat setup +19.2 ps at SS, hold +10.0 ps at FF, skew
+  56.7 ps and insertion 520.3 ps, SLVT 9.0%, and every chain flushed.
+- I/O ECO revision's top, run S18 (SIGNOFF PASS with ``--record``): setup +41.7 ps, hold
+  +17.9 ps, 157.1 mW and 0.10% changed. Its own checks pass (flat setup +19.2 ps, hold
+  +10.0 ps, skew 56.6 ps).
+- The partition's release run S19 passed (``signoff run --release``, record 28 of 28).
+
+Every configuration of release 1.1 then passed ``signoff run --release`` on the layouts that
+commit ``a2af931`` builds: the partition in run S20 (made at ``27b5db7``, which differs from
+``a2af931`` in the hand-off scripts alone), the base top in S21 and the I/O ECO revision's
+top in S22. The three reports list the same hashes for every input that they share, and
+``make release-r11`` ran no layout step before them. The commits after ``a2af931`` add
+records, documents, the mutant proofs of run M11 and a video log option of the partition
+testbench, and change no view.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 34 16 20
+
+   * - Revision
+     - Level
+     - Layout
+     - Release run
+     - Verdict
+   * - both
+     - ``stream_group``
+     - FE3, ``make function-eco`` on R13
+     - S20
+     - SIGNOFF PASS
+   * - base
+     - ``iquitos_cri``
+     - FE3, ``make function-eco-top`` on R13
+     - S21
+     - SIGNOFF PASS
+   * - ECO
+     - ``iquitos_cri``
+     - FE3, ``make function-eco-top-eco`` on E2
+     - S22
+     - SIGNOFF PASS
+
+In the release runs the partition has setup +21.1 ps and hold +10.1 ps, the base top
++41.7 ps and +17.7 ps at 157.2 mW, and the I/O ECO revision's top +41.7 ps and +17.9 ps at
+157.1 mW, with 0.11% and 0.10% of each top's cells changed. The own checks of both revisions
+pass on them (flat setup +19.2 ps, hold +10.0 ps, skew 56.7 ps and 56.6 ps, every chain
+flushed).
+
+``make handoff`` writes release 1.1's 15 files of each level and revision into
+``build/handoff/1.1`` and compares each with release 1.0's (run H2, Hand-off, Release 1.1).
+Abstracts, pin tables and constraints are the same byte for byte at both levels. GDS, DEF,
+netlists, timing models and SPEF changed.
+
+Results
+-------
+
+Release 1.1 changes the figures below. The others stand as in release 1.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 18 44 18
+
+   * - Target
+     - Specification
+     - Release 1.1
+     - Run
+   * - Core clock at SS
+     - 1.0 GHz
+     - Setup +21.1 ps (group), +41.7 ps (top in both revisions), +19.2 ps flat
+     - S20, S21, S22, own checks on S21 and S22
+   * - Hold, all corners
+     - 0 ps or more
+     - +10.1 ps (group, FF), +17.7 ps (top), +17.9 ps (ECO top), +10.0 ps flat at FF
+     - S20, S21, S22, own checks
+   * - Testbench
+     - Every run passes
+     - All sign-off runs pass at both levels, with ``burst_margin``, the review's cases and the
+       six reset-cut runs. ``short_lines`` fails and is listed.
+     - S20, S21, S22, M10
+   * - SLVT share
+     - At most 28%
+     - 9.0% (base), 8.9% (ECO), both levels
+     - Own checks on S21 and S22
+   * - Clock skew and insertion, flat
+     - 100 ps and 595 ps
+     - 56.7 ps and 520.3 ps at SS (base), 56.6 ps and 520.6 ps (ECO)
+     - Own checks on S21 and S22
+   * - Static IR drop, per rail
+     - 0.5% partition, 2.5% top
+     - Group 0.22% and 0.26%, top 1.04% and 1.30% in both revisions
+     - S20, S21, S22
+   * - Functional ECO changes
+     - At most 2% of the partition's instances, 8% of the top's
+     - Partition 1.97% (260 added, 118 removed, 94 resized), top 0.11% (base) and 0.10% (ECO)
+     - S20, S21, S22
+   * - Line and branch coverage
+     - 90%
+     - Top 98.8% and 98.1%. Partition 99.2% and 98.3% with its own testbench (M10), 98.5% and
+       97.4% by the top testbench alone (S20).
+     - M10, S20, S21, S22
+   * - Mutants caught, all and control
+     - 85% and 70%
+     - Top 93.3% and 85.0%. Partition 93.3% and 100% with its own testbench (M10), 86.7% and
+       100% by the top testbench alone (S20).
+     - M10, S20, S21, S22
+
+Test command
+------------
+
+``make ci`` works on release 1.1's RTL. It passed on a clean clone of commit ``2f29c9c`` from
+an empty environment, with the locked limits read-only, in 26 min 30 s (42 min 33 s at
+``2d15f0b`` with ``SIGNOFF_JOBS=4`` beside a sign-off run). The commits after ``2f29c9c``
+change records and documents only.
+
+Open items
+----------
+
+- ``make signoff`` of release 1.1 has not been run as one command from a clean checkout. Its
+  steps were run one by one on the existing build (``make release-r11``, the three sign-off
+  runs and both own-check sets, runs S16 to S22). A clean checkout's ``make signoff`` failed
+  because release 1.1's configurations read the patched RTL copy, which only ``make rtl-r11``
+  makes. It depends on ``rtl-r11`` from commit ``7feac87`` on.
+- Release 1.0 has not been rebuilt from an empty build folder.
+- Release 1.1's partition keeps less setup margin than release 1.0's, +21.1 ps against
+  +52.7 ps at SS (S16 against S11) and +19.2 ps flat. The fix's read arbiter is rebuilt from
+  the patched synthesis, and the repair gives back the sizes of release 1.0 down to a floor of
+  15 ps in the flow's timing, to keep the change count within 2% (run FE3).
+- Partition case ``short_lines`` fails on both releases (run M7). One- and two-word lines
+  whose start times have passed leave two every five cycles, not one a cycle as the
+  Interface's release rule gives, because the start-time store holds one start-time pair per
+  stream.
+- Sign-off counts five survivors among release 1.1's top mutants (runs M10 and S21), because
+  its own proofs do not reach them. Each has an outcome of its own, listed below. Case
+  ``header_margin`` is outside sign-off's bench list, and the proof of 104 rests on the
+  release timer's gate and the loads of ``abandon`` as read from the RTL.
+- The bridge proofs hold at the specified clock ratio only. With freely interleaved clocks
+  they still have counterexamples (run M10). The review's case W2, a forwarded access that
+  outlasts a register reset, is argued and not shown by a run.
+- The top's setup margin at SS fell from +102.2 ps (run S8) to +41.7 ps (run S10), where the
+  multiplies of the timestamp rescaler and the drift servo moved with the new placement.
+- Sign-off's faults check keeps only the report of a sign-off run folder in its copy of the
+  project, so only the own checks that read the layout or the RTL are declared as faults. Flat
+  timing, clock tree, threshold-voltage mix, SRAM power and scan flush are not planted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 60 20
+
+   * - Top mutant
+     - Outcome
+     - Run
+   * - all 6
+     - Caught by the partition testbench on a mutated copy
+     - M3
+   * - all 27
+     - Held by the partition testbench's credit checks in case ``free_order``, where the
+       Interface leaves the order free
+     - M7
+   * - control 90
+     - Proved equal with resets in operation at the specified clock ratio
+     - M10
+   * - control 104
+     - Proved equivalent on stream 3's slice of the partition by k-induction with invariants
+       of the header count (``make proofs-slice-r11``)
+     - M11
+   * - control 99
+     - Changes the video only for a header that enters inside the Interface's record window.
+       Held by case ``header_margin``, which requires each such line to be exactly its record
+       or the fill line.
+     - M11
+
+Release 1.2
+===========
+
+Release 1.2 is the 1.2 GHz speed grade of the base revision, and it is in progress. It has
+the same function, outline, pins and SRAMs as release 1.1's base revision, with the core clock
+at 1.2 GHz at the same corner, and it is a drop-in part for integration. Its levels are the
+sign-off configurations ``stream_group_1200mhz`` and ``iquitos_cri_1200mhz``. It is built from
+a copy of release 1.1's RTL (``make rtl-1200mhz``) and laid out afresh with release 1.1's pins
+(``make layout-1200mhz``). It has no I/O ECO revision. No figure of it has been signed off.
