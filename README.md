@@ -28,7 +28,7 @@ Setup is at SS and hold at FF. "ECO" is the I/O ECO revision, and "own checks" a
 | hold, all corners | 0 ps or more | +9.3 ps group (S11), +17.7 ps top (S12), +17.9 ps ECO top (S14b), +9.9 ps flat (own checks on S12) | +10.1 ps group (S20), +17.7 ps top (S21), +17.9 ps ECO top (S22), +10.0 ps flat (own checks on S21, S22) | not signed off yet |
 | release to first pixel | at most 7 cycles, equal on every line | 4 cycles, spread 0 (bench `test=workload`, S11, S12, S14b) | 4 cycles, spread 0 (bench `test=workload`, S20, S21, S22) | not signed off yet |
 | sustained line rate, sixteen RAW16 streams | 100%, no underrun | 100%, 0 underrun lines (bench `test=workload`, S11, S12, S14b) | 100%, 0 underrun lines (bench `test=workload`, S20, S21, S22) | not signed off yet |
-| testbench | every run passes | all 12 sign-off runs pass, `midline` among them (S11, S12, S14b), and partition case `burst_margin` fails and is listed (S9, M4) | all pass at both levels with `burst_margin`, the review's cases and the six reset-cut runs (S20, S21, S22, M10), and `short_lines` fails and is listed (M7) | not signed off yet |
+| testbench | every run passes | all 12 sign-off runs pass, `midline` among them (S11, S12, S14b), and partition case `burst_margin` fails and is listed (S9, M4) | all pass at both levels with `burst_margin`, the review's cases and the six reset-cut runs (S20, S21, S22, M10), and `short_lines` fails and is listed | not signed off yet |
 | line and branch coverage | 90% | top 98.7% and 98.1%, partition 99.1% and 98.0% with its own testbench (S9, S11, S12, S14b) | top 98.8% and 98.1%, partition 99.2% and 98.3% with its own testbench (M10, S20, S21, S22) | not signed off yet |
 | mutants caught, all and control | 85% and 70% | top 90.0% and 85.0%, partition 96.7% and 100% with its own testbench (S9, S11, S12, S14b) | top 93.3% and 85.0%, partition 93.3% and 100% with its own testbench (M10, S20, S21, S22) | not signed off yet |
 | SLVT share | at most 28% | 8.5% of both levels (own checks on S12) | 9.0% base, 8.9% ECO (own checks on S21, S22) | not signed off yet |
