@@ -34,5 +34,7 @@ set_output_delay {*}$core -max 450 $band_outputs
 set_output_delay {*}$core -min 0 $band_outputs
 
 # video
-set_output_delay {*}$core -max 430 [get_ports vid_*]
-set_output_delay {*}$core -min 0 [get_ports vid_*]
+# The top has no cell on these nets, its video pins lying 1 um below the group's, so the group
+# holds each word for the 80 ps by which its registers were clocked ahead of the top's at FF.
+set_output_delay {*}$core -max 400 [get_ports vid_*]
+set_output_delay {*}$core -min -80 [get_ports vid_*]

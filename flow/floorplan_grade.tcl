@@ -58,7 +58,7 @@ foreach bterm [$block getBTerms] {
 }
 puts "floorplan: $signal_pins signal pins placed as in $::env(PIN_SOURCE_DEF)"
 
-if {[info exists ::env(FLOORPLAN_GRADE_TCL)]} {
+if {[info exists ::env(FLOORPLAN_GRADE_TCL)] && $::env(FLOORPLAN_GRADE_TCL) ne ""} {
   source $::env(FLOORPLAN_GRADE_TCL)
 }
 

@@ -1,17 +1,33 @@
 # AXI registers beside the base pins
-# The grade has no I/O ECO, so the registers that the level's floorplan holds
-# under the ECO's centered pins move to the band over the base pin span.
+# The grade has no I/O ECO, so the region in which the level's floorplan
+# holds the AXI port registers, under the ECO's centered pins, goes. With
+# AXI_REGISTER_SPAN they are held over that span instead; with none, the
+# timed placement puts each register where its port path and its path into
+# the core both fit, which for the base pins is beside them.
 set region [$block findRegion axi_registers]
-if {$region eq "NULL"} {
+set axi_group [$block findGroup axi_registers]
+if {$region eq "NULL" || $axi_group eq "NULL"} {
   error "floorplan: no axi_registers region"
 }
 set box [lindex [$region getBoundaries] 0]
-lassign [split $::env(AXI_PINS) -] pins_from pins_to
-set margin $::env(AXI_REGISTER_MARGIN)
-set old_box [list [$box xMin] [$box xMax]]
-$box setXMin [expr {round(($pins_from - $margin) * $dbu)}]
-$box setXMax [expr {round(($pins_to + $margin) * $dbu)}]
-puts "floorplan: AXI registers held at x [expr {$pins_from - $margin}] to [expr {$pins_to + $margin}] um, was [lmap value $old_box {expr {$value / double($dbu)}}] um"
+set box_y [list [$box yMin] [$box yMax]]
+set axi_registers [$axi_group getInsts]
+odb::dbGroup_destroy $axi_group
+odb::dbRegion_destroy $region
+if {[info exists ::env(AXI_REGISTER_SPAN)] && $::env(AXI_REGISTER_SPAN) ne ""} {
+  lassign [split $::env(AXI_REGISTER_SPAN) -] span_from span_to
+  set region [odb::dbRegion_create $block axi_registers]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [expr {round($span_from * $dbu)}] [lindex $box_y 0] \
+    [expr {round($span_to * $dbu)}] [lindex $box_y 1]
+  set axi_group [odb::dbGroup_create $region axi_registers]
+  foreach inst $axi_registers {
+    $axi_group addInst $inst
+  }
+  puts "floorplan: [llength $axi_registers] AXI registers held at x $span_from to $span_to um instead"
+} else {
+  puts "floorplan: [llength $axi_registers] AXI registers left to the timed placement"
+}
 
 # group reset registers beside each group's reset pin
 # Each group's synchronous reset leaves the top from its own register, held
@@ -26,7 +42,7 @@ foreach group $groups {
   set pin_y [$pin_box yMax]
   set registers {}
   foreach inst [$block getInsts] {
-    if {[string match "group_rst_n\\\[$index\\\]*" [$inst getName]]} {
+    if {[string first "group_rst_n\[$index\]" [string map {\\ ""} [$inst getName]]] == 0} {
       lappend registers $inst
     }
   }
@@ -39,5 +55,96 @@ foreach group $groups {
     [expr {$pin_x + round($reach * $dbu)}] [expr {$pin_y + round($reach * $dbu)}]
   set reset_group [odb::dbGroup_create $reset_region group_reset_$index]
   $reset_group addInst [lindex $registers 0]
+
+  # The register also drives its scan neighbour's wire, and the placed
+  # repair does not size scan flops, so it gets the strongest one.
+  [lindex $registers 0] swapMaster [[ord::get_db] findMaster $::env(GROUP_RESET_CELL)]
   puts "floorplan: [[lindex $registers 0] getName] held within $reach um of [$group getName]/rst_n"
 }
+
+# settings bus registers in the band's middle
+# The write bus is shared by all four groups, so its registers sit halfway
+# between group 0's and group 3's pins, where both ends are equally far.
+set middle [expr {($core_left + $core_right) / 2.0}]
+set half_width [expr {$::env(SETTINGS_REGISTER_SPAN) / 2.0}]
+set settings_registers {}
+foreach inst [$block getInsts] {
+  if {[string match "u_csr.cfg_*" [string map {\\ ""} [$inst getName]]]} {
+    lappend settings_registers $inst
+  }
+}
+if {[llength $settings_registers] == 0} {
+  error "floorplan: no settings bus registers"
+}
+set settings_region [odb::dbRegion_create $block settings_registers]
+$settings_region setRegionType INCLUSIVE
+odb::dbBox_create $settings_region [expr {round(($middle - $half_width) * $dbu)}] [lindex $box_y 0] \
+  [expr {round(($middle + $half_width) * $dbu)}] [lindex $box_y 1]
+set settings_group [odb::dbGroup_create $settings_region settings_registers]
+foreach inst $settings_registers {
+  $settings_group addInst $inst
+}
+puts "floorplan: [llength $settings_registers] settings bus registers held at x [expr {$middle - $half_width}] to [expr {$middle + $half_width}] um"
+
+# distribution bus and frame strobe registers halfway to each group
+# The bus crosses the band in two stages, from the source registers beside
+# the reorder buffer to the port registers and from them to the group's
+# pins. Each group's port registers are held halfway between the top region
+# and the middle of the group's pin span, so both stages get the same wire.
+set pin_middle [expr {($::env(GROUP_PINS_FROM) + $::env(GROUP_PINS_TO)) / 2.0}]
+set half_width [expr {$::env(DIST_REGISTER_SPAN) / 2.0}]
+set dist_registers [dict create]
+foreach inst [$block getInsts] {
+  set name [string map {\\ ""} [$inst getName]]
+  if {[regexp {^u_distributor\.dist_(data|valid|kind|error|stream)\[(\d+)\]} $name -> field bit]} {
+    set index [expr {$field eq "data" ? $bit / 64 : ($field eq "stream" ? $bit / 2 : $bit)}]
+  } elseif {![regexp {^u_drift_servo\.servo_frame\[(\d+)\]} $name -> index]} {
+    continue
+  }
+  dict lappend dist_registers $index $inst
+}
+foreach group $groups x $group_x {
+  regexp {(\d+)$} [$group getName] -> index
+  if {![dict exists $dist_registers $index]} {
+    error "floorplan: no distribution bus registers for [$group getName]"
+  }
+  set pins_x [expr {$x + $pin_middle}]
+  set edge [expr {$pins_x < $region_left ? $region_left : $region_right}]
+  set center [expr {($pins_x + $edge) / 2.0}]
+  set dist_region [odb::dbRegion_create $block dist_registers_$index]
+  $dist_region setRegionType INCLUSIVE
+  odb::dbBox_create $dist_region [expr {round(($center - $half_width) * $dbu)}] [lindex $box_y 0] \
+    [expr {round(($center + $half_width) * $dbu)}] [lindex $box_y 1]
+  set dist_group [odb::dbGroup_create $dist_region dist_registers_$index]
+  foreach inst [dict get $dist_registers $index] {
+    $dist_group addInst $inst
+  }
+  puts "floorplan: [llength [dict get $dist_registers $index]] bus registers of [$group getName] held at x [format %.1f [expr {$center - $half_width}]] to [format %.1f [expr {$center + $half_width}]] um"
+}
+
+# video ports left unbuffered
+# Each group's video pins lie 1 um above the top's, and the group drives
+# them through its own port buffers. A buffer of the top's could only be
+# placed beside the group, so it would add a long wire and its own delay.
+set video_nets 0
+foreach bterm [$block getBTerms] {
+  if {[string match vid_* [$bterm getName]]} {
+    [$bterm getNet] setDoNotTouch 1
+    incr video_nets
+  }
+}
+puts "floorplan: $video_nets video port nets kept as they are"
+
+# channels between the groups kept free of cells
+# With the AXI registers beside the base pins, the port buffers and repair
+# buffers crowding over the west channel spill into it, and its 12 um mouth
+# then has fewer tracks than the nets that leave it. The end and tap cells
+# at the rows' ends stay outside the blockages.
+set channel_blockages 0
+foreach {left right} [list [expr {[lindex $group_x 0] + $group_width}] [lindex $group_x 1] \
+                           [expr {[lindex $group_x 2] + $group_width}] [lindex $group_x 3]] {
+  odb::dbBlockage_create $block [expr {round(($left + $::env(CHANNEL_CAP_WIDTH)) * $dbu)}] [$core yMin] \
+    [expr {round(($right - $::env(CHANNEL_CAP_WIDTH)) * $dbu)}] [expr {round($band_bottom * $dbu)}]
+  incr channel_blockages
+}
+puts "floorplan: $channel_blockages channels between groups blocked for placement"

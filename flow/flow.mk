@@ -45,8 +45,8 @@ export LIBS_TT := $(call lib_files,TT) $(MACRO_LIBS)
 export CORNERS := ss
 
 # DFFHQx4 and DFFLQx4 have no scan twin, and the platform bars the
-# fractional-drive cells and the scan flops.
-export DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4*
+# fractional-drive cells and the scan flops. A grade may bar more.
+export DONT_USE := $(strip *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* $(GRADE_DONT_USE))
 
 # hierarchy
 ifeq ($(LEVEL),iquitos_cri)
@@ -105,18 +105,19 @@ $(BUILD_DIR)/1_synth.key: $(GROUP_VIEWS) FORCE
 
 $(BUILD_DIR)/synth.v: $(BUILD_DIR)/1_synth.key
 	@mkdir -p $(BUILD_DIR)/1_synth
-	SYNTH_DIR=$(BUILD_DIR)/1_synth SYNTH_NETLIST=$@ $(call run_synth,$(BUILD_DIR)/1_synth.log) || { tail -20 $(BUILD_DIR)/1_synth.log; exit 1; }
+	SYNTH_DIR=$(BUILD_DIR)/1_synth SYNTH_NETLIST=$@ $(if $(SYNTH_SDC),SDC=$(SYNTH_SDC)) $(call run_synth,$(BUILD_DIR)/1_synth.log) || { tail -20 $(BUILD_DIR)/1_synth.log; exit 1; }
 	@grep -A12 -i "^cells\|results" $(BUILD_DIR)/1_synth.log | head -20 || true
 
 # floorplan, pins and scan flops
-# A grade takes its pins from PIN_SOURCE_DEF, an earlier release's layout.
+# A grade takes its pins from PIN_SOURCE_DEF, an earlier release's layout, and
+# FLOORPLAN_GRADE_TCL is not exported, so that the top's does not reach the partition.
 FLOORPLAN_FILES := $(FLOW_DIR)/floorplan_$(LEVEL).tcl $(if $(GRADE),$(FLOW_DIR)/floorplan_grade.tcl $(PIN_SOURCE_DEF) $(FLOORPLAN_GRADE_TCL))
 
 $(BUILD_DIR)/2_floorplan.key: $(BUILD_DIR)/synth.v $(GROUP_VIEWS) FORCE
 	$(call write_key,$(BUILD_DIR)/synth.v $(SDC_FILES) $(LOAD_FILES) $(FLOORPLAN_FILES) $(FLOW_DIR)/scan_swap.tcl $(SETTINGS_DIR)/floorplan.mk $(GROUP_VIEWS),$(STAGE_VARS))
 
 $(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/2_floorplan.key
-	INPUT_NETLIST=$(BUILD_DIR)/synth.v OUTPUT_DB=$@ \
+	INPUT_NETLIST=$(BUILD_DIR)/synth.v OUTPUT_DB=$@ $(if $(GRADE),FLOORPLAN_GRADE_TCL=$(FLOORPLAN_GRADE_TCL)) \
 	  $(call run_pnr,$(FLOW_DIR)/floorplan_$(if $(GRADE),grade,$(LEVEL)).tcl,$(BUILD_DIR)/2_floorplan.log) || { tail -20 $(BUILD_DIR)/2_floorplan.log; exit 1; }
 
 # power grid

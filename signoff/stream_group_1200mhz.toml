@@ -58,7 +58,7 @@ output_ns = [0.0, 0.45]
 
 [[timing.port]]
 name = "vid_*"
-output_ns = [0.0, 0.43]
+output_ns = [-0.08, 0.4]
 
 [[timing.port]]
 name = "scan_*"

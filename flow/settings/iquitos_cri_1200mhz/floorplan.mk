@@ -9,10 +9,21 @@ export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
 export AXI_PINS = 120-250
 export AXI_REGISTER_MARGIN = 10
+# span of the AXI registers, in um from the west edge; empty leaves them to the timed placement
+export AXI_REGISTER_SPAN =
 export PIN_MIN_DISTANCE = 0.192
 export TAP_DISTANCE = 25
 # pins of release 1.1's base revision
 export PIN_SOURCE_DEF = build/flow/iquitos_cri_r11/final.def
-export FLOORPLAN_GRADE_TCL = $(FLOW_DIR)/floorplan_iquitos_cri_grade.tcl
+FLOORPLAN_GRADE_TCL = $(FLOW_DIR)/floorplan_iquitos_cri_grade.tcl
 # the group reset registers' reach from their pins, in um
 export GROUP_RESET_REACH = 8
+# span of the settings bus registers in the band's middle, in um
+export SETTINGS_REGISTER_SPAN = 60
+# the groups' band pins along their north edge, and the span of each group's bus registers, in um
+export GROUP_PINS_FROM = 50
+export GROUP_PINS_TO = 155
+export DIST_REGISTER_SPAN = 60
+# width kept for the end cells at each side of a blocked channel, in um
+export CHANNEL_CAP_WIDTH = 1.5
+export GROUP_RESET_CELL = SDFHx4_ASAP7_75t_L
