@@ -225,3 +225,11 @@ readme-picture: function-eco-top
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 TOP_DEF=$(PICTURE_TOP_DIR)/final.def GROUP_DEF=$(PICTURE_GROUP_DIR)/final.def \
 	  GROUP_LEF=$(PICTURE_GROUP_DIR)/views/stream_group.lef OUTPUT_PNG=build/pictures/iquitos_cri_r11_floorplan.png \
 	  $(PYTHON_EXE) flow/floorplan_picture.py
+
+# floorplan picture of the 1.2 GHz grade's top
+.PHONY: picture-1200mhz
+picture-1200mhz: layout-1200mhz
+	mkdir -p build/pictures
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 TOP_DEF=build/flow/iquitos_cri_1200mhz/final.def \
+	  GROUP_DEF=build/flow/stream_group_1200mhz/final.def GROUP_LEF=build/flow/stream_group_1200mhz/views/stream_group.lef \
+	  OUTPUT_PNG=build/pictures/iquitos_cri_1200mhz_floorplan.png $(PYTHON_EXE) flow/floorplan_picture.py

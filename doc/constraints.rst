@@ -353,6 +353,135 @@ directly above it. The partition has no exception besides its case analysis.
 
 There is no multicycle path and no false path inside one clock.
 
+The 1.2 GHz grade
+=================
+
+The grade (``stream_group_1200mhz``, ``iquitos_cri_1200mhz``) has its own constraint files of
+the same layout, with ``clk`` at 833 ps. Uncertainties, derates, drive and load are those of
+the base revision, and so are the top's port budgets in ps (AXI 400, video 380, register port
+4500), since the host fabric's and the PHY's delays do not scale with the core clock.
+``reg_clk`` and the shift mode stay at 10 ns. The bounds of the crossings and of the reset pins,
+one core cycle, become 833. The fast launch of every band input lets the partition drop the
+hold cells that release 1.1 put behind its pins, and the grade's partition budgets are derived
+below.
+
+Top
+---
+
+The scan ports of chains 0 to 18 have no time outside in ``func``. A group's chain runs from
+the top's scan pins under the top region to the group's north pins, up to 460 um, and a tenth
+of the 833 ps cycle outside left too little for that wire. The ports stay timed, and in
+``shift`` their budgets are unchanged.
+
+The AXI budget of the base pins (120 to 250 um along the north edge) is worked out as follows.
+An input has 833 - 400 - 30 = 403 ps from its pin to the setup of its register, and an output
+the same from its register's clock to the pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 16 16
+
+   * - Share of 403 ps (SS, 5% derate)
+     - Input
+     - Output
+   * - Port buffer
+     - 40
+     - 40
+   * - Register's setup, or its clock to output
+     - 60
+     - 60
+   * - Wire left, at 100 ps per 100 um
+     - 303
+     - 303
+
+A register therefore has to lie within about 300 um of wire of its pin. The registers held
+under the I/O ECO's pins in the base revision lie 310 um and more from the west-most base pin,
+so the grade has no such region. Its floorplan leaves the AXI registers to the timed placement,
+which puts each one where its port path and its path into the reorder buffer, the fetch
+scheduler or the read master both fit. The run from an AXI register to the reorder buffer is
+then a path between registers of 833 - 30 = 803 ps. Where the registers came to lie and the
+ports' slack are in the run records of the grade's top.
+
+Partition
+---------
+
+The cycle is shared as in release 1.0, with 833 ps in place of 1000. The top's parts follow
+from the grade's floorplan, in which each group's bus port registers (``dist_*`` and
+``servo_frame``) are held in the band halfway between the top region and the middle of the
+group's pin span, the settings bus registers (``cfg_*``, shared by the four groups) in the
+middle of the band, and each group's reset register right over the group's ``rst_n`` pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 30 11 11 11 11
+
+   * - Group ports
+     - Top's part, estimated
+     - Group delay
+     - Group's part
+     - Group's part, placed and routed
+     - Margin
+   * - ``dist_*``, ``servo_frame``, ``cfg_select``, ``cfg_write``, ``cfg_addr``,
+       ``cfg_wdata`` (inputs)
+     - Settings register in the band's middle to the farthest pin, 150 + 400 = 550; the bus
+       registers halfway reach their group through up to 240 um, 150 + 240 = 390
+     - 550
+     - 153
+     - 198
+     - -45
+   * - ``rst_n`` (input)
+     - Register right over the pin, its clock to output and 10 um, about 80, and its scan
+       neighbour's load
+     - 200
+     - 503
+     - 475
+     - 28
+   * - ``cred_*``, ``cfg_ack``, ``cfg_rdata`` (outputs)
+     - 400 um of wire to a register in the top region, 400 + 60 = 460
+     - 450
+     - 253
+     - 282
+     - -29
+   * - ``vid_*`` (outputs)
+     - The top's 380 and 1 um of wire, with no cell of the top's (its video pins lie 1 um below
+       the group's)
+     - 400
+     - 303
+     - 372
+     - -69
+   * - ``scan_in``, ``scan_out`` in ``func``
+     - Tenth of the cycle
+     - 83
+     - 
+     - 
+     - 
+   * - ``scan_in``, ``scan_out`` in ``shift``
+     - As in release 1.0
+     - 4000
+     - 
+     - 
+     - 
+
+The group's part is 833 - 30 - 100 less the group delay, and the placed and routed figure is
+what the grade's partition used of its own budget (run R14: 833 - 30 - group delay - slack).
+Three classes take more than their part, so they borrow from the 100 ps held back for the
+difference between the levels' mean clock arrivals. The grade's tree leaves less than that, and
+the top's timing on the partition's views, which sees the real arrivals, and the flat timing of
+both levels decide (runs R15 and S24).
+
+The band inputs and ``rst_n`` have a minimum input delay of 25 ps. It is the top's fastest
+launch: the clock to output of an LVT scan flop at FF, 27 ps into its inverter, with the early
+derate and no wire, rounded down for flops that the repair gives another threshold voltage.
+With a minimum of 0, as in releases 1.0 and 1.1, the partition mended at its own pins hold that
+the top's wire already covers, with delay cells that took the setup budget: 121 of them behind
+the band inputs in release 1.1, 65 in the grade (run R14). Band outputs keep a minimum of 0.
+
+The video outputs have a minimum output delay of -80 ps. The top has no cell on the video nets,
+so it cannot add the hold delay that its own output check asks for, and the group's registers
+are clocked up to 80 ps ahead of the top's mean at FF. The partition holds each video word that
+long past its own clock, with 147 delay cells (run R14). Hold across the boundary is judged at
+the top on the partition's views and by the flat timing of both levels.
+
 Known limitations
 =================
 
