@@ -122,19 +122,6 @@ foreach group $groups x $group_x {
   puts "floorplan: [llength [dict get $dist_registers $index]] bus registers of [$group getName] held at x [format %.1f [expr {$center - $half_width}]] to [format %.1f [expr {$center + $half_width}]] um"
 }
 
-# video ports left unbuffered
-# Each group's video pins lie 1 um above the top's, and the group drives
-# them through its own port buffers. A buffer of the top's could only be
-# placed beside the group, so it would add a long wire and its own delay.
-set video_nets 0
-foreach bterm [$block getBTerms] {
-  if {[string match vid_* [$bterm getName]]} {
-    [$bterm getNet] setDoNotTouch 1
-    incr video_nets
-  }
-}
-puts "floorplan: $video_nets video port nets kept as they are"
-
 # channels between the groups kept free of cells
 # With the AXI registers beside the base pins, the port buffers and repair
 # buffers crowding over the west channel spill into it, and its 12 um mouth
@@ -148,3 +135,52 @@ foreach {left right} [list [expr {[lindex $group_x 0] + $group_width}] [lindex $
   incr channel_blockages
 }
 puts "floorplan: $channel_blockages channels between groups blocked for placement"
+
+# rows under the groups for the video port buffers
+# The groups stand high enough above the core's lower edge to leave rows,
+# outside their halo, that the cutting of rows around macros takes away. They
+# are put back under each group, with an end cell at each end and a tap cell
+# every TAP_DISTANCE, so that the buffers of the top's video ports lie between
+# the group's pins and the top's.
+set tap_master [[ord::get_db] findMaster $::env(TAP_CELL_NAME)]
+set tap_width [$tap_master getWidth]
+set group_floor [expr {round(($::env(GROUP_BOTTOM) - $::env(MACRO_ROWS_HALO_Y)) * $dbu)}]
+set templates {}
+foreach row [$block getRows] {
+  set origin [$row getOrigin]
+  set top [expr {[lindex $origin 1] + [[$row getSite] getHeight]}]
+  if {[lindex $origin 0] == [$core xMin] && $top <= $group_floor} {
+    lappend templates $row
+  }
+}
+if {[llength $templates] == 0} {
+  error "floorplan: no row fits under the groups"
+}
+set added_rows 0
+set added_taps 0
+foreach group $groups x $group_x {
+  set site [[lindex $templates 0] getSite]
+  set site_width [$site getWidth]
+  set left [expr {int(ceil(($x * $dbu - [$core xMin]) / double($site_width))) * $site_width + [$core xMin]}]
+  set sites [expr {int(floor(($x + $group_width) * $dbu - $left) / $site_width)}]
+  foreach template $templates {
+    set y [lindex [$template getOrigin] 1]
+    set name "ROW_[$group getName]_$y"
+    odb::dbRow_create $block $name $site $left $y [$template getOrient] HORIZONTAL $sites $site_width
+    incr added_rows
+    set last [expr {$left + ($sites * $site_width) - $tap_width}]
+    set positions [list $left $last]
+    for {set tap [expr {$left + round($::env(TAP_DISTANCE) * $dbu)}]} {$tap < $last - $tap_width} \
+        {set tap [expr {$tap + round($::env(TAP_DISTANCE) * $dbu)}]} {
+      lappend positions [expr {(($tap - $left) / $site_width) * $site_width + $left}]
+    }
+    foreach position $positions {
+      set inst [odb::dbInst_create $block $tap_master "TAP_UNDER_[$group getName]_${y}_$position"]
+      $inst setOrient [$template getOrient]
+      $inst setLocation $position $y
+      $inst setPlacementStatus FIRM
+      incr added_taps
+    }
+  }
+}
+puts "floorplan: $added_rows rows under the groups, with $added_taps end and tap cells"
