@@ -85,7 +85,7 @@ layout-1200mhz: top-1200mhz
 # partition from the base where the ECO leaves it as it is. Release 1.1's
 # partition serves both revisions, and each of its files is compared with
 # release 1.0's hand-off of the same revision and level.
-handoff: handoff-r11
+handoff: handoff-r11 handoff-1200mhz
 
 handoff-r10: handoff-base handoff-eco
 
@@ -105,6 +105,16 @@ handoff-r11: release-r11 handoff-r10
 	$(call R11_HANDOFF,base,iquitos_cri,iquitos_cri_r11)
 	$(call R11_HANDOFF,eco,stream_group,stream_group_r11)
 	$(call R11_HANDOFF,eco,iquitos_cri,iquitos_cri_eco_r11)
+
+# release 1.2, the 1.2 GHz grade of the base revision: its views against release 1.1's base
+# views, whose pin shapes and pin table they must keep
+G12_HANDOFF = $(FLOW) RELEASE=1.2 HANDOFF_PREVIOUS=build/handoff/1.1/base/$(1) LEVEL=$(1) REVISION=base \
+  HANDOFF_NAME=$(1)_1200mhz HANDOFF_OPTIONS=--same-pins GROUP_DIR=build/flow/stream_group_1200mhz handoff
+
+.PHONY: handoff-1200mhz
+handoff-1200mhz: layout-1200mhz handoff-r11
+	$(call G12_HANDOFF,stream_group)
+	$(call G12_HANDOFF,iquitos_cri)
 
 # release 1.1: the RTL patches of eco/ applied to a copy of rtl/
 # The copy is remade when the content of rtl/ or of a patch changes, and

@@ -275,4 +275,4 @@ endif
 handoff: $(HANDOFF_VIEWS)/$(LEVEL).lef $(RESOLVED_SDCS)
 	$(PYTHON_EXE) $(FLOW_DIR)/handoff.py --revision $(REVISION) --level $(LEVEL) --flow $(HANDOFF_FLOW) --views $(HANDOFF_VIEWS) \
 	  --resolved $(HANDOFF_RESOLVED) --run $(HANDOFF_RUN) --config $(HANDOFF_CONFIG) --out $(HANDOFF_OUT) \
-	  --release $(RELEASE) $(if $(HANDOFF_PREVIOUS),--previous $(HANDOFF_PREVIOUS))
+	  --release $(RELEASE) $(if $(HANDOFF_PREVIOUS),--previous $(HANDOFF_PREVIOUS)) $(HANDOFF_OPTIONS)

@@ -41,6 +41,24 @@ def pin_table(path):
     return "\n".join(lines) + "\n"
 
 
+# pin shapes of a LEF abstract, by pin: each port's layers and rectangles
+def lef_pins(path):
+    pins = {}
+    for match in re.finditer(r"^\s*PIN (\S+)\n(.*?)^\s*END \1\s*$", Path(path).read_text(), re.S | re.M):
+        shapes = []
+        layer = None
+        for line in match[2].splitlines():
+            words = line.split()
+            if words[:1] == ["LAYER"]:
+                layer = words[1]
+            elif words[:1] == ["RECT"]:
+                shapes.append((layer, tuple(round(float(value), 4) for value in words[1:5])))
+        pins[match[1]] = sorted(shapes)
+    if not pins:
+        raise Refused(f"{path} has no pins")
+    return pins
+
+
 def digest(path):
     sha = hashlib.sha256()
     with open(path, "rb") as handle:
@@ -139,6 +157,8 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--release", required=True, help="release name, such as 1.1")
     parser.add_argument("--previous", help="the earlier release's hand-off folder of this revision and level")
+    parser.add_argument("--same-pins", action="store_true",
+                        help="the abstract's pin shapes and the pin table must equal the earlier release's")
     args = parser.parse_args()
     flow, views, run, out, level = Path(args.flow), Path(args.views), Path(args.run), Path(args.out), args.level
 
@@ -196,6 +216,20 @@ def main():
             return 1
         manifest += ["", f"against      {args.previous}"]
         manifest += [f"{state:12s} {name}" for state, name in compared]
+        if args.same_pins:
+            try:
+                earlier, now = lef_pins(Path(args.previous) / f"{level}.lef"), lef_pins(out / f"{level}.lef")
+                moved = sorted(name for name in set(earlier) | set(now) if earlier.get(name) != now.get(name))
+                table_state = dict((name, state) for state, name in compared).get("pins.tsv")
+            except (Refused, OSError) as error:
+                print(f"FAIL  handoff/{args.release}/{args.revision}/{level}: pins not compared: {error}")
+                return 1
+            if moved or table_state != "same":
+                print(f"FAIL  handoff/{args.release}/{args.revision}/{level}: pins differ from {args.previous}: "
+                      f"{len(moved)} pins with other shapes in {level}.lef ({', '.join(moved[:5])}), pin table {table_state}")
+                return 1
+            manifest += [f"{'pins':12s} {level}.lef has the same shapes as the earlier release for all {len(now)} pins, "
+                         "and pins.tsv is the same"]
     (out / "MANIFEST").write_text("\n".join(manifest) + "\n")
     sums = [f"{digest(path)}  {path.relative_to(out)}" for path in sorted(out.rglob("*")) if path.is_file()]
     (out / "SHA256SUMS").write_text("\n".join(sums) + "\n")
