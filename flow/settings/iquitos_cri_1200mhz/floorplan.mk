@@ -1,9 +1,9 @@
 export DIE_AREA = 0 0 1010 146
 export CORE_AREA = 1 1 1009 145
-# The groups stand 1 um higher than in the base revision, which leaves three rows under them for
+# The groups stand 0.98 um higher than in the base revision, which leaves three rows under them for
 # the buffers of the video ports, right between the top's video pins and the group's. The band
 # keeps its 28 um.
-export GROUP_BOTTOM = 3
+export GROUP_BOTTOM = 2.98
 export GROUP_CHANNEL = 12
 export TOP_REGION_WIDTH = 160
 export SRAM_PIN_CHANNEL = 8
