@@ -152,29 +152,59 @@ FORCE:
 R11_GROUP_RTL := $(patsubst rtl/%,$(R11_DIR)/rtl/%,$(GROUP_RTL))
 R11_FRESH_DIR := build/flow/stream_group_r11_fresh
 
-# bench, mutants and coverage of both levels of release 1.1
-.PHONY: function-r11 equiv-place-r11 early-r11
-function-r11: rtl-r11
-	$(SIGNOFF) run signoff/stream_group_r11.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function_stream_group_r11
-	$(SIGNOFF) run signoff/iquitos_cri_r11.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function_iquitos_cri_r11
+# bench, mutants and coverage of one sign-off configuration, and of both
+# levels of release 1.1
+FUNCTION_CHECKS := lock,design,bench,coverage,mutants
+FUNCTION_CONFIGS := stream_group_r11 iquitos_cri_r11 stream_group_1200mhz iquitos_cri_1200mhz
+function_run = start=$$(date +%s); $(SIGNOFF) run signoff/$(1).toml --only $(FUNCTION_CHECKS) -j $(2) --out build/signoff/function_$(1) \
+  && echo "TIME  function-$(1) $$(( $$(date +%s) - start )) s"
+
+.PHONY: function-r11 $(addprefix function-,$(FUNCTION_CONFIGS)) place-r11 equiv-place-r11 floorplan-r11 early-group-r11 early-top-r11 early-r11
+function-r11: function-stream_group_r11 function-iquitos_cri_r11
+
+function-stream_group_r11 function-iquitos_cri_r11: rtl-r11
+function-stream_group_1200mhz function-iquitos_cri_1200mhz: rtl-1200mhz
+$(addprefix function-,$(FUNCTION_CONFIGS)): function-%:
+	$(call function_run,$*,$(SIGNOFF_JOBS))
 
 # the patched partition placed from its own synthesis, and its equivalence
+# This is a placement of the patched RTL, not release 1.1's layout, which is
+# an ECO on release 1.0's routed partition.
+place-r11: rtl-r11
+	$(timer_start)
+	$(FLOW) LEVEL=stream_group BUILD_DIR=$(R11_FRESH_DIR) RTL_FILES="$(R11_GROUP_RTL)" place
+	$(timer_stop)
+
+equiv-place-r11: place-r11
+	$(timer_start)
+	tools/equiv.sh stream_group $(R11_FRESH_DIR)/4_place.v $(R11_FRESH_DIR)/1_synth/stages build/equiv/stream_group_r11 $(R11_GROUP_RTL)
+	$(timer_stop)
+
+floorplan-r11: place-r11
+	$(timer_start)
+	$(MAKE) check-floorplan LEVEL=stream_group FLOORPLAN_DEF=$(R11_FRESH_DIR)/4_place.def
+	$(timer_stop)
+
+# early checks of both levels
 # The top's early check synthesizes the patched top against release 1.0's
 # partition views, whose pins release 1.1 keeps. The views are made first,
 # so that the top's call does not pass its folder and RTL to the partition's.
-# This is a placement of the patched RTL, not release 1.1's layout, which is
-# an ECO on release 1.0's routed partition.
-equiv-place-r11: rtl-r11
-	$(FLOW) LEVEL=stream_group BUILD_DIR=$(R11_FRESH_DIR) RTL_FILES="$(R11_GROUP_RTL)" place
-	tools/equiv.sh stream_group $(R11_FRESH_DIR)/4_place.v $(R11_FRESH_DIR)/1_synth/stages build/equiv/stream_group_r11 $(R11_GROUP_RTL)
-
+EARLY_JOBS ?= 2
 R11_TOP_RTL := $(patsubst rtl/%,$(R11_DIR)/rtl/%,$(wildcard rtl/common/*.sv) rtl/group/stream_group.sv $(wildcard rtl/top/*.sv))
 R11_TOP_FRESH_DIR := build/flow/iquitos_cri_r11_fresh
-early-r11: equiv-place-r11
-	$(SIGNOFF) run signoff/stream_group_r11.toml --early $(R11_FRESH_DIR)/4_place.def --out build/signoff/early_stream_group_r11
+early-group-r11: place-r11
+	$(timer_start)
+	$(SIGNOFF) run signoff/stream_group_r11.toml --early $(R11_FRESH_DIR)/4_place.def -j $(EARLY_JOBS) --out build/signoff/early_stream_group_r11
+	$(timer_stop)
+
+early-top-r11: rtl-r11
+	$(timer_start)
 	$(FLOW) LEVEL=stream_group views
 	$(FLOW) LEVEL=iquitos_cri BUILD_DIR=$(R11_TOP_FRESH_DIR) RTL_FILES="$(R11_TOP_RTL)" GROUP_VIEWS= synth
-	$(SIGNOFF) run signoff/iquitos_cri_r11.toml --early $(R11_TOP_FRESH_DIR)/synth.v --out build/signoff/early_iquitos_cri_r11
+	$(SIGNOFF) run signoff/iquitos_cri_r11.toml --early $(R11_TOP_FRESH_DIR)/synth.v -j $(EARLY_JOBS) --out build/signoff/early_iquitos_cri_r11
+	$(timer_stop)
+
+early-r11: equiv-place-r11 early-group-r11 early-top-r11
 
 # equivalence of the placed partition with its RTL
 equiv-place:
@@ -188,9 +218,32 @@ early:
 	$(FLOW) LEVEL=iquitos_cri synth
 	$(SIGNOFF) run signoff/iquitos_cri.toml --early $(TOP_DIR)/synth.v --out build/signoff/early_iquitos_cri
 
-# The test command works on release 1.1's RTL.
-ci: function-r11 equiv-place-r11 early-r11
-	$(MAKE) check-floorplan LEVEL=stream_group FLOORPLAN_DEF=$(R11_FRESH_DIR)/4_place.def
+# The test command: bench, coverage and mutants of release 1.1 and of the
+# 1.2 GHz grade at both levels, beside the placement, equivalence, early and
+# floorplan checks of release 1.1's partition and the early check of its top.
+# The parts run side by side in three shares of CI_JOBS cores each: the two
+# tops' function runs, and the partition's two runs one after the other, which
+# together take about as long as one top's. The layout steps go beside them.
+CI_JOBS := 5
+CI_PARTS := function-iquitos_cri_r11 function-iquitos_cri_1200mhz function-groups equiv-place-r11 floorplan-r11 early-group-r11 early-top-r11
+.PHONY: ci-parts function-groups
+ci:
+	$(timer_start)
+	$(MAKE) -j $(words $(CI_PARTS)) --keep-going --output-sync=target ci-parts SIGNOFF_JOBS=$(CI_JOBS)
+	$(timer_stop)
+
+ci-parts: $(CI_PARTS)
+
+# the partition's function runs of both releases in one share
+function-groups: rtl-r11 rtl-1200mhz
+	status=0; \
+	$(call function_run,stream_group_r11,$(SIGNOFF_JOBS)) || status=1; \
+	$(call function_run,stream_group_1200mhz,$(SIGNOFF_JOBS)) || status=1; \
+	exit $$status
+
+# wall time of a target's recipe, printed at its end
+timer_start = @mkdir -p build/timer && date +%s > build/timer/$@.start
+timer_stop = @echo "TIME  $@ $$(( $$(date +%s) - $$(cat build/timer/$@.start) )) s"
 
 # sign-off of release 1.1, both levels and revisions, ECOs included, and of the 1.2 GHz
 # grade, then the own checks of each; signoff-r10 signs off release 1.0
