@@ -175,7 +175,7 @@ function-r11: function-stream_group_r11 function-iquitos_cri_r11
 function-stream_group_r11 function-iquitos_cri_r11: rtl-r11
 function-stream_group_1200mhz function-iquitos_cri_1200mhz: rtl-1200mhz
 $(addprefix function-,$(FUNCTION_CONFIGS)): function-%:
-	$(call function_run,$*,$(SIGNOFF_JOBS))
+	$(call function_run,$*,$(or $(JOBS_$*),$(SIGNOFF_JOBS)))
 
 # the patched partition placed from its own synthesis, and its equivalence
 # This is a placement of the patched RTL, not release 1.1's layout, which is
@@ -228,28 +228,25 @@ early:
 	$(FLOW) LEVEL=iquitos_cri synth
 	$(SIGNOFF) run signoff/iquitos_cri.toml --early $(TOP_DIR)/synth.v --out build/signoff/early_iquitos_cri
 
-# The test command: bench, coverage and mutants of release 1.1 and of the
-# 1.2 GHz grade at both levels, beside the placement, equivalence, early and
-# floorplan checks of release 1.1's partition and the early check of its top.
-# The parts run side by side in three shares of CI_JOBS cores each: the two
-# tops' function runs, and the partition's two runs one after the other, which
-# together take about as long as one top's. The layout steps go beside them.
+# The test command: bench, coverage and mutants of release 1.1 at both levels,
+# beside the placement, equivalence, early and floorplan checks of release
+# 1.1's partition and the early check of its top. The grade's RTL is release
+# 1.1's copy while GRADE_PATCHES is empty; with patches of its own, the grade's
+# function runs join. The parts run side by side: the top's function run, the
+# longest, on CI_TOP_JOBS cores, each partition's on CI_JOBS, and the layout
+# steps beside them.
+CI_TOP_JOBS := 8
 CI_JOBS := 5
-CI_PARTS := function-iquitos_cri_r11 function-iquitos_cri_1200mhz function-groups equiv-place-r11 floorplan-r11 early-group-r11 early-top-r11
-.PHONY: ci-parts function-groups
+CI_FUNCTIONS := iquitos_cri_r11 stream_group_r11 $(if $(GRADE_PATCHES),iquitos_cri_1200mhz stream_group_1200mhz)
+CI_PARTS := $(addprefix function-,$(CI_FUNCTIONS)) equiv-place-r11 floorplan-r11 early-group-r11 early-top-r11
+.PHONY: ci-parts
 ci:
 	$(timer_start)
-	$(MAKE) -j $(words $(CI_PARTS)) --keep-going --output-sync=target ci-parts SIGNOFF_JOBS=$(CI_JOBS)
+	$(MAKE) -j $(words $(CI_PARTS)) --keep-going --output-sync=target ci-parts SIGNOFF_JOBS=$(CI_JOBS) \
+	  $(foreach config,$(filter iquitos_cri%,$(CI_FUNCTIONS)),JOBS_$(config)=$(CI_TOP_JOBS))
 	$(timer_stop)
 
 ci-parts: $(CI_PARTS)
-
-# the partition's function runs of both releases in one share
-function-groups: rtl-r11 rtl-1200mhz
-	status=0; \
-	$(call function_run,stream_group_r11,$(SIGNOFF_JOBS)) || status=1; \
-	$(call function_run,stream_group_1200mhz,$(SIGNOFF_JOBS)) || status=1; \
-	exit $$status
 
 # wall time of a target's recipe, printed at its end
 timer_start = @mkdir -p build/timer && date +%s > build/timer/$@.start
