@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 
 import argparse
+import math
 import os
 import random
 import sys
@@ -68,7 +69,9 @@ class Rings:
 
 
 class Builder:
-    def __init__(self, name, seed, latency=(20, 80), flags=2):
+    latency_scale = 1.0
+
+    def __init__(self, name, seed, latency=(20, 80), flags=2, latency_scale=1.0):
         self.name = name
         self.seed = seed
         self.rng = random.Random(seed)
@@ -77,7 +80,8 @@ class Builder:
         self.writes = []
         self.rises = []
         self.error_beats = set()
-        self.latency = latency
+        scale = latency_scale * Builder.latency_scale
+        self.latency = tuple(math.ceil(cycles * scale) for cycles in latency)
         self.flags = flags
         self.extra_params = []
 
@@ -177,9 +181,9 @@ def regular_frame(count, period, length, fmt=RAW16, jitter=0, rng=None):
 
 # cases
 
-def workload():
+def workload(name="workload", latency_scale=1.0):
     """Sixteen RAW16 streams of 252-word lines with about 5% blanking."""
-    builder = Builder("workload", seed=101, latency=(24, 24), flags=1)
+    builder = Builder(name, seed=101, latency=(24, 24), flags=1, latency_scale=latency_scale)
     timing = [(ONE, 265), (0x28000, 106), (0x8000, 530), (86835, 200)]
     blanks = [0, 40, 200, 700]
     for s in range(16):
@@ -196,6 +200,12 @@ def workload():
         for f in range(3):
             builder.rise(g, start + 97 * g + 4600 * f)
     return builder.case()
+
+
+# The host's read latency stays the same in nanoseconds at 1.2 GHz, so it takes 1.2 times the
+# cycles. The fraction is rounded up.
+def workload_1200mhz():
+    return workload("workload_1200mhz", latency_scale=1.2)
 
 
 def formats():
@@ -597,6 +607,7 @@ def late_record():
 
 CASES = {
     "workload": workload,
+    "workload_1200mhz": workload_1200mhz,
     "formats": formats,
     "underrun": underrun,
     "errors": errors,
@@ -677,7 +688,10 @@ def main():
     parser = argparse.ArgumentParser(description="write the testbench cases from the reference model")
     parser.add_argument("--out", required=True)
     parser.add_argument("--only", nargs="*")
+    parser.add_argument("--latency-scale", type=float, default=1.0,
+                        help="multiply every case's memory latency, rounded up to whole cycles")
     arguments = parser.parse_args()
+    Builder.latency_scale = arguments.latency_scale
     names = arguments.only or list(CASES)
     failed = False
     for name in names:
