@@ -270,3 +270,27 @@ mutant-99-trace: rtl-r11
 	  echo $$? > $(TRACE_BUILD)/$$copy.status; \
 	done
 	@$(PYTHON) tests/proofs/check_free_lines.py --build $(TRACE_BUILD) --case $(TRACE_BUILD)/cases/header_margin
+
+# sustained workload of the 1.2 GHz grade with the memory latency scaled by 1.2, on its RTL copy
+# The bench fails on any word that differs from the case, so an underrun fails the run.
+GRADE_WORKLOAD_CASE ?= workload_1200mhz
+GRADE_WORKLOAD_CASE_DIR ?= tests/cases
+GRADE_WORKLOAD_FIGURES := line_rate_pct underrun_lines release_latency_cycles release_latency_spread_cycles
+.PHONY: workload-1200mhz
+workload-1200mhz: DESIGN_JSON := designs/iquitos_cri_1200mhz.json
+workload-1200mhz: rtl-1200mhz
+	@mkdir -p $(CHECKS_BUILD)/$(GRADE_WORKLOAD_CASE)
+	@printf '%s\n' $(BENCH_FILES) > $(CHECKS_BUILD)/$(GRADE_WORKLOAD_CASE)/files.f
+	@log=$(CHECKS_BUILD)/$(GRADE_WORKLOAD_CASE)/sim.log; \
+	timeout $(CHECK_TIMEOUT) $(call run_bench_sim,$(CHECKS_BUILD)/$(GRADE_WORKLOAD_CASE)/files.f,iquitos_tb,$$log,+test=workload +case_dir=$(GRADE_WORKLOAD_CASE_DIR) +case=$(GRADE_WORKLOAD_CASE) +period_ns=0.833); status=$$?; \
+	for figure in $(GRADE_WORKLOAD_FIGURES); do \
+	  value=$$(sed -n "s/^FIGURE $$figure //p" $$log); \
+	  if [ -z "$$value" ]; then printf 'FAIL  %-34s %s\n' bench/$(GRADE_WORKLOAD_CASE)/$$figure "not printed"; status=1; \
+	  else printf 'INFO  %-34s %s\n' bench/$(GRADE_WORKLOAD_CASE)/$$figure "$$value"; fi; \
+	done; \
+	if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $$log && ! grep -q -e 'BENCH FAIL' -e '^ERROR' $$log; then \
+	  printf 'PASS  %-34s %s\n' bench/$(GRADE_WORKLOAD_CASE) "BENCH PASS at 0.833 ns on the grade's RTL"; \
+	else \
+	  printf 'FAIL  %-34s %s\n' bench/$(GRADE_WORKLOAD_CASE) "exit status $$status, $$(grep -c '^ERROR' $$log) errors, log $$log"; \
+	  grep -m2 '^ERROR' $$log; exit 1; \
+	fi
