@@ -160,6 +160,39 @@ the clock tree is frozen. The changes are made on the routed base database, and 
 count changed is reported against the limits of 8% of the top's own instances and 2% of each
 partition's. The ECO revision is proved equivalent to the RTL and has its own sign-off.
 
+1.2 GHz grade
+=============
+
+The 1.2 GHz grade is a drop-in part for the base revision. Its pins, outline, views and
+function are those of the base revision, and ``clk`` runs at 1.2 GHz (833 ps). The port
+budgets stay in nanoseconds.
+
+The host fabric must return read data within about 417 ns for the grade to keep one beat a
+cycle. This is the same limit of about 500 cycles that 32 bursts of 16 beats outstanding set at
+1.0 GHz, where it is 500 ns. A fabric with a longer latency lowers the sustained fetch rate to
+at most 512 / (L + 16) beats a cycle, with L the latency in ``clk`` cycles, and does not
+affect correctness.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - 1.0 GHz
+     - 1.2 GHz grade
+   * - Host read latency for one beat a cycle
+     - about 500 ns
+     - about 417 ns
+   * - Workload, memory latency 24 cycles at 1.0 GHz and 29 cycles at 1.2 GHz
+     - line rate 100%, no underrun line (run S20)
+     - line rate 100%, no underrun line (run M12)
+
+The workload's latency of 24 cycles is scaled by 1.2 for the grade, so that the host keeps the
+same latency in nanoseconds (``make workload-1200mhz``). Note that this run stays far below the
+limit, which follows from the number of bursts outstanding. The workload is too short to show
+it, because the line buffers are filled before its first frame and carry its three frames. At
+0.833 ns it passes with 500, 540 and 600 cycles of latency and fails with 1,001 (run M12).
+
 Test
 ====
 
