@@ -190,8 +190,8 @@ affect correctness.
 The workload's latency of 24 cycles is scaled by 1.2 for the grade, so that the host keeps the
 same latency in nanoseconds (``make workload-1200mhz``). Note that this run stays far below the
 limit, which follows from the number of bursts outstanding. The workload is too short to show
-it, because the line buffers are filled before its first frame and carry its three frames. At
-0.833 ns it passes with 500, 540 and 600 cycles of latency and fails with 1,001 (run M12).
+it, because the bursts that the line buffers hold ahead carry its three frames. At 0.833 ns it
+passes with 500, 540 and 600 cycles of latency and fails with 1,001 (run M12).
 
 Test
 ====
