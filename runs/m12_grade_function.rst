@@ -71,7 +71,11 @@ is the register port, whose ``reg_clk`` stays at 10 ns. A ``reg_clk`` cycle is t
 core cycles instead of 10, and the writes of ``LN_PROD`` that
 release the held-back bursts of this case take effect later in core cycles. More words of the
 mid-line bursts then come after their cycles and are sent as fill, which the case allows for
-those words (the model's window for a write's effect), so the run passes.
+those words (the model's window for a write's effect), so the run passes. A wrapper around
+``iquitos_tb`` (in ``build/midline_probe``, not part of the project) printed the cycle in which
+the core takes each register write. The five ``LN_PROD`` writes that release held-back bursts
+during traffic (streams 3, 6, 0, 1 and 3 again) are taken 8, 7, 5, 11 and 9 cycles later at
+0.833 ns than at 1.0 ns. Which words turned to fill was not traced.
 
 The partition's 19 cases of ``tests/cases/group_r11`` and the top's six reset-cut runs stand
 in the configurations as extra benches, which sign-off runs in its coverage and mutant checks
