@@ -27,9 +27,10 @@ Bench
    figures: bench_axi_beat_acceptance_pct=100 bench_line_rate_pct=100 bench_underrun_lines=0
             bench_release_latency_cycles=4 bench_release_latency_spread_cycles=0
 
-The lock check had no locked copy to compare with in this checkout and gave N/A. Both configurations run the same twelve runs of
-the top testbench, and every run passed in both. The bench check applies ``clk`` at 0.834 ns
-against the 0.833 ns of the design files, within its 1%.
+The lock check had no locked copy to compare with in this checkout and gave N/A. Both
+configurations run the same twelve runs of the top testbench, and every run passed in both. The
+bench check measured ``clk`` at 0.834 ns against the 0.833 ns of the design files, within its
+1%, because the testbench's half period is rounded to whole picoseconds.
 
 .. list-table::
    :header-rows: 1
@@ -64,14 +65,15 @@ against the 0.833 ns of the design files, within its 1%.
      - 100%, 0, 4, 0
 
 Only the workload's figures are judged against the specification's limits. The other runs
-print the figures of cases that underrun on purpose. The one figure that moved is the line
+print the same figures for cases that are not held to them, some of which underrun on purpose.
+The one figure that moved is the line
 rate of the ``midline`` case, 74% against 77%, with the same 6 underrun lines. The RTL is the
 same, and the only input of the testbench whose timing in ``clk`` cycles depends on the period
 is the register port, whose ``reg_clk`` stays at 10 ns. A ``reg_clk`` cycle is therefore 12
-core cycles instead of 10, and the writes of ``LN_PROD`` that
-release the held-back bursts of this case take effect later in core cycles. More words of the
-mid-line bursts then come after their cycles and are sent as fill, which the case allows for
-those words (the model's window for a write's effect), so the run passes. A wrapper around
+core cycles instead of 10, and the writes of ``LN_PROD`` that release the held-back bursts of
+this case take effect later in core cycles. More words of the mid-line bursts then come after
+their cycles and are sent as fill, which the case allows for those words (the model's window
+for a write's effect), so the run passes. A wrapper around
 ``iquitos_tb`` (in ``build/midline_probe``, not part of the project) printed the cycle in which
 the core takes each register write. The five ``LN_PROD`` writes that release held-back bursts
 during traffic (streams 3, 6, 0, 1 and 3 again) are taken 8, 7, 5, 11 and 9 cycles later at
@@ -139,8 +141,8 @@ rescaler would have to change the following.
   "nine cycles" given as two cycles plus the constant.
 * The specification's Reorder buffer section, which gives the seven cycles.
 
-The rescaler's ``ready`` (three cycles after a pick) follows the four entries of a beat, not
-the depth, and stays. The distributor's reserved entries (``room``) are taken at the pick and
+The rescaler's ``ready``, low for three cycles after a timestamp pick, follows the four
+entries of a beat and not the depth, and stays. The distributor's reserved entries (``room``) are taken at the pick and
 hold a deeper rescaler's output as they hold this one's.
 
 The assertion ``fill_apart`` in ``rtl/top/distributor.sv`` is active in every bench run. It
@@ -148,7 +150,7 @@ stands in the RTL with no define around it, and no file of ``tb/`` or ``rtl/`` t
 assertions off. The simulator command of sign-off (``bench/build.log.cmd`` of both runs) has
 no option that removes assertions, the model that it builds holds the check (``fill_apart``
 in ``obj/Vbench___024root__2.cpp`` of both folders), and no configuration gives a plusarg
-that turns it off. It is disabled only while ``rst_n`` or the core reset is low. Two copies of
+that turns it off. It is disabled only while the ``rst_n`` pin or the core reset is low or unknown. Two copies of
 the grade's RTL with the exclusion broken were built with sign-off's own simulator command
 and run on the workload with its plusargs:
 
@@ -159,8 +161,8 @@ and run on the workload with its plusargs:
    * - Copy of ``reorder_buffer.sv``
      - Workload at 0.833 ns
    * - ``&& !(start_history[6] && !head_kind[group])`` removed
-     - ``fill_apart`` fails at 639 ns, then a lost word stops the traffic: 33 bursts, 48 of
-       768 lines, all with fill, BENCH FAIL
+     - ``fill_apart`` fails at 639 ns, and the traffic stops after 33 bursts (48 of 768 lines
+       sent, all with fill), BENCH FAIL
    * - ``start_history[5]`` in place of ``[6]``
      - the same, at 639 ns
 
