@@ -245,7 +245,52 @@ word to its last (0.87 a cycle), and the run still passes. The bursts that the l
 ahead therefore carry its three frames. How full they were was not traced. The Integration
 document gives the grade's limit in nanoseconds from the count of bursts outstanding.
 
-Not run
-=======
+Coverage and mutants
+====================
 
-Coverage and mutants of both configurations.
+``signoff run CONFIG --only lock,design,bench,coverage,mutants -j 4``, in
+``build/signoff/function_sg12`` (10:45 to 10:56 UTC) and ``build/signoff/function_cri12``:
+
+.. code-block:: text
+
+   stream_group_1200mhz
+   PASS  coverage     3 of 3 items passed, 161 s
+           note: lines: 98.5% by the design's own bench alone, which is what binds at a release
+           note: branches: 97.4% by the design's own bench alone, which is what binds at a release
+   PASS  bench        15 of 15 items passed, 162 s
+   PASS  mutants      2 of 2 items passed, 657 s
+           note: all: 86.7% by the design's own bench alone, which is what binds at a release
+           note: control: 100.0% by the design's own bench alone, which is what binds at a release
+
+The coverage check ran the partition's 19 cases in sign-off's simulator with the top
+testbench's twelve runs, and all passed (``BENCH PASS`` in each log of ``coverage/line1``),
+``strobe_cut`` and ``restart_strobe`` among them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Figure
+     - Partition, grade (M12)
+     - Partition, release 1.1 (M10)
+   * - Lines covered
+     - 99.2%, 715 of 721 (98.5% by the top testbench alone)
+     - 99.2% (98.5%)
+   * - Branches covered
+     - 98.4%, 300 of 305 (97.4%)
+     - 98.3% (97.4%)
+   * - Mutants, all
+     - 93.3%, 28 of 30, 2 proved equivalent (86.7%)
+     - 93.3% (86.7%)
+   * - Mutants, control
+     - 100%, 20 of 20, 1 proved equivalent (100%)
+     - 100% (100%)
+   * - Survivors
+     - all 15 (``bank_ce`` of the buffer manager, ``write_bank == b`` stuck at 1) and all
+       24 (``word_index[9]`` of stream 3's formatter stuck at 0)
+     - the same two
+
+The draw holds the same 53 mutations, number for number, as that of the partition's release
+run S20 on the same RTL, where only the top testbench counts. Its survivors 4 and 22 are caught
+here by the partition's cases, and survivors 15 and 24 are those of run M10, which stay as
+listed there.
