@@ -249,7 +249,8 @@ Coverage and mutants
 ====================
 
 ``signoff run CONFIG --only lock,design,bench,coverage,mutants -j 4``, in
-``build/signoff/function_sg12`` (10:45 to 10:56 UTC) and ``build/signoff/function_cri12``:
+``build/signoff/function_sg12`` (10:45 to 10:56 UTC) and ``build/signoff/function_cri12``
+(from 10:56 UTC):
 
 .. code-block:: text
 
@@ -290,7 +291,21 @@ testbench's twelve runs, and all passed (``BENCH PASS`` in each log of ``coverag
        24 (``word_index[9]`` of stream 3's formatter stuck at 0)
      - the same two
 
+The top's coverage check passed with 98.8% of lines and 98.1% of branches (402 s), with the
+six reset-cut runs as its extra bench, and its bench check passed again (16 of 16 items, 407
+s). Its mutant check had not finished when this record was written (started about 11:03 UTC
+with ``-j 4``), so the top's mutant scores and survivors of the grade are not given here.
+
 The draw holds the same 53 mutations, number for number, as that of the partition's release
 run S20 on the same RTL, where only the top testbench counts. Its survivors 4 and 22 are caught
 here by the partition's cases, and survivors 15 and 24 are those of run M10, which stay as
 listed there.
+
+Not run or not finished
+=======================
+
+* The top's mutant check on the grade's RTL (``build/signoff/function_cri12``) had not
+  finished at the time of this record.
+* The top's reset-cut runs and the partition's cases ran in sign-off's simulator only inside
+  the coverage checks. The mutant check of the partition ran them too.
+* ``fill_apart`` is not in the mutant runs, which sign-off builds without assertions.
