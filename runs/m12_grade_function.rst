@@ -306,6 +306,7 @@ Not run or not finished
 
 * The top's mutant check on the grade's RTL (``build/signoff/function_cri12``) had not
   finished at the time of this record.
-* The top's reset-cut runs and the partition's cases ran in sign-off's simulator only inside
-  the coverage checks. The mutant check of the partition ran them too.
-* ``fill_apart`` is not in the mutant runs, which sign-off builds without assertions.
+* The top's six reset-cut runs and the partition's 19 cases ran in sign-off's simulator only
+  inside the coverage and mutant checks, where all passed (``coverage/line1`` of both folders).
+* Sign-off draws mutants from the RTL as read without assertions. Whether ``fill_apart`` acts
+  in the mutant runs was not checked.
