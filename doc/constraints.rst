@@ -443,8 +443,8 @@ middle of the band, and each group's reset register right over the group's ``rst
      - 282
      - -29
    * - ``vid_*`` (outputs)
-     - The top's 380 and 1 um of wire, with no cell of the top's (its video pins lie 1 um below
-       the group's)
+     - The top's 380, and the top's port buffer in the rows under the group, about 3 um from
+       both pins
      - 400
      - 303
      - 372
@@ -467,7 +467,7 @@ what the grade's partition used of its own budget (run R14: 833 - 30 - group del
 Three classes take more than their part, so they borrow from the 100 ps held back for the
 difference between the levels' mean clock arrivals. The grade's tree leaves less than that, and
 the top's timing on the partition's views, which sees the real arrivals, and the flat timing of
-both levels decide (runs R15 and S24).
+both levels decide (runs R15 and S25).
 
 The band inputs and ``rst_n`` have a minimum input delay of 25 ps. It is the top's fastest
 launch: the clock to output of an LVT scan flop at FF, 27 ps into its inverter, with the early
@@ -476,10 +476,10 @@ With a minimum of 0, as in releases 1.0 and 1.1, the partition mended at its own
 the top's wire already covers, with delay cells that took the setup budget: 121 of them behind
 the band inputs in release 1.1, 65 in the grade (run R14). Band outputs keep a minimum of 0.
 
-The video outputs have a minimum output delay of -80 ps. The top has no cell on the video nets,
-so it cannot add the hold delay that its own output check asks for, and the group's registers
-are clocked up to 80 ps ahead of the top's mean at FF. The partition holds each video word that
-long past its own clock, with 147 delay cells (run R14). Hold across the boundary is judged at
+The video outputs have a minimum output delay of -80 ps. The group's registers are clocked up to
+80 ps ahead of the top's mean at FF, and the top's only room for cells on the video nets is the
+three rows under each group, where its port buffers stand. The partition holds each video word
+that long past its own clock, with 147 delay cells (run R14). Hold across the boundary is judged at
 the top on the partition's views and by the flat timing of both levels.
 
 Known limitations

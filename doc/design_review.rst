@@ -365,6 +365,63 @@ lengths.
      - Argued from the Interface's settings-bus rules. No run has made an access outlast the
        register reset (run M6)
 
+Review of the 1.2 GHz speed grade
+=================================
+
+The plan's section on the 1.2 GHz speed grade was reviewed by reading alone, against the
+statement of work and the released design's documents and run records, for budgets and limits
+at an 833 ps period. Its five findings were fixed in the plan before the grade's layouts, and
+each has the run or test named below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 20 44
+
+   * - Id
+     - Finding and fix
+     - Covered by
+     - Result
+   * - G1
+     - The AXI registers under the I/O ECO's pins lie 310 um and more from the west-most base
+       pin, too far inside 833 - 400 - 30 ps. The grade has no ECO region for them: the timed
+       placement puts them where their port paths and their paths into the core both fit.
+     - Port timing of the grade's top at SS after placement and in sign-off (runs R15, S25)
+     - After placement, with ideal clocks and before repair, the AXI inputs kept +88.9 ps and
+       the outputs missed by 78.9 ps. Routed, the flow's timing gives +72.5 ps and +41.1 ps
+       (run R15, build 14). Sign-off: see run S25.
+   * - G2
+     - The partition boundary did not fit 833 ps. The band inputs and ``rst_n`` get a
+       minimum input delay of 25 ps, the top's fastest launch; each group's reset leaves the
+       top from a register held over its ``rst_n`` pin, with a budget of 200 ps.
+     - Flat timing across both levels at SS and FF on the grade's layouts (run S25's own
+       checks); delay cells of the partition against release 1.1 (run R14)
+     - Delay cells behind the band inputs fell from 121 to 65, none behind ``rst_n``. The
+       partition keeps 522 delay cells in all against 360, because its video outputs took
+       147 to hold their words for the top, which has no cell on those nets (run R14). Flat
+       timing: see run S25.
+   * - G3
+     - Added release stages would move the ports' cycle numbers. The grade has no RTL change,
+       so no stage is added.
+     - The locked top and partition benches on the grade's RTL, ``strobe_cut`` and
+       ``restart_strobe`` among them (run M12)
+     - Every run of both benches passes at 0.833 ns; the workload keeps a release latency of
+       4 cycles with a spread of 0 (run M12).
+   * - G4
+     - A deeper rescaler would move the cycle in which its output meets a line beat. The
+       grade keeps the rescaler's depth. The exclusion and the depth do not come from one
+       constant in the RTL, so a later change of the depth must move the exclusion by hand;
+       this stays a weakness.
+     - The distributor's assertion ``fill_apart`` in every bench run; the sustained workload
+       (run M12)
+     - The assertion is compiled into every bench run and fires on two deliberately broken
+       copies; the workload passes (run M12).
+   * - G5
+     - 32 outstanding bursts cover 500 cycles of host read latency, 417 ns at 1.2 GHz. The
+       Integration document gives the grade's limit in ns.
+     - One workload run with the memory latency scaled by 1.2 (``make workload-1200mhz``,
+       run M12)
+     - See run M12.
+
 Results of the covering runs
 ============================
 

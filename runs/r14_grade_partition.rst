@@ -41,10 +41,11 @@ closed.
      -
      - 0
 
-The top then missed hold at FF on the video outputs by 14.4 ps (run R15): the grade's top has
+The top then missed hold at FF on the video outputs by 14.4 ps (run R15, build 10): that top had
 no cell on the video nets, and the group's registers are clocked up to 80 ps ahead of the top's
-mean at FF. The partition now holds its video words for that time (minimum output delay of -80
-ps), and its video budget counts the top's 1 um wire in place of a port buffer (400 ps instead of
+mean at FF. Later builds of the top buffer the video ports in rows under the groups, and the
+partition's hold margin stays. The partition now holds its video words for that time (minimum output delay of -80
+ps), and its video budget counts only the top's short path beside the group's pins (400 ps instead of
 430). With -100 ps and 430 ps the partition missed setup on the video outputs by 10 ps, with
 -80 ps and 430 ps it kept 9.6 ps; with -80 ps and 400 ps it keeps 31.5 ps.
 

@@ -4,7 +4,7 @@ R15: the 1.2 GHz grade's top, laid out afresh
 
 The grade's top (``make top-1200mhz``) is synthesized at 833 ps against the grade partition's
 views and laid out on release 1.1's base floorplan, with every signal pin taken exactly from
-release 1.1's routed base top. Eleven builds led to the layout that sign-off judges. Each
+release 1.1's routed base top. Fourteen builds led to the layout that sign-off judges. Each
 change below answers a path, a congestion report or a placement that the build before showed.
 Figures are the flow's, setup at SS and hold at FF, in ps.
 
@@ -77,20 +77,42 @@ Figures are the flow's, setup at SS and hold at FF, in ps.
      - -114.0
      - +0.4
      - +15.2, hold +20.1
+     - sign-off's electrical check: 320 video ports without a buffer
+   * - 12
+     - Video ports buffered again; groups 1 um higher
+     - -167.2
+     - -225.1
+     - -195.9
+     - video ports: no rows under the groups
+   * - 13
+     - Three rows under each group, with end and tap cells
+     - -176.4
+     - +5.5
+     - +6.3, hold +20.2
+     - floorplan check: band 27.99 um
+   * - 14
+     - Groups at 2.98 um, band 28.01 um
+     - -141.7
+     - -29.9
+     - +19.2, hold +19.4
      -
 
 Causes and fixes
 ================
 
 Video ports
-   The top's video pins lie 1 um below each group's, but the group covers the rows above them,
-   so the port buffers that the flow gives every output could only be placed in the band or a
-   channel, and the wire to them and back cost 348 ps against a share of 220. The repair then
-   judged the target out of reach and stopped early on every path. The top's video nets are now
-   marked to be kept as they are, and the group drives the pins through its own port buffers.
-   Because the top can no longer add hold delay there, the partition holds its video words 80
-   ps past its own clock (run R14). Before: ``u_group0/clk`` to ``vid_data[18]`` at -127.7.
-   After: video setup +28.6, hold met.
+   The top's video pins lie right below each group's, but the cutting of rows around the
+   groups left no row under them, so the port buffers that the flow gives every output could
+   only be placed in the band or a channel, and the wire to them and back cost 348 ps against
+   a share of 220 (``u_group0/clk`` to ``vid_data[18]`` at -127.7). The repair then judged the
+   target out of reach and stopped early on every path. Builds 4 to 11 kept the top's video
+   nets without a buffer, which met timing, but sign-off's electrical check asks for a buffer
+   at each port and failed 320 ports (partial run on build 11). The groups now stand 0.98 um
+   higher than in the base revision, and the floorplan puts back three rows under each group,
+   outside its 1 um halo, with an end cell at each end and a tap cell every 25 um. All 320
+   video port buffers are placed there, between the group's pin and the top's. The band keeps
+   28.01 um. The partition holds its video words 80 ps past its own clock for the hold that the
+   top's mean clock asks (run R14), decided while the top had no cell on these nets.
 
 West channel
    With the AXI registers over the base pins, their input buffers and repeaters crowded the band
@@ -103,8 +125,7 @@ AXI registers
    registers that feed the reorder buffer's lookup and the fetch scheduler too far from them
    (``read_id`` to ``tag_error``, 23 gates, -174 to -250 after the tree at 120 to 250 um). Left
    to the timed placement, the read master's registers lie between 191 and 575 um (median 316),
-   the AXI inputs meet their 400 ps budget with +31.7 and the outputs with +91.4 in the flow's
-   routed timing.
+   the AXI inputs meet their 400 ps budget in the final build.
 
 Settings bus, bus and frame strobe registers, group resets
    The settings write bus is shared by the four groups, and its registers had been placed over
@@ -135,25 +156,46 @@ Final layout
    :header-rows: 1
    :widths: 40 20 20 20
 
-   * - Figure
+   * - Figure (build 14)
      - Placed
      - Tree and repair
      - Routed, repaired
    * - Setup WNS at SS
-     - -114.0
-     - +0.4
-     - +15.2
+     - -141.7
+     - -29.9
+     - +19.2
    * - Hold WNS at FF
      -
      - +20.0
-     - +20.1
+     - +19.4
    * - Router violations
      -
      -
      - 0
 
-Cells 39,165 (release 1.1's base top: 37,025), SLVT 16.4% (11.4%), delay cells 953 (850). The
-flow's routed port timing at SS: AXI inputs +31.7, AXI outputs +91.4, video +28.6.
+After the tree only the servo's multiply missed (-29.9 ps, 17 ends), and the repair on global
+routes closed it. Cells 39,002 (release 1.1's base top: 37,025), SLVT 13.2% (11.4%), delay
+cells 998 (850). Port timing at SS (AXI with the base revision's 400 ps budgets):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Ports
+     - After placement, ideal clocks, before repair
+     - Routed, the flow's extraction
+   * - AXI inputs
+     - +88.9
+     - +72.5
+   * - AXI outputs
+     - -78.9
+     - +41.1
+   * - Video outputs
+     - +48.4
+     - +16.0
+
+The read master's registers lie between 191 and 568 um (median 316). The floorplan check passes
+on the routed layout, with 0 misses.
 
 .. image:: images/r15_iquitos_cri_1200mhz_floorplan.png
 

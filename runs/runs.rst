@@ -310,6 +310,28 @@ from run R7 on.
      - 0
      - –
      - 37,108
+   * - R14
+     - ``e539a39``
+     - group, 1.2 GHz
+     - GDS
+     - +28.5
+     - 0
+     - +12.2
+     - –
+     - 0
+     - 4,421
+     - 26,716
+   * - R15
+     - ``e539a39``
+     - top, 1.2 GHz
+     - GDS (build 14)
+     - +19.2
+     - 0
+     - +19.4
+     - –
+     - 0
+     - –
+     - see S25
 
 The cell counts of runs P3 to R6 are those of the placement reports, taps included, and the
 area of P3 and R5 is the cell area over the rows at placement.
@@ -465,8 +487,9 @@ Sign-off runs
      - both
      - functional ECO, release 1.1's layouts
      - Partition: 260 added, 118 removed, 94 resized, 0 moved (472 against 503), setup +4.1 ps
-       and hold +10.1 ps in the flow's timing, EQUIVALENT. Base top 41 and I/O ECO top 35
-       changes, setup +27.3 ps, hold +20.1 ps, EQUIVALENT
+       and hold +10.1 ps in the flow's timing, found equivalent by the equivalence checker.
+       Base top 41 and I/O ECO top 35 changes, setup +27.3 ps, hold +20.1 ps, both found
+       equivalent
    * - F1
      - ``879987a``
      - both
