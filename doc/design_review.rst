@@ -404,23 +404,30 @@ each has the run or test named below.
        so no stage is added.
      - The locked top and partition benches on the grade's RTL, ``strobe_cut`` and
        ``restart_strobe`` among them (run M12)
-     - Every run of both benches passes at 0.833 ns; the workload keeps a release latency of
-       4 cycles with a spread of 0 (run M12).
+     - Every run of both benches passes at 0.833 ns, the partition's 19 cases among them, with
+       a release latency of 4 cycles and a spread of 0; both benches check every word's cycle
+       (run M12).
    * - G4
      - A deeper rescaler would move the cycle in which its output meets a line beat. The
-       grade keeps the rescaler's depth. The exclusion and the depth do not come from one
-       constant in the RTL, so a later change of the depth must move the exclusion by hand;
-       this stays a weakness.
+       grade keeps the rescaler's depth, so the exclusion stays in place. The exclusion
+       (``start_history`` in the reorder buffer) and the rescaler's depth do not come from one
+       constant, and a later change of the depth must move the exclusion with it; run M12
+       lists what such a patch changes. This stays a weakness.
      - The distributor's assertion ``fill_apart`` in every bench run; the sustained workload
        (run M12)
-     - The assertion is compiled into every bench run and fires on two deliberately broken
-       copies; the workload passes (run M12).
+     - The assertion is compiled into every bench run, and it fails on two deliberately broken
+       copies (exclusion removed, exclusion one cycle early). Over the workload 256 timestamp
+       beats and 12,288 line beats were picked, the exclusion held back a ready line beat in 53
+       cycles, and no cycle had both at the distributor (run M12).
    * - G5
      - 32 outstanding bursts cover 500 cycles of host read latency, 417 ns at 1.2 GHz. The
        Integration document gives the grade's limit in ns.
      - One workload run with the memory latency scaled by 1.2 (``make workload-1200mhz``,
        run M12)
-     - See run M12.
+     - The scaled workload (24 to 29 cycles) keeps 100% line rate and no underrun. It does not
+       reach the limit: the same workload passes at 500, 540 and 600 cycles and underruns at
+       1,001 (run M12), so the 417 ns of the Integration document is derived from the
+       outstanding bursts, not measured.
 
 Results of the covering runs
 ============================

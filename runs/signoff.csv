@@ -137,6 +137,7 @@ stream_group_1200mhz,power_mw,40.069
 stream_group_1200mhz,setup_slack_ns,0.042612
 stream_group_1200mhz,synth_cells,21921
 stream_group_1200mhz,timed_endpoints,29484
+stream_group_1200mhz,wire_length_um,336543
 stream_group_r11,base_cells,25137
 stream_group_r11,bench_axi_beat_acceptance_pct,100
 stream_group_r11,bench_line_rate_pct,100
