@@ -114,8 +114,8 @@ Processor time of T1's sign-off runs, by each run's own and its children's count
    * - early checks, partition and top
      - 673 s
 
-Open
-====
+Open after T1
+=============
 
 Under 20 minutes was not shown, since no trial had the machine alone. From T1's figures, a
 top's function run needs about 5,300 s of processor time, which its 5-core share serves at
@@ -128,3 +128,43 @@ The top's early check on the patched top does not judge paths through the partit
 configuration names release 1.1's partition views, which ``make ci`` does not build, and
 sign-off says so in a note. The grade is covered by its function checks alone, without a
 placement or early check.
+
+Trial C2
+========
+
+After T1 the grade's function runs left ``make ci``, because the grade's RTL is release 1.1's
+copy while it has no patch of its own (``GRADE_PATCHES`` is empty); they join again with the
+first grade patch. The top's function run got 8 cores and the partition's 5, with the layout
+steps beside them (commit ``fe78296``). The grade's function checks run in ``make signoff``
+and in its release runs (S24b, S25), and run M12 holds their figures.
+
+A clean clone of ``1f1c522``, with a read-only copy of the locked files beside it and an empty
+HOME, ran ``env -i PATH=$PATH HOME=<empty> bash .ci/run``: rc 0 in 880 s (14 min 40 s). The
+machine ran two single-threaded timing audits of another sign-off run beside it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20
+
+   * - Part
+     - Wall time
+   * - ``place-r11``
+     - 59 s
+   * - ``floorplan-r11``
+     - 8 s
+   * - ``equiv-place-r11``
+     - 21 s
+   * - ``early-group-r11``
+     - 302 s
+   * - ``early-top-r11``
+     - 432 s
+   * - ``function-stream_group_r11`` (5 cores)
+     - 529 s
+   * - ``function-iquitos_cri_r11`` (8 cores)
+     - 874 s
+   * - ``make ci``
+     - 874 s
+
+Bench 15 of 15 and 16 of 16, coverage and mutants passed at both levels, the placed partition
+was found equivalent to its RTL by the equivalence checker, and the early and floorplan checks
+passed.
