@@ -144,6 +144,10 @@ before registers on late leaves of the group's tree, whose hold the 25 ps launch
 The video outputs took 147, for the hold that the top cannot add. The partition keeps more
 delay cells in all than release 1.1.
 
+The SLVT cells on the 178 setup paths within 60 ps of the clock, counted once each in the
+flow's routed timing, lie mostly before the buffer manager's ``body_left`` (164), ``bank_addr``
+(73) and ``queued`` (61), and the release timers' ``accumulator`` (135) and ``target`` (70).
+
 .. image:: images/r14_stream_group_1200mhz_final.png
 
 The picture shows the routed partition: the row of SRAM pairs, the input registers and write

@@ -197,6 +197,33 @@ cells 998 (850). Port timing at SS (AXI with the base revision's 400 ps budgets)
 The read master's registers lie between 191 and 568 um (median 316). The floorplan check passes
 on the routed layout, with 0 misses.
 
+The repair gave cells of the late paths the SLVT flavour by their slack. The SLVT cells on the
+275 setup paths within 60 ps of the clock, counted once each in the flow's routed timing, lie
+mostly before these ends:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Ends
+     - SLVT cells
+   * - ``u_timestamp_rescaler.product_part`` (rescaler multiply)
+     - 131
+   * - ``u_fetch_scheduler.segment_credit``
+     - 92
+   * - ``axi_araddr`` (AXI address outputs)
+     - 67
+   * - ``u_fetch_scheduler.outstanding``
+     - 62
+   * - ``u_drift_servo.strobe_source``
+     - 48
+   * - ``u_reorder_buffer.head_count``
+     - 39
+   * - ``u_fetch_scheduler.start_credit``
+     - 37
+   * - ``u_drift_servo.product`` (servo multiply)
+     - 36
+
 .. image:: images/r15_iquitos_cri_1200mhz_floorplan.png
 
 The picture (``make picture-1200mhz``) shows the four groups with their SRAMs, the top region
