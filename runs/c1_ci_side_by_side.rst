@@ -39,7 +39,7 @@ machine shared with other sign-off runs, and ``/usr/bin/time`` gave their proces
      - 1,144 s
      - passed
 
-Lock was not applicable in these runs because the work tree has no ``../shared/lock``. Each function
+Lock was not applicable in these runs because the work tree had no locked copy beside it. Each function
 run kept its 2 cores busy (1.94 to 1.99 on average), so its time shrinks with the cores given to
 it. The grade's RTL copy is release 1.1's with no patch of its own yet, and its runs cost the
 same as release 1.1's.
@@ -66,7 +66,7 @@ ci`` exited 2.
 Trial
 =====
 
-Trial T1 cloned ``6b2d475`` into a fresh folder beside a read-only copy of the shared folder
+Trial T1 cloned ``6b2d475`` into a fresh folder beside a read-only copy of the locked files
 and ran ``env -i PATH=$PATH HOME=<empty folder> bash .ci/run``. It passed (exit 0) in
 1,973 s, with ``make ci`` taking 1,967 s.
 
