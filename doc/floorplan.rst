@@ -326,3 +326,38 @@ groups' M6 pins. Sign-off draws each group's current from its M6 pins along the 
 line, so the M6 between that line and the nearest M7 joins counted for up to 7 mV on the
 groups whose centre fell between two joins. The group-aligned M7 straps remove that difference
 between the copies (run R12).
+
+The 1.2 GHz grade
+=================
+
+The grade keeps the partition's floorplan, and the top's outline, pins, group row, channels,
+top region and band. Each level's floorplan takes every signal pin from release 1.1's routed
+layout of the base revision, and its stage stops if a pin's shape differs. The top differs in
+these points:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Item
+     - Grade's top
+   * - Groups
+     - Placed 0.98 um higher (at 2.98 um), which keeps the band at 28.01 um and leaves three
+       rows under each group, outside its 1 um halo. The rows are put back after the cutting of
+       rows around macros, with an end cell at each end and a tap cell every 25 um. They hold
+       the buffers of the video ports, between the group's pins and the top's.
+   * - AXI registers
+     - Not held in a region. The ECO region of the base revision lies 310 um and more from the
+       west-most base pin, beyond the 403 ps that an AXI port path has (Timing constraints, The
+       1.2 GHz grade).
+   * - Settings bus registers
+     - Held in the band's middle, 60 um wide, halfway between group 0's and group 3's pins.
+   * - Bus and frame strobe registers
+     - Each group's ``dist_*`` and ``servo_frame`` registers held in the band halfway between the
+       top region and the middle of the group's pin span, 60 um wide.
+   * - Group reset registers
+     - Each ``group_rst_n`` register held within 8 um of its group's ``rst_n`` pin, as the
+       strongest scan flop.
+   * - Channels between groups
+     - Closed to placement, end cells aside, since the AXI buffers crowding the band over the
+       west channel otherwise spill into it and its mouth runs out of tracks.
