@@ -34,6 +34,7 @@ iquitos_cri_1200mhz,exceptions,12
 iquitos_cri_1200mhz,hold_slack_ns,0.004261
 iquitos_cri_1200mhz,max_delays_ns,1.133
 iquitos_cri_1200mhz,period_ns,0.833
+iquitos_cri_1200mhz,power_mw,186.122
 iquitos_cri_1200mhz,setup_slack_ns,0.025994
 iquitos_cri_1200mhz,synth_cells,32197
 iquitos_cri_1200mhz,timed_endpoints,49106
