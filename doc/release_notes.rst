@@ -436,9 +436,154 @@ Open items
 Release 1.2
 ===========
 
-Release 1.2 is the 1.2 GHz speed grade of the base revision, and it is in progress. It has
-the same function, outline, pins and SRAMs as release 1.1's base revision, with the core clock
-at 1.2 GHz at the same corner, and it is a drop-in part for integration. Its levels are the
-sign-off configurations ``stream_group_1200mhz`` and ``iquitos_cri_1200mhz``. It is built from
-a copy of release 1.1's RTL (``make rtl-1200mhz``) and laid out afresh with release 1.1's pins
-(``make layout-1200mhz``). It has no I/O ECO revision. No figure of it has been signed off.
+Release 1.2 is in progress: its partition is signed off (S24b) and its top is not (S25). It is the 1.2 GHz speed grade of the base revision: the
+same function, outline, pins and SRAMs as release 1.1's base revision, with ``clk`` at 833 ps at
+SS 0.63 V 100 C with 5% OCV and the same uncertainties. It is a drop-in part for integration,
+whose abstracts have release 1.1's pins in the same places, so that only timing models and
+views change. Its levels are the sign-off configurations ``stream_group_1200mhz`` and
+``iquitos_cri_1200mhz``. It has no I/O ECO revision.
+
+Design
+------
+
+The grade is built from release 1.1's RTL copy (``make rtl-1200mhz``, ``build/g12``) with no
+patch of its own: no placed or routed path needed an RTL change. Its constraints are the base
+revision's at 833 ps, with the I/O budgets in ns and the partition's budgets derived again
+(Timing constraints, The 1.2 GHz grade). The testbench is release 1.1's, and the grade's
+configurations run its bench lists at ``+period_ns=0.833``.
+
+Layouts
+-------
+
+``make layout-1200mhz`` lays out both levels afresh on release 1.1's base floorplan, with every
+signal pin taken exactly from release 1.1's routed layouts (runs R14 and R15). The partition
+met 833 ps with the flow of release 1.0 and new port budgets. The top needed fourteen builds,
+each answering a path or a check: the AXI registers left to the timed placement, the settings
+bus registers in the band's middle and each group's bus registers halfway to it, each group's
+reset register over its pin, the channels between groups closed to placement, no full adder
+cell in synthesis, the groups 0.98 um higher with three rows under each for the video port
+buffers, and the partition holding its video words 80 ps for the top's hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - Partition (R14)
+     - Top (R15, build 14)
+     - Release 1.1, base
+   * - Flow's setup at SS, routed
+     - +28.5 ps
+     - +19.2 ps
+     - +4.1 ps and +27.3 ps (FE3)
+   * - Flow's hold at FF, routed
+     - +12.2 ps
+     - +19.4 ps
+     - +10.1 ps and +20.1 ps (FE3)
+   * - Cells
+     - 26,716
+     - 39,002
+     - 25,289 and 37,025
+   * - SLVT share of the level's cells
+     - 13.6%
+     - 13.2%
+     - 8.1% and 11.4%
+
+Sign-off
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 22 52
+
+   * - Run
+     - Commit
+     - Configuration
+     - Verdict
+   * - S24
+     - ``1abc4b2``
+     - ``stream_group_1200mhz``
+     - Release run, FAIL on record alone: the wire length was not recorded; 30 checks passed
+   * - S24b
+     - ``1f1c522``
+     - ``stream_group_1200mhz``
+     - Release run, SIGNOFF PASS: 31 checks passed, record 21 of 21; setup +42.6 ps SS, hold
+       +9.3 ps FF, frozen outline and pins 0 changes against release 1.1, drop 0.33% and
+       0.35%, power 40.07 mW
+   * - S25
+     - ``b7505ed``
+     - ``iquitos_cri_1200mhz``
+     - Release run, FAIL on sdc alone: 31 checks passed (levels on S24b, faults 2 of 2, record 22
+       of 22, frozen outline, pins and pin order 0 changes); setup +26.0 ps SS, hold +4.3 ps
+       FF, drop 1.24% and 1.56%, 186.12 mW. The sdc check refuses the scan ports' budget of 0 ns
+       in ``func``; those paths have +186 ps and more
+
+The partition's run S24b and the top's run S25 judged the same layouts: the commits between
+them change records, documents and the configurations' recorded figures only.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 48
+
+   * - Target
+     - Specification
+     - Release 1.2
+   * - Core clock at SS, 5% OCV
+     - 1.2 GHz (833 ps)
+     - Setup +42.6 ps partition (S24b), +26.0 ps top (S25, which fails on its scan port budgets), +16.8 ps flat (own checks on
+       S24b and S25)
+   * - Hold, all corners
+     - 0 ps or more
+     - +9.3 ps partition (S24b), +4.3 ps top (S25), -2.0 ps on two AXI inputs (miss) flat (own checks)
+   * - Release to first pixel, line rate
+     - at most 7 cycles, equal on every line; 100%, no underrun
+     - 4 cycles, spread 0, 100%, 0 underrun lines on the workload (S24b, S25, M12)
+   * - Pins and outline
+     - release 1.1's base revision
+     - Sign-off's frozen check: outline and pins 0 changes at both levels against release 1.1's
+       layouts (S24b, S25); hand-off H3: every pin shape of both abstracts and both pin tables
+       the same as release 1.1's
+   * - SLVT share
+     - at most 28%
+     - 13.6% partition, 13.2% top, 13.5% chip (own checks)
+   * - Clock skew and insertion, flat
+     - 100 ps and 595 ps
+     - 50.6 ps and 522.5 ps at SS (own checks)
+   * - Static drop, per rail
+     - 0.5% partition, 2.5% top
+     - 0.33% and 0.35% partition (S24b), 1.24% and 1.56% top (S25)
+   * - Power on the workload
+     - about 20% over release 1.1
+     - 40.07 mW partition (S24b, 33.58 mW in release 1.1), 186.12 mW top (S25, 157.24 mW)
+   * - Cells, SRAMs
+     - the same design at full size
+     - 4 x 26,716 + 39,002 = 145,866 cells (R14, R15), 42 SRAMs
+   * - Coverage and mutants
+     - 90%; 85% and 70%
+     - partition 99.2% and 98.4%, 93.3% and 100% with its own testbench (M12), 98.5% and
+       97.4%, 86.7% and 100% in sign-off's count (S24b); top 98.8% and 98.1%, 93.3% and 85.0%
+       (M12, S25)
+
+Open items
+----------
+
+- The exclusion of the reorder buffer's read port and the rescaler's depth do not come from one
+  constant. The grade keeps the depth, so nothing moves, but a later change of the depth must
+  move the exclusion by hand (design review G4, run M12).
+- The workload with its memory latency scaled by 1.2 does not reach the host-latency limit, so
+  the grade's 417 ns (Integration, The 1.2 GHz grade) is derived from the outstanding bursts,
+  not measured (run M12).
+- The grade's partition keeps more delay cells than release 1.1's (522 against 360): the band
+  inputs' fell from 121 to 65, but the video outputs took 147 for the top's hold (run R14).
+- Three of the partition's port classes take more than their share of the budget and rely on
+  the levels' mean clock arrivals lying closer than the 100 ps held back (Timing constraints,
+  The 1.2 GHz grade); the top's timing on the views and flat timing pass.
+- The own checks miss twice (record ``s24_release_12.rst``): flat hold at FF by 2.0 ps on
+  ``axi_rresp[1]`` and 1.4 ps on ``axi_rdata[252]``, whose minimum input delay the flat check
+  counts from the mean clock over both levels' registers, where the top's sign-off meets hold;
+  and the partition's north strip at 56.7% of its rows in the final layout, against 55%.
+- ``make signoff`` was run from a clean checkout before the grade joined it (run S23); with the
+  grade, its parts were run one by one (S24b, S25, own checks).

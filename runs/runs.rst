@@ -600,6 +600,48 @@ Sign-off runs
      - Release run, PASS: 32 checks passed, levels on S20, faults 1 of 1, record 29 of 29;
        setup +41.7 ps, hold +17.9 ps, 157.1 mW, 0.10% changed; hand-off of release 1.1 (H2)
        from S20 to S22 at the same commit
+   * - C1, C2
+     - ``6b2d475``, ``1f1c522``
+     - both
+     - RTL, fresh placement
+     - ``make ci`` on clean clones: C1 with the grade's function runs in 32 min 53 s on a shared
+       machine, C2 without them (the grade has no patch of its own) in 14 min 40 s, rc 0 both
+       (record ``c1_ci_side_by_side.rst``)
+   * - M12
+     - ``3b241b3``
+     - both
+     - RTL, 1.2 GHz grade
+     - Grade's RTL (release 1.1's copy) at 0.833 ns: bench, coverage and mutants pass at both
+       levels with release 1.1's figures (partition 99.2%/98.4%, 93.3%/100%; top 98.8%/98.1%,
+       93.3%/85.0%; same survivors); cycle numbers kept; ``fill_apart`` active and seen to
+       fail; workload with the memory latency scaled by 1.2 at 100%, no underrun
+   * - S23
+     - ``7feac87``
+     - both, release 1.1
+     - built from an empty folder
+     - ``make signoff`` from a clean checkout in an empty environment, rc 0 in 155 min 48 s:
+       PASS for ``stream_group_r11``, ``iquitos_cri_r11`` and ``iquitos_cri_eco_r11``, both
+       own-check sets pass; releases 1.0 and 1.1 rebuilt byte for byte (record
+       ``s23_clean_signoff.rst``)
+   * - S24
+     - ``1abc4b2``
+     - group, 1.2 GHz
+     - R14
+     - Release run, FAIL on record alone: the wire length was not recorded; 30 checks passed
+   * - S24b
+     - ``1f1c522``
+     - group, 1.2 GHz
+     - R14
+     - Release run, PASS: 31 checks passed, record 21 of 21; setup +42.6 ps SS, hold +9.3 ps
+       FF, outline and pins 0 changes against release 1.1, drop 0.33% and 0.35%, 40.07 mW
+   * - S25
+     - ``b7505ed``
+     - top, 1.2 GHz
+     - R15
+     - Release run, FAIL on sdc alone: 31 checks passed (levels on S24b, faults 2 of 2, record 22
+       of 22, frozen outline, pins and pin order 0 changes); setup +26.0 ps SS, hold +4.3 ps
+       FF, drop 1.24% and 1.56%, 186.12 mW. The sdc check refuses the scan ports' budget of 0 ns
+       in ``func``; those paths have +186 ps and more
 
 A whole run of the group on the layout of run R5 was also started and stopped after seven
 minutes, when the group was placed again at a density of 0.52.
