@@ -125,6 +125,38 @@ and the top's chain 18 are longer (Scan chains). One partition serves all four i
 both revisions. Release 1.1 moves no pin and changes no budget, so the pin plan and budgets
 below hold for both releases.
 
+Release 1.2
+===========
+
+Release 1.2 is the 1.2 GHz grade of the base revision, laid out afresh (runs R14 and R15).
+Chip integration swaps in its GDS, DEF, netlists, timing models, SPEF and constraints, and keeps
+its floorplan, pin plan and power connection. ``make handoff-1200mhz`` writes both levels into
+``build/handoff/1.2/base`` and compares each file with release 1.1's base hand-off. It refuses
+the hand-off unless every pin shape of the abstract and the pin table are the same as release
+1.1's (seen to refuse a copy of release 1.1's partition abstract with one pin moved by one
+track). Run H3, at ``deae1e4``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Files of each level
+     - Against release 1.1
+     - Reason
+   * - ``LEVEL.lef``, ``pins.tsv``
+     - same, byte for byte
+     - Pins and outline are release 1.1's (sign-off's frozen check, runs S24b and S25)
+   * - ``LEVEL.gds``, ``LEVEL.def``, ``LEVEL.v``, ``lib/``, ``spef/``, ``sdc/layout/``
+     - changed
+     - A new layout at 833 ps
+   * - ``sdc/LEVEL_1200mhz.*.sdc``
+     - new, in place of ``sdc/LEVEL.*.sdc``
+     - The grade's constraints at 833 ps, with the partition's budgets derived again (Timing
+       constraints, The 1.2 GHz grade)
+
+The partition's manifest names its release run S24b, which passed. The top's names S25, which
+failed on its scan port budgets, so the top's views are not signed off.
+
 Pin plan
 ========
 

@@ -642,6 +642,13 @@ Sign-off runs
        of 22, frozen outline, pins and pin order 0 changes); setup +26.0 ps SS, hold +4.3 ps
        FF, drop 1.24% and 1.56%, 186.12 mW. The sdc check refuses the scan ports' budget of 0 ns
        in ``func``; those paths have +186 ps and more
+   * - H3
+     - ``deae1e4``
+     - both, 1.2 GHz
+     - R14, R15
+     - ``make handoff-1200mhz``: 15 files a level; ``LEVEL.lef`` and ``pins.tsv`` the same as
+       release 1.1's at both levels, every pin shape compared (219 and 777 pins); the rest
+       changed, the SDC files renamed; manifests name S24b (PASS) and S25 (FAIL)
 
 A whole run of the group on the layout of run R5 was also started and stopped after seven
 minutes, when the group was placed again at a density of 0.52.
