@@ -388,7 +388,8 @@ each has the run or test named below.
      - Port timing of the grade's top at SS after placement and in sign-off (runs R15, S25)
      - After placement, with ideal clocks and before repair, the AXI inputs kept +88.9 ps and
        the outputs missed by 78.9 ps. Routed, the flow's timing gives +72.5 ps and +41.1 ps
-       (run R15, build 14). Sign-off: see run S25.
+       (run R15, build 14). In sign-off they keep +78.8 ps and +94.5 ps at SS (run S25, which
+       fails on the scan ports' budgets alone).
    * - G2
      - The partition boundary did not fit 833 ps. The band inputs and ``rst_n`` get a
        minimum input delay of 25 ps, the top's fastest launch; each group's reset leaves the
@@ -398,7 +399,9 @@ each has the run or test named below.
      - Delay cells behind the band inputs fell from 121 to 65, none behind ``rst_n``. The
        partition keeps 522 delay cells in all against 360, because its video outputs took
        147 to hold their words for the top, which has no cell on those nets (run R14). Flat
-       timing: see run S25.
+       timing across both levels: setup +16.8 ps at SS; hold at FF misses by 2.0 ps on two AXI
+       inputs, counted from the mean clock of both levels' registers, and meets at every
+       partition boundary (own checks on S24b and S25).
    * - G3
      - Added release stages would move the ports' cycle numbers. The grade has no RTL change,
        so no stage is added.

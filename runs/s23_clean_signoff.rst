@@ -53,6 +53,7 @@ Release 1.0 and 1.1 rebuilt byte for byte
 The GDS, DEF and netlist that this run built from an empty folder, of release 1.0's base top
 and partition, release 1.0's I/O ECO top, and release 1.1's partition and both tops, equal the
 hand-off copies of releases 1.0 and 1.1 (compared with ``cmp``, 18 files). In the project's own
-build folder, ``make layout eco release-r11`` at ``e539a39`` ran no synthesis or layout step,
-wrote the six GDS files again, because the checkout had new dates on the GDS script, and they
-equal the same hand-off copies.
+build folder, ``make layout eco release-r11`` at ``64a23b0`` (with changes of the grade's top
+settings not yet committed) ran no synthesis or layout step and wrote the six GDS files again,
+because the checkout had new dates on the GDS script; they equal the same hand-off copies. At
+``ec16fd7``, ``make layout eco release-r11 layout-1200mhz`` ran no tool step at all (48 s).
