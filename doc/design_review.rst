@@ -399,9 +399,9 @@ each has the run or test named below.
      - Delay cells behind the band inputs fell from 121 to 65, none behind ``rst_n``. The
        partition keeps 522 delay cells in all against 360, because its video outputs took
        147 to hold their words for the top, which has no cell on those nets (run R14). Flat
-       timing across both levels: setup +16.8 ps at SS; hold at FF misses by 2.0 ps on two AXI
-       inputs, counted from the mean clock of both levels' registers, and meets at every
-       partition boundary (own checks on S24b and S25).
+       timing across both levels: setup +16.8 ps at SS; hold at FF misses by up to 2.0 ps on five AXI
+       input registers, counted from the mean clock of both levels' registers; no partition
+       pin is among the worst paths reported (own checks on S24b and S25).
    * - G3
      - Added release stages would move the ports' cycle numbers. The grade has no RTL change,
        so no stage is added.

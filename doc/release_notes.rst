@@ -537,7 +537,7 @@ Results
        S24b and S25)
    * - Hold, all corners
      - 0 ps or more
-     - +9.3 ps partition (S24b), +4.3 ps top (S25), -2.0 ps on two AXI inputs (miss) flat (own checks)
+     - +9.3 ps partition (S24b), +4.3 ps top (S25), -2.0 ps flat on five AXI input registers (miss) (own checks)
    * - Release to first pixel, line rate
      - at most 7 cycles, equal on every line; 100%, no underrun
      - 4 cycles, spread 0, 100%, 0 underrun lines on the workload (S24b, S25, M12)
@@ -581,8 +581,8 @@ Open items
 - Three of the partition's port classes take more than their share of the budget and rely on
   the levels' mean clock arrivals lying closer than the 100 ps held back (Timing constraints,
   The 1.2 GHz grade); the top's timing on the views and flat timing pass.
-- The own checks miss twice (record ``s24_release_12.rst``): flat hold at FF by 2.0 ps on
-  ``axi_rresp[1]`` and 1.4 ps on ``axi_rdata[252]``, whose minimum input delay the flat check
+- The own checks miss twice (record ``s24_release_12.rst``): flat hold at FF on five AXI input
+  registers, worst by 2.0 ps on ``axi_rresp[1]`` and 1.4 ps on ``axi_rdata[252]``, whose minimum input delay the flat check
   counts from the mean clock over both levels' registers, where the top's sign-off meets hold;
   and the partition's north strip at 56.7% of its rows in the final layout, against 55%.
 - ``make signoff`` was run from a clean checkout before the grade joined it (run S23); with the

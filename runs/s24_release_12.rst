@@ -152,9 +152,10 @@ The two misses stay listed:
   strip holds the band inputs' registers, port buffers and their 65 delay cells, which the
   repair at 833 ps sized up. A new placement of the partition with a lower density in that
   strip would need new views and a new top.
-- Flat hold at FF misses by 2.0 ps on ``axi_rresp[1]`` into ``u_axi_read_master.read_error``
-  and by 1.4 ps on ``axi_rdata[252]``. The flat check counts the AXI ports' minimum input delay
+- Flat hold at FF misses on five AXI input registers, by 2.0 ps on ``axi_rresp[1]`` into
+  ``u_axi_read_master.read_error``, 1.4 ps on ``axi_rdata[252]`` and 0.1 ps or less on three
+  more; the worst paths that the check reports end at AXI input registers only. The flat check counts the AXI ports' minimum input delay
   from the mean clock arrival over the registers of both levels (289.4 ps at FF), while the
   top's own timing counts it from the top's registers; the read master's registers are clocked
   at about 350 ps. The top's own sign-off meets hold on these ports. A hold buffer on each of
-  the two nets, as an ECO of the routed top, would mend it, and needs another release run.
+  these nets, as an ECO of the routed top, would mend it, and needs another release run.

@@ -25,7 +25,7 @@ Setup is at SS and hold at FF. "ECO" is the I/O ECO revision, and "own checks" a
 | target | specification | release 1.0 | release 1.1 | release 1.2 |
 |---|---|---|---|---|
 | core clock, SS 0.63 V 100 C, 5% OCV | 1.0 GHz (1.2 GHz for release 1.2) | setup +52.7 ps group (S11), +41.7 ps top in both revisions (S12, S14b), +37.0 ps flat (own checks on S12, S14b) | setup +21.1 ps group (S20), +41.7 ps top in both revisions (S21, S22), +19.2 ps flat (own checks on S21, S22) | setup +42.6 ps group (S24b), +26.0 ps top (S25, not signed off), +16.8 ps flat (own checks on S24b, S25) |
-| hold, all corners | 0 ps or more | +9.3 ps group (S11), +17.7 ps top (S12), +17.9 ps ECO top (S14b), +9.9 ps flat (own checks on S12) | +10.1 ps group (S20), +17.7 ps top (S21), +17.9 ps ECO top (S22), +10.0 ps flat (own checks on S21, S22) | +9.3 ps group (S24b), +4.3 ps top (S25), -2.0 ps on two AXI inputs (miss) flat (own checks on S24b, S25) |
+| hold, all corners | 0 ps or more | +9.3 ps group (S11), +17.7 ps top (S12), +17.9 ps ECO top (S14b), +9.9 ps flat (own checks on S12) | +10.1 ps group (S20), +17.7 ps top (S21), +17.9 ps ECO top (S22), +10.0 ps flat (own checks on S21, S22) | +9.3 ps group (S24b), +4.3 ps top (S25), -2.0 ps flat on five AXI input registers (miss) (own checks on S24b, S25) |
 | release to first pixel | at most 7 cycles, equal on every line | 4 cycles, spread 0 (bench `test=workload`, S11, S12, S14b) | 4 cycles, spread 0 (bench `test=workload`, S20, S21, S22) | 4 cycles, spread 0 (bench `test=workload`, S24b, S25) |
 | sustained line rate, sixteen RAW16 streams | 100%, no underrun | 100%, 0 underrun lines (bench `test=workload`, S11, S12, S14b) | 100%, 0 underrun lines (bench `test=workload`, S20, S21, S22) | 100%, 0 underrun lines (bench `test=workload`, S24b, S25); 100% with the memory latency scaled by 1.2 (M12) |
 | testbench | every run passes | all 12 sign-off runs pass, `midline` among them (S11, S12, S14b), and partition case `burst_margin` fails and is listed (S9, M4) | all pass at both levels with `burst_margin`, the review's cases and the six reset-cut runs (S20, S21, S22, M10), and `short_lines` fails and is listed | all pass at both levels at 0.833 ns, release 1.1's lists (S24b, S25, M12), `short_lines` fails as in release 1.1 |
@@ -51,7 +51,7 @@ Setup is at SS and hold at FF. "ECO" is the I/O ECO revision, and "own checks" a
 - Release 1.2: the workload with its memory latency scaled by 1.2 does not reach the host-latency limit, so the 417 ns of the Integration document is derived, not measured (M12).
 - Release 1.2's partition keeps 522 delay cells against release 1.1's 360: fewer behind the band inputs (65 against 121), 147 on the video outputs for the top's hold (R14).
 - Release 1.2's top is not signed off: its release run S25 passes 31 checks and fails sdc, which asks every port budget for some time outside, on the scan ports' 0 ns in `func`. Those paths meet setup by +186.7 ps and more, so a tenth of the cycle (83 ps) fits; the constraints are also the flow's, so the top must be laid out again and signed off again.
-- Release 1.2's own checks miss twice: flat hold at FF by 2.0 ps on `axi_rresp[1]` and 1.4 ps on `axi_rdata[252]`, counted from the mean clock over both levels' registers, where the top's sign-off meets hold; and the partition's north strip at 56.7% of its rows against 55% (S24 record).
+- Release 1.2's own checks miss twice: flat hold at FF on five AXI input registers, worst by 2.0 ps on `axi_rresp[1]` and 1.4 ps on `axi_rdata[252]`, counted from the mean clock over both levels' registers, where the top's sign-off meets hold; and the partition's north strip at 56.7% of its rows against 55% (S24 record).
 - `make signoff` ran from a clean checkout before release 1.2 joined it (S23); with release 1.2 its parts were run one by one (S24b, S25, own checks).
 - The top's setup margin at SS fell from +102.2 ps (S8) to +41.7 ps (S10) with the new placement.
 - Sign-off's faults check plants only the own checks that read the layout or the RTL.
