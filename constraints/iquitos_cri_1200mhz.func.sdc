@@ -14,13 +14,13 @@ set_case_analysis 0 [get_ports test_mode]
 source [file join [file dirname [info script]] iquitos_cri_1200mhz.common.sdc]
 
 # scan data
-# The chains carry nothing while scan_en is low. Their ports are kept timed with no time outside,
-# because a group's chain runs straight to the top's pins under the top region, up to 460 um, and
-# a share of the 833 ps cycle outside would leave too little for that wire. Chain 19 is on reg_clk.
+# The chains carry nothing while scan_en is low. Their ports keep a tenth of the cycle outside, as
+# in the base revision, so that they stay timed without pulling the chain ends toward the pins.
+# Chain 19 is on reg_clk.
 for {set chain 0} {$chain < 19} {incr chain} {
-  set_input_delay {*}$core -max 0 [get_ports scan_in\[$chain\]]
+  set_input_delay {*}$core -max 83 [get_ports scan_in\[$chain\]]
   set_input_delay {*}$core -min 0 [get_ports scan_in\[$chain\]]
-  set_output_delay {*}$core -max 0 [get_ports scan_out\[$chain\]]
+  set_output_delay {*}$core -max 83 [get_ports scan_out\[$chain\]]
   set_output_delay {*}$core -min 0 [get_ports scan_out\[$chain\]]
 }
 set_input_delay {*}$register_port -max 1000 [get_ports {scan_in[19]}]

@@ -117,8 +117,8 @@ load_ff = 10
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns = [0.0, 0.083]
+output_ns = [0.0, 0.083]
 
 [[timing.port]]
 name = "scan_*"
