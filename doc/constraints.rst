@@ -368,10 +368,23 @@ below.
 Top
 ---
 
-The scan ports of chains 0 to 18 have no time outside in ``func``. A group's chain runs from
-the top's scan pins under the top region to the group's north pins, up to 460 um, and a tenth
-of the 833 ps cycle outside left too little for that wire. The ports stay timed, and in
-``shift`` their budgets are unchanged.
+The scan ports of chains 0 to 18 keep a tenth of the cycle (83 ps) outside in ``func``, as in
+the base revision. The grade's first top layouts gave them none, for fear that a group's chain,
+which runs from the top's scan pins under the top region to the group's north pins (up to
+460 um), would not fit; sign-off's sdc check refuses a budget with no time outside (run S25),
+and those paths met setup by +186.7 ps or more there, so 83 ps fits. In ``shift`` their
+budgets are unchanged.
+
+The top's last repair stage reads flow-only constraints
+(``flow/settings/iquitos_cri_1200mhz/port_hold.sdc``): the functional ones with the AXI
+inputs' minimum input delay 15 ps below the budget's, so that hold repair leaves those paths
+15 ps above the flow's hold margin. The AXI read registers sit at the end of a long branch of
+the top's tree, and in S25 sign-off read their hold 15 to 17 ps worse than the flow did
+(``axi_rresp[1]``: +4.3 ps against +21.5 ps; sign-off clocked the register 18 ps later against
+its reference register), and the flat timing of both levels another 6.3 ps worse (-2.0 ps),
+since its mean clock counts the groups' registers too. Paths between registers see the
+tree's difference at both ends and are not given the margin. Sign-off and the hand-off read
+the functional constraints alone.
 
 The AXI budget of the base pins (120 to 250 um along the north edge) is worked out as follows.
 An input has 833 - 400 - 30 = 403 ps from its pin to the setup of its register, and an output

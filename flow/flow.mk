@@ -161,12 +161,32 @@ $(BUILD_DIR)/6_route.odb: $(BUILD_DIR)/6_route.key
 $(BUILD_DIR)/7_eco.key: $(BUILD_DIR)/6_route.odb FORCE
 	$(call write_key,$(BUILD_DIR)/6_route.odb $(BUILD_DIR)/6_route.spef $(SDC_FILES) $(LOAD_FILES) $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/route_reports.tcl $(FLOW_DIR)/stage_checks.tcl $(SETTINGS_DIR)/route.mk,$(STAGE_VARS))
 
+# With PORT_HOLD_SDC set, a last stage repairs the routed layout once more on
+# flow-only constraints, and its outputs are the final ones.
+ECO_OUTPUT := $(BUILD_DIR)/$(if $(PORT_HOLD_SDC),7_eco,final)
+FINAL_DB := $(BUILD_DIR)/$(if $(PORT_HOLD_SDC),8_port_hold,7_eco).odb
+
 $(BUILD_DIR)/7_eco.odb: $(BUILD_DIR)/7_eco.key
 	INPUT_DB=$(BUILD_DIR)/6_route.odb INPUT_SPEF=$(BUILD_DIR)/6_route.spef OUTPUT_DB=$@ \
-	  OUTPUT_DEF=$(BUILD_DIR)/final.def OUTPUT_NETLIST=$(BUILD_DIR)/final.v OUTPUT_SPEF=$(BUILD_DIR)/final.spef \
+	  OUTPUT_DEF=$(ECO_OUTPUT).def OUTPUT_NETLIST=$(ECO_OUTPUT).v OUTPUT_SPEF=$(ECO_OUTPUT).spef \
 	  REPORTS_DIR=$(BUILD_DIR)/reports REPORT_STAGE=7_eco CORNERS="ss ff" \
 	  $(call run_pnr,$(FLOW_DIR)/eco.tcl,$(BUILD_DIR)/7_eco.log) || { tail -20 $(BUILD_DIR)/7_eco.log; exit 1; }
 	@cat $(BUILD_DIR)/reports/7_eco_summary.rpt
+
+ifneq ($(PORT_HOLD_SDC),)
+.PHONY: port-hold
+port-hold: $(BUILD_DIR)/8_port_hold.odb
+
+$(BUILD_DIR)/8_port_hold.key: $(BUILD_DIR)/7_eco.odb FORCE
+	$(call write_key,$(BUILD_DIR)/7_eco.odb $(BUILD_DIR)/7_eco.spef $(SDC_FILES) $(PORT_HOLD_SDC) $(LOAD_FILES) $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/port_hold.tcl $(FLOW_DIR)/route_reports.tcl $(FLOW_DIR)/stage_checks.tcl $(SETTINGS_DIR)/route.mk,$(STAGE_VARS))
+
+$(BUILD_DIR)/8_port_hold.odb: $(BUILD_DIR)/8_port_hold.key
+	INPUT_DB=$(BUILD_DIR)/7_eco.odb INPUT_SPEF=$(BUILD_DIR)/7_eco.spef OUTPUT_DB=$@ SDC=$(PORT_HOLD_SDC) FUNC_SDC=$(SDC) \
+	  OUTPUT_DEF=$(BUILD_DIR)/final.def OUTPUT_NETLIST=$(BUILD_DIR)/final.v OUTPUT_SPEF=$(BUILD_DIR)/final.spef \
+	  REPORTS_DIR=$(BUILD_DIR)/reports REPORT_STAGE=8_port_hold FINAL_REPORT_STAGE=8_final CORNERS="ss ff" \
+	  $(call run_pnr,$(FLOW_DIR)/port_hold.tcl,$(BUILD_DIR)/8_port_hold.log) || { tail -20 $(BUILD_DIR)/8_port_hold.log; exit 1; }
+	@cat $(BUILD_DIR)/reports/8_port_hold_summary.rpt $(BUILD_DIR)/reports/8_final_summary.rpt
+endif
 
 # stream out with the cells' own layouts
 # The SRAM models have no layout, so their cells stay empty.
@@ -179,13 +199,13 @@ $(GROUP_DIR)/final.gds: FORCE
 	$(MAKE) MAKEOVERRIDES= -f $(FLOW_DIR)/flow.mk LEVEL=stream_group $(GROUP_OVERRIDES) gds
 endif
 
-$(BUILD_DIR)/final.gds: $(BUILD_DIR)/7_eco.odb $(FLOW_DIR)/gds.py $(filter $(GROUP_DIR)/%,$(GDS_FILES))
+$(BUILD_DIR)/final.gds: $(FINAL_DB) $(FLOW_DIR)/gds.py $(filter $(GROUP_DIR)/%,$(GDS_FILES))
 	INPUT_DEF=$(BUILD_DIR)/final.def OUTPUT_GDS=$@ GDS_FILES="$(GDS_FILES)" \
 	  $(PYTHON_EXE) $(FLOW_DIR)/gds.py > $(BUILD_DIR)/gds.log 2>&1 || { tail -20 $(BUILD_DIR)/gds.log; exit 1; }
 
 # layout pictures
 $(BUILD_DIR)/4_place.png: $(BUILD_DIR)/4_place.odb
-$(BUILD_DIR)/final.png: $(BUILD_DIR)/7_eco.odb
+$(BUILD_DIR)/final.png: $(FINAL_DB)
 $(BUILD_DIR)/%.png: $(BUILD_DIR)/%.def $(FLOW_DIR)/picture.tcl $(SETTINGS_DIR)/place.mk
 	QT_QPA_PLATFORM=offscreen PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) INPUT_DEF=$(abspath $<) OUTPUT_PNG=$(abspath $@) \
 	  openroad -no_init -no_splash -exit $(FLOW_DIR)/picture.tcl > $(BUILD_DIR)/$*_picture.log 2>&1
