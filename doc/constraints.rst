@@ -376,15 +376,23 @@ and those paths met setup by +186.7 ps or more there, so 83 ps fits. In ``shift`
 budgets are unchanged.
 
 The top's last repair stage reads flow-only constraints
-(``flow/settings/iquitos_cri_1200mhz/port_hold.sdc``): the functional ones with the AXI
-inputs' minimum input delay 15 ps below the budget's, so that hold repair leaves those paths
-15 ps above the flow's hold margin. The AXI read registers sit at the end of a long branch of
-the top's tree, and in S25 sign-off read their hold 15 to 17 ps worse than the flow did
-(``axi_rresp[1]``: +4.3 ps against +21.5 ps; sign-off clocked the register 18 ps later against
-its reference register), and the flat timing of both levels another 6.3 ps worse (-2.0 ps),
-since its mean clock counts the groups' registers too. Paths between registers see the
-tree's difference at both ends and are not given the margin. Sign-off and the hand-off read
-the functional constraints alone.
+(``flow/settings/iquitos_cri_1200mhz/port_margin.sdc``): the functional ones with 15 ps more
+hold margin on the AXI inputs and 60 ps more setup margin on the AXI outputs. Sign-off and the
+hand-off read the functional constraints alone. The port paths are timed from a reference
+register, and each view of the layout takes a different one:
+
+- The AXI read registers sit at the end of a long branch of the top's tree. In S25 sign-off,
+  with one corner loaded and its own extraction, read their hold 15 to 17 ps worse than the
+  flow (``axi_rresp[1]``: +4.3 ps against +21.5 ps; it clocked the register 18 ps later
+  against its reference register), and the flat timing of both levels another 6.3 ps worse
+  (-2.0 ps), since its mean clock counts the groups' registers too.
+- In the first layout of run R16, the flat timing's reference register was a group's, which
+  shares less of the tree with the AXI registers, so that less reconvergence pessimism was given
+  back (11 ps against the flow's 39 ps): ``axi_araddr[30]`` read +42.9 ps in the flow,
+  +58.2 ps in sign-off and -8.9 ps flat. Its first repair with these
+  constraints, which added the inputs' hold cells alone, took another 10 ps from it.
+
+Paths between registers see the tree's differences at both ends and get no more margin.
 
 The AXI budget of the base pins (120 to 250 um along the north edge) is worked out as follows.
 An input has 833 - 400 - 30 = 403 ps from its pin to the setup of its register, and an output

@@ -161,10 +161,10 @@ $(BUILD_DIR)/6_route.odb: $(BUILD_DIR)/6_route.key
 $(BUILD_DIR)/7_eco.key: $(BUILD_DIR)/6_route.odb FORCE
 	$(call write_key,$(BUILD_DIR)/6_route.odb $(BUILD_DIR)/6_route.spef $(SDC_FILES) $(LOAD_FILES) $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/route_reports.tcl $(FLOW_DIR)/stage_checks.tcl $(SETTINGS_DIR)/route.mk,$(STAGE_VARS))
 
-# With PORT_HOLD_SDC set, a last stage repairs the routed layout once more on
+# With PORT_MARGIN_SDC set, a last stage repairs the routed layout once more on
 # flow-only constraints, and its outputs are the final ones.
-ECO_OUTPUT := $(BUILD_DIR)/$(if $(PORT_HOLD_SDC),7_eco,final)
-FINAL_DB := $(BUILD_DIR)/$(if $(PORT_HOLD_SDC),8_port_hold,7_eco).odb
+ECO_OUTPUT := $(BUILD_DIR)/$(if $(PORT_MARGIN_SDC),7_eco,final)
+FINAL_DB := $(BUILD_DIR)/$(if $(PORT_MARGIN_SDC),8_port_margin,7_eco).odb
 
 $(BUILD_DIR)/7_eco.odb: $(BUILD_DIR)/7_eco.key
 	INPUT_DB=$(BUILD_DIR)/6_route.odb INPUT_SPEF=$(BUILD_DIR)/6_route.spef OUTPUT_DB=$@ \
@@ -173,19 +173,19 @@ $(BUILD_DIR)/7_eco.odb: $(BUILD_DIR)/7_eco.key
 	  $(call run_pnr,$(FLOW_DIR)/eco.tcl,$(BUILD_DIR)/7_eco.log) || { tail -20 $(BUILD_DIR)/7_eco.log; exit 1; }
 	@cat $(BUILD_DIR)/reports/7_eco_summary.rpt
 
-ifneq ($(PORT_HOLD_SDC),)
-.PHONY: port-hold
-port-hold: $(BUILD_DIR)/8_port_hold.odb
+ifneq ($(PORT_MARGIN_SDC),)
+.PHONY: port-margin
+port-margin: $(BUILD_DIR)/8_port_margin.odb
 
-$(BUILD_DIR)/8_port_hold.key: $(BUILD_DIR)/7_eco.odb FORCE
-	$(call write_key,$(BUILD_DIR)/7_eco.odb $(BUILD_DIR)/7_eco.spef $(SDC_FILES) $(PORT_HOLD_SDC) $(LOAD_FILES) $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/port_hold.tcl $(FLOW_DIR)/route_reports.tcl $(FLOW_DIR)/stage_checks.tcl $(SETTINGS_DIR)/route.mk,$(STAGE_VARS))
+$(BUILD_DIR)/8_port_margin.key: $(BUILD_DIR)/7_eco.odb FORCE
+	$(call write_key,$(BUILD_DIR)/7_eco.odb $(BUILD_DIR)/7_eco.spef $(SDC_FILES) $(PORT_MARGIN_SDC) $(LOAD_FILES) $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/port_margin.tcl $(FLOW_DIR)/route_reports.tcl $(FLOW_DIR)/stage_checks.tcl $(SETTINGS_DIR)/route.mk,$(STAGE_VARS))
 
-$(BUILD_DIR)/8_port_hold.odb: $(BUILD_DIR)/8_port_hold.key
-	INPUT_DB=$(BUILD_DIR)/7_eco.odb INPUT_SPEF=$(BUILD_DIR)/7_eco.spef OUTPUT_DB=$@ SDC=$(PORT_HOLD_SDC) FUNC_SDC=$(SDC) \
+$(BUILD_DIR)/8_port_margin.odb: $(BUILD_DIR)/8_port_margin.key
+	INPUT_DB=$(BUILD_DIR)/7_eco.odb INPUT_SPEF=$(BUILD_DIR)/7_eco.spef OUTPUT_DB=$@ SDC=$(PORT_MARGIN_SDC) FUNC_SDC=$(SDC) \
 	  OUTPUT_DEF=$(BUILD_DIR)/final.def OUTPUT_NETLIST=$(BUILD_DIR)/final.v OUTPUT_SPEF=$(BUILD_DIR)/final.spef \
-	  REPORTS_DIR=$(BUILD_DIR)/reports REPORT_STAGE=8_port_hold FINAL_REPORT_STAGE=8_final CORNERS="ss ff" \
-	  $(call run_pnr,$(FLOW_DIR)/port_hold.tcl,$(BUILD_DIR)/8_port_hold.log) || { tail -20 $(BUILD_DIR)/8_port_hold.log; exit 1; }
-	@cat $(BUILD_DIR)/reports/8_port_hold_summary.rpt $(BUILD_DIR)/reports/8_final_summary.rpt
+	  REPORTS_DIR=$(BUILD_DIR)/reports REPORT_STAGE=8_port_margin FINAL_REPORT_STAGE=8_final CORNERS="ss ff" \
+	  $(call run_pnr,$(FLOW_DIR)/port_margin.tcl,$(BUILD_DIR)/8_port_margin.log) || { tail -20 $(BUILD_DIR)/8_port_margin.log; exit 1; }
+	@cat $(BUILD_DIR)/reports/8_port_margin_summary.rpt $(BUILD_DIR)/reports/8_final_summary.rpt
 endif
 
 # stream out with the cells' own layouts

@@ -1,5 +1,5 @@
 # The repair of the routed layout once more, with the flow-only constraints
-# of PORT_HOLD_SDC, then the reports again against the functional ones.
+# of PORT_MARGIN_SDC, then the reports again against the functional ones.
 source $::env(FLOW_DIR)/eco.tcl
 
 read_sdc $::env(FUNC_SDC)
