@@ -332,6 +332,17 @@ from run R7 on.
      - 0
      - –
      - see S25
+   * - R16
+     - ``3900847``
+     - top, 1.2 GHz
+     - GDS (build c)
+     - +18.9
+     - 0
+     - +20.1
+     - –
+     - 0
+     - –
+     - see S25b
 
 The cell counts of runs P3 to R6 are those of the placement reports, taps included, and the
 area of P3 and R5 is the cell area over the rows at placement.
