@@ -653,6 +653,15 @@ Sign-off runs
        of 22, frozen outline, pins and pin order 0 changes); setup +26.0 ps SS, hold +4.3 ps
        FF, drop 1.24% and 1.56%, 186.12 mW. The sdc check refuses the scan ports' budget of 0 ns
        in ``func``; those paths have +186 ps and more
+   * - S25b
+     - ``cb836ad``
+     - top, 1.2 GHz
+     - R16
+     - Release run, PASS: 32 checks passed (levels on S24b, faults 2 of 2, record 22 of 22,
+       frozen outline, pins and pin order 0 changes, sdc 21 of 21); setup +25.8 ps SS, hold
+       +16.8 ps FF, AXI inputs +45.6 ps setup and +26.0 ps hold, AXI outputs +70.1 ps, video
+       +80.6 ps, drop 1.24% and 1.56%, 187.29 mW; own checks: flat setup +16.0 ps, flat hold
+       +9.4 ps, the partition's north strip at 56.7% still a miss
    * - H3
      - ``deae1e4``
      - both, 1.2 GHz

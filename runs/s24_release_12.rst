@@ -1,6 +1,6 @@
-=================================================================
-S24 and S25: release runs of the 1.2 GHz grade and its own checks
-=================================================================
+=========================================================================
+S24, S25 and S25b: release runs of the 1.2 GHz grade and its own checks
+=========================================================================
 
 The grade's layouts are those of runs R14 (partition) and R15 build 14 (top). Their figures were
 recorded first by partial runs with ``--record``: the partition's bench, size, placement,
@@ -118,6 +118,82 @@ the top laid out again and another release run. The grade's top is not signed of
      - 0 violations, 0 opens, 0 shorts
      - pass
 
+Top again: S25b
+===============
+
+Run R16 laid the top out again with a tenth of the cycle (83 ps) outside on the ``func`` scan
+ports and a last repair stage with more margin on the AXI ports. A partial run with
+``--record`` on lock, design, bench, size, placement, routing, slack, electrical, constrained,
+exceptions and power recorded its figures (``cb836ad``). S25b (``signoff run
+signoff/iquitos_cri_1200mhz.toml --release`` at ``cb836ad``, 72 min 41 s on 8 cores) passed:
+
+.. code-block:: text
+
+   PASS  frozen       3 of 3 items passed, 270 s
+   PASS  slack        42 of 42 items passed, 612 s
+   PASS  routing      6 of 6 items passed, 1236 s
+   PASS  ir           2 of 2 items passed, 1807 s
+   PASS  sdc          21 of 21 items passed, 3397 s
+   PASS  mutants      2 of 2 items passed, 3990 s
+   PASS  drc          3 of 3 items passed, 4328 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  faults       2 of 2 items passed, 20 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS iquitos_cri_1200mhz: 32 passed; not applicable: antenna, rebuilt
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - S25b
+     - S25
+     - Release 1.1 base (S21)
+   * - Setup at SS
+     - +25.8 ps
+     - +26.0 ps
+     - +41.7 ps
+   * - Hold at FF
+     - +16.8 ps
+     - +4.3 ps
+     - +17.7 ps
+   * - AXI inputs, setup at SS and hold at FF
+     - +45.6 ps, +26.0 ps
+     - +78.8 ps, +4.3 ps
+     -
+   * - AXI outputs, setup at SS
+     - +70.1 ps
+     - +94.5 ps
+     -
+   * - Video outputs, setup at SS
+     - +80.6 ps
+     - +63.5 ps
+     -
+   * - Scan ports in ``func``, setup at SS (83 ps outside)
+     - +159.6 ps
+     - no time outside
+     -
+   * - Outline, pins and pin order against release 1.1 (frozen check)
+     - 0 changes
+     - 0 changes
+     - 0 changes
+   * - Static drop, VDD and VSS
+     - 1.24% and 1.56%
+     - 1.24% and 1.56%
+     - 1.04% and 1.30%
+   * - Power on the workload
+     - 187.29 mW
+     - 186.12 mW
+     - 157.24 mW
+   * - Wire length
+     - 577,917 um
+     - 575,507 um
+     -
+   * - DRC, routing
+     - 0 violations, 0 opens, 0 shorts
+     - the same
+     - pass
+
 Own checks
 ==========
 
@@ -159,3 +235,39 @@ The two misses stay listed:
   top's own timing counts it from the top's registers; the read master's registers are clocked
   at about 350 ps. The top's own sign-off meets hold on these ports. A hold buffer on each of
   these nets, as an ECO of the routed top, would mend it, and needs another release run.
+
+Own checks on S25b
+==================
+
+``make own-checks-1200mhz`` ran again at ``cb836ad`` after S25b, on the layouts that S24b and
+S25b exported. One check failed, the partition's final floorplan, on the same north strip as
+before (the partition is unchanged):
+
+.. code-block:: text
+
+   FAIL  utilization/north                  56.7% (789 of 1390 um2), limit 55%
+   PASS  floorplan iquitos_cri: 0 misses
+   PASS  flat_timing/func/SS/setup          wns 16.0 ps, tns 0.0 ps
+   PASS  flat_timing/func/FF/hold           wns 9.4 ps, tns 0.0 ps
+   PASS  flat_timing/shift/SS/setup         wns 67.8 ps, tns 0.0 ps
+   PASS  flat_timing/shift/FF/hold          wns 9.4 ps, tns 0.0 ps
+   PASS  clocks/clk/SS/skew                 68.5 ps over 37467 sinks (42 SRAMs), limit 100 ps
+   PASS  clocks/clk/SS/insertion            513.7 ps at the latest sink, 445.2 ps at the earliest, limit 595 ps
+   PASS  vt/chip                            SLVT 13.3% of 147031 cells (RVT 103256, LVT 24253, SLVT 19522), limit 28%
+   PASS  xprop/control_outputs              control outputs known in 1634 core cycles after reset, read bursts answered: 1
+   PASS  bench/midline                      BENCH PASS on the RTL
+   PASS  scan_flush/iquitos_cri/chain_18    3727 flops, 401 bits came out inverted after 3727 shifts
+
+Every other item passed: the flat clock tree at FF (skew 54.9 ps, insertion 339.9 ps), the SRAM
+powers of both levels, the flush of every chain of both levels, and the top's final floorplan
+(band 28.01 um, channels 11.864 um, AXI ports within 120 to 250 um). The flat hold miss of S25
+is gone (+9.4 ps at FF); flat setup is +16.0 ps at SS, on a path between registers. The flat
+skew at SS rose from 50.6 ps to 68.5 ps with the new tree, within its 100 ps.
+
+The partition's north strip stays a listed miss: it holds 56.7% of its rows in the final
+layout, against the 55% to which the floorplan check holds every region. After placement the
+strip holds 53.8% (the same check on run R14's placed layout, ``4_place.def``, run at
+``cb836ad``); the miss comes from the repair's growth of the band inputs' registers, port
+buffers and delay cells. A new placement of the partition
+with a lower density there would need new views, a new top and both release runs again; it was
+not made.
