@@ -488,7 +488,7 @@ what the grade's partition used of its own budget (run R14: 833 - 30 - group del
 Three classes take more than their part, so they borrow from the 100 ps held back for the
 difference between the levels' mean clock arrivals. The grade's tree leaves less than that, and
 the top's timing on the partition's views, which sees the real arrivals, and the flat timing of
-both levels decide (runs R15 and S25).
+both levels decide (runs R15, S25, R16 and S25b).
 
 The band inputs and ``rst_n`` have a minimum input delay of 25 ps. It is the top's fastest
 launch: the clock to output of an LVT scan flop at FF, 27 ps into its inverter, with the early

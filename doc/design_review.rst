@@ -385,23 +385,28 @@ each has the run or test named below.
      - The AXI registers under the I/O ECO's pins lie 310 um and more from the west-most base
        pin, too far inside 833 - 400 - 30 ps. The grade has no ECO region for them: the timed
        placement puts them where their port paths and their paths into the core both fit.
-     - Port timing of the grade's top at SS after placement and in sign-off (runs R15, S25)
+     - Port timing of the grade's top at SS after placement and in sign-off (runs R15, S25, R16,
+       S25b)
      - After placement, with ideal clocks and before repair, the AXI inputs kept +88.9 ps and
        the outputs missed by 78.9 ps. Routed, the flow's timing gives +72.5 ps and +41.1 ps
-       (run R15, build 14). In sign-off they keep +78.8 ps and +94.5 ps at SS (run S25, which
-       fails on the scan ports' budgets alone).
+       (run R15, build 14). In sign-off they kept +78.8 ps and +94.5 ps at SS (run S25, which
+       failed on the scan ports' budgets alone). Laid out again (run R16), with more margin on
+       the AXI ports in a last repair stage, the released top keeps +45.6 ps and +70.1 ps at
+       SS and +26.0 ps of hold at FF on the inputs (run S25b, SIGNOFF PASS).
    * - G2
      - The partition boundary did not fit 833 ps. The band inputs and ``rst_n`` get a
        minimum input delay of 25 ps, the top's fastest launch; each group's reset leaves the
        top from a register held over its ``rst_n`` pin, with a budget of 200 ps.
-     - Flat timing across both levels at SS and FF on the grade's layouts (run S25's own
-       checks); delay cells of the partition against release 1.1 (run R14)
+     - Flat timing across both levels at SS and FF on the grade's layouts (own checks on S25
+       and S25b); delay cells of the partition against release 1.1 (run R14)
      - Delay cells behind the band inputs fell from 121 to 65, none behind ``rst_n``. The
        partition keeps 522 delay cells in all against 360, because its video outputs took
        147 to hold their words for the top, which has no cell on those nets (run R14). Flat
-       timing across both levels: setup +16.8 ps at SS; hold at FF misses by up to 2.0 ps on five AXI
-       input registers, counted from the mean clock of both levels' registers; no partition
-       pin is among the worst paths reported (own checks on S24b and S25).
+       timing across both levels on the released layouts: setup +16.0 ps at SS, hold +9.4 ps at
+       FF (own checks on S24b and S25b). On the first top layout hold at FF had missed by up to
+       2.0 ps on five AXI input registers, counted from the mean clock of both levels'
+       registers, and no partition pin was among the worst paths reported (own checks on S24b
+       and S25).
    * - G3
      - Added release stages would move the ports' cycle numbers. The grade has no RTL change,
        so no stage is added.

@@ -128,13 +128,14 @@ below hold for both releases.
 Release 1.2
 ===========
 
-Release 1.2 is the 1.2 GHz grade of the base revision, laid out afresh (runs R14 and R15).
+Release 1.2 is the 1.2 GHz grade of the base revision, laid out afresh (runs R14 and R16).
 Chip integration swaps in its GDS, DEF, netlists, timing models, SPEF and constraints, and keeps
 its floorplan, pin plan and power connection. ``make handoff-1200mhz`` writes both levels into
 ``build/handoff/1.2/base`` and compares each file with release 1.1's base hand-off. It refuses
 the hand-off unless every pin shape of the abstract and the pin table are the same as release
 1.1's (seen to refuse a copy of release 1.1's partition abstract with one pin moved by one
-track). Run H3, at ``deae1e4``:
+track). Run H3 at ``deae1e4`` wrote the views of runs R14 and R15; run H4 at ``33c9c3b`` those of
+R14 and R16, with the same result:
 
 .. list-table::
    :header-rows: 1
@@ -145,7 +146,7 @@ track). Run H3, at ``deae1e4``:
      - Reason
    * - ``LEVEL.lef``, ``pins.tsv``
      - same, byte for byte
-     - Pins and outline are release 1.1's (sign-off's frozen check, runs S24b and S25)
+     - Pins and outline are release 1.1's (sign-off's frozen check, runs S24b and S25b)
    * - ``LEVEL.gds``, ``LEVEL.def``, ``LEVEL.v``, ``lib/``, ``spef/``, ``sdc/layout/``
      - changed
      - A new layout at 833 ps
@@ -154,8 +155,9 @@ track). Run H3, at ``deae1e4``:
      - The grade's constraints at 833 ps, with the partition's budgets derived again (Timing
        constraints, The 1.2 GHz grade)
 
-The partition's manifest names its release run S24b, which passed. The top's names S25, which
-failed on its scan port budgets, so the top's views are not signed off.
+In H4 the partition's manifest names its release run S24b and the top's names S25b, both
+SIGNOFF PASS with the release bars (in H3 the top's named S25, which failed on its scan port
+budgets).
 
 Pin plan
 ========

@@ -436,7 +436,7 @@ Open items
 Release 1.2
 ===========
 
-Release 1.2 is in progress: its partition is signed off (S24b) and its top is not (S25). It is the 1.2 GHz speed grade of the base revision: the
+Release 1.2 (commit ``cb836ad``) is signed off at both levels (S24b, S25b). It is the 1.2 GHz speed grade of the base revision: the
 same function, outline, pins and SRAMs as release 1.1's base revision, with ``clk`` at 833 ps at
 SS 0.63 V 100 C with 5% OCV and the same uncertainties. It is a drop-in part for integration,
 whose abstracts have release 1.1's pins in the same places, so that only timing models and
@@ -456,13 +456,17 @@ Layouts
 -------
 
 ``make layout-1200mhz`` lays out both levels afresh on release 1.1's base floorplan, with every
-signal pin taken exactly from release 1.1's routed layouts (runs R14 and R15). The partition
-met 833 ps with the flow of release 1.0 and new port budgets. The top needed fourteen builds,
-each answering a path or a check: the AXI registers left to the timed placement, the settings
-bus registers in the band's middle and each group's bus registers halfway to it, each group's
-reset register over its pin, the channels between groups closed to placement, no full adder
-cell in synthesis, the groups 0.98 um higher with three rows under each for the video port
-buffers, and the partition holding its video words 80 ps for the top's hold.
+signal pin taken exactly from release 1.1's routed layouts (runs R14, R15 and R16). The
+partition met 833 ps with the flow of release 1.0 and new port budgets. The top needed fourteen
+builds, each answering a path or a check: the AXI registers left to the timed placement, the
+settings bus registers in the band's middle and each group's bus registers halfway to it, each
+group's reset register over its pin, the channels between groups closed to placement, no full
+adder cell in synthesis, the groups 0.98 um higher with three rows under each for the video
+port buffers, and the partition holding its video words 80 ps for the top's hold (run R15).
+Its sign-off then refused the scan ports' 0 ns budget in ``func`` (S25), and the top was laid
+out again with 83 ps there and a last repair stage that gives the AXI ports more margin on
+flow-only constraints, for the reference registers from which sign-off and the flat timing
+time them (run R16).
 
 .. list-table::
    :header-rows: 1
@@ -470,23 +474,23 @@ buffers, and the partition holding its video words 80 ps for the top's hold.
 
    * - Figure
      - Partition (R14)
-     - Top (R15, build 14)
+     - Top (R16, build c)
      - Release 1.1, base
    * - Flow's setup at SS, routed
      - +28.5 ps
-     - +19.2 ps
+     - +18.9 ps
      - +4.1 ps and +27.3 ps (FE3)
    * - Flow's hold at FF, routed
      - +12.2 ps
-     - +19.4 ps
+     - +20.1 ps
      - +10.1 ps and +20.1 ps (FE3)
    * - Cells
      - 26,716
-     - 39,002
+     - 40,207
      - 25,289 and 37,025
    * - SLVT share of the level's cells
      - 13.6%
-     - 13.2%
+     - 12.3%
      - 8.1% and 11.4%
 
 Sign-off
@@ -517,9 +521,16 @@ Sign-off
        of 22, frozen outline, pins and pin order 0 changes); setup +26.0 ps SS, hold +4.3 ps
        FF, drop 1.24% and 1.56%, 186.12 mW. The sdc check refuses the scan ports' budget of 0 ns
        in ``func``; those paths have +186 ps and more
+   * - S25b
+     - ``cb836ad``
+     - ``iquitos_cri_1200mhz``
+     - Release run on R16, SIGNOFF PASS: 32 checks passed (levels on S24b, faults 2 of 2, record
+       22 of 22, frozen outline, pins and pin order 0 changes, sdc 21 of 21); setup +25.8 ps
+       SS, hold +16.8 ps FF, drop 1.24% and 1.56%, 187.29 mW
 
-The partition's run S24b and the top's run S25 judged the same layouts: the commits between
-them change records, documents and the configurations' recorded figures only.
+The partition's run S24b judged the layout of run R14, which S25b's levels check takes as
+signed off; the commits between them leave the partition's layout, constraints and views
+unchanged.
 
 Results
 -------
@@ -533,39 +544,39 @@ Results
      - Release 1.2
    * - Core clock at SS, 5% OCV
      - 1.2 GHz (833 ps)
-     - Setup +42.6 ps partition (S24b), +26.0 ps top (S25, which fails on its scan port budgets), +16.8 ps flat (own checks on
-       S24b and S25)
+     - Setup +42.6 ps partition (S24b), +25.8 ps top (S25b), +16.0 ps flat (own checks on S24b
+       and S25b)
    * - Hold, all corners
      - 0 ps or more
-     - +9.3 ps partition (S24b), +4.3 ps top (S25), -2.0 ps flat on five AXI input registers (miss) (own checks)
+     - +9.3 ps partition (S24b), +16.8 ps top (S25b), +9.4 ps flat (own checks on S24b and S25b)
    * - Release to first pixel, line rate
      - at most 7 cycles, equal on every line; 100%, no underrun
-     - 4 cycles, spread 0, 100%, 0 underrun lines on the workload (S24b, S25, M12)
+     - 4 cycles, spread 0, 100%, 0 underrun lines on the workload (S24b, S25b, M12)
    * - Pins and outline
      - release 1.1's base revision
      - Sign-off's frozen check: outline and pins 0 changes at both levels against release 1.1's
-       layouts (S24b, S25); hand-off H3: every pin shape of both abstracts and both pin tables
+       layouts (S24b, S25b); hand-off H4: every pin shape of both abstracts and both pin tables
        the same as release 1.1's
    * - SLVT share
      - at most 28%
-     - 13.6% partition, 13.2% top, 13.5% chip (own checks)
+     - 13.6% partition, 12.3% top, 13.3% chip (own checks on S24b and S25b)
    * - Clock skew and insertion, flat
      - 100 ps and 595 ps
-     - 50.6 ps and 522.5 ps at SS (own checks)
+     - 68.5 ps and 513.7 ps at SS (own checks on S24b and S25b)
    * - Static drop, per rail
      - 0.5% partition, 2.5% top
-     - 0.33% and 0.35% partition (S24b), 1.24% and 1.56% top (S25)
+     - 0.33% and 0.35% partition (S24b), 1.24% and 1.56% top (S25b)
    * - Power on the workload
      - about 20% over release 1.1
-     - 40.07 mW partition (S24b, 33.58 mW in release 1.1), 186.12 mW top (S25, 157.24 mW)
+     - 40.07 mW partition (S24b, 33.58 mW in release 1.1), 187.29 mW top (S25b, 157.24 mW)
    * - Cells, SRAMs
      - the same design at full size
-     - 4 x 26,716 + 39,002 = 145,866 cells (R14, R15), 42 SRAMs
+     - 4 x 26,716 + 40,207 = 147,071 cells (R14, R16), 42 SRAMs
    * - Coverage and mutants
      - 90%; 85% and 70%
      - partition 99.2% and 98.4%, 93.3% and 100% with its own testbench (M12), 98.5% and
        97.4%, 86.7% and 100% in sign-off's count (S24b); top 98.8% and 98.1%, 93.3% and 85.0%
-       (M12, S25)
+       (M12, S25b)
 
 Open items
 ----------
@@ -581,9 +592,13 @@ Open items
 - Three of the partition's port classes take more than their share of the budget and rely on
   the levels' mean clock arrivals lying closer than the 100 ps held back (Timing constraints,
   The 1.2 GHz grade); the top's timing on the views and flat timing pass.
-- The own checks miss twice (record ``s24_release_12.rst``): flat hold at FF on five AXI input
-  registers, worst by 2.0 ps on ``axi_rresp[1]`` and 1.4 ps on ``axi_rdata[252]``, whose minimum input delay the flat check
-  counts from the mean clock over both levels' registers, where the top's sign-off meets hold;
-  and the partition's north strip at 56.7% of its rows in the final layout, against 55%.
+- The own checks miss once (record ``s24_release_12.rst``): the partition's north strip holds
+  56.7% of its rows in the final layout, against the check's 55% (53.8% after placement), from
+  the repair's growth of the band inputs' registers, port buffers and delay cells at 833 ps.
+  A new placement of the partition would need new views, a new top and both release runs.
+- The top's last repair stage gives the AXI ports 15 ps more hold margin on the inputs and
+  60 ps more setup margin on the outputs on flow-only constraints (run R16). The margins were
+  set from the figures of S25 and of R16's first build, where sign-off and the flat timing
+  timed these ports from other reference registers than the flow; they are not derived.
 - ``make signoff`` was run from a clean checkout before the grade joined it (run S23); with the
-  grade, its parts were run one by one (S24b, S25, own checks).
+  grade, its parts were run one by one (S24b, S25b, own checks).

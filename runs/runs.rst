@@ -669,6 +669,13 @@ Sign-off runs
      - ``make handoff-1200mhz``: 15 files a level; ``LEVEL.lef`` and ``pins.tsv`` the same as
        release 1.1's at both levels, every pin shape compared (219 and 777 pins); the rest
        changed, the SDC files renamed; manifests name S24b (PASS) and S25 (FAIL)
+   * - H4
+     - ``33c9c3b``
+     - both, 1.2 GHz
+     - R14, R16
+     - ``make handoff-1200mhz``: 15 files a level; ``LEVEL.lef`` and ``pins.tsv`` the same as
+       release 1.1's at both levels (219 and 777 pins), 11 files changed and 3 new a level;
+       manifests name S24b and S25b, both PASS with the release bars
 
 A whole run of the group on the layout of run R5 was also started and stopped after seven
 minutes, when the group was placed again at a density of 0.52.

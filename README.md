@@ -6,7 +6,7 @@ iquitos-cri is a sixteen-stream camera replay injector for hardware-in-the-loop 
 
 Release 1.1's base top (die 1,010 x 146 um, run FE3): the four groups with their ten SRAMs each (blue), the top region with the two reorder-buffer SRAMs in the middle, the routing band along the north edge, standard cells in grey and the top's own signal wires. The supply mesh and bump pads are left out. `make readme-picture` generates the picture (`flow/floorplan_picture.py`).
 
-Releases 1.0 and 1.1 are signed off at both levels of both revisions. Release 1.2's partition is signed off (S24b); its top's release run passes every check but sdc, which refuses the scan ports' budget of 0 ns in `func` (S25), so the top is not signed off yet. A level is signed off only where `signoff run` gives SIGNOFF PASS.
+Releases 1.0 and 1.1 are signed off at both levels of both revisions, and release 1.2 at both levels of its base revision (S24b, S25b). A level is signed off only where `signoff run` gives SIGNOFF PASS.
 
 ## Releases
 
@@ -14,7 +14,7 @@ Releases 1.0 and 1.1 are signed off at both levels of both revisions. Release 1.
 |---|---|---|---|
 | 1.0 | `7922fe6` | both revisions signed off at both levels: the base with the AXI4 port in the west quarter of the north edge, and the I/O ECO revision with the `axi_*` pins mid-edge and raised AXI and video budgets | release runs S11, S12, S14b, layouts R13, E2 |
 | 1.1 | `a2af931` | the partition's word-level reading of the segment being written and the register bridge's reset fix, as a functional ECO on release 1.0's routed databases, for both revisions | release runs S20, S21, S22, hand-off H2, layouts FE3, function M6 to M11 |
-| 1.2 | in progress | the 1.2 GHz speed grade of the base revision, levels `stream_group_1200mhz` and `iquitos_cri_1200mhz`, laid out afresh from release 1.1's RTL with release 1.1's pins | partition signed off (S24b); top's release run S25 fails on sdc alone; hand-off H3, layouts R14, R15, function M12 |
+| 1.2 | `cb836ad` | the 1.2 GHz speed grade of the base revision, levels `stream_group_1200mhz` and `iquitos_cri_1200mhz`, signed off at both levels, laid out afresh from release 1.1's RTL with release 1.1's pins | release runs S24b, S25b, hand-off H4, layouts R14, R16, function M12 |
 
 `doc/release_notes.rst` gives each release with its runs, commits, results and open items.
 
@@ -24,21 +24,21 @@ Setup is at SS and hold at FF. "ECO" is the I/O ECO revision, and "own checks" a
 
 | target | specification | release 1.0 | release 1.1 | release 1.2 |
 |---|---|---|---|---|
-| core clock, SS 0.63 V 100 C, 5% OCV | 1.0 GHz (1.2 GHz for release 1.2) | setup +52.7 ps group (S11), +41.7 ps top in both revisions (S12, S14b), +37.0 ps flat (own checks on S12, S14b) | setup +21.1 ps group (S20), +41.7 ps top in both revisions (S21, S22), +19.2 ps flat (own checks on S21, S22) | setup +42.6 ps group (S24b), +26.0 ps top (S25, not signed off), +16.8 ps flat (own checks on S24b, S25) |
-| hold, all corners | 0 ps or more | +9.3 ps group (S11), +17.7 ps top (S12), +17.9 ps ECO top (S14b), +9.9 ps flat (own checks on S12) | +10.1 ps group (S20), +17.7 ps top (S21), +17.9 ps ECO top (S22), +10.0 ps flat (own checks on S21, S22) | +9.3 ps group (S24b), +4.3 ps top (S25), -2.0 ps flat on five AXI input registers (miss) (own checks on S24b, S25) |
-| release to first pixel | at most 7 cycles, equal on every line | 4 cycles, spread 0 (bench `test=workload`, S11, S12, S14b) | 4 cycles, spread 0 (bench `test=workload`, S20, S21, S22) | 4 cycles, spread 0 (bench `test=workload`, S24b, S25) |
-| sustained line rate, sixteen RAW16 streams | 100%, no underrun | 100%, 0 underrun lines (bench `test=workload`, S11, S12, S14b) | 100%, 0 underrun lines (bench `test=workload`, S20, S21, S22) | 100%, 0 underrun lines (bench `test=workload`, S24b, S25); 100% with the memory latency scaled by 1.2 (M12) |
-| testbench | every run passes | all 12 sign-off runs pass, `midline` among them (S11, S12, S14b), and partition case `burst_margin` fails and is listed (S9, M4) | all pass at both levels with `burst_margin`, the review's cases and the six reset-cut runs (S20, S21, S22, M10), and `short_lines` fails and is listed | all pass at both levels at 0.833 ns, release 1.1's lists (S24b, S25, M12), `short_lines` fails as in release 1.1 |
-| line and branch coverage | 90% | top 98.7% and 98.1%, partition 99.1% and 98.0% with its own testbench (S9, S11, S12, S14b) | top 98.8% and 98.1%, partition 99.2% and 98.3% with its own testbench (M10, S20, S21, S22) | top 98.8% and 98.1%, partition 99.2% and 98.4% with its own testbench (M12, S24b, S25) |
-| mutants caught, all and control | 85% and 70% | top 90.0% and 85.0%, partition 96.7% and 100% with its own testbench (S9, S11, S12, S14b) | top 93.3% and 85.0%, partition 93.3% and 100% with its own testbench (M10, S20, S21, S22) | top 93.3% and 85.0%, partition 93.3% and 100% with its own testbench (M12, S24b, S25) |
-| SLVT share | at most 28% | 8.5% of both levels (own checks on S12) | 9.0% base, 8.9% ECO (own checks on S21, S22) | 13.6% partition, 13.2% top, 13.5% chip (own checks on S24b, S25) |
-| clock skew and insertion, flat | 100 ps and 595 ps | 56.8 ps and 520.2 ps at SS (own checks on S12) | 56.7 ps and 520.3 ps at SS base, 56.6 ps and 520.6 ps ECO (own checks on S21, S22) | 50.6 ps and 522.5 ps at SS (own checks on S24b, S25) |
-| static IR drop, per rail | 0.5% partition, 2.5% top | group 0.26%, top 1.30% in both revisions, worst rail (S11, S12, S14b) | group 0.26%, top 1.30% in both revisions, worst rail (S20, S21, S22) | group 0.35%, top 1.56%, worst rail (S24b, S25) |
-| channels between partitions | at most 12 um | 11.9 um (own checks on S12) | as release 1.0, outline frozen (S20, S21, S22) | 11.9 um, band 28.0 um (own checks on S24b, S25) |
+| core clock, SS 0.63 V 100 C, 5% OCV | 1.0 GHz (1.2 GHz for release 1.2) | setup +52.7 ps group (S11), +41.7 ps top in both revisions (S12, S14b), +37.0 ps flat (own checks on S12, S14b) | setup +21.1 ps group (S20), +41.7 ps top in both revisions (S21, S22), +19.2 ps flat (own checks on S21, S22) | setup +42.6 ps group (S24b), +25.8 ps top (S25b), +16.0 ps flat (own checks on S24b, S25b) |
+| hold, all corners | 0 ps or more | +9.3 ps group (S11), +17.7 ps top (S12), +17.9 ps ECO top (S14b), +9.9 ps flat (own checks on S12) | +10.1 ps group (S20), +17.7 ps top (S21), +17.9 ps ECO top (S22), +10.0 ps flat (own checks on S21, S22) | +9.3 ps group (S24b), +16.8 ps top (S25b), +9.4 ps flat (own checks on S24b, S25b) |
+| release to first pixel | at most 7 cycles, equal on every line | 4 cycles, spread 0 (bench `test=workload`, S11, S12, S14b) | 4 cycles, spread 0 (bench `test=workload`, S20, S21, S22) | 4 cycles, spread 0 (bench `test=workload`, S24b, S25b) |
+| sustained line rate, sixteen RAW16 streams | 100%, no underrun | 100%, 0 underrun lines (bench `test=workload`, S11, S12, S14b) | 100%, 0 underrun lines (bench `test=workload`, S20, S21, S22) | 100%, 0 underrun lines (bench `test=workload`, S24b, S25b); 100% with the memory latency scaled by 1.2 (M12) |
+| testbench | every run passes | all 12 sign-off runs pass, `midline` among them (S11, S12, S14b), and partition case `burst_margin` fails and is listed (S9, M4) | all pass at both levels with `burst_margin`, the review's cases and the six reset-cut runs (S20, S21, S22, M10), and `short_lines` fails and is listed | all pass at both levels at 0.833 ns, release 1.1's lists (S24b, S25b, M12), `short_lines` fails as in release 1.1 |
+| line and branch coverage | 90% | top 98.7% and 98.1%, partition 99.1% and 98.0% with its own testbench (S9, S11, S12, S14b) | top 98.8% and 98.1%, partition 99.2% and 98.3% with its own testbench (M10, S20, S21, S22) | top 98.8% and 98.1%, partition 99.2% and 98.4% with its own testbench (M12, S24b, S25b) |
+| mutants caught, all and control | 85% and 70% | top 90.0% and 85.0%, partition 96.7% and 100% with its own testbench (S9, S11, S12, S14b) | top 93.3% and 85.0%, partition 93.3% and 100% with its own testbench (M10, S20, S21, S22) | top 93.3% and 85.0%, partition 93.3% and 100% with its own testbench (M12, S24b, S25b) |
+| SLVT share | at most 28% | 8.5% of both levels (own checks on S12) | 9.0% base, 8.9% ECO (own checks on S21, S22) | 13.6% partition, 12.3% top, 13.3% chip (own checks on S24b, S25b) |
+| clock skew and insertion, flat | 100 ps and 595 ps | 56.8 ps and 520.2 ps at SS (own checks on S12) | 56.7 ps and 520.3 ps at SS base, 56.6 ps and 520.6 ps ECO (own checks on S21, S22) | 68.5 ps and 513.7 ps at SS (own checks on S24b, S25b) |
+| static IR drop, per rail | 0.5% partition, 2.5% top | group 0.26%, top 1.30% in both revisions, worst rail (S11, S12, S14b) | group 0.26%, top 1.30% in both revisions, worst rail (S20, S21, S22) | group 0.35%, top 1.56%, worst rail (S24b, S25b) |
+| channels between partitions | at most 12 um | 11.9 um (own checks on S12) | as release 1.0, outline frozen (S20, S21, S22) | 11.9 um, band 28.0 um (own checks on S24b, S25b) |
 | partition utilization | start at 53%, every region | 52.3% over all rows, regions 44.6% to 54.3% (own checks on S12) | as release 1.0 | 51.4% over all rows after placement (R14); in the final layout the north strip holds 56.7% against 55%, a miss (own checks on S24b) |
-| cells | about 121,000 placed, 42 SRAMs | 137,543 final, 42 SRAMs (R13) | release 1.0's with the ECO's changes (FE3) | 145,866 final, 42 SRAMs (R14, R15) |
-| routing | no violations | 0 router and 0 DRC violations (S11, S12, S14b) | routing and DRC checks pass (S20, S21, S22) | routing and DRC checks pass (S24b, S25) |
-| ECO changes | at most 8% of the top's instances, 2% of a partition's | I/O ECO top 3.00% in all (E2, S14b), partition unchanged | functional ECO partition 1.97%, top 0.11% base and 0.10% ECO (S20, S21, S22) | laid out afresh; outline and pins unchanged against release 1.1 (frozen check, S24b, S25; hand-off H3) |
+| cells | about 121,000 placed, 42 SRAMs | 137,543 final, 42 SRAMs (R13) | release 1.0's with the ECO's changes (FE3) | 147,071 final, 42 SRAMs (R14, R16) |
+| routing | no violations | 0 router and 0 DRC violations (S11, S12, S14b) | routing and DRC checks pass (S20, S21, S22) | routing and DRC checks pass (S24b, S25b) |
+| ECO changes | at most 8% of the top's instances, 2% of a partition's | I/O ECO top 3.00% in all (E2, S14b), partition unchanged | functional ECO partition 1.97%, top 0.11% base and 0.10% ECO (S20, S21, S22) | laid out afresh; outline and pins unchanged against release 1.1 (frozen check, S24b, S25b; hand-off H4) |
 
 ## Open items
 
@@ -50,9 +50,9 @@ Setup is at SS and hold at FF. "ECO" is the I/O ECO revision, and "own checks" a
 - Release 1.2: the read port's timestamp exclusion and the rescaler's depth share no constant, so a change of the depth must move the exclusion by hand (design review G4, M12).
 - Release 1.2: the workload with its memory latency scaled by 1.2 does not reach the host-latency limit, so the 417 ns of the Integration document is derived, not measured (M12).
 - Release 1.2's partition keeps 522 delay cells against release 1.1's 360: fewer behind the band inputs (65 against 121), 147 on the video outputs for the top's hold (R14).
-- Release 1.2's top is not signed off: its release run S25 passes 31 checks and fails sdc, which asks every port budget for some time outside, on the scan ports' 0 ns in `func`. Those paths meet setup by +186.7 ps and more, so a tenth of the cycle (83 ps) fits; the constraints are also the flow's, so the top must be laid out again and signed off again.
-- Release 1.2's own checks miss twice: flat hold at FF on five AXI input registers, worst by 2.0 ps on `axi_rresp[1]` and 1.4 ps on `axi_rdata[252]`, counted from the mean clock over both levels' registers, where the top's sign-off meets hold; and the partition's north strip at 56.7% of its rows against 55% (S24 record).
-- `make signoff` ran from a clean checkout before release 1.2 joined it (S23); with release 1.2 its parts were run one by one (S24b, S25, own checks).
+- Release 1.2's own checks miss once: the partition's north strip holds 56.7% of its rows in the final layout against the check's 55% (53.8% after placement), from the repair's growth at 833 ps (own checks on S24b and S25b).
+- `make signoff` ran from a clean checkout before release 1.2 joined it (S23); with release 1.2 its parts were run one by one (S24b, S25b, own checks).
+- Release 1.2's top repairs its AXI ports once more on flow-only constraints with more margin (R16), because sign-off and the flat timing time port paths from other reference registers than the flow does; the margins (15 ps hold on the inputs, 60 ps setup on the outputs) were set from the figures of S25 and of R16's first build, not derived.
 - The top's setup margin at SS fell from +102.2 ps (S8) to +41.7 ps (S10) with the new placement.
 - Sign-off's faults check plants only the own checks that read the layout or the RTL.
 
@@ -83,7 +83,7 @@ The project needs the machine's `signoff` command, which is its sign-off, and th
 | `make own-checks-r11`, `make own-checks-eco-r11` | the own checks of release 1.1's revisions, with the patched RTL |
 | `make own-checks-1200mhz` | the own checks of release 1.2, with its RTL copy and constraints |
 | `make workload-1200mhz` | the workload on release 1.2's RTL at 0.833 ns with the memory latency scaled by 1.2 (M12) |
-| `make handoff-1200mhz` | release 1.2's views of both levels in `build/handoff/1.2`, compared with release 1.1's base views, refused unless every pin shape and the pin table are the same (H3) |
+| `make handoff-1200mhz` | release 1.2's views of both levels in `build/handoff/1.2`, compared with release 1.1's base views, refused unless every pin shape and the pin table are the same (H3, H4) |
 | `make picture-1200mhz` | the floorplan picture of release 1.2's top, in `build/pictures` |
 | `make proofs`, `make proofs-resets`, `make proofs-r11` | proofs of top mutants 14 and 90 at the register port (outside CI), with resets in operation, and on release 1.1's bridge |
 | `make proofs-slice-r11` | the proof of release 1.1's top mutant 104 on one stream of the partition with its check that must fail, and case `header_margin` on the RTL, on mutant 99 and on a copy that must fail |
