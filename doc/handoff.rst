@@ -135,7 +135,8 @@ its floorplan, pin plan and power connection. ``make handoff-1200mhz`` writes bo
 the hand-off unless every pin shape of the abstract and the pin table are the same as release
 1.1's (seen to refuse a copy of release 1.1's partition abstract with one pin moved by one
 track). Run H3 at ``deae1e4`` wrote the views of runs R14 and R15; run H4 at ``33c9c3b`` those of
-R14 and R16, with the same result:
+R14 and R16, and run H5 at ``f17c684`` the same after the release runs S24c and S25c, with the
+same result:
 
 .. list-table::
    :header-rows: 1
@@ -155,8 +156,8 @@ R14 and R16, with the same result:
      - The grade's constraints at 833 ps, with the partition's budgets derived again (Timing
        constraints, The 1.2 GHz grade)
 
-In H4 the partition's manifest names its release run S24b and the top's names S25b, both
-SIGNOFF PASS with the release bars (in H3 the top's named S25, which failed on its scan port
+In H5 the manifests name the release runs S24c and S25c, in H4 S24b and S25b, all SIGNOFF
+PASS with the release bars (in H3 the top's named S25, which failed on its scan port
 budgets).
 
 Pin plan

@@ -436,7 +436,7 @@ Open items
 Release 1.2
 ===========
 
-Release 1.2 (commit ``cb836ad``) is signed off at both levels (S24b, S25b). It is the 1.2 GHz speed grade of the base revision: the
+Release 1.2 (commit ``f17c684``) is signed off at both levels (S24c and S25c at that commit; S24b and S25b on the same layouts before). It is the 1.2 GHz speed grade of the base revision: the
 same function, outline, pins and SRAMs as release 1.1's base revision, with ``clk`` at 833 ps at
 SS 0.63 V 100 C with 5% OCV and the same uncertainties. It is a drop-in part for integration,
 whose abstracts have release 1.1's pins in the same places, so that only timing models and
@@ -528,9 +528,15 @@ Sign-off
        22 of 22, frozen outline, pins and pin order 0 changes, sdc 21 of 21); setup +25.8 ps
        SS, hold +16.8 ps FF, drop 1.24% and 1.56%, 187.29 mW
 
+   * - S24c, S25c
+     - ``f17c684``
+     - both
+     - Release runs at one commit, SIGNOFF PASS, with the figures of S24b and S25b (31 and 32
+       checks, record 21 of 21 and 22 of 22)
+
 The partition's run S24b judged the layout of run R14, which S25b's levels check takes as
 signed off; the commits between them leave the partition's layout, constraints and views
-unchanged.
+unchanged. S24c and S25c judged both layouts at one commit.
 
 Results
 -------

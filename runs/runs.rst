@@ -676,6 +676,23 @@ Sign-off runs
      - ``make handoff-1200mhz``: 15 files a level; ``LEVEL.lef`` and ``pins.tsv`` the same as
        release 1.1's at both levels (219 and 777 pins), 11 files changed and 3 new a level;
        manifests name S24b and S25b, both PASS with the release bars
+   * - C3
+     - ``f17c684``
+     - both
+     - RTL, fresh placement
+     - ``make ci`` on a clean clone, empty HOME, read-only locked files: rc 0 in 16 min 7 s
+   * - S24c, S25c
+     - ``f17c684``
+     - both, 1.2 GHz
+     - R14, R16
+     - Release runs of both grade configurations at one commit: SIGNOFF PASS, 31 and 32 checks,
+       record 21 of 21 and 22 of 22, with the figures of S24b and S25b; own checks as on S25b
+   * - H5
+     - ``f17c684``
+     - both, 1.2 GHz
+     - R14, R16
+     - ``make handoff-1200mhz`` after S24c and S25c: as H4, manifests name S24c and S25c, both
+       PASS with the release bars
 
 A whole run of the group on the layout of run R5 was also started and stopped after seven
 minutes, when the group was placed again at a density of 0.52.

@@ -236,6 +236,27 @@ The two misses stay listed:
   at about 350 ps. The top's own sign-off meets hold on these ports. A hold buffer on each of
   these nets, as an ECO of the routed top, would mend it, and needs another release run.
 
+Both at one commit: S24c and S25c
+=================================
+
+Both configurations were run again with ``--release`` at ``f17c684``, one after the other
+(``signoff run signoff/stream_group_1200mhz.toml --release``, 20 min 41 s, then
+``signoff run signoff/iquitos_cri_1200mhz.toml --release``, 70 min 30 s, 8 cores each), so that
+both judge the layouts that one commit builds. Both pass with the figures of S24b and S25b:
+
+.. code-block:: text
+
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS stream_group_1200mhz: 31 passed; not applicable: antenna, rebuilt, levels
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS iquitos_cri_1200mhz: 32 passed; not applicable: antenna, rebuilt
+
+Partition: setup +42.6 ps SS, hold +9.3 ps FF, 40.07 mW. Top: setup +25.8 ps SS, hold
++16.8 ps FF, 187.29 mW. The own checks ran again on their layouts at ``f17c684`` with the same
+results as below (the north strip the one miss), and ``make handoff-1200mhz`` wrote both levels
+from them (run H5).
+
 Own checks on S25b
 ==================
 

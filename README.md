@@ -6,7 +6,7 @@ iquitos-cri is a sixteen-stream camera replay injector for hardware-in-the-loop 
 
 Release 1.1's base top (die 1,010 x 146 um, run FE3): the four groups with their ten SRAMs each (blue), the top region with the two reorder-buffer SRAMs in the middle, the routing band along the north edge, standard cells in grey and the top's own signal wires. The supply mesh and bump pads are left out. `make readme-picture` generates the picture (`flow/floorplan_picture.py`).
 
-Releases 1.0 and 1.1 are signed off at both levels of both revisions, and release 1.2 at both levels of its base revision (S24b, S25b). A level is signed off only where `signoff run` gives SIGNOFF PASS.
+Releases 1.0 and 1.1 are signed off at both levels of both revisions, and release 1.2 at both levels of its base revision (S24c, S25c at one commit; S24b, S25b before). A level is signed off only where `signoff run` gives SIGNOFF PASS.
 
 ## Releases
 
@@ -14,7 +14,7 @@ Releases 1.0 and 1.1 are signed off at both levels of both revisions, and releas
 |---|---|---|---|
 | 1.0 | `7922fe6` | both revisions signed off at both levels: the base with the AXI4 port in the west quarter of the north edge, and the I/O ECO revision with the `axi_*` pins mid-edge and raised AXI and video budgets | release runs S11, S12, S14b, layouts R13, E2 |
 | 1.1 | `a2af931` | the partition's word-level reading of the segment being written and the register bridge's reset fix, as a functional ECO on release 1.0's routed databases, for both revisions | release runs S20, S21, S22, hand-off H2, layouts FE3, function M6 to M11 |
-| 1.2 | `cb836ad` | the 1.2 GHz speed grade of the base revision, levels `stream_group_1200mhz` and `iquitos_cri_1200mhz`, signed off at both levels, laid out afresh from release 1.1's RTL with release 1.1's pins | release runs S24b, S25b, hand-off H4, layouts R14, R16, function M12 |
+| 1.2 | `f17c684` | the 1.2 GHz speed grade of the base revision, levels `stream_group_1200mhz` and `iquitos_cri_1200mhz`, signed off at both levels, laid out afresh from release 1.1's RTL with release 1.1's pins | release runs S24c, S25c (and S24b, S25b on the same layouts), hand-off H5, layouts R14, R16, function M12 |
 
 `doc/release_notes.rst` gives each release with its runs, commits, results and open items.
 
@@ -64,7 +64,7 @@ The project needs the machine's `signoff` command, which is its sign-off, and th
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command, on release 1.1's RTL, which release 1.2's copy equals while the grade has no patch of its own: bench, coverage and mutants of both levels as sign-off runs them (with the grade's own function runs once it has patches), synthesis and placement of the patched partition with its stage checks, equivalence of the placed netlist with the patched RTL, `signoff run --early` on both levels, and the floorplan check, side by side; 14 min 40 s on a clean clone (C2) |
+| `make ci` | the test command, on release 1.1's RTL, which release 1.2's copy equals while the grade has no patch of its own: bench, coverage and mutants of both levels as sign-off runs them (with the grade's own function runs once it has patches), synthesis and placement of the patched partition with its stage checks, equivalence of the placed netlist with the patched RTL, `signoff run --early` on both levels, and the floorplan check, side by side; 16 min 7 s on a clean clone (C3) |
 | `make bench` | every bench run on the RTL |
 | `make function-r11` | bench, coverage and mutants of both levels of release 1.1 |
 | `make cases` | regenerates `tests/cases/` from the reference models |
@@ -83,7 +83,7 @@ The project needs the machine's `signoff` command, which is its sign-off, and th
 | `make own-checks-r11`, `make own-checks-eco-r11` | the own checks of release 1.1's revisions, with the patched RTL |
 | `make own-checks-1200mhz` | the own checks of release 1.2, with its RTL copy and constraints |
 | `make workload-1200mhz` | the workload on release 1.2's RTL at 0.833 ns with the memory latency scaled by 1.2 (M12) |
-| `make handoff-1200mhz` | release 1.2's views of both levels in `build/handoff/1.2`, compared with release 1.1's base views, refused unless every pin shape and the pin table are the same (H3, H4) |
+| `make handoff-1200mhz` | release 1.2's views of both levels in `build/handoff/1.2`, compared with release 1.1's base views, refused unless every pin shape and the pin table are the same (H3, H4, H5) |
 | `make picture-1200mhz` | the floorplan picture of release 1.2's top, in `build/pictures` |
 | `make proofs`, `make proofs-resets`, `make proofs-r11` | proofs of top mutants 14 and 90 at the register port (outside CI), with resets in operation, and on release 1.1's bridge |
 | `make proofs-slice-r11` | the proof of release 1.1's top mutant 104 on one stream of the partition with its check that must fail, and case `header_margin` on the RTL, on mutant 99 and on a copy that must fail |
