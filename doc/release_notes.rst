@@ -4,13 +4,16 @@ Release notes
 
 Each release below names the commit that builds it, the layouts that it delivers and the
 sign-off runs that judged them. A level is signed off only where ``signoff run`` gave SIGNOFF
-PASS. Every run named here has a record in ``runs/``, and the table of runs gives the commit
+PASS with every case of its own testbench that tests its RTL in its bench lists, so no release
+below is signed off. Every run named here has a record in ``runs/``, and the table of runs gives the commit
 of each.
 
 Release 1.0
 ===========
 
-Release 1.0 is commit ``7922fe6``. It delivers both revisions, signed off at both levels: the
+Release 1.0 is commit ``7922fe6``. It is not signed off, because partition case
+``burst_margin`` and top cases ``cut_skew`` and ``cut_replay`` fail on its RTL and its
+configurations leave them out of their bench lists. It delivers both revisions: the
 base revision, with the AXI4 read port in the west quarter of the north edge at the budgets of
 the Timing constraints document, and the I/O ECO revision, with the ``axi_*`` pins in the
 middle of the north edge and raised AXI and video budgets.
@@ -128,8 +131,8 @@ and ``6553942`` (top). The own checks on S12 ran at ``a95d7cf``, and those on S1
      - Bench ``test=workload`` in S11, S12, S14b
    * - Testbench
      - Every run passes
-     - All 12 sign-off runs pass, ``midline`` among them. 8 partition cases pass in sign-off,
-       and ``burst_margin`` fails and is listed.
+     - All 12 sign-off runs pass, ``midline`` among them. 8 partition cases pass in sign-off.
+       ``burst_margin``, ``cut_skew`` and ``cut_replay`` fail and are not in the lists, a miss.
      - S11, S12, S14b, and S9 and M4 for the partition cases
    * - Sustained line rate, sixteen RAW16 streams
      - 100%, no underrun
@@ -193,7 +196,9 @@ Release 1.1
 
 Release 1.1 is commit ``a2af931``. It delivers, for both revisions, the partition's
 word-level reading of the segment being written and the register bridge's reset fix, as a
-functional ECO on release 1.0's routed databases (Release 1.1: functional ECO).
+functional ECO on release 1.0's routed databases (Release 1.1: functional ECO). Its release runs
+passed with a partition list that left out ``short_lines``, which fails on its RTL. With the
+case in, ``stream_group_r11`` ends in SIGNOFF OPEN (M13), so release 1.1 is not signed off.
 
 Changes
 -------
@@ -339,7 +344,7 @@ Release 1.1 changes the figures below. The others stand as in release 1.0.
    * - Testbench
      - Every run passes
      - All sign-off runs pass at both levels, with ``burst_margin``, the review's cases and the
-       six reset-cut runs. ``short_lines`` fails and is listed.
+       six reset-cut runs, but ``short_lines``, which fails and is pending (M13), a miss.
      - S20, S21, S22, M10
    * - SLVT share
      - At most 28%
@@ -436,7 +441,7 @@ Open items
 Release 1.2
 ===========
 
-Release 1.2 (commit ``f17c684``) is signed off at both levels (S24c and S25c at that commit; S24b and S25b on the same layouts before). It is the 1.2 GHz speed grade of the base revision: the
+Release 1.2 (commit ``f17c684``) passed its release runs at both levels (S24c and S25c at that commit; S24b and S25b on the same layouts before) with partition lists that left out ``short_lines``, which fails on its RTL. With the case in, ``stream_group_1200mhz`` ends in SIGNOFF OPEN (M13), so release 1.2 is not signed off. It is the 1.2 GHz speed grade of the base revision: the
 same function, outline, pins and SRAMs as release 1.1's base revision, with ``clk`` at 833 ps at
 SS 0.63 V 100 C with 5% OCV and the same uncertainties. It is a drop-in part for integration,
 whose abstracts have release 1.1's pins in the same places, so that only timing models and

@@ -693,6 +693,13 @@ Sign-off runs
      - R14, R16
      - ``make handoff-1200mhz`` after S24c and S25c: as H4, manifests name S24c and S25c, both
        PASS with the release bars
+   * - M13
+     - see record
+     - group, 1.1 and 1.2 GHz
+     - RTL
+     - ``short_lines`` back in the bench lists of ``stream_group_r11`` and
+       ``stream_group_1200mhz`` with pending rows: coverage and mutants OPEN, so neither
+       configuration can pass; partial runs only
 
 A whole run of the group on the layout of run R5 was also started and stopped after seven
 minutes, when the group was placed again at a density of 0.52.

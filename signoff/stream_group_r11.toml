@@ -101,7 +101,8 @@ plusargs = [
   "+test=paced_words +case_dir=tests/cases/group_r11 +verilator+error+limit+10000",
   "+test=flush_at_free +case_dir=tests/cases/group_r11 +verilator+error+limit+10000",
   "+test=free_order +case_dir=tests/cases/group_r11 +verilator+error+limit+10000",
-  "+test=strobe_cut +case_dir=tests/cases/group_r11 +verilator+error+limit+10000"
+  "+test=strobe_cut +case_dir=tests/cases/group_r11 +verilator+error+limit+10000",
+  "+test=short_lines +case_dir=tests/cases/group_r11 +verilator+error+limit+10000"
 ]
 
 # change counts against release 1.0, 2% of the partition's own instances in each class

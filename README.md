@@ -6,15 +6,15 @@ iquitos-cri is a sixteen-stream camera replay injector for hardware-in-the-loop 
 
 Release 1.1's base top (die 1,010 x 146 um, run FE3): the four groups with their ten SRAMs each (blue), the top region with the two reorder-buffer SRAMs in the middle, the routing band along the north edge, standard cells in grey and the top's own signal wires. The supply mesh and bump pads are left out. `make readme-picture` generates the picture (`flow/floorplan_picture.py`).
 
-Releases 1.0 and 1.1 are signed off at both levels of both revisions, and release 1.2 at both levels of its base revision (S24c, S25c at one commit; S24b, S25b before). A level is signed off only where `signoff run` gives SIGNOFF PASS.
+No release is signed off. A level is signed off only where `signoff run` gives SIGNOFF PASS with every case of its own testbench that tests its RTL in the bench lists. Release 1.0 is not signed off, because partition case `burst_margin` and top cases `cut_skew` and `cut_replay` fail on its RTL and its configurations leave them out. Releases 1.1 and 1.2 run partition case `short_lines`, which fails on their RTL, and their partition configurations `stream_group_r11` and `stream_group_1200mhz` therefore end in SIGNOFF OPEN on coverage and mutants, with the case in `signoff/pending` (M13). Their tops passed their own release runs (S21, S22, S25c) against partition runs that left the case out.
 
 ## Releases
 
 | version | commit | delivers | runs |
 |---|---|---|---|
-| 1.0 | `7922fe6` | both revisions signed off at both levels: the base with the AXI4 port in the west quarter of the north edge, and the I/O ECO revision with the `axi_*` pins mid-edge and raised AXI and video budgets | release runs S11, S12, S14b, layouts R13, E2 |
-| 1.1 | `a2af931` | the partition's word-level reading of the segment being written and the register bridge's reset fix, as a functional ECO on release 1.0's routed databases, for both revisions | release runs S20, S21, S22, hand-off H2, layouts FE3, function M6 to M11 |
-| 1.2 | `f17c684` | the 1.2 GHz speed grade of the base revision, levels `stream_group_1200mhz` and `iquitos_cri_1200mhz`, signed off at both levels, laid out afresh from release 1.1's RTL with release 1.1's pins | release runs S24c, S25c (and S24b, S25b on the same layouts), hand-off H5, layouts R14, R16, function M12 |
+| 1.0 | `7922fe6` | both revisions at both levels, not signed off (`burst_margin`, `cut_skew` and `cut_replay` fail): the base with the AXI4 port in the west quarter of the north edge, and the I/O ECO revision with the `axi_*` pins mid-edge and raised AXI and video budgets | release runs S11, S12, S14b, layouts R13, E2 |
+| 1.1 | `a2af931` | the partition's word-level reading of the segment being written and the register bridge's reset fix, as a functional ECO on release 1.0's routed databases, for both revisions; open on `short_lines` | release runs S20, S21, S22, hand-off H2, layouts FE3, function M6 to M11 |
+| 1.2 | `f17c684` | the 1.2 GHz speed grade of the base revision, levels `stream_group_1200mhz` and `iquitos_cri_1200mhz`, laid out afresh from release 1.1's RTL with release 1.1's pins; open on `short_lines` | release runs S24c, S25c (and S24b, S25b on the same layouts), hand-off H5, layouts R14, R16, function M12 |
 
 `doc/release_notes.rst` gives each release with its runs, commits, results and open items.
 
@@ -28,7 +28,7 @@ Setup is at SS and hold at FF. "ECO" is the I/O ECO revision, and "own checks" a
 | hold, all corners | 0 ps or more | +9.3 ps group (S11), +17.7 ps top (S12), +17.9 ps ECO top (S14b), +9.9 ps flat (own checks on S12) | +10.1 ps group (S20), +17.7 ps top (S21), +17.9 ps ECO top (S22), +10.0 ps flat (own checks on S21, S22) | +9.3 ps group (S24b), +16.8 ps top (S25b), +9.4 ps flat (own checks on S24b, S25b) |
 | release to first pixel | at most 7 cycles, equal on every line | 4 cycles, spread 0 (bench `test=workload`, S11, S12, S14b) | 4 cycles, spread 0 (bench `test=workload`, S20, S21, S22) | 4 cycles, spread 0 (bench `test=workload`, S24b, S25b) |
 | sustained line rate, sixteen RAW16 streams | 100%, no underrun | 100%, 0 underrun lines (bench `test=workload`, S11, S12, S14b) | 100%, 0 underrun lines (bench `test=workload`, S20, S21, S22) | 100%, 0 underrun lines (bench `test=workload`, S24b, S25b); 100% with the memory latency scaled by 1.2 (M12) |
-| testbench | every run passes | all 12 sign-off runs pass, `midline` among them (S11, S12, S14b), and partition case `burst_margin` fails and is listed (S9, M4) | all pass at both levels with `burst_margin`, the review's cases and the six reset-cut runs (S20, S21, S22, M10), and `short_lines` fails and is listed | all pass at both levels at 0.833 ns, release 1.1's lists (S24b, S25b, M12), `short_lines` fails as in release 1.1 |
+| testbench | every run passes | all 12 sign-off runs pass, `midline` among them (S11, S12, S14b); partition case `burst_margin` (S9, M4) and top cases `cut_skew` and `cut_replay` (M6) fail and are not in its lists, a miss | all pass at both levels with `burst_margin`, the review's cases and the six reset-cut runs (S20, S21, S22, M10) but partition case `short_lines`, which fails and is pending (M13), a miss | as release 1.1 at 0.833 ns (S24b, S25b, M12, M13), `short_lines` fails and is pending, a miss |
 | line and branch coverage | 90% | top 98.7% and 98.1%, partition 99.1% and 98.0% with its own testbench (S9, S11, S12, S14b) | top 98.8% and 98.1%, partition 99.2% and 98.3% with its own testbench (M10, S20, S21, S22) | top 98.8% and 98.1%, partition 99.2% and 98.4% with its own testbench (M12, S24b, S25b) |
 | mutants caught, all and control | 85% and 70% | top 90.0% and 85.0%, partition 96.7% and 100% with its own testbench (S9, S11, S12, S14b) | top 93.3% and 85.0%, partition 93.3% and 100% with its own testbench (M10, S20, S21, S22) | top 93.3% and 85.0%, partition 93.3% and 100% with its own testbench (M12, S24b, S25b) |
 | SLVT share | at most 28% | 8.5% of both levels (own checks on S12) | 9.0% base, 8.9% ECO (own checks on S21, S22) | 13.6% partition, 12.3% top, 13.3% chip (own checks on S24b, S25b) |
@@ -43,8 +43,8 @@ Setup is at SS and hold at FF. "ECO" is the I/O ECO revision, and "own checks" a
 ## Open items
 
 - Release 1.1's partition keeps less setup margin than release 1.0's (+21.1 ps against +52.7 ps, S16 and S11, FE3).
-- Release 1.0 keeps the two faults that release 1.1 fixes, case `burst_margin` (M4) and a write cut by both resets (M6).
-- Partition case `short_lines` fails on releases 1.0, 1.1 and 1.2, because short lines past their start time leave two every five cycles (M7, M12).
+- Release 1.0 keeps the two faults that release 1.1 fixes, case `burst_margin` (M4) and a write cut by both resets (cases `cut_skew` and `cut_replay`, M6), and is not signed off.
+- Partition case `short_lines` fails on releases 1.0, 1.1 and 1.2, because short lines past their start time leave two every five cycles (M7, M12). It stands in the bench lists of `stream_group_r11` and `stream_group_1200mhz` with a pending row, so both end in SIGNOFF OPEN (M13), and releases 1.1 and 1.2 are not signed off.
 - Sign-off counts five survivors among release 1.1's top mutants, the same in release 1.2, each held by a test or proof of the project's own (M3, M7, M10, M11, M12).
 - The bridge proofs hold at the specified clock ratio only, and review case W2 is argued, not shown by a run (M10).
 - Release 1.2: the read port's timestamp exclusion and the rescaler's depth share no constant, so a change of the depth must move the exclusion by hand (design review G4, M12).
@@ -94,4 +94,4 @@ The project needs the machine's `signoff` command, which is its sign-off, and th
 
 `doc/` holds the specification, interface, floorplan, constraints, integration notes, the I/O ECO and release 1.1 ECO notes, the hand-off note, the checks, the design review and the release notes. `runs/` holds the table of runs and a record of each run that decided something. `tools/` holds everything specific to the team's synthesis, place-and-route, simulation and equivalence tools, and `tools/README.rst` says which tool runs each step.
 
-`rtl/` holds the SystemVerilog in `common/` (package, and wrappers of the SRAMs, clock gates and synchronizers), `group/` and `top/`. `tb/` holds the self-checking testbenches of the top and of the partition and behavioural models of the SRAM macros, and `model/` the Python reference model, the case generators of both testbenches and the Murphi protocol models. `tests/cases/` holds the cases that `model/make_cases.py` generates (and `model/make_group_cases.py` in `group/`), `tests/faults/` the patches that plant the faults which the own checks must catch, and `tests/proofs/` the proofs of surviving mutants. `eco/` holds the I/O ECO revision's constraint patch, release 1.1's RTL patches and the match's keep hooks (`eco/hooks/`). `constraints/` holds the SDC by level and mode, `flow/` the floorplan, power grid, scan, placement, clock tree, routing, ECO and view scripts with settings by stage, `scripts/` the project's own sign-off checks, and `signoff/` the sign-off configurations and the specification's limits, with no item pending.
+`rtl/` holds the SystemVerilog in `common/` (package, and wrappers of the SRAMs, clock gates and synchronizers), `group/` and `top/`. `tb/` holds the self-checking testbenches of the top and of the partition and behavioural models of the SRAM macros, and `model/` the Python reference model, the case generators of both testbenches and the Murphi protocol models. `tests/cases/` holds the cases that `model/make_cases.py` generates (and `model/make_group_cases.py` in `group/`), `tests/faults/` the patches that plant the faults which the own checks must catch, and `tests/proofs/` the proofs of surviving mutants. `eco/` holds the I/O ECO revision's constraint patch, release 1.1's RTL patches and the match's keep hooks (`eco/hooks/`). `constraints/` holds the SDC by level and mode, `flow/` the floorplan, power grid, scan, placement, clock tree, routing, ECO and view scripts with settings by stage, `scripts/` the project's own sign-off checks, and `signoff/` the sign-off configurations, the specification's limits and the pending list of what fails.
