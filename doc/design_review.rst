@@ -428,14 +428,16 @@ each has the run or test named below.
        beats and 12,288 line beats were picked, the exclusion held back a ready line beat in 53
        cycles, and no cycle had both at the distributor (run M12).
    * - G5
-     - 32 outstanding bursts cover 500 cycles of host read latency, 417 ns at 1.2 GHz. The
-       Integration document gives the grade's limit in ns.
+     - 32 outstanding bursts keep one beat a cycle up to about 350 cycles of host read latency,
+       which is 350 ns at 1.0 GHz but only 292 ns at 1.2 GHz. The Integration document gives
+       the grade's limit in ns.
      - One workload run with the memory latency scaled by 1.2 (``make workload-1200mhz``,
        run M12)
      - The scaled workload (24 to 29 cycles) keeps 100% line rate and no underrun. It does not
-       reach the limit: the same workload passes at 500, 540 and 600 cycles and underruns at
-       1,001 (run M12), so the 417 ns of the Integration document is derived from the
-       outstanding bursts, not measured.
+       reach the limit, since the same workload passes at 500, 540 and 600 cycles and
+       underruns at 1,001 (run M12). The 292 ns of the Integration document is derived from
+       the reorder slots and the groups' buses (Specification, Throughput and latency), not
+       measured.
 
 Results of the covering runs
 ============================

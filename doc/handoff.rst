@@ -130,7 +130,9 @@ Release 1.2
 
 Release 1.2 is the 1.2 GHz grade of the base revision, laid out afresh (runs R14 and R16).
 Chip integration swaps in its GDS, DEF, netlists, timing models, SPEF and constraints, and keeps
-its floorplan, pin plan and power connection. ``make handoff-1200mhz`` writes both levels into
+its floorplan, pin plan and power connection. The limit on the host fabric's read latency is
+set in ``clk`` cycles, so the grade's is lower in nanoseconds (Integration document, 1.2 GHz
+grade). ``make handoff-1200mhz`` writes both levels into
 ``build/handoff/1.2/base`` and compares each file with release 1.1's base hand-off. It refuses
 the hand-off unless every pin shape of the abstract and the pin table are the same as release
 1.1's (seen to refuse a copy of release 1.1's partition abstract with one pin moved by one

@@ -85,8 +85,11 @@ The fabric must meet these conditions:
   order, with ``axi_rlast`` on the 16th.
 * It reports a failed read with ``axi_rresp[1]`` = 1. The block stops the stream and waits for
   the host to restart it.
-* At one beat a cycle the block tolerates a read latency of up to about 500 cycles with 32
-  bursts outstanding. A longer latency lowers the fetch rate but not the correctness.
+* Its read latency, from the accepted address to the burst's first beat, must be at most about
+  350 cycles (350 ns) for the block to fetch one beat a cycle with 32 bursts outstanding. A
+  longer latency lowers the fetch rate, to about 92% of a beat a cycle at 400 cycles and 81% at
+  500, but not the correctness. The Specification derives these figures (Throughput and
+  latency).
 
 ``axi_rready`` is low only in reset in normal use. The block reserves room for every burst
 that it issues, so it never needs to stop the return path for lack of space.
@@ -167,11 +170,10 @@ The 1.2 GHz grade is a drop-in part for the base revision. Its pins, outline, vi
 function are those of the base revision, and ``clk`` runs at 1.2 GHz (833 ps). The port
 budgets stay in nanoseconds.
 
-The host fabric must return read data within about 417 ns for the grade to keep one beat a
-cycle. This is the same limit of about 500 cycles that 32 bursts of 16 beats outstanding set at
-1.0 GHz, where it is 500 ns. A fabric with a longer latency lowers the sustained fetch rate to
-at most 512 / (L + 16) beats a cycle, with L the latency in ``clk`` cycles, and does not
-affect correctness.
+The host fabric must return read data within about 292 ns for the grade to keep one beat a
+cycle. The limit is the same, about 350 ``clk`` cycles, because the reorder slots and the
+groups' buses set it in cycles, and a longer latency lowers the rate by the same figures in
+cycles as at 1.0 GHz.
 
 .. list-table::
    :header-rows: 1
@@ -181,17 +183,17 @@ affect correctness.
      - 1.0 GHz
      - 1.2 GHz grade
    * - Host read latency for one beat a cycle
-     - about 500 ns
-     - about 417 ns
+     - about 350 ns
+     - about 292 ns
    * - Workload, memory latency 24 cycles at 1.0 GHz and 29 cycles at 1.2 GHz
      - line rate 100%, no underrun line (run S20)
      - line rate 100%, no underrun line (run M12)
 
 The workload's latency of 24 cycles is scaled by 1.2 for the grade, so that the host keeps the
 same latency in nanoseconds (``make workload-1200mhz``). Note that this run stays far below the
-limit, which follows from the number of bursts outstanding. The workload is too short to show
-it, because the bursts that the line buffers hold ahead carry its three frames. At 0.833 ns it
-passes with 500, 540 and 600 cycles of latency and fails with 1,001 (run M12).
+limit, and that the workload is too short to show the limit at all, because the bursts that the
+line buffers hold ahead carry its three frames. At 0.833 ns it passes with 500, 540 and 600
+cycles of latency and fails with 1,001 (run M12).
 
 Test
 ====

@@ -490,7 +490,8 @@ The registers of stream s (0 to 15) start at 0x100 + 0x40 s.
      - CONS
      - RO
      - [15:0] timestamp ring read index, [31:16] line ring read index, in bursts issued,
-       modulo 65,536
+       modulo 65,536. A burst counts from the cycle in which its address is first presented,
+       before ``axi_arready``.
    * - 0x28
      - RATE
      - RW
@@ -568,7 +569,7 @@ byte selected by ``cfg_addr[1:0]``. Reset values are 0.
    * - 0x04
      - FILL
      - RW
-     - [15:0] fill word, [27:16] default line length in words
+     - [15:0] fill word, [27:16] default line length in words (0 is sent as 1)
    * - 0x08
      - TRIM
      - RW
@@ -609,8 +610,11 @@ Host memory formats
 ===================
 
 Each stream has a timestamp ring and a line ring in host memory. Each ring is a whole number
-of 512-byte bursts and is aligned to 512 bytes. Burst n of a ring is read from
-BASE + (n mod SIZE) x 512. All fields are little-endian.
+of 512-byte bursts and is aligned to 512 bytes. Burst n of a ring, counted from the core reset
+or the last restart without the read index's wrap at 65,536, is read from
+BASE + (n mod SIZE) x 512. The block goes on around the ring when the read index wraps, so for
+a SIZE that does not divide 65,536 the bursts after the wrap are not read at the read index
+mod SIZE. All fields are little-endian.
 
 Timestamp ring
 --------------
@@ -672,8 +676,9 @@ Line numbers
 
 Start-time entries of a stream are counted from 0 after the core reset and after each
 restart. Disabling and enabling a stream does not restart the count. Entry k belongs to the
-record whose line number is k mod 65,536. The group compares a record at the head of the
-stream's data with the expected line e by d = (line number - e) mod 65,536.
+record whose line number is k mod 65,536. The group compares a record with the expected line
+e by d = (line number - e) mod 65,536, at the latest when the record reaches the head of the
+stream's data. It may compare it earlier, as Late records describes.
 
 .. list-table::
    :header-rows: 1
@@ -790,9 +795,10 @@ measurement. At every later rise with the loop enabled the servo computes
 
 d is 0 while the loop is disabled. At every rise the servo writes the four TRIM registers of
 group g, with the values above when a new d was computed and with 0 when the loop is
-disabled. PERIOD and DRIFT show the last P_n and d_n. The TRIM computed at the rise E_n
-reaches the group before the strobe of the same rise and applies to the frame that this
-strobe starts.
+disabled. The first rise after reset or after the loop is enabled computes no d, and its
+writes are 0. PERIOD and DRIFT show the last P_n and d_n, and PERIOD holds its value while the
+loop is disabled. The TRIM computed at the rise E_n reaches the group before the strobe of the
+same rise and applies to the frame that this strobe starts.
 
 Video output
 ============
@@ -877,11 +883,15 @@ A line is filled in two cases, and either counts once in UNDERRUNS.
 Late records
 ------------
 
-A record with a line number behind the expected line is discarded when it reaches the head
-of the stream's data and counted once in LATES, and its segments and credits are returned.
-This includes the record of a line that was already sent as fill and the records of
+A record with a line number behind the expected line is discarded and counted once in LATES,
+at the latest when it reaches the head of the stream's data, and its segments and credits are
+returned. This includes the record of a line that was already sent as fill and the records of
 dropped lines. A dropped line whose record reaches the group is therefore counted in DROPS
 and in LATES.
+
+The group may compare a record with e while the line before it still waits for its release,
+so the outcome for a record exactly 32,768 lines ahead is free, and it may discard and count a
+record whose line number is not ahead of the record before it as soon as it reads it.
 
 Early, late and missing frame sync
 ----------------------------------
@@ -897,7 +907,7 @@ a strobe in cycle S:
   port, and the word of cycle S + 1 is already loaded at the edge that first sees the strobe,
   so S + 2 is the first word that the strobe can mark.
 * A line released but with its first word after S + 2 sends nothing and counts once in
-  DROPS.
+  DROPS. Its record counts in LATES, as a dropped line's does.
 * The old frame releases no line in cycle S or later.
 
 The 256 cycles before C = 0 give the group time to discard the old frame's data and to
@@ -914,7 +924,8 @@ An error response on any beat of stream s, in either ring, puts the stream into 
 
 * The top stops issuing bursts for the stream (GSTATUS[8]).
 * The group flushes the stream's line data and start times, returns their credits, discards
-  every later word for the stream and returns its credits, and sets STATUS.error.
+  every later word for the stream and returns its credits, and sets STATUS.error. Whether a
+  late record whose words are cut by the error counts in LATES is free.
 * The line being sent finishes with fill. Its record words form a prefix and fill the rest,
   and where the split falls depends on when the error reached the group. The line counts in
   UNDERRUNS if it sent any fill word.
@@ -935,16 +946,25 @@ further effect.
 
 On CTRL.restart the group flushes the stream's line data and start times and returns their
 credits, whether or not it is in error. It clears STATUS.error, sets the expected line to 0,
-finishes the line that it is sending, releases nothing more in the present frame, and waits
-for the next strobe.
+releases nothing more in the present frame, and waits for the next strobe. The line being sent
+finishes with fill from the flush on, and counts in UNDERRUNS if it sent a fill word, unless it
+is a fill line of an error frame. Fill lines of an error frame that the restart leaves
+unreleased are not counted in DROPS.
+
+A line released in the cycles in which the error or the restart reaches the group, other than
+a fill line of an error frame, may be sent as a fill line of the default length, counted in
+UNDERRUNS.
 
 Enable
 ------
 
 CTRL.enable acts at once. Clearing it stops fetching. The group finishes the line being
 sent, releases nothing further, ignores strobes and keeps its data. When the stream is
-enabled again, the next strobe starts a frame by the rules of Release. A clean start is a
-write of enable and restart together.
+enabled again, the next strobe starts a frame by the rules of Release. Fill lines of an error
+frame that the disable left unreleased count in DROPS at that strobe. A stream disabled while
+it discards start times after a strobe stops discarding, and the first strobe after it is
+enabled again discards up to the flagged start time. A clean start is a write of enable and
+restart together.
 
 Shadowed settings
 -----------------

@@ -596,8 +596,8 @@ Open items
   constant. The grade keeps the depth, so nothing moves, but a later change of the depth must
   move the exclusion by hand (design review G4, run M12).
 - The workload with its memory latency scaled by 1.2 does not reach the host-latency limit, so
-  the grade's 417 ns (Integration, The 1.2 GHz grade) is derived from the outstanding bursts,
-  not measured (run M12).
+  the grade's 292 ns (Integration, The 1.2 GHz grade) is derived from the reorder slots and
+  the groups' buses, not measured (run M12).
 - The grade's partition keeps more delay cells than release 1.1's (522 against 360): the band
   inputs' fell from 121 to 65, but the video outputs took 147 for the top's hold (run R14).
 - Three of the partition's port classes take more than their share of the budget and rely on

@@ -297,10 +297,43 @@ cycles (6%). The workload run measures the rate that is reached.
 Each group's bus carries exactly the peak rate of four RAW16 streams, so the same blanking
 also covers the header and padding words on the bus.
 
-Thirty-two outstanding bursts are 512 beats in flight, so one beat a cycle is sustained with a
-host memory latency of up to about 500 cycles. Sixteen segments a stream hold 8 KiB, which is
-4,096 RAW16 words, or about 4,000 cycles of play, so the fetch lead covers that latency
-several times over.
+The 32 reorder slots set the host latency that one beat a cycle allows. A slot is reserved at
+issue and stays reserved until its 16 beats have been read out of the reorder buffer, and a
+group's bus takes a beat every four cycles, behind that group's earlier bursts. At one beat a
+cycle a slot must come free every 16 cycles, so each slot is held for 32 x 16 = 512 cycles.
+That time holds the host latency L (from the accepted address to the burst's first beat),
+about 10 cycles of issue, return and release registers, the wait of its beats on the read
+data channel behind bursts issued just before it, the 64 cycles in which its own beats are
+read, and its wait behind the earlier bursts of its group.
+
+The last wait is the largest. When the streams' free segment credits are equal, the scheduler
+takes the streams in turn, so the four streams of a group issue one after another and the
+group's bursts come back as a run of four, 16 cycles apart, which its bus reads in 256 cycles.
+The later bursts of a run wait 48, 96 and 144 cycles, 72 on average over the run. At one beat
+a cycle a slot is therefore held for L plus about 160 cycles, and one beat a cycle is
+sustained with a host latency of up to about 350 cycles. Beyond it the rate is 512 beats over
+the time a slot is held, which grows a little less than the latency because the waits shrink
+as the buses begin to idle. A longer latency does not affect correctness.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Host latency L (cycles)
+     - Up to 350
+     - 400
+     - 500
+   * - Time a slot is held (cycles)
+     - 512
+     - About 557
+     - About 635
+   * - Beats a cycle
+     - 1
+     - About 0.92
+     - About 0.81
+
+Sixteen segments a stream hold 8 KiB, which is 4,096 RAW16 words, or about 4,000 cycles of
+play, so the fetch lead covers the latency several times over.
 
 Release to first word is 4 cycles on every line, against the required 7 and with a spread of
 0. The testbench measures the four figures of the sustained workload.

@@ -48,7 +48,7 @@ Setup is at SS and hold at FF. "ECO" is the I/O ECO revision, and "own checks" a
 - Sign-off counts five survivors among release 1.1's top mutants, the same in release 1.2, each held by a test or proof of the project's own (M3, M7, M10, M11, M12).
 - The bridge proofs hold at the specified clock ratio only, and review case W2 is argued, not shown by a run (M10).
 - Release 1.2: the read port's timestamp exclusion and the rescaler's depth share no constant, so a change of the depth must move the exclusion by hand (design review G4, M12).
-- Release 1.2: the workload with its memory latency scaled by 1.2 does not reach the host-latency limit, so the 417 ns of the Integration document is derived, not measured (M12).
+- Release 1.2: the workload with its memory latency scaled by 1.2 does not reach the host-latency limit, so the 292 ns (about 350 cycles) of the Integration document is derived, not measured (M12).
 - Release 1.2's partition keeps 522 delay cells against release 1.1's 360: fewer behind the band inputs (65 against 121), 147 on the video outputs for the top's hold (R14).
 - Release 1.2's own checks miss once: the partition's north strip holds 56.7% of its rows in the final layout against the check's 55% (53.8% after placement), from the repair's growth at 833 ps (own checks on S24b and S25b).
 - `make signoff` ran from a clean checkout before release 1.2 joined it (S23); with release 1.2 its parts were run one by one (S24b, S25b, own checks).
