@@ -109,16 +109,17 @@ $(BUILD_DIR)/synth.v: $(BUILD_DIR)/1_synth.key
 	@grep -A12 -i "^cells\|results" $(BUILD_DIR)/1_synth.log | head -20 || true
 
 # floorplan, pins and scan flops
-# A grade takes its pins from PIN_SOURCE_DEF, an earlier release's layout, and
-# FLOORPLAN_GRADE_TCL is not exported, so that the top's does not reach the partition.
-FLOORPLAN_FILES := $(FLOW_DIR)/floorplan_$(LEVEL).tcl $(if $(GRADE),$(FLOW_DIR)/floorplan_grade.tcl $(PIN_SOURCE_DEF) $(FLOORPLAN_GRADE_TCL))
+# A level takes its pins from PIN_SOURCE_DEF, the pins of an earlier release's
+# layout, and FLOORPLAN_GRADE_TCL is not exported, so that the top's does not
+# reach the partition.
+FLOORPLAN_FILES := $(FLOW_DIR)/floorplan_$(LEVEL).tcl $(if $(PIN_SOURCE_DEF),$(FLOW_DIR)/floorplan_pins.tcl $(PIN_SOURCE_DEF) $(FLOORPLAN_GRADE_TCL))
 
 $(BUILD_DIR)/2_floorplan.key: $(BUILD_DIR)/synth.v $(GROUP_VIEWS) FORCE
 	$(call write_key,$(BUILD_DIR)/synth.v $(SDC_FILES) $(LOAD_FILES) $(FLOORPLAN_FILES) $(FLOW_DIR)/scan_swap.tcl $(SETTINGS_DIR)/floorplan.mk $(GROUP_VIEWS),$(STAGE_VARS))
 
 $(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/2_floorplan.key
 	INPUT_NETLIST=$(BUILD_DIR)/synth.v OUTPUT_DB=$@ $(if $(GRADE),FLOORPLAN_GRADE_TCL=$(FLOORPLAN_GRADE_TCL)) \
-	  $(call run_pnr,$(FLOW_DIR)/floorplan_$(if $(GRADE),grade,$(LEVEL)).tcl,$(BUILD_DIR)/2_floorplan.log) || { tail -20 $(BUILD_DIR)/2_floorplan.log; exit 1; }
+	  $(call run_pnr,$(FLOW_DIR)/floorplan_$(if $(PIN_SOURCE_DEF),pins,$(LEVEL)).tcl,$(BUILD_DIR)/2_floorplan.log) || { tail -20 $(BUILD_DIR)/2_floorplan.log; exit 1; }
 
 # power grid
 $(BUILD_DIR)/3_pdn.key: $(BUILD_DIR)/2_floorplan.odb FORCE

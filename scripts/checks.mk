@@ -210,22 +210,6 @@ own-checks-eco:
 	done; \
 	if [ -n "$$failed" ]; then echo "FAIL  own checks of the ECO revision:$$failed"; exit 1; fi; echo "PASS  own checks of the ECO revision"
 
-# own checks of release 1.1, both revisions, on their sign-off's layouts
-# The patched RTL copy stands in for rtl/, and the fixed partition for
-# release 1.0's.
-# The I/O ECO revision has every check of the base but the final floorplan
-# check, which holds the AXI pins to the base's west span.
-R11_CHECK_VARS := GROUP_SIGNOFF=stream_group_r11 GROUP_LEF=build/flow/stream_group_r11/views/stream_group.lef \
-  RTL_DIR=build/r11/rtl DESIGN_JSON=designs/iquitos_cri_r11.json
-ECO_R11_CHECKS := $(filter-out check-final-floorplan,$(OWN_CHECKS))
-.PHONY: own-checks-r11 own-checks-eco-r11
-own-checks-r11: rtl-r11
-	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(R11_CHECK_VARS) TOP_SIGNOFF=iquitos_cri_r11 CHECKS_BUILD=build/checks_r11 own-checks
-
-own-checks-eco-r11: rtl-r11
-	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(R11_CHECK_VARS) TOP_SIGNOFF=iquitos_cri_eco_r11 \
-	  TOP_SDC_DIR=build/eco/constraints CHECKS_BUILD=build/checks_eco_r11 OWN_CHECKS="$(ECO_R11_CHECKS)" own-checks
-
 # own checks of the 1.2 GHz grade on its sign-off's layouts, with the grade's RTL
 # copy and constraints
 G12_CHECK_VARS := GROUP_SIGNOFF=stream_group_1200mhz TOP_SIGNOFF=iquitos_cri_1200mhz \
@@ -244,32 +228,10 @@ proofs:
 proofs-resets:
 	@PROOFS_BUILD=build/proofs tests/proofs/bridge_proofs.sh resets
 
-# release 1.1's bridge: the start-up proofs and those with resets in operation at the
-# specified clock ratio
-.PHONY: proofs-r11
-proofs-r11: rtl-r11
-	@BRIDGE=build/r11/rtl/top/reg_bridge.sv PROOFS_BUILD=build/proofs_r11 tests/proofs/bridge_proofs.sh
-	@BRIDGE=build/r11/rtl/top/reg_bridge.sv PROOFS_BUILD=build/proofs_r11 PROOF_TIME_LIMIT=1200 tests/proofs/bridge_proofs.sh ratio
-
-# release 1.1's top mutants 104 and 99 on stream 3 of the partition: the header count proved
-# on one stream's slice with its check that must fail, and the header margin case on the RTL,
-# on mutant 99 and on a copy that must fail the free line check
-TRACE_BUILD := build/mutant_99_trace
-TRACE_COPIES := rtl mutant wrong_first
-.PHONY: proofs-slice-r11 mutant-99-trace
-proofs-slice-r11: rtl-r11
-	@status=0; \
-	PROOFS_BUILD=build/proofs_slice tests/proofs/slice_proofs.sh || status=1; \
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) mutant-99-trace || status=1; \
-	exit $$status
-
-mutant-99-trace: rtl-r11
-	@TRACE_BUILD=$(TRACE_BUILD) tests/proofs/mutant_99_prepare.sh
-	@for copy in $(TRACE_COPIES); do \
-	  timeout $(CHECK_TIMEOUT) $(call run_bench_sim,$(TRACE_BUILD)/$$copy.f,stream_group_tb,$(TRACE_BUILD)/$$copy.log,+test=header_margin +case_dir=$(TRACE_BUILD)/cases +video_log=$(TRACE_BUILD)/$$copy.video); \
-	  echo $$? > $(TRACE_BUILD)/$$copy.status; \
-	done
-	@$(PYTHON) tests/proofs/check_free_lines.py --build $(TRACE_BUILD) --case $(TRACE_BUILD)/cases/header_margin
+# the bridge's proofs with resets in operation at the specified clock ratio
+.PHONY: proofs-ratio
+proofs-ratio:
+	@PROOFS_BUILD=build/proofs_ratio PROOF_TIME_LIMIT=1200 tests/proofs/bridge_proofs.sh ratio
 
 # sustained workload of the 1.2 GHz grade with the memory latency scaled by 1.2, on its RTL copy
 # The bench fails on any word that differs from the case, so an underrun fails the run.

@@ -10,9 +10,9 @@ gds = "build/flow/iquitos_cri_1200mhz/final.gds"
 # The grade is laid out afresh on release 1.1's base floorplan, and its
 # abstract replaces that revision's, so outline, pins and pin order stay.
 [frozen]
-start = "build/flow/iquitos_cri_r11/final.def"
+start = "build/flow/iquitos_cri/final.def"
 keep = ["outline", "pins", "pin_order"]
-reason = "the 1.2 GHz grade is a drop-in part for release 1.1's base revision: same outline and the same pins in the same places, new logic, placement and clock tree"
+reason = "the 1.2 GHz grade is a drop-in part for the 1.0 GHz base revision: same outline and the same pins in the same places, new logic, placement and clock tree"
 
 [[mode]]
 name = "func"

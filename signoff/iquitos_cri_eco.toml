@@ -80,6 +80,30 @@ modes = ["func"]
 from = ["rst_n", "reg_rst_n"]
 reason = "asynchronous resets, asserted at once and released through their reset synchronizers"
 
+# register transfers cut by resets (testbench notes, Transfers cut by resets)
+[[extra_bench]]
+top = "iquitos_tb"
+files = [
+  "tb/models/fakeram_256x128.v",
+  "tb/models/fakeram_256x64.v",
+  "tb/models/fakeram7_256x256.v",
+  "tb/models/ICGx1_ASAP7_75t_R.v",
+  "tb/iquitos_tb_pkg.sv",
+  "tb/axi_read_memory.sv",
+  "tb/fsync_generator.sv",
+  "tb/register_driver.sv",
+  "tb/video_monitor.sv",
+  "tb/iquitos_tb.sv"
+]
+plusargs = [
+  "+test=cut_core +case=reset +verilator+error+limit+10000",
+  "+test=cut_reg +case=reset +verilator+error+limit+10000",
+  "+test=cut_both +case=reset +verilator+error+limit+10000",
+  "+test=cut_skew +case=reset +verilator+error+limit+10000",
+  "+test=cut_random +case=reset +reg_phase_ns=7.85 +verilator+error+limit+10000",
+  "+test=cut_replay +case=reset +verilator+error+limit+10000"
+]
+
 [power]
 mode = "func"
 # No power.sources: each rail is fed over its pins, which are the bump pads on M9, so the

@@ -7,6 +7,7 @@ synth = "build/flow/stream_group/synth.v"
 def = "build/flow/stream_group/final.def"
 gds = "build/flow/stream_group/final.gds"
 
+
 [[mode]]
 name = "func"
 sdc = ["constraints/stream_group.func.sdc"]
@@ -75,14 +76,26 @@ files = [
   "tb/stream_group_tb.sv"
 ]
 plusargs = [
-  "+test=traffic +case_dir=tests/cases/group +verilator+error+limit+10000",
-  "+test=group_reset +case_dir=tests/cases/group +verilator+error+limit+10000",
-  "+test=long_line +case_dir=tests/cases/group +verilator+error+limit+10000",
-  "+test=flush_credits +case_dir=tests/cases/group +verilator+error+limit+10000",
-  "+test=line_end_read +case_dir=tests/cases/group +verilator+error+limit+10000",
-  "+test=restart_strobe +case_dir=tests/cases/group +verilator+error+limit+10000",
-  "+test=late_header +case_dir=tests/cases/group +verilator+error+limit+10000",
-  "+test=stale_header +case_dir=tests/cases/group +verilator+error+limit+10000"
+  "+test=traffic +case_dir=tests/cases/group_r11 +verilator+error+limit+10000",
+  "+test=group_reset +case_dir=tests/cases/group_r11 +verilator+error+limit+10000",
+  "+test=long_line +case_dir=tests/cases/group_r11 +verilator+error+limit+10000",
+  "+test=flush_credits +case_dir=tests/cases/group_r11 +verilator+error+limit+10000",
+  "+test=line_end_read +case_dir=tests/cases/group_r11 +verilator+error+limit+10000",
+  "+test=restart_strobe +case_dir=tests/cases/group_r11 +verilator+error+limit+10000",
+  "+test=late_header +case_dir=tests/cases/group_r11 +verilator+error+limit+10000",
+  "+test=stale_header +case_dir=tests/cases/group_r11 +verilator+error+limit+10000",
+  "+test=burst_margin +case_dir=tests/cases/group_r11 +verilator+error+limit+10000",
+  "+test=error_reading +case_dir=tests/cases/group_r11 +verilator+error+limit+10000",
+  "+test=append_flush +case_dir=tests/cases/group_r11 +verilator+error+limit+10000",
+  "+test=filling_end +case_dir=tests/cases/group_r11 +verilator+error+limit+10000",
+  "+test=written_records +case_dir=tests/cases/group_r11 +verilator+error+limit+10000",
+  "+test=reset_filling +case_dir=tests/cases/group_r11 +verilator+error+limit+10000",
+  "+test=start_between +case_dir=tests/cases/group_r11 +verilator+error+limit+10000",
+  "+test=paced_words +case_dir=tests/cases/group_r11 +verilator+error+limit+10000",
+  "+test=flush_at_free +case_dir=tests/cases/group_r11 +verilator+error+limit+10000",
+  "+test=free_order +case_dir=tests/cases/group_r11 +verilator+error+limit+10000",
+  "+test=strobe_cut +case_dir=tests/cases/group_r11 +verilator+error+limit+10000",
+  "+test=short_lines +case_dir=tests/cases/group_r11 +verilator+error+limit+10000"
 ]
 
 # own checks, each with a fault that it must catch

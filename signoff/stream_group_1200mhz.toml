@@ -10,9 +10,9 @@ gds = "build/flow/stream_group_1200mhz/final.gds"
 # The grade is laid out afresh on release 1.1's floorplan, and its abstract
 # replaces release 1.1's, so outline and pins stay exactly.
 [frozen]
-start = "build/flow/stream_group_r11/final.def"
+start = "build/flow/stream_group/final.def"
 keep = ["outline", "pins"]
-reason = "the 1.2 GHz grade is a drop-in part for release 1.1's partition: same outline and the same pins in the same places, new logic, placement and clock tree"
+reason = "the 1.2 GHz grade is a drop-in part for the 1.0 GHz partition: same outline and the same pins in the same places, new logic, placement and clock tree"
 
 [[mode]]
 name = "func"

@@ -166,6 +166,7 @@ module stream_group
     .line_word_index(line_word_index),
     .line_stream(word_stream),
     .flush(flush),
+    .stream_error(stream_error),
     .bank_ce(line_ce),
     .bank_we(line_we),
     .bank_addr(line_addr),

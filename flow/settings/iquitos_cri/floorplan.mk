@@ -11,3 +11,5 @@ export AXI_PINS = 120-250
 export AXI_REGISTER_MARGIN = 10
 export PIN_MIN_DISTANCE = 0.192
 export TAP_DISTANCE = 25
+# pins of release 1.1's layout
+export PIN_SOURCE_DEF = flow/pins/iquitos_cri.def

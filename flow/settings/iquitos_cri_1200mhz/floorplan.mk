@@ -16,8 +16,8 @@ export AXI_REGISTER_MARGIN = 10
 export AXI_REGISTER_SPAN =
 export PIN_MIN_DISTANCE = 0.192
 export TAP_DISTANCE = 25
-# pins of release 1.1's base revision
-export PIN_SOURCE_DEF = build/flow/iquitos_cri_r11/final.def
+# pins of release 1.1's layout
+export PIN_SOURCE_DEF = flow/pins/iquitos_cri.def
 FLOORPLAN_GRADE_TCL = $(FLOW_DIR)/floorplan_iquitos_cri_grade.tcl
 # the group reset registers' reach from their pins, in um
 export GROUP_RESET_REACH = 8

@@ -7,3 +7,5 @@ export MACRO_ROWS_HALO_Y = 1
 export NORTH_PINS = 50-155
 export PIN_MIN_DISTANCE = 0.192
 export TAP_DISTANCE = 25
+# pins of release 1.1's layout
+export PIN_SOURCE_DEF = flow/pins/stream_group.def

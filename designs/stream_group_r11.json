@@ -1,99 +1,0 @@
-{
-  "top": "stream_group",
-  "files": [
-    "build/r11/rtl/common/iquitos_pkg.sv",
-    "build/r11/rtl/common/clock_gate.sv",
-    "build/r11/rtl/common/reset_sync.sv",
-    "build/r11/rtl/common/sram_256x128.sv",
-    "build/r11/rtl/common/sram_256x256.sv",
-    "build/r11/rtl/common/sram_256x64.sv",
-    "build/r11/rtl/common/sync_2ff.sv",
-    "build/r11/rtl/group/buffer_manager.sv",
-    "build/r11/rtl/group/group_csr.sv",
-    "build/r11/rtl/group/ingress_assembler.sv",
-    "build/r11/rtl/group/pixel_formatter.sv",
-    "build/r11/rtl/group/read_crossbar.sv",
-    "build/r11/rtl/group/release_timer.sv",
-    "build/r11/rtl/group/staging_fifo.sv",
-    "build/r11/rtl/group/start_time_store.sv",
-    "build/r11/rtl/group/stream_group.sv"
-  ],
-  "inc": [],
-  "clocks": [
-    {
-      "port": "clk",
-      "period_ns": 1.0,
-      "target_ns": 1.0
-    }
-  ],
-  "reset": {
-    "port": "rst_n",
-    "active": "low",
-    "sync": true
-  },
-  "bench": {
-    "top": "iquitos_tb",
-    "files": [
-      "build/r11/rtl/top/axi_read_master.sv",
-      "build/r11/rtl/top/csr.sv",
-      "build/r11/rtl/top/distributor.sv",
-      "build/r11/rtl/top/drift_servo.sv",
-      "build/r11/rtl/top/fetch_scheduler.sv",
-      "build/r11/rtl/top/iquitos_cri.sv",
-      "build/r11/rtl/top/reg_bridge.sv",
-      "build/r11/rtl/top/reorder_buffer.sv",
-      "build/r11/rtl/top/timestamp_rescaler.sv",
-      "tb/models/fakeram_256x128.v",
-      "tb/models/fakeram_256x64.v",
-      "tb/models/fakeram7_256x256.v",
-      "tb/models/ICGx1_ASAP7_75t_R.v",
-      "tb/iquitos_tb_pkg.sv",
-      "tb/axi_read_memory.sv",
-      "tb/fsync_generator.sv",
-      "tb/register_driver.sv",
-      "tb/video_monitor.sv",
-      "tb/iquitos_tb.sv"
-    ],
-    "inc": [],
-    "data": [
-      "tests/cases"
-    ],
-    "seconds": 40,
-    "instance": "dut.u_group0",
-    "plusargs": [
-      "+test=workload +verilator+error+limit+10000",
-      "+test=formats +verilator+error+limit+10000",
-      "+test=underrun +case=midline +verilator+error+limit+10000",
-      "+test=late_record +verilator+error+limit+10000",
-      "+test=errors +verilator+error+limit+10000",
-      "+test=fsync +verilator+error+limit+10000",
-      "+test=settings +verilator+error+limit+10000",
-      "+test=servo +verilator+error+limit+10000",
-      "+test=reset_core +case=reset +verilator+error+limit+10000",
-      "+test=reset_reg +case=reset +verilator+error+limit+10000",
-      "+test=reset_both +case=reset +verilator+rand+reset+2 +verilator+error+limit+10000",
-      "+test=bypass +case=rings +verilator+error+limit+10000"
-    ]
-  },
-  "spec": "doc/interface.rst",
-  "model": "model/cri_model.py",
-  "macros": [
-    "fakeram_256x128",
-    "fakeram_256x64"
-  ],
-  "platform": "asap7",
-  "flow": {
-    "config": "flow/flow.mk",
-    "sdc": [
-      "constraints/stream_group.func.sdc"
-    ]
-  },
-  "goal": {
-    "figure": "bench_line_rate_pct",
-    "claimed": null
-  },
-  "lineage": {
-    "kind": "own",
-    "documents": []
-  }
-}

@@ -1,149 +1,0 @@
-include = "signoff/stream_group.limits.toml"
-design = "designs/stream_group_r11.json"
-patience = 3
-
-[files]
-synth = "build/flow/stream_group_r11/synth.v"
-def = "build/flow/stream_group_r11/final.def"
-gds = "build/flow/stream_group_r11/final.gds"
-
-# Release 1.1 is a functional ECO on release 1.0's routed partition. Outline,
-# pins and clock tree stay, and only the logic of the fix changes.
-[frozen]
-start = "build/flow/stream_group/final.def"
-keep = ["clock_tree", "outline", "pins"]
-except = ["u_buffer_manager.filling*", "u_buffer_manager.fill_stream*", "u_buffer_manager.words_written*"]
-reason = "release 1.1 changes the buffer manager's logic so that a reader can read the segment being written; its eight new scan flops join the existing clock leaf next to them, and no clock cell is added, moved or resized"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/stream_group.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/stream_group.shift.sdc"]
-
-[[macro]]
-name = "fakeram_256x128"
-model = ["tb/models/fakeram_256x128.v"]
-
-[[macro]]
-name = "fakeram_256x64"
-model = ["tb/models/fakeram_256x64.v"]
-
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in after the floorplan, the chains are stitched by location after the first global placement and reordered by clock leaf once the tree is built"
-
-[power]
-mode = "func"
-
-[[timing.port]]
-name = "*"
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 10
-
-[[timing.port]]
-name = ["dist_*", "cfg_select", "cfg_write", "cfg_addr*", "cfg_wdata*", "servo_frame"]
-input_ns = [0.0, 0.65]
-
-[[timing.port]]
-name = "rst_n"
-input_ns = [0.0, 0.35]
-
-[[timing.port]]
-name = ["cred_*", "cfg_ack", "cfg_rdata*"]
-output_ns = [0.0, 0.55]
-
-[[timing.port]]
-name = "vid_*"
-output_ns = [0.0, 0.53]
-
-[[timing.port]]
-name = "scan_*"
-modes = ["func"]
-input_ns = [0.0, 0.1]
-output_ns = [0.0, 0.1]
-
-[[timing.port]]
-name = "scan_*"
-modes = ["shift"]
-input_ns = [0.0, 4.0]
-output_ns = [0.0, 4.0]
-
-[[extra_bench]]
-top = "stream_group_tb"
-files = [
-  "tb/models/fakeram_256x128.v",
-  "tb/models/fakeram_256x64.v",
-  "tb/models/ICGx1_ASAP7_75t_R.v",
-  "tb/iquitos_tb_pkg.sv",
-  "tb/stream_group_tb.sv"
-]
-plusargs = [
-  "+test=traffic +case_dir=tests/cases/group_r11 +verilator+error+limit+10000",
-  "+test=group_reset +case_dir=tests/cases/group_r11 +verilator+error+limit+10000",
-  "+test=long_line +case_dir=tests/cases/group_r11 +verilator+error+limit+10000",
-  "+test=flush_credits +case_dir=tests/cases/group_r11 +verilator+error+limit+10000",
-  "+test=line_end_read +case_dir=tests/cases/group_r11 +verilator+error+limit+10000",
-  "+test=restart_strobe +case_dir=tests/cases/group_r11 +verilator+error+limit+10000",
-  "+test=late_header +case_dir=tests/cases/group_r11 +verilator+error+limit+10000",
-  "+test=stale_header +case_dir=tests/cases/group_r11 +verilator+error+limit+10000",
-  "+test=burst_margin +case_dir=tests/cases/group_r11 +verilator+error+limit+10000",
-  "+test=error_reading +case_dir=tests/cases/group_r11 +verilator+error+limit+10000",
-  "+test=append_flush +case_dir=tests/cases/group_r11 +verilator+error+limit+10000",
-  "+test=filling_end +case_dir=tests/cases/group_r11 +verilator+error+limit+10000",
-  "+test=written_records +case_dir=tests/cases/group_r11 +verilator+error+limit+10000",
-  "+test=reset_filling +case_dir=tests/cases/group_r11 +verilator+error+limit+10000",
-  "+test=start_between +case_dir=tests/cases/group_r11 +verilator+error+limit+10000",
-  "+test=paced_words +case_dir=tests/cases/group_r11 +verilator+error+limit+10000",
-  "+test=flush_at_free +case_dir=tests/cases/group_r11 +verilator+error+limit+10000",
-  "+test=free_order +case_dir=tests/cases/group_r11 +verilator+error+limit+10000",
-  "+test=strobe_cut +case_dir=tests/cases/group_r11 +verilator+error+limit+10000",
-  "+test=short_lines +case_dir=tests/cases/group_r11 +verilator+error+limit+10000"
-]
-
-# change counts against release 1.0, 2% of the partition's own instances in each class
-[[goal]]
-figure = "base_cells"
-value = "placed_cells - cells_added + cells_removed"
-
-[[goal]]
-figure = "eco_added_pct"
-value = "100 * cells_added / (placed_cells - cells_added + cells_removed)"
-max = 2
-
-[[goal]]
-figure = "eco_removed_pct"
-value = "100 * cells_removed / (placed_cells - cells_added + cells_removed)"
-max = 2
-
-[[goal]]
-figure = "eco_resized_pct"
-value = "100 * cells_resized / (placed_cells - cells_added + cells_removed)"
-max = 2
-
-[[goal]]
-figure = "eco_moved_pct"
-value = "100 * cells_moved / (placed_cells - cells_added + cells_removed)"
-max = 2
-
-[[goal]]
-figure = "eco_added_moved_pct"
-value = "100 * (cells_added + cells_moved) / (placed_cells - cells_added + cells_removed)"
-max = 2
-
-[[goal]]
-figure = "eco_changed_pct"
-value = "100 * (cells_added + cells_removed + cells_resized + cells_moved) / (placed_cells - cells_added + cells_removed)"
-max = 2
-
-# own checks, each with a fault that it must catch
-[[fault]]
-name = "floorplan_mirrored_bank"
-build = '''sed -i -E 's/^( *- u_line_bank1\.u_mem fakeram_256x128 \+ [A-Z]+ \( [0-9]+ [0-9]+ \)) N ;/\1 FN ;/' build/flow/stream_group/4_place.def && grep -q -E 'u_line_bank1\.u_mem .* FN ;' build/flow/stream_group/4_place.def'''
-command = "make check-floorplan LEVEL=stream_group"
-says = "FAIL  macros/pair_0"
-needs = ["build/flow/stream_group/4_place.def"]

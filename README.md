@@ -64,34 +64,28 @@ The project needs the machine's `signoff` command, which is its sign-off, and th
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command, on release 1.1's RTL, which release 1.2's copy equals while the grade has no patch of its own: bench, coverage and mutants of both levels as sign-off runs them (with the grade's own function runs once it has patches), synthesis and placement of the patched partition with its stage checks, equivalence of the placed netlist with the patched RTL, `signoff run --early` on both levels, and the floorplan check, side by side; 16 min 7 s on a clean clone (C3) |
-| `make bench` | every bench run on the RTL |
-| `make function-r11` | bench, coverage and mutants of both levels of release 1.1 |
+| `make ci` | the test command: bench, coverage and mutants of both levels as sign-off runs them (with the grade's own function runs once it has RTL patches of its own), synthesis and placement of the partition with its stage checks, equivalence of the placed netlist with the RTL, `signoff run --early` on both levels, and the floorplan check, side by side |
+| `make bench` | every bench run of the top on the RTL |
+| `make function` | bench, coverage and mutants of both levels |
 | `make cases` | regenerates `tests/cases/` from the reference models |
 | `make model` | the Murphi protocol models (outside CI) |
-| `make layout` | both levels of release 1.0's base revision to GDS |
-| `make eco` | release 1.0's I/O ECO revision, scripted on the base's routed top |
-| `make rtl-r11` | release 1.1's RTL, the patches of `eco/` applied to a copy of `rtl/` in `build/r11` |
-| `make release-r11` | all three layouts of release 1.1 |
-| `make function-eco`, `make function-eco-top`, `make function-eco-top-eco` | release 1.1's partition, base top and I/O ECO revision's top as functional ECOs on release 1.0's routed layouts (run FE3) |
-| `make rtl-1200mhz` | release 1.2's RTL, release 1.1's copy with the grade's own patches, if any, in `build/g12` |
-| `make layout-1200mhz` | both levels of release 1.2 to GDS from its RTL copy, with release 1.1's pins |
-| `make signoff` | release 1.1's layouts and release 1.2's, a whole `signoff run` of each configuration (`stream_group_r11`, `iquitos_cri_r11`, `iquitos_cri_eco_r11`, `stream_group_1200mhz`, `iquitos_cri_1200mhz`), then the own checks of each |
-| `make signoff-r10` | release 1.0, both revisions to GDS, a whole `signoff run` of each level and revision, then the own checks |
-| `make own-checks` | release 1.0's own checks on the layouts that sign-off exported (final floorplan, flat timing, flat clock tree, threshold-voltage mix, SRAM powers of the drop analysis, four-state reset simulation, the `midline` case and scan flush) |
+| `make layout` | both levels of the base revision to GDS, with the pins of `flow/pins/` |
+| `make eco` | the I/O ECO revision, scripted on the base's routed top |
+| `make rtl-1200mhz` | the grade's RTL, a copy of `rtl/` with the grade's own patches, if any, in `build/g12` |
+| `make layout-1200mhz` | both levels of the 1.2 GHz grade to GDS from its RTL copy, with the same pins |
+| `make signoff` | every layout, a whole `signoff run` of each configuration (`stream_group`, `iquitos_cri`, `iquitos_cri_eco`, `stream_group_1200mhz`, `iquitos_cri_1200mhz`), then the own checks of each |
+| `make own-checks` | the base revision's own checks on the layouts that sign-off exported (final floorplan, flat timing, flat clock tree, threshold-voltage mix, SRAM powers of the drop analysis, four-state reset simulation, the `midline` case and scan flush) |
 | `make own-checks-eco` | flat timing at the ECO's budgets, flat clock tree, threshold-voltage mix and scan flush on the I/O ECO revision's sign-off layouts |
-| `make own-checks-r11`, `make own-checks-eco-r11` | the own checks of release 1.1's revisions, with the patched RTL |
-| `make own-checks-1200mhz` | the own checks of release 1.2, with its RTL copy and constraints |
-| `make workload-1200mhz` | the workload on release 1.2's RTL at 0.833 ns with the memory latency scaled by 1.2 (M12) |
-| `make handoff-1200mhz` | release 1.2's views of both levels in `build/handoff/1.2`, compared with release 1.1's base views, refused unless every pin shape and the pin table are the same (H3, H4, H5) |
-| `make picture-1200mhz` | the floorplan picture of release 1.2's top, in `build/pictures` |
-| `make proofs`, `make proofs-resets`, `make proofs-r11` | proofs of top mutants 14 and 90 at the register port (outside CI), with resets in operation, and on release 1.1's bridge |
-| `make proofs-slice-r11` | the proof of release 1.1's top mutant 104 on one stream of the partition with its check that must fail, and case `header_margin` on the RTL, on mutant 99 and on a copy that must fail |
-| `make handoff`, `make handoff-r10` | releases 1.1 and 1.2 (see `make handoff-1200mhz`); release 1.1's GDS, DEF, netlist, LEF, Liberty and SPEF of each corner and SDC of each mode, of both revisions and levels, in `build/handoff/1.1`, each file compared with release 1.0's, and release 1.0's hand-off in `build/handoff/1.0` |
-| `make readme-picture` | the floorplan picture above, from release 1.1's base top, in `build/pictures` |
+| `make own-checks-1200mhz` | the own checks of the grade, with its RTL copy and constraints |
+| `make workload-1200mhz` | the workload on the grade's RTL at 0.833 ns with the memory latency scaled by 1.2 |
+| `make handoff` | GDS, DEF, netlist, LEF, Liberty and SPEF of each corner and SDC of each mode, of both revisions and levels and of the grade, in `build/handoff/`; the grade's views are refused unless every pin shape and the pin table equal the base's |
+| `make picture-1200mhz`, `make readme-picture` | the floorplan pictures of the grade's top and of the base top, in `build/pictures` |
+| `make proofs`, `make proofs-resets`, `make proofs-ratio` | proofs of top mutants 14 and 90 at the register port (outside CI), with resets in operation, and with resets at the specified clock ratio |
+
+Releases 1.0 to 1.2 build at commit `d9a4882`, where `make layout eco`, `make release-r11` (release 1.1's functional ECOs on release 1.0's routed layouts, with the RTL patches of `eco/`), `make layout-1200mhz`, `make signoff`, `make signoff-r10`, `make handoff` and `make proofs-slice-r11` run as the release notes describe. Their patches and ECO scripts stay in `eco/` and `flow/` and are not part of the build or of CI.
 
 ## Documents and folders
 
 `doc/` holds the specification, interface, floorplan, constraints, integration notes, the I/O ECO and release 1.1 ECO notes, the hand-off note, the checks, the design review and the release notes. `runs/` holds the table of runs and a record of each run that decided something. `tools/` holds everything specific to the team's synthesis, place-and-route, simulation and equivalence tools, and `tools/README.rst` says which tool runs each step.
 
-`rtl/` holds the SystemVerilog in `common/` (package, and wrappers of the SRAMs, clock gates and synchronizers), `group/` and `top/`. `tb/` holds the self-checking testbenches of the top and of the partition and behavioural models of the SRAM macros, and `model/` the Python reference model, the case generators of both testbenches and the Murphi protocol models. `tests/cases/` holds the cases that `model/make_cases.py` generates (and `model/make_group_cases.py` in `group/`), `tests/faults/` the patches that plant the faults which the own checks must catch, and `tests/proofs/` the proofs of surviving mutants. `eco/` holds the I/O ECO revision's constraint patch, release 1.1's RTL patches and the match's keep hooks (`eco/hooks/`). `constraints/` holds the SDC by level and mode, `flow/` the floorplan, power grid, scan, placement, clock tree, routing, ECO and view scripts with settings by stage, `scripts/` the project's own sign-off checks, and `signoff/` the sign-off configurations, the specification's limits and the pending list of what fails.
+`rtl/` holds the SystemVerilog in `common/` (package, and wrappers of the SRAMs, clock gates and synchronizers), `group/` and `top/`. `tb/` holds the self-checking testbenches of the top and of the partition and behavioural models of the SRAM macros, and `model/` the Python reference model, the case generators of both testbenches and the Murphi protocol models. `tests/cases/` holds the cases that `model/make_cases.py` generates (and `model/make_group_cases.py` in `group/`), `tests/faults/` the patches that plant the faults which the own checks must catch, and `tests/proofs/` the proofs of surviving mutants. `eco/` holds the I/O ECO revision's constraint patch, and release 1.1's RTL patches and the match's keep hooks (`eco/hooks/`), which run at commit `d9a4882`. `constraints/` holds the SDC by level and mode, `flow/` the floorplan, power grid, scan, placement, clock tree, routing, ECO and view scripts with settings by stage, `scripts/` the project's own sign-off checks, and `signoff/` the sign-off configurations, the specification's limits and the pending list of what fails.
