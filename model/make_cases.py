@@ -623,9 +623,9 @@ CASES = {
 
 # file output
 
-def write_lines(path, lines):
+def write_lines(path, lines, header=HEADER):
     with open(path, "w") as handle:
-        handle.write(HEADER)
+        handle.write(header)
         handle.write("\n".join(lines))
         handle.write("\n")
 
@@ -644,28 +644,28 @@ def memory_lines(memory):
     return lines
 
 
-def write_case(case, words, counters, folder):
+def write_case(case, words, counters, folder, header=HEADER):
     os.makedirs(folder, exist_ok=True)
-    write_lines(os.path.join(folder, "mem.hex"), memory_lines(case.memory))
+    write_lines(os.path.join(folder, "mem.hex"), memory_lines(case.memory), header)
     write_lines(os.path.join(folder, "err.hex"),
-                [f"{beat:08x}" for beat in sorted(case.error_beats)] + ["ffffffff"])
+                [f"{beat:08x}" for beat in sorted(case.error_beats)] + ["ffffffff"], header)
     write_lines(os.path.join(folder, "regs.hex"),
                 [f"{cycle:08x}{address:08x}{data:08x}" for cycle, address, data in case.writes]
-                + ["f" * 24])
+                + ["f" * 24], header)
     write_lines(os.path.join(folder, "fsync.hex"),
-                [f"{loop:02x}{cycle:014x}" for loop, cycle in case.rises] + ["f" * 16])
+                [f"{loop:02x}{cycle:014x}" for loop, cycle in case.rises] + ["f" * 16], header)
     expect = []
     for s, cycle, sof, sol, eol, fill, data, alternate in words:
         either = alternate is not None
         value = (alternate or 0) << 64 | s << 56 | sof << 55 | sol << 54 | eol << 53 | fill << 52 \
             | either << 51 | cycle << 16 | data
         expect.append(f"{value:020x}")
-    write_lines(os.path.join(folder, "expect.hex"), expect + ["f" * 20])
+    write_lines(os.path.join(folder, "expect.hex"), expect + ["f" * 20], header)
     write_lines(os.path.join(folder, "counters.hex"),
-                [f"{u:08x}{d:08x}{l:08x}" for u, d, l in (counters[s] for s in range(16))])
+                [f"{u:08x}{d:08x}{l:08x}" for u, d, l in (counters[s] for s in range(16))], header)
     params = [case.cycles, case.latency_min, case.latency_max, case.flags, case.seed]
     write_lines(os.path.join(folder, "params.hex"),
-                [f"{value:08x}" for value in params + case.extra_params] + ["ffffffff"])
+                [f"{value:08x}" for value in params + case.extra_params] + ["ffffffff"], header)
 
 
 def check_limits(case, words):

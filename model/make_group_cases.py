@@ -275,14 +275,14 @@ class Stimulus:
         return words
 
 
-def write_lines(path, lines):
+def write_lines(path, lines, header=HEADER):
     with open(path, "w") as handle:
-        handle.write(HEADER)
+        handle.write(header)
         handle.write("\n".join(lines))
         handle.write("\n")
 
 
-def write_case(stimulus, words, folder):
+def write_case(stimulus, words, folder, header=HEADER):
     os.makedirs(folder, exist_ok=True)
     lines = []
     for e in stimulus.events:
@@ -291,19 +291,19 @@ def write_case(stimulus, words, folder):
         value = (e["cycle"] << 96 | e["op"] << 88 | flags << 80 | e["stream"] << 78
                  | e["address"] << 64 | data)
         lines.append(f"{value:032x}")
-    write_lines(os.path.join(folder, "stim.hex"), lines + ["f" * 32])
+    write_lines(os.path.join(folder, "stim.hex"), lines + ["f" * 32], header)
     expect = []
     for s, cycle, sof, sol, eol, fill, data, alternate in words:
         either = alternate is not None
         value = ((alternate or 0) << 64 | s << 56 | sof << 55 | sol << 54 | eol << 53 | fill << 52
                  | either << 51 | cycle << 16 | data)
         expect.append(f"{value:020x}")
-    write_lines(os.path.join(folder, "expect.hex"), expect + ["f" * 20])
+    write_lines(os.path.join(folder, "expect.hex"), expect + ["f" * 20], header)
     masks = [f"{s:02x}{start:08x}{end:08x}" for s, start, end in stimulus.masks]
-    write_lines(os.path.join(folder, "mask.hex"), masks + ["f" * 18])
+    write_lines(os.path.join(folder, "mask.hex"), masks + ["f" * 18], header)
     if stimulus.splits:
         splits = [f"{s:02x}{start:08x}{end:08x}" for s, start, end in stimulus.splits]
-        write_lines(os.path.join(folder, "split.hex"), splits + ["f" * 18])
+        write_lines(os.path.join(folder, "split.hex"), splits + ["f" * 18], header)
 
 
 def fill_setting(word, length):

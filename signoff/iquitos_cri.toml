@@ -73,7 +73,8 @@ modes = ["func"]
 from = ["rst_n", "reg_rst_n"]
 reason = "asynchronous resets, asserted at once and released through their reset synchronizers"
 
-# register transfers cut by resets (testbench notes, Transfers cut by resets)
+# register transfers cut by resets (testbench notes, Transfers cut by resets), and rings
+# resized while their stream is disabled
 [[extra_bench]]
 top = "iquitos_tb"
 files = [
@@ -94,7 +95,9 @@ plusargs = [
   "+test=cut_both +case=reset +verilator+error+limit+10000",
   "+test=cut_skew +case=reset +verilator+error+limit+10000",
   "+test=cut_random +case=reset +reg_phase_ns=7.85 +verilator+error+limit+10000",
-  "+test=cut_replay +case=reset +verilator+error+limit+10000"
+  "+test=cut_replay +case=reset +verilator+error+limit+10000",
+  "+test=ring_resize_grow +case=ring_resize_grow +verilator+error+limit+10000",
+  "+test=ring_resize_shrink +case=ring_resize_shrink +verilator+error+limit+10000"
 ]
 
 [power]

@@ -101,7 +101,12 @@ plusargs = [
   "+test=flush_at_free +case_dir=tests/cases/group_r11 +period_ns=0.833 +verilator+error+limit+10000",
   "+test=free_order +case_dir=tests/cases/group_r11 +period_ns=0.833 +verilator+error+limit+10000",
   "+test=strobe_cut +case_dir=tests/cases/group_r11 +period_ns=0.833 +verilator+error+limit+10000",
-  "+test=short_lines +case_dir=tests/cases/group_r11 +period_ns=0.833 +verilator+error+limit+10000"
+  "+test=short_lines +case_dir=tests/cases/group_r11 +period_ns=0.833 +verilator+error+limit+10000",
+  "+test=back_to_back_late +case_dir=tests/cases/group_r11 +period_ns=0.833 +verilator+error+limit+10000",
+  "+test=group_in_step +case_dir=tests/cases/group_r11 +period_ns=0.833 +verilator+error+limit+10000",
+  "+test=short_records +case_dir=tests/cases/group_r11 +period_ns=0.833 +verilator+error+limit+10000",
+  "+test=dropped_records +case_dir=tests/cases/group_r11 +period_ns=0.833 +verilator+error+limit+10000",
+  "+test=discard_backlog +case_dir=tests/cases/group_r11 +period_ns=0.833 +verilator+error+limit+10000"
 ]
 
 # own checks, each with a fault that it must catch
