@@ -1,6 +1,6 @@
-# A speed grade keeps the level's floorplan and takes every signal pin of an
-# earlier release's layout exactly, so its abstract can replace that
-# release's. The level's own floorplan script runs first.
+# The level's floorplan takes every signal pin of PIN_SOURCE_DEF exactly, so
+# that its abstract can replace the earlier release's. The level's own
+# floorplan script runs first.
 set output_db $::env(OUTPUT_DB)
 set ::env(OUTPUT_DB) $output_db.level
 source $::env(FLOW_DIR)/floorplan_$::env(DESIGN).tcl
