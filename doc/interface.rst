@@ -616,6 +616,13 @@ BASE + (n mod SIZE) x 512. The block goes on around the ring when the read index
 a SIZE that does not divide 65,536 the bursts after the wrap are not read at the read index
 mod SIZE. All fields are little-endian.
 
+A SIZE written with a new value while the stream is disabled or a restart is held applies
+from the next burst on. The block finds that burst's slot from the read index, so after the
+read index has wrapped at 65,536 since the core reset or the last restart, the next burst is
+read from BASE + (read index mod SIZE) x 512, which differs from the rule above for a SIZE
+that does not divide 65,536. A restart after the write gives the rule back. Writing the SIZE
+in force changes nothing.
+
 Timestamp ring
 --------------
 

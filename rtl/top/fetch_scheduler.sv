@@ -153,6 +153,12 @@ module fetch_scheduler (
   logic        clearing;
   logic [15:0] next_index;
   logic [15:0] next_position;
+  logic        resize_busy;
+  logic        resize_ts;
+  logic [3:0]  resize_stream;
+  logic [15:0] resize_index;
+  logic [15:0] resize_slot;
+  logic        resize_store;
 
   assign clearing = restart_clear_valid;
 
@@ -166,6 +172,7 @@ module fetch_scheduler (
     logic ts_load;
     logic line_load;
     logic cleared;
+    logic resizing;
     logic [15:0] ts_index_value;
     logic [15:0] ts_position_value;
     logic [15:0] line_index_value;
@@ -176,10 +183,11 @@ module fetch_scheduler (
     assign done = burst_done[stream / 4] && (burst_done_stream[stream / 4] == 2'(stream % 4));
     assign committed = commit && (chosen == stream);
     assign cleared = clearing && (restart_clear_stream == stream);
+    assign resizing = resize_busy && (resize_stream == stream);
 
     assign ts_ok[stream] = (ts_produced[stream] != ts_index[stream]) && (start_credit[stream] >= 8'd32);
     assign line_ok[stream] = (line_produced[stream] != line_index[stream]) && (segment_credit[stream] != 5'd0);
-    assign eligible[stream] = stream_enable[stream] && !fetch_error[stream] && !restart_pending[stream] && (ts_ok[stream] || line_ok[stream]);
+    assign eligible[stream] = stream_enable[stream] && !fetch_error[stream] && !restart_pending[stream] && !resizing && (ts_ok[stream] || line_ok[stream]);
     assign restart_ready[stream] = restart_pending[stream] && (outstanding[stream] == 6'd0);
 
     always_ff @(posedge clk) begin
@@ -206,9 +214,9 @@ module fetch_scheduler (
       end
     end
 
-    // ring positions load only on an issue or a restart
-    assign ts_load = (committed && chosen_ts) || cleared || !rst_n;
-    assign line_load = (committed && !chosen_ts) || cleared || !rst_n;
+    // ring positions load on an issue, a restart or a new size
+    assign ts_load = (committed && chosen_ts) || cleared || (resize_store && resizing && resize_ts) || !rst_n;
+    assign line_load = (committed && !chosen_ts) || cleared || (resize_store && resizing && !resize_ts) || !rst_n;
 
     clock_gate u_ts_gate (
       .clk(clk),
@@ -351,14 +359,25 @@ module fetch_scheduler (
   logic [15:0] ring_size;
   logic [15:0] ring_position;
   logic [15:0] ring_index;
+  logic        size_write;
 
-  assign ring_stream = ring_read_valid ? ring_read_stream : best_stream;
+  assign size_write = ring_write_valid && ((ring_write_field == FIELD_TS_SIZE) || (ring_write_field == FIELD_LN_SIZE));
+
+  // a SIZE write borrows the selection as well, for the old size and the index of its ring
+  always_comb begin
+    if (ring_read_valid)
+      ring_stream = ring_read_stream;
+    else if (size_write)
+      ring_stream = ring_write_stream;
+    else
+      ring_stream = best_stream;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n)
       ring_valid <= 1'b0;
     else
-      ring_valid <= best_valid && !ring_read_valid;
+      ring_valid <= best_valid && !ring_read_valid && !size_write;
   end
 
   always_ff @(posedge clk) begin
@@ -382,15 +401,16 @@ module fetch_scheduler (
   assign ring_index = chosen_ts ? read_ts_index : read_line_index;
 
   // issue
-  // A restart clears its ring positions through the same registers, so no burst is issued in
-  // its cycle. After an issue the next waits four cycles, until the choice has seen the counts
-  // that the issue changed.
+  // A restart clears its ring positions and a resize stores its slot through the same
+  // registers, so no burst is issued in their cycles, nor in that of a SIZE write, whose ring
+  // index is read then. After an issue the next waits four cycles, until the choice has seen
+  // the counts that the issue changed.
   logic [2:0]  settle;
   logic        still_eligible;
   logic [15:0] position_step;
 
   assign still_eligible = eligible[chosen] && (chosen_ts ? ts_ok[chosen] : line_ok[chosen]);
-  assign commit = ring_valid && (settle == 3'd0) && still_eligible && slot_available && issue_ready && !clearing;
+  assign commit = ring_valid && (settle == 3'd0) && still_eligible && slot_available && issue_ready && !clearing && !size_write && !resize_store;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -406,8 +426,76 @@ module fetch_scheduler (
 
   // SIZE 0 stands for 65,536, which the 16-bit wrap gives by itself
   assign position_step = ring_position + 16'd1;
-  assign next_index = clearing || !rst_n ? 16'd0 : ring_index + 16'd1;
-  assign next_position = clearing || !rst_n || (position_step == ring_size) ? 16'd0 : position_step;
+
+  always_comb begin
+    if (clearing || !rst_n) begin
+      next_index = 16'd0;
+      next_position = 16'd0;
+    end else if (resize_store) begin
+      next_index = resize_index;
+      next_position = resize_slot;
+    end else begin
+      next_index = ring_index + 16'd1;
+      next_position = position_step == ring_size ? 16'd0 : position_step;
+    end
+  end
+
+  // ring resize
+  // A new SIZE moves the slot to the read index modulo that size, found one index bit a cycle
+  // while the stream issues nothing. An unchanged SIZE leaves the slot as it is, so that the
+  // slot goes on around the ring across the wrap of the index. One ring is served at a time,
+  // which is enough because a register write takes a handshake across both clocks, far longer
+  // than the 18 cycles of a resize.
+  logic        resize_start;
+  logic        resize_load;
+  logic [15:0] resize_size;
+  logic [4:0]  resize_steps;
+  logic [16:0] resize_partial;
+  logic [17:0] resize_difference;
+  logic        resize_same;
+  logic        resize_cleared;
+
+  assign resize_start = size_write && !(clearing && (restart_clear_stream == ring_write_stream));
+  assign resize_partial = {resize_slot, resize_index[15]};
+  assign resize_difference = {1'b0, resize_partial} - {1'b0, resize_size == 16'd0, resize_size};
+  assign resize_same = (resize_ts ? read_ts_size : read_line_size) == resize_size;
+  assign resize_cleared = clearing && (restart_clear_stream == resize_stream);
+  assign resize_store = resize_busy && !resize_load && (resize_steps == 5'd0) && !clearing;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      resize_load <= 1'b0;
+      resize_busy <= 1'b0;
+      resize_steps <= 5'd0;
+    end else if (resize_start) begin
+      resize_load <= 1'b1;
+      resize_busy <= 1'b1;
+    end else if (resize_load) begin
+      resize_load <= 1'b0;
+      resize_busy <= !resize_same && !resize_cleared;
+      resize_steps <= 5'd16;
+    end else begin
+      if (resize_cleared || resize_store)
+        resize_busy <= 1'b0;
+      if (resize_steps != 5'd0)
+        resize_steps <= resize_steps - 5'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (resize_start) begin
+      resize_ts <= ring_write_field == FIELD_TS_SIZE;
+      resize_stream <= ring_write_stream;
+      resize_size <= ring_write_value[15:0];
+    end
+    if (resize_load) begin
+      resize_index <= resize_ts ? read_ts_index : read_line_index;
+      resize_slot <= 16'd0;
+    end else if (resize_steps != 5'd0) begin
+      resize_index <= {resize_index[14:0], resize_index[15]};
+      resize_slot <= resize_difference[17] ? resize_partial[15:0] : resize_difference[15:0];
+    end
+  end
 
   assign issue_valid = commit;
   assign issue_burst = ring_base + {15'd0, ring_position};
