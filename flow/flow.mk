@@ -94,8 +94,9 @@ final-picture: $(BUILD_DIR)/final.png
 flow: place picture
 FORCE:
 
+# one call for all four views, so that a parallel make does not run it four times at once
 ifneq ($(GROUP_VIEWS),)
-$(GROUP_VIEWS): FORCE
+$(GROUP_VIEWS) &: FORCE
 	$(MAKE) MAKEOVERRIDES= -f $(FLOW_DIR)/flow.mk LEVEL=stream_group $(GROUP_OVERRIDES) views
 endif
 
