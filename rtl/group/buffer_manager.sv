@@ -21,16 +21,18 @@ module buffer_manager
   output logic            read_valid,
   output logic [2:0]      read_bank,
   output logic [1:0]      read_stream,
+  output logic [4:0]      read_tag,
 
   input  logic            word_valid,
   input  logic [1:0]      word_stream,
+  input  logic [4:0]      word_tag,
   input  logic [11:0]     word_length,
   input  logic [3:0]      word_format,
   input  logic [15:0]     word_number,
   input  logic [3:0][15:0] expected,
 
-  input  logic [3:0]      fifo_full,
-  input  logic [3:0]      fifo_many,
+  input  logic [3:0][2:0] fifo_level,
+  input  logic [3:0]      pop_soon,
   output logic [3:0]      fifo_push,
   output logic            push_first,
 
@@ -85,11 +87,25 @@ module buffer_manager
   logic [3:0][9:0]       body_left;
   logic [3:0][9:0]       record_index;
   logic [3:0]            pad;
-  logic [3:0]            inflight;
-  logic [3:0]            inflight_header;
-  logic [3:0]            drop_inflight;
+  logic [3:0][1:0]       reads_out;
+  logic [3:0][1:0]       reads_dropped;
+  logic [3:0]            header_out;
+  logic [3:0]            follow;
+  logic [3:0]            follow_header;
+  logic [3:0]            chasing;
+  logic [3:0][4:0]       stride;
+  logic [3:0][5:0]       candidate_end;
+  logic [3:0]            held;
+  logic [3:0]            held_due;
+  logic [3:0]            header_credit;
+  logic [3:0]            follow_credit;
+  logic [3:0]            verified;
   logic [3:0][2:0]       queued;
   logic [3:0][4:0]       flush_left;
+  logic [3:0]            credit;
+  logic [3:0]            header_request;
+  logic [3:0]            follow_request;
+  logic [3:0]            body_request;
 
   // arbitration
   logic [3:0] read_request;
@@ -101,6 +117,8 @@ module buffer_manager
   logic [7:0] write_addr;
   logic [2:0] grant_bank;
   logic [7:0] grant_addr;
+  logic [3:0][4:0]  request_word;
+  logic [3:0][4:0]  request_tag;
 
   logic [3:0] free_request;
   logic [3:0] free_grant;
@@ -113,15 +131,36 @@ module buffer_manager
 
   // word returns
   logic [3:0]      returned;
+  logic [3:0]      kept;
   logic [3:0]      abandon_now;
   logic [3:0]      header_return;
   logic [3:0]      header_pushed;
-  logic [15:0]     header_number;
+  logic [3:0]      header_retry;
+  logic [3:0]      header_room;
+  logic [3:0]      header_late;
+  logic [3:0]      header_held;
+  logic [3:0]      candidate_next;
+  logic [3:0]      follow_any;
+  logic [3:0]      follow_slot;
+  logic [3:0][1:0] record_out;
+  logic [3:0]      record_return;
+  logic [3:0]      follow_dropped;
   logic [3:0][15:0] last_number;
   logic [3:0]      last_valid;
-  logic [15:0]     previous_number;
-  logic            previous_valid;
-  logic            not_ahead;
+  logic            return_header;
+  logic [3:0]      return_index;
+  logic [3:0][3:0] return_lag;
+  logic            return_behind;
+  logic            return_not_ahead;
+  logic            return_due;
+  logic            return_late;
+  logic            return_held;
+  logic            return_next;
+  logic [5:0]      return_offset;
+  logic [9:0]      return_skip;
+  read_mode_t      return_mode;
+  logic [9:0]      return_left;
+  logic [10:0]     record_size;
   logic [3:0]      stale_return;
   logic [3:0]      stale_skip;
   logic [3:0]      stale_far;
@@ -135,12 +174,15 @@ module buffer_manager
   logic            credit_any;
   logic [2:0]      credit_select;
 
-  // lowest free segment, registered because allocations are a burst apart
+  // The free segment that comes first with the banks taken in turn (0, 8, 16 and so on), so
+  // that the segments taken one after another lie in different banks and the ingress writes
+  // do not keep every reader out of one bank. Registered, because allocations are a burst
+  // apart.
   always_comb begin
     lowest_free = 6'd0;
     for (int i = 63; i >= 0; i--) begin
-      if (free_map[i]) begin
-        lowest_free = 6'(i);
+      if (free_map[{i[2:0], i[5:3]}]) begin
+        lowest_free = {3'(i), 3'(i >> 3)};
       end
     end
   end
@@ -164,7 +206,7 @@ module buffer_manager
 
   always_comb begin
     for (int s = 0; s < 4; s++) begin
-      free_request[s] = (chain_count[s] != 5'd0) & (offset[s][5] | (flush_left[s] != 5'd0));
+      free_request[s] = (chain_count[s] != 5'd0) & ((offset[s][5] & !header_out[s]) | (flush_left[s] != 5'd0));
     end
   end
 
@@ -298,15 +340,34 @@ module buffer_manager
   assign write_bank = write_segment[5:3];
   assign write_addr = {write_segment[2:0], line_word_index};
 
+  // A read is issued while the FIFO will have room when it returns. A head word that the
+  // formatter ends within three slots counts as room, because a strobe delays its pop by one
+  // cycle at most. A header and the slot read behind a late one may also go out without room,
+  // so that late records behind a line are passed while it plays. Such a header that is not
+  // late is pushed only if the FIFO has room when it returns, and is read again otherwise.
   always_comb begin
     for (int s = 0; s < 4; s++) begin
-      read_request[s] = !inflight[s]
-                      & !flush[s]
+      credit[s] = (4'(fifo_level[s]) + 4'(reads_out[s])) < (4'(STAGING_DEPTH) + 4'(pop_soon[s]));
+
+      // One more read goes out while a header is out: the next word, or after a late record or
+      // one without body words, the word as far on as that record was long, where the next
+      // header lies if the records are alike. It must lie in the head segment, and that
+      // segment chained.
+      candidate_end[s] = offset[s] + 6'(stride[s]);
+      header_request[s] = (mode[s] == READ_HEADER) & !header_out[s] & (chained_ready[s] | partial_ready[s]);
+      follow_request[s] = (mode[s] == READ_HEADER) & header_out[s] & !follow[s]
+                        & (chasing[s] ? ((stride[s] != 5'd0) & !candidate_end[s][5] & chained_ready[s])
+                                         : (chained_ready[s] | partial_ready[s]));
+      body_request[s] = (mode[s] == READ_BODY) & !stale_skip[s] & (chained_ready[s] | partial_ready[s]);
+
+      read_request[s] = !flush[s]
                       & (flush_left[s] == 5'd0)
                       & !offset[s][5]
-                      & !fifo_full[s]
-                      & ((mode[s] == READ_HEADER) | ((mode[s] == READ_BODY) & !stale_skip[s]))
-                      & (chained_ready[s] | partial_ready[s]);
+                      & ((header_request[s] & (credit[s] | (!verified[s] & (reads_out[s] != 2'd3))))
+                        | (follow_request[s] & (credit[s] | (chasing[s] & (reads_out[s] != 2'd3))))
+                        | (body_request[s] & credit[s]));
+      request_word[s] = (follow_request[s] & chasing[s]) ? candidate_end[s][4:0] - 5'd1 : offset[s][4:0];
+      request_tag[s] = {header_request[s] | (follow_request[s] & chasing[s]), record_index[s][3:0]};
     end
   end
 
@@ -326,7 +387,7 @@ module buffer_manager
   end
 
   assign grant_bank = head_segment[read_select][5:3];
-  assign grant_addr = {head_segment[read_select][2:0], offset[read_select][4:0]};
+  assign grant_addr = {head_segment[read_select][2:0], request_word[read_select]};
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -361,25 +422,78 @@ module buffer_manager
     end
     read_bank <= grant_bank;
     read_stream <= read_select;
+    read_tag <= request_tag[read_select];
   end
 
-  // record length in 128-bit words, header word included
+  // record length in 128-bit words, header word included, and with its padding
   assign record_words = (word_format == FORMAT_RAW8) ? 10'((13'(word_length) + 13'd23) >> 4)
                                                      : 10'((13'(word_length) + 13'd11) >> 3);
+  assign record_size = 11'(record_words) + 11'(record_words[0]);
 
-  // a pushed word reaches the FIFO head in the next cycle, so a word whose last slot is
-  // playing now is stale as well and is dropped rather than played one word late
+  // A header behind the expected line is late. One that is not ahead of the header pushed
+  // before it is late once that record's line is due, and is held until then, because that
+  // record may still wait for its line. number + ~last_number is their difference less one.
+  assign return_header = word_tag[4];
+  assign return_index = word_tag[3:0];
+  assign return_behind = (word_number - expected[word_stream]) >= 16'h8000;
+  assign return_not_ahead = last_valid[word_stream] & ((word_number + ~last_number[word_stream]) >= 16'h8000);
+  assign return_due = last_number[word_stream] == expected[word_stream];
+  assign return_late = return_behind | (return_not_ahead & return_due);
+  assign return_held = return_not_ahead & !return_late;
+  assign push_first = return_header;
+
+  // The reader's next state after a header is formed once for the stream that it returns to.
+  // A word read behind the header is the first body word, or the padding of a record without
+  // a body. A header read again goes back to its own word.
+  assign return_next = follow_any[word_stream] & !follow_slot[word_stream];
+  assign return_offset = offset[word_stream] - 6'd1 - 6'(follow[word_stream] & !follow_header[word_stream]);
+  assign return_skip = record_size[9:0] - 10'd1 - 10'(return_next);
+
+  always_comb begin
+    if (record_words == 10'd1) begin
+      return_mode = READ_SKIP;
+      return_left = 10'(!return_next);
+    end else if (return_next && record_words == 10'd2) begin
+      return_mode = READ_SKIP;
+      return_left = 10'd0;
+    end else begin
+      return_mode = READ_BODY;
+      return_left = record_words - 10'd1 - 10'(return_next);
+    end
+  end
+
+  // Words return in issue order. A pushed word reaches the FIFO head in the next cycle, so a
+  // word whose last slot is playing now is stale as well and is dropped rather than played
+  // one word late.
   always_comb begin
     for (int s = 0; s < 4; s++) begin
       returned[s] = word_valid & (word_stream == 2'(s));
-      abandon_now[s] = ((abandon[s] & (queued[s] == 3'd0)) | (discard[s] & (queued[s] == 3'd1)))
-                     & ((mode[s] != READ_HEADER) | (inflight[s] & !inflight_header[s]));
-      header_return[s] = returned[s] & !drop_inflight[s] & inflight_header[s];
+      kept[s] = returned[s] & (reads_dropped[s] == 2'd0) & !flush[s];
+      header_return[s] = kept[s] & return_header;
+      header_late[s] = header_return[s] & return_late;
+      header_held[s] = header_return[s] & return_held;
+      header_room[s] = header_credit[s] | (fifo_level[s] < 3'(STAGING_DEPTH));
+      header_pushed[s] = header_return[s] & !return_late & !return_held & header_room[s];
+      header_retry[s] = header_return[s] & !return_late & !return_held & !header_room[s];
+      // the read behind the header may go out in the cycle in which the header returns
+      follow_any[s] = follow[s] | (read_grant[s] & follow_request[s]);
+      follow_slot[s] = follow[s] ? follow_header[s] : chasing[s];
+      candidate_next[s] = (header_late[s] | (header_pushed[s] & (record_words == 10'd1)))
+                        & follow_any[s] & follow_slot[s] & (record_size == 11'(stride[s]));
+      abandon_now[s] = (abandon[s] & (queued[s] == 3'd0)) | (discard[s] & (queued[s] == 3'd1));
+      // A word returns at most three words behind the playing one and six ahead of it, so
+      // its index is carried modulo 16.
+      return_lag[s] = play_index[s][3:0] - return_index;
       stale_return[s] = (queued[s] == 3'd0)
-                      & !inflight_header[s]
-                      & ((record_index[s] - 10'd1 < play_index[s])
-                        | (play_step[s] & (record_index[s] - 10'd1 == play_index[s])));
-      fifo_push[s] = returned[s] & !drop_inflight[s] & !abandon_now[s] & !stale_return[s] & !flush[s];
+                      & (((return_lag[s] != 4'd0) & !return_lag[s][3])
+                        | (play_step[s] & (return_lag[s] == 4'd0)));
+      fifo_push[s] = header_pushed[s] | (kept[s] & !return_header & !abandon_now[s] & !stale_return[s]);
+      follow_dropped[s] = header_return[s] & follow_any[s] & !candidate_next[s]
+                        & (follow_slot[s] | !header_pushed[s] | (record_words == 10'd1));
+
+      // reads out ahead of the header being read, which return first
+      record_out[s] = reads_out[s] - 2'(header_out[s]) - 2'(follow[s]);
+      record_return[s] = returned[s] & (record_out[s] != 2'd0);
     end
   end
 
@@ -390,7 +504,6 @@ module buffer_manager
       segment_room[s] = 6'd32 - offset[s];
       stale_skip[s] = (mode[s] == READ_BODY)
                     & (queued[s] == 3'd0)
-                    & !inflight[s]
                     & (record_index[s] < play_index[s])
                     & present[s]
                     & !offset[s][5]
@@ -399,39 +512,31 @@ module buffer_manager
     end
   end
 
-  assign push_first = |header_return;
-
-  // a header that entered the FIFO behind the expected line is taken back out of the tail in
-  // the next cycle, because at the head it would stall a line that follows back to back. The
-  // compare runs from registers to keep it off the crossbar paths. A header that is alone in
-  // the FIFO is left to the formatter.
+  // a held record is counted late once the line of the record before it is due
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      header_pushed <= '0;
+      held_due <= '0;
     end else begin
-      header_pushed <= header_return & fifo_push;
+      for (int s = 0; s < 4; s++) begin
+        held_due[s] <= held[s] & (last_number[s] == expected[s]);
+      end
+    end
+  end
+
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      late_skip[s] = header_late[s] | (held[s] & held_due[s] & !flush[s]);
     end
   end
 
   always_ff @(posedge clk) begin
-    header_number <= word_number;
-    previous_number <= last_number[word_stream];
-  end
-
-  // a header that is not ahead of the stream's previous header is late by the time it reaches
-  // the head, so it is taken back like a late one and cannot stall a line released back to
-  // back. A returning header is always pushed unless flushed, so its number is kept without
-  // the push term, which is on the FIFO's long paths.
-  always_ff @(posedge clk) begin
     if (!reset_n) begin
       last_valid <= '0;
-      previous_valid <= 1'b0;
     end else begin
-      previous_valid <= last_valid[word_stream];
       for (int s = 0; s < 4; s++) begin
         if (flush[s]) begin
           last_valid[s] <= 1'b0;
-        end else if (header_return[s]) begin
+        end else if (header_pushed[s]) begin
           last_valid[s] <= 1'b1;
         end
       end
@@ -440,21 +545,9 @@ module buffer_manager
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < 4; s++) begin
-      if (header_return[s]) begin
+      if (header_pushed[s]) begin
         last_number[s] <= word_number;
       end
-    end
-  end
-
-  // header_number + ~previous_number is their difference less one
-  assign not_ahead = previous_valid & ((header_number + ~previous_number) >= 16'h8000);
-
-  always_comb begin
-    for (int s = 0; s < 4; s++) begin
-      late_skip[s] = header_pushed[s]
-                   & ((header_number - expected[s] >= 16'h8000) | not_ahead)
-                   & fifo_many[s]
-                   & !flush[s];
     end
   end
 
@@ -466,22 +559,34 @@ module buffer_manager
       body_left <= '0;
       record_index <= '0;
       pad <= '0;
-      inflight <= '0;
-      inflight_header <= '0;
-      drop_inflight <= '0;
+      reads_out <= '0;
+      reads_dropped <= '0;
+      header_out <= '0;
+      follow <= '0;
+      follow_header <= '0;
+      chasing <= '0;
+      stride <= '0;
+      held <= '0;
+      header_credit <= '0;
+      verified <= '0;
       queued <= '0;
       flush_left <= '0;
     end else begin
       for (int s = 0; s < 4; s++) begin
+        reads_out[s] <= reads_out[s] + 2'(read_grant[s]) - 2'(returned[s]);
         if (flush[s]) begin
           mode[s] <= READ_HEADER;
           offset[s] <= 6'd0;
           body_left[s] <= 10'd0;
           record_index[s] <= 10'd0;
+          header_out[s] <= 1'b0;
+          follow[s] <= 1'b0;
+          chasing[s] <= 1'b0;
+          held[s] <= 1'b0;
+          verified[s] <= 1'b0;
           queued[s] <= 3'd0;
           flush_left[s] <= chain_count_next[s];
-          inflight[s] <= inflight[s] & !returned[s];
-          drop_inflight[s] <= inflight[s] & !returned[s];
+          reads_dropped[s] <= reads_out[s] - 2'(returned[s]);
         end else begin
           if (free_grant[s]) begin
             offset[s] <= 6'd0;
@@ -490,36 +595,49 @@ module buffer_manager
             end
           end
 
-          if (returned[s]) begin
-            inflight[s] <= 1'b0;
-            drop_inflight[s] <= 1'b0;
-          end
-
           // records whose first word is in the FIFO and not yet taken
-          queued[s] <= queued[s] + 3'(header_return[s] & fifo_push[s]) - 3'(take_first[s]) - 3'(late_skip[s]);
+          queued[s] <= queued[s] + 3'(header_pushed[s]) - 3'(take_first[s]);
 
-          if (read_grant[s]) begin
-            offset[s] <= offset[s] + 6'd1;
-            record_index[s] <= (mode[s] == READ_HEADER) ? 10'd1 : record_index[s] + 10'd1;
-            inflight[s] <= 1'b1;
-            inflight_header[s] <= mode[s] == READ_HEADER;
+          // The reads out for an abandoned record are dropped, and so is a word read behind
+          // a header that turns out to be late, held or without a body.
+          if (abandon_now[s]) begin
+            reads_dropped[s] <= record_out[s] - 2'(record_return[s]) + 2'(read_grant[s] & (mode[s] == READ_BODY))
+                              + 2'(follow_dropped[s]);
+          end else begin
+            reads_dropped[s] <= reads_dropped[s] - 2'(returned[s] & (reads_dropped[s] != 2'd0)) + 2'(follow_dropped[s]);
           end
 
-          if (abandon_now[s] || late_skip[s]) begin
-            mode[s] <= READ_SKIP;
-            drop_inflight[s] <= (inflight[s] & !returned[s]) | read_grant[s];
-            if (mode[s] == READ_BODY) begin
-              body_left[s] <= body_left[s] - 10'(read_grant[s]) + 10'(pad[s]);
-            end
-          end else if (header_return[s]) begin
+          if (header_return[s]) begin
             pad[s] <= record_words[0];
-            if (record_words == 10'd1) begin
-              mode[s] <= READ_SKIP;
-              body_left[s] <= 10'd1;
-            end else begin
-              mode[s] <= READ_BODY;
-              body_left[s] <= record_words - 10'd1;
+            chasing[s] <= header_late[s] | (!header_held[s] & (record_words == 10'd1));
+            verified[s] <= header_retry[s];
+            stride[s] <= (record_size < 11'd32) ? 5'(record_size) : 5'd0;
+          end
+
+          if (read_grant[s] && header_request[s]) begin
+            header_out[s] <= 1'b1;
+            header_credit[s] <= credit[s];
+            follow[s] <= 1'b0;
+            offset[s] <= offset[s] + 6'd1;
+            record_index[s] <= 10'd1;
+          end else if (read_grant[s] && follow_request[s]) begin
+            follow[s] <= 1'b1;
+            follow_header[s] <= chasing[s];
+            follow_credit[s] <= credit[s];
+            if (!chasing[s]) begin
+              offset[s] <= offset[s] + 6'd1;
+              record_index[s] <= 10'd2;
             end
+          end else if (read_grant[s]) begin
+            offset[s] <= offset[s] + 6'd1;
+            record_index[s] <= record_index[s] + 10'd1;
+          end
+
+          // A header returns only in READ_HEADER, so its branches come last, which keeps the
+          // crossbar word off the others.
+          if (abandon_now[s] && mode[s] == READ_BODY) begin
+            mode[s] <= READ_SKIP;
+            body_left[s] <= body_left[s] - 10'(read_grant[s]) + 10'(pad[s]);
           end else if (read_grant[s] && mode[s] == READ_BODY) begin
             if (body_left[s] != 10'd1) begin
               body_left[s] <= body_left[s] - 10'd1;
@@ -538,17 +656,35 @@ module buffer_manager
             record_index[s] <= record_index[s] + 10'd1;
             body_left[s] <= body_left[s] - 10'd1;
           end else if (mode[s] == READ_SKIP) begin
-            if (body_left[s] == 10'd0) begin
+            if (held[s]) begin
+              held[s] <= !held_due[s];
+            end else if (body_left[s] == 10'd0) begin
               mode[s] <= READ_HEADER;
             end else if (present[s] && !offset[s][5] && flush_left[s] == 5'd0) begin
               if (body_left[s] >= 10'(segment_room[s])) begin
                 offset[s] <= 6'd32;
                 body_left[s] <= body_left[s] - 10'(segment_room[s]);
               end else begin
+                mode[s] <= READ_HEADER;
                 offset[s] <= offset[s] + 6'(body_left[s]);
                 body_left[s] <= 10'd0;
               end
             end
+          end else if (candidate_next[s]) begin
+            // the word read behind the header is the next one
+            follow[s] <= 1'b0;
+            header_credit[s] <= follow[s] ? follow_credit[s] : credit[s];
+            offset[s] <= candidate_end[s];
+          end else if (header_retry[s]) begin
+            header_out[s] <= 1'b0;
+            follow[s] <= 1'b0;
+            offset[s] <= return_offset;
+          end else if (header_return[s]) begin
+            header_out[s] <= 1'b0;
+            follow[s] <= 1'b0;
+            held[s] <= header_held[s];
+            mode[s] <= header_pushed[s] ? return_mode : READ_SKIP;
+            body_left[s] <= header_pushed[s] ? return_left : return_skip;
           end
         end
       end

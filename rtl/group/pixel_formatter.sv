@@ -28,6 +28,7 @@ module pixel_formatter
   output logic         discard,
   output logic [9:0]   word_index,
   output logic         word_step,
+  output logic         pop_soon,
 
   output logic         underrun,
   output logic         drop,
@@ -111,6 +112,13 @@ module pixel_formatter
 
   // word_end outside the first slot, taken from registers only to keep it off the FIFO push
   assign word_step = active & !first_slot & (last | (byte_pos == (raw8 ? 4'd15 : 4'd14)));
+
+  // the head word ends within this slot and the next two, also from registers
+  assign pop_soon = active
+                  & !first_slot
+                  & playing
+                  & head_valid
+                  & ((byte_pos >= (raw8 ? 4'd13 : 4'd10)) | (remaining <= 12'd3));
 
   // stale words and late records leave the head while nothing consumes it
   assign behind = head_number - line_number >= 16'h8000;

@@ -6,17 +6,20 @@ module read_crossbar (
   input  logic             read_valid,
   input  logic [2:0]       read_bank,
   input  logic [1:0]       read_stream,
+  input  logic [4:0]       read_tag,
 
   input  logic [7:0][127:0] bank_rdata,
 
   output logic             word_valid,
   output logic [1:0]       word_stream,
+  output logic [4:0]       word_tag,
   output logic [127:0]     word
 );
 
   logic             access_valid;
   logic [2:0]       access_bank;
   logic [1:0]       access_stream;
+  logic [4:0]       access_tag;
   logic [2:0]       word_bank;
   logic [7:0]       capture;
   logic [7:0]       capture_clk;
@@ -36,8 +39,10 @@ module read_crossbar (
   always_ff @(posedge clk) begin
     access_bank <= read_bank;
     access_stream <= read_stream;
+    access_tag <= read_tag;
     word_bank <= access_bank;
     word_stream <= access_stream;
+    word_tag <= access_tag;
   end
 
   // bank outputs are registered beside each macro, only after a read

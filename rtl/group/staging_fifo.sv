@@ -9,9 +9,7 @@ module staging_fifo
   input  logic         push,
   input  logic         push_first,
   input  logic [127:0] push_data,
-  input  logic         retract,
-  output logic         full,
-  output logic         many,
+  output logic [2:0]   level,
 
   input  logic         pop,
   output logic         head_valid,
@@ -56,8 +54,7 @@ module staging_fifo
   assign head_valid = count != COUNT_BITS'(0);
   assign head_first = entry_first[read_index];
   assign head_data = entry_data[read_index];
-  assign full = count == COUNT_BITS'(STAGING_DEPTH);
-  assign many = count > COUNT_BITS'(1);
+  assign level = 3'(count);
 
   // pointers
   always_ff @(posedge clk) begin
@@ -68,13 +65,11 @@ module staging_fifo
     end else begin
       if (push) begin
         write_index <= (write_index == INDEX_BITS'(STAGING_DEPTH - 1)) ? '0 : write_index + 1'b1;
-      end else if (retract) begin
-        write_index <= (write_index == '0) ? INDEX_BITS'(STAGING_DEPTH - 1) : write_index - 1'b1;
       end
       if (pop) begin
         read_index <= (read_index == INDEX_BITS'(STAGING_DEPTH - 1)) ? '0 : read_index + 1'b1;
       end
-      count <= count + COUNT_BITS'(push) - COUNT_BITS'(pop) - COUNT_BITS'(retract);
+      count <= count + COUNT_BITS'(push) - COUNT_BITS'(pop);
     end
   end
 

@@ -63,8 +63,10 @@ module stream_group
   logic         read_valid;
   logic [2:0]   read_bank;
   logic [1:0]   read_stream;
+  logic [4:0]   read_tag;
   logic         word_valid;
   logic [1:0]   word_source;
+  logic [4:0]   word_tag;
   logic [127:0] word;
   logic [3:0]   fifo_push;
   logic         push_first;
@@ -81,8 +83,8 @@ module stream_group
   logic [3:0]       start_credit_taken;
 
   // per stream
-  logic [3:0]         fifo_full;
-  logic [3:0]         fifo_many;
+  logic [3:0][2:0]    fifo_level;
+  logic [3:0]         pop_soon;
   logic [3:0]         head_valid;
   logic [3:0]         head_first;
   logic [3:0][127:0]  head_data;
@@ -173,14 +175,16 @@ module stream_group
     .read_valid(read_valid),
     .read_bank(read_bank),
     .read_stream(read_stream),
+    .read_tag(read_tag),
     .word_valid(word_valid),
     .word_stream(word_source),
+    .word_tag(word_tag),
     .word_length(word[11:0]),
     .word_format(word[19:16]),
     .word_number(word[47:32]),
     .expected(line_number),
-    .fifo_full(fifo_full),
-    .fifo_many(fifo_many),
+    .fifo_level(fifo_level),
+    .pop_soon(pop_soon),
     .fifo_push(fifo_push),
     .push_first(push_first),
     .take_first(take_first),
@@ -275,9 +279,11 @@ module stream_group
     .read_valid(read_valid),
     .read_bank(read_bank),
     .read_stream(read_stream),
+    .read_tag(read_tag),
     .bank_rdata(line_rdata),
     .word_valid(word_valid),
     .word_stream(word_source),
+    .word_tag(word_tag),
     .word(word)
   );
 
@@ -327,9 +333,7 @@ module stream_group
       .push(fifo_push[i]),
       .push_first(push_first),
       .push_data(word),
-      .retract(late_skip[i]),
-      .full(fifo_full[i]),
-      .many(fifo_many[i]),
+      .level(fifo_level[i]),
       .pop(pop[i]),
       .head_valid(head_valid[i]),
       .head_first(head_first[i]),
@@ -360,6 +364,7 @@ module stream_group
       .discard(discard[i]),
       .word_index(play_index[i]),
       .word_step(play_step[i]),
+      .pop_soon(pop_soon[i]),
       .underrun(underrun[i]),
       .drop(line_drop[i]),
       .vid_valid(vid_valid[i]),
