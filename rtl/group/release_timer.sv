@@ -17,6 +17,8 @@ module release_timer
   input  logic        start_valid,
   input  logic [31:0] start_time,
   output logic        start_pop,
+  output logic        start_skip,
+  input  logic        start_skipped,
 
   input  logic        ready,
   output logic        release_line,
@@ -101,12 +103,15 @@ module release_timer
                          & !frame_init
                          & slot_free
                          & (error_left != 16'd0);
-  assign drop_pop = in_frame & dropping & !frame_strobe & !flush & start_valid & !start_flag;
+  assign start_skip = in_frame & dropping & !frame_strobe & !flush;
+  assign drop_pop = start_skip & start_valid & !start_flag;
   assign start_pop = load_line | drop_pop;
 
-  // at a strobe every unreleased line of the old frame counts, error fill lines included
+  // At a strobe every unreleased line of the old frame counts, error fill lines included. The
+  // store passes over 32 start times at once, never in a cycle with a pop or a strobe.
   assign strobe_drop = frame_strobe & target_valid;
   assign drop_count = (frame_strobe & error_frame) ? 17'(strobe_drop) + 17'(error_left)
+                    : start_skipped                ? 17'd32
                                                    : 17'(strobe_drop | drop_pop);
 
   assign frame_done = in_frame
@@ -154,6 +159,9 @@ module release_timer
       end
       if (drop_pop) begin
         line_number <= line_number + 16'd1;
+      end
+      if (start_skipped) begin
+        line_number <= line_number + 16'd32;
       end
       if (dropping && start_valid && start_flag) begin
         dropping <= 1'b0;

@@ -6,6 +6,7 @@ module start_time_store (
   input  logic             start_write,
   input  logic             start_discard,
   input  logic [1:0]       word_stream,
+  input  logic [1:0]       write_flags,
   input  logic [3:0]       flush,
 
   output logic [1:0]       bank_ce,
@@ -14,22 +15,32 @@ module start_time_store (
   input  logic [1:0][63:0] bank_rdata,
 
   input  logic [3:0]       pop,
+  input  logic [3:0]       skip,
   output logic [3:0]       start_valid,
   output logic [3:0][31:0] start_time,
+  output logic [3:0]       skipped,
 
   output logic [3:0]       credit_ready,
   input  logic [3:0]       credit_taken
 );
 
-  logic [3:0][6:0]  write_pointer;
-  logic [3:0][6:0]  read_pointer;
-  logic [3:0][7:0]  stored;
-  logic [3:0]       inflight;
-  logic [3:0]       drop_inflight;
-  logic [3:0]       pair_valid;
+  logic [3:0][7:0]  write_pointer;
+  logic [3:0][7:0]  read_pointer;
+  logic [3:0][7:0]  flag_seen;
+  logic [3:0][1:0]  held;
   logic [3:0]       upper_half;
-  logic [3:0][63:0] pair;
+  logic [3:0]       aside_valid;
+  logic [3:0]       popped;
+  logic [3:0]       streaming;
+  logic [3:0][63:0] head;
+  logic [3:0][31:0] aside;
   logic [3:0][7:0]  credit_pending;
+
+  logic             mark_valid;
+  logic [1:0]       mark_stream;
+  logic [2:0]       mark_group;
+  logic             mark_first;
+  logic             mark_flag;
 
   logic [3:0]       refill_request;
   logic [1:0]       bank_write;
@@ -40,25 +51,81 @@ module start_time_store (
   logic [1:0]       return_select;
   logic [1:0]       issue_valid;
   logic [1:0]       issue_select;
+  logic [3:0]       reading;
   logic [3:0]       returning;
-  logic [3:0]       pair_load;
-  logic [3:0]       pair_clk;
+  logic [3:0]       issued;
+  logic [3:0][2:0]  entries;
+  logic [3:0][3:0]  occupied;
+  logic [3:0]       head_done;
   logic [3:0]       word_freed;
+  logic [3:0]       room;
+  logic [3:0]       arrive;
+  logic [3:0]       set_aside;
+  logic [3:0]       head_load;
+  logic [3:0]       next_load;
+  logic [3:0]       head_clk;
+  logic [3:0]       next_clk;
+  logic [3:0]       aside_clk;
+  logic [3:0]       flag_ahead;
+  logic [3:0]       write_pending;
+  logic [3:0]       skip_ready;
   logic [3:0][7:0]  flush_credits;
 
-  // refill requests, one read in flight per stream
+  // read state
   always_comb begin
     for (int s = 0; s < 4; s++) begin
-      refill_request[s] = !pair_valid[s] & !inflight[s] & (stored[s] != 8'd0) & !flush[s];
+      reading[s] = bank_read[s / 2] & (read_select[s / 2] == 1'(s % 2));
+      issued[s] = issue_valid[s / 2] & (issue_select[s / 2] == 1'(s % 2));
+      returning[s] = return_valid[s / 2] & (return_select[s / 2] == 1'(s % 2));
+      entries[s] = 3'(aside_valid[s]) + {held[s], 1'b0} - 3'(upper_half[s]);
+      occupied[s] = 4'(entries[s]) + {2'd0, issued[s], 1'b0} + {2'd0, returning[s], 1'b0};
+      head_done[s] = pop[s] & !aside_valid[s] & upper_half[s];
+      word_freed[s] = pop[s] & (aside_valid[s] | upper_half[s]);
     end
   end
 
-  // the write goes first, and the two readers of a bank alternate
+  // refill requests
+  // A read goes out in the cycle of the pop that makes room for its pair word. Five start
+  // times a stream then cover the three-cycle read at one start time a cycle, with a cycle to
+  // spare for the other reader of the bank.
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      room[s] = (occupied[s] < 4'd4) | ((occupied[s] == 4'd4) & pop[s]);
+      refill_request[s] = room[s] & (write_pointer[s] != read_pointer[s]) & !flush[s]
+                        & !skip_ready[s];
+    end
+  end
+
+  // discard
+  // A whole group of 16 pair words whose flag bit is clear holds no frame start and is passed
+  // over unread. Its bit restarts with the group's first word in each lap, so once the writer
+  // is a lap ahead inside the reader's group, the bit no longer covers the reader's words.
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      flag_ahead[s] = flag_seen[s][read_pointer[s][6:4]]
+                    | ((write_pointer[s][6:4] == read_pointer[s][6:4])
+                       & (write_pointer[s][7] != read_pointer[s][7])
+                       & (write_pointer[s][3:0] != 4'd0));
+      write_pending[s] = (bank_we[s / 2] & (bank_addr[s / 2][7] == 1'(s % 2)))
+                       | (mark_valid & (mark_stream == 2'(s)));
+      skip_ready[s] = skip[s] & !flag_ahead[s] & (read_pointer[s][3:0] == 4'd0)
+                    & (write_pointer[s][7:4] != read_pointer[s][7:4]);
+      skipped[s] = skip_ready[s] & (entries[s] == 3'd0) & !issued[s] & !returning[s]
+                 & !write_pending[s] & !flush[s];
+    end
+  end
+
+  // The write goes first, and the two readers of a bank alternate. A stream that took a start
+  // time in each of the last two cycles may take one in every cycle, so it goes first.
   always_comb begin
     for (int b = 0; b < 2; b++) begin
       bank_write[b] = start_write & (word_stream[1] == 1'(b));
       if (refill_request[2 * b] && refill_request[2 * b + 1]) begin
-        read_select[b] = read_priority[b];
+        if (streaming[2 * b] != streaming[2 * b + 1]) begin
+          read_select[b] = streaming[2 * b + 1];
+        end else begin
+          read_select[b] = read_priority[b];
+        end
       end else begin
         read_select[b] = refill_request[2 * b + 1];
       end
@@ -73,6 +140,7 @@ module start_time_store (
       read_priority <= 2'd0;
       issue_valid <= 2'd0;
       return_valid <= 2'd0;
+      mark_valid <= 1'b0;
     end else begin
       bank_ce <= bank_write | bank_read;
       bank_we <= bank_write;
@@ -80,55 +148,100 @@ module start_time_store (
         if (bank_read[b]) begin
           read_priority[b] <= !read_select[b];
         end
+        // a flush drops its stream's read in flight
+        return_valid[b] <= issue_valid[b] & !flush[{1'(b), issue_select[b]}];
       end
       issue_valid <= bank_read;
-      return_valid <= issue_valid;
+      mark_valid <= |bank_we;
     end
   end
 
   always_ff @(posedge clk) begin
     for (int b = 0; b < 2; b++) begin
       if (bank_write[b]) begin
-        bank_addr[b] <= {word_stream[0], write_pointer[word_stream]};
+        bank_addr[b] <= {word_stream[0], write_pointer[word_stream][6:0]};
       end else if (bank_read[b]) begin
-        bank_addr[b] <= {read_select[b], read_pointer[{1'(b), read_select[b]}]};
+        bank_addr[b] <= {read_select[b], read_pointer[{1'(b), read_select[b]}][6:0]};
       end
     end
     issue_select <= read_select;
     return_select <= issue_select;
   end
 
-  // pair registers take the bank output directly
+  // The frame flags of a write are taken from the bank's write data in the cycle of the bank
+  // write and marked one cycle later, so that little logic hangs on that long net.
+  always_ff @(posedge clk) begin
+    mark_stream <= {bank_we[1], bank_we[1] ? bank_addr[1][7] : bank_addr[0][7]};
+    mark_group <= bank_we[1] ? bank_addr[1][6:4] : bank_addr[0][6:4];
+    mark_first <= bank_we[1] ? (bank_addr[1][3:0] == 4'd0) : (bank_addr[0][3:0] == 4'd0);
+    mark_flag <= |write_flags;
+  end
+
+  // pair words
+  // The head and the pair word behind it take the bank output directly. A word that arrives
+  // while the head still holds its upper half moves that half aside.
   always_comb begin
     for (int s = 0; s < 4; s++) begin
-      returning[s] = return_valid[s / 2] & (return_select[s / 2] == 1'(s % 2));
-      pair_load[s] = returning[s] & !drop_inflight[s] & !flush[s];
+      arrive[s] = returning[s] & !flush[s];
+      set_aside[s] = arrive[s] & (held[s] == 2'd2) & !head_done[s];
+      head_load[s] = ((held[s] == 2'd2) & (head_done[s] | arrive[s]))
+                   | (arrive[s] & ((held[s] == 2'd0) | ((held[s] == 2'd1) & head_done[s])));
+      next_load[s] = arrive[s] & (((held[s] == 2'd1) & !head_done[s]) | (held[s] == 2'd2));
     end
   end
 
   for (genvar s = 0; s < 4; s++) begin : g_pair
-    clock_gate u_pair_gate (
+    clock_gate u_head_gate (
       .clk(clk),
-      .enable(pair_load[s]),
+      .enable(head_load[s]),
       .test_enable(test_enable),
-      .gated_clk(pair_clk[s])
+      .gated_clk(head_clk[s])
+    );
+
+    clock_gate u_next_gate (
+      .clk(clk),
+      .enable(next_load[s]),
+      .test_enable(test_enable),
+      .gated_clk(next_clk[s])
+    );
+
+    clock_gate u_aside_gate (
+      .clk(clk),
+      .enable(set_aside[s]),
+      .test_enable(test_enable),
+      .gated_clk(aside_clk[s])
     );
 
     logic [63:0] data;
+    logic [63:0] next;
+    logic [31:0] upper;
 
-    always_ff @(posedge pair_clk[s]) begin
-      data <= bank_rdata[s / 2];
+    always_ff @(posedge head_clk[s]) begin
+      data <= (held[s] == 2'd2) ? next : bank_rdata[s / 2];
     end
 
-    assign pair[s] = data;
+    always_ff @(posedge next_clk[s]) begin
+      next <= bank_rdata[s / 2];
+    end
+
+    always_ff @(posedge aside_clk[s]) begin
+      upper <= data[63:32];
+    end
+
+    assign head[s] = data;
+    assign aside[s] = upper;
   end
 
   always_comb begin
     for (int s = 0; s < 4; s++) begin
-      start_valid[s] = pair_valid[s];
-      start_time[s] = upper_half[s] ? pair[s][63:32] : pair[s][31:0];
-      word_freed[s] = pop[s] & upper_half[s];
-      flush_credits[s] = stored[s] + 8'(pair_valid[s]) + 8'(inflight[s] & !drop_inflight[s]);
+      start_valid[s] = entries[s] != 3'd0;
+      if (aside_valid[s]) begin
+        start_time[s] = aside[s];
+      end else begin
+        start_time[s] = upper_half[s] ? head[s][63:32] : head[s][31:0];
+      end
+      flush_credits[s] = (write_pointer[s] - read_pointer[s]) + 8'(held[s]) + 8'(aside_valid[s])
+                       + 8'(issued[s]) + 8'(returning[s]);
     end
   end
 
@@ -137,59 +250,67 @@ module start_time_store (
     if (!reset_n) begin
       write_pointer <= '0;
       read_pointer <= '0;
-      stored <= '0;
-      inflight <= '0;
-      drop_inflight <= '0;
-      pair_valid <= '0;
+      held <= '0;
       upper_half <= '0;
+      aside_valid <= '0;
+      popped <= '0;
+      streaming <= '0;
     end else begin
+      popped <= pop;
+      streaming <= pop & popped;
       for (int s = 0; s < 4; s++) begin
         if (flush[s]) begin
-          write_pointer[s] <= 7'd0;
-          read_pointer[s] <= 7'd0;
-          stored[s] <= 8'd0;
-          pair_valid[s] <= 1'b0;
+          write_pointer[s] <= 8'd0;
+          read_pointer[s] <= 8'd0;
+          held[s] <= 2'd0;
           upper_half[s] <= 1'b0;
-          inflight[s] <= inflight[s] & !returning[s];
-          drop_inflight[s] <= inflight[s] & !returning[s];
+          aside_valid[s] <= 1'b0;
         end else begin
           if (start_write && word_stream == 2'(s)) begin
-            write_pointer[s] <= write_pointer[s] + 7'd1;
+            write_pointer[s] <= write_pointer[s] + 8'd1;
           end
-          if (bank_read[s / 2] && read_select[s / 2] == 1'(s % 2)) begin
-            read_pointer[s] <= read_pointer[s] + 7'd1;
-            inflight[s] <= 1'b1;
+          if (reading[s]) begin
+            read_pointer[s] <= read_pointer[s] + 8'd1;
+          end else if (skipped[s]) begin
+            read_pointer[s] <= {read_pointer[s][7:4] + 4'd1, 4'd0};
           end
-          stored[s] <= stored[s]
-                     + 8'(start_write && word_stream == 2'(s))
-                     - 8'(bank_read[s / 2] && read_select[s / 2] == 1'(s % 2));
-          if (pair_load[s]) begin
-            pair_valid[s] <= 1'b1;
-            inflight[s] <= 1'b0;
-          end
-          if (pop[s]) begin
+          held[s] <= held[s] + 2'(arrive[s]) - 2'(head_done[s] | set_aside[s]);
+          if (set_aside[s]) begin
+            aside_valid[s] <= 1'b1;
+            upper_half[s] <= 1'b0;
+          end else if (pop[s] && aside_valid[s]) begin
+            aside_valid[s] <= 1'b0;
+          end else if (pop[s]) begin
             upper_half[s] <= !upper_half[s];
-            if (upper_half[s]) begin
-              pair_valid[s] <= 1'b0;
-            end
-          end
-          if (returning[s] && drop_inflight[s]) begin
-            inflight[s] <= 1'b0;
-            drop_inflight[s] <= 1'b0;
           end
         end
       end
     end
   end
 
-  // credits for freed and flushed words
+  // frame flags of each group of 16 pair words
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      flag_seen <= '0;
+    end else begin
+      for (int s = 0; s < 4; s++) begin
+        if (flush[s]) begin
+          flag_seen[s] <= 8'd0;
+        end else if (mark_valid && mark_stream == 2'(s) && (mark_first || mark_flag)) begin
+          flag_seen[s][mark_group] <= mark_flag;
+        end
+      end
+    end
+  end
+
+  // credits for freed, skipped and flushed words
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       credit_pending <= '0;
     end else begin
       for (int s = 0; s < 4; s++) begin
         credit_pending[s] <= credit_pending[s]
-                           + (flush[s] ? flush_credits[s] : 8'(word_freed[s]))
+                           + (flush[s] ? flush_credits[s] : skipped[s] ? 8'd16 : 8'(word_freed[s]))
                            + 8'(start_discard && word_stream == 2'(s))
                            - 8'(credit_taken[s]);
       end

@@ -77,6 +77,8 @@ module stream_group
   logic [1:0][7:0]  start_addr;
   logic [1:0][63:0] start_rdata;
   logic [3:0]       start_pop;
+  logic [3:0]       start_skip;
+  logic [3:0]       start_skipped;
   logic [3:0]       start_valid;
   logic [3:0][31:0] start_time;
   logic [3:0]       start_credit_ready;
@@ -294,14 +296,17 @@ module stream_group
     .start_write(start_write),
     .start_discard(start_discard),
     .word_stream(word_stream),
+    .write_flags({pack_data[63], pack_data[31]}),
     .flush(flush),
     .bank_ce(start_ce),
     .bank_we(start_we),
     .bank_addr(start_addr),
     .bank_rdata(start_rdata),
     .pop(start_pop),
+    .skip(start_skip),
     .start_valid(start_valid),
     .start_time(start_time),
+    .skipped(start_skipped),
     .credit_ready(start_credit_ready),
     .credit_taken(start_credit_taken)
   );
@@ -388,6 +393,8 @@ module stream_group
       .start_valid(start_valid[i]),
       .start_time(start_time[i]),
       .start_pop(start_pop[i]),
+      .start_skip(start_skip[i]),
+      .start_skipped(start_skipped[i]),
       .ready(ready[i]),
       .release_line(release_line[i]),
       .release_number(release_number[i]),
