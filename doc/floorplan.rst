@@ -77,9 +77,9 @@ timers must sit next to the video pins and inside the release latency.
      - 4.8 um
    * - Beside the start banks
      - ``buffer_manager``, ``start_time_store``
-     - 850
+     -
      - 39.4 x 42
-     - 51%
+     -
      -
    * - Pin channels
      - hold cells
@@ -94,11 +94,16 @@ timers must sit next to the video pins and inside the release latency.
      - 57%
      - 21.5 um
 
+The region beside the start banks has no estimate from the planned counts, because the
+start-time store holds 830 flops and synthesizes alone to 2,824 cells and 426 um², against
+800 cells in the first plan.
+
 A placement of the group at ``STAGING_DEPTH`` = 4 (28,954 cells and 4,443 um² of cell area,
-17% above the estimate) measured 52.8% over all rows and 50.1% to 54.7% in each region. The
-placer spreads cells across region borders and into the pin channels, so the measured regions
-are more even than the estimate, which assigns each unit to one region. The region beside the
-start banks (54.2%) and three pin channels (53.1% to 54.7%) were above the 53% start.
+17% above the first estimate of 3,800 um²) measured 52.8% over all rows and 50.1% to 54.7% in
+each region. The placer spreads cells across region borders and into the pin channels, so the
+measured regions are more even than the estimate, which assigns each unit to one region. The
+region beside the start banks (54.2%) and three pin channels (53.1% to 54.7%) were above the
+53% start.
 
 The north strip is set by routing, not by cells. It carries the line-buffer write bus
 (128 data bits and the address and enables of ten banks, about 300 nets) along the row on
@@ -107,7 +112,7 @@ about 7 um, and the remaining micron keeps the group's north pins and their inpu
 registers clear of it.
 
 ``group_csr`` belongs in the north strip beside the settings pins, not beside the start
-banks, where it would take that region to about 70%. The placer is left to put it there.
+banks. The placer is left to put it there.
 
 At ``STAGING_DEPTH`` = 4 the south strip is estimated at 57% in 20 um, above the 53% start.
 At depth 3 the estimate falls to 50%, because each depth step is 512 flops and about 1,500

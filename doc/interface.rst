@@ -877,6 +877,11 @@ counts as entered when the later of the two has entered. Words of a record that 
 has ended are discarded and their segments freed. The bench's cases keep clear of these
 windows.
 
+The rules of Release and of this section hold within the limits that the Specification gives
+under Throughput and latency: many dropped or late records ahead of a line, very short lines
+that follow one another at once, and start-time writes into a bank in consecutive cycles. Beyond
+them a line can be sent as fill, with its record counted in LATES, or released after its time.
+
 Underrun
 --------
 

@@ -51,16 +51,17 @@ Levels and units
    * - group
      - ``buffer_manager``
      - 5,000
-     - Segment free list, per-stream segment chains, bank arbitration, record parsing,
-       credits
+     - Segment free list, per-stream segment chains, readers with three reads in flight,
+       record parsing, bank arbitration, credits
    * - group
      - ``start_time_store``
-     - 800
-     - Two 256x64 banks, 128 pair words a stream
+     - 2,800
+     - Two 256x64 banks, 128 pair words a stream, five start times held a stream, a flag
+       bit for every 16 pair words
    * - group
      - ``read_crossbar``
      - 3,000
-     - Eight bank outputs to four FIFO inputs, registered
+     - Eight bank outputs to four FIFO inputs, registered, with each read's tag
    * - group
      - ``staging_fifo`` x 4
      - 8,000
@@ -88,7 +89,8 @@ Levels and units
    * - top
      - ``axi_read_master``, ``fetch_scheduler``
      - 4,000
-     - Burst issue, slot and credit accounting, outstanding bursts per stream
+     - Burst issue, ring slots and resize, credit accounting, outstanding bursts per
+       stream
    * - top
      - ``reorder_buffer``
      - 2,000
@@ -114,7 +116,7 @@ Levels and units
      - 1,000
      - One hold cell on each of the 532 SRAM inputs
 
-The budgets add up to about 27,000 cells a group and 18,000 at the top, so the first
+The budgets add up to about 29,000 cells a group and 18,000 at the top, so the first
 synthesis is expected to set ``STAGING_DEPTH`` below 4. Two budgets are likely to be low. The
 register map holds about 4,100 bits of settings at the top and about 1,100 bits of settings,
 shadow copies and counters in each group, so ``csr`` and ``group_csr`` are estimated at
@@ -127,7 +129,9 @@ whole chip against the first estimate of about 121,000 (26,000 a group and 17,00
 After placement, before the clock tree and the repairs, the counts are 23,901 and 35,573
 (131,177 in all). The top's own logic is about twice its budget because it holds 11,307 registers
 (ring settings, start-time rescaling and the distributor's two-beat buffers), while a group
-lies about 4% under its budget. The unit budgets are those of the first plan.
+lies about 4% under its budget. The unit budgets are those of the first plan, except that
+of the start-time store, which is the count of the unit synthesized alone (2,824 cells, 830 of
+them flops, at an 833 ps clock).
 
 ``STAGING_DEPTH`` (2 to 6) is the sizing parameter. It stands in the package
 ``iquitos_pkg``, because a hardened block is instantiated without parameter overrides.
@@ -151,6 +155,16 @@ ARID is the reorder slot. A slot is reserved at issue and freed when its 16 beat
 read out of the reorder buffer. The scheduler counts the outstanding bursts of every stream
 until their last word has left the distributor, so that a restart can be held until they
 have all gone to the group.
+
+Each ring has a 16-bit read index, counted from the core reset or the last restart, and a
+slot, which steps by one at every issue and wraps at the ring's SIZE (0 stands for 65,536).
+A burst is read from BASE + slot x 512. A SIZE written with a new value moves the slot to the
+read index modulo that size. One 18-bit subtractor, shared by the 32 rings, finds it by
+restoring division one index bit a cycle, and the ring's stream issues nothing in the 18
+cycles that this takes. Writing the SIZE in force leaves the slot as it is, so the slot goes
+on around the ring across the wrap of the read index. One ring is resized at a time. That is
+enough, because each register write crosses both clocks by handshake and so takes longer than
+18 cycles.
 
 Reorder buffer
 --------------
@@ -193,30 +207,84 @@ words pairwise into 128-bit line-buffer words. The buffer manager allocates one 
 (32 words of 128 bits) at the first word of every line burst from a free list of 64. A burst
 that ends without an error is appended to the stream's chain (16 deep) with its last word,
 and a burst with an error is discarded with its segment. Segment n is in bank n / 8 at rows
-32 (n mod 8) to 32 (n mod 8) + 31. Start-time bank b holds streams 2b and 2b + 1, 128 pair
-words each, so every write is a whole word.
+32 (n mod 8) to 32 (n mod 8) + 31. The free list gives the first free segment in the order
+0, 8, 16 to 56, then 1, 9 and so on, so that segments allocated one after another lie in
+different banks and the ingress writes do not keep every reader out of one bank.
 
-For each stream, a reader in the buffer manager parses record headers (length, format, line
-number), skips late records and padding, and reads words ahead through the read crossbar into
-the staging FIFO, so that the first words of the next line wait at the FIFO head before its
-release. Each segment is freed, and its credit returned, when its last word has been read or
-discarded. Bank arbitration gives each bank one access a cycle, the write first, because the
-distribution bus cannot stall.
+Reader
+~~~~~~
 
-From release 1.1 a reader does not wait for a line burst to be chained. The buffer manager
-keeps, from a line burst's first word to its last, that a line burst is being written and its
-stream, both cleared by the group reset. A stream's chain holds every chained segment that has
-not been freed, the one being read included. When a stream's chain is empty, the stream is not
-in error and the line burst being written belongs to it, the segment allocated to that burst is
-the reader's head segment, and the reader starts it at word 0. The reader reads word w of it
-only while w is below the count of 128-bit words whose write had been issued one cycle
-earlier, and in no cycle in which the ingress writes, because both are in one bank. The count
-is registered so that the ingress counter stays off the reader's paths. A write is thus issued
-at least two cycles before a read of its word, and both pass the same bank register, so the
-write reaches the bank first. The
-reader may skip words of that segment (padding, the rest of an abandoned or late record, and
-words whose slots have passed) whether they are written yet or not, because skipped words are
-never read.
+For each stream, a reader in the buffer manager reads the stream's chain in order through the
+read crossbar into the staging FIFO, so that the first words of the next line wait at the FIFO
+head before its release. It parses each record header (length, format, line number), reads
+the record's words and skips its padding. The four readers share one read a cycle, granted in
+round-robin order. A reader whose next word lies in the bank that the ingress writes in that
+cycle does not ask, because the distribution bus cannot stall. Each segment is freed, and its
+credit returned, once the reader has passed its last word and no header read is out.
+
+A stream has up to three reads in flight. Each read carries a tag through the crossbar's two
+register stages, which marks a header and gives the word's index in its record modulo 16, so
+that every returning word is judged by its own tag. Words return in issue order. A read is
+issued while the FIFO will have room for it, that is while the FIFO level and the reads in
+flight together are below ``STAGING_DEPTH``. A head word that the formatter ends within three
+slots (``pop_soon``, taken from registers) counts as room, because a strobe delays its pop by
+one cycle at most.
+
+A header is judged as it returns, before any push, against the expected line and against the
+last header pushed for the stream. A late header never enters the FIFO.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 56
+
+   * - Returning header
+     - Outcome
+   * - Behind the expected line
+     - Late. The record is counted in LATES at once and skipped.
+   * - Not ahead of the last header pushed, whose line is due
+     - Late, as above.
+   * - Not ahead of the last header pushed, whose line is not yet due
+     - Held. The reader waits until that line is due, then counts the record late and skips
+       it.
+   * - Any other, with room in the FIFO
+     - Pushed as the record's first word.
+   * - Any other, without room
+     - Read again.
+
+A header may be read without room while fewer than three reads are out, so that late records
+behind a playing line are passed while it plays. After a header has been read again, the next
+header waits for room.
+
+While a header is out, one more read goes out. It is the record's next word, or, after a late
+record or a record of one word, the word as far on as that record was long with its padding,
+where the next header lies if the records are of one length. That word must lie in the head
+segment, and the segment must be chained. When the header returns late, or is pushed as a
+one-word record, with that same length, the word read ahead is taken as the next header.
+Otherwise it is dropped when it returns, and so is a next word whose header is not pushed or
+has no body words.
+
+A record word whose slot has passed when it returns, or whose last slot is playing then, is
+dropped rather than played one word late. Words of the playing record whose slots have passed
+are skipped unread, a segment at a time while the reader is far behind. When a line ends or is
+cut, the reads out for the rest of its record are dropped.
+
+Segment being written
+~~~~~~~~~~~~~~~~~~~~~
+
+A reader does not wait for a line burst to be chained. The buffer manager keeps, from a line
+burst's first word to its last, that a line burst is being written and its stream, both
+cleared by the group reset. A stream's chain holds every chained segment that has not been
+freed, the one being read included. When a stream's chain is empty, the stream is not in error
+and the line burst being written belongs to it, the segment allocated to that burst is the
+reader's head segment, and the reader starts it at word 0. The reader reads word w of it only
+while w is below the count of 128-bit words whose write had been issued one cycle earlier, and
+in no cycle in which the ingress writes, because both are in one bank. The count is registered
+so that the ingress counter stays off the reader's paths. A write is thus issued at least two
+cycles before a read of its word, and both pass the same bank register, so the write reaches
+the bank first. The reader may skip words of that segment (padding, the rest of an abandoned or
+late record, and words whose slots have passed) whether they are written yet or not, because
+skipped words are never read. A word one record on, read ahead for the next header, is read
+only from a chained segment.
 
 The segment is appended to the chain in the cycle in which its last 128-bit word is written,
 and the reader goes on at its offset. From then on every word of it is written or has its write
@@ -228,9 +296,32 @@ complete, whatever its position in the burst.
 A flush frees the stream's chained segments, the one appended in the flush's own cycle
 included, and never the segment being written. A line burst with an error puts its stream into
 error in the cycle after the bad word, so the reader stops at once. The flush in that cycle
-clears the reader and the staging FIFO, and a read issued before it is dropped when its word
-returns. The segment being written is freed, and its credit returned, once, at the burst's last
-word, as in release 1.0.
+clears the reader and the staging FIFO, and the reads in flight are dropped when their words
+return. The segment being written is freed, and its credit returned, once, at the burst's last
+word.
+
+Staging FIFO and formatter
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each staging FIFO holds ``STAGING_DEPTH`` words of 128 bits, each with a flag that marks a
+record's first word, and gives its level to the reader. A word leaves it only by a pop or a
+flush. In the first slot of a line the pixel formatter plays the record at the FIFO head if
+its line number is the line's, and otherwise sends a fill line of the default length. In each
+later slot it sends its own record word, or fill when that word is not at the head yet. While
+the formatter consumes nothing, it pops words at the head that belong to no record start and
+records that have fallen behind the expected line, and counts such a record in LATES.
+
+Start times and release
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Start-time bank b holds streams 2b and 2b + 1, 128 pair words each, so every write is a whole
+word. The start-time store holds up to five start times of each stream in registers: the head
+pair word, the pair word behind it, and the upper half of the head, which is set aside when a
+third pair word arrives before that half is used. A read of a pair word takes three cycles
+and is issued in the cycle of the pop that makes room for it, so a stream can take one start
+time every cycle with a cycle to spare for the other reader of its bank. The write goes first
+in each bank. Between the two readers of a bank, a stream that took a start time in each of
+the last two cycles goes first, and otherwise the two alternate.
 
 The release timer keeps a frame counter, started 256 cycles after the group's frame strobe,
 and a 16.16 accumulator that adds the stream's line-period trim once a line. A line is
@@ -239,6 +330,15 @@ pixel formatter takes words from the FIFO head and drives one 16-bit word a cycl
 line ends. The first word leaves 4 cycles after release on every line, within the required 7,
 because the FIFO already holds it and bank conflicts and the crossbar stay outside the
 release path.
+
+At a strobe the timer discards the old frame's start times up to the next flagged one, one a
+cycle. For a long backlog the store keeps a flag bit for each of a stream's eight groups of 16
+pair words. The bit restarts with the group's first word on every lap and is set, one cycle
+after the bank write, when a start time written to the group carries the frame flag. While the
+timer discards, a group that begins at the read pointer, has been written whole and has its
+bit clear is passed over unread in one cycle, once the stream holds no start time and has no
+read out and no write pending. The store returns the group's 16 credits, and the timer adds 32
+to the expected line and to DROPS in that cycle.
 
 Drift servo
 -----------
@@ -353,6 +453,35 @@ Release to first word is 4 cycles on every line, against the required 7 and with
      - Largest time from release to the first record word. At most 7.
    * - ``release_latency_spread_cycles``
      - Largest minus smallest of that time over all lines. Exactly 0.
+
+The reader and the start-time store have the limits below. Beyond them a line can be sent as
+fill, and its record then counted in LATES, or released after its time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 54
+
+   * - Case
+     - Limit
+   * - Records of dropped lines of one stream, all of one length, passed in the 256 cycles
+       after the strobe
+     - About 100, and about 59 a stream when all four streams of a group drop lines at once
+   * - Late records of a few words between two lines of one stream, the second following the
+       first at once
+     - About 6
+   * - Lines of one stream that follow one another at once
+     - Lines of one or two words can outrun the reader.
+   * - Lines of all four streams of a group that follow one another at once
+     - Lines of fewer than eight words can need more than the group's one read a cycle.
+   * - Start times discarded at a strobe, 255 on each of the four streams
+     - About 73 cycles, or about 137 with 64 writes into each start-time bank meanwhile
+   * - A start-time burst whose 32 pair words arrive in consecutive cycles
+     - Holds its bank for 32 cycles. A stream of that bank that releases one-word lines back
+       to back waits about 28 cycles meanwhile.
+
+The rescaler passes one timestamp beat, two pair words, in four cycles, so a start-time burst
+from the top spreads its 32 pair words over about 64 cycles and leaves its bank free for reads
+in between.
 
 Memories
 ========
