@@ -158,12 +158,42 @@ def discard_backlog():
     return st, base + 20
 
 
+# A short record of line ahead waits behind line 0, whose lines up to it have no records,
+# with a stale record of line stale (not ahead of it) right behind it. The strobe drops lines
+# 1 to dropped, and its discard passes over the group of 32 start times that holds line
+# ahead, unless ahead is a multiple of 32 or is reached by single discards.
+def held_run(st, base, s, fill, dropped, ahead, stale):
+    rng = st.rng
+    lines = [(20 * k, 12) for k in range(3)]
+    records = [record(0, 12, RAW16, rng), record(ahead, 4, RAW16, rng), record(stale, 4, RAW16, rng)]
+    records += [record(dropped + 1 + k, 12, RAW16, rng) for k in range(3)]
+    return ended_frame(st, base, s, fill, dropped, lines, records)
+
+
+def held_records(name, seed, runs):
+    st = Stimulus(name, seed=seed)
+    base = 0
+    for index, (dropped, ahead, stale) in enumerate(runs):
+        base = held_run(st, base, index % 4, 0x4700 + index, dropped, ahead, stale)
+    return st, base + 20
+
+
+def held_skip():
+    return held_records("held_skip", 51, [(69, 40, 40), (69, 40, 39), (150, 100, 100)])
+
+
+def held_due():
+    return held_records("held_due", 51, [(69, 32, 32), (69, 20, 20)])
+
+
 GROUP_CASES = {
     "back_to_back_late": back_to_back_late,
     "group_in_step": group_in_step,
     "short_records": short_records,
     "dropped_records": dropped_records,
     "discard_backlog": discard_backlog,
+    "held_skip": held_skip,
+    "held_due": held_due,
 }
 
 

@@ -106,7 +106,9 @@ plusargs = [
   "+test=group_in_step +case_dir=tests/cases/group_r11 +period_ns=0.833 +verilator+error+limit+10000",
   "+test=short_records +case_dir=tests/cases/group_r11 +period_ns=0.833 +verilator+error+limit+10000",
   "+test=dropped_records +case_dir=tests/cases/group_r11 +period_ns=0.833 +verilator+error+limit+10000",
-  "+test=discard_backlog +case_dir=tests/cases/group_r11 +period_ns=0.833 +verilator+error+limit+10000"
+  "+test=discard_backlog +case_dir=tests/cases/group_r11 +period_ns=0.833 +verilator+error+limit+10000",
+  "+test=held_skip +case_dir=tests/cases/group_r11 +period_ns=0.833 +verilator+error+limit+10000",
+  "+test=held_due +case_dir=tests/cases/group_r11 +period_ns=0.833 +verilator+error+limit+10000"
 ]
 
 # own checks, each with a fault that it must catch
