@@ -431,13 +431,13 @@ module buffer_manager
   assign record_size = 11'(record_words) + 11'(record_words[0]);
 
   // A header behind the expected line is late. One that is not ahead of the header pushed
-  // before it is late once that record's line is due, and is held until then, because that
-  // record may still wait for its line. number + ~last_number is their difference less one.
+  // before it is late once that record's line is due or passed, and is held until then,
+  // because that record may still wait for its line. number + ~last_number is their difference less one.
   assign return_header = word_tag[4];
   assign return_index = word_tag[3:0];
   assign return_behind = (word_number - expected[word_stream]) >= 16'h8000;
   assign return_not_ahead = last_valid[word_stream] & ((word_number + ~last_number[word_stream]) >= 16'h8000);
-  assign return_due = last_number[word_stream] == expected[word_stream];
+  assign return_due = (expected[word_stream] - last_number[word_stream]) < 16'h8000;
   assign return_late = return_behind | (return_not_ahead & return_due);
   assign return_held = return_not_ahead & !return_late;
   assign push_first = return_header;
@@ -512,13 +512,14 @@ module buffer_manager
     end
   end
 
-  // a held record is counted late once the line of the record before it is due
+  // a held record is counted late once the line of the record before it is due or passed,
+  // since a strobe's discard can step the expected line over it by 32
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       held_due <= '0;
     end else begin
       for (int s = 0; s < 4; s++) begin
-        held_due[s] <= held[s] & (last_number[s] == expected[s]);
+        held_due[s] <= held[s] & ((expected[s] - last_number[s]) < 16'h8000);
       end
     end
   end
