@@ -186,6 +186,32 @@ def held_due():
     return held_records("held_due", 51, [(69, 32, 32), (69, 20, 20)])
 
 
+# The header pair of the next record enters a few cycles before a 120-word line's last word,
+# after a gap before word split of the burst, so that its read returns about as the line ends.
+# The next line must still play.
+def header_at_end(st, base, s, fill, split, distance):
+    rng = st.rng
+    length = 120
+    records = [record(0, length, RAW16, rng), record(1, 12, RAW16, rng)]
+    st.write(base, s, FILL, fill_setting(fill, FILL_LENGTH))
+    restart = st.write(base, s, CTRL, ENABLE | RESTART)
+    cycle = st.burst(restart + 4, s, START, start_words([entry(0, 1), entry(200)]))
+    strobe = cycle + 100
+    st.strobe(strobe)
+    release = strobe + model.FRAME_LEAD
+    arrival = release + model.RELEASE_LATENCY + length - 1 + distance
+    st.burst(cycle, s, LINE, ring(records, rng), gaps={split: arrival - cycle - split})
+    return close(st, (s,), release + 200 + 12 + 100)
+
+
+def line_end_header():
+    st = Stimulus("line_end_header", seed=52)
+    base = 0
+    for index, (split, distance) in enumerate([(24, -18), (26, -16), (32, -10)]):
+        base = header_at_end(st, base, 3, 0x4800 + index, split, distance)
+    return st, base + 20
+
+
 GROUP_CASES = {
     "back_to_back_late": back_to_back_late,
     "group_in_step": group_in_step,
@@ -194,6 +220,7 @@ GROUP_CASES = {
     "discard_backlog": discard_backlog,
     "held_skip": held_skip,
     "held_due": held_due,
+    "line_end_header": line_end_header,
 }
 
 

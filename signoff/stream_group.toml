@@ -102,7 +102,8 @@ plusargs = [
   "+test=dropped_records +case_dir=tests/cases/group_r11 +verilator+error+limit+10000",
   "+test=discard_backlog +case_dir=tests/cases/group_r11 +verilator+error+limit+10000",
   "+test=held_skip +case_dir=tests/cases/group_r11 +verilator+error+limit+10000",
-  "+test=held_due +case_dir=tests/cases/group_r11 +verilator+error+limit+10000"
+  "+test=held_due +case_dir=tests/cases/group_r11 +verilator+error+limit+10000",
+  "+test=line_end_header +case_dir=tests/cases/group_r11 +verilator+error+limit+10000"
 ]
 
 # own checks, each with a fault that it must catch
