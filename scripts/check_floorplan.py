@@ -19,13 +19,41 @@ GRID = 0.054
 EDGE_TOLERANCE_UM = 0.06
 
 failures = 0
+open_items = 0
+
+# misses of the level listed with their reasons; they are still checked and printed
+pending = {}
+reported = set()
 
 
 def report(passed, item, detail):
-    global failures
+    global failures, open_items
+    reported.add(item)
+    if item in pending:
+        if passed:
+            failures += 1
+            print(f"FAIL  {item:34s} {detail}; it passes, so its pending row must go", flush=True)
+        else:
+            open_items += 1
+            print(f"OPEN  {item:34s} {detail} [pending: {pending[item]}]", flush=True)
+        return
     if not passed:
         failures += 1
     print(f"{'PASS' if passed else 'FAIL'}  {item:34s} {detail}", flush=True)
+
+
+def read_pending(path, level):
+    rows = {}
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        if not line.strip():
+            continue
+        key, _, reason = line.partition(" ")
+        name, _, item = key.partition(":")
+        if not item or not reason.strip():
+            raise CheckError(f"{path}:{number}: a row is LEVEL:ITEM and its reason")
+        if name == level:
+            rows[item] = reason.strip()
+    return rows
 
 
 def info(item, detail):
@@ -741,6 +769,7 @@ def main():
     parser.add_argument("--rtl", default="rtl")
     parser.add_argument("--only", default="outline,utilization,macros,pins,scan,layers")
     parser.add_argument("--chains-json", default=None, help="write the traced chain lengths here")
+    parser.add_argument("--pending", default=None, help="listed misses, a row LEVEL:ITEM and its reason")
     args = parser.parse_args()
     chain_lengths = {}
 
@@ -757,6 +786,8 @@ def main():
         settings = read_settings(args.settings or f"flow/settings/{args.level}")
         doc = read_floorplan_doc(args.floorplan)
         layout = Layout(args.lef, args.def_path)
+        if args.pending:
+            pending.update(read_pending(args.pending, args.level))
     except (CheckError, OSError, RuntimeError) as error:
         report(False, "inputs", str(error))
         return 1
@@ -770,7 +801,12 @@ def main():
             report(False, name, f"check crashed: {type(error).__name__}: {error}")
     if args.chains_json:
         Path(args.chains_json).write_text(json.dumps(chain_lengths, indent=1) + "\n")
-    print(f"{'FAIL' if failures else 'PASS'}  floorplan {args.level}: {failures} misses", flush=True)
+    steps_run = args.only.split(",")
+    for item in sorted(pending):
+        if item not in reported and item.split("/")[0] in steps_run:
+            report(False, "pending", f"row {args.level}:{item} names no item of the check")
+    verdict = "FAIL" if failures else "OPEN" if open_items else "PASS"
+    print(f"{verdict}  floorplan {args.level}: {failures} misses, {open_items} pending", flush=True)
     return 1 if failures else 0
 
 

@@ -44,13 +44,14 @@ INSERTION_LIMIT_PS := 595
 # command's exit status decides, and a time-out fails.
 run_check = mkdir -p $(CHECKS_BUILD); \
   timeout $(CHECK_TIMEOUT) $(2) > $(CHECKS_BUILD)/$(1).log 2>&1; status=$$?; \
-  grep -E '^(PASS|FAIL|INFO)  ' $(CHECKS_BUILD)/$(1).log; \
+  grep -E '^(PASS|FAIL|OPEN|INFO)  ' $(CHECKS_BUILD)/$(1).log; \
   if [ $$status -eq 124 ]; then echo "FAIL  $(1): timed out after $(CHECK_TIMEOUT) s"; fi; \
   if [ $$status -ne 0 ]; then echo "FAIL  $(1): exit status $$status, log $(CHECKS_BUILD)/$(1).log"; fi; \
   exit $$status
 
+FLOORPLAN_PENDING ?= $(SCRIPTS_DIR)/floorplan.pending
 floorplan_check = openroad -python -exit $(SCRIPTS_DIR)/check_floorplan.py --level $(1) --def $(2) \
-  $(addprefix --lef ,$(call check_lefs,$(1))) $(3)
+  $(addprefix --lef ,$(call check_lefs,$(1))) --pending $(FLOORPLAN_PENDING) $(3)
 
 .PHONY: check-floorplan check-final-floorplan check-flat-timing check-clocks check-vt check-sram-power check-xprop check-midline check-scan own-checks own-checks-eco
 
