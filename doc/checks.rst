@@ -120,6 +120,11 @@ raised to let a crowded region pass. Tap cells count as cells, while fill and de
 The limit applies to the final layout as well, because the planned cell counts already include
 the tree, scan, repair and hold cells.
 
+A miss that stays open is listed in ``scripts/floorplan.pending``, a row each of the level and
+item (``stream_group:utilization/north``) and its figures and cause. The check still measures
+and prints a listed item, as OPEN, and passes with listed misses alone. It fails on any other
+miss, on a listed item that passes and on a row that names no item of the parts it ran.
+
 Flat timing
 ===========
 
