@@ -252,6 +252,10 @@ def timestamp_entries(frames):
     return b"".join(value.to_bytes(8, "little") for value in entries)
 
 
+def burst_slots(data):
+    return [data[k:k + model.BURST_BYTES] for k in range(0, len(data), model.BURST_BYTES)]
+
+
 def setup(builder, s, ts_address, ln_address, writes):
     builder.write_stream(0, s, "TS_BASE_LO", ts_address)
     builder.write_stream(0, s, "LN_BASE_LO", ln_address)
@@ -322,15 +326,62 @@ def ring_resize_shrink():
     return builder.case()
 
 
+# A strobe ends a frame whose line 0 is followed by 299 start times far ahead. The store holds
+# 256 start times, passes over its groups of 16 pair words unread and takes the rest as their
+# credits come back. Line 0 of the next frame, at time 0, is start time 300, which discarding
+# one start time a cycle would reach only after the frame has begun.
+def discard_groups():
+    builder = Builder("discard_groups", seed=48, latency=(20, 80), flags=2)
+    far = [1_000_000 + k for k in range(1, 300)]
+    for s in (3, 4):
+        ts_address = ring_slots(builder, burst_slots(timestamp_entries([(0, *far), (0,)])))
+        ln_address = record_slots(builder, [(0, 300)])
+        setup(builder, s, ts_address, ln_address, [("TS_PROD", 5), ("LN_PROD", 1)])
+
+    first = builder.latest_effect() + 1500
+    for loop in (0, 1):
+        builder.rise(loop, first + 30 * loop)
+        builder.rise(loop, first + 1000 + 30 * loop)
+    return builder.case()
+
+
+# One-word fill lines in frame 1 and two-word fill lines in frame 2, back to back once their
+# start times have passed. No records are fetched, so the lines are fill of FILL's length and
+# the store gives a start time in most cycles and sets the upper half of its head aside.
+def short_fill_lines():
+    builder = Builder("short_fill_lines", seed=49, latency=(20, 80), flags=2)
+    rng = builder.rng
+    streams = (8, 12, 13)
+    for s in streams:
+        ticks = [0]
+        while len(ticks) < 120:
+            ticks.append(ticks[-1] + rng.choice((0, 0, 0, 1, 2, 3, 6)))
+        ts_address = ring_slots(builder, burst_slots(timestamp_entries([ticks, ticks])))
+        setup(builder, s, ts_address, 0, [("TS_PROD", 4), ("LN_PROD", 0),
+                                          ("FILL", 1 << 16 | 0x4600 | s)])
+
+    first = builder.latest_effect() + 1500
+    for loop in (2, 3):
+        builder.rise(loop, first + 40 * (loop - 2))
+    for s in streams:
+        builder.write_stream(first + 700, s, "FILL", 2 << 16 | 0x4600 | s)
+    for loop in (2, 3):
+        builder.rise(loop, first + 2000 + 40 * (loop - 2))
+    return builder.case()
+
+
 TOP_CASES = {
     "ring_resize_grow": ring_resize_grow,
     "ring_resize_shrink": ring_resize_shrink,
+    "discard_groups": discard_groups,
+    "short_fill_lines": short_fill_lines,
 }
 
 
 def main():
     parser = argparse.ArgumentParser(description="write the partition cases of data that waits "
-                                     "in the group and the top cases of resized rings")
+                                     "in the group and the top cases of resized rings and of "
+                                     "start-time discards and short lines")
     parser.add_argument("--out", required=True, help="folder of the top cases")
     parser.add_argument("--group-out", required=True, help="folder of the partition cases")
     parser.add_argument("--only", nargs="*")

@@ -79,8 +79,8 @@ modes = ["func"]
 from = ["rst_n", "reg_rst_n"]
 reason = "asynchronous resets, asserted at once and released through their reset synchronizers"
 
-# register transfers cut by resets (testbench notes, Transfers cut by resets), and rings
-# resized while their stream is disabled
+# register transfers cut by resets (testbench notes, Transfers cut by resets), rings
+# resized while their stream is disabled, and the start-time store's discard and short lines
 [[extra_bench]]
 top = "iquitos_tb"
 files = [
@@ -103,7 +103,9 @@ plusargs = [
   "+test=cut_random +case=reset +reg_phase_ns=7.85 +period_ns=0.833 +verilator+error+limit+10000",
   "+test=cut_replay +case=reset +period_ns=0.833 +verilator+error+limit+10000",
   "+test=ring_resize_grow +case=ring_resize_grow +period_ns=0.833 +verilator+error+limit+10000",
-  "+test=ring_resize_shrink +case=ring_resize_shrink +period_ns=0.833 +verilator+error+limit+10000"
+  "+test=ring_resize_shrink +case=ring_resize_shrink +period_ns=0.833 +verilator+error+limit+10000",
+  "+test=discard_groups +case=discard_groups +period_ns=0.833 +verilator+error+limit+10000",
+  "+test=short_fill_lines +case=short_fill_lines +period_ns=0.833 +verilator+error+limit+10000"
 ]
 
 [power]

@@ -80,8 +80,8 @@ modes = ["func"]
 from = ["rst_n", "reg_rst_n"]
 reason = "asynchronous resets, asserted at once and released through their reset synchronizers"
 
-# register transfers cut by resets (testbench notes, Transfers cut by resets), and rings
-# resized while their stream is disabled
+# register transfers cut by resets (testbench notes, Transfers cut by resets), rings
+# resized while their stream is disabled, and the start-time store's discard and short lines
 [[extra_bench]]
 top = "iquitos_tb"
 files = [
@@ -104,7 +104,9 @@ plusargs = [
   "+test=cut_random +case=reset +reg_phase_ns=7.85 +verilator+error+limit+10000",
   "+test=cut_replay +case=reset +verilator+error+limit+10000",
   "+test=ring_resize_grow +case=ring_resize_grow +verilator+error+limit+10000",
-  "+test=ring_resize_shrink +case=ring_resize_shrink +verilator+error+limit+10000"
+  "+test=ring_resize_shrink +case=ring_resize_shrink +verilator+error+limit+10000",
+  "+test=discard_groups +case=discard_groups +verilator+error+limit+10000",
+  "+test=short_fill_lines +case=short_fill_lines +verilator+error+limit+10000"
 ]
 
 [power]
