@@ -127,18 +127,18 @@ stream_group,bench_release_latency_spread_cycles,0
 stream_group,bench_underrun_lines,0
 stream_group,bench_video_end_ns,31374
 stream_group,bench_video_start_ns,16987
-stream_group,cell_area_um2,4286.46
+stream_group,cell_area_um2,4706.19
 stream_group,core_area_um2,22683.7
 stream_group,die_area_um2,23370
 stream_group,excepted_endpoints,0
 stream_group,exceptions,4
-stream_group,hold_slack_ns,0.009268
+stream_group,hold_slack_ns,0.005841
 stream_group,period_ns,1
-stream_group,power_mw,33.5555
-stream_group,setup_slack_ns,0.052724
-stream_group,synth_cells,21267
-stream_group,timed_endpoints,29452
-stream_group,wire_length_um,345482
+stream_group,power_mw,33.6164
+stream_group,setup_slack_ns,0.059165
+stream_group,synth_cells,23955
+stream_group,timed_endpoints,31284
+stream_group,wire_length_um,339014
 stream_group_1200mhz,bench_axi_beat_acceptance_pct,100
 stream_group_1200mhz,bench_line_rate_pct,100
 stream_group_1200mhz,bench_release_latency_cycles,4
