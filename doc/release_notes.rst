@@ -613,3 +613,66 @@ Open items
   timed these ports from other reference registers than the flow; they are not derived.
 - ``make signoff`` was run from a clean checkout before the grade joined it (run S23); with the
   grade, its parts were run one by one (S24b, S25b, own checks).
+
+Work since release 1.2
+======================
+
+The RTL on ``main`` mends three faults of release 1.1's RTL, which release 1.2 shares, and is
+not yet a release.
+
+Changes
+-------
+
+- ``rtl/`` holds release 1.1's RTL with the mends (``37cb30a`` onwards), and every
+  configuration is laid out afresh from it: ``make layout`` and ``make eco`` for both
+  revisions at 1.0 GHz, ``make layout-1200mhz`` for the grade. Every floorplan takes its
+  signal pins exactly from ``flow/pins/``, the pins of release 1.1's final layouts, so the
+  abstracts stay drop-in parts for release 1.1's and 1.2's. Releases 1.0 to 1.2 build at
+  ``d9a4882``.
+- The partition's reader keeps up to three reads in flight a stream and judges a header as
+  it returns, so that records in the line buffer reach the staging FIFO in time
+  (``ee4da90``, ``f554d5b``).
+- The start-time store gives the release timer a start time every cycle and passes over
+  whole groups of start times at a strobe's discard (``849e2e4``).
+- The fetch scheduler moves a ring's slot when its SIZE is written with a new value
+  (``3ea22f6``).
+- Eleven new cases hold these rules at both levels (run M14), and ``short_lines`` passes.
+
+Layouts and sign-off
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 36
+
+   * - Configuration
+     - Flow setup / hold (R18)
+     - Sign-off setup / hold
+     - Verdict
+   * - ``stream_group``
+     - +51.9 / +12.2 ps
+     - +59.2 / +5.8 ps
+     - SIGNOFF PASS (S27), 33.62 mW, drop 0.27%
+   * - ``iquitos_cri``
+     - +27.8 / +20.2 ps
+     -
+     - not yet run
+   * - ``iquitos_cri_eco``
+     - +27.6 / +20.2 ps
+     -
+     - not yet run
+   * - ``stream_group_1200mhz``
+     - +18.6 / +12.1 ps
+     -
+     - not yet run
+   * - ``iquitos_cri_1200mhz``
+     - +6.6 / +20.2 ps
+     -
+     - not yet run
+
+Open items
+----------
+
+The README's open items apply: the partition's utilization (55.2% and 56.0% against the 53%
+start), the mutant score by the top testbench alone at a release, the mends' limits, the
+resize after the read index's wrap, and the restart race of the fetch scheduler.

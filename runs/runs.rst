@@ -343,6 +343,105 @@ from run R7 on.
      - 0
      - –
      - see S25b
+   * - R17
+     - ``37cb30a``
+     - group, 1.0 GHz
+     - GDS (clone)
+     - +52.7
+     - 0
+     - +12.1
+     - –
+     - 0
+     - –
+     - 28,216
+   * - R17
+     - ``37cb30a``
+     - top, 1.0 GHz
+     - GDS (clone)
+     - +61.0
+     - 0
+     - +20.1
+     - –
+     - 0
+     - –
+     - 43,548
+   * - R17
+     - ``37cb30a``
+     - group, 1.2 GHz
+     - GDS (clone)
+     - +28.5
+     - 0
+     - +12.2
+     - –
+     - 0
+     - –
+     - 28,790
+   * - R17
+     - ``37cb30a``
+     - top, 1.2 GHz
+     - GDS (clone)
+     - +18.9
+     - 0
+     - +20.1
+     - –
+     - 0
+     - –
+     - 46,406
+   * - R18
+     - ``f554d5b``
+     - group, 1.0 GHz
+     - GDS
+     - +51.9
+     - 0
+     - +12.2
+     - –
+     - 0
+     - –
+     - 31,080
+   * - R18
+     - ``f554d5b``
+     - top, 1.0 GHz
+     - GDS
+     - +27.8
+     - 0
+     - +20.2
+     - –
+     - 0
+     - –
+     - 44,330
+   * - R18
+     - ``f554d5b``
+     - ECO top, 1.0 GHz
+     - GDS
+     - +27.6
+     - 0
+     - +20.2
+     - –
+     - 0
+     - –
+     - –
+   * - R18
+     - ``f554d5b``
+     - group, 1.2 GHz
+     - GDS
+     - +18.6
+     - 0
+     - +12.1
+     - –
+     - 0
+     - –
+     - 31,721
+   * - R18
+     - ``f554d5b``
+     - top, 1.2 GHz
+     - GDS
+     - +6.6
+     - 0
+     - +20.2
+     - –
+     - 0
+     - –
+     - 46,535
 
 The cell counts of runs P3 to R6 are those of the placement reports, taps included, and the
 area of P3 and R5 is the cell area over the rows at placement.
@@ -694,12 +793,43 @@ Sign-off runs
      - ``make handoff-1200mhz`` after S24c and S25c: as H4, manifests name S24c and S25c, both
        PASS with the release bars
    * - M13
-     - see record
+     - ``d9a4882``
      - group, 1.1 and 1.2 GHz
      - RTL
      - ``short_lines`` back in the bench lists of ``stream_group_r11`` and
        ``stream_group_1200mhz`` with pending rows: coverage and mutants OPEN, so neither
        configuration can pass; partial runs only
+   * - S26
+     - ``37cb30a``
+     - group, 1.0 GHz
+     - R17
+     - SIGNOFF FAIL: record (wire length against release 1.0's) and coverage and mutants open
+       on ``short_lines``; every other check passes
+   * - C4
+     - ``3ea22f6``
+     - both
+     - RTL, fresh placement
+     - CI trial, rc 2 in 1,222 s: the top's early check raced on the partition's synthesis key
+       (four recursive calls for the views); fixed in ``5ad643f``
+   * - M14
+     - ``51b2219`` to ``e2cf5f3``
+     - both
+     - RTL
+     - Cases of three RTL faults fail before the mends and pass after; top function run at
+       ``3ea22f6`` passes (93.3%, 85.0%); ``held_skip`` shows a fault of ``849e2e4``, mended in
+       ``f554d5b``; cases for mutant survivors
+   * - C5
+     - ``849e2e4``
+     - both
+     - RTL, fresh placement
+     - CI trial, rc 2 in 2,091 s: partition mutants 25 of 30, top control mutants 12 of 20,
+       and the floorplan check's utilization miss
+   * - S27
+     - ``118918d``
+     - group, 1.0 GHz
+     - R18
+     - SIGNOFF PASS with ``--record``, 29 checks: setup +59.2 ps, hold +5.8 ps, 33.62 mW,
+       mutants 86.7% and 85.0%
 
 A whole run of the group on the layout of run R5 was also started and stopped after seven
 minutes, when the group was placed again at a density of 0.52.

@@ -1,12 +1,12 @@
 # iquitos-cri
 
-iquitos-cri is a sixteen-stream camera replay injector for hardware-in-the-loop testing of an automotive serializer chip. It fetches recorded line records and timestamps from host memory over a 256-bit AXI4 read port, puts them back in request order, and plays every line on one of sixteen 16-bit video ports at its recorded time, rescaled to the frame clock of the ECU under test. A drift servo for each ECU trims blanking and the line period against the ECU's frame sync. The design is built in ASAP7 for 1.0 GHz at the SS corner (0.63 V, 100 C) as a top level `iquitos_cri` with four hardened `stream_group` partitions and 42 SRAMs. Release 1.2 adds a 1.2 GHz speed grade of its base revision.
+iquitos-cri is a sixteen-stream camera replay injector for hardware-in-the-loop testing of an automotive serializer chip. It fetches recorded line records and timestamps from host memory over a 256-bit AXI4 read port, puts them back in request order, and plays every line on one of sixteen 16-bit video ports at its recorded time, rescaled to the frame clock of the ECU under test. A drift servo for each ECU trims blanking and the line period against the ECU's frame sync. The design is built in ASAP7 for 1.0 GHz at the SS corner (0.63 V, 100 C) as a top level `iquitos_cri` with four hardened `stream_group` partitions and 42 SRAMs, in a base revision and an I/O ECO revision, and as a 1.2 GHz speed grade of the base revision.
 
-![Floorplan of release 1.1's base top](doc/images/iquitos_cri_r11_floorplan.png)
+![Floorplan of the base top](doc/images/iquitos_cri_floorplan.png)
 
-Release 1.1's base top (die 1,010 x 146 um, run FE3): the four groups with their ten SRAMs each (blue), the top region with the two reorder-buffer SRAMs in the middle, the routing band along the north edge, standard cells in grey and the top's own signal wires. The supply mesh and bump pads are left out. `make readme-picture` generates the picture (`flow/floorplan_picture.py`).
+The base top (die 1,010 x 146 um, run R18): the four groups with their ten SRAMs each (blue), the top region with the two reorder-buffer SRAMs in the middle, the routing band along the north edge, standard cells in grey and the top's own signal wires. The supply mesh and bump pads are left out. `make readme-picture` generates the picture (`flow/floorplan_picture.py`).
 
-No release is signed off. A level is signed off only where `signoff run` gives SIGNOFF PASS with every case of its own testbench that tests its RTL in the bench lists. Release 1.0 is not signed off, because partition case `burst_margin` and top cases `cut_skew` and `cut_replay` fail on its RTL and its configurations leave them out. Releases 1.1 and 1.2 run partition case `short_lines`, which fails on their RTL, and their partition configurations `stream_group_r11` and `stream_group_1200mhz` therefore end in SIGNOFF OPEN on coverage and mutants, with the case in `signoff/pending` (M13). Their tops passed their own release runs (S21, S22, S25c) against partition runs that left the case out.
+The RTL on `main` mends three faults of release 1.1's RTL, which release 1.2 shares: records in the line buffer sent as fill, start times that reached the release timer too slowly, and a ring resized while its stream is disabled read at the old slot count (run M14). It is laid out afresh for both revisions at 1.0 GHz and for the grade, with release 1.1's pins (R18). A level is signed off only where `signoff run` gives SIGNOFF PASS with every case of its own testbench that tests its RTL in its bench lists. Of the five configurations, `stream_group` is signed off (S27); `iquitos_cri`, `iquitos_cri_eco`, `stream_group_1200mhz` and `iquitos_cri_1200mhz` have not yet been run on these layouts, so they are not signed off, and no release is made from them yet. No earlier release is signed off: release 1.0 because partition case `burst_margin` and top cases `cut_skew` and `cut_replay` fail on its RTL and its configurations leave them out, releases 1.1 and 1.2 because partition case `short_lines` fails on their RTL, and with it in their lists their partitions end in SIGNOFF OPEN (M13).
 
 ## Releases
 
@@ -16,44 +16,41 @@ No release is signed off. A level is signed off only where `signoff run` gives S
 | 1.1 | `a2af931` | the partition's word-level reading of the segment being written and the register bridge's reset fix, as a functional ECO on release 1.0's routed databases, for both revisions; open on `short_lines` | release runs S20, S21, S22, hand-off H2, layouts FE3, function M6 to M11 |
 | 1.2 | `f17c684` | the 1.2 GHz speed grade of the base revision, levels `stream_group_1200mhz` and `iquitos_cri_1200mhz`, laid out afresh from release 1.1's RTL with release 1.1's pins; open on `short_lines` | release runs S24c, S25c (and S24b, S25b on the same layouts), hand-off H5, layouts R14, R16, function M12 |
 
-`doc/release_notes.rst` gives each release with its runs, commits, results and open items.
+`doc/release_notes.rst` gives each release with its runs, commits, results and open items, and the work on `main` since release 1.2.
 
-## Targets and results
+## Targets and results on main
 
-Setup is at SS and hold at FF. "ECO" is the I/O ECO revision, and "own checks" are the project's own checks on the layouts of the named sign-off run.
+Setup is at SS and hold at FF, in ps. The flow's figures are those of the layout run R18; a level's sign-off figures are those of its whole run. Releases 1.0 to 1.2 have their figures in the release notes.
 
-| target | specification | release 1.0 | release 1.1 | release 1.2 |
-|---|---|---|---|---|
-| core clock, SS 0.63 V 100 C, 5% OCV | 1.0 GHz (1.2 GHz for release 1.2) | setup +52.7 ps group (S11), +41.7 ps top in both revisions (S12, S14b), +37.0 ps flat (own checks on S12, S14b) | setup +21.1 ps group (S20), +41.7 ps top in both revisions (S21, S22), +19.2 ps flat (own checks on S21, S22) | setup +42.6 ps group (S24b), +25.8 ps top (S25b), +16.0 ps flat (own checks on S24b, S25b) |
-| hold, all corners | 0 ps or more | +9.3 ps group (S11), +17.7 ps top (S12), +17.9 ps ECO top (S14b), +9.9 ps flat (own checks on S12) | +10.1 ps group (S20), +17.7 ps top (S21), +17.9 ps ECO top (S22), +10.0 ps flat (own checks on S21, S22) | +9.3 ps group (S24b), +16.8 ps top (S25b), +9.4 ps flat (own checks on S24b, S25b) |
-| release to first pixel | at most 7 cycles, equal on every line | 4 cycles, spread 0 (bench `test=workload`, S11, S12, S14b) | 4 cycles, spread 0 (bench `test=workload`, S20, S21, S22) | 4 cycles, spread 0 (bench `test=workload`, S24b, S25b) |
-| sustained line rate, sixteen RAW16 streams | 100%, no underrun | 100%, 0 underrun lines (bench `test=workload`, S11, S12, S14b) | 100%, 0 underrun lines (bench `test=workload`, S20, S21, S22) | 100%, 0 underrun lines (bench `test=workload`, S24b, S25b); 100% with the memory latency scaled by 1.2 (M12) |
-| testbench | every run passes | all 12 sign-off runs pass, `midline` among them (S11, S12, S14b); partition case `burst_margin` (S9, M4) and top cases `cut_skew` and `cut_replay` (M6) fail and are not in its lists, a miss | all pass at both levels with `burst_margin`, the review's cases and the six reset-cut runs (S20, S21, S22, M10) but partition case `short_lines`, which fails and is pending (M13), a miss | as release 1.1 at 0.833 ns (S24b, S25b, M12, M13), `short_lines` fails and is pending, a miss |
-| line and branch coverage | 90% | top 98.7% and 98.1%, partition 99.1% and 98.0% with its own testbench (S9, S11, S12, S14b) | top 98.8% and 98.1%, partition 99.2% and 98.3% with its own testbench (M10, S20, S21, S22) | top 98.8% and 98.1%, partition 99.2% and 98.4% with its own testbench (M12, S24b, S25b) |
-| mutants caught, all and control | 85% and 70% | top 90.0% and 85.0%, partition 96.7% and 100% with its own testbench (S9, S11, S12, S14b) | top 93.3% and 85.0%, partition 93.3% and 100% with its own testbench (M10, S20, S21, S22) | top 93.3% and 85.0%, partition 93.3% and 100% with its own testbench (M12, S24b, S25b) |
-| SLVT share | at most 28% | 8.5% of both levels (own checks on S12) | 9.0% base, 8.9% ECO (own checks on S21, S22) | 13.6% partition, 12.3% top, 13.3% chip (own checks on S24b, S25b) |
-| clock skew and insertion, flat | 100 ps and 595 ps | 56.8 ps and 520.2 ps at SS (own checks on S12) | 56.7 ps and 520.3 ps at SS base, 56.6 ps and 520.6 ps ECO (own checks on S21, S22) | 68.5 ps and 513.7 ps at SS (own checks on S24b, S25b) |
-| static IR drop, per rail | 0.5% partition, 2.5% top | group 0.26%, top 1.30% in both revisions, worst rail (S11, S12, S14b) | group 0.26%, top 1.30% in both revisions, worst rail (S20, S21, S22) | group 0.35%, top 1.56%, worst rail (S24b, S25b) |
-| channels between partitions | at most 12 um | 11.9 um (own checks on S12) | as release 1.0, outline frozen (S20, S21, S22) | 11.9 um, band 28.0 um (own checks on S24b, S25b) |
-| partition utilization | start at 53%, every region | 52.3% over all rows, regions 44.6% to 54.3% (own checks on S12) | as release 1.0 | 51.4% over all rows after placement (R14); in the final layout the north strip holds 56.7% against 55%, a miss (own checks on S24b) |
-| cells | about 121,000 placed, 42 SRAMs | 137,543 final, 42 SRAMs (R13) | release 1.0's with the ECO's changes (FE3) | 147,071 final, 42 SRAMs (R14, R16) |
-| routing | no violations | 0 router and 0 DRC violations (S11, S12, S14b) | routing and DRC checks pass (S20, S21, S22) | routing and DRC checks pass (S24b, S25b) |
-| ECO changes | at most 8% of the top's instances, 2% of a partition's | I/O ECO top 3.00% in all (E2, S14b), partition unchanged | functional ECO partition 1.97%, top 0.11% base and 0.10% ECO (S20, S21, S22) | laid out afresh; outline and pins unchanged against release 1.1 (frozen check, S24b, S25b; hand-off H4) |
+| target | specification | `main` (RTL of `f554d5b`, layouts R18) |
+|---|---|---|
+| core clock, SS 0.63 V 100 C, 5% OCV | 1.0 GHz, and 1.2 GHz for the grade | group +59.2 ps in sign-off (S27); flow +27.8 base top, +27.6 ECO top, +18.6 grade group, +6.6 grade top (R18) |
+| hold, all corners | 0 ps or more | group +5.8 ps in sign-off (S27); flow +20.2 base and ECO top, +12.1 grade group, +20.2 grade top (R18) |
+| release to first pixel | at most 7 cycles, equal on every line | 4 cycles, spread 0 (bench `test=workload`, S27) |
+| sustained line rate, sixteen RAW16 streams | 100%, no underrun | 100%, 0 underrun lines (bench `test=workload`, S27) |
+| testbench | every run passes | every run of both testbenches passes at both levels, 28 partition cases and 10 extra top runs among them (S27, M14) |
+| line and branch coverage | 90% | partition 97.6% and 96.1% by the top testbench alone (S27); top 98.3% and 97.6% (M14) |
+| mutants caught, all and control | 85% and 70% | partition 86.7% and 85.0% with its own testbench (S27), 73.3% by the top testbench alone, below the bar that binds at a release |
+| static IR drop, per rail | 0.5% partition, 2.5% top | group 0.27% (S27) |
+| partition utilization | start at 53%, every region | 55.2% at 1.0 GHz and 56.0% at 1.2 GHz after placement, regions to 58.5%, a miss listed by the floorplan check (R18) |
+| cells | about 121,000 placed, 42 SRAMs | 31,080 group and 44,330 top at placement (R18) |
+| routing | no violations | 0 router violations in every layout (R18); routing and DRC checks pass (S27) |
 
 ## Open items
 
-- Release 1.1's partition keeps less setup margin than release 1.0's (+21.1 ps against +52.7 ps, S16 and S11, FE3).
-- Release 1.0 keeps the two faults that release 1.1 fixes, case `burst_margin` (M4) and a write cut by both resets (cases `cut_skew` and `cut_replay`, M6), and is not signed off.
-- Partition case `short_lines` fails on releases 1.0, 1.1 and 1.2, because short lines past their start time leave two every five cycles (M7, M12). It stands in the bench lists of `stream_group_r11` and `stream_group_1200mhz` with a pending row, so both end in SIGNOFF OPEN (M13), and releases 1.1 and 1.2 are not signed off.
-- Sign-off counts five survivors among release 1.1's top mutants, the same in release 1.2, each held by a test or proof of the project's own (M3, M7, M10, M11, M12).
+- The base top, the I/O ECO revision's top and both levels of the grade have not yet been signed off on the layouts of R18, and no release is made from them.
+- The mended partition misses the utilization target: 55.2% of its rows at 1.0 GHz and 56.0% at 1.2 GHz after placement, the north strip at 57.9% and 58.5%, against the 53% start (R18). Its outline and pins are frozen; `scripts/floorplan.pending` lists the four items, which the floorplan check prints as OPEN.
+- At a release only the design's own testbench counts for mutants, and the partition's 73.3% by the top testbench alone is below the bar (S27); the top's control mutants need the extra runs as well (M14).
+- The mends have limits, given in the Specification (Throughput and latency) from scratch cases, not from project runs: about 100 dropped records of one stream (59 each on four streams) before C = 0, about 6 late records behind a line that follows at once, one- and two-word lines back to back on one stream and lines under 8 words on four streams at once, and a start-time write burst that holds its bank for 32 cycles. A top-level trial with 299 start times to discard on four streams of a group failed on the RTL and was not followed up (M14).
+- A ring resized after its read index has wrapped at 65,536 is read at the read index modulo the new size, as the Interface states, not at n mod SIZE.
+- A restart whose clear lands in the cycle before an issue already chosen for that stream reads that burst at the old slot and index, seen on a unit bench of the fetch scheduler and not mended (M14).
+- The partition's mutant survivors 8, 17 and 28 cannot be caught at its ports by reading of the RTL, and 15 was not caught by any sweep (M14); the top's survivor 92 is argued not to be reachable.
+- Sign-off counts the survivors 90 and 105 of the top as before, each held by a test or proof of the project's own (M10, M11); the proofs of `make proofs-slice-r11` are on release 1.1's RTL and were not run on `main`.
 - The bridge proofs hold at the specified clock ratio only, and review case W2 is argued, not shown by a run (M10).
-- Release 1.2: the read port's timestamp exclusion and the rescaler's depth share no constant, so a change of the depth must move the exclusion by hand (design review G4, M12).
-- Release 1.2: the workload with its memory latency scaled by 1.2 does not reach the host-latency limit, so the 292 ns (about 350 cycles) of the Integration document is derived, not measured (M12).
-- Release 1.2's partition keeps 522 delay cells against release 1.1's 360: fewer behind the band inputs (65 against 121), 147 on the video outputs for the top's hold (R14).
-- Release 1.2's own checks miss once: the partition's north strip holds 56.7% of its rows in the final layout against the check's 55% (53.8% after placement), from the repair's growth at 833 ps (own checks on S24b and S25b).
-- `make signoff` ran from a clean checkout before release 1.2 joined it (S23); with release 1.2 its parts were run one by one (S24b, S25b, own checks).
-- Release 1.2's top repairs its AXI ports once more on flow-only constraints with more margin (R16), because sign-off and the flat timing time port paths from other reference registers than the flow does; the margins (15 ps hold on the inputs, 60 ps setup on the outputs) were set from the figures of S25 and of R16's first build, not derived.
-- The top's setup margin at SS fell from +102.2 ps (S8) to +41.7 ps (S10) with the new placement.
+- The read port's timestamp exclusion and the rescaler's depth share no constant, so a change of the depth must move the exclusion by hand (design review G4).
+- The host-latency limit of about 350 cycles (292 ns at 1.2 GHz) in the Integration document is derived, not measured (M12).
+- The grade's top repairs its AXI ports once more on flow-only constraints with more margin, because sign-off and the flat timing time port paths from other reference registers than the flow does; the margins (15 ps hold on the inputs, 60 ps setup on the outputs) were set from the figures of S25 and of R16's first build, not derived.
+- `make signoff` has not been run as one command from a clean checkout since S23, which built release 1.1.
 - Sign-off's faults check plants only the own checks that read the layout or the RTL.
 
 ## Tools
