@@ -6,19 +6,19 @@ iquitos_cri,bench_release_latency_spread_cycles,0
 iquitos_cri,bench_underrun_lines,0
 iquitos_cri,bench_video_end_ns,31374
 iquitos_cri,bench_video_start_ns,16987
-iquitos_cri,cell_area_um2,7020.01
+iquitos_cri,cell_area_um2,7065.07
 iquitos_cri,core_area_um2,145056
 iquitos_cri,die_area_um2,147460
-iquitos_cri,excepted_endpoints,452
+iquitos_cri,excepted_endpoints,454
 iquitos_cri,exceptions,12
-iquitos_cri,hold_slack_ns,0.017676
+iquitos_cri,hold_slack_ns,0.006268
 iquitos_cri,max_delays_ns,1.3
 iquitos_cri,period_ns,1
-iquitos_cri,power_mw,157.127
-iquitos_cri,setup_slack_ns,0.041726
-iquitos_cri,synth_cells,30051
-iquitos_cri,timed_endpoints,49102
-iquitos_cri,wire_length_um,645312
+iquitos_cri,power_mw,156.617
+iquitos_cri,setup_slack_ns,0.030432
+iquitos_cri,synth_cells,30379
+iquitos_cri,timed_endpoints,49368
+iquitos_cri,wire_length_um,644531
 iquitos_cri_1200mhz,bench_axi_beat_acceptance_pct,100
 iquitos_cri_1200mhz,bench_line_rate_pct,100
 iquitos_cri_1200mhz,bench_release_latency_cycles,4
