@@ -655,8 +655,8 @@ Layouts and sign-off
      - SIGNOFF PASS (S27), 33.62 mW, drop 0.27%
    * - ``iquitos_cri``
      - +27.8 / +20.2 ps
-     -
-     - not yet run
+     - +30.4 / +6.3 ps
+     - SIGNOFF PASS (S28), 156.62 mW, drop 1.30%
    * - ``iquitos_cri_eco``
      - +27.6 / +20.2 ps
      -

@@ -830,6 +830,12 @@ Sign-off runs
      - R18
      - SIGNOFF PASS with ``--record``, 29 checks: setup +59.2 ps, hold +5.8 ps, 33.62 mW,
        mutants 86.7% and 85.0%
+   * - S28
+     - ``76582a2``
+     - top, 1.0 GHz
+     - R18
+     - SIGNOFF PASS with ``--record``, 30 checks: setup +30.4 ps, hold +6.3 ps, 156.62 mW,
+       drop 1.30%, mutants 93.3% and 75.0%, levels on S27
 
 A whole run of the group on the layout of run R5 was also started and stopped after seven
 minutes, when the group was placed again at a density of 0.52.

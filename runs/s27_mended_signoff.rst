@@ -76,3 +76,31 @@ The list was seen to fail with a planted row for an item that passes (``utilizat
 ... it passes, so its pending row must go``), with a row taken out (``utilization/beside_start``
 FAIL) and with a row that names no item. The own checks of ``make own-checks`` were not run on
 this layout, since they need the top's sign-off too.
+
+S28: the base top
+=================
+
+``signoff run signoff/iquitos_cri.toml --record -j 10`` on R18's base top, with S27's
+partition for the levels check, at ``76582a2`` (the RTL of ``f554d5b``), 2,806 s beside a CI
+trial and a function run:
+
+.. code-block:: text
+
+   PASS  coverage     3 of 3 items passed, 203 s
+           note: lines: 98.3% by the design's own bench alone, which is what binds at a release
+           note: branches: 97.6% by the design's own bench alone, which is what binds at a release
+   PASS  slack        42 of 42 items passed, 323 s
+   PASS  power        4 of 4 items passed, 777 s
+           note: each stream_group counts with the 33.62 mW of its own run
+   PASS  ir           2 of 2 items passed, 1148 s
+   PASS  mutants      2 of 2 items passed, 2791 s
+           note: all: 93.3% by the design's own bench alone, which is what binds at a release
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  faults       2 of 2 items passed, 8 s
+   SIGNOFF PASS iquitos_cri: 30 passed; not applicable: frozen, antenna, rebuilt, record
+
+Setup +30.4 ps at SS and hold +6.3 ps at FF (release 1.1's S21: +41.7 and +17.7 ps), 156.62 mW
+(157.24), worst rail drop 1.30% (1.30%), 37,790 cells placed, wire length 644,531 um. Mutants
+93.3% of all and 75.0% of control (15 of 20; survivors 90, 92, 93, 95, 105), where the
+control draw needs the top's extra runs: by the main list alone it is 60%, below the bar
+that binds at a release.
