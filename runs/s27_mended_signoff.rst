@@ -104,3 +104,33 @@ Setup +30.4 ps at SS and hold +6.3 ps at FF (release 1.1's S21: +41.7 and +17.7 
 93.3% of all and 75.0% of control (15 of 20; survivors 90, 92, 93, 95, 105), where the
 control draw needs the top's extra runs: by the main list alone it is 60%, below the bar
 that binds at a release.
+
+Own checks on S27 and S28
+=========================
+
+``make own-checks`` on the layouts that S27 and S28 exported (at ``146df0d``): every check
+passes but one, and the floorplan check's listed misses are open.
+
+.. code-block:: text
+
+   OPEN  utilization/all                    57.3% (4819 of 8412 um2 of rows), limit 55%
+   OPEN  utilization/north                  60.3% (838 of 1390 um2), limit 55%
+   OPEN  utilization/south                  58.1% (2263 of 3896 um2), limit 55%
+   OPEN  utilization/beside_start           59.1% (954 of 1613 um2), limit 55%
+   PASS  flat_timing/func/SS/setup          wns 30.5 ps, tns 0.0 ps
+   PASS  flat_timing/func/SS/hold           wns 34.1 ps, tns 0.0 ps
+   FAIL  flat_timing/func/FF/hold           wns -9.7 ps, tns -9.7 ps
+   FAIL  flat_timing/shift/FF/hold          wns -9.7 ps, tns -9.7 ps
+   PASS  clocks/clk/SS/skew                 76.8 ps over 39311 sinks (42 SRAMs), limit 100 ps
+   PASS  clocks/clk/SS/insertion            532.2 ps at the latest sink, 455.4 ps at the earliest, limit 595 ps
+   PASS  vt/chip                            SLVT 11.0% of 151470 cells (RVT 112847, LVT 21962, SLVT 16661), limit 28%
+   FAIL  own checks: check-flat-timing
+
+The final partition holds 57.3% of its rows (60.3% in the north strip), more than after
+placement, from the tree, repair and hold cells. The flat hold miss is one path, from port
+``scan_in[18]`` through two hold buffers to the scan input of
+``u_timestamp_rescaler.g_rate[5].rate_value[17]``, whose input delay the flat check counts from
+a clock reference that reaches 280.7 ps through group 0's tree; sign-off's hold of the top is
++6.3 ps. Every chain flushes (20 top chains, 4 partition chains), x-propagation, ``midline``
+and the SRAM powers pass. Not yet mended: a hold buffer on that port by ECO needs a new top and
+another S28.
