@@ -836,6 +836,12 @@ Sign-off runs
      - R18
      - SIGNOFF PASS with ``--record``, 30 checks: setup +30.4 ps, hold +6.3 ps, 156.62 mW,
        drop 1.30%, mutants 93.3% and 75.0%, levels on S27
+   * - C6
+     - ``bbddc71``
+     - both
+     - RTL, fresh placement
+     - CI trial on a clean clone, empty HOME, ``make ci CI_TOP_JOBS=4 CI_JOBS=3`` beside
+       sign-off runs: rc 0 in 1,879 s; the floorplan check OPEN on its four listed misses
 
 A whole run of the group on the layout of run R5 was also started and stopped after seven
 minutes, when the group was placed again at a density of 0.52.

@@ -64,7 +64,7 @@ The project needs the machine's `signoff` command, which is its sign-off, and th
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants of both levels as sign-off runs them (with the grade's own function runs once it has RTL patches of its own), synthesis and placement of the partition with its stage checks, equivalence of the placed netlist with the RTL, `signoff run --early` on both levels, and the floorplan check, side by side |
+| `make ci` | the test command: bench, coverage and mutants of both levels as sign-off runs them (with the grade's own function runs once it has RTL patches of its own), synthesis and placement of the partition with its stage checks, equivalence of the placed netlist with the RTL, `signoff run --early` on both levels, and the floorplan check, side by side; 31 min 19 s on a clean clone at reduced job counts beside sign-off runs (C6) |
 | `make bench` | every bench run of the top on the RTL |
 | `make function` | bench, coverage and mutants of both levels |
 | `make cases` | regenerates `tests/cases/` from the reference models |
