@@ -663,8 +663,8 @@ Layouts and sign-off
      - not yet run
    * - ``stream_group_1200mhz``
      - +18.6 / +12.1 ps
-     -
-     - not yet run
+     - +43.2 / +9.7 ps
+     - SIGNOFF PASS (S29), 40.16 mW, drop 0.37%
    * - ``iquitos_cri_1200mhz``
      - +6.6 / +20.2 ps
      -

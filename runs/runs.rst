@@ -842,6 +842,12 @@ Sign-off runs
      - RTL, fresh placement
      - CI trial on a clean clone, empty HOME, ``make ci CI_TOP_JOBS=4 CI_JOBS=3`` beside
        sign-off runs: rc 0 in 1,879 s; the floorplan check OPEN on its four listed misses
+   * - S29
+     - ``834bb37``
+     - group, 1.2 GHz
+     - R18
+     - SIGNOFF PASS with ``--record``, 30 checks: setup +43.2 ps, hold +9.7 ps, 40.16 mW,
+       frozen outline and pins against R18's base partition
 
 A whole run of the group on the layout of run R5 was also started and stopped after seven
 minutes, when the group was placed again at a density of 0.52.

@@ -134,3 +134,19 @@ a clock reference that reaches 280.7 ps through group 0's tree; sign-off's hold 
 +6.3 ps. Every chain flushes (20 top chains, 4 partition chains), x-propagation, ``midline``
 and the SRAM powers pass. Not yet mended: a hold buffer on that port by ECO needs a new top and
 another S28.
+
+S29: the grade's partition
+==========================
+
+``signoff run signoff/stream_group_1200mhz.toml --record -j 12`` on R18's grade partition at
+``834bb37`` (the RTL of ``f554d5b`` in the grade's copy), 951 s: SIGNOFF PASS, 30 checks.
+Setup +43.2 ps at SS and hold +9.7 ps at FF (release 1.2's S24b: +42.6 and +9.3 ps),
+40.16 mW (40.07), worst rail drop 0.37% (0.35%), 30,796 cells placed, mutants 86.7% and 85.0%
+(73.3% by the top testbench alone). The frozen check keeps the outline and every pin of the
+base partition of R18, which took its pins from release 1.1's layout:
+
+.. code-block:: text
+
+   PASS  frozen       2 of 2 items passed, 117 s
+   PASS  mutants      2 of 2 items passed, 937 s
+   SIGNOFF PASS stream_group_1200mhz: 30 passed; not applicable: antenna, rebuilt, levels, record

@@ -146,18 +146,18 @@ stream_group_1200mhz,bench_release_latency_spread_cycles,0
 stream_group_1200mhz,bench_underrun_lines,0
 stream_group_1200mhz,bench_video_end_ns,26141
 stream_group_1200mhz,bench_video_start_ns,14156
-stream_group_1200mhz,cell_area_um2,4421.31
+stream_group_1200mhz,cell_area_um2,4922.18
 stream_group_1200mhz,core_area_um2,22683.7
 stream_group_1200mhz,die_area_um2,23370
 stream_group_1200mhz,excepted_endpoints,0
 stream_group_1200mhz,exceptions,4
-stream_group_1200mhz,hold_slack_ns,0.009348
+stream_group_1200mhz,hold_slack_ns,0.009664
 stream_group_1200mhz,period_ns,0.833
-stream_group_1200mhz,power_mw,40.069
-stream_group_1200mhz,setup_slack_ns,0.042612
-stream_group_1200mhz,synth_cells,21921
-stream_group_1200mhz,timed_endpoints,29484
-stream_group_1200mhz,wire_length_um,336543
+stream_group_1200mhz,power_mw,40.1589
+stream_group_1200mhz,setup_slack_ns,0.043195
+stream_group_1200mhz,synth_cells,24509
+stream_group_1200mhz,timed_endpoints,31284
+stream_group_1200mhz,wire_length_um,358743
 stream_group_r11,base_cells,25137
 stream_group_r11,bench_axi_beat_acceptance_pct,100
 stream_group_r11,bench_line_rate_pct,100
