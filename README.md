@@ -53,7 +53,7 @@ Setup is at SS and hold at FF, in ps. The flow's figures are those of the layout
 - The read port's timestamp exclusion and the rescaler's depth share no constant, so a change of the depth must move the exclusion by hand (design review G4).
 - The host-latency limit of about 350 cycles (292 ns at 1.2 GHz) in the Integration document is derived, not measured (M12).
 - The grade's top repairs its AXI ports once more on flow-only constraints with more margin, because sign-off and the flat timing time port paths from other reference registers than the flow does; the margins (15 ps hold on the inputs, 60 ps setup on the outputs) were set from the figures of S25 and of R16's first build, not derived.
-- `make signoff` has not been run as one command from a clean checkout since S23, which built release 1.1.
+- `make signoff` has not been run as one command from a clean checkout since S23, which built release 1.1, and `make handoff` has not been run on `main`.
 - Sign-off's faults check plants only the own checks that read the layout or the RTL.
 
 ## Tools
