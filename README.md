@@ -47,7 +47,7 @@ Setup is at SS and hold at FF, in ps. The flow's figures are those of the layout
 - The mends have limits, given in the Specification (Throughput and latency) from scratch cases, not from project runs: about 100 dropped records of one stream (59 each on four streams) before C = 0, about 6 late records behind a line that follows at once, one- and two-word lines back to back on one stream and lines under 8 words on four streams at once, and a start-time write burst that holds its bank for 32 cycles. A top-level trial with 299 start times to discard on four streams of a group failed on the RTL and was not followed up (M14).
 - A ring resized after its read index has wrapped at 65,536 is read at the read index modulo the new size, as the Interface states, not at n mod SIZE.
 - A restart whose clear lands in the cycle before an issue already chosen for that stream reads that burst at the old slot and index, seen on a unit bench of the fetch scheduler and not mended (M14).
-- The partition's mutant survivors 8, 17 and 28 cannot be caught at its ports by reading of the RTL, and 15 was not caught by any sweep (M14); the top's survivor 92 is argued not to be reachable.
+- The partition's mutant survivors 8, 17 and 28 cannot be caught at its ports by reading of the RTL, and 15 was not caught by any sweep (M14); of the top's survivors, 92 is argued not to be reachable, and 0, 28, 93 and 95 have no test yet (S28).
 - Sign-off counts the survivors 90 and 105 of the top as before, each held by a test or proof of the project's own (M10, M11); the proofs of `make proofs-slice-r11` are on release 1.1's RTL and were not run on `main`.
 - The bridge proofs hold at the specified clock ratio only, and review case W2 is argued, not shown by a run (M10).
 - The read port's timestamp exclusion and the rescaler's depth share no constant, so a change of the depth must move the exclusion by hand (design review G4).
