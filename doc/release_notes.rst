@@ -667,8 +667,8 @@ Layouts and sign-off
      - SIGNOFF PASS (S29), 40.16 mW, drop 0.37%
    * - ``iquitos_cri_1200mhz``
      - +6.6 / +20.2 ps
-     -
-     - not yet run
+     - +24.7 / +13.0 ps
+     - SIGNOFF PASS (S30), 187.23 mW, drop 1.57%
 
 Open items
 ----------

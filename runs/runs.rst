@@ -848,6 +848,12 @@ Sign-off runs
      - R18
      - SIGNOFF PASS with ``--record``, 30 checks: setup +43.2 ps, hold +9.7 ps, 40.16 mW,
        frozen outline and pins against R18's base partition
+   * - S30
+     - ``aa35a28``
+     - top, 1.2 GHz
+     - R18
+     - SIGNOFF PASS with ``--record``, 31 checks: setup +24.7 ps, hold +13.0 ps, 187.23 mW,
+       drop 1.57%, frozen outline, pins and pin order against R18's base top
 
 A whole run of the group on the layout of run R5 was also started and stopped after seven
 minutes, when the group was placed again at a density of 0.52.

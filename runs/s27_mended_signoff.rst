@@ -150,3 +150,19 @@ base partition of R18, which took its pins from release 1.1's layout:
    PASS  frozen       2 of 2 items passed, 117 s
    PASS  mutants      2 of 2 items passed, 937 s
    SIGNOFF PASS stream_group_1200mhz: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+S30: the grade's top
+====================
+
+``signoff run signoff/iquitos_cri_1200mhz.toml --record -j 12`` on R18's grade top, with S29's
+partition, at ``aa35a28`` (the RTL of ``f554d5b``), 2,470 s: SIGNOFF PASS, 31 checks. Setup
++24.7 ps at SS and hold +13.0 ps at FF (release 1.2's S25b: +25.8 and +16.8 ps), 187.23 mW
+(187.29), worst rail drop 1.57% (1.56%), 40,005 cells placed, mutants 93.3% and 75.0%. The
+frozen check keeps the outline, pins and pin order of R18's base top:
+
+.. code-block:: text
+
+   PASS  frozen       3 of 3 items passed, 192 s
+   PASS  slack        42 of 42 items passed, 360 s
+   PASS  mutants      2 of 2 items passed, 2451 s
+   SIGNOFF PASS iquitos_cri_1200mhz: 31 passed; not applicable: antenna, rebuilt, record

@@ -26,19 +26,19 @@ iquitos_cri_1200mhz,bench_release_latency_spread_cycles,0
 iquitos_cri_1200mhz,bench_underrun_lines,0
 iquitos_cri_1200mhz,bench_video_end_ns,26141
 iquitos_cri_1200mhz,bench_video_start_ns,14156
-iquitos_cri_1200mhz,cell_area_um2,7400.63
+iquitos_cri_1200mhz,cell_area_um2,7421.72
 iquitos_cri_1200mhz,core_area_um2,145056
 iquitos_cri_1200mhz,die_area_um2,147460
 iquitos_cri_1200mhz,excepted_endpoints,454
 iquitos_cri_1200mhz,exceptions,12
-iquitos_cri_1200mhz,hold_slack_ns,0.016843
+iquitos_cri_1200mhz,hold_slack_ns,0.012998
 iquitos_cri_1200mhz,max_delays_ns,1.133
 iquitos_cri_1200mhz,period_ns,0.833
-iquitos_cri_1200mhz,power_mw,187.292
-iquitos_cri_1200mhz,setup_slack_ns,0.025807
-iquitos_cri_1200mhz,synth_cells,32150
-iquitos_cri_1200mhz,timed_endpoints,49106
-iquitos_cri_1200mhz,wire_length_um,577917
+iquitos_cri_1200mhz,power_mw,187.232
+iquitos_cri_1200mhz,setup_slack_ns,0.024685
+iquitos_cri_1200mhz,synth_cells,32607
+iquitos_cri_1200mhz,timed_endpoints,49368
+iquitos_cri_1200mhz,wire_length_um,587359
 iquitos_cri_eco,base_cells,36995
 iquitos_cri_eco,bench_axi_beat_acceptance_pct,100
 iquitos_cri_eco,bench_line_rate_pct,100

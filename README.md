@@ -6,7 +6,7 @@ iquitos-cri is a sixteen-stream camera replay injector for hardware-in-the-loop 
 
 The base top (die 1,010 x 146 um, run R18): the four groups with their ten SRAMs each (blue), the top region with the two reorder-buffer SRAMs in the middle, the routing band along the north edge, standard cells in grey and the top's own signal wires. The supply mesh and bump pads are left out. `make readme-picture` generates the picture (`flow/floorplan_picture.py`).
 
-The RTL on `main` mends three faults of release 1.1's RTL, which release 1.2 shares: records in the line buffer sent as fill, start times that reached the release timer too slowly, and a ring resized while its stream is disabled read at the old slot count (run M14). It is laid out afresh for both revisions at 1.0 GHz and for the grade, with release 1.1's pins (R18). A level is signed off only where `signoff run` gives SIGNOFF PASS with every case of its own testbench that tests its RTL in its bench lists. Of the five configurations, `stream_group`, `iquitos_cri` and `stream_group_1200mhz` are signed off (S27, S28, S29); `iquitos_cri_eco` and `iquitos_cri_1200mhz` have not yet been run on these layouts, so they are not signed off, and no release is made from them yet. No earlier release is signed off: release 1.0 because partition case `burst_margin` and top cases `cut_skew` and `cut_replay` fail on its RTL and its configurations leave them out, releases 1.1 and 1.2 because partition case `short_lines` fails on their RTL, and with it in their lists their partitions end in SIGNOFF OPEN (M13).
+The RTL on `main` mends three faults of release 1.1's RTL, which release 1.2 shares: records in the line buffer sent as fill, start times that reached the release timer too slowly, and a ring resized while its stream is disabled read at the old slot count (run M14). It is laid out afresh for both revisions at 1.0 GHz and for the grade, with release 1.1's pins (R18). A level is signed off only where `signoff run` gives SIGNOFF PASS with every case of its own testbench that tests its RTL in its bench lists. Of the five configurations, `stream_group`, `iquitos_cri`, `stream_group_1200mhz` and `iquitos_cri_1200mhz` are signed off (S27 to S30); `iquitos_cri_eco` has not yet been run on these layouts, so it is not signed off, and no release is made from them yet. No earlier release is signed off: release 1.0 because partition case `burst_margin` and top cases `cut_skew` and `cut_replay` fail on its RTL and its configurations leave them out, releases 1.1 and 1.2 because partition case `short_lines` fails on their RTL, and with it in their lists their partitions end in SIGNOFF OPEN (M13).
 
 ## Releases
 
@@ -24,14 +24,14 @@ Setup is at SS and hold at FF, in ps. The flow's figures are those of the layout
 
 | target | specification | `main` (RTL of `f554d5b`, layouts R18) |
 |---|---|---|
-| core clock, SS 0.63 V 100 C, 5% OCV | 1.0 GHz, and 1.2 GHz for the grade | group +59.2 ps (S27), base top +30.4 ps (S28), grade group +43.2 ps (S29) in sign-off; flow +27.6 ECO top, +6.6 grade top (R18) |
-| hold, all corners | 0 ps or more | group +5.8 ps (S27), base top +6.3 ps (S28) in sign-off, flat -9.7 ps at FF on one port path, a miss (own checks on S27, S28), grade group +9.7 ps (S29); flow +20.2 ECO top, +20.2 grade top (R18) |
+| core clock, SS 0.63 V 100 C, 5% OCV | 1.0 GHz, and 1.2 GHz for the grade | group +59.2 ps (S27), base top +30.4 ps (S28), grade group +43.2 ps (S29), grade top +24.7 ps (S30) in sign-off; flow +27.6 ECO top (R18) |
+| hold, all corners | 0 ps or more | group +5.8 ps (S27), base top +6.3 ps (S28) in sign-off, flat -9.7 ps at FF on one port path, a miss (own checks on S27, S28), grade group +9.7 ps (S29), grade top +13.0 ps (S30); flow +20.2 ECO top (R18) |
 | release to first pixel | at most 7 cycles, equal on every line | 4 cycles, spread 0 (bench `test=workload`, S27, S28) |
 | sustained line rate, sixteen RAW16 streams | 100%, no underrun | 100%, 0 underrun lines (bench `test=workload`, S27, S28) |
 | testbench | every run passes | every run of both testbenches passes at both levels, 28 partition cases and 10 extra top runs among them (S27, S28) |
 | line and branch coverage | 90% | partition 97.6% and 96.1% by the top testbench alone (S27); top 98.3% and 97.6% (S28) |
 | mutants caught, all and control | 85% and 70% | partition 86.7% and 85.0% with its own testbench (S27), 73.3% by the top testbench alone; top 93.3% and 75.0% with its extra runs (S28), control 60% by its main list alone; both below the bars that bind at a release |
-| static IR drop, per rail | 0.5% partition, 2.5% top | group 0.27% (S27), top 1.30% (S28), grade group 0.37% (S29), worst rail |
+| static IR drop, per rail | 0.5% partition, 2.5% top | group 0.27% (S27), top 1.30% (S28), grade group 0.37% (S29), grade top 1.57% (S30), worst rail |
 | partition utilization | start at 53%, every region | 55.2% at 1.0 GHz and 56.0% at 1.2 GHz after placement, regions to 58.5% (R18), 57.3% in the final layout at 1.0 GHz, north strip 60.3% (own checks on S27), a miss listed by the floorplan check |
 | SLVT share | at most 28% | 11.0% of the chip at 1.0 GHz (own checks on S27, S28) |
 | clock skew and insertion, flat | 100 ps and 595 ps | 76.8 ps and 532.2 ps at SS (own checks on S27, S28) |
@@ -40,7 +40,7 @@ Setup is at SS and hold at FF, in ps. The flow's figures are those of the layout
 
 ## Open items
 
-- The I/O ECO revision's top and the grade's top have not yet been signed off on the layouts of R18, and no release is made from them.
+- The I/O ECO revision's top has not yet been signed off on the layouts of R18, and no release is made from them.
 - The own checks on S27 and S28 miss flat hold at FF by 9.7 ps on one path, from port `scan_in[18]` to a scan input of the rescaler, where sign-off's hold of the top is +6.3 ps; flat setup +30.5 ps, skew 76.8 ps and insertion 532.2 ps at SS, SLVT 11.0% and every chain's flush pass.
 - The mended partition misses the utilization target: 55.2% of its rows at 1.0 GHz and 56.0% at 1.2 GHz after placement, the north strip at 57.9% and 58.5%, against the 53% start (R18). Its outline and pins are frozen; `scripts/floorplan.pending` lists the four items, which the floorplan check prints as OPEN.
 - At a release only the design's own testbench counts for mutants, and the partition's 73.3% by the top testbench alone is below the bar (S27); the top's control mutants need the extra runs as well (M14).
