@@ -166,3 +166,21 @@ frozen check keeps the outline, pins and pin order of R18's base top:
    PASS  slack        42 of 42 items passed, 360 s
    PASS  mutants      2 of 2 items passed, 2451 s
    SIGNOFF PASS iquitos_cri_1200mhz: 31 passed; not applicable: antenna, rebuilt, record
+
+Own checks on S29 and S30
+=========================
+
+``make own-checks-1200mhz`` on the layouts of S29 and S30 (at ``ed484da``): PASS, with the
+floorplan check's four listed misses open. The grade's final partition holds 59.8% of its
+rows, with the south strip at 61.8%:
+
+.. code-block:: text
+
+   OPEN  utilization/all                    59.8% (5035 of 8412 um2 of rows), limit 55%
+   OPEN  utilization/south                  61.8% (2408 of 3896 um2), limit 55%
+   PASS  flat_timing/func/SS/setup          wns 6.0 ps, tns 0.0 ps
+   PASS  flat_timing/func/FF/hold           wns 9.7 ps, tns 0.0 ps
+   PASS  clocks/clk/SS/skew                 47.7 ps over 39311 sinks (42 SRAMs), limit 100 ps
+   PASS  clocks/clk/SS/insertion            521.5 ps at the latest sink, 473.9 ps at the earliest, limit 595 ps
+   PASS  vt/chip                            SLVT 19.3% of 163189 cells (RVT 110256, LVT 21403, SLVT 31530), limit 28%
+   PASS  own checks

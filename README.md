@@ -24,17 +24,17 @@ Setup is at SS and hold at FF, in ps. The flow's figures are those of the layout
 
 | target | specification | `main` (RTL of `f554d5b`, layouts R18) |
 |---|---|---|
-| core clock, SS 0.63 V 100 C, 5% OCV | 1.0 GHz, and 1.2 GHz for the grade | group +59.2 ps (S27), base top +30.4 ps (S28), grade group +43.2 ps (S29), grade top +24.7 ps (S30) in sign-off; flow +27.6 ECO top (R18) |
-| hold, all corners | 0 ps or more | group +5.8 ps (S27), base top +6.3 ps (S28) in sign-off, flat -9.7 ps at FF on one port path, a miss (own checks on S27, S28), grade group +9.7 ps (S29), grade top +13.0 ps (S30); flow +20.2 ECO top (R18) |
+| core clock, SS 0.63 V 100 C, 5% OCV | 1.0 GHz, and 1.2 GHz for the grade | group +59.2 ps (S27), base top +30.4 ps (S28), grade group +43.2 ps (S29), grade top +24.7 ps (S30) in sign-off, flat +30.5 ps and +6.0 ps (own checks); flow +27.6 ECO top (R18) |
+| hold, all corners | 0 ps or more | group +5.8 ps (S27), base top +6.3 ps (S28) in sign-off, flat -9.7 ps at FF on one port path, a miss (own checks on S27, S28), grade group +9.7 ps (S29), grade top +13.0 ps (S30), flat +9.7 ps at 1.2 GHz (own checks on S29, S30); flow +20.2 ECO top (R18) |
 | release to first pixel | at most 7 cycles, equal on every line | 4 cycles, spread 0 (bench `test=workload`, S27, S28) |
 | sustained line rate, sixteen RAW16 streams | 100%, no underrun | 100%, 0 underrun lines (bench `test=workload`, S27, S28) |
 | testbench | every run passes | every run of both testbenches passes at both levels, 28 partition cases and 10 extra top runs among them (S27, S28) |
 | line and branch coverage | 90% | partition 97.6% and 96.1% by the top testbench alone (S27); top 98.3% and 97.6% (S28) |
 | mutants caught, all and control | 85% and 70% | partition 86.7% and 85.0% with its own testbench (S27), 73.3% by the top testbench alone; top 93.3% and 75.0% with its extra runs (S28), control 60% by its main list alone; both below the bars that bind at a release |
 | static IR drop, per rail | 0.5% partition, 2.5% top | group 0.27% (S27), top 1.30% (S28), grade group 0.37% (S29), grade top 1.57% (S30), worst rail |
-| partition utilization | start at 53%, every region | 55.2% at 1.0 GHz and 56.0% at 1.2 GHz after placement, regions to 58.5% (R18), 57.3% in the final layout at 1.0 GHz, north strip 60.3% (own checks on S27), a miss listed by the floorplan check |
-| SLVT share | at most 28% | 11.0% of the chip at 1.0 GHz (own checks on S27, S28) |
-| clock skew and insertion, flat | 100 ps and 595 ps | 76.8 ps and 532.2 ps at SS (own checks on S27, S28) |
+| partition utilization | start at 53%, every region | 55.2% at 1.0 GHz and 56.0% at 1.2 GHz after placement, regions to 58.5% (R18), 57.3% in the final layout at 1.0 GHz, north strip 60.3% (own checks on S27), and 59.8% at 1.2 GHz, south strip 61.8% (own checks on S29), a miss listed by the floorplan check |
+| SLVT share | at most 28% | 11.0% of the chip at 1.0 GHz (own checks on S27, S28), 19.3% at 1.2 GHz (own checks on S29, S30) |
+| clock skew and insertion, flat | 100 ps and 595 ps | 76.8 ps and 532.2 ps at SS (own checks on S27, S28), 47.7 ps and 521.5 ps at 1.2 GHz (own checks on S29, S30) |
 | cells | about 121,000 placed, 42 SRAMs | 31,080 group and 44,330 top at placement (R18) |
 | routing | no violations | 0 router violations in every layout (R18); routing and DRC checks pass (S27) |
 
