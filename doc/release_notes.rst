@@ -659,8 +659,8 @@ Layouts and sign-off
      - SIGNOFF PASS (S28), 156.62 mW, drop 1.30%
    * - ``iquitos_cri_eco``
      - +27.6 / +20.2 ps
-     -
-     - not yet run
+     - +30.3 / +3.5 ps
+     - SIGNOFF PASS (S31), 156.42 mW, 2.50% changed
    * - ``stream_group_1200mhz``
      - +18.6 / +12.1 ps
      - +43.2 / +9.7 ps

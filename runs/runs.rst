@@ -854,6 +854,12 @@ Sign-off runs
      - R18
      - SIGNOFF PASS with ``--record``, 31 checks: setup +24.7 ps, hold +13.0 ps, 187.23 mW,
        drop 1.57%, frozen outline, pins and pin order against R18's base top
+   * - S31
+     - ``39d8862``
+     - ECO top, 1.0 GHz
+     - R18
+     - SIGNOFF PASS with ``--record``, 31 checks: setup +30.3 ps, hold +3.5 ps, 156.42 mW,
+       2.50% changed; own checks fail flat timing (-20.4 ps setup, -12.0 ps hold)
 
 A whole run of the group on the layout of run R5 was also started and stopped after seven
 minutes, when the group was placed again at a density of 0.52.

@@ -184,3 +184,25 @@ rows, with the south strip at 61.8%:
    PASS  clocks/clk/SS/insertion            521.5 ps at the latest sink, 473.9 ps at the earliest, limit 595 ps
    PASS  vt/chip                            SLVT 19.3% of 163189 cells (RVT 110256, LVT 21403, SLVT 31530), limit 28%
    PASS  own checks
+
+S31: the I/O ECO revision's top
+===============================
+
+``signoff run signoff/iquitos_cri_eco.toml --record -j 12`` on R18's I/O ECO top (the I/O ECO
+script on R18's base top), with S27's partition, at ``39d8862``, 2,382 s: SIGNOFF PASS, 31
+checks. Setup +30.3 ps at SS and hold +3.5 ps at FF, 156.42 mW, drop 1.30%, 37,712 cells
+placed, mutants 93.3% and 75.0%, ECO changes 2.50% of the base's instances (limit 8%).
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 2366 s
+   PASS  faults       1 of 1 items passed, 5 s
+   SIGNOFF PASS iquitos_cri_eco: 31 passed; not applicable: antenna, rebuilt, record
+
+``make own-checks-eco`` on S31 and S27 fails on flat timing, not analysed in this session:
+
+.. code-block:: text
+
+   FAIL  flat_timing/func/SS/setup          wns -20.4 ps, tns -20.4 ps
+   FAIL  flat_timing/func/FF/hold           wns -12.0 ps, tns -822.8 ps
+   FAIL  own checks of the ECO revision: check-flat-timing

@@ -39,7 +39,7 @@ iquitos_cri_1200mhz,setup_slack_ns,0.024685
 iquitos_cri_1200mhz,synth_cells,32607
 iquitos_cri_1200mhz,timed_endpoints,49368
 iquitos_cri_1200mhz,wire_length_um,587359
-iquitos_cri_eco,base_cells,36995
+iquitos_cri_eco,base_cells,37790
 iquitos_cri_eco,bench_axi_beat_acceptance_pct,100
 iquitos_cri_eco,bench_line_rate_pct,100
 iquitos_cri_eco,bench_release_latency_cycles,4
@@ -47,25 +47,25 @@ iquitos_cri_eco,bench_release_latency_spread_cycles,0
 iquitos_cri_eco,bench_underrun_lines,0
 iquitos_cri_eco,bench_video_end_ns,31374
 iquitos_cri_eco,bench_video_start_ns,16987
-iquitos_cri_eco,cell_area_um2,7028.39
+iquitos_cri_eco,cell_area_um2,7056.43
 iquitos_cri_eco,core_area_um2,145056
 iquitos_cri_eco,die_area_um2,147460
-iquitos_cri_eco,eco_added_moved_pct,2.35978
-iquitos_cri_eco,eco_added_pct,0.654142
-iquitos_cri_eco,eco_changed_pct,3.00041
-iquitos_cri_eco,eco_moved_pct,1.70564
-iquitos_cri_eco,eco_removed_pct,0.348696
-iquitos_cri_eco,eco_resized_pct,0.291931
-iquitos_cri_eco,excepted_endpoints,452
+iquitos_cri_eco,eco_added_moved_pct,1.87351
+iquitos_cri_eco,eco_added_pct,0.20905
+iquitos_cri_eco,eco_changed_pct,2.49537
+iquitos_cri_eco,eco_moved_pct,1.66446
+iquitos_cri_eco,eco_removed_pct,0.415454
+iquitos_cri_eco,eco_resized_pct,0.206404
+iquitos_cri_eco,excepted_endpoints,454
 iquitos_cri_eco,exceptions,12
-iquitos_cri_eco,hold_slack_ns,0.017886
+iquitos_cri_eco,hold_slack_ns,0.003533
 iquitos_cri_eco,max_delays_ns,1.3
 iquitos_cri_eco,period_ns,1
-iquitos_cri_eco,power_mw,156.974
-iquitos_cri_eco,setup_slack_ns,0.041726
-iquitos_cri_eco,synth_cells,30051
-iquitos_cri_eco,timed_endpoints,49102
-iquitos_cri_eco,wire_length_um,599646
+iquitos_cri_eco,power_mw,156.416
+iquitos_cri_eco,setup_slack_ns,0.030313
+iquitos_cri_eco,synth_cells,30379
+iquitos_cri_eco,timed_endpoints,49368
+iquitos_cri_eco,wire_length_um,596704
 iquitos_cri_eco_r11,base_cells,37108
 iquitos_cri_eco_r11,bench_axi_beat_acceptance_pct,100
 iquitos_cri_eco_r11,bench_line_rate_pct,100

@@ -6,7 +6,7 @@ iquitos-cri is a sixteen-stream camera replay injector for hardware-in-the-loop 
 
 The base top (die 1,010 x 146 um, run R18): the four groups with their ten SRAMs each (blue), the top region with the two reorder-buffer SRAMs in the middle, the routing band along the north edge, standard cells in grey and the top's own signal wires. The supply mesh and bump pads are left out. `make readme-picture` generates the picture (`flow/floorplan_picture.py`).
 
-The RTL on `main` mends three faults of release 1.1's RTL, which release 1.2 shares: records in the line buffer sent as fill, start times that reached the release timer too slowly, and a ring resized while its stream is disabled read at the old slot count (run M14). It is laid out afresh for both revisions at 1.0 GHz and for the grade, with release 1.1's pins (R18). A level is signed off only where `signoff run` gives SIGNOFF PASS with every case of its own testbench that tests its RTL in its bench lists. Of the five configurations, `stream_group`, `iquitos_cri`, `stream_group_1200mhz` and `iquitos_cri_1200mhz` are signed off (S27 to S30); `iquitos_cri_eco` has not yet been run on these layouts, so it is not signed off, and no release is made from them yet. No earlier release is signed off: release 1.0 because partition case `burst_margin` and top cases `cut_skew` and `cut_replay` fail on its RTL and its configurations leave them out, releases 1.1 and 1.2 because partition case `short_lines` fails on their RTL, and with it in their lists their partitions end in SIGNOFF OPEN (M13).
+The RTL on `main` mends three faults of release 1.1's RTL, which release 1.2 shares: records in the line buffer sent as fill, start times that reached the release timer too slowly, and a ring resized while its stream is disabled read at the old slot count (run M14). It is laid out afresh for both revisions at 1.0 GHz and for the grade, with release 1.1's pins (R18). A level is signed off only where `signoff run` gives SIGNOFF PASS with every case of its own testbench that tests its RTL in its bench lists. All five configurations, `stream_group`, `iquitos_cri`, `iquitos_cri_eco`, `stream_group_1200mhz` and `iquitos_cri_1200mhz`, are signed off by whole runs (S27 to S31). No release run was made, because the mutant scores by the designs' own testbenches miss the bars that bind at a release, so no release is cut from them yet. No earlier release is signed off: release 1.0 because partition case `burst_margin` and top cases `cut_skew` and `cut_replay` fail on its RTL and its configurations leave them out, releases 1.1 and 1.2 because partition case `short_lines` fails on their RTL, and with it in their lists their partitions end in SIGNOFF OPEN (M13).
 
 ## Releases
 
@@ -24,8 +24,8 @@ Setup is at SS and hold at FF, in ps. The flow's figures are those of the layout
 
 | target | specification | `main` (RTL of `f554d5b`, layouts R18) |
 |---|---|---|
-| core clock, SS 0.63 V 100 C, 5% OCV | 1.0 GHz, and 1.2 GHz for the grade | group +59.2 ps (S27), base top +30.4 ps (S28), grade group +43.2 ps (S29), grade top +24.7 ps (S30) in sign-off, flat +30.5 ps and +6.0 ps (own checks); flow +27.6 ECO top (R18) |
-| hold, all corners | 0 ps or more | group +5.8 ps (S27), base top +6.3 ps (S28) in sign-off, flat -9.7 ps at FF on one port path, a miss (own checks on S27, S28), grade group +9.7 ps (S29), grade top +13.0 ps (S30), flat +9.7 ps at 1.2 GHz (own checks on S29, S30); flow +20.2 ECO top (R18) |
+| core clock, SS 0.63 V 100 C, 5% OCV | 1.0 GHz, and 1.2 GHz for the grade | group +59.2 ps (S27), base top +30.4 ps (S28), grade group +43.2 ps (S29), grade top +24.7 ps (S30), ECO top +30.3 ps (S31) in sign-off, flat +30.5 ps and +6.0 ps (own checks) |
+| hold, all corners | 0 ps or more | group +5.8 ps (S27), base top +6.3 ps (S28) in sign-off, flat -9.7 ps at FF on one port path, a miss (own checks on S27, S28), grade group +9.7 ps (S29), grade top +13.0 ps (S30), flat +9.7 ps at 1.2 GHz (own checks on S29, S30), ECO top +3.5 ps (S31), flat -12.0 ps at FF, a miss (own checks on S31) |
 | release to first pixel | at most 7 cycles, equal on every line | 4 cycles, spread 0 (bench `test=workload`, S27, S28) |
 | sustained line rate, sixteen RAW16 streams | 100%, no underrun | 100%, 0 underrun lines (bench `test=workload`, S27, S28) |
 | testbench | every run passes | every run of both testbenches passes at both levels, 28 partition cases and 10 extra top runs among them (S27, S28) |
@@ -40,7 +40,7 @@ Setup is at SS and hold at FF, in ps. The flow's figures are those of the layout
 
 ## Open items
 
-- The I/O ECO revision's top has not yet been signed off on the layouts of R18, and no release is made from them.
+- The own checks of the I/O ECO revision on S31 fail flat timing: setup -20.4 ps at SS and hold -12.0 ps at FF (TNS -822.8 ps), not yet analysed; sign-off's own timing of that top passes (+30.3 ps, +3.5 ps).
 - The own checks on S27 and S28 miss flat hold at FF by 9.7 ps on one path, from port `scan_in[18]` to a scan input of the rescaler, where sign-off's hold of the top is +6.3 ps; flat setup +30.5 ps, skew 76.8 ps and insertion 532.2 ps at SS, SLVT 11.0% and every chain's flush pass.
 - The mended partition misses the utilization target: 55.2% of its rows at 1.0 GHz and 56.0% at 1.2 GHz after placement, the north strip at 57.9% and 58.5%, against the 53% start (R18). Its outline and pins are frozen; `scripts/floorplan.pending` lists the four items, which the floorplan check prints as OPEN.
 - At a release only the design's own testbench counts for mutants, and the partition's 73.3% by the top testbench alone is below the bar (S27); the top's control mutants need the extra runs as well (M14).
