@@ -169,6 +169,15 @@ if {$spef ne $::env(OUTPUT_SPEF)} {
   file copy -force $spef $::env(OUTPUT_SPEF)
 }
 
+# reports against the revision's own constraints, where the repair ran on flow-only margins
+if {[info exists ::env(FUNC_SDC)]} {
+  read_sdc $::env(FUNC_SDC)
+  set_propagated_clock [all_clocks]
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(OUTPUT_SPEF)
+  }
+}
+
 source $::env(FLOW_DIR)/route_reports.tcl
 report_port_slack $::env(REPORTS_DIR)/2_repair_ports.rpt
 
