@@ -109,7 +109,11 @@ plusargs = [
   "+test=discard_backlog +case_dir=tests/cases/group_r11 +period_ns=0.833 +verilator+error+limit+10000",
   "+test=held_skip +case_dir=tests/cases/group_r11 +period_ns=0.833 +verilator+error+limit+10000",
   "+test=held_due +case_dir=tests/cases/group_r11 +period_ns=0.833 +verilator+error+limit+10000",
-  "+test=line_end_header +case_dir=tests/cases/group_r11 +period_ns=0.833 +verilator+error+limit+10000"
+  "+test=line_end_header +case_dir=tests/cases/group_r11 +period_ns=0.833 +verilator+error+limit+10000",
+  "+test=dropped_backlog +case_dir=tests/cases/group_r11 +period_ns=0.833 +verilator+error+limit+10000",
+  "+test=late_backlog +case_dir=tests/cases/group_r11 +period_ns=0.833 +verilator+error+limit+10000",
+  "+test=group_short_lines +case_dir=tests/cases/group_r11 +period_ns=0.833 +verilator+error+limit+10000",
+  "+test=mixed_short_lines +case_dir=tests/cases/group_r11 +period_ns=0.833 +verilator+error+limit+10000"
 ]
 
 # own checks, each with a fault that it must catch
