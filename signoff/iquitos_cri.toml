@@ -74,7 +74,8 @@ from = ["rst_n", "reg_rst_n"]
 reason = "asynchronous resets, asserted at once and released through their reset synchronizers"
 
 # register transfers cut by resets (testbench notes, Transfers cut by resets), rings
-# resized while their stream is disabled, and the start-time store's discard and short lines
+# resized while their stream is disabled, the start-time store's discard and short lines, and
+# a restart written as its stream becomes eligible for a burst
 [[extra_bench]]
 top = "iquitos_tb"
 files = [
@@ -99,7 +100,8 @@ plusargs = [
   "+test=ring_resize_grow +case=ring_resize_grow +verilator+error+limit+10000",
   "+test=ring_resize_shrink +case=ring_resize_shrink +verilator+error+limit+10000",
   "+test=discard_groups +case=discard_groups +verilator+error+limit+10000",
-  "+test=short_fill_lines +case=short_fill_lines +verilator+error+limit+10000"
+  "+test=short_fill_lines +case=short_fill_lines +verilator+error+limit+10000",
+  "+test=restart_race +case=restart_race +verilator+error+limit+10000"
 ]
 
 [power]
