@@ -373,11 +373,13 @@ module fetch_scheduler (
       ring_stream = best_stream;
   end
 
+  // A choice read in the cycle of a restart holds the old index and slot, because the clear
+  // lands at the end of that cycle. It is dropped, and the next choice reads the cleared ones.
   always_ff @(posedge clk) begin
     if (!rst_n)
       ring_valid <= 1'b0;
     else
-      ring_valid <= best_valid && !ring_read_valid && !size_write;
+      ring_valid <= best_valid && !ring_read_valid && !size_write && !clearing;
   end
 
   always_ff @(posedge clk) begin
