@@ -860,6 +860,14 @@ after its release time is released as soon as it can be. The exact cycle is not 
 that case. A start time that carries the frame flag belongs to the next frame, so the stream
 waits for the next strobe.
 
+Streams 2b and 2b + 1 share start-time bank b, which gives the two streams together one pair
+word (two start times) in each cycle in which no pair word is written to it. A start time that is
+in the group therefore reaches its stream, and its line is released, after the release time
+only where the two streams take more than that: one-word lines of both streams of a bank that
+follow one another at once while pair words are written to the bank, or one-word lines of one
+stream while the pair words of a burst reach the group in consecutive cycles, which the top
+never sends.
+
 At a strobe an enabled stream discards its unreleased start times up to the next flagged one,
 and counts each in DROPS. It goes on discarding start times that arrive later until the
 flagged one comes. That start time is line 0 of the frame this strobe started, and it is
@@ -876,11 +884,6 @@ The group writes distribution words 2i and 2i + 1 of a line burst together, so a
 counts as entered when the later of the two has entered. Words of a record that come after their line
 has ended are discarded and their segments freed. The bench's cases keep clear of these
 windows.
-
-The rules of Release and of this section hold within the limits that the Specification gives
-under Throughput and latency: many dropped or late records ahead of a line, very short lines
-that follow one another at once, and start-time writes into a bank in consecutive cycles. Beyond
-them a line can be sent as fill, with its record counted in LATES, or released after its time.
 
 Underrun
 --------

@@ -454,34 +454,15 @@ Release to first word is 4 cycles on every line, against the required 7 and with
    * - ``release_latency_spread_cycles``
      - Largest minus smallest of that time over all lines. Exactly 0.
 
-The reader and the start-time store have the limits below. Beyond them a line can be sent as
-fill, and its record then counted in LATES, or released after its time.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 46 54
-
-   * - Case
-     - Limit
-   * - Records of dropped lines of one stream, all of one length, passed in the 256 cycles
-       after the strobe
-     - About 100, and about 59 a stream when all four streams of a group drop lines at once
-   * - Late records of a few words between two lines of one stream, the second following the
-       first at once
-     - About 6
-   * - Lines of one stream that follow one another at once
-     - Lines of one or two words can outrun the reader.
-   * - Lines of all four streams of a group that follow one another at once
-     - Lines of fewer than eight words can need more than the group's one read a cycle.
-   * - Start times discarded at a strobe, 255 on each of the four streams
-     - About 73 cycles, or about 137 with 64 writes into each start-time bank meanwhile
-   * - A start-time burst whose 32 pair words arrive in consecutive cycles
-     - Holds its bank for 32 cycles. A stream of that bank that releases one-word lines back
-       to back waits about 28 cycles meanwhile.
-
-The rescaler passes one timestamp beat, two pair words, in four cycles, so a start-time burst
-from the top spreads its 32 pair words over about 64 cycles and leaves its bank free for reads
-in between.
+A start-time bank takes one access a cycle, the write first, and a pair word holds two start
+times, so a bank with nothing written to it gives each of its two streams a start time every
+cycle. The rescaler passes one timestamp beat, two pair words, in four cycles, so a start-time
+burst from the top spreads its 32 pair words over about 64 cycles and leaves its bank free for
+reads in every other cycle. During such a burst the bank gives its two streams one start time a
+cycle between them, so one-word lines back to back on both streams of the bank are then released
+late. A burst whose pair words reach the partition in consecutive cycles, which the top never
+sends, holds its bank for 32 cycles, and a stream of that bank that releases one-word lines back
+to back waits up to about 28 cycles, once the five start times held in its registers are used.
 
 Memories
 ========
