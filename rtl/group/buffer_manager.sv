@@ -18,23 +18,21 @@ module buffer_manager
   output logic [7:0]      bank_we,
   output logic [7:0][7:0] bank_addr,
 
-  output logic            read_valid,
-  output logic [2:0]      read_bank,
-  output logic [1:0]      read_stream,
-  output logic [4:0]      read_tag,
+  output logic [3:0]       read_valid,
+  output logic [3:0][2:0]  read_bank,
+  output logic [3:0][4:0]  read_tag,
 
-  input  logic            word_valid,
-  input  logic [1:0]      word_stream,
-  input  logic [4:0]      word_tag,
-  input  logic [11:0]     word_length,
-  input  logic [3:0]      word_format,
-  input  logic [15:0]     word_number,
+  input  logic [3:0]       word_valid,
+  input  logic [3:0][4:0]  word_tag,
+  input  logic [3:0][11:0] word_length,
+  input  logic [3:0][3:0]  word_format,
+  input  logic [3:0][15:0] word_number,
   input  logic [3:0][15:0] expected,
 
   input  logic [3:0][2:0] fifo_level,
   input  logic [3:0]      pop_soon,
   output logic [3:0]      fifo_push,
-  output logic            push_first,
+  output logic [3:0]      push_first,
 
   input  logic [3:0]      take_first,
   input  logic [3:0]      abandon,
@@ -108,17 +106,17 @@ module buffer_manager
   logic [3:0]            body_request;
 
   // arbitration
-  logic [3:0] read_request;
-  logic [3:0] read_grant;
-  logic [1:0] read_pointer;
-  logic       read_any;
-  logic [1:0] read_select;
-  logic [2:0] write_bank;
-  logic [7:0] write_addr;
-  logic [2:0] grant_bank;
-  logic [7:0] grant_addr;
-  logic [3:0][4:0]  request_word;
-  logic [3:0][4:0]  request_tag;
+  logic [3:0]      read_request;
+  logic [3:0]      read_grant;
+  logic [3:0][2:0] request_bank;
+  logic [3:0][7:0] request_addr;
+  logic [3:0][4:0] request_word;
+  logic [3:0][4:0] request_tag;
+  logic [7:0][1:0] bank_pointer;
+  logic [7:0]      bank_read;
+  logic [7:0][1:0] bank_select;
+  logic [2:0]      write_bank;
+  logic [7:0]      write_addr;
 
   logic [3:0] free_request;
   logic [3:0] free_grant;
@@ -147,25 +145,25 @@ module buffer_manager
   logic [3:0]      follow_dropped;
   logic [3:0][15:0] last_number;
   logic [3:0]      last_valid;
-  logic            return_header;
-  logic [3:0]      return_index;
-  logic [3:0][3:0] return_lag;
-  logic            return_behind;
-  logic            return_not_ahead;
-  logic            return_due;
-  logic            return_late;
-  logic            return_held;
-  logic            return_next;
-  logic [5:0]      return_offset;
-  logic [9:0]      return_skip;
-  read_mode_t      return_mode;
-  logic [9:0]      return_left;
-  logic [10:0]     record_size;
-  logic [3:0]      stale_return;
-  logic [3:0]      stale_skip;
-  logic [3:0]      stale_far;
-  logic [3:0][5:0] segment_room;
-  logic [9:0]      record_words;
+  logic [3:0]       return_header;
+  logic [3:0][3:0]  return_index;
+  logic [3:0][3:0]  return_lag;
+  logic [3:0]       return_behind;
+  logic [3:0]       return_not_ahead;
+  logic [3:0]       return_due;
+  logic [3:0]       return_late;
+  logic [3:0]       return_held;
+  logic [3:0]       return_next;
+  logic [3:0][5:0]  return_offset;
+  logic [3:0][9:0]  return_skip;
+  read_mode_t [3:0] return_mode;
+  logic [3:0][9:0]  return_left;
+  logic [3:0][10:0] record_size;
+  logic [3:0]       stale_return;
+  logic [3:0]       stale_skip;
+  logic [3:0]       stale_far;
+  logic [3:0][5:0]  segment_room;
+  logic [3:0][9:0]  record_words;
 
   // credits
   logic [3:0][4:0] segment_pending;
@@ -368,32 +366,39 @@ module buffer_manager
                         | (body_request[s] & credit[s]));
       request_word[s] = (follow_request[s] & chasing[s]) ? candidate_end[s][4:0] - 5'd1 : offset[s][4:0];
       request_tag[s] = {header_request[s] | (follow_request[s] & chasing[s]), record_index[s][3:0]};
+      request_bank[s] = head_segment[s][5:3];
+      request_addr[s] = {head_segment[s][2:0], request_word[s]};
     end
   end
 
+  // one read a bank a cycle, the streams of a bank in turn
   always_comb begin
     read_grant = 4'd0;
-    read_any = 1'b0;
-    read_select = 2'd0;
-    for (int i = 0; i < 4; i++) begin
-      if (!read_any && read_request[2'(read_pointer + 2'(i))]) begin
-        read_any = 1'b1;
-        read_select = 2'(read_pointer + 2'(i));
+    for (int b = 0; b < 8; b++) begin
+      bank_read[b] = 1'b0;
+      bank_select[b] = 2'd0;
+      for (int i = 0; i < 4; i++) begin
+        if (!bank_read[b] && read_request[2'(bank_pointer[b] + 2'(i))]
+            && request_bank[2'(bank_pointer[b] + 2'(i))] == 3'(b)) begin
+          bank_read[b] = 1'b1;
+          bank_select[b] = 2'(bank_pointer[b] + 2'(i));
+        end
+      end
+      if (bank_read[b]) begin
+        read_grant[bank_select[b]] = 1'b1;
       end
     end
-    if (read_any) begin
-      read_grant[read_select] = 1'b1;
-    end
   end
-
-  assign grant_bank = head_segment[read_select][5:3];
-  assign grant_addr = {head_segment[read_select][2:0], request_word[read_select]};
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      read_pointer <= 2'd0;
-    end else if (read_any) begin
-      read_pointer <= 2'(read_select + 2'd1);
+      bank_pointer <= '0;
+    end else begin
+      for (int b = 0; b < 8; b++) begin
+        if (bank_read[b]) begin
+          bank_pointer[b] <= 2'(bank_select[b] + 2'd1);
+        end
+      end
     end
   end
 
@@ -402,13 +407,13 @@ module buffer_manager
     if (!reset_n) begin
       bank_ce <= 8'd0;
       bank_we <= 8'd0;
-      read_valid <= 1'b0;
+      read_valid <= 4'd0;
     end else begin
       for (int b = 0; b < 8; b++) begin
-        bank_ce[b] <= (line_write & (write_bank == 3'(b))) | (read_any & (grant_bank == 3'(b)));
+        bank_ce[b] <= (line_write & (write_bank == 3'(b))) | bank_read[b];
         bank_we[b] <= line_write & (write_bank == 3'(b));
       end
-      read_valid <= read_any;
+      read_valid <= read_grant;
     end
   end
 
@@ -416,49 +421,51 @@ module buffer_manager
     for (int b = 0; b < 8; b++) begin
       if (line_write && write_bank == 3'(b)) begin
         bank_addr[b] <= write_addr;
-      end else if (read_any && grant_bank == 3'(b)) begin
-        bank_addr[b] <= grant_addr;
+      end else if (bank_read[b]) begin
+        bank_addr[b] <= request_addr[bank_select[b]];
       end
     end
-    read_bank <= grant_bank;
-    read_stream <= read_select;
-    read_tag <= request_tag[read_select];
+    read_bank <= request_bank;
+    read_tag <= request_tag;
   end
 
-  // record length in 128-bit words, header word included, and with its padding
-  assign record_words = (word_format == FORMAT_RAW8) ? 10'((13'(word_length) + 13'd23) >> 4)
-                                                     : 10'((13'(word_length) + 13'd11) >> 3);
-  assign record_size = 11'(record_words) + 11'(record_words[0]);
-
-  // A header behind the expected line is late. One that is not ahead of the header pushed
-  // before it is late once that record's line is due or passed, and is held until then,
-  // because that record may still wait for its line. number + ~last_number is their difference less one.
-  assign return_header = word_tag[4];
-  assign return_index = word_tag[3:0];
-  assign return_behind = (word_number - expected[word_stream]) >= 16'h8000;
-  assign return_not_ahead = last_valid[word_stream] & ((word_number + ~last_number[word_stream]) >= 16'h8000);
-  assign return_due = (expected[word_stream] - last_number[word_stream]) < 16'h8000;
-  assign return_late = return_behind | (return_not_ahead & return_due);
-  assign return_held = return_not_ahead & !return_late;
-  assign push_first = return_header;
-
-  // The reader's next state after a header is formed once for the stream that it returns to.
-  // A word read behind the header is the first body word, or the padding of a record without
-  // a body. A header read again goes back to its own word.
-  assign return_next = follow_any[word_stream] & !follow_slot[word_stream];
-  assign return_offset = offset[word_stream] - 6'd1 - 6'(follow[word_stream] & !follow_header[word_stream]);
-  assign return_skip = record_size[9:0] - 10'd1 - 10'(return_next);
-
+  // header judgement, formed for every stream from its own crossbar output
   always_comb begin
-    if (record_words == 10'd1) begin
-      return_mode = READ_SKIP;
-      return_left = 10'(!return_next);
-    end else if (return_next && record_words == 10'd2) begin
-      return_mode = READ_SKIP;
-      return_left = 10'd0;
-    end else begin
-      return_mode = READ_BODY;
-      return_left = record_words - 10'd1 - 10'(return_next);
+    for (int s = 0; s < 4; s++) begin
+      // record length in 128-bit words, header word included, and with its padding
+      record_words[s] = (word_format[s] == FORMAT_RAW8) ? 10'((13'(word_length[s]) + 13'd23) >> 4)
+                                                        : 10'((13'(word_length[s]) + 13'd11) >> 3);
+      record_size[s] = 11'(record_words[s]) + 11'(record_words[s][0]);
+
+      // A header behind the expected line is late. One that is not ahead of the header pushed
+      // before it is late once that record's line is due or passed, and is held until then,
+      // because that record may still wait for its line. number + ~last_number is their
+      // difference less one.
+      return_header[s] = word_tag[s][4];
+      return_index[s] = word_tag[s][3:0];
+      return_behind[s] = (word_number[s] - expected[s]) >= 16'h8000;
+      return_not_ahead[s] = last_valid[s] & ((word_number[s] + ~last_number[s]) >= 16'h8000);
+      return_due[s] = (expected[s] - last_number[s]) < 16'h8000;
+      return_late[s] = return_behind[s] | (return_not_ahead[s] & return_due[s]);
+      return_held[s] = return_not_ahead[s] & !return_late[s];
+      push_first[s] = return_header[s];
+
+      // A word read behind the header is the first body word, or the padding of a record
+      // without a body. A header read again goes back to its own word.
+      return_next[s] = follow_any[s] & !follow_slot[s];
+      return_offset[s] = offset[s] - 6'd1 - 6'(follow[s] & !follow_header[s]);
+      return_skip[s] = record_size[s][9:0] - 10'd1 - 10'(return_next[s]);
+
+      if (record_words[s] == 10'd1) begin
+        return_mode[s] = READ_SKIP;
+        return_left[s] = 10'(!return_next[s]);
+      end else if (return_next[s] && record_words[s] == 10'd2) begin
+        return_mode[s] = READ_SKIP;
+        return_left[s] = 10'd0;
+      end else begin
+        return_mode[s] = READ_BODY;
+        return_left[s] = record_words[s] - 10'd1 - 10'(return_next[s]);
+      end
     end
   end
 
@@ -467,36 +474,35 @@ module buffer_manager
   // one word late.
   always_comb begin
     for (int s = 0; s < 4; s++) begin
-      returned[s] = word_valid & (word_stream == 2'(s));
+      returned[s] = word_valid[s];
       kept[s] = returned[s] & (reads_dropped[s] == 2'd0) & !flush[s];
-      header_return[s] = kept[s] & return_header;
-      header_late[s] = header_return[s] & return_late;
-      header_held[s] = header_return[s] & return_held;
+      header_return[s] = kept[s] & return_header[s];
+      header_late[s] = header_return[s] & return_late[s];
+      header_held[s] = header_return[s] & return_held[s];
       header_room[s] = header_credit[s] | (fifo_level[s] < 3'(STAGING_DEPTH));
-      header_pushed[s] = header_return[s] & !return_late & !return_held & header_room[s];
-      header_retry[s] = header_return[s] & !return_late & !return_held & !header_room[s];
+      header_pushed[s] = header_return[s] & !return_late[s] & !return_held[s] & header_room[s];
+      header_retry[s] = header_return[s] & !return_late[s] & !return_held[s] & !header_room[s];
       // the read behind the header may go out in the cycle in which the header returns
       follow_any[s] = follow[s] | (read_grant[s] & follow_request[s]);
       follow_slot[s] = follow[s] ? follow_header[s] : chasing[s];
-      candidate_next[s] = (header_late[s] | (header_pushed[s] & (record_words == 10'd1)))
-                        & follow_any[s] & follow_slot[s] & (record_size == 11'(stride[s]));
+      candidate_next[s] = (header_late[s] | (header_pushed[s] & (record_words[s] == 10'd1)))
+                        & follow_any[s] & follow_slot[s] & (record_size[s] == 11'(stride[s]));
       abandon_now[s] = (abandon[s] & (queued[s] == 3'd0)) | (discard[s] & (queued[s] == 3'd1));
       // A word returns at most three words behind the playing one and six ahead of it, so
       // its index is carried modulo 16.
-      return_lag[s] = play_index[s][3:0] - return_index;
+      return_lag[s] = play_index[s][3:0] - return_index[s];
       stale_return[s] = (queued[s] == 3'd0)
                       & (((return_lag[s] != 4'd0) & !return_lag[s][3])
                         | (play_step[s] & (return_lag[s] == 4'd0)));
-      fifo_push[s] = header_pushed[s] | (kept[s] & !return_header & !abandon_now[s] & !stale_return[s]);
+      fifo_push[s] = header_pushed[s] | (kept[s] & !return_header[s] & !abandon_now[s] & !stale_return[s]);
       follow_dropped[s] = header_return[s] & follow_any[s] & !candidate_next[s]
-                        & (follow_slot[s] | !header_pushed[s] | (record_words == 10'd1));
+                        & (follow_slot[s] | !header_pushed[s] | (record_words[s] == 10'd1));
 
       // reads out ahead of the header being read, which return first
       record_out[s] = reads_out[s] - 2'(header_out[s]) - 2'(follow[s]);
       record_return[s] = returned[s] & (record_out[s] != 2'd0);
     end
   end
-
   // words of the playing record whose slots have passed are skipped unread, a segment
   // at a time while far behind, so that the skip stays off the long paths
   always_comb begin
@@ -547,7 +553,7 @@ module buffer_manager
   always_ff @(posedge clk) begin
     for (int s = 0; s < 4; s++) begin
       if (header_pushed[s]) begin
-        last_number[s] <= word_number;
+        last_number[s] <= word_number[s];
       end
     end
   end
@@ -609,10 +615,10 @@ module buffer_manager
           end
 
           if (header_return[s]) begin
-            pad[s] <= record_words[0];
-            chasing[s] <= header_late[s] | (!header_held[s] & (record_words == 10'd1));
+            pad[s] <= record_words[s][0];
+            chasing[s] <= header_late[s] | (!header_held[s] & (record_words[s] == 10'd1));
             verified[s] <= header_retry[s];
-            stride[s] <= (record_size < 11'd32) ? 5'(record_size) : 5'd0;
+            stride[s] <= (record_size[s] < 11'd32) ? 5'(record_size[s]) : 5'd0;
           end
 
           if (read_grant[s] && header_request[s]) begin
@@ -679,13 +685,13 @@ module buffer_manager
           end else if (header_retry[s]) begin
             header_out[s] <= 1'b0;
             follow[s] <= 1'b0;
-            offset[s] <= return_offset;
+            offset[s] <= return_offset[s];
           end else if (header_return[s]) begin
             header_out[s] <= 1'b0;
             follow[s] <= 1'b0;
             held[s] <= header_held[s];
-            mode[s] <= header_pushed[s] ? return_mode : READ_SKIP;
-            body_left[s] <= header_pushed[s] ? return_left : return_skip;
+            mode[s] <= header_pushed[s] ? return_mode[s] : READ_SKIP;
+            body_left[s] <= header_pushed[s] ? return_left[s] : return_skip[s];
           end
         end
       end

@@ -1,35 +1,32 @@
 module read_crossbar (
-  input  logic             clk,
-  input  logic             reset_n,
-  input  logic             test_enable,
+  input  logic                clk,
+  input  logic                reset_n,
+  input  logic                test_enable,
 
-  input  logic             read_valid,
-  input  logic [2:0]       read_bank,
-  input  logic [1:0]       read_stream,
-  input  logic [4:0]       read_tag,
+  input  logic [3:0]          read_valid,
+  input  logic [3:0][2:0]     read_bank,
+  input  logic [3:0][4:0]     read_tag,
 
-  input  logic [7:0][127:0] bank_rdata,
+  input  logic [7:0][127:0]   bank_rdata,
 
-  output logic             word_valid,
-  output logic [1:0]       word_stream,
-  output logic [4:0]       word_tag,
-  output logic [127:0]     word
+  output logic [3:0]          word_valid,
+  output logic [3:0][4:0]     word_tag,
+  output logic [3:0][127:0]   word
 );
 
-  logic             access_valid;
-  logic [2:0]       access_bank;
-  logic [1:0]       access_stream;
-  logic [4:0]       access_tag;
-  logic [2:0]       word_bank;
-  logic [7:0]       capture;
-  logic [7:0]       capture_clk;
+  logic [3:0]        access_valid;
+  logic [3:0][2:0]   access_bank;
+  logic [3:0][4:0]   access_tag;
+  logic [3:0][2:0]   word_bank;
+  logic [7:0]        capture;
+  logic [7:0]        capture_clk;
   logic [7:0][127:0] bank_q;
 
-  // tags follow the read through the macro cycle
+  // tags follow each stream's read through the macro cycle
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      access_valid <= 1'b0;
-      word_valid <= 1'b0;
+      access_valid <= '0;
+      word_valid <= '0;
     end else begin
       access_valid <= read_valid;
       word_valid <= access_valid;
@@ -38,16 +35,22 @@ module read_crossbar (
 
   always_ff @(posedge clk) begin
     access_bank <= read_bank;
-    access_stream <= read_stream;
     access_tag <= read_tag;
     word_bank <= access_bank;
-    word_stream <= access_stream;
     word_tag <= access_tag;
   end
 
-  // bank outputs are registered beside each macro, only after a read
+  // bank outputs are registered beside each macro, only after a read; a bank serves at most
+  // one stream a cycle
   for (genvar b = 0; b < 8; b++) begin : g_bank
-    assign capture[b] = access_valid & (access_bank == 3'(b));
+    always_comb begin
+      capture[b] = 1'b0;
+      for (int s = 0; s < 4; s++) begin
+        if (access_valid[s] && access_bank[s] == 3'(b)) begin
+          capture[b] = 1'b1;
+        end
+      end
+    end
 
     clock_gate u_capture_gate (
       .clk(clk),
@@ -65,6 +68,9 @@ module read_crossbar (
     assign bank_q[b] = data;
   end
 
-  assign word = bank_q[word_bank];
+  // one output a stream
+  for (genvar s = 0; s < 4; s++) begin : g_stream
+    assign word[s] = bank_q[word_bank[s]];
+  end
 
 endmodule

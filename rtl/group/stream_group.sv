@@ -60,16 +60,17 @@ module stream_group
   logic [7:0][127:0] line_rdata;
 
   // read path
-  logic         read_valid;
-  logic [2:0]   read_bank;
-  logic [1:0]   read_stream;
-  logic [4:0]   read_tag;
-  logic         word_valid;
-  logic [1:0]   word_source;
-  logic [4:0]   word_tag;
-  logic [127:0] word;
-  logic [3:0]   fifo_push;
-  logic         push_first;
+  logic [3:0]         read_valid;
+  logic [3:0][2:0]    read_bank;
+  logic [3:0][4:0]    read_tag;
+  logic [3:0]         word_valid;
+  logic [3:0][4:0]    word_tag;
+  logic [3:0][127:0]  word;
+  logic [3:0][11:0]   word_length;
+  logic [3:0][3:0]    word_format;
+  logic [3:0][15:0]   word_number;
+  logic [3:0]         fifo_push;
+  logic [3:0]         push_first;
 
   // start banks
   logic [1:0]       start_ce;
@@ -176,14 +177,12 @@ module stream_group
     .bank_addr(line_addr),
     .read_valid(read_valid),
     .read_bank(read_bank),
-    .read_stream(read_stream),
     .read_tag(read_tag),
     .word_valid(word_valid),
-    .word_stream(word_source),
     .word_tag(word_tag),
-    .word_length(word[11:0]),
-    .word_format(word[19:16]),
-    .word_number(word[47:32]),
+    .word_length(word_length),
+    .word_format(word_format),
+    .word_number(word_number),
     .expected(line_number),
     .fifo_level(fifo_level),
     .pop_soon(pop_soon),
@@ -280,11 +279,9 @@ module stream_group
     .test_enable(test_enable),
     .read_valid(read_valid),
     .read_bank(read_bank),
-    .read_stream(read_stream),
     .read_tag(read_tag),
     .bank_rdata(line_rdata),
     .word_valid(word_valid),
-    .word_stream(word_source),
     .word_tag(word_tag),
     .word(word)
   );
@@ -330,14 +327,18 @@ module stream_group
   );
 
   for (genvar i = 0; i < 4; i++) begin : g_stream
+    assign word_length[i] = word[i][11:0];
+    assign word_format[i] = word[i][19:16];
+    assign word_number[i] = word[i][47:32];
+
     staging_fifo u_staging_fifo (
       .clk(clk),
       .reset_n(reset_n),
       .test_enable(test_enable),
       .flush(flush[i]),
       .push(fifo_push[i]),
-      .push_first(push_first),
-      .push_data(word),
+      .push_first(push_first[i]),
+      .push_data(word[i]),
       .level(fifo_level[i]),
       .pop(pop[i]),
       .head_valid(head_valid[i]),
