@@ -1,7 +1,7 @@
 package iquitos_pkg;
 
-  // staging FIFO depth of every stream, 3 to 6
-  parameter int STAGING_DEPTH = 3;
+  // staging FIFO depth of every stream, 4 to 6
+  parameter int STAGING_DEPTH = 4;
 
   // cycles from the frame strobe to frame counter 0
   parameter int FRAME_LEAD = 256;

@@ -4,7 +4,7 @@ module read_crossbar (
   input  logic                test_enable,
 
   input  logic [3:0]          read_valid,
-  input  logic [3:0][2:0]     read_bank,
+  input  logic [3:0]          read_bank,
   input  logic [3:0][4:0]     read_tag,
 
   input  logic [7:0][127:0]   bank_rdata,
@@ -15,9 +15,9 @@ module read_crossbar (
 );
 
   logic [3:0]        access_valid;
-  logic [3:0][2:0]   access_bank;
+  logic [3:0]        access_bank;
   logic [3:0][4:0]   access_tag;
-  logic [3:0][2:0]   word_bank;
+  logic [3:0]        word_bank;
   logic [7:0]        capture;
   logic [7:0]        capture_clk;
   logic [7:0][127:0] bank_q;
@@ -40,17 +40,10 @@ module read_crossbar (
     word_tag <= access_tag;
   end
 
-  // bank outputs are registered beside each macro, only after a read; a bank serves at most
-  // one stream a cycle
+  // bank outputs are registered beside each macro, only after a read; banks 2s and 2s + 1
+  // hold stream s
   for (genvar b = 0; b < 8; b++) begin : g_bank
-    always_comb begin
-      capture[b] = 1'b0;
-      for (int s = 0; s < 4; s++) begin
-        if (access_valid[s] && access_bank[s] == 3'(b)) begin
-          capture[b] = 1'b1;
-        end
-      end
-    end
+    assign capture[b] = access_valid[b / 2] & (access_bank[b / 2] == b[0]);
 
     clock_gate u_capture_gate (
       .clk(clk),
@@ -70,7 +63,7 @@ module read_crossbar (
 
   // one output a stream
   for (genvar s = 0; s < 4; s++) begin : g_stream
-    assign word[s] = bank_q[word_bank[s]];
+    assign word[s] = word_bank[s] ? bank_q[2 * s + 1] : bank_q[2 * s];
   end
 
 endmodule

@@ -61,7 +61,7 @@ module stream_group
 
   // read path
   logic [3:0]         read_valid;
-  logic [3:0][2:0]    read_bank;
+  logic [3:0]         read_bank;
   logic [3:0][4:0]    read_tag;
   logic [3:0]         word_valid;
   logic [3:0][4:0]    word_tag;
@@ -185,6 +185,7 @@ module stream_group
     .word_number(word_number),
     .expected(line_number),
     .fifo_level(fifo_level),
+    .fifo_pop(pop),
     .pop_soon(pop_soon),
     .fifo_push(fifo_push),
     .push_first(push_first),
