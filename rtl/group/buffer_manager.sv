@@ -70,6 +70,11 @@ module buffer_manager
   logic [3:0][4:0]       chain_count_next;
   logic [3:0][3:0]       head_segment;
   logic [3:0][3:0]       next_segment;
+  logic [3:0][3:0]       head_chained;
+  logic [3:0][3:0]       next_chained;
+  logic [3:0]            appending;
+  logic [3:0][3:0]       head_index;
+  logic [3:0][3:0]       next_index;
 
   // segment being written
   logic                  filling;
@@ -92,6 +97,7 @@ module buffer_manager
   logic [3:0][1:0]       ahead;
   logic [3:0]            chasing;
   logic [3:0][4:0]       stride;
+  logic [3:0][4:0]       stride_less;
   logic [3:0]            held;
   logic [3:0]            held_due;
   logic [3:0][2:0]       queued;
@@ -122,6 +128,7 @@ module buffer_manager
   logic [3:0] free_grant;
   logic       ingress_free;
   logic [3:0] segment_freed;
+  logic [3:0] segment_freed_q;
 
   // word returns
   logic [3:0]       returned;
@@ -198,12 +205,13 @@ module buffer_manager
     end
   end
 
-  // a discarded ingress burst frees its segment, and its stream's reader waits a cycle
+  // a discarded ingress burst frees its segment, and its stream's reader waits a cycle, as it
+  // does in a flush's own cycle, whose count takes the chain with this cycle's append
   assign ingress_free = line_burst_end & line_discard;
 
   always_comb begin
     for (int s = 0; s < 4; s++) begin
-      free_request[s] = (chain_count[s] != 5'd0) & (head_done[s] | (flush_left[s] != 5'd0));
+      free_request[s] = (chain_count[s] != 5'd0) & (head_done[s] | (flush_left[s] != 5'd0)) & !flush[s];
       free_grant[s] = free_request[s] & !(ingress_free & (line_stream == 2'(s)));
       segment_freed[s] = free_grant[s] | (ingress_free & (line_stream == 2'(s)));
     end
@@ -258,8 +266,9 @@ module buffer_manager
   // chains
   always_comb begin
     for (int s = 0; s < 4; s++) begin
-      head_segment[s] = (chain_count[s] == 5'd0) ? write_segment[3:0] : chain_mem[s][chain_head[s]];
-      next_segment[s] = (chain_count[s] < 5'd2) ? write_segment[3:0] : chain_mem[s][4'(chain_head[s] + 4'd1)];
+      appending[s] = line_burst_end & !line_discard & (line_stream == 2'(s));
+      head_segment[s] = (chain_count[s] == 5'd0) ? write_segment[3:0] : head_chained[s];
+      next_segment[s] = (chain_count[s] < 5'd2) ? write_segment[3:0] : next_chained[s];
       chain_count_next[s] = chain_count[s];
       if (line_burst_end && !line_discard && line_stream == 2'(s)) begin
         chain_count_next[s] = chain_count_next[s] + 5'd1;
@@ -276,6 +285,22 @@ module buffer_manager
     end
   end
 
+  // The first two chained segments are kept in registers, taken from the chain a cycle ahead
+  // with this cycle's free and append, to keep the chain's mux off the read requests.
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      head_index[s] = chain_head[s] + 4'(free_grant[s]);
+      next_index[s] = head_index[s] + 4'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 4; s++) begin
+      head_chained[s] <= (appending[s] && chain_tail[s] == head_index[s]) ? write_segment[3:0] : chain_mem[s][head_index[s]];
+      next_chained[s] <= (appending[s] && chain_tail[s] == next_index[s]) ? write_segment[3:0] : chain_mem[s][next_index[s]];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       chain_head <= '0;
@@ -284,7 +309,7 @@ module buffer_manager
     end else begin
       chain_count <= chain_count_next;
       for (int s = 0; s < 4; s++) begin
-        if (line_burst_end && !line_discard && line_stream == 2'(s)) begin
+        if (appending[s]) begin
           chain_tail[s] <= chain_tail[s] + 4'd1;
         end
         if (free_grant[s]) begin
@@ -325,7 +350,7 @@ module buffer_manager
       // While a header is out, the reader reads on: the next word, or after a late record or
       // one without body words, a header read at every record length on, where the next
       // headers lie if the records are alike.
-      chase_position[s] = offset[s] + 7'(stride[s]) - 7'd1;
+      chase_position[s] = offset[s] + 7'(stride_less[s]);
       header_request[s] = (mode[s] == READ_HEADER) & !header_out[s];
       follow_request[s] = (mode[s] == READ_HEADER) & header_out[s] & !chasing[s] & (ahead[s] == 2'd0);
       chase_request[s] = (mode[s] == READ_HEADER) & header_out[s] & chasing[s] & (stride[s] != 5'd0);
@@ -558,6 +583,7 @@ module buffer_manager
       ahead <= '0;
       chasing <= '0;
       stride <= '0;
+      stride_less <= '0;
       held <= '0;
       queued <= '0;
       flush_left <= '0;
@@ -574,7 +600,7 @@ module buffer_manager
           chasing[s] <= 1'b0;
           held[s] <= 1'b0;
           queued[s] <= 3'd0;
-          flush_left[s] <= chain_count_next[s];
+          flush_left[s] <= chain_count[s] + 5'(appending[s]);
           reads_dropped[s] <= reads_out[s] - 2'(returned[s]);
         end else begin
           offset[s] <= offset_next[s];
@@ -600,6 +626,7 @@ module buffer_manager
             pad[s] <= record_words[s][0];
             chasing[s] <= header_late[s] | (!header_held[s] & (record_words[s] == 10'd1));
             stride[s] <= (record_size[s] < 11'd32) ? 5'(record_size[s]) : 5'd0;
+            stride_less[s] <= 5'(record_size[s] - 11'd1);
           end
 
           // header position in the window, which moves with a free
@@ -678,10 +705,12 @@ module buffer_manager
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       segment_pending <= '0;
+      segment_freed_q <= '0;
     end else begin
+      segment_freed_q <= segment_freed;
       for (int s = 0; s < 4; s++) begin
         segment_pending[s] <= segment_pending[s]
-                            + 5'(segment_freed[s])
+                            + 5'(segment_freed_q[s])
                             - 5'(credit_any & (credit_select == 3'(s)));
       end
     end

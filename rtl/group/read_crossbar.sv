@@ -17,10 +17,7 @@ module read_crossbar (
   logic [3:0]        access_valid;
   logic [3:0]        access_bank;
   logic [3:0][4:0]   access_tag;
-  logic [3:0]        word_bank;
-  logic [7:0]        capture;
-  logic [7:0]        capture_clk;
-  logic [7:0][127:0] bank_q;
+  logic [3:0]        capture_clk;
 
   // tags follow each stream's read through the macro cycle
   always_ff @(posedge clk) begin
@@ -36,34 +33,26 @@ module read_crossbar (
   always_ff @(posedge clk) begin
     access_bank <= read_bank;
     access_tag <= read_tag;
-    word_bank <= access_bank;
     word_tag <= access_tag;
   end
 
-  // bank outputs are registered beside each macro, only after a read; banks 2s and 2s + 1
-  // hold stream s
-  for (genvar b = 0; b < 8; b++) begin : g_bank
-    assign capture[b] = access_valid[b / 2] & (access_bank[b / 2] == b[0]);
-
+  // Banks 2s and 2s + 1 hold stream s and face each other across one pin channel, so the
+  // stream's register takes one of the two outputs there, only after a read.
+  for (genvar s = 0; s < 4; s++) begin : g_stream
     clock_gate u_capture_gate (
       .clk(clk),
-      .enable(capture[b]),
+      .enable(access_valid[s]),
       .test_enable(test_enable),
-      .gated_clk(capture_clk[b])
+      .gated_clk(capture_clk[s])
     );
 
     logic [127:0] data;
 
-    always_ff @(posedge capture_clk[b]) begin
-      data <= bank_rdata[b];
+    always_ff @(posedge capture_clk[s]) begin
+      data <= access_bank[s] ? bank_rdata[2 * s + 1] : bank_rdata[2 * s];
     end
 
-    assign bank_q[b] = data;
-  end
-
-  // one output a stream
-  for (genvar s = 0; s < 4; s++) begin : g_stream
-    assign word[s] = word_bank[s] ? bank_q[2 * s + 1] : bank_q[2 * s];
+    assign word[s] = data;
   end
 
 endmodule
