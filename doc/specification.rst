@@ -51,8 +51,8 @@ Levels and units
    * - group
      - ``buffer_manager``
      - 5,000
-     - Segment free list, per-stream segment chains, readers with three reads in flight,
-       record parsing, bank arbitration, credits
+     - Segment free lists, per-stream segment chains, readers with three reads in flight,
+       record parsing, credits
    * - group
      - ``start_time_store``
      - 2,800
@@ -61,7 +61,8 @@ Levels and units
    * - group
      - ``read_crossbar``
      - 3,000
-     - Eight bank outputs to four FIFO inputs, registered, with each read's tag
+     - Eight bank outputs to four FIFO inputs, each stream's two banks to one register, with
+       each read's tag
    * - group
      - ``staging_fifo`` x 4
      - 8,000
@@ -203,13 +204,16 @@ Stream group
 ------------
 
 The ingress assembler writes start-time pairs to the start-time store and packs line-record
-words pairwise into 128-bit line-buffer words. The buffer manager allocates one segment
-(32 words of 128 bits) at the first word of every line burst from a free list of 64. A burst
-that ends without an error is appended to the stream's chain (16 deep) with its last word,
-and a burst with an error is discarded with its segment. Segment n is in bank n / 8 at rows
-32 (n mod 8) to 32 (n mod 8) + 31. The free list gives the first free segment in the order
-0, 8, 16 to 56, then 1, 9 and so on, so that segments allocated one after another lie in
-different banks and the ingress writes do not keep every reader out of one bank.
+words pairwise into 128-bit line-buffer words. Stream s owns banks 2s and 2s + 1, which face
+each other across one pin channel of the SRAM row. They hold its 16 segments of 32 words of
+128 bits, as many as its segment credits allow, so a stream never lacks a free segment and no
+two streams ever read one bank. Segment n is in bank n / 8 at rows 32 (n mod 8) to
+32 (n mod 8) + 31, and stream s has segments 16s to 16s + 15. The buffer manager allocates one
+segment at the first word of every line burst from the stream's free list, the first free one
+in the order 16s, 16s + 8, 16s + 1, 16s + 9 and so on, so that the stream's segments alternate
+between its two banks while the list is full. A burst that ends without an error is appended
+to the stream's chain (16 deep) with its last word, and a burst with an error is discarded with
+its segment.
 
 Reader
 ~~~~~~
@@ -217,21 +221,30 @@ Reader
 For each stream, a reader in the buffer manager reads the stream's chain in order through the
 read crossbar into the staging FIFO, so that the first words of the next line wait at the FIFO
 head before its release. It parses each record header (length, format, line number), reads
-the record's words and skips its padding. The four readers share one read a cycle, granted in
-round-robin order. A reader whose next word lies in the bank that the ingress writes in that
-cycle does not ask, because the distribution bus cannot stall. Each segment is freed, and its
-credit returned, once the reader has passed its last word and no header read is out.
+the record's words and skips its padding. A reader issues at most one read a cycle, to its
+own banks, in any cycle in which the ingress does not write the bank of its next word, because
+the distribution bus cannot stall.
 
-A stream has up to three reads in flight. Each read carries a tag through the crossbar's two
-register stages, which marks a header and gives the word's index in its record modulo 16, so
-that every returning word is judged by its own tag. Words return in issue order. A read is
-issued while the FIFO will have room for it, that is while the FIFO level and the reads in
-flight together are below ``STAGING_DEPTH``. A head word that the formatter ends within three
-slots (``pop_soon``, taken from registers) counts as room, because a strobe delays its pop by
-one cycle at most.
+The reader reads a window of two segments, the head segment of its chain at offsets 0 to 31
+and the next one at 32 to 63, so that reads go on across a segment end while the head
+segment's reads are still out. The head segment is freed, its credit returned and the window
+moved on by 32 once the reader has passed its last word and no header read in it is out. The
+first two chained segments of each stream are held in registers, taken from the chain a cycle
+ahead.
+
+A stream has up to three reads in flight, and issues a fourth in the cycle in which the
+oldest returns. The read takes three cycles: the bank address register, the macro, and the
+stream's capture register in the pin channel, which takes one of its two banks' outputs. Each
+read carries a tag through these stages, which marks a header and gives the word's index in
+its record modulo 16, so that every returning word is judged by its own tag. Words return in
+issue order. A body word is read while the FIFO will have room for it, that is while the FIFO
+level and the reads in flight together are below ``STAGING_DEPTH``. A head word that the
+formatter ends within three slots (``pop_soon``, taken from registers) counts as room,
+because a strobe delays its pop by one cycle at most. Header reads go out without room.
 
 A header is judged as it returns, before any push, against the expected line and against the
-last header pushed for the stream. A late header never enters the FIFO.
+last header pushed for the stream. A late header never enters the FIFO. A header finds room
+when the FIFO is below ``STAGING_DEPTH`` or the formatter pops in that cycle.
 
 .. list-table::
    :header-rows: 1
@@ -251,17 +264,21 @@ last header pushed for the stream. A late header never enters the FIFO.
    * - Any other, without room
      - Read again.
 
-A header may be read without room while fewer than three reads are out, so that late records
-behind a playing line are passed while it plays. After a header has been read again, the next
-header waits for room.
+While a header is out, the reader reads on before it returns. After a record with body words
+that was pushed, it reads the next word, the first body word of a record like it. After a
+late record or a pushed one-word record, it reads a header at every record length on (with
+padding, under 32 words), where the next headers lie if the records are of one length, up to
+three reads out. These reads lie in the window and in chained segments. When the oldest
+header returns late, or is pushed as a one-word record, with that same length, the next
+header read is already out and is judged in the next cycle, so a run of such records is
+judged at one a cycle. Otherwise the reads behind the header are dropped as they return,
+except a first body word of a pushed record, and the reader goes on behind the header, or
+reads it again.
 
-While a header is out, one more read goes out. It is the record's next word, or, after a late
-record or a record of one word, the word as far on as that record was long with its padding,
-where the next header lies if the records are of one length. That word must lie in the head
-segment, and the segment must be chained. When the header returns late, or is pushed as a
-one-word record, with that same length, the word read ahead is taken as the next header.
-Otherwise it is dropped when it returns, and so is a next word whose header is not pushed or
-has no body words.
+Each stream thus takes a record every cycle while the records are alike. A change of record
+length costs three cycles. The staging FIFO is four words deep so that a header read again
+after a full FIFO arrives before the words ahead of it have played, also with one-word lines
+back to back.
 
 A record word whose slot has passed when it returns, or whose last slot is playing then, is
 dropped rather than played one word late. Words of the playing record whose slots have passed
@@ -274,9 +291,10 @@ Segment being written
 A reader does not wait for a line burst to be chained. The buffer manager keeps, from a line
 burst's first word to its last, that a line burst is being written and its stream, both
 cleared by the group reset. A stream's chain holds every chained segment that has not been
-freed, the one being read included. When a stream's chain is empty, the stream is not in error
-and the line burst being written belongs to it, the segment allocated to that burst is the
-reader's head segment, and the reader starts it at word 0. The reader reads word w of it only
+freed, the one being read included. When the stream is not in error and the line burst being
+written belongs to it, the segment allocated to that burst is the reader's head segment if the
+chain is empty, and the next segment of its window if the chain holds one segment. The reader
+starts it at word 0 and reads word w of it only
 while w is below the count of 128-bit words whose write had been issued one cycle earlier, and
 in no cycle in which the ingress writes, because both are in one bank. The count is registered
 so that the ingress counter stays off the reader's paths. A write is thus issued at least two
@@ -293,8 +311,8 @@ it is appended, so a reader that reaches the end of the segment being written wa
 last word. A word can therefore be read from the second cycle after its 128-bit pair is
 complete, whatever its position in the burst.
 
-A flush frees the stream's chained segments, the one appended in the flush's own cycle
-included, and never the segment being written. A line burst with an error puts its stream into
+A flush frees the stream's chained segments, one a cycle from the next cycle on, the one
+appended in the flush's own cycle included, and never the segment being written. A line burst with an error puts its stream into
 error in the cycle after the bad word, so the reader stops at once. The flush in that cycle
 clears the reader and the staging FIFO, and the reads in flight are dropped when their words
 return. The segment being written is freed, and its credit returned, once, at the burst's last
@@ -303,8 +321,8 @@ word.
 Staging FIFO and formatter
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each staging FIFO holds ``STAGING_DEPTH`` words of 128 bits, each with a flag that marks a
-record's first word, and gives its level to the reader. A word leaves it only by a pop or a
+Each staging FIFO holds ``STAGING_DEPTH`` (4) words of 128 bits, each with a flag that marks a
+record's first word, and gives its level and its pops to the reader. A word leaves it only by a pop or a
 flush. In the first slot of a line the pixel formatter plays the record at the FIFO head if
 its line number is the line's, and otherwise sends a fill line of the default length. In each
 later slot it sends its own record word, or fill when that word is not at the head yet. While
@@ -381,8 +399,10 @@ Throughput and latency
      - 64 bits a cycle a group
      - One word a cycle, credits cover the round trip
    * - Line buffer
-     - 0.5 writes and 0.5 reads of 128 bits a cycle a group
-     - Eight single-port banks
+     - 0.5 writes of 128 bits a cycle a group, and for short or skipped records up to one
+       read a cycle a stream
+     - Eight single-port banks, two owned by each stream, one read a cycle a stream and one
+       header judged a cycle a stream
    * - Video port
      - 16 bits every cycle inside a line
      - Staging FIFO filled ahead of release
@@ -518,9 +538,9 @@ cycle after an access.
 Only a typical Liberty view exists for the macros, so sign-off derates them by 10%. Clock to
 output is 218 ps before derating (240 ps after) with 50 ps of setup and 50 ps of hold (55 ps
 after). All timing and power figures that involve a macro rest on this typical-only model and
-are estimates. The read path from a line bank through the crossbar to its register has about
-700 ps left after the derated clock to output, setup and uncertainty, which covers the mux
-and up to 200 um of wire across the row.
+are estimates. The read path from a line bank to its stream's capture register, through the
+two-way mux in the pair's pin channel, has about 700 ps left at 1.0 GHz (about 530 ps at
+1.2 GHz) after the derated clock to output, setup and uncertainty.
 
 Hold delay
 ----------
