@@ -118,7 +118,8 @@ At ``STAGING_DEPTH`` = 4 the south strip is estimated at 57% in 20 um, above the
 At depth 3 the estimate falls to 50%, because each depth step is 512 flops and about 1,500
 other cells across the four streams. The first synthesis decides between depth 3 and a
 taller strip (21.5 um at depth 4). Every region is checked against 53% after placement, not
-only the group average. The average over the group is lower (about 35%) because the pin
+only the group average. Since the reader's mend (run M15) the depth is 4 again, and each
+stream's capture register of the crossbar stands in the pin channel of its own bank pair. The average over the group is lower (about 35%) because the pin
 channels are routing space.
 
 The clock tree, the clock gates and the hold cells of the SRAM inputs come after the first

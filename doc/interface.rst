@@ -1023,10 +1023,10 @@ Requests that meet
      - Cannot occur. The read port never takes the bank that a returning beat writes in the
        same cycle, and picks another group or waits. No beat is lost or reordered within its
        group, and ``axi_rready`` stays high.
-   * - Two stream reads, or a write and a read, in one line-buffer bank
-     - The write goes first, because the distribution bus cannot stall. The order between
-       the reads is free. Video timing is unaffected, because the staging FIFO is filled
-       ahead of release.
+   * - A write and a read in one line-buffer bank
+     - The write goes first, because the distribution bus cannot stall. Only the stream that
+       owns the bank reads it, so two reads never meet there. Video timing is unaffected,
+       because the staging FIFO is filled ahead of release.
    * - Two credits due in one cycle
      - One is returned and the other follows. Their order is free.
    * - Settings written mid-frame

@@ -839,7 +839,8 @@ RTL freeze
 ==========
 
 The RTL is frozen at commit ``ad8a958``, the last change that a failing test called for (a
-late record right behind a playing record, run ``late_record``). ``STAGING_DEPTH`` is 3. From
+late record right behind a playing record, run ``late_record``). ``STAGING_DEPTH`` was 3 then
+and is 4 since the reader's mend (run M15). From
 here on an RTL change needs a reason from a sign-off report, a review or a failing test, and
 the change and its reason are recorded in ``runs/``.
 
