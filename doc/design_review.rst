@@ -439,6 +439,62 @@ each has the run or test named below.
        the reorder slots and the groups' buses (Specification, Throughput and latency), not
        measured.
 
+Review of the reader's parallel reads
+=====================================
+
+The reader's mend of run M15 gives each stream its own two line-buffer banks, a crossbar
+output and a capture register a stream, a header judged every cycle while records are alike,
+and a staging FIFO four words deep. Its RTL was written first, and the changed Specification was
+then reviewed by reading alone, against the statement of work and the Interface, by working
+cases through it. The review read the limits table that the mend later removed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 20 44
+
+   * - Id
+     - Finding and fix
+     - Covered by
+     - Result
+   * - D1
+     - A full-length record whose header and first words wait in the FIFO when a strobe drops
+       its line was not said to be left: read on word by word, it would keep the next frame's
+       line 0 from the FIFO. The RTL already abandons such a record when the formatter pops
+       it, and the Specification (Reader) now says so.
+     - Partition cases ``strobe_cut``, ``dropped_records`` and ``dropped_backlog`` (run M15)
+     - They pass. No case holds a 1,920-word record at the FIFO head when its line is dropped,
+       so the reviewer's exact case is not run. Open.
+   * - D2
+     - A restart of a stream that is not in error, in the cycle in which the reader frees a
+       segment, could free it twice. The RTL frees nothing in a flush's own cycle, and the
+       Specification (Segment being written) now says so.
+     - Partition cases ``flush_at_free`` and ``flush_credits``, whose credits are counted
+       back to 16 (run M15)
+     - They pass. A restart without an error in the free's cycle is argued from the RTL, not
+       run.
+   * - D3
+     - The statement of work allows a staging depth of 2 to 6 without an effect on throughput,
+       while the mended reader needs 4: a header that finds the FIFO full is read again, three
+       cycles later.
+     - Partition cases at depth 3 (run M15)
+     - At depth 3 ``late_backlog`` and ``mixed_short_lines`` fail, so the depth is 4 and the
+       Specification gives the reason. The freedom of 2 to 6 no longer holds for this design.
+   * - D4
+     - A copy of the last pushed record is held until that record's line is due, which can
+       delay the next header past a short line's release. The Interface allows counting it
+       late at once.
+     - Random back-to-back trials with the copy counted late at once (run M15, outside the
+       project's cases)
+     - No result changed in those trials. The reviewer's case is not a project case, and the
+       hold stays. Open.
+   * - D5
+     - A stream's segments lie in alternate banks only while its free list is full, so a
+       burst written into the bank that the reader reads takes every other read for 64
+       cycles.
+     - None
+     - Not mended. With lines of one or two words back to back at that moment the reader can
+       fall behind. Open.
+
 Results of the covering runs
 ============================
 

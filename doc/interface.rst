@@ -885,6 +885,16 @@ counts as entered when the later of the two has entered. Words of a record that 
 has ended are discarded and their segments freed. The bench's cases keep clear of these
 windows.
 
+The group judges one record header a cycle for each stream while the records are of one
+length. A change of record length costs three cycles, and a record with body words about five
+cycles to the next header. Where records follow one another faster than that, a line can be sent
+as a fill line although its record entered long before, and the record is then counted in
+LATES. Random trials show this with late records of mixed lengths between lines of a few words
+that follow one another at once. It also follows for a copy of the last pushed record, which is
+held until that record's line is due, right before a line of a few words, and for lines of one
+or two words back to back while a line burst of the same stream is written into the bank being
+read.
+
 Underrun
 --------
 

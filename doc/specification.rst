@@ -283,7 +283,9 @@ back to back.
 A record word whose slot has passed when it returns, or whose last slot is playing then, is
 dropped rather than played one word late. Words of the playing record whose slots have passed
 are skipped unread, a segment at a time while the reader is far behind. When a line ends or is
-cut, the reads out for the rest of its record are dropped.
+cut, the reads out for the rest of its record are dropped. A record that the formatter pops at
+the FIFO head because its line was dropped or has fallen behind the expected line is abandoned
+in the same way, and the rest of it is skipped unread, a segment at a time.
 
 Segment being written
 ~~~~~~~~~~~~~~~~~~~~~
@@ -312,7 +314,9 @@ last word. A word can therefore be read from the second cycle after its 128-bit 
 complete, whatever its position in the burst.
 
 A flush frees the stream's chained segments, one a cycle from the next cycle on, the one
-appended in the flush's own cycle included, and never the segment being written. A line burst with an error puts its stream into
+appended in the flush's own cycle included, and never the segment being written. The reader
+frees nothing in the flush's own cycle, so each chained segment is freed once, also when a
+restart reaches a stream that is not in error. A line burst with an error puts its stream into
 error in the cycle after the bad word, so the reader stops at once. The flush in that cycle
 clears the reader and the staging FIFO, and the reads in flight are dropped when their words
 return. The segment being written is freed, and its credit returned, once, at the burst's last
