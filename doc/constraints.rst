@@ -277,6 +277,28 @@ leaves about 50 to 100 ps of margin on each side of every band port.
 All partition minimums are 0. Hold across the boundary is judged at the top on the partition's
 views, and by the flat timing of both levels.
 
+Flow-only port margins
+----------------------
+
+The port budgets count from the clock pin of the register at the mean clock arrival. In the
+top's own timing, with the groups as hardened views, that register is one of the top's. In the
+flat timing of both levels the groups' registers move the mean, and the reference is a group's
+register, whose tree ends earlier than the top's registers behind their clock gates. Port paths
+then read less hold, and the outputs less setup, flat than in the flow. The stages that repair
+the routed top therefore read flow-only constraints with more margin on the ports concerned, and
+sign-off and the hand-off read the functional constraints alone.
+
+- The base top's last repair stage (``flow/settings/iquitos_cri/port_margin.sdc``) gives the
+  core clock's scan inputs 35 ps more hold margin. On the layouts of run R18 ``scan_in[18]``
+  read -8.2 ps of hold flat and ``scan_in[17]`` +7.2 ps, where both kept the flow's margin.
+- The I/O ECO revision's repair (``flow/settings/iquitos_cri/eco_margin.sdc``, I/O ECO revision,
+  Flow) gives the AXI inputs 35 ps more hold margin and the AXI outputs 60 ps more setup margin.
+  On R18's layouts the outputs read 77 ps less setup and the inputs 37 ps less hold flat than in
+  that stage.
+- The grade's top has its own, described under The 1.2 GHz grade.
+
+The margins were set from those figures (run R19), not derived.
+
 Crossings and asynchronous inputs
 =================================
 

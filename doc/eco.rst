@@ -90,15 +90,20 @@ connection, so the repair keeps it, and it moves under its pin with the port buf
 on the AXI inputs then needs new delay cells near the registers, because the shortened
 paths arrive early at FF.
 
-The AXI inputs are also the ends that the flat timing check reads lowest. It times them
-about 11 ps under the repair stage at FF: about 6 ps come from sign-off's extraction and
-5 ps from the flat budget's clock arrival, which includes the groups' registers and is
-earlier than the top's own. Raising the repair's hold margin for the whole top would pad
-thousands of other ends, so the stage holds only the AXI input ends to a floor of its own
-(``AXI_HOLD_FLOOR``, 25 ps at FF). The floor is the repair's 20 ps hold margin plus the
-5 ps of the flat clock arrival, and it leaves more than 10 ps in the flat check. Each end
-under it gets one delay cell (``AXI_HOLD_CELL``) on the extracted wires, and the step runs
-again until none is left, three times at most, after which the stage stops with an error.
+The AXI ports are also the ends that the flat timing check reads lowest. Their budgets count
+from the register at the mean clock arrival, which flat, with the groups' registers counted, is
+a group's register, while the AXI registers sit behind clock gates at the end of the top's tree.
+On the layouts of run R18 the outputs read 77 ps less setup at SS and the inputs 37 ps less hold
+at FF flat than in this stage (``axi_arid[0]`` -30.0 ps, ``axi_rdata[244]`` -11.3 ps). The
+repair stage therefore runs on flow-only constraints
+(``flow/settings/iquitos_cri/eco_margin.sdc``): the revision's own with 35 ps more hold margin
+on the AXI inputs and 60 ps more setup margin on the AXI outputs, and its reports are made
+against the revision's own constraints again. Raising the repair's margins for the whole top
+would pad thousands of other ends. After the repair, each AXI input end under a floor of its own
+(``AXI_HOLD_FLOOR``, 25 ps at FF under the margin constraints) gets one delay cell
+(``AXI_HOLD_CELL``) on the extracted wires, and the step runs again until none is left, three
+times at most, after which the stage stops with an error. The ECO starts from the base's final
+database, after the base's own last repair stage (Timing constraints, Flow-only port margins).
 
 Frozen clock tree
 =================
