@@ -617,7 +617,7 @@ Open items
 Work since release 1.2
 ======================
 
-The RTL on ``main`` mends three faults of release 1.1's RTL, which release 1.2 shares, and is
+The RTL on ``main`` mends five faults of release 1.1's RTL, which release 1.2 shares, and is
 not yet a release.
 
 Changes
@@ -629,14 +629,19 @@ Changes
   signal pins exactly from ``flow/pins/``, the pins of release 1.1's final layouts, so the
   abstracts stay drop-in parts for release 1.1's and 1.2's. Releases 1.0 to 1.2 build at
   ``d9a4882``.
-- The partition's reader keeps up to three reads in flight a stream and judges a header as
-  it returns, so that records in the line buffer reach the staging FIFO in time
-  (``ee4da90``, ``f554d5b``).
 - The start-time store gives the release timer a start time every cycle and passes over
-  whole groups of start times at a strobe's discard (``849e2e4``).
+  whole groups of start times at a strobe's discard (``849e2e4``, run M14).
 - The fetch scheduler moves a ring's slot when its SIZE is written with a new value
-  (``3ea22f6``).
-- Eleven new cases hold these rules at both levels (run M14), and ``short_lines`` passes.
+  (``3ea22f6``, run M14), and drops a choice made in the cycle of a restart's clear, so that a
+  restarted stream reads burst 0 of each ring from its BASE (``e272cb9``, run M15).
+- Each stream of a group reads its own two line-buffer banks, one word a cycle, through its own
+  crossbar output, with up to three reads out and a header judged every cycle while records are
+  alike; the staging FIFO is four words deep (``638e1d3`` to ``9677186``, run M15).
+- Sixteen new cases hold these rules at both levels (runs M14, M15), and ``short_lines``
+  passes.
+- The base top's last repair stage and the I/O ECO's repair read flow-only margins on the scan
+  inputs and the AXI ports, so that flat timing across both levels passes (``7672967``, run
+  R19).
 
 Layouts and sign-off
 --------------------
@@ -646,33 +651,34 @@ Layouts and sign-off
    :widths: 28 18 18 36
 
    * - Configuration
-     - Flow setup / hold (R18)
+     - Flow setup / hold (R19)
      - Sign-off setup / hold
      - Verdict
    * - ``stream_group``
-     - +51.9 / +12.2 ps
-     - +59.2 / +5.8 ps
-     - SIGNOFF PASS (S27), 33.62 mW, drop 0.27%
+     - +42.0 / +12.2 ps
+     - +51.7 / +9.7 ps
+     - SIGNOFF PASS (S32), 33.66 mW, drop 0.34%
    * - ``iquitos_cri``
-     - +27.8 / +20.2 ps
-     - +30.4 / +6.3 ps
-     - SIGNOFF PASS (S28), 156.62 mW, drop 1.30%
+     - +90.9 / +20.1 ps
+     - +101.9 / +16.5 ps
+     - SIGNOFF PASS (S33), 157.20 mW, drop 1.30%
    * - ``iquitos_cri_eco``
-     - +27.6 / +20.2 ps
-     - +30.3 / +3.5 ps
-     - SIGNOFF PASS (S31), 156.42 mW, 2.50% changed
+     - +63.5 / +20.1 ps
+     - +89.1 / +17.1 ps
+     - SIGNOFF PASS (S34), 157.05 mW, 3.34% changed
    * - ``stream_group_1200mhz``
-     - +18.6 / +12.1 ps
-     - +43.2 / +9.7 ps
-     - SIGNOFF PASS (S29), 40.16 mW, drop 0.37%
+     - +33.4 / +12.4 ps
+     - +41.7 / +10.4 ps
+     - SIGNOFF PASS (S35), 40.08 mW, drop 0.42%
    * - ``iquitos_cri_1200mhz``
-     - +6.6 / +20.2 ps
-     - +24.7 / +13.0 ps
-     - SIGNOFF PASS (S30), 187.23 mW, drop 1.57%
+     - +32.4 / +20.1 ps
+     - +41.6 / +12.3 ps
+     - SIGNOFF PASS (S36), 187.12 mW, drop 1.56%
 
 Open items
 ----------
 
-The README's open items apply: the partition's utilization (55.2% and 56.0% against the 53%
-start), the mutant score by the top testbench alone at a release, the mends' limits, the
-resize after the read index's wrap, and the restart race of the fetch scheduler.
+The README's open items apply: the reader's remaining rate (Interface, Record words), the
+partition's utilization against the 53% start, the mutant scores by the designs' own
+testbenches at a release, the start-time banks' bandwidth, and the resize after the read index's
+wrap.

@@ -442,6 +442,61 @@ from run R7 on.
      - 0
      - –
      - 46,535
+   * - R19
+     - ``ee69050``
+     - group, 1.0 GHz
+     - GDS
+     - +42.0
+     - 0
+     - +12.2
+     - –
+     - 0
+     - –
+     - 31,753
+   * - R19
+     - ``ee69050``
+     - top, 1.0 GHz
+     - GDS
+     - +90.9
+     - 0
+     - +20.1
+     - –
+     - 0
+     - –
+     - 43,990
+   * - R19
+     - ``ee69050``
+     - ECO top, 1.0 GHz
+     - GDS
+     - +63.5
+     - 0
+     - +20.1
+     - –
+     - 0
+     - –
+     - –
+   * - R19
+     - ``ee69050``
+     - group, 1.2 GHz
+     - GDS
+     - +33.4
+     - 0
+     - +12.4
+     - –
+     - 0
+     - –
+     - 32,236
+   * - R19
+     - ``ee69050``
+     - top, 1.2 GHz
+     - GDS
+     - +32.4
+     - 0
+     - +20.1
+     - –
+     - 0
+     - –
+     - 47,130
 
 The cell counts of runs P3 to R6 are those of the placement reports, taps included, and the
 area of P3 and R5 is the cell area over the rows at placement.
@@ -860,6 +915,43 @@ Sign-off runs
      - R18
      - SIGNOFF PASS with ``--record``, 31 checks: setup +30.3 ps, hold +3.5 ps, 156.42 mW,
        2.50% changed; own checks fail flat timing (-20.4 ps setup, -12.0 ps hold)
+   * - M15
+     - ``0b6f088`` to ``1e6d091``
+     - both
+     - RTL
+     - Five cases of two RTL faults fail on ``6a34fa1`` and pass after the mends
+       (``e272cb9``, ``638e1d3`` to ``9677186``); at staging depth 3 two of them fail;
+       random trials of late records between short lines still fail
+   * - S32
+     - ``5d14ca1``
+     - group, 1.0 GHz
+     - R19
+     - SIGNOFF PASS with ``--record``, 29 checks: setup +51.7 ps, hold +9.7 ps, 33.66 mW,
+       drop 0.34%, mutants 86.7% and 95.0% (63.3% and 85.0% by the top testbench alone)
+   * - S33
+     - ``5d14ca1``
+     - top, 1.0 GHz
+     - R19
+     - SIGNOFF PASS with ``--record``, 30 checks: setup +101.9 ps, hold +16.5 ps, 157.20 mW,
+       drop 1.30%, mutants 96.7% and 70.0% (93.3% and 60.0% by the main list), levels on S32
+   * - S34
+     - ``afe8574``
+     - ECO top, 1.0 GHz
+     - R19
+     - SIGNOFF PASS with ``--record``, 31 checks: setup +89.1 ps, hold +17.1 ps, 157.05 mW,
+       3.34% changed
+   * - S35
+     - ``afe8574``
+     - group, 1.2 GHz
+     - R19
+     - SIGNOFF PASS with ``--record``, 30 checks: setup +41.7 ps, hold +10.4 ps, 40.08 mW,
+       drop 0.42%, frozen outline and pins against R19's base partition
+   * - S36
+     - ``1394190``
+     - top, 1.2 GHz
+     - R19
+     - SIGNOFF PASS with ``--record``, 31 checks: setup +41.6 ps, hold +12.3 ps, 187.12 mW,
+       drop 1.56%, frozen outline, pins and pin order against R19's base top
 
 A whole run of the group on the layout of run R5 was also started and stopped after seven
 minutes, when the group was placed again at a density of 0.52.

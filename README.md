@@ -4,9 +4,9 @@ iquitos-cri is a sixteen-stream camera replay injector for hardware-in-the-loop 
 
 ![Floorplan of the base top](doc/images/iquitos_cri_floorplan.png)
 
-The base top (die 1,010 x 146 um, run R18): the four groups with their ten SRAMs each (blue), the top region with the two reorder-buffer SRAMs in the middle, the routing band along the north edge, standard cells in grey and the top's own signal wires. The supply mesh and bump pads are left out. `make readme-picture` generates the picture (`flow/floorplan_picture.py`).
+The base top (die 1,010 x 146 um, run R19): the four groups with their ten SRAMs each (blue), the top region with the two reorder-buffer SRAMs in the middle, the routing band along the north edge, standard cells in grey and the top's own signal wires. The supply mesh and bump pads are left out. `make readme-picture` generates the picture (`flow/floorplan_picture.py`).
 
-The RTL on `main` mends three faults of release 1.1's RTL, which release 1.2 shares: records in the line buffer sent as fill, start times that reached the release timer too slowly, and a ring resized while its stream is disabled read at the old slot count (run M14). It is laid out afresh for both revisions at 1.0 GHz and for the grade, with release 1.1's pins (R18). A level is signed off only where `signoff run` gives SIGNOFF PASS with every case of its own testbench that tests its RTL in its bench lists. All five configurations, `stream_group`, `iquitos_cri`, `iquitos_cri_eco`, `stream_group_1200mhz` and `iquitos_cri_1200mhz`, are signed off by whole runs (S27 to S31). No release run was made, because the mutant scores by the designs' own testbenches miss the bars that bind at a release, so no release is cut from them yet. No earlier release is signed off: release 1.0 because partition case `burst_margin` and top cases `cut_skew` and `cut_replay` fail on its RTL and its configurations leave them out, releases 1.1 and 1.2 because partition case `short_lines` fails on their RTL, and with it in their lists their partitions end in SIGNOFF OPEN (M13).
+The RTL on `main` mends five faults of release 1.1's RTL, which release 1.2 shares: records in the line buffer sent as fill, start times that reached the release timer too slowly, a ring resized while its stream is disabled read at the old slot count (run M14), records sent as fill behind many dropped or late records and behind short lines, and a restart taken with a burst at the old ring position (run M15). Each stream of a group now reads its own two line-buffer banks, one word a cycle, and a header is judged every cycle while records are alike; late records of mixed lengths between lines of a few words can still send a line as fill (Interface, Record words). The RTL is laid out afresh for both revisions at 1.0 GHz and for the grade, with release 1.1's pins (R19). A level is signed off only where `signoff run` gives SIGNOFF PASS with every case of its own testbench that tests its RTL in its bench lists. All five configurations, `stream_group`, `iquitos_cri`, `iquitos_cri_eco`, `stream_group_1200mhz` and `iquitos_cri_1200mhz`, are signed off by whole runs (S32 to S36). No release run was made, because the mutant scores by the designs' own testbenches miss the bars that bind at a release, so no release is cut from them yet. No earlier release is signed off: release 1.0 because partition case `burst_margin` and top cases `cut_skew` and `cut_replay` fail on its RTL and its configurations leave them out, releases 1.1 and 1.2 because partition case `short_lines` fails on their RTL, and with it in their lists their partitions end in SIGNOFF OPEN (M13).
 
 ## Releases
 
@@ -20,40 +20,39 @@ The RTL on `main` mends three faults of release 1.1's RTL, which release 1.2 sha
 
 ## Targets and results on main
 
-Setup is at SS and hold at FF, in ps. The flow's figures are those of the layout run R18; a level's sign-off figures are those of its whole run. Releases 1.0 to 1.2 have their figures in the release notes.
+Setup is at SS and hold at FF, in ps. The flow's figures are those of the layout run R19; a level's sign-off figures are those of its whole run. Releases 1.0 to 1.2 have their figures in the release notes.
 
-| target | specification | `main` (RTL of `f554d5b`, layouts R18) |
+| target | specification | `main` (RTL of `ee69050`, layouts R19) |
 |---|---|---|
-| core clock, SS 0.63 V 100 C, 5% OCV | 1.0 GHz, and 1.2 GHz for the grade | group +59.2 ps (S27), base top +30.4 ps (S28), grade group +43.2 ps (S29), grade top +24.7 ps (S30), ECO top +30.3 ps (S31) in sign-off, flat +30.5 ps and +6.0 ps (own checks) |
-| hold, all corners | 0 ps or more | group +5.8 ps (S27), base top +6.3 ps (S28) in sign-off, flat -9.7 ps at FF on one port path, a miss (own checks on S27, S28), grade group +9.7 ps (S29), grade top +13.0 ps (S30), flat +9.7 ps at 1.2 GHz (own checks on S29, S30), ECO top +3.5 ps (S31), flat -12.0 ps at FF, a miss (own checks on S31) |
-| release to first pixel | at most 7 cycles, equal on every line | 4 cycles, spread 0 (bench `test=workload`, S27, S28) |
-| sustained line rate, sixteen RAW16 streams | 100%, no underrun | 100%, 0 underrun lines (bench `test=workload`, S27, S28) |
-| testbench | every run passes | every run of both testbenches passes at both levels, 28 partition cases and 10 extra top runs among them (S27, S28) |
-| line and branch coverage | 90% | partition 97.6% and 96.1% by the top testbench alone (S27); top 98.3% and 97.6% (S28) |
-| mutants caught, all and control | 85% and 70% | partition 86.7% and 85.0% with its own testbench (S27), 73.3% by the top testbench alone; top 93.3% and 75.0% with its extra runs (S28), control 60% by its main list alone; both below the bars that bind at a release |
-| static IR drop, per rail | 0.5% partition, 2.5% top | group 0.27% (S27), top 1.30% (S28), grade group 0.37% (S29), grade top 1.57% (S30), worst rail |
-| partition utilization | start at 53%, every region | 55.2% at 1.0 GHz and 56.0% at 1.2 GHz after placement, regions to 58.5% (R18), 57.3% in the final layout at 1.0 GHz, north strip 60.3% (own checks on S27), and 59.8% at 1.2 GHz, south strip 61.8% (own checks on S29), a miss listed by the floorplan check |
-| SLVT share | at most 28% | 11.0% of the chip at 1.0 GHz (own checks on S27, S28), 19.3% at 1.2 GHz (own checks on S29, S30) |
-| clock skew and insertion, flat | 100 ps and 595 ps | 76.8 ps and 532.2 ps at SS (own checks on S27, S28), 47.7 ps and 521.5 ps at 1.2 GHz (own checks on S29, S30) |
-| cells | about 121,000 placed, 42 SRAMs | 31,080 group and 44,330 top at placement (R18) |
-| routing | no violations | 0 router violations in every layout (R18); routing and DRC checks pass (S27) |
+| core clock, SS 0.63 V 100 C, 5% OCV | 1.0 GHz, and 1.2 GHz for the grade | group +51.7 ps (S32), base top +101.9 ps (S33), ECO top +89.1 ps (S34), grade group +41.7 ps (S35), grade top +41.6 ps (S36) in sign-off; flat +46.9 ps (S32, S33), +46.9 ps (S32, S34) and +41.1 ps (S35, S36) |
+| hold, all corners | 0 ps or more | group +9.7 ps (S32), base top +16.5 ps (S33), ECO top +17.1 ps (S34), grade group +10.4 ps (S35), grade top +12.3 ps (S36) in sign-off; flat +10.0 ps (S32, S33), +10.0 ps (S32, S34) and +10.5 ps (S35, S36) |
+| release to first pixel | at most 7 cycles, equal on every line | 4 cycles, spread 0 (bench `test=workload`, S32, S33) |
+| sustained line rate, sixteen RAW16 streams | 100%, no underrun | 100%, 0 underrun lines (bench `test=workload`, S32, S33) |
+| testbench | every run passes | every run of both testbenches passes at both levels, 32 partition cases and 11 extra top runs among them (S32, S33) |
+| line and branch coverage | 90% | partition 97.4% and 96.0% by the top testbench alone (S32); top 98.2% and 97.5% by its main list (S33) |
+| mutants caught, all and control | 85% and 70% | partition 86.7% and 95.0% with its own testbench, 63.3% and 85.0% by the top testbench alone (S32); top 96.7% and 70.0% with its extra runs, 93.3% and 60.0% by its main list (S33); the partition's all and the top's control miss the bars that bind at a release |
+| static IR drop, per rail | 0.5% partition, 2.5% top | group 0.34% (S32), top 1.30% (S33), grade group 0.42% (S35), grade top 1.56% (S36), worst rail |
+| partition utilization | start at 53%, every region | 56.3% at 1.0 GHz and 56.7% at 1.2 GHz after placement, regions to 58.8% (R19), 58.1% in the final layout at 1.0 GHz (own checks on S32) and 59.4% at 1.2 GHz (own checks on S35), a miss listed by the floorplan check |
+| SLVT share | at most 28% | 9.0% of the chip at 1.0 GHz (own checks on S32, S33), 12.9% at 1.2 GHz (own checks on S35, S36) |
+| clock skew and insertion, flat | 100 ps and 595 ps | 48.2 ps and 502.8 ps at SS (own checks on S32, S33), 43.2 ps and 471.2 ps at 1.2 GHz (own checks on S35, S36) |
+| cells | about 121,000 placed, 42 SRAMs | 31,753 group and 43,990 top at placement (R19) |
+| routing | no violations | 0 router violations in every layout (R19); routing and DRC checks pass (S32 to S36) |
 
 ## Open items
 
-- The own checks of the I/O ECO revision on S31 fail flat timing: setup -20.4 ps at SS and hold -12.0 ps at FF (TNS -822.8 ps), not yet analysed; sign-off's own timing of that top passes (+30.3 ps, +3.5 ps).
-- The own checks on S27 and S28 miss flat hold at FF by 9.7 ps on one path, from port `scan_in[18]` to a scan input of the rescaler, where sign-off's hold of the top is +6.3 ps; flat setup +30.5 ps, skew 76.8 ps and insertion 532.2 ps at SS, SLVT 11.0% and every chain's flush pass.
-- The mended partition misses the utilization target: 55.2% of its rows at 1.0 GHz and 56.0% at 1.2 GHz after placement, the north strip at 57.9% and 58.5%, against the 53% start (R18). Its outline and pins are frozen; `scripts/floorplan.pending` lists the four items, which the floorplan check prints as OPEN.
-- At a release only the design's own testbench counts for mutants, and the partition's 73.3% by the top testbench alone is below the bar (S27); the top's control mutants need the extra runs as well (M14).
-- The mends have limits, given in the Specification (Throughput and latency) from scratch cases, not from project runs: about 100 dropped records of one stream (59 each on four streams) before C = 0, about 6 late records behind a line that follows at once, one- and two-word lines back to back on one stream and lines under 8 words on four streams at once, and a start-time write burst that holds its bank for 32 cycles. A top-level trial with 299 start times to discard on four streams of a group failed on the RTL and was not followed up (M14).
+- The reader judges one header a cycle for each stream only while records are of one length; a change of length costs three cycles and a record with body words about five. Random trials with late records of mixed lengths between lines of a few words that follow one another at once still send lines as fill (M15), and the review found two more such cases by reading, a held copy of the last pushed record and a line burst written into the bank being read (design review D4, D5). The Interface's Record words section states this rate. A further read-ahead tried in M15 cut the failing trials but cost about 60 ps at placement and was not merged.
+- Start times of two streams share a single-port bank, so one-word lines back to back on both streams of a bank while start times are written to it, or pair words that reach a partition in consecutive cycles, can release lines late (Interface, Release).
+- The partition misses the utilization target: 56.3% of its rows at 1.0 GHz and 56.7% at 1.2 GHz after placement, regions to 58.8%, against the 53% start (R19), and 58.1% and 59.4% in the final layouts (own checks on S32 and S35). Its outline and pins are frozen; `scripts/floorplan.pending` lists the four items, which the floorplan check prints as OPEN. A placement that keeps none of the placer's repairs moved the area to the tree stage and was not kept (R19).
+- At a release only the design's own testbench counts for mutants: the partition's 63.3% by the top testbench alone (S32) and the top's control 60.0% by its main list (S33) are below the bars, so no release run was made. The survivors (partition 8, 18, 30, 31 and control 106; top 29 and control 90, 92, 94, 96, 107) have no test of their own yet.
+- The mended reader needs a staging depth of 4: at 3 two partition cases fail (M15), so the statement of work's range of 2 to 6 no longer holds for this design (design review D3).
+- No case holds a full-length record at the FIFO head when a strobe drops its line, and a restart without an error in the cycle of a segment free is argued from the RTL, not run (design review D1, D2).
 - A ring resized after its read index has wrapped at 65,536 is read at the read index modulo the new size, as the Interface states, not at n mod SIZE.
-- A restart whose clear lands in the cycle before an issue already chosen for that stream reads that burst at the old slot and index, seen on a unit bench of the fetch scheduler and not mended (M14).
-- The partition's mutant survivors 8, 17 and 28 cannot be caught at its ports by reading of the RTL, and 15 was not caught by any sweep (M14); of the top's survivors, 92 is argued not to be reachable, and 0, 28, 93 and 95 have no test yet (S28).
-- Sign-off counts the survivors 90 and 105 of the top as before, each held by a test or proof of the project's own (M10, M11); the proofs of `make proofs-slice-r11` are on release 1.1's RTL and were not run on `main`.
+- The proofs of `make proofs` (top mutants at the register port, M10) and of `make proofs-slice-r11` (release 1.1's RTL, M11) were not run on this RTL.
 - The bridge proofs hold at the specified clock ratio only, and review case W2 is argued, not shown by a run (M10).
 - The read port's timestamp exclusion and the rescaler's depth share no constant, so a change of the depth must move the exclusion by hand (design review G4).
 - The host-latency limit of about 350 cycles (292 ns at 1.2 GHz) in the Integration document is derived, not measured (M12).
-- The grade's top repairs its AXI ports once more on flow-only constraints with more margin, because sign-off and the flat timing time port paths from other reference registers than the flow does; the margins (15 ps hold on the inputs, 60 ps setup on the outputs) were set from the figures of S25 and of R16's first build, not derived.
-- `make signoff` has not been run as one command from a clean checkout since S23, which built release 1.1, and `make handoff` has not been run on `main`.
+- The flow-only port margins of the base top (35 ps of hold on the scan inputs), of the I/O ECO's repair (35 ps of hold on the AXI inputs, 60 ps of setup on the AXI outputs) and of the grade's top (15 ps and 60 ps) were set from observed differences between the flow's and the flat timing (R16, R19), not derived (Timing constraints, Flow-only port margins).
+- `make signoff` has not been run as one command from a clean checkout since S23, which built release 1.1, and `make handoff` has not been run on `main`. No clean-clone CI trial was made on this RTL; `make equiv-place floorplan-place early-group early-top` passed on the working build, and the function runs of CI are parts of S32 and S33.
 - Sign-off's faults check plants only the own checks that read the layout or the RTL.
 
 ## Tools
