@@ -952,6 +952,12 @@ Sign-off runs
      - R19
      - SIGNOFF PASS with ``--record``, 31 checks: setup +41.6 ps, hold +12.3 ps, 187.12 mW,
        drop 1.56%, frozen outline, pins and pin order against R19's base top
+   * - C7
+     - ``2ba1980``
+     - both
+     - RTL, fresh placement
+     - CI trial on a clean clone, empty HOME, ``make ci`` alone on the machine: rc 0 in 1,008 s;
+       the floorplan check OPEN on its four listed misses
 
 A whole run of the group on the layout of run R5 was also started and stopped after seven
 minutes, when the group was placed again at a density of 0.52.

@@ -114,6 +114,7 @@ port margins of run R19. Every chain flushes, x-propagation, ``midline`` and the
 pass. The partition's final utilization (58.1% and 59.4%, north strip 59.7% and 61.6%) stays a
 listed miss.
 
-Not run in this session: ``make signoff`` as one command from a clean checkout, ``make
-handoff``, and a CI trial on a clean clone (the CI parts outside the function runs,
-``make equiv-place floorplan-place early-group early-top``, passed on the working build).
+Not run in this session: ``make signoff`` as one command from a clean checkout and ``make
+handoff``. CI trial C7: ``make ci`` on a clean clone of ``2ba1980`` with an empty HOME, rc 0 in
+1,008 s (function runs of both levels, placement and its equivalence, the floorplan check OPEN
+on its four listed misses, the early runs of both levels).

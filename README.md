@@ -52,7 +52,7 @@ Setup is at SS and hold at FF, in ps. The flow's figures are those of the layout
 - The read port's timestamp exclusion and the rescaler's depth share no constant, so a change of the depth must move the exclusion by hand (design review G4).
 - The host-latency limit of about 350 cycles (292 ns at 1.2 GHz) in the Integration document is derived, not measured (M12).
 - The flow-only port margins of the base top (35 ps of hold on the scan inputs), of the I/O ECO's repair (35 ps of hold on the AXI inputs, 60 ps of setup on the AXI outputs) and of the grade's top (15 ps and 60 ps) were set from observed differences between the flow's and the flat timing (R16, R19), not derived (Timing constraints, Flow-only port margins).
-- `make signoff` has not been run as one command from a clean checkout since S23, which built release 1.1, and `make handoff` has not been run on `main`. No clean-clone CI trial was made on this RTL; `make equiv-place floorplan-place early-group early-top` passed on the working build, and the function runs of CI are parts of S32 and S33.
+- `make signoff` has not been run as one command from a clean checkout since S23, which built release 1.1, and `make handoff` has not been run on `main`.
 - Sign-off's faults check plants only the own checks that read the layout or the RTL.
 
 ## Tools
@@ -63,7 +63,7 @@ The project needs the machine's `signoff` command, which is its sign-off, and th
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants of both levels as sign-off runs them (with the grade's own function runs once it has RTL patches of its own), synthesis and placement of the partition with its stage checks, equivalence of the placed netlist with the RTL, `signoff run --early` on both levels, and the floorplan check, side by side; 31 min 19 s on a clean clone at reduced job counts beside sign-off runs (C6) |
+| `make ci` | the test command: bench, coverage and mutants of both levels as sign-off runs them (with the grade's own function runs once it has RTL patches of its own), synthesis and placement of the partition with its stage checks, equivalence of the placed netlist with the RTL, `signoff run --early` on both levels, and the floorplan check, side by side; 16 min 48 s on a clean clone of `2ba1980` with nothing else running (C7) |
 | `make bench` | every bench run of the top on the RTL |
 | `make function` | bench, coverage and mutants of both levels |
 | `make cases` | regenerates `tests/cases/` from the reference models |
