@@ -112,11 +112,111 @@ def mixed_short_lines():
     return st, base + 20
 
 
+# lines of one stream at start time 0, so that each line follows the one before it at once
+def back_to_back(st, base, s, fill, lengths, records, fill_length=None):
+    entries = [entry(0, int(k == 0)) for k in range(len(lengths))]
+    cycle, later = load(st, base, s, fill, entries, records)
+    if later:
+        raise CaseError(f"{st.name}: the records of stream {s} take more than its credits")
+    if fill_length:
+        st.write(cycle, s, group.FILL, group.fill_setting(fill, fill_length))
+    strobe = cycle + 300
+    st.strobe(strobe)
+    end = strobe + model.FRAME_LEAD + model.RELEASE_LATENCY + sum(lengths) + 100
+    return close(st, (s,), end)
+
+
+def lengths_in_turn(rng, count, choices, start=()):
+    lengths = list(start)
+    while len(lengths) < count:
+        lengths.append(rng.randint(*choices[len(lengths) % len(choices)]))
+    return lengths
+
+
+# 48 lines on one stream with a 2-word default length: a line of 5 to 8 words, whose record
+# has a body word, then two lines of 1 or 2 words
+def body_short_lines():
+    st = Stimulus("body_short_lines", seed=65)
+    rng = st.rng
+    lengths = lengths_in_turn(rng, 48, [(5, 8), (1, 2), (1, 2)], (5, 1, 2, 7, 1, 1, 6, 1, 2))
+    records = [record(k, length, RAW16, rng) for k, length in enumerate(lengths)]
+    base = back_to_back(st, 0, 1, 0x6500, lengths, records, fill_length=2)
+    return st, base + 20
+
+
+# the same with lines of 5 to 8 and of 3 or 4 words in turn
+def body_mid_lines():
+    st = Stimulus("body_mid_lines", seed=66)
+    rng = st.rng
+    lengths = lengths_in_turn(rng, 48, [(5, 8), (3, 4)])
+    records = [record(k, length, RAW16, rng) for k, length in enumerate(lengths)]
+    base = back_to_back(st, 0, 1, 0x6600, lengths, records, fill_length=2)
+    return st, base + 20
+
+
+# 24 lines of 16 words, with a late record of 1 to 4 words and one of 13 to 20 words ahead of
+# the record of every line from line 1 on, so that each line's record follows two changes of
+# record size
+def late_two_sizes():
+    st = Stimulus("late_two_sizes", seed=67)
+    rng = st.rng
+    lengths = [16] * 24
+    records = [record(0, 16, RAW16, rng)]
+    late = 65236
+    for k in range(1, 24):
+        for low, high in ((1, 4), (13, 20)):
+            records.append(record(late, rng.randint(low, high), RAW16, rng))
+            late += 1
+        records.append(record(k, 16, RAW16, rng))
+    base = back_to_back(st, 0, 2, 0x6700, lengths, records)
+    return st, base + 20
+
+
+# 32 lines of 3 to 8 words, each record followed by a second record of the same line number
+# with other data, which is late once the first has been played
+def record_copies():
+    st = Stimulus("record_copies", seed=68)
+    rng = st.rng
+    lengths = [rng.randint(3, 8) for _ in range(32)]
+    records = []
+    for k, length in enumerate(lengths):
+        records += [record(k, length, RAW16, rng), record(k, length, RAW16, rng)]
+    base = back_to_back(st, 0, 3, 0x6800, lengths, records)
+    return st, base + 20
+
+
+# Frame A's lines of 4 and 16 words in turn at start times 100,000 apart are dropped by the
+# strobe 400 cycles after the one that starts A, so that the reader passes records of two
+# sizes ahead of frame B's three 12-word lines at start times 0, 20 and 40.
+def dropped_sizes(name, seed, dropped):
+    st = Stimulus(name, seed=seed)
+    rng = st.rng
+    lines = [(20 * k, 12) for k in range(3)]
+    records = [record(k, 16 if k % 2 else 4, RAW16, rng) for k in range(dropped + 1)]
+    records += [record(dropped + 1 + k, 12, RAW16, rng) for k in range(3)]
+    base = ended_frame(st, 0, 0, 0x6900 + dropped, dropped, lines, records)
+    return st, base + 20
+
+
+def dropped_sizes_60():
+    return dropped_sizes("dropped_sizes_60", 69, 60)
+
+
+def dropped_sizes_50():
+    return dropped_sizes("dropped_sizes_50", 70, 50)
+
+
 GROUP_CASES = {
     "dropped_backlog": dropped_backlog,
     "late_backlog": late_backlog,
     "group_short_lines": group_short_lines,
     "mixed_short_lines": mixed_short_lines,
+    "body_short_lines": body_short_lines,
+    "body_mid_lines": body_mid_lines,
+    "late_two_sizes": late_two_sizes,
+    "record_copies": record_copies,
+    "dropped_sizes_60": dropped_sizes_60,
+    "dropped_sizes_50": dropped_sizes_50,
 }
 
 

@@ -113,7 +113,13 @@ plusargs = [
   "+test=dropped_backlog +case_dir=tests/cases/group_r11 +period_ns=0.833 +verilator+error+limit+10000",
   "+test=late_backlog +case_dir=tests/cases/group_r11 +period_ns=0.833 +verilator+error+limit+10000",
   "+test=group_short_lines +case_dir=tests/cases/group_r11 +period_ns=0.833 +verilator+error+limit+10000",
-  "+test=mixed_short_lines +case_dir=tests/cases/group_r11 +period_ns=0.833 +verilator+error+limit+10000"
+  "+test=mixed_short_lines +case_dir=tests/cases/group_r11 +period_ns=0.833 +verilator+error+limit+10000",
+  "+test=body_short_lines +case_dir=tests/cases/group_r11 +period_ns=0.833 +verilator+error+limit+10000",
+  "+test=body_mid_lines +case_dir=tests/cases/group_r11 +period_ns=0.833 +verilator+error+limit+10000",
+  "+test=late_two_sizes +case_dir=tests/cases/group_r11 +period_ns=0.833 +verilator+error+limit+10000",
+  "+test=record_copies +case_dir=tests/cases/group_r11 +period_ns=0.833 +verilator+error+limit+10000",
+  "+test=dropped_sizes_60 +case_dir=tests/cases/group_r11 +period_ns=0.833 +verilator+error+limit+10000",
+  "+test=dropped_sizes_50 +case_dir=tests/cases/group_r11 +period_ns=0.833 +verilator+error+limit+10000"
 ]
 
 # own checks, each with a fault that it must catch
