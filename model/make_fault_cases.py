@@ -347,7 +347,7 @@ def discard_groups():
 
 # One-word fill lines in frame 1 and two-word fill lines in frame 2, back to back once their
 # start times have passed. No records are fetched, so the lines are fill of FILL's length and
-# the store gives a start time in most cycles and sets the upper half of its head aside.
+# the store gives a start time in most cycles and refills its pair words as it goes.
 def short_fill_lines():
     builder = Builder("short_fill_lines", seed=49, latency=(20, 80), flags=2)
     rng = builder.rng

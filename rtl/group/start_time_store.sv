@@ -29,11 +29,9 @@ module start_time_store (
   logic [3:0][7:0]  flag_seen;
   logic [3:0][1:0]  held;
   logic [3:0]       upper_half;
-  logic [3:0]       aside_valid;
   logic [3:0]       popped;
   logic [3:0]       streaming;
   logic [3:0][63:0] head;
-  logic [3:0][31:0] aside;
   logic [3:0][7:0]  credit_pending;
 
   logic             mark_valid;
@@ -60,12 +58,13 @@ module start_time_store (
   logic [3:0]       word_freed;
   logic [3:0]       room;
   logic [3:0]       arrive;
-  logic [3:0]       set_aside;
+  logic [3:0][1:0]  kept;
   logic [3:0]       head_load;
   logic [3:0]       next_load;
+  logic [3:0]       third_load;
   logic [3:0]       head_clk;
   logic [3:0]       next_clk;
-  logic [3:0]       aside_clk;
+  logic [3:0]       third_clk;
   logic [3:0]       flag_ahead;
   logic [3:0]       write_pending;
   logic [3:0]       skip_ready;
@@ -77,20 +76,21 @@ module start_time_store (
       reading[s] = bank_read[s / 2] & (read_select[s / 2] == 1'(s % 2));
       issued[s] = issue_valid[s / 2] & (issue_select[s / 2] == 1'(s % 2));
       returning[s] = return_valid[s / 2] & (return_select[s / 2] == 1'(s % 2));
-      entries[s] = 3'(aside_valid[s]) + {held[s], 1'b0} - 3'(upper_half[s]);
+      entries[s] = {held[s], 1'b0} - 3'(upper_half[s]);
       occupied[s] = 4'(entries[s]) + {2'd0, issued[s], 1'b0} + {2'd0, returning[s], 1'b0};
-      head_done[s] = pop[s] & !aside_valid[s] & upper_half[s];
-      word_freed[s] = pop[s] & (aside_valid[s] | upper_half[s]);
+      head_done[s] = pop[s] & upper_half[s];
+      word_freed[s] = head_done[s];
     end
   end
 
   // refill requests
-  // A read goes out in the cycle of the pop that makes room for its pair word. Five start
-  // times a stream then cover the three-cycle read at one start time a cycle, with a cycle to
-  // spare for the other reader of the bank.
+  // Six start times a stream, counting reads in flight. A read issued in cycle t gives
+  // start_valid in t + 3, and after two write cycles t and t + 1 the next read's start times
+  // come in t + 5, so the pops of t to t + 4 need five held or in flight at t. At one pop a
+  // cycle a stream at its limit reads in every other cycle and swings between five and six.
   always_comb begin
     for (int s = 0; s < 4; s++) begin
-      room[s] = (occupied[s] < 4'd4) | ((occupied[s] == 4'd4) & pop[s]);
+      room[s] = (occupied[s] < 4'd5) | ((occupied[s] == 4'd5) & pop[s]);
       refill_request[s] = room[s] & (write_pointer[s] != read_pointer[s]) & !flush[s]
                         & !skip_ready[s];
     end
@@ -110,7 +110,7 @@ module start_time_store (
                        | (mark_valid & (mark_stream == 2'(s)));
       skip_ready[s] = skip[s] & !flag_ahead[s] & (read_pointer[s][3:0] == 4'd0)
                     & (write_pointer[s][7:4] != read_pointer[s][7:4]);
-      skipped[s] = skip_ready[s] & (entries[s] == 3'd0) & !issued[s] & !returning[s]
+      skipped[s] = skip_ready[s] & (held[s] == 2'd0) & !issued[s] & !returning[s]
                  & !write_pending[s] & !flush[s];
     end
   end
@@ -178,15 +178,15 @@ module start_time_store (
   end
 
   // pair words
-  // The head and the pair word behind it take the bank output directly. A word that arrives
-  // while the head still holds its upper half moves that half aside.
+  // Every slot takes the bank output directly, and a freed head shifts the others down. The
+  // refill limit leaves a free slot for every word in flight.
   always_comb begin
     for (int s = 0; s < 4; s++) begin
       arrive[s] = returning[s] & !flush[s];
-      set_aside[s] = arrive[s] & (held[s] == 2'd2) & !head_done[s];
-      head_load[s] = ((held[s] == 2'd2) & (head_done[s] | arrive[s]))
-                   | (arrive[s] & ((held[s] == 2'd0) | ((held[s] == 2'd1) & head_done[s])));
-      next_load[s] = arrive[s] & (((held[s] == 2'd1) & !head_done[s]) | (held[s] == 2'd2));
+      kept[s] = held[s] - 2'(head_done[s]);
+      head_load[s] = (head_done[s] & held[s][1]) | (arrive[s] & (kept[s] == 2'd0));
+      next_load[s] = (head_done[s] & (held[s] == 2'd3)) | (arrive[s] & (kept[s] == 2'd1));
+      third_load[s] = arrive[s] & (kept[s] == 2'd2);
     end
   end
 
@@ -205,42 +205,37 @@ module start_time_store (
       .gated_clk(next_clk[s])
     );
 
-    clock_gate u_aside_gate (
+    clock_gate u_third_gate (
       .clk(clk),
-      .enable(set_aside[s]),
+      .enable(third_load[s]),
       .test_enable(test_enable),
-      .gated_clk(aside_clk[s])
+      .gated_clk(third_clk[s])
     );
 
     logic [63:0] data;
     logic [63:0] next;
-    logic [31:0] upper;
+    logic [63:0] third;
 
     always_ff @(posedge head_clk[s]) begin
-      data <= (held[s] == 2'd2) ? next : bank_rdata[s / 2];
+      data <= held[s][1] ? next : bank_rdata[s / 2];
     end
 
     always_ff @(posedge next_clk[s]) begin
-      next <= bank_rdata[s / 2];
+      next <= (held[s] == 2'd3) ? third : bank_rdata[s / 2];
     end
 
-    always_ff @(posedge aside_clk[s]) begin
-      upper <= data[63:32];
+    always_ff @(posedge third_clk[s]) begin
+      third <= bank_rdata[s / 2];
     end
 
     assign head[s] = data;
-    assign aside[s] = upper;
   end
 
   always_comb begin
     for (int s = 0; s < 4; s++) begin
-      start_valid[s] = entries[s] != 3'd0;
-      if (aside_valid[s]) begin
-        start_time[s] = aside[s];
-      end else begin
-        start_time[s] = upper_half[s] ? head[s][63:32] : head[s][31:0];
-      end
-      flush_credits[s] = (write_pointer[s] - read_pointer[s]) + 8'(held[s]) + 8'(aside_valid[s])
+      start_valid[s] = held[s] != 2'd0;
+      start_time[s] = upper_half[s] ? head[s][63:32] : head[s][31:0];
+      flush_credits[s] = (write_pointer[s] - read_pointer[s]) + 8'(held[s])
                        + 8'(issued[s]) + 8'(returning[s]);
     end
   end
@@ -252,7 +247,6 @@ module start_time_store (
       read_pointer <= '0;
       held <= '0;
       upper_half <= '0;
-      aside_valid <= '0;
       popped <= '0;
       streaming <= '0;
     end else begin
@@ -264,7 +258,6 @@ module start_time_store (
           read_pointer[s] <= 8'd0;
           held[s] <= 2'd0;
           upper_half[s] <= 1'b0;
-          aside_valid[s] <= 1'b0;
         end else begin
           if (start_write && word_stream == 2'(s)) begin
             write_pointer[s] <= write_pointer[s] + 8'd1;
@@ -274,13 +267,8 @@ module start_time_store (
           end else if (skipped[s]) begin
             read_pointer[s] <= {read_pointer[s][7:4] + 4'd1, 4'd0};
           end
-          held[s] <= held[s] + 2'(arrive[s]) - 2'(head_done[s] | set_aside[s]);
-          if (set_aside[s]) begin
-            aside_valid[s] <= 1'b1;
-            upper_half[s] <= 1'b0;
-          end else if (pop[s] && aside_valid[s]) begin
-            aside_valid[s] <= 1'b0;
-          end else if (pop[s]) begin
+          held[s] <= kept[s] + 2'(arrive[s]);
+          if (pop[s]) begin
             upper_half[s] <= !upper_half[s];
           end
         end
