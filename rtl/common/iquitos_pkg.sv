@@ -1,7 +1,8 @@
 package iquitos_pkg;
 
-  // staging FIFO depth of every stream, 4 to 6
+  // staging FIFO depths of every stream, record first words and body words
   parameter int STAGING_DEPTH = 4;
+  parameter int BODY_DEPTH = 2;
 
   // cycles from the frame strobe to frame counter 0
   parameter int FRAME_LEAD = 256;

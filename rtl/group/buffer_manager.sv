@@ -20,26 +20,27 @@ module buffer_manager
 
   output logic [3:0]       read_valid,
   output logic [3:0]       read_bank,
-  output logic [3:0][4:0]  read_tag,
+  output logic [3:0][7:0]  read_tag,
 
   input  logic [3:0]       word_valid,
-  input  logic [3:0][4:0]  word_tag,
+  input  logic [3:0][7:0]  word_tag,
   input  logic [3:0][11:0] word_length,
+  input  logic [3:0][8:0]  word_half_size,
   input  logic [3:0][3:0]  word_format,
   input  logic [3:0][15:0] word_number,
   input  logic [3:0][15:0] expected,
 
-  input  logic [3:0][2:0]  fifo_level,
-  input  logic [3:0]       fifo_pop,
-  input  logic [3:0]       pop_soon,
-  output logic [3:0]       fifo_push,
-  output logic [3:0]       push_first,
+  input  logic [3:0][2:0]  head_level,
+  input  logic [3:0]       head_pop,
+  input  logic [3:0]       head_pop_soon,
+  output logic [3:0]       head_push,
+  input  logic [3:0][2:0]  body_level,
+  output logic [3:0]       body_push,
+  output logic [3:0][2:0]  push_seq,
 
-  input  logic [3:0]       take_first,
-  input  logic [3:0]       abandon,
-  input  logic [3:0]       discard,
+  input  logic [3:0][2:0]  live_seq,
+  input  logic [3:0]       live_playing,
   input  logic [3:0][9:0]  play_index,
-  input  logic [3:0]       play_step,
   output logic [3:0]       late_skip,
 
   input  logic [3:0]       start_credit_ready,
@@ -49,12 +50,6 @@ module buffer_manager
   output logic             cred_kind,
   output logic [1:0]       cred_stream
 );
-
-  typedef enum logic [1:0] {
-    READ_HEADER,
-    READ_BODY,
-    READ_SKIP
-  } read_mode_t;
 
   // free lists, one a stream, and segments numbered {stream, bank, row}
   logic [3:0][15:0] free_map;
@@ -81,46 +76,118 @@ module buffer_manager
   logic [1:0]            fill_stream;
   logic [4:0]            words_written;
   logic [3:0]            filling_here;
-  logic [3:0]            present;
 
-  // readers
-  read_mode_t [3:0]      mode;
-  logic [3:0][6:0]       offset;
-  logic [3:0][5:0]       header_position;
-  logic [3:0][9:0]       body_left;
-  logic [3:0][9:0]       record_index;
-  logic [3:0]            pad;
+  // header reads, places counted in words along the stream's chain modulo 1024
+  logic [3:0][4:0]       window;
+  logic [3:0][9:0]       scan;
+  logic [3:0][9:0]       judge;
+  logic [3:0][4:0]       stride;
+  logic [3:0][1:0]       headers_out;
+  logic [3:0][1:0]       headers_dropped;
+  logic [3:0][1:0]       headers_live;
+  logic [3:0]            wait_room;
+  logic [3:0]            room_soon;
+  logic [3:0][2:0]       push_count;
+
+  // headers waiting for room, in order
+  localparam int WAITING_DEPTH = 8;
+  localparam int WAITING_BITS = $clog2(WAITING_DEPTH);
+
+  logic [3:0][WAITING_BITS:0]             waiting;
+  logic [3:0][WAITING_BITS-1:0]           waiting_first;
+  logic [3:0][1:0]                        waiting_sent;
+  logic [3:0][1:0]                        waiting_ignored;
+  logic [3:0][WAITING_DEPTH-1:0][9:0]     waiting_place;
+  logic [3:0][15:0]      waiting_number;
+  logic [3:0]            waiting_done;
+  logic [3:0][9:0]       waiting_next;
+
+  // body reads, two records a stream, the first being read
+  logic [3:0][1:0]       job_valid;
+  logic [3:0][1:0][9:0]  job_offset;
+  logic [3:0][1:0][9:0]  job_left;
+  logic [3:0][1:0][2:0]  job_seq;
+  logic [3:0][9:0]       body_index;
+  logic [3:0][1:0]       bodies_out;
+
   logic [3:0][1:0]       reads_out;
   logic [3:0][1:0]       reads_after;
-  logic [3:0][1:0]       reads_dropped;
-  logic [3:0]            header_out;
-  logic [3:0][1:0]       ahead;
-  logic [3:0]            chasing;
-  logic [3:0][4:0]       stride;
-  logic [3:0][4:0]       stride_less;
-  logic [3:0]            held;
-  logic [3:0]            held_due;
-  logic [3:0][2:0]       queued;
+  logic [3:0][1:0]       flush_dropped;
   logic [3:0][4:0]       flush_left;
-  logic [3:0]            credit;
-  logic [3:0]            header_request;
-  logic [3:0]            follow_request;
-  logic [3:0]            chase_request;
-  logic [3:0]            body_request;
-  logic [3:0][6:0]       chase_position;
-  logic [3:0][6:0]       request_position;
-  logic [3:0][3:0]       request_segment;
-  logic [3:0]            request_chained;
-  logic [3:0]            request_partial;
-  logic [3:0]            request_ready;
   logic [3:0]            head_done;
+
+  // places in the window
+  logic [3:0][9:0]       scan_window;
+  logic [3:0][9:0]       judge_window;
+  logic [3:0][9:0]       body_window;
+  logic [3:0][9:0]       next_job_window;
+  logic [3:0][9:0]       first_waiting_window;
+  logic [3:0][9:0]       waiting_window;
+  logic [3:0][9:0]       header_window;
+
+  // word returns
+  logic [3:0]       returned;
+  logic [3:0]       return_header;
+  logic [3:0]       header_any;
+  logic [3:0]       body_any;
+  logic [3:0]       header_kept;
+  logic [3:0]       waiting_return;
+  logic [3:0]       waiting_any;
+  logic [3:0]       header_judged;
+  logic [3:0]       header_wait;
+  logic [3:0][15:0] before_number;
+  logic [3:0]       before_valid;
+  logic [3:0][9:0]  record_words;
+  logic [3:0][8:0]  size_half;
+  logic [3:0][10:0] record_size;
+  logic [3:0]       size_small;
+  logic [3:0]       return_behind;
+  logic [3:0]       return_not_ahead;
+  logic [3:0]       return_late;
+  logic [3:0]       return_held;
+  logic [3:0]       header_room;
+  logic [3:0]       header_pushed;
+  logic [3:0]       header_retry;
+  logic [3:0]       redirect;
+  logic [3:0][15:0] last_number;
+  logic [3:0]       last_valid;
+  logic [3:0][3:0]  held_count;
+  logic [3:0][15:0] held_number;
+  logic [3:0]       held_due;
+  logic [3:0]       held_full;
+
+  // read choice
+  logic [3:0]       window_shift;
+  logic [3:0][9:0]  scan_now;
+  logic [3:0][4:0]  stride_now;
+  logic [3:0][1:0]  live_after;
+  logic [3:0][3:0]  header_segment;
+  logic [3:0]       header_ready;
+  logic [3:0]       header_request;
+  logic [3:0]       header_grant;
+  logic [3:0]       body_cancel;
+  logic [3:0]       next_cancel;
+  logic [3:0]       body_stale;
+  logic [3:0][9:0]  stale_words;
+  logic [3:0]       body_credit;
+  logic [3:0][3:0]  body_segment;
+  logic [3:0]       body_ready;
+  logic [3:0]       body_request;
+  logic [3:0]       body_grant;
+  logic [3:0][3:0]  waiting_segment;
+  logic [3:0]       waiting_ready;
+  logic [3:0]       waiting_request;
+  logic [3:0]       waiting_grant;
+  logic [3:0]       first_done;
+  logic [3:0]       job_new;
 
   // reads and frees
   logic [3:0]      read_request;
-  logic [3:0]      read_grant;
+  logic [3:0][9:0] request_window;
+  logic [3:0][3:0] request_segment;
   logic [3:0]      request_bank;
   logic [3:0][7:0] request_addr;
-  logic [3:0][4:0] request_tag;
+  logic [3:0][7:0] request_tag;
   logic [2:0]      write_bank;
   logic [7:0]      write_addr;
 
@@ -129,46 +196,6 @@ module buffer_manager
   logic       ingress_free;
   logic [3:0] segment_freed;
   logic [3:0] segment_freed_q;
-
-  // word returns
-  logic [3:0]       returned;
-  logic [3:0]       kept;
-  logic [3:0]       abandon_now;
-  logic [3:0]       header_return;
-  logic [3:0]       header_pushed;
-  logic [3:0]       header_retry;
-  logic [3:0]       header_room;
-  logic [3:0]       header_late;
-  logic [3:0]       header_held;
-  logic [3:0]       chase_any;
-  logic [3:0]       follow_any;
-  logic [3:0]       follow_kept;
-  logic [3:0]       chase_next;
-  logic [3:0][1:0]  ahead_now;
-  logic [3:0][1:0]  ahead_dropped;
-  logic [3:0][1:0]  record_out;
-  logic [3:0]       record_return;
-  logic [3:0][15:0] last_number;
-  logic [3:0]       last_valid;
-  logic [3:0]       return_header;
-  logic [3:0][3:0]  return_index;
-  logic [3:0][3:0]  return_lag;
-  logic [3:0]       return_behind;
-  logic [3:0]       return_not_ahead;
-  logic [3:0]       return_due;
-  logic [3:0]       return_late;
-  logic [3:0]       return_held;
-  logic [3:0]       return_next;
-  logic [3:0][9:0]  return_skip;
-  read_mode_t [3:0] return_mode;
-  logic [3:0][9:0]  return_left;
-  logic [3:0][10:0] record_size;
-  logic [3:0][9:0]  record_words;
-  logic [3:0]       stale_return;
-  logic [3:0]       stale_skip;
-  logic [3:0]       stale_far;
-  logic [3:0][5:0]  segment_room;
-  logic [3:0][6:0]  offset_next;
 
   // credits
   logic [3:0][4:0] segment_pending;
@@ -323,66 +350,179 @@ module buffer_manager
   assign write_bank = write_segment[5:3];
   assign write_addr = {write_segment[2:0], line_word_index};
 
-  // A reader reads a window of two segments, its head segment at offsets 0 to 31 and the next
-  // one at 32 to 63, so that reads go on across a segment end while the head's reads are out.
-  // The head segment is freed, and the window moves on by 32, once the reader has passed it
-  // and no header read in it is out. A segment being written is read only below the count of
-  // words whose write had been issued a cycle earlier, in no cycle in which the ingress writes,
-  // and never for a header read one record on.
+  // Each stream reads its record headers one a cycle, at the stride of the last header judged,
+  // and the body words of the records it pushes in between, ahead of further headers. First
+  // words and body words go to their own FIFOs, so a body word can be read after headers that
+  // follow it. A header whose record differs in size from the stride sends the header reads
+  // behind it back to its true end. The window is two segments, the head segment at window
+  // places 0 to 31 and the next one at 32 to 63, and moves on by 32 when the head segment is
+  // freed, once no place to be read is left in it. A segment being written is read only below
+  // the count of words whose write had been issued a cycle earlier, in no cycle in which the
+  // ingress writes.
   always_comb begin
     for (int s = 0; s < 4; s++) begin
       filling_here[s] = filling & (fill_stream == 2'(s)) & !stream_error[s];
-      present[s] = (chain_count[s] != 5'd0) | filling_here[s];
-      head_done[s] = (offset[s] >= 7'd32) & (!header_out[s] | header_position[s][5]);
+      headers_live[s] = headers_out[s] - headers_dropped[s];
+      window_shift[s] = free_grant[s] & (flush_left[s] == 5'd0);
+
+      scan_window[s] = {scan[s][9:5] - window[s], scan[s][4:0]};
+      judge_window[s] = {judge[s][9:5] - window[s], judge[s][4:0]};
+      body_window[s] = {job_offset[s][0][9:5] - window[s], job_offset[s][0][4:0]};
+      next_job_window[s] = {job_offset[s][1][9:5] - window[s], job_offset[s][1][4:0]};
+      first_waiting_window[s] = {waiting_place[s][waiting_first[s]][9:5] - window[s],
+                                 waiting_place[s][waiting_first[s]][4:0]};
+
+      head_done[s] = (scan_window[s][9:5] != 5'd0)
+                   & ((headers_live[s] == 2'd0) | (judge_window[s][9:5] != 5'd0))
+                   & (!job_valid[s][0] | (body_window[s][9:5] != 5'd0))
+                   & (!job_valid[s][1] | (next_job_window[s][9:5] != 5'd0))
+                   & ((waiting[s] == '0) | (first_waiting_window[s][9:5] != 5'd0));
     end
   end
 
-  // A read is issued while the FIFO will have room when it returns. A head word that the
-  // formatter ends within three slots counts as room, because a strobe delays its pop by one
-  // cycle at most. Header reads go out without room, so that late records are passed at one a
-  // cycle. A header that is not late is pushed only if the FIFO has room when it returns, and
-  // is read again otherwise.
+  // header judgement, from the stream's own crossbar output
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      returned[s] = word_valid[s];
+      return_header[s] = word_tag[s][7];
+      header_any[s] = returned[s] & return_header[s] & !word_tag[s][6] & (flush_dropped[s] == 2'd0) & !flush[s];
+      waiting_any[s] = returned[s] & return_header[s] & word_tag[s][6] & (flush_dropped[s] == 2'd0) & !flush[s];
+      waiting_return[s] = waiting_any[s] & (waiting_ignored[s] == 2'd0);
+      body_any[s] = returned[s] & !return_header[s] & (flush_dropped[s] == 2'd0) & !flush[s];
+      header_kept[s] = header_any[s] & (headers_dropped[s] == 2'd0);
+      header_judged[s] = header_kept[s] | waiting_return[s];
+
+      // record length in 128-bit words, first word included, and its padded size
+      record_words[s] = (word_format[s] == FORMAT_RAW8) ? 10'((13'(word_length[s]) + 13'd23) >> 4)
+                                                        : 10'((13'(word_length[s]) + 13'd11) >> 3);
+      size_half[s] = word_half_size[s];
+      record_size[s] = {1'b0, size_half[s], 1'b0};
+      size_small[s] = size_half[s] < 9'd16;
+
+      // A header behind the expected line is late. One that is not ahead of the header before
+      // it, pushed or waiting, is passed at once and counted late once that record's line is
+      // due, because words past the last record published look alike. number + ~before_number
+      // is their difference less one.
+      before_number[s] = ((waiting[s] != '0) && !waiting_return[s]) ? waiting_number[s] : last_number[s];
+      before_valid[s] = ((waiting[s] != '0) && !waiting_return[s]) | last_valid[s];
+      return_behind[s] = (word_number[s] - expected[s]) >= 16'h8000;
+      return_not_ahead[s] = before_valid[s] & ((word_number[s] + ~before_number[s]) >= 16'h8000);
+      return_held[s] = !return_behind[s] & return_not_ahead[s];
+      return_late[s] = return_behind[s] | return_held[s];
+
+      // A header that is not late is pushed if its first word and its body have room and no
+      // header waits before it. Otherwise up to WAITING_DEPTH such headers wait, by their
+      // places, to be read again in order, and the reader goes on passing late records behind
+      // them. One more is read again itself, behind them.
+      header_room[s] = ((head_level[s] < 3'(STAGING_DEPTH)) | head_pop[s])
+                     & ((record_words[s] == 10'd1) | !job_valid[s][1]);
+      header_pushed[s] = header_judged[s] & !return_late[s] & header_room[s]
+                       & ((waiting[s] == '0) | waiting_return[s]);
+      header_wait[s] = header_kept[s] & !return_late[s] & (!header_room[s] | (waiting[s] != '0))
+                     & (waiting[s] != (WAITING_BITS + 1)'(WAITING_DEPTH));
+      header_retry[s] = header_kept[s] & (return_held[s] ? held_full[s] : (!return_behind[s] & (waiting[s] == (WAITING_BITS + 1)'(WAITING_DEPTH))));
+      waiting_done[s] = waiting_return[s] & (header_pushed[s] | return_behind[s] | (return_held[s] & !held_full[s]));
+      late_skip[s] = (header_judged[s] & return_behind[s]) | ((held_count[s] != 4'd0) & held_due[s] & !flush[s]);
+      head_push[s] = header_pushed[s];
+      body_push[s] = body_any[s];
+      job_new[s] = header_pushed[s] & (record_words[s] != 10'd1);
+
+      // the header reads behind a record of another size than the stride are dropped, and the
+      // next one goes out in this cycle from the record's end
+      redirect[s] = header_kept[s] & (!size_small[s] | (size_half[s][3:0] != stride[s][4:1]) | (stride[s] == 5'd0));
+      scan_now[s] = redirect[s] ? judge[s] + 10'(record_size[s]) : scan[s];
+      header_window[s] = redirect[s] ? judge_window[s] + 10'(record_size[s]) : scan_window[s];
+      stride_now[s] = header_kept[s] ? (size_small[s] ? 5'(record_size[s]) : 5'd0) : stride[s];
+      live_after[s] = redirect[s] ? 2'd0 : headers_live[s] - 2'(header_kept[s]);
+    end
+  end
+
+  // body reads of the first record, while the body FIFO will have room when they return; words
+  // of a record no longer live are not read, nor are those whose slots have passed
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      body_cancel[s] = job_valid[s][0] & (3'(job_seq[s][0] - live_seq[s]) >= 3'(push_count[s] - live_seq[s]));
+      next_cancel[s] = job_valid[s][1] & (3'(job_seq[s][1] - live_seq[s]) >= 3'(push_count[s] - live_seq[s]));
+      stale_words[s] = play_index[s] - body_index[s];
+      body_stale[s] = job_valid[s][0] & live_playing[s] & (job_seq[s][0] == live_seq[s])
+                    & (body_index[s] < play_index[s]);
+      body_credit[s] = (3'(body_level[s]) + 3'(bodies_out[s])) < 3'(BODY_DEPTH);
+    end
+  end
+
   always_comb begin
     for (int s = 0; s < 4; s++) begin
       reads_after[s] = reads_out[s] - 2'(returned[s]);
-      credit[s] = (4'(fifo_level[s]) + 4'(reads_out[s])) < (4'(STAGING_DEPTH) + 4'(pop_soon[s]));
 
-      // While a header is out, the reader reads on: the next word, or after a late record or
-      // one without body words, a header read at every record length on, where the next
-      // headers lie if the records are alike.
-      chase_position[s] = offset[s] + 7'(stride_less[s]);
-      header_request[s] = (mode[s] == READ_HEADER) & !header_out[s];
-      follow_request[s] = (mode[s] == READ_HEADER) & header_out[s] & !chasing[s] & (ahead[s] == 2'd0);
-      chase_request[s] = (mode[s] == READ_HEADER) & header_out[s] & chasing[s] & (stride[s] != 5'd0);
-      body_request[s] = (mode[s] == READ_BODY) & !stale_skip[s];
+      header_segment[s] = header_window[s][5] ? next_segment[s] : head_segment[s];
+      header_ready[s] = (header_window[s][9:6] == 4'd0)
+                      & (((chain_count[s] > 5'(header_window[s][5]))
+                          & !(line_write & (write_bank == {2'(s), header_segment[s][3]})))
+                        | ((chain_count[s] == 5'(header_window[s][5])) & filling_here[s]
+                          & (header_window[s][4:0] < words_written) & !line_write));
 
-      request_position[s] = chase_request[s] ? chase_position[s] : offset[s];
-      request_segment[s] = request_position[s][5] ? next_segment[s] : head_segment[s];
-      request_chained[s] = (chain_count[s] > 5'(request_position[s][5]))
-                         & !(line_write & (write_bank == {2'(s), request_segment[s][3]}));
-      request_partial[s] = (chain_count[s] == 5'(request_position[s][5]))
-                         & filling_here[s]
-                         & (request_position[s][4:0] < words_written)
-                         & !line_write
-                         & !chase_request[s];
-      request_ready[s] = !request_position[s][6] & (request_chained[s] | request_partial[s]);
+      body_segment[s] = body_window[s][5] ? next_segment[s] : head_segment[s];
+      body_ready[s] = (body_window[s][9:6] == 4'd0)
+                    & (((chain_count[s] > 5'(body_window[s][5]))
+                        & !(line_write & (write_bank == {2'(s), body_segment[s][3]})))
+                      | ((chain_count[s] == 5'(body_window[s][5])) & filling_here[s]
+                        & (body_window[s][4:0] < words_written) & !line_write));
 
-      read_request[s] = !flush[s]
-                      & (flush_left[s] == 5'd0)
-                      & request_ready[s]
-                      & (reads_after[s] != 2'd3)
-                      & (header_request[s]
-                        | chase_request[s]
-                        | ((follow_request[s] | body_request[s]) & credit[s]));
-      request_tag[s] = {header_request[s] | chase_request[s], record_index[s][3:0]};
+      waiting_next[s] = waiting_place[s][WAITING_BITS'(waiting_first[s] + WAITING_BITS'(waiting_sent[s]))];
+      waiting_window[s] = {waiting_next[s][9:5] - window[s], waiting_next[s][4:0]};
+      waiting_segment[s] = waiting_window[s][5] ? next_segment[s] : head_segment[s];
+      waiting_ready[s] = (waiting_window[s][9:6] == 4'd0)
+                       & (((chain_count[s] > 5'(waiting_window[s][5]))
+                           & !(line_write & (write_bank == {2'(s), waiting_segment[s][3]})))
+                         | ((chain_count[s] == 5'(waiting_window[s][5])) & filling_here[s]
+                           & (waiting_window[s][4:0] < words_written) & !line_write));
+
+      body_request[s] = job_valid[s][0] & !body_cancel[s] & !body_stale[s] & body_credit[s] & body_ready[s];
+
+      // waiting headers are read again one a cycle while the first-word FIFO may take them
+      room_soon[s] = ((head_level[s] < 3'(STAGING_DEPTH)) | head_pop_soon[s]) & !job_valid[s][1];
+      waiting_request[s] = ((WAITING_BITS + 1)'(waiting_sent[s]) < waiting[s]) & waiting_ready[s] & !job_valid[s][1]
+                         & ((4'(head_level[s]) + 4'(waiting_sent[s])) < (4'(STAGING_DEPTH) + 4'(head_pop_soon[s])));
+
+      // A header read goes out at a known place, or at the stride behind one that is out. It
+      // gives way to waiting headers that the FIFO may take. One read again for want of room
+      // goes out as soon as room may be there when it returns.
+      header_request[s] = header_ready[s]
+                        & !(((WAITING_BITS + 1)'(waiting_sent[s]) < waiting[s]) & room_soon[s])
+                        & (((live_after[s] == 2'd0) & (!wait_room[s] | room_soon[s]))
+                          | ((live_after[s] != 2'd0) & (stride_now[s] != 5'd0)));
+
+      read_request[s] = !flush[s] & (flush_left[s] == 5'd0) & (reads_after[s] != 2'd3)
+                      & (body_request[s] | waiting_request[s] | header_request[s]);
+      body_grant[s] = read_request[s] & body_request[s];
+      waiting_grant[s] = read_request[s] & !body_request[s] & waiting_request[s];
+      header_grant[s] = read_request[s] & !body_request[s] & !waiting_request[s];
+
+      if (body_request[s]) begin
+        request_window[s] = body_window[s];
+        request_segment[s] = body_segment[s];
+        request_tag[s] = {1'b0, job_seq[s][0], body_index[s][3:0]};
+      end else if (waiting_request[s]) begin
+        request_window[s] = waiting_window[s];
+        request_segment[s] = waiting_segment[s];
+        request_tag[s] = 8'hC0;
+      end else begin
+        request_window[s] = header_window[s];
+        request_segment[s] = header_segment[s];
+        request_tag[s] = 8'h80;
+      end
       request_bank[s] = request_segment[s][3];
-      request_addr[s] = {request_segment[s][2:0], request_position[s][4:0]};
+      request_addr[s] = {request_segment[s][2:0], request_window[s][4:0]};
+
+      // the first record's body is done, or dropped
+      first_done[s] = job_valid[s][0]
+                    & (body_cancel[s]
+                      | (body_grant[s] & (job_left[s][0] == 10'd1))
+                      | (body_stale[s] & (stale_words[s] >= job_left[s][0])));
     end
   end
 
   // each bank serves its own stream's read in any cycle without a write
-  assign read_grant = read_request;
-
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       bank_ce <= 8'd0;
@@ -409,116 +549,6 @@ module buffer_manager
     read_tag <= request_tag;
   end
 
-  // header judgement, formed for every stream from its own crossbar output
-  always_comb begin
-    for (int s = 0; s < 4; s++) begin
-      // record length in 128-bit words, header word included, and with its padding
-      record_words[s] = (word_format[s] == FORMAT_RAW8) ? 10'((13'(word_length[s]) + 13'd23) >> 4)
-                                                        : 10'((13'(word_length[s]) + 13'd11) >> 3);
-      record_size[s] = 11'(record_words[s]) + 11'(record_words[s][0]);
-
-      // A header behind the expected line is late. One that is not ahead of the header pushed
-      // before it is late once that record's line is due or passed, and is held until then,
-      // because that record may still wait for its line. number + ~last_number is their
-      // difference less one.
-      return_header[s] = word_tag[s][4];
-      return_index[s] = word_tag[s][3:0];
-      return_behind[s] = (word_number[s] - expected[s]) >= 16'h8000;
-      return_not_ahead[s] = last_valid[s] & ((word_number[s] + ~last_number[s]) >= 16'h8000);
-      return_due[s] = (expected[s] - last_number[s]) < 16'h8000;
-      return_late[s] = return_behind[s] | (return_not_ahead[s] & return_due[s]);
-      return_held[s] = return_not_ahead[s] & !return_late[s];
-      push_first[s] = return_header[s];
-
-      // A word read behind the header is the first body word, or the padding of a record
-      // without a body.
-      return_next[s] = follow_any[s];
-      return_skip[s] = record_size[s][9:0] - 10'd1 - 10'(return_next[s]);
-
-      if (record_words[s] == 10'd1) begin
-        return_mode[s] = READ_SKIP;
-        return_left[s] = 10'(!return_next[s]);
-      end else if (return_next[s] && record_words[s] == 10'd2) begin
-        return_mode[s] = READ_SKIP;
-        return_left[s] = 10'd0;
-      end else begin
-        return_mode[s] = READ_BODY;
-        return_left[s] = record_words[s] - 10'd1 - 10'(return_next[s]);
-      end
-    end
-  end
-
-  // Words return in issue order. A pushed word reaches the FIFO head in the next cycle, so a
-  // word whose last slot is playing now is stale as well and is dropped rather than played
-  // one word late. A header finds room also in a cycle in which the formatter pops.
-  always_comb begin
-    for (int s = 0; s < 4; s++) begin
-      returned[s] = word_valid[s];
-      kept[s] = returned[s] & (reads_dropped[s] == 2'd0) & !flush[s];
-      header_return[s] = kept[s] & return_header[s];
-      header_late[s] = header_return[s] & return_late[s];
-      header_held[s] = header_return[s] & return_held[s];
-      header_room[s] = (fifo_level[s] < 3'(STAGING_DEPTH)) | fifo_pop[s];
-      header_pushed[s] = header_return[s] & !return_late[s] & !return_held[s] & header_room[s];
-      header_retry[s] = header_return[s] & !return_late[s] & !return_held[s] & !header_room[s];
-
-      // reads behind the returning header, one of which may go out in this cycle
-      ahead_now[s] = ahead[s] + {1'b0, read_grant[s] & (follow_request[s] | chase_request[s])};
-      chase_any[s] = chasing[s] & (ahead_now[s] != 2'd0);
-      follow_any[s] = !chasing[s] & (ahead_now[s] != 2'd0);
-      chase_next[s] = (header_late[s] | (header_pushed[s] & (record_words[s] == 10'd1)))
-                    & chase_any[s] & (record_size[s] == 11'(stride[s]));
-      follow_kept[s] = follow_any[s] & header_pushed[s] & (record_words[s] != 10'd1);
-      ahead_dropped[s] = (header_return[s] & !chase_next[s] & !follow_kept[s]) ? ahead_now[s] : 2'd0;
-
-      abandon_now[s] = (abandon[s] & (queued[s] == 3'd0)) | (discard[s] & (queued[s] == 3'd1));
-      // A word returns at most three words behind the playing one and six ahead of it, so
-      // its index is carried modulo 16.
-      return_lag[s] = play_index[s][3:0] - return_index[s];
-      stale_return[s] = (queued[s] == 3'd0)
-                      & (((return_lag[s] != 4'd0) & !return_lag[s][3])
-                        | (play_step[s] & (return_lag[s] == 4'd0)));
-      fifo_push[s] = header_pushed[s] | (kept[s] & !return_header[s] & !abandon_now[s] & !stale_return[s]);
-
-      // reads out ahead of the header being read, which return first
-      record_out[s] = reads_out[s] - 2'(header_out[s]) - ahead[s];
-      record_return[s] = returned[s] & (record_out[s] != 2'd0);
-    end
-  end
-
-  // words of the playing record whose slots have passed are skipped unread, a segment
-  // at a time while far behind, so that the skip stays off the long paths
-  always_comb begin
-    for (int s = 0; s < 4; s++) begin
-      segment_room[s] = 6'd32 - 6'(offset[s][4:0]);
-      stale_skip[s] = (mode[s] == READ_BODY)
-                    & (queued[s] == 3'd0)
-                    & (record_index[s] < play_index[s])
-                    & present[s]
-                    & (offset[s] < 7'd32)
-                    & (flush_left[s] == 5'd0);
-      stale_far[s] = play_index[s] - record_index[s] >= 10'(segment_room[s]);
-    end
-  end
-
-  // a held record is counted late once the line of the record before it is due or passed,
-  // since a strobe's discard can step the expected line over it by 32
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      held_due <= '0;
-    end else begin
-      for (int s = 0; s < 4; s++) begin
-        held_due[s] <= held[s] & ((expected[s] - last_number[s]) < 16'h8000);
-      end
-    end
-  end
-
-  always_comb begin
-    for (int s = 0; s < 4; s++) begin
-      late_skip[s] = header_late[s] | (held[s] & held_due[s] & !flush[s]);
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       last_valid <= '0;
@@ -541,29 +571,37 @@ module buffer_manager
     end
   end
 
-  // The reader's offset after this cycle's read, skip or header, less 32 when it frees its
-  // head segment (a flush's frees leave it at 0). A header that returns without being taken as the next one sends the
-  // reader back behind it.
+  assign push_seq = push_count;
+
+  // passed headers not ahead of the one before, counted one a cycle once its line is due
   always_comb begin
     for (int s = 0; s < 4; s++) begin
-      offset_next[s] = offset[s];
-      if (read_grant[s]) begin
-        offset_next[s] = chase_request[s] ? offset[s] + 7'(stride[s]) : offset[s] + 7'd1;
+      held_full[s] = held_count[s] == 4'd15;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      held_count <= '0;
+      held_due <= '0;
+    end else begin
+      for (int s = 0; s < 4; s++) begin
+        held_due[s] <= (held_count[s] != 4'd0) & ((expected[s] - held_number[s]) < 16'h8000);
+        if (flush[s]) begin
+          held_count[s] <= 4'd0;
+        end else begin
+          held_count[s] <= held_count[s]
+                         + {3'd0, header_judged[s] & return_held[s] & !held_full[s]}
+                         - {3'd0, (held_count[s] != 4'd0) & held_due[s] & !(header_judged[s] & return_behind[s])};
+        end
       end
-      if (mode[s] == READ_BODY && !abandon_now[s] && !read_grant[s] && stale_skip[s]) begin
-        offset_next[s] = stale_far[s] ? 7'd32 : offset[s] + 7'd1;
-      end
-      if (mode[s] == READ_SKIP && !held[s] && body_left[s] != 10'd0 && present[s]
-          && offset[s] < 7'd32 && flush_left[s] == 5'd0) begin
-        offset_next[s] = (body_left[s] >= 10'(segment_room[s])) ? 7'd32 : offset[s] + 7'(body_left[s]);
-      end
-      if (header_retry[s]) begin
-        offset_next[s] = 7'(header_position[s]);
-      end else if (header_return[s] && !chase_next[s]) begin
-        offset_next[s] = 7'(header_position[s]) + 7'd1 + 7'(return_next[s]);
-      end
-      if (free_grant[s] && flush_left[s] == 5'd0) begin
-        offset_next[s] = offset_next[s] - 7'd32;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 4; s++) begin
+      if (header_judged[s] && return_held[s] && held_count[s] == 4'd0) begin
+        held_number[s] <= before_number[s];
       end
     end
   end
@@ -571,132 +609,170 @@ module buffer_manager
   // reader state
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      mode <= {4{READ_HEADER}};
-      offset <= '0;
-      header_position <= '0;
-      body_left <= '0;
-      record_index <= '0;
-      pad <= '0;
-      reads_out <= '0;
-      reads_dropped <= '0;
-      header_out <= '0;
-      ahead <= '0;
-      chasing <= '0;
+      window <= '0;
+      scan <= '0;
+      judge <= '0;
       stride <= '0;
-      stride_less <= '0;
-      held <= '0;
-      queued <= '0;
+      headers_out <= '0;
+      headers_dropped <= '0;
+      wait_room <= '0;
+      waiting <= '0;
+      waiting_first <= '0;
+      waiting_sent <= '0;
+      waiting_ignored <= '0;
+      push_count <= '0;
+      bodies_out <= '0;
+      reads_out <= '0;
+      flush_dropped <= '0;
       flush_left <= '0;
     end else begin
       for (int s = 0; s < 4; s++) begin
-        reads_out[s] <= reads_out[s] + 2'(read_grant[s]) - 2'(returned[s]);
+        reads_out[s] <= reads_out[s] + 2'(read_request[s]) - 2'(returned[s]);
         if (flush[s]) begin
-          mode[s] <= READ_HEADER;
-          offset[s] <= 7'd0;
-          body_left[s] <= 10'd0;
-          record_index[s] <= 10'd0;
-          header_out[s] <= 1'b0;
-          ahead[s] <= 2'd0;
-          chasing[s] <= 1'b0;
-          held[s] <= 1'b0;
-          queued[s] <= 3'd0;
+          window[s] <= 5'd0;
+          scan[s] <= 10'd0;
+          stride[s] <= 5'd0;
+          headers_out[s] <= 2'd0;
+          headers_dropped[s] <= 2'd0;
+          wait_room[s] <= 1'b0;
+          waiting[s] <= '0;
+          waiting_sent[s] <= 2'd0;
+          waiting_ignored[s] <= 2'd0;
+          push_count[s] <= 3'd0;
+          bodies_out[s] <= 2'd0;
           flush_left[s] <= chain_count[s] + 5'(appending[s]);
-          reads_dropped[s] <= reads_out[s] - 2'(returned[s]);
+          flush_dropped[s] <= reads_out[s] - 2'(returned[s]);
         end else begin
-          offset[s] <= offset_next[s];
-
           if (free_grant[s] && flush_left[s] != 5'd0) begin
             flush_left[s] <= flush_left[s] - 5'd1;
           end
+          if (window_shift[s]) begin
+            window[s] <= window[s] + 5'd1;
+          end
+          flush_dropped[s] <= flush_dropped[s] - 2'(returned[s] & (flush_dropped[s] != 2'd0));
+          push_count[s] <= push_count[s] + 3'(header_pushed[s]);
+          bodies_out[s] <= bodies_out[s] + 2'(body_grant[s]) - 2'(body_any[s]);
+          headers_out[s] <= headers_out[s] + 2'(header_grant[s]) - 2'(header_any[s]);
+          stride[s] <= stride_now[s];
 
-          // records whose first word is in the FIFO and not yet taken
-          queued[s] <= queued[s] + 3'(header_pushed[s]) - 3'(take_first[s]);
+          // A header read again behind a full waiting list drops the header reads behind it,
+          // with any that goes out now.
+          if (header_retry[s]) begin
+            headers_dropped[s] <= headers_out[s] - 2'd1 + 2'(header_grant[s]);
+          end else if (redirect[s]) begin
+            headers_dropped[s] <= headers_out[s] - 2'd1;
+          end else if (header_any[s] && headers_dropped[s] != 2'd0) begin
+            headers_dropped[s] <= headers_dropped[s] - 2'd1;
+          end
 
-          // The reads out for an abandoned record are dropped, and so are the reads behind a
-          // header that is not taken as the next one, unless the word behind it is its first
-          // body word.
-          if (abandon_now[s]) begin
-            reads_dropped[s] <= record_out[s] - 2'(record_return[s]) + 2'(read_grant[s] & (mode[s] == READ_BODY))
-                              + ahead_dropped[s];
+          // waiting headers, the first read again first
+          if (header_wait[s]) begin
+            waiting[s] <= waiting[s] + 1'b1;
+            waiting_place[s][WAITING_BITS'(waiting_first[s] + waiting[s][WAITING_BITS-1:0])] <= judge[s];
+            waiting_number[s] <= word_number[s];
+          end else if (waiting_done[s]) begin
+            waiting[s] <= waiting[s] - 1'b1;
+            waiting_first[s] <= waiting_first[s] + 1'b1;
+          end
+
+          // Reads again of waiting headers return in order, the first's first. When it finds
+          // no room, the others out are ignored and all are read again.
+          if (waiting_return[s] && !waiting_done[s]) begin
+            waiting_sent[s] <= 2'd0;
+            waiting_ignored[s] <= waiting_sent[s] - 2'd1 + 2'(waiting_grant[s]);
           end else begin
-            reads_dropped[s] <= reads_dropped[s] - 2'(returned[s] & (reads_dropped[s] != 2'd0)) + ahead_dropped[s];
-          end
-
-          if (header_return[s]) begin
-            pad[s] <= record_words[s][0];
-            chasing[s] <= header_late[s] | (!header_held[s] & (record_words[s] == 10'd1));
-            stride[s] <= (record_size[s] < 11'd32) ? 5'(record_size[s]) : 5'd0;
-            stride_less[s] <= 5'(record_size[s] - 11'd1);
-          end
-
-          // header position in the window, which moves with a free
-          if (read_grant[s] && header_request[s]) begin
-            header_position[s] <= offset[s][5:0] - (free_grant[s] ? 6'd32 : 6'd0);
-          end else if (chase_next[s]) begin
-            header_position[s] <= header_position[s] + 6'(stride[s]) - (free_grant[s] ? 6'd32 : 6'd0);
-          end else if (free_grant[s] && header_out[s]) begin
-            header_position[s] <= header_position[s] - 6'd32;
-          end
-
-          if (read_grant[s] && header_request[s]) begin
-            header_out[s] <= 1'b1;
-            ahead[s] <= 2'd0;
-            record_index[s] <= 10'd1;
-          end else if (read_grant[s] && follow_request[s]) begin
-            ahead[s] <= 2'd1;
-            record_index[s] <= 10'd2;
-          end else if (read_grant[s] && chase_request[s]) begin
-            ahead[s] <= ahead[s] + 2'd1;
-          end else if (read_grant[s]) begin
-            record_index[s] <= record_index[s] + 10'd1;
-          end
-
-          // A header returns only in READ_HEADER, so its branches come last, which keeps the
-          // crossbar word off the others.
-          if (abandon_now[s] && mode[s] == READ_BODY) begin
-            mode[s] <= READ_SKIP;
-            body_left[s] <= body_left[s] - 10'(read_grant[s]) + 10'(pad[s]);
-          end else if (read_grant[s] && mode[s] == READ_BODY) begin
-            if (body_left[s] != 10'd1) begin
-              body_left[s] <= body_left[s] - 10'd1;
-            end else if (pad[s]) begin
-              mode[s] <= READ_SKIP;
-            end else begin
-              mode[s] <= READ_HEADER;
-              body_left[s] <= 10'd0;
+            waiting_sent[s] <= waiting_sent[s] + 2'(waiting_grant[s]) - 2'(waiting_done[s]);
+            if (waiting_any[s] && waiting_ignored[s] != 2'd0) begin
+              waiting_ignored[s] <= waiting_ignored[s] - 2'd1;
             end
-          end else if (stale_skip[s] && stale_far[s]) begin
-            record_index[s] <= record_index[s] + 10'(segment_room[s]);
-            body_left[s] <= body_left[s] - 10'(segment_room[s]);
-          end else if (stale_skip[s]) begin
-            record_index[s] <= record_index[s] + 10'd1;
-            body_left[s] <= body_left[s] - 10'd1;
-          end else if (mode[s] == READ_SKIP) begin
-            if (held[s]) begin
-              held[s] <= !held_due[s];
-            end else if (body_left[s] == 10'd0) begin
-              mode[s] <= READ_HEADER;
-            end else if (present[s] && offset[s] < 7'd32 && flush_left[s] == 5'd0) begin
-              if (body_left[s] >= 10'(segment_room[s])) begin
-                body_left[s] <= body_left[s] - 10'(segment_room[s]);
-              end else begin
-                mode[s] <= READ_HEADER;
-                body_left[s] <= 10'd0;
-              end
-            end
-          end else if (chase_next[s]) begin
-            // the header read behind the returning one is the next one
-            ahead[s] <= ahead_now[s] - 2'd1;
-          end else if (header_return[s]) begin
-            header_out[s] <= 1'b0;
-            ahead[s] <= 2'd0;
-            if (!header_retry[s]) begin
-              held[s] <= header_held[s];
-              mode[s] <= header_pushed[s] ? return_mode[s] : READ_SKIP;
-              body_left[s] <= header_pushed[s] ? return_left[s] : return_skip[s];
-            end
+          end
+
+          if (header_retry[s]) begin
+            wait_room[s] <= 1'b1;
+          end else if (room_soon[s]) begin
+            wait_room[s] <= 1'b0;
+          end
+
+          // header places after this cycle
+          if (header_retry[s]) begin
+            scan[s] <= judge[s];
+          end else if (redirect[s]) begin
+            scan[s] <= judge[s] + ((header_grant[s] && size_small[s]) ? 10'({size_half[s], 2'b00})
+                                                                     : 10'(record_size[s]));
+          end else begin
+            scan[s] <= scan[s] + ((header_grant[s] && stride[s] != 5'd0) ? 10'(stride[s]) : 10'd0);
+          end
+          if (header_grant[s] && live_after[s] == 2'd0) begin
+            judge[s] <= scan_now[s];
+          end else begin
+            judge[s] <= judge[s] + ((header_kept[s] && !redirect[s]) ? 10'(stride[s]) : 10'd0);
           end
         end
+      end
+    end
+  end
+
+  // body jobs in record order, a new one behind those left
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 4; s++) begin
+      logic       first_left;
+      logic       next_left;
+      logic [9:0] first_offset;
+      logic [9:0] first_count;
+      logic [9:0] first_index;
+      logic [9:0] new_offset;
+      logic [9:0] new_count;
+
+      first_left = job_valid[s][0] & !first_done[s];
+      next_left = job_valid[s][1] & !next_cancel[s];
+      first_offset = job_offset[s][0];
+      first_count = job_left[s][0];
+      first_index = body_index[s];
+      if (body_grant[s]) begin
+        first_offset = first_offset + 10'd1;
+        first_count = first_count - 10'd1;
+        first_index = first_index + 10'd1;
+      end else if (body_stale[s]) begin
+        first_offset = first_offset + stale_words[s];
+        first_count = first_count - stale_words[s];
+        first_index = play_index[s];
+      end
+      new_offset = (waiting_return[s] ? waiting_place[s][waiting_first[s]] : judge[s]) + 10'd1;
+      new_count = record_words[s] - 10'd1;
+
+      if (!reset_n || flush[s]) begin
+        job_valid[s] <= 2'd0;
+      end else if (first_left) begin
+        job_offset[s][0] <= first_offset;
+        job_left[s][0] <= first_count;
+        body_index[s] <= first_index;
+        if (!next_left && job_new[s]) begin
+          job_valid[s][1] <= 1'b1;
+          job_offset[s][1] <= new_offset;
+          job_left[s][1] <= new_count;
+          job_seq[s][1] <= push_count[s];
+        end else if (!next_left) begin
+          job_valid[s][1] <= 1'b0;
+        end
+      end else if (next_left) begin
+        job_offset[s][0] <= job_offset[s][1];
+        job_left[s][0] <= job_left[s][1];
+        job_seq[s][0] <= job_seq[s][1];
+        body_index[s] <= 10'd1;
+        if (job_new[s]) begin
+          job_offset[s][1] <= new_offset;
+          job_left[s][1] <= new_count;
+          job_seq[s][1] <= push_count[s];
+        end else begin
+          job_valid[s][1] <= 1'b0;
+        end
+      end else begin
+        job_valid[s][0] <= job_new[s];
+        job_valid[s][1] <= 1'b0;
+        job_offset[s][0] <= new_offset;
+        job_left[s][0] <= new_count;
+        job_seq[s][0] <= push_count[s];
+        body_index[s] <= 10'd1;
       end
     end
   end

@@ -20,15 +20,22 @@ module pixel_formatter
   input  logic         byte_swap,
 
   input  logic         head_valid,
-  input  logic         head_first,
+  input  logic [2:0]   head_level,
   input  logic [127:0] head_data,
   output logic         pop,
-  output logic         take_first,
-  output logic         abandon,
-  output logic         discard,
-  output logic [9:0]   word_index,
-  output logic         word_step,
   output logic         pop_soon,
+  output logic         discard,
+
+  input  logic         body_valid,
+  input  logic [2:0]   body_seq,
+  input  logic [3:0]   body_index,
+  input  logic [127:0] body_data,
+  output logic         body_pop,
+
+  input  logic [2:0]   push_seq,
+  output logic [2:0]   live_seq,
+  output logic         live_playing,
+  output logic [9:0]   word_index,
 
   output logic         underrun,
   output logic         drop,
@@ -52,7 +59,7 @@ module pixel_formatter
   logic        sof;
   logic        forced_fill;
   logic        head_taken;
-  logic        head_record;
+  logic [2:0]  play_seq;
 
   // slot stage
   logic        slot_valid;
@@ -74,6 +81,15 @@ module pixel_formatter
   logic        first_raw8;
 
   logic        consuming;
+  logic        in_header;
+  logic [2:0]  head_seq;
+  logic        body_match;
+  logic        body_live;
+  logic        body_behind;
+  logic        body_purge;
+  logic [3:0]  body_lag;
+  logic [127:0] play_word;
+  logic        take_first;
   logic        step_raw8;
   logic [3:0]  slot_pos;
   logic [3:0]  pos_next;
@@ -90,46 +106,52 @@ module pixel_formatter
   assign head_number = head_data[47:32];
   assign head_raw8 = head_data[19:16] == FORMAT_RAW8;
 
-  // the first word of a played line stays at the head until its last slot, so it is no longer
-  // a record start for the checks below once taken
-  assign head_record = head_first & !head_taken;
-  assign play_first = !forced_fill & !flush & head_valid & head_record & (head_number == number);
+  // the first word of a played line stays at the head until its last slot
+  assign play_first = !forced_fill & !flush & head_valid & !head_taken & (head_number == number);
   assign first_length = play_first ? head_length : ((default_length == 12'd0) ? 12'd1 : default_length);
   assign first_raw8 = play_first & head_raw8;
 
   assign step_raw8 = first_slot ? first_raw8 : raw8;
   assign slot_pos = first_slot ? 4'd8 : byte_pos;
   assign pos_next = slot_pos + (step_raw8 ? 4'd1 : 4'd2);
-  assign lane = 16'({8'h00, head_data} >> {slot_pos, 3'b000});
+  assign in_header = first_slot | (word_index == 10'd0);
+  assign play_word = in_header ? head_data : body_data;
+  assign lane = 16'({8'h00, play_word} >> {slot_pos, 3'b000});
 
   assign current_last = first_slot ? (first_length == 12'd1) : last;
   assign ready = !active | current_last;
 
+  // Records are numbered as their first words are pushed. The live record is the one playing,
+  // else the next at the head, and body words of records before it are stale.
+  assign head_seq = push_seq - head_level;
+  assign live_playing = active & playing & !first_slot;
+  assign live_seq = live_playing ? play_seq : (head_valid ? head_seq : push_seq);
+
   // each slot takes its own word of the record, or fill when that word is not there yet
-  assign use_head = first_slot ? play_first : (playing & head_valid);
+  assign body_lag = word_index[3:0] - body_index;
+  assign body_match = body_valid & (body_seq == play_seq) & (body_lag == 4'd0);
+  assign use_head = first_slot ? play_first : (playing & ((word_index == 10'd0) ? head_valid : body_match));
   assign word_end = (pos_next == 4'd0) | current_last;
   assign consuming = active & (first_slot | playing);
 
-  // word_end outside the first slot, taken from registers only to keep it off the FIFO push
-  assign word_step = active & !first_slot & (last | (byte_pos == (raw8 ? 4'd15 : 4'd14)));
+  // the first word in play may end within this slot and the next three, from registers
+  assign pop_soon = active & (first_slot | (playing & (word_index == 10'd0)
+                                          & ((byte_pos >= (raw8 ? 4'd12 : 4'd8)) | (remaining <= 12'd3))));
 
-  // the head word ends within this slot and the next two, also from registers
-  assign pop_soon = active
-                  & !first_slot
-                  & playing
-                  & head_valid
-                  & ((byte_pos >= (raw8 ? 4'd13 : 4'd10)) | (remaining <= 12'd3));
-
-  // stale words and late records leave the head while nothing consumes it
+  // taken first words and late records leave the head while nothing consumes it
   assign behind = head_number - line_number >= 16'h8000;
-  assign purge = !consuming & !flush & head_valid & (!head_record | behind);
+  assign purge = !consuming & !flush & head_valid & (head_taken | behind);
+  assign take_first = active & first_slot & !frame_strobe & play_first;
 
-  assign pop = (active & !frame_strobe & use_head & word_end) | purge;
-  assign take_first = (active & first_slot & !frame_strobe & play_first) | (purge & head_record);
-  assign discard = purge & head_record;
-  assign abandon = active & (first_slot ? (play_first & current_last & !frame_strobe)
-                                        : (playing & (current_last | frame_strobe)));
+  assign pop = (active & !frame_strobe & in_header & use_head & word_end) | purge;
+  assign discard = purge & !head_taken;
   assign drop = frame_strobe & active;
+
+  // body words of records no longer live, or behind the word in play, leave the head
+  assign body_live = 3'(body_seq - live_seq) < 3'(push_seq - live_seq);
+  assign body_behind = live_playing & (body_seq == play_seq) & (body_lag != 4'd0) & !body_lag[3];
+  assign body_purge = body_valid & (!body_live | body_behind);
+  assign body_pop = (active & !frame_strobe & !in_header & use_head & word_end) | body_purge;
 
   always_ff @(posedge clk) begin
     if (!reset_n || flush) begin
@@ -138,6 +160,12 @@ module pixel_formatter
       head_taken <= 1'b0;
     end else if (take_first) begin
       head_taken <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take_first) begin
+      play_seq <= head_seq;
     end
   end
 

@@ -1,22 +1,25 @@
-module read_crossbar (
+module read_crossbar
+  import iquitos_pkg::*;
+(
   input  logic                clk,
   input  logic                reset_n,
   input  logic                test_enable,
 
   input  logic [3:0]          read_valid,
   input  logic [3:0]          read_bank,
-  input  logic [3:0][4:0]     read_tag,
+  input  logic [3:0][7:0]     read_tag,
 
   input  logic [7:0][127:0]   bank_rdata,
 
   output logic [3:0]          word_valid,
-  output logic [3:0][4:0]     word_tag,
-  output logic [3:0][127:0]   word
+  output logic [3:0][7:0]     word_tag,
+  output logic [3:0][127:0]   word,
+  output logic [3:0][8:0]     word_half_size
 );
 
   logic [3:0]        access_valid;
   logic [3:0]        access_bank;
-  logic [3:0][4:0]   access_tag;
+  logic [3:0][7:0]   access_tag;
   logic [3:0]        capture_clk;
 
   // tags follow each stream's read through the macro cycle
@@ -47,12 +50,21 @@ module read_crossbar (
     );
 
     logic [127:0] data;
+    logic [127:0] selected;
+    logic [8:0]   half_size;
+
+    // A header's padded size in pairs of words, taken with the word, so that the reader's
+    // next header read leaves the long paths of the length. It is meaningless for body words.
+    assign selected = access_bank[s] ? bank_rdata[2 * s + 1] : bank_rdata[2 * s];
 
     always_ff @(posedge capture_clk[s]) begin
-      data <= access_bank[s] ? bank_rdata[2 * s + 1] : bank_rdata[2 * s];
+      data <= selected;
+      half_size <= (selected[19:16] == FORMAT_RAW8) ? 9'((13'(selected[11:0]) + 13'd39) >> 5)
+                                                   : 9'((13'(selected[11:0]) + 13'd19) >> 4);
     end
 
     assign word[s] = data;
+    assign word_half_size[s] = half_size;
   end
 
 endmodule

@@ -62,15 +62,17 @@ module stream_group
   // read path
   logic [3:0]         read_valid;
   logic [3:0]         read_bank;
-  logic [3:0][4:0]    read_tag;
+  logic [3:0][7:0]    read_tag;
   logic [3:0]         word_valid;
-  logic [3:0][4:0]    word_tag;
+  logic [3:0][7:0]    word_tag;
   logic [3:0][127:0]  word;
+  logic [3:0][8:0]    word_half_size;
   logic [3:0][11:0]   word_length;
   logic [3:0][3:0]    word_format;
   logic [3:0][15:0]   word_number;
-  logic [3:0]         fifo_push;
-  logic [3:0]         push_first;
+  logic [3:0]         head_push;
+  logic [3:0]         body_push;
+  logic [3:0][2:0]    push_seq;
 
   // start banks
   logic [1:0]       start_ce;
@@ -86,18 +88,22 @@ module stream_group
   logic [3:0]       start_credit_taken;
 
   // per stream
-  logic [3:0][2:0]    fifo_level;
-  logic [3:0]         pop_soon;
+  logic [3:0][2:0]    head_level;
   logic [3:0]         head_valid;
-  logic [3:0]         head_first;
   logic [3:0][127:0]  head_data;
   logic [3:0]         pop;
-  logic [3:0]         take_first;
-  logic [3:0]         abandon;
+  logic [3:0]         pop_soon;
+  logic [3:0][2:0]    body_level;
+  logic [3:0]         body_valid;
+  logic [3:0][2:0]    body_seq;
+  logic [3:0][3:0]    body_index;
+  logic [3:0][127:0]  body_data;
+  logic [3:0]         body_pop;
+  logic [3:0][2:0]    live_seq;
+  logic [3:0]         live_playing;
   logic [3:0]         discard;
   logic [3:0]         late_skip;
   logic [3:0][9:0]    play_index;
-  logic [3:0]         play_step;
   logic [3:0]         release_line;
   logic [3:0][15:0]   release_number;
   logic [3:0]         release_sof;
@@ -181,19 +187,20 @@ module stream_group
     .word_valid(word_valid),
     .word_tag(word_tag),
     .word_length(word_length),
+    .word_half_size(word_half_size),
     .word_format(word_format),
     .word_number(word_number),
     .expected(line_number),
-    .fifo_level(fifo_level),
-    .fifo_pop(pop),
-    .pop_soon(pop_soon),
-    .fifo_push(fifo_push),
-    .push_first(push_first),
-    .take_first(take_first),
-    .abandon(abandon),
-    .discard(discard),
+    .head_level(head_level),
+    .head_pop(pop),
+    .head_pop_soon(pop_soon),
+    .head_push(head_push),
+    .body_level(body_level),
+    .body_push(body_push),
+    .push_seq(push_seq),
+    .live_seq(live_seq),
+    .live_playing(live_playing),
     .play_index(play_index),
-    .play_step(play_step),
     .late_skip(late_skip),
     .start_credit_ready(start_credit_ready),
     .start_credit_taken(start_credit_taken),
@@ -284,7 +291,8 @@ module stream_group
     .bank_rdata(line_rdata),
     .word_valid(word_valid),
     .word_tag(word_tag),
-    .word(word)
+    .word(word),
+    .word_half_size(word_half_size)
   );
 
   start_time_store u_start_time_store (
@@ -332,19 +340,36 @@ module stream_group
     assign word_format[i] = word[i][19:16];
     assign word_number[i] = word[i][47:32];
 
-    staging_fifo u_staging_fifo (
+    staging_fifo #(
+      .DEPTH(STAGING_DEPTH),
+      .WIDTH(128)
+    ) u_staging_fifo (
       .clk(clk),
       .reset_n(reset_n),
       .test_enable(test_enable),
       .flush(flush[i]),
-      .push(fifo_push[i]),
-      .push_first(push_first[i]),
+      .push(head_push[i]),
       .push_data(word[i]),
-      .level(fifo_level[i]),
+      .level(head_level[i]),
       .pop(pop[i]),
       .head_valid(head_valid[i]),
-      .head_first(head_first[i]),
       .head_data(head_data[i])
+    );
+
+    staging_fifo #(
+      .DEPTH(BODY_DEPTH),
+      .WIDTH(135)
+    ) u_body_fifo (
+      .clk(clk),
+      .reset_n(reset_n),
+      .test_enable(test_enable),
+      .flush(flush[i]),
+      .push(body_push[i]),
+      .push_data({word_tag[i][6:0], word[i]}),
+      .level(body_level[i]),
+      .pop(body_pop[i]),
+      .head_valid(body_valid[i]),
+      .head_data({body_seq[i], body_index[i], body_data[i]})
     );
 
     pixel_formatter u_pixel_formatter (
@@ -363,15 +388,20 @@ module stream_group
       .default_length(default_length[i]),
       .byte_swap(byte_swap[i]),
       .head_valid(head_valid[i]),
-      .head_first(head_first[i]),
+      .head_level(head_level[i]),
       .head_data(head_data[i]),
       .pop(pop[i]),
-      .take_first(take_first[i]),
-      .abandon(abandon[i]),
-      .discard(discard[i]),
-      .word_index(play_index[i]),
-      .word_step(play_step[i]),
       .pop_soon(pop_soon[i]),
+      .discard(discard[i]),
+      .body_valid(body_valid[i]),
+      .body_seq(body_seq[i]),
+      .body_index(body_index[i]),
+      .body_data(body_data[i]),
+      .body_pop(body_pop[i]),
+      .push_seq(push_seq[i]),
+      .live_seq(live_seq[i]),
+      .live_playing(live_playing[i]),
+      .word_index(play_index[i]),
       .underrun(underrun[i]),
       .drop(line_drop[i]),
       .vid_valid(vid_valid[i]),
