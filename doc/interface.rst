@@ -885,15 +885,11 @@ counts as entered when the later of the two has entered. Words of a record that 
 has ended are discarded and their segments freed. The bench's cases keep clear of these
 windows.
 
-The group judges one record header a cycle for each stream while the records are of one
-length. A change of record length costs three cycles, and a record with body words about five
-cycles to the next header. Where records follow one another faster than that, a line can be sent
-as a fill line although its record entered long before, and the record is then counted in
-LATES. Random trials show this with late records of mixed lengths between lines of a few words
-that follow one another at once. It also follows for a copy of the last pushed record, which is
-held until that record's line is due, right before a line of a few words, and for lines of one
-or two words back to back while a line burst of the same stream is written into the bank being
-read.
+The rules of Release, of this section and of Late records hold wherever the line buffer can
+give the words in time: each stream reads one 128-bit word a cycle (the header word of each
+record and every further word of a played record), a bank that a line burst is writing gives
+one read in two, and the header after a record whose size differs from that of the record
+before it is read three cycles after that record's header.
 
 Underrun
 --------

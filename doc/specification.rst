@@ -56,17 +56,18 @@ Levels and units
    * - group
      - ``start_time_store``
      - 2,800
-     - Two 256x64 banks, 128 pair words a stream, five start times held a stream, a flag
+     - Two 256x64 banks, 128 pair words a stream, three pair words held a stream, a flag
        bit for every 16 pair words
    * - group
      - ``read_crossbar``
      - 3,000
-     - Eight bank outputs to four FIFO inputs, each stream's two banks to one register, with
-       each read's tag
+     - Eight bank outputs to four streams' FIFO inputs, each stream's two banks to one
+       register, with each read's tag and each word's padded size as a header
    * - group
-     - ``staging_fifo`` x 4
+     - ``staging_fifo`` x 8
      - 8,000
-     - ``STAGING_DEPTH`` x 128 bits a stream (depth 4)
+     - A first-word FIFO of ``STAGING_DEPTH`` x 128 bits (depth 4) and a body FIFO of
+       ``BODY_DEPTH`` x 135 bits (depth 2) a stream
    * - group
      - ``pixel_formatter`` x 4
      - 1,500
@@ -134,9 +135,11 @@ lies about 4% under its budget. The unit budgets are those of the first plan, ex
 of the start-time store, which is the count of the unit synthesized alone (2,824 cells, 830 of
 them flops, at an 833 ps clock).
 
-``STAGING_DEPTH`` (2 to 6) is the sizing parameter. It stands in the package
-``iquitos_pkg``, because a hardened block is instantiated without parameter overrides.
-Throughput does not depend on it.
+``STAGING_DEPTH`` and ``BODY_DEPTH`` are the sizing parameters of the two staging FIFOs.
+They stand in the package ``iquitos_pkg``, because a hardened block is instantiated without
+parameter overrides. The first-word FIFO must be 4 deep to keep one-word lines back to back
+(Reader), so the range of 2 to 6 that the statement of work gives no longer holds without an
+effect on throughput.
 
 Data flow
 =========
@@ -218,33 +221,36 @@ its segment.
 Reader
 ~~~~~~
 
-For each stream, a reader in the buffer manager reads the stream's chain in order through the
-read crossbar into the staging FIFO, so that the first words of the next line wait at the FIFO
-head before its release. It parses each record header (length, format, line number), reads
-the record's words and skips its padding. A reader issues at most one read a cycle, to its
-own banks, in any cycle in which the ingress does not write the bank of its next word, because
-the distribution bus cannot stall.
+For each stream, a reader in the buffer manager reads the stream's chain through the read
+crossbar into two staging FIFOs, one for the first word of each record and one for body words,
+so that the first words of the next lines wait at a FIFO head before their release. It parses
+each record header (length, format, line number), reads the words of the records it pushes and
+never reads padding. A reader issues at most one read a cycle, to its own banks, in any cycle in
+which the ingress does not write the bank of the word, because the distribution bus cannot
+stall.
 
-The reader reads a window of two segments, the head segment of its chain at offsets 0 to 31
-and the next one at 32 to 63, so that reads go on across a segment end while the head
-segment's reads are still out. The head segment is freed, its credit returned and the window
-moved on by 32 once the reader has passed its last word and no header read in it is out. The
-first two chained segments of each stream are held in registers, taken from the chain a cycle
-ahead.
+The reader reads a window of two segments, the head segment of its chain at window places 0
+to 31 and the next one at 32 to 63, so that reads go on across a segment end while the head
+segment's reads are still out. Its places (the next header read, the oldest header read out,
+the headers waiting for room and the next body word of each record queued for body reads) are
+counted in words along the chain, modulo 1024, and the window's start is a count of freed
+segments, so a free moves the window alone. The head segment is freed and its credit returned
+once all of these places have passed its last word. The first two chained segments of each
+stream are held in registers, taken from the chain a cycle ahead.
 
 A stream has up to three reads in flight, and issues a fourth in the cycle in which the
 oldest returns. The read takes three cycles: the bank address register, the macro, and the
 stream's capture register in the pin channel, which takes one of its two banks' outputs. Each
-read carries a tag through these stages, which marks a header and gives the word's index in
-its record modulo 16, so that every returning word is judged by its own tag. Words return in
-issue order. A body word is read while the FIFO will have room for it, that is while the FIFO
-level and the reads in flight together are below ``STAGING_DEPTH``. A head word that the
-formatter ends within three slots (``pop_soon``, taken from registers) counts as room,
-because a strobe delays its pop by one cycle at most. Header reads go out without room.
+read carries a tag through these stages, which marks a header, or gives a body word's record
+number (modulo 8) and its index in its record (modulo 16). Words return in issue order. The
+capture register also takes the padded size that the word's length and format give, so that
+a header's size is at hand as it returns.
 
-A header is judged as it returns, before any push, against the expected line and against the
-last header pushed for the stream. A late header never enters the FIFO. A header finds room
-when the FIFO is below ``STAGING_DEPTH`` or the formatter pops in that cycle.
+Header reads go out one a cycle and without room in the FIFOs. The first goes where a header is
+known to lie. While headers are out, the next goes one stride on, the padded size of the last
+header judged (under 32 words), where the next header lies if the record before it has that
+size. A header is judged as it returns, before any push, against the expected line and against
+the header before it.
 
 .. list-table::
    :header-rows: 1
@@ -253,39 +259,43 @@ when the FIFO is below ``STAGING_DEPTH`` or the formatter pops in that cycle.
    * - Returning header
      - Outcome
    * - Behind the expected line
-     - Late. The record is counted in LATES at once and skipped.
-   * - Not ahead of the last header pushed, whose line is due
-     - Late, as above.
-   * - Not ahead of the last header pushed, whose line is not yet due
-     - Held. The reader waits until that line is due, then counts the record late and skips
-       it.
-   * - Any other, with room in the FIFO
-     - Pushed as the record's first word.
-   * - Any other, without room
-     - Read again.
+     - Late. Counted in LATES at once and passed.
+   * - Not ahead of the header before it, pushed or waiting
+     - Passed at once, and counted in LATES, one a cycle, once the line of that header is due.
+       Up to 15 such records wait to be counted, and a sixteenth is read again later. They
+       wait because the words beyond the last record published look like such headers.
+   * - Any other, with room and none waiting
+     - Pushed as the first word of record n (modulo 8), and its body words queued for reading.
+   * - Any other, without room or behind a waiting one
+     - Waits, by its place, to be read again. The reader goes on behind it.
+   * - Any other, behind eight waiting ones
+     - Read again, with the header reads behind it, once the first-word FIFO may have room.
 
-While a header is out, the reader reads on before it returns. After a record with body words
-that was pushed, it reads the next word, the first body word of a record like it. After a
-late record or a pushed one-word record, it reads a header at every record length on (with
-padding, under 32 words), where the next headers lie if the records are of one length, up to
-three reads out. These reads lie in the window and in chained segments. When the oldest
-header returns late, or is pushed as a one-word record, with that same length, the next
-header read is already out and is judged in the next cycle, so a run of such records is
-judged at one a cycle. Otherwise the reads behind the header are dropped as they return,
-except a first body word of a pushed record, and the reader goes on behind the header, or
-reads it again.
+A header finds room when the first-word FIFO is below ``STAGING_DEPTH`` or pops in that cycle,
+and, for a record with body words, when the body queue has a free place. Up to eight headers
+wait in order, so that the reader passes late records while the FIFO is full of short lines
+that wait for their release. The waiting headers are read again in order, one a cycle, before
+further header reads, while the FIFO level and the reads again in flight stay below
+``STAGING_DEPTH``, or reach it when the formatter may end the first word in play within four
+slots (``pop_soon``, from registers). Each is judged again as it returns. When the first finds
+no room, the reads again behind it are ignored and all are read again later, so that first
+words enter the FIFO in order. When the record of a returning header is of another size than
+the stride, the header reads behind it are dropped as they return, and the next header read
+goes out in the same cycle, at the record's end. A stream thus judges one header a cycle while
+the records are of one size, and the header after a record of another size three cycles
+after that record's header.
 
-Each stream thus takes a record every cycle while the records are alike. A change of record
-length costs three cycles. The staging FIFO is four words deep so that a header read again
-after a full FIFO arrives before the words ahead of it have played, also with one-word lines
-back to back.
+The body queue holds up to two pushed records, in order, with the place, index and count of
+their words still to read. Body words are read before further headers, while the body FIFO
+will have room for them, that is while its level and the body reads in flight together are
+below ``BODY_DEPTH``. A header that returns behind a body read of an earlier record keeps its
+place, because first words and body words wait in FIFOs of their own. Words of the playing
+record whose slots have passed are skipped unread, and the words of a record that is no longer
+live (played, cut, or popped at the FIFO head as late) are dropped from the queue.
 
-A record word whose slot has passed when it returns, or whose last slot is playing then, is
-dropped rather than played one word late. Words of the playing record whose slots have passed
-are skipped unread, a segment at a time while the reader is far behind. When a line ends or is
-cut, the reads out for the rest of its record are dropped. A record that the formatter pops at
-the FIFO head because its line was dropped or has fallen behind the expected line is abandoned
-in the same way, and the rest of it is skipped unread, a segment at a time.
+The first-word FIFO is four words deep so that, with one-word lines back to back, the headers
+that it holds cover the three-cycle read of the next one. At depth 3 partition case
+``mixed_short_lines`` fails.
 
 Segment being written
 ~~~~~~~~~~~~~~~~~~~~~
@@ -303,8 +313,7 @@ so that the ingress counter stays off the reader's paths. A write is thus issued
 cycles before a read of its word, and both pass the same bank register, so the write reaches
 the bank first. The reader may skip words of that segment (padding, the rest of an abandoned or
 late record, and words whose slots have passed) whether they are written yet or not, because
-skipped words are never read. A word one record on, read ahead for the next header, is read
-only from a chained segment.
+skipped words are never read.
 
 The segment is appended to the chain in the cycle in which its last 128-bit word is written,
 and the reader goes on at its offset. From then on every word of it is written or has its write
@@ -318,30 +327,37 @@ appended in the flush's own cycle included, and never the segment being written.
 frees nothing in the flush's own cycle, so each chained segment is freed once, also when a
 restart reaches a stream that is not in error. A line burst with an error puts its stream into
 error in the cycle after the bad word, so the reader stops at once. The flush in that cycle
-clears the reader and the staging FIFO, and the reads in flight are dropped when their words
+clears the reader and the staging FIFOs, and the reads in flight are dropped when their words
 return. The segment being written is freed, and its credit returned, once, at the burst's last
 word.
 
-Staging FIFO and formatter
-~~~~~~~~~~~~~~~~~~~~~~~~~~
+Staging FIFOs and formatter
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each staging FIFO holds ``STAGING_DEPTH`` (4) words of 128 bits, each with a flag that marks a
-record's first word, and gives its level and its pops to the reader. A word leaves it only by a pop or a
-flush. In the first slot of a line the pixel formatter plays the record at the FIFO head if
-its line number is the line's, and otherwise sends a fill line of the default length. In each
-later slot it sends its own record word, or fill when that word is not at the head yet. While
-the formatter consumes nothing, it pops words at the head that belong to no record start and
-records that have fallen behind the expected line, and counts such a record in LATES.
+Each stream has a first-word FIFO of ``STAGING_DEPTH`` (4) words of 128 bits and a body FIFO of
+``BODY_DEPTH`` (2) words, each body word with its record number and index. A word leaves a FIFO
+only by a pop or a flush. Records are numbered as their first words are pushed, so the record at
+the first-word head is the count of pushed records less the FIFO level. The live record is the
+one playing, else the one at the first-word head, else the next to be pushed.
+
+In the first slot of a line the pixel formatter plays the record at the first-word head if its
+line number is the line's, and otherwise sends a fill line of the default length. The first
+word stays at the head until its last slot. Each later slot takes its word from the body FIFO
+head if that is the live record's word of that index, and sends fill otherwise. Body words of
+records before the live one, or behind the word in play, are popped as they reach the head.
+While the formatter consumes nothing, it pops a first word that it has taken and records that
+have fallen behind the expected line, and counts such a record in LATES.
 
 Start times and release
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 Start-time bank b holds streams 2b and 2b + 1, 128 pair words each, so every write is a whole
-word. The start-time store holds up to five start times of each stream in registers: the head
-pair word, the pair word behind it, and the upper half of the head, which is set aside when a
-third pair word arrives before that half is used. A read of a pair word takes three cycles
-and is issued in the cycle of the pop that makes room for it, so a stream can take one start
-time every cycle with a cycle to spare for the other reader of its bank. The write goes first
+word. The start-time store holds up to three pair words of each stream in registers, each
+loaded from the bank output, and a freed head pair word moves the others down. A read of a
+pair word takes three cycles, and a stream reads while it has five start times or fewer held
+or in flight after the cycle's pop. After two write cycles in a row the next read's start times
+come five cycles after the first write, so the five cover a stream that takes one start time
+every cycle, and such a stream reads in every other cycle. The write goes first
 in each bank. Between the two readers of a bank, a stream that took a start time in each of
 the last two cycles goes first, and otherwise the two alternate.
 
@@ -486,7 +502,7 @@ reads in every other cycle. During such a burst the bank gives its two streams o
 cycle between them, so one-word lines back to back on both streams of the bank are then released
 late. A burst whose pair words reach the partition in consecutive cycles, which the top never
 sends, holds its bank for 32 cycles, and a stream of that bank that releases one-word lines back
-to back waits up to about 28 cycles, once the five start times held in its registers are used.
+to back waits up to about 28 cycles, once the six start times held in its registers are used.
 
 Memories
 ========
@@ -844,7 +860,8 @@ RTL freeze
 
 The RTL is frozen at commit ``ad8a958``, the last change that a failing test called for (a
 late record right behind a playing record, run ``late_record``). ``STAGING_DEPTH`` was 3 then
-and is 4 since the reader's mend (run M15). From
+and is 4 since the reader's mend (run M15), and the body FIFO (``BODY_DEPTH`` 2) came with the
+split of header and body reads (run M16). From
 here on an RTL change needs a reason from a sign-off report, a review or a failing test, and
 the change and its reason are recorded in ``runs/``.
 
