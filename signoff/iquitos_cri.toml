@@ -101,7 +101,8 @@ plusargs = [
   "+test=ring_resize_shrink +case=ring_resize_shrink +verilator+error+limit+10000",
   "+test=discard_groups +case=discard_groups +verilator+error+limit+10000",
   "+test=short_fill_lines +case=short_fill_lines +verilator+error+limit+10000",
-  "+test=restart_race +case=restart_race +verilator+error+limit+10000"
+  "+test=restart_race +case=restart_race +verilator+error+limit+10000",
+  "+test=top_short_lines +case=top_short_lines +verilator+error+limit+10000"
 ]
 
 [power]

@@ -107,7 +107,8 @@ plusargs = [
   "+test=ring_resize_shrink +case=ring_resize_shrink +period_ns=0.833 +verilator+error+limit+10000",
   "+test=discard_groups +case=discard_groups +period_ns=0.833 +verilator+error+limit+10000",
   "+test=short_fill_lines +case=short_fill_lines +period_ns=0.833 +verilator+error+limit+10000",
-  "+test=restart_race +case=restart_race +period_ns=0.833 +verilator+error+limit+10000"
+  "+test=restart_race +case=restart_race +period_ns=0.833 +verilator+error+limit+10000",
+  "+test=top_short_lines +case=top_short_lines +period_ns=0.833 +verilator+error+limit+10000"
 ]
 
 [power]
