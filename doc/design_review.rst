@@ -476,24 +476,26 @@ cases through it. The review read the limits table that the mend later removed.
      - The statement of work allows a staging depth of 2 to 6 without an effect on throughput,
        while the mended reader needs 4: a header that finds the FIFO full is read again, three
        cycles later.
-     - Partition cases at depth 3 (run M15)
-     - At depth 3 ``late_backlog`` and ``mixed_short_lines`` fail, so the depth is 4 and the
-       Specification gives the reason. The freedom of 2 to 6 no longer holds for this design.
+     - Partition cases at depth 3 (runs M15, M16)
+     - At depth 3 ``late_backlog`` and ``mixed_short_lines`` fail (M15), and on the split
+       reader ``mixed_short_lines`` and ``start_writes`` (M16), so the first-word FIFO is 4
+       deep and the Specification gives the reason. The freedom of 2 to 6 no longer holds for
+       this design.
    * - D4
      - A copy of the last pushed record is held until that record's line is due, which can
        delay the next header past a short line's release. The Interface allows counting it
        late at once.
-     - Random back-to-back trials with the copy counted late at once (run M15, outside the
-       project's cases)
-     - No result changed in those trials. The reviewer's case is not a project case, and the
-       hold stays. Open.
+     - Partition case ``record_copies`` (run M16)
+     - Since the split reader (M16) such a copy is passed at once and counted late once that
+       record's line is due, and the case passes. Closed.
    * - D5
      - A stream's segments lie in alternate banks only while its free list is full, so a
        burst written into the bank that the reader reads takes every other read for 64
        cycles.
      - None
-     - Not mended. With lines of one or two words back to back at that moment the reader can
-       fall behind. Open.
+     - Not mended. Such a bank gives one read in two, which the Interface now states as part
+       of the line buffer's rate (Record words). No case places a burst in the bank being
+       read on purpose.
 
 Results of the covering runs
 ============================
