@@ -497,6 +497,61 @@ from run R7 on.
      - 0
      - –
      - 47,130
+   * - R20
+     - ``134ab6c``
+     - group, 1.0 GHz
+     - GDS
+     - +46.9
+     - 0
+     - +12.1
+     - –
+     - 0
+     - –
+     - 38,261
+   * - R20
+     - ``134ab6c``
+     - top, 1.0 GHz
+     - GDS
+     - +27.8
+     - 0
+     - +20.1
+     - –
+     - 0
+     - –
+     - 44,420
+   * - R20
+     - ``134ab6c``
+     - ECO top, 1.0 GHz
+     - GDS
+     - +38.2
+     - 0
+     - +19.8
+     - –
+     - 0
+     - –
+     - –
+   * - R20
+     - ``134ab6c``
+     - group, 1.2 GHz
+     - GDS
+     - +33.4
+     - 0
+     - +12.1
+     - –
+     - 0
+     - –
+     - 39,337
+   * - R20
+     - ``134ab6c``
+     - top, 1.2 GHz
+     - GDS
+     - +15.1
+     - 0
+     - +20.1
+     - –
+     - 0
+     - –
+     - 46,947
 
 The cell counts of runs P3 to R6 are those of the placement reports, taps included, and the
 area of P3 and R5 is the cell area over the rows at placement.
@@ -958,6 +1013,44 @@ Sign-off runs
      - RTL, fresh placement
      - CI trial on a clean clone, empty HOME, ``make ci`` alone on the machine: rc 0 in 1,008 s;
        the floorplan check OPEN on its four listed misses
+   * - M16
+     - ``b5b4c37`` to ``3eadfca``
+     - both
+     - RTL
+     - Six partition cases fail on ``2e7a021`` and pass after the store and reader mends
+       (``037f04f``, ``134ab6c``), with every other case; random trials within the line
+       buffer's rate 0 of 72 before, 72 after; top case ``top_short_lines`` catches two more
+       control mutants
+   * - S37
+     - ``2c4bef4``
+     - group, 1.0 GHz
+     - R20
+     - SIGNOFF FAIL with ``--record``, 28 passed: mutants all 83.3% (25 of 30); setup
+       +51.5 ps, hold +11.1 ps, 34.83 mW, drop 0.36%
+   * - S38
+     - ``2c4bef4``
+     - top, 1.0 GHz
+     - R20
+     - SIGNOFF FAIL with ``--record``, 28 passed: mutants control 60%, levels; setup +42.6 ps,
+       hold +13.1 ps, 162.91 mW, drop 1.35%
+   * - S39
+     - ``2c4bef4``
+     - ECO top, 1.0 GHz
+     - R20
+     - SIGNOFF FAIL with ``--record``, 29 passed: mutants control 60%, levels; setup +49.2 ps,
+       hold +13.7 ps, 4.93% changed
+   * - S40
+     - ``2c4bef4``
+     - group, 1.2 GHz
+     - R20
+     - SIGNOFF FAIL with ``--record``, 29 passed: mutants all 83.3%; setup +45.4 ps, hold
+       +9.6 ps, 41.50 mW, drop 0.40%
+   * - S41
+     - ``2c4bef4``
+     - top, 1.2 GHz
+     - R20
+     - SIGNOFF FAIL with ``--record``, 28 passed: slack (shift mode, -23.4 ps on
+       ``reg_rst_n``), mutants control 60%, levels; hold +13.7 ps, 192.46 mW, drop 1.62%
 
 A whole run of the group on the layout of run R5 was also started and stopped after seven
 minutes, when the group was placed again at a density of 0.52.
