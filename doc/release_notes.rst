@@ -617,8 +617,8 @@ Open items
 Work since release 1.2
 ======================
 
-The RTL on ``main`` mends five faults of release 1.1's RTL, which release 1.2 shares, and is
-not yet a release.
+The RTL on ``main`` mends the faults of release 1.1's RTL, which release 1.2 shares, and is not
+yet a release. Its layouts are not signed off.
 
 Changes
 -------
@@ -630,15 +630,19 @@ Changes
   abstracts stay drop-in parts for release 1.1's and 1.2's. Releases 1.0 to 1.2 build at
   ``d9a4882``.
 - The start-time store gives the release timer a start time every cycle and passes over
-  whole groups of start times at a strobe's discard (``849e2e4``, run M14).
+  whole groups of start times at a strobe's discard (``849e2e4``, run M14), and holds three
+  pair words a stream, so a stream takes one start time a cycle while its start-time bursts
+  are written (``037f04f``, run M16).
 - The fetch scheduler moves a ring's slot when its SIZE is written with a new value
   (``3ea22f6``, run M14), and drops a choice made in the cycle of a restart's clear, so that a
   restarted stream reads burst 0 of each ring from its BASE (``e272cb9``, run M15).
 - Each stream of a group reads its own two line-buffer banks, one word a cycle, through its own
-  crossbar output, with up to three reads out and a header judged every cycle while records are
-  alike; the staging FIFO is four words deep (``638e1d3`` to ``9677186``, run M15).
-- Sixteen new cases hold these rules at both levels (runs M14, M15), and ``short_lines``
-  passes.
+  crossbar output (``638e1d3`` to ``9677186``, run M15). It reads record headers one a cycle at
+  the size of the record before and the body words of the records it keeps in between, into a
+  first-word FIFO (four deep) and a body FIFO (two deep), passes a copy at once, and keeps up
+  to eight headers that find no room waiting by their place (``134ab6c``, run M16).
+- Twenty-four new cases hold these rules at both levels (runs M14, M15, M16), and
+  ``short_lines`` passes.
 - The base top's last repair stage and the I/O ECO's repair read flow-only margins on the scan
   inputs and the AXI ports, so that flat timing across both levels passes (``7672967``, run
   R19).
@@ -651,34 +655,37 @@ Layouts and sign-off
    :widths: 28 18 18 36
 
    * - Configuration
-     - Flow setup / hold (R19)
+     - Flow setup / hold (R20)
      - Sign-off setup / hold
      - Verdict
    * - ``stream_group``
-     - +42.0 / +12.2 ps
-     - +51.7 / +9.7 ps
-     - SIGNOFF PASS (S32), 33.66 mW, drop 0.34%
+     - +46.9 / +12.1 ps
+     - +51.5 / +11.1 ps
+     - SIGNOFF FAIL (S37) on mutants alone, 34.83 mW, drop 0.36%
    * - ``iquitos_cri``
-     - +90.9 / +20.1 ps
-     - +101.9 / +16.5 ps
-     - SIGNOFF PASS (S33), 157.20 mW, drop 1.30%
+     - +27.8 / +20.1 ps
+     - +42.6 / +13.1 ps
+     - SIGNOFF FAIL (S38) on mutants and levels, 162.91 mW, drop 1.35%
    * - ``iquitos_cri_eco``
-     - +63.5 / +20.1 ps
-     - +89.1 / +17.1 ps
-     - SIGNOFF PASS (S34), 157.05 mW, 3.34% changed
+     - +38.2 / +19.8 ps
+     - +49.2 / +13.7 ps
+     - SIGNOFF FAIL (S39) on mutants and levels, 4.93% changed
    * - ``stream_group_1200mhz``
-     - +33.4 / +12.4 ps
-     - +41.7 / +10.4 ps
-     - SIGNOFF PASS (S35), 40.08 mW, drop 0.42%
+     - +33.4 / +12.1 ps
+     - +45.4 / +9.6 ps
+     - SIGNOFF FAIL (S40) on mutants alone, 41.50 mW, drop 0.40%
    * - ``iquitos_cri_1200mhz``
-     - +32.4 / +20.1 ps
-     - +41.6 / +12.3 ps
-     - SIGNOFF PASS (S36), 187.12 mW, drop 1.56%
+     - +15.1 / +20.1 ps
+     - -23.4 / +13.7 ps
+     - SIGNOFF FAIL (S41) on slack in shift mode, mutants and levels, 192.46 mW, drop 1.62%
+
+R19's layouts of the RTL of ``ee69050`` were signed off by runs S32 to S36 (SIGNOFF PASS in each).
 
 Open items
 ----------
 
-The README's open items apply: the reader's remaining rate (Interface, Record words), the
-partition's utilization against the 53% start, the mutant scores by the designs' own
-testbenches at a release, the start-time banks' bandwidth, and the resize after the read index's
-wrap.
+The README's open items apply: the partitions' mutant score and the tops' levels check, the
+tops' control mutants before ``top_short_lines``, the grade top's shift-mode setup, runs past
+the line buffer's rate, the partition's utilization against the 53% start, the mutant scores
+by the designs' own testbenches at a release, the start-time banks' bandwidth, and the resize
+after the read index's wrap.

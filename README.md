@@ -4,9 +4,11 @@ iquitos-cri is a sixteen-stream camera replay injector for hardware-in-the-loop 
 
 ![Floorplan of the base top](doc/images/iquitos_cri_floorplan.png)
 
-The base top (die 1,010 x 146 um, run R19): the four groups with their ten SRAMs each (blue), the top region with the two reorder-buffer SRAMs in the middle, the routing band along the north edge, standard cells in grey and the top's own signal wires. The supply mesh and bump pads are left out. `make readme-picture` generates the picture (`flow/floorplan_picture.py`).
+The base top (die 1,010 x 146 um, run R20): the four groups with their ten SRAMs each (blue), the top region with the two reorder-buffer SRAMs in the middle, the routing band along the north edge, standard cells in grey and the top's own signal wires. The supply mesh and bump pads are left out. `make readme-picture` generates the picture (`flow/floorplan_picture.py`).
 
-The RTL on `main` mends five faults of release 1.1's RTL, which release 1.2 shares: records in the line buffer sent as fill, start times that reached the release timer too slowly, a ring resized while its stream is disabled read at the old slot count (run M14), records sent as fill behind many dropped or late records and behind short lines, and a restart taken with a burst at the old ring position (run M15). Each stream of a group now reads its own two line-buffer banks, one word a cycle, and a header is judged every cycle while records are alike; late records of mixed lengths between lines of a few words can still send a line as fill (Interface, Record words). The RTL is laid out afresh for both revisions at 1.0 GHz and for the grade, with release 1.1's pins (R19). A level is signed off only where `signoff run` gives SIGNOFF PASS with every case of its own testbench that tests its RTL in its bench lists. All five configurations, `stream_group`, `iquitos_cri`, `iquitos_cri_eco`, `stream_group_1200mhz` and `iquitos_cri_1200mhz`, are signed off by whole runs (S32 to S36). No release run was made, because the mutant scores by the designs' own testbenches miss the bars that bind at a release, so no release is cut from them yet. No earlier release is signed off: release 1.0 because partition case `burst_margin` and top cases `cut_skew` and `cut_replay` fail on its RTL and its configurations leave them out, releases 1.1 and 1.2 because partition case `short_lines` fails on their RTL, and with it in their lists their partitions end in SIGNOFF OPEN (M13).
+The RTL on `main` mends the faults of release 1.1's RTL, which release 1.2 shares: records in the line buffer sent as fill, start times that reached the release timer too slowly, a ring resized while its stream is disabled read at the old slot count (run M14), records sent as fill behind dropped or late records, short lines, records of other sizes, records with body words and copies, a restart taken with a burst at the old ring position (runs M15, M16), and one-word lines released a cycle late while their stream's start times are written (M16). Each stream of a group reads record headers one a cycle at the size of the record before, and the body words of the records it keeps in between, into FIFOs of their own; a header after a record of another size is read three cycles after that record's header, and headers that find the FIFO full wait by their place while late records are passed. The Interface's rules of Release and Record words hold wherever the line buffer can give the words in time (Interface, Record words). The RTL is laid out afresh for both revisions at 1.0 GHz and for the grade, with release 1.1's pins (R20).
+
+No configuration is signed off on this RTL. Every whole run (S37 to S41) passes every check but these: the partitions' mutant check catches 25 of 30 mutants where 26 are needed, and the five survivors change no output that the design reaches; the tops' control mutants were 12 of 20 (14 needed) before top case `top_short_lines`, which catches two more; the tops' levels check follows the partitions; and the grade top misses setup by 23.4 ps in shift mode on `reg_rst_n`. `signoff/pending` lists each. No earlier release is signed off either: release 1.0 because partition case `burst_margin` and top cases `cut_skew` and `cut_replay` fail on its RTL and its configurations leave them out, releases 1.1 and 1.2 because partition case `short_lines` fails on their RTL, and with it in their lists their partitions end in SIGNOFF OPEN (M13). The layouts of R19 (RTL of `ee69050`), signed off by runs S32 to S36, hold the earlier reader.
 
 ## Releases
 
@@ -20,32 +22,35 @@ The RTL on `main` mends five faults of release 1.1's RTL, which release 1.2 shar
 
 ## Targets and results on main
 
-Setup is at SS and hold at FF, in ps. The flow's figures are those of the layout run R19; a level's sign-off figures are those of its whole run. Releases 1.0 to 1.2 have their figures in the release notes.
+Setup is at SS and hold at FF, in ps. The flow's figures are those of the layout run R20; a level's sign-off figures are those of its whole run (S37 to S41, none of which ends in SIGNOFF PASS). Releases 1.0 to 1.2 have their figures in the release notes.
 
-| target | specification | `main` (RTL of `ee69050`, layouts R19) |
+| target | specification | `main` (RTL of `134ab6c`, layouts R20) |
 |---|---|---|
-| core clock, SS 0.63 V 100 C, 5% OCV | 1.0 GHz, and 1.2 GHz for the grade | group +51.7 ps (S32), base top +101.9 ps (S33), ECO top +89.1 ps (S34), grade group +41.7 ps (S35), grade top +41.6 ps (S36) in sign-off; flat +46.9 ps (S32, S33), +46.9 ps (S32, S34) and +41.1 ps (S35, S36) |
-| hold, all corners | 0 ps or more | group +9.7 ps (S32), base top +16.5 ps (S33), ECO top +17.1 ps (S34), grade group +10.4 ps (S35), grade top +12.3 ps (S36) in sign-off; flat +10.0 ps (S32, S33), +10.0 ps (S32, S34) and +10.5 ps (S35, S36) |
-| release to first pixel | at most 7 cycles, equal on every line | 4 cycles, spread 0 (bench `test=workload`, S32, S33) |
-| sustained line rate, sixteen RAW16 streams | 100%, no underrun | 100%, 0 underrun lines (bench `test=workload`, S32, S33) |
-| testbench | every run passes | every run of both testbenches passes at both levels, 32 partition cases and 11 extra top runs among them (S32, S33) |
-| line and branch coverage | 90% | partition 97.4% and 96.0% by the top testbench alone (S32); top 98.2% and 97.5% by its main list (S33) |
-| mutants caught, all and control | 85% and 70% | partition 86.7% and 95.0% with its own testbench, 63.3% and 85.0% by the top testbench alone (S32); top 96.7% and 70.0% with its extra runs, 93.3% and 60.0% by its main list (S33); the partition's all and the top's control miss the bars that bind at a release |
-| static IR drop, per rail | 0.5% partition, 2.5% top | group 0.34% (S32), top 1.30% (S33), grade group 0.42% (S35), grade top 1.56% (S36), worst rail |
-| partition utilization | start at 53%, every region | 56.3% at 1.0 GHz and 56.7% at 1.2 GHz after placement, regions to 58.8% (R19), 58.1% in the final layout at 1.0 GHz (own checks on S32) and 59.4% at 1.2 GHz (own checks on S35), a miss listed by the floorplan check |
-| SLVT share | at most 28% | 9.0% of the chip at 1.0 GHz (own checks on S32, S33), 12.9% at 1.2 GHz (own checks on S35, S36) |
-| clock skew and insertion, flat | 100 ps and 595 ps | 48.2 ps and 502.8 ps at SS (own checks on S32, S33), 43.2 ps and 471.2 ps at 1.2 GHz (own checks on S35, S36) |
-| cells | about 121,000 placed, 42 SRAMs | 31,753 group and 43,990 top at placement (R19) |
-| routing | no violations | 0 router violations in every layout (R19); routing and DRC checks pass (S32 to S36) |
+| core clock, SS 0.63 V 100 C, 5% OCV | 1.0 GHz, and 1.2 GHz for the grade | group +51.5 ps (S37), base top +42.6 ps (S38), ECO top +49.2 ps (S39), grade group +45.4 ps (S40) in sign-off; grade top +29.5 ps in the functional mode and -23.4 ps in shift mode (S41), a listed miss; flat +42.3 ps (S37, S38), +48.7 ps (S37, S39), and +16.7 ps functional and -28.4 ps shift (S40, S41) |
+| hold, all corners | 0 ps or more | group +11.1 ps (S37), base top +13.1 ps (S38), ECO top +13.7 ps (S39), grade group +9.6 ps (S40), grade top +13.7 ps (S41) in sign-off; flat +11.1 ps (S37, S38, S39) and +10.3 ps (S40, S41) |
+| release to first pixel | at most 7 cycles, equal on every line | 4 cycles, spread 0 (bench `test=workload`, S37, S38) |
+| sustained line rate, sixteen RAW16 streams | 100%, no underrun | 100%, 0 underrun lines (bench `test=workload`, S37, S38) |
+| testbench | every run passes | every run of both testbenches passes at both levels and both clocks, 39 partition cases and 11 extra top runs among them (S37 to S41); `top_short_lines`, added after those runs, passes at both clocks (M16) |
+| line and branch coverage | 90% | partition 97.8% and 96.6% by the top testbench alone (S37); top 98.5% of lines by its main list (S38) |
+| mutants caught, all and control | 85% and 70% | partition 83.3% and 85.0% with its own testbench, 66.7% and 75.0% by the top testbench alone (S37, S40), a listed miss; top 90.0% and 60.0% with its extra runs, 86.7% and 55.0% by its main list (S38), and control 70% with `top_short_lines` (M16) |
+| static IR drop, per rail | 0.5% partition, 2.5% top | group 0.36% (S37), top 1.35% (S38), grade group 0.40% (S40), grade top 1.62% (S41), worst rail |
+| partition utilization | start at 53%, every region | 70.4% at 1.0 GHz and 71.3% at 1.2 GHz after placement, regions to 74.1% (R20), 72.6% in the final layout at 1.0 GHz (own checks on S37) and 73.9% at 1.2 GHz (own checks on S40), a miss listed by the floorplan check |
+| SLVT share | at most 28% | 7.7% of the chip at 1.0 GHz (own checks on S37, S38), 13.2% at 1.2 GHz (own checks on S40, S41) |
+| clock skew and insertion, flat | 100 ps and 595 ps | 62.4 ps and 524.6 ps at SS (own checks on S37, S38), 57.0 ps and 500.3 ps at 1.2 GHz (own checks on S40, S41) |
+| cells | about 121,000 placed, 42 SRAMs | 38,261 group and 44,420 top at placement (R20) |
+| routing | no violations | 0 router violations in every layout (R20); routing and DRC checks pass (S37 to S41) |
 
 ## Open items
 
-- The reader judges one header a cycle for each stream only while records are of one length; a change of length costs three cycles and a record with body words about five. Random trials with late records of mixed lengths between lines of a few words that follow one another at once still send lines as fill (M15), and the review found two more such cases by reading, a held copy of the last pushed record and a line burst written into the bank being read (design review D4, D5). The Interface's Record words section states this rate. A further read-ahead tried in M15 cut the failing trials but cost about 60 ps at placement and was not merged.
+- Not signed off: the partitions' mutant check catches 25 of 30 (S37, S40) where 26 are needed. Survivors 16, 20 and 27 change no output that the design reaches, and 8 and 18 are of the kinds the check sets aside, but its analysis does not finish on the partition (run record S37). The tops' levels check fails with it. `signoff/pending` lists both.
+- The tops' control mutants were 12 of 20 in S38, S39 and S41; top case `top_short_lines` catches 101 and 106, run by itself on the mutated bench of S38 (M16). No whole top run has been made with it.
+- The grade top misses setup in shift mode by 23.4 ps on `reg_rst_n` to the register bridge (S41, flat -28.4 ps), a path that the layout's repair stages, timed in the functional mode, do not see. A scripted repair in shift mode on the routed database is the next step.
+- Runs past the line buffer's rate can still send a line as fill: the reader runs ahead of the lines by four first words and eight waiting headers. Random trials within the rate pass, and trials that go 9 to 13 cycles past it on some line pass in 46 of 96 runs (M16). These trials are not project cases.
 - Start times of two streams share a single-port bank, so one-word lines back to back on both streams of a bank while start times are written to it, or pair words that reach a partition in consecutive cycles, can release lines late (Interface, Release).
-- The partition misses the utilization target: 56.3% of its rows at 1.0 GHz and 56.7% at 1.2 GHz after placement, regions to 58.8%, against the 53% start (R19), and 58.1% and 59.4% in the final layouts (own checks on S32 and S35). Its outline and pins are frozen; `scripts/floorplan.pending` lists the four items, which the floorplan check prints as OPEN. A placement that keeps none of the placer's repairs moved the area to the tree stage and was not kept (R19).
-- At a release only the design's own testbench counts for mutants: the partition's 63.3% by the top testbench alone (S32) and the top's control 60.0% by its main list (S33) are below the bars, so no release run was made. The survivors (partition 8, 18, 30, 31 and control 106; top 29 and control 90, 92, 94, 96, 107) have no test of their own yet.
-- The mended reader needs a staging depth of 4: at 3 two partition cases fail (M15), so the statement of work's range of 2 to 6 no longer holds for this design (design review D3).
-- No case holds a full-length record at the FIFO head when a strobe drops its line, and a restart without an error in the cycle of a segment free is argued from the RTL, not run (design review D1, D2).
+- The partition misses the utilization target by far: 70.4% of its rows at 1.0 GHz and 71.3% at 1.2 GHz after placement, regions to 74.1%, against the 53% start (R20), and 72.6% and 73.9% in the final layouts (own checks on S37 and S40). The split reader adds about 6,500 cells. Its outline and pins are frozen; `scripts/floorplan.pending` lists the nine items, which the floorplan check prints as OPEN.
+- At a release only the design's own testbench counts for mutants: the partition's 66.7% by the top testbench alone (S37) and the top's control 55.0% by its main list (S38) are below the bars.
+- The reader needs a first-word FIFO depth of 4: at 3 two partition cases fail (M15, M16), so the statement of work's range of 2 to 6 no longer holds for this design (design review D3).
+- No case holds a full-length record at the FIFO head when a strobe drops its line, and a restart without an error in the cycle of a segment free is argued from the RTL, not run (design review D1, D2). No case places a line burst in the bank being read on purpose (D5).
 - A ring resized after its read index has wrapped at 65,536 is read at the read index modulo the new size, as the Interface states, not at n mod SIZE.
 - The proofs of `make proofs` (top mutants at the register port, M10) and of `make proofs-slice-r11` (release 1.1's RTL, M11) were not run on this RTL.
 - The bridge proofs hold at the specified clock ratio only, and review case W2 is argued, not shown by a run (M10).
