@@ -1051,6 +1051,13 @@ Sign-off runs
      - R20
      - SIGNOFF FAIL with ``--record``, 28 passed: slack (shift mode, -23.4 ps on
        ``reg_rst_n``), mutants control 60%, levels; hold +13.7 ps, 192.46 mW, drop 1.62%
+   * - C8
+     - ``c06c968``
+     - both
+     - RTL, fresh placement
+     - CI trial on a clean clone, empty HOME, ``make ci`` alone on the machine: rc 0 in 1,047 s;
+       top mutants 93.3% and 70.0% with ``top_short_lines``, the partition's mutants OPEN on
+       their listed row, the floorplan check OPEN on its nine listed misses
 
 A whole run of the group on the layout of run R5 was also started and stopped after seven
 minutes, when the group was placed again at a density of 0.52.

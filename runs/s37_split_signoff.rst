@@ -80,8 +80,9 @@ The tops' control draw had eight survivors in group logic and the top's own. The
 ``top_short_lines`` (``3eadfca``) catches 101 (the stride kept at a header's return) and 106 (a
 header read in a cycle in which its bank is written), checked by running the case on the bench
 that S38 built with each mutant switched on: 12 of 20 become 14, the bar. 95, 103, 107 and 108
-still pass that case. A whole run of the tops with the case was not made; CI trial C8 runs the
-top's function checks with it.
+still pass that case. A whole run of the tops with the case was not made. CI trial C8 ran the
+top's function checks with it on a clean clone of ``c06c968``: all 93.3% and control 70.0%
+(14 of 20), both bars met, and the partition's mutants OPEN on their listed row.
 
 Grade top timing
 ================
