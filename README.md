@@ -8,7 +8,7 @@ The base top (die 1,010 x 146 um, run R20): the four groups with their ten SRAMs
 
 The RTL on `main` mends the faults of release 1.1's RTL, which release 1.2 shares: records in the line buffer sent as fill, start times that reached the release timer too slowly, a ring resized while its stream is disabled read at the old slot count (run M14), records sent as fill behind dropped or late records, short lines, records of other sizes, records with body words and copies, a restart taken with a burst at the old ring position (runs M15, M16), and one-word lines released a cycle late while their stream's start times are written (M16). Each stream of a group reads record headers one a cycle at the size of the record before, and the body words of the records it keeps in between, into FIFOs of their own; a header after a record of another size is read three cycles after that record's header, and headers that find the FIFO full wait by their place while late records are passed. The Interface's rules of Release and Record words hold wherever the line buffer can give the words in time (Interface, Record words). The RTL is laid out afresh for both revisions at 1.0 GHz and for the grade, with release 1.1's pins (R20).
 
-No configuration is signed off on this RTL. Every whole run (S37 to S41) passes every check but these: the partitions' mutant check catches 25 of 30 mutants where 26 are needed, and the five survivors change no output that the design reaches; the tops' control mutants were 12 of 20 (14 needed) before top case `top_short_lines`, which catches two more; the tops' levels check follows the partitions; and the grade top misses setup by 23.4 ps in shift mode on `reg_rst_n`. `signoff/pending` lists each. No earlier release is signed off either: release 1.0 because partition case `burst_margin` and top cases `cut_skew` and `cut_replay` fail on its RTL and its configurations leave them out, releases 1.1 and 1.2 because partition case `short_lines` fails on their RTL, and with it in their lists their partitions end in SIGNOFF OPEN (M13). The layouts of R19 (RTL of `ee69050`), signed off by runs S32 to S36, hold the earlier reader.
+No configuration is signed off on this RTL. Every whole run (S37 to S41) passes every check but these: the partitions' mutant check catches 25 of 30 mutants where 26 are needed, and the five survivors change no output that the design reaches; the tops' control mutants were 12 of 20 (14 needed) before top case `top_short_lines`, with which the base top's function checks catch 14 (C8); the tops' levels check follows the partitions; and the grade top misses setup by 23.4 ps in shift mode on `reg_rst_n`. `signoff/pending` lists each. No earlier release is signed off either: release 1.0 because partition case `burst_margin` and top cases `cut_skew` and `cut_replay` fail on its RTL and its configurations leave them out, releases 1.1 and 1.2 because partition case `short_lines` fails on their RTL, and with it in their lists their partitions end in SIGNOFF OPEN (M13). The layouts of R19 (RTL of `ee69050`), signed off by runs S32 to S36, hold the earlier reader.
 
 ## Releases
 
@@ -32,7 +32,7 @@ Setup is at SS and hold at FF, in ps. The flow's figures are those of the layout
 | sustained line rate, sixteen RAW16 streams | 100%, no underrun | 100%, 0 underrun lines (bench `test=workload`, S37, S38) |
 | testbench | every run passes | every run of both testbenches passes at both levels and both clocks, 39 partition cases and 11 extra top runs among them (S37 to S41); `top_short_lines`, added after those runs, passes at both clocks (M16) |
 | line and branch coverage | 90% | partition 97.8% and 96.6% by the top testbench alone (S37); top 98.5% of lines by its main list (S38) |
-| mutants caught, all and control | 85% and 70% | partition 83.3% and 85.0% with its own testbench, 66.7% and 75.0% by the top testbench alone (S37, S40), a listed miss; top 90.0% and 60.0% with its extra runs, 86.7% and 55.0% by its main list (S38), and control 70% with `top_short_lines` (M16) |
+| mutants caught, all and control | 85% and 70% | partition 83.3% and 85.0% with its own testbench, 66.7% and 75.0% by the top testbench alone (S37, S40), a listed miss; top 90.0% and 60.0% with its extra runs, 86.7% and 55.0% by its main list (S38), and 93.3% and 70.0% with `top_short_lines` (CI trial C8) |
 | static IR drop, per rail | 0.5% partition, 2.5% top | group 0.36% (S37), top 1.35% (S38), grade group 0.40% (S40), grade top 1.62% (S41), worst rail |
 | partition utilization | start at 53%, every region | 70.4% at 1.0 GHz and 71.3% at 1.2 GHz after placement, regions to 74.1% (R20), 72.6% in the final layout at 1.0 GHz (own checks on S37) and 73.9% at 1.2 GHz (own checks on S40), a miss listed by the floorplan check |
 | SLVT share | at most 28% | 7.7% of the chip at 1.0 GHz (own checks on S37, S38), 13.2% at 1.2 GHz (own checks on S40, S41) |
@@ -43,7 +43,7 @@ Setup is at SS and hold at FF, in ps. The flow's figures are those of the layout
 ## Open items
 
 - Not signed off: the partitions' mutant check catches 25 of 30 (S37, S40) where 26 are needed. Survivors 16, 20 and 27 change no output that the design reaches, and 8 and 18 are of the kinds the check sets aside, but its analysis does not finish on the partition (run record S37). The tops' levels check fails with it. `signoff/pending` lists both.
-- The tops' control mutants were 12 of 20 in S38, S39 and S41; top case `top_short_lines` catches 101 and 106, run by itself on the mutated bench of S38 (M16). No whole top run has been made with it.
+- The tops' control mutants were 12 of 20 in S38, S39 and S41; with top case `top_short_lines` the base top's function checks give 14 of 20, the bar (CI trial C8). No whole top run has been made with it, and the ECO and grade tops' mutants with it were not run.
 - The grade top misses setup in shift mode by 23.4 ps on `reg_rst_n` to the register bridge (S41, flat -28.4 ps), a path that the layout's repair stages, timed in the functional mode, do not see. A scripted repair in shift mode on the routed database is the next step.
 - Runs past the line buffer's rate can still send a line as fill: the reader runs ahead of the lines by four first words and eight waiting headers. Random trials within the rate pass, and trials that go 9 to 13 cycles past it on some line pass in 46 of 96 runs (M16). These trials are not project cases.
 - Start times of two streams share a single-port bank, so one-word lines back to back on both streams of a bank while start times are written to it, or pair words that reach a partition in consecutive cycles, can release lines late (Interface, Release).
@@ -68,7 +68,7 @@ The project needs the machine's `signoff` command, which is its sign-off, and th
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants of both levels as sign-off runs them (with the grade's own function runs once it has RTL patches of its own), synthesis and placement of the partition with its stage checks, equivalence of the placed netlist with the RTL, `signoff run --early` on both levels, and the floorplan check, side by side; 16 min 48 s on a clean clone of `2ba1980` with nothing else running (C7) |
+| `make ci` | the test command: bench, coverage and mutants of both levels as sign-off runs them (with the grade's own function runs once it has RTL patches of its own), synthesis and placement of the partition with its stage checks, equivalence of the placed netlist with the RTL, `signoff run --early` on both levels, and the floorplan check, side by side; 17 min 27 s on a clean clone of `c06c968` with nothing else running (C8) |
 | `make bench` | every bench run of the top on the RTL |
 | `make function` | bench, coverage and mutants of both levels |
 | `make cases` | regenerates `tests/cases/` from the reference models |
