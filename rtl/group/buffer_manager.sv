@@ -58,18 +58,11 @@ module buffer_manager
   logic [5:0]       write_segment;
 
   // segment chains
-  logic [3:0][15:0][3:0] chain_mem;
-  logic [3:0][3:0]       chain_head;
-  logic [3:0][3:0]       chain_tail;
+  logic [3:0][15:0][3:0] chain_segment;
   logic [3:0][4:0]       chain_count;
   logic [3:0][4:0]       chain_count_next;
   logic [3:0][3:0]       head_segment;
-  logic [3:0][3:0]       next_segment;
-  logic [3:0][3:0]       head_chained;
-  logic [3:0][3:0]       next_chained;
   logic [3:0]            appending;
-  logic [3:0][3:0]       head_index;
-  logic [3:0][3:0]       next_index;
 
   // segment being written
   logic                  filling;
@@ -77,10 +70,10 @@ module buffer_manager
   logic [4:0]            words_written;
   logic [3:0]            filling_here;
 
-  // header reads, places counted in words along the stream's chain modulo 1024
-  logic [3:0][4:0]       window;
-  logic [3:0][9:0]       scan;
-  logic [3:0][9:0]       judge;
+  // header reads, places counted in words along the stream's chain modulo 2048
+  logic [3:0][5:0]       window;
+  logic [3:0][10:0]      scan;
+  logic [3:0][10:0]      judge;
   logic [3:0][4:0]       stride;
   logic [3:0][1:0]       headers_out;
   logic [3:0][1:0]       headers_dropped;
@@ -97,14 +90,14 @@ module buffer_manager
   logic [3:0][WAITING_BITS-1:0]           waiting_first;
   logic [3:0][1:0]                        waiting_sent;
   logic [3:0][1:0]                        waiting_ignored;
-  logic [3:0][WAITING_DEPTH-1:0][9:0]     waiting_place;
+  logic [3:0][WAITING_DEPTH-1:0][10:0]    waiting_place;
   logic [3:0][15:0]      waiting_number;
   logic [3:0]            waiting_done;
-  logic [3:0][9:0]       waiting_next;
+  logic [3:0][10:0]      waiting_next;
 
   // body reads, two records a stream, the first being read
   logic [3:0][1:0]       job_valid;
-  logic [3:0][1:0][9:0]  job_offset;
+  logic [3:0][1:0][10:0] job_offset;
   logic [3:0][1:0][9:0]  job_left;
   logic [3:0][1:0][2:0]  job_seq;
   logic [3:0][9:0]       body_index;
@@ -117,13 +110,13 @@ module buffer_manager
   logic [3:0]            head_done;
 
   // places in the window
-  logic [3:0][9:0]       scan_window;
-  logic [3:0][9:0]       judge_window;
-  logic [3:0][9:0]       body_window;
-  logic [3:0][9:0]       next_job_window;
-  logic [3:0][9:0]       first_waiting_window;
-  logic [3:0][9:0]       waiting_window;
-  logic [3:0][9:0]       header_window;
+  logic [3:0][10:0]      scan_window;
+  logic [3:0][10:0]      judge_window;
+  logic [3:0][10:0]      body_window;
+  logic [3:0][10:0]      next_job_window;
+  logic [3:0][10:0]      first_waiting_window;
+  logic [3:0][10:0]      waiting_window;
+  logic [3:0][10:0]      header_window;
 
   // word returns
   logic [3:0]       returned;
@@ -151,14 +144,14 @@ module buffer_manager
   logic [3:0]       redirect;
   logic [3:0][15:0] last_number;
   logic [3:0]       last_valid;
-  logic [3:0][3:0]  held_count;
+  logic [3:0][9:0]  held_count;
   logic [3:0][15:0] held_number;
   logic [3:0]       held_due;
   logic [3:0]       held_full;
 
   // read choice
   logic [3:0]       window_shift;
-  logic [3:0][9:0]  scan_now;
+  logic [3:0][10:0] scan_now;
   logic [3:0][4:0]  stride_now;
   logic [3:0][1:0]  live_after;
   logic [3:0][3:0]  header_segment;
@@ -183,7 +176,7 @@ module buffer_manager
 
   // reads and frees
   logic [3:0]      read_request;
-  logic [3:0][9:0] request_window;
+  logic [3:0][10:0] request_window;
   logic [3:0][3:0] request_segment;
   logic [3:0]      request_bank;
   logic [3:0][7:0] request_addr;
@@ -294,8 +287,7 @@ module buffer_manager
   always_comb begin
     for (int s = 0; s < 4; s++) begin
       appending[s] = line_burst_end & !line_discard & (line_stream == 2'(s));
-      head_segment[s] = (chain_count[s] == 5'd0) ? write_segment[3:0] : head_chained[s];
-      next_segment[s] = (chain_count[s] < 5'd2) ? write_segment[3:0] : next_chained[s];
+      head_segment[s] = chain_segment[s][0];
       chain_count_next[s] = chain_count[s];
       if (line_burst_end && !line_discard && line_stream == 2'(s)) begin
         chain_count_next[s] = chain_count_next[s] + 5'd1;
@@ -306,43 +298,25 @@ module buffer_manager
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (line_burst_end && !line_discard) begin
-      chain_mem[line_stream][chain_tail[line_stream]] <= write_segment[3:0];
-    end
-  end
-
-  // The first two chained segments are kept in registers, taken from the chain a cycle ahead
-  // with this cycle's free and append, to keep the chain's mux off the read requests.
-  always_comb begin
-    for (int s = 0; s < 4; s++) begin
-      head_index[s] = chain_head[s] + 4'(free_grant[s]);
-      next_index[s] = head_index[s] + 4'd1;
-    end
-  end
-
+  // The chain is kept in order from its head segment, followed by the segment being written,
+  // so that a read anywhere along the chain finds its segment by its place alone.
   always_ff @(posedge clk) begin
     for (int s = 0; s < 4; s++) begin
-      head_chained[s] <= (appending[s] && chain_tail[s] == head_index[s]) ? write_segment[3:0] : chain_mem[s][head_index[s]];
-      next_chained[s] <= (appending[s] && chain_tail[s] == next_index[s]) ? write_segment[3:0] : chain_mem[s][next_index[s]];
+      for (int k = 0; k < 16; k++) begin
+        if (line_burst_start && line_stream == 2'(s) && chain_count_next[s] == 5'(k)) begin
+          chain_segment[s][k] <= next_free[s];
+        end else if (free_grant[s] && k < 15) begin
+          chain_segment[s][k] <= chain_segment[s][k + 1];
+        end
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      chain_head <= '0;
-      chain_tail <= '0;
       chain_count <= '0;
     end else begin
       chain_count <= chain_count_next;
-      for (int s = 0; s < 4; s++) begin
-        if (appending[s]) begin
-          chain_tail[s] <= chain_tail[s] + 4'd1;
-        end
-        if (free_grant[s]) begin
-          chain_head[s] <= chain_head[s] + 4'd1;
-        end
-      end
     end
   end
 
@@ -354,29 +328,29 @@ module buffer_manager
   // and the body words of the records it pushes in between, ahead of further headers. First
   // words and body words go to their own FIFOs, so a body word can be read after headers that
   // follow it. A header whose record differs in size from the stride sends the header reads
-  // behind it back to its true end. The window is two segments, the head segment at window
-  // places 0 to 31 and the next one at 32 to 63, and moves on by 32 when the head segment is
-  // freed, once no place to be read is left in it. A segment being written is read only below
-  // the count of words whose write had been issued a cycle earlier, in no cycle in which the
-  // ingress writes.
+  // behind it back to its true end. Any place along the chain can be read, so header reads
+  // never wait for the body reads of the line in play. The window starts at the head segment
+  // and moves on by 32 when that segment is freed, once no place to be read is left in it. A
+  // segment being written is read only below the count of words whose write had been issued a
+  // cycle earlier, in no cycle in which the ingress writes.
   always_comb begin
     for (int s = 0; s < 4; s++) begin
       filling_here[s] = filling & (fill_stream == 2'(s)) & !stream_error[s];
       headers_live[s] = headers_out[s] - headers_dropped[s];
       window_shift[s] = free_grant[s] & (flush_left[s] == 5'd0);
 
-      scan_window[s] = {scan[s][9:5] - window[s], scan[s][4:0]};
-      judge_window[s] = {judge[s][9:5] - window[s], judge[s][4:0]};
-      body_window[s] = {job_offset[s][0][9:5] - window[s], job_offset[s][0][4:0]};
-      next_job_window[s] = {job_offset[s][1][9:5] - window[s], job_offset[s][1][4:0]};
-      first_waiting_window[s] = {waiting_place[s][waiting_first[s]][9:5] - window[s],
+      scan_window[s] = {scan[s][10:5] - window[s], scan[s][4:0]};
+      judge_window[s] = {judge[s][10:5] - window[s], judge[s][4:0]};
+      body_window[s] = {job_offset[s][0][10:5] - window[s], job_offset[s][0][4:0]};
+      next_job_window[s] = {job_offset[s][1][10:5] - window[s], job_offset[s][1][4:0]};
+      first_waiting_window[s] = {waiting_place[s][waiting_first[s]][10:5] - window[s],
                                  waiting_place[s][waiting_first[s]][4:0]};
 
-      head_done[s] = (scan_window[s][9:5] != 5'd0)
-                   & ((headers_live[s] == 2'd0) | (judge_window[s][9:5] != 5'd0))
-                   & (!job_valid[s][0] | (body_window[s][9:5] != 5'd0))
-                   & (!job_valid[s][1] | (next_job_window[s][9:5] != 5'd0))
-                   & ((waiting[s] == '0) | (first_waiting_window[s][9:5] != 5'd0));
+      head_done[s] = (scan_window[s][10:5] != 6'd0)
+                   & ((headers_live[s] == 2'd0) | (judge_window[s][10:5] != 6'd0))
+                   & (!job_valid[s][0] | (body_window[s][10:5] != 6'd0))
+                   & (!job_valid[s][1] | (next_job_window[s][10:5] != 6'd0))
+                   & ((waiting[s] == '0) | (first_waiting_window[s][10:5] != 6'd0));
     end
   end
 
@@ -422,7 +396,7 @@ module buffer_manager
                      & (waiting[s] != (WAITING_BITS + 1)'(WAITING_DEPTH));
       header_retry[s] = header_kept[s] & (return_held[s] ? held_full[s] : (!return_behind[s] & (waiting[s] == (WAITING_BITS + 1)'(WAITING_DEPTH))));
       waiting_done[s] = waiting_return[s] & (header_pushed[s] | return_behind[s] | (return_held[s] & !held_full[s]));
-      late_skip[s] = (header_judged[s] & return_behind[s]) | ((held_count[s] != 4'd0) & held_due[s] & !flush[s]);
+      late_skip[s] = (header_judged[s] & return_behind[s]) | ((held_count[s] != 10'd0) & held_due[s] & !flush[s]);
       head_push[s] = header_pushed[s];
       body_push[s] = body_any[s];
       job_new[s] = header_pushed[s] & (record_words[s] != 10'd1);
@@ -430,8 +404,8 @@ module buffer_manager
       // the header reads behind a record of another size than the stride are dropped, and the
       // next one goes out in this cycle from the record's end
       redirect[s] = header_kept[s] & (!size_small[s] | (size_half[s][3:0] != stride[s][4:1]) | (stride[s] == 5'd0));
-      scan_now[s] = redirect[s] ? judge[s] + 10'(record_size[s]) : scan[s];
-      header_window[s] = redirect[s] ? judge_window[s] + 10'(record_size[s]) : scan_window[s];
+      scan_now[s] = redirect[s] ? judge[s] + record_size[s] : scan[s];
+      header_window[s] = redirect[s] ? judge_window[s] + record_size[s] : scan_window[s];
       stride_now[s] = header_kept[s] ? (size_small[s] ? 5'(record_size[s]) : 5'd0) : stride[s];
       live_after[s] = redirect[s] ? 2'd0 : headers_live[s] - 2'(header_kept[s]);
     end
@@ -454,28 +428,25 @@ module buffer_manager
     for (int s = 0; s < 4; s++) begin
       reads_after[s] = reads_out[s] - 2'(returned[s]);
 
-      header_segment[s] = header_window[s][5] ? next_segment[s] : head_segment[s];
-      header_ready[s] = (header_window[s][9:6] == 4'd0)
-                      & (((chain_count[s] > 5'(header_window[s][5]))
-                          & !(line_write & (write_bank == {2'(s), header_segment[s][3]})))
-                        | ((chain_count[s] == 5'(header_window[s][5])) & filling_here[s]
-                          & (header_window[s][4:0] < words_written) & !line_write));
+      header_segment[s] = chain_segment[s][header_window[s][8:5]];
+      header_ready[s] = ((6'(header_window[s][10:5]) < 6'(chain_count[s]))
+                         & !(line_write & (write_bank == {2'(s), header_segment[s][3]})))
+                      | ((6'(header_window[s][10:5]) == 6'(chain_count[s])) & filling_here[s]
+                         & (header_window[s][4:0] < words_written) & !line_write);
 
-      body_segment[s] = body_window[s][5] ? next_segment[s] : head_segment[s];
-      body_ready[s] = (body_window[s][9:6] == 4'd0)
-                    & (((chain_count[s] > 5'(body_window[s][5]))
-                        & !(line_write & (write_bank == {2'(s), body_segment[s][3]})))
-                      | ((chain_count[s] == 5'(body_window[s][5])) & filling_here[s]
-                        & (body_window[s][4:0] < words_written) & !line_write));
+      body_segment[s] = chain_segment[s][body_window[s][8:5]];
+      body_ready[s] = ((6'(body_window[s][10:5]) < 6'(chain_count[s]))
+                         & !(line_write & (write_bank == {2'(s), body_segment[s][3]})))
+                      | ((6'(body_window[s][10:5]) == 6'(chain_count[s])) & filling_here[s]
+                         & (body_window[s][4:0] < words_written) & !line_write);
 
       waiting_next[s] = waiting_place[s][WAITING_BITS'(waiting_first[s] + WAITING_BITS'(waiting_sent[s]))];
-      waiting_window[s] = {waiting_next[s][9:5] - window[s], waiting_next[s][4:0]};
-      waiting_segment[s] = waiting_window[s][5] ? next_segment[s] : head_segment[s];
-      waiting_ready[s] = (waiting_window[s][9:6] == 4'd0)
-                       & (((chain_count[s] > 5'(waiting_window[s][5]))
-                           & !(line_write & (write_bank == {2'(s), waiting_segment[s][3]})))
-                         | ((chain_count[s] == 5'(waiting_window[s][5])) & filling_here[s]
-                           & (waiting_window[s][4:0] < words_written) & !line_write));
+      waiting_window[s] = {waiting_next[s][10:5] - window[s], waiting_next[s][4:0]};
+      waiting_segment[s] = chain_segment[s][waiting_window[s][8:5]];
+      waiting_ready[s] = ((6'(waiting_window[s][10:5]) < 6'(chain_count[s]))
+                         & !(line_write & (write_bank == {2'(s), waiting_segment[s][3]})))
+                      | ((6'(waiting_window[s][10:5]) == 6'(chain_count[s])) & filling_here[s]
+                         & (waiting_window[s][4:0] < words_written) & !line_write);
 
       body_request[s] = job_valid[s][0] & !body_cancel[s] & !body_stale[s] & body_credit[s] & body_ready[s];
 
@@ -576,7 +547,7 @@ module buffer_manager
   // passed headers not ahead of the one before, counted one a cycle once its line is due
   always_comb begin
     for (int s = 0; s < 4; s++) begin
-      held_full[s] = held_count[s] == 4'd15;
+      held_full[s] = held_count[s] == 10'h3ff;
     end
   end
 
@@ -586,13 +557,13 @@ module buffer_manager
       held_due <= '0;
     end else begin
       for (int s = 0; s < 4; s++) begin
-        held_due[s] <= (held_count[s] != 4'd0) & ((expected[s] - held_number[s]) < 16'h8000);
+        held_due[s] <= (held_count[s] != 10'd0) & ((expected[s] - held_number[s]) < 16'h8000);
         if (flush[s]) begin
-          held_count[s] <= 4'd0;
+          held_count[s] <= 10'd0;
         end else begin
           held_count[s] <= held_count[s]
-                         + {3'd0, header_judged[s] & return_held[s] & !held_full[s]}
-                         - {3'd0, (held_count[s] != 4'd0) & held_due[s] & !(header_judged[s] & return_behind[s])};
+                         + {9'd0, header_judged[s] & return_held[s] & !held_full[s]}
+                         - {9'd0, (held_count[s] != 10'd0) & held_due[s] & !(header_judged[s] & return_behind[s])};
         end
       end
     end
@@ -600,7 +571,7 @@ module buffer_manager
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < 4; s++) begin
-      if (header_judged[s] && return_held[s] && held_count[s] == 4'd0) begin
+      if (header_judged[s] && return_held[s] && held_count[s] == 10'd0) begin
         held_number[s] <= before_number[s];
       end
     end
@@ -629,8 +600,8 @@ module buffer_manager
       for (int s = 0; s < 4; s++) begin
         reads_out[s] <= reads_out[s] + 2'(read_request[s]) - 2'(returned[s]);
         if (flush[s]) begin
-          window[s] <= 5'd0;
-          scan[s] <= 10'd0;
+          window[s] <= 6'd0;
+          scan[s] <= 11'd0;
           stride[s] <= 5'd0;
           headers_out[s] <= 2'd0;
           headers_dropped[s] <= 2'd0;
@@ -647,7 +618,7 @@ module buffer_manager
             flush_left[s] <= flush_left[s] - 5'd1;
           end
           if (window_shift[s]) begin
-            window[s] <= window[s] + 5'd1;
+            window[s] <= window[s] + 6'd1;
           end
           flush_dropped[s] <= flush_dropped[s] - 2'(returned[s] & (flush_dropped[s] != 2'd0));
           push_count[s] <= push_count[s] + 3'(header_pushed[s]);
@@ -697,15 +668,15 @@ module buffer_manager
           if (header_retry[s]) begin
             scan[s] <= judge[s];
           end else if (redirect[s]) begin
-            scan[s] <= judge[s] + ((header_grant[s] && size_small[s]) ? 10'({size_half[s], 2'b00})
-                                                                     : 10'(record_size[s]));
+            scan[s] <= judge[s] + ((header_grant[s] && size_small[s]) ? 11'({size_half[s], 2'b00})
+                                                                     : record_size[s]);
           end else begin
-            scan[s] <= scan[s] + ((header_grant[s] && stride[s] != 5'd0) ? 10'(stride[s]) : 10'd0);
+            scan[s] <= scan[s] + ((header_grant[s] && stride[s] != 5'd0) ? 11'(stride[s]) : 11'd0);
           end
           if (header_grant[s] && live_after[s] == 2'd0) begin
             judge[s] <= scan_now[s];
           end else begin
-            judge[s] <= judge[s] + ((header_kept[s] && !redirect[s]) ? 10'(stride[s]) : 10'd0);
+            judge[s] <= judge[s] + ((header_kept[s] && !redirect[s]) ? 11'(stride[s]) : 11'd0);
           end
         end
       end
@@ -717,10 +688,10 @@ module buffer_manager
     for (int s = 0; s < 4; s++) begin
       logic       first_left;
       logic       next_left;
-      logic [9:0] first_offset;
+      logic [10:0] first_offset;
       logic [9:0] first_count;
       logic [9:0] first_index;
-      logic [9:0] new_offset;
+      logic [10:0] new_offset;
       logic [9:0] new_count;
 
       first_left = job_valid[s][0] & !first_done[s];
@@ -729,15 +700,15 @@ module buffer_manager
       first_count = job_left[s][0];
       first_index = body_index[s];
       if (body_grant[s]) begin
-        first_offset = first_offset + 10'd1;
+        first_offset = first_offset + 11'd1;
         first_count = first_count - 10'd1;
         first_index = first_index + 10'd1;
       end else if (body_stale[s]) begin
-        first_offset = first_offset + stale_words[s];
+        first_offset = first_offset + 11'(stale_words[s]);
         first_count = first_count - stale_words[s];
         first_index = play_index[s];
       end
-      new_offset = (waiting_return[s] ? waiting_place[s][waiting_first[s]] : judge[s]) + 10'd1;
+      new_offset = (waiting_return[s] ? waiting_place[s][waiting_first[s]] : judge[s]) + 11'd1;
       new_count = record_words[s] - 10'd1;
 
       if (!reset_n || flush[s]) begin
