@@ -23,6 +23,7 @@ cases:
 	$(PYTHON) model/make_group_cases.py --pair-arrival --out tests/cases/group_r11
 	$(PYTHON) model/make_fault_cases.py --out tests/cases --group-out tests/cases/group_r11
 	$(PYTHON) model/make_reader_cases.py --out tests/cases --group-out tests/cases/group_r11
+	$(PYTHON) model/make_rate_cases.py --out tests/cases --group-out tests/cases/group_r11
 
 # protocol models, outside CI
 model:
