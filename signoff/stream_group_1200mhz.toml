@@ -120,7 +120,12 @@ plusargs = [
   "+test=record_copies +case_dir=tests/cases/group_r11 +period_ns=0.833 +verilator+error+limit+10000",
   "+test=dropped_sizes_60 +case_dir=tests/cases/group_r11 +period_ns=0.833 +verilator+error+limit+10000",
   "+test=dropped_sizes_50 +case_dir=tests/cases/group_r11 +period_ns=0.833 +verilator+error+limit+10000",
-  "+test=start_writes +case_dir=tests/cases/group_r11 +period_ns=0.833 +verilator+error+limit+10000"
+  "+test=start_writes +case_dir=tests/cases/group_r11 +period_ns=0.833 +verilator+error+limit+10000",
+  "+test=late_camera_records +case_dir=tests/cases/group_r11 +period_ns=0.833 +verilator+error+limit+10000",
+  "+test=late_sizes_10 +case_dir=tests/cases/group_r11 +period_ns=0.833 +verilator+error+limit+10000",
+  "+test=late_sizes_20 +case_dir=tests/cases/group_r11 +period_ns=0.833 +verilator+error+limit+10000",
+  "+test=record_copies_24 +case_dir=tests/cases/group_r11 +period_ns=0.833 +verilator+error+limit+10000",
+  "+test=record_copies_48 +case_dir=tests/cases/group_r11 +period_ns=0.833 +verilator+error+limit+10000"
 ]
 
 # own checks, each with a fault that it must catch
