@@ -81,8 +81,9 @@ from = ["rst_n", "reg_rst_n"]
 reason = "asynchronous resets, asserted at once and released through their reset synchronizers"
 
 # register transfers cut by resets (testbench notes, Transfers cut by resets), rings
-# resized while their stream is disabled, the start-time store's discard and short lines, and
-# a restart written as its stream becomes eligible for a burst
+# resized while their stream is disabled, the start-time store's discard and short lines, a
+# restart written as its stream becomes eligible for a burst, short lines from fetched
+# records, and lines behind late records and copies
 [[extra_bench]]
 top = "iquitos_tb"
 files = [
@@ -109,7 +110,8 @@ plusargs = [
   "+test=discard_groups +case=discard_groups +verilator+error+limit+10000",
   "+test=short_fill_lines +case=short_fill_lines +verilator+error+limit+10000",
   "+test=restart_race +case=restart_race +verilator+error+limit+10000",
-  "+test=top_short_lines +case=top_short_lines +verilator+error+limit+10000"
+  "+test=top_short_lines +case=top_short_lines +verilator+error+limit+10000",
+  "+test=top_late_records +case=top_late_records +verilator+error+limit+10000"
 ]
 
 [power]
