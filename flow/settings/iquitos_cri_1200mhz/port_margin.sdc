@@ -15,6 +15,11 @@
 # in the same stage, took another 10 ps from it.
 #
 # Paths between registers see the tree's differences at both ends and get no more margin.
+#
+# test_mode is left free here, so that this stage also repairs the reset bypass that shift mode
+# times. From reg_rst_n through the bypass to the register bridge's resets the 833 ps bound was
+# missed by 23.4 ps in shift mode (run S41), a path that the functional constraints hide.
 source [file join [file dirname [info script]] .. .. .. constraints iquitos_cri_1200mhz.func.sdc]
 set_input_delay {*}$core -min -15 $axi_inputs
 set_output_delay {*}$core -max 460 $axi_outputs
+unset_case_analysis [get_ports test_mode]
