@@ -229,14 +229,16 @@ never reads padding. A reader issues at most one read a cycle, to its own banks,
 which the ingress does not write the bank of the word, because the distribution bus cannot
 stall.
 
-The reader reads a window of two segments, the head segment of its chain at window places 0
-to 31 and the next one at 32 to 63, so that reads go on across a segment end while the head
-segment's reads are still out. Its places (the next header read, the oldest header read out,
+The reader reads anywhere along its stream's chain. The chain is kept in registers as a list
+of segments in order from its head, followed by the segment being written, so that a read
+finds its bank and row from its place alone. Header reads, and the passing of late records and
+copies, therefore go on along the whole chain while the line in play's body words are read at
+the pace of its slots. The reader's places (the next header read, the oldest header read out,
 the headers waiting for room and the next body word of each record queued for body reads) are
-counted in words along the chain, modulo 1024, and the window's start is a count of freed
-segments, so a free moves the window alone. The head segment is freed and its credit returned
-once all of these places have passed its last word. The first two chained segments of each
-stream are held in registers, taken from the chain a cycle ahead.
+counted in words along the chain, modulo 2048, so that the place after a record of the longest
+length never wraps, and the window's start, the head segment, is a count of freed segments, so
+a free moves the window alone. The head segment is freed and its credit returned once all of
+these places have passed its last word.
 
 A stream has up to three reads in flight, and issues a fourth in the cycle in which the
 oldest returns. The read takes three cycles: the bank address register, the macro, and the
@@ -262,8 +264,8 @@ the header before it.
      - Late. Counted in LATES at once and passed.
    * - Not ahead of the header before it, pushed or waiting
      - Passed at once, and counted in LATES, one a cycle, once the line of that header is due.
-       Up to 15 such records wait to be counted, and a sixteenth is read again later. They
-       wait because the words beyond the last record published look like such headers.
+       They wait because the words beyond the last record published look like such headers.
+       The count holds more records than a chain can.
    * - Any other, with room and none waiting
      - Pushed as the first word of record n (modulo 8), and its body words queued for reading.
    * - Any other, without room or behind a waiting one
@@ -304,9 +306,8 @@ A reader does not wait for a line burst to be chained. The buffer manager keeps,
 burst's first word to its last, that a line burst is being written and its stream, both
 cleared by the group reset. A stream's chain holds every chained segment that has not been
 freed, the one being read included. When the stream is not in error and the line burst being
-written belongs to it, the segment allocated to that burst is the reader's head segment if the
-chain is empty, and the next segment of its window if the chain holds one segment. The reader
-starts it at word 0 and reads word w of it only
+written belongs to it, the segment allocated to that burst follows the stream's chain, and the
+reader reads word w of it only
 while w is below the count of 128-bit words whose write had been issued one cycle earlier, and
 in no cycle in which the ingress writes, because both are in one bank. The count is registered
 so that the ingress counter stays off the reader's paths. A write is thus issued at least two
