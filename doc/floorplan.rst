@@ -321,9 +321,10 @@ origin, with a VDD and VSS pair on its centre line, and elsewhere from the die's
 The static drop limit of 3% per rail is shared as 0.5% inside a group and 2.5% at the top,
 because the top's mesh carries the current of all four groups and its own over the length of
 the strip, while inside a group the current path from an M6 pin to a cell spans at most half
-a strap pitch. Within a group the rails themselves drop almost nothing. A rail fed from M5
-straps 2.16 um apart, at 2 uA/um² of cell current (an estimate for the south strip), drops
-about 20 uV, so the group's share is spent in the straps and vias.
+a strap pitch. A rail fed from M5 straps 2.16 um apart, at 2 uA/um² of cell current (an
+estimate for the south strip), drops about 20 uV, so most of the group's share is spent in the
+straps and vias. A strong clock buffer in a narrow channel between SRAMs, with one core strap
+in reach, is the exception (The 1.2 GHz grade).
 
 At the top the drop was made where the current enters and where it reaches each group. With
 one bump feeding a point of a 1.6 um M9 strap, the strap's own resistance took most of the
@@ -338,15 +339,15 @@ The 1.2 GHz grade
 
 The grade keeps the partition's floorplan, and the top's outline, pins, group row, channels,
 top region and band. Each level's floorplan takes every signal pin from release 1.1's routed
-layout of the base revision, and its stage stops if a pin's shape differs. The top differs in
-these points:
+layout of the base revision, and its stage stops if a pin's shape differs. The grade differs
+in these points:
 
 .. list-table::
    :header-rows: 1
    :widths: 34 66
 
    * - Item
-     - Grade's top
+     - Grade
    * - Groups
      - Placed 0.98 um higher (at 2.98 um), which keeps the band at 28.01 um and leaves three
        rows under each group, outside its 1 um halo. The rows are put back after the cutting of
@@ -367,3 +368,9 @@ these points:
    * - Channels between groups
      - Closed to placement, end cells aside, since the AXI buffers crowding the band over the
        west channel otherwise spill into it and its mouth runs out of tracks.
+   * - Partition's core grid
+     - M5 straps every 2.7 um, half the base's pitch. With the base's 5.4 um a BUFx12f clock
+       buffer at the east end of the channel between line banks 4 and 5, 2 um from the
+       channel's one strap, dropped 0.57% on VSS at 1.2 GHz, over the partition's 0.5% (run
+       S43), where the rails' resistance had been taken as negligible. At 2.7 um the drop is
+       0.27% (run R21).

@@ -640,12 +640,18 @@ Changes
   crossbar output (``638e1d3`` to ``9677186``, run M15). It reads record headers one a cycle at
   the size of the record before and the body words of the records it keeps in between, into a
   first-word FIFO (four deep) and a body FIFO (two deep), passes a copy at once, and keeps up
-  to eight headers that find no room waiting by their place (``134ab6c``, run M16).
-- Twenty-four new cases hold these rules at both levels (runs M14, M15, M16), and
-  ``short_lines`` passes.
+  to eight headers that find no room waiting by their place (``134ab6c``, run M16). It reads
+  anywhere along its stream's chain, so a line's header behind a late record of a segment or
+  more, or behind a segment of late records or copies, is read before the line's release
+  whatever the body reads of the line in play (``be1695f``, run M17).
+- Thirty new cases hold these rules at both levels (runs M14 to M17), and ``short_lines``
+  passes.
 - The base top's last repair stage and the I/O ECO's repair read flow-only margins on the scan
   inputs and the AXI ports, so that flat timing across both levels passes (``7672967``, run
-  R19).
+  R19). The grade top's last repair stage leaves ``test_mode`` free, so that it also repairs
+  the reset bypass that shift mode times (``cdab393``, run R21).
+- The grade partition's core grid has M5 straps at 2.7 um, half the base's pitch, for the
+  drop at the ends of the channels between line banks (``05fc32f``, run R21).
 
 Layouts and sign-off
 --------------------
