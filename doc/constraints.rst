@@ -416,6 +416,12 @@ register, and each view of the layout takes a different one:
 
 Paths between registers see the tree's differences at both ends and get no more margin.
 
+The same stage leaves ``test_mode`` free, so that it times and repairs the resets' test bypass
+as shift mode does. The functional constraints hold ``test_mode`` at 0, which hides the path
+from ``reg_rst_n`` through the bypass to the register bridge, and that path missed the 833 ps
+bound by 23.4 ps in shift mode (run S41). With both modes in the stage it passed by 133.7 ps
+or more (S47).
+
 The AXI budget of the base pins (120 to 250 um along the north edge) is worked out as follows.
 An input has 833 - 400 - 30 = 403 ps from its pin to the setup of its register, and an output
 the same from its register's clock to the pin.

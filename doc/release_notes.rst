@@ -618,7 +618,7 @@ Work since release 1.2
 ======================
 
 The RTL on ``main`` mends the faults of release 1.1's RTL, which release 1.2 shares, and is not
-yet a release. Its layouts are not signed off.
+yet a release. Its layouts are signed off (runs S42 and S44 to S47).
 
 Changes
 -------
@@ -661,37 +661,38 @@ Layouts and sign-off
    :widths: 28 18 18 36
 
    * - Configuration
-     - Flow setup / hold (R20)
+     - Flow setup / hold (R21)
      - Sign-off setup / hold
      - Verdict
    * - ``stream_group``
-     - +46.9 / +12.1 ps
-     - +51.5 / +11.1 ps
-     - SIGNOFF FAIL (S37) on mutants alone, 34.83 mW, drop 0.36%
+     - +51.7 / +12.1 ps
+     - +58.9 / +9.1 ps
+     - SIGNOFF PASS (S42), 35.35 mW, drop 0.35%
    * - ``iquitos_cri``
-     - +27.8 / +20.1 ps
-     - +42.6 / +13.1 ps
-     - SIGNOFF FAIL (S38) on mutants and levels, 162.91 mW, drop 1.35%
+     - +36.3 / +20.1 ps
+     - +46.5 / +15.0 ps
+     - SIGNOFF PASS (S44), 164.86 mW, drop 1.37%
    * - ``iquitos_cri_eco``
-     - +38.2 / +19.8 ps
-     - +49.2 / +13.7 ps
-     - SIGNOFF FAIL (S39) on mutants and levels, 4.93% changed
+     - +36.6 / +20.1 ps
+     - +46.5 / +14.6 ps
+     - SIGNOFF PASS (S45), 4.83% changed
    * - ``stream_group_1200mhz``
-     - +33.4 / +12.1 ps
-     - +45.4 / +9.6 ps
-     - SIGNOFF FAIL (S40) on mutants alone, 41.50 mW, drop 0.40%
+     - +41.4 / +12.2 ps
+     - +47.9 / +9.3 ps
+     - SIGNOFF PASS (S46), 42.10 mW, drop 0.27%
    * - ``iquitos_cri_1200mhz``
-     - +15.1 / +20.1 ps
-     - -23.4 / +13.7 ps
-     - SIGNOFF FAIL (S41) on slack in shift mode, mutants and levels, 192.46 mW, drop 1.62%
+     - +21.2 / +20.1 ps
+     - +28.5 / +13.2 ps
+     - SIGNOFF PASS (S47), 194.06 mW, drop 1.64%
 
-R19's layouts of the RTL of ``ee69050`` were signed off by runs S32 to S36 (SIGNOFF PASS in each).
+Every own check passes on these runs but the partition's utilization, which stays listed. The
+first build of the grade partition failed the drop check (S43), and its straps were changed
+(run R21). R20's layouts, of the RTL of ``134ab6c``, were not signed off (S37 to S41).
 
 Open items
 ----------
 
-The README's open items apply: the partitions' mutant score and the tops' levels check, the
-tops' control mutants before ``top_short_lines``, the grade top's shift-mode setup, runs past
-the line buffer's rate, the partition's utilization against the 53% start, the mutant scores
-by the designs' own testbenches at a release, the start-time banks' bandwidth, and the resize
-after the read index's wrap.
+The README's open items apply: the mutant scores by the designs' own testbenches at a release,
+so no release is cut from this RTL, runs past the line buffer's rate, the partition's
+utilization against the 53% start, the start-time banks' bandwidth, and the resize after the
+read index's wrap.

@@ -552,6 +552,61 @@ from run R7 on.
      - 0
      - –
      - 46,947
+   * - R21
+     - ``be1695f``
+     - group, 1.0 GHz
+     - GDS
+     - +51.7
+     - 0
+     - +12.1
+     - –
+     - 0
+     - –
+     - 38,120
+   * - R21
+     - ``be1695f``
+     - top, 1.0 GHz
+     - GDS
+     - +36.3
+     - 0
+     - +20.1
+     - –
+     - 0
+     - –
+     - 44,298
+   * - R21
+     - ``be1695f``
+     - ECO top, 1.0 GHz
+     - GDS
+     - +36.6
+     - 0
+     - +20.1
+     - –
+     - 0
+     - –
+     - –
+   * - R21
+     - ``05fc32f``
+     - group, 1.2 GHz
+     - GDS
+     - +41.4
+     - 0
+     - +12.2
+     - –
+     - 0
+     - –
+     - 39,553
+   * - R21
+     - ``05fc32f``
+     - top, 1.2 GHz
+     - GDS
+     - +21.2
+     - 0
+     - +20.1
+     - –
+     - 0
+     - –
+     - 47,165
 
 The cell counts of runs P3 to R6 are those of the placement reports, taps included, and the
 area of P3 and R5 is the cell area over the rows at placement.
@@ -1058,6 +1113,56 @@ Sign-off runs
      - CI trial on a clean clone, empty HOME, ``make ci`` alone on the machine: rc 0 in 1,047 s;
        top mutants 93.3% and 70.0% with ``top_short_lines``, the partition's mutants OPEN on
        their listed row, the floorplan check OPEN on its nine listed misses
+   * - M17
+     - ``1c646cf`` to ``be1695f``
+     - both
+     - RTL
+     - Five partition cases and top case ``top_late_records`` fail on ``9dd8344`` (line 1 sent
+       as fill behind late records and copies) and pass after the reader mend (``be1695f``),
+       with every other case; random trials of the same kinds 4 of 120 before, 120 of 120
+       after at both clocks
+   * - S42
+     - ``81200dc``
+     - group, 1.0 GHz
+     - R21
+     - SIGNOFF PASS with ``--record``, 29 checks: setup +58.9 ps, hold +9.1 ps, 35.35 mW,
+       drop 0.35%, mutants 86.7% and 80.0%
+   * - S43
+     - ``81200dc``
+     - group, 1.2 GHz
+     - R21, first build
+     - SIGNOFF FAIL with ``--record``, 29 passed: ir, drop 0.52% VDD and 0.57% VSS at a clock
+       buffer in a channel between line banks
+   * - S44
+     - ``81200dc``
+     - top, 1.0 GHz
+     - R21
+     - SIGNOFF PASS with ``--record``, 30 checks: setup +46.5 ps, hold +15.0 ps, 164.86 mW,
+       drop 1.37%, mutants 86.7% and 70.0%, levels on S42
+   * - S45
+     - ``aff2a58``
+     - ECO top, 1.0 GHz
+     - R21
+     - SIGNOFF PASS with ``--record``, 31 checks: setup +46.5 ps, hold +14.6 ps, 164.65 mW,
+       4.83% changed, frozen logic, tree, outline and pins
+   * - S46
+     - ``ed3bd42``
+     - group, 1.2 GHz
+     - R21
+     - SIGNOFF PASS with ``--record``, 30 checks: setup +47.9 ps, hold +9.3 ps, 42.10 mW,
+       drop 0.27%, mutants 86.7% and 80.0%
+   * - S47
+     - ``ed3bd42``
+     - top, 1.2 GHz
+     - R21
+     - SIGNOFF PASS with ``--record``, 31 checks: setup +28.5 ps, hold +13.2 ps, shift-mode
+       setup +133.7 ps, 194.06 mW, drop 1.64%, mutants 86.7% and 70.0%, levels on S46
+   * - C9
+     - ``ed3bd42``
+     - both
+     - RTL, fresh placement
+     - CI trial on a clean clone, empty HOME, ``make ci`` at low priority beside run S47: rc 0 in
+       3,655 s; both levels' mutants pass, the floorplan check OPEN on its nine listed misses
 
 A whole run of the group on the layout of run R5 was also started and stopped after seven
 minutes, when the group was placed again at a density of 0.52.

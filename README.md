@@ -4,11 +4,11 @@ iquitos-cri is a sixteen-stream camera replay injector for hardware-in-the-loop 
 
 ![Floorplan of the base top](doc/images/iquitos_cri_floorplan.png)
 
-The base top (die 1,010 x 146 um, run R20): the four groups with their ten SRAMs each (blue), the top region with the two reorder-buffer SRAMs in the middle, the routing band along the north edge, standard cells in grey and the top's own signal wires. The supply mesh and bump pads are left out. `make readme-picture` generates the picture (`flow/floorplan_picture.py`).
+The base top (die 1,010 x 146 um, run R21): the four groups with their ten SRAMs each (blue), the top region with the two reorder-buffer SRAMs in the middle, the routing band along the north edge, standard cells in grey and the top's own signal wires. The supply mesh and bump pads are left out. `make readme-picture` generates the picture (`flow/floorplan_picture.py`).
 
-The RTL on `main` mends the faults of release 1.1's RTL, which release 1.2 shares: records in the line buffer sent as fill, start times that reached the release timer too slowly, a ring resized while its stream is disabled read at the old slot count (run M14), records sent as fill behind dropped or late records, short lines, records of other sizes, records with body words and copies, a restart taken with a burst at the old ring position (runs M15, M16), and one-word lines released a cycle late while their stream's start times are written (M16). Each stream of a group reads record headers one a cycle at the size of the record before, and the body words of the records it keeps in between, into FIFOs of their own; a header after a record of another size is read three cycles after that record's header, and headers that find the FIFO full wait by their place while late records are passed. The Interface's rules of Release and Record words hold wherever the line buffer can give the words in time (Interface, Record words). The RTL is laid out afresh for both revisions at 1.0 GHz and for the grade, with release 1.1's pins (R20).
+The RTL on `main` mends the faults of release 1.1's RTL, which release 1.2 shares: records in the line buffer sent as fill, start times that reached the release timer too slowly, a ring resized while its stream is disabled read at the old slot count (run M14), records sent as fill behind dropped or late records, short lines, records of other sizes, records with body words and copies, a restart taken with a burst at the old ring position (runs M15, M16), one-word lines released a cycle late while their stream's start times are written (M16), and lines sent as fill behind a late record of a segment or more or behind a segment of late records or copies (M17). Each stream of a group reads record headers one a cycle at the size of the record before, anywhere along its chain, and the body words of the records it keeps in between, into FIFOs of their own. A header after a record of another size is read three cycles after that record's header, and headers that find the FIFO full wait by their place while late records are passed. The Interface's rules of Release and Record words hold wherever the line buffer can give the words in time (Interface, Record words). The RTL is laid out afresh for both revisions at 1.0 GHz and for the grade, with release 1.1's pins (R21).
 
-No configuration is signed off on this RTL. Every whole run (S37 to S41) passes every check but these: the partitions' mutant check catches 25 of 30 mutants where 26 are needed, and the five survivors change no output that the design reaches; the tops' control mutants were 12 of 20 (14 needed) before top case `top_short_lines`, with which the base top's function checks catch 14 (C8); the tops' levels check follows the partitions; and the grade top misses setup by 23.4 ps in shift mode on `reg_rst_n`. `signoff/pending` lists each. No earlier release is signed off either: release 1.0 because partition case `burst_margin` and top cases `cut_skew` and `cut_replay` fail on its RTL and its configurations leave them out, releases 1.1 and 1.2 because partition case `short_lines` fails on their RTL, and with it in their lists their partitions end in SIGNOFF OPEN (M13). The layouts of R19 (RTL of `ee69050`), signed off by runs S32 to S36, hold the earlier reader.
+Every configuration is signed off on this RTL: the whole runs S42 and S44 to S47 end in SIGNOFF PASS (run record S42), and every own check passes but the partition's utilization, which the floorplan check lists as OPEN. No earlier release is signed off: release 1.0 because partition case `burst_margin` and top cases `cut_skew` and `cut_replay` fail on its RTL and its configurations leave them out, releases 1.1 and 1.2 because partition case `short_lines` fails on their RTL, and with it in their lists their partitions end in SIGNOFF OPEN (M13). No release has been cut from this RTL, since at a release only the design's own testbench counts for mutants (Open items).
 
 ## Releases
 
@@ -22,33 +22,30 @@ No configuration is signed off on this RTL. Every whole run (S37 to S41) passes 
 
 ## Targets and results on main
 
-Setup is at SS and hold at FF, in ps. The flow's figures are those of the layout run R20; a level's sign-off figures are those of its whole run (S37 to S41, none of which ends in SIGNOFF PASS). Releases 1.0 to 1.2 have their figures in the release notes.
+Setup is at SS and hold at FF, in ps. The flow's figures are those of the layout run R21; a level's sign-off figures are those of its whole run (S42 and S44 to S47). Releases 1.0 to 1.2 have their figures in the release notes.
 
-| target | specification | `main` (RTL of `134ab6c`, layouts R20) |
+| target | specification | `main` (RTL of `be1695f`, layouts R21) |
 |---|---|---|
-| core clock, SS 0.63 V 100 C, 5% OCV | 1.0 GHz, and 1.2 GHz for the grade | group +51.5 ps (S37), base top +42.6 ps (S38), ECO top +49.2 ps (S39), grade group +45.4 ps (S40) in sign-off; grade top +29.5 ps in the functional mode and -23.4 ps in shift mode (S41), a listed miss; flat +42.3 ps (S37, S38), +48.7 ps (S37, S39), and +16.7 ps functional and -28.4 ps shift (S40, S41) |
-| hold, all corners | 0 ps or more | group +11.1 ps (S37), base top +13.1 ps (S38), ECO top +13.7 ps (S39), grade group +9.6 ps (S40), grade top +13.7 ps (S41) in sign-off; flat +11.1 ps (S37, S38, S39) and +10.3 ps (S40, S41) |
-| release to first pixel | at most 7 cycles, equal on every line | 4 cycles, spread 0 (bench `test=workload`, S37, S38) |
-| sustained line rate, sixteen RAW16 streams | 100%, no underrun | 100%, 0 underrun lines (bench `test=workload`, S37, S38) |
-| testbench | every run passes | every run of both testbenches passes at both levels and both clocks, 39 partition cases and 11 extra top runs among them (S37 to S41); `top_short_lines`, added after those runs, passes at both clocks (M16) |
-| line and branch coverage | 90% | partition 97.8% and 96.6% by the top testbench alone (S37); top 98.5% of lines by its main list (S38) |
-| mutants caught, all and control | 85% and 70% | partition 83.3% and 85.0% with its own testbench, 66.7% and 75.0% by the top testbench alone (S37, S40), a listed miss; top 90.0% and 60.0% with its extra runs, 86.7% and 55.0% by its main list (S38), and 93.3% and 70.0% with `top_short_lines` (CI trial C8) |
-| static IR drop, per rail | 0.5% partition, 2.5% top | group 0.36% (S37), top 1.35% (S38), grade group 0.40% (S40), grade top 1.62% (S41), worst rail |
-| partition utilization | start at 53%, every region | 70.4% at 1.0 GHz and 71.3% at 1.2 GHz after placement, regions to 74.1% (R20), 72.6% in the final layout at 1.0 GHz (own checks on S37) and 73.9% at 1.2 GHz (own checks on S40), a miss listed by the floorplan check |
-| SLVT share | at most 28% | 7.7% of the chip at 1.0 GHz (own checks on S37, S38), 13.2% at 1.2 GHz (own checks on S40, S41) |
-| clock skew and insertion, flat | 100 ps and 595 ps | 62.4 ps and 524.6 ps at SS (own checks on S37, S38), 57.0 ps and 500.3 ps at 1.2 GHz (own checks on S40, S41) |
-| cells | about 121,000 placed, 42 SRAMs | 38,261 group and 44,420 top at placement (R20) |
-| routing | no violations | 0 router violations in every layout (R20); routing and DRC checks pass (S37 to S41) |
+| core clock, SS 0.63 V 100 C, 5% OCV | 1.0 GHz, and 1.2 GHz for the grade | group +58.9 ps (S42), base top +46.5 ps (S44), ECO top +46.5 ps (S45), grade group +47.9 ps (S46), grade top +28.5 ps, +133.7 ps in shift mode (S47) in sign-off; flat +46.2 ps for both revisions (own checks on S42 with S44 and with S45) and +18.3 ps for the grade (S46, S47) |
+| hold, all corners | 0 ps or more | group +9.1 ps (S42), base top +15.0 ps (S44), ECO top +14.6 ps (S45), grade group +9.3 ps (S46), grade top +13.2 ps (S47) in sign-off; flat +9.1 ps (S42, S44, S45) and +9.4 ps (S46, S47) |
+| release to first pixel | at most 7 cycles, equal on every line | 4 cycles, spread 0 (bench `test=workload`, S42, S44) |
+| sustained line rate, sixteen RAW16 streams | 100%, no underrun | 100%, 0 underrun lines (bench `test=workload`, S42, S44) |
+| testbench | every run passes | every run of both testbenches passes at both levels and both clocks, 44 partition cases and 12 extra top runs among them (S42 to S47) |
+| line and branch coverage | 90% | partition 97.8% and 96.4% by the top testbench alone, 98.9% and 98.2% with its own (S42); top 98.4% and 97.7% by its main list (S44) |
+| mutants caught, all and control | 85% and 70% | partition 86.7% and 80.0% with its own testbench, 76.7% and 70.0% by the top testbench alone (S42, S46); top 86.7% and 70.0% with its extra runs, 80.0% and 60.0% by its main list (S44, S45, S47) |
+| static IR drop, per rail | 0.5% partition, 2.5% top | group 0.35% (S42), top 1.37% (S44), grade group 0.27% (S46), grade top 1.64% (S47), worst rail |
+| partition utilization | start at 53%, every region | 70.6% at 1.0 GHz and 71.7% at 1.2 GHz after placement, regions to 74.8% (R21), 73.0% in the final layout at 1.0 GHz (own checks on S42) and 74.8% at 1.2 GHz (own checks on S46), a miss listed by the floorplan check |
+| SLVT share | at most 28% | 9.0% of the chip at 1.0 GHz (own checks on S42, S44), 12.6% at 1.2 GHz (own checks on S46, S47) |
+| clock skew and insertion, flat | 100 ps and 595 ps | 37.8 ps and 485.5 ps at SS (own checks on S42, S44), 50.8 ps and 529.8 ps at 1.2 GHz (own checks on S46, S47) |
+| cells | about 121,000 placed, 42 SRAMs | 38,120 group and 44,298 top at placement (R21) |
+| routing | no violations | 0 router violations in every layout (R21); routing and DRC checks pass (S42 to S47) |
 
 ## Open items
 
-- Not signed off: the partitions' mutant check catches 25 of 30 (S37, S40) where 26 are needed. Survivors 16, 20 and 27 change no output that the design reaches, and 8 and 18 are of the kinds the check sets aside, but its analysis does not finish on the partition (run record S37). The tops' levels check fails with it. `signoff/pending` lists both.
-- The tops' control mutants were 12 of 20 in S38, S39 and S41; with top case `top_short_lines` the base top's function checks give 14 of 20, the bar (CI trial C8). No whole top run has been made with it, and the ECO and grade tops' mutants with it were not run.
-- The grade top misses setup in shift mode by 23.4 ps on `reg_rst_n` to the register bridge (S41, flat -28.4 ps), a path that the layout's repair stages, timed in the functional mode, do not see. A scripted repair in shift mode on the routed database is the next step.
 - Runs past the line buffer's rate can still send a line as fill: the reader runs ahead of the lines by four first words and eight waiting headers. Random trials within the rate pass, and trials that go 9 to 13 cycles past it on some line pass in 46 of 96 runs (M16). These trials are not project cases.
 - Start times of two streams share a single-port bank, so one-word lines back to back on both streams of a bank while start times are written to it, or pair words that reach a partition in consecutive cycles, can release lines late (Interface, Release).
-- The partition misses the utilization target by far: 70.4% of its rows at 1.0 GHz and 71.3% at 1.2 GHz after placement, regions to 74.1%, against the 53% start (R20), and 72.6% and 73.9% in the final layouts (own checks on S37 and S40). The split reader adds about 6,500 cells. Its outline and pins are frozen; `scripts/floorplan.pending` lists the nine items, which the floorplan check prints as OPEN.
-- At a release only the design's own testbench counts for mutants: the partition's 66.7% by the top testbench alone (S37) and the top's control 55.0% by its main list (S38) are below the bars.
+- The partition misses the utilization target by far: 70.6% of its rows at 1.0 GHz and 71.7% at 1.2 GHz after placement, regions to 74.8%, against the 53% start (R21), and 73.0% and 74.8% in the final layouts (own checks on S42 and S46). The split reader adds about 6,400 cells. Its outline and pins are frozen; `scripts/floorplan.pending` lists the nine items, which the floorplan check prints as OPEN.
+- At a release only the design's own testbench counts for mutants: the partition's 76.7% of all mutants by the top testbench alone (S42, S46) and the top's control 60.0% by its main list (S44) are below the bars.
 - The reader needs a first-word FIFO depth of 4: at 3 two partition cases fail (M15, M16), so the statement of work's range of 2 to 6 no longer holds for this design (design review D3).
 - No case holds a full-length record at the FIFO head when a strobe drops its line, and a restart without an error in the cycle of a segment free is argued from the RTL, not run (design review D1, D2). No case places a line burst in the bank being read on purpose (D5).
 - A ring resized after its read index has wrapped at 65,536 is read at the read index modulo the new size, as the Interface states, not at n mod SIZE.
@@ -68,7 +65,7 @@ The project needs the machine's `signoff` command, which is its sign-off, and th
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants of both levels as sign-off runs them (with the grade's own function runs once it has RTL patches of its own), synthesis and placement of the partition with its stage checks, equivalence of the placed netlist with the RTL, `signoff run --early` on both levels, and the floorplan check, side by side; 17 min 27 s on a clean clone of `c06c968` with nothing else running (C8) |
+| `make ci` | the test command: bench, coverage and mutants of both levels as sign-off runs them (with the grade's own function runs once it has RTL patches of its own), synthesis and placement of the partition with its stage checks, equivalence of the placed netlist with the RTL, `signoff run --early` on both levels, and the floorplan check, side by side; 17 min 27 s on a clean clone of `c06c968` with nothing else running (C8), and 61 min at low priority beside a whole sign-off run on a clean clone of `ed3bd42` (C9) |
 | `make bench` | every bench run of the top on the RTL |
 | `make function` | bench, coverage and mutants of both levels |
 | `make cases` | regenerates `tests/cases/` from the reference models |
